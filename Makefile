@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
--include tools/tools.mk
+include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
