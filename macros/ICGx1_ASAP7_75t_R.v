@@ -1,0 +1,20 @@
+// Behavioural model of the kit's integrated clock gate.
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // ENABLE LATCH
+  // Transparent while CLK is low, so the enable cannot change during the high phase.
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch <= ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
