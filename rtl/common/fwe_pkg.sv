@@ -48,4 +48,62 @@ package fwe_pkg;
     endcase
   endfunction
 
+  // WAKE CREDITS
+  // Two slices share one 128-row lane queue, so 64 credits each can never overflow it.
+  localparam int WAKE_CREDITS = 64;
+
+  // SLICE OP BUS
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [6:0]  set;
+    logic [30:0] tag;
+    logic [2:0]  offset;
+    logic [63:0] data;
+    logic [7:0]  mask;
+    logic [1:0]  cond;
+    logic [15:0] waiter;
+  } slice_op_t;
+
+  // WAKE
+  typedef struct packed {
+    logic [15:0] waiter;
+    logic [1:0]  reason;
+    logic [7:0]  seq;
+  } wake_t;
+
+  // TOP INPUT ENTRIES
+  typedef struct packed {
+    logic [1:0]  opcode;
+    logic [45:3] addr;
+    logic [63:0] data;
+    logic [7:0]  mask;
+    logic [8:0]  line;           // line hash
+    logic [8:0]  counter;        // barrier counter index
+  } sn_entry_t;
+
+  typedef struct packed {
+    logic [30:0] tag;
+    logic [2:0]  offset;
+    logic [8:0]  line;
+    logic [63:0] value;
+    logic [1:0]  cond;
+    logic [15:0] waiter;
+  } wr_entry_t;
+
+  // BARRIER ARRIVAL AND FLAG STORE
+  typedef struct packed {
+    logic [45:3] addr;
+    logic [8:0]  line;
+    logic [8:0]  counter;
+    logic [15:0] limit;          // expected count minus one
+    logic        limit_low;      // expected count 0 or 1
+    logic [47:0] generation;
+  } arrival_t;
+
+  typedef struct packed {
+    logic [45:3] addr;
+    logic [8:0]  line;
+    logic [47:0] generation;
+  } flag_store_t;
+
 endpackage
