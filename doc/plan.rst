@@ -1,0 +1,365 @@
+Warwickite-FWE specification and plan
+=====================================
+
+Warwickite-FWE is the remote flag-wait and barrier engine of the GPU's scale-up endpoint.
+Threads register waits on 8-byte flags in remote memory.
+The hub reports every remote store and barrier arrival to the block, which hashes it on its 64-byte line, matches it against the watched lines, and wakes the waiters whose condition holds, in registration order, on two wake lanes.
+The final arrival at a barrier emits a flag store, which goes back to the hub and is matched here as well.
+
+We close the block in ASAP7 at 850 MHz at the SS corner (0.63 V, 100 C), as a top with four identical hardened slices, and then give it one functional ECO (revision B).
+What is seen at the ports and registers is specified in doc/interface.rst, which the testbench is written from.
+This document covers the structure, the sizes and margins, and how we build and check it.
+
+Levels and sizes
+----------------
+
+============= ================================ ========== =============== ================================================================
+level         instances                        layers     own cells       SRAMs
+============= ================================ ========== =============== ================================================================
+``fwe_slice`` ``u_slice0`` .. ``u_slice3``     M1 to M6   24,000 planned  4 x fakeregfile_128x64 (watch table), 4 x fakeram_256x128 (waiter store)
+``fwe_top``   1                                M1 to M7   14,000 planned  2 x fakeram_256x64 (barrier counters), 2 x fakeregfile_128x64 (wake queues)
+============= ================================ ========== =============== ================================================================
+
+That makes about 110,000 cells and 36 SRAMs as placed.
+Level names are also the module names and the names of the sign-off configurations (``signoff/fwe_slice.toml``, ``signoff/fwe_top.toml``, with the locked limits in ``signoff/NAME.limits.toml``).
+Revision B is signed off by ``signoff/fwe_slice_eco.toml`` and ``signoff/fwe_top_eco.toml``, which include the same limits.
+
+The sizing parameter is ``INGRESS_DEPTH`` of ``fwe_slice``, planned 8.
+Every value from 4 to 16 must sustain one op per cycle (section `Credit loop`_), so we can set it after the first synthesis to bring the slice nearest 24,000 cells without touching the function.
+``fwe_top`` instantiates the slices with no parameter override.
+The walk queue holds ``WALK_DEPTH`` = 4 walks and the free map prefetches 4 free record indexes.
+
+Function
+--------
+
+* A registration carries a flag address, a 64-bit operand, a condition (EQ, NE, GE unsigned, ANY) and a 16-bit waiter id, and is appended to its line's list of waiter records.
+  When the set has no free way, or the slice too few free records, it is refused at once with a wake, so that a wait never blocks the stores that would release others.
+* A store to a watched line advances the line's store sequence and gives the line a walk.
+  The walk tests the records registered before its store, in registration order, against the latest data of each record's flag word, and wakes and unlinks those whose condition holds.
+* Each line has at most one running and one waiting walk.
+  Later stores merge into the waiting walk, keeping per flag word the latest data, its sequence and its own boundary, so back-to-back stores to one line cost the walker nothing.
+* Ops for one slice are matched in the order in which the top accepted them, across both input streams, registration first within a cycle.
+* A barrier arrival is hashed on its flag address to one of 512 tagged counters at the top.
+  The final arrival emits a flag store whose data is the generation value carried by that arrival.
+  A flag store is matched after every store and registration accepted before or with its final arrival.
+* The register port reads and writes control, status, counters and barrier entries.
+  Sticky status bits live where the event is seen, and the slices' bits are read through the top.
+
+The exact rules, the order of requests that meet, and the outcomes that depend on walker progress are in doc/interface.rst.
+Users of the block must read a flag after registering on it, because a registration is woken only by stores matched after it.
+
+Units
+-----
+
+======= =================== ====================================================================================
+level   unit                role
+======= =================== ====================================================================================
+top     ``fwe_input``       input registers and skid buffers for ``sn_`` and ``wr_``
+top     ``fwe_distribute``  line hash, slice select, per-slice op credit counters, accept-order arbitration of ``sn_``, ``wr_`` and flag stores per slice
+top     ``fwe_barrier``     arrival queue, counter read-modify-write over two banks with same-counter forwarding, flag store queue, barrier register access
+top     ``fwe_wake_merge``  two lanes, each merging two slices through its 128-entry queue with bypass when empty, wake credit return
+top     ``fwe_csr``         register port on ``csr_clk``, toggle handshake to ``clk``, register block, slice status
+slice   ``fwe_ingress``     ingress queue of ``INGRESS_DEPTH`` entries, bypass when empty, op credit return
+slice   ``fwe_match``       match-and-update pipeline around the watch table, with the single-cycle match loop (placed version)
+slice   ``fwe_match_ref``   the same loop written plainly, kept as the reference of the equivalence proofs
+slice   ``fwe_walker``      walk queue and list walker over the waiter store, wake output under credits
+slice   ``fwe_free_map``    free-record map (1,024 bits) with a prefetch of 4 free indexes
+both    wrappers            ``fwe_sram_rf128x64``, ``fwe_sram_256x128``, ``fwe_sram_256x64``, ``fwe_clock_gate`` (ICG), ``fwe_sync`` (two-flop synchronizer)
+======= =================== ====================================================================================
+
+Shared encodings and both hash functions are in ``fwe_pkg``.
+
+Watch table and waiter store
+----------------------------
+
+The watch table has four ways, one two-port RAM each, read in parallel with the set index and written through the write port with its bit mask.
+An entry holds valid, the 31-bit tag, the head record, the reserved record, the 8-bit store sequence and a walk-busy bit, 61 of its 64 bits.
+The line hash is invertible given the tag, so the entry needs no more of the address.
+
+The waiter store has no write mask, so every list change must be one whole-record write.
+Each live line therefore owns one reserved free record at the end of its list.
+A registration writes its record into the reserved one, with a newly reserved index as its next pointer, and the new index becomes the line's reserved record.
+A walk ends at the reserved record of its latest store's time, so later records are never visited.
+The walker unlinks a record by rewriting its predecessor, which it has just read, and never touches the reserved record, so appends and unlinks never write the same record.
+It applies each head change to its line's waiting walk, and asks the loop to free a line when the list is empty and no walk of it waits.
+The loop decides the free on its current state, so a registration that arrived meanwhile keeps the line.
+A live line thus costs one record beyond its waiters.
+
+Match loop
+----------
+
+The match loop cannot be pipelined.
+In one cycle it takes the four ways' read data, replaces any way written by an op of the last two cycles or by a pending walker update (the set-hazard check), compares the four tags, and computes the updated line state, which is registered, written back and forwarded to the next op.
+Back-to-back stores to one line therefore see each other.
+
+The walker's updates (new head, line freed) are applied by the loop in the same cycle as an ingress op, and are merged with it when both address the same line, so they take no ingress slot.
+When they need the same way RAM for another line, the way's single write port decides.
+A write-back that the next op to the same line supersedes is skipped and its slot given to the walker.
+In other patterns the walker update waits at most 4 cycles, after which the loop holds one ingress op for one cycle.
+A held op never claims the port.
+This keeps the walker from starving under a stream that keeps one way busy, and the slice still waking at the rate given in doc/interface.rst.
+
+We write the loop plainly first (``fwe_match_ref``) and keep that RTL as the reference.
+The placed loop (``fwe_match``) is restructured for timing with a precomputed set compare, a one-hot way select and duplicated critical terms, and is unchanged cycle for cycle.
+Each revision is proved equivalent to its own reference with the registers matched one to one, by cutting the design at the registers as described in *Verilog Combinational Equivalence Checking Based on SMT Constraint Solver*, chapter 4.
+The per-cycle wake trace of the testbench must be identical with either loop.
+
+Match loop timing estimate at SS, 0.63 V, 100 C, from the RAM's read data to the loop register:
+
+========================================================== ========
+step                                                       ps
+========================================================== ========
+RAM clock-to-output, 0.218 ns typical with 10% derate      240
+set-hazard replace, select precomputed                     50
+tag compare, 31 bits, against the precomputed set compare  150
+one-hot way select                                         90
+line update (sequence increment, head and reserved select) 120
+write-back and forward select                              60
+wires between the two facing RAM pairs                     60
+loop register setup                                        40
+clock uncertainty (setup)                                  35
+5% OCV and clock skew on the loop                          80
+total                                                      925
+========================================================== ========
+
+That leaves about 0.25 ns of the 1.176 ns period.
+The figure is a hand estimate, not a timing run, and rests on the typical-only SRAM model, so it is an estimate until the placed slice is timed.
+
+Match pipeline
+--------------
+
+The cycle-level detail of the match pipeline, its hazards, bypasses and stalls, and the walker's update port, is in doc/match_pipeline.rst.
+
+Pipeline and latency
+--------------------
+
+Uncontended, from the store in the ``sn_`` input register to the first wake in a wake output register:
+
+====== ==========================================================
+edge   stage
+====== ==========================================================
+0      ``sn_`` input register
+1      hash and credit check, distribution register
+2      slice ingress entry, bypassed when empty
+3      watch table read
+4      loop register (hit, line update, walk job)
+5      waiter store read of the head record
+6      condition evaluated, slice wake register
+7      lane input register at the top
+8      queue bypass, ``wk0_`` or ``wk1_`` output register
+====== ==========================================================
+
+The budget is 12 cycles, so 4 cycles are left for transport registers on the wake path where placement needs them.
+Any that are used go on every slice's wake path alike, so all slices keep the same latency.
+The op and credit paths take none (section `Credit loop`_).
+
+Credit loop
+-----------
+
+A slice takes one op per cycle only if its ingress queue covers the credit loop:
+
+====== ==========================================================
+edge   event
+====== ==========================================================
+1      op issued on a credit, distribution register, counter decremented
+2      op in the slice's ingress entry
+3      op leaves the ingress for the watch table read, credit register set (``op_credit``)
+4      top's credit counter incremented
+5      the same credit spent again
+====== ==========================================================
+
+The loop is 4 cycles, so ``INGRESS_DEPTH`` 4 just sustains one op per cycle and the planned 8 leaves 4 entries for the cycles in which the loop holds an op.
+One transport register on the op bus and one on the credit return would make the loop 6 cycles, and at depth 4 the slice would take 4/6 of an op per cycle.
+The op and credit paths therefore have no transport registers, which the floorplan must allow for the far slices (section `Floorplan`_).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 34 20
+
+   * - instance
+     - macro
+     - use
+     - pins face
+   * - slice ``u_watch_way0..3``
+     - fakeregfile_128x64
+     - watch table, 128 sets x 4 ways
+     - the match loop
+   * - slice ``u_waiter_bank0..3``
+     - fakeram_256x128
+     - waiter records 0 to 1,023, bank = record [9:8]
+     - the walker
+   * - top ``u_barrier_bank0..1``
+     - fakeram_256x64
+     - 512 barrier counters, bank = index [0]
+     - ``fwe_barrier``
+   * - top ``u_wake_queue0..1``
+     - fakeregfile_128x64
+     - one queue per wake lane
+     - ``fwe_wake_merge``
+
+Each macro sits inside its wrapper, whose instance carries the name above, as ``u_macro`` (for example ``u_watch_way0/u_macro``).
+All signal pins are on the macro's west edge on M4, so macros are placed R0 or MY, pins west or east, facing their logic.
+The kit ships only a typical view of these macros, so timing through them carries a 10% derate and every figure that rests on them is an estimate.
+We write our own simulation models of the three macros and of the clock gate cell, with synchronous read, and the design never trusts RAM contents after reset or after shifting.
+
+Clocks
+------
+
+* ``clk`` is the core clock and ``csr_clk`` the register port clock, asynchronous to it. Both run at 10.0 ns in ``shift``. Periods are in doc/interface.rst.
+* Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
+* The only crossing is the register port's toggle handshake with held data, plus the reset synchronizers. Every crossing goes through ``fwe_sync`` (two flops).
+* ``clk`` enters at the middle of the west edge. Its tree is rooted at mid-height of the strip, runs along the horizontal channel to the far slices, and taps each slice's clock pin, balanced against each slice's insertion delay from its timing views.
+* ``csr_clk`` has a small tree in the register port logic by the west edge.
+* Clock gates (``fwe_clock_gate``, an ICGx1_ASAP7_75t_R) cover the ingress entries, the walk queue, the free map words and the register block.
+
+Resets
+------
+
+``rst_n`` and ``csr_rst_n`` are asynchronous inputs, and each is synchronized into both domains.
+Logic uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The top drives each slice's ``rst_n`` from one register, so all slices leave reset in the same cycle.
+
+* ``rst_n`` alone resets all ``clk`` state and both halves of the register-port handshake.
+  After it the slices clear valid and walk-busy in all 128 sets of their four ways, and the top zeroes both barrier banks.
+  Until then the stream inputs are not ready and the register port does not reach barrier entries.
+* ``csr_rst_n`` alone resets both halves of the register-port handshake and nothing else.
+  The engine, the register block and traffic carry on.
+* While either reset or its synchronized copy in either domain is active, the register port acknowledges nothing and ignores requests, so no port accepts a transfer while the logic behind it is in reset.
+
+The minimum length of either reset is 3 ``csr_clk`` periods.
+A two-flop synchronizer needs the reset present at two edges of its clock, plus one period for an assertion that falls inside the sampling window, and ``csr_clk`` is the slower clock.
+In ``clk`` this is more than 12 cycles, which also covers the slices' reset register.
+The RAM clear runs after the release, so it does not lengthen the minimum.
+The testbench applies each reset at exactly that length (doc/interface.rst gives the port behaviour).
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is standard-cell plus macro area over core area, 54% on the routed slice.
+
+* Macros: 4 x 8.36 x 33.6 um = 1,123.6 um² (watch table) and 4 x 16.72 x 84 um = 5,617.9 um² (waiter store), 6,741.5 um² in all.
+* Cells: we take one cell in five as a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and 0.085 um² on average for the rest (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²), so 0.141 um² per cell and 3,382 um² for 24,000 cells.
+* Core: (6,741.5 + 3,382) / 0.54 = 18,746 um², a square of 136.9 um. We plan 137 x 137 um.
+
+At 20,000 cells the side would be 133.1 um and at 28,000 cells 140.7 um, so each 1,000 cells move it by about 1 um.
+The cell area is an estimate, and the outline is set from the synthesized area before it joins the limits at RTL freeze.
+
+The slice's ports are all on its west edge, in its southern half, on M6.
+The four watch table RAMs sit in two facing pairs with the match loop between them, next to the ports.
+The waiter store RAMs are 84 um tall and line the north and east edges, with the walker beside them.
+The wake and credit outputs leave next to the op inputs.
+
+Top outline
+~~~~~~~~~~~
+
+* Slice block: 2 x 137 + 12 = 286 um square, the four slices with 12 um channels between neighbours in both directions.
+* Height: 286 um plus 2 um to the north and south edges, 290 um.
+* Width: 3:2 with the long edge north, 435 um.
+* Strip: 435 - 286 - 2 = 147 um on the west for all top logic and its four RAMs.
+
+``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
+In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
+The top's own logic (14,000 cells at 0.141 um² and 1,966 um² of macros, 3,939 um² in all) fills about 9% of the strip.
+The strip's size follows from the 3:2 outline and the pin edge, not from its logic, and the spare area takes the bus routing and repeaters.
+
+``u_slice0`` and ``u_slice1`` face the strip directly.
+The buses of the far slices run east along the horizontal channel and into the vertical channel, because over the slices the top can route only on M7, which is vertical.
+Each slice has 189 signal wires besides its clock (134 op, 27 wake, two credits, 16 status, reset and 9 scan), so the horizontal channel carries 378.
+In 12 um, M4 gives 250 tracks and M6 187, so these two layers would be 86% full.
+The top's M6 straps therefore stay over the strip, and the channel also uses M2 (333 tracks, less its rails) and holds the repeaters in its rows.
+The top's first global placement is the check of this margin.
+
+The far slices' op buses are about 210 um long and have no transport register.
+With repeaters we estimate about 0.2 ns of wire in the 1.176 ns period from the distribution register to the slice's input register, which flat timing of the far slices' paths must confirm.
+
+Pins
+~~~~
+
+All wide buses leave the strip's north edge in the hub's order, west to east: store notify, registration, flag store, wake lane 0, wake lane 1.
+Within an interface the pins follow the port table order of doc/interface.rst, each bus LSB first.
+
+================== ======
+interface          pins
+================== ======
+store notify       122
+registration       130
+flag store         120
+wake lane 0        28
+wake lane 1        28
+north edge total   428
+================== ======
+
+North edge pins are on the vertical layer M5 (48 nm pitch).
+At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 147 um.
+The west edge holds 124 pins: the register port (79), scan (41), and the two clocks and two resets, with ``clk`` and ``rst_n`` at mid-height.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice grid has M1 rails and straps on M2, M5 and M6, with its supply pins on M6.
+The top has M6 and M7 straps, and its M7 straps over the slices connect to the slices' M6 pins.
+Static IR drop is 3% per rail across both levels, because their drops add: 2.0% inside the slice and 1.0% at the top.
+
+* SRAM load: 4 x 6 mW + 4 x 3 mW = 36 mW per slice and 4 x 3 mW = 12 mW at the top, 156 mW in all.
+* At the typical 0.7 V supply that is 223 mA through the top's grid before any logic power, against 7 mV of drop (1.0%), and 51 mA per slice against 14 mV (2.0%).
+* The top's grid must thus stay near 31 mOhm from its supply pins to the slices' pins, less once logic power is known.
+
+The top's sign-off configuration loads each ``fwe_slice`` with its measured power, and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
+Logic power comes from the testbench's workload run on the final netlist, which has not been run yet.
+
+Cell types
+~~~~~~~~~~
+
+SLVT cells are at most 25% of the cells at each level, and LVT is free.
+
+Test
+----
+
+Scan is full.
+Every flop except the first stage of each synchronizer is a scan flop (SDFH, output QN).
+Each slice has 4 chains and the top 4 of its own, one of them on ``csr_clk``, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Chains never mix clocks, and they are stitched by location after the first global placement.
+``scan_en`` drives every clock gate's test enable in the RTL, and ``scan_out`` is gated by ``scan_en`` in layout.
+At one flop in five, a slice has about 4,800 flops, about 1,200 per chain, which shifts in 12 us at 100 MHz (an estimate until synthesis).
+
+Verification and sign-off
+-------------------------
+
+The specification and a reference model come before the RTL.
+The self-checking testbench ``fwe_tb`` (design instance ``dut``) is written from doc/interface.rst by someone other than the RTL's authors, and tests each slice where it stands.
+Its runs are ``directed``, ``random`` (two seeds), ``workload``, ``reset_core``, ``reset_csr``, ``reset_both``, ``barrier`` and ``registers``.
+The workload run prints ``FIGURE store_ops_per_cycle``, ``FIGURE slice_wakes_per_cycle`` and ``FIGURE first_wake_latency_cycles``, and gives the activity for power.
+
+Two Murphi models (``make model``) check the message protocol and the match pipeline cycle by cycle, and each counterexample becomes a directed case.
+The loop's equivalence proofs are described in section `Match loop`_.
+Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
+
+None of these has been run at the time of writing, and no figure in this document comes from a run.
+The review table with the cases that cover each finding is doc/design_review.rst.
+
+RTL freeze has not been declared.
+
+Revision B
+----------
+
+Revision B is a functional ECO on the frozen revision A database.
+A store whose byte mask is not all ones neither wakes nor advances its line, and sets sticky bit 7 of its slice.
+The top reads the four bits through SLICE_STICKY[k], and ID changes to the revision B value.
+The change touches the match loop's hit term in each slice and one read path at the top.
+
+Its limits:
+
+* at most 200 cells per slice and 50 at the top added or moved,
+* placement and clock trees frozen,
+* new flops join existing clock leaves and existing scan chains.
+
+Revision A's RTL and scripts stay as they are, so that make rebuilds its database.
+The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
+Each loop of revision B is proved equivalent to its own patched reference in the same way as revision A.
+Both revisions are delivered at both levels.
