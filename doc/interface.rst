@@ -27,14 +27,27 @@ All ports except the resets are sampled and driven on the rising edge of their c
 Ports
 -----
 
+============================ ============= ========== ======================================
+interface                    clock         edge       budget
+============================ ============= ========== ======================================
+store notify in, ``sn_``     ``clk``       north      470 ps
+registration in, ``wr_``     ``clk``       north      530 ps
+flag store out, ``fs_``      ``clk``       north      470 ps
+wake lanes out, ``wk0_``     ``clk``       north      590 ps
+and ``wk1_``
+register port, ``csr_``      ``csr_clk``   west       2.0 ns
+scan                         both          west       30% of the shift period (3.0 ns)
+clocks and resets            \             west       none, the resets are asynchronous
+============================ ============= ========== ======================================
+
 A budget is the delay outside the block in ``func``, measured from the clock edge at the block's boundary.
 For an input it is the arrival time of the signal, for an output the time the receiver needs before the next edge.
-It applies to every port of the interface, the ready signals included (``sn_ready`` is an output held to 470 ps).
+It applies to every port of the interface, the ready signals included (``sn_ready`` is an output held to the store notify budget).
 Inputs are driven by a BUFx2_ASAP7_75t_R and outputs drive 4 fF.
-In ``shift`` every port has 30% of the 10.0 ns period, 3.0 ns.
+In ``shift`` every port has the scan budget.
 Every output except ``scan_out`` comes straight from a flop, so no path runs from an input port to an output port.
 
-Store notify in (``clk``, 470 ps)
+Store notify in
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -47,7 +60,7 @@ port             dir   width meaning
 ``sn_opcode``    in    2     0 STORE, 1 ARRIVE, 2 and 3 reserved
 ================ ===== ===== ===================================================================
 
-Registration in (``clk``, 530 ps)
+Registration in
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -60,7 +73,7 @@ port             dir   width meaning
 ``wr_waiter``    in    16    waiter id, returned in the wake
 ================ ===== ===== ===================================================================
 
-Flag store out (``clk``, 470 ps)
+Flag store out
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -72,7 +85,7 @@ port             dir   width meaning
 ``fs_mask``      out   8     always 8'hFF
 ================ ===== ===== ===================================================================
 
-Wake lanes out (``clk``, 590 ps). Lane 0 carries slices 0 and 1, lane 1 slices 2 and 3.
+Wake lanes out, lane 0 for slices 0 and 1, lane 1 for slices 2 and 3
 
 ================== ===== ===== =================================================================
 port               dir   width meaning
@@ -85,7 +98,7 @@ port               dir   width meaning
 ``wk1_*``          \     \     the same for lane 1
 ================== ===== ===== =================================================================
 
-Register port (``csr_clk``, 2.0 ns), west edge
+Register port
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -98,7 +111,7 @@ port             dir   width meaning
 ``csr_rdata``    out   32    read data, valid with ``csr_ack`` (0 for writes)
 ================ ===== ===== ===================================================================
 
-Scan (``shift`` only, 3.0 ns), west edge
+Scan
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -111,7 +124,7 @@ port             dir   width meaning
 Chain 19 is clocked by ``csr_clk`` and every other chain by ``clk``.
 In the RTL the chains are not stitched and ``scan_out`` is tied low.
 
-Clocks and resets, west edge
+Clocks and resets
 
 ================ ===== ===== ===================================================================
 port             dir   width meaning
@@ -225,6 +238,7 @@ Stores and walks
 
 A STORE is hashed like a registration.
 A store to a line that is not watched has no effect beyond STORE_COUNT.
+An op with ``sn_opcode`` 2 or 3 is accepted and dropped, and sets TOP_STICKY.BAD_OPCODE within 8 cycles of its transfer unless ops ahead of it on ``sn_`` are held.
 A store to a watched line increments the line's store sequence (modulo 256) and, if the list is not empty, gives the line a walk.
 
 In revision A the block compares all 64 bits of ``sn_data`` as sent, whatever ``sn_mask``.
