@@ -294,13 +294,13 @@ An ARRIVE on ``sn_`` is an arrival at the barrier whose flag word is ``sn_addr[4
 
 Each of the 512 counters holds a 64-bit entry:
 
-============ ======= =================================================================
-bits         field   meaning
-============ ======= =================================================================
-[63:30]      tag     ``btag`` of the barrier using the counter (34 bits)
-[29:14]      count   arrivals so far, 0 when the counter is idle (16 bits)
-[13:0]       done    completions, wraps, for diagnosis only (14 bits)
-============ ======= =================================================================
+============ ============ ============================================================
+bits         field        meaning
+============ ============ ============================================================
+[63:30]      tag          ``btag`` of the barrier using the counter (34 bits)
+[29:14]      count        arrivals so far, 0 when the counter is idle (16 bits)
+[13:0]       completions  completions, wraps, for diagnosis only (14 bits)
+============ ============ ============================================================
 
 Arrivals are taken in accept order. An arrival finds its counter
 
@@ -310,7 +310,7 @@ Arrivals are taken in accept order. An arrival finds its counter
 
 The arrival is final when the new count is at least its own N, so N = 0 and N = 1 complete at the first arrival.
 Arrivals of one barrier may carry different N, and each is judged by its own.
-A final arrival sets count to 0 (the tag stays), increments done, and produces one flag store:
+A final arrival sets count to 0 (the tag stays), increments completions, and produces one flag store:
 
 .. code-block:: text
 
