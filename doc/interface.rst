@@ -370,9 +370,9 @@ Where requests meet on one address or resource, the outcome is:
    * - arrival for a busy counter of another tag
      - dropped, BARRIER_COLLISION set
    * - two barriers on one line (flags 0x1000 and 0x1008)
-     - separate counters unless their indexes collide; their flag stores are stores to two words of one line
+     - separate counters unless their indexes collide. Their flag stores are stores to two words of one line
    * - register write of a barrier entry and an arrival for it
-     - the write takes effect between two arrivals and is never lost to one; its place among concurrent arrivals is free
+     - the write takes effect between two arrivals and is never lost to one. Its place among concurrent arrivals is free
    * - register read of a barrier entry and arrivals
      - the read sees the entry between two arrivals. BARRIER_LO and BARRIER_HI are separate reads and can see different states
    * - register write of a counter and an event counted in the same cycle

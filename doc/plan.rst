@@ -341,7 +341,7 @@ The loop's equivalence proofs are described in section `Match loop`_.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
 None of these has been run at the time of writing, and no figure in this document comes from a run.
-The review table with the cases that cover each finding is doc/design_review.rst.
+doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each.
 
 RTL freeze has not been declared.
 
