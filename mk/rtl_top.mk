@@ -1,0 +1,28 @@
+# Top RTL: lint and own smoke simulations in Verilator
+
+TOP_BUILD := $(BUILD)/rtl_top
+TOP_COMMON := rtl/common/fwe_pkg.sv $(filter-out rtl/common/fwe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+TOP_UNITS := $(sort $(wildcard rtl/top/*.sv))
+TOP_MACROS := $(sort $(wildcard macros/*.v))
+TOP_SLICE := $(sort $(wildcard rtl/slice/*.sv))
+TOP_VERILATOR := verilator -Wall mk/rtl_top_lint.vlt
+
+HELP_TARGETS += lint-top test-top-macros test-top-smoke
+.PHONY: lint-top test-top-macros test-top-smoke
+
+lint-top:
+	$(TOP_VERILATOR) --lint-only --top-module fwe_top $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE)
+
+test-top-macros:
+	mkdir -p $(TOP_BUILD)/macros
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/macros --top-module top_macros_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) tests/unit/top_macros_tb.sv
+	$(TOP_BUILD)/macros/Vtop_macros_tb | tee $(TOP_BUILD)/macros/run.log
+	grep -q '^PASS top_macros_tb' $(TOP_BUILD)/macros/run.log
+
+test-top-smoke:
+	mkdir -p $(TOP_BUILD)/smoke
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/smoke --top-module top_smoke_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_smoke_tb.sv
+	$(TOP_BUILD)/smoke/Vtop_smoke_tb | tee $(TOP_BUILD)/smoke/run.log
+	grep -q '^PASS top_smoke_tb' $(TOP_BUILD)/smoke/run.log

@@ -1,0 +1,92 @@
+// Register port in csr_clk, holding each request until the core side has answered.
+module fwe_csr_port (
+  input  logic        csr_clk,
+  input  logic        reset,
+
+  // REGISTER PORT
+  input  logic        csr_req,
+  input  logic        csr_write,
+  input  logic [11:0] csr_addr,
+  input  logic [31:0] csr_wdata,
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  // HANDSHAKE WITH THE CORE SIDE
+  output logic        request,
+  output logic        held_write,
+  output logic [9:0]  held_word,
+  output logic [31:0] held_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_ACKNOWLEDGE,
+    WAIT_RELEASE
+  } port_state_t;
+
+  port_state_t state_q;
+  logic        acknowledge_sync;
+
+  // The core side raises its acknowledge only after it has seen the request, and a reset on
+  // either side only ever drops it. So a reset can shorten the release but never fake an answer.
+  fwe_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk   (csr_clk),
+    .clear (reset),
+    .d     (acknowledge),
+    .q     (acknowledge_sync)
+  );
+
+  // HANDSHAKE
+  always_ff @(posedge csr_clk) begin
+    if (reset) begin
+      state_q <= IDLE;
+      request <= 1'b0;
+      csr_ack <= 1'b0;
+    end else begin
+      csr_ack <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (csr_req) begin
+            request <= 1'b1;
+            state_q <= WAIT_ACKNOWLEDGE;
+          end
+        end
+        WAIT_ACKNOWLEDGE: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            state_q <= WAIT_RELEASE;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            csr_ack <= 1'b1;
+            state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // HELD REQUEST AND RESPONSE
+  always_ff @(posedge csr_clk) begin
+    if (reset) begin
+      held_write <= 1'b0;
+      held_word <= '0;
+      held_wdata <= '0;
+      csr_rdata <= '0;
+    end else begin
+      if (state_q == IDLE && csr_req) begin
+        held_write <= csr_write;
+        held_word <= csr_addr[11:2];
+        held_wdata <= csr_wdata;
+      end
+      if (state_q == WAIT_ACKNOWLEDGE && acknowledge_sync)
+        csr_rdata <= response;
+    end
+  end
+
+endmodule
