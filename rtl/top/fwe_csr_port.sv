@@ -29,8 +29,9 @@ module fwe_csr_port (
   port_state_t state_q;
   logic        acknowledge_sync;
 
-  // The core side raises its acknowledge only after it has seen the request, and a reset on
-  // either side only ever drops it. So a reset can shorten the release but never fake an answer.
+  // The core side raises its acknowledge only after it has seen the request, and a reset only
+  // ever drops it. A core-side reset that drops it during the release reaches this side through
+  // a synchronizer as deep as our own reset's, and later, so the reset always wins.
   fwe_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
@@ -50,7 +51,7 @@ module fwe_csr_port (
       csr_ack <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (csr_req) begin
+          if (csr_req && !csr_ack) begin
             request <= 1'b1;
             state_q <= WAIT_ACKNOWLEDGE;
           end
@@ -72,6 +73,8 @@ module fwe_csr_port (
   end
 
   // HELD REQUEST AND RESPONSE
+  // The response is held on the core side until the next request, so it is taken with the
+  // acknowledge and csr_rdata stays 0 after reset until the first one.
   always_ff @(posedge csr_clk) begin
     if (reset) begin
       held_write <= 1'b0;
@@ -79,12 +82,12 @@ module fwe_csr_port (
       held_wdata <= '0;
       csr_rdata <= '0;
     end else begin
-      if (state_q == IDLE && csr_req) begin
+      if (state_q == IDLE && csr_req && !csr_ack) begin
         held_write <= csr_write;
         held_word <= csr_addr[11:2];
         held_wdata <= csr_wdata;
       end
-      if (state_q == WAIT_ACKNOWLEDGE && acknowledge_sync)
+      if (state_q == WAIT_RELEASE && !acknowledge_sync)
         csr_rdata <= response;
     end
   end
