@@ -1,0 +1,65 @@
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set ways [find_macros fakeregfile_128x64 {u_watch_way(\d)[/.]u_macro$}]
+set banks [find_macros fakeram_256x128 {u_waiter_bank(\d)[/.]u_macro$}]
+lassign [master_size fakeregfile_128x64] way_width way_height
+lassign [master_size fakeram_256x128] bank_width bank_height
+set pin_grid 0.048
+
+# WATCH TABLE
+# Ways 0 and 1 face east and ways 2 and 3 face west, so all four face the match loop between the pairs. The second
+# RAM of each pair reaches the loop over the first on M5 and M6, through an escape gap behind the first.
+set x [expr {$core_x0 + $port_strip}]
+set y $core_y0
+foreach index {0 1} {
+    place_fixed [dict get $ways $index] $x $y MY
+    set x [expr {$x + $way_width + $escape_gap}]
+}
+set loop_x0 [expr {$x - $escape_gap}]
+set x [expr {$loop_x0 + $loop_width}]
+set loop_x1 $x
+foreach index {2 3} {
+    place_fixed [dict get $ways $index] $x $y R0
+    set x [expr {$x + $way_width + $escape_gap}]
+}
+
+# WAITER STORE
+# Two facing pairs along the north edge, the last flush with the east edge. The walker sits in the two channels
+# and in the band below the row. The macro's origin goes on a multiple of the M4 pitch, which puts its pins on
+# tracks.
+set y [snap [expr {$core_y1 - $bank_height}] $pin_grid]
+set x [expr {$core_x1 - 4 * $bank_width - 2 * $walker_channel}]
+foreach {index orientation} {0 MY 1 R0 2 MY 3 R0} {
+    place_fixed [dict get $banks $index] $x $y $orientation
+    set x [expr {$x + $bank_width + ($orientation eq "MY" ? $walker_channel : 0)}]
+}
+
+# PINS
+# All signal ports on the west edge, in the southern half, from the south: clock and reset, the wake lane with
+# its credit, the op bus with its credit, status, scan.
+set ports {}
+foreach name {clk rst_n wk_credit wk_valid wk_reason wk_seq wk_waiter op_credit op_valid op_kind op_cond
+              op_offset op_set op_tag op_mask op_waiter op_data st_flags st_clear scan_en scan_in scan_out} {
+    lappend ports {*}[port_bits $name]
+}
+set unplaced [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $ports} continue
+    $bterm getName
+}]
+if {[llength $unplaced]} {
+    error "ports without a place: $unplaced"
+}
+
+set track 0.048
+set first [expr {$core_y0 + 1.0}]
+set last [expr {$die_height / 2 - 1.0}]
+set pitch [snap [expr {($last - $first) / ([llength $ports] - 1)}] $track]
+set y [expr {[snap $first $track] + 0.012}]
+foreach port $ports {
+    place_pin -pin_name $port -layer $pin_layer -location [list 0 $y] -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+}

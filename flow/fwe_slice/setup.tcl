@@ -1,0 +1,43 @@
+# FLOORPLAN
+set die_width 136.08
+set die_height 136.08
+set core_margin 1.08
+set macro_halo 2.0
+set port_strip 18.0
+set loop_width 24.0
+set escape_gap 5.0
+set walker_channel 20.0
+set pin_layer M4
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# POWER GRID
+set strap_pitch 5.4
+
+# SCAN
+set scan_chains {clk {0 1 2 3}}
+set scan_strip 4.0
+
+# PLACEMENT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set place_density 0.62
+set place_seed 1
+set setup_margin 0.0
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set low_layer_adjustment 0.5
+set high_layer_adjustment 0.25
+set route_iterations 64
+
+# CLOCK TREE
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_max_skew 40
+set hold_margin 0.0

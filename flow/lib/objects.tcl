@@ -1,0 +1,125 @@
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+    set die [[ord::get_db_block] getDieArea]
+    return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# Macro instances of one master whose names match a pattern with one index group, as {index instance}.
+proc find_macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {[regexp $pattern [$inst getName] -> index]} {
+            dict set found $index $inst
+        }
+    }
+    if {![dict size $found]} {
+        error "no $master instance matches $pattern"
+    }
+    return [lsort -integer -stride 2 -index 0 $found]
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "no master $master_name"
+    }
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# Rounds down to a multiple of step.
+proc snap {value step} {
+    return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc place_fixed {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# Expands a bus to its bits in ascending order; a scalar port stays as it is.
+proc port_bits {name} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {$port eq $name} {
+            return [list $port]
+        }
+        if {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" $port -> bit]} {
+            lappend bits [list $bit $port]
+        }
+    }
+    if {![llength $bits]} {
+        error "no port $name"
+    }
+    return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
+}
+
+# CHECKS
+proc check_constraints_matched {} {
+    if {[llength $::sdc_faults]} {
+        error "constraints that match nothing:\n[join $::sdc_faults \n]"
+    }
+}
+
+proc check_timing_setup {report} {
+    tee -variable log {check_setup -verbose}
+    set out [open $report w]
+    puts $out $log
+    close $out
+    set faults [lsearch -all -inline -regexp [split $log \n] {^Warning: There (is|are) }]
+    if {[llength $faults]} {
+        error "timing setup: [join $faults { }] (see $report)"
+    }
+}
+
+proc check_macros {orientations} {
+    set macros {}
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
+            error "macro $name lies outside the core"
+        }
+        if {[$inst getOrient] ni $orientations} {
+            error "macro $name is placed [$inst getOrient], not one of $orientations"
+        }
+        foreach other $macros {
+            lassign $other other_name ox0 oy0 ox1 oy1
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                error "macros $name and $other_name overlap"
+            }
+        }
+        lappend macros [list $name $x0 $y0 $x1 $y1]
+    }
+    puts "macros: [llength $macros] placed legally"
+}
+
+proc check_supply_pins {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
+    }
+}

@@ -1,0 +1,73 @@
+# LAYOUT
+FLOW_DIR := $(BUILD)/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
+FLOW_LEVELS := fwe_slice fwe_top
+
+FLOW_NETLIST_fwe_slice ?= $(BUILD)/synth/fwe_slice/synth.v
+FLOW_NETLIST_fwe_top ?= $(BUILD)/synth/fwe_top/synth.v
+FLOW_SDC_fwe_slice ?= constraints/fwe_slice_func.sdc
+FLOW_SDC_fwe_top ?= constraints/fwe_top_func.sdc
+
+# The top places the slice from its abstract, written from this stage of the slice.
+FLOW_ABSTRACT_STAGE ?= 3_place
+FLOW_VIEWS_fwe_top = $(FLOW_DIR)/fwe_slice/fwe_slice.lef $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib \
+	$(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib
+
+flow_common = flow/lib/setup.tcl flow/lib/objects.tcl flow/$(1)/setup.tcl
+flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl
+flow_inputs_2_pdn = $(FLOW_DIR)/$(1)/1_floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl
+flow_inputs_3_place = $(FLOW_DIR)/$(1)/2_pdn.odb flow/lib/place.tcl flow/$(1)/place.tcl flow/scan_stitch.tcl
+flow_inputs_4_cts = $(FLOW_DIR)/$(1)/3_place.odb flow/lib/clock.tcl flow/$(1)/clock.tcl
+flow_inputs_5_1_groute = $(FLOW_DIR)/$(1)/4_cts.odb flow/lib/groute.tcl flow/$(1)/route.tcl
+flow_inputs_5_2_route = $(FLOW_DIR)/$(1)/5_1_groute.odb flow/lib/route.tcl flow/$(1)/route.tcl
+flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
+
+flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
+
+# A stage runs again only when the content of its inputs changes: the stamp is rewritten only then.
+define flow_stage_rules
+.PRECIOUS: $(FLOW_DIR)/$(1)/$(2).inputs $(FLOW_DIR)/$(1)/$(2).odb
+$(FLOW_DIR)/$(1)/$(2).inputs: flow-content-check $(filter %.odb %.lef %.lib %.v,$(call flow_inputs,$(1),$(2)))
+	@mkdir -p $$(@D)
+	@{ sha256sum $(call flow_inputs,$(1),$(2)); echo "$(PNR_VERSION)"; } > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+
+$(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).inputs
+	$(flow_env) $$(call pnr_stage,flow/lib/$(3).tcl,$(FLOW_DIR)/$(1)/$(2).log)
+	@grep -h '^FIGURES' $(FLOW_DIR)/$(1)/$(2).log || true
+
+.PHONY: flow-$(1)-$(3)
+flow-$(1)-$(3): $(FLOW_DIR)/$(1)/$(2).odb
+HELP_TARGETS += flow-$(1)-$(3)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan:floorplan 2_pdn:pdn 3_place:place 4_cts:clock \
+	5_1_groute:groute 5_2_route:route,\
+	$(eval $(call flow_stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
+
+.PHONY: flow-content-check
+flow-content-check:
+
+# SLICE VIEWS
+# One session a corner, with the port drivers left out of the SDC, so that each view has its own corner's delays
+# and the top does not count the drivers twice.
+$(FLOW_DIR)/fwe_slice/fwe_slice.lef: $(FLOW_DIR)/fwe_slice/$(FLOW_ABSTRACT_STAGE).odb flow/lib/views.tcl
+	$(call flow_env,fwe_slice) FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNERS=slow SDC_NO_PORT_DRIVERS=1 \
+		$(call pnr_stage,flow/lib/views.tcl,$(FLOW_DIR)/fwe_slice/views_slow.log)
+	$(call flow_env,fwe_slice) FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNERS=typical SDC_NO_PORT_DRIVERS=1 \
+		$(call pnr_stage,flow/lib/views.tcl,$(FLOW_DIR)/fwe_slice/views_typical.log)
+	$(call flow_env,fwe_slice) FLOW_STAGE=$(FLOW_ABSTRACT_STAGE) FLOW_CORNERS=fast SDC_NO_PORT_DRIVERS=1 \
+		$(call pnr_stage,flow/lib/views.tcl,$(FLOW_DIR)/fwe_slice/views_fast.log)
+
+$(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib $(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib: $(FLOW_DIR)/fwe_slice/fwe_slice.lef
+
+.PHONY: flow-fwe_slice-views
+flow-fwe_slice-views: $(FLOW_DIR)/fwe_slice/fwe_slice.lef
+HELP_TARGETS += flow-fwe_slice-views
+
+# CI PORTION
+.PHONY: flow-ci
+flow-ci: flow-fwe_slice-place
+HELP_TARGETS += flow-ci
