@@ -26,3 +26,13 @@ test-top-smoke:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_smoke_tb.sv
 	$(TOP_BUILD)/smoke/Vtop_smoke_tb | tee $(TOP_BUILD)/smoke/run.log
 	grep -q '^PASS top_smoke_tb' $(TOP_BUILD)/smoke/run.log
+
+HELP_TARGETS += test-top-order
+.PHONY: test-top-order
+
+test-top-order:
+	mkdir -p $(TOP_BUILD)/order
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/order --top-module top_order_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_order_tb.sv
+	$(TOP_BUILD)/order/Vtop_order_tb | tee $(TOP_BUILD)/order/run.log
+	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run.log
