@@ -3,6 +3,7 @@ FLOW_DIR := $(BUILD)/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 FLOW_LEVELS := fwe_slice fwe_top
+FLOW_CHECKS ?= stop
 
 FLOW_NETLIST_fwe_slice ?= $(BUILD)/synth/fwe_slice/synth.v
 FLOW_NETLIST_fwe_top ?= $(BUILD)/synth/fwe_top/synth.v
@@ -24,14 +25,14 @@ flow_inputs_5_2_route = $(FLOW_DIR)/$(1)/5_1_groute.odb flow/lib/route.tcl flow/
 flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
 
 flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
 
 # A stage runs again only when the content of its inputs changes: the stamp is rewritten only then.
 define flow_stage_rules
 .PRECIOUS: $(FLOW_DIR)/$(1)/$(2).inputs $(FLOW_DIR)/$(1)/$(2).odb
 $(FLOW_DIR)/$(1)/$(2).inputs: flow-content-check $(filter %.odb %.lef %.lib %.v,$(call flow_inputs,$(1),$(2)))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call flow_inputs,$(1),$(2)); echo "$(PNR_VERSION)"; } > $$@.next
+	@{ sha256sum $(call flow_inputs,$(1),$(2)); echo "$(PNR_VERSION) checks $(FLOW_CHECKS)"; } > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 
 $(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).inputs
@@ -67,7 +68,25 @@ $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib $(FLOW_DIR)/fwe_slice/fwe_slice_fast.li
 flow-fwe_slice-views: $(FLOW_DIR)/fwe_slice/fwe_slice.lef
 HELP_TARGETS += flow-fwe_slice-views
 
+
+# FLOORPLAN AND SCAN CHECK
+flow_check = python3 scripts/check_floorplan.py --level $(1) --def $(2) --stage $(3) --platform $(FLOW_PLATFORM) \
+	$(if $(filter fwe_top,$(1)),--lef $(FLOW_DIR)/fwe_slice/fwe_slice.lef)
+
+.PHONY: $(addprefix flow-check-,$(FLOW_LEVELS)) flow-check-fwe_slice-bad
+$(addprefix flow-check-,$(FLOW_LEVELS)): flow-check-%: $(FLOW_DIR)/%/3_place.odb
+	$(call flow_check,$*,$(FLOW_DIR)/$*/3_place.def,placed)
+
+# The check must fail on a copy of the placed slice with one watch way turned away from the loop.
+flow-check-fwe_slice-bad: $(FLOW_DIR)/fwe_slice/3_place.odb
+	sed -E 's/^( *- u_watch_way0[./]u_macro fakeregfile_128x64 .*\)) FN ;/\1 N ;/' $(FLOW_DIR)/fwe_slice/3_place.def \
+		> $(FLOW_DIR)/fwe_slice/3_place_bad.def
+	! cmp -s $(FLOW_DIR)/fwe_slice/3_place.def $(FLOW_DIR)/fwe_slice/3_place_bad.def
+	! $(call flow_check,fwe_slice,$(FLOW_DIR)/fwe_slice/3_place_bad.def,placed)
+
+HELP_TARGETS += $(addprefix flow-check-,$(FLOW_LEVELS)) flow-check-fwe_slice-bad
+
 # CI PORTION
 .PHONY: flow-ci
-flow-ci: flow-fwe_slice-place
+flow-ci: flow-check-fwe_slice
 HELP_TARGETS += flow-ci

@@ -3,6 +3,7 @@ set die_width 136.08
 set die_height 136.08
 set core_margin 1.08
 set macro_halo 2.0
+set macro_orientations {fakeregfile_128x64 {R0 MY} fakeram_256x128 {R0 MY}}
 set port_strip 18.0
 set loop_width 24.0
 set escape_gap 5.0

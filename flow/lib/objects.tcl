@@ -64,9 +64,18 @@ proc port_bits {name} {
 }
 
 # CHECKS
+# A failed check stops the stage. FLOW_CHECKS=warn lets a trial run go on, with each failure printed.
+proc check_failed {message} {
+    if {[info exists ::env(FLOW_CHECKS)] && $::env(FLOW_CHECKS) eq "warn"} {
+        puts "CHECK FAILED: $message"
+    } else {
+        error $message
+    }
+}
+
 proc check_constraints_matched {} {
     if {[llength $::sdc_faults]} {
-        error "constraints that match nothing:\n[join $::sdc_faults \n]"
+        check_failed "constraints that match nothing:\n[join $::sdc_faults \n]"
     }
 }
 
@@ -77,11 +86,12 @@ proc check_timing_setup {report} {
     close $out
     set faults [lsearch -all -inline -regexp [split $log \n] {^Warning: There (is|are) }]
     if {[llength $faults]} {
-        error "timing setup: [join $faults { }] (see $report)"
+        check_failed "timing setup: [join $faults { }] (see $report)"
     }
 }
 
 proc check_macros {orientations} {
+    # orientations: master name to the orientations allowed for it
     set macros {}
     lassign [core_box] core_x0 core_y0 core_x1 core_y1
     foreach inst [[ord::get_db_block] getInsts] {
@@ -90,18 +100,19 @@ proc check_macros {orientations} {
         set box [$inst getBBox]
         lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-            error "macro $name is not fixed ([$inst getPlacementStatus])"
+            check_failed "macro $name is not fixed ([$inst getPlacementStatus])"
         }
         if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
-            error "macro $name lies outside the core"
+            check_failed "macro $name lies outside the core"
         }
-        if {[$inst getOrient] ni $orientations} {
-            error "macro $name is placed [$inst getOrient], not one of $orientations"
+        set master [[$inst getMaster] getName]
+        if {![dict exists $orientations $master] || [$inst getOrient] ni [dict get $orientations $master]} {
+            check_failed "macro $name is placed [$inst getOrient], which is not allowed for $master"
         }
         foreach other $macros {
             lassign $other other_name ox0 oy0 ox1 oy1
             if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
-                error "macros $name and $other_name overlap"
+                check_failed "macros $name and $other_name overlap"
             }
         }
         lappend macros [list $name $x0 $y0 $x1 $y1]
@@ -120,6 +131,6 @@ proc check_supply_pins {} {
         }
     }
     if {[llength $open]} {
-        error "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
+        check_failed "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
     }
 }

@@ -30,10 +30,12 @@ check_placement -verbose
 # does not reach every cell.
 check_timing_setup $build/reports/3_place.check_setup.rpt
 check_constraints_matched
-check_macros {R0 MY}
+check_macros $macro_orientations
 check_supply_pins
 foreach net {VDD VSS} {
-    check_power_grid -net $net
+    if {[catch {check_power_grid -net $net} message]} {
+        check_failed $message
+    }
 }
 
 estimate_parasitics -placement

@@ -1,0 +1,51 @@
+# FLOORPLAN
+set aspect_ratio 1.5
+set core_margin 1.08
+set slice_channel 12.0
+set slice_margin 2.0
+set slice_halo 1.0
+set macro_halo 2.0
+set macro_orientations {fakeregfile_128x64 {R0 MY} fakeram_256x64 {R0 MY} fwe_slice {R0 MX}}
+set merger_width 30.0
+set queue_gap 8.0
+set barrier_channel 20.0
+set barrier_rise 12.0
+set bus_pin_layer M5
+set side_pin_layer M4
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_min_width 14.0
+
+# POWER GRID
+set strap_pitch 5.4
+set m5_strap_offset 1.5
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m7_strap_pitch 10.8
+
+# SCAN
+set scan_chains {clk {16 17 18} csr_clk {19}}
+set scan_strip 4.0
+
+# PLACEMENT
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set place_density 0.62
+set place_seed 1
+set setup_margin 0.0
+
+# CLOCK TREE
+set clock_estimate_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_max_skew 40
+set hold_margin 0.0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set low_layer_adjustment 0.5
+set high_layer_adjustment 0.25
+set route_iterations 64
