@@ -36,3 +36,13 @@ test-top-order:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_order_tb.sv
 	$(TOP_BUILD)/order/Vtop_order_tb | tee $(TOP_BUILD)/order/run.log
 	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run.log
+
+HELP_TARGETS += test-top-wake
+.PHONY: test-top-wake
+
+test-top-wake:
+	mkdir -p $(TOP_BUILD)/wake
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/wake --top-module top_wake_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) tests/unit/top_wake_tb.sv
+	$(TOP_BUILD)/wake/Vtop_wake_tb | tee $(TOP_BUILD)/wake/run.log
+	grep -q '^PASS top_wake_tb' $(TOP_BUILD)/wake/run.log

@@ -205,17 +205,16 @@ module fwe_barrier
   );
 
   // ENTRY ACCESS
-  // The register block takes a bank cycle that no arrival needs. After three lost cycles it
-  // holds arrivals until it has had one.
+  // The register block takes a bank cycle while no arrival waits. After three cycles of waiting it
+  // holds the arrivals, and the bank is free once the update stage has written back.
   logic [1:0] entry_wait_q;
-  logic       entry_bank_free;
   logic       entry_go;
   logic       entry_read_bank_q;
 
-  assign entry_bank_free = ~(update_valid_q & (update_q.counter[0] == entry_index[0]))
-                         & ~(queue_pop & ~same_counter & (head_counter[0] == entry_index[0]));
-  assign entry_go = entry_request & ~entry_done & init_done & entry_bank_free;
   assign entry_hold = entry_request & (entry_wait_q == 2'd3);
+  assign entry_go = entry_request & ~entry_done & init_done
+                  & ~(update_valid_q & (update_q.counter[0] == entry_index[0]))
+                  & ((queue_count_q == 3'd0) | entry_hold);
 
   always_ff @(posedge clk) begin
     if (reset) begin

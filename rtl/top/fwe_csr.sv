@@ -198,18 +198,31 @@ module fwe_csr (
     .gated_clk   (counter_clk)
   );
 
+  // Each counter is two 16-bit halves. The carry into the upper half is decoded from the lower
+  // half's value, not taken from its adder, so the two increments run side by side.
+  logic [1:0]  counter_increment [5];
+  logic [4:0]  counter_carry;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      counter_increment[c] = (c == 3) ? {wake_q[1] & wake_q[0], wake_q[1] ^ wake_q[0]} : {1'b0, counter_step[c]};
+      counter_carry[c] = (counter_q[c][15:0] == 16'hFFFF && counter_increment[c] != 2'd0)
+                       | (counter_q[c][15:0] == 16'hFFFE && counter_increment[c] == 2'd2);
+    end
+  end
+
   always_ff @(posedge counter_clk) begin
     if (reset) begin
       for (int c = 0; c < 5; c++)
         counter_q[c] <= '0;
     end else begin
       for (int c = 0; c < 5; c++) begin
-        if (counter_load[c])
+        if (counter_load[c]) begin
           counter_q[c] <= held_wdata;
-        else if (c == 3)
-          counter_q[c] <= counter_q[c] + {30'd0, wake_q[1] & wake_q[0], wake_q[1] ^ wake_q[0]};
-        else if (counter_step[c])
-          counter_q[c] <= counter_q[c] + 32'd1;
+        end else begin
+          counter_q[c][15:0] <= counter_q[c][15:0] + {14'd0, counter_increment[c]};
+          counter_q[c][31:16] <= counter_q[c][31:16] + {15'd0, counter_carry[c]};
+        end
       end
     end
   end

@@ -74,6 +74,17 @@ module fwe_distribute
       credit_ok[s] = credit_q[s] != 5'd0;
   end
 
+  // CANDIDATES
+  logic [3:0] flag_candidate;
+  logic [3:0] wr_candidate;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      flag_candidate[s] = flag_valid & flag_released & (flag_slice == 2'(s));
+      wr_candidate[s] = wr_head_valid & ~wr_blocked & (wr_slice == 2'(s));
+    end
+  end
+
   // ARBITRATION
   // A released flag store goes first, because a stream of stores to its slice could hold it for ever.
   logic [3:0] flag_issue;
@@ -83,8 +94,8 @@ module fwe_distribute
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      flag_issue[s] = flag_valid & flag_released & (flag_slice == 2'(s)) & credit_ok[s];
-      wr_issue[s] = wr_head_valid & ~wr_blocked & (wr_slice == 2'(s)) & credit_ok[s] & ~flag_issue[s];
+      flag_issue[s] = flag_candidate[s] & credit_ok[s];
+      wr_issue[s] = wr_candidate[s] & credit_ok[s] & ~flag_issue[s];
       sn_issue[s] = sn_store & ~sn_blocked & (sn_slice == 2'(s)) & credit_ok[s] & ~flag_issue[s];
     end
   end
@@ -96,13 +107,25 @@ module fwe_distribute
   assign arrival_valid = sn_arrive & arrival_ready;
   assign sn_pop = (|sn_issue) | arrival_valid | sn_reserved;
 
+  // CREDIT COUNTERS
+  // Both sums are formed ahead of the issue decision, which only selects one.
+  logic [4:0] credit_plus [4];
+  logic [4:0] credit_minus [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      credit_plus[s] = credit_q[s] + {4'd0, op_credit[s]};
+      credit_minus[s] = credit_plus[s] - 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 4; s++)
         credit_q[s] <= '0;
     end else begin
       for (int s = 0; s < 4; s++)
-        credit_q[s] <= credit_q[s] + {4'd0, op_credit[s]} - {4'd0, issue[s]};
+        credit_q[s] <= issue[s] ? credit_minus[s] : credit_plus[s];
     end
   end
 
@@ -116,6 +139,8 @@ module fwe_distribute
   assign arrival_older = (wr_pop && sn_head_older != 2'd0) ? sn_head_older - 2'd1 : sn_head_older;
 
   // OP REGISTERS
+  // The op fields load every cycle from the candidate that would win, chosen without the credit
+  // check, and only op_valid waits for the issue decision. The slice reads the fields with op_valid.
   always_ff @(posedge clk) begin
     if (reset)
       op_valid <= '0;
@@ -125,7 +150,7 @@ module fwe_distribute
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      if (flag_issue[s]) begin
+      if (flag_candidate[s]) begin
         op[s].kind <= OP_STORE;
         op[s].set <= flag.line[6:0];
         op[s].tag <= flag.addr[45:15];
@@ -134,7 +159,7 @@ module fwe_distribute
         op[s].mask <= 8'hFF;
         op[s].cond <= 2'd0;
         op[s].waiter <= 16'd0;
-      end else if (wr_issue[s]) begin
+      end else if (wr_candidate[s]) begin
         op[s].kind <= OP_WAIT;
         op[s].set <= wr_head.line[6:0];
         op[s].tag <= wr_head.tag;
@@ -143,7 +168,7 @@ module fwe_distribute
         op[s].mask <= 8'h00;
         op[s].cond <= wr_head.cond;
         op[s].waiter <= wr_head.waiter;
-      end else if (sn_issue[s]) begin
+      end else begin
         op[s].kind <= OP_STORE;
         op[s].set <= sn_head.line[6:0];
         op[s].tag <= sn_head.addr[45:15];

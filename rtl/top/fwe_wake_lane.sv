@@ -51,20 +51,23 @@ module fwe_wake_lane
   logic [7:0] stored_q;
   logic       inflight_q;
 
-  // OUTPUT FIFO STATE
-  logic [4:0]  fifo_valid_q;   // thermometer, bit 0 is the port register
-  wake_t [4:0] fifo_wake_q;
-  logic [4:0]  fifo_slice_q;
+  // OUTPUT BUFFER STATE
+  wake_t [3:0] buffer_wake_q;
+  logic [3:0]  buffer_slice_q;
+  logic [1:0]  buffer_write_q;
+  logic [1:0]  buffer_read_q;
+  logic [2:0]  buffer_count_q;
 
   // QUEUE DECISIONS
-  // Space is counted without the pop of this cycle, so the lane ready never reaches the queue.
+  // Space in the output buffer is counted without the wake the port may take in this cycle,
+  // so the lane ready reaches only the port register.
   logic bypass;
   logic queue_write;
   logic queue_read;
 
-  assign bypass = row_valid & (stored_q == 8'd0) & ~inflight_q & ~fifo_valid_q[3];
+  assign bypass = row_valid & (stored_q == 8'd0) & ~inflight_q & (buffer_count_q <= 3'd2);
   assign queue_write = row_valid & ~bypass;
-  assign queue_read = (stored_q != 8'd0) & (inflight_q ? ~fifo_valid_q[1] : ~fifo_valid_q[3]);
+  assign queue_read = (stored_q != 8'd0) & (inflight_q ? (buffer_count_q == 3'd0) : (buffer_count_q <= 3'd2));
 
   assign queue_write_enable = queue_write;
   assign queue_write_addr = write_q;
@@ -112,72 +115,84 @@ module fwe_wake_lane
   assign first_slice = ~push_valid[0];
   assign first_wake = push_valid[0] ? push_wake[0] : push_wake[1];
 
-  // OUTPUT FIFO
-  logic       pop;
-  logic [5:0] valid_ext;
-  logic [4:0] stay;
-  logic [4:0] first_free;
-  logic [4:0] second_free;
+  // OUTPUT BUFFER
+  // Pushed wakes are always written to the buffer. With the buffer empty the port register takes
+  // the first of them in the same edge, which then counts as read from the buffer.
+  logic  pop;
+  logic  head_load;
+  logic  take;
+  wake_t buffer_head;
+  logic  buffer_head_slice;
 
-  assign pop = fifo_valid_q[0] & out_ready;
-  assign valid_ext = {1'b0, fifo_valid_q};
+  assign pop = out_valid & out_ready;
+  assign head_load = pop | ~out_valid;
+  assign take = head_load & ((buffer_count_q != 3'd0) | push_any);
+  assign buffer_head = (buffer_count_q != 3'd0) ? buffer_wake_q[buffer_read_q] : first_wake;
+  assign buffer_head_slice = (buffer_count_q != 3'd0) ? buffer_slice_q[buffer_read_q] : first_slice;
 
-  always_comb begin
-    for (int i = 0; i < 5; i++)
-      stay[i] = pop ? valid_ext[i+1] : valid_ext[i];
-    for (int i = 0; i < 5; i++) begin
-      first_free[i] = ~stay[i] & ((i == 0) ? 1'b1 : stay[i-1]);
-      second_free[i] = (i == 0) ? 1'b0 : (~stay[i-1] & ((i == 1) ? 1'b1 : stay[(i < 2) ? 0 : i-2]));
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_write_q <= '0;
+      buffer_read_q <= '0;
+      buffer_count_q <= '0;
+    end else begin
+      buffer_write_q <= buffer_write_q + {1'b0, push_any} + {1'b0, push_two};
+      buffer_read_q <= buffer_read_q + {1'b0, take};
+      buffer_count_q <= buffer_count_q + {2'd0, push_any} + {2'd0, push_two} - {2'd0, take};
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (push_any) begin
+      buffer_wake_q[buffer_write_q] <= first_wake;
+      buffer_slice_q[buffer_write_q] <= first_slice;
+    end
+    if (push_two) begin
+      buffer_wake_q[buffer_write_q + 2'd1] <= push_wake[1];
+      buffer_slice_q[buffer_write_q + 2'd1] <= 1'b1;
+    end
+  end
+
+  // LANE PORT REGISTER
+  logic head_slice_q;
 
   always_ff @(posedge clk) begin
     if (reset)
-      fifo_valid_q <= '0;
+      out_valid <= 1'b0;
     else
-      fifo_valid_q <= stay | (first_free & {5{push_any}}) | (second_free & {5{push_two}});
+      out_valid <= take | (out_valid & ~out_ready);
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      if (stay[i] && pop) begin
-        fifo_wake_q[i] <= fifo_wake_q[(i < 4) ? i+1 : 4];
-        fifo_slice_q[i] <= fifo_slice_q[(i < 4) ? i+1 : 4];
-      end else if (first_free[i] && push_any) begin
-        fifo_wake_q[i] <= first_wake;
-        fifo_slice_q[i] <= first_slice;
-      end else if (second_free[i] && push_two) begin
-        fifo_wake_q[i] <= push_wake[1];
-        fifo_slice_q[i] <= 1'b1;
-      end
+    if (head_load) begin
+      out_wake <= buffer_head;
+      head_slice_q <= buffer_head_slice;
     end
   end
 
-  assign out_valid = fifo_valid_q[0];
-  assign out_wake = fifo_wake_q[0];
   assign wake_sent = pop;
 
   // WAKE CREDITS
   // Each slice is granted its credits one pulse per cycle, then gets one back per wake sent.
   logic [6:0] pending_q [2];
-  logic [1:0] returned;
+  logic [1:0] returned_q;
   logic [1:0] pulse;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      returned[s] = pop & (fifo_slice_q[0] == 1'(s));
+    for (int s = 0; s < 2; s++)
       pulse[s] = grant_enable & (pending_q[s] != 7'd0);
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int s = 0; s < 2; s++)
         pending_q[s] <= 7'(WAKE_CREDITS);
+      returned_q <= '0;
       wake_credit <= '0;
     end else begin
+      returned_q <= {pop & head_slice_q, pop & ~head_slice_q};
       for (int s = 0; s < 2; s++)
-        pending_q[s] <= pending_q[s] + {6'd0, returned[s]} - {6'd0, pulse[s]};
+        pending_q[s] <= pending_q[s] + {6'd0, returned_q[s]} - {6'd0, pulse[s]};
       wake_credit <= pulse;
     end
   end
