@@ -1,0 +1,373 @@
+// Smoke test of one slice: drained stores against a list model, then back-to-back traffic against the wake rules.
+module slice_smoke_tb;
+  import fwe_pkg::*;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        op_valid = 1'b0;
+  logic [1:0]  op_kind = '0;
+  logic [6:0]  op_set = '0;
+  logic [30:0] op_tag = '0;
+  logic [2:0]  op_offset = '0;
+  logic [63:0] op_data = '0;
+  logic [1:0]  op_cond = '0;
+  logic [15:0] op_waiter = '0;
+  logic        op_credit;
+  logic        wk_valid;
+  logic [15:0] wk_waiter;
+  logic [1:0]  wk_reason;
+  logic [7:0]  wk_seq;
+  logic        wk_credit = 1'b0;
+  logic [7:0]  st_flags;
+  logic [7:0]  st_clear = '0;
+  logic [3:0]  scan_out;
+
+  always #1 clk = ~clk;
+
+  fwe_slice dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .op_valid  (op_valid),
+    .op_kind   (op_kind),
+    .op_set    (op_set),
+    .op_tag    (op_tag),
+    .op_offset (op_offset),
+    .op_data   (op_data),
+    .op_mask   (8'hFF),
+    .op_cond   (op_cond),
+    .op_waiter (op_waiter),
+    .op_credit (op_credit),
+    .wk_valid  (wk_valid),
+    .wk_waiter (wk_waiter),
+    .wk_reason (wk_reason),
+    .wk_seq    (wk_seq),
+    .wk_credit (wk_credit),
+    .st_flags  (st_flags),
+    .st_clear  (st_clear),
+    .scan_en   (1'b0),
+    .scan_in   (4'd0),
+    .scan_out  (scan_out)
+  );
+
+  // MODEL STATE
+  typedef struct {
+    int          line;
+    logic [2:0]  offset;
+    logic [1:0]  cond;
+    logic [63:0] value;
+    int          order;
+    bit          woken;
+    bit          refused;
+  } waiter_t;
+
+  typedef struct {
+    logic [63:0] value;
+    int          order;
+    int          line;
+    logic [2:0]  offset;
+  } store_t;
+
+  waiter_t     waiters [int];
+  store_t      stores [$];
+  int          line_seq [int];
+  int          op_order = 0;
+  int          errors = 0;
+  int          credits = 0;
+  int          wake_count = 0;
+  int          woken_count = 0;
+  int          refused_count = 0;
+  int          returned_credits = 0;
+  int          expected [$];
+  bit          check_order = 1'b0;
+  bit          random_credits = 1'b0;
+
+  function automatic int line_key(input logic [6:0] set, input logic [30:0] tag);
+    return int'(set) * 16 + int'(tag[3:0]);
+  endfunction
+
+  // OP CREDITS
+  always @(posedge clk)
+    if (op_credit)
+      credits = credits + 1;
+
+  // WAKES
+  always @(posedge clk) begin
+    if (wk_valid) begin
+      wake_count = wake_count + 1;
+      if (!waiters.exists(int'(wk_waiter))) begin
+        $display("ERROR wake for unknown waiter %0d", wk_waiter);
+        errors++;
+      end else if (wk_reason == REASON_WOKEN) begin
+        waiter_t w;
+        bit      seen;
+        w = waiters[int'(wk_waiter)];
+        if (w.woken || w.refused) begin
+          $display("ERROR waiter %0d woken twice or after a refusal", wk_waiter);
+          errors++;
+        end
+        seen = 1'b0;
+        foreach (stores[i])
+          if (stores[i].line == w.line && stores[i].offset == w.offset && stores[i].order > w.order &&
+              condition_holds(w.cond, stores[i].value, w.value))
+            seen = 1'b1;
+        if (!seen) begin
+          $display("ERROR waiter %0d woken with no store after it that meets its condition", wk_waiter);
+          errors++;
+        end
+        if (check_order) begin
+          if (expected.size() == 0 || expected[0] != int'(wk_waiter)) begin
+            $display("ERROR waiter %0d woken out of order (expected %0d)", wk_waiter,
+                     expected.size() == 0 ? -1 : expected[0]);
+            errors++;
+          end else
+            void'(expected.pop_front());
+          if (int'(wk_seq) != line_seq[w.line] % 256) begin
+            $display("ERROR waiter %0d woken with seq %0d, line seq %0d", wk_waiter, wk_seq, line_seq[w.line]);
+            errors++;
+          end
+        end
+        w.woken = 1'b1;
+        waiters[int'(wk_waiter)] = w;
+        woken_count++;
+      end else begin
+        waiter_t w;
+        w = waiters[int'(wk_waiter)];
+        if (w.woken || w.refused) begin
+          $display("ERROR waiter %0d refused after a wake", wk_waiter);
+          errors++;
+        end
+        w.refused = 1'b1;
+        waiters[int'(wk_waiter)] = w;
+        refused_count++;
+      end
+    end
+  end
+
+  // WAKE CREDIT RETURN
+  int pending_returns = 0;
+
+  always @(posedge clk)
+    if (wk_valid)
+      pending_returns = pending_returns + 1;
+
+  always @(negedge clk) begin
+    wk_credit <= 1'b0;
+    if (returned_credits < 64) begin
+      wk_credit <= 1'b1;
+      returned_credits++;
+    end else if (pending_returns > 0 && (!random_credits || $urandom_range(3) == 0)) begin
+      wk_credit <= 1'b1;
+      pending_returns--;
+    end
+  end
+
+  // OP DRIVER
+  task automatic send(input logic [1:0] kind, input logic [6:0] set, input logic [30:0] tag, input logic [2:0] offset,
+                      input logic [63:0] data, input logic [1:0] cond, input logic [15:0] waiter);
+    while (credits == 0)
+      @(negedge clk);
+    credits = credits - 1;
+    op_valid <= 1'b1;
+    op_kind <= kind;
+    op_set <= set;
+    op_tag <= tag;
+    op_offset <= offset;
+    op_data <= data;
+    op_cond <= cond;
+    op_waiter <= waiter;
+    @(negedge clk);
+    op_valid <= 1'b0;
+    op_order++;
+  endtask
+
+  int next_waiter = 1;
+
+  task automatic register(input logic [6:0] set, input logic [30:0] tag, input logic [2:0] offset,
+                          input logic [1:0] cond, input logic [63:0] value);
+    waiter_t w;
+    w.line = line_key(set, tag);
+    w.offset = offset;
+    w.cond = cond;
+    w.value = value;
+    w.order = op_order;
+    w.woken = 1'b0;
+    w.refused = 1'b0;
+    if (!waiters_on_line(w.line))
+      line_seq[w.line] = 0;
+    waiters[next_waiter] = w;
+    send(OP_WAIT, set, tag, offset, value, cond, 16'(next_waiter));
+    next_waiter++;
+  endtask
+
+  task automatic store(input logic [6:0] set, input logic [30:0] tag, input logic [2:0] offset,
+                       input logic [63:0] data);
+    store_t s;
+    int     line;
+    line = line_key(set, tag);
+    s.value = data;
+    s.order = op_order;
+    s.line = line;
+    s.offset = offset;
+    stores.push_back(s);
+    if (waiters_on_line(line))
+      line_seq[line] = line_seq[line] + 1;
+    send(OP_STORE, set, tag, offset, data, 2'd0, 16'd0);
+  endtask
+
+  function automatic bit waiters_on_line(input int line);
+    foreach (waiters[id])
+      if (waiters[id].line == line && !waiters[id].woken && !waiters[id].refused)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic drain();
+    repeat (120)
+      @(negedge clk);
+  endtask
+
+  // DRAINED STORE WITH EXPECTED WAKES
+  task automatic checked_store(input logic [6:0] set, input logic [30:0] tag, input logic [2:0] offset,
+                               input logic [63:0] data);
+    int line;
+    int ids [$];
+    line = line_key(set, tag);
+    foreach (waiters[id])
+      if (waiters[id].line == line && waiters[id].offset == offset && !waiters[id].woken &&
+          !waiters[id].refused && condition_holds(waiters[id].cond, data, waiters[id].value))
+        ids.push_back(id);
+    ids.sort with (waiters[item].order);
+    foreach (ids[i])
+      expected.push_back(ids[i]);
+    store(set, tag, offset, data);
+    drain();
+    if (expected.size() != 0) begin
+      $display("ERROR %0d expected wakes missing after store to line %0d", expected.size(), line);
+      errors++;
+      expected.delete();
+    end
+  endtask
+
+  // FINAL ACCOUNTING
+  task automatic check_records();
+    int pending;
+    int lines [int];
+    int valid_ways;
+    foreach (waiters[id])
+      if (!waiters[id].woken && !waiters[id].refused) begin
+        pending++;
+        lines[waiters[id].line] = 1;
+      end
+    if (int'(dut.u_free_map.free_count_q) != 1024 - pending - lines.num()) begin
+      $display("ERROR free count %0d, expected %0d", dut.u_free_map.free_count_q, 1024 - pending - lines.num());
+      errors++;
+    end
+    valid_ways = 0;
+    for (int s = 0; s < 128; s++) begin
+      valid_ways += int'(dut.u_watch_way0.u_macro.mem[s][0]);
+      valid_ways += int'(dut.u_watch_way1.u_macro.mem[s][0]);
+      valid_ways += int'(dut.u_watch_way2.u_macro.mem[s][0]);
+      valid_ways += int'(dut.u_watch_way3.u_macro.mem[s][0]);
+    end
+    if (valid_ways != lines.num()) begin
+      $display("ERROR %0d watched lines, expected %0d", valid_ways, lines.num());
+      errors++;
+    end
+  endtask
+
+  // LIVENESS AFTER TRAFFIC
+  task automatic check_liveness();
+    foreach (waiters[id]) begin
+      int last;
+      last = -1;
+      foreach (stores[i])
+        if (stores[i].line == waiters[id].line && stores[i].offset == waiters[id].offset &&
+            stores[i].order > waiters[id].order)
+          last = i;
+      if (!waiters[id].woken && !waiters[id].refused && last >= 0 &&
+          condition_holds(waiters[id].cond, stores[last].value, waiters[id].value)) begin
+        $display("ERROR waiter %0d not woken, its last store meets its condition", id);
+        errors++;
+      end
+    end
+  endtask
+
+  // TEST
+  initial begin
+    repeat (4)
+      @(negedge clk);
+    rst_n <= 1'b1;
+    wait (credits == 8);
+    repeat (70)
+      @(negedge clk);
+
+    // Directed: one waiter, one store.
+    check_order = 1'b1;
+    register(7'd5, 31'd1, 3'd0, COND_EQ, 64'd7);
+    drain();
+    checked_store(7'd5, 31'd1, 3'd0, 64'd6);
+    checked_store(7'd5, 31'd1, 3'd0, 64'd7);
+
+    // Directed: a full set refuses a fifth line.
+    for (int t = 0; t < 4; t++)
+      register(7'd9, 31'(t), 3'd1, COND_GE, 64'd100);
+    register(7'd9, 31'd4, 3'd1, COND_ANY, 64'd0);
+    drain();
+    if (refused_count != 1 || st_flags[0] != 1'b1) begin
+      $display("ERROR full set not refused (%0d refusals, flags %b)", refused_count, st_flags);
+      errors++;
+    end
+    st_clear <= 8'h01;
+    @(negedge clk);
+    st_clear <= 8'h00;
+    repeat (3)
+      @(negedge clk);
+    if (st_flags[0] != 1'b0) begin
+      $display("ERROR sticky bit not cleared");
+      errors++;
+    end
+    for (int t = 0; t < 4; t++)
+      checked_store(7'd9, 31'(t), 3'd1, 64'd100 + 64'(t));
+
+    // Drained random lists: registrations back to back, then one drained store at a time.
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 40; i++)
+        register(7'($urandom_range(3)), 31'($urandom_range(5)), 3'($urandom_range(1)), 2'($urandom_range(3)),
+                 64'($urandom_range(3)));
+      drain();
+      for (int i = 0; i < 20; i++)
+        checked_store(7'($urandom_range(3)), 31'($urandom_range(5)), 3'($urandom_range(1)), 64'($urandom_range(3)));
+    end
+    check_records();
+
+    // Back-to-back traffic with slow wake credits: order is free, the wake rules still hold.
+    check_order = 1'b0;
+    random_credits = 1'b1;
+    for (int i = 0; i < 3000; i++) begin
+      if ($urandom_range(2) == 0)
+        register(7'($urandom_range(2)), 31'($urandom_range(5)), 3'($urandom_range(2)), 2'($urandom_range(3)),
+                 64'($urandom_range(3)));
+      else
+        store(7'($urandom_range(2)), 31'($urandom_range(5)), 3'($urandom_range(2)), 64'($urandom_range(3)));
+    end
+    random_credits = 1'b0;
+    repeat (600)
+      @(negedge clk);
+    check_liveness();
+    check_records();
+
+    $display("%0d wakes, %0d woken, %0d refused, %0d ops", wake_count, woken_count, refused_count, op_order);
+    if (errors == 0 && woken_count > 100)
+      $display("PASS slice_smoke_tb");
+    else
+      $display("FAIL slice_smoke_tb (%0d errors)", errors);
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("FAIL slice_smoke_tb (time-out)");
+    $finish;
+  end
+
+endmodule
