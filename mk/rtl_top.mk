@@ -4,8 +4,9 @@ TOP_BUILD := $(BUILD)/rtl_top
 TOP_COMMON := rtl/common/fwe_pkg.sv $(filter-out rtl/common/fwe_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 TOP_UNITS := $(sort $(wildcard rtl/top/*.sv))
 TOP_MACROS := $(sort $(wildcard macros/*.v))
-TOP_SLICE := $(sort $(wildcard rtl/slice/*.sv))
-TOP_VERILATOR := verilator -Wall mk/rtl_top_lint.vlt
+TOP_SLICE_ALL := $(sort $(wildcard rtl/slice/*.sv))
+TOP_SLICE := $(filter %_pkg.sv,$(TOP_SLICE_ALL)) $(filter-out %_pkg.sv,$(TOP_SLICE_ALL))
+TOP_VERILATOR := verilator -Wall $(sort $(wildcard mk/*.vlt))
 
 HELP_TARGETS += lint-top test-top-macros test-top-smoke
 .PHONY: lint-top test-top-macros test-top-smoke

@@ -11,3 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/fwe_wake_lane.sv" -match "*'queue_re
 
 // The line and barrier hashes ignore the address bits below their granule.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/common/fwe_pkg.sv" -match "*'addr'*"
+
+// The condition test takes ANY as its default branch, so the constant has no reader in RTL.
+lint_off -rule UNUSEDPARAM -file "*rtl/common/fwe_pkg.sv" -match "*'COND_ANY'*"

@@ -93,14 +93,18 @@ module fwe_flag_queue
   end
 
   // FLAG STORE PORT REGISTERS
+  // The mask is always all ones, but it leaves from a register like the rest of the payload.
+  logic mask_q;
+
   always_ff @(posedge clk) begin
     if (fs_take) begin
       fs_addr <= {entry_q[fs_read_q].addr, 3'b000};
       fs_data <= {16'h0000, entry_q[fs_read_q].generation};
+      mask_q <= 1'b1;
     end
   end
 
-  assign fs_mask = 8'hFF;
+  assign fs_mask = {8{mask_q}};
 
   // DISTRIBUTION HEAD
   assign dist_valid = dist_pending_q[dist_read_q];
