@@ -47,3 +47,13 @@ test-top-wake:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) tests/unit/top_wake_tb.sv
 	$(TOP_BUILD)/wake/Vtop_wake_tb | tee $(TOP_BUILD)/wake/run.log
 	grep -q '^PASS top_wake_tb' $(TOP_BUILD)/wake/run.log
+
+HELP_TARGETS += test-top-csr-reset
+.PHONY: test-top-csr-reset
+
+test-top-csr-reset:
+	mkdir -p $(TOP_BUILD)/csr_reset
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/csr_reset --top-module top_csr_reset_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_reset_tb.sv
+	$(TOP_BUILD)/csr_reset/Vtop_csr_reset_tb | tee $(TOP_BUILD)/csr_reset/run.log
+	grep -q '^PASS top_csr_reset_tb' $(TOP_BUILD)/csr_reset/run.log
