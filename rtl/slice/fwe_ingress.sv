@@ -4,6 +4,7 @@ module fwe_ingress #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // SLICE OP PORT
@@ -123,14 +124,20 @@ module fwe_ingress #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= 1'b0;
       credits_granted_q <= 1'b0;
       owed_q <= '0;
     end else begin
-      credit_q <= owed_total != '0;
       credits_granted_q <= credits_granted_q || init_done;
       owed_q <= owed_total == '0 ? '0 : owed_total - 1'b1;
     end
+  end
+
+  // The credit output follows the port reset, so it is low from the second cycle of reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n)
+      credit_q <= 1'b0;
+    else
+      credit_q <= rst_n && owed_total != '0;
   end
 
   assign op_credit = credit_q;

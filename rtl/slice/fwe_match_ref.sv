@@ -54,6 +54,7 @@ module fwe_match_ref
   input  logic [15:0]  queue_way,
   input  logic [2:0]   queue_count,
   input  logic         walk_start_next,
+  input  logic         walker_hold,
   input  logic [2:0]   refusal_count,
 
   // LOOP REGISTER
@@ -348,7 +349,7 @@ module fwe_match_ref
       OP_WAIT: kind_room = refusal_room && pool_room;
       default: kind_room = 1'b1;
     endcase
-    issue = head_valid && init_done_q && !hold && kind_room;
+    issue = head_valid && init_done_q && !hold && !walker_hold && kind_room;
   end
 
   assign watch_read_enable = issue;

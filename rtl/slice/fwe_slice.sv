@@ -60,6 +60,7 @@ module fwe_slice
   ) u_ingress (
     .clk         (clk),
     .rst_n       (reset_n_q),
+    .port_rst_n  (rst_n),
     .scan_en     (scan_en),
     .op_valid    (op_valid),
     .op_kind     (op_kind),
@@ -158,6 +159,7 @@ module fwe_slice
   logic [15:0] queue_way;
   logic [2:0]  queue_count;
   logic        walk_start_next;
+  logic        walker_hold;
   logic [2:0]  refusal_count;
   logic        loop_valid;
   logic [6:0]  loop_set;
@@ -219,6 +221,7 @@ module fwe_slice
     .queue_way          (queue_way),
     .queue_count        (queue_count),
     .walk_start_next    (walk_start_next),
+    .walker_hold        (walker_hold),
     .refusal_count      (refusal_count),
     .loop_valid         (loop_valid),
     .loop_set           (loop_set),
@@ -409,6 +412,7 @@ module fwe_slice
     .bypass_start      (bypass_start),
     .release_walk      (release_walk),
     .walk_start_next   (walk_start_next),
+    .walker_hold       (walker_hold),
     .head_change_valid (head_change_valid),
     .head_change_set   (head_change_set),
     .head_change_way   (head_change_way),
@@ -447,6 +451,7 @@ module fwe_slice
   fwe_wake_output u_wake_output (
     .clk                (clk),
     .rst_n              (reset_n_q),
+    .port_rst_n         (rst_n),
     .wk_valid           (wk_valid),
     .wk_waiter          (wk_waiter),
     .wk_reason          (wk_reason),

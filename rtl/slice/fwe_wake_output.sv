@@ -5,6 +5,7 @@ module fwe_wake_output
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // SLICE PORTS
   output logic        wk_valid,
@@ -67,8 +68,10 @@ module fwe_wake_output
   end
 
   // INPUT REGISTERS
+  // The input and output registers follow the port reset, one edge ahead of the slice's own reset register.
+  // The credit pulses of the first cycle after the release are kept in this way.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       credit_in_q <= 1'b0;
       clear_q <= 2'd0;
     end else begin
@@ -112,10 +115,10 @@ module fwe_wake_output
 
   // WAKE REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
       wk_valid_q <= 1'b0;
     else
-      wk_valid_q <= refusal_send || wake_valid;
+      wk_valid_q <= rst_n && (refusal_send || wake_valid);
   end
 
   always_ff @(posedge clk) begin
@@ -132,7 +135,9 @@ module fwe_wake_output
 
   // STICKY STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!port_rst_n)
+      sticky_q <= 2'd0;
+    else if (!rst_n)
       sticky_q <= 2'd0;
     else begin
       sticky_q[0] <= (sticky_q[0] && !clear_q[0]) || (push && loop_refuse_reason == REASON_REFUSED_FULL);

@@ -30,6 +30,7 @@ module fwe_walker
   output logic         bypass_start,
   output logic         release_walk,
   output logic         walk_start_next,
+  output logic         walker_hold,
   output logic         head_change_valid,
   output logic [6:0]   head_change_set,
   output logic [3:0]   head_change_way,
@@ -103,6 +104,7 @@ module fwe_walker
   logic           update_free_q;
   logic           record_free_valid_q;
   logic [9:0]     record_free_index_q;
+  logic [1:0]     starve_count_q;
 
   // RECORD UNDER TEST
   waiter_record_t record;
@@ -357,6 +359,27 @@ module fwe_walker
   assign update_head = update_head_q;
   assign update_end = update_end_q;
   assign update_free = update_free_q;
+
+  // STARVATION GUARD
+  // Registration writes own their bank. When they have kept the walker from its bank for two cycles in a
+  // row, one ingress op is held, which leaves a cycle without a registration write two edges later.
+  logic starved;
+
+  always_comb
+    starved = (want_valid && read_allowed && registration_bank[want_index[9:8]]) ||
+              (buffer_valid_q && registration_bank[buffer_index_q[9:8]]) ||
+              (state_q == DONE && pred_dirty_q && !buffer_valid_q && registration_bank[pred_index_q[9:8]]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      starve_count_q <= 2'd0;
+    else if (walker_hold || !starved)
+      starve_count_q <= 2'd0;
+    else
+      starve_count_q <= starve_count_q + 2'd1;
+  end
+
+  assign walker_hold = starve_count_q == 2'd2;
 
   // RETURNED RECORDS
   always_ff @(posedge clk) begin

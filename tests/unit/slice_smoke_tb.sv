@@ -90,6 +90,20 @@ module slice_smoke_tb;
     if (op_credit)
       credits = credits + 1;
 
+  // LATENCY
+  // The op is taken at the edge that samples op_valid; the wake is seen at the edge after its register.
+  longint cycle = 0;
+  longint store_cycle = 0;
+  longint wake_latency = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (op_valid && op_kind == OP_STORE)
+      store_cycle = cycle;
+    if (wk_valid)
+      wake_latency = cycle - store_cycle;
+  end
+
   // WAKES
   always @(posedge clk) begin
     if (wk_valid) begin
@@ -307,6 +321,10 @@ module slice_smoke_tb;
     drain();
     checked_store(7'd5, 31'd1, 3'd0, 64'd6);
     checked_store(7'd5, 31'd1, 3'd0, 64'd7);
+    if (wake_latency != 5) begin
+      $display("ERROR first wake %0d cycles after the store, expected 5", wake_latency);
+      errors++;
+    end
 
     // Directed: a full set refuses a fifth line.
     for (int t = 0; t < 4; t++)
