@@ -137,7 +137,7 @@ module fwe_input
       if (sn_valid_q[1]) begin
         sn_entry_q[0] <= sn_entry_q[1];
         sn_older_q[0] <= sn_older_dec[1];
-      end else begin
+      end else if (sn_accept) begin
         sn_entry_q[0] <= sn_in;
         sn_older_q[0] <= wr_count_next;
       end
@@ -158,7 +158,7 @@ module fwe_input
       if (wr_valid_q[1]) begin
         wr_entry_q[0] <= wr_entry_q[1];
         wr_older_q[0] <= wr_older_dec[1];
-      end else begin
+      end else if (wr_accept) begin
         wr_entry_q[0] <= wr_in;
         wr_older_q[0] <= sn_kept;
       end
