@@ -2,7 +2,7 @@
 module fwe_csr (
   input  logic        clk,
   input  logic        reset,             // core reset
-  input  logic        handshake_reset,   // either reset, core side
+  input  logic        handshake_reset,   // port half reset, resynchronized
   input  logic        scan_en,
 
   // REGISTER PORT
@@ -102,7 +102,7 @@ module fwe_csr (
   logic write_strobe;
   logic busy_q;
 
-  assign start = request_sync & ~acknowledge_q & ~busy_q;
+  assign start = request_sync & ~acknowledge_q & ~busy_q & ~reset;
   assign entry_access = init_done
                       & ((held_word == WORD_BARRIER_LO) | (held_word == WORD_BARRIER_HI && !held_write));
   assign write_strobe = start & held_write & ~entry_access;
@@ -269,14 +269,15 @@ module fwe_csr (
 
   // CORE SIDE HANDSHAKE
   // Barrier entries are read and written through the bank port, which answers a cycle after it
-  // was free. Before the bank clear has finished they read 0 and ignore writes.
+  // was free. Before the bank clear has finished they read 0 and ignore writes. While the core
+  // reset is active the handshake holds still until its own reset arrives.
   always_ff @(posedge clk) begin
     if (handshake_reset) begin
       acknowledge_q <= 1'b0;
       busy_q <= 1'b0;
       entry_request <= 1'b0;
       response_q <= '0;
-    end else begin
+    end else if (!reset) begin
       if (start) begin
         if (entry_access) begin
           busy_q <= 1'b1;

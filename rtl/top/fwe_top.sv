@@ -59,9 +59,9 @@ module fwe_top
 
   // RESET SYNCHRONIZERS
   logic core_rst_n_clk;
-  logic port_rst_n_clk;
   logic core_rst_n_csr;
   logic port_rst_n_csr;
+  logic handshake_rst_n_clk;
 
   fwe_sync #(
     .WIDTH (1)
@@ -70,15 +70,6 @@ module fwe_top
     .clear (1'b0),
     .d     (rst_n),
     .q     (core_rst_n_clk)
-  );
-
-  fwe_sync #(
-    .WIDTH (1)
-  ) u_port_reset_sync (
-    .clk   (clk),
-    .clear (1'b0),
-    .d     (csr_rst_n),
-    .q     (port_rst_n_clk)
   );
 
   fwe_sync #(
@@ -100,12 +91,24 @@ module fwe_top
   );
 
   logic reset;
-  logic handshake_reset;
   logic csr_reset;
+  logic handshake_reset;
 
   assign reset = ~core_rst_n_clk;
-  assign handshake_reset = ~(core_rst_n_clk & port_rst_n_clk);
   assign csr_reset = ~(core_rst_n_csr & port_rst_n_csr);
+
+  // The core half of the register-port handshake takes the port half's reset through a second
+  // synchronizer, so the port half is always in reset before the core half clears its answer.
+  fwe_sync #(
+    .WIDTH (1)
+  ) u_handshake_reset_sync (
+    .clk   (clk),
+    .clear (1'b0),
+    .d     (~csr_reset),
+    .q     (handshake_rst_n_clk)
+  );
+
+  assign handshake_reset = ~handshake_rst_n_clk;
 
   // SLICE RESETS
   // One register per slice, all loaded from the same synchronizer, so the slices leave reset together.
