@@ -138,47 +138,97 @@ module fwe_match
   logic         update_s4_slot;
   logic         update_end_eff;
   logic         update_free_eff;
-  watch_entry_t update_data;
   watch_entry_t uw_data;
 
   always_comb begin
     update_s4_slot = lp_write_q && lp_set_q == update_set && lp_way_q == update_way;
     update_end_eff = update_end && !(update_s4_slot && lp_walk_q);
     update_free_eff = update_free && !(update_s4_slot && (lp_walk_q || lp_record_write_q));
-    update_data = '0;
-    update_data.head = update_head;
     uw_data = '0;
     uw_data.head = uw_head_q;
   end
 
-  // SET HAZARD: NEWEST WRITER OF EACH WAY
-  watch_entry_t way_entry [WAYS];
+  // FORWARDED FIELDS
+  // Every writer but the RAM is a register, so which writer owns each field of each way, and the forwarded
+  // fields with their tag compares, are settled while the RAM is still reading. Priority from high to low:
+  // pending walker update, walker update write stage, loop register, last write, RAM.
+  logic [3:0]   from_update;
+  logic [3:0]   from_uw;
+  logic [3:0]   from_lp;
+  logic [3:0]   from_wt;
+  logic [3:0]   full_fwd;
+  logic [3:0]   head_fwd;
+  logic [3:0]   busy_fwd;
+  logic [3:0]   valid_fwd;
+  logic [3:0]   busy_clear;
+  logic [3:0]   valid_clear;
+  watch_entry_t fwd [WAYS];
+  logic [3:0]   fwd_tag_equal;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_entry[w] = watch_entry_t'(watch_read_data[w*64 +: ENTRY_BITS]);
-      if (wt_valid_q[w] && wt_set_q[w] == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], wt_entry_q[w], wt_full_q[w], wt_head_valid_q[w], wt_end_q[w],
-                                   wt_free_q[w]);
-      if (lp_write_q && lp_way_q[w] && lp_set_q == op_set_q)
-        way_entry[w] = lp_entry_q;
-      if (uw_valid_q && uw_way_q[w] && uw_set_q == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], uw_data, 1'b0, uw_head_valid_q, uw_end_q, uw_free_q);
-      if (update_valid && update_way[w] && update_set == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], update_data, 1'b0, update_head_valid, update_end_eff, 1'b0);
+      from_update[w] = update_valid && update_way[w] && update_set == op_set_q;
+      from_uw[w] = uw_valid_q && uw_way_q[w] && uw_set_q == op_set_q;
+      from_lp[w] = lp_write_q && lp_way_q[w] && lp_set_q == op_set_q;
+      from_wt[w] = wt_valid_q[w] && wt_set_q[w] == op_set_q;
+
+      full_fwd[w] = from_lp[w] || (from_wt[w] && wt_full_q[w]);
+      fwd[w] = from_lp[w] ? lp_entry_q : wt_entry_q[w];
+      fwd_tag_equal[w] = fwd[w].tag == op_tag_q;
+
+      head_fwd[w] = (from_update[w] && update_head_valid) || (from_uw[w] && uw_head_valid_q) || full_fwd[w] ||
+                    (from_wt[w] && wt_head_valid_q[w]);
+      if (from_update[w] && update_head_valid)
+        fwd[w].head = update_head;
+      else if (from_uw[w] && uw_head_valid_q)
+        fwd[w].head = uw_head_q;
+
+      busy_clear[w] = (from_update[w] && update_end_eff) || (from_uw[w] && (uw_end_q || uw_free_q)) ||
+                      (!from_lp[w] && from_wt[w] && !wt_full_q[w] && (wt_end_q[w] || wt_free_q[w]));
+      busy_fwd[w] = busy_clear[w] || full_fwd[w];
+      if (busy_clear[w])
+        fwd[w].busy = 1'b0;
+
+      valid_clear[w] = (from_uw[w] && uw_free_q) || (!from_lp[w] && from_wt[w] && !wt_full_q[w] && wt_free_q[w]);
+      valid_fwd[w] = valid_clear[w] || full_fwd[w];
+      if (valid_clear[w])
+        fwd[w].valid = 1'b0;
     end
   end
 
-  // WAY HIT AND LINE UPDATE
+  // WAY HIT
+  // The RAM's tag is compared at once, beside the forwarded compare, and the way's owner picks the result.
+  watch_entry_t ram_entry [WAYS];
+  watch_entry_t way_entry [WAYS];
+  logic [3:0]   ram_tag_equal;
+  logic [3:0]   valid_now;
+  logic [3:0]   hit;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      ram_entry[w] = watch_entry_t'(watch_read_data[w*64 +: ENTRY_BITS]);
+      ram_tag_equal[w] = ram_entry[w].tag == op_tag_q;
+      valid_now[w] = valid_fwd[w] ? fwd[w].valid : ram_entry[w].valid;
+      hit[w] = valid_now[w] && (full_fwd[w] ? fwd_tag_equal[w] : ram_tag_equal[w]);
+
+      way_entry[w] = full_fwd[w] ? fwd[w] : ram_entry[w];
+      way_entry[w].head = head_fwd[w] ? fwd[w].head : ram_entry[w].head;
+      way_entry[w].busy = busy_fwd[w] ? fwd[w].busy : ram_entry[w].busy;
+      way_entry[w].valid = valid_now[w];
+    end
+  end
+
+  // LINE UPDATE
+  // Each way's update is formed in parallel and the line is picked one-hot at the end.
   logic         is_store;
   logic         is_wait;
-  logic [3:0]   hit;
   logic         hit_any;
-  logic [1:0]   hit_index;
+  logic [3:0]   hit_first;
   logic         free_any;
-  logic [1:0]   free_index;
-  logic [1:0]   line_index;
+  logic [3:0]   free_first;
   logic [3:0]   line_way;
+  logic [3:0]   list_full;
+  logic [7:0]   seq_next [WAYS];
   watch_entry_t line;
   watch_entry_t new_entry;
   logic         write;
@@ -195,23 +245,31 @@ module fwe_match
     is_store = op_valid_q && op_kind_q == OP_STORE;
     is_wait = op_valid_q && op_kind_q == OP_WAIT;
 
-    for (int w = 0; w < WAYS; w++)
-      hit[w] = way_entry[w].valid && way_entry[w].tag == op_tag_q;
     hit_any = |hit;
-    hit_index = 2'd0;
-    for (int w = WAYS - 1; w >= 0; w--)
-      if (hit[w])
-        hit_index = 2'(w);
-    free_any = 1'b0;
-    free_index = 2'd0;
-    for (int w = WAYS - 1; w >= 0; w--)
-      if (!way_entry[w].valid) begin
-        free_any = 1'b1;
-        free_index = 2'(w);
+    free_any = !(&valid_now);
+    for (int w = 0; w < WAYS; w++) begin
+      hit_first[w] = hit[w];
+      free_first[w] = !valid_now[w];
+      for (int v = 0; v < w; v++) begin
+        if (hit[v])
+          hit_first[w] = 1'b0;
+        if (!valid_now[v])
+          free_first[w] = 1'b0;
       end
-    line_index = hit_any ? hit_index : free_index;
-    line_way = 4'b0001 << line_index;
-    line = way_entry[line_index];
+      list_full[w] = way_entry[w].head != way_entry[w].reserved;
+      seq_next[w] = way_entry[w].seq + 8'd1;
+    end
+    if (hit_any)
+      line_way = hit_first;
+    else if (free_any)
+      line_way = free_first;
+    else
+      line_way = 4'b0001;
+
+    line = '0;
+    for (int w = 0; w < WAYS; w++)
+      if (line_way[w])
+        line = line | way_entry[w];
 
     new_entry = line;
     write = 1'b0;
@@ -226,10 +284,14 @@ module fwe_match
 
     if (is_store && hit_any) begin
       write = 1'b1;
-      new_entry.seq = line.seq + 8'd1;
-      walk = line.head != line.reserved;
+      new_entry.seq = 8'd0;
+      for (int w = 0; w < WAYS; w++)
+        if (hit_first[w]) begin
+          new_entry.seq = new_entry.seq | seq_next[w];
+          walk = walk | list_full[w];
+        end
       new_entry.busy = line.busy || walk;
-      if (update_valid && update_set == op_set_q && update_way == line_way && update_free_eff && !walk) begin
+      if (update_valid && update_set == op_set_q && update_way == hit_first && update_free_eff && !walk) begin
         free_now = 1'b1;
         new_entry.valid = 1'b0;
         new_entry.busy = 1'b0;

@@ -272,7 +272,6 @@ module fwe_slice
   logic [9:0]   head_change_head;
   logic [1:0]   head_pointer;
   logic         alloc_now;
-  logic [9:0]   alloc_head;
   logic         merge_into_head;
   logic         run_valid;
   logic         run_started;
@@ -321,7 +320,6 @@ module fwe_slice
     .queue_count       (queue_count),
     .head_pointer      (head_pointer),
     .alloc_now         (alloc_now),
-    .alloc_head        (alloc_head),
     .merge_into_head   (merge_into_head),
     .run_valid         (run_valid),
     .run_started       (run_started),
@@ -395,7 +393,6 @@ module fwe_slice
     .queue_count       (queue_count),
     .head_pointer      (head_pointer),
     .alloc_now         (alloc_now),
-    .alloc_head        (alloc_head),
     .merge_into_head   (merge_into_head),
     .run_valid         (run_valid),
     .run_started       (run_started),
@@ -424,6 +421,7 @@ module fwe_slice
     .loop_record_index (loop_record_index),
     .loop_record       (loop_record),
     .loop_walk         (loop_walk),
+    .loop_walk_head    (loop_walk_head),
     .loop_walk_final   (loop_walk_final),
     .update_valid      (update_valid),
     .update_set        (update_set),

@@ -44,7 +44,6 @@ module fwe_walk_queue
 
   // ALLOCATION AT THIS EDGE
   output logic         alloc_now,
-  output logic [9:0]   alloc_head,
   output logic         merge_into_head,
 
   // OLDEST ENTRY
@@ -88,6 +87,7 @@ module fwe_walk_queue
   logic [3:0]  merge_entry;
   logic [3:0]  alloc_entry;
   logic [3:0]  write_entry;
+  logic [9:0]  alloc_head;
 
   always_comb begin
     job = loop_valid && loop_walk;

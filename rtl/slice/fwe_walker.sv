@@ -13,7 +13,6 @@ module fwe_walker
   input  logic [2:0]   queue_count,
   input  logic [1:0]   head_pointer,
   input  logic         alloc_now,
-  input  logic [9:0]   alloc_head,
   input  logic         merge_into_head,
   input  logic         run_valid,
   input  logic         run_started,
@@ -44,6 +43,7 @@ module fwe_walker
   input  logic [9:0]   loop_record_index,
   input  logic [95:0]  loop_record,
   input  logic         loop_walk,
+  input  logic [9:0]   loop_walk_head,
   input  logic [9:0]   loop_walk_final,
 
   // TABLE UPDATE
@@ -133,9 +133,11 @@ module fwe_walker
 
   // WALK START
   // A walk starts only when the pending table update is empty or for the same line, so that every
-  // update the walk posts can join it.
+  // update the walk posts can join it. An idle walker makes no head change, so a walk started straight
+  // from the loop register takes its head from there or from the pending update.
   logic       fifo_start;
   logic       start_any;
+  logic [9:0] bypass_head;
   logic [9:0] start_head;
   logic [9:0] start_final;
   logic       start_empty;
@@ -146,7 +148,10 @@ module fwe_walker
     bypass_start = state_q == IDLE && queue_count == 3'd0 && alloc_now &&
                    (!update_valid_q || (update_set_q == loop_set && update_way_q == loop_way));
     start_any = fifo_start || bypass_start;
-    start_head = fifo_start ? run_head : alloc_head;
+    bypass_head = loop_walk_head;
+    if (update_valid_q && update_head_valid_q && update_set_q == loop_set && update_way_q == loop_way)
+      bypass_head = update_head_q;
+    start_head = fifo_start ? run_head : bypass_head;
     start_final = fifo_start && !merge_into_head ? run_final : loop_walk_final;
     start_empty = start_head == start_final;
   end
