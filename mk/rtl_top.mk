@@ -57,3 +57,13 @@ test-top-csr-reset:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_reset_tb.sv
 	$(TOP_BUILD)/csr_reset/Vtop_csr_reset_tb | tee $(TOP_BUILD)/csr_reset/run.log
 	grep -q '^PASS top_csr_reset_tb' $(TOP_BUILD)/csr_reset/run.log
+
+HELP_TARGETS += test-top-barrier
+.PHONY: test-top-barrier
+
+test-top-barrier:
+	mkdir -p $(TOP_BUILD)/barrier
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/barrier --top-module top_barrier_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_barrier_tb.sv
+	$(TOP_BUILD)/barrier/Vtop_barrier_tb | tee $(TOP_BUILD)/barrier/run.log
+	grep -q '^PASS top_barrier_tb' $(TOP_BUILD)/barrier/run.log
