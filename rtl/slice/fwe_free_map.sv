@@ -21,49 +21,82 @@ module fwe_free_map
   input  logic [9:0]  line_free_index
 );
 
-  // Two finders each own half of the map (records 0 to 511 and 512 to 1023), so consecutive
-  // prefetched indices alternate between bank pairs. A finder copies one word of the map and
-  // takes one bit of that copy per cycle; it reloads from the first non-empty word of its half
-  // in the cycle after the copy runs empty.
+  // Each bank has a finder, which copies one word of the bank's part of the map and offers one bit of
+  // that copy per cycle; it reloads from the first non-empty word of its bank in the cycle after the copy
+  // runs empty. Up to two offers enter the pool each cycle, taken in turn from the bank after the last
+  // one used, so that consecutive indices, and a line's consecutive records, fall in different banks.
   logic [31:0] map [32];
-  logic [31:0] copy_q [2];
-  logic [3:0]  copy_word_q [2];
+  logic [31:0] copy_q [4];
+  logic [2:0]  copy_word_q [4];
+  logic [1:0]  turn_q;
   logic [9:0]  pool_q [POOL_DEPTH];
   logic [2:0]  pool_count_q;
   logic [10:0] free_count_q;
 
   // FINDERS
-  logic [1:0]  found;
-  logic [9:0]  found_index [2];
-  logic [1:0]  push;
-  logic [1:0]  reload;
-  logic [3:0]  reload_word [2];
-  logic [31:0] take_mask [32];
+  logic [3:0]  found;
+  logic [9:0]  found_index [4];
+  logic [3:0]  reload;
+  logic [2:0]  reload_word [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      found[b] = copy_q[b] != 32'd0;
+      found_index[b] = {2'(b), copy_word_q[b], 5'd0};
+      for (int i = 31; i >= 0; i--)
+        if (copy_q[b][i])
+          found_index[b][4:0] = 5'(i);
+      reload[b] = 1'b0;
+      reload_word[b] = 3'd0;
+      for (int w = 7; w >= 0; w--)
+        if (map[b*8 + w] != 32'd0) begin
+          reload[b] = !found[b];
+          reload_word[b] = 3'(w);
+        end
+    end
+  end
+
+  // BANK TURN
   logic [2:0]  room;
+  logic [1:0]  bank;
+  logic        push_first;
+  logic        push_second;
+  logic [1:0]  first_bank;
+  logic [1:0]  second_bank;
+  logic [3:0]  push;
+  logic [9:0]  first_index;
+  logic [9:0]  second_index;
 
   always_comb begin
     room = 3'(POOL_DEPTH) - pool_count_q;
-    for (int f = 0; f < 2; f++) begin
-      found[f] = copy_q[f] != 32'd0;
-      found_index[f] = {1'(f), copy_word_q[f], 5'd0};
-      for (int b = 31; b >= 0; b--)
-        if (copy_q[f][b])
-          found_index[f][4:0] = 5'(b);
-      reload[f] = 1'b0;
-      reload_word[f] = 4'd0;
-      for (int w = 15; w >= 0; w--)
-        if (map[f*16 + w] != 32'd0) begin
-          reload[f] = !found[f];
-          reload_word[f] = 4'(w);
-        end
+    push_first = 1'b0;
+    push_second = 1'b0;
+    first_bank = turn_q;
+    second_bank = turn_q;
+    for (int k = 0; k < 4; k++) begin
+      bank = turn_q + 2'(k);
+      if (found[bank] && push_first && !push_second && room >= 3'd2) begin
+        push_second = 1'b1;
+        second_bank = bank;
+      end
+      if (found[bank] && !push_first && room != 3'd0) begin
+        push_first = 1'b1;
+        first_bank = bank;
+      end
     end
-    push[0] = found[0] && room != 3'd0;
-    push[1] = found[1] && room > 3'(push[0]);
+    push = 4'd0;
+    if (push_first)
+      push[first_bank] = 1'b1;
+    if (push_second)
+      push[second_bank] = 1'b1;
+    first_index = found_index[first_bank];
+    second_index = found_index[second_bank];
   end
 
-  assign pool_push = 2'(push[0]) + 2'(push[1]);
+  assign pool_push = 2'(push_first) + 2'(push_second);
 
   // MAP WORDS
+  logic [31:0] take_mask [32];
   logic [31:0] free_mask [32];
 
   always_comb begin
@@ -71,9 +104,9 @@ module fwe_free_map
       take_mask[w] = 32'd0;
       free_mask[w] = 32'd0;
     end
-    for (int f = 0; f < 2; f++)
-      if (push[f])
-        take_mask[found_index[f][9:5]][found_index[f][4:0]] = 1'b1;
+    for (int b = 0; b < 4; b++)
+      if (push[b])
+        take_mask[found_index[b][9:5]][found_index[b][4:0]] = 1'b1;
     if (record_free_valid)
       free_mask[record_free_index[9:5]][record_free_index[4:0]] = 1'b1;
     if (line_free_valid)
@@ -101,20 +134,26 @@ module fwe_free_map
     assign map[w] = word_q;
   end
 
-  // COPIES
+  // COPIES AND TURN
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      for (int f = 0; f < 2; f++) begin
-        copy_q[f] <= 32'd0;
-        copy_word_q[f] <= 4'd0;
+    if (!rst_n) begin
+      turn_q <= 2'd0;
+      for (int b = 0; b < 4; b++) begin
+        copy_q[b] <= 32'd0;
+        copy_word_q[b] <= 3'd0;
       end
-    else
-      for (int f = 0; f < 2; f++)
-        if (reload[f]) begin
-          copy_q[f] <= map[f*16 + int'(reload_word[f])];
-          copy_word_q[f] <= reload_word[f];
-        end else if (push[f])
-          copy_q[f][found_index[f][4:0]] <= 1'b0;
+    end else begin
+      if (push_second)
+        turn_q <= second_bank + 2'd1;
+      else if (push_first)
+        turn_q <= first_bank + 2'd1;
+      for (int b = 0; b < 4; b++)
+        if (reload[b]) begin
+          copy_q[b] <= map[b*8 + int'(reload_word[b])];
+          copy_word_q[b] <= reload_word[b];
+        end else if (push[b])
+          copy_q[b][found_index[b][4:0]] <= 1'b0;
+    end
   end
 
   // POOL
@@ -136,7 +175,7 @@ module fwe_free_map
     if (!rst_n)
       pool_count_q <= 3'd0;
     else
-      pool_count_q <= kept + 3'(push[0]) + 3'(push[1]);
+      pool_count_q <= kept + 3'(push_first) + 3'(push_second);
   end
 
   always_ff @(posedge clk) begin
@@ -144,9 +183,9 @@ module fwe_free_map
       if (3'(j) < kept)
         pool_q[j] <= remaining[j];
       else if (3'(j) == kept)
-        pool_q[j] <= push[0] ? found_index[0] : found_index[1];
+        pool_q[j] <= first_index;
       else if (3'(j) == kept + 3'd1)
-        pool_q[j] <= found_index[1];
+        pool_q[j] <= second_index;
     end
   end
 

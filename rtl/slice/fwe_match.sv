@@ -45,6 +45,7 @@ module fwe_match
   input  logic [9:0]   update_head,
   input  logic         update_end,
   input  logic         update_free,
+  input  logic         update_final,
   output logic         update_accept,
 
   // WALK QUEUE AND WAKE STATE
@@ -363,7 +364,7 @@ module fwe_match
     uw_consumed = uw_valid_q && write && uw_set_q == op_set_q && uw_way_q == line_way;
     update_merge = update_valid && write && update_set == op_set_q && update_way == line_way;
     uw_same = uw_valid_q && uw_set_q == update_set && uw_way_q == update_way;
-    update_accept = update_valid && (update_merge || !uw_valid_q || uw_write || uw_consumed || uw_same);
+    update_accept = update_valid && (update_merge || (update_final && (!uw_valid_q || uw_write || uw_consumed || uw_same)));
     update_apply = update_accept && !update_merge;
     hold = uw_valid_q && uw_age_q == 2'(UPDATE_WAIT) && !uw_held_q;
 
@@ -408,10 +409,10 @@ module fwe_match
       pool_room = pool_ready >= 3'd2 || 11'(pool_ready) >= free_count;
     case (head_kind)
       OP_STORE: kind_room = store_room;
-      OP_WAIT: kind_room = refusal_room && pool_room;
+      OP_WAIT: kind_room = refusal_room && pool_room && !walker_hold;
       default: kind_room = 1'b1;
     endcase
-    issue = head_valid && init_done_q && !hold && !walker_hold && kind_room;
+    issue = head_valid && init_done_q && !hold && kind_room;
   end
 
   assign watch_read_enable = issue;

@@ -152,6 +152,7 @@ module fwe_slice
   logic [9:0]  update_head;
   logic        update_end;
   logic        update_free;
+  logic        update_final;
   logic        update_accept;
   logic [3:0]  queue_valid;
   logic [3:0]  queue_started;
@@ -214,6 +215,7 @@ module fwe_slice
     .update_head        (update_head),
     .update_end         (update_end),
     .update_free        (update_free),
+    .update_final       (update_final),
     .update_accept      (update_accept),
     .queue_valid        (queue_valid),
     .queue_started      (queue_started),
@@ -430,6 +432,7 @@ module fwe_slice
     .update_head       (update_head),
     .update_end        (update_end),
     .update_free       (update_free),
+    .update_final      (update_final),
     .update_accept     (update_accept),
     .grant_request     (grant_request),
     .grant             (grant),

@@ -54,6 +54,7 @@ module fwe_walker
   output logic [9:0]   update_head,
   output logic         update_end,
   output logic         update_free,
+  output logic         update_final,
   input  logic         update_accept,
 
   // WAKE OUTPUT
@@ -102,6 +103,7 @@ module fwe_walker
   logic [9:0]     update_head_q;
   logic           update_end_q;
   logic           update_free_q;
+  logic           update_final_q;
   logic           record_free_valid_q;
   logic [9:0]     record_free_index_q;
   logic [1:0]     starve_count_q;
@@ -347,12 +349,14 @@ module fwe_walker
         update_head_q <= post_head;
         update_end_q <= post_end && !other_walk;
         update_free_q <= post_end && end_free;
+        update_final_q <= post_end;
       end else begin
         update_head_valid_q <= update_head_valid_q || post_head_valid;
         if (post_head_valid)
           update_head_q <= post_head;
         update_end_q <= update_end_q || (post_end && !other_walk);
         update_free_q <= update_free_q || (post_end && end_free);
+        update_final_q <= update_final_q || post_end;
       end
     end
   end
@@ -364,10 +368,11 @@ module fwe_walker
   assign update_head = update_head_q;
   assign update_end = update_end_q;
   assign update_free = update_free_q;
+  assign update_final = update_final_q;
 
   // STARVATION GUARD
   // Registration writes own their bank. When they have kept the walker from its bank for two cycles in a
-  // row, one ingress op is held, which leaves a cycle without a registration write two edges later.
+  // row, registrations are held at the ingress until the walker has had its access; stores still pass.
   logic starved;
 
   always_comb
@@ -378,9 +383,9 @@ module fwe_walker
   always_ff @(posedge clk) begin
     if (!rst_n)
       starve_count_q <= 2'd0;
-    else if (walker_hold || !starved)
+    else if (!starved)
       starve_count_q <= 2'd0;
-    else
+    else if (!walker_hold)
       starve_count_q <= starve_count_q + 2'd1;
   end
 
