@@ -86,7 +86,10 @@ module fwe_wake_lane
         write_q <= write_q + 7'd1;
       if (queue_read)
         read_q <= read_q + 7'd1;
-      stored_q <= stored_q + {7'd0, queue_write} - {7'd0, queue_read};
+      if (queue_write && !queue_read)
+        stored_q <= stored_q + 8'd1;
+      else if (queue_read && !queue_write)
+        stored_q <= stored_q - 8'd1;
       inflight_q <= queue_read;
     end
   end
