@@ -29,9 +29,9 @@ module fwe_csr_port (
   port_state_t state_q;
   logic        acknowledge_sync;
 
-  // The core side raises its acknowledge only after it has seen the request, and a reset only
-  // ever drops it. A core-side reset that drops it during the release reaches this side through
-  // a synchronizer as deep as our own reset's, and later, so the reset always wins.
+  // The core side raises its acknowledge only after it has seen the request, and its reset follows
+  // this side's reset through a further synchronizer. A dropped acknowledge therefore never
+  // completes a transfer that a reset has cut.
   fwe_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (

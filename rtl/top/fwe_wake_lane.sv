@@ -1,4 +1,4 @@
-// One wake lane merging two slices through a row queue into a short output FIFO.
+// One wake lane merging two slices through a row queue and a small output buffer.
 module fwe_wake_lane
   import fwe_pkg::*;
 (
@@ -200,7 +200,7 @@ module fwe_wake_lane
     end
   end
 
-  // The credits cover every row the queue can hold.
+  // Credits bound the rows in the queue.
   assert property (@(posedge clk) disable iff (reset) queue_write |-> stored_q < 8'd128);
 
 endmodule
