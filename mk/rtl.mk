@@ -15,12 +15,20 @@ lint:
 	verilator --lint-only -Wall $(RTL_WAIVERS) --top-module fwe_slice $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE)
 	verilator --lint-only -Wall $(RTL_WAIVERS) --top-module fwe_top $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
 
-test-slice-smoke:
-	mkdir -p $(RTL_BUILD)/smoke
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(RTL_BUILD)/smoke \
-	  --top-module slice_smoke_tb $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) tests/unit/slice_smoke_tb.sv
-	$(RTL_BUILD)/smoke/Vslice_smoke_tb | tee $(RTL_BUILD)/smoke/run.log
-	grep -q '^PASS slice_smoke_tb' $(RTL_BUILD)/smoke/run.log
+# The smoke test runs at the planned ingress depth and at both ends of the accepted range.
+SMOKE_DEPTHS := 8 4 16
+SMOKE_LOGS := $(addprefix $(RTL_BUILD)/smoke/depth,$(addsuffix .log,$(SMOKE_DEPTHS)))
+
+test-slice-smoke: $(SMOKE_LOGS)
+	@for depth in $(SMOKE_DEPTHS); do grep -q '^PASS slice_smoke_tb' $(RTL_BUILD)/smoke/depth$$depth.log \
+	  || { echo "slice smoke test failed at depth $$depth"; exit 1; }; done
+
+.PHONY: $(SMOKE_LOGS)
+$(SMOKE_LOGS): $(RTL_BUILD)/smoke/depth%.log:
+	mkdir -p $(RTL_BUILD)/smoke/depth$*
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(RTL_BUILD)/smoke/depth$* \
+	  --top-module slice_smoke_tb -GINGRESS_DEPTH=$* $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) tests/unit/slice_smoke_tb.sv
+	$(RTL_BUILD)/smoke/depth$*/Vslice_smoke_tb | tee $@
 
 # LOOP PROOF
 # The placed loop is proved equal to the reference loop with the registers paired one to one, by cut points at

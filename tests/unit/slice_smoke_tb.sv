@@ -1,5 +1,7 @@
 // Smoke test of one slice: drained stores against a list model, then back-to-back traffic against the wake rules.
-module slice_smoke_tb;
+module slice_smoke_tb #(
+  parameter int INGRESS_DEPTH = 8
+);
   import fwe_pkg::*;
 
   logic        clk = 1'b0;
@@ -24,7 +26,9 @@ module slice_smoke_tb;
 
   always #1 clk = ~clk;
 
-  fwe_slice dut (
+  fwe_slice #(
+    .INGRESS_DEPTH (INGRESS_DEPTH)
+  ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .op_valid  (op_valid),
@@ -96,12 +100,24 @@ module slice_smoke_tb;
   longint store_cycle = 0;
   longint wake_latency = 0;
 
+  longint first_wake_cycle = 0;
+  longint last_wake_cycle = 0;
+  longint longest_wake_gap = 0;
+  int     window_wakes = 0;
+
   always @(posedge clk) begin
     cycle++;
     if (op_valid && op_kind == OP_STORE)
       store_cycle = cycle;
-    if (wk_valid)
+    if (wk_valid) begin
       wake_latency = cycle - store_cycle;
+      if (window_wakes == 0)
+        first_wake_cycle = cycle;
+      else if (cycle - last_wake_cycle > longest_wake_gap)
+        longest_wake_gap = cycle - last_wake_cycle;
+      last_wake_cycle = cycle;
+      window_wakes++;
+    end
   end
 
   // WAKES
@@ -311,7 +327,7 @@ module slice_smoke_tb;
     repeat (4)
       @(negedge clk);
     rst_n <= 1'b1;
-    wait (credits == 8);
+    wait (credits == INGRESS_DEPTH);
     repeat (70)
       @(negedge clk);
 
@@ -373,6 +389,47 @@ module slice_smoke_tb;
       @(negedge clk);
     check_liveness();
     check_records();
+
+    // Rates: stores to one line while its walks run, while the walker also empties another line of the
+    // same way, and the wake rate on a long list.
+    begin
+      longint start;
+      real    rate;
+      for (int i = 0; i < 16; i++)
+        register(7'd40, 31'd9, 3'd0, COND_EQ, 64'hFFFF);
+      for (int i = 0; i < 24; i++)
+        register(7'd41, 31'd9, 3'd0, COND_EQ, 64'd7);
+      drain();
+      window_wakes = 0;
+      longest_wake_gap = 0;
+      start = cycle;
+      store(7'd41, 31'd9, 3'd0, 64'd7);
+      for (int i = 0; i < 2000; i++)
+        store(7'd40, 31'd9, 3'd0, 64'(i % 2));
+      rate = 2001.0 / real'(cycle - start);
+      $display("store rate %0.3f op per cycle at depth %0d, %0d wakes meanwhile, longest gap %0d cycles", rate,
+               INGRESS_DEPTH, window_wakes, longest_wake_gap);
+      if (rate < 0.99 || window_wakes != 24 || longest_wake_gap > 8) begin
+        $display("ERROR store rate or walker progress under a store stream");
+        errors++;
+      end
+      drain();
+
+      for (int i = 0; i < 120; i++)
+        register(7'd50, 31'd3, 3'd0, COND_GE, 64'(i % 4));
+      drain();
+      window_wakes = 0;
+      store(7'd50, 31'd3, 3'd0, 64'd3);
+      drain();
+      drain();
+      rate = real'(window_wakes - 1) / real'(last_wake_cycle - first_wake_cycle);
+      $display("wake rate %0.3f per cycle over %0d wakes", rate, window_wakes);
+      if (rate < 0.5 || window_wakes != 120) begin
+        $display("ERROR wake rate on a long list");
+        errors++;
+      end
+      check_records();
+    end
 
     $display("%0d wakes, %0d woken, %0d refused, %0d ops", wake_count, woken_count, refused_count, op_order);
     if (errors == 0 && woken_count > 100)
