@@ -127,6 +127,11 @@ module top_smoke_tb;
     csr_access(1'b1, addr, wdata, unused);
   endtask
 
+  // An address whose line hashes to h
+  function automatic logic [45:0] line_in_set(input logic [30:0] tag, input logic [8:0] h);
+    return {tag, h ^ fold9(tag), 6'd0};
+  endfunction
+
   // STREAM DRIVERS
   task automatic send_store(input logic [1:0] opcode, input logic [45:0] addr, input logic [63:0] data);
     @(negedge clk);
@@ -269,15 +274,26 @@ module top_smoke_tb;
     csr_read(12'h00C, value);
     check(value[1:0] == 2'b10, "TOP_STICKY cleared by writing 1");
 
+    // A fifth line in one set is refused, and the slice's sticky bit reads through the top
+    for (int t = 1; t <= 5; t++)
+      send_wait(line_in_set(31'(t), 9'h0A5), 64'd1, COND_EQ, 16'(16'h0100 + t));
+    repeat (30) @(negedge clk);
+    check(wakes_seen == 3 && last_waiter == 16'h0105 && last_reason == REASON_REFUSED_FULL, "fifth line refused");
+    csr_read(12'h010 + 12'(4 * (9'h0A5 >> 7)), value);
+    check(value == 32'h1, $sformatf("SLICE_STICKY 0x%08h after a full set", value));
+    csr_write_word(12'h010 + 12'(4 * (9'h0A5 >> 7)), 32'h1);
+    csr_read(12'h010 + 12'(4 * (9'h0A5 >> 7)), value);
+    check(value == 32'h0, "SLICE_STICKY cleared by writing 1");
+
     // Counters
     csr_read(12'h020, value);
     check(value == 32'd2, $sformatf("STORE_COUNT %0d", value));
     csr_read(12'h024, value);
-    check(value == 32'd2, $sformatf("WAIT_COUNT %0d", value));
+    check(value == 32'd7, $sformatf("WAIT_COUNT %0d", value));
     csr_read(12'h028, value);
     check(value == 32'd4, $sformatf("ARRIVE_COUNT %0d", value));
     csr_read(12'h02C, value);
-    check(value == 32'd2, $sformatf("WAKE_COUNT %0d", value));
+    check(value == 32'd3, $sformatf("WAKE_COUNT %0d", value));
     csr_read(12'h030, value);
     check(value == 32'd1, $sformatf("FLAG_COUNT %0d", value));
     csr_write_word(12'h020, 32'd100);
