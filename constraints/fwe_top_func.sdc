@@ -52,7 +52,7 @@ set_port_budget $core {fs_*} 470
 set_port_budget $core {wk0_* wk1_*} 590
 
 # register port
-set_port_budget $register {csr_*} 2000
+set_port_budget $register {csr_req csr_write csr_addr[*] csr_wdata[*] csr_ack csr_rdata[*]} 2000
 
 # scan
 # Scan ports keep 30% of their clock's period in this mode as in shift, so the chain ends are timed, not left

@@ -41,7 +41,7 @@ set register [at_mean_arrival csr_clk]
 
 # every port at 30% of the shift period
 set_port_budget $core {sn_* wr_* fs_* wk0_* wk1_*} 3000
-set_port_budget $register {csr_*} 3000
+set_port_budget $register {csr_req csr_write csr_addr[*] csr_wdata[*] csr_ack csr_rdata[*]} 3000
 
 # scan
 # Chain 19 is the register port's own chain and runs on csr_clk.
