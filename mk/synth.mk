@@ -7,9 +7,10 @@ SYNTH_LEVELS := fwe_slice fwe_top
 
 design_files = $(shell jq -r '.files[]' designs/$(1).json)
 
-# The top reads only the slice's module file, for its ports.
+# The top reads of the slice only its packages and module file, for its ports.
 synth_sources_fwe_slice = $(call design_files,fwe_slice)
-synth_sources_fwe_top = $(filter-out $(filter-out rtl/slice/fwe_slice.sv,$(wildcard rtl/slice/*.sv)),$(call design_files,fwe_top))
+synth_slice_inside = $(filter-out rtl/slice/fwe_slice.sv rtl/slice/%_pkg.sv,$(wildcard rtl/slice/*.sv))
+synth_sources_fwe_top = $(filter-out $(synth_slice_inside),$(call design_files,fwe_top))
 synth_sdc = constraints/$(1)_func.sdc
 synth_inputs = $(synth_sources_$(1)) $(call synth_sdc,$(1)) tools/synth.tcl tools/synth.mk
 
