@@ -1,0 +1,70 @@
+include = "signoff/fwe_top.limits.toml"
+design = "designs/fwe_top.json"
+
+[vars]
+slice = "build/flow/fwe_slice"
+
+[files]
+synth = "build/synth/fwe_top/synth.v"
+def = "build/flow/fwe_top/6_final.def"
+gds = "build/flow/fwe_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwe_top_shift.sdc"]
+
+# SCAN PORT BUDGETS
+# The limits give scan ports a budget in shift only. In func they keep 30% of their clock's period, as in the SDC, so
+# the chain ends are timed there too.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fwe_slice"
+lef = "$slice/fwe_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/fwe_slice_slow.lib", typical = "$slice/fwe_slice_typical.lib", fast = "$slice/fwe_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and its chains stitched by location, with scan_out gated by scan_en; the RTL ties the top's chain outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken into the domains that it resets by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_port.request*", "u_csr.acknowledge_q*"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each synchronized by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_port.held_*", "u_csr.response_q*"]
+reason = "request fields held from the request until the acknowledge returns, and the response held until the next request, each read only behind the synchronized level of the other side"
