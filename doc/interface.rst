@@ -274,14 +274,18 @@ Wake order
 * The walks of one slice deliver their wakes in the order in which the walks were created, a walk being created by the store that gives its line a waiting walk.
   For walks that have not merged this is the order in which their stores were matched.
 * Refusals of one slice leave in the order of their registrations. Their order against walker wakes of the same slice is free, as a refusal can pass walker wakes.
-* A lane passes on wakes in the order in which they reach it. Wakes of its two slices that reach it in the same cycle go in either order, and wakes of different slices are otherwise in free order.
+* Each lane is first in, first out. Two wakes that reach it in the same cycle leave lower slice first (slice 0 before slice 1, slice 2 before slice 3).
+  Wakes of different slices reach a lane at times that depend on each slice's work, so their order on ``wkN_`` is otherwise free.
 
 Wake lanes
 ----------
 
 Lane 0 carries the wakes of slices 0 and 1, and lane 1 those of slices 2 and 3.
-Each lane has a queue of 128 wakes, which is bypassed when empty, and no wake is ever dropped.
-A slice sends wakes to its lane under credits (section `Wake credits`_).
+Both slices of a lane can send a wake in the same cycle, and a slice cannot be held back, so the lane writes the wakes of one cycle as one row of its queue.
+A row has a slot for each slice, and the queue takes one row per cycle.
+It has 128 rows and is bypassed when empty.
+A slice sends wakes to its lane under credits (section `Wake credits`_), and the two slices' credits together never exceed the queue's rows, so no wake is ever dropped.
+A row with two wakes leaves in two cycles.
 While a lane's ready is low, its two slices' walkers stop once their credits are spent, and their stores are held only when their walks back up.
 A refusal goes ahead of the slice's walker wakes and always has a credit kept for it, so a refused registration never waits behind a long walk.
 
