@@ -493,8 +493,8 @@ Register port protocol
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` are asynchronous and active low.
-Each is synchronized by two flops into both clock domains, and all logic uses synchronous reset.
+``rst_n`` and ``csr_rst_n`` are asynchronous and active low, and all logic uses synchronous reset.
+``rst_n`` is synchronized by two flops into each clock domain and ``csr_rst_n`` into ``csr_clk``.
 Either reset must be held low for at least 3 ``csr_clk`` periods (15.0 ns in ``func``, 30.0 ns in ``shift``), with both clocks running.
 That is long enough for the two-flop synchronizer of the slower clock to see it, and it covers the slices' reset register.
 The RAM clear runs after the release and is not part of the minimum.
@@ -508,7 +508,7 @@ The RAM clear runs after the release and is not part of the minimum.
      - ``csr_rst_n`` alone
    * - state reset
      - every ``clk`` flop: inputs, distribution, barrier unit, wake merge and lanes, register block, the slices (through one register, so all four leave reset in the same cycle), and both halves of the register-port handshake
-     - both halves of the register-port handshake only (toggles, their synchronized copies, held address, data and read data)
+     - both halves of the register-port handshake only (request and acknowledge, their synchronized copies, held address, data and read data)
    * - after release
      - each slice clears valid and walk-busy in all 128 sets of its four ways (128 cycles), and the top zeroes both barrier banks (256 cycles). INIT_DONE is set when both are done, within 300 ``clk`` cycles of the release
      - nothing to clear
@@ -536,10 +536,17 @@ In the slices it takes effect one ``clk`` edge later.
 Until then the ports work normally, and a transfer at those edges is lost with the rest of the state.
 
 Release is counted in the same way.
-Once either reset has taken effect, ``csr_ack`` stays low and ``csr_req`` is ignored until both resets have been released in both domains.
+From the edge at which either reset takes effect in ``csr_clk``, ``csr_ack`` stays low and ``csr_req`` is ignored until both resets have been released in ``csr_clk``.
 Counted in ``csr_clk`` rising edges after the later of the two releases, a ``csr_req`` at the first or second edge is ignored, one at the third edge may be ignored or served, and one from the fourth edge on is served.
+A request taken while the ``clk`` half of the register port is still in reset is performed once that half has left reset.
 An ignored request is never acknowledged and has no effect.
 A reset never performs an access, and never repeats one.
+
+The register port crosses into ``clk`` with a four-phase handshake on two levels, a request and an acknowledge, while the access and its read data are held.
+Its ``clk`` half is reset only by the ``csr_clk`` half's synchronized reset, passed through a second two-flop synchronizer into ``clk``.
+A reset therefore reaches the ``clk`` half after the ``csr_clk`` half has made its last normal step.
+Its one effect on the crossing is to drop the acknowledge, and that reaches the ``csr_clk`` half only once the half is in reset, so a reset never completes an access.
+While the core reset is active in ``clk``, the ``clk`` half starts no access and leaves its acknowledge as it is.
 
 A reset in the middle of a transfer on a stream port ends that transfer. Valid and ready of the block go low, and the offer is not repeated after the reset.
 
