@@ -157,12 +157,30 @@ Rates
 ~~~~~
 
 * The top accepts one ``sn_`` and one ``wr_`` transfer per cycle.
-* Each slice matches one op per cycle (store, registration or flag store), back-to-back stores to one line included.
+* Each slice matches one op per cycle (store, registration or flag store), back-to-back stores to one line included, except while it holds an op (section `Held ops`_).
   Two ops for one slice in the same cycle therefore cost two of its cycles.
 * Each slice's walker visits a record every two cycles or faster while its lane takes the wakes, so it wakes one waiter every two cycles when the records hold.
+* Registrations and the walker share the slice's four waiter banks, which have one port each.
+  The slice hands out free records from the banks in turn, so a run of registrations to one line writes the banks in turn.
+  While free records remain in at least two banks, the slice takes one registration per cycle and wakes one waiter every two cycles at the same time.
+  A registration's write always wins its bank. Once registration writes have kept the walker from its bank for two cycles, the slice holds registrations until the walker has had its access, so the walker waits a bounded time and the registrations give way.
 * Each lane sends one wake per cycle.
 * Arrivals are taken at one per cycle when consecutive arrivals use different banks or the same counter, and at one per two cycles otherwise.
 * Under any op stream, a slice that has a walk with a waiter to wake and wake credits sends a wake at least once every 8 cycles.
+
+Held ops
+~~~~~~~~
+
+A slice holds the op at the head of its ingress queue in these cases only:
+
+* a store, while four walks of the slice wait or run, each store still in the match loop counting as a walk until it is known to need none. A store that would merge, or one to a line not watched, is held as well.
+* a registration, while its refusal queue has no room for a refusal from it and from every registration still in the match loop. The queue holds four refusals, which wait there for wake credits.
+* a registration, while fewer free record indices are fetched ahead than it may need and more records are free.
+* a registration, while registration writes keep the walker from its waiter bank (see the rates above).
+* any op, for one cycle, when the walker's watch table update at the end of a walk has missed three write edges on its way. This happens at most once per walk.
+
+Ops for one slice are matched in accept order, so every later op for the slice waits behind a held one.
+A store is therefore held only while walks back up, behind a held registration, or for the one cycle at the end of a walk.
 
 Latency
 ~~~~~~~
@@ -286,8 +304,9 @@ A row has a slot for each slice, and the queue takes one row per cycle.
 It has 128 rows and is bypassed when empty.
 A slice sends wakes to its lane under credits (section `Wake credits`_), and the two slices' credits together never exceed the queue's rows, so no wake is ever dropped.
 A row with two wakes leaves in two cycles.
-While a lane's ready is low, its two slices' walkers stop once their credits are spent, and their stores are held only when their walks back up.
-A refusal goes ahead of the slice's walker wakes and always has a credit kept for it, so a refused registration never waits behind a long walk.
+While a lane's ready is low, its two slices' walkers stop once their credits are spent, and each slice holds ops once its walks or refusals back up (section `Held ops`_).
+A refusal goes ahead of the slice's walker wakes and one credit is always kept for it, so a refused registration never waits for a walk to end.
+Further refusals wait for the credits that the lane returns as it sends the slice's earlier wakes.
 
 Barriers
 --------
@@ -621,6 +640,7 @@ The slice's wake credit counter starts at 0 after reset and counts ``wk_credit``
 After reset the top grants each slice 64 credits, one pulse per cycle, and then one pulse for each wake of that slice that leaves its lane on ``wkN_``.
 Each ``wk_valid`` cycle spends one credit.
 A walker wake needs at least two credits and a refusal one, so one credit always stays for refusals, and refusals go ahead of walker wakes.
+A refusal that finds no credit waits in the slice's refusal queue (section `Held ops`_).
 
 Sticky flags
 ~~~~~~~~~~~~
