@@ -57,8 +57,8 @@ level   unit                role
 top     ``fwe_input``       input registers and skid buffers for ``sn_`` and ``wr_``
 top     ``fwe_distribute``  line hash, slice select, per-slice op credit counters, accept-order arbitration of ``sn_``, ``wr_`` and flag stores per slice
 top     ``fwe_barrier``     arrival queue, counter read-modify-write over two banks with same-counter forwarding, flag store queue, barrier register access
-top     ``fwe_wake_merge``  two lanes, each merging two slices through its 128-entry queue with bypass when empty, wake credit return
-top     ``fwe_csr``         register port on ``csr_clk``, toggle handshake to ``clk``, register block, slice status
+top     ``fwe_wake_merge``  two lanes, each merging two slices through its row queue with bypass when empty, wake credit return
+top     ``fwe_csr``         register port on ``csr_clk``, four-phase handshake to ``clk``, register block, slice status
 slice   ``fwe_ingress``     ingress queue of ``INGRESS_DEPTH`` entries, bypass when empty, op credit return
 slice   ``fwe_match``       match-and-update pipeline around the watch table, with the single-cycle match loop (placed version)
 slice   ``fwe_match_ref``   the same loop written plainly, kept as the reference of the equivalence proofs
@@ -172,6 +172,15 @@ The loop is 4 cycles, so ``INGRESS_DEPTH`` 4 just sustains one op per cycle and 
 One transport register on the op bus and one on the credit return would make the loop 6 cycles, and at depth 4 the slice would take 4/6 of an op per cycle.
 The op and credit paths therefore have no transport registers, which the floorplan must allow for the far slices (section `Floorplan`_).
 
+Wake lanes
+----------
+
+A slice sends at most one wake per cycle and has no ready input, so the two slices of a lane can deliver two wakes in one cycle, while the queue RAM takes one write per cycle.
+Each queue row therefore holds both wakes of one cycle in two 27-bit slots (waiter, reason, sequence and valid), 54 of its 64 bits.
+The lane writes a row in each cycle in which it receives a wake and cannot bypass the queue.
+It reads rows into a four-wake buffer ahead of its port register and sends one wake per cycle from there, the lower slice's slot of a row first.
+Each slice holds 64 wake credits, so a lane has at most 128 wakes outstanding, and as every row carries at least one of them, the 128 rows never overflow.
+
 Memories
 --------
 
@@ -197,7 +206,7 @@ Memories
      - ``fwe_barrier``
    * - top ``u_wake_queue0..1``
      - fakeregfile_128x64
-     - one queue per wake lane
+     - one queue per wake lane, a row holding both slices' wakes of one cycle
      - ``fwe_wake_merge``
 
 Each macro sits inside its wrapper, whose instance carries the name above, as ``u_macro`` (for example ``u_watch_way0/u_macro``).
@@ -210,15 +219,25 @@ Clocks
 
 * ``clk`` is the core clock and ``csr_clk`` the register port clock, asynchronous to it. Both run at 10.0 ns in ``shift``. Periods are in doc/interface.rst.
 * Uncertainty is 35 ps for setup and 8 ps for hold in both modes.
-* The only crossing is the register port's toggle handshake with held data, plus the reset synchronizers. Every crossing goes through ``fwe_sync`` (two flops).
+* The only crossings are the register port's handshake and the reset synchronizers (below).
 * ``clk`` enters at the middle of the west edge. Its tree is rooted at mid-height of the strip, runs along the horizontal channel to the far slices, and taps each slice's clock pin, balanced against each slice's insertion delay from its timing views.
 * ``csr_clk`` has a small tree in the register port logic by the west edge.
 * Clock gates (``fwe_clock_gate``, an ICGx1_ASAP7_75t_R) cover the ingress entries, the walk queue, the free map words and the register block.
 
+The register port crosses into ``clk`` with a four-phase handshake on two levels.
+The ``csr_clk`` half takes a request, holds its direction, address and data, and raises the request.
+The ``clk`` half performs the access when the synchronized request rises, holds the read data and raises the acknowledge.
+The ``csr_clk`` half drops the request when it sees the acknowledge, the ``clk`` half then drops the acknowledge, and once that is seen the ``csr_clk`` half pulses ``csr_ack`` with the held read data.
+Both levels cross through ``fwe_sync`` (two flops).
+The held values are not synchronized, because they are stable whenever the other half samples them.
+By hand count an access takes 6 to 8 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack`` in ``func``, because each of its two round trips costs up to four ``clk`` edges in the ``clk`` half and two or three ``csr_clk`` edges to be seen.
+A barrier entry access that waits the full 16 ``clk`` cycles for its bank takes about 12, within the 16 allowed.
+
 Resets
 ------
 
-``rst_n`` and ``csr_rst_n`` are asynchronous inputs, and each is synchronized into both domains.
+``rst_n`` and ``csr_rst_n`` are asynchronous inputs.
+``rst_n`` is synchronized into both domains and ``csr_rst_n`` into ``csr_clk`` only.
 Logic uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 The top drives each slice's ``rst_n`` from one register, so all slices leave reset in the same cycle.
 
@@ -227,7 +246,10 @@ The top drives each slice's ``rst_n`` from one register, so all slices leave res
   Until then the stream inputs are not ready and the register port does not reach barrier entries.
 * ``csr_rst_n`` alone resets both halves of the register-port handshake and nothing else.
   The engine, the register block and traffic carry on.
-* While either reset or its synchronized copy in either domain is active, the register port acknowledges nothing and ignores requests, so no port accepts a transfer while the logic behind it is in reset.
+* The register port works normally until either reset takes effect in ``csr_clk``. From then until both are released there, it ignores requests and acknowledges nothing.
+* The handshake's ``csr_clk`` half is reset by either reset synchronized into ``csr_clk``.
+  Its ``clk`` half is reset from that same reset through a second synchronizer into ``clk``, so it clears only after the ``csr_clk`` half has made its last normal step, and a reset only ever drops the acknowledge.
+  While the core reset is active, the ``clk`` half serves no request and keeps its acknowledge, so no access reaches a register block in reset.
 
 The minimum length of either reset is 3 ``csr_clk`` periods.
 A two-flop synchronizer needs the reset present at two edges of its clock, plus one period for an assertion that falls inside the sampling window, and ``csr_clk`` is the slower clock.
