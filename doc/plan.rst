@@ -33,7 +33,7 @@ Function
 --------
 
 * A registration carries a flag address, a 64-bit operand, a condition (EQ, NE, GE unsigned, ANY) and a 16-bit waiter id, and is appended to its line's list of waiter records.
-  When the set has no free way, or the slice too few free records, it is refused at once with a wake, so that a wait never blocks the stores that would release others.
+  When the set has no free way, or the slice too few free records, it is refused with a wake instead of waiting for room.
 * A store to a watched line advances the line's store sequence and gives the line a walk.
   The walk tests the records registered before its store, in registration order, against the latest data of each record's flag word, and wakes and unlinks those whose condition holds.
 * Each line has at most one running and one waiting walk.
@@ -62,8 +62,10 @@ top     ``fwe_csr``         register port on ``csr_clk``, four-phase handshake t
 slice   ``fwe_ingress``     ingress queue of ``INGRESS_DEPTH`` entries, bypass when empty, op credit return
 slice   ``fwe_match``       match-and-update pipeline around the watch table, with the single-cycle match loop (placed version)
 slice   ``fwe_match_ref``   the same loop written plainly, kept as the reference of the equivalence proofs
-slice   ``fwe_walker``      walk queue and list walker over the waiter store, wake output under credits
-slice   ``fwe_free_map``    free-record map (1,024 bits) with a prefetch of 4 free indexes
+slice   ``fwe_walk_queue``  walk queue with per-word store data, sequence and boundary
+slice   ``fwe_walker``      list walker over the waiter store, sharing the bank ports with registrations
+slice   ``fwe_wake_output`` wake register under credits, refusal queue, sticky flags
+slice   ``fwe_free_map``    free-record map (1,024 bits) with a prefetch of 4 free indexes taken from the four banks in turn
 both    wrappers            ``fwe_sram_rf128x64``, ``fwe_sram_256x128``, ``fwe_sram_256x64``, ``fwe_clock_gate`` (ICG), ``fwe_sync`` (two-flop synchronizer)
 ======= =================== ====================================================================================
 
@@ -85,6 +87,16 @@ It applies each head change to its line's waiting walk, and asks the loop to fre
 The loop decides the free on its current state, so a registration that arrived meanwhile keeps the line.
 A live line thus costs one record beyond its waiters.
 
+Each waiter bank has a single port, which the registrations and the walker share.
+A registration writes one record per cycle, and the walker reads one and rewrites a predecessor after an unlink.
+The free map therefore hands out its indexes from the four banks in turn, skipping a bank with no free record, so the records that one line takes in a run of registrations lie in different banks.
+A registration's record write always wins its bank.
+When registration writes have kept the walker from its bank for two cycles in a row, the slice holds registrations at its ingress until the walker has had its access, while stores still pass.
+doc/interface.rst gives the rates that result.
+
+Refusals wait for wake credits in a queue in ``fwe_wake_output``.
+A registration is issued only when that queue has room for a refusal from it and from every registration still in the loop, so once refusals back up, the next registration and every op behind it in accept order are held.
+
 Match loop
 ----------
 
@@ -92,12 +104,14 @@ The match loop cannot be pipelined.
 In one cycle it takes the four ways' read data, replaces any way written by an op of the last two cycles or by a pending walker update (the set-hazard check), compares the four tags, and computes the updated line state, which is registered, written back and forwarded to the next op.
 Back-to-back stores to one line therefore see each other.
 
-The walker's updates (new head, line freed) are applied by the loop in the same cycle as an ingress op, and are merged with it when both address the same line, so they take no ingress slot.
-When they need the same way RAM for another line, the way's single write port decides.
+During a walk the walker keeps its line's head in a pending update, and the loop forwards that head to every op of the line, so the walker writes the watch table at most once per walk, at its end (the final head, the end of the walk, or the line's free).
+An op that writes the line takes the update with it, and then the update needs no port of its own.
+Otherwise the update waits for its way's single write port, where the write-backs of the loop come first.
 A write-back that the next op to the same line supersedes is skipped and its slot given to the walker.
-In other patterns the walker update waits at most 4 cycles, after which the loop holds one ingress op for one cycle.
+When the update has missed three write edges, the loop issues no op at the fourth, so the way is free two edges later.
+The update is thus written at most 6 edges after it enters its write stage, and a walk holds at most one op for one cycle.
 A held op never claims the port.
-This keeps the walker from starving under a stream that keeps one way busy, and the slice still waking at the rate given in doc/interface.rst.
+This keeps the walker from starving under a stream that keeps one way busy, and the slice still matching an op per cycle between walk ends.
 
 We write the loop plainly first (``fwe_match_ref``) and keep that RTL as the reference.
 The placed loop (``fwe_match``) is restructured for timing with a precomputed set compare, a one-hot way select and duplicated critical terms, and is unchanged cycle for cycle.
