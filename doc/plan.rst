@@ -387,13 +387,24 @@ Revision B
 Revision B is a functional ECO on the frozen revision A database.
 A store whose byte mask is not all ones neither wakes nor advances its line, and sets sticky bit 7 of its slice.
 The top reads the four bits through SLICE_STICKY[k], and ID changes to the revision B value.
-The change touches the match loop's hit term in each slice and one read path at the top.
 
 Its limits:
 
 * at most 200 cells per slice and 50 at the top added or moved,
 * placement and clock trees frozen,
 * new flops join existing clock leaves and existing scan chains.
+
+Revision A's slice reads no ``op_mask`` bit and keeps no mask state, so the ECO adds a short path in each slice:
+
+* the reduction of the eight mask bits to one bit at the slice port,
+* one bit in each ingress entry, with its share of the entry read multiplexer,
+* the bit in the op register and the loop register that carry the op through the match loop,
+* the gate on the loop's hit term, so a partial store neither advances its line nor gives it a walk,
+* the sticky flop of bit 7 with its set and clear.
+
+By hand count that is about 30 to 45 cells per slice, 11 to 19 of them flops, for ``INGRESS_DEPTH`` 8 to 16, within the slice's limit.
+At the top the ECO enables bit 7 of each slice's status and clear registers (eight flops) and changes the ID constant.
+The entry bits join their entries' clock gates and the other new flops join existing clock leaves beside them, and the ECO script stitches every new flop into an existing scan chain of its level.
 
 Revision A's RTL and scripts stay as they are, so that make rebuilds its database.
 The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
