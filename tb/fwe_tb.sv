@@ -1,0 +1,2757 @@
+`timescale 1ns / 1ps
+
+module fwe_tb;
+  import fwe_pkg::*;
+  import fwe_tb_pkg::*;
+  import fwe_model_pkg::*;
+
+  // CLOCKS
+  real clk_period = 1.176;
+  real csr_period = 5.0;
+  logic clk = 1'b0;
+  logic csr_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic csr_rst_n = 1'b0;
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) clk_period = value;
+    #(clk_period / 2.0);
+    forever begin
+      clk = ~clk;
+      #(clk_period / 2.0);
+    end
+  end
+
+  // The register clock starts off the core clock's grid so that edges of the
+  // two rarely coincide.
+  initial begin
+    #1.3;
+    forever begin
+      csr_clk = ~csr_clk;
+      #(csr_period / 2.0);
+    end
+  end
+
+  // DESIGN
+  logic sn_valid = 1'b0;
+  logic sn_ready;
+  logic [45:0] sn_addr = '0;
+  logic [63:0] sn_data = '0;
+  logic [7:0] sn_mask = '0;
+  logic [1:0] sn_opcode = '0;
+  logic wr_valid = 1'b0;
+  logic wr_ready;
+  logic [45:0] wr_addr = '0;
+  logic [63:0] wr_value = '0;
+  logic [1:0] wr_cond = '0;
+  logic [15:0] wr_waiter = '0;
+  logic fs_valid;
+  logic fs_ready = 1'b1;
+  logic [45:0] fs_addr;
+  logic [63:0] fs_data;
+  logic [7:0] fs_mask;
+  logic wk0_valid;
+  logic wk0_ready = 1'b1;
+  logic [15:0] wk0_waiter;
+  logic [1:0] wk0_reason;
+  logic [7:0] wk0_seq;
+  logic wk1_valid;
+  logic wk1_ready = 1'b1;
+  logic [15:0] wk1_waiter;
+  logic [1:0] wk1_reason;
+  logic [7:0] wk1_seq;
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [11:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  fwe_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .csr_clk    (csr_clk),
+    .csr_rst_n  (csr_rst_n),
+    .sn_valid   (sn_valid),
+    .sn_ready   (sn_ready),
+    .sn_addr    (sn_addr),
+    .sn_data    (sn_data),
+    .sn_mask    (sn_mask),
+    .sn_opcode  (sn_opcode),
+    .wr_valid   (wr_valid),
+    .wr_ready   (wr_ready),
+    .wr_addr    (wr_addr),
+    .wr_value   (wr_value),
+    .wr_cond    (wr_cond),
+    .wr_waiter  (wr_waiter),
+    .fs_valid   (fs_valid),
+    .fs_ready   (fs_ready),
+    .fs_addr    (fs_addr),
+    .fs_data    (fs_data),
+    .fs_mask    (fs_mask),
+    .wk0_valid  (wk0_valid),
+    .wk0_ready  (wk0_ready),
+    .wk0_waiter (wk0_waiter),
+    .wk0_reason (wk0_reason),
+    .wk0_seq    (wk0_seq),
+    .wk1_valid  (wk1_valid),
+    .wk1_ready  (wk1_ready),
+    .wk1_waiter (wk1_waiter),
+    .wk1_reason (wk1_reason),
+    .wk1_seq    (wk1_seq),
+    .csr_req    (csr_req),
+    .csr_write  (csr_write),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // OUTPUT SAMPLES
+  // Outputs are sampled at the falling edge, where a netlist with zero-delay
+  // cell models has settled, and used at the next rising edge.
+  logic sn_ready_s = 1'b0;
+  logic wr_ready_s = 1'b0;
+  logic fs_valid_s = 1'b0;
+  logic [45:0] fs_addr_s = '0;
+  logic [63:0] fs_data_s = '0;
+  logic [7:0] fs_mask_s = '0;
+  logic wk_valid_s[2] = '{1'b0, 1'b0};
+  logic [15:0] wk_waiter_s[2] = '{16'h0, 16'h0};
+  logic [1:0] wk_reason_s[2] = '{2'h0, 2'h0};
+  logic [7:0] wk_seq_s[2] = '{8'h0, 8'h0};
+  logic [19:0] scan_out_s = '0;
+  logic csr_ack_s = 1'b0;
+  logic [31:0] csr_rdata_s = '0;
+
+  // BENCH STATE
+  fwe_model model = new();
+  fwe_random rng_drive = new(1);
+  fwe_random rng_traffic = new(2);
+  fwe_random rng_test = new(3);
+  longint cycle = 0;
+  longint csr_edge = 0;
+  string test_name = "";
+  string case_name = "";
+  int case_errors = 0;
+  int cases_failed = 0;
+  bit finished = 1'b0;
+  longint trace_from = -1;
+  longint trace_to = -1;
+  string corrupt_field = "";
+  int corrupt_at = 50;
+  int corrupt_seen = 0;
+
+  function automatic void fail(input string message);
+    model.fail(message);
+  endfunction
+
+  // RANDOM TRAFFIC SETTINGS
+  bit traffic_on = 1'b0;
+  int traffic_sn_percent = 60;
+  int traffic_wr_percent = 40;
+  int traffic_arrive_percent = 10;
+  int traffic_slice0_percent = 40;
+  logic [45:0] pool_line[SLICES][12];
+  logic [45:0] pool_flag[8];
+  bit csr_background = 1'b0;
+
+  // DRIVER QUEUES
+  typedef struct packed {
+    logic [45:0] addr;
+    logic [63:0] data;
+    logic [7:0] mask;
+    logic [1:0] opcode;
+    int uid;
+  } sn_item_t;
+
+  typedef struct packed {
+    logic [45:0] addr;
+    logic [63:0] value;
+    logic [1:0] cond;
+    logic [15:0] waiter;
+    int uid;
+  } wr_item_t;
+
+  sn_item_t sn_queue[$];
+  wr_item_t wr_queue[$];
+  sn_item_t sn_current = '0;
+  wr_item_t wr_current = '0;
+  int sn_gap_percent = 0;
+  int wr_gap_percent = 0;
+  int next_uid = 1;
+  int next_waiter_id = 0;
+  longint accept_cycle[int];
+  longint sn_accepts = 0;
+  longint wr_accepts = 0;
+  longint sn_accepts_by_slice[SLICES] = '{0, 0, 0, 0};
+  longint last_sn_accept = -100;
+
+  // READY PATTERNS
+  // Mode 0 always ready, 1 random with the given percentage, 2 a rotating
+  // 32-bit pattern, 3 never ready.
+  int wk_ready_mode[2] = '{0, 0};
+  int wk_ready_percent[2] = '{100, 100};
+  logic [31:0] wk_ready_pattern[2] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF};
+  int fs_ready_mode = 0;
+  int fs_ready_percent = 100;
+  logic [31:0] fs_ready_pattern = 32'hFFFF_FFFF;
+
+  function automatic logic next_ready(input int mode, input int percent, input logic [31:0] pattern);
+    case (mode)
+      0: return 1'b1;
+      1: return rng_drive.chance(percent);
+      2: return pattern[0];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic void all_ready();
+    wk_ready_mode[0] = 0;
+    wk_ready_mode[1] = 0;
+    fs_ready_mode = 0;
+  endfunction
+
+  // RESET TRACKING
+  // A reset takes effect at the third or fourth rising edge after it falls.
+  // Transfers up to the fourth edge are judged against the old state, which
+  // is then dropped; from the fifth edge every output must show the reset.
+  int core_age = 0;                 // edges since rst_n fell, counting on after its release
+  logic rst_n_last = 1'b1;
+  longint core_release_cycle = -1000;
+  longint init_seen_cycle = -1;
+  longint since_core_release = 1000000;
+  bit monitor_on = 1'b0;
+  bit control_accept = 1'b1;
+  longint accept_off_cycle = -1;
+  bit wk_hold[2] = '{1'b0, 1'b0};
+  logic [25:0] wk_held[2];
+  bit fs_hold = 1'b0;
+  logic [117:0] fs_held;
+
+  // REGISTER PORT
+  bit csr_lock = 1'b0;
+  real csr_timed_at = 0.0;
+  bit csr_timed_pending = 1'b0;
+  bit csr_command_pending = 1'b0;
+  bit csr_command_write = 1'b0;
+  logic [11:0] csr_command_addr = '0;
+  logic [31:0] csr_command_wdata = '0;
+  bit csr_raw_pending = 1'b0;
+  bit csr_raw_write = 1'b0;
+  logic [11:0] csr_raw_addr = '0;
+  logic [31:0] csr_raw_wdata = '0;
+  int csr_token = 0;
+  bit csr_result_acked = 1'b0;
+  logic [31:0] csr_result_data = '0;
+  bit csr_driving_command = 1'b0;
+
+  bit csr_outstanding = 1'b0;
+  bit csr_out_command = 1'b0;
+  bit csr_out_may_ignore = 1'b0;
+  bit csr_out_must_ignore = 1'b0;
+  bit csr_out_stale = 1'b0;
+  bit csr_out_write = 1'b0;
+  logic [11:0] csr_out_addr = '0;
+  logic [31:0] csr_out_wdata = '0;
+  longint csr_out_edge = 0;
+  longint csr_out_cycle = 0;
+  longint csr_out_processed = 0;
+  longint csr_prev_cycle = 0;
+  bit csr_any_reset_last = 1'b0;
+  int csr_reset_age = 0;            // csr_clk edges since a reset fell, counting on after the release
+  longint csr_since_release = 1000000;
+  bit csr_monitor_on = 1'b0;
+  bit csr_rdata_zero = 1'b0;
+  int csr_ignored = 0;
+  int csr_timeout = 16;
+
+  // Register state that the bench tracks on its own.
+  logic [8:0] barrier_index_options[$];
+  logic [31:0] barrier_hold = '0;
+
+  function automatic void csr_reset_registers();
+    barrier_index_options.delete();
+    barrier_index_options.push_back(9'h0);
+    barrier_hold = '0;
+  endfunction
+
+  function automatic void csr_complete(input bit acked, input logic [31:0] data, input longint ack_cycle);
+    if (acked && !csr_out_stale)
+      csr_effect(csr_out_write, csr_out_addr, csr_out_wdata, data, csr_out_cycle, ack_cycle, csr_out_processed);
+    else if (!acked && csr_out_write && !csr_out_stale)
+      csr_lost_write(csr_out_addr, csr_out_wdata);
+    if (acked && csr_out_stale && !csr_out_write && {csr_out_addr[11:2], 2'b00} == REG_ID && data !== ID_REVISION_A)
+      fail($sformatf("ID reads %08h", data));
+    if (csr_out_command) begin
+      csr_result_acked = acked;
+      csr_result_data = data;
+      csr_token++;
+    end
+    csr_outstanding = 1'b0;
+    csr_out_stale = 1'b0;
+  endfunction
+
+  always @(posedge csr_clk) begin
+    bit any_reset;
+    csr_edge++;
+    any_reset = !rst_n || !csr_rst_n;
+    if (any_reset) begin
+      csr_reset_age = csr_any_reset_last ? csr_reset_age + 1 : 1;
+      csr_since_release = 0;
+    end else begin
+      if (csr_reset_age > 0 && csr_reset_age < 1000) csr_reset_age++;
+      csr_since_release++;
+    end
+    csr_any_reset_last = any_reset;
+
+    // REQUEST SAMPLED AT THIS EDGE
+    if (csr_req) begin
+      if (!csr_outstanding) begin
+        csr_outstanding = 1'b1;
+        csr_out_command = csr_driving_command;
+        csr_out_write = csr_write;
+        csr_out_addr = csr_addr;
+        csr_out_wdata = csr_wdata;
+        csr_out_edge = csr_edge;
+        csr_out_cycle = cycle;
+        csr_out_processed = model.barrier.processed;
+        csr_out_stale = 1'b0;
+        csr_out_must_ignore = !any_reset && csr_since_release <= 2;
+        if (csr_write && {csr_addr[11:2], 2'b00} == REG_CONTROL && csr_wdata[0]) accept_off_cycle = -1;
+        csr_out_may_ignore = any_reset || csr_since_release <= 3 || (csr_reset_age > 0 && csr_reset_age <= 5);
+      end else begin
+        csr_ignored++;
+      end
+      csr_driving_command = 1'b0;
+    end
+
+    // ACKNOWLEDGE
+    if (csr_monitor_on) begin
+      if ($isunknown(csr_ack_s)) fail("csr_ack unknown");
+      if (csr_ack_s === 1'b1) begin
+        if (!csr_outstanding || csr_out_edge == csr_edge) begin
+          fail("csr_ack without an outstanding request");
+        end else if (csr_out_must_ignore) begin
+          fail("csr_ack for a request in the first two csr_clk edges after a reset release");
+          csr_complete(1'b0, '0, cycle);
+        end else begin
+          if (csr_edge - csr_out_edge > csr_timeout)
+            fail($sformatf("csr_ack %0d cycles after the request", csr_edge - csr_out_edge));
+          if ($isunknown(csr_rdata_s)) fail("csr_rdata unknown in an acknowledge");
+          if (csr_out_write && csr_rdata_s !== 32'h0) fail($sformatf("csr_rdata %08h on a write acknowledge", csr_rdata_s));
+          csr_rdata_zero = 1'b0;
+          csr_complete(1'b1, csr_rdata_s, csr_prev_cycle);
+        end
+      end
+      if (csr_rdata_zero && csr_rdata_s !== 32'h0) begin
+        fail($sformatf("csr_rdata %08h after a reset and before the first acknowledge", csr_rdata_s));
+        csr_rdata_zero = 1'b0;
+      end
+      if (csr_outstanding && csr_edge - csr_out_edge > csr_timeout + 4) begin
+        if (!csr_out_may_ignore)
+          fail($sformatf("no csr_ack for the %s of %03h", csr_out_write ? "write" : "read", csr_out_addr));
+        csr_complete(1'b0, '0, cycle);
+      end
+    end
+
+    // RESET TAKES EFFECT
+    if (csr_reset_age == 4) begin
+      if (csr_outstanding) csr_complete(1'b0, '0, cycle);
+      csr_rdata_zero = 1'b1;
+      csr_monitor_on = 1'b1;
+    end
+
+    // DRIVE
+    if (csr_req) begin
+      csr_req <= 1'b0;
+      csr_write <= rng_drive.chance(50);
+      csr_addr <= rng_drive.word64();
+      csr_wdata <= rng_drive.word64();
+    end else if (csr_raw_pending) begin
+      csr_raw_pending = 1'b0;
+      csr_req <= 1'b1;
+      csr_write <= csr_raw_write;
+      csr_addr <= csr_raw_addr;
+      csr_wdata <= csr_raw_wdata;
+    end else if ((csr_command_pending && !csr_outstanding) ||
+                 (csr_timed_pending && !csr_outstanding && $realtime + csr_period > csr_timed_at)) begin
+      csr_command_pending = 1'b0;
+      csr_timed_pending = 1'b0;
+      csr_driving_command = 1'b1;
+      csr_req <= 1'b1;
+      csr_write <= csr_command_write;
+      csr_addr <= csr_command_addr;
+      csr_wdata <= csr_command_wdata;
+    end
+    csr_prev_cycle = cycle;
+  end
+
+  // REGISTER EXPECTATIONS
+  function automatic int counter_of(input logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      REG_STORE_COUNT: return COUNT_STORE;
+      REG_WAIT_COUNT: return COUNT_WAIT;
+      REG_ARRIVE_COUNT: return COUNT_ARRIVE;
+      REG_WAKE_COUNT: return COUNT_WAKE;
+      REG_FLAG_COUNT: return COUNT_FLAG;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit init_done_certain(input longint request_cycle);
+    return init_seen_cycle > core_release_cycle && request_cycle > init_seen_cycle;
+  endfunction
+
+  function automatic bit init_done_impossible(input longint ack_cycle);
+    return ack_cycle < core_release_cycle + INIT_CYCLES;
+  endfunction
+
+  function automatic void check_sticky_bit(input string name, input logic value, fwe_sticky sticky,
+                                           input longint request_cycle, input longint ack_cycle);
+    if (value === 1'b0 && sticky.must_be_set(request_cycle)) fail($sformatf("%s reads 0, its event came before the read", name));
+    if (value === 1'b1 && !sticky.may_be_set(ack_cycle)) fail($sformatf("%s reads 1 with no event since its clear", name));
+    if ($isunknown(value)) fail($sformatf("%s unknown", name));
+  endfunction
+
+  function automatic void csr_effect(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [31:0] data,
+                                     input longint request_cycle, input longint ack_cycle, input longint processed);
+    logic [11:0] offset;
+    int counter;
+    offset = {addr[11:2], 2'b00};
+    counter = counter_of(addr);
+    if (write) begin
+      if (offset == REG_CONTROL) begin
+        control_accept = wdata[0];
+        accept_off_cycle = wdata[0] ? -1 : ack_cycle;
+      end else if (offset == REG_TOP_STICKY) begin
+        if (wdata[0]) model.top_collision.cleared(request_cycle, ack_cycle);
+        if (wdata[1]) model.top_bad_opcode.cleared(request_cycle, ack_cycle);
+      end else if (offset >= REG_SLICE_STICKY && offset < REG_SLICE_STICKY + 16) begin
+        if (wdata[0]) model.slice_full[offset[3:2]].cleared(request_cycle, ack_cycle);
+        if (wdata[1]) model.slice_records[offset[3:2]].cleared(request_cycle, ack_cycle);
+      end else if (counter >= 0) begin
+        model.counters[counter].write(wdata, request_cycle, ack_cycle);
+      end else if (offset == REG_BARRIER_INDEX) begin
+        barrier_index_options.delete();
+        barrier_index_options.push_back(wdata[8:0]);
+      end else if (offset == REG_BARRIER_HI) begin
+        barrier_hold = wdata;
+      end else if (offset == REG_BARRIER_LO) begin
+        if (barrier_index_options.size() != 1) fail("bench: barrier entry write with an unknown index");
+        else if (init_done_certain(request_cycle))
+          model.barrier.write_entry(int'(barrier_index_options[0]), {barrier_hold, wdata});
+        else if (!init_done_impossible(ack_cycle)) fail("bench: barrier entry write while INIT_DONE is uncertain");
+      end
+      return;
+    end
+
+    case (offset)
+      REG_ID: if (data !== ID_REVISION_A) fail($sformatf("ID reads %08h, expected %08h", data, ID_REVISION_A));
+      REG_CONTROL: if (data !== {31'h0, control_accept}) fail($sformatf("CONTROL reads %08h, expected %08h", data, control_accept));
+      REG_STATUS: begin
+        if (data[31:1] !== 0) fail($sformatf("STATUS reads %08h, reserved bits set", data));
+        if (data[0] === 1'b1 && init_done_impossible(ack_cycle))
+          fail($sformatf("STATUS.INIT_DONE set %0d cycles after the reset release", ack_cycle - core_release_cycle));
+        if (data[0] === 1'b0 && request_cycle > core_release_cycle + 300 + 8)
+          fail($sformatf("STATUS.INIT_DONE still 0 %0d cycles after the reset release", request_cycle - core_release_cycle));
+        if (data[0] === 1'b0 && init_done_certain(request_cycle)) fail("STATUS.INIT_DONE 0 after the ports were ready");
+        if (data[0] === 1'b1 && init_seen_cycle < core_release_cycle) init_seen_cycle = ack_cycle;
+      end
+      REG_TOP_STICKY: begin
+        if (data[31:2] !== 0) fail($sformatf("TOP_STICKY reads %08h, reserved bits set", data));
+        check_sticky_bit("TOP_STICKY.BARRIER_COLLISION", data[0], model.top_collision, request_cycle, ack_cycle);
+        check_sticky_bit("TOP_STICKY.BAD_OPCODE", data[1], model.top_bad_opcode, request_cycle, ack_cycle);
+      end
+      REG_BARRIER_INDEX: begin
+        bit found;
+        found = 1'b0;
+        foreach (barrier_index_options[i]) if (data === {23'h0, barrier_index_options[i]}) found = 1'b1;
+        if (!found) fail($sformatf("BARRIER_INDEX reads %08h, expected %03h", data, barrier_index_options[0]));
+        else begin
+          barrier_index_options.delete();
+          barrier_index_options.push_back(data[8:0]);
+        end
+      end
+      REG_BARRIER_LO, REG_BARRIER_HI: begin
+        bit high;
+        bit fits;
+        int index;
+        high = (offset == REG_BARRIER_HI);
+        index = int'(barrier_index_options[0]);
+        fits = 1'b0;
+        if (init_done_impossible(ack_cycle)) begin
+          fits = (data === 32'h0);
+        end else begin
+          fwe_entry_history history;
+          history = model.barrier.history[index];
+          for (int i = 0; i < history.value.size(); i++) begin
+            longint from;
+            longint to;
+            logic [31:0] half;
+            from = history.arrival[i];
+            to = (i + 1 < history.value.size()) ? history.arrival[i + 1] - 1 : model.barrier.arrivals;
+            half = high ? history.value[i][63:32] : history.value[i][31:0];
+            if (to >= processed && half === data) fits = 1'b1;
+          end
+          if (!init_done_certain(request_cycle) && data === 32'h0) fits = 1'b1;
+        end
+        if (barrier_index_options.size() != 1) fits = 1'b1;
+        if (!fits)
+          fail($sformatf("BARRIER_%s of counter %03h reads %08h, entry now %016h", high ? "HI" : "LO", index, data,
+                         model.barrier.entry[index]));
+      end
+      default: begin
+        if (offset >= REG_SLICE_STICKY && offset < REG_SLICE_STICKY + 16) begin
+          int slice;
+          slice = int'(offset[3:2]);
+          if (data[31:2] !== 0) fail($sformatf("SLICE_STICKY[%0d] reads %08h, reserved bits set", slice, data));
+          check_sticky_bit($sformatf("SLICE_STICKY[%0d].REFUSED_FULL", slice), data[0], model.slice_full[slice], request_cycle, ack_cycle);
+          check_sticky_bit($sformatf("SLICE_STICKY[%0d].REFUSED_RECORDS", slice), data[1], model.slice_records[slice], request_cycle, ack_cycle);
+        end else if (counter >= 0) begin
+          logic [31:0] low;
+          logic [31:0] high;
+          if (!model.counters[counter].read_fits(data, request_cycle, ack_cycle, low, high))
+            fail($sformatf("counter at %03h reads %08h, expected %08h..%08h", offset, data, low, high));
+        end else if (data !== 32'h0) begin
+          fail($sformatf("unmapped address %03h reads %08h", addr, data));
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void csr_lost_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [11:0] offset;
+    offset = {addr[11:2], 2'b00};
+    if (offset == REG_BARRIER_INDEX) barrier_index_options.push_back(wdata[8:0]);
+    else if (offset != REG_ID && offset != REG_STATUS) fail($sformatf("bench: lost write to %03h leaves its register unknown", offset));
+  endfunction
+
+  task automatic csr_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked);
+    int token;
+    @(negedge csr_clk);
+    while (csr_lock) @(negedge csr_clk);
+    csr_lock = 1'b1;
+    while (csr_command_pending || csr_outstanding || csr_timed_pending) @(negedge csr_clk);
+    csr_command_write = write;
+    csr_command_addr = addr;
+    csr_command_wdata = wdata;
+    token = csr_token;
+    csr_command_pending = 1'b1;
+    while (csr_token == token) @(negedge csr_clk);
+    rdata = csr_result_data;
+    acked = csr_result_acked;
+    csr_lock = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);
+    bit acked;
+    csr_access(1'b0, addr, 32'h0, data, acked);
+  endtask
+
+  task automatic csr_write_reg(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acked;
+    csr_access(1'b1, addr, data, unused, acked);
+  endtask
+
+  task automatic csr_check(input logic [11:0] addr);
+    logic [31:0] data;
+    csr_read(addr, data);
+  endtask
+
+  // TRAFFIC HELPERS
+  function automatic bit waiter_pending(input int id);
+    if (!model.by_waiter.exists(id)) return 1'b0;
+    foreach (model.by_waiter[id].items[i])
+      if (model.by_waiter[id].items[i].state inside {REG_UNRESOLVED, REG_LINKED, REG_REFUSE_EXPECTED}) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit waiter_queued(input int id);
+    foreach (wr_queue[i]) if (wr_queue[i].waiter == id) return 1'b1;
+    return wr_valid && wr_current.waiter == id;
+  endfunction
+
+  function automatic logic [15:0] new_waiter();
+    for (int tries = 0; tries < 70000; tries++) begin
+      next_waiter_id = (next_waiter_id + 1) & 16'hFFFF;
+      if (!waiter_pending(next_waiter_id) && !waiter_queued(next_waiter_id)) return next_waiter_id;
+    end
+    return next_waiter_id;
+  endfunction
+
+  function automatic int push_wait(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value,
+                                   input logic [15:0] waiter);
+    wr_item_t item;
+    item.addr = addr;
+    item.value = value;
+    item.cond = cond;
+    item.waiter = waiter;
+    item.uid = next_uid++;
+    wr_queue.push_back(item);
+    return item.uid;
+  endfunction
+
+  function automatic int wait_on(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value);
+    return push_wait(addr, cond, value, new_waiter());
+  endfunction
+
+  function automatic int push_sn(input logic [45:0] addr, input logic [63:0] data, input logic [7:0] mask, input logic [1:0] opcode);
+    sn_item_t item;
+    item.addr = addr;
+    item.data = data;
+    item.mask = mask;
+    item.opcode = opcode;
+    item.uid = next_uid++;
+    sn_queue.push_back(item);
+    return item.uid;
+  endfunction
+
+  function automatic int store(input logic [45:0] addr, input logic [63:0] data);
+    return push_sn(addr, data, 8'hFF, OPCODE_STORE);
+  endfunction
+
+  function automatic int arrive(input logic [45:0] addr, input int expected, input logic [47:0] generation);
+    return push_sn(addr, {generation, 16'(expected)}, rng_test.word64(), OPCODE_ARRIVE);
+  endfunction
+
+  function automatic logic [45:0] flag_in(input int slice, input int set, input int tag, input int word);
+    return line_address(slice, set, 31'(tag), word);
+  endfunction
+
+  // A barrier flag on a given counter whose line lies in a given slice.
+  function automatic logic [45:0] barrier_flag(input int index, input int slice, input int seed);
+    logic [33:0] btag;
+    logic [45:0] addr;
+    for (int i = 0; i < 4096; i++) begin
+      btag = 34'(seed * 4096 + i + 1);
+      addr = barrier_address(index, btag);
+      if (slice < 0 || slice_of(addr) == slice) return addr;
+    end
+    return addr;
+  endfunction
+
+  function automatic bit ops_pending();
+    return sn_queue.size() != 0 || wr_queue.size() != 0 || sn_valid || wr_valid;
+  endfunction
+
+  function automatic bit outputs_busy();
+    return wk_valid_s[0] === 1'b1 || wk_valid_s[1] === 1'b1 || fs_valid_s === 1'b1;
+  endfunction
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(input int limit = 20000);
+    int waited;
+    waited = 0;
+    @(negedge clk);
+    while (ops_pending()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ops not accepted within %0d cycles (sn queue %0d, wr queue %0d)", limit, sn_queue.size(), wr_queue.size()));
+        sn_queue.delete();
+        wr_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(input int uid, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!accept_cycle.exists(uid)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("op uid %0d not accepted within %0d cycles", uid, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(input int uid, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!model.is_done(uid)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("registration uid %0d not woken or refused within %0d cycles", uid, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Stop traffic, let every walk finish and check the quiescent state.
+
+  task automatic drain();
+    bit saved_traffic;
+    int saved_wk_mode[2];
+    int saved_fs_mode;
+    int quiet;
+    int limit;
+    int waited;
+    saved_traffic = traffic_on;
+    traffic_on = 1'b0;
+    saved_wk_mode = wk_ready_mode;
+    saved_fs_mode = fs_ready_mode;
+    all_ready();
+    wait_sent();
+    limit = 0;
+    for (int s = 0; s < SLICES; s++) if (model.pending_in_slice(s) > limit) limit = model.pending_in_slice(s);
+    limit = 200 + 4 * limit;
+    quiet = 0;
+    waited = 0;
+    while (quiet < limit) begin
+      @(negedge clk);
+      waited++;
+      quiet = outputs_busy() ? 0 : quiet + 1;
+      if (waited > 40000) begin
+        fail("outputs still busy 40000 cycles into a drain");
+        break;
+      end
+    end
+    model.drain();
+    wk_ready_mode = saved_wk_mode;
+    fs_ready_mode = saved_fs_mode;
+    traffic_on = saved_traffic;
+  endtask
+
+  // RESETS
+
+  task automatic pulse_core_reset(input real length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_csr_reset(input real length);
+    csr_rst_n = 1'b0;
+    #(length);
+    csr_rst_n = 1'b1;
+  endtask
+
+  // Core reset at the minimum length, then wait for the RAM clear.
+  task automatic core_reset();
+    #(0.37);
+    pulse_core_reset(3.0 * csr_period);
+    wait_init();
+  endtask
+
+  task automatic wait_init();
+    int waited;
+    logic [31:0] status;
+    waited = 0;
+    while (!rst_n || !csr_rst_n) @(negedge clk);
+    repeat (INIT_CYCLES) @(negedge clk);
+    status = 0;
+    while (status[0] !== 1'b1) begin
+      csr_read(REG_STATUS, status);
+      waited++;
+      if (waited > 40) begin
+        fail("INIT_DONE never set");
+        break;
+      end
+    end
+  endtask
+
+  // CASE REPORTS
+  task automatic case_start(input string name);
+    case_name = name;
+    model.context_name = name;
+    case_errors = model.errors;
+  endtask
+
+  task automatic case_end();
+    drain();
+    if (model.errors == case_errors) $display("CASE %s PASS", case_name);
+    else begin
+      $display("CASE %s FAIL (%0d errors)", case_name, model.errors - case_errors);
+      cases_failed++;
+    end
+    model.context_name = test_name;
+  endtask
+
+  function automatic void expect_woken(input int uid, input string what);
+    if (!model.is_woken(uid)) fail($sformatf("%s: uid %0d not woken", what, uid));
+  endfunction
+
+  function automatic void expect_waiting(input int uid, input string what);
+    if (!model.regs.exists(uid)) fail($sformatf("%s: uid %0d never accepted", what, uid));
+    else if (model.regs[uid].state != REG_LINKED && model.regs[uid].state != REG_UNRESOLVED)
+      fail($sformatf("%s: uid %0d should still wait, state %s", what, uid, model.regs[uid].state.name()));
+  endfunction
+
+  function automatic void expect_refused(input int uid, input logic [1:0] reason, input string what);
+    if (!model.is_refused(uid)) fail($sformatf("%s: uid %0d not refused", what, uid));
+    else if (model.regs[uid].done_reason != reason)
+      fail($sformatf("%s: uid %0d refused with reason %0d, expected %0d", what, uid, model.regs[uid].done_reason, reason));
+  endfunction
+
+  function automatic void expect_order(input int uids[$], input string what);
+    for (int i = 1; i < uids.size(); i++) begin
+      if (!model.is_done(uids[i - 1]) || !model.is_done(uids[i])) continue;
+      if (model.regs[uids[i - 1]].done_index > model.regs[uids[i]].done_index)
+        fail($sformatf("%s: uid %0d woken before uid %0d", what, uids[i], uids[i - 1]));
+    end
+  endfunction
+
+  // RANDOM TRAFFIC
+
+  function automatic void build_pools(input int seed);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 12; i++)
+        if (i < 6) pool_line[s][i] = flag_in(s, 5, 16'h1000 + 64 * seed + 16 * s + i, 0);
+        else pool_line[s][i] = flag_in(s, rng_traffic.below(SETS), rng_traffic.word64(), 0);
+    for (int i = 0; i < 8; i++) begin
+      int index;
+      index = (i % 2 == 1) ? int'(barrier_index(pool_flag[i - 1])) : rng_traffic.below(BARRIERS);
+      pool_flag[i] = barrier_flag(index, rng_traffic.below(SLICES), 17 * seed + i);
+    end
+  endfunction
+
+  function automatic logic [63:0] pick_value();
+    case (rng_traffic.below(10))
+      0: return 64'h0;
+      1: return 64'h1;
+      2: return 64'h2;
+      3: return 64'h3;
+      4: return 64'h5;
+      5: return 64'hFFFF_FFFF_FFFF_FFFF;
+      6: return 64'h8000_0000_0000_0000;
+      7: return 64'(rng_traffic.below(8));
+      8: return 64'h0000_0001_0000_0005;
+      default: return rng_traffic.word64();
+    endcase
+  endfunction
+
+  function automatic int pick_slice();
+    if (rng_traffic.chance(traffic_slice0_percent)) return 0;
+    return 1 + rng_traffic.below(3);
+  endfunction
+
+  function automatic void generate_traffic();
+    if (sn_queue.size() < 2 && rng_traffic.chance(traffic_sn_percent)) begin
+      int kind;
+      kind = rng_traffic.below(100);
+      if (kind < traffic_arrive_percent) begin
+        logic [45:0] flag;
+        flag = pool_flag[rng_traffic.below(8)];
+        void'(arrive(flag, rng_traffic.below(4), 48'(1 + rng_traffic.below(8))));
+      end else if (kind < traffic_arrive_percent + 1) begin
+        void'(push_sn(pool_line[pick_slice()][rng_traffic.below(12)], rng_traffic.word64(), 8'hFF, 2'(2 + rng_traffic.below(2))));
+      end else if (kind < traffic_arrive_percent + 4) begin
+        void'(store(pool_flag[rng_traffic.below(8)], 64'(rng_traffic.below(10))));
+      end else if (kind < traffic_arrive_percent + 7) begin
+        void'(store(flag_in(pick_slice(), rng_traffic.below(SETS), rng_traffic.word64(), rng_traffic.below(8)), pick_value()));
+      end else begin
+        logic [45:0] addr;
+        logic [7:0] mask;
+        addr = pool_line[pick_slice()][rng_traffic.below(12)] | (46'(rng_traffic.below(8)) << 3);
+        mask = rng_traffic.chance(85) ? 8'hFF : 8'(rng_traffic.word64());
+        void'(push_sn(addr, pick_value(), mask, OPCODE_STORE));
+      end
+    end
+    if (wr_queue.size() < 2 && rng_traffic.chance(traffic_wr_percent)) begin
+      if (rng_traffic.chance(15)) begin
+        void'(wait_on(pool_flag[rng_traffic.below(8)], 2'(rng_traffic.below(4)), 64'(1 + rng_traffic.below(8))));
+      end else begin
+        logic [45:0] addr;
+        addr = pool_line[pick_slice()][rng_traffic.below(12)] | (46'(rng_traffic.below(8)) << 3);
+        void'(wait_on(addr, 2'(rng_traffic.below(4)), pick_value()));
+      end
+    end
+  endfunction
+
+  function automatic void random_ready(input int style);
+    case (style)
+      0: all_ready();
+      1: begin
+        wk_ready_mode[0] = 1;
+        wk_ready_mode[1] = 1;
+        fs_ready_mode = 1;
+        wk_ready_percent[0] = 30 + rng_test.below(70);
+        wk_ready_percent[1] = 30 + rng_test.below(70);
+        fs_ready_percent = 30 + rng_test.below(70);
+      end
+      2: begin
+        wk_ready_mode[0] = 2;
+        wk_ready_mode[1] = 2;
+        fs_ready_mode = 2;
+        wk_ready_pattern[0] = rng_test.word64();
+        wk_ready_pattern[1] = rng_test.word64();
+        fs_ready_pattern = rng_test.word64();
+      end
+      default: begin
+        wk_ready_mode[0] = 3;
+        wk_ready_mode[1] = 1;
+        wk_ready_percent[1] = 10;
+        fs_ready_mode = 3;
+      end
+    endcase
+  endfunction
+
+  // Background register reads of counters and sticky bits during traffic.
+
+  task automatic csr_background_reads();
+    logic [11:0] addresses[10];
+    addresses = '{REG_STORE_COUNT, REG_WAIT_COUNT, REG_ARRIVE_COUNT, REG_WAKE_COUNT, REG_FLAG_COUNT,
+                  REG_TOP_STICKY, REG_SLICE_STICKY, REG_SLICE_STICKY + 4, REG_SLICE_STICKY + 8, REG_SLICE_STICKY + 12};
+    while (csr_background) begin
+      csr_check(addresses[rng_test.below(10)]);
+      repeat (rng_test.below(4)) @(negedge csr_clk);
+    end
+  endtask
+
+  // TEST: RANDOM
+  task automatic test_random(input int seed, input int cycles);
+    build_pools(seed);
+    traffic_slice0_percent = 40;
+    csr_background = 1'b1;
+    fork
+      csr_background_reads();
+    join_none
+    for (int phase = 0; phase * 2000 < cycles; phase++) begin
+      traffic_sn_percent = 30 + rng_test.below(70);
+      traffic_wr_percent = 20 + rng_test.below(60);
+      traffic_arrive_percent = rng_test.below(15);
+      sn_gap_percent = rng_test.below(3) == 0 ? 0 : rng_test.below(30);
+      wr_gap_percent = rng_test.below(30);
+      random_ready(rng_test.below(4));
+      traffic_on = 1'b1;
+      idle(1800);
+      if (phase % 2 == 1) drain();
+      else begin
+        traffic_on = 1'b0;
+        all_ready();
+        idle(200);
+      end
+    end
+    traffic_on = 1'b0;
+    csr_background = 1'b0;
+    sn_gap_percent = 0;
+    wr_gap_percent = 0;
+    drain();
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    $display("random: %0d wakes, %0d refusals (%0d full, %0d records), %0d flag stores, %0d ignored register requests",
+             model.woken, model.refusals_full + model.refusals_records, model.refusals_full, model.refusals_records,
+             model.flag_stores_seen, csr_ignored);
+  endtask
+
+  // FINISH
+  function automatic void finish_run();
+    finished = 1'b1;
+    if (model.errors == 0 && cases_failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors, %0d cases failed", model.errors, cases_failed);
+      $display("BENCH FAIL");
+      $error("bench failed");
+    end
+    $finish;
+  endfunction
+
+  // DIRECTED CASES
+  task automatic fresh();
+    drain();
+    core_reset();
+    next_waiter_id = (next_waiter_id + 4096) & 16'hFFFF;
+  endtask
+
+  task automatic case_conditions();
+    logic [45:0] line;
+    int u[8];
+    case_start("conditions");
+    fresh();
+    line = flag_in(0, 20, 'h2001, 0);
+    u[0] = wait_on(line, COND_EQ, 64'h8000_0000_0000_0000);
+    u[1] = wait_on(line, COND_NE, 64'h5);
+    u[2] = wait_on(line, COND_GE, 64'h8000_0000_0000_0001);
+    u[3] = wait_on(line, COND_ANY, 64'h0);
+    u[4] = wait_on(line, COND_GE, 64'hFFFF_FFFF_FFFF_FFFF);
+    u[5] = wait_on(line, COND_EQ, 64'h0);
+    u[6] = wait_on(line | (46'd1 << 3), COND_ANY, 64'h0);
+    u[7] = wait_on(line | (46'd7 << 3), COND_GE, 64'h0);
+    wait_sent();
+    idle(20);
+    void'(store(line, 64'h5));
+    drain();
+    expect_woken(u[3], "ANY after a store of 5");
+    for (int i = 0; i < 8; i++) if (i != 3) expect_waiting(u[i], "store of 5");
+    void'(store(line, 64'h8000_0000_0000_0000));
+    drain();
+    expect_woken(u[0], "EQ 8000..0");
+    expect_woken(u[1], "NE 5");
+    expect_waiting(u[2], "GE is unsigned and 8000..0 < 8000..1");
+    expect_waiting(u[4], "GE ffff..f");
+    void'(store(line | (46'd2 << 3), 64'hFFFF_FFFF_FFFF_FFFF));
+    drain();
+    expect_waiting(u[2], "a store to word 2 leaves word 0");
+    expect_waiting(u[6], "a store to word 2 leaves word 1");
+    void'(store(line, 64'hFFFF_FFFF_FFFF_FFFF));
+    void'(store(line | (46'd1 << 3), 64'h0));
+    void'(store(line | (46'd7 << 3), 64'h0));
+    drain();
+    expect_woken(u[2], "GE 8000..1");
+    expect_woken(u[4], "GE ffff..f");
+    expect_woken(u[6], "ANY on word 1");
+    expect_woken(u[7], "GE 0 on word 7");
+    expect_waiting(u[5], "EQ 0 on word 0");
+    void'(store(line, 64'h0));
+    drain();
+    expect_woken(u[5], "EQ 0");
+    case_end();
+  endtask
+
+  // Back-to-back stores to one line must be taken one per cycle.
+  task automatic check_full_rate(input int first_uid, input int last_uid, input int ops, input string what);
+    longint span;
+    if (!accept_cycle.exists(first_uid) || !accept_cycle.exists(last_uid)) return;
+    span = accept_cycle[last_uid] - accept_cycle[first_uid] + 1;
+    if (span != ops) fail($sformatf("%s: %0d stores took %0d cycles", what, ops, span));
+  endtask
+
+  task automatic case_r1_back_to_back_stores();
+    logic [45:0] line;
+    int u[$];
+    int v[$];
+    int first;
+    int last;
+    case_start("r1_back_to_back_stores");
+    fresh();
+    line = flag_in(0, 10, 'h3001, 0);
+    for (int i = 0; i < 8; i++) u.push_back(wait_on(line, COND_EQ, 64'h5));
+    wait_sent();
+    idle(20);
+    first = store(line, 64'd100);
+    for (int k = 1; k < 300; k++) void'(store(line, 64'(100 + k)));
+    void'(store(line, 64'h5));
+    for (int k = 0; k < 100; k++) last = store(line, 64'(1000 + k));
+    wait_sent();
+    check_full_rate(first, last, 401, "stores to a line with a list of 8");
+    drain();
+    foreach (u[i]) expect_woken(u[i], "waiter of the line");
+    expect_order(u, "one walk");
+
+    for (int i = 0; i < 8; i++) v.push_back(wait_on(line | (46'(i) << 3), COND_EQ, 64'h5));
+    wait_sent();
+    idle(20);
+    first = store(line, 64'h5);
+    for (int k = 1; k < 400; k++) last = store(line | (46'(k % 8) << 3), (k % 2 == 0) ? 64'h5 : 64'h6);
+    for (int w = 0; w < 8; w++) last = store(line | (46'(w) << 3), 64'h5);
+    wait_sent();
+    check_full_rate(first, last, 408, "alternating stores to a walked line");
+    drain();
+    foreach (v[i]) expect_woken(v[i], "waiter on each word");
+    case_end();
+  endtask
+
+  task automatic case_r2a_double_store_one_waiter();
+    logic [45:0] line;
+    logic [45:0] other;
+    logic [45:0] busy;
+    int w[5];
+    case_start("r2a_double_store_one_waiter");
+    fresh();
+    line = flag_in(1, 11, 'h3101, 0);
+    other = flag_in(1, 12, 'h3102, 0);
+    busy = flag_in(1, 13, 'h3103, 0);
+    w[0] = wait_on(line, COND_EQ, 64'h1);
+    wait_sent();
+    idle(10);
+    void'(store(line, 64'h1));
+    void'(store(line, 64'h1));
+    drain();
+    expect_woken(w[0], "one waiter, two stores");
+    w[1] = wait_on(other, COND_EQ, 64'h1);
+    wait_sent();
+    void'(store(other, 64'h2));
+    drain();
+    expect_waiting(w[1], "record reused on another line");
+    w[2] = wait_on(line, COND_EQ, 64'h1);
+    wait_sent();
+    repeat (3) void'(store(line, 64'h1));
+    drain();
+    expect_woken(w[2], "line allocated again");
+
+    // The same with the walker busy, so both stores queue behind a long walk.
+    for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    w[3] = wait_on(line, COND_EQ, 64'h1);
+    wait_sent();
+    void'(store(busy, 64'h9));
+    void'(store(line, 64'h1));
+    void'(store(line, 64'h1));
+    void'(store(other, 64'h1));
+    drain();
+    expect_woken(w[3], "two stores behind a busy walker");
+    expect_woken(w[1], "other line");
+    case_end();
+  endtask
+
+  task automatic case_r2b_unlink_tail_then_register();
+    logic [45:0] line;
+    int w[8];
+    case_start("r2b_unlink_tail_then_register");
+    fresh();
+    line = flag_in(2, 13, 'h3201, 0);
+    w[1] = wait_on(line, COND_EQ, 64'h1);
+    w[2] = wait_on(line, COND_EQ, 64'h2);
+    wait_sent();
+    idle(10);
+    void'(store(line, 64'h2));
+    drain();
+    expect_woken(w[2], "tail");
+    expect_waiting(w[1], "head");
+    w[3] = wait_on(line, COND_EQ, 64'h3);
+    wait_sent();
+    void'(store(line, 64'h3));
+    drain();
+    expect_woken(w[3], "registered after the tail was unlinked");
+    void'(store(line, 64'h1));
+    drain();
+    expect_woken(w[1], "head");
+
+    w[4] = wait_on(line, COND_EQ, 64'h4);
+    w[5] = wait_on(line, COND_EQ, 64'h5);
+    w[6] = wait_on(line, COND_EQ, 64'h6);
+    wait_sent();
+    void'(store(line, 64'h5));
+    drain();
+    expect_woken(w[5], "middle");
+    w[7] = wait_on(line, COND_EQ, 64'h6);
+    wait_sent();
+    void'(store(line, 64'h6));
+    drain();
+    expect_woken(w[6], "after the middle");
+    expect_woken(w[7], "appended after an unlink");
+    expect_order('{w[6], w[7]}, "registration order");
+    void'(store(line, 64'h4));
+    drain();
+    expect_woken(w[4], "last left");
+    case_end();
+  endtask
+
+  task automatic case_r2c_append_and_unlink();
+    logic [45:0] line;
+    int u[$];
+    int even[$];
+    int odd[$];
+    int v[$];
+    case_start("r2c_append_and_unlink");
+    fresh();
+    line = flag_in(3, 14, 'h3301, 0);
+    for (int i = 0; i < 24; i++) begin
+      u.push_back(wait_on(line, COND_EQ, (i % 2 == 0) ? 64'h7 : 64'h8));
+      if (i % 2 == 0) even.push_back(u[i]);
+      else odd.push_back(u[i]);
+    end
+    wait_sent();
+    idle(10);
+
+    // Appends while the walk unlinks every other record.
+    void'(store(line, 64'h7));
+    for (int j = 0; j < 12; j++) v.push_back(wait_on(line, COND_EQ, 64'h7));
+    wait_sent();
+    idle(60);
+    void'(store(line, 64'h7));
+    void'(wait_on(line | (46'd1 << 3), COND_ANY, 64'h0));
+    idle(30);
+    void'(store(line, 64'h8));
+    void'(store(line | (46'd1 << 3), 64'h8));
+    drain();
+    foreach (u[i]) expect_woken(u[i], "first list");
+    foreach (v[i]) expect_woken(v[i], "appended during the walk");
+    expect_order(even, "EQ 7 in registration order");
+    expect_order(odd, "EQ 8 in registration order");
+    expect_order(v, "appended in registration order");
+    case_end();
+  endtask
+
+  task automatic read_entry_of(input logic [45:0] flag);
+    csr_write_reg(REG_BARRIER_INDEX, 32'(barrier_index(flag)));
+    csr_check(REG_BARRIER_LO);
+    csr_check(REG_BARRIER_HI);
+  endtask
+
+  task automatic case_r3_two_barriers_one_line();
+    logic [45:0] first;
+    logic [45:0] second;
+    int a[2];
+    int b[2];
+    case_start("r3_two_barriers_one_line");
+    fresh();
+    first = flag_in(0, 30, 'h3401, 0);
+    second = first | (46'd1 << 3);
+    a[0] = wait_on(first, COND_EQ, 64'd11);
+    b[0] = wait_on(second, COND_EQ, 64'd12);
+    wait_sent();
+    idle(10);
+    void'(arrive(first, 2, 48'd11));
+    void'(arrive(first, 2, 48'd11));
+    void'(arrive(second, 2, 48'd12));
+    void'(arrive(second, 2, 48'd12));
+    drain();
+    expect_woken(a[0], "flag 0x..00");
+    expect_woken(b[0], "flag 0x..08");
+    a[1] = wait_on(first, COND_EQ, 64'd21);
+    b[1] = wait_on(second, COND_EQ, 64'd22);
+    wait_sent();
+    void'(arrive(first, 2, 48'd21));
+    void'(arrive(second, 2, 48'd22));
+    void'(arrive(first, 2, 48'd21));
+    void'(arrive(second, 2, 48'd22));
+    drain();
+    expect_woken(a[1], "interleaved flag 0x..00");
+    expect_woken(b[1], "interleaved flag 0x..08");
+    if (model.barrier.completions != 4) fail($sformatf("%0d completions, expected 4", model.barrier.completions));
+    read_entry_of(first);
+    read_entry_of(second);
+    case_end();
+  endtask
+
+  task automatic case_r3_colliding_arrival();
+    logic [45:0] first;
+    logic [45:0] second;
+    logic [31:0] sticky;
+    int wa;
+    int wb;
+    case_start("r3_colliding_arrival");
+    fresh();
+    first = barrier_flag(77, 0, 1);
+    second = barrier_flag(77, 1, 2);
+    wa = wait_on(first, COND_EQ, 64'd5);
+    wb = wait_on(second, COND_EQ, 64'd6);
+    wait_sent();
+    idle(30);
+    void'(arrive(first, 2, 48'd5));
+    idle(30);
+    void'(arrive(second, 1, 48'd6));
+    idle(12);
+    csr_read(REG_TOP_STICKY, sticky);
+    if (sticky[0] !== 1'b1) fail("BARRIER_COLLISION not set after a dropped arrival");
+    read_entry_of(first);
+    expect_waiting(wb, "dropped arrival");
+    void'(arrive(first, 2, 48'd5));
+    void'(arrive(second, 1, 48'd6));
+    drain();
+    expect_woken(wa, "first barrier");
+    expect_woken(wb, "second barrier once the counter was idle");
+    read_entry_of(second);
+    csr_write_reg(REG_TOP_STICKY, 32'h1);
+    csr_read(REG_TOP_STICKY, sticky);
+    if (sticky[0] !== 1'b0) fail("BARRIER_COLLISION not cleared");
+    case_end();
+  endtask
+
+  task automatic case_r3_expected_count_0_and_1();
+    logic [45:0] first;
+    logic [45:0] second;
+    int w[4];
+    case_start("r3_expected_count_0_and_1");
+    fresh();
+    first = barrier_flag(100, 2, 3);
+    second = barrier_flag(101, 3, 4);
+    w[0] = wait_on(first, COND_GE, 64'd3);
+    w[1] = wait_on(second, COND_EQ, 64'd5);
+    w[2] = wait_on(first, COND_EQ, 64'd8);
+    wait_sent();
+    idle(10);
+    void'(arrive(first, 0, 48'd1));
+    void'(arrive(first, 1, 48'd2));
+    void'(arrive(first, 0, 48'd3));
+    void'(arrive(second, 1, 48'd4));
+    void'(arrive(second, 0, 48'd5));
+    drain();
+    if (model.barrier.completions != 5) fail($sformatf("%0d completions, expected 5", model.barrier.completions));
+    expect_woken(w[0], "GE 3");
+    expect_woken(w[1], "EQ 5");
+    void'(arrive(first, 3, 48'd7));
+    void'(arrive(first, 0, 48'd8));
+    drain();
+    expect_woken(w[2], "N = 0 on a busy counter completes it");
+    read_entry_of(first);
+    read_entry_of(second);
+    case_end();
+  endtask
+
+  task automatic case_r3_store_races_final_arrival();
+    logic [45:0] flag;
+    int ge;
+    int eq;
+    int other;
+    int late;
+    case_start("r3_store_races_final_arrival");
+    fresh();
+    flag = barrier_flag(200, 1, 5);
+    ge = wait_on(flag, COND_GE, 64'd10);
+    eq = wait_on(flag, COND_EQ, 64'd10);
+    other = wait_on(flag, COND_EQ, 64'd20);
+    wait_sent();
+    idle(10);
+    void'(arrive(flag, 1, 48'd10));
+    void'(store(flag, 64'd20));
+    drain();
+    expect_woken(ge, "GE 10 with 10 and 20 stored");
+    ge = wait_on(flag, COND_GE, 64'd30);
+    late = wait_on(flag, COND_EQ, 64'd40);
+    wait_sent();
+    void'(store(flag, 64'd30));
+    void'(arrive(flag, 1, 48'd40));
+    drain();
+    expect_woken(ge, "GE 30 with 30 and 40 stored");
+    expect_woken(late, "the flag store is the last store");
+    case_end();
+  endtask
+
+  // Fills the walk queue of a slice whose lane is stopped.
+  task automatic block_slice(input int slice, input int lane, input int tag);
+    logic [45:0] head;
+    head = flag_in(slice, 40, tag, 0);
+    for (int i = 0; i < 200; i++) void'(wait_on(head, COND_ANY, 64'h0));
+    for (int k = 0; k < 8; k++) void'(wait_on(flag_in(slice, 41 + k, tag + 1 + k, 0), COND_ANY, 64'h0));
+    wait_sent();
+    idle(20);
+    wk_ready_mode[lane] = 3;
+    void'(store(head, 64'h1));
+    idle(300);
+    for (int k = 0; k < 8; k++) void'(store(flag_in(slice, 41 + k, tag + 1 + k, 0), 64'h1));
+    idle(60);
+  endtask
+
+  task automatic case_r6_registration_behind_blocked_slice();
+    int held[$];
+    int free[$];
+    int stores[$];
+    int tried;
+    case_start("r6_registration_behind_blocked_slice");
+    fresh();
+    block_slice(2, 1, 'h3600);
+    tried = 0;
+    for (int k = 0; k < 24; k++) begin
+      int waited;
+      int r;
+      held.push_back(wait_on(flag_in(2, 60, 'h3620, k % 8), COND_EQ, 64'd12345));
+      r = wait_on(flag_in(0, 60 + k, 'h3630 + k, 0), COND_ANY, 64'h0);
+      free.push_back(r);
+      waited = 0;
+      while (!accept_cycle.exists(r) && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!accept_cycle.exists(r)) break;
+      stores.push_back(store(flag_in(0, 60 + k, 'h3630 + k, 0), 64'h1));
+      tried++;
+    end
+    if (tried == 24) fail("registration port never blocked, the case did not reach its condition");
+    idle(50);
+    wk_ready_mode[1] = 0;
+    drain();
+    foreach (stores[i])
+      if (accept_cycle.exists(stores[i]) && accept_cycle[free[i]] <= accept_cycle[stores[i]])
+        expect_woken(free[i], "registration accepted before its store");
+    case_end();
+  endtask
+
+  task automatic case_r8_refusal_under_saturated_lane();
+    logic [45:0] walked[2];
+    int head_waiters[$];
+    int refused;
+    int first;
+    int last;
+    case_start("r8_refusal_under_saturated_lane");
+    fresh();
+    walked[0] = flag_in(0, 70, 'h3801, 0);
+    walked[1] = flag_in(1, 70, 'h3802, 0);
+    for (int i = 0; i < 400; i++) begin
+      head_waiters.push_back(wait_on(walked[0], COND_ANY, 64'h0));
+      void'(wait_on(walked[1], COND_ANY, 64'h0));
+    end
+    for (int k = 0; k < 4; k++) void'(wait_on(flag_in(0, 71, 'h3810 + k, 0), COND_EQ, 64'd999));
+    wait_sent();
+    idle(20);
+    wk_ready_mode[0] = 1;
+    wk_ready_percent[0] = 60;
+    void'(store(walked[0], 64'h1));
+    void'(store(walked[1], 64'h1));
+    idle(150);
+    refused = wait_on(flag_in(0, 71, 'h3814, 0), COND_EQ, 64'd5);
+    first = store(flag_in(0, 72, 'h3820, 0), 64'h1);
+    for (int k = 1; k < 200; k++) last = store(flag_in(0, 72 + k % 50, 'h3820 + k, 0), 64'h1);
+    wait_done(refused, 1000);
+    if (model.is_refused(refused)) begin
+      expect_refused(refused, REASON_REFUSED_FULL, "fifth line in a set");
+      if (model.is_woken(head_waiters[$]) && model.regs[head_waiters[$]].done_cycle < model.regs[refused].done_cycle)
+        fail("refusal waited behind the whole walk");
+    end
+    wait_sent();
+    if (accept_cycle.exists(first) && accept_cycle.exists(last) && accept_cycle[last] - accept_cycle[first] > 220)
+      fail($sformatf("200 stores to slice 0 took %0d cycles while its lane was saturated", accept_cycle[last] - accept_cycle[first]));
+    drain();
+    case_end();
+  endtask
+
+  function automatic void expect_before(input int first[$], input int second[$], input string what);
+    int latest;
+    int earliest;
+    latest = -1;
+    earliest = 1 << 30;
+    foreach (first[i]) if (model.is_done(first[i]) && model.regs[first[i]].done_index > latest) latest = model.regs[first[i]].done_index;
+    foreach (second[i]) if (model.is_done(second[i]) && model.regs[second[i]].done_index < earliest) earliest = model.regs[second[i]].done_index;
+    if (latest > earliest) fail($sformatf("%s: wakes of the later walk came before the earlier walk finished", what));
+  endfunction
+
+  task automatic case_r10_cross_walk_order();
+    logic [45:0] line;
+    logic [45:0] busy;
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    int a;
+    int b;
+    int merged[$];
+    int first[$];
+    int second[$];
+    case_start("r10_cross_walk_order");
+    fresh();
+    line = flag_in(0, 80, 'h3a01, 0);
+    busy = flag_in(0, 81, 'h3a02, 0);
+    first_line = flag_in(0, 82, 'h3a10, 0);
+    second_line = flag_in(0, 83, 'h3a11, 0);
+
+    // A later registration on another word can wake first.
+    a = wait_on(line, COND_EQ, 64'd5);
+    b = wait_on(line | (46'd1 << 3), COND_EQ, 64'd6);
+    wait_sent();
+    idle(10);
+    void'(store(line | (46'd1 << 3), 64'd6));
+    idle(60);
+    void'(store(line, 64'd5));
+    drain();
+    expect_woken(a, "word 0");
+    expect_woken(b, "word 1");
+    expect_order('{b, a}, "separate walks in store order");
+
+    // One merged walk wakes in registration order across words.
+    for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    merged.push_back(wait_on(line | (46'd2 << 3), COND_ANY, 64'h0));
+    merged.push_back(wait_on(line | (46'd3 << 3), COND_ANY, 64'h0));
+    merged.push_back(wait_on(line | (46'd2 << 3), COND_ANY, 64'h0));
+    merged.push_back(wait_on(line | (46'd3 << 3), COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    void'(store(line | (46'd3 << 3), 64'h1));
+    void'(store(line | (46'd2 << 3), 64'h1));
+    drain();
+    foreach (merged[i]) expect_woken(merged[i], "merged walk");
+    expect_order(merged, "merged walk in registration order");
+
+    // Walks of one slice in store order.
+    for (int i = 0; i < 10; i++) first.push_back(wait_on(first_line, COND_ANY, 64'h0));
+    for (int i = 0; i < 3; i++) second.push_back(wait_on(second_line, COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    void'(store(first_line, 64'h1));
+    void'(store(second_line, 64'h1));
+    drain();
+    expect_before(first, second, "first store first");
+    first.delete();
+    second.delete();
+    for (int i = 0; i < 10; i++) first.push_back(wait_on(first_line, COND_ANY, 64'h0));
+    for (int i = 0; i < 3; i++) second.push_back(wait_on(second_line, COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    void'(store(second_line, 64'h1));
+    void'(store(first_line, 64'h1));
+    drain();
+    expect_before(second, first, "second line stored first");
+
+    // A merged walk keeps the place of the store that created it.
+    first.delete();
+    second.delete();
+    for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    for (int i = 0; i < 6; i++) first.push_back(wait_on(first_line, COND_ANY, 64'h0));
+    for (int i = 0; i < 3; i++) second.push_back(wait_on(second_line, COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    void'(store(first_line | (46'd1 << 3), 64'h1));
+    void'(store(second_line, 64'h1));
+    first.push_back(wait_on(first_line, COND_ANY, 64'h0));
+    wait_sent();
+    void'(store(first_line, 64'h1));
+    drain();
+    foreach (first[i]) expect_woken(first[i], "merged walk");
+    expect_before(first, second, "merged walk created first");
+    case_end();
+  endtask
+
+  task automatic case_c1_flag_store_after_registration();
+    logic [45:0] flag;
+    int waiters[$];
+    int arrival;
+    int earlier;
+    int stalled;
+    longint last_accepts;
+    case_start("c1_flag_store_after_registration");
+    fresh();
+    flag = barrier_flag(300, 1, 7);
+    block_slice(1, 0, 'h3c00);
+    for (int k = 0; k < 16; k++) waiters.push_back(wait_on(flag, COND_EQ, 64'd6));
+
+    // Arrive once the registration port has stopped taking them.
+    stalled = 0;
+    last_accepts = wr_accepts;
+    while (stalled < 40 && wr_queue.size() > 0) begin
+      @(negedge clk);
+      if (wr_accepts != last_accepts) stalled = 0;
+      else stalled++;
+      last_accepts = wr_accepts;
+    end
+    arrival = arrive(flag, 1, 48'd6);
+    wait_accepted(arrival, 200);
+    idle(50);
+    wk_ready_mode[0] = 0;
+    drain();
+    earlier = 0;
+    foreach (waiters[i])
+      if (accept_cycle.exists(waiters[i]) && accept_cycle.exists(arrival) && accept_cycle[waiters[i]] <= accept_cycle[arrival]) begin
+        earlier++;
+        expect_woken(waiters[i], "registration accepted before the final arrival");
+      end
+    if (earlier == 0 || earlier == waiters.size())
+      fail($sformatf("%0d of %0d registrations before the arrival, the case did not reach its condition", earlier, waiters.size()));
+    case_end();
+  endtask
+
+  task automatic case_c2_hot_line_walker_progress();
+    logic [45:0] hot;
+    logic [45:0] cold[3];
+    int waiters[$];
+    int first;
+    int last;
+    int cold_store;
+    longint span;
+    case_start("c2_hot_line_walker_progress");
+    fresh();
+    hot = flag_in(0, 5, 'h3d01, 0);
+    cold[0] = flag_in(0, 9, 'h3d02, 0);
+    cold[1] = flag_in(0, 5, 'h3d03, 0);
+    cold[2] = flag_in(0, 6, 'h3d04, 0);
+    void'(wait_on(hot, COND_EQ, 64'hDEAD));
+    for (int i = 0; i < 30; i++) waiters.push_back(wait_on(cold[i % 3], COND_ANY, 64'h0));
+    wait_sent();
+    idle(20);
+    first = store(hot, 64'd1);
+    for (int k = 1; k < 100; k++) void'(store(hot | (46'(k % 8) << 3), 64'(k)));
+    cold_store = store(cold[0], 64'h1);
+    void'(store(cold[1], 64'h1));
+    void'(store(cold[2], 64'h1));
+    for (int k = 0; k < 1500; k++) last = store(hot | (46'(k % 8) << 3), 64'(200 + k));
+    wait_sent();
+    foreach (waiters[i]) begin
+      expect_woken(waiters[i], "walker progress under a hot line");
+      if (model.is_woken(waiters[i]) && accept_cycle.exists(cold_store) &&
+          model.regs[waiters[i]].done_cycle > accept_cycle[cold_store] + 30 * 8 + 40)
+        fail($sformatf("uid %0d woken %0d cycles after its store", waiters[i], model.regs[waiters[i]].done_cycle - accept_cycle[cold_store]));
+    end
+    if (accept_cycle.exists(first) && accept_cycle.exists(last)) begin
+      span = accept_cycle[last] - accept_cycle[first] + 1;
+      if (span > 1603 + 2 * 30 + 10) fail($sformatf("1603 stores took %0d cycles", span));
+    end
+    drain();
+    case_end();
+  endtask
+
+  task automatic case_c3_merged_walk_boundary();
+    logic [45:0] busy;
+    logic [45:0] line;
+    int late[3];
+    int sent;
+    case_start("c3_merged_walk_boundary");
+    fresh();
+    busy = flag_in(0, 100, 'h3e01, 0);
+    line = flag_in(0, 101, 'h3e02, 0);
+    for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    void'(wait_on(line | (46'd2 << 3), COND_EQ, 64'hBAD));
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    sent = store(line, 64'h1);
+    wait_accepted(sent);
+    late[0] = wait_on(line, COND_ANY, 64'h0);
+    late[1] = wait_on(line, COND_GE, 64'h1);
+    late[2] = wait_on(line, COND_EQ, 64'h1);
+    wait_accepted(late[2]);
+    void'(store(line | (46'd1 << 3), 64'h2));
+    void'(store(line | (46'd3 << 3), 64'h1));
+    drain();
+    foreach (late[i]) expect_waiting(late[i], "registered after the store to its word");
+    void'(store(line, 64'h1));
+    drain();
+    foreach (late[i]) expect_woken(late[i], "store after the registration");
+    case_end();
+  endtask
+
+  task automatic case_c4_generation_from_arrival();
+    logic [45:0] first;
+    logic [45:0] second;
+    int w[4];
+    case_start("c4_generation_from_arrival");
+    fresh();
+    first = barrier_flag(400, 2, 11);
+    second = barrier_flag(400, 3, 12);
+    w[0] = wait_on(first, COND_EQ, 64'd5);
+    wait_sent();
+    void'(arrive(first, 2, 48'd5));
+    void'(arrive(first, 2, 48'd5));
+    drain();
+    expect_woken(w[0], "generation 5");
+    w[1] = wait_on(second, COND_EQ, 64'h1234_5678_9ABC);
+    wait_sent();
+    void'(arrive(second, 1, 48'h1234_5678_9ABC));
+    drain();
+    expect_woken(w[1], "other barrier on the same counter");
+    w[2] = wait_on(first, COND_EQ, 64'd6);
+    w[3] = wait_on(first, COND_GE, 64'hFFFF_FFFF_FFFF);
+    wait_sent();
+    void'(arrive(first, 2, 48'd6));
+    void'(arrive(first, 2, 48'd6));
+    drain();
+    expect_woken(w[2], "generation 6 after another barrier used the counter");
+    expect_waiting(w[3], "GE ffff_ffff_ffff");
+    void'(arrive(first, 0, 48'hFFFF_FFFF_FFFF));
+    drain();
+    expect_woken(w[3], "largest generation");
+    read_entry_of(first);
+    case_end();
+  endtask
+
+  task automatic case_c6_partial_store_revision_a();
+    logic [45:0] line;
+    logic [45:0] busy;
+    int whole;
+    int merged;
+    case_start("c6_partial_store_revision_a");
+    fresh();
+    line = flag_in(0, 110, 'h3f01, 0);
+    busy = flag_in(0, 111, 'h3f02, 0);
+    whole = wait_on(line, COND_EQ, 64'h0000_0001_0000_0005);
+    wait_sent();
+    idle(10);
+    void'(push_sn(line, 64'h0000_0000_0000_0005, 8'h0F, OPCODE_STORE));
+    drain();
+    expect_waiting(whole, "partial store compared on all 64 bits");
+    void'(push_sn(line, 64'h0000_0001_0000_0005, 8'hF0, OPCODE_STORE));
+    drain();
+    expect_woken(whole, "whole word as sent");
+
+    // Two partial stores merged into one walk replace the word, never combine bytes.
+    for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    merged = wait_on(line | (46'd1 << 3), COND_EQ, 64'h0000_0002_0000_0003);
+    void'(wait_on(line | (46'd4 << 3), COND_EQ, 64'hBAD));
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    void'(push_sn(line | (46'd1 << 3), 64'h0000_0000_0000_0003, 8'h0F, OPCODE_STORE));
+    void'(push_sn(line | (46'd1 << 3), 64'h0000_0002_0000_0000, 8'hF0, OPCODE_STORE));
+    drain();
+    expect_waiting(merged, "bytes of two partial stores");
+    case_end();
+  endtask
+
+  task automatic case_refusal_full();
+    logic [45:0] lines[5];
+    int w[5];
+    int again;
+    logic [31:0] sticky;
+    case_start("refusal_full");
+    fresh();
+    for (int k = 0; k < 5; k++) lines[k] = flag_in(3, 3, 'h4100 + k, 0);
+    for (int k = 0; k < 4; k++) w[k] = wait_on(lines[k], COND_EQ, 64'h1);
+    wait_sent();
+    idle(10);
+    w[4] = wait_on(lines[4], COND_EQ, 64'h1);
+    wait_done(w[4], 200);
+    expect_refused(w[4], REASON_REFUSED_FULL, "fifth line");
+    csr_read(REG_SLICE_STICKY + 12, sticky);
+    if (sticky[0] !== 1'b1) fail("SLICE_STICKY[3].REFUSED_FULL not set after the refusal left");
+    void'(wait_on(lines[1], COND_EQ, 64'h2));
+    void'(store(lines[0], 64'h1));
+    drain();
+    expect_woken(w[0], "line of the set");
+    again = wait_on(lines[4], COND_EQ, 64'h4);
+    wait_sent();
+    void'(store(lines[4], 64'h4));
+    drain();
+    expect_woken(again, "way freed");
+    csr_write_reg(REG_SLICE_STICKY + 12, 32'h1);
+    csr_check(REG_SLICE_STICKY + 12);
+    case_end();
+  endtask
+
+  task automatic case_refusal_records();
+    logic [45:0] big;
+    logic [45:0] set_lines[5];
+    int refused[$];
+    int spare;
+    int taken;
+    int extra;
+    logic [31:0] sticky;
+    case_start("refusal_records");
+    fresh();
+    big = flag_in(2, 120, 'h4201, 0);
+    for (int k = 0; k < 5; k++) set_lines[k] = flag_in(2, 121, 'h4210 + k, 0);
+
+    // Four lines with a waiter each use 8 records, the big line 1 + 1015.
+    for (int k = 0; k < 4; k++) void'(wait_on(set_lines[k], COND_EQ, 64'h1));
+    for (int i = 0; i < 1015; i++) void'(wait_on(big | (46'(i % 8) << 3), COND_EQ, (i == 0) ? 64'h8 : 64'h7));
+    wait_sent();
+    idle(20);
+    if (model.records_free_low(2) != 0 || model.records_free_high(2) != 0)
+      fail($sformatf("bench: %0d..%0d records free, expected 0", model.records_free_low(2), model.records_free_high(2)));
+    refused.push_back(wait_on(big, COND_EQ, 64'h7));
+    refused.push_back(wait_on(flag_in(2, 122, 'h4220, 0), COND_ANY, 64'h0));
+    refused.push_back(wait_on(set_lines[4], COND_ANY, 64'h0));
+    foreach (refused[i]) wait_done(refused[i], 300);
+    expect_refused(refused[0], REASON_REFUSED_RECORDS, "watched line, no free record");
+    expect_refused(refused[1], REASON_REFUSED_RECORDS, "new line, no free record");
+    expect_refused(refused[2], REASON_REFUSED_FULL, "full set goes ahead of records");
+    csr_read(REG_SLICE_STICKY + 8, sticky);
+    if (sticky[1:0] !== 2'b11) fail($sformatf("SLICE_STICKY[2] reads %08h after both refusals", sticky));
+
+    // One record back: a watched line takes it, a new line needs two.
+    void'(store(big, 64'h8));
+    drain();
+    spare = wait_on(flag_in(2, 123, 'h4230, 0), COND_ANY, 64'h0);
+    wait_sent();
+    taken = wait_on(big, COND_EQ, 64'h7);
+    wait_sent();
+    extra = wait_on(big, COND_EQ, 64'h7);
+    wait_sent();
+    drain();
+    expect_refused(spare, REASON_REFUSED_RECORDS, "new line with one free record");
+    expect_waiting(taken, "watched line with one free record");
+    expect_refused(extra, REASON_REFUSED_RECORDS, "watched line with no free record");
+    void'(store(big, 64'h7));
+    for (int w = 1; w < 8; w++) void'(store(big | (46'(w) << 3), 64'h7));
+    drain();
+    spare = wait_on(flag_in(2, 123, 'h4230, 0), COND_ANY, 64'h0);
+    wait_sent();
+    void'(store(flag_in(2, 123, 'h4230, 0), 64'h1));
+    drain();
+    expect_woken(spare, "records back after the walk");
+    csr_write_reg(REG_SLICE_STICKY + 8, 32'hFF);
+    csr_check(REG_SLICE_STICKY + 8);
+    case_end();
+  endtask
+
+  task automatic case_duplicate_waiter_ids();
+    logic [45:0] first;
+    logic [45:0] second;
+    int a;
+    int b;
+    int c;
+    case_start("duplicate_waiter_ids");
+    fresh();
+    first = flag_in(0, 90, 'h4301, 0);
+    second = flag_in(1, 90, 'h4302, 0);
+    a = push_wait(first, COND_EQ, 64'h1, 16'h7777);
+    b = push_wait(second, COND_EQ, 64'h2, 16'h7777);
+    c = push_wait(first, COND_EQ, 64'h3, 16'h7777);
+    wait_sent();
+    idle(10);
+    void'(store(second, 64'h2));
+    drain();
+    expect_woken(b, "second line");
+    expect_waiting(a, "first line");
+    void'(store(first, 64'h3));
+    void'(store(first, 64'h1));
+    drain();
+    expect_woken(a, "first line EQ 1");
+    expect_woken(c, "first line EQ 3");
+    case_end();
+  endtask
+
+  task automatic test_directed();
+    case_conditions();
+    case_r1_back_to_back_stores();
+    case_r2a_double_store_one_waiter();
+    case_r2b_unlink_tail_then_register();
+    case_r2c_append_and_unlink();
+    case_r3_two_barriers_one_line();
+    case_r3_colliding_arrival();
+    case_r3_expected_count_0_and_1();
+    case_r3_store_races_final_arrival();
+    case_r6_registration_behind_blocked_slice();
+    case_r8_refusal_under_saturated_lane();
+    case_r10_cross_walk_order();
+    case_c1_flag_store_after_registration();
+    case_c2_hot_line_walker_progress();
+    case_c3_merged_walk_boundary();
+    case_c4_generation_from_arrival();
+    case_c6_partial_store_revision_a();
+    case_refusal_full();
+    case_refusal_records();
+    case_duplicate_waiter_ids();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int worst;
+    real store_rate;
+    real lowest;
+    logic [45:0] hot;
+    logic [45:0] heads[SLICES];
+    longint start_count;
+    longint end_count;
+    int first_store;
+    int last_store;
+    int first_wait;
+    int last_wait;
+    int listed[$];
+    int waited;
+
+    // First wake latency, uncontended, in each slice.
+    worst = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [45:0] line;
+      int waiter;
+      int sent;
+      int latency;
+      line = flag_in(s, 17, 'h5000 + s, 3);
+      waiter = wait_on(line, COND_EQ, 64'd77);
+      wait_sent();
+      idle(40);
+      sent = store(line, 64'd77);
+      wait_done(waiter, 200);
+      if (model.is_woken(waiter)) begin
+        latency = int'(model.regs[waiter].done_cycle - 1 - accept_cycle[sent]);
+        $display("workload: slice %0d first wake latency %0d cycles", s, latency);
+        if (latency > worst) worst = latency;
+      end else begin
+        worst = 1000;
+      end
+    end
+    $display("FIGURE first_wake_latency_cycles %0d", worst);
+    if (worst > 12) fail($sformatf("first wake latency %0d cycles, goal at most 12", worst));
+
+    // Back-to-back stores to one watched line while its walks run.
+    hot = flag_in(0, 33, 'h5101, 0);
+    void'(wait_on(hot, COND_EQ, 64'h0));
+    for (int i = 0; i < 600; i++) void'(wait_on(hot | (46'(i % 8) << 3), COND_EQ, 64'(1 + rng_test.below(4096))));
+    wait_sent();
+    idle(20);
+    start_count = 0;
+    end_count = 0;
+    for (int t = 0; t <= 10200; t++) begin
+      @(negedge clk);
+      if (t == 200) start_count = sn_accepts_by_slice[0];
+      if (t == 10200) end_count = sn_accepts_by_slice[0];
+      while (sn_queue.size() < 4) void'(store(hot | (46'(rng_test.below(8)) << 3), 64'(1 + rng_test.below(4096))));
+      if (t % 8 == 0)
+        void'(wait_on(flag_in(1 + rng_test.below(3), 34 + rng_test.below(8), 'h5110 + rng_test.below(4), rng_test.below(8)),
+                      COND_EQ, 64'(rng_test.below(4))));
+    end
+    store_rate = real'(end_count - start_count) / 10000.0;
+    sn_queue.delete();
+    $display("FIGURE store_ops_per_cycle %0.4f", store_rate);
+    if (store_rate < 1.0) fail($sformatf("store_ops_per_cycle %0.4f, goal at least 1.0", store_rate));
+    for (int s = 1; s < SLICES; s++)
+      for (int set = 34; set < 42; set++)
+        for (int tag = 0; tag < 4; tag++)
+          for (int w = 0; w < 8; w++) void'(store(flag_in(s, set, 'h5110 + tag, w), 64'h0));
+    drain();
+
+    // Stores to one slice and registrations to another, both every cycle.
+    case_start("r9_ingress_depth");
+    for (int k = 0; k < 600; k++) begin
+      int u;
+      u = store(flag_in(0, k % SETS, 'h5200 + k, k % 8), 64'(k));
+      if (k == 0) first_store = u;
+      last_store = u;
+      u = wait_on(flag_in(1, 50 + k % 8, 'h5300, k % 8), COND_ANY, 64'h0);
+      if (k == 0) first_wait = u;
+      last_wait = u;
+    end
+    wait_sent();
+    check_full_rate(first_store, last_store, 600, "stores to slice 0 beside registrations to slice 1");
+    check_full_rate(first_wait, last_wait, 600, "registrations to slice 1 beside stores to slice 0");
+    if (store_rate < 1.0) fail("store rate of the hot line below one per cycle");
+    for (int k = 0; k < 8; k++)
+      for (int w = 0; w < 8; w++) void'(store(flag_in(1, 50 + k, 'h5300, w), 64'h1));
+    case_end();
+
+    // Long lists in every slice, both lanes ready.
+    for (int s = 0; s < SLICES; s++) heads[s] = flag_in(s, 44, 'h5400 + s, 0);
+    for (int i = 0; i < 300; i++)
+      for (int s = 0; s < SLICES; s++) listed.push_back(wait_on(heads[s], COND_ANY, 64'h0));
+    wait_sent();
+    idle(20);
+    all_ready();
+    for (int s = 0; s < SLICES; s++) void'(store(heads[s], 64'h1));
+    waited = 0;
+    while (model.woken < 0 || !model.is_done(listed[$]) || !model.is_done(listed[$ - 1]) ||
+           !model.is_done(listed[$ - 2]) || !model.is_done(listed[$ - 3])) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) begin
+        fail("long lists not walked within 4000 cycles");
+        break;
+      end
+    end
+    lowest = 1.0e9;
+    for (int s = 0; s < SLICES; s++) begin
+      longint first_cycle;
+      longint last_cycle;
+      int count;
+      real rate;
+      first_cycle = -1;
+      last_cycle = -1;
+      count = 0;
+      foreach (listed[i]) begin
+        if (i % SLICES != s || !model.is_woken(listed[i])) continue;
+        if (first_cycle < 0 || model.regs[listed[i]].done_cycle < first_cycle) first_cycle = model.regs[listed[i]].done_cycle;
+        if (model.regs[listed[i]].done_cycle > last_cycle) last_cycle = model.regs[listed[i]].done_cycle;
+        count++;
+      end
+      rate = (count > 1 && last_cycle > first_cycle) ? real'(count - 1) / real'(last_cycle - first_cycle) : 0.0;
+      $display("workload: slice %0d woke %0d waiters at %0.4f per cycle", s, count, rate);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE slice_wakes_per_cycle %0.4f", lowest);
+    if (lowest < 0.5) fail($sformatf("slice_wakes_per_cycle %0.4f, goal at least 0.5", lowest));
+    drain();
+
+    // Mixed traffic on every unit for the power activity.
+    build_pools(9);
+    traffic_sn_percent = 80;
+    traffic_wr_percent = 60;
+    traffic_arrive_percent = 15;
+    random_ready(1);
+    csr_background = 1'b1;
+    fork
+      csr_background_reads();
+    join_none
+    traffic_on = 1'b1;
+    idle(3000);
+    traffic_on = 1'b0;
+    csr_background = 1'b0;
+    drain();
+  endtask
+
+  // RESET HELPERS
+
+  // A register read that the design samples at the first csr_clk edge after
+  // the given time.
+  task automatic csr_read_at(input logic [11:0] addr, input real at, output bit acked);
+    int token;
+    logic [31:0] data;
+    while (csr_lock) @(negedge csr_clk);
+    csr_lock = 1'b1;
+    while (csr_command_pending || csr_outstanding || csr_timed_pending) @(negedge csr_clk);
+    csr_command_write = 1'b0;
+    csr_command_addr = addr;
+    csr_command_wdata = 32'h0;
+    csr_timed_at = at;
+    token = csr_token;
+    csr_timed_pending = 1'b1;
+    while (csr_token == token) @(negedge csr_clk);
+    acked = csr_result_acked;
+    csr_lock = 1'b0;
+  endtask
+
+  // The read is placed at edge 1 to 4 after the release; a read that is
+  // ignored there is repeated until served.
+  task automatic access_after_release(input real release_at, input int edge_number);
+    bit acked;
+    csr_read_at(REG_ID, release_at + real'(edge_number - 1) * csr_period, acked);
+    if (!acked) csr_check(REG_STATUS);
+  endtask
+
+  task automatic check_reset_values();
+    csr_check(REG_CONTROL);
+    csr_check(REG_TOP_STICKY);
+    for (int k = 0; k < SLICES; k++) csr_check(12'(REG_SLICE_STICKY + 4 * k));
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    csr_check(REG_BARRIER_INDEX);
+    for (int i = 0; i < 8; i += 3) read_entry_of(pool_flag[i]);
+  endtask
+
+  task automatic in_flight_read(input logic [11:0] addr);
+    logic [31:0] data;
+    bit acked;
+    csr_access(1'b0, addr, 32'h0, data, acked);
+  endtask
+
+  task automatic test_reset_core(input int seed);
+    build_pools(seed);
+    case_start("r5_reset_mid_traffic");
+    for (int iteration = 0; iteration < 6; iteration++) begin
+      real release_at;
+      real offset;
+      random_ready(rng_test.below(3));
+      traffic_sn_percent = 50;
+      traffic_wr_percent = 40;
+      traffic_arrive_percent = 10;
+      traffic_on = 1'b1;
+      idle(300 + rng_test.below(700));
+      if (iteration == 2) csr_write_reg(REG_CONTROL, 32'h0);
+      fork
+        in_flight_read(iteration % 2 == 0 ? REG_ID : REG_STATUS);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (iteration) @(posedge csr_clk);
+          offset = 0.05 + real'(rng_test.below(1000)) * clk_period / 1000.0;
+          #(offset);
+          release_at = $realtime + 3.0 * csr_period;
+          fork
+            access_after_release(release_at, 1 + iteration % 4);
+          join_none
+          pulse_core_reset(3.0 * csr_period);
+        end
+      join
+      next_waiter_id = (next_waiter_id + 8192) & 16'hFFFF;
+
+      // A second reset while the RAM clear runs.
+      if (iteration == 4) begin
+        idle(100);
+        #(0.21);
+        pulse_core_reset(3.0 * csr_period);
+      end
+      wait_init();
+      check_reset_values();
+      idle(300);
+      drain();
+    end
+    traffic_on = 1'b0;
+    case_end();
+  endtask
+
+  task automatic test_reset_csr(input int seed);
+    int latency;
+    build_pools(seed);
+    traffic_sn_percent = 40;
+    traffic_wr_percent = 30;
+    traffic_arrive_percent = 10;
+    random_ready(1);
+    traffic_on = 1'b1;
+    latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      longint earlier;
+      earlier = csr_edge;
+      csr_check(REG_ID);
+      if (int'(csr_edge - earlier) > latency) latency = int'(csr_edge - earlier);
+    end
+    $display("reset_csr: a register access takes up to %0d csr_clk cycles", latency);
+
+    case_start("r4_csr_reset_mid_transfer");
+    for (int write = 0; write < 2; write++)
+      for (int k = 0; k <= latency + 2; k++) begin
+        real release_at;
+        logic [31:0] data;
+        bit acked;
+        fork
+          begin
+            if (write) csr_access(1'b1, REG_BARRIER_INDEX, 32'(rng_test.below(512)), data, acked);
+            else csr_access(1'b0, REG_STORE_COUNT, 32'h0, data, acked);
+          end
+          begin
+            wait (csr_req === 1'b1);
+            repeat (k) @(posedge csr_clk);
+            #(0.1 + 0.7 * real'(k % 5));
+            release_at = $realtime + 3.0 * csr_period;
+            fork
+              access_after_release(release_at, 1 + k % 4);
+            join_none
+            pulse_csr_reset(3.0 * csr_period);
+          end
+        join
+        repeat (12) @(negedge csr_clk);
+        while (csr_lock) @(negedge csr_clk);
+        csr_check(REG_BARRIER_INDEX);
+        csr_check(REG_STORE_COUNT);
+        csr_check(REG_CONTROL);
+      end
+    traffic_on = 1'b0;
+    drain();
+    case_end();
+  endtask
+
+  task automatic test_reset_both(input int seed);
+    build_pools(seed);
+    case_start("reset_both");
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      real release_at;
+      random_ready(rng_test.below(3));
+      traffic_sn_percent = 50;
+      traffic_wr_percent = 40;
+      traffic_arrive_percent = 10;
+      traffic_on = 1'b1;
+      idle(200 + rng_test.below(500));
+      fork
+        in_flight_read(REG_ID);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (iteration % 5) @(posedge csr_clk);
+          #(0.05 + real'(rng_test.below(1000)) * clk_period / 1000.0);
+          case (iteration % 4)
+            0: release_at = $realtime + 3.0 * csr_period;
+            1: release_at = $realtime + 4.0 * csr_period;
+            2: release_at = $realtime + 7.3 + 3.0 * csr_period;
+            default: release_at = $realtime + 6.0 * csr_period + 2.1;
+          endcase
+          fork
+            access_after_release(release_at, 1 + iteration % 4);
+          join_none
+          case (iteration % 4)
+            0: fork
+                 pulse_core_reset(3.0 * csr_period);
+                 pulse_csr_reset(3.0 * csr_period);
+               join
+            1: fork
+                 pulse_core_reset(3.0 * csr_period);
+                 begin
+                   #(csr_period);
+                   pulse_csr_reset(3.0 * csr_period);
+                 end
+               join
+            2: fork
+                 pulse_csr_reset(3.0 * csr_period);
+                 begin
+                   #(7.3);
+                   pulse_core_reset(3.0 * csr_period);
+                 end
+               join
+            default: begin
+              pulse_core_reset(3.0 * csr_period);
+              #(2.1);
+              pulse_csr_reset(3.0 * csr_period);
+            end
+          endcase
+        end
+      join
+      next_waiter_id = (next_waiter_id + 8192) & 16'hFFFF;
+      wait_init();
+      check_reset_values();
+      idle(200);
+      drain();
+    end
+    traffic_on = 1'b0;
+    case_end();
+  endtask
+
+  // BARRIER RUN
+  function automatic real flag_rate(input int from);
+    int count;
+    count = model.flag_cycles.size() - from;
+    if (count < 2) return 0.0;
+    return real'(count - 1) / real'(model.flag_cycles[$] - model.flag_cycles[from]);
+  endfunction
+
+  task automatic arrival_burst(input string name, input int pattern, input real goal);
+    int from;
+    real rate;
+    from = model.flag_cycles.size();
+    for (int k = 0; k < 64; k++) begin
+      int index;
+      case (pattern)
+        0: index = 64 + k;
+        1: index = 300;
+        default: index = 64 + 2 * k;
+      endcase
+      void'(arrive(barrier_flag(index, k % SLICES, 40 + pattern), 1, 48'(k)));
+    end
+    drain();
+    rate = flag_rate(from);
+    $display("barrier: %s %0.3f arrivals per cycle", name, rate);
+    if (rate < goal) fail($sformatf("%s: %0.3f arrivals per cycle, at least %0.2f expected", name, rate, goal));
+  endtask
+
+  task automatic write_entry(input int index, input logic [63:0] value);
+    csr_write_reg(REG_BARRIER_INDEX, 32'(index));
+    csr_write_reg(REG_BARRIER_HI, value[63:32]);
+    csr_write_reg(REG_BARRIER_LO, value[31:0]);
+    csr_check(REG_BARRIER_LO);
+    csr_check(REG_BARRIER_HI);
+  endtask
+
+  task automatic barrier_entry_reads();
+    while (csr_background) begin
+      read_entry_of(pool_flag[rng_test.below(8)]);
+      csr_check(REG_TOP_STICKY);
+      csr_check(REG_ARRIVE_COUNT);
+      csr_check(REG_FLAG_COUNT);
+    end
+  endtask
+
+  task automatic test_barrier(input int seed);
+    logic [45:0] flag;
+    int first;
+    int last;
+    int accepted;
+    int ops[$];
+    int w[3];
+    logic [31:0] sticky;
+
+    // Rates, with a flag store out of every arrival.
+    all_ready();
+    arrival_burst("alternating banks", 0, 0.95);
+    arrival_burst("one counter", 1, 0.95);
+    arrival_burst("one bank", 2, 0.48);
+
+    // Stores behind arrivals that use one bank are not held.
+    for (int k = 0; k < 100; k++) begin
+      ops.push_back(arrive(barrier_flag(128 + 2 * k, k % SLICES, 50), 1, 48'(k)));
+      ops.push_back(store(flag_in(k % SLICES, k % SETS, 'h6000 + k, 0), 64'(k)));
+    end
+    wait_sent();
+    check_full_rate(ops[0], ops[$], 200, "arrivals on one bank mixed with stores");
+    drain();
+
+    // Flag stores held by fs_ready fill both queues earlier arrivals stall.
+    fs_ready_mode = 3;
+    idle(4);
+    ops.delete();
+    for (int k = 0; k < 16; k++) ops.push_back(arrive(barrier_flag(200 + k, k % SLICES, 51), 1, 48'(100 + k)));
+    for (int k = 0; k < 8; k++) void'(store(flag_in(k % SLICES, 60, 'h6100 + k, 0), 64'(k)));
+    idle(150);
+    accepted = 0;
+    foreach (ops[i]) if (accept_cycle.exists(ops[i])) accepted++;
+    $display("barrier: %0d arrivals taken while fs_ready was low", accepted);
+    if (accepted < 8) fail($sformatf("only %0d arrivals taken with fs_ready low, the queues hold at least 4 each", accepted));
+    fs_ready_mode = 0;
+    drain();
+
+    // Entries written through the register port.
+    flag = barrier_flag(333, 2, 52);
+    w[0] = wait_on(flag, COND_EQ, 64'd77);
+    wait_sent();
+    write_entry(333, {flag[45:12], 16'd3, 14'd100});
+    void'(arrive(flag, 5, 48'd76));
+    void'(arrive(flag, 5, 48'd77));
+    drain();
+    expect_woken(w[0], "barrier continued from a written entry");
+    read_entry_of(flag);
+    write_entry(333, {~flag[45:12], 16'd2, 14'd0});
+    void'(arrive(flag, 1, 48'd78));
+    drain();
+    read_entry_of(flag);
+    write_entry(333, {flag[45:12], 16'hFFFF, 14'h3FFF});
+    void'(arrive(flag, 3, 48'd79));
+    drain();
+    read_entry_of(flag);
+    w[1] = wait_on(flag, COND_EQ, 64'd80);
+    wait_sent();
+    void'(arrive(flag, 1, 48'd80));
+    drain();
+    expect_woken(w[1], "counter idle after its count wrapped");
+    read_entry_of(flag);
+
+    // A dropped arrival in a quiet block sets the bit within 8 cycles.
+    csr_write_reg(REG_TOP_STICKY, 32'h3);
+    flag = barrier_flag(333, 1, 53);
+    idle(30);
+    void'(arrive(flag, 1, 48'd1));
+    idle(10);
+    csr_read(REG_TOP_STICKY, sticky);
+    write_entry(333, 64'h0);
+
+    // Random arrivals with collisions, reads of the entries, and back-pressure.
+    build_pools(seed);
+    traffic_sn_percent = 70;
+    traffic_wr_percent = 30;
+    traffic_arrive_percent = 60;
+    csr_background = 1'b1;
+    fork
+      barrier_entry_reads();
+    join_none
+    for (int phase = 0; phase < 4; phase++) begin
+      random_ready(phase);
+      traffic_on = 1'b1;
+      idle(1500);
+      drain();
+    end
+    traffic_on = 1'b0;
+    csr_background = 1'b0;
+    drain();
+    $display("barrier: %0d completions, %0d collisions", model.barrier.completions, model.barrier.collisions);
+  endtask
+
+  // REGISTERS RUN
+  task automatic test_registers(input int seed);
+    logic [31:0] data;
+    logic [11:0] unmapped[10];
+    logic [45:0] lines[SLICES][5];
+    logic [45:0] big[SLICES];
+    int refused[$];
+    int first;
+    int measured;
+    int token;
+
+    // Map and reset values.
+    unmapped = '{12'h034, 12'h038, 12'h03C, 12'h04C, 12'h050, 12'h0FC, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    for (int a = 0; a < 4; a++) csr_check(12'(REG_ID + a));
+    foreach (unmapped[i]) csr_check(unmapped[i]);
+    csr_check(REG_CONTROL);
+    csr_check(REG_STATUS);
+    csr_check(REG_TOP_STICKY);
+    for (int k = 0; k < SLICES; k++) csr_check(12'(REG_SLICE_STICKY + 4 * k + k));
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    csr_check(REG_BARRIER_INDEX);
+    csr_check(REG_BARRIER_LO);
+    csr_check(REG_BARRIER_HI);
+    foreach (unmapped[i]) csr_write_reg(unmapped[i], 32'hFFFF_FFFF);
+    csr_write_reg(REG_ID, 32'h0);
+    csr_write_reg(REG_STATUS, 32'h0);
+    for (int a = 0; a <= 12'h04C; a += 4) csr_check(12'(a));
+
+    // CONTROL.ACCEPT holds both ports.
+    build_pools(seed);
+    traffic_sn_percent = 50;
+    traffic_wr_percent = 50;
+    traffic_arrive_percent = 5;
+    traffic_on = 1'b1;
+    idle(200);
+    csr_write_reg(REG_CONTROL, 32'hFFFF_FFFE);
+    csr_check(REG_CONTROL);
+    idle(200);
+    if (!ops_pending()) fail("no op offered while ACCEPT was 0");
+    csr_write_reg(REG_CONTROL, 32'h1);
+    idle(200);
+    traffic_on = 1'b0;
+    drain();
+
+    // Counters, exact when quiet, then loaded near the wrap.
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_write_reg(12'(addr), 32'hFFFF_FFF0 + 32'(addr));
+    traffic_on = 1'b1;
+    idle(300);
+    traffic_on = 1'b0;
+    drain();
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    traffic_on = 1'b1;
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) begin
+      csr_write_reg(12'(addr), 32'(rng_test.word64()));
+      csr_check(12'(addr));
+    end
+    traffic_on = 1'b0;
+    drain();
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+
+    // TOP_STICKY, set and cleared bit by bit.
+    csr_write_reg(REG_TOP_STICKY, 32'hFFFF_FFFF);
+    csr_check(REG_TOP_STICKY);
+    idle(30);
+    void'(push_sn(flag_in(0, 1, 'h7001, 0), 64'h1, 8'hFF, 2'd2));
+    idle(12);
+    csr_read(REG_TOP_STICKY, data);
+    if (data !== 32'h2) fail($sformatf("TOP_STICKY reads %08h 12 cycles after a reserved opcode in a quiet block", data));
+    csr_write_reg(REG_TOP_STICKY, 32'h2);
+    csr_check(REG_TOP_STICKY);
+    void'(push_sn(flag_in(1, 1, 'h7002, 0), 64'h1, 8'hFF, 2'd3));
+    void'(arrive(barrier_flag(9, 0, 60), 3, 48'd1));
+    idle(20);
+    void'(arrive(barrier_flag(9, 0, 61), 3, 48'd1));
+    drain();
+    csr_read(REG_TOP_STICKY, data);
+    if (data !== 32'h3) fail($sformatf("TOP_STICKY reads %08h, both bits expected", data));
+    csr_write_reg(REG_TOP_STICKY, 32'h1);
+    csr_check(REG_TOP_STICKY);
+    csr_write_reg(REG_TOP_STICKY, 32'h0);
+    csr_check(REG_TOP_STICKY);
+    csr_write_reg(REG_TOP_STICKY, 32'hFFFF_FFFF);
+    csr_check(REG_TOP_STICKY);
+    if (model.counters[COUNT_STORE].total == 0) fail("bench: no store counted");
+
+    // SLICE_STICKY in every slice: a full set, then no free records.
+    for (int s = 0; s < SLICES; s++) begin
+      big[s] = flag_in(s, 20, 'h7100 + s, 0);
+      for (int k = 0; k < 5; k++) lines[s][k] = flag_in(s, 3, 'h7200 + 8 * s + k, 0);
+      for (int k = 0; k < 4; k++) void'(wait_on(lines[s][k], COND_EQ, 64'h1));
+    end
+    wait_sent();
+    for (int s = 0; s < SLICES; s++) refused.push_back(wait_on(lines[s][4], COND_EQ, 64'h1));
+    wait_sent();
+    for (int i = 0; i < 1015; i++)
+      for (int s = 0; s < SLICES; s++) void'(wait_on(big[s] | (46'(i % 8) << 3), COND_EQ, 64'h9));
+    wait_sent();
+    for (int s = 0; s < SLICES; s++) refused.push_back(wait_on(big[s], COND_EQ, 64'h9));
+    foreach (refused[i]) wait_done(refused[i], 400);
+    for (int s = 0; s < SLICES; s++) begin
+      expect_refused(refused[s], REASON_REFUSED_FULL, "fifth line in a set");
+      expect_refused(refused[SLICES + s], REASON_REFUSED_RECORDS, "no free record");
+      csr_read(12'(REG_SLICE_STICKY + 4 * s), data);
+      if (data !== 32'h3) fail($sformatf("SLICE_STICKY[%0d] reads %08h after both refusals", s, data));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      csr_write_reg(12'(REG_SLICE_STICKY + 4 * s), 32'(1 << (s % 2)));
+      csr_check(12'(REG_SLICE_STICKY + 4 * s));
+      csr_write_reg(12'(REG_SLICE_STICKY + 4 * s), 32'hFFFF_FFFC);
+      csr_check(12'(REG_SLICE_STICKY + 4 * s));
+      csr_write_reg(12'(REG_SLICE_STICKY + 4 * s), 32'h3);
+      csr_check(12'(REG_SLICE_STICKY + 4 * s));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < 8; w++) void'(store(big[s] | (46'(w) << 3), 64'h9));
+      for (int k = 0; k < 4; k++) void'(store(lines[s][k], 64'h1));
+    end
+    drain();
+    for (int k = 0; k < SLICES; k++) csr_check(12'(REG_SLICE_STICKY + 4 * k));
+
+    // Barrier index and entries.
+    csr_write_reg(REG_BARRIER_INDEX, 32'hFFFF_FFFF);
+    csr_check(REG_BARRIER_INDEX);
+    csr_check(REG_BARRIER_LO);
+    csr_write_reg(REG_BARRIER_INDEX, 32'h0AB);
+    csr_check(REG_BARRIER_INDEX);
+    for (int k = 0; k < 6; k++) void'(arrive(barrier_flag(171, 0, 62), 4, 48'(k)));
+    drain();
+    csr_check(REG_BARRIER_LO);
+    csr_check(REG_BARRIER_HI);
+    write_entry(12, 64'hA5A5_5A5A_0F0F_F0F0);
+    write_entry(13, 64'h1234_5678_9ABC_DEF0);
+    csr_write_reg(REG_BARRIER_HI, 32'h5555_5555);
+    csr_write_reg(REG_BARRIER_INDEX, 32'd12);
+    csr_check(REG_BARRIER_HI);
+    csr_check(REG_BARRIER_LO);
+    write_entry(12, 64'h0);
+    write_entry(13, 64'h0);
+
+    // A request while one is outstanding is ignored.
+    measured = 0;
+    for (int i = 0; i < 3; i++) begin
+      longint earlier;
+      earlier = csr_edge;
+      csr_check(REG_ID);
+      measured = int'(csr_edge - earlier);
+    end
+    for (int gap = 1; gap < 6; gap++) begin
+      int ignored;
+      ignored = csr_ignored;
+      while (csr_lock) @(negedge csr_clk);
+      csr_lock = 1'b1;
+      @(negedge csr_clk);
+      csr_command_write = 1'b0;
+      csr_command_addr = REG_ID;
+      token = csr_token;
+      csr_command_pending = 1'b1;
+      while (!csr_req) @(negedge csr_clk);
+      repeat (gap) @(negedge csr_clk);
+      csr_raw_write = 1'b1;
+      csr_raw_addr = REG_STORE_COUNT;
+      csr_raw_wdata = 32'h1234_5678;
+      csr_raw_pending = 1'b1;
+      while (csr_token == token) @(negedge csr_clk);
+      repeat (20) @(negedge csr_clk);
+      csr_lock = 1'b0;
+      if (csr_result_data !== ID_REVISION_A) fail($sformatf("read of ID returned %08h with a second request behind it", csr_result_data));
+      csr_check(REG_STORE_COUNT);
+    end
+    $display("registers: %0d requests ignored while one was outstanding", csr_ignored);
+    if (csr_ignored == 0) fail("no request landed while one was outstanding");
+
+    // Reads of every register during traffic.
+    traffic_on = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      csr_check(12'(4 * rng_test.below(20)));
+      if (i % 10 == 0) read_entry_of(pool_flag[rng_test.below(8)]);
+    end
+    traffic_on = 1'b0;
+    drain();
+  endtask
+
+  always @(negedge clk) begin
+    sn_ready_s = sn_ready;
+    wr_ready_s = wr_ready;
+    fs_valid_s = fs_valid;
+    fs_addr_s = fs_addr;
+    fs_data_s = fs_data;
+    fs_mask_s = fs_mask;
+    wk_valid_s[0] = wk0_valid;
+    wk_waiter_s[0] = wk0_waiter;
+    wk_reason_s[0] = wk0_reason;
+    wk_seq_s[0] = wk0_seq;
+    wk_valid_s[1] = wk1_valid;
+    wk_waiter_s[1] = wk1_waiter;
+    wk_reason_s[1] = wk1_reason;
+    wk_seq_s[1] = wk1_seq;
+    scan_out_s = scan_out;
+    if (corrupt_field != "") corrupt_clk_samples();
+  end
+
+  always @(negedge csr_clk) begin
+    csr_ack_s = csr_ack;
+    csr_rdata_s = csr_rdata;
+    if (corrupt_field != "") corrupt_csr_samples();
+  end
+
+  // BENCH SELF-CHECK
+  // +corrupt=FIELD flips one bit of one sampled output, the corrupt_at-th time
+  // it carries meaning, so that every check can be seen to fail.
+
+  function automatic bit corrupt_now(input bit meaningful);
+    if (!meaningful) return 1'b0;
+    corrupt_seen++;
+    if (corrupt_seen == corrupt_at) $display("bench self-check: corrupting %s", corrupt_field);
+    return corrupt_seen == corrupt_at;
+  endfunction
+
+  function automatic void corrupt_clk_samples();
+    case (corrupt_field)
+      "wk_waiter": if (corrupt_now(wk_valid_s[0] === 1'b1 && wk0_ready)) wk_waiter_s[0][3] = ~wk_waiter_s[0][3];
+      "wk_reason": if (corrupt_now(wk_valid_s[1] === 1'b1 && wk1_ready)) wk_reason_s[1][0] = ~wk_reason_s[1][0];
+      "wk_seq": if (corrupt_now(wk_valid_s[0] === 1'b1 && wk0_ready)) wk_seq_s[0][1] = ~wk_seq_s[0][1];
+      "wk_hold": if (corrupt_now(wk_valid_s[1] === 1'b1 && wk_hold[1])) wk_seq_s[1][7] = ~wk_seq_s[1][7];
+      "fs_addr": if (corrupt_now(fs_valid_s === 1'b1 && fs_ready)) fs_addr_s[20] = ~fs_addr_s[20];
+      "fs_data": if (corrupt_now(fs_valid_s === 1'b1 && fs_ready)) fs_data_s[40] = ~fs_data_s[40];
+      "fs_mask": if (corrupt_now(fs_valid_s === 1'b1 && fs_ready)) fs_mask_s[7] = ~fs_mask_s[7];
+      "scan_out": if (corrupt_now(monitor_on)) scan_out_s[19] = 1'b1;
+      "sn_ready": if (corrupt_now(monitor_on && rst_n && since_core_release < 100)) sn_ready_s = 1'b1;
+      "reset_valid": if (corrupt_now(!rst_n && core_age >= 5)) wk_valid_s[0] = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void corrupt_csr_samples();
+    case (corrupt_field)
+      "csr_rdata": if (corrupt_now(csr_ack_s === 1'b1 && !csr_out_write)) csr_rdata_s[5] = ~csr_rdata_s[5];
+      "csr_ack": if (corrupt_now(csr_monitor_on && csr_ack_s === 1'b0 && !csr_outstanding)) csr_ack_s = 1'b1;
+      default: ;
+    endcase
+  endfunction
+
+  // MAIN CLOCK PROCESS
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    model.begin_cycle(cycle);
+
+    if (!rst_n) begin
+      core_age = rst_n_last ? 1 : core_age + 1;
+      since_core_release = 0;
+    end else begin
+      if (!rst_n_last) core_release_cycle = cycle - 1;
+      if (core_age > 0 && core_age < 1000) core_age++;
+      since_core_release++;
+    end
+    rst_n_last = rst_n;
+
+    if (monitor_on) begin
+      // RESET STATE
+      if (!rst_n && core_age >= 5) begin
+        if (sn_ready_s !== 1'b0 || wr_ready_s !== 1'b0)
+          fail($sformatf("sn_ready %b wr_ready %b during reset", sn_ready_s, wr_ready_s));
+        if (wk_valid_s[0] !== 1'b0 || wk_valid_s[1] !== 1'b0 || fs_valid_s !== 1'b0)
+          fail($sformatf("wk0_valid %b wk1_valid %b fs_valid %b during reset", wk_valid_s[0], wk_valid_s[1], fs_valid_s));
+      end
+      if (rst_n && since_core_release <= INIT_CYCLES && (sn_ready_s !== 1'b0 || wr_ready_s !== 1'b0))
+        fail($sformatf("sn_ready %b wr_ready %b %0d cycles after the reset release, before the RAM clear can be done",
+                       sn_ready_s, wr_ready_s, since_core_release));
+      if (rst_n && since_core_release > INIT_CYCLES && init_seen_cycle < core_release_cycle && (sn_ready_s === 1'b1 || wr_ready_s === 1'b1))
+        init_seen_cycle = cycle;
+
+      if (accept_off_cycle >= 0 && cycle > accept_off_cycle && (sn_ready_s !== 1'b0 || wr_ready_s !== 1'b0))
+        fail($sformatf("sn_ready %b wr_ready %b while CONTROL.ACCEPT is 0", sn_ready_s, wr_ready_s));
+
+      // KNOWN VALUES
+      if ($isunknown({sn_ready_s, wr_ready_s, fs_valid_s, wk_valid_s[0], wk_valid_s[1]}))
+        fail($sformatf("unknown control output: sn_ready %b wr_ready %b fs_valid %b wk0_valid %b wk1_valid %b",
+                       sn_ready_s, wr_ready_s, fs_valid_s, wk_valid_s[0], wk_valid_s[1]));
+      if (scan_out_s !== 20'h0) fail($sformatf("scan_out %05h with scan_en low", scan_out_s));
+      for (int lane = 0; lane < 2; lane++)
+        if (wk_valid_s[lane] === 1'b1 && $isunknown({wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]}))
+          fail($sformatf("unknown payload on wake lane %0d", lane));
+      if (fs_valid_s === 1'b1 && $isunknown({fs_addr_s, fs_data_s, fs_mask_s})) fail("unknown payload on fs_");
+
+      // HELD OFFERS
+      for (int lane = 0; lane < 2; lane++) begin
+        if (wk_hold[lane] && rst_n && since_core_release > 4) begin
+          if (wk_valid_s[lane] !== 1'b1 || {wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]} !== wk_held[lane])
+            fail($sformatf("wake lane %0d dropped or changed an offer before it was taken (%07h -> valid %b %07h)",
+                           lane, wk_held[lane], wk_valid_s[lane], {wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]}));
+        end
+        wk_hold[lane] = (wk_valid_s[lane] === 1'b1) && !(lane == 0 ? wk0_ready : wk1_ready);
+        wk_held[lane] = {wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]};
+      end
+      if (fs_hold && rst_n && since_core_release > 4) begin
+        if (fs_valid_s !== 1'b1 || {fs_addr_s, fs_data_s, fs_mask_s} !== fs_held)
+          fail("fs_ dropped or changed an offer before it was taken");
+      end
+      fs_hold = (fs_valid_s === 1'b1) && !fs_ready;
+      fs_held = {fs_addr_s, fs_data_s, fs_mask_s};
+
+      // TRANSFERS
+      if (cycle >= trace_from && cycle <= trace_to) begin
+        if (wr_valid && wr_ready_s === 1'b1)
+          $display("%0d wr uid %0d addr %012h %s %016h waiter %04h slice %0d set %0d", cycle, wr_current.uid, wr_current.addr,
+                   cond_name(wr_current.cond), wr_current.value, wr_current.waiter, slice_of(wr_current.addr), set_of(wr_current.addr));
+        if (sn_valid && sn_ready_s === 1'b1)
+          $display("%0d sn uid %0d addr %012h data %016h mask %02h opcode %0d slice %0d set %0d", cycle, sn_current.uid, sn_current.addr,
+                   sn_current.data, sn_current.mask, sn_current.opcode, slice_of(sn_current.addr), set_of(sn_current.addr));
+        for (int lane = 0; lane < 2; lane++)
+          if (wk_valid_s[lane] === 1'b1 && (lane == 0 ? wk0_ready : wk1_ready))
+            $display("%0d wk%0d waiter %04h reason %0d seq %0d", cycle, lane, wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]);
+        if (fs_valid_s === 1'b1 && fs_ready) $display("%0d fs addr %012h data %016h", cycle, fs_addr_s, fs_data_s);
+        if (sn_valid && sn_ready_s !== 1'b1) $display("%0d sn held", cycle);
+      end
+      if (wr_valid && wr_ready_s === 1'b1) begin
+        fwe_registration r;
+        if (accept_off_cycle >= 0 && cycle > accept_off_cycle)
+          fail("wr_ transfer after CONTROL.ACCEPT was written 0");
+        r = model.registration(wr_current.uid, wr_current.addr, wr_current.cond, wr_current.value, wr_current.waiter);
+        accept_cycle[wr_current.uid] = cycle;
+        wr_accepts++;
+      end
+      if (sn_valid && sn_ready_s === 1'b1) begin
+        if (accept_off_cycle >= 0 && cycle > accept_off_cycle)
+          fail("sn_ transfer after CONTROL.ACCEPT was written 0");
+        case (sn_current.opcode)
+          OPCODE_STORE: model.store(sn_current.addr, sn_current.data);
+          OPCODE_ARRIVE: begin
+            bit quiet;
+            quiet = (cycle - last_sn_accept > 16) && model.barrier.expected.size() == 0 && fs_ready_mode == 0;
+            model.arrive(sn_current.addr, sn_current.data);
+            if (quiet && model.barrier.collision_arrival.size() > 0 &&
+                model.barrier.collision_arrival[$] == model.barrier.arrivals)
+              model.top_collision.confirm(model.barrier.collision_event[$], cycle + 8);
+          end
+          default: model.bad_opcode();
+        endcase
+        accept_cycle[sn_current.uid] = cycle;
+        sn_accepts++;
+        sn_accepts_by_slice[slice_of(sn_current.addr)]++;
+        last_sn_accept = cycle;
+      end
+      if (wk_valid_s[0] === 1'b1 && wk0_ready)
+        model.wake(0, wk_waiter_s[0], wk_reason_s[0], wk_seq_s[0]);
+      if (wk_valid_s[1] === 1'b1 && wk1_ready)
+        model.wake(1, wk_waiter_s[1], wk_reason_s[1], wk_seq_s[1]);
+      if (fs_valid_s === 1'b1 && fs_ready)
+        model.flag_store_seen(fs_addr_s, fs_data_s, fs_mask_s);
+    end
+
+    // The reset has now taken effect; everything in flight is gone.
+    if (core_age == 4) begin
+      model.reset(cycle);
+      csr_out_stale = csr_outstanding;
+      wk_hold[0] = 1'b0;
+      wk_hold[1] = 1'b0;
+      fs_hold = 1'b0;
+      control_accept = 1'b1;
+      accept_off_cycle = -1;
+      csr_reset_registers();
+      if (!monitor_on) begin
+        monitor_on = 1'b1;
+      end
+    end
+    model.end_cycle();
+
+    // TRAFFIC
+    if (traffic_on) generate_traffic();
+
+    // STORE NOTIFY DRIVER
+    if (sn_valid && sn_ready_s === 1'b1) sn_valid <= 1'b0;
+    if (!(sn_valid && sn_ready_s !== 1'b1) && sn_queue.size() > 0 && !rng_drive.chance(sn_gap_percent)) begin
+      sn_current = sn_queue.pop_front();
+      sn_valid <= 1'b1;
+      sn_addr <= sn_current.addr | 46'(rng_drive.below(8));
+      sn_data <= sn_current.data;
+      sn_mask <= sn_current.mask;
+      sn_opcode <= sn_current.opcode;
+    end else if (!(sn_valid && sn_ready_s !== 1'b1)) begin
+      sn_valid <= 1'b0;
+      sn_addr <= rng_drive.word64();
+      sn_data <= rng_drive.word64();
+      sn_mask <= rng_drive.word64();
+      sn_opcode <= rng_drive.word64();
+    end
+
+    // REGISTRATION DRIVER
+    if (!(wr_valid && wr_ready_s !== 1'b1) && wr_queue.size() > 0 && !rng_drive.chance(wr_gap_percent)) begin
+      wr_current = wr_queue.pop_front();
+      wr_valid <= 1'b1;
+      wr_addr <= wr_current.addr | 46'(rng_drive.below(8));
+      wr_value <= wr_current.value;
+      wr_cond <= wr_current.cond;
+      wr_waiter <= wr_current.waiter;
+    end else if (!(wr_valid && wr_ready_s !== 1'b1)) begin
+      wr_valid <= 1'b0;
+      wr_addr <= rng_drive.word64();
+      wr_value <= rng_drive.word64();
+      wr_cond <= rng_drive.word64();
+      wr_waiter <= rng_drive.word64();
+    end
+
+    // READY
+    wk_ready_pattern[0] = {wk_ready_pattern[0][30:0], wk_ready_pattern[0][31]};
+    wk_ready_pattern[1] = {wk_ready_pattern[1][30:0], wk_ready_pattern[1][31]};
+    fs_ready_pattern = {fs_ready_pattern[30:0], fs_ready_pattern[31]};
+    wk0_ready <= next_ready(wk_ready_mode[0], wk_ready_percent[0], wk_ready_pattern[0]);
+    wk1_ready <= next_ready(wk_ready_mode[1], wk_ready_percent[1], wk_ready_pattern[1]);
+    fs_ready <= next_ready(fs_ready_mode, fs_ready_percent, fs_ready_pattern);
+
+    if (model.errors > 60 && !finished) finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    limit = 400000;
+    void'($value$plusargs("max_cycles=%d", limit));
+    wait (cycle > limit);
+    fail($sformatf("watchdog: run still going after %0d cycles", limit));
+    finish_run();
+  end
+
+  // MAIN
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("corrupt=%s", corrupt_field));
+    void'($value$plusargs("corrupt_at=%d", corrupt_at));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
+    rng_drive = new(seed * 7 + 1);
+    rng_traffic = new(seed * 7 + 2);
+    rng_test = new(seed * 7 + 3);
+    model.context_name = test_name;
+    csr_reset_registers();
+    csr_timeout = (clk_period < 1.5) ? 16 : 64;
+    $display("fwe_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+
+    // Power-up with both resets at the minimum length.
+    fork
+      pulse_core_reset(3.0 * csr_period + 0.2);
+      pulse_csr_reset(3.0 * csr_period + 0.2);
+    join
+    wait_init();
+
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random(seed, 20000);
+      "workload": test_workload();
+      "reset_core": test_reset_core(seed);
+      "reset_csr": test_reset_csr(seed);
+      "reset_both": test_reset_both(seed);
+      "barrier": test_barrier(seed);
+      "registers": test_registers(seed);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
