@@ -90,3 +90,10 @@ HELP_TARGETS += $(addprefix flow-check-,$(FLOW_LEVELS)) flow-check-fwe_slice-bad
 .PHONY: flow-ci
 flow-ci: flow-check-fwe_slice
 HELP_TARGETS += flow-ci
+
+# PICTURES
+# build/flow/LEVEL/STAGE.png from the stage's DEF, with the slice's LEF for the top.
+PYTHON_EXE ?= python3
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/$*.def $@ --platform $(FLOW_PLATFORM) \
+		$(if $(findstring fwe_top,$*),--lef $(FLOW_DIR)/fwe_slice/fwe_slice.lef)
