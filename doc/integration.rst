@@ -32,7 +32,7 @@ Every output except ``scan_out`` comes from a flop, so the chip sees no path thr
 Pins and outline
 ----------------
 
-* The outline is planned at 435 x 290 um with the long edge north. It is fixed when the RTL is frozen.
+* The outline is planned at 444 x 296 um with the long edge north. It is fixed when the RTL is frozen.
 * All stream buses leave the north edge, west to east: store notify, registration, flag store, wake lane 0, wake lane 1. Within an interface the order is that of its port table, each bus LSB first. The 428 pins are on M5, at the west end of the edge, above the block's I/O registers.
 * The register port, scan, clocks and resets are on the west edge, with ``clk`` and ``rst_n`` at mid-height.
 * No signal pins are on the south or east edges.

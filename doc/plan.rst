@@ -280,11 +280,41 @@ Slice outline
 Utilization is standard-cell plus macro area over core area, 54% on the routed slice.
 
 * Macros: 4 x 8.36 x 33.6 um = 1,123.6 um² (watch table) and 4 x 16.72 x 84 um = 5,617.9 um² (waiter store), 6,741.5 um² in all.
-* Cells: we take one cell in five as a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and 0.085 um² on average for the rest (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²), so 0.141 um² per cell and 3,382 um² for 24,000 cells.
-* Core: (6,741.5 + 3,382) / 0.54 = 18,746 um², a square of 136.9 um. We plan 137 x 137 um.
+* Flops: the slice's storage fixes them, 6,102 at ``INGRESS_DEPTH`` 8 (table below).
+* Cells: every flop is a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and the other cells take 0.085 um² on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²). For 24,000 cells that is 6,102 x 0.3645 + 17,898 x 0.085 = 2,224 + 1,521 = 3,746 um².
+* Core: (6,741.5 + 3,746) / 0.54 = 19,420 um², a square of 139.4 um. We plan 140 x 140 um.
 
-At 20,000 cells the side would be 133.1 um and at 28,000 cells 140.7 um, so each 1,000 cells move it by about 1 um.
-The cell area is an estimate, and the outline is set from the synthesized area before it joins the limits at RTL freeze.
+The flops are counted from the registers of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - storage
+     - flops
+   * - walk queue: 4 walks x (8 words x (64 data + 8 sequence + 10 boundary + 1 valid) + 34 for line, head, final boundary and state), and 9 for pointers and count
+     - 2,801
+   * - ingress: 8 entries x 125 op bits, and 16 for pointers, count and credit return
+     - 1,016
+   * - free map: 1,024 map bits, 4 bank finders x 35, prefetch 4 x 10, and 16 for turn and counts
+     - 1,220
+   * - match loop: op register 126, loop register 190, last write of each way 292, walker update 28, RAM clear and line free 22
+     - 658
+   * - walker: predecessor and rewrite buffer 2 x 106 (index and record), table update 26, read index, next index and walk state 49
+     - 287
+   * - wake output: refusal queue 4 x 18, wake register 27, credits, pointers and sticky flags 20
+     - 119
+   * - slice reset register
+     - 1
+   * - total
+     - 6,102
+
+Each ingress entry adds 125 flops, so ``INGRESS_DEPTH`` 16 would bring the slice to 7,102.
+The first synthesis of the current RTL at depth 8 (``make synth-fwe_slice``) reports the same flop count among 21,495 cells besides the macros.
+Their area with scan flops, 3,504 um², gives a side of 137.7 um before layout adds its buffers.
+
+At 20,000 cells the side would be 137.1 um and at 28,000 cells 141.6 um, so each 1,000 cells of logic move it by about 0.6 um, and the flops of one more ingress entry by about 0.3 um.
+The cell area is an estimate, and synthesis sets the outline before it joins the limits at RTL freeze.
 
 The slice's ports are all on its west edge, in its southern half, on M6.
 The four watch table RAMs sit in two facing pairs with the match loop between them, next to the ports.
@@ -294,14 +324,15 @@ The wake and credit outputs leave next to the op inputs.
 Top outline
 ~~~~~~~~~~~
 
-* Slice block: 2 x 137 + 12 = 286 um square, the four slices with 12 um channels between neighbours in both directions.
-* Height: 286 um plus 2 um to the north and south edges, 290 um.
-* Width: 3:2 with the long edge north, 435 um.
-* Strip: 435 - 286 - 2 = 147 um on the west for all top logic and its four RAMs.
+* Slice block: 2 x 140 + 12 = 292 um square, the four slices with 12 um channels between neighbours in both directions.
+* Height: 292 um plus 2 um to the north and south edges, 296 um.
+* Width: 3:2 with the long edge north, 444 um.
+* Strip: 444 - 292 - 2 = 150 um on the west for all top logic and its four RAMs.
 
 ``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
 In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
-The top's own logic (14,000 cells at 0.141 um² and 1,966 um² of macros, 3,939 um² in all) fills about 9% of the strip.
+The top's own logic (14,000 cells and 1,966 um² of macros, 3,939 um² in all) fills about 9% of the strip.
+Its cells are taken at 0.141 um² each, with one cell in five a scan flop and the rest at the slice's average.
 The strip's size follows from the 3:2 outline and the pin edge, not from its logic, and the spare area takes the bus routing and repeaters.
 
 ``u_slice0`` and ``u_slice1`` face the strip directly.
@@ -332,7 +363,7 @@ north edge total   428
 ================== ======
 
 North edge pins are on the vertical layer M5 (48 nm pitch).
-At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 147 um.
+At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 150 um.
 The west edge holds 124 pins: the register port (79), scan (41), and the two clocks and two resets, with ``clk`` and ``rst_n`` at mid-height.
 
 Power grid and IR drop
@@ -362,7 +393,7 @@ Every flop except the first stage of each synchronizer is a scan flop (SDFH, out
 Each slice has 4 chains and the top 4 of its own, one of them on ``csr_clk``, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains never mix clocks, and they are stitched by location after the first global placement.
 ``scan_en`` drives every clock gate's test enable in the RTL, and ``scan_out`` is gated by ``scan_en`` in layout.
-At one flop in five, a slice has about 4,800 flops, about 1,200 per chain, which shifts in 12 us at 100 MHz (an estimate until synthesis).
+A slice's flops make chains of about 1,526, which shift in 15.3 us at 100 MHz.
 
 Verification and sign-off
 -------------------------
@@ -376,7 +407,8 @@ Two Murphi models (``make model``) check the message protocol and the match pipe
 The loop's equivalence proofs are described in section `Match loop`_.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
-None of these has been run at the time of writing, and no figure in this document comes from a run.
+None of these has been run at the time of writing.
+The only figures in this document that come from a run are the slice synthesis figures in section `Slice outline`_.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each.
 
 RTL freeze has not been declared.
