@@ -47,7 +47,15 @@ $(addprefix equiv-placed-,$(SYNTH_LEVELS)): equiv-placed-%: $(SYNTH_DIR)/%/synth
 	@test -f $(FLOW_PLACED_NETLIST_$*) || { echo "no placed netlist $(FLOW_PLACED_NETLIST_$*)"; exit 1; }
 	$(call netlist_equiv,$*,$(FLOW_PLACED_NETLIST_$*),$(SYNTH_DIR)/equiv-placed-$*,$(synth_sources_$*),$(SYNTH_DIR)/$*/stages)
 
-HELP_TARGETS += $(addprefix equiv-synth-,$(SYNTH_LEVELS)) $(addprefix equiv-placed-,$(SYNTH_LEVELS))
+# The proof must find one AND gate of the slice's netlist turned into an OR gate.
+.PHONY: equiv-synth-fwe_slice-bad
+equiv-synth-fwe_slice-bad: $(SYNTH_DIR)/fwe_slice/synth.v
+	mkdir -p $(SYNTH_DIR)/fwe_slice-bad
+	sed '0,/^  AND2x2_ASAP7_75t_L /s//  OR2x2_ASAP7_75t_L /' $< > $(SYNTH_DIR)/fwe_slice-bad/synth.v
+	! cmp -s $< $(SYNTH_DIR)/fwe_slice-bad/synth.v
+	$(call netlist_equiv,fwe_slice,$(SYNTH_DIR)/fwe_slice-bad/synth.v,$(SYNTH_DIR)/equiv-synth-fwe_slice-bad,$(synth_sources_fwe_slice),$(SYNTH_DIR)/fwe_slice/stages,expect_difference)
+
+HELP_TARGETS += $(addprefix equiv-synth-,$(SYNTH_LEVELS)) $(addprefix equiv-placed-,$(SYNTH_LEVELS)) equiv-synth-fwe_slice-bad
 
 # SIGN-OFF ENTRY CHECKS
 # The slice is judged early on its placed DEF once the layout flow has one, else on its netlist. The top is judged on
