@@ -162,8 +162,8 @@ Rates
 * Each slice's walker visits a record every two cycles or faster while its lane takes the wakes, so it wakes one waiter every two cycles when the records hold.
 * Registrations and the walker share the slice's four waiter banks, which have one port each.
   The slice hands out free records from the banks in turn, so a run of registrations to one line writes the banks in turn.
-  While free records remain in at least two banks, the slice takes one registration per cycle and wakes one waiter every two cycles at the same time.
-  A registration's write always wins its bank. Once registration writes have kept the walker from its bank for two cycles, the slice holds registrations until the walker has had its access, so the walker waits a bounded time and the registrations give way.
+  While free records remain in at least two banks, the slice takes such a run at one registration per cycle and wakes one waiter every two cycles at the same time.
+  A registration's write always wins its bank. Once registration writes have kept the walker from its bank for two cycles, as registrations to several lines can, the slice holds registrations until the walker has had its access, so the walker waits a bounded time and the registrations give way.
 * Each lane sends one wake per cycle.
 * Arrivals are taken at one per cycle when consecutive arrivals use different banks or the same counter, and at one per two cycles otherwise.
 * Under any op stream, a slice that has a walk with a waiter to wake and wake credits sends a wake at least once every 8 cycles.
