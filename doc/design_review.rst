@@ -2,9 +2,10 @@ Design review
 =============
 
 Each row is a case that broke an earlier version of the plan, worked step by step on concrete values.
+Rows F1 to F7 broke the revised plan.
 The fix is now part of the specification (doc/plan.rst and doc/interface.rst).
 The last columns name the testbench case (``CASE <name>`` in the run ``+test=directed`` unless another run is named) or the check that covers the row, and its result.
-No covering test or check has been run yet.
+Only the check of row F7 has been run.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,9 @@ No covering test or check has been run yet.
      - ``r3_two_barriers_one_line``, ``r3_colliding_arrival``, ``r3_expected_count_0_and_1``, ``r3_store_races_final_arrival``. ``+test=barrier``
      - not run yet
    * - R4
-     - ``csr_rst_n`` between the request toggle and the acknowledge resets the request toggle, which the core side takes as a new request to address 0. The stale acknowledge then completes the next access with wrong data. During ``rst_n`` alone the ``csr_clk`` side still takes requests.
+     - ``csr_rst_n`` between the request and the acknowledge clears the request flop, and the core side, which compares it with its own copy, takes the change as a new request to address 0. The stale acknowledge then completes the next access with wrong data. During ``rst_n`` alone the ``csr_clk`` side still takes requests.
      - high
-     - Each reset is synchronized into both domains and clears both halves of the handshake. ``csr_ack`` stays low and ``csr_req`` is ignored until both domains are out of reset. The minimum reset length covers the slower domain's synchronizer.
+     - Either reset clears both halves of the handshake, the ``clk`` half through the ``csr_clk`` half (row F2). ``csr_ack`` stays low and ``csr_req`` is ignored from the reset until both resets are released in ``csr_clk``. The minimum reset length covers the slower domain's synchronizer.
      - ``r4_csr_reset_mid_transfer`` in ``+test=reset_csr``. ``+test=reset_both``
      - not run yet
    * - R5
@@ -85,7 +86,7 @@ No covering test or check has been run yet.
    * - C2
      - Lines A and B are both in way 0. A store to A on every cycle keeps way 0's write port busy, and the walker's head update for B waits for ever, so every wake of the slice stops.
      - high
-     - A write-back superseded by the next op to the same line gives its slot to the walker. Otherwise the walker waits at most 4 cycles, then the loop holds one op for one cycle. A held op never claims the port.
+     - A write-back superseded by the next op to the same line gives its slot to the walker. Otherwise the walker's update misses at most three write edges, then the loop issues no op for one cycle. A held op never claims the port. The walker writes the table once per walk (row F4), so this costs at most one op per walk.
      - ``c2_hot_line_walker_progress``
      - not run yet
    * - C3
@@ -112,6 +113,48 @@ No covering test or check has been run yet.
      - Revision A compares all 64 bits of ``sn_data`` as sent, whatever the mask, and a merge replaces the whole word. The hub drives the flag word's whole value after the store.
      - ``c6_partial_store_revision_a``
      - not run yet
+   * - F1
+     - Lane 0's ready is low. Slice 0 refuses a registration in every cycle and slice 1's walker wakes every two cycles, so 96 wakes reach the lane in 64 cycles, while a queue of one wake per entry takes at most 64 writes. A slice cannot be held back, so 32 wakes would be lost.
+     - high
+     - A queue row holds both slices' wakes of one cycle in two slots and is written once. Credits stay 64 per slice. The lane sends one wake per cycle, the lower slice first within a row, and is otherwise first in, first out.
+     - ``f1_same_cycle_wakes``: both slices of a lane send in the same cycle while ``wkN_ready`` is low
+     - not run yet
+   * - F2
+     - A read of ID is served, and the ``clk`` half signals its acknowledge with the read data held. ``rst_n`` falls 0.3 ns later. The ``clk`` half clears the acknowledge and the read data at its third ``clk`` edge, but the ``csr_clk`` half has already sampled the acknowledge and, with its own reset due only at its third ``csr_clk`` edge, acknowledges with ``csr_rdata`` 0.
+     - high
+     - The crossing is a four-phase request and acknowledge handshake on levels, with held data. The ``clk`` half is reset from the ``csr_clk`` half's reset resynchronized into ``clk``, and serves nothing while the core reset is active, so a reset only drops the acknowledge, which reaches the ``csr_clk`` half after its own reset.
+     - ``+test=reset_csr`` with the reset falling one ``clk`` edge after the acknowledge rises
+     - not run yet
+   * - F3
+     - 100 waiters on one line of slice 0 take records 0 to 100, all in bank 0, and a store starts their walk. Registrations at one per cycle to another line then take records 101 to 255 and the records that the walker frees, all in bank 0. The bank needs 1.5 accesses per cycle on its one port, so either the walker or the registrations starve.
+     - high
+     - The free map hands out indexes from the four banks in turn. Registration writes win a bank's port, and once they have kept the walker from its bank for two cycles, registrations are held until the walker has had its access. A run of registrations to one line and a wake every two cycles then go at full rate together while free records remain in at least two banks. Registrations to several lines whose reserved records share the walker's bank get only the bounded wait.
+     - ``f3_bank_rotation``. ``+test=workload``, ``FIGURE store_ops_per_cycle`` and ``FIGURE slice_wakes_per_cycle``
+     - not run yet
+   * - F4
+     - Line L2 in way 0 has 200 ANY waiters and is walked. Stores to three other lines in way 0, each with a waiting walk, come round-robin at one per cycle and keep way 0's write port busy. A head write per wake either slows the walker to a wake every 5 cycles or holds one op in 5 for the whole walk.
+     - medium
+     - The walker writes the watch table once per walk, at its end, and the loop forwards the walker's current head to every op of the line. That write misses at most three write edges, then the loop issues no op for one cycle, so a walk holds at most one op.
+     - ``f4_hot_stream_other_lines``. ``+test=workload``, ``FIGURE store_ops_per_cycle`` and ``FIGURE slice_wakes_per_cycle``
+     - not run yet
+   * - F5
+     - ``wk0_ready`` is low and slice 0's walker has stopped with one credit left. A refused registration spends it, further refusals wait in the slice, and stores follow. Once the refusal storage is full the slice must hold the next registration and the stores behind it, which the documents said could not happen.
+     - low
+     - The refusal queue holds four refusals. A registration is issued only when the queue has room for it and for every registration still in the loop. The interface lists every case in which a store can be held.
+     - ``f5_refusal_backlog``
+     - not run yet
+   * - F6
+     - Revision A's slice reads no ``op_mask`` bit and keeps no mask state, so revision B needs more than a gate on the hit term: the mask reduction, a bit in every ingress entry and through the loop, and the sticky flop.
+     - low
+     - The plan describes and counts the path, about 30 to 45 cells per slice, 11 to 19 of them flops, within the limit of 200. The new flops join existing clock-gate leaves and scan chains.
+     - Revision B ECO run, cell count per slice
+     - not run yet
+   * - F7
+     - The plan takes one cell in five as a flop, 4,800 of 24,000 cells, while the storage it describes already needs about 4,700 flops and the loop and walker registers more, so the slice's cell area and outline are low.
+     - low
+     - The flops are derived from the storage, 6,102 at ``INGRESS_DEPTH`` 8, and the outline estimate recomputed (139.4 um, planned 140 um). Synthesis sets the outline at RTL freeze.
+     - Slice synthesis cell count (``make synth-fwe_slice``)
+     - first synthesis has 6,102 flops, as derived. Outline not set yet
 
 Each counterexample that the Murphi models find becomes a directed case named ``m_<name>`` and a row here.
 
