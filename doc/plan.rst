@@ -193,7 +193,7 @@ A slice sends at most one wake per cycle and has no ready input, so the two slic
 Each queue row therefore holds both wakes of one cycle in two 27-bit slots (waiter, reason, sequence and valid), 54 of its 64 bits.
 The lane writes a row in each cycle in which it receives a wake and cannot bypass the queue.
 It reads rows into a four-wake buffer ahead of its port register and sends one wake per cycle from there, the lower slice's slot of a row first.
-Each slice holds 64 wake credits, so a lane has at most 128 wakes outstanding, and as every row carries at least one of them, the 128 rows never overflow.
+The top grants each slice 64 wake credits, so a lane has at most 128 wakes outstanding, and as every row carries at least one of them, the 128 rows never overflow.
 
 Memories
 --------
