@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs make targets in parallel lanes and prints one line per target and a closing count.
 # Usage: run_steps.sh LOGDIR "lane 1 targets" "lane 2 targets" ...
-# Targets in one lane run in order. One whose predecessor failed is counted as failed, not skipped.
+# Targets in one lane run in order. One whose predecessor failed is counted as failed, not skipped, unless the lane
+# starts with the word "independent:".
 set -u
 logdir=$1
 shift
@@ -12,7 +13,12 @@ run_lane() {
   local lane=$1
   local broken=""
   local position=0
+  local chained=1
   for target in $2; do
+    if [[ $target == independent: ]]; then
+      chained=0
+      continue
+    fi
     position=$((position + 1))
     local key="$lane.$position.$target"
     local start=$SECONDS
@@ -25,7 +31,9 @@ run_lane() {
       echo "PASS $target $((SECONDS - start)) s" > "$logdir/$key.result"
     else
       echo "FAIL $target $((SECONDS - start)) s" > "$logdir/$key.result"
-      broken=$target
+      if ((chained)); then
+        broken=$target
+      fi
     fi
   done
 }
@@ -44,6 +52,9 @@ for targets in "$@"; do
   lane=$((lane + 1))
   position=0
   for target in $targets; do
+    if [[ $target == independent: ]]; then
+      continue
+    fi
     position=$((position + 1))
     key="$lane.$position.$target"
     result=$(cat "$logdir/$key.result" 2>/dev/null || echo "FAIL $target (no result)")
