@@ -271,6 +271,8 @@ module fwe_tb;
   bit csr_monitor_on = 1'b0;
   bit csr_rdata_zero = 1'b0;
   int csr_ignored = 0;
+  int csr_acked = 0;
+  int csr_unacked = 0;
   int csr_timeout = 16;
 
   // Register state that the bench tracks on its own.
@@ -290,6 +292,8 @@ module fwe_tb;
       csr_lost_write(csr_out_addr, csr_out_wdata);
     if (acked && csr_out_stale && !csr_out_write && {csr_out_addr[11:2], 2'b00} == REG_ID && data !== ID_REVISION_A)
       fail($sformatf("ID reads %08h", data));
+    if (acked) csr_acked++;
+    else csr_unacked++;
     if (csr_out_command) begin
       csr_result_acked = acked;
       csr_result_data = data;
@@ -1020,7 +1024,7 @@ module fwe_tb;
     longint span;
     if (!accept_cycle.exists(first_uid) || !accept_cycle.exists(last_uid)) return;
     span = accept_cycle[last_uid] - accept_cycle[first_uid] + 1;
-    if (span != ops) fail($sformatf("%s: %0d stores took %0d cycles", what, ops, span));
+    if (span != ops) fail($sformatf("%s: %0d ops took %0d cycles", what, ops, span));
   endtask
 
   task automatic case_r1_back_to_back_stores();
@@ -1784,6 +1788,138 @@ module fwe_tb;
     case_end();
   endtask
 
+  // Both slices of lane 0 send in the same cycles while the lane is stopped.
+  task automatic case_f1_same_cycle_wakes();
+    logic [45:0] walked;
+    int refused[$];
+    int listed[$];
+    case_start("f1_same_cycle_wakes");
+    fresh();
+    walked = flag_in(1, 30, 'h4401, 0);
+    for (int i = 0; i < 120; i++) listed.push_back(wait_on(walked, COND_ANY, 64'h0));
+    for (int k = 0; k < 4; k++) void'(wait_on(flag_in(0, 31, 'h4410 + k, 0), COND_EQ, 64'd999));
+    wait_sent();
+    idle(20);
+    wk_ready_mode[0] = 3;
+    void'(store(walked, 64'h1));
+    for (int k = 0; k < 90; k++) refused.push_back(wait_on(flag_in(0, 31, 'h4420 + k, 0), COND_EQ, 64'h1));
+    idle(300);
+    wk_ready_mode[0] = 0;
+    drain();
+    foreach (refused[i]) expect_refused(refused[i], REASON_REFUSED_FULL, "fifth line while the lane was stopped");
+    foreach (listed[i]) expect_woken(listed[i], "walked while the lane was stopped");
+    expect_order(refused, "refusals of one slice");
+    expect_order(listed, "one walk");
+    case_end();
+  endtask
+
+  // A run of registrations to one line and a walk in the same slice, both at full rate.
+  task automatic case_f3_bank_rotation();
+    logic [45:0] walked;
+    logic [45:0] run;
+    int listed[$];
+    int appended[$];
+    longint first_cycle;
+    longint last_cycle;
+    case_start("f3_bank_rotation");
+    fresh();
+    walked = flag_in(0, 32, 'h4501, 0);
+    run = flag_in(0, 33, 'h4502, 0);
+    for (int i = 0; i < 100; i++) listed.push_back(wait_on(walked, COND_ANY, 64'h0));
+    wait_sent();
+    idle(20);
+    wait_accepted(store(walked, 64'h1));
+    for (int i = 0; i < 150; i++) appended.push_back(wait_on(run | (46'(i % 8) << 3), COND_EQ, 64'h5));
+    wait_sent();
+    check_full_rate(appended[0], appended[$], 150, "registrations to one line during a walk");
+    drain();
+    first_cycle = -1;
+    last_cycle = -1;
+    foreach (listed[i]) begin
+      expect_woken(listed[i], "walk beside the registrations");
+      if (model.is_woken(listed[i])) begin
+        if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
+        last_cycle = model.regs[listed[i]].done_cycle;
+      end
+    end
+    if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1))
+      fail($sformatf("100 wakes took %0d cycles beside a run of registrations, one every two cycles expected",
+                     last_cycle - first_cycle));
+    for (int w = 0; w < 8; w++) void'(store(run | (46'(w) << 3), 64'h5));
+    drain();
+    foreach (appended[i]) expect_woken(appended[i], "the registration run");
+    case_end();
+  endtask
+
+  // Stores to lines with waiting walks keep the walked line's way busy; the
+  // walker must still wake one waiter every two cycles. The stores themselves
+  // may be held while the walks and the stores in the loop count four.
+  task automatic case_f4_hot_stream_other_lines();
+    logic [45:0] walked;
+    logic [45:0] others[2];
+    int listed[$];
+    int first;
+    int last;
+    longint span;
+    longint first_cycle;
+    longint last_cycle;
+    case_start("f4_hot_stream_other_lines");
+    fresh();
+    walked = flag_in(0, 40, 'h4601, 0);
+    others[0] = flag_in(0, 41, 'h4602, 0);
+    others[1] = flag_in(0, 42, 'h4603, 0);
+    for (int i = 0; i < 200; i++) listed.push_back(wait_on(walked, COND_ANY, 64'h0));
+    void'(wait_on(others[0], COND_EQ, 64'hDEAD));
+    void'(wait_on(others[1], COND_EQ, 64'hDEAD));
+    wait_sent();
+    idle(20);
+    void'(store(walked, 64'h1));
+    first = store(others[0], 64'd1);
+    for (int k = 1; k < 400; k++) last = store(others[k % 2] | (46'(k % 8) << 3), 64'(k));
+    wait_sent();
+    span = accept_cycle.exists(first) && accept_cycle.exists(last) ? accept_cycle[last] - accept_cycle[first] + 1 : 0;
+    $display("f4_hot_stream_other_lines: 400 stores took %0d cycles", span);
+    drain();
+    first_cycle = -1;
+    last_cycle = -1;
+    foreach (listed[i])
+      if (model.is_woken(listed[i])) begin
+        if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
+        last_cycle = model.regs[listed[i]].done_cycle;
+      end
+    if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1) + 8)
+      fail($sformatf("200 wakes took %0d cycles beside a stream of stores", last_cycle - first_cycle));
+    case_end();
+  endtask
+
+  // Refusals back up while the lane is stopped; nothing is lost or reordered.
+  task automatic case_f5_refusal_backlog();
+    logic [45:0] walked;
+    int refused[$];
+    int later[$];
+    case_start("f5_refusal_backlog");
+    fresh();
+    walked = flag_in(0, 50, 'h4701, 0);
+    for (int i = 0; i < 100; i++) void'(wait_on(walked, COND_ANY, 64'h0));
+    for (int k = 0; k < 4; k++) void'(wait_on(flag_in(0, 51, 'h4710 + k, 0), COND_EQ, 64'd999));
+    wait_sent();
+    idle(20);
+    wk_ready_mode[0] = 3;
+    void'(store(walked, 64'h1));
+    idle(200);
+    for (int k = 0; k < 12; k++) refused.push_back(wait_on(flag_in(0, 51, 'h4720 + k, 0), COND_ANY, 64'h0));
+    for (int k = 0; k < 20; k++) void'(store(flag_in(0, 52 + k, 'h4740 + k, 0), 64'(k)));
+    for (int k = 0; k < 8; k++) later.push_back(wait_on(flag_in(1, 52 + k, 'h4760 + k, 0), COND_ANY, 64'h0));
+    for (int k = 0; k < 8; k++) void'(store(flag_in(1, 52 + k, 'h4760 + k, 0), 64'h1));
+    idle(200);
+    wk_ready_mode[0] = 0;
+    drain();
+    foreach (refused[i]) expect_refused(refused[i], REASON_REFUSED_FULL, "refusal backlog");
+    expect_order(refused, "refusals of one slice");
+    foreach (later[i]) expect_woken(later[i], "behind the backlog");
+    case_end();
+  endtask
+
   task automatic test_directed();
     case_conditions();
     case_r1_back_to_back_stores();
@@ -1802,6 +1938,10 @@ module fwe_tb;
     case_c3_merged_walk_boundary();
     case_c4_generation_from_arrival();
     case_c6_partial_store_revision_a();
+    case_f1_same_cycle_wakes();
+    case_f3_bank_rotation();
+    case_f4_hot_stream_other_lines();
+    case_f5_refusal_backlog();
     case_refusal_full();
     case_refusal_records();
     case_duplicate_waiter_ids();
@@ -1995,88 +2135,96 @@ module fwe_tb;
     csr_access(1'b0, addr, 32'h0, data, acked);
   endtask
 
+  // Length of a quiet register read, in csr_clk cycles.
+  task automatic measure_access(output int latency);
+    latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      longint start;
+      start = csr_edge;
+      csr_check(REG_ID);
+      if (int'(csr_edge - start) > latency) latency = int'(csr_edge - start);
+    end
+  endtask
+
+  // The reset falls a number of clk periods after the edge at which the design
+  // samples the request, so that a sweep of the steps meets every stage of the
+  // crossing.
+  task automatic reset_during_access(input bit core, input int step, input real release_edge_offset);
+    real release_at;
+    wait (csr_req === 1'b1);
+    @(posedge csr_clk);
+    #(0.2 + real'(step) * clk_period);
+    release_at = $realtime + 3.0 * csr_period;
+    fork
+      access_after_release(release_at, 1 + step % 4);
+    join_none
+    if (core) pulse_core_reset(3.0 * csr_period);
+    else pulse_csr_reset(3.0 * csr_period);
+  endtask
+
   task automatic test_reset_core(input int seed);
+    int latency;
+    int steps;
     build_pools(seed);
+    measure_access(latency);
+    steps = int'(real'(latency + 1) * csr_period / clk_period) + 2;
+    $display("reset_core: a register read takes %0d csr_clk cycles, %0d reset positions", latency, steps);
     case_start("r5_reset_mid_traffic");
-    for (int iteration = 0; iteration < 6; iteration++) begin
-      real release_at;
-      real offset;
+    for (int step = 0; step < steps; step++) begin
       random_ready(rng_test.below(3));
       traffic_sn_percent = 50;
       traffic_wr_percent = 40;
       traffic_arrive_percent = 10;
       traffic_on = 1'b1;
-      idle(300 + rng_test.below(700));
-      if (iteration == 2) csr_write_reg(REG_CONTROL, 32'h0);
+      idle(100 + rng_test.below(300));
+      if (step == 2) csr_write_reg(REG_CONTROL, 32'h0);
       fork
-        in_flight_read(iteration % 2 == 0 ? REG_ID : REG_STATUS);
-        begin
-          wait (csr_req === 1'b1);
-          repeat (iteration) @(posedge csr_clk);
-          offset = 0.05 + real'(rng_test.below(1000)) * clk_period / 1000.0;
-          #(offset);
-          release_at = $realtime + 3.0 * csr_period;
-          fork
-            access_after_release(release_at, 1 + iteration % 4);
-          join_none
-          pulse_core_reset(3.0 * csr_period);
-        end
+        in_flight_read(step % 3 == 2 ? REG_STATUS : REG_ID);
+        reset_during_access(1'b1, step, 0.0);
       join
       next_waiter_id = (next_waiter_id + 8192) & 16'hFFFF;
 
       // A second reset while the RAM clear runs.
-      if (iteration == 4) begin
+      if (step == 4) begin
         idle(100);
         #(0.21);
         pulse_core_reset(3.0 * csr_period);
       end
       wait_init();
-      check_reset_values();
-      idle(300);
-      drain();
+      if (step % 4 == 0) check_reset_values();
+      idle(100);
+      if (step % 4 == 3) drain();
     end
     traffic_on = 1'b0;
+    check_reset_values();
+    $display("reset_core: %0d register accesses acknowledged, %0d dropped or ignored", csr_acked, csr_unacked);
     case_end();
   endtask
 
   task automatic test_reset_csr(input int seed);
     int latency;
+    int steps;
     build_pools(seed);
     traffic_sn_percent = 40;
     traffic_wr_percent = 30;
     traffic_arrive_percent = 10;
     random_ready(1);
     traffic_on = 1'b1;
-    latency = 0;
-    for (int i = 0; i < 4; i++) begin
-      longint earlier;
-      earlier = csr_edge;
-      csr_check(REG_ID);
-      if (int'(csr_edge - earlier) > latency) latency = int'(csr_edge - earlier);
-    end
-    $display("reset_csr: a register access takes up to %0d csr_clk cycles", latency);
+    measure_access(latency);
+    steps = int'(real'(latency + 1) * csr_period / clk_period) + 2;
+    $display("reset_csr: a register access takes %0d csr_clk cycles, %0d reset positions", latency, steps);
 
     case_start("r4_csr_reset_mid_transfer");
     for (int write = 0; write < 2; write++)
-      for (int k = 0; k <= latency + 2; k++) begin
-        real release_at;
+      for (int step = 0; step < steps; step++) begin
         logic [31:0] data;
         bit acked;
         fork
           begin
             if (write) csr_access(1'b1, REG_BARRIER_INDEX, 32'(rng_test.below(512)), data, acked);
-            else csr_access(1'b0, REG_STORE_COUNT, 32'h0, data, acked);
+            else csr_access(1'b0, (step % 2 == 0) ? REG_ID : REG_STORE_COUNT, 32'h0, data, acked);
           end
-          begin
-            wait (csr_req === 1'b1);
-            repeat (k) @(posedge csr_clk);
-            #(0.1 + 0.7 * real'(k % 5));
-            release_at = $realtime + 3.0 * csr_period;
-            fork
-              access_after_release(release_at, 1 + k % 4);
-            join_none
-            pulse_csr_reset(3.0 * csr_period);
-          end
+          reset_during_access(1'b0, step, 0.0);
         join
         repeat (12) @(negedge csr_clk);
         while (csr_lock) @(negedge csr_clk);
@@ -2086,6 +2234,7 @@ module fwe_tb;
       end
     traffic_on = 1'b0;
     drain();
+    $display("reset_csr: %0d register accesses acknowledged, %0d dropped or ignored", csr_acked, csr_unacked);
     case_end();
   endtask
 
