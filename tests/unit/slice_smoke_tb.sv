@@ -331,6 +331,52 @@ module slice_smoke_tb #(
     repeat (70)
       @(negedge clk);
 
+    // Directed: every record in use, then one record back.
+    begin
+      int refused_before;
+      for (int t = 0; t < 4; t++)
+        register(7'd121, 31'(16 + t), 3'd0, COND_EQ, 64'd1);
+      for (int i = 0; i < 1015; i++)
+        register(7'd120, 31'd1, 3'(i % 8), COND_EQ, i == 0 ? 64'd8 : 64'd7);
+      drain();
+      if (dut.u_free_map.free_count_q != 11'd0) begin
+        $display("ERROR %0d records free after filling the slice", dut.u_free_map.free_count_q);
+        errors++;
+      end
+      refused_before = refused_count;
+      register(7'd120, 31'd1, 3'd0, COND_EQ, 64'd7);
+      register(7'd122, 31'd2, 3'd0, COND_ANY, 64'd0);
+      register(7'd121, 31'd20, 3'd0, COND_ANY, 64'd0);
+      drain();
+      if (refused_count != refused_before + 3 || st_flags[1:0] != 2'b11) begin
+        $display("ERROR %0d refusals with no free record, flags %b", refused_count - refused_before, st_flags[1:0]);
+        errors++;
+      end
+      check_order = 1'b1;
+      checked_store(7'd120, 31'd1, 3'd0, 64'd8);
+      check_order = 1'b0;
+      refused_before = refused_count;
+      register(7'd123, 31'd3, 3'd0, COND_ANY, 64'd0);
+      register(7'd120, 31'd1, 3'd0, COND_EQ, 64'd7);
+      register(7'd120, 31'd1, 3'd0, COND_EQ, 64'd7);
+      repeat (1200)
+        @(negedge clk);
+      if (refused_count != refused_before + 2) begin
+        $display("ERROR %0d refusals with one free record, expected 2", refused_count - refused_before);
+        errors++;
+      end
+      for (int w = 0; w < 8; w++)
+        store(7'd120, 31'd1, 3'(w), 64'd7);
+      for (int t = 0; t < 4; t++)
+        store(7'd121, 31'(16 + t), 3'd0, 64'd1);
+      repeat (2500)
+        @(negedge clk);
+      check_records();
+      st_clear <= 8'h03;
+      @(negedge clk);
+      st_clear <= 8'h00;
+    end
+
     // Directed: one waiter, one store.
     check_order = 1'b1;
     register(7'd5, 31'd1, 3'd0, COND_EQ, 64'd7);
@@ -347,7 +393,7 @@ module slice_smoke_tb #(
       register(7'd9, 31'(t), 3'd1, COND_GE, 64'd100);
     register(7'd9, 31'd4, 3'd1, COND_ANY, 64'd0);
     drain();
-    if (refused_count != 1 || st_flags[0] != 1'b1) begin
+    if (refused_count != 6 || st_flags[0] != 1'b1) begin
       $display("ERROR full set not refused (%0d refusals, flags %b)", refused_count, st_flags);
       errors++;
     end
