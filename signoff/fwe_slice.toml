@@ -43,6 +43,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# The barrier banks sit at the top, around the slice that the top's testbench tests in place.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
