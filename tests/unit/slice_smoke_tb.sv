@@ -173,6 +173,18 @@ module slice_smoke_tb #(
     end
   end
 
+  // KNOWN OUTPUTS
+  // Under a four-state simulator the outputs must be known from the second cycle of reset on.
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    reset_cycles = rst_n ? reset_cycles : reset_cycles + 1;
+    if (reset_cycles >= 2 && $isunknown({op_credit, wk_valid, st_flags, scan_out})) begin
+      $display("ERROR unknown slice output");
+      errors++;
+    end
+  end
+
   // WAKE CREDIT RETURN
   int pending_returns = 0;
 
