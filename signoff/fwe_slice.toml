@@ -1,10 +1,13 @@
 include = "signoff/fwe_slice.limits.toml"
 design = "designs/fwe_slice.json"
 
+[vars]
+layout = "build/flow/fwe_slice/6_final"
+
 [files]
 synth = "build/synth/fwe_slice/synth.v"
-def = "build/flow/fwe_slice/6_final.def"
-gds = "build/flow/fwe_slice/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

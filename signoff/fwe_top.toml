@@ -3,11 +3,12 @@ design = "designs/fwe_top.json"
 
 [vars]
 slice = "build/flow/fwe_slice"
+layout = "build/flow/fwe_top/6_final"
 
 [files]
 synth = "build/synth/fwe_top/synth.v"
-def = "build/flow/fwe_top/6_final.def"
-gds = "build/flow/fwe_top/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -58,6 +59,19 @@ scheme = "synchroniser"
 from = ["rst_n", "csr_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each taken into the domains that it resets by a two-flop synchronizer"
+
+# In shift the synchronizers' second stages take their chain input, so the resets reach first stages alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs, each into the first stage of its synchronizers, whose second stages shift in this mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_csr_core_reset_sync.stage2_q", "u_csr_port_reset_sync.stage2_q"]
+to = ["u_handshake_reset_sync.stage1_q"]
+reason = "the register port's reset in csr_clk, taken into clk by a two-flop synchronizer so that the core half of the handshake leaves reset after the port half"
 
 [[crossing]]
 scheme = "synchroniser"
