@@ -96,7 +96,7 @@ package fwe_pkg;
     logic [8:0]  line;
     logic [8:0]  counter;
     logic [15:0] limit;          // expected count minus one
-    logic        limit_low;      // expected count 0 or 1
+    logic        limit_zero;     // expected count 0
     logic [47:0] generation;
   } arrival_t;
 

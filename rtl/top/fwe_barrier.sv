@@ -146,9 +146,10 @@ module fwe_barrier
   assign current_count = current[29:14];
   assign current_completions = current[13:0];
 
-  // An idle counter takes any tag, a busy one only its own.
+  // An idle counter takes any tag, a busy one only its own. The new count is compared with N as
+  // the old count with N - 1, except that a full count wraps to 0 and then only N = 0 completes.
   assign taken = (current_count == 16'd0) | (current_tag == update_q.addr[45:12]);
-  assign final_arrival = update_q.limit_low | (current_count >= update_q.limit);
+  assign final_arrival = update_q.limit_zero | ((current_count != 16'hFFFF) & (current_count >= update_q.limit));
 
   always_comb begin
     updated = current;

@@ -134,7 +134,7 @@ module fwe_distribute
   assign arrival.line = sn_head.line;
   assign arrival.counter = sn_head.counter;
   assign arrival.limit = sn_head.data[15:0] - 16'd1;
-  assign arrival.limit_low = sn_head.data[15:1] == 15'd0;
+  assign arrival.limit_zero = sn_head.data[15:0] == 16'd0;
   assign arrival.generation = sn_head.data[63:16];
   assign arrival_older = (wr_pop && sn_head_older != 2'd0) ? sn_head_older - 2'd1 : sn_head_older;
 

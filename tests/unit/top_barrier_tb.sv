@@ -1,4 +1,4 @@
-// Test of the barrier arrival rate by bank pattern and of entry reads during an arrival stream.
+// Test of the barrier arrival rate by bank pattern, entry reads during an arrival stream, and count wrap.
 module top_barrier_tb;
 
   import fwe_pkg::*;
@@ -104,11 +104,76 @@ module top_barrier_tb;
     rdata = csr_rdata;
   endtask
 
+  task automatic read_entry(input logic [45:0] flag, output logic [63:0] entry);
+    logic [31:0] word;
+    csr_access(1'b1, 12'h040, {23'd0, barrier_index(flag)}, word);
+    csr_access(1'b0, 12'h044, 32'd0, word);
+    entry[31:0] = word;
+    csr_access(1'b0, 12'h048, 32'd0, word);
+    entry[63:32] = word;
+  endtask
+
+  task automatic write_entry(input logic [45:0] flag, input logic [63:0] entry);
+    logic [31:0] word;
+    csr_access(1'b1, 12'h040, {23'd0, barrier_index(flag)}, word);
+    csr_access(1'b1, 12'h048, entry[63:32], word);
+    csr_access(1'b1, 12'h044, entry[31:0], word);
+  endtask
+
   task automatic read_count(input logic [45:0] flag, output logic [15:0] count);
     logic [31:0] low;
     csr_access(1'b1, 12'h040, {23'd0, barrier_index(flag)}, low);
     csr_access(1'b0, 12'h044, 32'd0, low);
     count = low[29:14];
+  endtask
+
+  // FLAG STORE MONITOR
+  int flag_stores = 0;
+
+  always @(posedge clk) begin
+    if (fs_valid === 1'b1)
+      flag_stores <= flag_stores + 1;
+  end
+
+  task automatic arrive(input logic [45:0] flag, input logic [15:0] expected, input logic [47:0] generation);
+    @(negedge clk);
+    sn_valid = 1'b1;
+    sn_addr = flag;
+    sn_data = {generation, expected};
+    @(posedge clk);
+    while (!sn_ready)
+      @(posedge clk);
+    @(negedge clk);
+    sn_valid = 1'b0;
+    repeat (20) @(negedge clk);
+  endtask
+
+  // COUNT WRAP
+  // The entry is loaded through the register port, then one arrival is judged by the count it
+  // leaves behind: final only when the new count, modulo 2^16, reaches the arrival's own N.
+  task automatic wrap_case(input logic [15:0] start_count, input logic [15:0] expected, input bit idle_other_tag);
+    logic [45:0] flag;
+    logic [33:0] tag;
+    logic [33:0] start_tag;
+    logic [15:0] new_count;
+    logic [63:0] entry;
+    int          stores_before;
+    bit          final_expected;
+
+    flag = 46'h0000_3400_4748;
+    tag = flag[45:12];
+    start_tag = idle_other_tag ? tag ^ 34'h1 : tag;
+    new_count = (start_count == 16'd0) ? 16'd1 : start_count + 16'd1;
+    final_expected = new_count >= expected;
+    write_entry(flag, {start_tag, start_count, 14'h3FFF});
+    stores_before = flag_stores;
+    arrive(flag, expected, 48'd79);
+    read_entry(flag, entry);
+    if ((flag_stores - stores_before) != int'(final_expected))
+      fail($sformatf("count 0x%04h, N %0d: %0d flag stores, expected %0d",
+                     start_count, expected, flag_stores - stores_before, final_expected));
+    if (entry != {tag, final_expected ? 16'd0 : new_count, final_expected ? 14'h0000 : 14'h3FFF})
+      fail($sformatf("count 0x%04h, N %0d: entry %h after the arrival", start_count, expected, entry));
   endtask
 
   // ARRIVAL STREAM
@@ -211,6 +276,17 @@ module top_barrier_tb;
       if (count != 16'(arrivals[f]))
         fail($sformatf("flag %0d: count %0d after %0d arrivals", f, count, arrivals[f]));
     end
+
+    // Count wrap and the expected counts 0 and 1
+    wrap_case(16'hFFFF, 16'd3, 1'b0);
+    wrap_case(16'hFFFF, 16'd1, 1'b0);
+    wrap_case(16'hFFFF, 16'd0, 1'b0);
+    wrap_case(16'hFFFE, 16'hFFFF, 1'b0);
+    wrap_case(16'hFFFD, 16'hFFFF, 1'b0);
+    wrap_case(16'd4, 16'd3, 1'b0);
+    wrap_case(16'd0, 16'd0, 1'b1);
+    wrap_case(16'd0, 16'd1, 1'b1);
+    wrap_case(16'd0, 16'd2, 1'b1);
 
     if (errors == 0)
       $display("PASS top_barrier_tb");
