@@ -115,7 +115,7 @@ module fwe_csr (
   logic       flag_q;
   logic       collision_q;
   logic       bad_opcode_q;
-  logic [7:0] st_flags_q [4];
+  logic [1:0] st_flags_q [4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,10 +137,11 @@ module fwe_csr (
     end
   end
 
-  // Bit 7 is unused in this revision.
+  // Only bits 1:0 of the slice flags are defined in this revision. The others are tied low in the
+  // slice, so they are not registered here, to avoid flops that no clocked path reaches.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      st_flags_q[k] <= {1'b0, st_flags[k][6:0]};
+      st_flags_q[k] <= st_flags[k][1:0];
   end
 
   // CONFIGURATION REGISTERS
@@ -230,6 +231,7 @@ module fwe_csr (
   // STICKY BITS
   logic [1:0] top_sticky_q;
   logic [1:0] top_sticky_clear;
+  logic [1:0] st_clear_q [4];
 
   assign top_sticky_clear = (write_strobe && held_word == WORD_TOP_STICKY) ? held_wdata[1:0] : 2'b00;
 
@@ -237,12 +239,18 @@ module fwe_csr (
     if (reset) begin
       top_sticky_q <= '0;
       for (int k = 0; k < 4; k++)
-        st_clear[k] <= '0;
+        st_clear_q[k] <= '0;
     end else begin
       top_sticky_q <= (top_sticky_q & ~top_sticky_clear) | {bad_opcode_q, collision_q};
       for (int k = 0; k < 4; k++)
-        st_clear[k] <= (write_strobe && held_word == WORD_SLICE_STICKY + 10'(k)) ? {1'b0, held_wdata[6:0]} : 8'd0;
+        st_clear_q[k] <= (write_strobe && held_word == WORD_SLICE_STICKY + 10'(k)) ? held_wdata[1:0] : 2'd0;
     end
+  end
+
+  // The slice does not read the clear bits of its undefined flags.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      st_clear[k] = {6'd0, st_clear_q[k]};
   end
 
   // READ DATA
@@ -259,7 +267,7 @@ module fwe_csr (
       default: begin
         for (int k = 0; k < 4; k++)
           if (held_word == WORD_SLICE_STICKY + 10'(k))
-            read_value = {24'd0, st_flags_q[k]};
+            read_value = {30'd0, st_flags_q[k]};
         for (int c = 0; c < 5; c++)
           if (held_word == WORD_COUNTER[c])
             read_value = counter_q[c];

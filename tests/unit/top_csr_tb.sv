@@ -1,0 +1,197 @@
+// Test of the register block alone: slice status and clear bits, and counters across their half-word carry.
+module top_csr_tb;
+
+  // CLOCKS
+  logic clk = 1'b0;
+  logic csr_clk = 1'b0;
+
+  always #588 clk = ~clk;
+  always #2500 csr_clk = ~csr_clk;
+
+  // DESIGN
+  logic        reset;
+  logic        handshake_reset;
+  logic        csr_reset;
+  logic        csr_req;
+  logic        csr_write;
+  logic [11:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+  logic        accept;
+  logic [7:0]  st_flags [4];
+  logic [7:0]  st_clear [4];
+  logic        store_accepted;
+  logic        wait_accepted;
+  logic        arrive_accepted;
+  logic [1:0]  wake_sent;
+  logic        flag_sent;
+  logic        entry_request;
+  logic        entry_write;
+  logic [8:0]  entry_index;
+  logic [63:0] entry_write_data;
+
+  fwe_csr dut (
+    .clk              (clk),
+    .reset            (reset),
+    .handshake_reset  (handshake_reset),
+    .scan_en          (1'b0),
+    .csr_clk          (csr_clk),
+    .csr_reset        (csr_reset),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .accept           (accept),
+    .init_done        (1'b1),
+    .collision        (1'b0),
+    .bad_opcode       (1'b0),
+    .st_flags         (st_flags),
+    .st_clear         (st_clear),
+    .store_accepted   (store_accepted),
+    .wait_accepted    (wait_accepted),
+    .arrive_accepted  (arrive_accepted),
+    .wake_sent        (wake_sent),
+    .flag_sent        (flag_sent),
+    .entry_request    (entry_request),
+    .entry_write      (entry_write),
+    .entry_index      (entry_index),
+    .entry_write_data (entry_write_data),
+    .entry_done       (1'b0),
+    .entry_read_data  (64'd0)
+  );
+
+  int errors = 0;
+  int cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  task automatic fail(input string what);
+    if (errors < 20)
+      $display("FAIL %s", what);
+    errors++;
+  endtask
+
+  // REGISTER PORT
+  task automatic csr_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    @(negedge csr_clk);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    @(negedge csr_clk);
+    csr_req = 1'b0;
+    waited = 1;
+    while (!csr_ack && waited < 40) begin
+      @(negedge csr_clk);
+      waited++;
+    end
+    if (csr_ack !== 1'b1 || waited > 16)
+      fail($sformatf("register access 0x%03h: acknowledge after %0d cycles", addr, waited));
+    rdata = csr_rdata;
+  endtask
+
+  // CLEAR MONITOR
+  logic [7:0] clear_seen [4];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      if (st_clear[k] !== 8'd0)
+        clear_seen[k] <= clear_seen[k] | st_clear[k];
+  end
+
+  // EVENT STREAM
+  // Every counted event fires in every cycle while the stream runs, wakes two at a time.
+  bit streaming = 1'b0;
+
+  always @(negedge clk) begin
+    store_accepted <= streaming;
+    wait_accepted <= streaming;
+    arrive_accepted <= streaming;
+    wake_sent <= {2{streaming}};
+    flag_sent <= streaming;
+  end
+
+  // COUNTER ACROSS THE CARRY
+  // The counter is loaded below the half-word boundary and read while events run. Each read must
+  // lie between the loaded value and the events since, which a late carry into bits 31:16 misses.
+  task automatic carry_case(input int counter, input logic [31:0] start);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int          step;
+    int          load_cycle;
+    step = (counter == 3) ? 2 : 1;
+    csr_access(1'b1, 12'h020 + 12'(4 * counter), start, unused);
+    load_cycle = cycle;
+    streaming = 1'b1;
+    csr_access(1'b0, 12'h020 + 12'(4 * counter), 32'd0, value);
+    streaming = 1'b0;
+    if (value - start > 32'(step * (cycle - load_cycle + 2)) || value - start < 32'(step))
+      fail($sformatf("counter %0d loaded 0x%08h read 0x%08h after %0d cycles", counter, start, value, cycle - load_cycle));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    repeat (400000) @(posedge clk);
+    $error("top_csr_tb: no end after 400000 cycles");
+    $finish;
+  end
+
+  logic [31:0] value;
+  logic [31:0] unused;
+
+  initial begin
+    reset = 1'b1;
+    handshake_reset = 1'b1;
+    csr_reset = 1'b1;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    for (int k = 0; k < 4; k++) begin
+      st_flags[k] = 8'd0;
+      clear_seen[k] = 8'd0;
+    end
+    repeat (4) @(negedge csr_clk);
+    reset = 1'b0;
+    handshake_reset = 1'b0;
+    csr_reset = 1'b0;
+    repeat (4) @(negedge csr_clk);
+
+    // Slice flags: only bits 1:0 are defined, read back and cleared
+    for (int k = 0; k < 4; k++) begin
+      st_flags[k] = 8'hFF;
+      repeat (2) @(negedge clk);
+      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
+      if (value != 32'h3)
+        fail($sformatf("SLICE_STICKY[%0d] 0x%08h with every slice flag high", k, value));
+      csr_access(1'b1, 12'h010 + 12'(4 * k), 32'hFFFF_FFFF, unused);
+      if (clear_seen[k] != 8'h03)
+        fail($sformatf("st_clear[%0d] pulsed 0x%02h", k, clear_seen[k]));
+      for (int j = 0; j < 4; j++)
+        if (j != k && clear_seen[j] != 8'h00)
+          fail($sformatf("st_clear[%0d] pulsed by a write of SLICE_STICKY[%0d]", j, k));
+      clear_seen[k] = 8'd0;
+      st_flags[k] = 8'd0;
+    end
+
+    // Counters across the carry into the upper half
+    for (int counter = 0; counter < 5; counter++)
+      for (int below = 1; below <= 64; below++)
+        carry_case(counter, 32'h0001_0000 - 32'(below));
+    for (int below = 1; below <= 64; below++)
+      carry_case(0, 32'h0000_0000 - 32'(below));
+
+    if (errors == 0)
+      $display("PASS top_csr_tb");
+    else
+      $error("top_csr_tb: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
