@@ -58,6 +58,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location, with scan_out gated by scan_en; the RTL ties scan_out low"
 
+# REVISION A
+[[allow]]
+what = "unread_input"
+names = ["op_mask"]
+reason = "revision A compares all 64 bits of a store as sent and reads no byte mask; revision B reads it for the partial-store rule"
+
 # RESERVED STATUS BITS
 [[allow]]
 what = "constant_output"
