@@ -45,7 +45,7 @@ proc clear_constant_driver {net} {
     set master [[$inst getMaster] getName]
     if {[string match TIELO* $master]} {
         $driver disconnect
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master]} {
         set input [[$inst findITerm A] getNet]
         set source [driver_of $input]
         if {$source eq "NULL" || ![string match TIELO* [[[$source getInst] getMaster] getName]]} {

@@ -4,6 +4,8 @@ FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 FLOW_LEVELS := fwe_slice fwe_top
 FLOW_CHECKS ?= stop
+FLOW_CHECKS_fwe_slice ?= $(FLOW_CHECKS)
+FLOW_CHECKS_fwe_top ?= $(FLOW_CHECKS)
 
 FLOW_NETLIST_fwe_slice ?= $(BUILD)/synth/fwe_slice/synth.v
 FLOW_NETLIST_fwe_top ?= $(BUILD)/synth/fwe_top/synth.v
@@ -11,7 +13,7 @@ FLOW_SDC_fwe_slice ?= constraints/fwe_slice_func.sdc
 FLOW_SDC_fwe_top ?= constraints/fwe_top_func.sdc
 
 # The top places the slice from its abstract, written from this stage of the slice.
-FLOW_ABSTRACT_STAGE ?= 3_place
+FLOW_ABSTRACT_STAGE ?= 5_1_groute
 FLOW_VIEWS_fwe_top = $(FLOW_DIR)/fwe_slice/fwe_slice.lef $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib \
 	$(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib
 
@@ -25,14 +27,14 @@ flow_inputs_5_2_route = $(FLOW_DIR)/$(1)/5_1_groute.odb flow/lib/route.tcl flow/
 flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
 
 flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS_$(1)) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
 
 # A stage runs again only when the content of its inputs changes: the stamp is rewritten only then.
 define flow_stage_rules
 .PRECIOUS: $(FLOW_DIR)/$(1)/$(2).inputs $(FLOW_DIR)/$(1)/$(2).odb
 $(FLOW_DIR)/$(1)/$(2).inputs: flow-content-check $(filter %.odb %.lef %.lib %.v,$(call flow_inputs,$(1),$(2)))
 	@mkdir -p $$(@D)
-	@{ sha256sum $(call flow_inputs,$(1),$(2)); echo "$(PNR_VERSION) checks $(FLOW_CHECKS)"; } > $$@.next
+	@{ sha256sum $(call flow_inputs,$(1),$(2)); echo "$(PNR_VERSION) checks $(FLOW_CHECKS_$(1))"; } > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 
 $(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).inputs

@@ -380,13 +380,13 @@ def check_chains(design, masters, settings, failures, figures):
             net = pin_net.get((buffers[0], "Y"))
         return None
 
-    # Loads of a net and of the buffers that repair put on it.
+    # Loads of a net and of the buffers and inverters that repair put on it.
     def reached(net):
         found = []
         pending = [net]
         while pending:
             for inst, pin in loads.get(pending.pop(), []):
-                if pin == "A" and re.match(r"BUF|HB", design["components"][inst]["master"]):
+                if pin == "A" and re.match(r"BUF|HB|INV", design["components"][inst]["master"]):
                     pending.append(pin_net.get((inst, "Y")))
                 else:
                     found.append((inst, pin))

@@ -1,6 +1,21 @@
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+# DIE
+# A square core that the netlist's macros and its cells, grown by scan, the tree and repair, fill to the target.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_side [expr {sqrt(($macro_area + $cell_growth * $cell_area) / $utilization_target)}]
+set die_side [expr {ceil(($core_side + 2 * $core_margin) / 0.27) * 0.27}]
+puts [format "die: %.2f um a side for %.0f um2 of macros and %.0f um2 of cells" $die_side $macro_area $cell_area]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_side $die_side] \
+    -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -16,26 +31,26 @@ set pin_grid 0.048
 set x [expr {$core_x0 + $port_strip}]
 set y $core_y0
 foreach index {0 1} {
+    set x [pin_column_x $x $way_width MY]
     place_fixed [dict get $ways $index] $x $y MY
     set x [expr {$x + $way_width + $escape_gap}]
 }
-set loop_x0 [expr {$x - $escape_gap}]
-set x [expr {$loop_x0 + $loop_width}]
-set loop_x1 $x
+set x [expr {$x - $escape_gap + $loop_width}]
 foreach index {2 3} {
+    set x [pin_column_x $x $way_width R0]
     place_fixed [dict get $ways $index] $x $y R0
     set x [expr {$x + $way_width + $escape_gap}]
 }
 
 # WAITER STORE
 # Two facing pairs along the north edge, the last flush with the east edge. The walker sits in the two channels
-# and in the band below the row. The macro's origin goes on a multiple of the M4 pitch, which puts its pins on
-# tracks.
+# and in the band below the row. Each origin's y is a multiple of the M4 pitch, which puts the pins on tracks.
 set y [snap [expr {$core_y1 - $bank_height}] $pin_grid]
-set x [expr {$core_x1 - 4 * $bank_width - 2 * $walker_channel}]
+set x [expr {$core_x1 - 4 * $bank_width - 2 * $walker_channel - $back_gap - 4 * $pin_grid}]
 foreach {index orientation} {0 MY 1 R0 2 MY 3 R0} {
+    set x [pin_column_x $x $bank_width $orientation]
     place_fixed [dict get $banks $index] $x $y $orientation
-    set x [expr {$x + $bank_width + ($orientation eq "MY" ? $walker_channel : 0)}]
+    set x [expr {$x + $bank_width + ($orientation eq "MY" ? $walker_channel : $back_gap)}]
 }
 
 # PINS
@@ -56,7 +71,7 @@ if {[llength $unplaced]} {
 
 set track 0.048
 set first [expr {$core_y0 + 1.0}]
-set last [expr {$die_height / 2 - 1.0}]
+set last [expr {$die_side / 2 - 1.0}]
 set pitch [snap [expr {($last - $first) / ([llength $ports] - 1)}] $track]
 set y [expr {[snap $first $track] + 0.012}]
 foreach port $ports {

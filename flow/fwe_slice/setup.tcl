@@ -1,6 +1,6 @@
 # FLOORPLAN
-set die_width 136.08
-set die_height 136.08
+set utilization_target 0.54
+set cell_growth 1.39
 set core_margin 1.08
 set macro_halo 2.0
 set macro_orientations {fakeregfile_128x64 {R0 MY} fakeram_256x128 {R0 MY}}
@@ -8,6 +8,7 @@ set port_strip 18.0
 set loop_width 24.0
 set escape_gap 5.0
 set walker_channel 20.0
+set back_gap 0.5
 set pin_layer M4
 
 # TAPS

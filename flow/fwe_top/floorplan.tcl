@@ -34,8 +34,8 @@ set strip_x1 [expr {$west - $slice_halo}]
 # Both face east into the wake merger at the channel's mouth, one above and one below it.
 set queues [find_macros fakeregfile_128x64 {u_wake_queue(\d)[/.]u_macro$}]
 set x [snap [expr {$strip_x1 - $merger_width - $queue_width}] $site]
-place_fixed [dict get $queues 0] $x [snap [expr {$mouth_y + $queue_gap / 2}] $pin_grid] MY
-place_fixed [dict get $queues 1] $x [snap [expr {$mouth_y - $queue_gap / 2 - $queue_height}] $pin_grid] MY
+place_fixed [dict get $queues 0] [pin_column_x $x $queue_width MY] [snap [expr {$mouth_y + $queue_gap / 2}] $pin_grid] MY
+place_fixed [dict get $queues 1] [pin_column_x $x $queue_width MY] [snap [expr {$mouth_y - $queue_gap / 2 - $queue_height}] $pin_grid] MY
 
 # BARRIER BANKS
 # A facing pair above the queues with the barrier unit between them, below the input registers at the north end.
@@ -43,8 +43,8 @@ set banks [find_macros fakeram_256x64 {u_barrier_bank(\d)[/.]u_macro$}]
 set pair_width [expr {2 * $bank_width + $barrier_channel}]
 set x [snap [expr {($core_x0 + $strip_x1 - $pair_width) / 2}] $site]
 set y [snap [expr {$mouth_y + $queue_gap / 2 + $queue_height + $barrier_rise}] $pin_grid]
-place_fixed [dict get $banks 0] $x $y MY
-place_fixed [dict get $banks 1] [expr {$x + $bank_width + $barrier_channel}] $y R0
+place_fixed [dict get $banks 0] [pin_column_x $x $bank_width MY] $y MY
+place_fixed [dict get $banks 1] [pin_column_x [expr {$x + $bank_width + $barrier_channel}] $bank_width R0] $y R0
 
 # BUS PINS
 # The north edge of the strip carries every bus in the hub's order, each LSB first. Pins step past the M5 straps,

@@ -40,6 +40,16 @@ proc snap {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+# The RAMs' pins sit on the west edge of the master, 0.012 um in. Moved east to lie midway between two M5 tracks
+# (offset 0.012, pitch 0.048), each pin gets its own way up; on a track, the stubs of a whole column of pins meet.
+proc pin_column_x {x width orientation} {
+    set pitch 0.048
+    if {$orientation eq "MY"} {
+        return [expr {ceil(($x + $width) / $pitch - 1e-6) * $pitch - $width}]
+    }
+    return [expr {ceil(($x - $pitch / 2) / $pitch - 1e-6) * $pitch + $pitch / 2}]
+}
+
 proc place_fixed {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM

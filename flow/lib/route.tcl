@@ -10,9 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_root/flow/$block/route.tcl
 
 # DETAILED ROUTE
+file delete -force $build/reports/5_2_route.drc.rpt
 global_route -guide_file $build/5_1_groute.guide
-detailed_route -output_drc $build/reports/5_2_route.drc.rpt -droute_end_iter $route_iterations
-check_antennas -report_file $build/reports/5_2_route.antenna.rpt
+detailed_route -droute_end_iter $route_iterations
 
+# REPAIR ON EXTRACTED WIRES
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -droute_end_iter $route_iterations -output_drc $build/reports/5_2_route.drc.rpt]
+global_connect
+check_antennas -report_file $build/reports/5_2_route.antenna.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+set ::route_violations [detailed_route_num_drvs]
 report_stage 5_2_route
 save_stage 5_2_route

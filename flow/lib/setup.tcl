@@ -130,6 +130,9 @@ proc report_stage {stage} {
         macro_area_um2 [format %.1f $macro_area] \
         core_area_um2 [format %.1f $core_area] \
         utilization_pct [format %.1f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]]
+    if {[info exists ::route_violations]} {
+        dict set figures route_violations $::route_violations
+    }
     set out [open $report.figures w]
     dict for {key value} $figures { puts $out "$key $value" }
     close $out

@@ -12,6 +12,10 @@ if {[regexp {^[45]_} $stage]} {
     read_constraints
     set_propagated_clock [all_clocks]
 }
+# The functional SDC holds scan_en low, which would leave the scan ports without arcs; the parent times them in
+# its own functional mode, so the view keeps them.
+unset_case_analysis [get_ports scan_en]
+
 if {[regexp {^5_} $stage]} {
     estimate_parasitics -global_routing
 } else {
