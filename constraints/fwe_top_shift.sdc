@@ -54,7 +54,10 @@ set_port_budget $register {scan_in[19] scan_out[19]} 3000
 
 # RESETS
 # rst_n and csr_rst_n are asynchronous and feed only their synchronizers in both domains. They keep the functional
-# bound of one core period, since the wiring is the same in both modes. Hold is left to the synchronizers.
+# bound of one core period, since the wiring is the same in both modes. Hold is left to the synchronizers. The input
+# delays of 0 only give the timer a start point for the bound.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports csr_rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n csr_rst_n}]
 set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
