@@ -21,40 +21,21 @@ module fwe_free_map
   input  logic [9:0]  line_free_index
 );
 
-  // Each bank has a finder, which copies one word of the bank's part of the map and offers one bit of
-  // that copy per cycle; it reloads from the first non-empty word of its bank in the cycle after the copy
-  // runs empty. Up to two offers enter the pool each cycle, taken in turn from the bank after the last
-  // one used, so that consecutive indices, and a line's consecutive records, fall in different banks.
+  // Each bank has a finder, which copies one word of the bank's part of the map and moves one bit of that
+  // copy per cycle into its offer register, clearing it in the map. It reloads from the first non-empty word
+  // of its bank in the cycle after the copy runs empty. Up to two offers enter the pool each cycle, taken in
+  // turn from the bank after the last one used, so that consecutive indices, and a line's consecutive
+  // records, fall in different banks. The offers are registers, so the map's clock gates are enabled from the
+  // copies alone.
   logic [31:0] map [32];
   logic [31:0] copy_q [4];
   logic [2:0]  copy_word_q [4];
+  logic [3:0]  offer_valid_q;
+  logic [9:0]  offer_index_q [4];
   logic [1:0]  turn_q;
   logic [9:0]  pool_q [POOL_DEPTH];
   logic [2:0]  pool_count_q;
   logic [10:0] free_count_q;
-
-  // FINDERS
-  logic [3:0]  found;
-  logic [9:0]  found_index [4];
-  logic [3:0]  reload;
-  logic [2:0]  reload_word [4];
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      found[b] = copy_q[b] != 32'd0;
-      found_index[b] = {2'(b), copy_word_q[b], 5'd0};
-      for (int i = 31; i >= 0; i--)
-        if (copy_q[b][i])
-          found_index[b][4:0] = 5'(i);
-      reload[b] = 1'b0;
-      reload_word[b] = 3'd0;
-      for (int w = 7; w >= 0; w--)
-        if (map[b*8 + w] != 32'd0) begin
-          reload[b] = !found[b];
-          reload_word[b] = 3'(w);
-        end
-    end
-  end
 
   // BANK TURN
   logic [2:0]  room;
@@ -75,11 +56,11 @@ module fwe_free_map
     second_bank = turn_q;
     for (int k = 0; k < 4; k++) begin
       bank = turn_q + 2'(k);
-      if (found[bank] && push_first && !push_second && room >= 3'd2) begin
+      if (offer_valid_q[bank] && push_first && !push_second && room >= 3'd2) begin
         push_second = 1'b1;
         second_bank = bank;
       end
-      if (found[bank] && !push_first && room != 3'd0) begin
+      if (offer_valid_q[bank] && !push_first && room != 3'd0) begin
         push_first = 1'b1;
         first_bank = bank;
       end
@@ -89,11 +70,36 @@ module fwe_free_map
       push[first_bank] = 1'b1;
     if (push_second)
       push[second_bank] = 1'b1;
-    first_index = found_index[first_bank];
-    second_index = found_index[second_bank];
+    first_index = offer_index_q[first_bank];
+    second_index = offer_index_q[second_bank];
   end
 
   assign pool_push = 2'(push_first) + 2'(push_second);
+
+  // FINDERS
+  logic [3:0]  copy_any;
+  logic [9:0]  next_index [4];
+  logic [3:0]  make_offer;
+  logic [3:0]  reload;
+  logic [2:0]  reload_word [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      copy_any[b] = copy_q[b] != 32'd0;
+      next_index[b] = {2'(b), copy_word_q[b], 5'd0};
+      for (int i = 31; i >= 0; i--)
+        if (copy_q[b][i])
+          next_index[b][4:0] = 5'(i);
+      make_offer[b] = copy_any[b] && (!offer_valid_q[b] || push[b]);
+      reload[b] = 1'b0;
+      reload_word[b] = 3'd0;
+      for (int w = 7; w >= 0; w--)
+        if (map[b*8 + w] != 32'd0) begin
+          reload[b] = !copy_any[b];
+          reload_word[b] = 3'(w);
+        end
+    end
+  end
 
   // MAP WORDS
   logic [31:0] take_mask [32];
@@ -105,8 +111,8 @@ module fwe_free_map
       free_mask[w] = 32'd0;
     end
     for (int b = 0; b < 4; b++)
-      if (push[b])
-        take_mask[found_index[b][9:5]][found_index[b][4:0]] = 1'b1;
+      if (make_offer[b])
+        take_mask[next_index[b][9:5]][next_index[b][4:0]] = 1'b1;
     if (record_free_valid)
       free_mask[record_free_index[9:5]][record_free_index[4:0]] = 1'b1;
     if (line_free_valid)
@@ -134,10 +140,11 @@ module fwe_free_map
     assign map[w] = word_q;
   end
 
-  // COPIES AND TURN
+  // COPIES, OFFERS AND TURN
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn_q <= 2'd0;
+      offer_valid_q <= 4'd0;
       for (int b = 0; b < 4; b++) begin
         copy_q[b] <= 32'd0;
         copy_word_q[b] <= 3'd0;
@@ -147,13 +154,21 @@ module fwe_free_map
         turn_q <= second_bank + 2'd1;
       else if (push_first)
         turn_q <= first_bank + 2'd1;
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < 4; b++) begin
+        offer_valid_q[b] <= make_offer[b] || (offer_valid_q[b] && !push[b]);
         if (reload[b]) begin
           copy_q[b] <= map[b*8 + int'(reload_word[b])];
           copy_word_q[b] <= reload_word[b];
-        end else if (push[b])
-          copy_q[b][found_index[b][4:0]] <= 1'b0;
+        end else if (make_offer[b])
+          copy_q[b][next_index[b][4:0]] <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      if (make_offer[b])
+        offer_index_q[b] <= next_index[b];
   end
 
   // POOL

@@ -2,7 +2,7 @@
 module fwe_slice
   import fwe_entry_pkg::*;
 #(
-  parameter int INGRESS_DEPTH = 8
+  parameter int INGRESS_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -73,6 +73,7 @@ module fwe_walk_queue
   logic [7:0]  seq [WALK_DEPTH][8];
   logic [9:0]  boundary [WALK_DEPTH][8];
   logic [1:0]  head_pointer_q;
+  logic [3:0]  head_onehot_q;   // copy of head_pointer_q for the oldest entry's wide selects
   logic [1:0]  tail_pointer_q;
   logic [2:0]  count_q;
   logic [1:0]  last_target_q;
@@ -119,6 +120,7 @@ module fwe_walk_queue
       started_q <= 4'd0;
       appended_q <= 4'd0;
       head_pointer_q <= 2'd0;
+      head_onehot_q <= 4'b0001;
       tail_pointer_q <= 2'd0;
       count_q <= 3'd0;
       last_target_q <= 2'd0;
@@ -145,6 +147,7 @@ module fwe_walk_queue
         valid_q[head_pointer_q] <= 1'b0;
         started_q[head_pointer_q] <= 1'b0;
         head_pointer_q <= head_pointer_q + 2'd1;
+        head_onehot_q <= {head_onehot_q[2:0], head_onehot_q[3]};
       end
       if (alloc_now)
         tail_pointer_q <= tail_pointer_q + 2'd1;
@@ -203,11 +206,21 @@ module fwe_walk_queue
       queue_set[q*7 +: 7] = set_q[q];
       queue_way[q*4 +: 4] = way_q[q];
     end
-    for (int w = 0; w < 8; w++) begin
-      run_word_data[w*64 +: 64] = data[head_pointer_q][w];
-      run_word_seq[w*8 +: 8] = seq[head_pointer_q][w];
-      run_word_boundary[w*10 +: 10] = boundary[head_pointer_q][w];
-    end
+    run_word_data = '0;
+    run_word_seq = '0;
+    run_word_boundary = '0;
+    run_word_valid = '0;
+    run_final = '0;
+    for (int q = 0; q < WALK_DEPTH; q++)
+      if (head_onehot_q[q]) begin
+        for (int w = 0; w < 8; w++) begin
+          run_word_data[w*64 +: 64] = run_word_data[w*64 +: 64] | data[q][w];
+          run_word_seq[w*8 +: 8] = run_word_seq[w*8 +: 8] | seq[q][w];
+          run_word_boundary[w*10 +: 10] = run_word_boundary[w*10 +: 10] | boundary[q][w];
+        end
+        run_word_valid = run_word_valid | word_valid_q[q];
+        run_final = run_final | final_q[q];
+      end
   end
 
   assign queue_valid = valid_q;
@@ -219,8 +232,6 @@ module fwe_walk_queue
   assign run_set = set_q[head_pointer_q];
   assign run_way = way_q[head_pointer_q];
   assign run_head = head_q[head_pointer_q];
-  assign run_final = final_q[head_pointer_q];
   assign run_appended = appended_q[head_pointer_q];
-  assign run_word_valid = word_valid_q[head_pointer_q];
 
 endmodule

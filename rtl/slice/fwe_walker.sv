@@ -223,6 +223,7 @@ module fwe_walker
   end
 
   // END OF WALK
+  // The end is posted with the last record's test, or in the first cycle of DONE for a walk with no record.
   // The line's busy bit is cleared only when no other walk of the line is queued, and the line is freed
   // only when its list is also empty. The loop rechecks both against the op it had in flight.
   logic       other_walk;
@@ -238,8 +239,8 @@ module fwe_walker
           queue_way[q*4 +: 4] == run_way)
         other_walk = 1'b1;
     appended = run_appended || (loop_valid && loop_record_write && loop_set == run_set && loop_way == run_way);
-    post_end = state_q == DONE && !end_posted_q;
-    end_free = !other_walk && !pred_valid_q && !appended;
+    post_end = (evaluate && last) || (state_q == DONE && !end_posted_q);
+    end_free = !other_walk && !pred_valid_q && !stay && !appended;
     done = state_q == DONE && !(buffer_valid_q && !buffer_write) && !(pred_dirty_q && !pred_write);
   end
 
@@ -272,8 +273,10 @@ module fwe_walker
             pred_dirty_q <= 1'b0;
           end
         RUN:
-          if (evaluate && last)
+          if (evaluate && last) begin
             state_q <= DONE;
+            end_posted_q <= 1'b1;
+          end
         default: begin
           end_posted_q <= 1'b1;
           if (done)
