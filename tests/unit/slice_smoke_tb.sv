@@ -473,6 +473,23 @@ module slice_smoke_tb #(
       end
       drain();
 
+      // Walk handovers: twelve short walks back to back, every record woken.
+      for (int line = 0; line < 12; line++)
+        for (int i = 0; i < 3; i++)
+          register(7'(60 + line), 31'd4, 3'(i), COND_ANY, 64'd0);
+      drain();
+      window_wakes = 0;
+      longest_wake_gap = 0;
+      for (int line = 0; line < 12; line++)
+        for (int i = 0; i < 3; i++)
+          store(7'(60 + line), 31'd4, 3'(i), 64'd1);
+      drain();
+      $display("walk handover: %0d wakes, longest gap %0d cycles", window_wakes, longest_wake_gap);
+      if (window_wakes != 36 || longest_wake_gap > 6) begin
+        $display("ERROR walk handover slower than 6 cycles");
+        errors++;
+      end
+
       for (int i = 0; i < 120; i++)
         register(7'd50, 31'd3, 3'd0, COND_GE, 64'(i % 4));
       drain();
