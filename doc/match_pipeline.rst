@@ -13,7 +13,7 @@ Units
 ================== =====================================================================================
 module             role
 ================== =====================================================================================
-``fwe_ingress``    ``INGRESS_DEPTH`` clock-gated entries written straight from the port, op credit return
+``fwe_ingress``    ``INGRESS_DEPTH`` (16) clock-gated entries written straight from the port, op credit return
 ``fwe_match``      the loop (placed form), the watch table write ports, the RAM clear after reset
 ``fwe_match_ref``  the same loop written plainly, the reference of the loop proof
 ``fwe_walk_queue`` four walk entries with per-word store data, sequence and boundary
@@ -177,15 +177,43 @@ is returned to the free map one edge later.
   rewrite waits in the walker until the next kept record is found (consecutive unlinks cost one write), and
   then in a one-record buffer for a free bank cycle. No read is issued while that buffer cannot leave.
 * The reserved record is never read or written by the walker.
-* At the end of the walk the buffer and the last kept record are written, the final update is posted, the
-  entry is released, and the next walk starts two cycles later.
+* The final update is posted with the last record's test. Then the buffer and the last kept record are
+  written, the entry is released, and the next walk starts once the final update has left the walker.
 
 The waiter store's single ports are shared with the registrations. A registration writes its bank at edge 5
 and always gets it. The free map hands out indices from the four banks in turn, so the records of one line
 are spread over the banks. When registration writes have kept the walker from its bank for two cycles in a
 row, registrations are held at the ingress until the walker has had its access, and stores still pass.
-The walker thus waits at most a few cycles for a bank, however the registrations fall. The smoke test does
-not measure the wake rate under a registration stream.
+A blocked access thus waits at most 4 cycles: two before the hold, and two for the registrations
+already in the loop.
+
+Walker rates
+------------
+
+With credits and an empty refusal queue, the walker tests one record per cycle, and a woken record costs no
+more than one that stays. These bounds hold for the wakes of a slice:
+
+============================================================= ==========================================
+case                                                          cycles
+============================================================= ==========================================
+from one record's test to the next in a walk                  1
+from the last wake of a walk to the first of the next walk    at most 6, plus 1 for each record that the
+(the first record of the next walk woken)                     old walk passes after its last wake
+each waiter store access held by registration writes          at most 4 more
+============================================================= ==========================================
+
+The handover is 3 cycles when the previous walk left nothing to rewrite and its final update finds the
+write stage free: the end is posted with the last record's test, the final update leaves in the next loop
+cycle, and the next walk reads its head one cycle later. A previous walk's update still waiting for its
+way's port delays the handover until that update is written (at most 6 edges after it entered), which also
+covers the two rewrites a walk can leave. The smoke test sees 5 cycles across walks that pass two records
+after their last wake.
+
+Registrations take one slot per cycle at any bank mix. The records of one line's consecutive registrations
+lie in different banks as long as at least two banks have free records. Registrations to several lines write
+wherever those lines' reserved records lie, so they can meet the walker's bank in every cycle, and then the
+hold above applies. When only one bank has free records, each of its finder reloads can give two
+consecutive indices in that bank.
 
 Wake output
 -----------
@@ -200,9 +228,9 @@ the ops behind it in the ingress queue.
 Free records
 ------------
 
-The map holds a bit for each record that is free and not prefetched, in 32 clock-gated words. Each bank has a
-finder that copies one word of its part of the map and offers a bit a cycle. Up to two offers enter a
-four-index prefetch each cycle, from the bank after the last one used. The free count is exact: it counts
+The map holds a bit for each record that is free and not yet offered, in 32 clock-gated words. Each bank has
+a finder that copies one word of its part of the map and moves one bit of it a cycle into a registered
+offer. Up to two offers enter a four-index prefetch each cycle, from the bank after the last one used. The free count is exact: it counts
 the map and the prefetch, less the indices taken by the loop, plus the records freed by the walker and the
 reserved records of freed lines.
 
