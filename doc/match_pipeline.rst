@@ -210,10 +210,10 @@ covers the two rewrites a walk can leave. The smoke test sees 5 cycles across wa
 after their last wake.
 
 Registrations take one slot per cycle at any bank mix. The records of one line's consecutive registrations
-lie in different banks as long as at least two banks have free records. Registrations to several lines write
-wherever those lines' reserved records lie, so they can meet the walker's bank in every cycle, and then the
-hold above applies. When only one bank has free records, each of its finder reloads can give two
-consecutive indices in that bank.
+lie in different banks while at least three banks have free records. With two, the cycle in which one finder
+reloads its copy can give two consecutive indices from the other bank, and with one every index comes from
+it. Registrations to several lines write wherever those lines' reserved records lie, so they can meet the
+walker's bank in every cycle, and then the hold above applies.
 
 Wake output
 -----------
