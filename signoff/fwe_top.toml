@@ -46,6 +46,10 @@ lef = "$slice/fwe_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/fwe_slice_slow.lib", typical = "$slice/fwe_slice_typical.lib", fast = "$slice/fwe_slice_fast.lib" }
 
+# POWER
+# Each fwe_slice is loaded with the power of its own whole sign-off run, the default for a hardened block, so the top's
+# drop counts the slices' current through its straps.
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
