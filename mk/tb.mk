@@ -32,10 +32,12 @@ $(TB_BUILD)/sources.sha256: tb-sources-always
 $(TB_BUILD)/files.f: $(TB_BUILD)/sources.sha256
 	printf '%s\n' $(TB_SOURCES) > $@
 
-$(TB_BUILD)/two_state/fwe_tb: $(TB_BUILD)/files.f
-	rm -rf $(TB_BUILD)/two_state
-	$(SIM_TWO_STATE_BUILD) $(SIM_TWO_STATE_TOP) fwe_tb $(SIM_TWO_STATE_FILES) $< $(SIM_TWO_STATE_OUT) $(TB_BUILD)/two_state \
-		-o fwe_tb > $(TB_BUILD)/two_state.build.log 2>&1 || { tail -n 30 $(TB_BUILD)/two_state.build.log; exit 1; }
+TB_BINARY := $(TB_BUILD)/two_state_build/fwe_tb
+
+$(TB_BINARY): $(TB_BUILD)/files.f
+	rm -rf $(@D)
+	$(SIM_TWO_STATE_BUILD) $(SIM_TWO_STATE_TOP) fwe_tb $(SIM_TWO_STATE_FILES) $< $(SIM_TWO_STATE_OUT) $(@D) \
+		-o fwe_tb > $(TB_BUILD)/two_state_build.log 2>&1 || { tail -n 30 $(TB_BUILD)/two_state_build.log; exit 1; }
 
 # tb_check LOG,STATUS
 # A run passes when it exits 0, its last bench line is BENCH PASS, and it
@@ -60,18 +62,18 @@ printf '%s runs took %.1f s\n' $(1) "$$(echo "$$(date +%s.%N) - $$total_start" |
 exit $$failed
 endef
 
-test-two-state: $(TB_BUILD)/two_state/fwe_tb
-	@$(call tb_run_all,two_state,$(TB_BUILD)/two_state/fwe_tb $(SIM_TWO_STATE_SEED)$(TB_START_SEED))
+test-two-state: $(TB_BINARY)
+	@$(call tb_run_all,two_state,$(TB_BINARY) $(SIM_TWO_STATE_SEED)$(TB_START_SEED))
 
 test-four-state: $(TB_BUILD)/files.f
 	@$(call tb_run_all,four_state,$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_FILES) $(TB_BUILD)/files.f \
 		$(SIM_FOUR_STATE_TOP) fwe_tb $(SIM_FOUR_STATE_SEED) $(TB_START_SEED))
 
-tb-selfcheck: $(TB_BUILD)/two_state/fwe_tb
+tb-selfcheck: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/selfcheck; failed=0; \
 	for item in $(TB_SELFCHECK); do \
 		field=$${item%%:*}; run=$${item##*:}; log=$(TB_BUILD)/selfcheck/$$field.log; \
-		$(TB_BUILD)/two_state/fwe_tb +test=$$run +corrupt=$$field +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		$(TB_BINARY) +test=$$run +corrupt=$$field +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
 		if grep -q 'corrupting' $$log && [ "$$($(call tb_check,$$log,$$status))" = FAIL ]; then \
 			echo "$$field: caught"; else echo "$$field: NOT caught"; failed=1; fi; \
 	done; exit $$failed

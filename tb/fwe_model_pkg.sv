@@ -356,6 +356,7 @@ package fwe_model_pkg;
     int used_min[SLICES];
     longint flag_seq;
     longint last_refusal_order[SLICES];
+    longint last_drain;
 
     fwe_barrier_model barrier;
     fwe_sticky slice_full[SLICES];
@@ -411,6 +412,7 @@ package fwe_model_pkg;
       foreach (counters[i]) counters[i].reset(at_cycle);
       barrier.reset();
       flag_seq = 0;
+      last_drain = at_cycle;
       refusals_full = 0;
       refusals_records = 0;
       woken = 0;
@@ -972,6 +974,7 @@ package fwe_model_pkg;
       barrier.processed = barrier.arrivals;
       top_collision.confirm_all(cycle);
       top_bad_opcode.confirm_all(cycle);
+      last_drain = cycle;
     endfunction
 
     function void liveness(fwe_line line, fwe_registration r);
@@ -1019,6 +1022,17 @@ package fwe_model_pkg;
       return count;
     endfunction
 
+    // Records that walks may still visit: the lists of lines stored to since
+    // the last drain, twice for a running and a waiting walk.
+    function int walk_work(input int slice);
+      int count;
+      count = 0;
+      foreach (lines[key])
+        if (lines[key].slice == slice && lines[key].stores.size() > 0 && lines[key].stores[$].cycle > last_drain)
+          count += 2 * lines[key].regs.size();
+      return count;
+    endfunction
+
     function bit is_woken(input int uid);
       return regs.exists(uid) && regs[uid].state == REG_WOKEN;
     endfunction
@@ -1037,6 +1051,224 @@ package fwe_model_pkg;
 
     function int records_free_high(input int slice);
       return RECORDS - used_min[slice];
+    endfunction
+  endclass
+
+  // STIMULUS
+  typedef struct packed {
+    logic [45:0] addr;
+    logic [63:0] data;
+    logic [7:0] mask;
+    logic [1:0] opcode;
+    int uid;
+  } sn_item_t;
+
+  typedef struct packed {
+    logic [45:0] addr;
+    logic [63:0] value;
+    logic [1:0] cond;
+    logic [15:0] waiter;
+    int uid;
+  } wr_item_t;
+
+  // Ops waiting for the drivers, and the random traffic that fills them. The
+  // bench calls these methods from many places, so they live in a class and
+  // are not copied into every caller.
+  class fwe_stimulus;
+    fwe_model model;
+    fwe_random rng;
+    sn_item_t sn_queue[$];
+    wr_item_t wr_queue[$];
+    bit wr_offered;
+    logic [15:0] wr_offered_waiter;
+    int next_uid;
+    int next_waiter_id;
+
+    int sn_percent;
+    int wr_percent;
+    int arrive_percent;
+    int slice0_percent;
+    int lasting_percent;         // registrations no store in the pools can satisfy
+    logic [45:0] pool_line[SLICES][12];
+    logic [45:0] pool_flag[8];
+
+    function new(fwe_model model_handle, input longint seed);
+      model = model_handle;
+      rng = new(seed);
+      next_uid = 1;
+      next_waiter_id = 0;
+      wr_offered = 1'b0;
+      sn_percent = 60;
+      wr_percent = 40;
+      arrive_percent = 10;
+      slice0_percent = 40;
+      lasting_percent = 0;
+    endfunction
+
+    function bit waiter_pending(input int id);
+      if (!model.by_waiter.exists(id)) return 1'b0;
+      foreach (model.by_waiter[id].items[i])
+        if (model.by_waiter[id].items[i].state inside {REG_UNRESOLVED, REG_LINKED, REG_REFUSE_EXPECTED}) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function bit waiter_queued(input int id);
+      foreach (wr_queue[i]) if (wr_queue[i].waiter == id) return 1'b1;
+      return wr_offered && wr_offered_waiter == id;
+    endfunction
+
+    function logic [15:0] new_waiter();
+      for (int tries = 0; tries < 70000; tries++) begin
+        next_waiter_id = (next_waiter_id + 1) & 16'hFFFF;
+        if (!waiter_pending(next_waiter_id) && !waiter_queued(next_waiter_id)) return 16'(next_waiter_id);
+      end
+      return 16'(next_waiter_id);
+    endfunction
+
+    function int push_wait(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value, input logic [15:0] waiter);
+      wr_item_t item;
+      item.addr = addr;
+      item.value = value;
+      item.cond = cond;
+      item.waiter = waiter;
+      item.uid = next_uid++;
+      wr_queue.push_back(item);
+      return item.uid;
+    endfunction
+
+    function int wait_on(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value);
+      return push_wait(addr, cond, value, new_waiter());
+    endfunction
+
+    function int push_sn(input logic [45:0] addr, input logic [63:0] data, input logic [7:0] mask, input logic [1:0] opcode);
+      sn_item_t item;
+      item.addr = addr;
+      item.data = data;
+      item.mask = mask;
+      item.opcode = opcode;
+      item.uid = next_uid++;
+      sn_queue.push_back(item);
+      return item.uid;
+    endfunction
+
+    function int store(input logic [45:0] addr, input logic [63:0] data);
+      return push_sn(addr, data, 8'hFF, OPCODE_STORE);
+    endfunction
+
+    function int arrive(input logic [45:0] addr, input int expected, input logic [47:0] generation);
+      return push_sn(addr, {generation, 16'(expected)}, 8'(rng.word64()), OPCODE_ARRIVE);
+    endfunction
+
+    // A barrier flag on a given counter whose line lies in a given slice.
+    function logic [45:0] barrier_flag(input int index, input int slice, input int seed);
+      logic [33:0] btag;
+      logic [45:0] addr;
+      for (int i = 0; i < 4096; i++) begin
+        btag = 34'(seed * 4096 + i + 1);
+        addr = barrier_address(index, btag);
+        if (slice < 0 || slice_of(addr) == slice) return addr;
+      end
+      return addr;
+    endfunction
+
+    // RANDOM TRAFFIC
+    function void build_pools(input int seed);
+      for (int s = 0; s < SLICES; s++)
+        for (int i = 0; i < 12; i++)
+          if (i < 6) pool_line[s][i] = line_address(s, 5, 31'(16'h1000 + 64 * seed + 16 * s + i), 0);
+          else pool_line[s][i] = line_address(s, rng.below(SETS), 31'(rng.word64()), 0);
+      for (int i = 0; i < 8; i++) begin
+        int index;
+        index = (i % 2 == 1) ? int'(barrier_index(pool_flag[i - 1])) : rng.below(BARRIERS);
+        pool_flag[i] = barrier_flag(index, rng.below(SLICES), 17 * seed + i);
+      end
+    endfunction
+
+    function logic [63:0] pick_value();
+      case (rng.below(10))
+        0: return 64'h0;
+        1: return 64'h1;
+        2: return 64'h2;
+        3: return 64'h3;
+        4: return 64'h5;
+        5: return 64'hFFFF_FFFF_FFFF_FFFF;
+        6: return 64'h8000_0000_0000_0000;
+        7: return 64'(rng.below(8));
+        8: return 64'h0000_0001_0000_0005;
+        default: return rng.word64();
+      endcase
+    endfunction
+
+    function int pick_slice();
+      if (rng.chance(slice0_percent)) return 0;
+      return 1 + rng.below(3);
+    endfunction
+
+    function void generate_ops();
+      if (sn_queue.size() < 2 && rng.chance(sn_percent)) begin
+        int kind;
+        kind = rng.below(100);
+        if (kind < arrive_percent) begin
+          void'(arrive(pool_flag[rng.below(8)], rng.below(4), 48'(1 + rng.below(8))));
+        end else if (kind < arrive_percent + 1) begin
+          void'(push_sn(pool_line[pick_slice()][rng.below(12)], rng.word64(), 8'hFF, 2'(2 + rng.below(2))));
+        end else if (kind < arrive_percent + 4) begin
+          void'(store(pool_flag[rng.below(8)], 64'(rng.below(10))));
+        end else if (kind < arrive_percent + 7) begin
+          void'(store(line_address(pick_slice(), rng.below(SETS), 31'(rng.word64()), rng.below(8)), pick_value()));
+        end else begin
+          logic [45:0] addr;
+          logic [7:0] mask;
+          addr = pool_line[pick_slice()][rng.below(12)] | (46'(rng.below(8)) << 3);
+          mask = rng.chance(85) ? 8'hFF : 8'(rng.word64());
+          void'(push_sn(addr, pick_value(), mask, OPCODE_STORE));
+        end
+      end
+      if (wr_queue.size() < 2 && rng.chance(wr_percent)) begin
+        if (rng.chance(15)) begin
+          void'(wait_on(pool_flag[rng.below(8)], 2'(rng.below(4)), 64'(1 + rng.below(8))));
+        end else begin
+          logic [45:0] addr;
+          addr = pool_line[pick_slice()][rng.below(12)] | (46'(rng.below(8)) << 3);
+          if (rng.chance(lasting_percent)) void'(wait_on(addr, COND_EQ, {1'b1, 63'(rng.word64())}));
+          else void'(wait_on(addr, 2'(rng.below(4)), pick_value()));
+        end
+      end
+    endfunction
+
+    // EXPECTATIONS OF DIRECTED CASES
+    function void expect_woken(input int uid, input string what);
+      if (!model.is_woken(uid)) model.fail($sformatf("%s: uid %0d not woken", what, uid));
+    endfunction
+
+    function void expect_waiting(input int uid, input string what);
+      if (!model.regs.exists(uid)) model.fail($sformatf("%s: uid %0d never accepted", what, uid));
+      else if (model.regs[uid].state != REG_LINKED && model.regs[uid].state != REG_UNRESOLVED)
+        model.fail($sformatf("%s: uid %0d should still wait, state %s", what, uid, model.regs[uid].state.name()));
+    endfunction
+
+    function void expect_refused(input int uid, input logic [1:0] reason, input string what);
+      if (!model.is_refused(uid)) model.fail($sformatf("%s: uid %0d not refused", what, uid));
+      else if (model.regs[uid].done_reason != reason)
+        model.fail($sformatf("%s: uid %0d refused with reason %0d, expected %0d", what, uid, model.regs[uid].done_reason, reason));
+    endfunction
+
+    function void expect_order(input int uids[$], input string what);
+      for (int i = 1; i < uids.size(); i++) begin
+        if (!model.is_done(uids[i - 1]) || !model.is_done(uids[i])) continue;
+        if (model.regs[uids[i - 1]].done_index > model.regs[uids[i]].done_index)
+          model.fail($sformatf("%s: uid %0d woken before uid %0d", what, uids[i], uids[i - 1]));
+      end
+    endfunction
+
+    function void expect_before(input int first[$], input int second[$], input string what);
+      int latest;
+      int earliest;
+      latest = -1;
+      earliest = 1 << 30;
+      foreach (first[i]) if (model.is_done(first[i]) && model.regs[first[i]].done_index > latest) latest = model.regs[first[i]].done_index;
+      foreach (second[i]) if (model.is_done(second[i]) && model.regs[second[i]].done_index < earliest) earliest = model.regs[second[i]].done_index;
+      if (latest > earliest) model.fail($sformatf("%s: wakes of the later walk came before the earlier walk finished", what));
     endfunction
   endclass
 

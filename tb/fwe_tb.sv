@@ -133,8 +133,8 @@ module fwe_tb;
 
   // BENCH STATE
   fwe_model model = new();
+  fwe_stimulus stim = new(model, 2);
   fwe_random rng_drive = new(1);
-  fwe_random rng_traffic = new(2);
   fwe_random rng_test = new(3);
   longint cycle = 0;
   longint csr_edge = 0;
@@ -153,41 +153,14 @@ module fwe_tb;
     model.fail(message);
   endfunction
 
-  // RANDOM TRAFFIC SETTINGS
   bit traffic_on = 1'b0;
-  int traffic_sn_percent = 60;
-  int traffic_wr_percent = 40;
-  int traffic_arrive_percent = 10;
-  int traffic_slice0_percent = 40;
-  logic [45:0] pool_line[SLICES][12];
-  logic [45:0] pool_flag[8];
   bit csr_background = 1'b0;
 
-  // DRIVER QUEUES
-  typedef struct packed {
-    logic [45:0] addr;
-    logic [63:0] data;
-    logic [7:0] mask;
-    logic [1:0] opcode;
-    int uid;
-  } sn_item_t;
-
-  typedef struct packed {
-    logic [45:0] addr;
-    logic [63:0] value;
-    logic [1:0] cond;
-    logic [15:0] waiter;
-    int uid;
-  } wr_item_t;
-
-  sn_item_t sn_queue[$];
-  wr_item_t wr_queue[$];
+  // DRIVERS
   sn_item_t sn_current = '0;
   wr_item_t wr_current = '0;
   int sn_gap_percent = 0;
   int wr_gap_percent = 0;
-  int next_uid = 1;
-  int next_waiter_id = 0;
   longint accept_cycle[int];
   longint sn_accepts = 0;
   longint wr_accepts = 0;
@@ -538,22 +511,70 @@ module fwe_tb;
     else if (offset != REG_ID && offset != REG_STATUS) fail($sformatf("bench: lost write to %03h leaves its register unknown", offset));
   endfunction
 
-  task automatic csr_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit acked);
+  // REGISTER ACCESS SERVICE
+  // Accesses from every caller are queued and served by one process, so that
+  // the simulator does not copy the handshake into each caller.
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    bit timed;
+    real at;
+  } csr_request_t;
+
+  csr_request_t csr_requests[$];
+  int csr_requested = 0;
+  int csr_served = 0;
+  logic [31:0] csr_served_data[int];
+  bit csr_served_acked[int];
+
+  initial forever begin
+    csr_request_t request;
     int token;
+    while (csr_requests.size() == 0) @(negedge csr_clk);
+    request = csr_requests.pop_front();
     @(negedge csr_clk);
     while (csr_lock) @(negedge csr_clk);
     csr_lock = 1'b1;
     while (csr_command_pending || csr_outstanding || csr_timed_pending) @(negedge csr_clk);
-    csr_command_write = write;
-    csr_command_addr = addr;
-    csr_command_wdata = wdata;
+    csr_command_write = request.write;
+    csr_command_addr = request.addr;
+    csr_command_wdata = request.wdata;
     token = csr_token;
-    csr_command_pending = 1'b1;
+    if (request.timed) begin
+      csr_timed_at = request.at;
+      csr_timed_pending = 1'b1;
+    end else begin
+      csr_command_pending = 1'b1;
+    end
     while (csr_token == token) @(negedge csr_clk);
-    rdata = csr_result_data;
-    acked = csr_result_acked;
+    csr_served_data[csr_served] = csr_result_data;
+    csr_served_acked[csr_served] = csr_result_acked;
+    csr_served++;
     csr_lock = 1'b0;
+  end
+
+  task automatic csr_request(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input bit timed, input real at,
+                             output logic [31:0] rdata, output bit acked);
+    csr_request_t request;
+    int ticket;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.timed = timed;
+    request.at = at;
+    ticket = csr_requested++;
+    csr_requests.push_back(request);
+    while (csr_served <= ticket) @(negedge csr_clk);
+    rdata = csr_served_data[ticket];
+    acked = csr_served_acked[ticket];
+    csr_served_data.delete(ticket);
+    csr_served_acked.delete(ticket);
+  endtask
+
+  task automatic csr_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit acked);
+    csr_request(write, addr, wdata, 1'b0, 0.0, rdata, acked);
   endtask
 
   task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);
@@ -573,79 +594,37 @@ module fwe_tb;
   endtask
 
   // TRAFFIC HELPERS
-  function automatic bit waiter_pending(input int id);
-    if (!model.by_waiter.exists(id)) return 1'b0;
-    foreach (model.by_waiter[id].items[i])
-      if (model.by_waiter[id].items[i].state inside {REG_UNRESOLVED, REG_LINKED, REG_REFUSE_EXPECTED}) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit waiter_queued(input int id);
-    foreach (wr_queue[i]) if (wr_queue[i].waiter == id) return 1'b1;
-    return wr_valid && wr_current.waiter == id;
-  endfunction
-
-  function automatic logic [15:0] new_waiter();
-    for (int tries = 0; tries < 70000; tries++) begin
-      next_waiter_id = (next_waiter_id + 1) & 16'hFFFF;
-      if (!waiter_pending(next_waiter_id) && !waiter_queued(next_waiter_id)) return next_waiter_id;
-    end
-    return next_waiter_id;
+  function automatic int wait_on(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value);
+    return stim.wait_on(addr, cond, value);
   endfunction
 
   function automatic int push_wait(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value,
                                    input logic [15:0] waiter);
-    wr_item_t item;
-    item.addr = addr;
-    item.value = value;
-    item.cond = cond;
-    item.waiter = waiter;
-    item.uid = next_uid++;
-    wr_queue.push_back(item);
-    return item.uid;
-  endfunction
-
-  function automatic int wait_on(input logic [45:0] addr, input logic [1:0] cond, input logic [63:0] value);
-    return push_wait(addr, cond, value, new_waiter());
+    return stim.push_wait(addr, cond, value, waiter);
   endfunction
 
   function automatic int push_sn(input logic [45:0] addr, input logic [63:0] data, input logic [7:0] mask, input logic [1:0] opcode);
-    sn_item_t item;
-    item.addr = addr;
-    item.data = data;
-    item.mask = mask;
-    item.opcode = opcode;
-    item.uid = next_uid++;
-    sn_queue.push_back(item);
-    return item.uid;
+    return stim.push_sn(addr, data, mask, opcode);
   endfunction
 
   function automatic int store(input logic [45:0] addr, input logic [63:0] data);
-    return push_sn(addr, data, 8'hFF, OPCODE_STORE);
+    return stim.store(addr, data);
   endfunction
 
   function automatic int arrive(input logic [45:0] addr, input int expected, input logic [47:0] generation);
-    return push_sn(addr, {generation, 16'(expected)}, rng_test.word64(), OPCODE_ARRIVE);
+    return stim.arrive(addr, expected, generation);
   endfunction
 
   function automatic logic [45:0] flag_in(input int slice, input int set, input int tag, input int word);
     return line_address(slice, set, 31'(tag), word);
   endfunction
 
-  // A barrier flag on a given counter whose line lies in a given slice.
   function automatic logic [45:0] barrier_flag(input int index, input int slice, input int seed);
-    logic [33:0] btag;
-    logic [45:0] addr;
-    for (int i = 0; i < 4096; i++) begin
-      btag = 34'(seed * 4096 + i + 1);
-      addr = barrier_address(index, btag);
-      if (slice < 0 || slice_of(addr) == slice) return addr;
-    end
-    return addr;
+    return stim.barrier_flag(index, slice, seed);
   endfunction
 
   function automatic bit ops_pending();
-    return sn_queue.size() != 0 || wr_queue.size() != 0 || sn_valid || wr_valid;
+    return stim.sn_queue.size() != 0 || stim.wr_queue.size() != 0 || sn_valid || wr_valid;
   endfunction
 
   function automatic bit outputs_busy();
@@ -656,7 +635,7 @@ module fwe_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic wait_sent(input int limit = 20000);
+  task automatic wait_sent_body(input int limit);
     int waited;
     waited = 0;
     @(negedge clk);
@@ -664,9 +643,9 @@ module fwe_tb;
       @(negedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("ops not accepted within %0d cycles (sn queue %0d, wr queue %0d)", limit, sn_queue.size(), wr_queue.size()));
-        sn_queue.delete();
-        wr_queue.delete();
+        fail($sformatf("ops not accepted within %0d cycles (sn queue %0d, wr queue %0d)", limit, stim.sn_queue.size(), stim.wr_queue.size()));
+        stim.sn_queue.delete();
+        stim.wr_queue.delete();
         return;
       end
     end
@@ -700,7 +679,7 @@ module fwe_tb;
 
   // Stop traffic, let every walk finish and check the quiescent state.
 
-  task automatic drain();
+  task automatic drain_body();
     bit saved_traffic;
     int saved_wk_mode[2];
     int saved_fs_mode;
@@ -712,10 +691,11 @@ module fwe_tb;
     saved_wk_mode = wk_ready_mode;
     saved_fs_mode = fs_ready_mode;
     all_ready();
-    wait_sent();
+    wait_sent_body(20000);
     limit = 0;
-    for (int s = 0; s < SLICES; s++) if (model.pending_in_slice(s) > limit) limit = model.pending_in_slice(s);
-    limit = 200 + 4 * limit;
+    for (int s = 0; s < SLICES; s++) if (model.walk_work(s) > limit) limit = model.walk_work(s);
+    limit = 200 + 2 * limit;
+    if (limit > 8192 + 200) limit = 8192 + 200;
     quiet = 0;
     waited = 0;
     while (quiet < limit) begin
@@ -731,6 +711,39 @@ module fwe_tb;
     wk_ready_mode = saved_wk_mode;
     fs_ready_mode = saved_fs_mode;
     traffic_on = saved_traffic;
+  endtask
+
+  // Draining and waiting for the drivers are served by one process each, for
+  // the same reason as register accesses.
+  int drain_requested = 0;
+  int drain_served = 0;
+  int sent_requested = 0;
+  int sent_served = 0;
+  int sent_limit = 20000;
+
+  initial forever begin
+    while (drain_requested <= drain_served) @(negedge clk);
+    drain_body();
+    drain_served++;
+  end
+
+  initial forever begin
+    while (sent_requested <= sent_served) @(negedge clk);
+    wait_sent_body(sent_limit);
+    sent_served++;
+  end
+
+  task automatic drain();
+    int ticket;
+    ticket = drain_requested++;
+    while (drain_served <= ticket) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(input int limit = 20000);
+    int ticket;
+    sent_limit = limit;
+    ticket = sent_requested++;
+    while (sent_served <= ticket) @(negedge clk);
   endtask
 
   // RESETS
@@ -788,97 +801,6 @@ module fwe_tb;
     model.context_name = test_name;
   endtask
 
-  function automatic void expect_woken(input int uid, input string what);
-    if (!model.is_woken(uid)) fail($sformatf("%s: uid %0d not woken", what, uid));
-  endfunction
-
-  function automatic void expect_waiting(input int uid, input string what);
-    if (!model.regs.exists(uid)) fail($sformatf("%s: uid %0d never accepted", what, uid));
-    else if (model.regs[uid].state != REG_LINKED && model.regs[uid].state != REG_UNRESOLVED)
-      fail($sformatf("%s: uid %0d should still wait, state %s", what, uid, model.regs[uid].state.name()));
-  endfunction
-
-  function automatic void expect_refused(input int uid, input logic [1:0] reason, input string what);
-    if (!model.is_refused(uid)) fail($sformatf("%s: uid %0d not refused", what, uid));
-    else if (model.regs[uid].done_reason != reason)
-      fail($sformatf("%s: uid %0d refused with reason %0d, expected %0d", what, uid, model.regs[uid].done_reason, reason));
-  endfunction
-
-  function automatic void expect_order(input int uids[$], input string what);
-    for (int i = 1; i < uids.size(); i++) begin
-      if (!model.is_done(uids[i - 1]) || !model.is_done(uids[i])) continue;
-      if (model.regs[uids[i - 1]].done_index > model.regs[uids[i]].done_index)
-        fail($sformatf("%s: uid %0d woken before uid %0d", what, uids[i], uids[i - 1]));
-    end
-  endfunction
-
-  // RANDOM TRAFFIC
-
-  function automatic void build_pools(input int seed);
-    for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < 12; i++)
-        if (i < 6) pool_line[s][i] = flag_in(s, 5, 16'h1000 + 64 * seed + 16 * s + i, 0);
-        else pool_line[s][i] = flag_in(s, rng_traffic.below(SETS), rng_traffic.word64(), 0);
-    for (int i = 0; i < 8; i++) begin
-      int index;
-      index = (i % 2 == 1) ? int'(barrier_index(pool_flag[i - 1])) : rng_traffic.below(BARRIERS);
-      pool_flag[i] = barrier_flag(index, rng_traffic.below(SLICES), 17 * seed + i);
-    end
-  endfunction
-
-  function automatic logic [63:0] pick_value();
-    case (rng_traffic.below(10))
-      0: return 64'h0;
-      1: return 64'h1;
-      2: return 64'h2;
-      3: return 64'h3;
-      4: return 64'h5;
-      5: return 64'hFFFF_FFFF_FFFF_FFFF;
-      6: return 64'h8000_0000_0000_0000;
-      7: return 64'(rng_traffic.below(8));
-      8: return 64'h0000_0001_0000_0005;
-      default: return rng_traffic.word64();
-    endcase
-  endfunction
-
-  function automatic int pick_slice();
-    if (rng_traffic.chance(traffic_slice0_percent)) return 0;
-    return 1 + rng_traffic.below(3);
-  endfunction
-
-  function automatic void generate_traffic();
-    if (sn_queue.size() < 2 && rng_traffic.chance(traffic_sn_percent)) begin
-      int kind;
-      kind = rng_traffic.below(100);
-      if (kind < traffic_arrive_percent) begin
-        logic [45:0] flag;
-        flag = pool_flag[rng_traffic.below(8)];
-        void'(arrive(flag, rng_traffic.below(4), 48'(1 + rng_traffic.below(8))));
-      end else if (kind < traffic_arrive_percent + 1) begin
-        void'(push_sn(pool_line[pick_slice()][rng_traffic.below(12)], rng_traffic.word64(), 8'hFF, 2'(2 + rng_traffic.below(2))));
-      end else if (kind < traffic_arrive_percent + 4) begin
-        void'(store(pool_flag[rng_traffic.below(8)], 64'(rng_traffic.below(10))));
-      end else if (kind < traffic_arrive_percent + 7) begin
-        void'(store(flag_in(pick_slice(), rng_traffic.below(SETS), rng_traffic.word64(), rng_traffic.below(8)), pick_value()));
-      end else begin
-        logic [45:0] addr;
-        logic [7:0] mask;
-        addr = pool_line[pick_slice()][rng_traffic.below(12)] | (46'(rng_traffic.below(8)) << 3);
-        mask = rng_traffic.chance(85) ? 8'hFF : 8'(rng_traffic.word64());
-        void'(push_sn(addr, pick_value(), mask, OPCODE_STORE));
-      end
-    end
-    if (wr_queue.size() < 2 && rng_traffic.chance(traffic_wr_percent)) begin
-      if (rng_traffic.chance(15)) begin
-        void'(wait_on(pool_flag[rng_traffic.below(8)], 2'(rng_traffic.below(4)), 64'(1 + rng_traffic.below(8))));
-      end else begin
-        logic [45:0] addr;
-        addr = pool_line[pick_slice()][rng_traffic.below(12)] | (46'(rng_traffic.below(8)) << 3);
-        void'(wait_on(addr, 2'(rng_traffic.below(4)), pick_value()));
-      end
-    end
-  endfunction
-
   function automatic void random_ready(input int style);
     case (style)
       0: all_ready();
@@ -921,21 +843,36 @@ module fwe_tb;
 
   // TEST: RANDOM
   task automatic test_random(input int seed, input int cycles);
-    build_pools(seed);
-    traffic_slice0_percent = 40;
+    stim.build_pools(seed);
+    stim.slice0_percent = 40;
     csr_background = 1'b1;
     fork
       csr_background_reads();
     join_none
     for (int phase = 0; phase * 2000 < cycles; phase++) begin
-      traffic_sn_percent = 30 + rng_test.below(70);
-      traffic_wr_percent = 20 + rng_test.below(60);
-      traffic_arrive_percent = rng_test.below(15);
+      stim.sn_percent = 30 + rng_test.below(70);
+      stim.wr_percent = 20 + rng_test.below(60);
+      stim.arrive_percent = rng_test.below(15);
+      stim.slice0_percent = 40;
+      stim.lasting_percent = 0;
+
+      // One phase mostly registers to slice 0, to run its records out.
+      if (phase == 6) begin
+        stim.sn_percent = 0;
+        stim.wr_percent = 100;
+        stim.arrive_percent = 0;
+        stim.slice0_percent = 95;
+        stim.lasting_percent = 90;
+        wr_gap_percent = 0;
+      end
       sn_gap_percent = rng_test.below(3) == 0 ? 0 : rng_test.below(30);
       wr_gap_percent = rng_test.below(30);
-      random_ready(rng_test.below(4));
+      random_ready(phase == 6 ? 0 : rng_test.below(4));
       traffic_on = 1'b1;
       idle(1800);
+      if (trace_to >= 0)
+        $display("random: phase %0d at %0d, %0d registrations, %0d waiting in slice 0, %0d..%0d records free", phase, cycle, wr_accepts, model.pending_in_slice(0),
+                  model.records_free_low(0), model.records_free_high(0));
       if (phase % 2 == 1) drain();
       else begin
         traffic_on = 1'b0;
@@ -971,7 +908,7 @@ module fwe_tb;
   task automatic fresh();
     drain();
     core_reset();
-    next_waiter_id = (next_waiter_id + 4096) & 16'hFFFF;
+    stim.next_waiter_id = (stim.next_waiter_id + 4096) & 16'hFFFF;
   endtask
 
   task automatic case_conditions();
@@ -992,30 +929,30 @@ module fwe_tb;
     idle(20);
     void'(store(line, 64'h5));
     drain();
-    expect_woken(u[3], "ANY after a store of 5");
-    for (int i = 0; i < 8; i++) if (i != 3) expect_waiting(u[i], "store of 5");
+    stim.expect_woken(u[3], "ANY after a store of 5");
+    for (int i = 0; i < 8; i++) if (i != 3) stim.expect_waiting(u[i], "store of 5");
     void'(store(line, 64'h8000_0000_0000_0000));
     drain();
-    expect_woken(u[0], "EQ 8000..0");
-    expect_woken(u[1], "NE 5");
-    expect_waiting(u[2], "GE is unsigned and 8000..0 < 8000..1");
-    expect_waiting(u[4], "GE ffff..f");
+    stim.expect_woken(u[0], "EQ 8000..0");
+    stim.expect_woken(u[1], "NE 5");
+    stim.expect_waiting(u[2], "GE is unsigned and 8000..0 < 8000..1");
+    stim.expect_waiting(u[4], "GE ffff..f");
     void'(store(line | (46'd2 << 3), 64'hFFFF_FFFF_FFFF_FFFF));
     drain();
-    expect_waiting(u[2], "a store to word 2 leaves word 0");
-    expect_waiting(u[6], "a store to word 2 leaves word 1");
+    stim.expect_waiting(u[2], "a store to word 2 leaves word 0");
+    stim.expect_waiting(u[6], "a store to word 2 leaves word 1");
     void'(store(line, 64'hFFFF_FFFF_FFFF_FFFF));
     void'(store(line | (46'd1 << 3), 64'h0));
     void'(store(line | (46'd7 << 3), 64'h0));
     drain();
-    expect_woken(u[2], "GE 8000..1");
-    expect_woken(u[4], "GE ffff..f");
-    expect_woken(u[6], "ANY on word 1");
-    expect_woken(u[7], "GE 0 on word 7");
-    expect_waiting(u[5], "EQ 0 on word 0");
+    stim.expect_woken(u[2], "GE 8000..1");
+    stim.expect_woken(u[4], "GE ffff..f");
+    stim.expect_woken(u[6], "ANY on word 1");
+    stim.expect_woken(u[7], "GE 0 on word 7");
+    stim.expect_waiting(u[5], "EQ 0 on word 0");
     void'(store(line, 64'h0));
     drain();
-    expect_woken(u[5], "EQ 0");
+    stim.expect_woken(u[5], "EQ 0");
     case_end();
   endtask
 
@@ -1046,8 +983,8 @@ module fwe_tb;
     wait_sent();
     check_full_rate(first, last, 401, "stores to a line with a list of 8");
     drain();
-    foreach (u[i]) expect_woken(u[i], "waiter of the line");
-    expect_order(u, "one walk");
+    foreach (u[i]) stim.expect_woken(u[i], "waiter of the line");
+    stim.expect_order(u, "one walk");
 
     for (int i = 0; i < 8; i++) v.push_back(wait_on(line | (46'(i) << 3), COND_EQ, 64'h5));
     wait_sent();
@@ -1058,7 +995,7 @@ module fwe_tb;
     wait_sent();
     check_full_rate(first, last, 408, "alternating stores to a walked line");
     drain();
-    foreach (v[i]) expect_woken(v[i], "waiter on each word");
+    foreach (v[i]) stim.expect_woken(v[i], "waiter on each word");
     case_end();
   endtask
 
@@ -1078,17 +1015,17 @@ module fwe_tb;
     void'(store(line, 64'h1));
     void'(store(line, 64'h1));
     drain();
-    expect_woken(w[0], "one waiter, two stores");
+    stim.expect_woken(w[0], "one waiter, two stores");
     w[1] = wait_on(other, COND_EQ, 64'h1);
     wait_sent();
     void'(store(other, 64'h2));
     drain();
-    expect_waiting(w[1], "record reused on another line");
+    stim.expect_waiting(w[1], "record reused on another line");
     w[2] = wait_on(line, COND_EQ, 64'h1);
     wait_sent();
     repeat (3) void'(store(line, 64'h1));
     drain();
-    expect_woken(w[2], "line allocated again");
+    stim.expect_woken(w[2], "line allocated again");
 
     // The same with the walker busy, so both stores queue behind a long walk.
     for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
@@ -1099,8 +1036,8 @@ module fwe_tb;
     void'(store(line, 64'h1));
     void'(store(other, 64'h1));
     drain();
-    expect_woken(w[3], "two stores behind a busy walker");
-    expect_woken(w[1], "other line");
+    stim.expect_woken(w[3], "two stores behind a busy walker");
+    stim.expect_woken(w[1], "other line");
     case_end();
   endtask
 
@@ -1116,16 +1053,16 @@ module fwe_tb;
     idle(10);
     void'(store(line, 64'h2));
     drain();
-    expect_woken(w[2], "tail");
-    expect_waiting(w[1], "head");
+    stim.expect_woken(w[2], "tail");
+    stim.expect_waiting(w[1], "head");
     w[3] = wait_on(line, COND_EQ, 64'h3);
     wait_sent();
     void'(store(line, 64'h3));
     drain();
-    expect_woken(w[3], "registered after the tail was unlinked");
+    stim.expect_woken(w[3], "registered after the tail was unlinked");
     void'(store(line, 64'h1));
     drain();
-    expect_woken(w[1], "head");
+    stim.expect_woken(w[1], "head");
 
     w[4] = wait_on(line, COND_EQ, 64'h4);
     w[5] = wait_on(line, COND_EQ, 64'h5);
@@ -1133,17 +1070,17 @@ module fwe_tb;
     wait_sent();
     void'(store(line, 64'h5));
     drain();
-    expect_woken(w[5], "middle");
+    stim.expect_woken(w[5], "middle");
     w[7] = wait_on(line, COND_EQ, 64'h6);
     wait_sent();
     void'(store(line, 64'h6));
     drain();
-    expect_woken(w[6], "after the middle");
-    expect_woken(w[7], "appended after an unlink");
-    expect_order('{w[6], w[7]}, "registration order");
+    stim.expect_woken(w[6], "after the middle");
+    stim.expect_woken(w[7], "appended after an unlink");
+    stim.expect_order('{w[6], w[7]}, "registration order");
     void'(store(line, 64'h4));
     drain();
-    expect_woken(w[4], "last left");
+    stim.expect_woken(w[4], "last left");
     case_end();
   endtask
 
@@ -1175,11 +1112,11 @@ module fwe_tb;
     void'(store(line, 64'h8));
     void'(store(line | (46'd1 << 3), 64'h8));
     drain();
-    foreach (u[i]) expect_woken(u[i], "first list");
-    foreach (v[i]) expect_woken(v[i], "appended during the walk");
-    expect_order(even, "EQ 7 in registration order");
-    expect_order(odd, "EQ 8 in registration order");
-    expect_order(v, "appended in registration order");
+    foreach (u[i]) stim.expect_woken(u[i], "first list");
+    foreach (v[i]) stim.expect_woken(v[i], "appended during the walk");
+    stim.expect_order(even, "EQ 7 in registration order");
+    stim.expect_order(odd, "EQ 8 in registration order");
+    stim.expect_order(v, "appended in registration order");
     case_end();
   endtask
 
@@ -1207,8 +1144,8 @@ module fwe_tb;
     void'(arrive(second, 2, 48'd12));
     void'(arrive(second, 2, 48'd12));
     drain();
-    expect_woken(a[0], "flag 0x..00");
-    expect_woken(b[0], "flag 0x..08");
+    stim.expect_woken(a[0], "flag 0x..00");
+    stim.expect_woken(b[0], "flag 0x..08");
     a[1] = wait_on(first, COND_EQ, 64'd21);
     b[1] = wait_on(second, COND_EQ, 64'd22);
     wait_sent();
@@ -1217,8 +1154,8 @@ module fwe_tb;
     void'(arrive(first, 2, 48'd21));
     void'(arrive(second, 2, 48'd22));
     drain();
-    expect_woken(a[1], "interleaved flag 0x..00");
-    expect_woken(b[1], "interleaved flag 0x..08");
+    stim.expect_woken(a[1], "interleaved flag 0x..00");
+    stim.expect_woken(b[1], "interleaved flag 0x..08");
     if (model.barrier.completions != 4) fail($sformatf("%0d completions, expected 4", model.barrier.completions));
     read_entry_of(first);
     read_entry_of(second);
@@ -1246,12 +1183,12 @@ module fwe_tb;
     csr_read(REG_TOP_STICKY, sticky);
     if (sticky[0] !== 1'b1) fail("BARRIER_COLLISION not set after a dropped arrival");
     read_entry_of(first);
-    expect_waiting(wb, "dropped arrival");
+    stim.expect_waiting(wb, "dropped arrival");
     void'(arrive(first, 2, 48'd5));
     void'(arrive(second, 1, 48'd6));
     drain();
-    expect_woken(wa, "first barrier");
-    expect_woken(wb, "second barrier once the counter was idle");
+    stim.expect_woken(wa, "first barrier");
+    stim.expect_woken(wb, "second barrier once the counter was idle");
     read_entry_of(second);
     csr_write_reg(REG_TOP_STICKY, 32'h1);
     csr_read(REG_TOP_STICKY, sticky);
@@ -1279,12 +1216,12 @@ module fwe_tb;
     void'(arrive(second, 0, 48'd5));
     drain();
     if (model.barrier.completions != 5) fail($sformatf("%0d completions, expected 5", model.barrier.completions));
-    expect_woken(w[0], "GE 3");
-    expect_woken(w[1], "EQ 5");
+    stim.expect_woken(w[0], "GE 3");
+    stim.expect_woken(w[1], "EQ 5");
     void'(arrive(first, 3, 48'd7));
     void'(arrive(first, 0, 48'd8));
     drain();
-    expect_woken(w[2], "N = 0 on a busy counter completes it");
+    stim.expect_woken(w[2], "N = 0 on a busy counter completes it");
     read_entry_of(first);
     read_entry_of(second);
     case_end();
@@ -1307,15 +1244,15 @@ module fwe_tb;
     void'(arrive(flag, 1, 48'd10));
     void'(store(flag, 64'd20));
     drain();
-    expect_woken(ge, "GE 10 with 10 and 20 stored");
+    stim.expect_woken(ge, "GE 10 with 10 and 20 stored");
     ge = wait_on(flag, COND_GE, 64'd30);
     late = wait_on(flag, COND_EQ, 64'd40);
     wait_sent();
     void'(store(flag, 64'd30));
     void'(arrive(flag, 1, 48'd40));
     drain();
-    expect_woken(ge, "GE 30 with 30 and 40 stored");
-    expect_woken(late, "the flag store is the last store");
+    stim.expect_woken(ge, "GE 30 with 30 and 40 stored");
+    stim.expect_woken(late, "the flag store is the last store");
     case_end();
   endtask
 
@@ -1364,7 +1301,7 @@ module fwe_tb;
     drain();
     foreach (stores[i])
       if (accept_cycle.exists(stores[i]) && accept_cycle[free[i]] <= accept_cycle[stores[i]])
-        expect_woken(free[i], "registration accepted before its store");
+        stim.expect_woken(free[i], "registration accepted before its store");
     case_end();
   endtask
 
@@ -1395,7 +1332,7 @@ module fwe_tb;
     for (int k = 1; k < 200; k++) last = store(flag_in(0, 72 + k % 50, 'h3820 + k, 0), 64'h1);
     wait_done(refused, 1000);
     if (model.is_refused(refused)) begin
-      expect_refused(refused, REASON_REFUSED_FULL, "fifth line in a set");
+      stim.expect_refused(refused, REASON_REFUSED_FULL, "fifth line in a set");
       if (model.is_woken(head_waiters[$]) && model.regs[head_waiters[$]].done_cycle < model.regs[refused].done_cycle)
         fail("refusal waited behind the whole walk");
     end
@@ -1405,16 +1342,6 @@ module fwe_tb;
     drain();
     case_end();
   endtask
-
-  function automatic void expect_before(input int first[$], input int second[$], input string what);
-    int latest;
-    int earliest;
-    latest = -1;
-    earliest = 1 << 30;
-    foreach (first[i]) if (model.is_done(first[i]) && model.regs[first[i]].done_index > latest) latest = model.regs[first[i]].done_index;
-    foreach (second[i]) if (model.is_done(second[i]) && model.regs[second[i]].done_index < earliest) earliest = model.regs[second[i]].done_index;
-    if (latest > earliest) fail($sformatf("%s: wakes of the later walk came before the earlier walk finished", what));
-  endfunction
 
   task automatic case_r10_cross_walk_order();
     logic [45:0] line;
@@ -1442,9 +1369,9 @@ module fwe_tb;
     idle(60);
     void'(store(line, 64'd5));
     drain();
-    expect_woken(a, "word 0");
-    expect_woken(b, "word 1");
-    expect_order('{b, a}, "separate walks in store order");
+    stim.expect_woken(a, "word 0");
+    stim.expect_woken(b, "word 1");
+    stim.expect_order('{b, a}, "separate walks in store order");
 
     // One merged walk wakes in registration order across words.
     for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
@@ -1458,8 +1385,8 @@ module fwe_tb;
     void'(store(line | (46'd3 << 3), 64'h1));
     void'(store(line | (46'd2 << 3), 64'h1));
     drain();
-    foreach (merged[i]) expect_woken(merged[i], "merged walk");
-    expect_order(merged, "merged walk in registration order");
+    foreach (merged[i]) stim.expect_woken(merged[i], "merged walk");
+    stim.expect_order(merged, "merged walk in registration order");
 
     // Walks of one slice in store order.
     for (int i = 0; i < 10; i++) first.push_back(wait_on(first_line, COND_ANY, 64'h0));
@@ -1469,7 +1396,7 @@ module fwe_tb;
     void'(store(first_line, 64'h1));
     void'(store(second_line, 64'h1));
     drain();
-    expect_before(first, second, "first store first");
+    stim.expect_before(first, second, "first store first");
     first.delete();
     second.delete();
     for (int i = 0; i < 10; i++) first.push_back(wait_on(first_line, COND_ANY, 64'h0));
@@ -1479,7 +1406,7 @@ module fwe_tb;
     void'(store(second_line, 64'h1));
     void'(store(first_line, 64'h1));
     drain();
-    expect_before(second, first, "second line stored first");
+    stim.expect_before(second, first, "second line stored first");
 
     // A merged walk keeps the place of the store that created it.
     first.delete();
@@ -1496,8 +1423,8 @@ module fwe_tb;
     wait_sent();
     void'(store(first_line, 64'h1));
     drain();
-    foreach (first[i]) expect_woken(first[i], "merged walk");
-    expect_before(first, second, "merged walk created first");
+    foreach (first[i]) stim.expect_woken(first[i], "merged walk");
+    stim.expect_before(first, second, "merged walk created first");
     case_end();
   endtask
 
@@ -1517,7 +1444,7 @@ module fwe_tb;
     // Arrive once the registration port has stopped taking them.
     stalled = 0;
     last_accepts = wr_accepts;
-    while (stalled < 40 && wr_queue.size() > 0) begin
+    while (stalled < 40 && stim.wr_queue.size() > 0) begin
       @(negedge clk);
       if (wr_accepts != last_accepts) stalled = 0;
       else stalled++;
@@ -1532,7 +1459,7 @@ module fwe_tb;
     foreach (waiters[i])
       if (accept_cycle.exists(waiters[i]) && accept_cycle.exists(arrival) && accept_cycle[waiters[i]] <= accept_cycle[arrival]) begin
         earlier++;
-        expect_woken(waiters[i], "registration accepted before the final arrival");
+        stim.expect_woken(waiters[i], "registration accepted before the final arrival");
       end
     if (earlier == 0 || earlier == waiters.size())
       fail($sformatf("%0d of %0d registrations before the arrival, the case did not reach its condition", earlier, waiters.size()));
@@ -1565,7 +1492,7 @@ module fwe_tb;
     for (int k = 0; k < 1500; k++) last = store(hot | (46'(k % 8) << 3), 64'(200 + k));
     wait_sent();
     foreach (waiters[i]) begin
-      expect_woken(waiters[i], "walker progress under a hot line");
+      stim.expect_woken(waiters[i], "walker progress under a hot line");
       if (model.is_woken(waiters[i]) && accept_cycle.exists(cold_store) &&
           model.regs[waiters[i]].done_cycle > accept_cycle[cold_store] + 30 * 8 + 40)
         fail($sformatf("uid %0d woken %0d cycles after its store", waiters[i], model.regs[waiters[i]].done_cycle - accept_cycle[cold_store]));
@@ -1601,10 +1528,10 @@ module fwe_tb;
     void'(store(line | (46'd1 << 3), 64'h2));
     void'(store(line | (46'd3 << 3), 64'h1));
     drain();
-    foreach (late[i]) expect_waiting(late[i], "registered after the store to its word");
+    foreach (late[i]) stim.expect_waiting(late[i], "registered after the store to its word");
     void'(store(line, 64'h1));
     drain();
-    foreach (late[i]) expect_woken(late[i], "store after the registration");
+    foreach (late[i]) stim.expect_woken(late[i], "store after the registration");
     case_end();
   endtask
 
@@ -1621,23 +1548,23 @@ module fwe_tb;
     void'(arrive(first, 2, 48'd5));
     void'(arrive(first, 2, 48'd5));
     drain();
-    expect_woken(w[0], "generation 5");
+    stim.expect_woken(w[0], "generation 5");
     w[1] = wait_on(second, COND_EQ, 64'h1234_5678_9ABC);
     wait_sent();
     void'(arrive(second, 1, 48'h1234_5678_9ABC));
     drain();
-    expect_woken(w[1], "other barrier on the same counter");
+    stim.expect_woken(w[1], "other barrier on the same counter");
     w[2] = wait_on(first, COND_EQ, 64'd6);
     w[3] = wait_on(first, COND_GE, 64'hFFFF_FFFF_FFFF);
     wait_sent();
     void'(arrive(first, 2, 48'd6));
     void'(arrive(first, 2, 48'd6));
     drain();
-    expect_woken(w[2], "generation 6 after another barrier used the counter");
-    expect_waiting(w[3], "GE ffff_ffff_ffff");
+    stim.expect_woken(w[2], "generation 6 after another barrier used the counter");
+    stim.expect_waiting(w[3], "GE ffff_ffff_ffff");
     void'(arrive(first, 0, 48'hFFFF_FFFF_FFFF));
     drain();
-    expect_woken(w[3], "largest generation");
+    stim.expect_woken(w[3], "largest generation");
     read_entry_of(first);
     case_end();
   endtask
@@ -1656,10 +1583,10 @@ module fwe_tb;
     idle(10);
     void'(push_sn(line, 64'h0000_0000_0000_0005, 8'h0F, OPCODE_STORE));
     drain();
-    expect_waiting(whole, "partial store compared on all 64 bits");
+    stim.expect_waiting(whole, "partial store compared on all 64 bits");
     void'(push_sn(line, 64'h0000_0001_0000_0005, 8'hF0, OPCODE_STORE));
     drain();
-    expect_woken(whole, "whole word as sent");
+    stim.expect_woken(whole, "whole word as sent");
 
     // Two partial stores merged into one walk replace the word, never combine bytes.
     for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
@@ -1671,7 +1598,7 @@ module fwe_tb;
     void'(push_sn(line | (46'd1 << 3), 64'h0000_0000_0000_0003, 8'h0F, OPCODE_STORE));
     void'(push_sn(line | (46'd1 << 3), 64'h0000_0002_0000_0000, 8'hF0, OPCODE_STORE));
     drain();
-    expect_waiting(merged, "bytes of two partial stores");
+    stim.expect_waiting(merged, "bytes of two partial stores");
     case_end();
   endtask
 
@@ -1688,18 +1615,18 @@ module fwe_tb;
     idle(10);
     w[4] = wait_on(lines[4], COND_EQ, 64'h1);
     wait_done(w[4], 200);
-    expect_refused(w[4], REASON_REFUSED_FULL, "fifth line");
+    stim.expect_refused(w[4], REASON_REFUSED_FULL, "fifth line");
     csr_read(REG_SLICE_STICKY + 12, sticky);
     if (sticky[0] !== 1'b1) fail("SLICE_STICKY[3].REFUSED_FULL not set after the refusal left");
     void'(wait_on(lines[1], COND_EQ, 64'h2));
     void'(store(lines[0], 64'h1));
     drain();
-    expect_woken(w[0], "line of the set");
+    stim.expect_woken(w[0], "line of the set");
     again = wait_on(lines[4], COND_EQ, 64'h4);
     wait_sent();
     void'(store(lines[4], 64'h4));
     drain();
-    expect_woken(again, "way freed");
+    stim.expect_woken(again, "way freed");
     csr_write_reg(REG_SLICE_STICKY + 12, 32'h1);
     csr_check(REG_SLICE_STICKY + 12);
     case_end();
@@ -1729,9 +1656,9 @@ module fwe_tb;
     refused.push_back(wait_on(flag_in(2, 122, 'h4220, 0), COND_ANY, 64'h0));
     refused.push_back(wait_on(set_lines[4], COND_ANY, 64'h0));
     foreach (refused[i]) wait_done(refused[i], 300);
-    expect_refused(refused[0], REASON_REFUSED_RECORDS, "watched line, no free record");
-    expect_refused(refused[1], REASON_REFUSED_RECORDS, "new line, no free record");
-    expect_refused(refused[2], REASON_REFUSED_FULL, "full set goes ahead of records");
+    stim.expect_refused(refused[0], REASON_REFUSED_RECORDS, "watched line, no free record");
+    stim.expect_refused(refused[1], REASON_REFUSED_RECORDS, "new line, no free record");
+    stim.expect_refused(refused[2], REASON_REFUSED_FULL, "full set goes ahead of records");
     csr_read(REG_SLICE_STICKY + 8, sticky);
     if (sticky[1:0] !== 2'b11) fail($sformatf("SLICE_STICKY[2] reads %08h after both refusals", sticky));
 
@@ -1745,9 +1672,9 @@ module fwe_tb;
     extra = wait_on(big, COND_EQ, 64'h7);
     wait_sent();
     drain();
-    expect_refused(spare, REASON_REFUSED_RECORDS, "new line with one free record");
-    expect_waiting(taken, "watched line with one free record");
-    expect_refused(extra, REASON_REFUSED_RECORDS, "watched line with no free record");
+    stim.expect_refused(spare, REASON_REFUSED_RECORDS, "new line with one free record");
+    stim.expect_waiting(taken, "watched line with one free record");
+    stim.expect_refused(extra, REASON_REFUSED_RECORDS, "watched line with no free record");
     void'(store(big, 64'h7));
     for (int w = 1; w < 8; w++) void'(store(big | (46'(w) << 3), 64'h7));
     drain();
@@ -1755,7 +1682,7 @@ module fwe_tb;
     wait_sent();
     void'(store(flag_in(2, 123, 'h4230, 0), 64'h1));
     drain();
-    expect_woken(spare, "records back after the walk");
+    stim.expect_woken(spare, "records back after the walk");
     csr_write_reg(REG_SLICE_STICKY + 8, 32'hFF);
     csr_check(REG_SLICE_STICKY + 8);
     case_end();
@@ -1778,13 +1705,13 @@ module fwe_tb;
     idle(10);
     void'(store(second, 64'h2));
     drain();
-    expect_woken(b, "second line");
-    expect_waiting(a, "first line");
+    stim.expect_woken(b, "second line");
+    stim.expect_waiting(a, "first line");
     void'(store(first, 64'h3));
     void'(store(first, 64'h1));
     drain();
-    expect_woken(a, "first line EQ 1");
-    expect_woken(c, "first line EQ 3");
+    stim.expect_woken(a, "first line EQ 1");
+    stim.expect_woken(c, "first line EQ 3");
     case_end();
   endtask
 
@@ -1806,10 +1733,10 @@ module fwe_tb;
     idle(300);
     wk_ready_mode[0] = 0;
     drain();
-    foreach (refused[i]) expect_refused(refused[i], REASON_REFUSED_FULL, "fifth line while the lane was stopped");
-    foreach (listed[i]) expect_woken(listed[i], "walked while the lane was stopped");
-    expect_order(refused, "refusals of one slice");
-    expect_order(listed, "one walk");
+    foreach (refused[i]) stim.expect_refused(refused[i], REASON_REFUSED_FULL, "fifth line while the lane was stopped");
+    foreach (listed[i]) stim.expect_woken(listed[i], "walked while the lane was stopped");
+    stim.expect_order(refused, "refusals of one slice");
+    stim.expect_order(listed, "one walk");
     case_end();
   endtask
 
@@ -1836,7 +1763,7 @@ module fwe_tb;
     first_cycle = -1;
     last_cycle = -1;
     foreach (listed[i]) begin
-      expect_woken(listed[i], "walk beside the registrations");
+      stim.expect_woken(listed[i], "walk beside the registrations");
       if (model.is_woken(listed[i])) begin
         if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
         last_cycle = model.regs[listed[i]].done_cycle;
@@ -1847,7 +1774,7 @@ module fwe_tb;
                      last_cycle - first_cycle));
     for (int w = 0; w < 8; w++) void'(store(run | (46'(w) << 3), 64'h5));
     drain();
-    foreach (appended[i]) expect_woken(appended[i], "the registration run");
+    foreach (appended[i]) stim.expect_woken(appended[i], "the registration run");
     case_end();
   endtask
 
@@ -1914,9 +1841,9 @@ module fwe_tb;
     idle(200);
     wk_ready_mode[0] = 0;
     drain();
-    foreach (refused[i]) expect_refused(refused[i], REASON_REFUSED_FULL, "refusal backlog");
-    expect_order(refused, "refusals of one slice");
-    foreach (later[i]) expect_woken(later[i], "behind the backlog");
+    foreach (refused[i]) stim.expect_refused(refused[i], REASON_REFUSED_FULL, "refusal backlog");
+    stim.expect_order(refused, "refusals of one slice");
+    foreach (later[i]) stim.expect_woken(later[i], "behind the backlog");
     case_end();
   endtask
 
@@ -1999,13 +1926,13 @@ module fwe_tb;
       @(negedge clk);
       if (t == 200) start_count = sn_accepts_by_slice[0];
       if (t == 10200) end_count = sn_accepts_by_slice[0];
-      while (sn_queue.size() < 4) void'(store(hot | (46'(rng_test.below(8)) << 3), 64'(1 + rng_test.below(4096))));
+      while (stim.sn_queue.size() < 4) void'(store(hot | (46'(rng_test.below(8)) << 3), 64'(1 + rng_test.below(4096))));
       if (t % 8 == 0)
         void'(wait_on(flag_in(1 + rng_test.below(3), 34 + rng_test.below(8), 'h5110 + rng_test.below(4), rng_test.below(8)),
                       COND_EQ, 64'(rng_test.below(4))));
     end
     store_rate = real'(end_count - start_count) / 10000.0;
-    sn_queue.delete();
+    stim.sn_queue.delete();
     $display("FIGURE store_ops_per_cycle %0.4f", store_rate);
     if (store_rate < 1.0) fail($sformatf("store_ops_per_cycle %0.4f, goal at least 1.0", store_rate));
     for (int s = 1; s < SLICES; s++)
@@ -2075,10 +2002,10 @@ module fwe_tb;
     drain();
 
     // Mixed traffic on every unit for the power activity.
-    build_pools(9);
-    traffic_sn_percent = 80;
-    traffic_wr_percent = 60;
-    traffic_arrive_percent = 15;
+    stim.build_pools(9);
+    stim.sn_percent = 80;
+    stim.wr_percent = 60;
+    stim.arrive_percent = 15;
     random_ready(1);
     csr_background = 1'b1;
     fork
@@ -2096,20 +2023,8 @@ module fwe_tb;
   // A register read that the design samples at the first csr_clk edge after
   // the given time.
   task automatic csr_read_at(input logic [11:0] addr, input real at, output bit acked);
-    int token;
     logic [31:0] data;
-    while (csr_lock) @(negedge csr_clk);
-    csr_lock = 1'b1;
-    while (csr_command_pending || csr_outstanding || csr_timed_pending) @(negedge csr_clk);
-    csr_command_write = 1'b0;
-    csr_command_addr = addr;
-    csr_command_wdata = 32'h0;
-    csr_timed_at = at;
-    token = csr_token;
-    csr_timed_pending = 1'b1;
-    while (csr_token == token) @(negedge csr_clk);
-    acked = csr_result_acked;
-    csr_lock = 1'b0;
+    csr_request(1'b0, addr, 32'h0, 1'b1, at, data, acked);
   endtask
 
   // The read is placed at edge 1 to 4 after the release; a read that is
@@ -2126,7 +2041,7 @@ module fwe_tb;
     for (int k = 0; k < SLICES; k++) csr_check(12'(REG_SLICE_STICKY + 4 * k));
     for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
     csr_check(REG_BARRIER_INDEX);
-    for (int i = 0; i < 8; i += 3) read_entry_of(pool_flag[i]);
+    for (int i = 0; i < 8; i += 3) read_entry_of(stim.pool_flag[i]);
   endtask
 
   task automatic in_flight_read(input logic [11:0] addr);
@@ -2165,16 +2080,16 @@ module fwe_tb;
   task automatic test_reset_core(input int seed);
     int latency;
     int steps;
-    build_pools(seed);
+    stim.build_pools(seed);
     measure_access(latency);
     steps = int'(real'(latency + 1) * csr_period / clk_period) + 2;
     $display("reset_core: a register read takes %0d csr_clk cycles, %0d reset positions", latency, steps);
     case_start("r5_reset_mid_traffic");
     for (int step = 0; step < steps; step++) begin
       random_ready(rng_test.below(3));
-      traffic_sn_percent = 50;
-      traffic_wr_percent = 40;
-      traffic_arrive_percent = 10;
+      stim.sn_percent = 50;
+      stim.wr_percent = 40;
+      stim.arrive_percent = 10;
       traffic_on = 1'b1;
       idle(100 + rng_test.below(300));
       if (step == 2) csr_write_reg(REG_CONTROL, 32'h0);
@@ -2182,7 +2097,7 @@ module fwe_tb;
         in_flight_read(step % 3 == 2 ? REG_STATUS : REG_ID);
         reset_during_access(1'b1, step, 0.0);
       join
-      next_waiter_id = (next_waiter_id + 8192) & 16'hFFFF;
+      stim.next_waiter_id = (stim.next_waiter_id + 8192) & 16'hFFFF;
 
       // A second reset while the RAM clear runs.
       if (step == 4) begin
@@ -2204,10 +2119,10 @@ module fwe_tb;
   task automatic test_reset_csr(input int seed);
     int latency;
     int steps;
-    build_pools(seed);
-    traffic_sn_percent = 40;
-    traffic_wr_percent = 30;
-    traffic_arrive_percent = 10;
+    stim.build_pools(seed);
+    stim.sn_percent = 40;
+    stim.wr_percent = 30;
+    stim.arrive_percent = 10;
     random_ready(1);
     traffic_on = 1'b1;
     measure_access(latency);
@@ -2239,14 +2154,14 @@ module fwe_tb;
   endtask
 
   task automatic test_reset_both(input int seed);
-    build_pools(seed);
+    stim.build_pools(seed);
     case_start("reset_both");
     for (int iteration = 0; iteration < 8; iteration++) begin
       real release_at;
       random_ready(rng_test.below(3));
-      traffic_sn_percent = 50;
-      traffic_wr_percent = 40;
-      traffic_arrive_percent = 10;
+      stim.sn_percent = 50;
+      stim.wr_percent = 40;
+      stim.arrive_percent = 10;
       traffic_on = 1'b1;
       idle(200 + rng_test.below(500));
       fork
@@ -2291,7 +2206,7 @@ module fwe_tb;
           endcase
         end
       join
-      next_waiter_id = (next_waiter_id + 8192) & 16'hFFFF;
+      stim.next_waiter_id = (stim.next_waiter_id + 8192) & 16'hFFFF;
       wait_init();
       check_reset_values();
       idle(200);
@@ -2338,7 +2253,7 @@ module fwe_tb;
 
   task automatic barrier_entry_reads();
     while (csr_background) begin
-      read_entry_of(pool_flag[rng_test.below(8)]);
+      read_entry_of(stim.pool_flag[rng_test.below(8)]);
       csr_check(REG_TOP_STICKY);
       csr_check(REG_ARRIVE_COUNT);
       csr_check(REG_FLAG_COUNT);
@@ -2391,7 +2306,7 @@ module fwe_tb;
     void'(arrive(flag, 5, 48'd76));
     void'(arrive(flag, 5, 48'd77));
     drain();
-    expect_woken(w[0], "barrier continued from a written entry");
+    stim.expect_woken(w[0], "barrier continued from a written entry");
     read_entry_of(flag);
     write_entry(333, {~flag[45:12], 16'd2, 14'd0});
     void'(arrive(flag, 1, 48'd78));
@@ -2405,7 +2320,7 @@ module fwe_tb;
     wait_sent();
     void'(arrive(flag, 1, 48'd80));
     drain();
-    expect_woken(w[1], "counter idle after its count wrapped");
+    stim.expect_woken(w[1], "counter idle after its count wrapped");
     read_entry_of(flag);
 
     // A dropped arrival in a quiet block sets the bit within 8 cycles.
@@ -2418,10 +2333,10 @@ module fwe_tb;
     write_entry(333, 64'h0);
 
     // Random arrivals with collisions, reads of the entries, and back-pressure.
-    build_pools(seed);
-    traffic_sn_percent = 70;
-    traffic_wr_percent = 30;
-    traffic_arrive_percent = 60;
+    stim.build_pools(seed);
+    stim.sn_percent = 70;
+    stim.wr_percent = 30;
+    stim.arrive_percent = 60;
     csr_background = 1'b1;
     fork
       barrier_entry_reads();
@@ -2467,10 +2382,10 @@ module fwe_tb;
     for (int a = 0; a <= 12'h04C; a += 4) csr_check(12'(a));
 
     // CONTROL.ACCEPT holds both ports.
-    build_pools(seed);
-    traffic_sn_percent = 50;
-    traffic_wr_percent = 50;
-    traffic_arrive_percent = 5;
+    stim.build_pools(seed);
+    stim.sn_percent = 50;
+    stim.wr_percent = 50;
+    stim.arrive_percent = 5;
     traffic_on = 1'b1;
     idle(200);
     csr_write_reg(REG_CONTROL, 32'hFFFF_FFFE);
@@ -2539,8 +2454,8 @@ module fwe_tb;
     for (int s = 0; s < SLICES; s++) refused.push_back(wait_on(big[s], COND_EQ, 64'h9));
     foreach (refused[i]) wait_done(refused[i], 400);
     for (int s = 0; s < SLICES; s++) begin
-      expect_refused(refused[s], REASON_REFUSED_FULL, "fifth line in a set");
-      expect_refused(refused[SLICES + s], REASON_REFUSED_RECORDS, "no free record");
+      stim.expect_refused(refused[s], REASON_REFUSED_FULL, "fifth line in a set");
+      stim.expect_refused(refused[SLICES + s], REASON_REFUSED_RECORDS, "no free record");
       csr_read(12'(REG_SLICE_STICKY + 4 * s), data);
       if (data !== 32'h3) fail($sformatf("SLICE_STICKY[%0d] reads %08h after both refusals", s, data));
     end
@@ -2615,7 +2530,7 @@ module fwe_tb;
     traffic_on = 1'b1;
     for (int i = 0; i < 60; i++) begin
       csr_check(12'(4 * rng_test.below(20)));
-      if (i % 10 == 0) read_entry_of(pool_flag[rng_test.below(8)]);
+      if (i % 10 == 0) read_entry_of(stim.pool_flag[rng_test.below(8)]);
     end
     traffic_on = 1'b0;
     drain();
@@ -2807,12 +2722,12 @@ module fwe_tb;
     model.end_cycle();
 
     // TRAFFIC
-    if (traffic_on) generate_traffic();
+    if (traffic_on) stim.generate_ops();
 
     // STORE NOTIFY DRIVER
     if (sn_valid && sn_ready_s === 1'b1) sn_valid <= 1'b0;
-    if (!(sn_valid && sn_ready_s !== 1'b1) && sn_queue.size() > 0 && !rng_drive.chance(sn_gap_percent)) begin
-      sn_current = sn_queue.pop_front();
+    if (!(sn_valid && sn_ready_s !== 1'b1) && stim.sn_queue.size() > 0 && !rng_drive.chance(sn_gap_percent)) begin
+      sn_current = stim.sn_queue.pop_front();
       sn_valid <= 1'b1;
       sn_addr <= sn_current.addr | 46'(rng_drive.below(8));
       sn_data <= sn_current.data;
@@ -2827,14 +2742,17 @@ module fwe_tb;
     end
 
     // REGISTRATION DRIVER
-    if (!(wr_valid && wr_ready_s !== 1'b1) && wr_queue.size() > 0 && !rng_drive.chance(wr_gap_percent)) begin
-      wr_current = wr_queue.pop_front();
+    if (!(wr_valid && wr_ready_s !== 1'b1) && stim.wr_queue.size() > 0 && !rng_drive.chance(wr_gap_percent)) begin
+      wr_current = stim.wr_queue.pop_front();
+      stim.wr_offered = 1'b1;
+      stim.wr_offered_waiter = wr_current.waiter;
       wr_valid <= 1'b1;
       wr_addr <= wr_current.addr | 46'(rng_drive.below(8));
       wr_value <= wr_current.value;
       wr_cond <= wr_current.cond;
       wr_waiter <= wr_current.waiter;
     end else if (!(wr_valid && wr_ready_s !== 1'b1)) begin
+      stim.wr_offered = 1'b0;
       wr_valid <= 1'b0;
       wr_addr <= rng_drive.word64();
       wr_value <= rng_drive.word64();
@@ -2858,7 +2776,7 @@ module fwe_tb;
     longint limit;
     limit = 400000;
     void'($value$plusargs("max_cycles=%d", limit));
-    wait (cycle > limit);
+    while (cycle <= limit) @(posedge clk);
     fail($sformatf("watchdog: run still going after %0d cycles", limit));
     finish_run();
   end
@@ -2874,7 +2792,7 @@ module fwe_tb;
     void'($value$plusargs("corrupt_at=%d", corrupt_at));
     if (!$value$plusargs("test=%s", test_name)) test_name = "directed";
     rng_drive = new(seed * 7 + 1);
-    rng_traffic = new(seed * 7 + 2);
+    stim.rng = new(seed * 7 + 2);
     rng_test = new(seed * 7 + 3);
     model.context_name = test_name;
     csr_reset_registers();
