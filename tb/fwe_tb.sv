@@ -166,6 +166,8 @@ module fwe_tb;
   longint wr_accepts = 0;
   longint sn_accepts_by_slice[SLICES] = '{0, 0, 0, 0};
   longint last_sn_accept = -100;
+  longint wakes_seen = 0;
+  longint flags_seen = 0;
 
   // READY PATTERNS
   // Mode 0 always ready, 1 random with the given percentage, 2 a rotating
@@ -894,6 +896,8 @@ module fwe_tb;
   // FINISH
   function automatic void finish_run();
     finished = 1'b1;
+    $display("checked: %0d registrations, %0d ops on sn_, %0d wakes, %0d flag stores, %0d register accesses",
+             wr_accepts, sn_accepts, wakes_seen, flags_seen, csr_acked);
     if (model.errors == 0 && cases_failed == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2697,12 +2701,15 @@ module fwe_tb;
         sn_accepts_by_slice[slice_of(sn_current.addr)]++;
         last_sn_accept = cycle;
       end
-      if (wk_valid_s[0] === 1'b1 && wk0_ready)
-        model.wake(0, wk_waiter_s[0], wk_reason_s[0], wk_seq_s[0]);
-      if (wk_valid_s[1] === 1'b1 && wk1_ready)
-        model.wake(1, wk_waiter_s[1], wk_reason_s[1], wk_seq_s[1]);
-      if (fs_valid_s === 1'b1 && fs_ready)
+      for (int lane = 0; lane < 2; lane++)
+        if (wk_valid_s[lane] === 1'b1 && (lane == 0 ? wk0_ready : wk1_ready)) begin
+          model.wake(lane, wk_waiter_s[lane], wk_reason_s[lane], wk_seq_s[lane]);
+          wakes_seen++;
+        end
+      if (fs_valid_s === 1'b1 && fs_ready) begin
         model.flag_store_seen(fs_addr_s, fs_data_s, fs_mask_s);
+        flags_seen++;
+      end
     end
 
     // The reset has now taken effect; everything in flight is gone.
