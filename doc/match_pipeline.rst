@@ -199,8 +199,12 @@ case                                                          cycles
 from one record's test to the next in a walk                  1
 from the last wake of a walk to the first of the next walk    at most 6, plus 1 for each record that the
 (the first record of the next walk woken)                     old walk passes after its last wake
+each walk in between that has no record left to test          at most 3 more, 6 while an earlier update
+                                                              waits for its port
 each waiter store access held by registration writes          at most 4 more
 ============================================================= ==========================================
+
+These figures are derived from the RTL by reasoning. The smoke test measures only the first two rows.
 
 The handover is 3 cycles when the previous walk left nothing to rewrite and its final update finds the
 write stage free: the end is posted with the last record's test, the final update leaves in the next loop
