@@ -10,18 +10,18 @@ edge 1.
 Units
 -----
 
-================== =====================================================================================
-module             role
-================== =====================================================================================
-``fwe_ingress``    ``INGRESS_DEPTH`` (16) clock-gated entries written straight from the port, op credit return
-``fwe_match``      the loop (placed form), the watch table write ports, the RAM clear after reset
-``fwe_match_ref``  the same loop written plainly, the reference of the loop proof
-``fwe_walk_queue`` four walk entries with per-word store data, sequence and boundary
-``fwe_walker``     record reads, unlinks, the walker's table update, waiter store port arbitration
+=================== ===========================================================================================
+module              role
+=================== ===========================================================================================
+``fwe_ingress``     ``INGRESS_DEPTH`` (16) clock-gated entries written straight from the port, op credit return
+``fwe_match``       the loop (placed form), the watch table write ports, the RAM clear after reset
+``fwe_match_ref``   the same loop written plainly, the reference of the loop proof
+``fwe_walk_queue``  four walk entries with per-word store data, sequence and boundary
+``fwe_walker``      record reads, unlinks, the walker's table update, waiter store port arbitration
 ``fwe_wake_output`` wake register, wake credits, refusal queue, sticky flags
-``fwe_free_map``   1,024-bit free map, four-index prefetch, exact free count
-``fwe_entry_pkg``  watch entry and waiter record layouts, sizes
-================== =====================================================================================
+``fwe_free_map``    1,024-bit free map, four-index prefetch, exact free count
+``fwe_entry_pkg``   watch entry and waiter record layouts, sizes
+=================== ===========================================================================================
 
 Layouts
 -------
