@@ -166,7 +166,12 @@ Rates
   A registration's write always wins its bank. Once registration writes have kept the walker from its bank for two cycles, as registrations to several lines can, the slice holds registrations until the walker has had its access, so the walker waits a bounded time and the registrations give way.
 * Each lane sends one wake per cycle.
 * Arrivals are taken at one per cycle when consecutive arrivals use different banks or the same counter, and at one per two cycles otherwise.
-* Under any op stream, a slice that has a walk with a waiter to wake and wake credits sends a wake at least once every 8 cycles.
+* A slice that has a walk with a waiter to wake and wake credits sends its wakes within these bounds, under any op stream:
+
+  * within one walk, one cycle for each record tested;
+  * from one walk's last wake to the next walk's first, at most 6 cycles, plus one for each record that the old walk passes after its last wake;
+  * 3 more for each empty walk in between (6 if an earlier table update is still waiting for its port);
+  * up to 4 more for each waiter-bank access that registration writes hold off.
 
 Held ops
 ~~~~~~~~

@@ -24,7 +24,7 @@ That makes about 110,000 cells and 36 SRAMs as placed.
 Level names are also the module names and the names of the sign-off configurations (``signoff/fwe_slice.toml``, ``signoff/fwe_top.toml``, with the locked limits in ``signoff/NAME.limits.toml``).
 Revision B is signed off by ``signoff/fwe_slice_eco.toml`` and ``signoff/fwe_top_eco.toml``, which include the same limits.
 
-The sizing parameter is ``INGRESS_DEPTH`` of ``fwe_slice``, planned 8.
+The sizing parameter is ``INGRESS_DEPTH`` of ``fwe_slice``, planned 8 and set to 16 after the first synthesis, which brings the slice nearest 24,000 cells (``runs/synth_first.rst``).
 Every value from 4 to 16 must sustain one op per cycle (section `Credit loop`_), so we can set it after the first synthesis to bring the slice nearest 24,000 cells without touching the function.
 ``fwe_top`` instantiates the slices with no parameter override.
 The walk queue holds ``WALK_DEPTH`` = 4 walks and the free map prefetches 4 free record indexes.
