@@ -93,18 +93,25 @@ module fwe_top
   logic reset;
   logic csr_reset;
   logic handshake_reset;
+  logic handshake_rst_n_q;
 
   assign reset = ~core_rst_n_clk;
   assign csr_reset = ~(core_rst_n_csr & port_rst_n_csr);
 
   // The core half of the register-port handshake takes the port half's reset through a second
   // synchronizer, so the port half is always in reset before the core half clears its answer.
+  // The combined reset is registered once in csr_clk first, so that the synchronizer samples a
+  // single flop and never the glitch of two synchronizer outputs changing in one cycle.
+  always_ff @(posedge csr_clk) begin
+    handshake_rst_n_q <= ~csr_reset;
+  end
+
   fwe_sync #(
     .WIDTH (1)
   ) u_handshake_reset_sync (
     .clk   (clk),
     .clear (1'b0),
-    .d     (~csr_reset),
+    .d     (handshake_rst_n_q),
     .q     (handshake_rst_n_clk)
   );
 
