@@ -51,12 +51,20 @@ test-top-wake:
 HELP_TARGETS += test-top-csr-reset
 .PHONY: test-top-csr-reset
 
-test-top-csr-reset:
-	mkdir -p $(TOP_BUILD)/csr_reset
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/csr_reset --top-module top_csr_reset_tb \
-	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_reset_tb.sv
-	$(TOP_BUILD)/csr_reset/Vtop_csr_reset_tb | tee $(TOP_BUILD)/csr_reset/run.log
-	grep -q '^PASS top_csr_reset_tb' $(TOP_BUILD)/csr_reset/run.log
+# The reset test runs at the func periods and at the shift periods, where both clocks are 10 ns.
+TOP_CSR_RESET_func :=
+TOP_CSR_RESET_shift := -GCLK_HALF=5000 -GCSR_HALF=5000 -GOFFSETS=32 -GACK_LIMIT=40
+TOP_CSR_RESET_RUNS := test-top-csr-reset-func test-top-csr-reset-shift
+.PHONY: $(TOP_CSR_RESET_RUNS)
+
+test-top-csr-reset: $(TOP_CSR_RESET_RUNS)
+
+$(TOP_CSR_RESET_RUNS): test-top-csr-reset-%:
+	mkdir -p $(TOP_BUILD)/csr_reset_$*
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/csr_reset_$* --top-module top_csr_reset_tb \
+	  $(TOP_CSR_RESET_$*) $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_reset_tb.sv
+	$(TOP_BUILD)/csr_reset_$*/Vtop_csr_reset_tb | tee $(TOP_BUILD)/csr_reset_$*/run.log
+	grep -q '^PASS top_csr_reset_tb' $(TOP_BUILD)/csr_reset_$*/run.log
 
 HELP_TARGETS += test-top-barrier
 .PHONY: test-top-barrier

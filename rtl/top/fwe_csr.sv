@@ -3,6 +3,7 @@ module fwe_csr (
   input  logic        clk,
   input  logic        reset,             // core reset
   input  logic        handshake_reset,   // port half reset, resynchronized
+  input  logic        handshake_live,    // core half out of reset, back in csr_clk
   input  logic        scan_en,
 
   // REGISTER PORT
@@ -60,6 +61,7 @@ module fwe_csr (
 
   // PORT SIDE
   logic        request;
+  logic        held_valid;
   logic        held_write;
   logic [9:0]  held_word;
   logic [31:0] held_wdata;
@@ -76,11 +78,13 @@ module fwe_csr (
     .csr_ack     (csr_ack),
     .csr_rdata   (csr_rdata),
     .request     (request),
+    .held_valid  (held_valid),
     .held_write  (held_write),
     .held_word   (held_word),
     .held_wdata  (held_wdata),
     .acknowledge (acknowledge_q),
-    .response    (response_q)
+    .response    (response_q),
+    .core_live   (handshake_live)
   );
 
   // REQUEST SYNCHRONIZER
@@ -95,6 +99,19 @@ module fwe_csr (
     .q     (request_sync)
   );
 
+  // REQUEST ARMING
+  // After either reset reaches this half, a request level is served only once it has been seen
+  // low. The core reset can end before the port reset arrives through its synchronizers, and a
+  // request level still high then belongs to an access that the reset cut.
+  logic armed_q;
+
+  always_ff @(posedge clk) begin
+    if (reset || handshake_reset)
+      armed_q <= 1'b0;
+    else if (!request_sync)
+      armed_q <= 1'b1;
+  end
+
   // ACCESS DECODE
   // The held request is stable from the request edge until the acknowledge returns.
   logic start;
@@ -102,7 +119,7 @@ module fwe_csr (
   logic write_strobe;
   logic busy_q;
 
-  assign start = request_sync & ~acknowledge_q & ~busy_q & ~reset;
+  assign start = request_sync & armed_q & held_valid & ~acknowledge_q & ~busy_q & ~reset;
   assign entry_access = init_done
                       & ((held_word == WORD_BARRIER_LO) | (held_word == WORD_BARRIER_HI && !held_write));
   assign write_strobe = start & held_write & ~entry_access;

@@ -13,21 +13,27 @@ module fwe_csr_port (
 
   // HANDSHAKE WITH THE CORE SIDE
   output logic        request,
+  output logic        held_valid,
   output logic        held_write,
   output logic [9:0]  held_word,
   output logic [31:0] held_wdata,
   input  logic        acknowledge,
-  input  logic [31:0] response
+  input  logic [31:0] response,
+  input  logic        core_live            // core half out of its reset, synchronized
 );
 
   typedef enum logic [1:0] {
     IDLE,
+    WAIT_CORE,
     WAIT_ACKNOWLEDGE,
     WAIT_RELEASE
   } port_state_t;
 
   port_state_t state_q;
   logic        acknowledge_sync;
+  logic        core_reset_seen_q;
+  logic        core_ready_q;
+  logic        take;
 
   // The core side raises its acknowledge only after it has seen the request, and its reset follows
   // this side's reset through a further synchronizer. A dropped acknowledge therefore never
@@ -41,7 +47,26 @@ module fwe_csr_port (
     .q     (acknowledge_sync)
   );
 
+  // CORE HALF RESTART
+  // This half can leave reset before the core half has entered its own, and an acknowledge of an
+  // access cut by the reset can still be on its way. A request taken after a reset is therefore
+  // raised only once the core half has been seen in reset and out of it again, which clears that
+  // acknowledge and the core half's copy of the old request level.
+  always_ff @(posedge csr_clk) begin
+    if (reset) begin
+      core_reset_seen_q <= 1'b0;
+      core_ready_q <= 1'b0;
+    end else begin
+      if (!core_live)
+        core_reset_seen_q <= 1'b1;
+      if (core_reset_seen_q && core_live)
+        core_ready_q <= 1'b1;
+    end
+  end
+
   // HANDSHAKE
+  assign take = (state_q == IDLE) & csr_req & ~csr_ack;
+
   always_ff @(posedge csr_clk) begin
     if (reset) begin
       state_q <= IDLE;
@@ -51,7 +76,15 @@ module fwe_csr_port (
       csr_ack <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (csr_req && !csr_ack) begin
+          if (take && core_ready_q) begin
+            request <= 1'b1;
+            state_q <= WAIT_ACKNOWLEDGE;
+          end else if (take) begin
+            state_q <= WAIT_CORE;
+          end
+        end
+        WAIT_CORE: begin
+          if (core_ready_q) begin
             request <= 1'b1;
             state_q <= WAIT_ACKNOWLEDGE;
           end
@@ -74,15 +107,18 @@ module fwe_csr_port (
 
   // HELD REQUEST AND RESPONSE
   // The response is held on the core side until the next request, so it is taken with the
-  // acknowledge and csr_rdata stays 0 after reset until the first one.
+  // acknowledge and csr_rdata stays 0 after reset until the first one. held_valid marks fields
+  // taken since the last reset, so the core half never serves a request level that a reset cut.
   always_ff @(posedge csr_clk) begin
     if (reset) begin
+      held_valid <= 1'b0;
       held_write <= 1'b0;
       held_word <= '0;
       held_wdata <= '0;
       csr_rdata <= '0;
     end else begin
-      if (state_q == IDLE && csr_req && !csr_ack) begin
+      if (take) begin
+        held_valid <= 1'b1;
         held_write <= csr_write;
         held_word <= csr_addr[11:2];
         held_wdata <= csr_wdata;

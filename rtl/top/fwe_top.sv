@@ -117,6 +117,19 @@ module fwe_top
 
   assign handshake_reset = ~handshake_rst_n_clk;
 
+  // The port half waits for the core half to pass through its reset before it raises a request
+  // taken after a reset, so the core half's reset state is sent back into csr_clk.
+  logic handshake_rst_n_csr;
+
+  fwe_sync #(
+    .WIDTH (1)
+  ) u_handshake_status_sync (
+    .clk   (csr_clk),
+    .clear (1'b0),
+    .d     (handshake_rst_n_clk),
+    .q     (handshake_rst_n_csr)
+  );
+
   // SLICE RESETS
   // One register per slice, all loaded from the same synchronizer, so the slices leave reset together.
   logic [3:0] slice_rst_n_q;
@@ -297,6 +310,7 @@ module fwe_top
     .clk              (clk),
     .reset            (reset),
     .handshake_reset  (handshake_reset),
+    .handshake_live   (handshake_rst_n_csr),
     .scan_en          (scan_en),
     .csr_clk          (csr_clk),
     .csr_reset        (csr_reset),

@@ -1,14 +1,28 @@
 // Test of the register port under either reset in each cycle of a transfer, and of the first access after it.
-module top_csr_reset_tb;
+module top_csr_reset_tb #(
+  parameter int CLK_HALF = 588,     // ps, half period of clk
+  parameter int CSR_HALF = 2500,    // ps, half period of csr_clk
+  parameter int OFFSETS = 12,       // half csr_clk cycles swept over a transfer
+  parameter int ACK_LIMIT = 16      // csr_clk cycles from a request to its acknowledge
+);
 
   import fwe_pkg::*;
 
   // CLOCKS
+  // Between cases one clk low phase is stretched, so that equal periods meet at many phases.
   logic clk = 1'b0;
   logic csr_clk = 1'b0;
+  int   clk_stretch = 0;
 
-  always #588 clk = ~clk;
-  always #2500 csr_clk = ~csr_clk;
+  always begin
+    #(CLK_HALF) clk = ~clk;
+    if (!clk && clk_stretch != 0) begin
+      #(clk_stretch);
+      clk_stretch = 0;
+    end
+  end
+
+  always #(CSR_HALF) csr_clk = ~csr_clk;
 
   // DESIGN
   logic        rst_n;
@@ -102,6 +116,60 @@ module top_csr_reset_tb;
       fail("csr_ack unknown");
   end
 
+  // ACCESS MONITOR
+  // The core half may start an access only for a request that the port half took after its last
+  // reset and that it has not started yet.
+  int taken = 0;
+  int cut = 0;
+  int served = 0;
+
+  always @(posedge csr_clk) begin
+    if (dut.csr_reset === 1'b1)
+      cut = taken;
+    else if (dut.u_csr.u_port.state_q == 2'd0 && csr_req === 1'b1 && csr_ack === 1'b0)
+      taken++;
+  end
+
+  always @(posedge clk) begin
+    if (dut.u_csr.start === 1'b1) begin
+      if (taken <= cut || taken <= served)
+        fail("the core half started an access that no request since the last reset asked for");
+      served = taken;
+    end
+  end
+
+  // SYNCHRONIZER UNCERTAINTY
+  // A level that changes in the last quarter of a cycle may be taken by a first stage at the next
+  // edge or only at the one after. Each such change picks one at random, so the resets and the
+  // handshake levels reach their domains in every order that the hardware allows.
+  realtime clk_edge = 0;
+  realtime csr_edge = 0;
+  int      late_count = 0;
+
+  always @(posedge clk) clk_edge = $realtime;
+  always @(posedge csr_clk) csr_edge = $realtime;
+
+`define LATE_STAGE(PATH, CLOCK, EDGE, HALF) \
+  always @(PATH.d) begin \
+    if (started && $realtime - EDGE > 1.5 * (HALF) && $urandom_range(1) == 1) begin \
+      late_count++; \
+      if (PATH.d == 1'b1) \
+        force PATH.stage1_q = 1'b0; \
+      else \
+        force PATH.stage1_q = 1'b1; \
+      @(posedge CLOCK); \
+      #1; \
+      release PATH.stage1_q; \
+    end \
+  end
+
+  `LATE_STAGE(dut.u_core_reset_sync, clk, clk_edge, CLK_HALF)
+  `LATE_STAGE(dut.u_csr_core_reset_sync, csr_clk, csr_edge, CSR_HALF)
+  `LATE_STAGE(dut.u_csr_port_reset_sync, csr_clk, csr_edge, CSR_HALF)
+  `LATE_STAGE(dut.u_handshake_reset_sync, clk, clk_edge, CLK_HALF)
+  `LATE_STAGE(dut.u_csr.u_request_sync, clk, clk_edge, CLK_HALF)
+  `LATE_STAGE(dut.u_csr.u_port.u_acknowledge_sync, csr_clk, csr_edge, CSR_HALF)
+
   // REGISTER PORT
   task automatic request(input logic write, input logic [11:0] addr, input logic [31:0] wdata);
     @(negedge csr_clk);
@@ -113,21 +181,27 @@ module top_csr_reset_tb;
     csr_req = 1'b0;
   endtask
 
+  int longest_access = 0;
+
   task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit acknowledged);
-    int waited;
+    int cycles;
     request(write, addr, wdata);
-    waited = 0;
+    cycles = 1;
     acknowledged = 1'b0;
-    while (waited < 40 && !acknowledged) begin
+    while (cycles <= 40 && !acknowledged) begin
       if (csr_ack === 1'b1) begin
         acknowledged = 1'b1;
         rdata = csr_rdata;
       end else begin
         @(negedge csr_clk);
-        waited++;
+        cycles++;
       end
     end
+    if (acknowledged && cycles > longest_access)
+      longest_access = cycles;
+    if (acknowledged && cycles > ACK_LIMIT)
+      fail($sformatf("acknowledge %0d csr_clk cycles after the request", cycles));
   endtask
 
   // RESET PULSE
@@ -146,7 +220,7 @@ module top_csr_reset_tb;
         quiet = 1'b1;
       end
     join_none
-    #15000;
+    #(6 * CSR_HALF);
     rst_n = 1'b1;
     csr_rst_n = 1'b1;
   endtask
@@ -171,9 +245,10 @@ module top_csr_reset_tb;
     started = 1'b1;
 
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int offset = 0; offset < OFFSETS; offset++) begin
         for (int phase = 0; phase < 5; phase++) begin
           // A write of a counter, cut by a reset after offset half-cycles and a phase within it.
+          clk_stretch = 1 + (case_count * 397) % (2 * CLK_HALF);
           access(1'b1, 12'h024, 32'd5, value, acknowledged);
           if (!acknowledged)
             fail("setup write not acknowledged");
@@ -182,11 +257,13 @@ module top_csr_reset_tb;
           fork
             request(1'b1, 12'h024, 32'h0000_1000 + 32'(case_count));
             begin
-              #(offset * 2500 + phase * 450);
+              #(offset * CSR_HALF + phase * (CSR_HALF * 9 / 50));
               pulse(kind != 1, kind != 0, 0);
             end
           join
-          // A request at the fourth edge after the release must be served.
+          // A request at the fourth edge after the release must be served. An edge that
+          // coincides with the release does not count.
+          #1;
           repeat (2) @(posedge csr_clk);
           @(negedge csr_clk);
           quiet = 1'b0;
@@ -223,7 +300,8 @@ module top_csr_reset_tb;
     if (!acknowledged || value != 32'd9)
       fail($sformatf("an ignored request took effect, WAIT_COUNT 0x%08h", value));
 
-    $display("%0d reset cases", case_count);
+    $display("%0d reset cases, %0d levels taken an edge late, longest access %0d cycles", case_count, late_count,
+             longest_access);
     if (errors == 0)
       $display("PASS top_csr_reset_tb");
     else

@@ -1,4 +1,5 @@
-// Test of the register block alone: slice status and clear bits, and counters across their half-word carry.
+// Test of the register block alone: slice status and clear bits, counters across their half-word carry, and a
+// request level left high when the core reset ends before the port reset reaches the core half.
 module top_csr_tb;
 
   // CLOCKS
@@ -11,6 +12,7 @@ module top_csr_tb;
   // DESIGN
   logic        reset;
   logic        handshake_reset;
+  logic        handshake_live;
   logic        csr_reset;
   logic        csr_req;
   logic        csr_write;
@@ -35,6 +37,7 @@ module top_csr_tb;
     .clk              (clk),
     .reset            (reset),
     .handshake_reset  (handshake_reset),
+    .handshake_live   (handshake_live),
     .scan_en          (1'b0),
     .csr_clk          (csr_clk),
     .csr_reset        (csr_reset),
@@ -95,6 +98,22 @@ module top_csr_tb;
       fail($sformatf("register access 0x%03h: acknowledge after %0d cycles", addr, waited));
     rdata = csr_rdata;
   endtask
+
+  // CORE HALF STATUS
+  // The core half's reset state reaches the port half through two csr_clk flops.
+  logic [1:0] live_q = 2'b00;
+
+  always @(posedge csr_clk)
+    live_q <= {live_q[0], ~handshake_reset};
+
+  assign handshake_live = live_q[1];
+
+  // ACCESS MONITOR
+  int starts = 0;
+
+  always @(posedge clk)
+    if (dut.start)
+      starts <= starts + 1;
 
   // CLEAR MONITOR
   logic [7:0] clear_seen [4];
@@ -159,8 +178,9 @@ module top_csr_tb;
     end
     repeat (4) @(negedge csr_clk);
     reset = 1'b0;
-    handshake_reset = 1'b0;
     csr_reset = 1'b0;
+    repeat (2) @(negedge csr_clk);
+    handshake_reset = 1'b0;
     repeat (4) @(negedge csr_clk);
 
     // Slice flags: only bits 1:0 are defined, read back and cleared
@@ -186,6 +206,40 @@ module top_csr_tb;
         carry_case(counter, 32'h0001_0000 - 32'(below));
     for (int below = 1; below <= 64; below++)
       carry_case(0, 32'h0000_0000 - 32'(below));
+
+    // Core reset ending before the port reset reaches the core half
+    // A write is taken while the core reset holds the core half. The port reset then drops the
+    // request, and the core reset ends while the core half still sees the old request level.
+    csr_access(1'b1, 12'h024, 32'd7, unused);
+    @(negedge csr_clk);
+    csr_req = 1'b1;
+    csr_write = 1'b1;
+    csr_addr = 12'h024;
+    csr_wdata = 32'h55;
+    @(negedge clk);
+    reset = 1'b1;
+    @(negedge csr_clk);
+    csr_req = 1'b0;
+    repeat (2) @(negedge csr_clk);
+    csr_reset = 1'b1;
+    @(posedge csr_clk);
+    #1;
+    if (dut.request_sync !== 1'b1)
+      fail("the request level did not reach the core half before the port reset");
+    @(negedge clk);
+    reset = 1'b0;
+    value = starts;
+    repeat (8) @(negedge clk);
+    handshake_reset = 1'b1;
+    if (starts != value)
+      fail($sformatf("%0d accesses started on a request level that the port reset had cut", starts - value));
+    repeat (12) @(negedge csr_clk);
+    csr_reset = 1'b0;
+    repeat (3) @(negedge csr_clk);
+    handshake_reset = 1'b0;
+    csr_access(1'b0, 12'h024, 32'd0, value);
+    if (value != 32'd0)
+      fail($sformatf("WAIT_COUNT 0x%08h after the core reset", value));
 
     if (errors == 0)
       $display("PASS top_csr_tb");
