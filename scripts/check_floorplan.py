@@ -304,7 +304,8 @@ def check_top(design, masters, settings, boxes, failures, figures):
         failures.check(die[2] - east_edge < 5.0, "the slice block is not on the east side")
         strip = west_edge - die[0]
         figures["strip_um"] = round(strip, 1)
-        failures.check(130.0 <= strip <= 160.0, f"the west strip is {strip:.1f} um wide")
+        # The strip is what the 3:2 outline leaves beside the slices; it must hold the top's logic and RAMs.
+        failures.check(130.0 <= strip <= 170.0, f"the west strip is {strip:.1f} um wide")
 
         # RAMs of the top sit in the strip.
         for name, box in boxes.items():

@@ -23,7 +23,7 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set west [snap [expr {$core_x1 - $slice_margin - $block_width}] $site]
 set east [expr {$west + $slice_width + $slice_channel}]
 set south [snap [expr {$core_y0 + $slice_margin}] $pin_grid]
-set north [expr {$south + $slice_height + $slice_channel}]
+set north [snap [expr {$south + $slice_height + $slice_channel}] $pin_grid]
 foreach {index x y orientation} [list 0 $west $north R0 1 $west $south MX 2 $east $north R0 3 $east $south MX] {
     place_fixed [dict get $slices $index] $x $y $orientation
 }

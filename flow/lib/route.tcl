@@ -22,6 +22,7 @@ global_connect
 check_antennas -report_file $build/reports/5_2_route.antenna.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
+detailed_route -check_only -output_drc $build/reports/5_2_route.drc.rpt
 set ::route_violations [detailed_route_num_drvs]
 report_stage 5_2_route
 save_stage 5_2_route
