@@ -1,3 +1,11 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 synth_first,7682e76,fwe_slice,synthesis,0.017,,,,,9663.9,21503,synth_first.rst
 synth_first,7682e76,fwe_top,synthesis,0.000,,,,,3538.8,11833,synth_first.rst
+layout_slice_first,aea04ab,fwe_slice,placement,0.077,0.000,,,,11107.0,27478,layout_slice_first.rst
+layout_slice_first,aea04ab,fwe_slice,clock tree,0.070,0.000,0.006,,,11433.4,30060,layout_slice_first.rst
+layout_slice_first,aea04ab,fwe_slice,global route,0.056,0.000,0.005,1,,11501.8,30865,layout_slice_first.rst
+layout_slice_first,aea04ab,fwe_slice,detailed route,0.089,0.000,0.004,,0,11501.8,30865,layout_slice_first.rst
+layout_top_first,aea04ab,fwe_top,placement,0.097,0.000,,,,92945.4,14824,layout_top_first.rst
+layout_top_first,aea04ab,fwe_top,clock tree,0.047,0.000,0.005,,,92990.0,15036,layout_top_first.rst
+layout_top_first,aea04ab,fwe_top,global route,0.097,0.000,0.012,6,,93141.9,16710,layout_top_first.rst
+layout_top_first,aea04ab,fwe_top,detailed route,0.111,0.000,0.007,,0,93141.9,16710,layout_top_first.rst
