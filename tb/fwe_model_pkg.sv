@@ -1261,6 +1261,18 @@ package fwe_model_pkg;
       end
     endfunction
 
+    // A slice with a waiter to wake and credits wakes at least once every 8
+    // cycles, whatever the op stream.
+    function void expect_gaps(input int uids[$], input int limit, input string what);
+      longint cycles[$];
+      foreach (uids[i]) if (model.is_woken(uids[i])) cycles.push_back(model.regs[uids[i]].done_cycle);
+      cycles.sort();
+      for (int i = 1; i < cycles.size(); i++)
+        if (cycles[i] - cycles[i - 1] > limit)
+          model.fail($sformatf("%s: %0d cycles between wakes at cycle %0d, at most %0d expected", what, cycles[i] - cycles[i - 1],
+                               cycles[i], limit));
+    endfunction
+
     function void expect_before(input int first[$], input int second[$], input string what);
       int latest;
       int earliest;

@@ -1495,6 +1495,7 @@ module fwe_tb;
     void'(store(cold[2], 64'h1));
     for (int k = 0; k < 1500; k++) last = store(hot | (46'(k % 8) << 3), 64'(200 + k));
     wait_sent();
+    stim.expect_gaps(waiters, 8, "walker under a hot line");
     foreach (waiters[i]) begin
       stim.expect_woken(waiters[i], "walker progress under a hot line");
       if (model.is_woken(waiters[i]) && accept_cycle.exists(cold_store) &&
@@ -1773,6 +1774,8 @@ module fwe_tb;
         last_cycle = model.regs[listed[i]].done_cycle;
       end
     end
+    $display("f3_bank_rotation: 150 registrations in %0d cycles, 100 wakes in %0d cycles",
+             accept_cycle[appended[$]] - accept_cycle[appended[0]] + 1, last_cycle - first_cycle + 1);
     if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1))
       fail($sformatf("100 wakes took %0d cycles beside a run of registrations, one every two cycles expected",
                      last_cycle - first_cycle));
@@ -1820,6 +1823,7 @@ module fwe_tb;
       end
     if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1) + 8)
       fail($sformatf("200 wakes took %0d cycles beside a stream of stores", last_cycle - first_cycle));
+    stim.expect_gaps(listed, 8, "walked line beside a stream of stores");
     case_end();
   endtask
 
