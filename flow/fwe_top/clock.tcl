@@ -1,2 +1,2 @@
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-    -max_skew $clock_max_skew
+    {*}[router_options clock_tree]

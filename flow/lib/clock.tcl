@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -case_ports
+repair_design {*}[router_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

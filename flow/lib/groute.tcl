@@ -15,7 +15,7 @@ global_route -congestion_report_file $build/reports/5_1_groute.congestion.rpt -v
 estimate_parasitics -global_routing
 
 # REPAIR
-repair_design -case_ports
+repair_design {*}[router_options repair_design]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -16,7 +16,7 @@ global_placement -incremental -density $place_density -random_seed $place_seed
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[router_options repair_design]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

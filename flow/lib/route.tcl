@@ -12,17 +12,16 @@ source $flow_root/flow/$block/route.tcl
 # DETAILED ROUTE
 file delete -force $build/reports/5_2_route.drc.rpt
 global_route -guide_file $build/5_1_groute.guide
-detailed_route -droute_end_iter $route_iterations
+detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/5_2_route.drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -droute_end_iter $route_iterations -output_drc $build/reports/5_2_route.drc.rpt]
+repair_routed_design
 global_connect
-check_antennas -report_file $build/reports/5_2_route.antenna.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-
-detailed_route -check_only -output_drc $build/reports/5_2_route.drc.rpt
 set ::route_violations [detailed_route_num_drvs]
+check_antennas -report_file $build/reports/5_2_route.antenna.rpt
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_route.spef
+read_spef $build/5_2_route.spef
 report_stage 5_2_route
 save_stage 5_2_route

@@ -6,6 +6,19 @@ file mkdir $build/reports
 
 set_thread_count $::env(FLOW_THREADS)
 
+# ROUTER HOOKS
+# Options and steps that only the router in use offers come from its hook file, which defines router_options and
+# repair_routed_design. Without one, the steps run with OpenROAD's options alone and routed timing is not repaired.
+proc router_options {step} {
+    return {}
+}
+proc repair_routed_design {} {
+    puts "no repair on extracted wires: the router gives no hook for it"
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
 # KIT
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set vt_names {R L SL}
