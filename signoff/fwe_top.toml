@@ -73,9 +73,8 @@ reason = "asynchronous reset inputs, each into the first stage of its synchroniz
 
 [[crossing]]
 scheme = "reset"
-from = ["u_csr_core_reset_sync.stage2_q", "u_csr_port_reset_sync.stage2_q"]
-to = ["u_handshake_reset_sync.stage1_q"]
-reason = "the register port's reset in csr_clk, taken into clk by a two-flop synchronizer so that the core half of the handshake leaves reset after the port half"
+from = ["handshake_rst_n_q", "u_handshake_reset_sync.stage2_q"]
+reason = "the register port's combined reset, registered in csr_clk and taken into clk by a two-flop synchronizer so that the core half of the handshake leaves reset after the port half, and the core half's reset state taken back into csr_clk the same way"
 
 [[crossing]]
 scheme = "synchroniser"
