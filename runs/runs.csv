@@ -9,3 +9,5 @@ layout_top_first,aea04ab,fwe_top,placement,0.097,0.000,,,,92945.4,14824,layout_t
 layout_top_first,aea04ab,fwe_top,clock tree,0.047,0.000,0.005,,,92990.0,15036,layout_top_first.rst
 layout_top_first,aea04ab,fwe_top,global route,0.097,0.000,0.012,6,,93141.9,16710,layout_top_first.rst
 layout_top_first,aea04ab,fwe_top,detailed route,0.111,0.000,0.007,,0,93141.9,16710,layout_top_first.rst
+synth_depth16,d58d0de,fwe_slice,synthesis,0.002,,,,,10088.0,23949,synth_depth16.rst
+synth_depth16,d58d0de,fwe_top,synthesis,0.005,,,,,3528.1,11850,synth_depth16.rst
