@@ -9,12 +9,12 @@ walk), and the top's register block lost its reserved status flops.
 Cell counts
 -----------
 
-=========== ================ ================ ========== ============
-level       7682e76          d58d0de          estimate   difference
-=========== ================ ================ ========== ============
-fwe_slice   21,503 (depth 8) 23,949 (depth 16) 24,000    -0.2%
-fwe_top     11,833           11,850           14,000     -15.4%
-=========== ================ ================ ========== ============
+=========== ================= ================== ========== ============
+level       7682e76           d58d0de            estimate   difference
+=========== ================= ================== ========== ============
+fwe_slice   21,503 (depth 8)  23,949 (depth 16)  24,000     -0.2%
+fwe_top     11,833            11,850             14,000     -15.4%
+=========== ================= ================== ========== ============
 
 The slice has 7,154 flops and 80 clock gates, the top 3,198 flops and 2 clock gates (counts from ``cells.rpt``).
 
