@@ -31,16 +31,16 @@ the slow corner after placement (``build/flow/fwe_slice/reports/3_place.figures`
 Checks run
 ----------
 
-====================================================== =========================================================
-check                                                  result
-====================================================== =========================================================
-``make equiv-synth-fwe_slice``, ``equiv-synth-fwe_top`` equivalent
-``make equiv-placed-fwe_slice`` (placed, scan stitched) equivalent, scan_en held at 0; the 3,422 tap cells dropped
-``signoff --early`` slice on ``3_place.def``            pass (lock, placement taps, sdc, constrained, exceptions)
-``signoff --early`` top on its netlist                  pass
-``signoff --only lock,design,bench``, both levels       pass (nine bench runs)
-``signoff --only crossings`` top, linked netlist        pass in func and shift
-====================================================== =========================================================
+======================================================== =========================================================
+check                                                    result
+======================================================== =========================================================
+``make equiv-synth-fwe_slice``, ``equiv-synth-fwe_top``  equivalent
+``make equiv-placed-fwe_slice`` (placed, scan stitched)  equivalent, scan_en held at 0; the 3,422 tap cells dropped
+``signoff --early`` slice on ``3_place.def``             pass (lock, placement taps, sdc, constrained, exceptions)
+``signoff --early`` top on its netlist                   pass
+``signoff --only lock,design,bench``, both levels        pass (nine bench runs)
+``signoff --only crossings`` top, linked netlist         pass in func and shift
+======================================================== =========================================================
 
 The bench, early and crossing runs were made on the working tree while these commits landed, not on the clean
 export. No whole sign-off run has been made, so slack, power, drop and the layout checks are not judged yet.
