@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Adds the top's static drop at each hardened block to the block's own drop and holds the sum to the limit."""
+
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+# Both levels share the specification's 3% per rail (2% inside the slice, 1% at the top).
+LIMIT_PCT = 3.0
+ITEM = re.compile(r"^([-\d.eE+]+) % \(at most [\d.eE+-]+\), ([-\d.eE+]+) mV at ")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def drops(report_path):
+    """{net: (percent, millivolts)} of the sign-off run's ir check."""
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        items = report["checks"]["ir"]["items"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CannotRun(f"{report_path} has no ir check ({error})")
+    found = {}
+    for item in items:
+        if not item["name"].startswith("drop/"):
+            continue
+        match = ITEM.match(item["text"])
+        if not match:
+            raise CannotRun(f"{report_path}: cannot read the ir item {item['name']}: {item['text']}")
+        found[item["name"][5:]] = (float(match.group(1)), float(match.group(2)))
+    if not found:
+        raise CannotRun(f"{report_path}: the ir check gave no drop (status {report['checks']['ir']['status']})")
+    return found
+
+
+def instance_drops(voltage_path, instances, nominal):
+    """{instance: worst drop in volts} from the solver's voltage at each instance's supply pins."""
+    worst = {}
+    try:
+        with open(voltage_path) as handle:
+            for row in csv.DictReader(handle):
+                name = row["Instance"].replace("\\", "")
+                if name in instances:
+                    worst[name] = max(worst.get(name, 0.0), abs(float(row["Voltage"]) - nominal))
+    except (OSError, KeyError, ValueError) as error:
+        raise CannotRun(f"cannot read {voltage_path} ({error})")
+    missing = sorted(set(instances) - set(worst))
+    if missing:
+        raise CannotRun(f"{voltage_path} has no voltage at {', '.join(missing)}")
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="the top's sign-off output folder")
+    parser.add_argument("--block", required=True, help="the block's sign-off output folder")
+    parser.add_argument("--instances", required=True, nargs="+", help="the block's instances at the top")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        top = drops(os.path.join(args.top, "report.json"))
+        block = drops(os.path.join(args.block, "report.json"))
+        if set(top) != set(block):
+            raise CannotRun(f"the levels name different supplies: {sorted(top)} and {sorted(block)}")
+
+        # The supply follows from the top's worst drop, given both in percent and in millivolts.
+        percent, millivolts = max(top.values())
+        if percent <= 0:
+            raise CannotRun("the top's worst drop is zero, so the supply cannot be derived from it")
+        supply = millivolts / percent * 100.0 / 1000.0
+
+        for net in sorted(top):
+            voltage_path = os.path.join(args.top, "ir", re.sub(r"[^\w.!-]", "_", net) + ".voltage.csv")
+            with open(voltage_path) as handle:
+                rising = max(float(row["Voltage"]) for row in csv.DictReader(handle))
+            nominal = supply if rising > supply / 2 else 0.0
+            at_block = instance_drops(voltage_path, args.instances, nominal)
+            for instance in args.instances:
+                top_pct = 100.0 * at_block[instance] / supply
+                total = top_pct + block[net][0]
+                print(f"{net} {instance}: top {top_pct:.3f}% + block {block[net][0]:.3f}% = {total:.3f}% "
+                      f"(at most {LIMIT_PCT}%)")
+                if total > LIMIT_PCT:
+                    failures.append(f"{net} at {instance}: {total:.3f}% of {supply:.3f} V, above {LIMIT_PCT}%")
+    except (CannotRun, OSError, ValueError, KeyError) as error:
+        print(f"FAIL {error}")
+        return 1
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"ir sum: {'FAIL' if failures else 'PASS'} ({len(args.instances)} instances, {len(top)} supplies)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
