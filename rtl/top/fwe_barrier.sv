@@ -96,7 +96,7 @@ module fwe_barrier
   logic       update_valid_q;
   arrival_t   update_q;
   logic [1:0] update_older_q;
-  logic       update_forward_q;
+  logic [1:0] update_forward_q;   // one copy per bank's update
   logic [63:0] last_entry_q;
 
   // ISSUE
@@ -123,7 +123,7 @@ module fwe_barrier
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       update_q <= head;
-      update_forward_q <= same_counter;
+      update_forward_q <= {2{same_counter}};
     end
     if (queue_pop)
       update_older_q <= (wr_pop && queue_older_q[queue_read_q] != 2'd0) ? queue_older_q[queue_read_q] - 2'd1 : queue_older_q[queue_read_q];
@@ -132,37 +132,47 @@ module fwe_barrier
   end
 
   // COUNTER UPDATE
+  // Each bank has its own copy of the update, fed from its own read data or the forwarded entry,
+  // so no path runs from one bank's read data to the other bank's write data. The tag field needs
+  // no tag match, because a busy counter that is taken already holds the arrival's tag.
   logic [63:0] bank_read_data [2];
-  logic [63:0] current;
-  logic [33:0] current_tag;
-  logic [15:0] current_count;
-  logic [13:0] current_completions;
+  logic [1:0]  bank_taken;
+  logic [1:0]  bank_final;
+  logic [63:0] bank_updated [2];
   logic        taken;
   logic        final_arrival;
   logic [63:0] updated;
 
-  assign current = update_forward_q ? last_entry_q : bank_read_data[update_q.counter[0]];
-  assign current_tag = current[63:30];
-  assign current_count = current[29:14];
-  assign current_completions = current[13:0];
+  for (genvar b = 0; b < 2; b++) begin : gen_update
+    logic [63:0] current;
+    logic [33:0] current_tag;
+    logic [15:0] current_count;
+    logic [13:0] current_completions;
+    logic        idle;
+    logic        step;
+    logic        complete;
 
-  // An idle counter takes any tag, a busy one only its own. The new count is compared with N as
-  // the old count with N - 1, except that a full count wraps to 0 and then only N = 0 completes.
-  assign taken = (current_count == 16'd0) | (current_tag == update_q.addr[45:12]);
-  assign final_arrival = update_q.limit_zero | ((current_count != 16'hFFFF) & (current_count >= update_q.limit));
+    assign current = update_forward_q[b] ? last_entry_q : bank_read_data[b];
+    assign current_tag = current[63:30];
+    assign current_count = current[29:14];
+    assign current_completions = current[13:0];
 
-  always_comb begin
-    updated = current;
-    if (taken) begin
-      updated[63:30] = update_q.addr[45:12];
-      if (final_arrival) begin
-        updated[29:14] = 16'd0;
-        updated[13:0] = current_completions + 14'd1;
-      end else begin
-        updated[29:14] = current_count + 16'd1;
-      end
-    end
+    // An idle counter takes any tag, a busy one only its own. The new count is compared with N as
+    // the old count with N - 1, except that a full count wraps to 0 and then only N = 0 completes.
+    assign idle = current_count == 16'd0;
+    assign bank_taken[b] = idle | (current_tag == update_q.addr[45:12]);
+    assign bank_final[b] = update_q.limit_zero | ((current_count != 16'hFFFF) & (current_count >= update_q.limit));
+    assign step = bank_taken[b] & ~bank_final[b];
+    assign complete = bank_taken[b] & bank_final[b];
+
+    assign bank_updated[b][63:30] = idle ? update_q.addr[45:12] : current_tag;
+    assign bank_updated[b][29:14] = ({16{step}} & (current_count + 16'd1)) | ({16{~bank_taken[b]}} & current_count);
+    assign bank_updated[b][13:0] = complete ? current_completions + 14'd1 : current_completions;
   end
+
+  assign taken = bank_taken[update_q.counter[0]];
+  assign final_arrival = bank_final[update_q.counter[0]];
+  assign updated = bank_updated[update_q.counter[0]];
 
   always_ff @(posedge clk) begin
     if (update_valid_q)
@@ -258,7 +268,7 @@ module fwe_barrier
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b1;
         bank_addr[b] = update_q.counter[8:1];
-        bank_write_data[b] = updated;
+        bank_write_data[b] = bank_updated[b];
       end else if (queue_pop && !same_counter && head_counter[0] == 1'(b)) begin
         bank_enable[b] = 1'b1;
         bank_addr[b] = head_counter[8:1];
