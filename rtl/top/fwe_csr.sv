@@ -118,8 +118,9 @@ module fwe_csr (
   logic entry_access;
   logic write_strobe;
   logic busy_q;
+  logic [4:0] carry_q;    // counter carries into the upper half
 
-  assign start = request_sync & armed_q & held_valid & ~acknowledge_q & ~busy_q & ~reset;
+  assign start = request_sync & armed_q & held_valid & ~acknowledge_q & ~busy_q & ~(|carry_q) & ~reset;
   assign entry_access = init_done
                       & ((held_word == WORD_BARRIER_LO) | (held_word == WORD_BARRIER_HI && !held_write));
   assign write_strobe = start & held_write & ~entry_access;
@@ -193,10 +194,16 @@ module fwe_csr (
   end
 
   // COUNTERS
+  // Each counter is two 16-bit halves. A carry out of the lower half is registered and added to
+  // the upper half in the next cycle, so neither increment spans 32 bits. A counter read waits
+  // while a carry is pending, so it never sees the lower half wrapped and the upper half stale.
   logic        counter_clk;
   logic [4:0]  counter_load;
   logic [4:0]  counter_step;
-  logic [31:0] counter_q [5];
+  logic [1:0]  counter_increment [5];
+  logic [15:0] counter_low_q [5];
+  logic [15:0] counter_high_q [5];
+  logic [31:0] counter_value [5];
 
   assign counter_step[0] = store_q;
   assign counter_step[1] = wait_q;
@@ -205,41 +212,36 @@ module fwe_csr (
   assign counter_step[4] = flag_q;
 
   always_comb begin
-    for (int c = 0; c < 5; c++)
+    for (int c = 0; c < 5; c++) begin
       counter_load[c] = write_strobe & (held_word == WORD_COUNTER[c]);
+      counter_increment[c] = (c == 3) ? {wake_q[1] & wake_q[0], wake_q[1] ^ wake_q[0]} : {1'b0, counter_step[c]};
+      counter_value[c] = {counter_high_q[c], counter_low_q[c]};
+    end
   end
 
   fwe_clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (reset | (|counter_load) | (|counter_step)),
+    .enable      (reset | (|counter_load) | (|counter_step) | (|carry_q)),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
 
-  // Each counter is two 16-bit halves. The carry into the upper half is decoded from the lower
-  // half's value, not taken from its adder, so the two increments run side by side.
-  logic [1:0]  counter_increment [5];
-  logic [4:0]  counter_carry;
-
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      counter_increment[c] = (c == 3) ? {wake_q[1] & wake_q[0], wake_q[1] ^ wake_q[0]} : {1'b0, counter_step[c]};
-      counter_carry[c] = (counter_q[c][15:0] == 16'hFFFF && counter_increment[c] != 2'd0)
-                       | (counter_q[c][15:0] == 16'hFFFE && counter_increment[c] == 2'd2);
-    end
-  end
-
   always_ff @(posedge counter_clk) begin
     if (reset) begin
-      for (int c = 0; c < 5; c++)
-        counter_q[c] <= '0;
+      for (int c = 0; c < 5; c++) begin
+        counter_low_q[c] <= '0;
+        counter_high_q[c] <= '0;
+      end
+      carry_q <= '0;
     end else begin
       for (int c = 0; c < 5; c++) begin
         if (counter_load[c]) begin
-          counter_q[c] <= held_wdata;
+          counter_low_q[c] <= held_wdata[15:0];
+          counter_high_q[c] <= held_wdata[31:16];
+          carry_q[c] <= 1'b0;
         end else begin
-          counter_q[c][15:0] <= counter_q[c][15:0] + {14'd0, counter_increment[c]};
-          counter_q[c][31:16] <= counter_q[c][31:16] + {15'd0, counter_carry[c]};
+          {carry_q[c], counter_low_q[c]} <= {1'b0, counter_low_q[c]} + {15'd0, counter_increment[c]};
+          counter_high_q[c] <= counter_high_q[c] + {15'd0, carry_q[c]};
         end
       end
     end
@@ -287,7 +289,7 @@ module fwe_csr (
             read_value = {30'd0, st_flags_q[k]};
         for (int c = 0; c < 5; c++)
           if (held_word == WORD_COUNTER[c])
-            read_value = counter_q[c];
+            read_value = counter_value[c];
       end
     endcase
   end
