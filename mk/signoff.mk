@@ -1,0 +1,188 @@
+# SIGN-OFF
+# make signoff builds both levels to GDS, runs the sign-off command on each level and then the project's own checks,
+# with one line a step. Only SIGNOFF PASS counts as a pass for a level's run.
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_RUNS := $(BUILD)/signoff-whole
+SIGNOFF_LEVELS := fwe_slice fwe_top
+SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
+
+# The top is placed against views of the final slice.
+SIGNOFF_ABSTRACT_STAGE ?= 6_final
+SIGNOFF_BUILD := synth-fwe_slice flow-fwe_slice-final flow-gds-fwe_slice flow-fwe_slice-views \
+	synth-fwe_top flow-fwe_top-final flow-gds-fwe_top
+
+# REVISION B
+# Once eco/ builds revision B, its build targets go here, after revision A. Its configurations
+# (signoff/fwe_slice_eco.toml, signoff/fwe_top_eco.toml) are run as soon as they exist.
+SIGNOFF_ECO_BUILD :=
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(basename $(notdir $(wildcard signoff/fwe_slice_eco.toml signoff/fwe_top_eco.toml)))
+
+SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
+	check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_slice-netlist \
+	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
+	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
+	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum
+SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS)
+
+.PHONY: signoff
+signoff:
+	@FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) bash scripts/run_steps.sh $(CHECKS_DIR)/signoff-build \
+		"$(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD)" \
+		|| { for step in $(SIGNOFF_STEPS); do echo "FAIL $$step (not run: the build failed)"; done; exit 1; }
+	@FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) bash scripts/run_steps.sh $(CHECKS_DIR)/signoff-steps \
+		"independent: $(SIGNOFF_STEPS)"
+
+HELP_TARGETS += signoff
+
+# WHOLE RUNS
+# One level at a time, each into its own folder. The top's run finds the slice's report beside its own.
+.PHONY: $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
+$(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)): signoff-whole-%:
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
+		grep -E '^(FAIL|ERROR) ' $(SIGNOFF_RUNS)/$*.log; tail -n 1 $(SIGNOFF_RUNS)/$*.log; \
+		tail -n 1 $(SIGNOFF_RUNS)/$*.log | grep -q '^SIGNOFF PASS'
+
+HELP_TARGETS += $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
+
+# INPUTS OF THE OWN CHECKS
+# The simulations and the cell count read each level's final netlist from the layout flow. Flat timing, the drop sum
+# and utilization read what the whole runs measured.
+CHECK_NETLIST_fwe_slice ?= $(FLOW_DIR)/fwe_slice/6_final.v
+CHECK_NETLIST_fwe_top ?= $(FLOW_DIR)/fwe_top/6_final.v
+CHECK_DEF_fwe_slice ?= $(FLOW_DIR)/fwe_slice/6_final.def
+CHECK_DEF_fwe_top ?= $(FLOW_DIR)/fwe_top/6_final.def
+CHECK_RUN_fwe_slice ?= $(SIGNOFF_RUNS)/fwe_slice
+CHECK_RUN_fwe_top ?= $(SIGNOFF_RUNS)/fwe_top
+
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+CHECK_MACRO_MODELS := macros/fakeregfile_128x64.v macros/fakeram_256x128.v macros/fakeram_256x64.v
+CHECK_RTL_MODELS := macros/ICGx1_ASAP7_75t_R.v $(CHECK_MACRO_MODELS)
+CHECK_BLOCK_fwe_slice :=
+CHECK_BLOCK_fwe_top = --block fwe_slice=$(CHECK_NETLIST_fwe_slice)
+CHECK_MACROS_fwe_slice := fakeregfile_128x64 fakeram_256x128
+CHECK_MACROS_fwe_top := fakeregfile_128x64 fakeram_256x64 fwe_slice
+
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --models $(FLOW_PLATFORM)/verilog/stdcell --out $@
+
+# SCAN SHIFT
+check_scan_shift = python3 scripts/scan_shift.py --level $(1) --netlist $(2) $(3) \
+	$(addprefix --models ,$(CHECK_CELLS) $(CHECK_MACRO_MODELS)) --work $(4) --simulate "$(CHECK_SIMULATOR)"
+
+.PHONY: $(addprefix check-scan-shift-,$(SIGNOFF_LEVELS))
+$(addprefix check-scan-shift-,$(SIGNOFF_LEVELS)): check-scan-shift-%: $(CHECK_CELLS)
+	$(call check_scan_shift,$*,$(CHECK_NETLIST_$*),$(CHECK_BLOCK_$*),$(CHECKS_DIR)/scan_shift/$*)
+
+# RESET FROM UNKNOWN
+check_reset = python3 scripts/reset_unknown.py --level $(1) $(2) --work $(3) --simulate "$(CHECK_SIMULATOR)"
+
+.PHONY: $(foreach level,$(SIGNOFF_LEVELS),check-reset-unknown-$(level)-rtl check-reset-unknown-$(level)-netlist)
+$(addsuffix -rtl,$(addprefix check-reset-unknown-,$(SIGNOFF_LEVELS))): check-reset-unknown-%-rtl:
+	$(call check_reset,$*,--design designs/$*.json $(addprefix --models ,$(CHECK_RTL_MODELS)),$(CHECKS_DIR)/reset_unknown/$*-rtl)
+
+$(addsuffix -netlist,$(addprefix check-reset-unknown-,$(SIGNOFF_LEVELS))): check-reset-unknown-%-netlist: $(CHECK_CELLS)
+	$(call check_reset,$*,--netlist $(CHECK_NETLIST_$*) $(CHECK_BLOCK_$*) \
+		$(addprefix --models ,$(CHECK_CELLS) $(CHECK_MACRO_MODELS)),$(CHECKS_DIR)/reset_unknown/$*-netlist)
+
+# FLAT TIMING
+# The top and every slice copy in one design, each with the parasitics of its own whole run, at both corners of
+# both modes.
+FLAT_CORNERS := slow:SS fast:FF
+FLAT_MODES := func shift
+flat_environment = FLAT_LEVEL=fwe_top FLAT_BLOCK=fwe_slice FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_PLATFORM=$(FLOW_PLATFORM) FLAT_REPORT=$(or $(5),$(CHECKS_DIR)/flat_timing)/$(1)_$(2) \
+	FLAT_NETLIST=$(CHECK_RUN_fwe_top)/layout/final.v FLAT_SPEF=$(CHECK_RUN_fwe_top)/parasitics/$(3).spef \
+	FLAT_BLOCK_NETLIST=$(CHECK_RUN_fwe_slice)/layout/final.v \
+	FLAT_BLOCK_SPEF=$(CHECK_RUN_fwe_slice)/parasitics/$(3).spef FLAT_SDC=$(or $(4),constraints/fwe_top_$(1).sdc)
+
+.PHONY: check-flat-timing
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/flat_timing; failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call check_flat_timing,$(CHECKS_DIR)/flat_timing/$(mode)_$(word 1,$(subst :, ,$(corner))).log,\
+		$(call flat_environment,$(mode),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))) \
+		|| failed=1;)) \
+	exit $$failed
+
+# UTILIZATION, CELL FLAVOURS, FLOORPLAN, DROP
+.PHONY: check-slice-utilization $(addprefix check-slvt-share-,$(SIGNOFF_LEVELS)) \
+	$(addprefix check-floorplan-final-,$(SIGNOFF_LEVELS)) check-ir-sum
+check-slice-utilization:
+	python3 scripts/slice_utilization.py --report $(CHECK_RUN_fwe_slice)/report.json
+
+$(addprefix check-slvt-share-,$(SIGNOFF_LEVELS)): check-slvt-share-%:
+	python3 scripts/slvt_share.py --level $* --netlist $(CHECK_NETLIST_$*) --macros $(CHECK_MACROS_$*)
+
+# The layout's own floorplan check, on the final DEF: channels, pin sides and the north edge's order among others.
+$(addprefix check-floorplan-final-,$(SIGNOFF_LEVELS)): check-floorplan-final-%:
+	@test -f $(CHECK_DEF_$*) || { echo "FAIL no final DEF $(CHECK_DEF_$*)"; exit 1; }
+	$(call flow_check,$*,$(CHECK_DEF_$*),routed)
+
+check-ir-sum:
+	python3 scripts/ir_sum.py --top $(CHECK_RUN_fwe_top) --block $(CHECK_RUN_fwe_slice) --instances $(SLICE_INSTANCES)
+
+HELP_TARGETS += $(SIGNOFF_OWN_CHECKS)
+
+# BAD INPUTS
+# Each own check must fail on its bad input. A target passes only when the check fails for the planted reason.
+BAD_DIR := $(CHECKS_DIR)/bad
+
+.PHONY: check-bad check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
+	check-slice-utilization-bad check-ir-sum-bad
+check-bad: check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
+	check-slice-utilization-bad check-ir-sum-bad
+
+# One scan flop of the slice takes a constant in place of its chain input.
+check-scan-shift-bad: $(CHECK_CELLS)
+	mkdir -p $(BAD_DIR)
+	perl -0pe "s/\.SI\([^)]*\)/.SI(1'b0)/" $(CHECK_NETLIST_fwe_slice) > $(BAD_DIR)/scan_cut.v
+	! cmp -s $(CHECK_NETLIST_fwe_slice) $(BAD_DIR)/scan_cut.v
+	! $(call check_scan_shift,fwe_slice,$(BAD_DIR)/scan_cut.v,,$(BAD_DIR)/scan_shift) > $(BAD_DIR)/scan_shift.out
+	cat $(BAD_DIR)/scan_shift.out
+	grep -q '^FAIL chain' $(BAD_DIR)/scan_shift.out
+
+# The wake lane's valid register loses its reset, in a patched copy of the RTL.
+check-reset-unknown-bad:
+	rm -rf $(BAD_DIR)/reset_rtl && mkdir -p $(BAD_DIR)/reset_rtl
+	cp -r rtl $(BAD_DIR)/reset_rtl/
+	patch -s -p1 -d $(BAD_DIR)/reset_rtl < tests/cases/reset_unknown_lost_reset.patch
+	! $(call check_reset,fwe_top,--design designs/fwe_top.json --root $(BAD_DIR)/reset_rtl \
+		$(addprefix --models ,$(CHECK_RTL_MODELS)),$(BAD_DIR)/reset_unknown) > $(BAD_DIR)/reset_unknown.out
+	cat $(BAD_DIR)/reset_unknown.out
+	grep -q '^FAIL wk0_valid is unknown' $(BAD_DIR)/reset_unknown.out
+
+# The core clock at half its period, at the slow corner in func.
+check-flat-timing-bad:
+	mkdir -p $(BAD_DIR)/flat_timing
+	sed 's/-period 1176 /-period 588 /' constraints/fwe_top_func.sdc > $(BAD_DIR)/flat_timing/fast_clock.sdc
+	! cmp -s constraints/fwe_top_func.sdc $(BAD_DIR)/flat_timing/fast_clock.sdc
+	! $(call check_flat_timing,$(BAD_DIR)/flat_timing/func_slow.log,\
+		$(call flat_environment,func,slow,SS,$(BAD_DIR)/flat_timing/fast_clock.sdc,$(BAD_DIR)/flat_timing)) > $(BAD_DIR)/flat_timing.out
+	cat $(BAD_DIR)/flat_timing.out
+	grep -q '^FLAT func slow FAIL.*(setup' $(BAD_DIR)/flat_timing.out
+
+# Every RVT cell of the slice turned SLVT.
+check-slvt-share-bad:
+	mkdir -p $(BAD_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_NETLIST_fwe_slice) > $(BAD_DIR)/slvt.v
+	! python3 scripts/slvt_share.py --level fwe_slice --netlist $(BAD_DIR)/slvt.v --macros $(CHECK_MACROS_fwe_slice) \
+		> $(BAD_DIR)/slvt_share.out
+	cat $(BAD_DIR)/slvt_share.out
+	grep -q '^FAIL fwe_slice: SLVT is' $(BAD_DIR)/slvt_share.out
+
+check-slice-utilization-bad:
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/slice_utilization.py --report tests/cases/slice_utilization_low.json > $(BAD_DIR)/utilization.out
+	cat $(BAD_DIR)/utilization.out
+	grep -q '^FAIL the routed slice is at' $(BAD_DIR)/utilization.out
+
+check-ir-sum-bad:
+	mkdir -p $(BAD_DIR)
+	! python3 scripts/ir_sum.py --top tests/cases/ir_sum_over/fwe_top --block tests/cases/ir_sum_over/fwe_slice \
+		--instances $(SLICE_INSTANCES) > $(BAD_DIR)/ir_sum.out
+	cat $(BAD_DIR)/ir_sum.out
+	grep -q '^FAIL VDD at u_slice2' $(BAD_DIR)/ir_sum.out
+
+HELP_TARGETS += check-bad check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
+	check-slice-utilization-bad check-ir-sum-bad
