@@ -117,15 +117,24 @@ module fwe_input
   end
 
   // CONTROL REGISTERS
+  // The second entries' valid bits are kept twice. One copy selects the entry data moving to the
+  // head, well over a hundred loads, so the copy that the age counts read stays lightly loaded.
+  logic sn_shift_q;
+  logic wr_shift_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sn_valid_q <= '0;
       wr_valid_q <= '0;
+      sn_shift_q <= 1'b0;
+      wr_shift_q <= 1'b0;
       sn_ready_q <= 1'b0;
       wr_ready_q <= 1'b0;
     end else begin
       sn_valid_q <= sn_valid_next;
       wr_valid_q <= wr_valid_next;
+      sn_shift_q <= sn_valid_next[1];
+      wr_shift_q <= wr_valid_next[1];
       sn_ready_q <= accept_enable & ~sn_valid_next[1];
       wr_ready_q <= accept_enable & ~wr_valid_next[1];
     end
@@ -134,43 +143,55 @@ module fwe_input
   // STORE NOTIFY ENTRIES
   always_ff @(posedge clk) begin
     if (sn_head_free) begin
-      if (sn_valid_q[1]) begin
+      if (sn_shift_q)
         sn_entry_q[0] <= sn_entry_q[1];
-        sn_older_q[0] <= sn_older_dec[1];
-      end else if (sn_accept) begin
+      else if (sn_accept)
         sn_entry_q[0] <= sn_in;
+    end
+    if (!sn_head_free && sn_accept)
+      sn_entry_q[1] <= sn_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sn_head_free) begin
+      if (sn_valid_q[1])
+        sn_older_q[0] <= sn_older_dec[1];
+      else if (sn_accept)
         sn_older_q[0] <= wr_count_next;
-      end
     end else begin
       sn_older_q[0] <= sn_older_dec[0];
     end
-    if (!sn_head_free && sn_accept) begin
-      sn_entry_q[1] <= sn_in;
+    if (!sn_head_free && sn_accept)
       sn_older_q[1] <= wr_count_next;
-    end else begin
+    else
       sn_older_q[1] <= sn_older_dec[1];
-    end
   end
 
   // REGISTRATION ENTRIES
   always_ff @(posedge clk) begin
     if (wr_head_free) begin
-      if (wr_valid_q[1]) begin
+      if (wr_shift_q)
         wr_entry_q[0] <= wr_entry_q[1];
-        wr_older_q[0] <= wr_older_dec[1];
-      end else if (wr_accept) begin
+      else if (wr_accept)
         wr_entry_q[0] <= wr_in;
+    end
+    if (!wr_head_free && wr_accept)
+      wr_entry_q[1] <= wr_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_head_free) begin
+      if (wr_valid_q[1])
+        wr_older_q[0] <= wr_older_dec[1];
+      else if (wr_accept)
         wr_older_q[0] <= sn_kept;
-      end
     end else begin
       wr_older_q[0] <= wr_older_dec[0];
     end
-    if (!wr_head_free && wr_accept) begin
-      wr_entry_q[1] <= wr_in;
+    if (!wr_head_free && wr_accept)
       wr_older_q[1] <= sn_kept;
-    end else begin
+    else
       wr_older_q[1] <= wr_older_dec[1];
-    end
   end
 
   assign sn_head_valid = sn_valid_q[0];
