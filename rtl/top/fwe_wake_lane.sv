@@ -50,6 +50,7 @@ module fwe_wake_lane
   logic [6:0] read_q;
   logic [7:0] stored_q;
   logic       inflight_q;
+  logic       inflight_data_q;   // copy that selects the row data
 
   // OUTPUT BUFFER STATE
   wake_t [3:0] buffer_wake_q;
@@ -81,6 +82,7 @@ module fwe_wake_lane
       read_q <= '0;
       stored_q <= '0;
       inflight_q <= 1'b0;
+      inflight_data_q <= 1'b0;
     end else begin
       if (queue_write)
         write_q <= write_q + 7'd1;
@@ -91,10 +93,13 @@ module fwe_wake_lane
       else if (queue_read && !queue_write)
         stored_q <= stored_q - 8'd1;
       inflight_q <= queue_read;
+      inflight_data_q <= queue_read;
     end
   end
 
   // PUSHED ROW
+  // The row data is selected by its own copy of inflight_q, which would otherwise load the queue
+  // read decision with some fifty multiplexer selects.
   logic [1:0]  push_valid;
   wake_t [1:0] push_wake;
   wake_t       first_wake;
@@ -104,14 +109,13 @@ module fwe_wake_lane
 
   always_comb begin
     push_valid = '0;
-    push_wake = in_wake_q;
-    if (inflight_q) begin
+    if (inflight_q)
       push_valid = {queue_read_data[53], queue_read_data[26]};
-      push_wake = {queue_read_data[52:27], queue_read_data[25:0]};
-    end else if (bypass) begin
+    else if (bypass)
       push_valid = in_valid_q;
-    end
   end
+
+  assign push_wake = inflight_data_q ? {queue_read_data[52:27], queue_read_data[25:0]} : in_wake_q;
 
   assign push_any = |push_valid;
   assign push_two = &push_valid;
