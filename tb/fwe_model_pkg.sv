@@ -343,6 +343,7 @@ package fwe_model_pkg;
     longint order;
     int errors;
     int error_limit;
+    int printed;
     string context_name;
 
     fwe_line lines[longint];
@@ -380,15 +381,23 @@ package fwe_model_pkg;
       top_bad_opcode = new();
       foreach (counters[i]) counters[i] = new();
       errors = 0;
-      error_limit = 30;
+      printed = 0;
+      error_limit = 20;
       context_name = "";
       reset(0);
     endfunction
 
+    // Each case prints its first errors only; all of them are counted.
     function void fail(input string message);
       errors++;
-      if (errors <= error_limit)
+      printed++;
+      if (printed <= error_limit)
         $display("ERROR cycle %0d [%s] %s", cycle, context_name, message);
+    endfunction
+
+    function void set_context(input string name);
+      context_name = name;
+      printed = 0;
     endfunction
 
     function void reset(input longint at_cycle);
@@ -943,6 +952,8 @@ package fwe_model_pkg;
     // to its word after it must have been woken.
     function void drain();
       fwe_line empty[$];
+      int missed;
+      missed = 0;
       foreach (regs[uid]) begin
         fwe_registration r;
         r = regs[uid];
@@ -958,10 +969,15 @@ package fwe_model_pkg;
           fwe_registration r;
           r = line.regs[i];
           resolve_accepted(line, r);
-          liveness(line, r);
+          if (liveness(line, r)) begin
+            missed++;
+            if (missed <= 5)
+              fail($sformatf("waiter never woken although the last value stored to its word holds: %s", r.describe()));
+          end
         end
         if (line.count_max == 0) empty.push_back(line);
       end
+      if (missed > 5) fail($sformatf("%0d waiters in all never woken although the last value stored to their word holds", missed));
       foreach (empty[i]) remove_line(empty[i]);
       foreach (lines[key])
         foreach (lines[key].flags[i])
@@ -977,7 +993,8 @@ package fwe_model_pkg;
       last_drain = cycle;
     endfunction
 
-    function void liveness(fwe_line line, fwe_registration r);
+    // Returns 1 when the registration must have been woken.
+    function bit liveness(fwe_line line, fwe_registration r);
       fwe_store_event last;
       fwe_store_event last_flag;
       bit certain_after;
@@ -994,7 +1011,7 @@ package fwe_model_pkg;
         if (x.flag) last_flag = x;
         if (x.index >= r.position) certain_after = 1'b1;
       end
-      if (!certain_after) return;
+      if (!certain_after) return 1'b0;
       must_wake = 1'b1;
       if (last.flag) begin
         must_wake = condition_holds(r.cond, last.value, r.value);
@@ -1002,9 +1019,7 @@ package fwe_model_pkg;
         if (last.index < r.position || !condition_holds(r.cond, last.value, r.value)) must_wake = 1'b0;
         if (last_flag != null && !condition_holds(r.cond, last_flag.value, r.value)) must_wake = 1'b0;
       end
-      if (must_wake)
-        fail($sformatf("waiter never woken although the last value stored to its word holds: %s; last store %0d value %016h",
-                       r.describe(), last.index, last.value));
+      return must_wake;
     endfunction
 
     // QUERIES

@@ -789,7 +789,7 @@ module fwe_tb;
   // CASE REPORTS
   task automatic case_start(input string name);
     case_name = name;
-    model.context_name = name;
+    model.set_context(name);
     case_errors = model.errors;
   endtask
 
@@ -800,7 +800,7 @@ module fwe_tb;
       $display("CASE %s FAIL (%0d errors)", case_name, model.errors - case_errors);
       cases_failed++;
     end
-    model.context_name = test_name;
+    model.set_context(test_name);
   endtask
 
   function automatic void random_ready(input int style);
@@ -910,7 +910,6 @@ module fwe_tb;
 
   // DIRECTED CASES
   task automatic fresh();
-    drain();
     core_reset();
     stim.next_waiter_id = (stim.next_waiter_id + 4096) & 16'hFFFF;
   endtask
@@ -1650,6 +1649,21 @@ module fwe_tb;
     big = flag_in(2, 120, 'h4201, 0);
     for (int k = 0; k < 5; k++) set_lines[k] = flag_in(2, 121, 'h4210 + k, 0);
 
+    // Lines allocated and freed many times first, so that a record lost or
+    // freed twice on the way shows at the limit. A second store follows the
+    // one that empties each list by a growing gap, to meet the line's free.
+    for (int k = 0; k < 40; k++) begin
+      logic [45:0] line;
+      line = flag_in(2, 60 + k % 16, 'h4240 + k, k % 8);
+      void'(wait_on(line, COND_ANY, 64'h0));
+      wait_sent();
+      idle(4);
+      void'(store(line, 64'h1));
+      idle(k / 2);
+      void'(store(line, 64'h2));
+    end
+    drain();
+
     // Four lines with a waiter each use 8 records, the big line 1 + 1015.
     for (int k = 0; k < 4; k++) void'(wait_on(set_lines[k], COND_EQ, 64'h1));
     for (int i = 0; i < 1015; i++) void'(wait_on(big | (46'(i % 8) << 3), COND_EQ, (i == 0) ? 64'h8 : 64'h7));
@@ -1782,6 +1796,29 @@ module fwe_tb;
     for (int w = 0; w < 8; w++) void'(store(run | (46'(w) << 3), 64'h5));
     drain();
     foreach (appended[i]) stim.expect_woken(appended[i], "the registration run");
+
+    // Records are handed out from the banks in turn, so the waiters of one
+    // line sit in banks 0, 1, 2, 3, 0 and so on. Waking every fourth one leaves
+    // free records in one bank only. A line registered then has its records
+    // there, and registrations to another line write that bank in every
+    // cycle while the first line is walked. The walker must still wake at
+    // least once every 8 cycles.
+    fresh();
+    listed.delete();
+    appended.delete();
+    for (int i = 0; i < 1022; i++) void'(wait_on(walked | (46'(i % 8) << 3), COND_EQ, (i % 4 == 3) ? 64'd77 : 64'(1000 + i)));
+    wait_sent();
+    for (int w = 0; w < 8; w++) void'(store(walked | (46'(w) << 3), 64'd77));
+    drain();
+    for (int i = 0; i < 40; i++) listed.push_back(wait_on(run, COND_ANY, 64'h0));
+    wait_sent();
+    idle(20);
+    wait_accepted(store(run, 64'h1));
+    for (int i = 0; i < 120; i++) appended.push_back(wait_on(flag_in(0, 35, 'h4511, i % 8), COND_EQ, 64'h6));
+    wait_sent();
+    drain();
+    foreach (listed[i]) stim.expect_woken(listed[i], "walk with registrations on its bank");
+    stim.expect_gaps(listed, 8, "walk with registrations on its bank");
     case_end();
   endtask
 
@@ -2072,7 +2109,7 @@ module fwe_tb;
   // The reset falls a number of clk periods after the edge at which the design
   // samples the request, so that a sweep of the steps meets every stage of the
   // crossing.
-  task automatic reset_during_access(input bit core, input int step, input real release_edge_offset);
+  task automatic reset_during_access(input bit core, input int step);
     real release_at;
     wait (csr_req === 1'b1);
     @(posedge csr_clk);
@@ -2103,7 +2140,7 @@ module fwe_tb;
       if (step == 2) csr_write_reg(REG_CONTROL, 32'h0);
       fork
         in_flight_read(step % 3 == 2 ? REG_STATUS : REG_ID);
-        reset_during_access(1'b1, step, 0.0);
+        reset_during_access(1'b1, step);
       join
       stim.next_waiter_id = (stim.next_waiter_id + 8192) & 16'hFFFF;
 
@@ -2147,7 +2184,7 @@ module fwe_tb;
             if (write) csr_access(1'b1, REG_BARRIER_INDEX, 32'(rng_test.below(512)), data, acked);
             else csr_access(1'b0, (step % 2 == 0) ? REG_ID : REG_STORE_COUNT, 32'h0, data, acked);
           end
-          reset_during_access(1'b0, step, 0.0);
+          reset_during_access(1'b0, step);
         join
         repeat (12) @(negedge csr_clk);
         while (csr_lock) @(negedge csr_clk);
@@ -2779,7 +2816,7 @@ module fwe_tb;
     wk1_ready <= next_ready(wk_ready_mode[1], wk_ready_percent[1], wk_ready_pattern[1]);
     fs_ready <= next_ready(fs_ready_mode, fs_ready_percent, fs_ready_pattern);
 
-    if (model.errors > 60 && !finished) finish_run();
+    if (model.errors > 2000 && !finished) finish_run();
   end
 
   // WATCHDOG
