@@ -1,6 +1,7 @@
 # LAYOUT
 FLOW_DIR := $(BUILD)/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 FLOW_LEVELS := fwe_slice fwe_top
 FLOW_CHECKS ?= stop
@@ -24,6 +25,7 @@ flow_inputs_3_place = $(FLOW_DIR)/$(1)/2_pdn.odb flow/lib/place.tcl flow/$(1)/pl
 flow_inputs_4_cts = $(FLOW_DIR)/$(1)/3_place.odb flow/lib/clock.tcl flow/$(1)/clock.tcl
 flow_inputs_5_1_groute = $(FLOW_DIR)/$(1)/4_cts.odb flow/lib/groute.tcl flow/$(1)/route.tcl
 flow_inputs_5_2_route = $(FLOW_DIR)/$(1)/5_1_groute.odb flow/lib/route.tcl flow/$(1)/route.tcl
+flow_inputs_6_final = $(FLOW_DIR)/$(1)/5_2_route.odb flow/lib/final.tcl
 flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
 
 flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
@@ -47,11 +49,24 @@ HELP_TARGETS += flow-$(1)-$(3)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan:floorplan 2_pdn:pdn 3_place:place 4_cts:clock \
-	5_1_groute:groute 5_2_route:route,\
+	5_1_groute:groute 5_2_route:route 6_final:final,\
 	$(eval $(call flow_stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
 
 .PHONY: flow-content-check
 flow-content-check:
+
+# GDS
+# The top takes the slice's own GDS for its four copies. The kit's RAMs have no layout and stay as LEF views.
+$(FLOW_DIR)/fwe_slice/6_final.gds: $(FLOW_DIR)/fwe_slice/6_final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(FLOW_DIR)/fwe_slice/6_final.def $@ --platform $(FLOW_PLATFORM)
+
+$(FLOW_DIR)/fwe_top/6_final.gds: $(FLOW_DIR)/fwe_top/6_final.odb $(FLOW_DIR)/fwe_slice/6_final.gds scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(FLOW_DIR)/fwe_top/6_final.def $@ --platform $(FLOW_PLATFORM) \
+		--lef $(FLOW_DIR)/fwe_slice/fwe_slice.lef --cells $(FLOW_DIR)/fwe_slice/6_final.gds
+
+.PHONY: $(addprefix flow-gds-,$(FLOW_LEVELS))
+$(addprefix flow-gds-,$(FLOW_LEVELS)): flow-gds-%: $(FLOW_DIR)/%/6_final.gds
+HELP_TARGETS += $(addprefix flow-gds-,$(FLOW_LEVELS))
 
 # SLICE VIEWS
 # One session a corner, with the port drivers left out of the SDC, so that each view has its own corner's delays
@@ -95,7 +110,6 @@ HELP_TARGETS += flow-ci
 
 # PICTURES
 # build/flow/LEVEL/STAGE.png from the stage's DEF, with the slice's LEF for the top.
-PYTHON_EXE ?= python3
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_DIR)/$*.def $@ --platform $(FLOW_PLATFORM) \
 		$(if $(findstring fwe_top,$*),--lef $(FLOW_DIR)/fwe_slice/fwe_slice.lef)

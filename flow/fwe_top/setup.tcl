@@ -49,3 +49,6 @@ set clock_layers M4-M7
 set low_layer_adjustment 0.5
 set high_layer_adjustment 0.25
 set route_iterations 64
+
+# FINAL
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
