@@ -14,8 +14,8 @@ TB_SOURCES := $(TB_RTL) $(TB_MACROS) $(TB_BENCH)
 tb_runs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(TB_DESIGN)
 
 # Each bench output field is corrupted once; every such run must fail.
-TB_SELFCHECK := wk_waiter:directed wk_reason:directed wk_seq:directed wk_hold:directed fs_addr:barrier \
-	fs_data:barrier fs_mask:barrier scan_out:directed sn_ready:reset_core reset_valid:reset_core \
+TB_SELFCHECK := wk_waiter:random wk_reason:random wk_seq:random wk_hold:random fs_addr:barrier \
+	fs_data:barrier fs_mask:barrier scan_out:registers sn_ready:reset_core reset_valid:reset_core \
 	csr_rdata:registers csr_ack:registers
 
 HELP_TARGETS += test test-two-state test-four-state tb-selfcheck
