@@ -1435,7 +1435,7 @@ module fwe_tb;
     logic [45:0] flag;
     int waiters[$];
     int arrival;
-    int earlier;
+    int accepted_first;
     int stalled;
     longint last_accepts;
     case_start("c1_flag_store_after_registration");
@@ -1458,14 +1458,14 @@ module fwe_tb;
     idle(50);
     wk_ready_mode[0] = 0;
     drain();
-    earlier = 0;
+    accepted_first = 0;
     foreach (waiters[i])
       if (accept_cycle.exists(waiters[i]) && accept_cycle.exists(arrival) && accept_cycle[waiters[i]] <= accept_cycle[arrival]) begin
-        earlier++;
+        accepted_first++;
         stim.expect_woken(waiters[i], "registration accepted before the final arrival");
       end
-    if (earlier == 0 || earlier == waiters.size())
-      fail($sformatf("%0d of %0d registrations before the arrival, the case did not reach its condition", earlier, waiters.size()));
+    if (accepted_first == 0 || accepted_first == waiters.size())
+      fail($sformatf("%0d of %0d registrations before the arrival, the case did not reach its condition", accepted_first, waiters.size()));
     case_end();
   endtask
 
@@ -2329,7 +2329,7 @@ module fwe_tb;
     check_full_rate(ops[0], ops[$], 200, "arrivals on one bank mixed with stores");
     drain();
 
-    // Flag stores held by fs_ready fill both queues earlier arrivals stall.
+    // Flag stores held by fs_ready fill both queues before arrivals stall.
     fs_ready_mode = 3;
     idle(4);
     ops.delete();
@@ -2538,17 +2538,16 @@ module fwe_tb;
     write_entry(12, 64'h0);
     write_entry(13, 64'h0);
 
-    // A request while one is outstanding is ignored.
+    // A request while one is outstanding, up to the acknowledge cycle, is
+    // ignored; one in the cycle after it is served.
     measured = 0;
     for (int i = 0; i < 3; i++) begin
-      longint earlier;
-      earlier = csr_edge;
+      longint start;
+      start = csr_edge;
       csr_check(REG_ID);
-      measured = int'(csr_edge - earlier);
+      measured = int'(csr_edge - start);
     end
-    for (int gap = 1; gap < 6; gap++) begin
-      int ignored;
-      ignored = csr_ignored;
+    for (int gap = 1; gap <= measured + 2; gap++) begin
       while (csr_lock) @(negedge csr_clk);
       csr_lock = 1'b1;
       @(negedge csr_clk);
