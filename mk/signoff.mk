@@ -119,8 +119,12 @@ $(addprefix check-floorplan-final-,$(SIGNOFF_LEVELS)): check-floorplan-final-%:
 	@test -f $(CHECK_DEF_$*) || { echo "FAIL no final DEF $(CHECK_DEF_$*)"; exit 1; }
 	$(call flow_check,$*,$(CHECK_DEF_$*),routed)
 
+# The ir check runs at the typical corner, whose library gives the supply.
+CHECK_IR_LIBERTY ?= $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+
 check-ir-sum:
-	python3 scripts/ir_sum.py --top $(CHECK_RUN_fwe_top) --block $(CHECK_RUN_fwe_slice) --instances $(SLICE_INSTANCES)
+	python3 scripts/ir_sum.py --top $(CHECK_RUN_fwe_top) --block $(CHECK_RUN_fwe_slice) --instances $(SLICE_INSTANCES) \
+		--liberty $(CHECK_IR_LIBERTY)
 
 HELP_TARGETS += $(SIGNOFF_OWN_CHECKS)
 
@@ -180,7 +184,7 @@ check-slice-utilization-bad:
 check-ir-sum-bad:
 	mkdir -p $(BAD_DIR)
 	! python3 scripts/ir_sum.py --top tests/cases/ir_sum_over/fwe_top --block tests/cases/ir_sum_over/fwe_slice \
-		--instances $(SLICE_INSTANCES) > $(BAD_DIR)/ir_sum.out
+		--instances $(SLICE_INSTANCES) --liberty $(CHECK_IR_LIBERTY) > $(BAD_DIR)/ir_sum.out
 	cat $(BAD_DIR)/ir_sum.out
 	grep -q '^FAIL VDD at u_slice2' $(BAD_DIR)/ir_sum.out
 

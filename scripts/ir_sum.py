@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import gzip
 import json
 import os
 import re
@@ -38,6 +39,18 @@ def drops(report_path):
     return found
 
 
+def nominal_volts(liberty_path):
+    opener = gzip.open if liberty_path.endswith(".gz") else open
+    try:
+        with opener(liberty_path, "rt") as handle:
+            match = re.search(r"\bnom_voltage\s*:\s*([\d.]+)", handle.read())
+    except OSError as error:
+        raise CannotRun(f"cannot read {liberty_path} ({error})")
+    if not match:
+        raise CannotRun(f"{liberty_path} states no nom_voltage")
+    return float(match.group(1))
+
+
 def instance_drops(voltage_path, instances, nominal):
     """{instance: worst drop in volts} from the solver's voltage at each instance's supply pins."""
     worst = {}
@@ -60,6 +73,7 @@ def main():
     parser.add_argument("--top", required=True, help="the top's sign-off output folder")
     parser.add_argument("--block", required=True, help="the block's sign-off output folder")
     parser.add_argument("--instances", required=True, nargs="+", help="the block's instances at the top")
+    parser.add_argument("--liberty", required=True, help="a cell library of the corner that the ir check runs at")
     args = parser.parse_args()
 
     failures = []
@@ -69,11 +83,13 @@ def main():
         if set(top) != set(block):
             raise CannotRun(f"the levels name different supplies: {sorted(top)} and {sorted(block)}")
 
-        # The supply follows from the top's worst drop, given both in percent and in millivolts.
-        percent, millivolts = max(top.values())
-        if percent <= 0:
-            raise CannotRun("the top's worst drop is zero, so the supply cannot be derived from it")
-        supply = millivolts / percent * 100.0 / 1000.0
+        # The report gives its worst drop in percent and in millivolts (three digits), which must agree with the
+        # library's supply to guard against a run at another corner.
+        supply = nominal_volts(args.liberty)
+        for level, found in (("top", top), ("block", block)):
+            percent, millivolts = max(found.values())
+            if percent > 0 and abs(millivolts / percent / 10.0 - supply) > 0.01 * supply:
+                raise CannotRun(f"the {level}'s drop of {millivolts} mV, given as {percent}%, is not a share of {supply} V")
 
         for net in sorted(top):
             voltage_path = os.path.join(args.top, "ir", re.sub(r"[^\w.!-]", "_", net) + ".voltage.csv")
