@@ -11,3 +11,10 @@ ci:
 	bash scripts/run_steps.sh $(BUILD)/ci "$(CI_LANE_FUNCTION)" "$(CI_LANE_SLICE)" "$(CI_LANE_TOP)"
 
 HELP_TARGETS += ci
+
+# MUTANTS
+# The mutant check at each level; it joins the CI lanes once every bench run passes.
+.PHONY: signoff-mutants-fwe_slice signoff-mutants-fwe_top
+signoff-mutants-fwe_slice signoff-mutants-fwe_top: signoff-mutants-%:
+	signoff run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants/$*
+HELP_TARGETS += signoff-mutants-fwe_slice signoff-mutants-fwe_top
