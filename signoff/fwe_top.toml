@@ -46,6 +46,17 @@ lef = "$slice/fwe_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/fwe_slice_slow.lib", typical = "$slice/fwe_slice_typical.lib", fast = "$slice/fwe_slice_fast.lib" }
 
+# IGNORED ADDRESS BITS
+[[allow]]
+what = "unread_input"
+names = ["sn_addr[0]", "sn_addr[1]", "sn_addr[2]", "wr_addr[0]", "wr_addr[1]", "wr_addr[2]"]
+reason = "flags are 8-byte words, so address bits [2:0] of a store or a registration are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores bits [1:0]"
+
 # POWER
 # Each fwe_slice is loaded with the power of its own whole sign-off run, the default for a hardened block, so the top's
 # drop counts the slices' current through its straps.
