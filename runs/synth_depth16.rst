@@ -44,3 +44,22 @@ check                                                    result
 
 The bench, early and crossing runs were made on the working tree while these commits landed, not on the clean
 export. No whole sign-off run has been made, so slack, power, drop and the layout checks are not judged yet.
+
+Logic checks ahead of the layout
+--------------------------------
+
+We ran sign-off's logic checks with the layout variable pointed at a DEF linked from each synthesized netlist, and
+at the slice's placed DEF (``-D layout=...``), to settle the configurations before the first whole run.
+
+==================== ============================ ==================================================================
+level                final netlist taken          result
+==================== ============================ ==================================================================
+fwe_slice            linked synthesized netlist   rtl and equiv pass; structure lists only scan_in and scan_out
+fwe_slice            ``3_place`` (scan stitched)  structure, equiv, rtl and crossings pass
+fwe_top              linked synthesized netlist   rtl, equiv and crossings pass; structure lists only the top's
+                                                  own scan_in[19:16] and scan_out[19:16]
+==================== ============================ ==================================================================
+
+They led to the allowed unread inputs (``op_mask`` in the slice, address bits [2:0] and ``csr_addr[1:0]`` at the
+top) and to the crossing entries of the register port's resets. Note that on the placed slice sign-off does not
+search the shift mode for crossings, because that mode only shifts the chains.
