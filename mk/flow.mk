@@ -26,10 +26,15 @@ flow_inputs_4_cts = $(FLOW_DIR)/$(1)/3_place.odb flow/lib/clock.tcl flow/$(1)/cl
 flow_inputs_5_1_groute = $(FLOW_DIR)/$(1)/4_cts.odb flow/lib/groute.tcl flow/$(1)/route.tcl
 flow_inputs_5_2_route = $(FLOW_DIR)/$(1)/5_1_groute.odb flow/lib/route.tcl flow/$(1)/route.tcl
 flow_inputs_6_final = $(FLOW_DIR)/$(1)/5_2_route.odb flow/lib/final.tcl
+# The ECO stage applies FLOW_ECO_PATCH_LEVEL, a file of cells and joins, to the frozen final layout.
+FLOW_ECO_PATCH_fwe_slice ?=
+FLOW_ECO_PATCH_fwe_top ?=
+flow_inputs_7_eco = $(FLOW_DIR)/$(1)/6_final.odb flow/lib/eco.tcl flow/$(1)/eco.tcl $(FLOW_ECO_PATCH_$(1))
+
 flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
 
 flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS_$(1)) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS_$(1)) FLOW_ECO_PATCH=$(FLOW_ECO_PATCH_$(1)) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
 
 # A stage runs again only when the content of its inputs changes: the stamp is rewritten only then.
 define flow_stage_rules
@@ -49,7 +54,7 @@ HELP_TARGETS += flow-$(1)-$(3)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan:floorplan 2_pdn:pdn 3_place:place 4_cts:clock \
-	5_1_groute:groute 5_2_route:route 6_final:final,\
+	5_1_groute:groute 5_2_route:route 6_final:final 7_eco:eco,\
 	$(eval $(call flow_stage_rules,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage)))))))
 
 .PHONY: flow-content-check

@@ -256,7 +256,8 @@ def check_slice(design, masters, settings, boxes, stage, failures, figures):
             used = 0.0
             for component in design["components"].values():
                 master = masters.get(component["master"])
-                if master and master["class"] != "BLOCK" and component["x"] is not None:
+                if (master and master["class"] != "BLOCK" and component["x"] is not None
+                        and not component["master"].startswith(("FILLER", "DECAP"))):
                     box = box_of(component, masters)
                     if overlaps(box, loop):
                         used += master["size"][0] * master["size"][1]
