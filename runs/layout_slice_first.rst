@@ -73,10 +73,25 @@ antenna fault. ``scripts/check_floorplan.py`` passes on the placed and routed DE
 1,789 and 1,787 flops on ``clk``, each ending in an AND with ``scan_en``, and 283 um2 free in the loop channel for
 revision B.
 
+Final stage, GDS and ECO trial
+------------------------------
+
+At b035a47 the final stage added fillers of all three thresholds (decap cells are left out, since beside finished
+wires they can break spacing) and kept the routed figures: WNS 0.089 ns, TNS 0, hold 0.004 ns, no router
+violation. The GDS was merged in KLayout with the kit's technology file. The kit's RAMs have no layout and stay as
+LEF views in it.
+
+``signoff run signoff/fwe_slice.toml --early`` on the placed DEF gave SIGNOFF PARTIAL with all five checks that it
+makes passed (lock, placement taps, exceptions, constrained, sdc).
+
+The ECO stage was tried once with a two-cell patch written for the trial (an AND and a scan flop beside
+``u_match.op_set_q[3]``), not with revision B, which does not exist yet. It added 2 cells, moved none, put the flop
+on its neighbour's clock leaf and into chain 0 (1,790 flops), routed with no violation and left WNS at 0.089 ns.
+
 Not checked
 -----------
 
 - The routed figures come from the router's own extraction (``rcx_patterns.rules``), not from sign-off.
-- No run of ``signoff`` has been made on this layout. Fill and GDS are not written yet.
+- No whole run of ``signoff`` has been made on this layout.
 - Between the two netlists one intermediate route (146.6 um die) left 3 violations at one pin of ``u_watch_way2``
   beside its VSS rail. The 149.04 um run has none, and the cause was not followed further.

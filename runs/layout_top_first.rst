@@ -42,6 +42,14 @@ detailed routing with no violation. ``scripts/check_floorplan.py`` passes on bot
 (vertical) and 11.98 um (horizontal), aspect 1.5, chains 16 to 18 on ``clk`` (1,035, 1,035 and 1,034 flops) and
 chain 19 on ``csr_clk`` (87 flops).
 
+Final stage and GDS
+-------------------
+
+A later top netlist from the same flow (b035a47, 15,282 cells at placement) routed with no violation, WNS
+0.019 ns and hold 0.002 ns, and the final stage kept those figures. The worst path runs from ``wk1_ready``, whose
+590 ps budget counts from the mean clock arrival (579 ps), to ``u_wake_merge.u_lane1.buffer_count_q[2]``, which
+the tree reaches 74 ps earlier than that mean. The GDS holds the four slices from the slice's own GDS.
+
 Not checked
 -----------
 

@@ -11,3 +11,6 @@ layout_top_first,aea04ab,fwe_top,global route,0.097,0.000,0.012,6,,93141.9,16710
 layout_top_first,aea04ab,fwe_top,detailed route,0.111,0.000,0.007,,0,93141.9,16710,layout_top_first.rst
 synth_depth16,d58d0de,fwe_slice,synthesis,0.002,,,,,10088.0,23949,synth_depth16.rst
 synth_depth16,d58d0de,fwe_top,synthesis,0.005,,,,,3528.1,11850,synth_depth16.rst
+layout_slice_first,b035a47,fwe_slice,final,0.089,0.000,0.004,,0,11501.8,30865,layout_slice_first.rst
+layout_top_first,b035a47,fwe_top,detailed route,0.019,0.000,0.002,,0,93257.0,18422,layout_top_first.rst
+layout_top_first,b035a47,fwe_top,final,0.019,0.000,0.002,,0,93257.0,18422,layout_top_first.rst
