@@ -23,6 +23,14 @@ register arrival. The report of skew at the top counts the slice pin and not the
 422 ps; by the timer, registers of ``clk`` lie 115 ps apart over all paths. ``csr_clk`` got its own tree of 11
 buffers (latency 169 to 174 ps).
 
+The trunk was read from the final DEF of the later run (b035a47). The root buffer stands by the ``clk`` pin at
+mid-height of the west edge, the next level in the strip, and the branch to the slices runs along the horizontal
+channel: one leaf buffer at the channel's mouth (x = 162 um) drives the clock pins of ``u_slice0`` and
+``u_slice1``, one at the crossing of the channels (x = 321 um) those of ``u_slice2`` and ``u_slice3``.
+
+The grid reaches every slice: the final DEF has 756 via stacks from the top's M7 straps down to each slice's M6
+supply pins, with a cut pitch of 78 nm.
+
 Figures
 -------
 
@@ -56,4 +64,3 @@ Not checked
 - Flat timing across both levels, and ``signoff`` on this layout, were not run.
 - The views came from the slice's global route, not from its routed database, so the slice's latency at the top
   can differ by some tens of picoseconds.
-- The tree was left to the tree builder. Whether its trunk follows the horizontal channel was not looked at.
