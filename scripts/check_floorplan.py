@@ -127,7 +127,7 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"set (\w+) (.+)$", line.strip())
+            match = re.match(r"set (\w+) (.+?)\s*(;#.*)?$", line.strip())
             if match:
                 value = match.group(2).strip()
                 settings[match.group(1)] = value[1:-1] if value.startswith("{") and value.endswith("}") else value

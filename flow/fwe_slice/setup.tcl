@@ -1,6 +1,6 @@
 # FLOORPLAN
 set utilization_target 0.54
-set cell_growth 1.39
+set cell_growth 1.39                        ;# synthesis to global route, first slice run
 set core_margin 1.08
 set macro_halo 2.0
 set macro_orientations {fakeregfile_128x64 {R0 MY} fakeram_256x128 {R0 MY}}
@@ -24,17 +24,10 @@ set scan_chains {clk {0 1 2 3}}
 set scan_strip 4.0
 
 # PLACEMENT
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}   ;# no SLVT from repair
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0
-
-# ROUTING
-set signal_layers M2-M6
-set clock_layers M4-M6
-set low_layer_adjustment 0.5
-set high_layer_adjustment 0.25
-set route_iterations 64
 
 # CLOCK TREE
 set clock_estimate_layer M5
@@ -43,6 +36,13 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_max_skew 40
 set hold_margin 0.0
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set low_layer_adjustment 0.5
+set high_layer_adjustment 0.25
+set route_iterations 64
 
 # FINAL
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

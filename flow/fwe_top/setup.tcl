@@ -30,7 +30,7 @@ set scan_chains {clk {16 17 18} csr_clk {19}}
 set scan_strip 4.0
 
 # PLACEMENT
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}   ;# no SLVT from repair
 set place_density 0.62
 set place_seed 1
 set setup_margin 0.0

@@ -5,7 +5,6 @@ source $flow_root/flow/$block/setup.tcl
 load_stage 2_pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-source $flow_root/flow/$block/place.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
