@@ -1494,7 +1494,9 @@ module fwe_tb;
     void'(store(cold[2], 64'h1));
     for (int k = 0; k < 1500; k++) last = store(hot | (46'(k % 8) << 3), 64'(200 + k));
     wait_sent();
-    stim.expect_gaps(waiters, 8, "walker under a hot line");
+    // Between two walks of the cold lines at most one walk of the hot line
+    // runs, which tests one record and wakes none: 6 + 1 + 6 + 3 cycles.
+    stim.expect_gaps(waiters, 16, "walker under a hot line");
     foreach (waiters[i]) begin
       stim.expect_woken(waiters[i], "walker progress under a hot line");
       if (model.is_woken(waiters[i]) && accept_cycle.exists(cold_store) &&
@@ -1818,13 +1820,15 @@ module fwe_tb;
     wait_sent();
     drain();
     foreach (listed[i]) stim.expect_woken(listed[i], "walk with registrations on its bank");
-    stim.expect_gaps(listed, 8, "walk with registrations on its bank");
+    // One cycle per record tested and up to 4 more for the bank access that
+    // the registrations hold off.
+    stim.expect_gaps(listed, 5, "walk with registrations on its bank");
     case_end();
   endtask
 
   // Stores to lines with waiting walks keep the walked line's way busy; the
-  // walker must still wake one waiter every two cycles. The stores themselves
-  // may be held while the walks and the stores in the loop count four.
+  // walker must still test one record per cycle. The stores themselves may be
+  // held while the walks and the stores in the loop count four.
   task automatic case_f4_hot_stream_other_lines();
     logic [45:0] walked;
     logic [45:0] others[2];
@@ -1832,8 +1836,6 @@ module fwe_tb;
     int first;
     int last;
     longint span;
-    longint first_cycle;
-    longint last_cycle;
     case_start("f4_hot_stream_other_lines");
     fresh();
     walked = flag_in(0, 40, 'h4601, 0);
@@ -1851,16 +1853,8 @@ module fwe_tb;
     span = accept_cycle.exists(first) && accept_cycle.exists(last) ? accept_cycle[last] - accept_cycle[first] + 1 : 0;
     $display("f4_hot_stream_other_lines: 400 stores took %0d cycles", span);
     drain();
-    first_cycle = -1;
-    last_cycle = -1;
-    foreach (listed[i])
-      if (model.is_woken(listed[i])) begin
-        if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
-        last_cycle = model.regs[listed[i]].done_cycle;
-      end
-    if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1) + 8)
-      fail($sformatf("200 wakes took %0d cycles beside a stream of stores", last_cycle - first_cycle));
-    stim.expect_gaps(listed, 8, "walked line beside a stream of stores");
+    foreach (listed[i]) stim.expect_woken(listed[i], "walked beside a stream of stores");
+    stim.expect_gaps(listed, 1, "one walk beside a stream of stores");
     case_end();
   endtask
 
