@@ -76,6 +76,20 @@ set_propagated_clock [all_clocks]
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.rpt
+file delete $report.boundary.rpt
+
+# Paths through each copy's data ports, which only the flat design times on both sides.
+foreach instance $instances {
+    set ports {}
+    foreach pin [get_pins $instance/*] {
+        if {![string match */clk [get_full_name $pin]]} { lappend ports $pin }
+    }
+    set setup_path [lindex [find_timing_paths -through $ports -path_delay max] 0]
+    set hold_path [lindex [find_timing_paths -through $ports -path_delay min] 0]
+    puts [format "FLAT %s %s boundary %s: setup %.3f ns, hold %.3f ns" $mode $corner $instance \
+        [expr {[$setup_path slack] * 1e9}] [expr {[$hold_path slack] * 1e9}]]
+    report_checks -through $ports -path_delay max -digits 1 >> $report.boundary.rpt
+}
 
 set setup_wns [expr {[worst_slack -max] / 1000.0}]
 set setup_tns [expr {[total_negative_slack -max] / 1000.0}]
