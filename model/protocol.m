@@ -19,6 +19,9 @@ const
   -- stores that justify them, not in the order of the walks.
   STORE_ORDER: false;
 
+  -- The drain check takes most of the run time.
+  DRAIN_CHECK: true;
+
 -- TYPES
 type
   way_t: scalarset(WAY_COUNT);
@@ -606,4 +609,4 @@ cover "store held by a full walk queue"
   WALK_DEPTH >= WAY_COUNT | exists t: tag_t do walk_needed(t) & queue_fill = WALK_DEPTH endexists;
 
 liveness "walks drain"
-  drained();
+  !DRAIN_CHECK | drained();
