@@ -21,7 +21,10 @@ TB_SELFCHECK := wk_waiter:random wk_reason:random wk_seq:random wk_hold:random f
 HELP_TARGETS += test test-two-state test-four-state tb-selfcheck
 .PHONY: test test-two-state test-four-state tb-selfcheck tb-sources-always
 
-test: test-two-state test-four-state
+# Both simulators run even when the first has a failing run.
+test:
+	@status=0; $(MAKE) --no-print-directory test-two-state || status=1; \
+	$(MAKE) --no-print-directory test-four-state || status=1; exit $$status
 
 # CONTENT STAMP
 $(TB_BUILD)/sources.sha256: tb-sources-always
