@@ -1886,6 +1886,179 @@ module fwe_tb;
     case_end();
   endtask
 
+  // MODEL COUNTEREXAMPLES
+  // The protocol and pipeline models were each broken on purpose to show that
+  // their checks can fail; every such failure trace is a case here, and so is
+  // the reading of the wake order rule that the protocol model refuted.
+
+  // Wakes follow walk creation, so a merged walk's wake may pass a wake of an
+  // earlier store to another line.
+  task automatic case_m_store_order();
+    logic [45:0] busy;
+    logic [45:0] merged_line;
+    logic [45:0] later_line;
+    int merged[$];
+    int later[$];
+    case_start("m_store_order");
+    fresh();
+    busy = flag_in(0, 90, 'h4801, 0);
+    merged_line = flag_in(0, 91, 'h4802, 0);
+    later_line = flag_in(0, 92, 'h4803, 0);
+    for (int i = 0; i < 40; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    for (int i = 0; i < 3; i++) merged.push_back(wait_on(merged_line | (46'd1 << 3), COND_ANY, 64'h0));
+    for (int i = 0; i < 3; i++) later.push_back(wait_on(later_line, COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    void'(store(merged_line, 64'h1));
+    void'(store(later_line, 64'h1));
+    void'(store(merged_line | (46'd1 << 3), 64'h1));
+    drain();
+    foreach (merged[i]) stim.expect_woken(merged[i], "merged walk");
+    foreach (later[i]) stim.expect_woken(later[i], "later walk");
+    stim.expect_before(merged, later, "walk created first");
+    case_end();
+  endtask
+
+  // A single boundary for a merged walk would wake records for stores that
+  // came before them; each word keeps its own.
+  task automatic case_m_single_boundary();
+    logic [45:0] busy;
+    logic [45:0] line;
+    int early[3];
+    int late[3];
+    case_start("m_single_boundary");
+    fresh();
+    busy = flag_in(1, 93, 'h4811, 0);
+    line = flag_in(1, 94, 'h4812, 0);
+    for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    for (int w = 0; w < 3; w++) early[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    for (int w = 0; w < 3; w++) begin
+      wait_accepted(store(line | (46'(w) << 3), 64'(w + 1)));
+      late[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
+      wait_accepted(late[w]);
+    end
+    void'(store(line | (46'd5 << 3), 64'h9));
+    drain();
+    foreach (early[w]) stim.expect_woken(early[w], "registered before the store to its word");
+    foreach (late[w]) stim.expect_waiting(late[w], "registered after the store to its word");
+    case_end();
+  endtask
+
+  // Records that unlinks free are handed out again at once; no record may
+  // have two owners.
+  task automatic case_m_early_free();
+    logic [45:0] filler;
+    logic [45:0] line;
+    logic [45:0] other;
+    int waiters[3];
+    int taken[$];
+    case_start("m_early_free");
+    fresh();
+    filler = flag_in(1, 95, 'h4821, 0);
+    line = flag_in(1, 96, 'h4822, 0);
+    other = flag_in(1, 97, 'h4823, 0);
+    for (int i = 0; i < 1018; i++) void'(wait_on(filler | (46'(i % 8) << 3), COND_EQ, 64'hFEED));
+    waiters[0] = wait_on(line, COND_EQ, 64'h1);
+    waiters[1] = wait_on(line, COND_EQ, 64'h2);
+    waiters[2] = wait_on(line, COND_EQ, 64'h1);
+    wait_sent();
+    idle(20);
+    void'(store(line, 64'h1));
+    for (int i = 0; i < 4; i++) taken.push_back(wait_on(other, COND_ANY, 64'h0));
+    wait_sent();
+    idle(40);
+    void'(store(line, 64'h2));
+    void'(store(other, 64'h3));
+    drain();
+    foreach (waiters[i]) stim.expect_woken(waiters[i], "line whose records were freed");
+    foreach (taken[i]) if (!stim.model.is_refused(taken[i])) stim.expect_woken(taken[i], "records taken after the unlinks");
+    for (int w = 0; w < 8; w++) void'(store(filler | (46'(w) << 3), 64'hFEED));
+    drain();
+    case_end();
+  endtask
+
+  // A walk that follows an unlinking walk of the same line, and ops to the
+  // line in each cycle after the head changes.
+  task automatic case_m_take_in_flight();
+    case_start("m_take_in_flight");
+    fresh();
+    for (int gap = 0; gap < 10; gap++) begin
+      logic [45:0] line;
+      logic [45:0] other;
+      int head;
+      int next;
+      int appended;
+      int taker;
+      line = flag_in(3, 10 + gap, 'h4830 + gap, 0);
+      other = flag_in(3, 30 + gap, 'h4850 + gap, 0);
+      head = wait_on(line, COND_ANY, 64'h0);
+      next = wait_on(line, COND_EQ, 64'h5);
+      wait_sent();
+      idle(10);
+      void'(store(line, 64'h1));
+      idle(gap);
+      appended = wait_on(line, COND_EQ, 64'h5);
+      taker = wait_on(other, COND_EQ, 64'h1);
+      void'(store(line, 64'h5));
+      void'(store(other, 64'h1));
+      drain();
+      stim.expect_woken(head, $sformatf("head, gap %0d", gap));
+      stim.expect_woken(next, $sformatf("second record, gap %0d", gap));
+      stim.expect_woken(appended, $sformatf("registered after the head changed, gap %0d", gap));
+      stim.expect_woken(taker, $sformatf("record taken after the unlink, gap %0d", gap));
+    end
+    case_end();
+  endtask
+
+  // A store that meets its line's waiting walk as the walk leaves the queue
+  // must still be seen, by that walk or by one after it.
+  task automatic case_m_merge_leaving();
+    case_start("m_merge_leaving");
+    fresh();
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [45:0] busy;
+      logic [45:0] line;
+      int waiter;
+      busy = flag_in(2, 60 + offset, 'h4870 + offset, 0);
+      line = flag_in(2, 80 + offset, 'h4890 + offset, 0);
+      for (int i = 0; i < 12; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+      waiter = wait_on(line, COND_EQ, 64'h7);
+      wait_sent();
+      idle(10);
+      void'(store(busy, 64'h1));
+      void'(store(line, 64'h1));
+      idle(2 + offset);
+      void'(store(line, 64'h7));
+      drain();
+      stim.expect_woken(waiter, $sformatf("store %0d cycles behind the walk", 2 + offset));
+    end
+    case_end();
+  endtask
+
+  // Ops to the lines of one set in consecutive cycles see each other's
+  // updates and the walker's.
+  task automatic case_m_one_op_forward();
+    logic [45:0] lines[4];
+    case_start("m_one_op_forward");
+    fresh();
+    for (int k = 0; k < 4; k++) lines[k] = flag_in(0, 7, 'h48b0 + k, 0);
+    for (int k = 0; k < 4; k++) void'(wait_on(lines[k], COND_EQ, 64'hDEAD));
+    wait_sent();
+    for (int i = 0; i < 240; i++) begin
+      void'(wait_on(lines[i % 4] | (46'(i % 3) << 3), (i % 2 == 0) ? COND_ANY : COND_EQ, 64'(i % 5)));
+      void'(store(lines[(i + 1) % 4] | (46'(i % 3) << 3), 64'(i % 5)));
+    end
+    wait_sent();
+    for (int k = 0; k < 4; k++)
+      for (int w = 0; w < 3; w++) void'(store(lines[k] | (46'(w) << 3), 64'h0));
+    drain();
+    case_end();
+  endtask
+
   task automatic test_directed();
     case_conditions();
     case_r1_back_to_back_stores();
@@ -1911,6 +2084,12 @@ module fwe_tb;
     case_refusal_full();
     case_refusal_records();
     case_duplicate_waiter_ids();
+    case_m_store_order();
+    case_m_single_boundary();
+    case_m_early_free();
+    case_m_take_in_flight();
+    case_m_merge_leaving();
+    case_m_one_op_forward();
   endtask
 
   // WORKLOAD
