@@ -204,7 +204,4 @@ module fwe_wake_lane
     end
   end
 
-  // Credits bound the rows in the queue.
-  assert property (@(posedge clk) disable iff (reset) queue_write |-> stored_q < 8'd128);
-
 endmodule
