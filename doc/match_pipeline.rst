@@ -134,10 +134,14 @@ missed three edges, no op is issued at the fourth, so the way is free two edges 
 at most 6 edges after it enters the write stage, and it holds at most one op for one cycle. A held op claims
 no port, because it is not issued.
 
-The free is decided on the line's state when the update enters the write stage or merges. If the op that
-was in the loop when the walker decided has appended a record or queued a walk of the line, the loop drops
-the free (and, for a queued walk, the busy clear). An applied free returns the line's reserved record to
-the free map one edge later, and later ops see the way as free.
+The walker decides the free with the last record's test, from the walk queue and the loop register. The op
+then in the op register is not seen, and it reaches the loop register in the next cycle. The loop drops the
+free in that cycle if the op has appended a record to the line or queued a walk of it (and, for a queued walk,
+the busy clear), and the walker keeps the loop's judgement of the free in its update register for as long as
+the update waits for the write stage. A later op of the line already sees the final head, so a store finds the
+list empty and queues no walk, and a registration merges the update and drops the free. An applied free
+returns the line's reserved record to the free map one edge later, and later ops see the way as free. A free
+that a store applies while merging the update consumes the update, so the line is freed exactly once.
 
 Walk queue and merges
 ---------------------
@@ -236,7 +240,9 @@ The map holds a bit for each record that is free and not yet offered, in 32 cloc
 a finder that copies one word of its part of the map and moves one bit of it a cycle into a registered
 offer. Up to two offers enter a four-index prefetch each cycle, from the bank after the last one used. The free count is exact: it counts
 the map and the prefetch, less the indices taken by the loop, plus the records freed by the walker and the
-reserved records of freed lines.
+reserved records of freed lines. In simulation an assertion fails when a returned record is still in the map,
+an offer or the prefetch, because a record returned twice leaves the count above what the map can hand out,
+and registrations then wait for ever.
 
 A registration is issued only when the prefetch holds at least two indices, or all the free records. Another
 registration in the loop counts as taking two. So a registration waits while records are free but not yet
@@ -256,8 +262,9 @@ Checks
 ------
 
 * ``make lint``: the slice alone and the whole design, with the waivers in ``mk/rtl_slice_lint.vlt``.
-* ``make test-slice-smoke``: drained stores against a list model (order, sequence, refusals, sticky bit
-  and its clear), 3,000 back-to-back ops against the wake rules (at most one wake, a wake only for a store
+* ``make test-slice-smoke``: 400 lines allocated, woken and freed with a second store and the next line's
+  registration at random distances from each free, drained stores against a list model (order, sequence,
+  refusals, sticky bit and its clear), 3,000 back-to-back ops against the wake rules (at most one wake, a wake only for a store
   after the registration that meets the condition, and every waiter that the last store meets woken), the
   free count and the number of watched lines after traffic, the 5-cycle wake latency, one store per cycle
   to a watched line while the walker empties another line of the same way, and one wake per cycle on a long

@@ -47,6 +47,7 @@ module fwe_match
   input  logic         update_free,
   input  logic         update_final,
   output logic         update_accept,
+  output logic         update_free_judged,
 
   // WALK QUEUE AND WAKE STATE
   input  logic [3:0]   queue_valid,
@@ -136,6 +137,9 @@ module fwe_match
   logic [9:0]   line_free_index_q;
 
   // WALKER UPDATE AS SEEN BY THE LOOP
+  // The walker decides a free without the op that was in the loop when it posted. The loop drops the free when
+  // that op queued a walk of the line or appended to its list, and the walker keeps the judgement while the
+  // update waits, because the op leaves the loop register after one cycle.
   logic         update_s4_slot;
   logic         update_end_eff;
   logic         update_free_eff;
@@ -575,6 +579,7 @@ module fwe_match
   end
 
   // OUTPUTS
+  assign update_free_judged = update_free_eff;
   assign line_free_valid = line_free_valid_q;
   assign line_free_index = line_free_index_q;
   assign loop_valid = lp_valid_q;

@@ -56,6 +56,7 @@ module fwe_walker
   output logic         update_free,
   output logic         update_final,
   input  logic         update_accept,
+  input  logic         update_free_judged,
 
   // WAKE OUTPUT
   output logic         grant_request,
@@ -358,10 +359,11 @@ module fwe_walker
         if (post_head_valid)
           update_head_q <= post_head;
         update_end_q <= update_end_q || (post_end && !other_walk);
-        update_free_q <= update_free_q || (post_end && end_free);
+        update_free_q <= update_free_judged || (post_end && end_free);
         update_final_q <= update_final_q || post_end;
       end
-    end
+    end else
+      update_free_q <= update_free_judged;
   end
 
   assign update_valid = update_valid_q;

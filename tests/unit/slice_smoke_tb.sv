@@ -343,6 +343,32 @@ module slice_smoke_tb #(
     repeat (70)
       @(negedge clk);
 
+    // Lines allocated, woken and freed one after another, with a second store and the next line's registration
+    // meeting each line's free at random distances.
+    register(7'd4, 31'd64, 3'd0, COND_ANY, 64'd0);
+    for (int k = 0; k < 400; k++) begin
+      int gap [3];
+      bit store_first;
+      foreach (gap[i])
+        gap[i] = $urandom_range(i == 2 ? 6 : 2);
+      store_first = $urandom_range(1);
+      store(7'(4 + k % 36), 31'(64 + k), 3'(k % 8), 64'd1);
+      repeat (gap[0])
+        @(negedge clk);
+      if (store_first)
+        store(7'(4 + k % 36), 31'(64 + k), 3'(k % 8), 64'd2);
+      repeat (gap[1])
+        @(negedge clk);
+      register(7'(4 + (k + 1) % 36), 31'(65 + k), 3'((k + 1) % 8), COND_ANY, 64'd0);
+      if (!store_first)
+        store(7'(4 + k % 36), 31'(64 + k), 3'(k % 8), 64'd2);
+      repeat (gap[2])
+        @(negedge clk);
+    end
+    store(7'(4 + 400 % 36), 31'(64 + 400), 3'(400 % 8), 64'd1);
+    drain();
+    check_records();
+
     // Directed: every record in use, then one record back.
     begin
       int refused_before;
