@@ -37,6 +37,8 @@ def ports(paths, name):
             direction, high, low, port = match.groups()
             width = abs(int(high) - int(low)) + 1 if high is not None else 1
             found.append((direction, width, port))
+        elif re.match(r"\s*(input|output|inout)\b", line):
+            raise CannotRun(f"module {name}: cannot read the port declaration '{line.strip()}'")
     if not found:
         raise CannotRun(f"module {name} has no ports that could be read")
     return found
