@@ -22,7 +22,7 @@ SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
 	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum
-SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS)
+SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-bad
 
 .PHONY: signoff
 signoff:
