@@ -26,7 +26,7 @@ module              role
 Layouts
 -------
 
-The watch entry uses 61 of the 64 bits of a way word. Bits 63 to 61 are written 0.
+The watch entry uses 60 of the 64 bits of a way word. Bits 63 to 60 are written 0.
 
 ============ ======= ====================================================================
 field        bits    meaning
@@ -36,7 +36,6 @@ tag          31:1    ``addr[45:15]``
 head         41:32   first record of the list, equal to reserved when the list is empty
 reserved     51:42   the line's reserved free record at the end of its list
 seq          59:52   store sequence, 0 when the line is allocated
-busy         60      a walk of the line is queued or running
 ============ ======= ====================================================================
 
 A waiter record uses 96 of the 128 bits of a bank word. Record *r* is in bank ``r[9:8]``, row ``r[7:0]``.
@@ -93,7 +92,7 @@ oldest to newest:
 * the walker update in its write stage (``uw_*``), waiting for its way's port,
 * the walker's pending update, which holds the walker's current head for the line it walks.
 
-The two walker writers carry only head, busy and valid. Tag, reserved and seq come from the loop register,
+The two walker writers carry only head and valid. Tag, reserved and seq come from the loop register,
 the last write or the RAM. Every writer but the RAM is a register, so the placed loop settles the owner of
 each field, the forwarded fields and their tag compares while the RAM is still reading, compares the RAM's
 tags at once beside them, forms the update of each way in parallel and picks the line with a one-hot select.
@@ -102,7 +101,7 @@ registers, and ``make loop-proof`` proves them equal register by register.
 
 The loop's decisions, for an op that hits or allocates way *w*:
 
-* store, hit: seq + 1, and a walk when head differs from reserved. busy is set with the walk.
+* store, hit: seq + 1, and a walk when head differs from reserved.
 * store, miss: nothing.
 * registration, hit: the record is written into the line's reserved record with the first prefetched index
   as its next, and that index becomes reserved. One index is taken.
@@ -125,9 +124,9 @@ walker.
 
 The walker keeps its line's head in its pending update for the whole walk, and the loop forwards it to
 every op of the line. An op that writes the line takes the update with it (the update is merged). When the
-walk ends, the walker adds its end (clear busy) and, if the list is empty and no other walk of the line is
-queued, the line free. That final update enters the write stage in the next loop cycle, unless an op of the
-line takes it, so the walker writes the watch table at most once per walk.
+walk ends, the walker marks the update final and adds the line free if the list is empty and no other walk of
+the line is queued. That final update enters the write stage in the next loop cycle, unless an op of the line
+takes it, so the walker writes the watch table at most once per walk.
 
 In the write stage the update is written at the first edge at which no write-back uses its way. When it has
 missed three edges, no op is issued at the fourth, so the way is free two edges later: an update is written
@@ -136,12 +135,16 @@ no port, because it is not issued.
 
 The walker decides the free with the last record's test, from the walk queue and the loop register. The op
 then in the op register is not seen, and it reaches the loop register in the next cycle. The loop drops the
-free in that cycle if the op has appended a record to the line or queued a walk of it (and, for a queued walk,
-the busy clear), and the walker keeps the loop's judgement of the free in its update register for as long as
-the update waits for the write stage. A later op of the line already sees the final head, so a store finds the
-list empty and queues no walk, and a registration merges the update and drops the free. An applied free
-returns the line's reserved record to the free map one edge later, and later ops see the way as free. A free
-that a store applies while merging the update consumes the update, so the line is freed exactly once.
+free in that cycle if the op has appended a record to the line or queued a walk of it, and the walker keeps
+the loop's judgement in its update register for as long as the update waits for the write stage. A later op
+of the line already sees the final head, so a store finds the list empty and queues no walk, and a
+registration merges the update and drops the free. An applied free returns the line's reserved record to the
+free map one edge later, and later ops see the way as free. A free that a store applies while merging the
+update consumes the update, so the line is freed exactly once.
+
+The entry has no walk-busy bit. Whether a walk of the line is queued or running is known from the walk queue
+and the loop register, and both the walker and the loop judge a free on those, so a busy bit would be written
+and never read. The walker's update carries no walk end for the same reason.
 
 Walk queue and merges
 ---------------------

@@ -10,9 +10,8 @@ package fwe_entry_pkg;
   // A walker update that has missed this many write edges holds one ingress op.
   localparam int UPDATE_WAIT = 3;
 
-  // WATCH ENTRY (61 of the 64 bits of a way word)
+  // WATCH ENTRY (60 of the 64 bits of a way word)
   typedef struct packed {
-    logic        busy;      // [60] a walk of the line is queued or running
     logic [7:0]  seq;       // [59:52]
     logic [9:0]  reserved;  // [51:42]
     logic [9:0]  head;      // [41:32]
@@ -35,27 +34,24 @@ package fwe_entry_pkg;
   localparam int RECORD_BITS = $bits(waiter_record_t);
 
   // PARTIAL ENTRY WRITES
-  // A full write replaces the entry. A walker update writes the head when it has one, clears busy at the end
-  // of a walk, and clears valid and busy when it frees the line.
+  // A full write replaces the entry. A walker update writes the head when it has one and clears valid when it
+  // frees the line.
   function automatic watch_entry_t apply_write(input watch_entry_t entry, input watch_entry_t data, input logic full,
-                                               input logic head_valid, input logic walk_end, input logic line_free);
+                                               input logic head_valid, input logic line_free);
     watch_entry_t result;
     result = full ? data : entry;
     if (!full && head_valid) result.head = data.head;
-    if (!full && (walk_end || line_free)) result.busy = 1'b0;
     if (!full && line_free) result.valid = 1'b0;
     return result;
   endfunction
 
-  function automatic logic [63:0] write_mask(input logic full, input logic head_valid, input logic walk_end,
-                                             input logic line_free);
+  function automatic logic [63:0] write_mask(input logic full, input logic head_valid, input logic line_free);
     watch_entry_t mask;
     mask = '0;
     if (full) mask = '1;
     if (head_valid) mask.head = '1;
-    if (walk_end || line_free) mask.busy = 1'b1;
     if (line_free) mask.valid = 1'b1;
-    return {3'b000, mask};
+    return {4'b0000, mask};
   endfunction
 
 endpackage

@@ -43,7 +43,6 @@ module fwe_match
   input  logic [3:0]   update_way,
   input  logic         update_head_valid,
   input  logic [9:0]   update_head,
-  input  logic         update_end,
   input  logic         update_free,
   input  logic         update_final,
   output logic         update_accept,
@@ -115,7 +114,6 @@ module fwe_match
   watch_entry_t wt_entry_q [WAYS];
   logic [3:0]   wt_full_q;
   logic [3:0]   wt_head_valid_q;
-  logic [3:0]   wt_end_q;
   logic [3:0]   wt_free_q;
 
   // WALKER UPDATE WAITING FOR ITS WRITE PORT
@@ -124,7 +122,6 @@ module fwe_match
   logic [3:0]   uw_way_q;
   logic         uw_head_valid_q;
   logic [9:0]   uw_head_q;
-  logic         uw_end_q;
   logic         uw_free_q;
   logic [1:0]   uw_age_q;
   logic         uw_held_q;
@@ -141,13 +138,11 @@ module fwe_match
   // that op queued a walk of the line or appended to its list, and the walker keeps the judgement while the
   // update waits, because the op leaves the loop register after one cycle.
   logic         update_s4_slot;
-  logic         update_end_eff;
   logic         update_free_eff;
   watch_entry_t uw_data;
 
   always_comb begin
     update_s4_slot = lp_write_q && lp_set_q == update_set && lp_way_q == update_way;
-    update_end_eff = update_end && !(update_s4_slot && lp_walk_q);
     update_free_eff = update_free && !(update_s4_slot && (lp_walk_q || lp_record_write_q));
     uw_data = '0;
     uw_data.head = uw_head_q;
@@ -163,9 +158,7 @@ module fwe_match
   logic [3:0]   from_wt;
   logic [3:0]   full_fwd;
   logic [3:0]   head_fwd;
-  logic [3:0]   busy_fwd;
   logic [3:0]   valid_fwd;
-  logic [3:0]   busy_clear;
   logic [3:0]   valid_clear;
   watch_entry_t fwd [WAYS];
   logic [3:0]   fwd_tag_equal;
@@ -187,12 +180,6 @@ module fwe_match
         fwd[w].head = update_head;
       else if (from_uw[w] && uw_head_valid_q)
         fwd[w].head = uw_head_q;
-
-      busy_clear[w] = (from_update[w] && update_end_eff) || (from_uw[w] && (uw_end_q || uw_free_q)) ||
-                      (!from_lp[w] && from_wt[w] && !wt_full_q[w] && (wt_end_q[w] || wt_free_q[w]));
-      busy_fwd[w] = busy_clear[w] || full_fwd[w];
-      if (busy_clear[w])
-        fwd[w].busy = 1'b0;
 
       valid_clear[w] = (from_uw[w] && uw_free_q) || (!from_lp[w] && from_wt[w] && !wt_full_q[w] && wt_free_q[w]);
       valid_fwd[w] = valid_clear[w] || full_fwd[w];
@@ -218,7 +205,6 @@ module fwe_match
 
       way_entry[w] = full_fwd[w] ? fwd[w] : ram_entry[w];
       way_entry[w].head = head_fwd[w] ? fwd[w].head : ram_entry[w].head;
-      way_entry[w].busy = busy_fwd[w] ? fwd[w].busy : ram_entry[w].busy;
       way_entry[w].valid = valid_now[w];
     end
   end
@@ -295,11 +281,9 @@ module fwe_match
           new_entry.seq = new_entry.seq | seq_next[w];
           walk = walk | list_full[w];
         end
-      new_entry.busy = line.busy || walk;
       if (update_valid && update_set == op_set_q && update_way == hit_first && update_free_eff && !walk) begin
         free_now = 1'b1;
         new_entry.valid = 1'b0;
-        new_entry.busy = 1'b0;
       end
     end
 
@@ -375,8 +359,8 @@ module fwe_match
     for (int w = 0; w < WAYS; w++) begin
       watch_write_enable[w] = 1'b0;
       watch_write_addr[w*7 +: 7] = lp_set_q;
-      watch_write_data[w*64 +: 64] = {3'b000, lp_entry_q};
-      watch_write_mask[w*64 +: 64] = write_mask(1'b1, 1'b0, 1'b0, 1'b0);
+      watch_write_data[w*64 +: 64] = {4'b0000, lp_entry_q};
+      watch_write_mask[w*64 +: 64] = write_mask(1'b1, 1'b0, 1'b0);
       if (!init_done_q) begin
         watch_write_enable[w] = 1'b1;
         watch_write_addr[w*7 +: 7] = init_count_q;
@@ -386,8 +370,8 @@ module fwe_match
       else if (uw_write && uw_way_q[w]) begin
         watch_write_enable[w] = 1'b1;
         watch_write_addr[w*7 +: 7] = uw_set_q;
-        watch_write_data[w*64 +: 64] = {3'b000, uw_data};
-        watch_write_mask[w*64 +: 64] = write_mask(1'b0, uw_head_valid_q, uw_end_q, uw_free_q);
+        watch_write_data[w*64 +: 64] = {4'b0000, uw_data};
+        watch_write_mask[w*64 +: 64] = write_mask(1'b0, uw_head_valid_q, uw_free_q);
       end
     end
   end
@@ -496,14 +480,12 @@ module fwe_match
         wt_entry_q[w] <= lp_entry_q;
         wt_full_q[w] <= 1'b1;
         wt_head_valid_q[w] <= 1'b0;
-        wt_end_q[w] <= 1'b0;
         wt_free_q[w] <= 1'b0;
       end else if (uw_write && uw_way_q[w]) begin
         wt_set_q[w] <= uw_set_q;
         wt_entry_q[w] <= uw_data;
         wt_full_q[w] <= 1'b0;
         wt_head_valid_q[w] <= uw_head_valid_q;
-        wt_end_q[w] <= uw_end_q;
         wt_free_q[w] <= uw_free_q;
       end
     end
@@ -519,7 +501,6 @@ module fwe_match
       uw_head_valid_q <= uw_head_valid_q || update_head_valid;
       if (update_head_valid)
         uw_head_q <= update_head;
-      uw_end_q <= uw_end_q || update_end_eff;
       uw_free_q <= uw_free_q || update_free_eff;
       if (uw_age_q != 2'(UPDATE_WAIT))
         uw_age_q <= uw_age_q + 2'd1;
@@ -530,7 +511,6 @@ module fwe_match
       uw_way_q <= update_way;
       uw_head_valid_q <= update_head_valid;
       uw_head_q <= update_head;
-      uw_end_q <= update_end_eff;
       uw_free_q <= update_free_eff;
       uw_age_q <= 2'd0;
       uw_held_q <= 1'b0;

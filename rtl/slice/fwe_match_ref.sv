@@ -43,7 +43,6 @@ module fwe_match_ref
   input  logic [3:0]   update_way,
   input  logic         update_head_valid,
   input  logic [9:0]   update_head,
-  input  logic         update_end,
   input  logic         update_free,
   input  logic         update_final,
   output logic         update_accept,
@@ -115,7 +114,6 @@ module fwe_match_ref
   watch_entry_t wt_entry_q [WAYS];
   logic [3:0]   wt_full_q;
   logic [3:0]   wt_head_valid_q;
-  logic [3:0]   wt_end_q;
   logic [3:0]   wt_free_q;
 
   // WALKER UPDATE WAITING FOR ITS WRITE PORT
@@ -124,7 +122,6 @@ module fwe_match_ref
   logic [3:0]   uw_way_q;
   logic         uw_head_valid_q;
   logic [9:0]   uw_head_q;
-  logic         uw_end_q;
   logic         uw_free_q;
   logic [1:0]   uw_age_q;
   logic         uw_held_q;
@@ -141,14 +138,12 @@ module fwe_match_ref
   // that op queued a walk of the line or appended to its list, and the walker keeps the judgement while the
   // update waits, because the op leaves the loop register after one cycle.
   logic         update_s4_slot;
-  logic         update_end_eff;
   logic         update_free_eff;
   watch_entry_t update_data;
   watch_entry_t uw_data;
 
   always_comb begin
     update_s4_slot = lp_write_q && lp_set_q == update_set && lp_way_q == update_way;
-    update_end_eff = update_end && !(update_s4_slot && lp_walk_q);
     update_free_eff = update_free && !(update_s4_slot && (lp_walk_q || lp_record_write_q));
     update_data = '0;
     update_data.head = update_head;
@@ -163,14 +158,14 @@ module fwe_match_ref
     for (int w = 0; w < WAYS; w++) begin
       way_entry[w] = watch_entry_t'(watch_read_data[w*64 +: ENTRY_BITS]);
       if (wt_valid_q[w] && wt_set_q[w] == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], wt_entry_q[w], wt_full_q[w], wt_head_valid_q[w], wt_end_q[w],
+        way_entry[w] = apply_write(way_entry[w], wt_entry_q[w], wt_full_q[w], wt_head_valid_q[w],
                                    wt_free_q[w]);
       if (lp_write_q && lp_way_q[w] && lp_set_q == op_set_q)
         way_entry[w] = lp_entry_q;
       if (uw_valid_q && uw_way_q[w] && uw_set_q == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], uw_data, 1'b0, uw_head_valid_q, uw_end_q, uw_free_q);
+        way_entry[w] = apply_write(way_entry[w], uw_data, 1'b0, uw_head_valid_q, uw_free_q);
       if (update_valid && update_way[w] && update_set == op_set_q)
-        way_entry[w] = apply_write(way_entry[w], update_data, 1'b0, update_head_valid, update_end_eff, 1'b0);
+        way_entry[w] = apply_write(way_entry[w], update_data, 1'b0, update_head_valid, 1'b0);
     end
   end
 
@@ -233,11 +228,9 @@ module fwe_match_ref
       write = 1'b1;
       new_entry.seq = line.seq + 8'd1;
       walk = line.head != line.reserved;
-      new_entry.busy = line.busy || walk;
       if (update_valid && update_set == op_set_q && update_way == line_way && update_free_eff && !walk) begin
         free_now = 1'b1;
         new_entry.valid = 1'b0;
-        new_entry.busy = 1'b0;
       end
     end
 
@@ -313,8 +306,8 @@ module fwe_match_ref
     for (int w = 0; w < WAYS; w++) begin
       watch_write_enable[w] = 1'b0;
       watch_write_addr[w*7 +: 7] = lp_set_q;
-      watch_write_data[w*64 +: 64] = {3'b000, lp_entry_q};
-      watch_write_mask[w*64 +: 64] = write_mask(1'b1, 1'b0, 1'b0, 1'b0);
+      watch_write_data[w*64 +: 64] = {4'b0000, lp_entry_q};
+      watch_write_mask[w*64 +: 64] = write_mask(1'b1, 1'b0, 1'b0);
       if (!init_done_q) begin
         watch_write_enable[w] = 1'b1;
         watch_write_addr[w*7 +: 7] = init_count_q;
@@ -324,8 +317,8 @@ module fwe_match_ref
       else if (uw_write && uw_way_q[w]) begin
         watch_write_enable[w] = 1'b1;
         watch_write_addr[w*7 +: 7] = uw_set_q;
-        watch_write_data[w*64 +: 64] = {3'b000, uw_data};
-        watch_write_mask[w*64 +: 64] = write_mask(1'b0, uw_head_valid_q, uw_end_q, uw_free_q);
+        watch_write_data[w*64 +: 64] = {4'b0000, uw_data};
+        watch_write_mask[w*64 +: 64] = write_mask(1'b0, uw_head_valid_q, uw_free_q);
       end
     end
   end
@@ -434,14 +427,12 @@ module fwe_match_ref
         wt_entry_q[w] <= lp_entry_q;
         wt_full_q[w] <= 1'b1;
         wt_head_valid_q[w] <= 1'b0;
-        wt_end_q[w] <= 1'b0;
         wt_free_q[w] <= 1'b0;
       end else if (uw_write && uw_way_q[w]) begin
         wt_set_q[w] <= uw_set_q;
         wt_entry_q[w] <= uw_data;
         wt_full_q[w] <= 1'b0;
         wt_head_valid_q[w] <= uw_head_valid_q;
-        wt_end_q[w] <= uw_end_q;
         wt_free_q[w] <= uw_free_q;
       end
     end
@@ -457,7 +448,6 @@ module fwe_match_ref
       uw_head_valid_q <= uw_head_valid_q || update_head_valid;
       if (update_head_valid)
         uw_head_q <= update_head;
-      uw_end_q <= uw_end_q || update_end_eff;
       uw_free_q <= uw_free_q || update_free_eff;
       if (uw_age_q != 2'(UPDATE_WAIT))
         uw_age_q <= uw_age_q + 2'd1;
@@ -468,7 +458,6 @@ module fwe_match_ref
       uw_way_q <= update_way;
       uw_head_valid_q <= update_head_valid;
       uw_head_q <= update_head;
-      uw_end_q <= update_end_eff;
       uw_free_q <= update_free_eff;
       uw_age_q <= 2'd0;
       uw_held_q <= 1'b0;

@@ -150,7 +150,6 @@ module fwe_slice
   logic [3:0]  update_way;
   logic        update_head_valid;
   logic [9:0]  update_head;
-  logic        update_end;
   logic        update_free;
   logic        update_final;
   logic        update_accept;
@@ -214,7 +213,6 @@ module fwe_slice
     .update_way         (update_way),
     .update_head_valid  (update_head_valid),
     .update_head        (update_head),
-    .update_end         (update_end),
     .update_free        (update_free),
     .update_final       (update_final),
     .update_accept      (update_accept),
@@ -432,7 +430,6 @@ module fwe_slice
     .update_way         (update_way),
     .update_head_valid  (update_head_valid),
     .update_head        (update_head),
-    .update_end         (update_end),
     .update_free        (update_free),
     .update_final       (update_final),
     .update_accept      (update_accept),

@@ -52,7 +52,6 @@ module fwe_walker
   output logic [3:0]   update_way,
   output logic         update_head_valid,
   output logic [9:0]   update_head,
-  output logic         update_end,
   output logic         update_free,
   output logic         update_final,
   input  logic         update_accept,
@@ -102,7 +101,6 @@ module fwe_walker
   logic [3:0]     update_way_q;
   logic           update_head_valid_q;
   logic [9:0]     update_head_q;
-  logic           update_end_q;
   logic           update_free_q;
   logic           update_final_q;
   logic           record_free_valid_q;
@@ -225,8 +223,8 @@ module fwe_walker
 
   // END OF WALK
   // The end is posted with the last record's test, or in the first cycle of DONE for a walk with no record.
-  // The line's busy bit is cleared only when no other walk of the line is queued, and the line is freed
-  // only when its list is also empty. The loop rechecks both against the op it had in flight.
+  // The line is freed only when its list is empty and no other walk of it is queued. The loop rechecks the
+  // free against the op it had in flight.
   logic       other_walk;
   logic       appended;
   logic       post_end;
@@ -351,14 +349,12 @@ module fwe_walker
       if (update_accept || !update_valid_q) begin
         update_head_valid_q <= post_head_valid;
         update_head_q <= post_head;
-        update_end_q <= post_end && !other_walk;
         update_free_q <= post_end && end_free;
         update_final_q <= post_end;
       end else begin
         update_head_valid_q <= update_head_valid_q || post_head_valid;
         if (post_head_valid)
           update_head_q <= post_head;
-        update_end_q <= update_end_q || (post_end && !other_walk);
         update_free_q <= update_free_judged || (post_end && end_free);
         update_final_q <= update_final_q || post_end;
       end
@@ -371,7 +367,6 @@ module fwe_walker
   assign update_way = update_way_q;
   assign update_head_valid = update_head_valid_q;
   assign update_head = update_head_q;
-  assign update_end = update_end_q;
   assign update_free = update_free_q;
   assign update_final = update_final_q;
 
