@@ -96,6 +96,7 @@ proc serpentine {flops strip} {
 }
 
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set all_scan 0
 foreach inst [$block_db getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -125,11 +126,21 @@ foreach {clock chains} $scan_chains {
         set gate [odb::dbInst_create $block_db $and_master "scan_out_gate_$chain"]
         [$gate findITerm A] connect $previous
         [$gate findITerm B] connect $scan_enable
-        [$gate findITerm Y] connect $out
+        set gated [odb::dbNet_create $block_db "scan_out_gated_$chain"]
+        [$gate findITerm Y] connect $gated
+
+        # The port gets a buffer of its own here: the functional SDC holds the gate's output constant, so the
+        # placement stage's port buffering passes it by.
+        set buffer [odb::dbInst_create $block_db $buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $out
+
         set pin_box [[lindex [[$block_db findBTerm $out_port] getBPins] 0] getBBox]
         lassign [core_box] core_x0 core_y0
-        $gate setLocation [expr {max([$pin_box xMin], [ord::microns_to_dbu $core_x0])}] [$pin_box yMin]
-        $gate setPlacementStatus PLACED
+        foreach inst [list $gate $buffer] {
+            $inst setLocation [expr {max([$pin_box xMin], [ord::microns_to_dbu $core_x0])}] [$pin_box yMin]
+            $inst setPlacementStatus PLACED
+        }
         puts "scan: chain $chain on $clock, [llength $band] flops"
         incr stitched [llength $band]
     }

@@ -13,6 +13,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source $flow_root/flow/scan_stitch.tcl
 global_placement -incremental -density $place_density -random_seed $place_seed
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, the scan outputs' gates and the reset included.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design {*}[router_options repair_design]
