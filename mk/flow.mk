@@ -13,8 +13,9 @@ FLOW_NETLIST_fwe_top ?= $(BUILD)/synth/fwe_top/synth.v
 FLOW_SDC_fwe_slice ?= constraints/fwe_slice_func.sdc
 FLOW_SDC_fwe_top ?= constraints/fwe_top_func.sdc
 
-# The top places the slice from its abstract, written from this stage of the slice.
-FLOW_ABSTRACT_STAGE ?= 5_1_groute
+# The top places the slice from its abstract, written from this stage of the slice. An earlier stage lets the top
+# start sooner, but its clock latency differs from the routed slice's by some tens of picoseconds.
+FLOW_ABSTRACT_STAGE ?= 6_final
 FLOW_VIEWS_fwe_top = $(FLOW_DIR)/fwe_slice/fwe_slice.lef $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib \
 	$(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib
 

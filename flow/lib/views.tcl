@@ -7,7 +7,7 @@ set stage $::env(FLOW_STAGE)
 set corner [lindex $corners 0]
 load_stage $stage
 
-if {[regexp {^[45]_} $stage]} {
+if {[regexp {^[4-7]_} $stage]} {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
@@ -16,7 +16,12 @@ if {[regexp {^[45]_} $stage]} {
 # its own functional mode, so the view keeps them.
 unset_case_analysis [get_ports scan_en]
 
-if {[regexp {^5_} $stage]} {
+# PARASITICS
+# A routed stage is timed on the router's extraction. The final stage only adds fillers, so it takes the routed one.
+set routed_spef {5_2_route 5_2_route 6_final 5_2_route 7_eco 7_eco}
+if {[dict exists $routed_spef $stage]} {
+    read_spef $build/[dict get $routed_spef $stage].spef
+} elseif {[regexp {^5_} $stage]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
