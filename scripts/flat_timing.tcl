@@ -145,7 +145,7 @@ if {$setup_wns < 0} { lappend causes "setup" }
 if {$hold_wns < 0} { lappend causes "hold" }
 if {$unannotated} { lappend causes "$unannotated drivers without parasitics" }
 if {[llength $causes]} { set status FAIL }
-puts [format "FLAT %s %s %s: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns, %d instances of %s%s" \
+puts [format "FLAT %s %s %s: setup WNS %.4f ns TNS %.3f ns, hold WNS %.4f ns TNS %.3f ns, %d instances of %s%s" \
     $mode $corner $status $setup_wns $setup_tns $hold_wns $hold_tns [llength $instances] $block \
     [expr {[llength $causes] ? " ([join $causes {, }])" : ""}]]
 exit [expr {$status eq "PASS" ? 0 : 1}]
