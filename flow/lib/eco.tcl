@@ -115,8 +115,11 @@ foreach name [dict keys $touched] {
 }
 global_connect
 global_route -end_incremental
+guard_macro_pins
 detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/7_eco.drc.rpt
 repair_routed_design
+release_macro_pins
+detailed_route -check_only -output_drc $build/reports/7_eco.drc.rpt
 set ::route_violations [detailed_route_num_drvs]
 
 filler_placement $filler_masters

@@ -144,3 +144,62 @@ proc check_supply_pins {} {
         check_failed "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
     }
 }
+
+# MACRO PIN GUARDS
+# A RAM pin column lies midway between two M5 tracks, so the router reaches alternate pins by a via on the inner
+# side. Beside one of the RAM's own M4 supply stripes that via's M4 end breaks the stripe's end-of-line spacing,
+# and the router cannot mend it. A V4 blockage on the inner side of each such pin sends its via outward. The
+# blockages hold only while routing: fill and supply vias of the macro grid would otherwise short them.
+proc guard_macro_pins {} {
+    set block_db [ord::get_db_block]
+    set cut_layer [[ord::get_db_tech] findLayer V4]
+    set reach [ord::microns_to_dbu 0.144]
+    set clearance [ord::microns_to_dbu 0.048]
+    set margin [ord::microns_to_dbu 0.024]
+    set guards 0
+    foreach inst [$block_db getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set supplies {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                if {[$layer getName] eq "M4"} {
+                    lappend supplies [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+
+        set west_edge [[$inst getBBox] xMin]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x0 y0 x1 y1
+            set inward [expr {$x0 == $west_edge ? 1 : -1}]
+            set edge [expr {$inward > 0 ? $x1 : $x0}]
+            set beside 0
+            foreach supply $supplies {
+                lassign $supply sx0 sy0 sx1 sy1
+                set gap [expr {max($sy0 - $y1, $y0 - $sy1)}]
+                set start [expr {$inward > 0 ? $sx0 - $edge : $edge - $sx1}]
+                if {$gap < $clearance && $start < $reach} {
+                    set beside 1
+                }
+            }
+            if {!$beside} continue
+            set inner [expr {$edge + $inward * $reach}]
+            odb::dbObstruction_create $block_db $cut_layer [expr {min($edge, $inner)}] [expr {$y0 - $margin}] \
+                [expr {max($edge, $inner)}] [expr {$y1 + $margin}]
+            incr guards
+        }
+    }
+    puts "guarded $guards macro pins beside supply stripes"
+}
+
+proc release_macro_pins {} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq "V4"} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+}

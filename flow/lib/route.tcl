@@ -11,12 +11,15 @@ source $flow_root/flow/$block/route.tcl
 
 # DETAILED ROUTE
 file delete -force $build/reports/5_2_route.drc.rpt
+guard_macro_pins
 global_route -guide_file $build/5_1_groute.guide
 detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/5_2_route.drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 repair_routed_design
 global_connect
+release_macro_pins
+detailed_route -check_only -output_drc $build/reports/5_2_route.drc.rpt
 set ::route_violations [detailed_route_num_drvs]
 check_antennas -report_file $build/reports/5_2_route.antenna.rpt
 
