@@ -227,19 +227,22 @@ module fwe_free_map
     return result;
   endfunction
 
-  // The check starts at the first edge in reset, so that a random start is never judged, and it reads the
-  // state from before each edge.
+  // The check is armed at the first edge in reset, so that a random start is never judged. It runs in the
+  // clock's own process and reads the state from before the edge.
+  logic armed;
+
   initial begin
+    armed = 1'b0;
     @(posedge clk iff rst_n === 1'b0);
-    forever begin
-      @(posedge clk);
-      if (rst_n) begin
-        assert (!(record_free_valid && held_free(record_free_index)));
-        assert (!(line_free_valid && (held_free(line_free_index) ||
-                                      (record_free_valid && record_free_index == line_free_index))));
-      end
-    end
+    armed = 1'b1;
   end
+
+  always_ff @(posedge clk)
+    if (armed && rst_n) begin
+      assert (!(record_free_valid && held_free(record_free_index)));
+      assert (!(line_free_valid && (held_free(line_free_index) ||
+                                    (record_free_valid && record_free_index == line_free_index))));
+    end
 
   assign pool_count = pool_count_q;
   assign pool_first = pool_q[0];
