@@ -89,9 +89,21 @@ module slice_smoke_tb #(
     return int'(set) * 16 + int'(tag[3:0]);
   endfunction
 
+  // RESET
+  // The outputs are judged from the second cycle of reset on. Before that they may hold any value, which a
+  // random start shows. The count changes at the falling edge, so that every process sees it settled.
+  int  reset_cycles = 0;
+  logic judged;
+
+  always @(negedge clk)
+    if (!rst_n)
+      reset_cycles++;
+
+  assign judged = reset_cycles >= 2;
+
   // OP CREDITS
   always @(posedge clk)
-    if (op_credit)
+    if (judged && op_credit)
       credits = credits + 1;
 
   // LATENCY
@@ -109,7 +121,7 @@ module slice_smoke_tb #(
     cycle++;
     if (op_valid && op_kind == OP_STORE)
       store_cycle = cycle;
-    if (wk_valid) begin
+    if (judged && wk_valid) begin
       wake_latency = cycle - store_cycle;
       if (window_wakes == 0)
         first_wake_cycle = cycle;
@@ -122,7 +134,7 @@ module slice_smoke_tb #(
 
   // WAKES
   always @(posedge clk) begin
-    if (wk_valid) begin
+    if (judged && wk_valid) begin
       wake_count = wake_count + 1;
       if (!waiters.exists(int'(wk_waiter))) begin
         $display("ERROR wake for unknown waiter %0d", wk_waiter);
@@ -174,27 +186,23 @@ module slice_smoke_tb #(
   end
 
   // KNOWN OUTPUTS
-  // Under a four-state simulator the outputs must be known from the second cycle of reset on.
-  int reset_cycles = 0;
-
-  always @(posedge clk) begin
-    reset_cycles = rst_n ? reset_cycles : reset_cycles + 1;
-    if (reset_cycles >= 2 && $isunknown({op_credit, wk_valid, st_flags, scan_out})) begin
+  always @(posedge clk)
+    if (judged && $isunknown({op_credit, wk_valid, st_flags, scan_out})) begin
       $display("ERROR unknown slice output");
       errors++;
     end
-  end
 
   // WAKE CREDIT RETURN
   int pending_returns = 0;
 
   always @(posedge clk)
-    if (wk_valid)
+    if (judged && wk_valid)
       pending_returns = pending_returns + 1;
 
+  // The 64 grants start with the release, as the top sends them.
   always @(negedge clk) begin
     wk_credit <= 1'b0;
-    if (returned_credits < 64) begin
+    if (rst_n && returned_credits < 64) begin
       wk_credit <= 1'b1;
       returned_credits++;
     end else if (pending_returns > 0 && (!random_credits || $urandom_range(3) == 0)) begin
@@ -527,6 +535,46 @@ module slice_smoke_tb #(
       $display("wake rate %0.3f per cycle over %0d wakes", rate, window_wakes);
       if (rate < 0.5 || window_wakes != 120) begin
         $display("ERROR wake rate on a long list");
+        errors++;
+      end
+      check_records();
+    end
+
+    // Walker progress while registrations write its bank in every cycle: new lines whose reserved records lie
+    // in one bank each take a registration, back to back, during a walk through all four banks.
+    begin
+      int by_bank [4][$];
+      int bank;
+      for (int i = 0; i < 96; i++)
+        register(7'd80, 31'd5, 3'd0, COND_ANY, 64'd0);
+      for (int line = 0; line < 64; line++)
+        register(7'(90 + line / 4), 31'(line % 4), 3'd1, COND_EQ, 64'd9);
+      drain();
+      for (int line = 0; line < 64; line++) begin
+        logic [63:0] entry;
+        case (line % 4)
+          0: entry = dut.u_watch_way0.u_macro.mem[90 + line / 4];
+          1: entry = dut.u_watch_way1.u_macro.mem[90 + line / 4];
+          2: entry = dut.u_watch_way2.u_macro.mem[90 + line / 4];
+          default: entry = dut.u_watch_way3.u_macro.mem[90 + line / 4];
+        endcase
+        by_bank[entry[51:50]].push_back(line);
+      end
+      bank = 0;
+      for (int b = 1; b < 4; b++)
+        if (by_bank[b].size() > by_bank[bank].size())
+          bank = b;
+      window_wakes = 0;
+      longest_wake_gap = 0;
+      store(7'd80, 31'd5, 3'd0, 64'd1);
+      foreach (by_bank[bank][i])
+        register(7'(90 + by_bank[bank][i] / 4), 31'(by_bank[bank][i] % 4), 3'd1, COND_EQ, 64'd9);
+      drain();
+      drain();
+      $display("walk beside %0d registrations to bank %0d: %0d wakes, longest gap %0d cycles",
+               by_bank[bank].size(), bank, window_wakes, longest_wake_gap);
+      if (by_bank[bank].size() < 16 || window_wakes != 96 || longest_wake_gap > 5) begin
+        $display("ERROR walker held off its bank by registration writes");
         errors++;
       end
       check_records();
