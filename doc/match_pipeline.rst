@@ -211,7 +211,7 @@ each walk in between that has no record left to test          at most 3 more, 6 
 each waiter store access held by registration writes          at most 4 more
 ============================================================= ==========================================
 
-These figures are derived from the RTL by reasoning. The smoke test measures only the first two rows.
+These figures are derived from the RTL by reasoning. The smoke test measures the first two rows and the last one.
 
 The handover is 3 cycles when the previous walk left nothing to rewrite and its final update finds the
 write stage free: the end is posted with the last record's test, the final update leaves in the next loop
@@ -267,11 +267,13 @@ Checks
 * ``make lint``: the slice alone and the whole design, with the waivers in ``mk/rtl_slice_lint.vlt``.
 * ``make test-slice-smoke``: 400 lines allocated, woken and freed with a second store and the next line's
   registration at random distances from each free, drained stores against a list model (order, sequence,
-  refusals, sticky bit and its clear), 3,000 back-to-back ops against the wake rules (at most one wake, a wake only for a store
-  after the registration that meets the condition, and every waiter that the last store meets woken), the
-  free count and the number of watched lines after traffic, the 5-cycle wake latency, one store per cycle
-  to a watched line while the walker empties another line of the same way, and one wake per cycle on a long
-  list. It runs at ingress depths 8, 4 and 16.
+  refusals, sticky bit and its clear), 3,000 back-to-back ops against the wake rules (at most one wake, a
+  wake only for a store after the registration that meets the condition, and every waiter that the last
+  store meets woken), the free count and the number of watched lines after traffic, the 5-cycle wake
+  latency, one store per cycle to a watched line while the walker empties another line of the same way, one
+  wake per cycle on a long list, and every wake gap within 5 cycles while registrations to 32 lines write the
+  walker's bank back to back. Outputs are judged from the second cycle of reset. It runs at ingress depths 8,
+  4 and 16.
 * ``make loop-proof``: ``fwe_match`` equal to ``fwe_match_ref`` register by register, and
   ``make loop-proof-broken``: the same proof finds the fault that ``tests/cases/loop_proof_broken.patch``
   puts into a copy of ``fwe_match``.
@@ -279,4 +281,5 @@ Checks
 The proof compares the placed loop's synthesized netlist with both forms as read, with the registers kept
 by name. Cutting both designs at their registers turns the check into a combinational one per register and
 output, as in *Verilog Combinational Equivalence Checking Based on SMT Constraint Solver*, chapter 4.
-Timing of the loop is so far only synthesis's estimate of the layout, on the typical-only SRAM model.
+Timing of the loop is read from the routed slice of the layout flow. It rests on the typical-only SRAM model, so
+its figures are estimates.
