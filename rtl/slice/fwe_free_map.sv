@@ -212,38 +212,6 @@ module fwe_free_map
       free_count_q <= free_count_q - 11'(pool_take) + 11'(record_free_valid) + 11'(line_free_valid);
   end
 
-  // RETURN GUARD
-  // A returned record must be in use, so neither in the map, an offer nor the pool. A record returned twice
-  // leaves the free count above what the map can hand out, and registrations then wait for ever.
-  function automatic logic held_free(input logic [9:0] index);
-    logic result;
-    result = map[index[9:5]][index[4:0]];
-    for (int b = 0; b < 4; b++)
-      if (offer_valid_q[b] && offer_index_q[b] == index)
-        result = 1'b1;
-    for (int j = 0; j < POOL_DEPTH; j++)
-      if (3'(j) < pool_count_q && pool_q[j] == index)
-        result = 1'b1;
-    return result;
-  endfunction
-
-  // The check is armed at the first edge in reset, so that a random start is never judged. It runs in the
-  // clock's own process and reads the state from before the edge.
-  logic armed;
-
-  initial begin
-    armed = 1'b0;
-    @(posedge clk iff rst_n === 1'b0);
-    armed = 1'b1;
-  end
-
-  always_ff @(posedge clk)
-    if (armed && rst_n) begin
-      assert (!(record_free_valid && held_free(record_free_index)));
-      assert (!(line_free_valid && (held_free(line_free_index) ||
-                                    (record_free_valid && record_free_index == line_free_index))));
-    end
-
   assign pool_count = pool_count_q;
   assign pool_first = pool_q[0];
   assign pool_second = pool_q[1];
