@@ -540,6 +540,93 @@ module slice_smoke_tb #(
       check_records();
     end
 
+    // Two walks of one line that change nothing, while registrations to two other lines of the same way keep
+    // its write port busy, so that the second walk's end meets the first one's in the write stage.
+    for (int variant = 0; variant < 12; variant++) begin
+      logic [6:0] set;
+      set = 7'(100 + 3 * (variant % 8));
+      register(set, 31'd1, 3'd0, COND_EQ, 64'd5);
+      register(set + 7'd1, 31'd1, 3'd0, COND_EQ, 64'd5);
+      register(set + 7'd2, 31'd1, 3'd0, COND_EQ, 64'd5);
+      drain();
+      store(set, 31'd1, 3'd0, 64'd1);
+      repeat (variant % 3)
+        @(negedge clk);
+      store(set, 31'd1, 3'd0, 64'd2);
+      repeat (variant / 3)
+        @(negedge clk);
+      for (int i = 0; i < 12; i++)
+        register(set + 7'(1 + i % 2), 31'd1, 3'd0, COND_EQ, 64'd6);
+      drain();
+      check_order = 1'b1;
+      for (int line = 0; line < 3; line++)
+        checked_store(set + 7'(line), 31'd1, 3'd0, 64'd5);
+      for (int line = 1; line < 3; line++)
+        checked_store(set + 7'(line), 31'd1, 3'd0, 64'd6);
+      check_order = 1'b0;
+    end
+    check_records();
+
+    // Wake rate beside a run of registrations to one line, whose records the free map spreads over the banks.
+    begin
+      real rate;
+      for (int i = 0; i < 100; i++)
+        register(7'd81, 31'd5, 3'd0, COND_ANY, 64'd0);
+      drain();
+      window_wakes = 0;
+      store(7'd81, 31'd5, 3'd0, 64'd1);
+      for (int i = 0; i < 100; i++)
+        register(7'd82, 31'd5, 3'd2, COND_EQ, 64'd9);
+      drain();
+      rate = real'(window_wakes - 1) / real'(last_wake_cycle - first_wake_cycle);
+      $display("wake rate %0.3f per cycle beside 100 registrations to one line", rate);
+      if (rate < 0.5 || window_wakes != 100) begin
+        $display("ERROR wake rate beside a registration run");
+        errors++;
+      end
+
+      // The run's records, followed from the line's head in the waiter store, change bank at every step.
+      begin
+        logic [63:0]  entry;
+        logic [127:0] word;
+        logic [9:0]   index;
+        int           same_bank;
+        int           length;
+        entry = '0;
+        for (int w = 0; w < 4; w++) begin
+          logic [63:0] way_word;
+          case (w)
+            0: way_word = dut.u_watch_way0.u_macro.mem[82];
+            1: way_word = dut.u_watch_way1.u_macro.mem[82];
+            2: way_word = dut.u_watch_way2.u_macro.mem[82];
+            default: way_word = dut.u_watch_way3.u_macro.mem[82];
+          endcase
+          if (way_word[0] && way_word[31:1] == 31'd5)
+            entry = way_word;
+        end
+        index = entry[41:32];
+        same_bank = 0;
+        length = 0;
+        while (index != entry[51:42] && length < 200) begin
+          case (index[9:8])
+            0: word = dut.u_waiter_bank0.u_macro.mem[index[7:0]];
+            1: word = dut.u_waiter_bank1.u_macro.mem[index[7:0]];
+            2: word = dut.u_waiter_bank2.u_macro.mem[index[7:0]];
+            default: word = dut.u_waiter_bank3.u_macro.mem[index[7:0]];
+          endcase
+          if (word[95:94] == index[9:8])
+            same_bank++;
+          index = word[95:86];
+          length++;
+        end
+        $display("registration run: %0d records, %0d steps within one bank", length, same_bank);
+        if (length != 100 || same_bank != 0) begin
+          $display("ERROR records of one registration run share banks");
+          errors++;
+        end
+      end
+    end
+
     // Walker progress while registrations write its bank in every cycle: new lines whose reserved records lie
     // in one bank each take a registration, back to back, during a walk through all four banks.
     begin
