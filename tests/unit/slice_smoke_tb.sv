@@ -558,6 +558,29 @@ module slice_smoke_tb #(
       for (int i = 0; i < 12; i++)
         register(set + 7'(1 + i % 2), 31'd1, 3'd0, COND_EQ, 64'd6);
       drain();
+
+      // The same, with two walks that wake behind them and a longer stream: the write stage must still hold an
+      // op for the merged update, so that the second of those walks starts within 6 cycles of the first one's
+      // wake, and 4 more for a bank access that the registrations hold off.
+      register(7'd125, 31'(variant), 3'd0, COND_ANY, 64'd0);
+      register(7'd126, 31'(variant), 3'd0, COND_ANY, 64'd0);
+      drain();
+      window_wakes = 0;
+      longest_wake_gap = 0;
+      store(set, 31'd1, 3'd0, 64'd3);
+      repeat (variant % 3)
+        @(negedge clk);
+      store(set, 31'd1, 3'd0, 64'd4);
+      store(7'd125, 31'(variant), 3'd0, 64'd1);
+      store(7'd126, 31'(variant), 3'd0, 64'd1);
+      for (int i = 0; i < 40; i++)
+        register(set + 7'(1 + i % 2), 31'd1, 3'd0, COND_EQ, 64'd6);
+      drain();
+      if (window_wakes != 2 || longest_wake_gap > 10) begin
+        $display("ERROR walk after a merged update under a stream: %0d wakes, gap %0d cycles", window_wakes,
+                 longest_wake_gap);
+        errors++;
+      end
       check_order = 1'b1;
       for (int line = 0; line < 3; line++)
         checked_store(set + 7'(line), 31'd1, 3'd0, 64'd5);
