@@ -39,6 +39,22 @@ def drops(report_path):
     return found
 
 
+def instance_power(table_path, instances):
+    """{instance: watts} that the top's power check gave each block instance."""
+    found = {}
+    try:
+        with open(table_path) as handle:
+            for row in csv.DictReader(handle, delimiter="\t"):
+                if row["instance"] in instances:
+                    found[row["instance"]] = float(row["total_w"])
+    except (OSError, KeyError, ValueError) as error:
+        raise CannotRun(f"cannot read {table_path} ({error})")
+    missing = sorted(set(instances) - set(found))
+    if missing:
+        raise CannotRun(f"{table_path} has no power for {', '.join(missing)}")
+    return found
+
+
 def nominal_volts(liberty_path):
     opener = gzip.open if liberty_path.endswith(".gz") else open
     try:
@@ -90,6 +106,13 @@ def main():
             percent, millivolts = max(found.values())
             if percent > 0 and abs(millivolts / percent / 10.0 - supply) > 0.01 * supply:
                 raise CannotRun(f"the {level}'s drop of {millivolts} mV, given as {percent}%, is not a share of {supply} V")
+
+        # A block that the top's run loaded with no power leaves the top's drop at it meaningless.
+        power = instance_power(os.path.join(args.top, "power", "instances.tsv"), args.instances)
+        for instance in args.instances:
+            print(f"{instance} draws {power[instance] * 1e3:.3f} mW in the top's analysis")
+            if power[instance] <= 0:
+                failures.append(f"the top's ir check loaded {instance} with no power")
 
         for net in sorted(top):
             voltage_path = os.path.join(args.top, "ir", re.sub(r"[^\w.!-]", "_", net) + ".voltage.csv")
