@@ -540,6 +540,18 @@ module slice_smoke_tb #(
       check_records();
     end
 
+    // Every data bit: a store that differs from the waiter's operand in one bit leaves it, the operand wakes it.
+    check_order = 1'b1;
+    for (int b = 0; b < 64; b++) begin
+      logic [63:0] value;
+      value = {$urandom, $urandom};
+      register(7'(20 + b % 16), 31'(200 + b), 3'(b % 8), b % 2 ? COND_EQ : COND_GE, value | (64'd1 << b));
+      checked_store(7'(20 + b % 16), 31'(200 + b), 3'(b % 8), value & ~(64'd1 << b));
+      checked_store(7'(20 + b % 16), 31'(200 + b), 3'(b % 8), value | (64'd1 << b));
+    end
+    check_order = 1'b0;
+    check_records();
+
     // Two walks of one line that change nothing, while registrations to two other lines of the same way keep
     // its write port busy, so that the second walk's end meets the first one's in the write stage.
     for (int variant = 0; variant < 12; variant++) begin
