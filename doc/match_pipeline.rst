@@ -265,15 +265,24 @@ Checks
 ------
 
 * ``make lint``: the slice alone and the whole design, with the waivers in ``mk/rtl_slice_lint.vlt``.
-* ``make test-slice-smoke``: 400 lines allocated, woken and freed with a second store and the next line's
-  registration at random distances from each free, drained stores against a list model (order, sequence,
-  refusals, sticky bit and its clear), 3,000 back-to-back ops against the wake rules (at most one wake, a
-  wake only for a store after the registration that meets the condition, and every waiter that the last
-  store meets woken), the free count and the number of watched lines after traffic, the 5-cycle wake
-  latency, one store per cycle to a watched line while the walker empties another line of the same way, one
-  wake per cycle on a long list, and every wake gap within 5 cycles while registrations to 32 lines write the
-  walker's bank back to back. Outputs are judged from the second cycle of reset. It runs at ingress depths 8,
-  4 and 16.
+* ``make test-slice-smoke``: outputs are judged from the second cycle of reset on. It runs at ingress depths
+  8, 4 and 16, and covers
+
+  * 400 lines allocated, woken and freed, with a second store and the next line's registration at random
+    distances from each free,
+  * drained stores against a list model (order, sequence, refusals, sticky bit and its clear),
+  * each of the 64 data bits, by a store that differs from an EQ or GE operand in that bit alone,
+  * two walks of one line that change nothing while registrations keep the line's way busy, and a walk
+    behind them that must start within 10 cycles,
+  * 3,000 back-to-back ops against the wake rules (at most one wake, a wake only for a store after the
+    registration that meets the condition, and every waiter that the last store meets woken),
+  * the free count and the number of watched lines after traffic,
+  * the 5-cycle wake latency,
+  * one store per cycle to a watched line while the walker empties another line of the same way,
+  * one wake per cycle on a long list,
+  * one wake every two cycles beside a run of 100 registrations to one line, whose records must change bank
+    at every step of the list,
+  * every wake gap within 5 cycles while registrations to 32 lines write the walker's bank back to back.
 * ``make loop-proof``: ``fwe_match`` equal to ``fwe_match_ref`` register by register, and
   ``make loop-proof-broken``: the same proof finds the fault that ``tests/cases/loop_proof_broken.patch``
   puts into a copy of ``fwe_match``.
