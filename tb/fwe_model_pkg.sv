@@ -28,6 +28,8 @@ package fwe_model_pkg;
     int plain_before;      // plain stores of its line ahead of it
   endclass
 
+  typedef class fwe_line;
+
   // REGISTRATION
   class fwe_registration;
     int uid;
@@ -57,6 +59,8 @@ package fwe_model_pkg;
     int cause_low;
     int cause_high;
     fwe_store_event cause;        // the only store that fits the wake, if just one
+    fwe_line woken_line;
+    longint created_by;           // latest store that can have created its walk, -1 when unknown
     int sticky_full;              // sticky events, -1 when none
     int sticky_records;
 
@@ -352,6 +356,7 @@ package fwe_model_pkg;
     fwe_registration regs[int];
     fwe_store_list loose_flags[longint];   // flag stores to lines not watched, since the last drain
     fwe_registration wake_log[$];
+    fwe_registration slice_wakes[SLICES][$];   // recent walker wakes
     longint flag_cycles[$];
     int used_max[SLICES];
     int used_min[SLICES];
@@ -370,6 +375,7 @@ package fwe_model_pkg;
     int refusals_full;
     int refusals_records;
     int woken;
+    int walk_pairs;               // wakes of two walks whose order the model knows
     int stores_seen;
     int flag_stores_seen;
 
@@ -413,6 +419,7 @@ package fwe_model_pkg;
         used_min[i] = 0;
         wakes_by_slice[i] = 0;
         last_refusal_order[i] = 0;
+        slice_wakes[i].delete();
         slice_full[i].reset(at_cycle);
         slice_records[i].reset(at_cycle);
       end
@@ -425,6 +432,7 @@ package fwe_model_pkg;
       refusals_full = 0;
       refusals_records = 0;
       woken = 0;
+      walk_pairs = 0;
       stores_seen = 0;
       flag_stores_seen = 0;
     endfunction
@@ -843,6 +851,27 @@ package fwe_model_pkg;
       if (line.wakes.size() > RECENT_WAKES) void'(line.wakes.pop_front());
     endfunction
 
+    // Wakes of two lines of one slice. The walk that woke r was created by a
+    // store no later than r's latest possible cause. If every store to the
+    // other line came after that, the other line's walk was created later and
+    // none of its wakes may leave first.
+    function void walk_order_check(fwe_line line, fwe_registration r);
+      r.created_by = -1;
+      if (r.cause_high >= 0 && r.cause_high < line.stores.size() && !line.stores[r.cause_high].flag)
+        r.created_by = line.stores[r.cause_high].order;
+      foreach (slice_wakes[r.slice][i]) begin
+        fwe_registration b;
+        b = slice_wakes[r.slice][i];
+        if (b.key == r.key) continue;
+        if (b.created_by >= 0 && line.stores[0].order > b.created_by) walk_pairs++;
+        if (r.created_by >= 0 && b.woken_line.stores[0].order > r.created_by)
+          fail($sformatf("wake order across walks: waiter %04h (uid %0d) of a line first stored after the store that woke waiter %04h (uid %0d) left first",
+                         b.waiter, b.uid, r.waiter, r.uid));
+      end
+      slice_wakes[r.slice].push_back(r);
+      if (slice_wakes[r.slice].size() > RECENT_WAKES) void'(slice_wakes[r.slice].pop_front());
+    endfunction
+
     function void resolve_accepted(fwe_line line, fwe_registration r);
       if (r.state == REG_UNRESOLVED) begin
         r.state = REG_LINKED;
@@ -898,6 +927,8 @@ package fwe_model_pkg;
         chosen.done_seq = seq;
         unlist(line, chosen);
         order_check(line, chosen);
+        chosen.woken_line = line;
+        walk_order_check(line, chosen);
         wakes_by_slice[chosen.slice]++;
         woken++;
         chosen.done_index = wake_log.size();
@@ -1254,6 +1285,12 @@ package fwe_model_pkg;
     // EXPECTATIONS OF DIRECTED CASES
     function void expect_woken(input int uid, input string what);
       if (!model.is_woken(uid)) model.fail($sformatf("%s: uid %0d not woken", what, uid));
+    endfunction
+
+    function void expect_woken_seq(input int uid, input logic [7:0] seq, input string what);
+      if (!model.is_woken(uid)) model.fail($sformatf("%s: uid %0d not woken", what, uid));
+      else if (model.regs[uid].done_seq !== seq)
+        model.fail($sformatf("%s: uid %0d woken with wk_seq %0d, expected %0d", what, uid, model.regs[uid].done_seq, seq));
     endfunction
 
     function void expect_waiting(input int uid, input string what);

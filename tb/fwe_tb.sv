@@ -891,6 +891,7 @@ module fwe_tb;
     $display("random: %0d wakes, %0d refusals (%0d full, %0d records), %0d flag stores, %0d ignored register requests",
              model.woken, model.refusals_full + model.refusals_records, model.refusals_full, model.refusals_records,
              model.flag_stores_seen, csr_ignored);
+    $display("random: %0d pairs of wakes from two walks in a known order", model.walk_pairs);
   endtask
 
   // FINISH
@@ -1886,20 +1887,237 @@ module fwe_tb;
     case_end();
   endtask
 
+  // LANE ROWS
+  // Two wakes that reach a lane in one cycle leave lower slice first. A walker
+  // wake in one slice of a lane and a refusal in the other are each timed
+  // alone, from the op to the wake on the lane, and then placed to reach the
+  // lane a cycle apart either way and in the same cycle.
+  localparam int ROW_WAKE = 0;
+  localparam int ROW_REFUSAL = 1;
+
+  int row_latency[SLICES][2];
+  int row_trial = 0;
+
+  // Arms the wk_row and wk_walks self-checks, which swap two wakes on a lane.
+  bit swap_armed = 1'b0;
+  bit swap_second = 1'b0;
+  int swap_lane = 0;
+  logic [25:0] swap_payload[2];
+
+  function automatic void arm_swap(input string field, input int lane, input int first, input int second, input logic [7:0] seqs[2]);
+    if (corrupt_field != field || !model.regs.exists(first) || !model.regs.exists(second)) return;
+    swap_armed = 1'b1;
+    swap_second = 1'b0;
+    swap_lane = lane;
+    swap_payload[0] = {model.regs[first].waiter, model.regs[first].may_full ? REASON_REFUSED_FULL : REASON_WOKEN, seqs[0]};
+    swap_payload[1] = {model.regs[second].waiter, model.regs[second].may_full ? REASON_REFUSED_FULL : REASON_WOKEN, seqs[1]};
+  endfunction
+
+  function automatic string row_name(input int kind);
+    if (kind == ROW_WAKE) return "wake";
+    return "refusal";
+  endfunction
+
+  function automatic logic [45:0] row_line(input int slice, input int kind);
+    if (kind == ROW_WAKE) return flag_in(slice, 61, 'h4a80 + slice, 0);
+    return flag_in(slice, 60, 'h4a40 + 64 * slice + row_trial, 0);
+  endfunction
+
+  // Registers the waiter that a row wake needs.
+  task automatic row_prepare(input int slice, input int kind);
+    if (kind == ROW_WAKE) void'(wait_on(row_line(slice, kind), COND_EQ, 64'h1));
+  endtask
+
+  function automatic int row_op(input int slice, input int kind);
+    if (kind == ROW_WAKE) return store(row_line(slice, kind), 64'h1);
+    return wait_on(row_line(slice, kind), COND_EQ, 64'h1);
+  endfunction
+
+  function automatic int row_uid(input int slice, input int kind, input int op);
+    if (kind == ROW_REFUSAL) return op;
+    foreach (model.regs[uid])
+      if (model.regs[uid].key == line_key(row_line(slice, kind)) && !model.is_done(uid)) return uid;
+    return -1;
+  endfunction
+
+  task automatic row_time(input int slice, input int kind, output int latency);
+    int op;
+    int uid;
+    row_trial++;
+    row_prepare(slice, kind);
+    wait_sent();
+    idle(20);
+    uid = row_uid(slice, kind, 0);
+    @(negedge clk);
+    op = row_op(slice, kind);
+    if (kind == ROW_REFUSAL) uid = op;
+    wait_accepted(op, 200);
+    wait_done(uid, 200);
+    latency = -1;
+    if (model.is_done(uid)) latency = int'(model.regs[uid].done_cycle - accept_cycle[op]);
+    idle(10);
+  endtask
+
+  task automatic row_pair(input int low, input int low_kind, input int offset, input bit swap);
+    int high;
+    int high_kind;
+    int spacing;
+    int ops[2];
+    int uids[2];
+    int first;
+    logic [7:0] seqs[2];
+    string what;
+    high = low + 1;
+    high_kind = 1 - low_kind;
+    what = $sformatf("slice %0d %s and slice %0d %s reaching the lane %0d cycle(s) apart", low, row_name(low_kind),
+                     high, row_name(high_kind), offset);
+    row_trial++;
+    row_prepare(low, low_kind);
+    row_prepare(high, high_kind);
+    wait_sent();
+    idle(20);
+    uids[0] = row_uid(low, low_kind, 0);
+    uids[1] = row_uid(high, high_kind, 0);
+
+    // The high slice's op goes spacing cycles after the low slice's.
+    spacing = offset + row_latency[low][low_kind] - row_latency[high][high_kind];
+    @(negedge clk);
+    if (spacing >= 0) begin
+      ops[0] = row_op(low, low_kind);
+      idle(spacing);
+      ops[1] = row_op(high, high_kind);
+    end else begin
+      ops[1] = row_op(high, high_kind);
+      idle(-spacing);
+      ops[0] = row_op(low, low_kind);
+    end
+    if (low_kind == ROW_REFUSAL) uids[0] = ops[0];
+    else uids[1] = ops[1];
+    expect_apart(ops[0], ops[1], spacing, what);
+    seqs[0] = low_kind == ROW_WAKE ? 8'd1 : 8'd0;
+    seqs[1] = high_kind == ROW_WAKE ? 8'd1 : 8'd0;
+    if (swap) arm_swap("wk_row", low / 2, uids[0], uids[1], seqs);
+    wait_done(uids[0], 200);
+    wait_done(uids[1], 200);
+    idle(10);
+    if (!model.is_done(uids[0]) || !model.is_done(uids[1])) return;
+
+    // The first to leave must have left at its own latency.
+    first = offset < 0 ? 1 : 0;
+    if (model.regs[uids[first]].done_cycle - accept_cycle[ops[first]] != row_latency[first == 0 ? low : high][first == 0 ? low_kind : high_kind])
+      fail($sformatf("%s: slice %0d left %0d cycles after its op, %0d alone", what, first == 0 ? low : high,
+                     model.regs[uids[first]].done_cycle - accept_cycle[ops[first]],
+                     row_latency[first == 0 ? low : high][first == 0 ? low_kind : high_kind]));
+    if (model.regs[uids[first]].done_index > model.regs[uids[1 - first]].done_index)
+      fail($sformatf("%s: slice %0d left first, lower slice first expected in one row", what, first == 0 ? high : low));
+  endtask
+
+  task automatic case_lane_row_order();
+    int again;
+    case_start("lane_row_order");
+    fresh();
+    all_ready();
+
+    // A full set in every slice for the refusals.
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) void'(wait_on(flag_in(s, 60, 'h4a00 + 16 * s + k, 0), COND_EQ, 64'hBAD));
+    wait_sent();
+    idle(20);
+
+    for (int s = 0; s < SLICES; s++)
+      for (int kind = 0; kind < 2; kind++) begin
+        row_time(s, kind, row_latency[s][kind]);
+        row_time(s, kind, again);
+        if (row_latency[s][kind] < 0 || again != row_latency[s][kind])
+          fail($sformatf("slice %0d %s took %0d and then %0d cycles alone, the case needs a fixed latency", s,
+                         row_name(kind), row_latency[s][kind], again));
+      end
+    $display("lane_row_order: op to wake %0d %0d %0d %0d cycles, op to refusal %0d %0d %0d %0d cycles in slices 0 to 3",
+             row_latency[0][ROW_WAKE], row_latency[1][ROW_WAKE], row_latency[2][ROW_WAKE], row_latency[3][ROW_WAKE],
+             row_latency[0][ROW_REFUSAL], row_latency[1][ROW_REFUSAL], row_latency[2][ROW_REFUSAL], row_latency[3][ROW_REFUSAL]);
+
+    for (int low = 0; low < SLICES; low += 2)
+      for (int low_kind = 0; low_kind < 2; low_kind++)
+        for (int offset = -1; offset <= 1; offset++)
+          row_pair(low, low_kind, offset, low == 0 && low_kind == ROW_WAKE && offset == 0);
+    case_end();
+  endtask
+
   // MODEL COUNTEREXAMPLES
   // The protocol and pipeline models were each broken on purpose to show that
-  // their checks can fail; every such failure trace is a case here, and so is
-  // the reading of the wake order rule that the protocol model refuted.
+  // their checks can fail. Every such trace is a case here, with the op
+  // sequence and gap sweep of the model run, followed where it helps by a
+  // longer variant of the same hazard.
 
-  // Wakes follow walk creation, so a merged walk's wake may pass a wake of an
-  // earlier store to another line.
-  task automatic case_m_store_order();
+  // Slice 0 lines of tag 0, where the set is addr[14:6], and one of tag 1.
+  localparam logic [45:0] M_A0 = 46'h140;         // line A, set 5
+  localparam logic [45:0] M_A1 = 46'h148;
+  localparam logic [45:0] M_B0 = 46'h8100;        // tag 1, set 5, the other way
+  localparam logic [45:0] M_C1 = 46'h248;         // set 9
+  localparam logic [45:0] M_Z0 = 46'h500;         // set 20, keeps the walker busy
+  localparam logic [45:0] M_Q0 = 46'h780;         // set 30, never stored
+  localparam logic [45:0] M_L0[5] = '{46'h40, 46'h80, 46'hC0, 46'h100, 46'h180};
+
+  // Ops are pushed at a falling edge and offered from the next rising edge,
+  // so with ready high each is taken two edges after its push.
+  task automatic expect_apart(input int first, input int second, input int cycles, input string what);
+    wait_accepted(first, 4000);
+    wait_accepted(second, 4000);
+    if (accept_cycle.exists(first) && accept_cycle.exists(second) && accept_cycle[second] - accept_cycle[first] != cycles)
+      fail($sformatf("%s: ops taken %0d cycles apart, not %0d, the case did not reach its condition", what,
+                     accept_cycle[second] - accept_cycle[first], cycles));
+  endtask
+
+  task automatic expect_sticky(input int slice, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    csr_read(12'(REG_SLICE_STICKY + 4 * slice), data);
+    if (data !== expected) fail($sformatf("%s: SLICE_STICKY[%0d] reads %08h, expected %08h", what, slice, data, expected));
+    csr_read(REG_TOP_STICKY, data);
+    if (data !== 32'h0) fail($sformatf("%s: TOP_STICKY reads %08h", what, data));
+  endtask
+
+  function automatic void check_model_addresses();
+    logic [45:0] lines[6];
+    int sets[6];
+    lines = '{M_A0, M_B0, M_C1, M_Z0, M_Q0, M_L0[4]};
+    sets = '{5, 5, 9, 20, 30, 6};
+    foreach (lines[i])
+      if (slice_of(lines[i]) != 0 || set_of(lines[i]) != sets[i])
+        fail($sformatf("bench: %012h hashes to slice %0d set %0d", lines[i], slice_of(lines[i]), set_of(lines[i])));
+  endfunction
+
+  // Wakes follow walk creation. A's walk is created by its word 0 store, and
+  // the word 1 store that wakes 0x0A01 merges into it after C's walk was
+  // created, so 0x0A01 still leaves before 0x0C01.
+  task automatic case_m_merged_walk_order();
     logic [45:0] busy;
     logic [45:0] merged_line;
     logic [45:0] later_line;
+    int listed[$];
     int merged[$];
     int later[$];
-    case_start("m_store_order");
+    case_start("m_merged_walk_order");
+    fresh();
+    check_model_addresses();
+    for (int i = 0; i < 8; i++) listed.push_back(push_wait(M_Z0, COND_EQ, 64'h1, 16'h5A00 + 16'(i)));
+    listed.push_back(push_wait(M_A1, COND_ANY, 64'h0, 16'h0A01));
+    listed.push_back(push_wait(M_C1, COND_EQ, 64'h1, 16'h0C01));
+    wait_sent();
+    idle(20);
+    void'(store(M_Z0, 64'h1));
+    void'(store(M_A0, 64'h0));
+    void'(store(M_C1, 64'h1));
+    void'(store(M_A1, 64'h5));
+    wait_sent();
+    arm_swap("wk_walks", 0, listed[7], listed[8], '{8'd1, 8'd2});
+    drain();
+    for (int i = 0; i < 8; i++) stim.expect_woken_seq(listed[i], 8'd1, "busy line");
+    stim.expect_woken_seq(listed[8], 8'd2, "merged walk of A");
+    stim.expect_woken_seq(listed[9], 8'd1, "walk of C");
+    stim.expect_order(listed, "walks in creation order");
+    expect_sticky(0, 32'h0, "no refusal");
+
+    // Three waiters on each line, the merge on another word.
     fresh();
     busy = flag_in(0, 90, 'h4801, 0);
     merged_line = flag_in(0, 91, 'h4802, 0);
@@ -1920,43 +2138,72 @@ module fwe_tb;
     case_end();
   endtask
 
-  // A single boundary for a merged walk would wake records for stores that
-  // came before them; each word keeps its own.
-  task automatic case_m_single_boundary();
-    logic [45:0] busy;
-    logic [45:0] line;
-    int early[3];
-    int late[3];
-    case_start("m_single_boundary");
+  // A woken head record must not be handed out again before the loop has the
+  // new head. The slice is left with no free record, so the record that the
+  // wake of 0x0A01 frees is the only one a registration can take.
+  task automatic m_head_record_reuse_at(input int gap, inout string outcome);
+    int first;
+    int second;
+    int spare;
+    int reuse;
+    int unlink;
+    int wake;
+    logic [31:0] data;
     fresh();
-    busy = flag_in(1, 93, 'h4811, 0);
-    line = flag_in(1, 94, 'h4812, 0);
-    for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
-    for (int w = 0; w < 3; w++) early[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
+    for (int n = 0; n < 1020; n++) void'(push_wait(M_Q0, COND_EQ, 64'hFFFF_FFFF_FFFF_FFFF, 16'h1000 + 16'(n)));
+    first = push_wait(M_A1, COND_EQ, 64'h1, 16'h0A01);
+    second = push_wait(M_A0, COND_EQ, 64'h10, 16'h0A02);
     wait_sent();
-    idle(10);
-    void'(store(busy, 64'h1));
-    for (int w = 0; w < 3; w++) begin
-      wait_accepted(store(line | (46'(w) << 3), 64'(w + 1)));
-      late[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
-      wait_accepted(late[w]);
-    end
-    void'(store(line | (46'd5 << 3), 64'h9));
+    idle(20);
+    if (model.records_free_low(0) != 0 || model.records_free_high(0) != 0)
+      fail($sformatf("bench: %0d..%0d records free, expected 0", model.records_free_low(0), model.records_free_high(0)));
+    spare = push_wait(M_A0, COND_EQ, 64'h10, 16'h0AFF);
+    wait_done(spare, 300);
+    stim.expect_refused(spare, REASON_REFUSED_RECORDS, "no free record");
+    csr_read(REG_SLICE_STICKY, data);
+    if (data !== 32'h2) fail($sformatf("SLICE_STICKY[0] reads %08h after a refusal for records", data));
+    csr_write_reg(REG_SLICE_STICKY, 32'h2);
+
+    @(negedge clk);
+    unlink = store(M_A1, 64'h1);
+    idle(1 + gap);
+    reuse = push_wait(M_A0, COND_EQ, 64'h10, 16'h0A03);
+    idle(1);
+    wake = store(M_A0, 64'h10);
+    expect_apart(unlink, reuse, gap + 1, "store and registration");
+    expect_apart(reuse, wake, 1, "registration and store");
     drain();
-    foreach (early[w]) stim.expect_woken(early[w], "registered before the store to its word");
-    foreach (late[w]) stim.expect_waiting(late[w], "registered after the store to its word");
-    case_end();
+    stim.expect_woken_seq(first, 8'd1, "head");
+    stim.expect_woken_seq(second, 8'd2, "new head");
+    stim.expect_order('{first, second}, "one line");
+    if (model.is_refused(reuse)) begin
+      stim.expect_refused(reuse, REASON_REFUSED_RECORDS, "registration before the record came back");
+      outcome = {outcome, "R"};
+    end else begin
+      stim.expect_woken_seq(reuse, 8'd2, "registration that took the freed record");
+      stim.expect_order('{second, reuse}, "registration order");
+      outcome = {outcome, "W"};
+    end
+    expect_sticky(0, model.is_refused(reuse) ? 32'h2 : 32'h0, "refusals");
   endtask
 
-  // Records that unlinks free are handed out again at once; no record may
-  // have two owners.
-  task automatic case_m_early_free();
+  task automatic case_m_head_record_reuse();
     logic [45:0] filler;
     logic [45:0] line;
     logic [45:0] other;
     int waiters[3];
     int taken[$];
-    case_start("m_early_free");
+    string outcome;
+    case_start("m_head_record_reuse");
+    outcome = "";
+    for (int gap = 0; gap <= 12; gap++) begin
+      model.set_context($sformatf("m_head_record_reuse gap %0d", gap));
+      m_head_record_reuse_at(gap, outcome);
+    end
+    model.set_context("m_head_record_reuse");
+    $display("m_head_record_reuse: 0x0A03 at gaps 0 to 12: %s (R refused, W woken)", outcome);
+
+    // Several unlinks at once, with the freed records taken by another line.
     fresh();
     filler = flag_in(1, 95, 'h4821, 0);
     line = flag_in(1, 96, 'h4822, 0);
@@ -1977,14 +2224,53 @@ module fwe_tb;
     foreach (waiters[i]) stim.expect_woken(waiters[i], "line whose records were freed");
     foreach (taken[i]) if (!stim.model.is_refused(taken[i])) stim.expect_woken(taken[i], "records taken after the unlinks");
     for (int w = 0; w < 8; w++) void'(store(filler | (46'(w) << 3), 64'hFEED));
-    drain();
     case_end();
   endtask
 
-  // A walk that follows an unlinking walk of the same line, and ops to the
-  // line in each cycle after the head changes.
-  task automatic case_m_take_in_flight();
-    case_start("m_take_in_flight");
+  // The walker must not start the next walk of a line while its head update
+  // for that line is still on its way to the loop, or the walk starts at a
+  // freed record.
+  task automatic m_walk_taken_before_head_update_at(input int gap);
+    int first;
+    int second;
+    int third;
+    int stores[4];
+    int late;
+    fresh();
+    first = push_wait(M_A1, COND_EQ, 64'h1, 16'h0A01);
+    second = push_wait(M_A1, COND_EQ, 64'h0, 16'h0A02);
+    wait_sent();
+    idle(20);
+    @(negedge clk);
+    stores[0] = store(M_A1, 64'h1);
+    idle(1 + gap);
+    stores[1] = store(M_A1, 64'h1);
+    idle(41);
+    late = push_wait(M_A1, COND_EQ, 64'h2, 16'h0A03);
+    idle(1);
+    stores[2] = store(M_A1, 64'h2);
+    stores[3] = store(M_A1, 64'h0);
+    expect_apart(stores[0], stores[1], gap + 1, "two stores");
+    expect_apart(stores[1], late, 41, "second store and registration");
+    expect_apart(late, stores[2], 1, "registration and store");
+    expect_apart(stores[2], stores[3], 1, "last two stores");
+    drain();
+    stim.expect_woken_seq(first, 8'd1, "first store");
+    stim.expect_woken_seq(late, 8'd3, "store of 2");
+    stim.expect_woken_seq(second, 8'd4, "store of 0");
+    stim.expect_order('{first, late, second}, "walks in creation order");
+    expect_sticky(0, 32'h0, "no refusal");
+  endtask
+
+  task automatic case_m_walk_taken_before_head_update();
+    case_start("m_walk_taken_before_head_update");
+    for (int gap = 0; gap <= 8; gap++) begin
+      model.set_context($sformatf("m_walk_taken_before_head_update gap %0d", gap));
+      m_walk_taken_before_head_update_at(gap);
+    end
+    model.set_context("m_walk_taken_before_head_update");
+
+    // Ops to the line in each cycle after the head changes, in slice 3.
     fresh();
     for (int gap = 0; gap < 10; gap++) begin
       logic [45:0] line;
@@ -2014,10 +2300,41 @@ module fwe_tb;
     case_end();
   endtask
 
-  // A store that meets its line's waiting walk as the walk leaves the queue
-  // must still be seen, by that walk or by one after it.
-  task automatic case_m_merge_leaving();
-    case_start("m_merge_leaving");
+  // A store that meets its line's waiting walk in the cycle in which the
+  // walker takes that walk must queue a walk of its own.
+  task automatic m_store_as_walk_leaves_at(input int gap);
+    int listed[$];
+    int walked;
+    int late;
+    fresh();
+    for (int i = 0; i < 4; i++) listed.push_back(push_wait(M_Z0, COND_EQ, 64'h1, 16'h5A00 + 16'(i)));
+    listed.push_back(push_wait(M_A0, COND_EQ, 64'h1, 16'h0A01));
+    listed.push_back(push_wait(M_A1, COND_EQ, 64'h1, 16'h0A02));
+    wait_sent();
+    idle(20);
+    @(negedge clk);
+    void'(store(M_Z0, 64'h1));
+    walked = store(M_A0, 64'h1);
+    idle(2 + gap);
+    late = store(M_A1, 64'h1);
+    expect_apart(walked, late, gap + 1, "stores to A");
+    drain();
+    for (int i = 0; i < 4; i++) stim.expect_woken_seq(listed[i], 8'd1, "busy line");
+    stim.expect_woken_seq(listed[4], 8'd1, "word 0 of A");
+    stim.expect_woken_seq(listed[5], 8'd2, "word 1 of A");
+    stim.expect_order(listed, "walks in creation order");
+    expect_sticky(0, 32'h0, "no refusal");
+  endtask
+
+  task automatic case_m_store_as_walk_leaves();
+    case_start("m_store_as_walk_leaves");
+    for (int gap = 0; gap <= 16; gap++) begin
+      model.set_context($sformatf("m_store_as_walk_leaves gap %0d", gap));
+      m_store_as_walk_leaves_at(gap);
+    end
+    model.set_context("m_store_as_walk_leaves");
+
+    // A longer busy walk in slice 2, the second store 2 to 17 cycles behind.
     fresh();
     for (int offset = 0; offset < 16; offset++) begin
       logic [45:0] busy;
@@ -2036,6 +2353,140 @@ module fwe_tb;
       drain();
       stim.expect_woken(waiter, $sformatf("store %0d cycles behind the walk", 2 + offset));
     end
+    case_end();
+  endtask
+
+  // The way RAM returns old data for a read at the edge of a write to the same
+  // word, so an op read at the edge of the walker's head write must see the
+  // write through the set-hazard check. With busy set, B is stored in every
+  // cycle between the two stores to A (same set, other way).
+  task automatic m_head_write_read_same_edge_at(input int gap, input bit busy, inout string outcome);
+    int listed[$];
+    int stores[4];
+    fresh();
+    listed = '{0, 0, 0, 0};
+    listed[0] = push_wait(M_A0, COND_EQ, 64'h1, 16'h0A01);
+    listed[1] = push_wait(M_A0, COND_EQ, 64'h2, 16'h0A02);
+    listed[3] = push_wait(M_B0, COND_EQ, 64'h7, 16'h0B01);
+    wait_sent();
+    idle(20);
+    @(negedge clk);
+    stores[0] = store(M_A0, 64'h1);
+    for (int k = 0; k < gap; k++) begin
+      idle(1);
+      if (busy) void'(store(M_B0, 64'h0));
+    end
+    idle(1);
+    stores[1] = store(M_A0, 64'h2);
+    idle(21);
+    listed[2] = push_wait(M_A0, COND_EQ, 64'h3, 16'h0A03);
+    idle(1);
+    stores[2] = store(M_A0, 64'h3);
+    stores[3] = store(M_B0, 64'h7);
+    expect_apart(stores[0], stores[1], gap + 1, "stores to A");
+    expect_apart(stores[1], listed[2], 21, "store and registration");
+    expect_apart(listed[2], stores[2], 1, "registration and store");
+    expect_apart(stores[2], stores[3], 1, "stores to A and B");
+    drain();
+    stim.expect_woken_seq(listed[0], 8'd1, "head of A");
+    stim.expect_woken_seq(listed[1], 8'd2, "second of A");
+    stim.expect_woken_seq(listed[3], busy ? 8'(gap + 1) : 8'd1, "waiter of B");
+
+    // A emptied by the second walk may still be watched (sequence 3) or be
+    // freed and allocated again by 0x0A03 (sequence 1).
+    if (!model.is_woken(listed[2])) begin
+      stim.expect_woken(listed[2], "registration after A emptied");
+    end else if (model.regs[listed[2]].done_seq == 8'd1) begin
+      outcome = {outcome, "N"};
+    end else begin
+      stim.expect_woken_seq(listed[2], 8'd3, "registration after A emptied");
+      outcome = {outcome, "K"};
+    end
+    stim.expect_order(listed, "walks in creation order");
+    expect_sticky(0, 32'h0, "no refusal");
+  endtask
+
+  task automatic case_m_head_write_read_same_edge();
+    string outcome;
+    string variant;
+    case_start("m_head_write_read_same_edge");
+    for (int busy = 0; busy < 2; busy++) begin
+      outcome = "";
+      variant = "";
+      if (busy) variant = " with B stored";
+      for (int gap = 0; gap <= 10; gap++) begin
+        model.set_context($sformatf("m_head_write_read_same_edge gap %0d%s", gap, variant));
+        m_head_write_read_same_edge_at(gap, busy, outcome);
+      end
+      $display("m_head_write_read_same_edge: line A at gaps 0 to 10%s: %s (K kept, N allocated anew)", variant, outcome);
+    end
+    model.set_context("m_head_write_read_same_edge");
+    case_end();
+  endtask
+
+  // More lines need walks than the walk queue has entries while the walker is
+  // busy. The stores that find the queue full are held, not lost.
+  task automatic case_m_walk_queue_full();
+    int listed[$];
+    int stores[$];
+    int first;
+    int last;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    case_start("m_walk_queue_full");
+    fresh();
+    for (int i = 0; i < 8; i++) listed.push_back(push_wait(M_Z0, COND_EQ, 64'h1, 16'h5A00 + 16'(i)));
+    for (int k = 0; k < 5; k++) listed.push_back(push_wait(M_L0[k], COND_EQ, 64'h1, 16'h0101 + 16'(k)));
+    wait_sent();
+    idle(20);
+    csr_read(REG_STORE_COUNT, count_before);
+    @(negedge clk);
+    stores.push_back(store(M_Z0, 64'h1));
+    for (int k = 0; k < 5; k++) stores.push_back(store(M_L0[k], 64'h1));
+    stores.push_back(store(M_L0[0], 64'h1));
+    wait_sent(2000);
+    drain();
+    csr_read(REG_STORE_COUNT, count_after);
+    if (count_after - count_before != 32'd7)
+      fail($sformatf("STORE_COUNT went from %08h to %08h over seven stores", count_before, count_after));
+    foreach (listed[i]) stim.expect_woken_seq(listed[i], 8'd1, "one store per line");
+    stim.expect_order(listed, "walks in creation order");
+
+    // Op credits still flow: stores to lines not watched at one per cycle.
+    @(negedge clk);
+    first = store(flag_in(0, 40, 'h4900, 0), 64'h1);
+    for (int k = 1; k < 32; k++) last = store(flag_in(0, 40 + k, 'h4900 + k, 0), 64'h1);
+    wait_sent();
+    check_full_rate(first, last, 32, "stores after a full walk queue");
+    expect_sticky(0, 32'h0, "no refusal");
+    case_end();
+  endtask
+
+  // A single boundary for a merged walk would wake records for stores that
+  // came before them; each word keeps its own.
+  task automatic case_m_single_boundary();
+    logic [45:0] busy;
+    logic [45:0] line;
+    int early[3];
+    int late[3];
+    case_start("m_single_boundary");
+    fresh();
+    busy = flag_in(1, 93, 'h4811, 0);
+    line = flag_in(1, 94, 'h4812, 0);
+    for (int i = 0; i < 60; i++) void'(wait_on(busy, COND_ANY, 64'h0));
+    for (int w = 0; w < 3; w++) early[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
+    wait_sent();
+    idle(10);
+    void'(store(busy, 64'h1));
+    for (int w = 0; w < 3; w++) begin
+      wait_accepted(store(line | (46'(w) << 3), 64'(w + 1)));
+      late[w] = wait_on(line | (46'(w) << 3), COND_ANY, 64'h0);
+      wait_accepted(late[w]);
+    end
+    void'(store(line | (46'd5 << 3), 64'h9));
+    drain();
+    foreach (early[w]) stim.expect_woken(early[w], "registered before the store to its word");
+    foreach (late[w]) stim.expect_waiting(late[w], "registered after the store to its word");
     case_end();
   endtask
 
@@ -2081,14 +2532,17 @@ module fwe_tb;
     case_f3_bank_rotation();
     case_f4_hot_stream_other_lines();
     case_f5_refusal_backlog();
+    case_lane_row_order();
     case_refusal_full();
     case_refusal_records();
     case_duplicate_waiter_ids();
-    case_m_store_order();
+    case_m_merged_walk_order();
+    case_m_head_record_reuse();
+    case_m_walk_taken_before_head_update();
+    case_m_store_as_walk_leaves();
+    case_m_head_write_read_same_edge();
+    case_m_walk_queue_full();
     case_m_single_boundary();
-    case_m_early_free();
-    case_m_take_in_flight();
-    case_m_merge_leaving();
     case_m_one_op_forward();
   endtask
 
@@ -2801,8 +3255,24 @@ module fwe_tb;
       "scan_out": if (corrupt_now(monitor_on)) scan_out_s[19] = 1'b1;
       "sn_ready": if (corrupt_now(monitor_on && rst_n && since_core_release < 100)) sn_ready_s = 1'b1;
       "reset_valid": if (corrupt_now(!rst_n && core_age >= 5)) wk_valid_s[0] = 1'b1;
+      "wk_row", "wk_walks": if (swap_armed) swap_wakes();
       default: ;
     endcase
+  endfunction
+
+  // Swaps the two armed wakes as they leave the lane.
+  function automatic void swap_wakes();
+    logic [25:0] seen;
+    if (wk_valid_s[swap_lane] !== 1'b1 || !(swap_lane == 0 ? wk0_ready : wk1_ready)) return;
+    seen = {wk_waiter_s[swap_lane], wk_reason_s[swap_lane], wk_seq_s[swap_lane]};
+    if (!swap_second && seen == swap_payload[0]) begin
+      $display("bench self-check: corrupting %s", corrupt_field);
+      {wk_waiter_s[swap_lane], wk_reason_s[swap_lane], wk_seq_s[swap_lane]} = swap_payload[1];
+      swap_second = 1'b1;
+    end else if (swap_second && seen == swap_payload[1]) begin
+      {wk_waiter_s[swap_lane], wk_reason_s[swap_lane], wk_seq_s[swap_lane]} = swap_payload[0];
+      swap_armed = 1'b0;
+    end
   endfunction
 
   function automatic void corrupt_csr_samples();
