@@ -11,15 +11,39 @@ TB_BENCH := tb/fwe_tb_pkg.sv tb/fwe_model_pkg.sv tb/fwe_tb.sv
 TB_SOURCES := $(TB_RTL) $(TB_MACROS) $(TB_BENCH)
 
 # The runs are the bench's plusargs entries in the sign-off configuration.
-tb_runs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(TB_DESIGN)
+# TB_ONLY keeps the runs whose name matches one of its patterns, and TB_EXTRA
+# adds plusargs to every run.
+TB_ONLY ?= *
+TB_EXTRA ?=
+tb_runs = python3 -c 'import fnmatch, json, sys; \
+	runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	name = lambda args: args.lstrip("+").replace(" +", ","); \
+	print("\n".join(a for a in runs if any(fnmatch.fnmatchcase(name(a), p) for p in sys.argv[2].split())))' \
+	$(TB_DESIGN) '$(TB_ONLY)'
 
-# Each bench output field is corrupted once; every such run must fail.
+# KNOWN MISSES
+# A run listed in the open items under NAME:bench:run/RUN (shell patterns, and
+# NAME:bench alone for every run) is a known miss. tb_listed prints the row's
+# reason, or nothing for a run that is not listed.
+TB_PENDING ?= signoff/pending
+tb_listed = python3 -c 'import fnmatch, sys; \
+	rows = [line.split(None, 1) + [""] for line in open(sys.argv[1]) if line.strip()]; \
+	keys = [(row[0].split(":", 2) + ["", ""])[:3] + [row[1].strip()] for row in rows]; \
+	hits = [r or "no reason given" for n, c, i, r in keys if c == "bench" \
+		and (fnmatch.fnmatchcase("fwe_top", n) or fnmatch.fnmatchcase("fwe_slice", n)) \
+		and (i == "" or fnmatch.fnmatchcase("run/" + sys.argv[2], i))]; \
+	print(hits[0] if hits else "", end="")' $(TB_PENDING)
+
+# Each bench output field is corrupted once; every such run must fail, and
+# where a pattern follows the run, with an error that matches it. wk_row and
+# wk_walks swap two wakes on a lane.
 TB_SELFCHECK := wk_waiter:random wk_reason:random wk_seq:random wk_hold:random fs_addr:barrier \
 	fs_data:barrier fs_mask:barrier scan_out:registers sn_ready:reset_core reset_valid:reset_core \
-	csr_rdata:registers csr_ack:registers
+	csr_rdata:registers csr_ack:registers wk_row:directed:lower.slice.first \
+	wk_walks:directed:order.across.walks
 
-HELP_TARGETS += test test-two-state test-four-state tb-selfcheck
-.PHONY: test test-two-state test-four-state tb-selfcheck tb-sources-always
+HELP_TARGETS += test test-two-state test-four-state tb-selfcheck tb-pending-check
+.PHONY: test test-two-state test-four-state tb-selfcheck tb-pending-check tb-sources-always
 
 # Both simulators run even when the first has a failing run.
 test:
@@ -51,15 +75,22 @@ if [ $(2) -eq 0 ] && [ "$$(grep '^BENCH ' $(1) | tail -n 1)" = "BENCH PASS" ] \
 endef
 
 # tb_run_all KIND,COMMAND
+# Every run is made. The target fails on a failing run that is not listed as a
+# known miss, and on a listed run that passes, whose row must then go.
 define tb_run_all
 mkdir -p $(TB_BUILD)/$(1); failed=0; total_start=$$(date +%s.%N); \
 while IFS= read -r args; do \
 	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(TB_BUILD)/$(1)/$$name.log; \
-	start=$$(date +%s.%N); $(2) $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	start=$$(date +%s.%N); $(2) $$args $(TB_EXTRA) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); result=$$($(call tb_check,$$log,$$status)); \
-	printf '%-28s %-5s %6.1f s\n' "$$name" "$$result" "$$seconds"; \
+	listed=$$($(tb_listed) "$$name"); verdict=$$result; \
+	if [ -n "$$listed" ] && [ "$$result" = FAIL ]; then verdict="known miss"; \
+	elif [ -n "$$listed" ]; then verdict="pass, but listed as a miss in $(TB_PENDING)"; failed=1; \
+	elif [ "$$result" = FAIL ]; then failed=1; fi; \
+	printf '%-28s %-5s %6.1f s\n' "$$name" "$$verdict" "$$seconds"; \
+	[ -z "$$listed" ] || echo "    listed: $$listed"; \
 	grep -E '^FIGURE|^CASE .* FAIL' $$log | sed 's/^/    /'; \
-	[ "$$result" = pass ] || { failed=1; grep -m 5 -E '^ERROR|%Error' $$log | sed 's/^/    /'; }; \
+	[ "$$result" = pass ] || grep -m 5 -E '^ERROR|%Error' $$log | sed 's/^/    /'; \
 done < <($(tb_runs)); \
 printf '%s runs took %.1f s\n' $(1) "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
 exit $$failed
@@ -75,8 +106,24 @@ test-four-state: $(TB_BUILD)/files.f
 tb-selfcheck: $(TB_BINARY)
 	@mkdir -p $(TB_BUILD)/selfcheck; failed=0; \
 	for item in $(TB_SELFCHECK); do \
-		field=$${item%%:*}; run=$${item##*:}; log=$(TB_BUILD)/selfcheck/$$field.log; \
+		IFS=: read -r field run pattern <<< "$$item"; log=$(TB_BUILD)/selfcheck/$$field.log; \
 		$(TB_BINARY) +test=$$run +corrupt=$$field +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
-		if grep -q 'corrupting' $$log && [ "$$($(call tb_check,$$log,$$status))" = FAIL ]; then \
+		if grep -q 'corrupting' $$log && [ "$$($(call tb_check,$$log,$$status))" = FAIL ] \
+			&& { [ -z "$$pattern" ] || grep -q -E "^ERROR.*$$pattern" $$log; }; then \
 			echo "$$field: caught"; else echo "$$field: NOT caught"; failed=1; fi; \
 	done; exit $$failed
+
+# The known-miss rule on one run: listed and failing (a corrupted field) must
+# pass, listed and passing must fail.
+TB_PENDING_CASE := tests/cases/tb_pending_barrier
+tb-pending-check: $(TB_BINARY)
+	@failed=0; \
+	out=$$($(MAKE) --no-print-directory test-two-state TB_PENDING=$(TB_PENDING_CASE) TB_ONLY=test=barrier \
+		TB_EXTRA=+corrupt=fs_data 2>&1); status=$$?; echo "$$out"; \
+	if [ $$status -eq 0 ] && grep -q 'known miss' <<< "$$out"; then echo "listed failing run: known miss"; \
+	else echo "listed failing run: NOT taken as a known miss"; failed=1; fi; \
+	out=$$($(MAKE) --no-print-directory test-two-state TB_PENDING=$(TB_PENDING_CASE) TB_ONLY=test=barrier 2>&1); \
+	status=$$?; echo "$$out"; \
+	if [ $$status -ne 0 ] && grep -q 'listed as a miss' <<< "$$out"; then echo "listed passing run: failed"; \
+	else echo "listed passing run: NOT failed"; failed=1; fi; \
+	exit $$failed
