@@ -243,9 +243,9 @@ The map holds a bit for each record that is free and not yet offered, in 32 cloc
 a finder that copies one word of its part of the map and moves one bit of it a cycle into a registered
 offer. Up to two offers enter a four-index prefetch each cycle, from the bank after the last one used. The free count is exact: it counts
 the map and the prefetch, less the indices taken by the loop, plus the records freed by the walker and the
-reserved records of freed lines. In simulation an assertion fails when a returned record is still in the map,
-an offer or the prefetch, because a record returned twice leaves the count above what the map can hand out,
-and registrations then wait for ever.
+reserved records of freed lines. A record returned twice would leave the count above what the map can hand
+out, and registrations would then wait for ever, so the smoke test checks that every returned record is in
+neither the map, an offer nor the prefetch.
 
 A registration is issued only when the prefetch holds at least two indices, or all the free records. Another
 registration in the loop counts as taking two. So a registration waits while records are free but not yet
@@ -265,8 +265,8 @@ Checks
 ------
 
 * ``make lint``: the slice alone and the whole design, with the waivers in ``mk/rtl_slice_lint.vlt``.
-* ``make test-slice-smoke``: outputs are judged from the second cycle of reset on. It runs at ingress depths
-  8, 4 and 16, and covers
+* ``make test-slice-smoke``: outputs are judged from the second cycle of reset on, and every record returned
+  to the free map must be in use. It runs at ingress depths 8, 4 and 16, and covers
 
   * 400 lines allocated, woken and freed, with a second store and the next line's registration at random
     distances from each free,

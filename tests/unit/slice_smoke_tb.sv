@@ -192,6 +192,34 @@ module slice_smoke_tb #(
       errors++;
     end
 
+  // RETURNED RECORDS
+  // A record returned to the free map must be in use, so neither in the map, an offer nor the prefetch. A record
+  // returned twice leaves the free count above what the map can hand out.
+  function automatic bit held_free(input logic [9:0] index);
+    if (dut.u_free_map.map[index[9:5]][index[4:0]])
+      return 1'b1;
+    for (int b = 0; b < 4; b++)
+      if (dut.u_free_map.offer_valid_q[b] && dut.u_free_map.offer_index_q[b] == index)
+        return 1'b1;
+    for (int j = 0; j < 4; j++)
+      if (3'(j) < dut.u_free_map.pool_count_q && dut.u_free_map.pool_q[j] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk)
+    if (judged && rst_n) begin
+      if (dut.record_free_valid && held_free(dut.record_free_index)) begin
+        $display("ERROR record %0d returned while free", dut.record_free_index);
+        errors++;
+      end
+      if (dut.line_free_valid && (held_free(dut.line_free_index) ||
+                                  (dut.record_free_valid && dut.record_free_index == dut.line_free_index))) begin
+        $display("ERROR reserved record %0d of a freed line returned while free", dut.line_free_index);
+        errors++;
+      end
+    end
+
   // WAKE CREDIT RETURN
   int pending_returns = 0;
 
