@@ -1,10 +1,12 @@
 # CONTINUOUS INTEGRATION
-# Three lanes side by side: the function checks (each on its own), the slice through placement, the top's synthesis.
+# Three lanes side by side: the function checks (each on its own), the slice through placement and its mutants,
+# the top's synthesis and its mutants.
 # The two layout lanes stop at their first failure, and run_steps.sh counts what followed it as failed.
 CI_LANE_FUNCTION := independent: signoff-entry-fwe_slice signoff-entry-fwe_top test loop-proof test-slice-smoke \
 	test-top-smoke test-top-order test-top-wake test-top-barrier test-top-csr test-top-csr-reset test-top-macros
-CI_LANE_SLICE := flow-fwe_slice-place equiv-placed-fwe_slice signoff-early-fwe_slice flow-check-fwe_slice
-CI_LANE_TOP := synth-fwe_top signoff-early-fwe_top
+CI_LANE_SLICE := flow-fwe_slice-place equiv-placed-fwe_slice signoff-early-fwe_slice flow-check-fwe_slice \
+	signoff-mutants-fwe_slice
+CI_LANE_TOP := synth-fwe_top signoff-early-fwe_top signoff-mutants-fwe_top
 
 .PHONY: ci
 ci:
@@ -13,7 +15,7 @@ ci:
 HELP_TARGETS += ci
 
 # MUTANTS
-# The mutant check at each level; it joins the CI lanes once every bench run passes.
+# Every bench run passes, so the mutant check runs at both levels on every landing.
 .PHONY: signoff-mutants-fwe_slice signoff-mutants-fwe_top
 signoff-mutants-fwe_slice signoff-mutants-fwe_top: signoff-mutants-%:
 	signoff run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff-mutants/$*
