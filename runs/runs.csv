@@ -14,3 +14,11 @@ synth_depth16,d58d0de,fwe_top,synthesis,0.005,,,,,3528.1,11850,synth_depth16.rst
 layout_slice_first,b035a47,fwe_slice,final,0.089,0.000,0.004,,0,11501.8,30865,layout_slice_first.rst
 layout_top_first,b035a47,fwe_top,detailed route,0.019,0.000,0.002,,0,93257.0,18422,layout_top_first.rst
 layout_top_first,b035a47,fwe_top,final,0.019,0.000,0.002,,0,93257.0,18422,layout_top_first.rst
+signoff_slice_1,a4c58d4,fwe_slice,signoff,0.101,,0.006,,0,11501.8,30865,signoff_slice_1.rst
+layout_slice_signoff,f46bc91,fwe_slice,placement,0.082,0.000,,,,11087.7,27404,signoff_slice_2.rst
+layout_slice_signoff,f46bc91,fwe_slice,clock tree,0.054,0.000,0.002,,,11402.8,30168,signoff_slice_2.rst
+layout_slice_signoff,f46bc91,fwe_slice,global route,0.061,0.000,0.007,4,,11473.2,31065,signoff_slice_2.rst
+layout_slice_signoff,f46bc91,fwe_slice,detailed route,0.080,0.000,0.006,,0,11473.2,31065,signoff_slice_2.rst
+layout_slice_signoff,f46bc91,fwe_slice,final,0.080,0.000,0.006,,0,11473.2,31065,signoff_slice_2.rst
+signoff_slice_2,f46bc91,fwe_slice,signoff,0.094,,0.005,,0,11473.2,31065,signoff_slice_2.rst
+signoff_slice_3,3106a0e,fwe_slice,signoff,0.094,,0.005,,0,11473.2,31065,signoff_slice_3.rst
