@@ -1710,6 +1710,122 @@ module fwe_tb;
     case_end();
   endtask
 
+  // Table updates of walks that end while registrations to two other lines of
+  // the same way take its write port in every cycle. The second walk of a line
+  // can meet the first walk's update still waiting for the port, and an update
+  // that waits must still be written, by holding an op, before the walker
+  // can hand the next update over.
+  task automatic update_stream(input logic [45:0] others[2], input int length, ref int stream[$]);
+    for (int i = 0; i < length; i++) stream.push_back(wait_on(others[i % 2], COND_EQ, 64'hDEAD));
+  endtask
+
+  task automatic case_update_behind_update();
+    logic [45:0] line;
+    logic [45:0] walked[2];
+    logic [45:0] others[2];
+    int listed[$];
+    int kept[$];
+    int stream[$];
+    int first;
+    longint last_cycle;
+    longint first_cycle;
+    case_start("update_behind_update");
+    fresh();
+    line = flag_in(0, 70, 'h4d01, 0);
+    walked[0] = flag_in(0, 73, 'h4d04, 0);
+    walked[1] = flag_in(0, 74, 'h4d05, 0);
+    others[0] = flag_in(0, 71, 'h4d02, 0);
+    others[1] = flag_in(0, 72, 'h4d03, 0);
+
+    // The first walk empties the line, the second finds it empty.
+    for (int gap = 0; gap < 8; gap++) begin
+      listed.delete();
+      for (int i = 0; i < 1 + gap % 3; i++) listed.push_back(wait_on(line, COND_ANY, 64'h0));
+      wait_sent();
+      idle(10);
+      update_stream(others, 40, stream);
+      idle(12);
+      void'(store(line, 64'h1));
+      idle(gap);
+      void'(store(line, 64'h2));
+      drain();
+      foreach (listed[i]) stim.expect_woken(listed[i], $sformatf("walk beside a busy way, gap %0d", gap));
+    end
+
+    // Both walks keep every record, so neither update moves the head.
+    for (int gap = 0; gap < 8; gap++) begin
+      kept.delete();
+      for (int i = 0; i < 1 + gap % 2; i++) kept.push_back(wait_on(line, COND_EQ, 64'h5));
+      wait_sent();
+      idle(10);
+      update_stream(others, 40, stream);
+      idle(12);
+      void'(store(line, 64'h1));
+      idle(gap);
+      void'(store(line, 64'h2));
+      drain();
+      void'(store(line, 64'h5));
+      drain();
+      foreach (kept[i]) stim.expect_woken(kept[i], $sformatf("records kept by two walks, gap %0d", gap));
+    end
+
+    // Three walks that each move their head, behind a long stream. The third
+    // walk may start only when the second's update is taken, which needs the
+    // first's written.
+    listed.delete();
+    first = wait_on(line, COND_EQ, 64'h1);
+    listed.push_back(wait_on(walked[0], COND_EQ, 64'h1));
+    void'(wait_on(walked[0], COND_EQ, 64'h9));
+    for (int i = 0; i < 3; i++) listed.push_back(wait_on(walked[1], COND_ANY, 64'h0));
+    wait_sent();
+    idle(10);
+    update_stream(others, 120, stream);
+    idle(12);
+    void'(store(line, 64'h1));
+    void'(store(walked[0], 64'h1));
+    void'(store(walked[1], 64'h1));
+    wait_sent();
+    drain();
+    stim.expect_woken(first, "first walk behind the stream");
+    foreach (listed[i]) stim.expect_woken(listed[i], "walks behind the stream");
+    // From the second walk's wake, passing one record, to the third's first:
+    // 6 + 1 cycles, and 4 for each of the two bank accesses the stream can
+    // hold off.
+    stim.expect_gaps(listed, 15, "walk after two waiting table updates");
+    if (model.is_woken(listed[0]) && model.is_woken(listed[1]))
+      $display("update_behind_update: %0d cycles from the second walk's wake to the third's",
+               model.regs[listed[1]].done_cycle - model.regs[listed[0]].done_cycle);
+
+    for (int w = 0; w < 2; w++) void'(store(others[w], 64'hDEAD));
+    void'(store(walked[0], 64'h9));
+    drain();
+    foreach (stream[i]) stim.expect_woken(stream[i], "registrations of the stream");
+    case_end();
+  endtask
+
+  // Every data bit of a store and of an operand decides an EQ wake. Waiter b
+  // waits on word b % 8 for 1 << b, so each store of a single bit must wake
+  // exactly its own waiter, and stores of 0 none.
+  task automatic case_data_bits();
+    logic [45:0] line;
+    int waiters[64];
+    case_start("data_bits");
+    fresh();
+    line = flag_in(1, 25, 'h4c01, 0);
+    for (int b = 0; b < 64; b++) waiters[b] = wait_on(line | (46'(b % 8) << 3), COND_EQ, 64'h1 << b);
+    wait_sent();
+    idle(10);
+    for (int w = 0; w < 8; w++) void'(store(line | (46'(w) << 3), 64'h0));
+    drain();
+    foreach (waiters[b]) stim.expect_waiting(waiters[b], "store of 0");
+    for (int b = 0; b < 64; b++) begin
+      void'(store(line | (46'(b % 8) << 3), 64'h1 << b));
+      if (b % 8 == 7) drain();
+    end
+    foreach (waiters[b]) stim.expect_woken(waiters[b], $sformatf("store of bit %0d", b));
+    case_end();
+  endtask
+
   task automatic case_duplicate_waiter_ids();
     logic [45:0] first;
     logic [45:0] second;
@@ -2536,6 +2652,8 @@ module fwe_tb;
     case_refusal_full();
     case_refusal_records();
     case_duplicate_waiter_ids();
+    case_data_bits();
+    case_update_behind_update();
     case_m_merged_walk_order();
     case_m_head_record_reuse();
     case_m_walk_taken_before_head_update();
