@@ -75,7 +75,8 @@ Watch table and waiter store
 ----------------------------
 
 The watch table has four ways, one two-port RAM each, read in parallel with the set index and written through the write port with its bit mask.
-An entry holds valid, the 31-bit tag, the head record, the reserved record, the 8-bit store sequence and a walk-busy bit, 61 of its 64 bits.
+An entry holds valid, the 31-bit tag, the head record, the reserved record and the 8-bit store sequence, 60 of its 64 bits.
+It keeps no busy bit, because the walk queue and the loop register tell whether a walk of the line is queued or running.
 The line hash is invertible given the tag, so the entry needs no more of the address.
 
 The waiter store has no write mask, so every list change must be one whole-record write.
@@ -104,7 +105,7 @@ The match loop cannot be pipelined.
 In one cycle it takes the four ways' read data, replaces any way written by an op of the last two cycles or by a pending walker update (the set-hazard check), compares the four tags, and computes the updated line state, which is registered, written back and forwarded to the next op.
 Back-to-back stores to one line therefore see each other.
 
-During a walk the walker keeps its line's head in a pending update, and the loop forwards that head to every op of the line, so the walker writes the watch table at most once per walk, at its end (the final head, the end of the walk, or the line's free).
+During a walk the walker keeps its line's head in a pending update, and the loop forwards that head to every op of the line, so the walker writes the watch table at most once per walk, at its end (the final head, and the line's free when the list is empty).
 An op that writes the line takes the update with it, and then the update needs no port of its own.
 Otherwise the update waits for its way's single write port, where the write-backs of the loop come first.
 A write-back that the next op to the same line supersedes is skipped and its slot given to the walker.
@@ -256,7 +257,7 @@ Logic uses synchronous reset, because no ASAP7 scan flop has an asynchronous res
 The top drives each slice's ``rst_n`` from one register, so all slices leave reset in the same cycle.
 
 * ``rst_n`` alone resets all ``clk`` state and both halves of the register-port handshake.
-  After it the slices clear valid and walk-busy in all 128 sets of their four ways, and the top zeroes both barrier banks.
+  After it the slices zero all 128 sets of their four ways, which clears every valid bit, and the top zeroes both barrier banks.
   Until then the stream inputs are not ready and the register port does not reach barrier entries.
 * ``csr_rst_n`` alone resets both halves of the register-port handshake and nothing else.
   The engine, the register block and traffic carry on.
