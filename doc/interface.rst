@@ -534,7 +534,7 @@ The RAM clear runs after the release and is not part of the minimum.
      - every ``clk`` flop: inputs, distribution, barrier unit, wake merge and lanes, register block, the slices (through one register, so all four leave reset in the same cycle), and both halves of the register-port handshake
      - both halves of the register-port handshake only (request and acknowledge, their synchronized copies, held address, data and read data)
    * - after release
-     - each slice clears valid and walk-busy in all 128 sets of its four ways (128 cycles), and the top zeroes both barrier banks (256 cycles). INIT_DONE is set when both are done, within 300 ``clk`` cycles of the release
+     - each slice zeroes all 128 sets of its four ways (128 cycles), which clears every line, and the top zeroes both barrier banks (256 cycles). INIT_DONE is set when both are done, within 300 ``clk`` cycles of the release
      - nothing to clear
    * - ``sn_ready``, ``wr_ready``
      - low from the reset until INIT_DONE
