@@ -281,9 +281,19 @@ Slice outline
 Utilization is standard-cell plus macro area over core area, 54% on the routed slice.
 
 * Macros: 4 x 8.36 x 33.6 um = 1,123.6 um² (watch table) and 4 x 16.72 x 84 um = 5,617.9 um² (waiter store), 6,741.5 um² in all.
-* Flops: the slice's storage fixes them, 6,102 at ``INGRESS_DEPTH`` 8 (table below).
-* Cells: every flop is a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and the other cells take 0.085 um² on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²). For 24,000 cells that is 6,102 x 0.3645 + 17,898 x 0.085 = 2,224 + 1,521 = 3,746 um².
-* Core: (6,741.5 + 3,746) / 0.54 = 19,420 um², a square of 139.4 um. We plan 140 x 140 um.
+* Flops: the slice's storage fixes them, 6,139 at ``INGRESS_DEPTH`` 8 and 7,143 at the chosen 16 (table below).
+* Cells: every flop becomes a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and the other cells take 0.085 um² on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²). For 24,000 cells at depth 16 that is 7,143 x 0.3645 + 16,857 x 0.085 = 2,604 + 1,433 = 4,036 um².
+* Core by this estimate: (6,741.5 + 4,036) / 0.54 = 19,958 um², a square of 141.3 um.
+
+Layout adds more than the scan flops.
+On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist to global route, with the scan flops, the clock tree, repair and hold buffers (``runs/layout_slice_first.rst``).
+The floorplan therefore sizes the slice from its netlist instead of this estimate:
+
+* Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
+* Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
+
+The routed slice fills this outline to 53.8% (``runs/layout_slice_first.rst``, aea04ab).
+The floorplan recomputes the die from each netlist, so a change of the logic moves the outline in steps of 2.16 um.
 
 The flops are counted from the registers of the RTL:
 
@@ -293,29 +303,25 @@ The flops are counted from the registers of the RTL:
 
    * - storage
      - flops
-   * - walk queue: 4 walks x (8 words x (64 data + 8 sequence + 10 boundary + 1 valid) + 34 for line, head, final boundary and state), and 9 for pointers and count
-     - 2,801
+   * - walk queue: 4 walks x (8 words x (64 data + 8 sequence + 10 boundary + 1 valid) + 34 for line, head, final boundary and state), and 13 for pointers, count and a one-hot copy of the head pointer
+     - 2,805
    * - ingress: 8 entries x 125 op bits, and 16 for pointers, count and credit return
      - 1,016
-   * - free map: 1,024 map bits, 4 bank finders x 35, prefetch 4 x 10, and 16 for turn and counts
-     - 1,220
-   * - match loop: op register 126, loop register 190, last write of each way 292, walker update 28, RAM clear and line free 22
-     - 658
-   * - walker: predecessor and rewrite buffer 2 x 106 (index and record), table update 26, read index, next index and walk state 49
-     - 287
+   * - free map: 1,024 map bits, 4 bank finders x 35, 4 registered offers x 11, prefetch 4 x 10, and 16 for turn and counts
+     - 1,264
+   * - match loop: op register 126, loop register 189, last write of each way 284, walker update 27, RAM clear and line free 22
+     - 648
+   * - walker: predecessor and rewrite buffer 2 x 106 (index and record), table update 25, read index, next index and walk state 49
+     - 286
    * - wake output: refusal queue 4 x 18, wake register 27, credits, pointers and sticky flags 20
      - 119
    * - slice reset register
      - 1
    * - total
-     - 6,102
+     - 6,139
 
-Each ingress entry adds 125 flops, so ``INGRESS_DEPTH`` 16 would bring the slice to 7,102.
-The first synthesis of the current RTL at depth 8 (``make synth-fwe_slice``) reports the same flop count among 21,495 cells besides the macros.
-Their area with scan flops, 3,504 um², gives a side of 137.7 um before layout adds its buffers.
-
-At 20,000 cells the side would be 137.1 um and at 28,000 cells 141.6 um, so each 1,000 cells of logic move it by about 0.6 um, and the flops of one more ingress entry by about 0.3 um.
-The cell area is an estimate, and synthesis sets the outline before it joins the limits at RTL freeze.
+Each ingress entry adds 125 flops, and at depth 16 the ingress has 2,020, which gives the slice's 7,143.
+Synthesis of the depth-16 RTL at d58d0de counted 7,154 (``runs/synth_depth16.rst``), 11 more, because the watch entry then still had a walk-busy bit and the walker a walk end.
 
 The slice's ports are all on its west edge, in its southern half, on M6.
 The four watch table RAMs sit in two facing pairs with the match loop between them, next to the ports.
@@ -325,14 +331,16 @@ The wake and credit outputs leave next to the op inputs.
 Top outline
 ~~~~~~~~~~~
 
-* Slice block: 2 x 140 + 12 = 292 um square, the four slices with 12 um channels between neighbours in both directions.
-* Height: 292 um plus 2 um to the north and south edges, 296 um.
-* Width: 3:2 with the long edge north, 444 um.
-* Strip: 444 - 292 - 2 = 150 um on the west for all top logic and its four RAMs.
+* Slice block: 2 x 149.04 + 12 = 310.08 um square, the four slices with 12 um channels between neighbours in both directions.
+* Height: 310.08 um plus 3.08 um to the north and south edges (a 1.08 um core margin and 2 um around the slices), rounded up to whole rows of 0.27 um, 316.44 um.
+* Width: 3:2 with the long edge north, 474.66 um.
+* Strip: 474.66 - 310.08 - 3.08 = 161.5 um on the west for all top logic and its four RAMs.
+
+The routed top has this outline (``runs/layout_top_first.rst``).
 
 ``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
 In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
-The top's own logic (14,000 cells and 1,966 um² of macros, 3,939 um² in all) fills about 9% of the strip.
+The top's own logic (14,000 cells and 1,966 um² of macros, 3,939 um² in all) fills about 8% of the strip.
 Its cells are taken at 0.141 um² each, with one cell in five a scan flop and the rest at the slice's average.
 The strip's size follows from the 3:2 outline and the pin edge, not from its logic, and the spare area takes the bus routing and repeaters.
 
@@ -341,10 +349,11 @@ The buses of the far slices run east along the horizontal channel and into the v
 Each slice has 189 signal wires besides its clock (134 op, 27 wake, two credits, 16 status, reset and 9 scan), so the horizontal channel carries 378.
 In 12 um, M4 gives 250 tracks and M6 187, so these two layers would be 86% full.
 The top's M6 straps therefore stay over the strip, and the channel also uses M2 (333 tracks, less its rails) and holds the repeaters in its rows.
-The top's first global placement is the check of this margin.
+The first routed top has no violation in the channel or elsewhere (``runs/layout_top_first.rst``).
 
-The far slices' op buses are about 210 um long and have no transport register.
-With repeaters we estimate about 0.2 ns of wire in the 1.176 ns period from the distribution register to the slice's input register, which flat timing of the far slices' paths must confirm.
+The far slices' op buses run about 161 um east from the channel's mouth and have no transport register.
+Our flat timing check links the top with its four slices and their parasitics.
+On the final layouts of both levels it passes with +0.052 ns of setup slack at the slow corner and 0.2 ps of hold slack (9e2e984, 477f745), and the far slices' boundary paths keep 0.111 ns of setup against 0.262 ns for the near ones (631c358).
 
 Pins
 ~~~~
@@ -364,7 +373,7 @@ north edge total   428
 ================== ======
 
 North edge pins are on the vertical layer M5 (48 nm pitch).
-At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 150 um.
+At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 161.5 um.
 The west edge holds 124 pins: the register port (79), scan (41), and the two clocks and two resets, with ``clk`` and ``rst_n`` at mid-height.
 
 Power grid and IR drop
@@ -394,7 +403,7 @@ Every flop except the first stage of each synchronizer is a scan flop (SDFH, out
 Each slice has 4 chains and the top 4 of its own, one of them on ``csr_clk``, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains never mix clocks, and they are stitched by location after the first global placement.
 ``scan_en`` drives every clock gate's test enable in the RTL, and ``scan_out`` is gated by ``scan_en`` in layout.
-A slice's flops make chains of about 1,526, which shift in 15.3 us at 100 MHz.
+The routed slice's four chains hold 1,787 to 1,789 flops (``runs/layout_slice_first.rst``), which shift in 17.9 us at 100 MHz.
 
 Verification and sign-off
 -------------------------
