@@ -84,8 +84,7 @@ Each live line therefore owns one reserved free record at the end of its list.
 A registration writes its record into the reserved one, with a newly reserved index as its next pointer, and the new index becomes the line's reserved record.
 A walk ends at the reserved record of its latest store's time, so later records are never visited.
 The walker unlinks a record by rewriting its predecessor, which it has just read, and never touches the reserved record, so appends and unlinks never write the same record.
-It applies each head change to its line's waiting walk, and asks the loop to free a line when the list is empty and no walk of it waits.
-The loop decides the free on its current state, so a registration that arrived meanwhile keeps the line.
+It applies each head change to its line's waiting walk, and frees a line when the list is empty and no other walk of it is queued (section `Walker and loop`_).
 A live line thus costs one record beyond its waiters.
 
 Each waiter bank has a single port, which the registrations and the walker share.
@@ -102,13 +101,20 @@ Match loop
 ----------
 
 The match loop cannot be pipelined.
-In one cycle it takes the four ways' read data, replaces any way written by an op of the last two cycles or by a pending walker update (the set-hazard check), compares the four tags, and computes the updated line state, which is registered, written back and forwarded to the next op.
+In one cycle it takes the four ways' read data, replaces every field that a newer writer owns (the set-hazard check), compares the four tags, and computes the updated line state, which is registered, written back and forwarded to the next ops.
 Back-to-back stores to one line therefore see each other.
+
+The newer writers of a way, from oldest to newest, are:
+
+* the write at the edge of the op's read, which is the write-back of the op two ahead or the walker's table write, because the RAM returns the old word for a read at the edge of a write,
+* the loop register, which holds the op one ahead,
+* the walker update waiting in its write stage,
+* the walker's pending update.
 
 During a walk the walker keeps its line's head in a pending update, and the loop forwards that head to every op of the line, so the walker writes the watch table at most once per walk, at its end (the final head, and the line's free when the list is empty).
 An op that writes the line takes the update with it, and then the update needs no port of its own.
 Otherwise the update waits for its way's single write port, where the write-backs of the loop come first.
-A write-back that the next op to the same line supersedes is skipped and its slot given to the walker.
+A write-back is skipped, and its slot given to the walker, when the op in the loop is a store to the same line, because that store writes the line one edge later with the skipped state folded in.
 When the update has missed three write edges, the loop issues no op at the fourth, so the way is free two edges later.
 The update is thus written at most 6 edges after it enters its write stage, and a walk holds at most one op for one cycle.
 A held op never claims the port.
@@ -139,6 +145,27 @@ total                                                      925
 
 That leaves about 0.25 ns of the 1.176 ns period.
 The figure is a hand estimate, not a timing run, and rests on the typical-only SRAM model, so it is an estimate until the placed slice is timed.
+
+Walker and loop
+---------------
+
+These rules keep the walker and the loop in step:
+
+* A woken head record goes back to the free map only after the loop sees the new head.
+  The pending update holds the new head from the edge that ends the record's test, and the record reaches the free map one edge later, so no registration can take it as a reserved record while the table still points at it.
+* The walker starts a walk only from a current head.
+  It applies each head change to the line's waiting walk, a walk taken straight from the loop register takes its head from the pending update, and no walk of another line starts while the pending update has not left for the write stage.
+* A store that finds its line's waiting walk in the cycle in which the walker takes that walk queues a new walk, because a merge into the leaving walk would be lost.
+* A store holds a walk queue reservation from its issue until the loop knows whether it needs an entry, and is issued only when the queue has room for it and for every store already in the loop.
+* The walker judges a line's free with the last record's test, from the walk queue and the loop register, and cannot see the op in the op register.
+  The loop drops the free in the next cycle when that op appended to the line or queued a walk of it, and the walker keeps that judgement while its update waits.
+  Later ops of the line see the final head, so a store finds the list empty and queues no walk, and a registration takes the update with its own write and keeps the line.
+  The reserved record of a freed line goes back to the free map one edge after the free, and a line is freed once.
+
+The Murphi models (doc/models.rst) check the first four rules, the set-hazard list and the walker's wait limit, the last at one missed edge instead of three.
+The pipeline model follows an earlier form of this plan in two places where the RTL chose otherwise.
+The RTL keeps one walker update for a whole walk, which carries the free with the final head, and it skips the write-back of a store to the same line, where the model hands a waiting update the port of any superseded write-back.
+The bench and the slice's unit test check these two choices, and the free judgement that comes with the first, but no model does.
 
 Match pipeline
 --------------
