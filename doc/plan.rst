@@ -272,8 +272,8 @@ The ``clk`` half performs the access when the synchronized request rises, holds 
 The ``csr_clk`` half drops the request when it sees the acknowledge, the ``clk`` half then drops the acknowledge, and once that is seen the ``csr_clk`` half pulses ``csr_ack`` with the held read data.
 Both levels cross through ``fwe_sync`` (two flops).
 The held values are not synchronized, because they are stable whenever the other half samples them.
-By hand count an access takes 6 to 8 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack`` in ``func``, because each of its two round trips costs up to four ``clk`` edges in the ``clk`` half and two or three ``csr_clk`` edges to be seen.
-A barrier entry access that waits the full 16 ``clk`` cycles for its bank takes about 12, within the 16 allowed.
+The bench measures 11 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack`` for a register access in ``func`` (``+test=reset_csr`` and ``+test=reset_core`` at bc61c3c), of the 16 allowed.
+A barrier entry access that also waits the full 16 ``clk`` cycles (18.8 ns) for its bank would take about 15 by that figure, and no run has measured that case.
 
 Resets
 ------
@@ -290,7 +290,9 @@ The top drives each slice's ``rst_n`` from one register, so all slices leave res
   The engine, the register block and traffic carry on.
 * The register port works normally until either reset takes effect in ``csr_clk``. From then until both are released there, it ignores requests and acknowledges nothing.
 * The handshake's ``csr_clk`` half is reset by either reset synchronized into ``csr_clk``.
-  Its ``clk`` half is reset from that same reset through a second synchronizer into ``clk``, so it clears only after the ``csr_clk`` half has made its last normal step, and a reset only ever drops the acknowledge.
+  Its ``clk`` half is reset from that same reset through a second synchronizer into ``clk``, so it clears only after the ``csr_clk`` half has made its last normal step.
+  After a reset the ``csr_clk`` half takes a request at once but raises it only when it has seen the ``clk`` half in reset and out of it again, through a third synchronizer back into ``csr_clk``.
+  The ``clk`` half serves a request only after it has seen the request level low since its own last reset, and only while the held fields were taken after the ``csr_clk`` half's last reset, so it never serves a request that a reset cut.
   While the core reset is active, the ``clk`` half serves no request and keeps its acknowledge, so no access reaches a register block in reset.
 
 The minimum length of either reset is 3 ``csr_clk`` periods.
