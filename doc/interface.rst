@@ -569,7 +569,7 @@ A reset never performs an access, and never repeats one.
 The register port crosses into ``clk`` with a four-phase handshake on two levels, a request and an acknowledge, while the access and its read data are held.
 Its ``clk`` half is reset only by the ``csr_clk`` half's synchronized reset, passed through a second two-flop synchronizer into ``clk``.
 A reset therefore reaches the ``clk`` half after the ``csr_clk`` half has made its last normal step.
-Its one effect on the crossing is to drop the acknowledge, and that reaches the ``csr_clk`` half only once the half is in reset, so a reset never completes an access.
+After a reset the ``csr_clk`` half raises a request only once it has seen the ``clk`` half in reset and out of it again, and the ``clk`` half serves a request level only after it has seen it low since its own reset.
 While the core reset is active in ``clk``, the ``clk`` half starts no access and leaves its acknowledge as it is.
 
 A reset in the middle of a transfer on a stream port ends that transfer. Valid and ready of the block go low, and the offer is not repeated after the reset.
