@@ -58,8 +58,11 @@ names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers and ignores bits [1:0]"
 
 # POWER
-# Each fwe_slice is loaded with the power of its own whole sign-off run, the default for a hardened block, so the top's
-# drop counts the slices' current through its straps.
+# Each fwe_slice is loaded with the power that the slice's whole sign-off run measured on the testbench's workload
+# (68.5 mW, runs/signoff_slice_3.rst), so the top's drop counts the slices' current through its straps. The figure is
+# set again whenever a new slice run moves it.
+[power]
+macro_mw.fwe_slice = 68.5
 
 # SCAN
 [[inserted]]
