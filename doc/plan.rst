@@ -143,8 +143,9 @@ clock uncertainty (setup)                                  35
 total                                                      925
 ========================================================== ========
 
-That leaves about 0.25 ns of the 1.176 ns period.
-The figure is a hand estimate, not a timing run, and rests on the typical-only SRAM model, so it is an estimate until the placed slice is timed.
+That leaves about 0.25 ns of the 1.176 ns period by this hand estimate.
+The routed slice meets the period with a worst setup slack of +0.089 ns over all its paths, the loop's included (``runs/layout_slice_first.rst``, aea04ab).
+That figure comes from the router's extraction and the typical-only SRAM model, so it is an estimate as well.
 
 Walker and loop
 ---------------
@@ -192,6 +193,7 @@ edge   stage
 ====== ==========================================================
 
 The budget is 12 cycles, so 4 cycles are left for transport registers on the wake path where placement needs them.
+The bench measures 8 (``FIGURE first_wake_latency_cycles`` of ``+test=workload`` at bc61c3c).
 Any that are used go on every slice's wake path alike, so all slices keep the same latency.
 The op and credit paths take none (section `Credit loop`_).
 
@@ -417,7 +419,8 @@ Static IR drop is 3% per rail across both levels, because their drops add: 2.0% 
 * The top's grid must thus stay near 31 mOhm from its supply pins to the slices' pins, less once logic power is known.
 
 The top's sign-off configuration loads each ``fwe_slice`` with its measured power, and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
-Logic power comes from the testbench's workload run on the final netlist, which has not been run yet.
+Logic power comes from the testbench's workload activity on the final netlist.
+The sum is still open, because the top's ir check has not yet loaded the slices with their power (doc/design_review.rst, row C5).
 
 Cell types
 ~~~~~~~~~~
@@ -438,17 +441,18 @@ Verification and sign-off
 -------------------------
 
 The specification and a reference model come before the RTL.
-The self-checking testbench ``fwe_tb`` (design instance ``dut``) is written from doc/interface.rst by someone other than the RTL's authors, and tests each slice where it stands.
+The self-checking testbench ``fwe_tb`` (design instance ``dut``) is written from doc/interface.rst independently of the RTL, and tests each slice where it stands.
 Its runs are ``directed``, ``random`` (two seeds), ``workload``, ``reset_core``, ``reset_csr``, ``reset_both``, ``barrier`` and ``registers``.
 The workload run prints ``FIGURE store_ops_per_cycle``, ``FIGURE slice_wakes_per_cycle`` and ``FIGURE first_wake_latency_cycles``, and gives the activity for power.
 
-Two Murphi models (``make model``) check the message protocol and the match pipeline cycle by cycle, and each counterexample becomes a directed case.
+Two Murphi models (``make model``, doc/models.rst) check the list protocol and the match pipeline cycle by cycle, and each counterexample becomes a directed case.
+The slice also has a unit test of its own (``make test-slice-smoke``), run at ingress depths 8, 4 and 16.
 The loop's equivalence proofs are described in section `Match loop`_.
+Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
-None of these has been run at the time of writing.
-The only figures in this document that come from a run are the slice synthesis figures in section `Slice outline`_.
-doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each.
+All nine bench runs pass in both simulators at bc61c3c.
+doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze has not been declared.
 
