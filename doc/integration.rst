@@ -32,7 +32,7 @@ Every output except ``scan_out`` comes from a flop, so the chip sees no path thr
 Pins and outline
 ----------------
 
-* The outline is planned at 444 x 296 um with the long edge north. It is fixed when the RTL is frozen.
+* The outline has the long edge north, at the size that doc/plan.rst derives from the routed slice and that the first routed top has. It is fixed when the RTL is frozen.
 * All stream buses leave the north edge, west to east: store notify, registration, flag store, wake lane 0, wake lane 1. Within an interface the order is that of its port table, each bus LSB first. The 428 pins are on M5, at the west end of the edge, above the block's I/O registers.
 * The register port, scan, clocks and resets are on the west edge, with ``clk`` and ``rst_n`` at mid-height.
 * No signal pins are on the south or east edges.
@@ -74,10 +74,11 @@ SDC           constraints of ``fwe_top`` per mode (``func``, ``shift``)
 Power
 -----
 
-These figures are to be measured on the final layouts with the testbench's workload activity, and none has been measured yet:
+These figures are measured on the final layouts with the testbench's workload activity:
 
 * total power of ``fwe_slice`` and of ``fwe_top`` with its slices, at the typical corner,
 * static IR drop on VDD and VSS inside the slice, at the top, and their sum at each slice,
 * the share of SRAM, clock and logic power.
 
+So far only the slice's own drop has been measured (doc/design_review.rst, row C5), and the other figures are not known yet.
 The planned SRAM load is 156 mW for the whole block, and the IR-drop budget is split between the levels as doc/plan.rst derives.
