@@ -25,7 +25,7 @@ Level names are also the module names and the names of the sign-off configuratio
 Revision B is signed off by ``signoff/fwe_slice_eco.toml`` and ``signoff/fwe_top_eco.toml``, which include the same limits.
 
 The sizing parameter is ``INGRESS_DEPTH`` of ``fwe_slice``, planned 8 and set to 16 after the first synthesis, which brings the slice nearest 24,000 cells (``runs/synth_first.rst``).
-Every value from 4 to 16 must sustain one op per cycle (section `Credit loop`_), so we can set it after the first synthesis to bring the slice nearest 24,000 cells without touching the function.
+Every value from 4 to 16 must sustain one op per cycle (section `Credit loop`_), so the depth sets the size without touching the function.
 ``fwe_top`` instantiates the slices with no parameter override.
 The walk queue holds ``WALK_DEPTH`` = 4 walks and the free map prefetches 4 free record indexes.
 
@@ -212,7 +212,7 @@ edge   event
 5      the same credit spent again
 ====== ==========================================================
 
-The loop is 4 cycles, so ``INGRESS_DEPTH`` 4 just sustains one op per cycle and the planned 8 leaves 4 entries for the cycles in which the loop holds an op.
+The loop is 4 cycles, so ``INGRESS_DEPTH`` 4 just sustains one op per cycle and the chosen 16 leaves 12 entries for the cycles in which the loop holds an op.
 One transport register on the op bus and one on the credit return would make the loop 6 cycles, and at depth 4 the slice would take 4/6 of an op per cycle.
 The op and credit paths therefore have no transport registers, which the floorplan must allow for the far slices (section `Floorplan`_).
 
