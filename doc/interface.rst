@@ -631,7 +631,7 @@ Should an op of kind 2 or 3 arrive, it takes an ingress entry, returns its credi
 Op credits
 ~~~~~~~~~~
 
-The slice has an ingress queue of ``INGRESS_DEPTH`` entries (8, and every value from 4 to 16 sustains one op per cycle).
+The slice has an ingress queue of ``INGRESS_DEPTH`` entries (16, and every value from 4 to 16 sustains one op per cycle).
 The top's op credit counter for the slice starts at 0 after reset.
 When the slice has finished its RAM clear, it returns ``INGRESS_DEPTH`` ``op_credit`` pulses, one per cycle, and after that one pulse for each ingress entry it frees.
 The top sends an op only while it holds a credit.
