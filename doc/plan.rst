@@ -316,16 +316,6 @@ Utilization is standard-cell plus macro area over core area, 54% on the routed s
 * Cells: every flop becomes a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and the other cells take 0.085 um² on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²). For 24,000 cells at depth 16 that is 7,143 x 0.3645 + 16,857 x 0.085 = 2,604 + 1,433 = 4,036 um².
 * Core by this estimate: (6,741.5 + 4,036) / 0.54 = 19,958 um², a square of 141.3 um.
 
-Layout adds more than the scan flops.
-On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist to global route, with the scan flops, the clock tree, repair and hold buffers (``runs/layout_slice_first.rst``).
-The floorplan therefore sizes the slice from its netlist instead of this estimate:
-
-* Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
-* Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
-
-The routed slice fills this outline to 53.8% (``runs/layout_slice_first.rst``, aea04ab).
-The floorplan recomputes the die from each netlist, so a change of the logic moves the outline in steps of 2.16 um.
-
 The flops are counted from the registers of the RTL:
 
 .. list-table::
@@ -354,9 +344,19 @@ The flops are counted from the registers of the RTL:
 Each ingress entry adds 125 flops, and at depth 16 the ingress has 2,020, which gives the slice's 7,143.
 Synthesis of the depth-16 RTL at d58d0de counted 7,154 (``runs/synth_depth16.rst``), 11 more, because the watch entry then still had a walk-busy bit and the walker a walk end.
 
+Layout needs more cell area than this estimate, because it adds the clock tree, repair and hold buffers to the scan flops.
+On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist, which has plain flops, to global route (``runs/layout_slice_first.rst``).
+The floorplan therefore sizes the slice from its netlist instead of this estimate:
+
+* Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
+* Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
+
+The routed slice fills this outline to 53.8% (``runs/layout_slice_first.rst``, aea04ab).
+The floorplan recomputes the die from each netlist, so a change of the logic moves the outline in steps of 2.16 um.
+
 The slice's ports are all on its west edge, in its southern half, on M6.
 The four watch table RAMs sit in two facing pairs with the match loop between them, next to the ports.
-The waiter store RAMs are 84 um tall and line the north and east edges, with the walker beside them.
+The waiter store RAMs are 84 um tall and stand along the north edge, with the walker beside them.
 The wake and credit outputs leave next to the op inputs.
 
 Top outline
