@@ -144,8 +144,8 @@ total                                                      925
 ========================================================== ========
 
 That leaves about 0.25 ns of the 1.176 ns period by this hand estimate.
-The routed slice meets the period with a worst setup slack of +0.089 ns over all its paths, the loop's included (``runs/layout_slice_first.rst``, aea04ab).
-That figure comes from the router's extraction and the typical-only SRAM model, so it is an estimate as well.
+The signed-off slice meets the period with a worst setup slack of +0.094 ns over all its paths, the loop's included (``runs/signoff_slice_3.rst``).
+That figure rests on the typical-only SRAM model, so it is an estimate as well.
 
 Walker and loop
 ---------------
@@ -418,9 +418,9 @@ Static IR drop is 3% per rail across both levels, because their drops add: 2.0% 
 * At the typical 0.7 V supply that is 223 mA through the top's grid before any logic power, against 7 mV of drop (1.0%), and 51 mA per slice against 14 mV (2.0%).
 * The top's grid must thus stay near 31 mOhm from its supply pins to the slices' pins, less once logic power is known.
 
-The top's sign-off configuration loads each ``fwe_slice`` with its measured power, and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
+The top's sign-off configuration loads each ``fwe_slice`` with the power that the slice's own sign-off run measured (``[power] macro_mw.fwe_slice``, 68.5 mW from ``runs/signoff_slice_3.rst``), and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
 Logic power comes from the testbench's workload activity on the final netlist.
-The sum is still open, because the top's ir check has not yet loaded the slices with their power (doc/design_review.rst, row C5).
+The sum is still open, because no ir check of the top has yet run with the slices loaded (doc/design_review.rst, row C5).
 
 Cell types
 ~~~~~~~~~~
@@ -452,6 +452,8 @@ Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
 All nine bench runs pass in both simulators at bc61c3c.
+The slice is signed off, its whole sign-off run ending in SIGNOFF PASS (``runs/signoff_slice_3.rst``).
+The top has not yet passed a whole sign-off run, and ``signoff/pending`` lists what is open.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze has not been declared.
