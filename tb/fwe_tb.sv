@@ -1719,7 +1719,7 @@ module fwe_tb;
     for (int i = 0; i < length; i++) stream.push_back(wait_on(others[i % 2], COND_EQ, 64'hDEAD));
   endtask
 
-  task automatic case_update_behind_update();
+  task automatic update_behind_update_in(input int slice);
     logic [45:0] line;
     logic [45:0] walked[2];
     logic [45:0] others[2];
@@ -1729,13 +1729,12 @@ module fwe_tb;
     int first;
     longint last_cycle;
     longint first_cycle;
-    case_start("update_behind_update");
     fresh();
-    line = flag_in(0, 70, 'h4d01, 0);
-    walked[0] = flag_in(0, 73, 'h4d04, 0);
-    walked[1] = flag_in(0, 74, 'h4d05, 0);
-    others[0] = flag_in(0, 71, 'h4d02, 0);
-    others[1] = flag_in(0, 72, 'h4d03, 0);
+    line = flag_in(slice, 70, 'h4d01, 0);
+    walked[0] = flag_in(slice, 73, 'h4d04, 0);
+    walked[1] = flag_in(slice, 74, 'h4d05, 0);
+    others[0] = flag_in(slice, 71, 'h4d02, 0);
+    others[1] = flag_in(slice, 72, 'h4d03, 0);
 
     // The first walk empties the line, the second finds it empty.
     for (int gap = 0; gap < 8; gap++) begin
@@ -1793,13 +1792,22 @@ module fwe_tb;
     // hold off.
     stim.expect_gaps(listed, 15, "walk after two waiting table updates");
     if (model.is_woken(listed[0]) && model.is_woken(listed[1]))
-      $display("update_behind_update: %0d cycles from the second walk's wake to the third's",
+      $display("update_behind_update: slice %0d, %0d cycles from the second walk's wake to the third's", slice,
                model.regs[listed[1]].done_cycle - model.regs[listed[0]].done_cycle);
 
     for (int w = 0; w < 2; w++) void'(store(others[w], 64'hDEAD));
     void'(store(walked[0], 64'h9));
     drain();
     foreach (stream[i]) stim.expect_woken(stream[i], "registrations of the stream");
+  endtask
+
+  task automatic case_update_behind_update();
+    case_start("update_behind_update");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.set_context($sformatf("update_behind_update slice %0d", slice));
+      update_behind_update_in(slice);
+    end
+    model.set_context("update_behind_update");
     case_end();
   endtask
 
@@ -1887,34 +1895,38 @@ module fwe_tb;
     longint first_cycle;
     longint last_cycle;
     case_start("f3_bank_rotation");
-    fresh();
-    walked = flag_in(0, 32, 'h4501, 0);
-    run = flag_in(0, 33, 'h4502, 0);
-    for (int i = 0; i < 100; i++) listed.push_back(wait_on(walked, COND_ANY, 64'h0));
-    wait_sent();
-    idle(20);
-    wait_accepted(store(walked, 64'h1));
-    for (int i = 0; i < 150; i++) appended.push_back(wait_on(run | (46'(i % 8) << 3), COND_EQ, 64'h5));
-    wait_sent();
-    check_full_rate(appended[0], appended[$], 150, "registrations to one line during a walk");
-    drain();
-    first_cycle = -1;
-    last_cycle = -1;
-    foreach (listed[i]) begin
-      stim.expect_woken(listed[i], "walk beside the registrations");
-      if (model.is_woken(listed[i])) begin
-        if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
-        last_cycle = model.regs[listed[i]].done_cycle;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fresh();
+      listed.delete();
+      appended.delete();
+      walked = flag_in(slice, 32, 'h4501, 0);
+      run = flag_in(slice, 33, 'h4502, 0);
+      for (int i = 0; i < 100; i++) listed.push_back(wait_on(walked, COND_ANY, 64'h0));
+      wait_sent();
+      idle(20);
+      wait_accepted(store(walked, 64'h1));
+      for (int i = 0; i < 150; i++) appended.push_back(wait_on(run | (46'(i % 8) << 3), COND_EQ, 64'h5));
+      wait_sent();
+      check_full_rate(appended[0], appended[$], 150, $sformatf("registrations to one line during a walk in slice %0d", slice));
+      drain();
+      first_cycle = -1;
+      last_cycle = -1;
+      foreach (listed[i]) begin
+        stim.expect_woken(listed[i], "walk beside the registrations");
+        if (model.is_woken(listed[i])) begin
+          if (first_cycle < 0) first_cycle = model.regs[listed[i]].done_cycle;
+          last_cycle = model.regs[listed[i]].done_cycle;
+        end
       end
+      $display("f3_bank_rotation: slice %0d, 150 registrations in %0d cycles, 100 wakes in %0d cycles", slice,
+               accept_cycle[appended[$]] - accept_cycle[appended[0]] + 1, last_cycle - first_cycle + 1);
+      if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1))
+        fail($sformatf("100 wakes took %0d cycles beside a run of registrations in slice %0d, one every two cycles expected",
+                       last_cycle - first_cycle, slice));
+      for (int w = 0; w < 8; w++) void'(store(run | (46'(w) << 3), 64'h5));
+      drain();
+      foreach (appended[i]) stim.expect_woken(appended[i], "the registration run");
     end
-    $display("f3_bank_rotation: 150 registrations in %0d cycles, 100 wakes in %0d cycles",
-             accept_cycle[appended[$]] - accept_cycle[appended[0]] + 1, last_cycle - first_cycle + 1);
-    if (first_cycle >= 0 && last_cycle - first_cycle > 2 * (listed.size() - 1))
-      fail($sformatf("100 wakes took %0d cycles beside a run of registrations, one every two cycles expected",
-                     last_cycle - first_cycle));
-    for (int w = 0; w < 8; w++) void'(store(run | (46'(w) << 3), 64'h5));
-    drain();
-    foreach (appended[i]) stim.expect_woken(appended[i], "the registration run");
 
     // Records are handed out from the banks in turn, so the waiters of one
     // line sit in banks 0, 1, 2, 3, 0 and so on. Waking every fourth one leaves
