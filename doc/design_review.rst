@@ -6,7 +6,7 @@ Rows F1 to F7 broke the revised plan, and rows M1 to M7 came out of the Murphi m
 The fix is now part of the specification (doc/plan.rst and doc/interface.rst).
 The last columns name the testbench case (``CASE <name>`` in the run ``+test=directed`` unless another run is named) or the check that covers the row, and its result.
 
-Bench results are from ``make test`` at bc61c3c, where every case prints PASS in both simulators.
+Bench results are from ``make test`` at 5acbdd3, where every case prints PASS in both simulators.
 Model results are from the ``make model`` run that doc/models.rst records, in which every run that must pass passed and every run with a rule broken on purpose failed with its named check.
 
 .. list-table::
@@ -24,37 +24,37 @@ Model results are from the ``make model`` run that doc/models.rst records, in wh
      - high
      - A line has at most one running and one waiting walk, and later stores merge into the waiting one. A walk tests each record against the latest value of its word, and a replaced value may be missed, as by a polling thread.
      - ``r1_back_to_back_stores``. ``+test=workload``, ``FIGURE store_ops_per_cycle``
-     - pass, 1.0000 stores per cycle (bc61c3c)
+     - pass, 1.0000 stores per cycle (5acbdd3)
    * - R2
      - Walk pointers go stale. Two stores to a line with one waiter W1 in record r1 give two walks that both wake W1, or the second walks into another line's list once r1 is reused. Unlinking the tail leaves the tail on a free record, so a later registration is lost. An append needs three accesses on a RAM with no write mask.
      - high
      - Each live line owns a reserved record at the end of its list. A registration fills it and reserves the next in one whole-record write. A walk ends at the reserved record of its store's time, the walker never touches the reserved record and applies head changes to the waiting walk, and the loop frees a line only when its list is empty and no walk of it waits.
      - ``r2a_double_store_one_waiter``, ``r2b_unlink_tail_then_register``, ``r2c_append_and_unlink``. Protocol model, runs ``protocol`` and ``protocol_merge`` (ownership and message checks)
-     - pass (bc61c3c). Both model runs pass
+     - pass (5acbdd3). Both model runs pass
    * - R3
      - Flags 0x1000 and 0x1008 share a line, so a line-hashed counter without a tag completes barrier Y with arrivals of X. Single-port banks cannot take one arrival per cycle and hold the stores behind them. A final arrival's flag store reaches the slice after a store accepted one cycle later.
      - high
      - Arrivals are hashed on the flag address bits [45:3] to 512 tagged counters. An arrival for another tag on a busy counter is dropped and sets a sticky bit. Arrivals wait in their own queue. The arrival rate and the free order of a flag store against later ops are specified.
      - ``r3_two_barriers_one_line``, ``r3_colliding_arrival``, ``r3_expected_count_0_and_1``, ``r3_store_races_final_arrival``. ``+test=barrier``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - R4
      - ``csr_rst_n`` between the request and the acknowledge clears the request flop, and the core side, which compares it with its own copy, takes the change as a new request to address 0. The stale acknowledge then completes the next access with wrong data. During ``rst_n`` alone the ``csr_clk`` side still takes requests.
      - high
      - Either reset clears both halves of the handshake, the ``clk`` half through the ``csr_clk`` half (row F2). ``csr_ack`` stays low and ``csr_req`` is ignored from the reset until both resets are released in ``csr_clk``. The minimum reset length covers the slower domain's synchronizer.
      - ``r4_csr_reset_mid_transfer`` in ``+test=reset_csr``, with the reset placed at 53 positions one ``clk`` period apart across an access. ``+test=reset_both``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - R5
      - Line L lists record 17 when ``rst_n`` pulses. The free map comes out of reset all free, record 17 goes to line M, and a store to L wakes M's waiter. At power-up and after shift the RAMs hold X and ``wk0_valid`` is unknown.
      - high
      - After ``rst_n`` the slices zero every set and way of the watch table and the top zeroes both barrier banks. The stream inputs and barrier register access wait for INIT_DONE.
      - ``r5_reset_mid_traffic`` in ``+test=reset_core``. ``+test=reset_both`` from a random start state. Four-state reset simulation (``scripts/reset_unknown.py``)
-     - pass (bc61c3c). The reset simulation passes on the RTL of both levels at bc61c3c and was not run on the final netlists there
+     - pass (5acbdd3). The reset simulation passes on the RTL of both levels at bc61c3c and was not run on the final netlists there
    * - R6
      - A registration for slice 0 waits in the ``wr_`` skid buffer behind one for slice 1, which has no credits. A store for slice 0 accepted two cycles later is issued first, the registration lands behind the store's boundary, and its wake is lost.
      - medium
      - Ops for one slice are matched in accept order across ``sn_`` and ``wr_``, registration first within a cycle.
      - ``r6_registration_behind_blocked_slice``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - R7
      - With the top logic in a centre column, ``u_slice0`` and ``u_slice2`` are 150 um apart, against at most 12 um between slices.
      - high
@@ -66,43 +66,43 @@ Model results are from the ``make model`` run that doc/models.rst records, in wh
      - medium
      - Each slice keeps one wake credit for refusals, which go ahead of walker wakes.
      - ``r8_refusal_under_saturated_lane``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - R9
      - One transport register on the op bus and one on the credit return make the credit loop 6 cycles, and at ``INGRESS_DEPTH`` 4 a slice takes 4/6 op per cycle.
      - medium
      - No transport register on the op or credit paths. The spare latency cycles are used on the wake path only.
      - ``r9_ingress_depth`` in ``+test=workload`` (``FIGURE store_ops_per_cycle``), at the chosen depth and at depth 4
-     - pass at depth 16 (bc61c3c). The bench has not been run at depth 4. The slice's unit test keeps one op per cycle at depth 4 with its own driver, whose credit loop is 3 cycles, not the top's 4
+     - pass at depth 16 (5acbdd3). The bench has not been run at depth 4. The slice's unit test keeps one op per cycle at depth 4 with its own driver, whose credit loop is 3 cycles, not the top's 4
    * - R10
      - A waiter on word 1 registered after one on word 0 is woken first when the word-1 store is matched first, against a stated registration order across walks.
      - medium
      - Waiters woken by one walk wake in registration order. Walks of one slice deliver their wakes in the order in which they were created.
      - ``r10_cross_walk_order``. The reference model's order check in ``+test=random``
-     - pass, both seeds (bc61c3c)
+     - pass, both seeds (5acbdd3)
    * - C1
      - Slice 1 has no credits. Registration R for barrier flag F (EQ 6) is accepted in cycle 0 and held, the final arrival for F in cycle 1. The flag store is sent to slice 1 before R, finds no waiter, and R never wakes.
      - high
      - A flag store is matched after every store and registration accepted before or in the same cycle as its final arrival. The distribution unit keeps accept order for flag stores against both streams.
      - ``c1_flag_store_after_registration``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - C2
      - Lines A and B are both in way 0. A store to A on every cycle keeps way 0's write port busy, and the walker's head update for B waits for ever, so every wake of the slice stops.
      - high
      - A write-back superseded by the next store to the same line gives its slot to the walker. Otherwise the walker's update misses at most three write edges, then the loop issues no op for one cycle. A held op never claims the port. The walker writes the table once per walk (row F4), so this costs at most one op per walk.
      - ``c2_hot_line_walker_progress``. Pipeline model, run ``pipeline_hot`` (wait bound, checked with one op held after one missed edge)
-     - pass (bc61c3c). ``pipeline_hot`` passes, and ``pipeline_no_hold`` fails on the wait bound as it must
+     - pass (5acbdd3). ``pipeline_hot`` passes, and ``pipeline_no_hold`` fails on the wait bound as it must
    * - C3
      - Store S1 writes word 0 of line L while the walker is busy. Registration R then waits on word 0 with ANY. Store S2 to word 1 merges, a single boundary moves past R, and R is woken by S1's data, which preceded it.
      - high
      - The waiting walk keeps a boundary per word. A store moves only its own word's boundary, and a record is tested only against words stored after its registration.
      - ``c3_merged_walk_boundary``, ``m_single_boundary``. Protocol model (data check)
-     - pass (bc61c3c). ``protocol_merge`` passes, and ``protocol_single_boundary`` fails with stale data as it must
+     - pass (5acbdd3). ``protocol_merge`` passes, and ``protocol_single_boundary`` fails with stale data as it must
    * - C4
      - Flags A and B share a counter at different times. A generation kept in the counter is corrupted by B, or cleared, and A's waiters on EQ 6 or GE 6 hang. A 14-bit generation also wraps.
      - high
      - The arrival carries the generation value in data [63:16], beside the expected count in [15:0], and the flag store emits it. The counter's 14-bit field only counts completions for diagnosis.
      - ``c4_generation_from_arrival``. ``+test=barrier``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - C5
      - The top's IR-drop check sees 12 mW of its own SRAMs and none of the 156 mW that the slices draw through its straps, so both levels pass while the drop at the slices exceeds 3%.
      - high
@@ -114,37 +114,37 @@ Model results are from the ``make model`` run that doc/models.rst records, in wh
      - medium
      - Revision A compares all 64 bits of ``sn_data`` as sent, whatever the mask, and a merge replaces the whole word. The hub drives the flag word's whole value after the store.
      - ``c6_partial_store_revision_a``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - F1
      - Lane 0's ready is low. Slice 0 refuses a registration in every cycle and slice 1's walker wakes every two cycles, so 96 wakes reach the lane in 64 cycles, while a queue of one wake per entry takes at most 64 writes. A slice cannot be held back, so 32 wakes would be lost.
      - high
      - A queue row holds both slices' wakes of one cycle in two slots and is written once. Credits stay 64 per slice. The lane sends one wake per cycle, the lower slice first within a row, and is otherwise first in, first out.
      - ``f1_same_cycle_wakes``: both slices of a lane send in the same cycle while ``wkN_ready`` is low. ``lane_row_order``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - F2
      - A read of ID is served, and the ``clk`` half signals its acknowledge with the read data held. ``rst_n`` falls 0.3 ns later. The ``clk`` half clears the acknowledge and the read data at its third ``clk`` edge, but the ``csr_clk`` half has already sampled the acknowledge and, with its own reset due only at its third ``csr_clk`` edge, acknowledges with ``csr_rdata`` 0.
      - high
      - The crossing is a four-phase request and acknowledge handshake on levels, with held data. The ``clk`` half is reset from the ``csr_clk`` half's reset resynchronized into ``clk`` and serves nothing while the core reset is active. After a reset the ``csr_clk`` half raises a request only once it has seen the ``clk`` half in reset and out again, and the ``clk`` half serves only a request level seen low since its reset, so an access that a reset cut is never completed or served.
      - ``+test=reset_csr``, whose reset positions (row R4) include the edge after the acknowledge rises
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - F3
      - 100 waiters on one line of slice 0 take records 0 to 100, all in bank 0, and a store starts their walk. Registrations at one per cycle to another line then take records 101 to 255 and the records that the walker frees, all in bank 0. The bank needs 1.5 accesses per cycle on its one port, so either the walker or the registrations starve.
      - high
      - The free map hands out indexes from the four banks in turn. Registration writes win a bank's port, and once they have kept the walker from its bank for two cycles, registrations are held until the walker has had its access. A run of registrations to one line and a wake every two cycles then go at full rate together while free records remain in at least two banks. Registrations to several lines whose reserved records share the walker's bank get only the bounded wait.
      - ``f3_bank_rotation``. ``+test=workload``, ``FIGURE store_ops_per_cycle`` and ``FIGURE slice_wakes_per_cycle``
-     - pass, 1.0000 stores and 0.5008 wakes per cycle (bc61c3c)
+     - pass, 1.0000 stores and 0.5008 wakes per cycle (5acbdd3)
    * - F4
      - Line L2 in way 0 has 200 ANY waiters and is walked. Stores to three other lines in way 0, each with a waiting walk, come round-robin at one per cycle and keep way 0's write port busy. A head write per wake either slows the walker to a wake every 5 cycles or holds one op in 5 for the whole walk.
      - medium
      - The walker writes the watch table once per walk, at its end, and the loop forwards the walker's current head to every op of the line. That write misses at most three write edges, then the loop issues no op for one cycle, so a walk holds at most one op.
      - ``f4_hot_stream_other_lines``. ``+test=workload``, the figures of row F3
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - F5
      - ``wk0_ready`` is low and slice 0's walker has stopped with one credit left. A refused registration spends it, further refusals wait in the slice, and stores follow. Once the refusal storage is full the slice must hold the next registration and the stores behind it, which the documents said could not happen.
      - low
      - The refusal queue holds four refusals. A registration is issued only when the queue has room for it and for every registration still in the loop. The interface lists every case in which a store can be held.
      - ``f5_refusal_backlog``
-     - pass (bc61c3c)
+     - pass (5acbdd3)
    * - F6
      - Revision A's slice reads no ``op_mask`` bit and keeps no mask state, so revision B needs more than a gate on the hit term: the mask reduction, a bit in every ingress entry and through the loop, and the sticky flop.
      - low
@@ -162,43 +162,43 @@ Model results are from the ``make model`` run that doc/models.rst records, in wh
      - medium
      - Walks deliver their wakes in the order in which they were created, and a merged store keeps its walk's place (doc/interface.rst, Wake order).
      - ``m_merged_walk_order``. Protocol model order check
-     - pass (bc61c3c). ``protocol_store_order`` fails on wake order as it must
+     - pass (5acbdd3). ``protocol_store_order`` fails on wake order as it must
    * - M2
      - A line's woken head record goes back to the free map before the loop sees the new head. With no other record free, a registration takes it as the line's reserved record while the table's head still points at it, the list looks empty, and the next store to the line wakes nobody.
      - high
      - The record reaches the free map one edge after the pending update, which the loop forwards, holds the new head (doc/plan.rst, Walker and loop).
      - ``m_head_record_reuse``, the registration 0 to 12 cycles after the waking store, each from reset. Protocol model ownership check
-     - pass (bc61c3c). ``protocol_early_free`` fails on ownership as it must
+     - pass (5acbdd3). ``protocol_early_free`` fails on ownership as it must
    * - M3
      - Two waiters on A.w1. A store wakes the first, and a second store 0 to 8 cycles later queues a walk that the walker takes while its head update is still on its way to the loop. The walk starts at the old head, a record already freed.
      - high
      - The walker starts a walk only from a current head, and no walk of another line while its pending update has not left for the write stage. A line is freed only when no other walk of it is queued.
      - ``m_walk_taken_before_head_update``, each gap from reset. Protocol model
-     - pass (bc61c3c). ``protocol_take_in_flight`` fails on a free record read as it must
+     - pass (5acbdd3). ``protocol_take_in_flight`` fails on a free record read as it must
    * - M4
      - A's walk waits behind Z's. A store to A.w1 merges into A's waiting walk in the cycle in which the walker takes that walk, and the merged word is lost, so A's waiter on word 1 is never woken.
      - high
      - A store that meets its line's walk in the cycle in which the walker takes it queues a new walk.
      - ``m_store_as_walk_leaves``, the store 0 to 16 cycles after A's walk is queued, each from reset. Pipeline model walk queue check
-     - pass (bc61c3c). ``pipeline_merge_leaving`` fails on the walk queue as it must
+     - pass (5acbdd3). ``pipeline_merge_leaving`` fails on the walk queue as it must
    * - M5
      - The walker's head write for line A lands at the edge at which a store to A reads its way. The RAM returns the old word, and a loop that replaces only from a pending walker update writes back the old head, a freed record. A loop that forwards only the loop register misses the write-back of the op two ahead in the same way.
      - high
      - The set-hazard check replaces every field from the write at the read edge, the loop register, the walker update in its write stage and the pending walker update (doc/plan.rst, Match loop).
      - ``m_head_write_read_same_edge``, the second store 0 to 10 cycles after the first, with and without stores to the set's other way. ``m_one_op_forward``. Pipeline model loop view check
-     - pass (bc61c3c). ``pipeline_written_head``, ``pipeline_one_op_forward`` and ``pipeline_no_update_forward`` fail on the loop view as they must
+     - pass (5acbdd3). ``pipeline_written_head``, ``pipeline_one_op_forward`` and ``pipeline_no_update_forward`` fail on the loop view as they must
    * - M6
      - Z's walk runs while stores give five more lines a walk each, one per cycle. The walk queue holds four walks, and the plan stated no stall, so a store has nowhere to put its walk.
      - medium
      - A store holds a walk queue reservation from its issue and is issued only when the queue has room for it and for every store already in the loop. doc/interface.rst lists the hold.
      - ``m_walk_queue_full``. Pipeline model cover point, a store held by a full walk queue
-     - pass (bc61c3c). The cover point is reached in ``pipeline``
+     - pass (5acbdd3). The cover point is reached in ``pipeline``
    * - M7
      - The walker frees a line on its last record's test without seeing the op in the op register. That op is a store to the line that queues a walk. The walker's update then waits for its port, the free is applied anyway, the queued walk finds the list empty and frees the reserved record again, and the free count exceeds the records that the map holds.
      - high
      - The loop drops the free when the op it then holds appended to the line or queued a walk of it, the walker keeps that judgement while its update waits, and later ops see the final head (doc/plan.rst, Walker and loop). The pipeline model sends a release down the loop as an op of its own instead, so it does not check this form.
      - ``refusal_records`` (lines churned around their frees before the records are filled). Slice unit test (``make test-slice-smoke``), 400 lines freed with stores and registrations close to each free, and every returned record checked against the free map
-     - pass (bc61c3c)
+     - pass (5acbdd3)
 
 Each counterexample that the Murphi models find becomes a directed case named ``m_<name>`` and a row here.
 
@@ -216,16 +216,16 @@ Checks of the whole bench
      - result
      - run
    * - line and branch coverage, ``fwe_top``
-     - 99.3% of lines and 98.8% of branches, against at least 90%
-     - sign-off coverage check at bc61c3c
+     - 99.9% of lines and 99.8% of branches, against at least 90%
+     - sign-off coverage check at 5acbdd3
    * - line and branch coverage, ``fwe_slice``
-     - 98.7% of lines and 97.8% of branches
+     - 99.9% of lines and 99.6% of branches
      - the same
    * - mutants, ``fwe_slice``
-     - 29 of 30 caught (at least 85% required), control 20 of 20 (at least 70%), one more proved equivalent in each group
-     - sign-off mutant check at bc61c3c
+     - 30 of 30 caught (at least 85% required), control 20 of 20 (at least 70%), one more proved equivalent in each group
+     - sign-off mutant check at 5acbdd3
    * - mutants, ``fwe_top``
-     - 28 of 30 caught, control 16 of 20
+     - 29 of 30 caught, control 16 of 20
      - the same
    * - loop proof
      - ``fwe_match`` equivalent to ``fwe_match_ref`` register by register
@@ -237,35 +237,23 @@ Checks of the whole bench
      - every control output known after reset, on the RTL of both levels
      - ``scripts/reset_unknown.py`` at bc61c3c
 
-The lines left uncovered at both levels are the default op kind of the issue check (``fwe_match.sv`` line 401), which the top never sends, and the merge of a walker update into a waiting update of the same line (lines 500 to 507), which no bench run reaches.
+The one line left uncovered at both levels is the default op kind of the issue check (``fwe_match.sv`` line 401), which the top never sends.
 
-These mutants survive, and each needs a better bench test:
+These mutants of the top survive, and each needs a better bench test:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 76
+   :widths: 15 85
 
-   * - level
-     - mutant
+   * - mutant
      - mutation
-   * - slice
-     - 30
-     - ``u_match.op_data_q[16]`` stuck at 0 (``fwe_match.sv`` line 419). No bench stimulus makes data bit 16 decide a wake
-   * - top
-     - 22
-     - ``uw_head_valid_q || update_head_valid`` stuck at 1 (``fwe_match.sv`` line 501), in the merge branch that the bench does not reach
-   * - top
-     - 25
-     - bit 0 of ``uw_age_q`` inverted in the age compare (``fwe_match.sv`` line 520)
-   * - top
-     - 93, control
+   * - 22
+     - ``uw_head_valid_q || update_head_valid`` stuck at 1 (``fwe_match.sv`` line 501) in ``u_slice3``, whose copy of the merge of two table updates of one line no bench run reaches
+   * - 93, control
      - the core reset term of the register port's core half stuck at 1 (``fwe_csr.sv`` line 307)
-   * - top
-     - 96, control
+   * - 96, control
      - ``push_first`` inverted in the free map's bank turn (``fwe_free_map.sv`` line 156)
-   * - top
-     - 99, control
+   * - 99, control
      - ``held_valid`` set during reset (``fwe_csr_port.sv`` line 113)
-   * - top
-     - 108, control
+   * - 108, control
      - the walk queue's word valid bits left out of reset (``fwe_walk_queue.sv`` line 128)
