@@ -193,7 +193,7 @@ edge   stage
 ====== ==========================================================
 
 The budget is 12 cycles, so 4 cycles are left for transport registers on the wake path where placement needs them.
-The bench measures 8 (``FIGURE first_wake_latency_cycles`` of ``+test=workload`` at bc61c3c).
+The bench measures 8 (``FIGURE first_wake_latency_cycles`` of ``+test=workload`` at 5acbdd3).
 Any that are used go on every slice's wake path alike, so all slices keep the same latency.
 The op and credit paths take none (section `Credit loop`_).
 
@@ -274,7 +274,7 @@ The ``clk`` half performs the access when the synchronized request rises, holds 
 The ``csr_clk`` half drops the request when it sees the acknowledge, the ``clk`` half then drops the acknowledge, and once that is seen the ``csr_clk`` half pulses ``csr_ack`` with the held read data.
 Both levels cross through ``fwe_sync`` (two flops).
 The held values are not synchronized, because they are stable whenever the other half samples them.
-The bench measures 11 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack`` for a register access in ``func`` (``+test=reset_csr`` and ``+test=reset_core`` at bc61c3c), of the 16 allowed.
+The bench measures 11 ``csr_clk`` cycles from ``csr_req`` to ``csr_ack`` for a register access in ``func`` (``+test=reset_csr`` and ``+test=reset_core`` at 5acbdd3), of the 16 allowed.
 A barrier entry access that also waits the full 16 ``clk`` cycles (18.8 ns) for its bank would take about 15 by that figure, and no run has measured that case.
 
 Resets
@@ -451,7 +451,7 @@ The loop's equivalence proofs are described in section `Match loop`_.
 Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
-All nine bench runs pass in both simulators at bc61c3c.
+All nine bench runs pass in both simulators at 5acbdd3.
 The slice is signed off, its whole sign-off run ending in SIGNOFF PASS (``runs/signoff_slice_3.rst``).
 The top has not yet passed a whole sign-off run, and ``signoff/pending`` lists what is open.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
