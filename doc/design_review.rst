@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row is a case that broke an earlier version of the plan, worked step by step on concrete values.
-Rows F1 to F7 broke the revised plan, and rows M1 to M7 came out of the Murphi models (doc/models.rst).
+Rows F1 to F7 broke the revised plan. Rows M1 to M6 came out of the Murphi models (doc/models.rst), and row M7 is the line free, which the pipeline model settles in another form than the RTL.
 The fix is now part of the specification (doc/plan.rst and doc/interface.rst).
 The last columns name the testbench case (``CASE <name>`` in the run ``+test=directed`` unless another run is named) or the check that covers the row, and its result.
 
