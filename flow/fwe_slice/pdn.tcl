@@ -9,14 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5 -extend_to_core_ring
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $strap_pitch -offset 1.5 \
+    -extend_to_core_ring
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRIDS
-# The RAMs bring their supply on M4 across their width, which the M5 straps above them pick up.
-define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} \
-    -orient {R0 MY} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid rams -layers {M4 M5}
+# The RAMs bring their supply on M4 across their width, which M5 straps of their own pick up.
+ram_grids {fakeregfile_128x64 fakeram_256x128} $m5_strap_width $m5_strap_spacing $ram_strap_pitch $macro_halo

@@ -18,6 +18,9 @@ set row_min_width 14.0
 
 # POWER GRID
 set strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set ram_strap_pitch 1.08
 
 # SCAN
 set scan_chains {clk {0 1 2 3}}

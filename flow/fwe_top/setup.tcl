@@ -24,6 +24,7 @@ set m5_strap_offset 1.5
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m7_strap_pitch 10.8
+set ram_strap_pitch 1.08
 
 # SCAN
 set scan_chains {clk {16 17 18} csr_clk {19}}

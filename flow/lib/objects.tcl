@@ -203,3 +203,21 @@ proc release_macro_pins {} {
         }
     }
 }
+
+# RAM GRIDS
+# Each RAM gets M5 straps of its own at a fine pitch, which replace the core's over it and its halo. They keep
+# clear of both edges: a supply via of the core's straps next to the pin column broke the M4 spacing to the pins'
+# wires (M4.S.2), and sign-off draws the RAM's current from the middle of each M4 supply stripe.
+proc ram_grids {masters width spacing pitch halo} {
+    set edge 0.6
+    foreach master $masters {
+        lassign [master_size $master] ram_width
+        set sets [expr {int(floor(($ram_width - 2 * $edge - 2 * $width - $spacing) / $pitch)) + 1}]
+        define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -orient {R0 MY} \
+            -halo [lrepeat 4 $halo]
+        add_pdn_stripe -grid $master -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $edge \
+            -number_of_straps $sets
+        add_pdn_connect -grid $master -layers {M4 M5}
+        add_pdn_connect -grid $master -layers {M5 M6}
+    }
+}
