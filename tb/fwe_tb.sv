@@ -1933,25 +1933,37 @@ module fwe_tb;
     // free records in one bank only. A line registered then has its records
     // there, and registrations to another line write that bank in every
     // cycle while the first line is walked. The walker must still wake at
-    // least once every 8 cycles.
-    fresh();
-    listed.delete();
-    appended.delete();
-    for (int i = 0; i < 1022; i++) void'(wait_on(walked | (46'(i % 8) << 3), COND_EQ, (i % 4 == 3) ? 64'd77 : 64'(1000 + i)));
-    wait_sent();
-    for (int w = 0; w < 8; w++) void'(store(walked | (46'(w) << 3), 64'd77));
-    drain();
-    for (int i = 0; i < 40; i++) listed.push_back(wait_on(run, COND_ANY, 64'h0));
-    wait_sent();
-    idle(20);
-    wait_accepted(store(run, 64'h1));
-    for (int i = 0; i < 120; i++) appended.push_back(wait_on(flag_in(0, 35, 'h4511, i % 8), COND_EQ, 64'h6));
-    wait_sent();
-    drain();
-    foreach (listed[i]) stim.expect_woken(listed[i], "walk with registrations on its bank");
-    // One cycle per record tested and up to 4 more for the bank access that
-    // the registrations hold off.
-    stim.expect_gaps(listed, 5, "walk with registrations on its bank");
+    // least once every 5 cycles.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint widest;
+      fresh();
+      listed.delete();
+      appended.delete();
+      walked = flag_in(slice, 32, 'h4501, 0);
+      run = flag_in(slice, 33, 'h4502, 0);
+      for (int i = 0; i < 1022; i++) void'(wait_on(walked | (46'(i % 8) << 3), COND_EQ, (i % 4 == 3) ? 64'd77 : 64'(1000 + i)));
+      wait_sent();
+      for (int w = 0; w < 8; w++) void'(store(walked | (46'(w) << 3), 64'd77));
+      drain();
+      for (int i = 0; i < 40; i++) listed.push_back(wait_on(run, COND_ANY, 64'h0));
+      wait_sent();
+      idle(20);
+      wait_accepted(store(run, 64'h1));
+      for (int i = 0; i < 120; i++) appended.push_back(wait_on(flag_in(slice, 35, 'h4511, i % 8), COND_EQ, 64'h6));
+      wait_sent();
+      drain();
+      foreach (listed[i]) stim.expect_woken(listed[i], "walk with registrations on its bank");
+      // One cycle per record tested and up to 4 more for the bank access that
+      // the registrations hold off.
+      stim.expect_gaps(listed, 5, $sformatf("walk with registrations on its bank in slice %0d", slice));
+      widest = 0;
+      for (int i = 1; i < listed.size(); i++)
+        if (model.is_woken(listed[i]) && model.is_woken(listed[i - 1]) &&
+            model.regs[listed[i]].done_cycle - model.regs[listed[i - 1]].done_cycle > widest)
+          widest = model.regs[listed[i]].done_cycle - model.regs[listed[i - 1]].done_cycle;
+      $display("f3_bank_rotation: slice %0d, one bank free, 120 registrations in %0d cycles, widest gap between wakes %0d cycles",
+               slice, accept_cycle[appended[$]] - accept_cycle[appended[0]] + 1, widest);
+    end
     case_end();
   endtask
 
