@@ -456,7 +456,9 @@ The slice is signed off, its whole sign-off run ending in SIGNOFF PASS (``runs/s
 The top has not yet passed a whole sign-off run, and ``signoff/pending`` lists what is open.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
+From then on the coverage check runs in CI, and an RTL change needs a reason from a report, a review or a failing test.
+Revision B changes the RTL only through the patches in ``eco/``.
 
 Revision B
 ----------

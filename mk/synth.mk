@@ -68,7 +68,7 @@ signoff-entry: $(addprefix signoff-entry-,$(SYNTH_LEVELS))
 signoff-early: $(addprefix signoff-early-,$(SYNTH_LEVELS))
 
 $(addprefix signoff-entry-,$(SYNTH_LEVELS)): signoff-entry-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-entry/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff-entry/$*
 
 $(addprefix signoff-early-,$(SYNTH_LEVELS)): signoff-early-%: $(SYNTH_DIR)/%/synth.v
 	signoff run signoff/$*.toml --early $(early_input_$*) -j $(THREADS) --out $(BUILD)/signoff-early/$*
