@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/objects.tcl
 source $flow_root/flow/$block/setup.tcl
+source $flow_root/flow/$block/eco.tcl
 
 # A functional change on the frozen layout: every placed cell and the clock trees stay, the patch adds cells and
 # joins, and only what it touches is placed and routed again.
@@ -8,105 +9,286 @@ load_stage 6_final
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_dont_use $dont_use
 set block_db [ord::get_db_block]
 remove_fillers
 
 # FREEZE
 set frozen {}
 foreach inst [$block_db getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+        dict set frozen [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
         $inst setPlacementStatus LOCKED
-        dict set frozen [$inst getName] [$inst getLocation]
     }
 }
+global_route -start_incremental
 
 # PATCH
-# The patch file calls the procs below: eco_cell and eco_connect for logic, eco_flop for a new register, which
-# takes the clock leaf and the scan chain of the nearest register of the same clock.
+# The patch file calls the procs below: eco_cell, eco_connect, eco_disconnect and eco_remove for logic, eco_flop
+# for a new register, which takes the clock leaf and the scan chain of a named register of the same clock.
 set touched {}
+set shared {}
+set removed {}
+
 proc eco_net {name} {
     set block_db [ord::get_db_block]
     set net [$block_db findNet $name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block_db $name]
+        set port [$block_db findBTerm $name]
+        if {$port ne "NULL"} {
+            $port connect $net
+        }
     }
     dict set ::touched $name 1
     return $net
 }
 
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
 proc eco_cell {name master near} {
     set block_db [ord::get_db_block]
     set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
-    set anchor [$block_db findInst $near]
-    if {$anchor eq "NULL"} {
-        error "eco: no cell $near to place $name by"
+    if {$inst eq "NULL"} {
+        error "eco: cannot add $name of $master"
     }
-    $inst setLocation {*}[$anchor getLocation]
+    $inst setLocation {*}[[eco_inst $near] getLocation]
     $inst setPlacementStatus PLACED
     return $inst
 }
 
-proc eco_connect {inst_name pin net_name} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    set iterm [$inst findITerm $pin]
+proc eco_disconnect {inst_name pin} {
+    set iterm [[eco_inst $inst_name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
         dict set ::touched [[$iterm getNet] getName] 1
         $iterm disconnect
     }
-    $iterm connect [eco_net $net_name]
 }
 
-proc eco_flop {name master near data_net} {
-    set block_db [ord::get_db_block]
-    set flop [eco_cell $name $master $near]
-    set neighbour [$block_db findInst $near]
-    foreach pin {CLK SE} {
-        [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-        dict set ::touched [[[$neighbour findITerm $pin] getNet] getName] 1
-    }
-    eco_connect $name D $data_net
+proc eco_connect {inst_name pin net_name} {
+    eco_disconnect $inst_name $pin
+    [[eco_inst $inst_name] findITerm $pin] connect [eco_net $net_name]
+}
 
-    # Into the chain right behind the neighbour: its old successor now hangs on the new flop's QN.
-    set chain_net [[$neighbour findITerm QN] getNet]
-    set successors {}
-    foreach iterm [$chain_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend successors $iterm
+proc eco_remove {name} {
+    set inst [eco_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set ::touched [[$iterm getNet] getName] 1
         }
     }
-    [$flop findITerm SI] connect $chain_net
-    set out [eco_net "${name}_scan"]
-    [$flop findITerm QN] connect $out
-    foreach iterm $successors {
-        $iterm disconnect
-        $iterm connect $out
+    lappend ::removed $name
+    odb::dbInst_destroy $inst
+}
+
+proc eco_flop {name master near output} {
+    set flop [eco_cell $name $master $near]
+    set neighbour [eco_inst $near]
+    foreach pin {CLK SE} {
+        set net [[$neighbour findITerm $pin] getNet]
+        [$flop findITerm $pin] connect $net
+        dict set ::touched [$net getName] 1
+        dict set ::shared [$net getName] 1
     }
+
+    # Into the chain right behind the neighbour, ahead of any hold buffers of the hop to its successor, so the new
+    # flop's own hop keeps their delay.
+    set chain_net [[$neighbour findITerm QN] getNet]
+    set hop [scan_hop $chain_net]
+    if {$hop eq ""} {
+        error "eco: $near leads to no scan input"
+    }
+    [$flop findITerm SI] connect $chain_net
+    [$flop findITerm QN] connect [eco_net $output]
+    dict set ::touched [[$hop getNet] getName] 1
+    $hop disconnect
+    $hop connect [eco_net $output]
     dict set ::touched [$chain_net getName] 1
 }
 
-source $::env(FLOW_ECO_PATCH)
-source $flow_root/flow/$block/eco.tcl
+# The load of a register's output that leads to the next scan input, directly or through a line of buffers.
+proc scan_hop {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || ![string match {*BUF*} [$master getName]] && ![string match {HB*} [$master getName]]} {
+            continue
+        }
+        set next $iterm
+        set inst [$iterm getInst]
+        while 1 {
+            set out [[$inst findITerm Y] getNet]
+            set loads [lsearch -all -inline -not [$out getITerms] [$inst findITerm Y]]
+            if {[llength $loads] != 1} break
+            set load [lindex $loads 0]
+            if {[[$load getMTerm] getName] eq "SI"} {
+                return $next
+            }
+            set inst [$load getInst]
+            if {![string match {*BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} break
+        }
+    }
+    return ""
+}
 
-# PLACE AND ROUTE THE CHANGE
-global_route -start_incremental
+source $::env(FLOW_ECO_PATCH)
+
+# Nets that the patch left without pins go.
+foreach name [dict keys $touched] {
+    set net [$block_db findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+
+# PLACE THE CHANGE
 detailed_placement
+global_route -end_incremental
+
+# REPAIR OF THE CHANGE
+# Only paths through the patch are repaired. A repair of the whole block would also pad scan hops and resize paths
+# far from the change, whose slack belongs to the frozen layout, so every other endpoint is cut from the check that
+# is being repaired for that step.
+proc nets_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc endpoints {} {
+    set pins [all_registers -data_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return [concat $pins [all_outputs]]
+}
+
+proc other_endpoints {patch_pins} {
+    set others {}
+    foreach pin [endpoints] {
+        if {$pin ni $patch_pins} {
+            lappend others $pin
+        }
+    }
+    return $others
+}
+
+# Setup: endpoints behind the patch's cells. Hold: data inputs of registers and blocks on the nets it touched.
+set new_outputs {}
+foreach inst [$block_db getInsts] {
+    if {[dict exists $frozen [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend new_outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+set setup_pins [get_fanout -from $new_outputs -endpoints_only]
+set hold_pins {}
+foreach name [dict keys $touched] {
+    set net [$block_db findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] in {CLK SE}} continue
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+            lappend hold_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+puts "eco: [llength $setup_pins] endpoints behind the patch, [llength $hold_pins] on its nets"
+
+# Nets that the patch did not touch are held as they are during the repair, and so are the clock leaves and the
+# scan enable that new flops joined: their trees belong to the frozen layout.
+set held_nets {}
+foreach net [$block_db getNets] {
+    set name [$net getName]
+    if {(![dict exists $touched $name] || [dict exists $shared $name]) && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $build/reports/7_eco.patched.setup.rpt
+set before_repair [nets_pins]
+global_route -start_incremental
+repair_design {*}[router_options repair_design]
+set others [other_endpoints $setup_pins]
+set_false_path -setup -to $others
+repair_timing -setup -setup_margin $setup_margin
+unset_path_exceptions -setup -to $others
+set others [other_endpoints $hold_pins]
+set_false_path -hold -to $others
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -to $others
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+detailed_placement
+global_route -end_incremental
+dict for {name pins} [nets_pins] {
+    if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+
+# Cells that the repair added take the patch's prefix, so that the frozen layout's checks can tell them apart.
+set repair_serial 0
+foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {![dict exists $frozen $name] && ![string match eco_* $name] && ![[$inst getMaster] isSequential]} {
+        $inst rename eco_repair_[incr repair_serial]
+    }
+}
+
+# COUNT THE CHANGE
 set added 0
 set moved 0
+set resized 0
 foreach inst [$block_db getInsts] {
     set name [$inst getName]
     if {[dict exists $frozen $name]} {
-        if {[$inst getLocation] ne [dict get $frozen $name]} {
+        lassign [dict get $frozen $name] location status master
+        if {[$inst getLocation] ne $location} {
             incr moved
         }
-        $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        if {[[$inst getMaster] getName] ne $master} {
+            incr resized
+        }
+        $inst setPlacementStatus $status
+    } else {
         incr added
     }
 }
-puts "eco: $added cells added, $moved moved, [dict size $touched] nets touched"
+puts "eco: $added cells added, $moved moved, $resized resized, [llength $removed] removed,\
+    [dict size $touched] nets touched"
 if {$added + $moved > $eco_cell_limit} {
     check_failed "eco: $added cells added and $moved moved, above the limit of $eco_cell_limit"
 }
+
+# ROUTE THE CHANGE
 foreach name [dict keys $touched] {
     set net [$block_db findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -114,14 +296,16 @@ foreach name [dict keys $touched] {
     }
 }
 global_connect
-global_route -end_incremental
+file delete -force $build/reports/7_eco.drc.rpt
 guard_macro_pins
 detailed_route -droute_end_iter $route_iterations -output_drc $build/reports/7_eco.drc.rpt
-repair_routed_design
+global_connect
 release_macro_pins
 detailed_route -check_only -output_drc $build/reports/7_eco.drc.rpt
 set ::route_violations [detailed_route_num_drvs]
+check_antennas -report_file $build/reports/7_eco.antenna.rpt
 
+# FILL AND EXTRACT
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
