@@ -39,20 +39,33 @@ def drops(report_path):
     return found
 
 
-def instance_power(table_path, instances):
-    """{instance: watts} that the top's power check gave each block instance."""
+def instance_power(script_path, instances):
+    """{instance: watts} with which the top's ir check loaded each block instance, read from its analysis script."""
     found = {}
     try:
-        with open(table_path) as handle:
-            for row in csv.DictReader(handle, delimiter="\t"):
-                if row["instance"] in instances:
-                    found[row["instance"]] = float(row["total_w"])
-    except (OSError, KeyError, ValueError) as error:
-        raise CannotRun(f"cannot read {table_path} ({error})")
+        with open(script_path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CannotRun(f"cannot read {script_path} ({error})")
+    for instance in instances:
+        match = re.search(r'"' + re.escape(instance) + r'" "([0-9.eE+-]+)"', text)
+        if match:
+            found[instance] = float(match.group(1))
     missing = sorted(set(instances) - set(found))
     if missing:
-        raise CannotRun(f"{table_path} has no power for {', '.join(missing)}")
+        raise CannotRun(f"{script_path} has no power for {', '.join(missing)}")
     return found
+
+
+def block_power(report_path):
+    """The block's own measured power in watts, from its whole run."""
+    try:
+        with open(report_path) as handle:
+            figure = json.load(handle)["figures"]["power_mw"]
+    except (OSError, KeyError, ValueError) as error:
+        raise CannotRun(f"cannot read the block's power from {report_path} ({error})")
+    value = figure["value"] if isinstance(figure, dict) else figure
+    return float(value) * 1e-3
 
 
 def nominal_volts(liberty_path):
@@ -107,12 +120,18 @@ def main():
             if percent > 0 and abs(millivolts / percent / 10.0 - supply) > 0.01 * supply:
                 raise CannotRun(f"the {level}'s drop of {millivolts} mV, given as {percent}%, is not a share of {supply} V")
 
-        # A block that the top's run loaded with no power leaves the top's drop at it meaningless.
-        power = instance_power(os.path.join(args.top, "power", "instances.tsv"), args.instances)
-        for instance in args.instances:
-            print(f"{instance} draws {power[instance] * 1e3:.3f} mW in the top's analysis")
-            if power[instance] <= 0:
-                failures.append(f"the top's ir check loaded {instance} with no power")
+        # A block that the top's run loaded with less than its own measured power leaves the top's drop at it
+        # too low. The power report lists a hardened block at 0 W, so the load is read from the ir analysis itself.
+        measured = block_power(os.path.join(args.block, "report.json"))
+        for net in sorted(top):
+            script_path = os.path.join(args.top, "ir", re.sub(r"[^\w.!-]", "_", net) + ".tcl")
+            power = instance_power(script_path, args.instances)
+            for instance in args.instances:
+                print(f"{net} {instance} draws {power[instance] * 1e3:.3f} mW in the top's analysis "
+                      f"(its own run: {measured * 1e3:.3f} mW)")
+                if power[instance] < 0.99 * measured:
+                    failures.append(f"the top's ir check loaded {instance} on {net} with {power[instance] * 1e3:.3f} mW, "
+                                    f"under the {measured * 1e3:.3f} mW of its own run")
 
         for net in sorted(top):
             voltage_path = os.path.join(args.top, "ir", re.sub(r"[^\w.!-]", "_", net) + ".voltage.csv")
