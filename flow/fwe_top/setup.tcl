@@ -20,6 +20,7 @@ set row_min_width 14.0
 
 # POWER GRID
 set strap_pitch 5.4
+set m5_strap_pitch 2.7                      ;# rows beside a RAM start 2 um out, far from a 5.4 um pitch
 set m5_strap_offset 1.5
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
