@@ -22,3 +22,11 @@ layout_slice_signoff,f46bc91,fwe_slice,detailed route,0.080,0.000,0.006,,0,11473
 layout_slice_signoff,f46bc91,fwe_slice,final,0.080,0.000,0.006,,0,11473.2,31065,signoff_slice_2.rst
 signoff_slice_2,f46bc91,fwe_slice,signoff,0.094,,0.005,,0,11473.2,31065,signoff_slice_2.rst
 signoff_slice_3,3106a0e,fwe_slice,signoff,0.094,,0.005,,0,11473.2,31065,signoff_slice_3.rst
+layout_slice_signoff,3401450,fwe_slice,placement,0.075,0.000,,,,11078.1,27332,signoff_slice_4.rst
+layout_slice_signoff,3401450,fwe_slice,clock tree,0.045,0.000,0.005,,,11390.8,29670,signoff_slice_4.rst
+layout_slice_signoff,3401450,fwe_slice,global route,0.063,0.000,0.006,6,,11485.0,30515,signoff_slice_4.rst
+layout_slice_signoff,3401450,fwe_slice,detailed route,0.082,0.000,0.005,,0,11485.0,30515,signoff_slice_4.rst
+layout_slice_signoff,3401450,fwe_slice,final,0.082,0.000,0.005,,0,11485.0,30515,signoff_slice_4.rst
+signoff_slice_4,3401450,fwe_slice,signoff,0.095,,0.005,,0,11485.0,30515,signoff_slice_4.rst
+signoff_top_1,bc61c3c,fwe_top,signoff,0.091,,0.009,,12,93142.6,17129,signoff_top_1.rst
+signoff_top_2,3401450,fwe_top,signoff,0.059,,0.007,,0,93184.3,17756,signoff_top_2.rst
