@@ -35,262 +35,125 @@
    input  logic [1:0]  op_cond,
    input  logic [15:0] op_waiter,
    output logic        op_credit,
-@@ -27,6 +30,7 @@
-   output logic [63:0] head_data,
+@@ -28,7 +31,8 @@
    output logic [1:0]  head_cond,
    output logic [15:0] head_waiter,
-+  output logic        head_partial,
    input  logic        issue,
-   input  logic        init_done
+-  input  logic        init_done
++  input  logic        init_done,
++  output logic        partial_issue
  );
-@@ -44,6 +48,12 @@
-   logic [63:0] entry_data [INGRESS_DEPTH];
+ 
+   localparam int POINTER_BITS = $clog2(INGRESS_DEPTH);
+@@ -45,6 +49,20 @@
    logic [1:0]  entry_cond [INGRESS_DEPTH];
    logic [15:0] entry_waiter [INGRESS_DEPTH];
-+  logic        entry_partial [INGRESS_DEPTH];
-+
-+  // A STORE that leaves any byte of its word unwritten is kept as one bit, so the mask takes no more room.
-+  logic        partial;
-+
-+  assign partial = op_kind == OP_STORE && op_mask != 8'hFF;
  
++  // QUEUED KIND
++  // A STORE that leaves any byte of its word unwritten is queued as an op of kind 2, which the match loop issues
++  // and otherwise leaves alone. Kinds 2 and 3 from the port, which have no effect either, are queued as kind 3, so
++  // that kind 2 marks a partial store alone.
++  logic [1:0] queued_kind;
++
++  always_comb begin
++    queued_kind = op_kind;
++    if (op_kind == OP_STORE && op_mask != 8'hFF)
++      queued_kind = 2'd2;
++    else if (op_kind[1])
++      queued_kind = 2'd3;
++  end
++
    logic [POINTER_BITS-1:0] write_pointer_q;
    logic [POINTER_BITS-1:0] read_pointer_q;
-@@ -58,6 +68,7 @@
-     logic [63:0] data_q;
-     logic [1:0]  cond_q;
-     logic [15:0] waiter_q;
-+    logic        partial_q;
+   logic [COUNT_BITS-1:0]   count_q;
+@@ -67,7 +85,7 @@
+     );
  
-     fwe_clock_gate u_entry_gate (
-       .clk         (clk),
-@@ -74,6 +85,7 @@
-       data_q <= op_data;
-       cond_q <= op_cond;
-       waiter_q <= op_waiter;
-+      partial_q <= partial;
-     end
- 
-     assign entry_kind[i] = kind_q;
-@@ -83,6 +95,7 @@
-     assign entry_data[i] = data_q;
-     assign entry_cond[i] = cond_q;
-     assign entry_waiter[i] = waiter_q;
-+    assign entry_partial[i] = partial_q;
-   end
- 
-   // POINTERS
-@@ -109,6 +122,7 @@
+     always_ff @(posedge entry_clk) begin
+-      kind_q <= op_kind;
++      kind_q <= queued_kind;
+       set_q <= op_set;
+       tag_q <= op_tag;
+       offset_q <= op_offset;
+@@ -109,6 +127,7 @@
    assign head_data = entry_data[read_pointer_q];
    assign head_cond = entry_cond[read_pointer_q];
    assign head_waiter = entry_waiter[read_pointer_q];
-+  assign head_partial = entry_partial[read_pointer_q];
++  assign partial_issue = issue && head_kind == 2'd2;
  
    // CREDIT RETURN
    logic                 credit_q;
---- a/rtl/slice/fwe_match.sv
-+++ b/rtl/slice/fwe_match.sv
-@@ -15,6 +15,7 @@
-   input  logic [63:0]  head_data,
-   input  logic [1:0]   head_cond,
-   input  logic [15:0]  head_waiter,
-+  input  logic         head_partial,
-   output logic         issue,
-   output logic         init_done,
- 
-@@ -75,7 +76,10 @@
-   output logic [9:0]   loop_walk_final,
-   output logic         loop_refuse,
-   output logic [1:0]   loop_refuse_reason,
--  output logic [15:0]  loop_refuse_waiter
-+  output logic [15:0]  loop_refuse_waiter,
-+
-+  // STATUS
-+  output logic         partial_store
- );
- 
-   // OP IN THE LOOP
-@@ -87,6 +91,7 @@
-   logic [63:0]  op_data_q;
-   logic [1:0]   op_cond_q;
-   logic [15:0]  op_waiter_q;
-+  logic         op_partial_q;
- 
-   // LOOP REGISTER
-   logic         lp_valid_q;
-@@ -317,6 +322,14 @@
-         take = 2'd2;
-       end
-     end
-+
-+    // A partial store neither writes its line nor gives it a walk or a free. Its update is still formed, so the
-+    // loop register's entry does not depend on the mask.
-+    if (is_store && op_partial_q) begin
-+      write = 1'b0;
-+      walk = 1'b0;
-+      free_now = 1'b0;
-+    end
-   end
- 
-   // WALK MERGE TARGET
-@@ -345,8 +358,8 @@
-   logic         hold;
- 
-   always_comb begin
--    skip = lp_write_q && lp_entry_q.valid && op_valid_q && op_kind_q == OP_STORE && op_set_q == lp_set_q &&
--           op_tag_q == lp_entry_q.tag;
-+    skip = lp_write_q && lp_entry_q.valid && op_valid_q && op_kind_q == OP_STORE && !op_partial_q &&
-+           op_set_q == lp_set_q && op_tag_q == lp_entry_q.tag;
-     lp_write_now = lp_write_q && !skip;
-     uw_write = uw_valid_q && !(lp_write_now && (lp_way_q & uw_way_q) != 4'd0);
-     uw_consumed = uw_valid_q && write && uw_set_q == op_set_q && uw_way_q == line_way;
-@@ -425,6 +438,7 @@
-       op_data_q <= head_data;
-       op_cond_q <= head_cond;
-       op_waiter_q <= head_waiter;
-+      op_partial_q <= head_partial;
-     end
-   end
- 
-@@ -579,5 +593,6 @@
-   assign loop_refuse = lp_refuse_q;
-   assign loop_refuse_reason = lp_refuse_reason_q;
-   assign loop_refuse_waiter = lp_waiter_q;
-+  assign partial_store = op_valid_q && op_partial_q;
- 
- endmodule
---- a/rtl/slice/fwe_match_ref.sv
-+++ b/rtl/slice/fwe_match_ref.sv
-@@ -15,6 +15,7 @@
-   input  logic [63:0]  head_data,
-   input  logic [1:0]   head_cond,
-   input  logic [15:0]  head_waiter,
-+  input  logic         head_partial,
-   output logic         issue,
-   output logic         init_done,
- 
-@@ -75,7 +76,10 @@
-   output logic [9:0]   loop_walk_final,
-   output logic         loop_refuse,
-   output logic [1:0]   loop_refuse_reason,
--  output logic [15:0]  loop_refuse_waiter
-+  output logic [15:0]  loop_refuse_waiter,
-+
-+  // STATUS
-+  output logic         partial_store
- );
- 
-   // OP IN THE LOOP
-@@ -87,6 +91,7 @@
-   logic [63:0]  op_data_q;
-   logic [1:0]   op_cond_q;
-   logic [15:0]  op_waiter_q;
-+  logic         op_partial_q;
- 
-   // LOOP REGISTER
-   logic         lp_valid_q;
-@@ -264,6 +269,14 @@
-         take = 2'd2;
-       end
-     end
-+
-+    // A partial store neither writes its line nor gives it a walk or a free. Its update is still formed, so the
-+    // loop register's entry does not depend on the mask.
-+    if (is_store && op_partial_q) begin
-+      write = 1'b0;
-+      walk = 1'b0;
-+      free_now = 1'b0;
-+    end
-   end
- 
-   // WALK MERGE TARGET
-@@ -292,8 +305,8 @@
-   logic         hold;
- 
-   always_comb begin
--    skip = lp_write_q && lp_entry_q.valid && op_valid_q && op_kind_q == OP_STORE && op_set_q == lp_set_q &&
--           op_tag_q == lp_entry_q.tag;
-+    skip = lp_write_q && lp_entry_q.valid && op_valid_q && op_kind_q == OP_STORE && !op_partial_q &&
-+           op_set_q == lp_set_q && op_tag_q == lp_entry_q.tag;
-     lp_write_now = lp_write_q && !skip;
-     uw_write = uw_valid_q && !(lp_write_now && (lp_way_q & uw_way_q) != 4'd0);
-     uw_consumed = uw_valid_q && write && uw_set_q == op_set_q && uw_way_q == line_way;
-@@ -372,6 +385,7 @@
-       op_data_q <= head_data;
-       op_cond_q <= head_cond;
-       op_waiter_q <= head_waiter;
-+      op_partial_q <= head_partial;
-     end
-   end
- 
-@@ -526,5 +540,6 @@
-   assign loop_refuse = lp_refuse_q;
-   assign loop_refuse_reason = lp_refuse_reason_q;
-   assign loop_refuse_waiter = lp_waiter_q;
-+  assign partial_store = op_valid_q && op_partial_q;
- 
- endmodule
 --- a/rtl/slice/fwe_slice.sv
 +++ b/rtl/slice/fwe_slice.sv
-@@ -52,6 +52,7 @@
-   logic [63:0] head_data;
-   logic [1:0]  head_cond;
+@@ -54,33 +54,36 @@
    logic [15:0] head_waiter;
-+  logic        head_partial;
    logic        issue;
    logic        init_done;
++  logic        partial_issue;
  
-@@ -68,6 +69,7 @@
-     .op_tag      (op_tag),
-     .op_offset   (op_offset),
-     .op_data     (op_data),
-+    .op_mask     (op_mask),
-     .op_cond     (op_cond),
-     .op_waiter   (op_waiter),
-     .op_credit   (op_credit),
-@@ -79,6 +81,7 @@
-     .head_data   (head_data),
-     .head_cond   (head_cond),
-     .head_waiter (head_waiter),
-+    .head_partial (head_partial),
-     .issue       (issue),
-     .init_done   (init_done)
+   fwe_ingress #(
+     .INGRESS_DEPTH (INGRESS_DEPTH)
+   ) u_ingress (
+-    .clk         (clk),
+-    .rst_n       (reset_n_q),
+-    .port_rst_n  (rst_n),
+-    .scan_en     (scan_en),
+-    .op_valid    (op_valid),
+-    .op_kind     (op_kind),
+-    .op_set      (op_set),
+-    .op_tag      (op_tag),
+-    .op_offset   (op_offset),
+-    .op_data     (op_data),
+-    .op_cond     (op_cond),
+-    .op_waiter   (op_waiter),
+-    .op_credit   (op_credit),
+-    .head_valid  (head_valid),
+-    .head_kind   (head_kind),
+-    .head_set    (head_set),
+-    .head_tag    (head_tag),
+-    .head_offset (head_offset),
+-    .head_data   (head_data),
+-    .head_cond   (head_cond),
+-    .head_waiter (head_waiter),
+-    .issue       (issue),
+-    .init_done   (init_done)
++    .clk           (clk),
++    .rst_n         (reset_n_q),
++    .port_rst_n    (rst_n),
++    .scan_en       (scan_en),
++    .op_valid      (op_valid),
++    .op_kind       (op_kind),
++    .op_set        (op_set),
++    .op_tag        (op_tag),
++    .op_offset     (op_offset),
++    .op_data       (op_data),
++    .op_mask       (op_mask),
++    .op_cond       (op_cond),
++    .op_waiter     (op_waiter),
++    .op_credit     (op_credit),
++    .head_valid    (head_valid),
++    .head_kind     (head_kind),
++    .head_set      (head_set),
++    .head_tag      (head_tag),
++    .head_offset   (head_offset),
++    .head_data     (head_data),
++    .head_cond     (head_cond),
++    .head_waiter   (head_waiter),
++    .issue         (issue),
++    .init_done     (init_done),
++    .partial_issue (partial_issue)
    );
-@@ -179,6 +182,7 @@
-   logic        loop_refuse;
-   logic [1:0]  loop_refuse_reason;
-   logic [15:0] loop_refuse_waiter;
-+  logic        partial_store;
  
-   fwe_match u_match (
-     .clk                (clk),
-@@ -191,6 +195,7 @@
-     .head_data          (head_data),
-     .head_cond          (head_cond),
-     .head_waiter        (head_waiter),
-+    .head_partial       (head_partial),
-     .issue              (issue),
-     .init_done          (init_done),
-     .watch_read_enable  (watch_read_enable),
-@@ -241,7 +246,8 @@
-     .loop_walk_final    (loop_walk_final),
-     .loop_refuse        (loop_refuse),
-     .loop_refuse_reason (loop_refuse_reason),
--    .loop_refuse_waiter (loop_refuse_waiter)
-+    .loop_refuse_waiter (loop_refuse_waiter),
-+    .partial_store      (partial_store)
-   );
- 
-   // FREE RECORDS
-@@ -465,6 +471,7 @@
+   // WATCH TABLE
+@@ -465,6 +468,7 @@
      .loop_refuse_reason (loop_refuse_reason),
      .loop_refuse_waiter (loop_refuse_waiter),
      .refusal_count      (refusal_count),
-+    .partial_store      (partial_store),
++    .partial_issue      (partial_issue),
      .grant_request      (grant_request),
      .grant              (grant),
      .wake_valid         (wake_valid),
-@@ -473,7 +480,7 @@
+@@ -473,7 +477,7 @@
    );
  
    // SCAN
@@ -305,8 +168,8 @@
    input  logic [15:0] loop_refuse_waiter,
    output logic [2:0]  refusal_count,
  
-+  // PARTIAL STORES FROM THE OP REGISTER
-+  input  logic        partial_store,
++  // PARTIAL STORES ISSUED BY THE INGRESS
++  input  logic        partial_issue,
 +
    // WALKER
    input  logic        grant_request,
@@ -349,7 +212,7 @@
      else begin
        sticky_q[0] <= (sticky_q[0] && !clear_q[0]) || (push && loop_refuse_reason == REASON_REFUSED_FULL);
        sticky_q[1] <= (sticky_q[1] && !clear_q[1]) || (push && loop_refuse_reason == REASON_REFUSED_RECORDS);
-+      sticky_q[2] <= (sticky_q[2] && !clear_q[2]) || partial_store;
++      sticky_q[2] <= (sticky_q[2] && !clear_q[2]) || partial_issue;
      end
    end
  
