@@ -1,0 +1,188 @@
+# REVISION B
+# Revision B is built in a copy of the checkout with the patches of eco/ applied, so that revision A's files stay as
+# they are. The copy runs the project's own targets with a build folder of its own.
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_BUILD := $(abspath $(ECO_DIR))/build
+ECO_COPIED := Makefile mk tools rtl tb tests macros designs constraints scripts
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MAKE = cd $(ECO_SOURCE) && BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+
+# The copy is made anew each time, so a patch that no longer applies stops the build at once.
+.PHONY: eco-source
+eco-source:
+	@mkdir -p $(ECO_SOURCE)
+	rsync -a --delete $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "revision B source in $(ECO_SOURCE) ($(words $(ECO_PATCHES)) patches)"
+
+# TESTS
+# Both simulators of the bench, the lint, the unit tests and the loop proofs, each on its own.
+ECO_TESTS := lint test loop-proof loop-proof-broken test-slice-smoke test-top-smoke test-top-order test-top-wake \
+	test-top-barrier test-top-csr test-top-csr-reset test-top-macros
+
+.PHONY: eco-test
+eco-test: eco-source
+	$(ECO_MAKE) bash scripts/run_steps.sh $(ECO_BUILD)/test "independent: $(ECO_TESTS)"
+
+HELP_TARGETS += eco-source eco-test
+
+# SYNTHESIS
+# Revision B is synthesized by revision A's script, with its operators built as a run of revision A's RTL built them
+# (the choices file), so that the patch finds most of revision A's nets in revision B. The run of revision A gives
+# the netlist that make gives for revision A.
+ECO_LEVELS := fwe_slice fwe_top
+ECO_SYNTH := $(abspath $(ECO_DIR))/synth
+ECO_NETLIST = $(ECO_SYNTH)/$(1)/revision_b/synth.v
+
+.PRECIOUS: $(ECO_SYNTH)/%/inputs.sha256
+$(ECO_SYNTH)/%/inputs.sha256: eco-source
+	@mkdir -p $(@D)
+	@{ sha256sum $(call synth_inputs,$*) tools/eco_synth.tcl tools/eco.mk; \
+		cd $(ECO_SOURCE) && sha256sum $(call synth_inputs,$*); echo "$(SYNTH_VERSION)"; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(ECO_SYNTH)/%/revision_b/synth.v: $(ECO_SYNTH)/%/inputs.sha256
+	$(call eco_synth_netlist,revision_a,$*,$(ECO_SYNTH)/$*/revision_a,$(call synth_sdc,$*),$(synth_sources_$*),$(ECO_SYNTH)/$*/choices.txt,.)
+	$(call eco_synth_netlist,revision_b,$*,$(ECO_SYNTH)/$*/revision_b,$(call synth_sdc,$*),$(synth_sources_$*),$(ECO_SYNTH)/$*/choices.txt,$(ECO_SOURCE))
+
+.PHONY: eco-synth $(addprefix eco-synth-,$(ECO_LEVELS)) eco-cells
+eco-synth: $(addprefix eco-synth-,$(ECO_LEVELS))
+
+$(addprefix eco-synth-,$(ECO_LEVELS)): eco-synth-%: eco-source
+	@$(MAKE) --no-print-directory $(call ECO_NETLIST,$*)
+
+# Cells and registers of each level's netlist in both revisions, as synthesis counts them.
+eco-cells:
+	@for level in $(ECO_LEVELS); do \
+		for revision in a b; do \
+			printf '%-10s %s: %s\n' $$level $$revision \
+				"$$(grep -o '[0-9]* cells, [0-9]* of them registers' $(ECO_SYNTH)/$$level/revision_$$revision/synth.log)"; \
+		done; \
+	done
+
+# PATCH
+# The patch takes revision B's functions into revision A's final netlist: new registers, cones copied where A has no
+# net of B's function, and loads moved onto them. It fails while the solver finds any endpoint that differs.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_FROZEN := $(BUILD)/flow
+eco_liberty = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
+	$(foreach macro,$(equiv_macro_libs_$(1)),$(FLOW_PLATFORM)/lib/NLDM/$(macro).lib) $(ECO_BLOCK_LIBERTY_$(1))
+ECO_BLOCK_LIBERTY_fwe_top = $(ECO_FROZEN)/fwe_slice/fwe_slice_slow.lib
+
+# Revision A's files are read by content only, so that nothing here asks make to rebuild revision A's layout.
+.PHONY: eco-content-check
+eco-content-check:
+
+.PRECIOUS: $(ECO_FLOW)/%/patch.inputs $(ECO_FLOW)/%/7_eco.inputs
+$(ECO_FLOW)/%/patch.inputs: eco-content-check
+	@mkdir -p $(@D)
+	@test -f $(ECO_FROZEN)/$*/6_final.v || { echo "no final netlist of revision A in $(ECO_FROZEN)/$*"; exit 1; }
+	@sha256sum eco/eco_patch.py $(ECO_FROZEN)/$*/6_final.v $(call ECO_NETLIST,$*) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(ECO_FLOW)/%/patch.tcl: $(ECO_FLOW)/%/patch.inputs
+	@mkdir -p $(@D)
+	python3 eco/eco_patch.py --module $* --old $(ECO_FROZEN)/$*/6_final.v --new $(call ECO_NETLIST,$*) \
+		--liberty $(call eco_liberty,$*) --hold scan_en=0 --ignore scan_out --examples $(@D)/examples.json \
+		--frozen $(@D)/frozen.toml --patch $@.next --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 \
+		|| { tail -n 20 $(@D)/patch.log; exit 1; }
+	mv $@.next $@
+	@head -n 3 $(@D)/patch.rpt; tail -n 1 $(@D)/patch.rpt
+
+.PHONY: $(addprefix eco-patch-,$(ECO_LEVELS))
+$(addprefix eco-patch-,$(ECO_LEVELS)): eco-patch-%: eco-synth-%
+	@$(MAKE) --no-print-directory $(ECO_FLOW)/$*/patch.tcl
+
+# The patch must fail when revision B has lost a register of revision A, here one renamed in a copy of the top.
+.PHONY: eco-patch-bad
+eco-patch-bad: eco-synth-fwe_top
+	@mkdir -p $(ECO_FLOW)/bad
+	sed 's/u_csr\.accept\$$_SDFFE_PP1P_ /u_csr.accept_renamed /' $(call ECO_NETLIST,fwe_top) > $(ECO_FLOW)/bad/synth.v
+	! cmp -s $(call ECO_NETLIST,fwe_top) $(ECO_FLOW)/bad/synth.v
+	! python3 eco/eco_patch.py --module fwe_top --old $(ECO_FROZEN)/fwe_top/6_final.v --new $(ECO_FLOW)/bad/synth.v \
+		--liberty $(call eco_liberty,fwe_top) --hold scan_en=0 --ignore scan_out --rounds 1 \
+		--patch $(ECO_FLOW)/bad/patch.tcl --report $(ECO_FLOW)/bad/patch.rpt > $(ECO_FLOW)/bad/patch.log 2>&1
+	grep '^gone: data u_csr.accept' $(ECO_FLOW)/bad/patch.rpt
+
+HELP_TARGETS += eco-patch-bad
+
+# LAYOUT
+# The ECO stage runs on revision A's final database in a folder of its own, which links that database.
+$(ECO_FLOW)/%/7_eco.inputs: eco-content-check $(ECO_FLOW)/%/patch.tcl
+	@sha256sum $(ECO_FLOW)/$*/patch.tcl $(ECO_FROZEN)/$*/6_final.odb flow/lib/eco.tcl flow/$*/eco.tcl \
+		flow/lib/setup.tcl flow/lib/objects.tcl flow/$*/setup.tcl $(PNR_HOOKS) $(FLOW_SDC_$*) $(ECO_VIEWS_$*) \
+		> $@.next
+	@echo "$(PNR_VERSION) checks $(FLOW_CHECKS_$*)" >> $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(ECO_FLOW)/%/7_eco.odb: $(ECO_FLOW)/%/7_eco.inputs
+	ln -sf $(abspath $(ECO_FROZEN)/$*/6_final.odb) $(ECO_FLOW)/$*/6_final.odb
+	$(call flow_env,$*) FLOW_DIR=$(ECO_FLOW)/$* FLOW_ECO_PATCH=$(ECO_FLOW)/$*/patch.tcl \
+		FLOW_BLOCK_VIEWS="$(ECO_VIEWS_$*)" $(call pnr_stage,flow/lib/eco.tcl,$(ECO_FLOW)/$*/7_eco.log)
+	@grep -h '^eco:\|^FIGURES' $(ECO_FLOW)/$*/7_eco.log
+
+.PHONY: $(addprefix eco-layout-,$(ECO_LEVELS))
+$(addprefix eco-layout-,$(ECO_LEVELS)): eco-layout-%: eco-patch-%
+	@$(MAKE) --no-print-directory $(ECO_FLOW)/$*/7_eco.odb
+
+# The top's ECO times its slices by views of revision B's slice, one corner a session as for revision A.
+ECO_VIEWS_fwe_top = $(ECO_FLOW)/fwe_slice/fwe_slice.lef $(ECO_FLOW)/fwe_slice/fwe_slice_slow.lib \
+	$(ECO_FLOW)/fwe_slice/fwe_slice_fast.lib
+$(ECO_FLOW)/fwe_top/7_eco.inputs: $(ECO_FLOW)/fwe_slice/fwe_slice.lef
+
+$(ECO_FLOW)/fwe_slice/fwe_slice.lef: $(ECO_FLOW)/fwe_slice/7_eco.odb flow/lib/views.tcl
+	for corner in slow typical fast; do \
+		$(call flow_env,fwe_slice) FLOW_DIR=$(ECO_FLOW)/fwe_slice FLOW_STAGE=7_eco FLOW_CORNERS=$$corner \
+		SDC_NO_PORT_DRIVERS=1 $(call pnr_stage,flow/lib/views.tcl,$(ECO_FLOW)/fwe_slice/views_$$corner.log) || exit 1; \
+	done
+
+.PHONY: eco-views
+eco-views: eco-layout-fwe_slice
+	@$(MAKE) --no-print-directory $(ECO_FLOW)/fwe_slice/fwe_slice.lef
+
+HELP_TARGETS += eco-synth eco-cells $(addprefix eco-patch-,$(ECO_LEVELS)) $(addprefix eco-layout-,$(ECO_LEVELS)) \
+	eco-views
+
+# GDS
+# As for revision A: the top takes revision B's slice GDS for its four copies.
+$(ECO_FLOW)/fwe_slice/7_eco.gds: $(ECO_FLOW)/fwe_slice/7_eco.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_FLOW)/fwe_slice/7_eco.def $@ --platform $(FLOW_PLATFORM)
+
+$(ECO_FLOW)/fwe_top/7_eco.gds: $(ECO_FLOW)/fwe_top/7_eco.odb $(ECO_FLOW)/fwe_slice/7_eco.gds scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(ECO_FLOW)/fwe_top/7_eco.def $@ --platform $(FLOW_PLATFORM) \
+		--lef $(ECO_FLOW)/fwe_slice/fwe_slice.lef --cells $(ECO_FLOW)/fwe_slice/7_eco.gds
+
+.PHONY: $(addprefix eco-gds-,$(ECO_LEVELS))
+$(addprefix eco-gds-,$(ECO_LEVELS)): eco-gds-%: eco-layout-%
+	@$(MAKE) --no-print-directory $(ECO_FLOW)/$*/7_eco.gds
+
+# Everything that the sign-off configurations of revision B read, slice first.
+ECO_SIGNOFF_BUILD := eco-gds-fwe_slice eco-views eco-gds-fwe_top
+
+HELP_TARGETS += $(addprefix eco-gds-,$(ECO_LEVELS))
+
+# SIGN-OFF
+# The logic group on its own, and whole runs one level at a time, slice first.
+.PHONY: $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
+$(addprefix eco-signoff-logic-,$(ECO_LEVELS)): eco-signoff-logic-%:
+	signoff run signoff/$*_eco.toml --only logic -j $(THREADS) --out $(ECO_DIR)/signoff-logic/$*
+
+$(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%:
+	signoff run signoff/$*_eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco
+
+HELP_TARGETS += $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
+
+# EQUIVALENCE
+# The final netlist of the ECO stage against revision B's RTL, with revision B's synthesis stages as hints. Fillers
+# and taps, which have no pins, are left out of the copy that is proved.
+.PHONY: $(addprefix eco-equiv-,$(ECO_LEVELS))
+$(addprefix eco-equiv-,$(ECO_LEVELS)): eco-equiv-%: eco-synth-%
+	@mkdir -p $(ECO_DIR)/equiv
+	grep -v -E '^ (FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $(ECO_FLOW)/$*/7_eco.v > $(ECO_DIR)/equiv/$*.v
+	$(call netlist_equiv,$*,$(ECO_DIR)/equiv/$*.v,$(ECO_DIR)/equiv/$*,$(addprefix $(ECO_SOURCE)/,$(synth_sources_$*)),$(ECO_SYNTH)/$*/revision_b/stages)
+
+HELP_TARGETS += $(addprefix eco-equiv-,$(ECO_LEVELS))
