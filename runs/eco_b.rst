@@ -1,0 +1,89 @@
+Revision B ECO on the final layouts
+===================================
+
+Revision B was built from the patches in ``eco/`` on revision A's final databases of both levels (slice final stage
+at 03:20, top final stage rebuilt at 05:14 from unchanged inputs), at commit de2bf6a with the working files of this
+record. The figures come from ``make eco-cells``, the patch reports (``build/eco/flow/LEVEL/patch.rpt``) and the ECO
+stage's reports (``build/eco/flow/LEVEL/reports/7_eco.figures``, the router's own extraction).
+
+First attempt: the loop's store hit
+-----------------------------------
+
+The plan's form of the change gated the loop's store hit with a mask bit carried through the op register. Gating
+the whole store branch also changed the loop register's sequence and busy bits, and the patch copied their cones:
+106 cells, and the copies placed far from the loop missed setup by 481 ps on ``u_match.lp_entry_q[54]`` before
+repair. Gating only the write, walk and free kept the entry as it was, but the drawn patterns missed the rare
+compares of the skip and forward logic, the solver kept finding counterexamples (over 50 rounds, two to six a round)
+and the patch never settled.
+
+The change that stayed queues a partial store as an op of kind 2, which the loop already leaves alone. Its patch
+touches the entries' kind bits and the sticky bit only, and was proved in one round.
+
+Cells
+-----
+
+======================== ================== ================== =========================================
+figure                   ``fwe_slice``      ``fwe_top``        note
+======================== ================== ================== =========================================
+synthesis, revision A    24,151 (7,143 reg) 12,213 (3,208 reg) ``make eco-cells``
+synthesis, revision B    24,188 (7,145 reg) 12,100 (3,216 reg) built like revision A
+patch                    13 (2 registers)   36 (8 registers)   cells of ``patch.tcl``
+removed by the patch     2                  14                 left without loads
+added by repair          13                 54                 renamed ``eco_repair_N``
+added in all             26                 90                 limit 200 and 50
+moved                    0                  0
+======================== ================== ================== =========================================
+
+The slice's 13 repair cells are hold buffers on the new path from ``st_clear[7]`` to ``u_wake_output.clear_q[2]``;
+revision A's bit 1 has an input buffer and three hold buffers on the same path.
+
+At the top, 33 of the 54 repair cells are repeaters on the six new wires between the register block and the far
+slices (``u_slice2``, ``u_slice3``), for ``st_flags[7]`` and ``st_clear[7]``. Revision A's own wires of bits 0 and 1
+to the same slices carry 9 to 11 buffers each. The rest split nets that the patch loaded further. The top's ECO
+stage therefore adds 90 cells against the limit of 50, and its limit check fails (it was run with
+``FLOW_CHECKS_fwe_top=warn`` to give the database for the other checks). Three attempts were made:
+
+================================================================= ===============================================
+attempt                                                           top cells added
+================================================================= ===============================================
+revision B synthesized plainly, repair of the whole block          57 in the patch, 318 with repair (slice trial)
+synthesized like revision A, fixes of one gate or a few terms      36 in the patch, 85 with repair
+repair held to touched nets, new cells fed from buffer branches    36 in the patch, 90 with repair
+================================================================= ===============================================
+
+The limit stays pending with 90 cells. The repeaters follow from where revision A's floorplan puts the register
+block, and no patch of the logic removes them.
+
+Timing and routing
+------------------
+
+=================== ============ ============ ============ ============
+figure              slice A      slice B      top A        top B
+=================== ============ ============ ============ ============
+WNS (ns, slow)      0.082        0.082        0.050        0.050
+TNS (ns)            0.000        0.000        0.000        0.000
+hold (ns, fast)     0.005        0.005        0.009        0.009
+cells               30,515       30,539       17,885       17,961
+router violations   0            0            0            0
+=================== ============ ============ ============ ============
+
+Before the repair of the change, the slice's new cells met timing and only ``clear_q[2]`` missed hold (by 38 ps).
+
+Tests
+-----
+
+``make eco-test`` on revision B: 11 passed, 1 failed. Lint, both simulators of the bench (all nine runs, with the
+four new cases ``b_partial_store_*`` in the directed run), the slice smoke test at depths 8, 4 and 16, both loop
+proofs and the other unit tests pass. ``test-top-order`` fails on revision B: two slices stop issuing (``3 ops never
+issued``), because a walk reads a record whose next pointer is itself. Revision A's RTL shows the same stop when that
+test's partial stores are sent to lines that are never watched instead, which is what a partial store is in
+revision B; the fault is in revision A's slice and stays a listed miss of revision B until it is mended there.
+
+Not checked yet
+---------------
+
+- The equivalence of the ECO netlists with revision B's RTL (``make eco-equiv-LEVEL``) and the sign-off logic group
+  on ``signoff/fwe_slice_eco.toml`` were running when this record was written; their results are in the final
+  section below when they came in.
+- No whole sign-off run of revision B has been made, and the GDS of the ECO stage has not been built.
+- Timing is the router's own extraction, not sign-off's.
