@@ -38,6 +38,14 @@ test-top-order:
 	$(TOP_BUILD)/order/Vtop_order_tb | tee $(TOP_BUILD)/order/run.log
 	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run.log
 
+# Partial stores sent to lines that are never watched, as revision B treats them, stop slices at this seed (listed
+# in signoff/pending as slice_walk_self_link), so this target stays out of CI until the slice is mended.
+HELP_TARGETS += test-top-order-unwatched
+.PHONY: test-top-order-unwatched
+test-top-order-unwatched: test-top-order
+	$(TOP_BUILD)/order/Vtop_order_tb +unwatched_partial +verilator+seed+3 | tee $(TOP_BUILD)/order/run_unwatched.log
+	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run_unwatched.log
+
 HELP_TARGETS += test-top-wake
 .PHONY: test-top-wake
 

@@ -235,6 +235,7 @@ module top_order_tb;
   logic [45:0] flag_pool [6];
   logic [45:0] line_pool [8];
   int          cycles;
+  bit          unwatched_partial;  // partial stores go to lines that are never watched
   int          store_share;
   int          arrive_share;
 
@@ -245,6 +246,7 @@ module top_order_tb;
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 20000;
+    unwatched_partial = $test$plusargs("unwatched_partial");
     for (int i = 0; i < 512; i++)
       counter[i] = '0;
     for (int i = 0; i < 8; i++)
@@ -284,6 +286,8 @@ module top_order_tb;
           sn_addr = random_line_addr();
           sn_data = {1'b1, 31'($urandom), 32'($urandom)};
           sn_mask = 8'($urandom);
+          if (unwatched_partial && sn_mask != 8'hFF)
+            sn_addr = sn_addr ^ 46'h2000_0000_0000;
         end else if ($urandom_range(99) < arrive_share + store_share) begin
           sn_opcode = OPCODE_ARRIVE;
           sn_addr = flag_pool[$urandom_range(5)];
