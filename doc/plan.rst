@@ -453,7 +453,7 @@ Our own scripts cover flat timing across the hierarchy, scan shift through every
 
 All nine bench runs pass in both simulators at 5acbdd3.
 The slice is signed off, its whole sign-off run ending in SIGNOFF PASS (``runs/signoff_slice_3.rst``).
-The top has not yet passed a whole sign-off run, and ``signoff/pending`` lists what is open.
+The top is signed off too, its whole sign-off run on the layout of 7d44e42 ending in SIGNOFF PASS (figures in ``runs/signoff.csv``), and ``signoff/pending`` lists what is open.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
