@@ -44,8 +44,18 @@ proc eco_net {name} {
     return $net
 }
 
+# Brackets in the names of cells are escaped, as in the names that the netlist gave, so that DEF and Verilog readers
+# take them as part of the name and not as a bus bit.
+proc eco_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc eco_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
+    set block_db [ord::get_db_block]
+    set inst [$block_db findInst [eco_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block_db findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "eco: no cell $name"
     }
@@ -54,7 +64,7 @@ proc eco_inst {name} {
 
 proc eco_cell {name master near} {
     set block_db [ord::get_db_block]
-    set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] [eco_name $name]]
     if {$inst eq "NULL"} {
         error "eco: cannot add $name of $master"
     }
@@ -97,47 +107,18 @@ proc eco_flop {name master near output} {
         dict set ::shared [$net getName] 1
     }
 
-    # Into the chain right behind the neighbour, ahead of any hold buffers of the hop to its successor, so the new
-    # flop's own hop keeps their delay.
-    set chain_net [[$neighbour findITerm QN] getNet]
-    set hop [scan_hop $chain_net]
-    if {$hop eq ""} {
-        error "eco: $near leads to no scan input"
+    # Into the chain right ahead of the neighbour: the hop into the neighbour keeps its hold buffers and now ends at
+    # the new flop, and the new flop's own hop to the neighbour stays on one clock leaf.
+    set scan_input [$neighbour findITerm SI]
+    set chain_net [$scan_input getNet]
+    if {$chain_net eq "NULL"} {
+        error "eco: $near is on no scan chain"
     }
     [$flop findITerm SI] connect $chain_net
     [$flop findITerm QN] connect [eco_net $output]
-    dict set ::touched [[$hop getNet] getName] 1
-    $hop disconnect
-    $hop connect [eco_net $output]
+    $scan_input disconnect
+    $scan_input connect [eco_net $output]
     dict set ::touched [$chain_net getName] 1
-}
-
-# The load of a register's output that leads to the next scan input, directly or through a line of buffers.
-proc scan_hop {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] || ![string match {*BUF*} [$master getName]] && ![string match {HB*} [$master getName]]} {
-            continue
-        }
-        set next $iterm
-        set inst [$iterm getInst]
-        while 1 {
-            set out [[$inst findITerm Y] getNet]
-            set loads [lsearch -all -inline -not [$out getITerms] [$inst findITerm Y]]
-            if {[llength $loads] != 1} break
-            set load [lindex $loads 0]
-            if {[[$load getMTerm] getName] eq "SI"} {
-                return $next
-            }
-            set inst [$load getInst]
-            if {![string match {*BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} break
-        }
-    }
-    return ""
 }
 
 source $::env(FLOW_ECO_PATCH)
