@@ -2,8 +2,7 @@ Revision B ECO on the final layouts
 ===================================
 
 Revision B was built from the patches in ``eco/`` on revision A's final databases of both levels (slice final stage
-at 03:20, top final stage rebuilt at 05:14 from unchanged inputs), at commit de2bf6a with the working files of this
-record. The figures come from ``make eco-cells``, the patch reports (``build/eco/flow/LEVEL/patch.rpt``) and the ECO
+at 03:20, top final stage rebuilt at 05:14 from unchanged inputs), with the files of this record's commit. The figures come from ``make eco-cells``, the patch reports (``build/eco/flow/LEVEL/patch.rpt``) and the ECO
 stage's reports (``build/eco/flow/LEVEL/reports/7_eco.figures``, the router's own extraction).
 
 First attempt: the loop's store hit
@@ -27,20 +26,21 @@ figure                   ``fwe_slice``      ``fwe_top``        note
 ======================== ================== ================== =========================================
 synthesis, revision A    24,151 (7,143 reg) 12,213 (3,208 reg) ``make eco-cells``
 synthesis, revision B    24,188 (7,145 reg) 12,100 (3,216 reg) built like revision A
-patch                    13 (2 registers)   36 (8 registers)   cells of ``patch.tcl``
-removed by the patch     2                  14                 left without loads
-added by repair          13                 54                 renamed ``eco_repair_N``
-added in all             26                 90                 limit 200 and 50
+patch                    22 (2 registers)   36 (8 registers)   cells of ``patch.tcl``
+removed by the patch     1                  14                 left without loads
+added by repair          5                  53                 renamed ``eco_repair_N``
+added in all             27                 89                 limit 200 and 50
 moved                    0                  0
 ======================== ================== ================== =========================================
 
-The slice's 13 repair cells are hold buffers on the new path from ``st_clear[7]`` to ``u_wake_output.clear_q[2]``;
-revision A's bit 1 has an input buffer and three hold buffers on the same path.
+The slice's patch holds ten buffers, because every port meets logic through one: eight on ``op_mask``, one on
+``st_clear[7]`` and one driving ``st_flags[7]``. Its five repair cells are hold buffers on the path from
+``st_clear[7]`` to ``u_wake_output.clear_q[2]``, as revision A has on bit 1.
 
-At the top, 33 of the 54 repair cells are repeaters on the six new wires between the register block and the far
-slices (``u_slice2``, ``u_slice3``), for ``st_flags[7]`` and ``st_clear[7]``. Revision A's own wires of bits 0 and 1
-to the same slices carry 9 to 11 buffers each. The rest split nets that the patch loaded further. The top's ECO
-stage therefore adds 90 cells against the limit of 50, and its limit check fails (it was run with
+At the top, 32 of the 53 repair cells are repeaters on the six new wires between the register block and the far
+slices (``u_slice2``, ``u_slice3``), for ``st_flags[7]`` and ``st_clear[7]``, 23 of them to the far slices (``u_slice2``, ``u_slice3``). Revision A's own
+wires of bits 0 and 1 to those slices carry 9 to 11 buffers each. The rest split nets that the patch loaded further.
+The top's ECO stage therefore adds 89 cells against the limit of 50, and its limit check fails (it was run with
 ``FLOW_CHECKS_fwe_top=warn`` to give the database for the other checks). Three attempts were made:
 
 ================================================================= ===============================================
@@ -48,10 +48,10 @@ attempt                                                           top cells adde
 ================================================================= ===============================================
 revision B synthesized plainly, repair of the whole block          57 in the patch, 318 with repair (slice trial)
 synthesized like revision A, fixes of one gate or a few terms      36 in the patch, 85 with repair
-repair held to touched nets, new cells fed from buffer branches    36 in the patch, 90 with repair
+repair held to touched nets, new cells fed from buffer branches    36 in the patch, 89 with repair
 ================================================================= ===============================================
 
-The limit stays pending with 90 cells. The repeaters follow from where revision A's floorplan puts the register
+The limit stays pending with 89 cells. The repeaters follow from where revision A's floorplan puts the register
 block, and no patch of the logic removes them.
 
 Timing and routing
@@ -63,7 +63,7 @@ figure              slice A      slice B      top A        top B
 WNS (ns, slow)      0.082        0.082        0.050        0.050
 TNS (ns)            0.000        0.000        0.000        0.000
 hold (ns, fast)     0.005        0.005        0.009        0.009
-cells               30,515       30,539       17,885       17,961
+cells               30,515       30,541       17,885       17,960
 router violations   0            0            0            0
 =================== ============ ============ ============ ============
 
@@ -79,11 +79,23 @@ issued``), because a walk reads a record whose next pointer is itself. Revision 
 test's partial stores are sent to lines that are never watched instead, which is what a partial store is in
 revision B; the fault is in revision A's slice and stays a listed miss of revision B until it is mended there.
 
-Not checked yet
----------------
+Proofs and sign-off
+-------------------
 
-- The equivalence of the ECO netlists with revision B's RTL (``make eco-equiv-LEVEL``) and the sign-off logic group
-  on ``signoff/fwe_slice_eco.toml`` were running when this record was written; their results are in the final
-  section below when they came in.
-- No whole sign-off run of revision B has been made, and the GDS of the ECO stage has not been built.
-- Timing is the router's own extraction, not sign-off's.
+- ``make eco-equiv-fwe_slice``: the ECO stage's netlist is equivalent to revision B's RTL (the checker's verdict
+  ``EQUIVALENT (exit 0)``).
+- ``signoff run signoff/fwe_slice_eco.toml --only timing,logic``: 14 of 14 checks pass (size, structure, frozen,
+  equiv, parasitics, electrical, corners, slack, crossings, rtl, exceptions, constrained, clocks, sdc), SIGNOFF
+  PARTIAL since the other groups were not run.
+- A first run of the same groups on the previous stage found two faults, mended since: new flops named with plain
+  brackets, which DEF and Verilog readers took for bus bits, so ten nets read as partly annotated
+  (``10 of 31312 loaded nets have no or partial parasitics``); and twelve ports that met new logic without a buffer
+  (``port_buffers``).
+
+Not checked
+-----------
+
+- No whole sign-off run of revision B has been made: another whole run held the machine. The function, layout and
+  decks groups (bench on the netlists, coverage, mutants, placement, grid, routing, antenna, power, drop, DRC, LVS)
+  and the levels check are therefore not run.
+- Timing above is the router's own extraction; sign-off's slack check on the slice passed with its own extraction.
