@@ -2,31 +2,31 @@ name,figure,value
 fwe_slice,bench_first_wake_latency_cycles,8
 fwe_slice,bench_slice_wakes_per_cycle,0.5008
 fwe_slice,bench_store_ops_per_cycle,1
-fwe_slice,cell_area_um2,4731.72
+fwe_slice,cell_area_um2,4743.49
 fwe_slice,core_area_um2,21573.7
 fwe_slice,die_area_um2,22212.9
 fwe_slice,excepted_endpoints,0
 fwe_slice,exceptions,2
-fwe_slice,hold_slack_ns,0.005445
+fwe_slice,hold_slack_ns,0.004787
 fwe_slice,period_ns,1.176
-fwe_slice,power_mw,68.5107
-fwe_slice,setup_slack_ns,0.094226
+fwe_slice,power_mw,68.8666
+fwe_slice,setup_slack_ns,0.094969
 fwe_slice,synth_cells,24143
 fwe_slice,timed_endpoints,30732
-fwe_slice,wire_length_um,217775
+fwe_slice,wire_length_um,218144
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1
-fwe_top,cell_area_um2,2366.26
+fwe_top,cell_area_um2,2378.19
 fwe_top,core_area_um2,148497
 fwe_top,die_area_um2,150201
 fwe_top,excepted_endpoints,1440
 fwe_top,exceptions,14
-fwe_top,hold_slack_ns,0.006892
+fwe_top,hold_slack_ns,0.006216
 fwe_top,max_delays_ns,1.176
 fwe_top,period_ns,1.176
-fwe_top,power_mw,305.817
-fwe_top,setup_slack_ns,0.058642
+fwe_top,power_mw,305.737
+fwe_top,setup_slack_ns,0.0489
 fwe_top,synth_cells,12205
 fwe_top,timed_endpoints,14914
-fwe_top,wire_length_um,254988
+fwe_top,wire_length_um,254698
