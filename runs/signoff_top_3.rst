@@ -1,5 +1,5 @@
 Third whole sign-off run of the top
-==================================
+===================================
 
 The top was rebuilt at 7d44e42 with its core M5 straps at 2.7 um, against the views of the slice's fourth run
 (``signoff_slice_4.rst``). ``signoff run signoff/fwe_top.toml --record`` (``build/signoff/fwe_top``, 30 minutes,
@@ -49,8 +49,9 @@ reached +0.050 ns against +0.067 ns before. Both are above the +0.020 ns that we
 Not checked
 -----------
 
-- The slices are timed by their Liberty views at this level. Flat timing across both levels is an own check of
-  ``make signoff`` and was not rerun on this layout here.
+- The slices are timed by their Liberty views at this level. Flat timing across both levels, the project's own check,
+  was run afterwards on this run and the slice's fourth (``make check-flat-timing``): every mode and corner passes,
+  worst setup +0.060 ns (func, slow), worst hold +0.002 ns.
 - The top's drop loads each slice with the 68.5 mW that ``signoff/fwe_top.toml`` names; the slice's fourth run
   measured 68.9 mW.
 - DRC ran on 308 of the die's 1,536 windows.
