@@ -43,8 +43,9 @@ launching register that the budget is referred to. The worst hold path runs from
 ``u_input.wr_entry_q[1][40]`` at FF (+0.006 ns). Clock skew over the ports' registers was 13 ps (at most 59 ps),
 and the worst clock-pin slew 27.6 ps (at most 60 ps).
 
-Setup fell by 10 ps against the second run: the denser M5 takes tracks from the vertical wires, and the router
-reached +0.050 ns against +0.067 ns before. Both are above the +0.020 ns that we keep as a floor before an ECO.
+Setup fell by 10 ps against the second run, and the router's own figure by 17 ps (+0.050 ns against +0.067 ns).
+The denser M5 takes tracks from vertical wires, which is the likely cause; the paths of the two layouts were not
+compared. With both slacks positive, no timing ECO was made.
 
 Not checked
 -----------
