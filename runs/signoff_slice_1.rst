@@ -1,5 +1,5 @@
 First whole sign-off run of the slice
-====================================
+=====================================
 
 We ran ``signoff run signoff/fwe_slice.toml`` on the routed slice of a4c58d4 (``build/signoff/fwe_slice``): the
 depth-16 netlist of 64a290a's RTL, 30,865 placed cells, final stage and GDS rebuilt from that commit. The run took

@@ -1,5 +1,5 @@
 Second whole sign-off run of the slice
-=====================================
+======================================
 
 The slice RTL freed a line once from 2473d32 on, so we synthesized the slice again at f46bc91 (24,151 cells,
 7,143 registers) and rebuilt its layout from the floorplan, with the port buffers of the first run's fix. The

@@ -1,5 +1,5 @@
 Third whole sign-off run of the slice
-====================================
+=====================================
 
 Commit 4306c85 dropped the free map's assertion process that the second run (``signoff_slice_2.rst``) could not
 elaborate. We synthesized the slice again at 3106a0e. The netlist came out the same as at f46bc91, so the content

@@ -1,5 +1,5 @@
 Fourth whole sign-off run of the slice
-=====================================
+======================================
 
 The top's first run (``signoff_top_1.rst``) found M4.S.2 markers at the pin column of the slice's ``u_watch_way3``,
 which the slice's own runs had not drawn among their DRC windows. We gave each RAM M5 straps of its own, 0.6 um

@@ -1,5 +1,5 @@
 First whole sign-off run of the top
-==================================
+===================================
 
 We rebuilt the top at bc61c3c against the views of the signed-off slice (``signoff_slice_3.rst``), written from the
 slice's final stage, and ran ``signoff run signoff/fwe_top.toml`` (``build/signoff/fwe_top``). The run took 37

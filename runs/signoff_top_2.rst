@@ -1,5 +1,5 @@
 Second whole sign-off run of the top
-===================================
+====================================
 
 The top was rebuilt at 3401450 with the grid of the first run's fix (M7 pairs over every slice and RAM column,
 each RAM with M5 straps of its own) and against the views of the slice's fourth run. ``signoff run
