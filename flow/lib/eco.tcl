@@ -212,6 +212,22 @@ foreach net [$block_db getNets] {
 }
 
 estimate_parasitics -global_routing
+
+# Nets that break a slew or load limit are repaired as well, such as those into a block whose new view loads a pin
+# that was open before.
+tee -variable limits {report_check_types -max_slew -max_capacitance -violators}
+foreach line [split $limits \n] {
+    set pin [lindex $line 0]
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} continue
+    set inst [$block_db findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 0
+        dict set touched [[$iterm getNet] getName] 1
+    }
+}
+
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $build/reports/7_eco.patched.setup.rpt
 set before_repair [nets_pins]
 global_route -start_incremental
