@@ -8,14 +8,18 @@ ECO_COPIED := Makefile mk tools rtl tb tests macros designs constraints scripts
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_MAKE = cd $(ECO_SOURCE) && BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 
-# The copy is made anew each time, so a patch that no longer applies stops the build at once.
+# The copy is made anew each time in a staging folder, so a patch that no longer applies stops the build at once.
+# Only files whose content changed are then replaced in the copy, which runs may be reading.
+ECO_STAGING := $(ECO_DIR)/staging
+
 .PHONY: eco-source
 eco-source:
-	@mkdir -p $(ECO_SOURCE)
-	rsync -a --delete $(ECO_COPIED) $(ECO_SOURCE)/
+	@mkdir -p $(ECO_SOURCE) $(ECO_STAGING)
+	rsync -a --delete $(ECO_COPIED) $(ECO_STAGING)/
 	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_STAGING) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	rsync -a --checksum --delete $(ECO_STAGING)/ $(ECO_SOURCE)/
 	@echo "revision B source in $(ECO_SOURCE) ($(words $(ECO_PATCHES)) patches)"
 
 # TESTS
