@@ -121,18 +121,18 @@ The run of record is ``runs/eco_b.rst``. In short:
 ================================== ================================== ==================================
 check                              ``fwe_slice``                      ``fwe_top``
 ================================== ================================== ==================================
-cells added by the ECO stage       26 (limit 200)                     90 (limit 50), pending
+cells added by the ECO stage       27 (limit 200)                     97 (limit 50), pending
 cells moved                        0                                  0
 patch proved by the solver         190 endpoints, first round         794 endpoints
+sign-off timing and logic groups   14 of 14 pass                      14 of 14 pass
 ECO netlist against RTL            equivalent                         equivalent
-sign-off logic group               6 of 6 pass                        6 of 6 pass
 WNS, TNS, hold (router's figures)  0.082, 0, 0.005 ns as revision A   0.050, 0, 0.009 ns as revision A
 ================================== ================================== ==================================
 
 Known misses
 ------------
 
-- The top's ECO adds 90 cells against 50. Most are repeaters on the new wires of bit 7 between the register block
+- The top's ECO adds 97 cells against 50. Most are repeaters on the new wires of bit 7 between the register block
   and the far slices, which revision A's floorplan makes long. The row ``eco_top_cells`` in ``signoff/pending``
   holds it.
 - ``test-top-order`` stops on revision B. Revision A's slice stops in the same way under the same traffic, so the

@@ -31,7 +31,7 @@ signoff_slice_4,3401450,fwe_slice,signoff,0.095,,0.005,,0,11485.0,30515,signoff_
 signoff_top_1,bc61c3c,fwe_top,signoff,0.091,,0.009,,12,93142.6,17129,signoff_top_1.rst
 signoff_top_2,3401450,fwe_top,signoff,0.059,,0.007,,0,93184.3,17756,signoff_top_2.rst
 eco_b,3a903eb,fwe_slice,eco,0.082,0.000,0.005,,0,11487.5,30541,eco_b.rst
-eco_b,3a903eb,fwe_top,eco,0.050,0.000,0.009,,0,93205.8,17960,eco_b.rst
+eco_b,3a903eb,fwe_top,eco,0.050,0.000,0.009,,0,93206.3,17968,eco_b.rst
 layout_top_signoff,7d44e42,fwe_top,placement,0.063,0.000,,,,92988.4,15526,signoff_top_3.rst
 layout_top_signoff,7d44e42,fwe_top,clock tree,0.031,0.000,0.006,,,93062.6,16000,signoff_top_3.rst
 layout_top_signoff,7d44e42,fwe_top,global route,0.027,0.000,0.009,13,,93196.2,17885,signoff_top_3.rst
