@@ -190,3 +190,15 @@ $(addprefix eco-equiv-,$(ECO_LEVELS)): eco-equiv-%: eco-synth-%
 	$(call netlist_equiv,$*,$(ECO_DIR)/equiv/$*.v,$(ECO_DIR)/equiv/$*,$(addprefix $(ECO_SOURCE)/,$(synth_sources_$*)),$(ECO_SYNTH)/$*/revision_b/stages)
 
 HELP_TARGETS += $(addprefix eco-equiv-,$(ECO_LEVELS))
+
+# OWN CHECKS
+# The project's scan shift and reset checks on revision B's final netlists.
+ECO_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top check-reset-unknown-fwe_slice-netlist \
+	check-reset-unknown-fwe_top-netlist
+
+.PHONY: eco-checks
+eco-checks:
+	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=$(ECO_DIR)/checks \
+		CHECK_NETLIST_fwe_slice=$(ECO_FLOW)/fwe_slice/7_eco.v CHECK_NETLIST_fwe_top=$(ECO_FLOW)/fwe_top/7_eco.v
+
+HELP_TARGETS += eco-checks
