@@ -66,6 +66,7 @@ target                      what it does
 ``eco-equiv-LEVEL``         the ECO stage's netlist against revision B's RTL
 ``eco-signoff-logic-LEVEL`` the sign-off command's logic group on ``signoff/LEVEL_eco.toml``
 ``eco-signoff-LEVEL``       a whole sign-off run of revision B
+``eco-checks``              the project's scan shift and reset checks on the final netlists
 ``eco-patch-bad``           the patch on a copy of the top that has lost a register, which must fail
 =========================== ========================================================================================
 
