@@ -125,7 +125,7 @@ check                              ``fwe_slice``                      ``fwe_top`
 cells added by the ECO stage       27 (limit 200)                     97 (limit 50), pending
 cells moved                        0                                  0
 patch proved by the solver         190 endpoints, first round         794 endpoints
-sign-off timing and logic groups   14 of 14 pass                      14 of 14 pass
+whole sign-off run                 SIGNOFF PASS (28 checks)           SIGNOFF PASS (30 checks)
 ECO netlist against RTL            equivalent                         equivalent
 WNS, TNS, hold (router's figures)  0.082, 0, 0.005 ns as revision A   0.050, 0, 0.009 ns as revision A
 ================================== ================================== ==================================

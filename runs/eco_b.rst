@@ -86,21 +86,28 @@ Proofs and sign-off
 
 - ``make eco-equiv-fwe_slice`` and ``make eco-equiv-fwe_top``: each ECO stage's netlist is equivalent to revision
   B's RTL (the checker's verdict ``EQUIVALENT (exit 0)``), on the stages before the last repair of the top's slew.
-- ``signoff run signoff/fwe_top_eco.toml --only timing,logic``: 14 of 14 checks pass after that repair.
-- ``signoff run signoff/fwe_slice_eco.toml --only timing,logic``: 14 of 14 checks pass (size, structure, frozen,
-  equiv, parasitics, electrical, corners, slack, crossings, rtl, exceptions, constrained, clocks, sdc), SIGNOFF
-  PARTIAL since the other groups were not run.
-- A first run of the same groups on the previous stage found two faults, mended since: new flops named with plain
-  brackets, which DEF and Verilog readers took for bus bits, so ten nets read as partly annotated
-  (``10 of 31312 loaded nets have no or partial parasitics``); and twelve ports that met new logic without a buffer
-  (``port_buffers``).
+  The sign-off runs below prove the final netlists again (``equiv`` against revision B's netlist, ``rtl`` against
+  its RTL).
+- A first run of the timing and logic groups found two faults, mended since: new flops named with plain brackets,
+  which DEF and Verilog readers took for bus bits, so ten nets read as partly annotated (``10 of 31312 loaded nets
+  have no or partial parasitics``); and twelve slice ports that met new logic without a buffer (``port_buffers``).
+  At the top, 12 ``op_mask`` pins of the slices broke the slew limit until the repair took their nets in.
+- ``signoff run signoff/fwe_slice_eco.toml --record``: SIGNOFF PASS, 28 checks passed (antenna, rebuilt, levels,
+  goals and faults not applicable), setup slack 0.095 ns, hold 0.0048 ns, power 68.9 mW. A first whole run failed
+  only ``record``, for want of its row in ``runs/signoff.csv``.
+- ``signoff run signoff/fwe_top_eco.toml --record``, with the slice's passing run as its level: SIGNOFF PASS, 30
+  checks passed (antenna, rebuilt, faults and record not applicable), setup slack 0.048 ns, hold 0.0063 ns, power
+  306 mW.
+- ``make eco-checks``: the scan shift of every chain and the reset check pass on both final netlists.
+
+Both levels of revision B are thus signed off by the sign-off command. The one target that it does not measure,
+the count of added cells, is missed at the top (97 against 50) and stays pending.
 
 Not checked
 -----------
 
-- The top's whole run is recorded below if it finished in this session.
-
-- ``signoff run signoff/fwe_slice_eco.toml --record``: SIGNOFF PASS, 28 checks passed (antenna, rebuilt, levels,
-  goals and faults not applicable), setup slack 0.095 ns, hold 0.0048 ns, power 68.9 mW; its figures are in
-  ``runs/signoff.csv``. A first whole run failed only ``record``, for want of that row.
-- Timing above is the router's own extraction; sign-off's slack check on the slice passed with its own extraction.
+- ``make signoff`` does not build or run revision B yet (its build list for revision B is empty in
+  ``mk/signoff.mk``); the runs above were started by hand.
+- The top's ECO stage fails its own cell limit under make's default checks; the database above was made with
+  ``FLOW_CHECKS_fwe_top=warn``.
+- Timing in the tables above is the router's own extraction; sign-off's slack checks passed on their own.
