@@ -103,16 +103,23 @@ Layout stage
 ------------
 
 ``flow/lib/eco.tcl`` loads revision A's final database, removes the fillers, locks every placed cell, and applies the
-patch. A new flop joins the chain right behind its neighbour, ahead of any hold buffers on the hop to the next
-flop, so that its own hop keeps their delay. Only the new cells are legalized. Repair is limited to the change:
-slew and capacitance, setup on the endpoints behind the new cells, and hold on the data inputs of registers and
-blocks on the nets that the patch touched. The rest of the block is held out of those repairs by false paths for the
-step, because its slack belongs to the frozen layout. Cells that the repair adds are renamed ``eco_repair_N``.
-Then the touched nets are routed again, fillers put back and the block extracted.
+patch. A new flop joins the chain right ahead of its neighbour: the hop into the neighbour keeps its hold buffers
+and now ends at the new flop, and the new flop's own hop stays on one clock leaf. New cells are named with escaped
+brackets, as the netlist names its own, because DEF and Verilog readers take plain brackets for a bus bit. Only the
+new cells are legalized.
+
+Repair is limited to the change. Nets that the patch did not touch are set dont_touch for the step, but for those
+that break a slew or load limit (such as the top's wires into the slices' ``op_mask`` pins, which revision B's
+slice view loads). Setup is repaired on the endpoints behind new cells and hold on the data inputs of registers
+and blocks on the touched nets; every other endpoint is cut from that check by a false path for the step, because
+its slack belongs to the frozen layout. Cells that the repair adds are renamed ``eco_repair_N``. Then the touched
+nets are routed again, fillers put back and the block extracted.
 
 The stage fails when more cells are added or moved than the level allows (200 for the slice, 50 for the top). The
 sign-off configurations ``signoff/fwe_slice_eco.toml`` and ``signoff/fwe_top_eco.toml`` include the same limits
-as revision A and compare the final layout with revision A's in their ``[frozen]`` table.
+as revision A and compare the final layout with revision A's in their ``[frozen]`` table. Its list of new
+registers and removed cells is written with the patch (``build/eco/flow/LEVEL/frozen.toml``), since the names of
+revision A's cells change with its database.
 
 Results
 -------
