@@ -473,19 +473,25 @@ Its limits:
 * placement and clock trees frozen,
 * new flops join existing clock leaves and existing scan chains.
 
-Revision A's slice reads no ``op_mask`` bit and keeps no mask state, so the ECO adds a short path in each slice:
+Revision A's slice reads no ``op_mask`` bit and keeps no mask state.
+We first gated the loop's hit term with a mask bit carried through the op and loop registers, in both loop forms.
+That passed the bench and the loop proof, but it changed the function of about 2,800 loop endpoints, and the patch
+of the routed netlist did not settle.
+The ECO as built leaves the match loop alone:
 
-* the reduction of the eight mask bits to one bit at the slice port,
-* one bit in each ingress entry, with its share of the entry read multiplexer,
-* the bit in the op register and the loop register that carry the op through the match loop,
-* the gate on the loop's hit term, so a partial store neither advances its line nor gives it a walk,
-* the sticky flop of bit 7 with its set and clear.
+* a STORE with any mask bit low is queued in its ingress entry as an op of kind 2, which the loop already issues
+  and ignores, so the store neither advances its line nor gives it a walk,
+* kinds 2 and 3 from the port are queued as kind 3, so kind 2 means a partial store and nothing else,
+* issuing a kind-2 op sets sticky bit 7, and ``st_clear[7]`` clears it.
 
-By hand count that is about 30 to 45 cells per slice, 11 to 19 of them flops, for ``INGRESS_DEPTH`` 8 to 16, within the slice's limit.
-At the top the ECO enables bit 7 of each slice's status and clear registers (eight flops) and changes the ID constant.
-The entry bits join their entries' clock gates and the other new flops join existing clock leaves beside them, and the ECO script stitches every new flop into an existing scan chain of its level.
+The slice adds 27 cells (2 flops), within its limit of 200.
+At the top the ECO enables bit 7 of each slice's status and clear registers (eight flops) and changes the ID
+constant, and repair adds repeaters on the new wires to the far slices, so the top adds 97 cells against its limit
+of 50 (``runs/eco_b.rst``, listed in ``signoff/pending``).
+The new flops join existing clock leaves beside them, and the ECO script stitches each into an existing scan chain
+of its level.
 
 Revision A's RTL and scripts stay as they are, so that make rebuilds its database.
 The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
-Each loop of revision B is proved equivalent to its own patched reference in the same way as revision A.
+Both loop forms are unchanged in revision B, so ``make loop-proof`` holds for it as for revision A.
 Both revisions are delivered at both levels.
