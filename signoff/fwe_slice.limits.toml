@@ -26,3 +26,8 @@ ir_drop_pct = 2.0
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline that 54% utilization gives the slice (about 149 um square), with room for spare cells.
+[[goal]]
+figure = "die_area_um2"
+max = 22700

@@ -85,3 +85,8 @@ min = 0.5
 [[goal]]
 figure = "bench_max_first_wake_latency_cycles"
 max = 12
+
+# Outline of the 3:2 top around the 2 x 2 slice block and the west strip.
+[[goal]]
+figure = "die_area_um2"
+max = 153500
