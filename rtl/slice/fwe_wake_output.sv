@@ -34,10 +34,10 @@ module fwe_wake_output
   localparam int CREDIT_BITS = $clog2(WAKE_CREDITS + 1);
 
   logic        credit_in_q;
-  logic [1:0]  clear_q;
+  logic [2:0]  clear_q;                  // st_clear[7], [1] and [0]
   logic [CREDIT_BITS-1:0] credit_q;
   logic        granted_q;
-  logic [1:0]  sticky_q;
+  (* keep *) logic [2:0] sticky_q;       // st_flags[7], [1] and [0]
   logic [1:0]  fifo_reason_q [REFUSAL_DEPTH];
   logic [15:0] fifo_waiter_q [REFUSAL_DEPTH];
   logic [1:0]  fifo_read_q;
@@ -73,10 +73,10 @@ module fwe_wake_output
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       credit_in_q <= 1'b0;
-      clear_q <= 2'd0;
+      clear_q <= 3'd0;
     end else begin
       credit_in_q <= wk_credit;
-      clear_q <= st_clear[1:0];
+      clear_q <= {st_clear[7], st_clear[1:0]};
     end
   end
 
@@ -134,14 +134,17 @@ module fwe_wake_output
   end
 
   // STICKY STATUS
+  // Bit 7 has no set term in this revision and reads 0. The register is marked keep, so that synthesis
+  // leaves its flop and clear path in place for the revision B ECO, which adds only the set term.
   always_ff @(posedge clk) begin
     if (!port_rst_n)
-      sticky_q <= 2'd0;
+      sticky_q <= 3'd0;
     else if (!rst_n)
-      sticky_q <= 2'd0;
+      sticky_q <= 3'd0;
     else begin
       sticky_q[0] <= (sticky_q[0] && !clear_q[0]) || (push && loop_refuse_reason == REASON_REFUSED_FULL);
       sticky_q[1] <= (sticky_q[1] && !clear_q[1]) || (push && loop_refuse_reason == REASON_REFUSED_RECORDS);
+      sticky_q[2] <= sticky_q[2] && !clear_q[2];
     end
   end
 
@@ -150,6 +153,6 @@ module fwe_wake_output
   assign wk_reason = wk_reason_q;
   assign wk_seq = wk_seq_q;
   assign refusal_count = fifo_count_q;
-  assign st_flags = {6'd0, sticky_q};
+  assign st_flags = {sticky_q[2], 5'd0, sticky_q[1:0]};
 
 endmodule
