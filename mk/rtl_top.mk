@@ -90,6 +90,6 @@ HELP_TARGETS += test-top-csr
 test-top-csr:
 	mkdir -p $(TOP_BUILD)/csr
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/csr --top-module top_csr_tb \
-	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) tests/unit/top_csr_tb.sv
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_tb.sv
 	$(TOP_BUILD)/csr/Vtop_csr_tb | tee $(TOP_BUILD)/csr/run.log
 	grep -q '^PASS top_csr_tb' $(TOP_BUILD)/csr/run.log

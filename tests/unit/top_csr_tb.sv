@@ -1,5 +1,5 @@
-// Test of the register block alone: slice status and clear bits, counters across their half-word carry, and a
-// request level left high when the core reset ends before the port reset reaches the core half.
+// Test of the register block with the slices' status registers: sticky bits and their clears, counters across their
+// half-word carry, and a request level left high when the core reset ends before the port reset reaches the core half.
 module top_csr_tb;
 
   // CLOCKS
@@ -23,6 +23,9 @@ module top_csr_tb;
   logic        accept;
   logic [7:0]  st_flags [4];
   logic [7:0]  st_clear [4];
+  logic [7:0]  driven_flags [4];
+  logic [7:0]  slice_flags [4];
+  bit          from_slices = 1'b1;
   logic        store_accepted;
   logic        wait_accepted;
   logic        arrive_accepted;
@@ -115,6 +118,64 @@ module top_csr_tb;
     if (dut.start)
       starts <= starts + 1;
 
+  // SLICE STATUS
+  // The slices' own wake output registers give the flags, with refusals of both reasons setting bits 1 and 0.
+  // The testbench drives them instead while from_slices is low. Each slice gets its 64 wake credits after the
+  // reset and then one back for every wake it sends.
+  logic       refuse_valid = 1'b0;
+  logic [1:0] refuse_reason = 2'd0;
+  bit         slice_clear_seen [4];
+
+  for (genvar k = 0; k < 4; k++) begin : gen_slice
+    logic wk_valid;
+    int   credits_given = 0;
+
+    always @(posedge clk)
+      if (!reset && credits_given < fwe_pkg::WAKE_CREDITS)
+        credits_given <= credits_given + 1;
+
+    fwe_wake_output u_wake_output (
+      .clk                (clk),
+      .rst_n              (!reset),
+      .port_rst_n         (!reset),
+      .wk_valid           (wk_valid),
+      .wk_waiter          (),
+      .wk_reason          (),
+      .wk_seq             (),
+      .wk_credit          (wk_valid || (!reset && credits_given < fwe_pkg::WAKE_CREDITS)),
+      .st_flags           (slice_flags[k]),
+      .st_clear           (st_clear[k]),
+      .loop_valid         (refuse_valid),
+      .loop_refuse        (refuse_valid),
+      .loop_refuse_reason (refuse_reason),
+      .loop_refuse_waiter (16'(k)),
+      .refusal_count      (),
+      .grant_request      (1'b0),
+      .grant              (),
+      .wake_valid         (1'b0),
+      .wake_waiter        (16'd0),
+      .wake_seq           (8'd0)
+    );
+
+    always @(posedge clk)
+      if (u_wake_output.clear_q[2])
+        slice_clear_seen[k] <= 1'b1;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      st_flags[k] = from_slices ? slice_flags[k] : driven_flags[k];
+  end
+
+  task automatic refuse(input logic [1:0] reason);
+    @(negedge clk);
+    refuse_valid = 1'b1;
+    refuse_reason = reason;
+    @(negedge clk);
+    refuse_valid = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
   // CLEAR MONITOR
   logic [7:0] clear_seen [4];
 
@@ -173,8 +234,9 @@ module top_csr_tb;
     csr_addr = '0;
     csr_wdata = '0;
     for (int k = 0; k < 4; k++) begin
-      st_flags[k] = 8'd0;
+      driven_flags[k] = 8'd0;
       clear_seen[k] = 8'd0;
+      slice_clear_seen[k] = 1'b0;
     end
     repeat (4) @(negedge csr_clk);
     reset = 1'b0;
@@ -183,22 +245,34 @@ module top_csr_tb;
     handshake_reset = 1'b0;
     repeat (4) @(negedge csr_clk);
 
-    // Slice flags: only bits 1:0 are defined, read back and cleared
+    // Slice flags after reset
     for (int k = 0; k < 4; k++) begin
-      st_flags[k] = 8'hFF;
+      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
+      if (value != 32'h0)
+        fail($sformatf("SLICE_STICKY[%0d] 0x%08h after reset", k, value));
+    end
+
+    // Slice flags: bits 7, 1 and 0 are carried, read back and cleared
+    from_slices = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      driven_flags[k] = 8'hFF;
       repeat (2) @(negedge clk);
       csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
-      if (value != 32'h3)
+      if (value != 32'h83)
         fail($sformatf("SLICE_STICKY[%0d] 0x%08h with every slice flag high", k, value));
       csr_access(1'b1, 12'h010 + 12'(4 * k), 32'hFFFF_FFFF, unused);
-      if (clear_seen[k] != 8'h03)
+      if (clear_seen[k] != 8'h83)
         fail($sformatf("st_clear[%0d] pulsed 0x%02h", k, clear_seen[k]));
       for (int j = 0; j < 4; j++)
         if (j != k && clear_seen[j] != 8'h00)
           fail($sformatf("st_clear[%0d] pulsed by a write of SLICE_STICKY[%0d]", j, k));
       clear_seen[k] = 8'd0;
-      st_flags[k] = 8'd0;
+      driven_flags[k] = 8'd0;
     end
+    repeat (2) @(negedge clk);
+    from_slices = 1'b1;
+    for (int k = 0; k < 4; k++)
+      slice_clear_seen[k] = 1'b0;
 
     // Counters across the carry into the upper half
     for (int counter = 0; counter < 5; counter++)
@@ -206,6 +280,38 @@ module top_csr_tb;
         carry_case(counter, 32'h0001_0000 - 32'(below));
     for (int below = 1; below <= 64; below++)
       carry_case(0, 32'h0000_0000 - 32'(below));
+
+    // Revision A flags after traffic
+    // Refusals set bits 1 and 0 in every slice. Bit 7 has no set term in revision A and must read 0. A write
+    // of 1 to bit 7 alone must be taken, reach that slice's clear register and leave bits 1 and 0 set.
+    for (int round = 0; round < 8; round++) begin
+      refuse(fwe_pkg::REASON_REFUSED_FULL);
+      refuse(fwe_pkg::REASON_REFUSED_RECORDS);
+    end
+    repeat (8) @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
+      if (value != 32'h3)
+        fail($sformatf("SLICE_STICKY[%0d] 0x%08h after refusals of both reasons", k, value));
+      csr_access(1'b1, 12'h010 + 12'(4 * k), 32'h80, unused);
+      repeat (4) @(negedge clk);
+      if (clear_seen[k] != 8'h80)
+        fail($sformatf("st_clear[%0d] pulsed 0x%02h by a write of bit 7", k, clear_seen[k]));
+      if (!slice_clear_seen[k])
+        fail($sformatf("slice %0d did not register the clear of bit 7", k));
+      for (int j = 0; j < 4; j++)
+        if (j != k && (clear_seen[j] != 8'h00 || slice_clear_seen[j]))
+          fail($sformatf("st_clear[%0d] pulsed by a write of SLICE_STICKY[%0d] bit 7", j, k));
+      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
+      if (value != 32'h3)
+        fail($sformatf("SLICE_STICKY[%0d] 0x%08h after a write of bit 7", k, value));
+      csr_access(1'b1, 12'h010 + 12'(4 * k), 32'h3, unused);
+      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
+      if (value != 32'h0)
+        fail($sformatf("SLICE_STICKY[%0d] 0x%08h after a write of bits 1 and 0", k, value));
+      clear_seen[k] = 8'd0;
+      slice_clear_seen[k] = 1'b0;
+    end
 
     // Core reset ending before the port reset reaches the core half
     // A write is taken while the core reset holds the core half. The port reset then drops the
