@@ -67,10 +67,10 @@ reason = "revision A compares all 64 bits of a store as sent and reads no byte m
 # RESERVED STATUS BITS
 [[allow]]
 what = "constant_output"
-names = ["st_flags[2]", "st_flags[3]", "st_flags[4]", "st_flags[5]", "st_flags[6]", "st_flags[7]"]
-reason = "reserved sticky status bits, tied low in revision A (bit 7 is the revision B partial-store bit)"
+names = ["st_flags[2]", "st_flags[3]", "st_flags[4]", "st_flags[5]", "st_flags[6]"]
+reason = "reserved sticky status bits, tied low"
 
 [[allow]]
 what = "unread_input"
-names = ["st_clear[2]", "st_clear[3]", "st_clear[4]", "st_clear[5]", "st_clear[6]", "st_clear[7]"]
-reason = "clear strobes of the reserved status bits, unread in revision A"
+names = ["st_clear[2]", "st_clear[3]", "st_clear[4]", "st_clear[5]", "st_clear[6]"]
+reason = "clear strobes of the reserved status bits, unread"
