@@ -455,7 +455,7 @@ Bits not listed read 0 and ignore writes.
      - SLICE_STICKY[k], k = 0..3
      - W1C
      - 0x0000_0000
-     - [7:0] slice k's ``st_flags``. [0] REFUSED_FULL, [1] REFUSED_RECORDS, [6:2] 0, [7] 0 in revision A and PARTIAL_STORE in revision B. Writing 1s pulses slice k's ``st_clear``
+     - [7:0] slice k's ``st_flags``. [0] REFUSED_FULL, [1] REFUSED_RECORDS, [6:2] 0, [7] 0 in revision A and PARTIAL_STORE in revision B. Writing 1 to bit 0, 1 or 7 pulses the same bit of slice k's ``st_clear``
    * - 0x020
      - STORE_COUNT
      - RW
@@ -652,7 +652,53 @@ Sticky flags
 
 ``st_flags`` bits are set by the slice's events and stay set until cleared.
 A ``st_clear`` pulse clears the bits where it is 1, except a bit whose event comes in the same cycle, which stays set.
-Bits that the revision does not define are 0 and their clear bits are not read.
+Bits 0, 1 and 7 are flops in both revisions, and the slice registers their clear bits in its first stage.
+Bit 7 has no event in revision A, so it reads 0 there and a clear of it has no effect.
+Bits 6 to 2 are tied to 0 and their clear bits are not read.
+
+The top registers bits 0, 1 and 7 of every slice's ``st_flags``, and a write of SLICE_STICKY[k] drives the same bits of slice k's ``st_clear``.
+What the hub and the top see of the sticky bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - where
+     - revision A
+     - revision B
+   * - ``st_flags[0]``, ``st_flags[1]``
+     - REFUSED_FULL and REFUSED_RECORDS, set by refusals
+     - the same
+   * - ``st_flags[7]``
+     - a flop output that reads 0
+     - PARTIAL_STORE, set when a STORE whose mask is not 8'hFF is issued
+   * - ``st_flags[6:2]``
+     - 0
+     - 0
+   * - ``st_clear[0]``, ``st_clear[1]``, ``st_clear[7]``
+     - registered in the slice, each clears its bit
+     - the same
+   * - ``st_clear[6:2]``
+     - driven 0 by the top, not read
+     - the same
+   * - SLICE_STICKY[k] read on ``csr_rdata``
+     - [1:0] from ``st_flags[1:0]``, every other bit 0
+     - [1:0] and [7] from ``st_flags``, every other bit 0
+   * - SLICE_STICKY[k] write on ``csr_wdata``
+     - a 1 in bit 0, 1 or 7 pulses that bit of ``st_clear``, other bits are ignored
+     - the same
+   * - ``sn_mask``
+     - ignored
+     - a STORE with a mask other than 8'hFF is a partial store
+   * - ``wk0_``, ``wk1_``
+     - a partial store wakes waiters as a full store of the same data does
+     - a partial store wakes no waiter and leaves its line's sequence as it was
+   * - ID on ``csr_rdata``
+     - 0x4657_0041
+     - 0x4657_0042
+   * - every other port
+     - unaffected by bit 7
+     - the same
 
 Slice reset
 ~~~~~~~~~~~

@@ -460,6 +460,16 @@ RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of
 From then on the coverage check runs in CI, and an RTL change needs a reason from a report, a review or a failing test.
 Revision B changes the RTL only through the patches in ``eco/``.
 
+Status bit 7 became a real net in revision A at both levels after the freeze (commit 87c06c8).
+The reason is the run record *Revision B ECO on the final layouts* (section Cells): the top's ECO added 97 cells
+against its limit of 50, and 32 of them were repeaters on the new bit 7 wires between the register block and the far
+slices.
+The slice now holds bit 7 in a flop with a registered clear and no set term, so it reads 0, and the register block
+registers and clears bit 7 of all four slices beside bits 1 and 0.
+Revision A's layout then places and buffers those wires, and revision B's ECO has to add only the set term in the
+slice.
+The patches in ``eco/`` were written against the earlier RTL and must be re-based.
+
 Revision B
 ----------
 
