@@ -24,14 +24,75 @@ eco-source:
 
 # TESTS
 # Both simulators of the bench, the lint, the unit tests and the loop proofs, each on its own.
-ECO_TESTS := lint test loop-proof loop-proof-broken test-slice-smoke test-top-smoke test-top-order test-top-wake \
-	test-top-barrier test-top-csr test-top-csr-reset test-top-macros
+ECO_TESTS := lint test loop-proof loop-proof-broken loop-trace loop-trace-broken test-slice-smoke test-top-smoke \
+	test-top-order test-top-wake test-top-barrier test-top-csr test-top-csr-reset test-top-macros
 
 .PHONY: eco-test
 eco-test: eco-source
 	$(ECO_MAKE) bash scripts/run_steps.sh $(ECO_BUILD)/test "independent: $(ECO_TESTS)"
 
-HELP_TARGETS += eco-source eco-test
+# Both loop proofs and the wake trace of both loop forms on revision B, on their own.
+.PHONY: eco-loop-proof eco-loop-trace
+eco-loop-proof: eco-source
+	$(ECO_MAKE) $(MAKE) --no-print-directory loop-proof loop-proof-broken
+
+eco-loop-trace: eco-source
+	$(ECO_MAKE) $(MAKE) --no-print-directory loop-trace loop-trace-broken
+
+HELP_TARGETS += eco-source eco-test eco-loop-proof eco-loop-trace
+
+# LOOP TRACE
+# The slice with the placed loop against a copy of it that instantiates the reference loop, one op stream into
+# both, in both simulators. A run passes only when no cycle differs in its wakes, credits or flags and the two
+# trace files are equal line for line. It runs on the RTL of the tree it is started in, so the copy's run is
+# revision B's.
+LOOP_TRACE_DIR := $(BUILD)/loop_trace
+LOOP_TRACE_BENCH := tests/cases/eco_loop_trace_tb.sv
+LOOP_TRACE_SEED ?= 1
+
+# loop_trace FOLDER,PLACED_LOOP: each simulator's verdict on one line, "equal", "differ" or "no result".
+define loop_trace
+	rm -rf $(1) && mkdir -p $(1)
+	sed -e 's/^module fwe_slice$$/module fwe_slice_reference/' -e 's/^  fwe_match u_match ($$/  fwe_match_ref u_match (/' \
+		rtl/slice/fwe_slice.sv > $(1)/fwe_slice_reference.sv
+	@test "$$(grep -c -E '^module fwe_slice_reference$$|^  fwe_match_ref u_match \($$' $(1)/fwe_slice_reference.sv)" = 2 \
+		|| { echo "the reference copy of the slice was not made"; exit 1; }
+	printf '%s\n' $(RTL_MACROS) $(RTL_COMMON) $(patsubst rtl/slice/fwe_match.sv,$(2),$(RTL_SLICE)) \
+		$(1)/fwe_slice_reference.sv $(LOOP_TRACE_BENCH) > $(1)/files.f
+	$(SIM_TWO_STATE_BUILD) $(SIM_TWO_STATE_TOP) eco_loop_trace_tb $(SIM_TWO_STATE_FILES) $(1)/files.f \
+		$(SIM_TWO_STATE_OUT) $(1)/two_state_build -o bench > $(1)/two_state_build.log 2>&1 \
+		|| { tail -n 20 $(1)/two_state_build.log; exit 1; }
+	-$(1)/two_state_build/bench $(SIM_TWO_STATE_SEED)$(LOOP_TRACE_SEED) +seed=$(LOOP_TRACE_SEED) \
+		+trace=$(1)/two_state > $(1)/two_state.log 2>&1; echo $$? > $(1)/two_state.status
+	-$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_FILES) $(1)/files.f $(SIM_FOUR_STATE_TOP) eco_loop_trace_tb \
+		$(SIM_FOUR_STATE_SEED) $(LOOP_TRACE_SEED) +seed=$(LOOP_TRACE_SEED) +trace=$(1)/four_state \
+		> $(1)/four_state.log 2>&1; echo $$? > $(1)/four_state.status
+	@for kind in two_state four_state; do \
+		status=$$(cat $(1)/$$kind.status); grep '^TRACE' $(1)/$$kind.log | sed "s/^/$$kind: /"; \
+		if [ "$$status" = 0 ] && grep -q '^PASS eco_loop_trace_tb' $(1)/$$kind.log \
+			&& cmp -s $(1)/$${kind}_placed.txt $(1)/$${kind}_reference.txt; then verdict=equal; \
+		elif [ "$$status" != 0 ] && grep -q 'FAIL eco_loop_trace_tb: [0-9]* cycles differ' $(1)/$$kind.log \
+			&& test -s $(1)/$${kind}_placed.txt && ! cmp -s $(1)/$${kind}_placed.txt $(1)/$${kind}_reference.txt; \
+			then verdict=differ; \
+		else verdict="no result"; grep -m 5 -E 'ERROR|FAIL|%Error' $(1)/$$kind.log; fi; \
+		echo "$$kind: $$verdict"; \
+	done | tee $(1)/verdict.txt
+endef
+
+.PHONY: loop-trace loop-trace-broken
+loop-trace:
+	$(call loop_trace,$(LOOP_TRACE_DIR)/loop,rtl/slice/fwe_match.sv)
+	@test "$$(grep -c ': equal$$' $(LOOP_TRACE_DIR)/loop/verdict.txt)" = 2
+
+# The same run must tell a copy of the placed loop that takes the loop register's forward for every set.
+loop-trace-broken:
+	rm -rf $(LOOP_TRACE_DIR)/broken_source && mkdir -p $(LOOP_TRACE_DIR)/broken_source
+	cp --parents rtl/slice/fwe_match.sv $(LOOP_TRACE_DIR)/broken_source
+	patch -s -p1 -d $(LOOP_TRACE_DIR)/broken_source < tests/cases/loop_proof_broken.patch
+	$(call loop_trace,$(LOOP_TRACE_DIR)/broken,$(LOOP_TRACE_DIR)/broken_source/rtl/slice/fwe_match.sv)
+	@test "$$(grep -c ': differ$$' $(LOOP_TRACE_DIR)/broken/verdict.txt)" = 2
+
+HELP_TARGETS += loop-trace loop-trace-broken
 
 # SYNTHESIS
 # Revision B is synthesized by revision A's script, with its operators built as a run of revision A's RTL built them
@@ -202,3 +263,41 @@ eco-checks:
 		CHECK_NETLIST_fwe_slice=$(ECO_FLOW)/fwe_slice/7_eco.v CHECK_NETLIST_fwe_top=$(ECO_FLOW)/fwe_top/7_eco.v
 
 HELP_TARGETS += eco-checks
+
+# CELLS ADDED AND MOVED
+# Revision A's final DEF against revision B's, at both levels. A spare that keeps its place is counted as rewired
+# and not as added or moved, as the sign-off command's frozen placement counts it.
+ECO_CELLS_DIR := $(ECO_DIR)/checks/eco_cells
+eco_cells = python3 scripts/eco_cells.py --level $(1) --start $(ECO_FROZEN)/$(1)/6_final.def \
+	--final $(ECO_FLOW)/$(1)/7_eco.def
+
+.PHONY: check-eco-cells check-eco-cells-bad
+check-eco-cells:
+	@mkdir -p $(ECO_CELLS_DIR); failed=0; \
+	for level in $(ECO_LEVELS); do \
+		$(call eco_cells,$$level) --list > $(ECO_CELLS_DIR)/$$level.txt; status=$$?; \
+		grep '^ECO CELLS' $(ECO_CELLS_DIR)/$$level.txt; [ $$status -eq 0 ] || failed=1; \
+	done; exit $$failed
+
+# The count must pass a case with a rewired spare, an added and a resized cell, and fail a case over its limit,
+# a component that it cannot read, a cut-off nets section and a missing file.
+ECO_CELLS_CASES := tests/cases/eco_cells
+eco_cells_case = python3 scripts/eco_cells.py --level fwe_slice --limit 2 --start $(ECO_CELLS_CASES)/start.def \
+	--final $(ECO_CELLS_CASES)/$(1).def > $(ECO_CELLS_DIR)/bad_$(1).out
+
+check-eco-cells-bad:
+	@mkdir -p $(ECO_CELLS_DIR)
+	$(call eco_cells_case,rewired)
+	grep -q '^ECO CELLS fwe_slice: 1 added, 0 moved, 1 resized, 0 removed, 1 of 2 spares rewired in place' \
+		$(ECO_CELLS_DIR)/bad_rewired.out
+	! $(call eco_cells_case,moved)
+	grep -q '^ECO CELLS fwe_slice FAIL: 3 cells added or moved, above the limit of 2' $(ECO_CELLS_DIR)/bad_moved.out
+	! $(call eco_cells_case,unreadable)
+	grep -q '^ECO CELLS fwe_slice no result: .*component not understood' $(ECO_CELLS_DIR)/bad_unreadable.out
+	! $(call eco_cells_case,truncated)
+	grep -q '^ECO CELLS fwe_slice no result: .*NETS section not ended' $(ECO_CELLS_DIR)/bad_truncated.out
+	! $(call eco_cells_case,missing)
+	grep -q '^ECO CELLS fwe_slice no result: .*missing.def: No such file' $(ECO_CELLS_DIR)/bad_missing.out
+	@cat $(ECO_CELLS_DIR)/bad_*.out
+
+HELP_TARGETS += check-eco-cells check-eco-cells-bad
