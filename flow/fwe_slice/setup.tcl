@@ -30,7 +30,21 @@ set scan_strip 4.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}   ;# no SLVT from repair
 set place_density 0.62
 set place_seed 1
-set setup_margin 0.0
+set setup_margin 40                         ;# ps, one spare gate and its detour
+
+# SPARE CELLS
+# Around the match loop's registers behind the hit term, and around the sticky status flops.
+set spare_cells {
+    NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2
+    OAI22xp5_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+}
+set spare_sets [list \
+    loop {u_match.lp_way_q* u_match.lp_write_q* u_match.lp_walk_*} $spare_cells \
+    status {u_wake_output.sticky_q* u_wake_output.clear_q*} $spare_cells]
+
+# PORT BUFFERS
+set unread_inputs {op_mask}                 ;# read from revision B on
+set unread_input_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 set clock_estimate_layer M5
@@ -38,7 +52,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_max_skew 40
-set hold_margin 0.0
+set hold_margin 10                          ;# ps, flat timing's gap and the ECO's reroutes
 
 # ROUTING
 set signal_layers M2-M6

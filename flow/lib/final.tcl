@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/objects.tcl
 source $flow_root/flow/$block/setup.tcl
+source $flow_root/flow/lib/spares.tcl
 
 load_stage 5_2_route
 set ::clock_tree_built 1
@@ -16,4 +17,5 @@ check_supply_pins
 
 read_spef $build/5_2_route.spef
 report_stage 6_final
+report_spares 6_final
 save_stage 6_final

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/objects.tcl
 source $flow_root/flow/$block/setup.tcl
+source $flow_root/flow/lib/spares.tcl
 
 load_stage 4_cts
 set ::clock_tree_built 1
@@ -26,4 +27,5 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_stage 5_1_groute
+report_spares 5_1_groute
 save_stage 5_1_groute
