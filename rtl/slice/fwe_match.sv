@@ -33,6 +33,7 @@ module fwe_match
   input  logic [9:0]   pool_first,
   input  logic [9:0]   pool_second,
   input  logic [10:0]  free_count,
+  input  logic         record_free_valid,
   output logic [1:0]   pool_take,
   output logic         line_free_valid,
   output logic [9:0]   line_free_index,
@@ -391,10 +392,13 @@ module fwe_match
     pool_ready = pool_count + 3'(pool_push);
     store_room = 4'(queue_count) + 4'(reserve_count_q) < 4'(WALK_DEPTH);
     refusal_room = 4'(refusal_count) + 4'(lp_refuse_q) + 4'(s3_wait) < 4'(REFUSAL_DEPTH);
+    // A record returned at this edge is in the count at the registration's match but reaches the prefetch
+    // only cycles later, so the prefetch holds every free record only while no record is returned.
     if (s3_wait)
       pool_room = pool_ready >= 3'd4;
     else
-      pool_room = pool_ready >= 3'd2 || 11'(pool_ready) >= free_count;
+      pool_room = pool_ready >= 3'd2 ||
+                  (11'(pool_ready) >= free_count && !record_free_valid && !line_free_valid_q);
     case (head_kind)
       OP_STORE: kind_room = store_room;
       OP_WAIT: kind_room = refusal_room && pool_room && !walker_hold;

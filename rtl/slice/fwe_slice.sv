@@ -142,6 +142,8 @@ module fwe_slice
   logic [9:0]  pool_first;
   logic [9:0]  pool_second;
   logic [10:0] free_count;
+  logic        record_free_valid;
+  logic [9:0]  record_free_index;
   logic [1:0]  pool_take;
   logic        line_free_valid;
   logic [9:0]  line_free_index;
@@ -205,6 +207,7 @@ module fwe_slice
     .pool_first         (pool_first),
     .pool_second        (pool_second),
     .free_count         (free_count),
+    .record_free_valid  (record_free_valid),
     .pool_take          (pool_take),
     .line_free_valid    (line_free_valid),
     .line_free_index    (line_free_index),
@@ -245,9 +248,6 @@ module fwe_slice
   );
 
   // FREE RECORDS
-  logic       record_free_valid;
-  logic [9:0] record_free_index;
-
   fwe_free_map u_free_map (
     .clk               (clk),
     .rst_n             (reset_n_q),
