@@ -30,6 +30,17 @@ $(SMOKE_LOGS): $(RTL_BUILD)/smoke/depth%.log:
 	  --top-module slice_smoke_tb -GINGRESS_DEPTH=$* $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) tests/unit/slice_smoke_tb.sv
 	$(RTL_BUILD)/smoke/depth$*/Vslice_smoke_tb | tee $@
 
+# A registration matched while the walker returns a record to a slice with every record in use.
+HELP_TARGETS += test-slice-self-link
+.PHONY: test-slice-self-link
+
+test-slice-self-link:
+	mkdir -p $(RTL_BUILD)/self_link
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(RTL_BUILD)/self_link \
+	  --top-module slice_self_link_tb $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) tests/unit/slice_self_link_tb.sv
+	$(RTL_BUILD)/self_link/Vslice_self_link_tb | tee $(RTL_BUILD)/self_link/run.log
+	grep -q '^PASS slice_self_link_tb' $(RTL_BUILD)/self_link/run.log
+
 # LOOP PROOF
 # The placed loop is proved equal to the reference loop with the registers paired one to one, by cut points at
 # the registers (Verilog Combinational Equivalence Checking Based on SMT Constraint Solver, chapter 4). Both

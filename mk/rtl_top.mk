@@ -38,13 +38,21 @@ test-top-order:
 	$(TOP_BUILD)/order/Vtop_order_tb | tee $(TOP_BUILD)/order/run.log
 	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run.log
 
-# Partial stores sent to lines that are never watched, as revision B treats them, stop slices at this seed (listed
-# in signoff/pending as slice_walk_self_link), so this target stays out of CI until the slice is mended.
+# Partial stores sent to lines that are never watched, as revision B treats them. At this seed the traffic stopped
+# three slices before the slice held a registration while a record was being returned.
 HELP_TARGETS += test-top-order-unwatched
 .PHONY: test-top-order-unwatched
 test-top-order-unwatched: test-top-order
 	$(TOP_BUILD)/order/Vtop_order_tb +unwatched_partial +verilator+seed+3 | tee $(TOP_BUILD)/order/run_unwatched.log
 	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run_unwatched.log
+
+# Directed case of the same fault: one slice with every record in use, a store that frees a line and two
+# registrations behind it, as the order test's +self_link traffic.
+HELP_TARGETS += test-top-order-self-link
+.PHONY: test-top-order-self-link
+test-top-order-self-link: test-top-order
+	$(TOP_BUILD)/order/Vtop_order_tb +self_link | tee $(TOP_BUILD)/order/run_self_link.log
+	grep -q '^PASS top_order_tb' $(TOP_BUILD)/order/run_self_link.log
 
 HELP_TARGETS += test-top-wake
 .PHONY: test-top-wake

@@ -243,10 +243,86 @@ module top_order_tb;
     return line_pool[$urandom_range(7)] | {40'd0, 3'($urandom_range(7)), 3'd0};
   endfunction
 
+  // SELF-LINKED WALK
+  // Directed traffic for one slice: every record in use, a store that wakes and frees one line, and two
+  // registrations to another line of the slice, the first reaching the slice four cycles behind the store.
+  bit self_link;  // directed case in place of the random traffic
+  int self_link_gap;
+
+  function automatic logic [45:0] slice_line_addr(input logic [1:0] slice, input logic [6:0] set, input logic [1:0] way);
+    logic [30:0] tag;
+    tag = 31'(16 + way);
+    return {tag, {slice, set} ^ fold9(tag), 6'd0};
+  endfunction
+
+  // Each op waits until the accept monitor has numbered it. An op not taken within 1,000 cycles ends the
+  // directed traffic, and the final checks then count what the slice never issued.
+  bit stopped = 1'b0;
+
+  task automatic send_store(input logic [45:0] addr);
+    int accepted;
+    int waited;
+    sn_valid = 1'b1;
+    sn_opcode = OPCODE_STORE;
+    sn_addr = addr;
+    sn_data = {1'b1, 63'd1};
+    sn_mask = 8'hFF;
+    accepted = order;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (order == accepted && waited < 1000);
+    sn_valid = 1'b0;
+    if (order == accepted)
+      stopped = 1'b1;
+  endtask
+
+  task automatic send_registration(input logic [45:0] addr, input logic [15:0] waiter);
+    int accepted;
+    int waited;
+    wr_valid = 1'b1;
+    wr_addr = addr;
+    wr_value = {1'b1, 63'd1};
+    wr_cond = COND_EQ;
+    wr_waiter = waiter;
+    accepted = order;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (order == accepted && waited < 1000);
+    wr_valid = 1'b0;
+    if (order == accepted)
+      stopped = 1'b1;
+  endtask
+
+  task automatic self_link_traffic(input logic [1:0] slice);
+    for (int set = 0; set < 128; set++)
+      for (int way = 0; way < 4; way++)
+        send_registration(slice_line_addr(slice, 7'(set), 2'(way)), 16'(set * 4 + way));
+    repeat (200)
+      @(negedge clk);
+    send_store(slice_line_addr(slice, 7'd0, 2'd0));
+    repeat (self_link_gap)
+      @(negedge clk);
+    send_registration(slice_line_addr(slice, 7'd1, 2'd0), 16'd600);
+    send_registration(slice_line_addr(slice, 7'd1, 2'd0), 16'd601);
+    for (int set = 127; set >= 0 && !stopped; set--)
+      for (int way = 3; way >= 0 && !stopped; way--)
+        if (set != 0 || way != 0)
+          send_store(slice_line_addr(slice, 7'(set), 2'(way)));
+    if (stopped)
+      fail("directed traffic not accepted within 1000 cycles");
+  endtask
+
   initial begin
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 20000;
     unwatched_partial = $test$plusargs("unwatched_partial");
+    self_link = $test$plusargs("self_link");
+    if (!$value$plusargs("self_link_gap=%d", self_link_gap))
+      self_link_gap = 3;
     for (int i = 0; i < 512; i++)
       counter[i] = '0;
     for (int i = 0; i < 8; i++)
@@ -274,6 +350,12 @@ module top_order_tb;
     repeat (4) @(negedge csr_clk);
     rst_n = 1'b1;
     wait (dut.init_done === 1'b1);
+
+    if (self_link) begin
+      @(negedge clk);
+      self_link_traffic(2'd2);
+      cycles = 0;
+    end
 
     for (int c = 0; c < cycles; c++) begin
       @(negedge clk);
