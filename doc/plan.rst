@@ -422,6 +422,60 @@ The top's sign-off configuration loads each ``fwe_slice`` with the power that th
 Logic power comes from the testbench's workload activity on the final netlist.
 The sum is still open, because no ir check of the top has yet run with the slices loaded (doc/design_review.rst, row C5).
 
+Spare cells and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is made on revision A's frozen layout, so the slice carries from the start the cells and the slack
+that the change will need.
+
+Two spare sets are placed among the logic that the change is expected to touch.
+The ``loop`` set sits at the centre of the match loop's registers behind the hit term (``u_match.lp_way_q``,
+``u_match.lp_write_q`` and ``u_match.lp_walk_*``), and the ``status`` set at the centre of the sticky status flops
+that drive ``st_flags`` (``u_wake_output.sticky_q`` and ``u_wake_output.clear_q``).
+Each set holds:
+
+================================ ======
+cell                             count
+================================ ======
+NAND2xp5_ASAP7_75t_L             4
+NOR2xp33_ASAP7_75t_L             4
+INVx1_ASAP7_75t_L                4
+AOI22xp5_ASAP7_75t_L             2
+OAI22xp5_ASAP7_75t_L             2
+BUFx2_ASAP7_75t_L                2
+SDFHx1_ASAP7_75t_L               3
+================================ ======
+
+* Every spare has a tie cell of its own that holds its data inputs low, and its outputs are open.
+* The spares are named ``spare_SET_N`` and are fixed on legal sites right after the first global placement, so no
+  later legalization moves them. Gates and ties are dont_touch from then on.
+* Spare flops take the clock net of the nearest anchor register and ``scan_en``. They are placed before the chains
+  are stitched and the tree is built, so they sit on clock leaves and in the scan chains like every other flop,
+  and they are set dont_touch once the tree stands.
+* Each stage's ``reports/STAGE.spares`` lists the spares with their places, and its ``SPARES`` log line counts
+  them apart from the logic.
+
+The eight ``op_mask`` pins are read only in revision B. Each drives a BUFx2_ASAP7_75t_R at the pin in revision A,
+dont_touch and fixed, with its output open, so the slice's timing views give the pin a real load and the top's
+repair sizes the wires to it. Revision B connects the buffers' outputs to its new logic.
+
+The slice's repairs aim at these margins at every stage:
+
+* Setup 40 ps. One spare gate put into a path costs 23 to 25 ps at SS (INVx1, NAND2xp5 and NOR2xp33 in LVT at a
+  fanout of one or two, in the slice's routed paths). A spare set lies within about 20 um of its anchors, and the
+  detour there and back adds about 8 ps at the 19 ps per 100 um of the port budgets. That is 33 ps, rounded up to
+  leave room for the reroute of the touched nets.
+* Hold 10 ps. Hold inside a block read 4 to 6 ps worse in flat timing than in the block alone (sign-off command
+  notes, section closing, ASAP7 at 20,000 cells and more), and the signed-off layouts read +0.005 ns alone and
+  +0.002 ns flat. We take 6 ps for that gap and 4 ps for the coupling that rerouted nets of the change add beside
+  frozen ones, whose hold repair the change does not redo.
+
+On the current RTL (the trial layout of f6b6130) the spares and the ``op_mask`` buffers add 92 cells, and the
+margins raise the hold buffers from 2,840 (the fourth signed-off run) to 5,282 and the cell area by 2.6%. The hold
+repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which took 1,192 of
+them. The slice routed without violations at 54.3% utilization in its unchanged 149.04 um outline (22,213 um²,
+against the goal of 22,700 um²), with the router's own figures at setup +0.089 ns and hold +0.013 ns.
+
 Cell types
 ~~~~~~~~~~
 
