@@ -10,7 +10,7 @@
    localparam int SLICES = 4;
 --- a/tb/fwe_model_pkg.sv
 +++ b/tb/fwe_model_pkg.sv
-@@ -362,6 +362,7 @@
+@@ -367,6 +367,7 @@
      fwe_barrier_model barrier;
      fwe_sticky slice_full[SLICES];
      fwe_sticky slice_records[SLICES];
@@ -18,7 +18,7 @@
      fwe_sticky top_collision;
      fwe_sticky top_bad_opcode;
      fwe_counter counters[5];
-@@ -377,6 +378,7 @@
+@@ -383,6 +384,7 @@
        barrier = new();
        foreach (slice_full[i]) slice_full[i] = new();
        foreach (slice_records[i]) slice_records[i] = new();
@@ -26,15 +26,15 @@
        top_collision = new();
        top_bad_opcode = new();
        foreach (counters[i]) counters[i] = new();
-@@ -415,6 +417,7 @@
-         last_refusal_order[i] = 0;
+@@ -422,6 +424,7 @@
+         slice_wakes[i].delete();
          slice_full[i].reset(at_cycle);
          slice_records[i].reset(at_cycle);
 +        slice_partial[i].reset(at_cycle);
        end
        top_collision.reset(at_cycle);
        top_bad_opcode.reset(at_cycle);
-@@ -647,10 +650,16 @@
+@@ -655,10 +658,16 @@
        refresh(line);
      endfunction
  
@@ -52,7 +52,7 @@
        line_store(addr, data, 1'b0);
      endfunction
  
-@@ -990,6 +999,7 @@
+@@ -1021,6 +1030,7 @@
        barrier.processed = barrier.arrivals;
        top_collision.confirm_all(cycle);
        top_bad_opcode.confirm_all(cycle);
@@ -100,7 +100,7 @@
          end else if (counter >= 0) begin
            logic [31:0] low;
            logic [31:0] high;
-@@ -1575,36 +1577,161 @@
+@@ -1576,36 +1578,161 @@
      case_end();
    endtask
  
@@ -278,7 +278,7 @@
      case_end();
    endtask
  
-@@ -2076,7 +2203,10 @@
+@@ -2667,7 +2794,10 @@
      case_c2_hot_line_walker_progress();
      case_c3_merged_walk_boundary();
      case_c4_generation_from_arrival();
@@ -290,7 +290,7 @@
      case_f1_same_cycle_wakes();
      case_f3_bank_rotation();
      case_f4_hot_stream_other_lines();
-@@ -2675,7 +2805,7 @@
+@@ -3271,7 +3401,7 @@
        stim.expect_refused(refused[s], REASON_REFUSED_FULL, "fifth line in a set");
        stim.expect_refused(refused[SLICES + s], REASON_REFUSED_RECORDS, "no free record");
        csr_read(12'(REG_SLICE_STICKY + 4 * s), data);
@@ -299,7 +299,7 @@
      end
      for (int s = 0; s < SLICES; s++) begin
        csr_write_reg(12'(REG_SLICE_STICKY + 4 * s), 32'(1 << (s % 2)));
-@@ -2737,7 +2867,7 @@
+@@ -3333,7 +3463,7 @@
        while (csr_token == token) @(negedge csr_clk);
        repeat (20) @(negedge csr_clk);
        csr_lock = 1'b0;
@@ -308,7 +308,7 @@
        csr_check(REG_STORE_COUNT);
      end
      $display("registers: %0d requests ignored while one was outstanding", csr_ignored);
-@@ -2898,7 +3028,7 @@
+@@ -3510,7 +3640,7 @@
          if (accept_off_cycle >= 0 && cycle > accept_off_cycle)
            fail("sn_ transfer after CONTROL.ACCEPT was written 0");
          case (sn_current.opcode)

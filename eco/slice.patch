@@ -1,6 +1,6 @@
 --- a/mk/rtl_slice_lint.vlt
 +++ b/mk/rtl_slice_lint.vlt
-@@ -1,13 +1,10 @@
+@@ -1,8 +1,5 @@
  `verilator_config
  
 -// The byte mask is carried for revision B and has no load in revision A.
@@ -9,13 +9,6 @@
  // Slice scan chains are stitched in layout, so scan_in has no RTL load.
  lint_off -rule UNUSEDSIGNAL -file "*rtl/slice/fwe_slice.sv" -match "*'scan_in'*"
  
--// Status bits 7 to 2 are reserved, their clear pulses are not read.
--lint_off -rule UNUSEDSIGNAL -file "*rtl/slice/fwe_wake_output.sv" -match "*'st_clear'[7:2]*"
-+// Status bits 6 to 2 are reserved, their clear pulses are not read.
-+lint_off -rule UNUSEDSIGNAL -file "*rtl/slice/fwe_wake_output.sv" -match "*'st_clear'[6:2]*"
- 
- // Linting the slice alone leaves the top's constants of the shared package unused.
- lint_off -rule UNUSEDPARAM -file "*rtl/common/fwe_pkg.sv"
 --- a/rtl/slice/fwe_ingress.sv
 +++ b/rtl/slice/fwe_ingress.sv
 @@ -1,5 +1,7 @@
@@ -174,53 +167,22 @@
    // WALKER
    input  logic        grant_request,
    output logic        grant,
-@@ -34,10 +37,10 @@
-   localparam int CREDIT_BITS = $clog2(WAKE_CREDITS + 1);
- 
-   logic        credit_in_q;
--  logic [1:0]  clear_q;
-+  logic [2:0]  clear_q;
-   logic [CREDIT_BITS-1:0] credit_q;
-   logic        granted_q;
--  logic [1:0]  sticky_q;
-+  logic [2:0]  sticky_q;                 // bit 2 is PARTIAL_STORE, st_flags[7]
-   logic [1:0]  fifo_reason_q [REFUSAL_DEPTH];
-   logic [15:0] fifo_waiter_q [REFUSAL_DEPTH];
-   logic [1:0]  fifo_read_q;
-@@ -73,10 +76,10 @@
-   always_ff @(posedge clk) begin
-     if (!port_rst_n) begin
-       credit_in_q <= 1'b0;
--      clear_q <= 2'd0;
-+      clear_q <= 3'd0;
-     end else begin
-       credit_in_q <= wk_credit;
--      clear_q <= st_clear[1:0];
-+      clear_q <= {st_clear[7], st_clear[1:0]};
-     end
+@@ -134,8 +137,7 @@
    end
  
-@@ -136,12 +139,13 @@
    // STICKY STATUS
+-  // Bit 7 has no set term in this revision and reads 0. The register is marked keep, so that synthesis
+-  // leaves its flop and clear path in place for the revision B ECO, which adds only the set term.
++  // Bit 7 (PARTIAL_STORE) is set as a partial store issues from the ingress queue.
    always_ff @(posedge clk) begin
      if (!port_rst_n)
--      sticky_q <= 2'd0;
-+      sticky_q <= 3'd0;
-     else if (!rst_n)
--      sticky_q <= 2'd0;
-+      sticky_q <= 3'd0;
+       sticky_q <= 3'd0;
+@@ -144,7 +146,7 @@
      else begin
        sticky_q[0] <= (sticky_q[0] && !clear_q[0]) || (push && loop_refuse_reason == REASON_REFUSED_FULL);
        sticky_q[1] <= (sticky_q[1] && !clear_q[1]) || (push && loop_refuse_reason == REASON_REFUSED_RECORDS);
+-      sticky_q[2] <= sticky_q[2] && !clear_q[2];
 +      sticky_q[2] <= (sticky_q[2] && !clear_q[2]) || partial_issue;
      end
    end
  
-@@ -150,6 +154,6 @@
-   assign wk_reason = wk_reason_q;
-   assign wk_seq = wk_seq_q;
-   assign refusal_count = fifo_count_q;
--  assign st_flags = {6'd0, sticky_q};
-+  assign st_flags = {sticky_q[2], 5'd0, sticky_q[1:0]};
- 
- endmodule

@@ -17,7 +17,7 @@
      .op_cond   (op_cond),
      .op_waiter (op_waiter),
      .op_credit (op_credit),
-@@ -447,6 +448,37 @@
+@@ -483,6 +484,37 @@
      for (int t = 0; t < 4; t++)
        checked_store(7'd9, 31'(t), 3'd1, 64'd100 + 64'(t));
  
@@ -57,25 +57,59 @@
        for (int i = 0; i < 40; i++)
 --- a/tests/unit/top_csr_tb.sv
 +++ b/tests/unit/top_csr_tb.sv
-@@ -183,15 +183,15 @@
-     handshake_reset = 1'b0;
-     repeat (4) @(negedge csr_clk);
+@@ -119,11 +119,13 @@
+       starts <= starts + 1;
  
--    // Slice flags: only bits 1:0 are defined, read back and cleared
-+    // Slice flags: only bits 7, 1 and 0 are defined, read back and cleared
-     for (int k = 0; k < 4; k++) begin
-       st_flags[k] = 8'hFF;
-       repeat (2) @(negedge clk);
+   // SLICE STATUS
+-  // The slices' own wake output registers give the flags, with refusals of both reasons setting bits 1 and 0.
++  // The slices' own wake output registers give the flags, with refusals of both reasons setting bits 1 and 0
++  // and a partial store's issue setting bit 7.
+   // The testbench drives them instead while from_slices is low. Each slice gets its 64 wake credits after the
+   // reset and then one back for every wake it sends.
+   logic       refuse_valid = 1'b0;
+   logic [1:0] refuse_reason = 2'd0;
++  logic       partial_valid = 1'b0;
+   bit         slice_clear_seen [4];
+ 
+   for (genvar k = 0; k < 4; k++) begin : gen_slice
+@@ -150,6 +152,7 @@
+       .loop_refuse_reason (refuse_reason),
+       .loop_refuse_waiter (16'(k)),
+       .refusal_count      (),
++      .partial_issue      (partial_valid),
+       .grant_request      (1'b0),
+       .grant              (),
+       .wake_valid         (1'b0),
+@@ -281,9 +284,9 @@
+     for (int below = 1; below <= 64; below++)
+       carry_case(0, 32'h0000_0000 - 32'(below));
+ 
+-    // Revision A flags after traffic
+-    // Refusals set bits 1 and 0 in every slice. Bit 7 has no set term in revision A and must read 0. A write
+-    // of 1 to bit 7 alone must be taken, reach that slice's clear register and leave bits 1 and 0 set.
++    // Revision B flags after traffic
++    // Refusals set bits 1 and 0 in every slice, and a partial store sets bit 7. A write of 1 to bit 7 alone
++    // must be taken, reach that slice's clear register, clear bit 7 and leave bits 1 and 0 set.
+     for (int round = 0; round < 8; round++) begin
+       refuse(fwe_pkg::REASON_REFUSED_FULL);
+       refuse(fwe_pkg::REASON_REFUSED_RECORDS);
+@@ -293,6 +296,16 @@
        csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
--      if (value != 32'h3)
+       if (value != 32'h3)
+         fail($sformatf("SLICE_STICKY[%0d] 0x%08h after refusals of both reasons", k, value));
++    end
++    @(negedge clk);
++    partial_valid = 1'b1;
++    @(negedge clk);
++    partial_valid = 1'b0;
++    repeat (8) @(negedge clk);
++    for (int k = 0; k < 4; k++) begin
++      csr_access(1'b0, 12'h010 + 12'(4 * k), 32'd0, value);
 +      if (value != 32'h83)
-         fail($sformatf("SLICE_STICKY[%0d] 0x%08h with every slice flag high", k, value));
-       csr_access(1'b1, 12'h010 + 12'(4 * k), 32'hFFFF_FFFF, unused);
--      if (clear_seen[k] != 8'h03)
-+      if (clear_seen[k] != 8'h83)
-         fail($sformatf("st_clear[%0d] pulsed 0x%02h", k, clear_seen[k]));
-       for (int j = 0; j < 4; j++)
-         if (j != k && clear_seen[j] != 8'h00)
++        fail($sformatf("SLICE_STICKY[%0d] 0x%08h after a partial store", k, value));
+       csr_access(1'b1, 12'h010 + 12'(4 * k), 32'h80, unused);
+       repeat (4) @(negedge clk);
+       if (clear_seen[k] != 8'h80)
 --- a/tests/unit/top_smoke_tb.sv
 +++ b/tests/unit/top_smoke_tb.sv
 @@ -225,7 +225,7 @@
