@@ -247,7 +247,9 @@ reserved records of freed lines. A record returned twice would leave the count a
 out, and registrations would then wait for ever, so the smoke test checks that every returned record is in
 neither the map, an offer nor the prefetch.
 
-A registration is issued only when the prefetch holds at least two indices, or all the free records. Another
+A registration is issued only when the prefetch holds at least two indices, or all the free records while no
+record is being returned at the edge. A returned record is counted at the registration's match but reaches the
+prefetch only cycles later, so without that condition the match could take an index from an empty prefetch. Another
 registration in the loop counts as taking two. So a registration waits while records are free but not yet
 prefetched, and is refused only when the count itself is short.
 
@@ -283,6 +285,8 @@ Checks
   * one wake every two cycles beside a run of 100 registrations to one line, whose records must change bank
     at every step of the list,
   * every wake gap within 5 cycles while registrations to 32 lines write the walker's bank back to back.
+* ``make test-slice-self-link``: every record in use, then a registration matched while the walker returns a
+  record, and a second one to the same line, after which every line is drained and all records must be free.
 * ``make loop-proof``: ``fwe_match`` equal to ``fwe_match_ref`` register by register, and
   ``make loop-proof-broken``: the same proof finds the fault that ``tests/cases/loop_proof_broken.patch``
   puts into a copy of ``fwe_match``.

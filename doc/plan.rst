@@ -514,6 +514,9 @@ RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of
 From then on the coverage check runs in CI, and an RTL change needs a reason from a report, a review or a failing test.
 Revision B changes the RTL only through the patches in ``eco/``.
 
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
 Status bit 7 became a real net in revision A at both levels after the freeze (commit 87c06c8).
 The reason is the run record *Revision B ECO on the final layouts* (section Cells): the top's ECO added 97 cells
 against its limit of 50, and 32 of them were repeaters on the new bit 7 wires between the register block and the far
@@ -523,6 +526,53 @@ registers and clears bit 7 of all four slices beside bits 1 and 0.
 Revision A's layout then places and buffers those wires, and revision B's ECO has to add only the set term in the
 slice.
 The patches in ``eco/`` were written against the earlier RTL and must be re-based.
+
+The slice holds a registration while a record is being returned and the prefetch holds fewer than two indices
+(commit fdf3d0c).
+The reason is a failing test, ``make test-top-order-unwatched``, in which slices 0, 2 and 3 stopped with 1, 2 and 1
+ops never issued.
+Slice 2 stopped first, and the other two waited behind it in accept order.
+
+The rule that broke lies between the loop and the free map.
+A registration is issued only when the prefetch holds at least two indices or every free record, and the loop then
+decides it one cycle later, at its match, on the free count of that cycle.
+A record that the walker returns at the issue edge, or the reserved record of a freed line, is in the count at the
+match, but it reaches the prefetch only through the map, a finder and an offer, several cycles later.
+So a registration issued with an empty prefetch and no free record is matched on a count of one.
+It is not refused, and it takes an index from the empty prefetch.
+
+The directed case fills the slice, so every record is in use, and frees one line with a store.
+In the edges of the pipeline table, the store's walk reads the line's only record at edge 5, loads its wake at
+edge 6 and returns the record to the free map at edge 7.
+A registration to another watched line, four cycles behind the store on the slice port, is issued at that same
+edge 7 and matched at edge 8 with a free count of 1 and nothing prefetched:
+
+* the prefetch count wraps from 0 to 7, and the stale index handed out (record 255) is the head record of another
+  line,
+* the next registration to the same line takes the same stale index again and writes record 255 with itself as the
+  next record,
+* the walk of the line that owns record 255 then reads it for ever, waking the second registration's waiter in every
+  cycle, and once the walk queue is full the slice issues no more ops.
+
+Revision B's run of the order test saw the same self-linked record.
+
+The walk queue and the walker's own rules are not involved.
+The walker returns every record at the right edge, and the count is exact.
+Only the issue check judged the prefetch against a count older than the one that its match uses.
+
+The issue check now takes "every free record is prefetched" only while neither the walker's returned record nor
+the loop's line free lands at the edge.
+When the prefetch holds fewer than two indices and a record lands, the count at the match exceeds the prefetch, so
+doc/interface.rst (section Held ops) asks for the hold anyway.
+The change makes the hold start from the count that the match will see.
+A registration that arrives at a slice with no free record is refused as before, or waits a few cycles for a record
+that the walker is returning, which the interface leaves to walker progress.
+No register is added, and the issue term gains two register outputs.
+Both loop forms have the same change, so the loop proof still pairs their registers one to one.
+
+The fault is reproduced by ``make test-slice-self-link`` and ``make test-top-order-self-link`` (the order test with
+its ``+self_link`` traffic).
+Both stop the slice on the previous loop and pass on the changed one.
 
 Revision B
 ----------
