@@ -9,6 +9,8 @@ TB_RTL := rtl/common/fwe_pkg.sv $(filter-out rtl/common/fwe_pkg.sv,$(sort $(wild
 TB_MACROS := $(sort $(wildcard macros/*.v))
 TB_BENCH := tb/fwe_tb_pkg.sv tb/fwe_model_pkg.sv tb/fwe_tb.sv
 TB_SOURCES := $(TB_RTL) $(TB_MACROS) $(TB_BENCH)
+# Included by fwe_tb.sv, so stamped but not compiled on its own.
+TB_INCLUDED := tb/fwe_tb_reset.sv
 
 # The runs are the bench's plusargs entries in the sign-off configuration.
 # TB_ONLY keeps the runs whose name matches one of its patterns, and TB_EXTRA
@@ -53,7 +55,7 @@ test:
 # CONTENT STAMP
 $(TB_BUILD)/sources.sha256: tb-sources-always
 	@mkdir -p $(@D)
-	@sha256sum $(TB_SOURCES) $(TB_DESIGN) tools/sim.mk > $@.new
+	@sha256sum $(TB_SOURCES) $(TB_INCLUDED) $(TB_DESIGN) tools/sim.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TB_BUILD)/files.f: $(TB_BUILD)/sources.sha256

@@ -3613,6 +3613,8 @@ module fwe_tb;
     finish_run();
   end
 
+  `include "tb/fwe_tb_reset.sv"
+
   // MAIN
   initial begin
     int seed;
@@ -3647,6 +3649,7 @@ module fwe_tb;
       "reset_both": test_reset_both(seed);
       "barrier": test_barrier(seed);
       "registers": test_registers(seed);
+      "sweeps": test_sweeps(seed);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
