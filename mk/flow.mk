@@ -19,7 +19,7 @@ FLOW_ABSTRACT_STAGE ?= 6_final
 FLOW_VIEWS_fwe_top = $(FLOW_DIR)/fwe_slice/fwe_slice.lef $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib \
 	$(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib
 
-flow_common = flow/lib/setup.tcl flow/lib/objects.tcl flow/$(1)/setup.tcl $(PNR_HOOKS)
+flow_common = flow/lib/setup.tcl flow/lib/objects.tcl flow/lib/spares.tcl flow/$(1)/setup.tcl $(PNR_HOOKS)
 flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl
 flow_inputs_2_pdn = $(FLOW_DIR)/$(1)/1_floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl
 flow_inputs_3_place = $(FLOW_DIR)/$(1)/2_pdn.odb flow/lib/place.tcl flow/scan_stitch.tcl
