@@ -152,7 +152,7 @@ $(ECO_FLOW)/%/patch.inputs: eco-content-check
 $(ECO_FLOW)/%/patch.tcl: $(ECO_FLOW)/%/patch.inputs
 	@mkdir -p $(@D)
 	python3 eco/eco_patch.py --module $* --old $(ECO_FROZEN)/$*/6_final.v --new $(call ECO_NETLIST,$*) \
-		--liberty $(call eco_liberty,$*) --hold scan_en=0 --ignore scan_out --examples $(@D)/examples.json \
+		--liberty $(call eco_liberty,$*) --hold scan_en=0 --ignore scan_out --skip 'spare_*' --examples $(@D)/examples.json \
 		--frozen $(@D)/frozen.toml --patch $@.next --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 \
 		|| { tail -n 20 $(@D)/patch.log; exit 1; }
 	mv $@.next $@
@@ -169,7 +169,7 @@ eco-patch-bad: eco-synth-fwe_top
 	sed 's/u_csr\.accept\$$_SDFFE_PP1P_ /u_csr.accept_renamed /' $(call ECO_NETLIST,fwe_top) > $(ECO_FLOW)/bad/synth.v
 	! cmp -s $(call ECO_NETLIST,fwe_top) $(ECO_FLOW)/bad/synth.v
 	! python3 eco/eco_patch.py --module fwe_top --old $(ECO_FROZEN)/fwe_top/6_final.v --new $(ECO_FLOW)/bad/synth.v \
-		--liberty $(call eco_liberty,fwe_top) --hold scan_en=0 --ignore scan_out --rounds 1 \
+		--liberty $(call eco_liberty,fwe_top) --hold scan_en=0 --ignore scan_out --skip 'spare_*' --rounds 1 \
 		--patch $(ECO_FLOW)/bad/patch.tcl --report $(ECO_FLOW)/bad/patch.rpt > $(ECO_FLOW)/bad/patch.log 2>&1
 	grep '^gone: data u_csr.accept' $(ECO_FLOW)/bad/patch.rpt
 

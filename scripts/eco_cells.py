@@ -119,6 +119,7 @@ def main():
     parser.add_argument('--start', required=True, help="revision A's final DEF")
     parser.add_argument('--final', required=True, help="revision B's final DEF")
     parser.add_argument('--spares', default='spare*', help='name pattern of the spare cells')
+    parser.add_argument('--ties', default='*_tie', help='name pattern of the spares\' own tie cells')
     parser.add_argument('--fill', nargs='*', default=['FILLER*', 'DECAP*'], help='masters of fill, left out')
     parser.add_argument('--limit', type=int, help='in place of the level limit, to test the check')
     parser.add_argument('--list', action='store_true', help='print each cell that counts')
@@ -157,7 +158,8 @@ def main():
             else:
                 rewired.append(name)
     unplaced += [name for name in added if final[name]['place'] is None]
-    spares = [name for name in start if fnmatch.fnmatchcase(name, arguments.spares)]
+    spares = [name for name in start if fnmatch.fnmatchcase(name, arguments.spares)
+              and not fnmatch.fnmatchcase(name, arguments.ties)]
 
     if arguments.list:
         for label, names in (('added', added), ('removed', removed), ('moved', moved), ('resized', resized),

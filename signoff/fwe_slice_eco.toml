@@ -13,7 +13,7 @@ gds = "$layout.gds"
 [frozen]
 start = "build/flow/fwe_slice/6_final.def"
 keep = ["placement", "clock_tree"]
-reason = "revision B adds PARTIAL_STORE: the sticky register and the register of its clear strobe, each on its neighbour's clock leaf and scan chain. The patch removes the cells of revision A that it leaves without loads. Both lists follow revision A's database and are written with the patch"
+reason = "revision B sets PARTIAL_STORE (bit 7) as a partial store issues, with revision A's bit 7 flop and clear register; new gates go onto spare cells of revision A where one is in reach, and those keep their places. The patch removes the cells of revision A that it leaves without loads, listed with the patch, since their names follow revision A's database"
 
 [[mode]]
 name = "func"

@@ -14,7 +14,7 @@ gds = "$layout.gds"
 [frozen]
 start = "build/flow/fwe_top/6_final.def"
 keep = ["placement", "clock_tree"]
-reason = "revision B adds bit 7 of each slice's status and clear registers, each on its neighbour's clock leaf and scan chain. The patch removes the cells of revision A that it leaves without loads. Both lists follow revision A's database and are written with the patch"
+reason = "revision B changes the ID constant, with revision A's bit 7 registers and read path; new gates go onto spare cells of revision A where one is in reach, and those keep their places. The patch removes the cells of revision A that it leaves without loads, listed with the patch, since their names follow revision A's database"
 
 [[mode]]
 name = "func"

@@ -29,6 +29,7 @@ global_route -start_incremental
 set touched {}
 set shared {}
 set removed {}
+set new_cells {}
 
 proc eco_net {name} {
     set block_db [ord::get_db_block]
@@ -70,6 +71,7 @@ proc eco_cell {name master near} {
     }
     $inst setLocation {*}[[eco_inst $near] getLocation]
     $inst setPlacementStatus PLACED
+    lappend ::new_cells $inst
     return $inst
 }
 
@@ -122,6 +124,118 @@ proc eco_flop {name master near output} {
 }
 
 source $::env(FLOW_ECO_PATCH)
+
+# SPARES
+# A new cell goes onto a free spare of the same function where the spare lies within reach of the box of the pins
+# that the cell joins. The spare keeps its name and place, so it is rewired, neither added nor moved, and it is held
+# at its size. Spare flops are left alone, because a new register keeps the name that the proofs pair it by.
+proc cell_function {master} {
+    if {[regexp {^(.+?)x(p?[0-9]+)} $master -> function]} {
+        return $function
+    }
+    return $master
+}
+
+proc signal_iterms {inst} {
+    set iterms {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            lappend iterms $iterm
+        }
+    }
+    return $iterms
+}
+
+# Box of the other pins on the nets of a cell, from the centres of their cells and ports.
+proc joined_box {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            set box [[$other getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+}
+
+proc box_distance {box x y} {
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {$dx + $dy}]
+}
+
+set free_spares {}
+foreach inst [$block_db getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match *_tie $name] && ![[$inst getMaster] isSequential]} {
+        lappend free_spares $inst
+    }
+}
+set reach [ord::microns_to_dbu $eco_spare_reach]
+set rewired_spares {}
+foreach inst $new_cells {
+    set name [$inst getName]
+    set function [cell_function [[$inst getMaster] getName]]
+    set box [joined_box $inst]
+    set best {}
+    set best_distance {}
+    foreach spare $free_spares {
+        if {[cell_function [[$spare getMaster] getName]] ne $function || ![llength $box]} continue
+        set spare_box [$spare getBBox]
+        set distance [box_distance $box [expr {([$spare_box xMin] + [$spare_box xMax]) / 2}] \
+            [expr {([$spare_box yMin] + [$spare_box yMax]) / 2}]]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        puts "eco: $name ([[$inst getMaster] getName]) is a new cell, no spare of its function"
+        continue
+    }
+    if {$best_distance > $reach} {
+        puts [format "eco: %s (%s) is a new cell, the nearest spare of its function %s lies %.1f um from its pins" \
+            $name [[$inst getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+        continue
+    }
+    set connections {}
+    foreach iterm [signal_iterms $inst] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    $best setDoNotTouch 0
+    foreach {pin net} $connections {
+        set iterm [$best findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+            $iterm disconnect
+        }
+        $iterm connect $net
+    }
+    $best setDoNotTouch 1
+    set free_spares [lsearch -all -inline -not -exact $free_spares $best]
+    lappend rewired_spares [$best getName]
+    puts [format "eco: %s (%s) is spare %s, %.1f um from its pins" $name [[$best getMaster] getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+puts "eco: [llength $rewired_spares] spare cells rewired, [llength $free_spares] left"
 
 # Nets that the patch left without pins go.
 foreach name [dict keys $touched] {
@@ -178,7 +292,7 @@ proc other_endpoints {patch_pins} {
 # Setup: endpoints behind the patch's cells. Hold: data inputs of registers and blocks on the nets it touched.
 set new_outputs {}
 foreach inst [$block_db getInsts] {
-    if {[dict exists $frozen [$inst getName]]} continue
+    if {[dict exists $frozen [$inst getName]] && [$inst getName] ni $rewired_spares} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             lappend new_outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
@@ -280,7 +394,7 @@ foreach inst [$block_db getInsts] {
     }
 }
 puts "eco: $added cells added, $moved moved, $resized resized, [llength $removed] removed,\
-    [dict size $touched] nets touched"
+    [llength $rewired_spares] spares rewired in place, [dict size $touched] nets touched"
 if {$added + $moved > $eco_cell_limit} {
     check_failed "eco: $added cells added and $moved moved, above the limit of $eco_cell_limit"
 }
