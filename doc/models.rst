@@ -68,6 +68,13 @@ ingress op. A release needs the line's state, so it takes the read slot of a cyc
 held op, and runs down the pipeline as an op of its own. The walker's choices (keep or wake a record, and
 when to act) are free, so it may run faster than the real one.
 
+Free records reach the loop through a prefetch of four. A record that is free when a cycle begins can
+enter it in that cycle, two at most a cycle, so a record returned by the walker or by a line's free is in
+the count of the next cycle and in the prefetch one cycle after that. A registration is issued only when
+the prefetch holds two records, or every free record while no record is returned at that edge, and a
+registration already in the loop counts as taking two. The loop decides it on the count of its own cycle
+and takes its records from the prefetch alone.
+
 Every loop view is compared with a one-op-at-a-time reference table, the table with its writes in flight
 landed is compared with the reference after every cycle, and every walk the walker takes must equal the
 reference's walk for that line. A head update may wait at most ``WAIT_BOUND`` (3) cycles for its port.
@@ -87,25 +94,28 @@ of a failing run is what was explored before the failure, which varies from run 
 =========================== ======================================== ========== ======= ==========================
 run                         settings                                 states     seconds result
 =========================== ======================================== ========== ======= ==========================
-protocol                    walk queue 1, drain check                1,112,478  225     pass
-protocol_merge              walk queue 2, no drain check             1,258,116  60      pass
-pipeline                    2 sets x 2 ways, 6 ops, drain check      433,574    63      pass
-pipeline_hot                3 sets x 1 way, 8 ops, no drain check    8,108,492  202     pass
-protocol_single_boundary    one boundary for all words               94,130     2       fails, stale data
-protocol_early_free         head record freed at unlink              872        0       fails, ownership
-protocol_take_in_flight     walk taken while an update is in flight  218,218    6       fails, free record read
-protocol_store_order        wakes checked in store order             318,995    10      fails, wake order
-pipeline_no_update_forward  pending head update not forwarded        19,410     1       fails, loop view
-pipeline_no_hold            no ingress op held for the walker        365,814    11      fails, wait bound
-pipeline_merge_leaving      store merges into the walk leaving       361        0       fails, walk queue
-pipeline_written_head       written head update not forwarded        38,326     1       fails, loop view
-pipeline_one_op_forward     only the loop register forwarded         891        0       fails, loop view
+protocol                    walk queue 1, drain check                1,112,478  197     pass
+protocol_merge              walk queue 2, no drain check             1,258,116  49      pass
+pipeline                    2 sets x 2 ways, 6 ops, drain check      386,606    65      pass
+pipeline_hot                3 sets x 1 way, 8 ops, no drain check    6,768,538  207     pass
+protocol_single_boundary    one boundary for all words               101,078    2       fails, stale data
+protocol_early_free         head record freed at unlink              862        0       fails, ownership
+protocol_take_in_flight     walk taken while an update is in flight  233,343    6       fails, free record read
+protocol_store_order        wakes checked in store order             279,592    8       fails, wake order
+pipeline_no_update_forward  pending head update not forwarded        16,202     0       fails, loop view
+pipeline_no_hold            no ingress op held for the walker        267,962    8       fails, wait bound
+pipeline_merge_leaving      store merges into the walk leaving       280        0       fails, walk queue
+pipeline_written_head       written head update not forwarded        21,523     0       fails, loop view
+pipeline_one_op_forward     only the loop register forwarded         3,091      0       fails, loop view
+pipeline_issue_on_return    prefetch judged without a returned       17,251     0       fails, prefetch
+                            record
 =========================== ======================================== ========== ======= ==========================
 
-The protocol run explores its states in 53 seconds and spends the rest in rumur's liveness pass. A state
-is 250 bits in the protocol model and 315 bits in the pipeline model. Every cover point (a merge, a line
+The protocol run explores its states in about 50 seconds and spends the rest in rumur's liveness pass. A state
+is 250 bits in the protocol model and 323 bits in the pipeline model. Every cover point (a merge, a line
 freed, a refusal of each kind, a store held by a full walk queue, a superseded write-back, a held op, each
-forwarding source, the full wait bound at three sets) is reached, and rumur fails a run whose cover point
+forwarding source, the full wait bound at three sets, a registration held for the prefetch and one held
+while a record is returned) is reached, and rumur fails a run whose cover point
 is not.
 
 Decisions and findings
@@ -143,6 +153,13 @@ choice fails.
 * Walker wait bound. With one op held after ``HOLD_AFTER`` cycles of waiting, a head update waits at most
   ``HOLD_AFTER`` + 2 cycles and is written at the edge after. The model checks this at ``HOLD_AFTER`` = 1,
   and the bound is reached. Without the held op it is exceeded (run ``pipeline_no_hold``).
+* Registrations and returned records. A registration is decided on the free count of its match, which
+  includes a record returned at its issue edge, but that record reaches the prefetch cycles later. With
+  "every free record prefetched" judged on the count of the issue cycle alone, the loop takes a record
+  that is not prefetched (run ``pipeline_issue_on_return``: a registration for a new line, issued with one
+  record prefetched and one free while the walker returns a woken record, is matched on a count of two).
+  The slice stopped this way in the top's order test, and the slice's own case is
+  ``make test-slice-self-link``.
 * Refusals. REFUSED_FULL is given ahead of REFUSED_RECORDS when both apply, and the store sequence of a
   new line starts at 0, as doc/interface.rst states.
 
@@ -155,7 +172,9 @@ Left out
 
 * The models cover one slice. Ops of other slices, the top's accept order, barrier flag stores, wake
   lanes, wake credits, the refusal queue and reset are not modeled.
-* The free-map prefetch is not modeled. A registration takes any free record at once.
+* The free map's finders, offers and bank turn are not modeled. The model fills the prefetch one cycle after
+  a return, the shortest delay at which the hazard shows, where the RTL takes several cycles. The
+  reserved record of a freed line is returned in the loop's own cycle, one edge earlier than in the RTL.
 * The waiter store's bank ports are not modeled, so the sharing of banks between registrations and the
   walker is not checked.
 * The protocol model has no cycle timing, and the wake sequence is replaced by the match order of the

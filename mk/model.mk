@@ -61,10 +61,14 @@ model_source_pipeline_one_op_forward := model/pipeline.m
 model_set_pipeline_one_op_forward := BROKEN_RULE=5
 model_expect_pipeline_one_op_forward := loop sees a line state that differs from the reference
 
+model_source_pipeline_issue_on_return := model/pipeline.m
+model_set_pipeline_issue_on_return := BROKEN_RULE=6
+model_expect_pipeline_issue_on_return := registration takes a record that is not prefetched
+
 MODEL_RUNS := protocol protocol_merge pipeline pipeline_hot
 MODEL_BROKEN := protocol_single_boundary protocol_early_free protocol_take_in_flight protocol_store_order \
 	pipeline_no_update_forward pipeline_no_hold pipeline_merge_leaving pipeline_written_head \
-	pipeline_one_op_forward
+	pipeline_one_op_forward pipeline_issue_on_return
 MODEL_RESULTS := $(foreach run,$(MODEL_RUNS) $(MODEL_BROKEN),$(MODEL_DIR)/$(run).result)
 
 HELP_TARGETS += model

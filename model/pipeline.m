@@ -7,6 +7,11 @@ const
   WALK_DEPTH: 2;
   OP_LIMIT: 6;
 
+  -- Free records reach the loop through a prefetch of POOL_DEPTH records,
+  -- filled with up to two records per cycle that were already free when the
+  -- cycle began.
+  POOL_DEPTH: 4;
+
   -- A walker update that has waited HOLD_AFTER cycles for its way's write
   -- port, or for a read slot, holds one ingress op. WAIT_BOUND is the wait
   -- the model checks against.
@@ -20,7 +25,9 @@ const
   -- specified, 1 leaves the pending walker update out of the set-hazard
   -- check, 2 never holds an ingress op for the walker, 3 lets a store merge
   -- into the walk that the walker takes in the same cycle, 4 forwards a
-  -- head update only until it is written, 5 forwards one op instead of two.
+  -- head update only until it is written, 5 forwards one op instead of two,
+  -- 6 issues a registration on a prefetch that holds every free record even
+  -- while a record is returned at the edge.
   BROKEN_RULE: 0;
 
 -- TYPES
@@ -111,6 +118,7 @@ var
 
   next: array [record_t] of record_t;
   free: array [record_t] of boolean;
+  pooled: array [record_t] of boolean;   -- free and in the prefetch
 
   walker_busy: boolean;
   walk: walk_t;
@@ -140,12 +148,28 @@ begin
   return count;
 end;
 
-function first_free(skip: record_t; use_skip: boolean): record_t;
+function pool_count(): 0..RECORD_COUNT;
+var count: 0..RECORD_COUNT;
+begin
+  count := 0;
+  for r: record_t do
+    if pooled[r] then count := count + 1; end;
+  end;
+  return count;
+end;
+
+-- The loop takes its records from the prefetch only.
+function take_record(): record_t;
 begin
   for r: record_t do
-    if free[r] & !(use_skip & r = skip) then return r; end;
+    if pooled[r] then
+      assert free[r] "prefetch holds a record in use";
+      pooled[r] := false;
+      free[r] := false;
+      return r;
+    end;
   end;
-  error "no free record";
+  error "registration takes a record that is not prefetched";
 end;
 
 function reserved_anywhere(r: record_t): boolean;
@@ -230,6 +254,7 @@ begin
   for r: record_t do
     undefine next[r];
     free[r] := true;
+    pooled[r] := false;
   end;
   walker_busy := false;
   undefine walk;
@@ -268,9 +293,21 @@ var
   new_update: update_t;
   pre_fill: fill_t;
   ram_before: array [way_t] of array [set_t] of entry_t;
+  free_before: array [record_t] of boolean;
+  count_before: 0..RECORD_COUNT;
+  taken_records: 0..2;
+  refilled: 0..2;
+  returned: boolean;
+  pool_ready: 0..RECORD_COUNT;
+  pool_room: boolean;
 begin
   -- A read at the edge of a write to the same address returns the old data.
   ram_before := ram;
+
+  -- The count of this cycle leaves out the records returned at its end.
+  free_before := free;
+  count_before := free_count();
+  taken_records := 0;
 
   undefine result;
   result.valid := false;
@@ -368,8 +405,8 @@ begin
       if hit then
         if free_count() >= 1 then
           e := v[way];
-          n := first_free(0, false);
-          free[n] := false;
+          n := take_record();
+          taken_records := 1;
           next[e.reserved] := n;
           e.reserved := n;
           result.valid := true;
@@ -383,10 +420,9 @@ begin
           if !found & !v[w].valid then found := true; way := w; end;
         end;
         if found & free_count() >= 2 then
-          a := first_free(0, false);
-          n := first_free(a, true);
-          free[a] := false;
-          free[n] := false;
+          a := take_record();
+          n := take_record();
+          taken_records := 2;
           next[a] := n;
           e.valid := true;
           e.tag := loop_op.tag;
@@ -543,6 +579,32 @@ begin
     end;
   end;
 
+  -- PREFETCH
+  -- Records returned in this cycle are in the count of the next one, but
+  -- reach the prefetch one cycle later still.
+  refilled := 0;
+  for r: record_t do
+    if free_before[r] & free[r] & !pooled[r] & refilled < 2 & pool_count() < POOL_DEPTH then
+      pooled[r] := true;
+      refilled := refilled + 1;
+    end;
+  end;
+  returned := exists r: record_t do free[r] & !free_before[r] endexists;
+
+  -- A registration is issued only when the prefetch holds two records, or
+  -- every free record while none is returned at this edge. A registration
+  -- in the loop counts as taking two.
+  pool_ready := pool_count() + taken_records;
+  if loop_op.valid & loop_op.kind = WAIT then
+    pool_room := pool_ready >= 4;
+  else
+    pool_room := pool_ready >= 2 |
+                 (pool_ready >= count_before & (!returned | BROKEN_RULE = 6));
+  end;
+  cover "registration held for the prefetch" ingress.valid & ingress.kind = WAIT & !pool_room;
+  cover "registration held while a record is returned"
+    ingress.valid & ingress.kind = WAIT & returned & pool_ready < 2 & pool_ready >= count_before;
+
   -- INGRESS AND READ
   hold := false;
   if update.valid & !update.issued & update.age >= HOLD_AFTER & !update.held & BROKEN_RULE != 2 then
@@ -555,7 +617,8 @@ begin
   next_op.valid := false;
   if !hold & ingress.valid &
      (ingress.kind != STORE |
-      pre_fill + (loop_op.valid & loop_op.kind = STORE ? 1 : 0) < WALK_DEPTH) then
+      pre_fill + (loop_op.valid & loop_op.kind = STORE ? 1 : 0) < WALK_DEPTH) &
+     (ingress.kind != WAIT | pool_room) then
     next_op := ingress;
     undefine ingress;
     ingress.valid := false;
@@ -622,6 +685,9 @@ begin
          (update.valid & !update.release & update.set = s & update.way = w &
           queue[slot].start = update.old_head);
 end;
+
+invariant "prefetch holds free records only"
+  forall r: record_t do !pooled[r] | free[r] endforall;
 
 invariant "walk queue equals the reference"
   forall w: way_t do forall s: set_t do walk_matches(w, s) endforall endforall;
