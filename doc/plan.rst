@@ -470,7 +470,7 @@ The slice's repairs aim at these margins at every stage:
   +0.002 ns flat. We take 6 ps for that gap and 4 ps for the coupling that rerouted nets of the change add beside
   frozen ones, whose hold repair the change does not redo.
 
-On the current RTL (the trial layout of f6b6130) the spares and the ``op_mask`` buffers add 92 cells, and the
+On the layout of 13ac676 (``runs/signoff_slice_5.rst``) the spares and the ``op_mask`` buffers add 92 cells, and the
 margins raise the hold buffers from 2,840 (the fourth signed-off run) to 5,282 and the cell area by 2.6%. The hold
 repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which took 1,192 of
 them. The slice routed without violations at 54.3% utilization in its unchanged 149.04 um outline (22,213 um²,
@@ -573,6 +573,8 @@ Both loop forms have the same change, so the loop proof still pairs their regist
 The fault is reproduced by ``make test-slice-self-link`` and ``make test-top-order-self-link`` (the order test with
 its ``+self_link`` traffic).
 Both stop the slice on the previous loop and pass on the changed one.
+The pipeline model now carries the prefetch and this issue rule, and its run ``pipeline_issue_on_return`` fails on
+the earlier rule (doc/models.rst).
 
 Revision B
 ----------
