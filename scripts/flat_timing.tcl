@@ -73,6 +73,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
 
+# The clock report links the same design and stops here.
+if {[info exists flat_load_only]} {
+    return
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report.hold.rpt

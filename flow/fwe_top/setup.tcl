@@ -35,7 +35,18 @@ set scan_strip 4.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}   ;# no SLVT from repair
 set place_density 0.62
 set place_seed 1
-set setup_margin 0.0
+set setup_margin 40                         ;# ps, one spare gate and its detour in revision B
+
+# SPARE CELLS
+# Around the slices' sticky status registers and around the register port's response register, which the status
+# read mux feeds and whose ID bits revision B changes.
+set spare_cells {
+    NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2
+    OAI22xp5_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
+}
+set spare_sets [list \
+    status {u_csr.st_flags_q* u_csr.st_clear_q*} $spare_cells \
+    read {u_csr.response_q*} $spare_cells]
 
 # CLOCK TREE
 set clock_estimate_layer M5
@@ -43,7 +54,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 24
 set clock_max_skew 40
-set hold_margin 0.0
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_leaf_gap 2.0
+set trunk_stage_buffers {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R}
+set trunk_aim -10                          ;# ps, routed registers come about 11 ps earlier against the slices than estimated here
+set trunk_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin 20                          ;# ps, the slices' flops up to 14 ps ahead of the top's in flat timing
 
 # ROUTING
 set signal_layers M2-M7
