@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/objects.tcl
+source $flow_root/flow/$block/setup.tcl
+
+set stage $::env(FLOW_STAGE)
+set corner [lindex $corners 0]
+set mode $::env(HANDOFF_MODE)
+set views $::env(HANDOFF_VIEWS)
+set out $::env(HANDOFF_DIR)
+set work $out/work
+file mkdir $work
+
+# LIBRARIES AND LAYOUT
+# Blocks below this level are read from their own hand-off views of the same mode and corner.
+read_libraries
+foreach hardened $::env(HANDOFF_BLOCKS) {
+    read_liberty -corner $corner $out/${hardened}_${mode}_$corner.lib
+}
+read_db $build/$stage.odb
+
+# CONSTRAINTS
+# A timing model counts the driving cell of the clock port into every arc, so the Liberty sessions read a copy of
+# the mode's SDC without set_driving_cell. The SDC that is handed off keeps the drivers.
+set sdc $flow_root/constraints/${block}_$mode.sdc
+if {"lib" in $views} {
+    set handle [open $sdc]
+    set lines [split [read $handle] \n]
+    close $handle
+    set sdc $work/${block}_${mode}_no_drivers.sdc
+    set handle [open $sdc w]
+    puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+    close $handle
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# The functional SDC holds scan_en low, which would leave the scan ports without arcs. The parent times them in its
+# own functional mode, so the functional view keeps them, as the layout's views do.
+if {"lib" in $views && $mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# PARASITICS
+# The kit's extraction rules hold one process corner, so every corner gets the same wires. The functional session
+# of each corner extracts them, and the shift session reads its file, so both modes see the same parasitics.
+set spef $out/${block}_$corner.spef
+if {"spef" in $views} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+}
+if {"lib" in $views} {
+    read_spef $spef
+}
+
+# VIEWS
+if {"lib" in $views} {
+    write_timing_model -corner $corner -library_name ${block}_${mode}_$corner -cell_name $block \
+        $out/${block}_${mode}_$corner.lib
+}
+if {"sdc" in $views} {
+    write_sdc -digits 6 $out/${block}_$mode.sdc
+}
+if {"lef" in $views} {
+    write_abstract_lef -bloat_occupied_layers $out/$block.lef
+}
+# Fillers and taps have no signal pins and no timing view, so the netlist leaves them out. The GDS holds them.
+if {"verilog" in $views} {
+    write_verilog -remove_cells [concat $filler_masters $tap_master] $out/$block.v
+}
+puts "HANDOFF $block $mode $corner: [join $views {, }]"
