@@ -894,6 +894,171 @@ module fwe_tb;
     $display("random: %0d pairs of wakes from two walks in a known order", model.walk_pairs);
   endtask
 
+  // TEST: MIXED
+  // Each slice has four watched lines, three in a hot set and one in a second
+  // set, and six lines that nobody registers on: two in the hot set, one in
+  // the second set, one eight sets away and two anywhere. Most stores go to
+  // the unwatched lines.
+  localparam int MIXED_WATCHED = 4;
+  localparam int MIXED_UNWATCHED = 6;
+  localparam int MIXED_PROBE_LIMIT = 400;
+  logic [45:0] mixed_watched[SLICES][MIXED_WATCHED];
+  logic [45:0] mixed_unwatched[SLICES][MIXED_UNWATCHED];
+  logic [45:0] mixed_probe[SLICES];
+  int mixed_sn_percent;
+  int mixed_wr_percent;
+  int mixed_unwatched_percent;   // of sn_ ops
+  int mixed_watched_percent;     // of sn_ ops, arrivals take the rest
+  int mixed_partial_percent;     // of stores
+  int mixed_hot_percent;         // of the ops on a pool, to its first line
+  int mixed_flag_wait_percent;   // of registrations
+  int mixed_sent[string];
+  bit mixed_probing = 1'b0;
+
+  function automatic void mixed_pools(input int seed);
+    for (int s = 0; s < SLICES; s++) begin
+      int hot_set;
+      int other_set;
+      hot_set = stim.rng.below(SETS);
+      other_set = (hot_set + 1 + stim.rng.below(SETS - 1)) % SETS;
+      for (int i = 0; i < MIXED_WATCHED; i++)
+        mixed_watched[s][i] = line_address(s, i < 3 ? hot_set : other_set, 31'h3000_0000 + 31'(seed * 64 + s * 8 + i), 0);
+      for (int i = 0; i < MIXED_UNWATCHED; i++) begin
+        int set;
+        case (i)
+          0, 1: set = hot_set;
+          2: set = other_set;
+          3: set = hot_set ^ 8;
+          default: set = stim.rng.below(SETS);
+        endcase
+        mixed_unwatched[s][i] = line_address(s, set, 31'h5000_0000 + 31'(seed * 64 + s * 8 + i), 0);
+      end
+      mixed_probe[s] = line_address(s, (hot_set + 64) % SETS, 31'h6000_0000 + 31'(seed * 4 + s), 0);
+    end
+  endfunction
+
+  function automatic int mixed_slot(input int size);
+    if (stim.rng.chance(mixed_hot_percent)) return 0;
+    return stim.rng.below(size);
+  endfunction
+
+  function automatic void mixed_count(input string kind);
+    mixed_sent[kind] = mixed_sent[kind] + 1;
+  endfunction
+
+  function automatic logic [7:0] mixed_mask();
+    logic [7:0] mask;
+    if (!stim.rng.chance(mixed_partial_percent)) return 8'hFF;
+    mask = 8'(stim.rng.word64());
+    if (mask != 8'hFF) mixed_count("partial");
+    return mask;
+  endfunction
+
+  function automatic void mixed_ops();
+    int slice;
+    int kind;
+    logic [45:0] word;
+    if (stim.sn_queue.size() < 2 && stim.rng.chance(mixed_sn_percent)) begin
+      slice = stim.pick_slice();
+      word = 46'(stim.rng.below(8)) << 3;
+      kind = stim.rng.below(100);
+      if (kind < mixed_unwatched_percent) begin
+        void'(push_sn(mixed_unwatched[slice][mixed_slot(MIXED_UNWATCHED)] | word, stim.pick_value(), mixed_mask(), OPCODE_STORE));
+        mixed_count("unwatched");
+      end else if (kind < mixed_unwatched_percent + mixed_watched_percent) begin
+        void'(push_sn(mixed_watched[slice][mixed_slot(MIXED_WATCHED)] | word, stim.pick_value(), mixed_mask(), OPCODE_STORE));
+        mixed_count("watched");
+      end else if (kind < 99) begin
+        void'(arrive(stim.pool_flag[stim.rng.below(8)], stim.rng.below(4), 48'(1 + stim.rng.below(8))));
+        mixed_count("arrival");
+      end else begin
+        void'(push_sn(mixed_unwatched[slice][0] | word, stim.rng.word64(), 8'hFF, 2'(2 + stim.rng.below(2))));
+        mixed_count("reserved");
+      end
+    end
+    if (stim.wr_queue.size() < 2 && stim.rng.chance(mixed_wr_percent)) begin
+      if (stim.rng.chance(mixed_flag_wait_percent))
+        void'(wait_on(stim.pool_flag[stim.rng.below(8)], 2'(stim.rng.below(4)), 64'(1 + stim.rng.below(8))));
+      else
+        void'(wait_on(mixed_watched[stim.pick_slice()][mixed_slot(MIXED_WATCHED)] | (46'(stim.rng.below(8)) << 3),
+                      2'(stim.rng.below(4)), stim.rng.chance(stim.lasting_percent) ? stim.rng.word64() : stim.pick_value()));
+      mixed_count("registration");
+    end
+  endfunction
+
+  // Ops of a slice are matched in accept order, so once its probe
+  // registration is woken or refused every op sent to the slice before it
+  // has been issued.
+  task automatic mixed_probe_slices(input int phase, output bit stopped);
+    int probe[SLICES];
+    int waited;
+    stopped = 1'b0;
+    for (int s = 0; s < SLICES; s++) probe[s] = wait_on(mixed_probe[s], COND_EQ, {32'h0B5E_0000, 8'(phase), 8'(s), 16'h1});
+    wait_sent(2000);
+    for (int s = 0; s < SLICES; s++) void'(store(mixed_probe[s], {32'h0B5E_0000, 8'(phase), 8'(s), 16'h1}));
+    wait_sent(2000);
+    mixed_probing = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      waited = 0;
+      while (!model.is_done(probe[s]) && waited < MIXED_PROBE_LIMIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!model.is_done(probe[s])) begin
+        fail($sformatf("slice %0d stopped: its probe registration (uid %0d) after phase %0d was neither woken nor refused within %0d cycles",
+                       s, probe[s], phase, MIXED_PROBE_LIMIT));
+        stopped = 1'b1;
+      end
+    end
+    mixed_probing = 1'b0;
+  endtask
+
+  task automatic test_mixed(input int seed, input int phases, input int phase_cycles);
+    bit stopped;
+    stim.build_pools(seed);
+    mixed_pools(seed);
+    mixed_sent = '{"unwatched": 0, "watched": 0, "partial": 0, "arrival": 0, "reserved": 0, "registration": 0};
+    csr_background = 1'b1;
+    fork
+      csr_background_reads();
+    join_none
+    for (int phase = 0; phase < phases; phase++) begin
+      mixed_sn_percent = 50 + rng_test.below(51);
+      mixed_wr_percent = 20 + rng_test.below(71);
+      mixed_unwatched_percent = 40 + rng_test.below(56);
+      mixed_watched_percent = rng_test.chance(50) ? rng_test.below(4) : rng_test.below(100 - mixed_unwatched_percent);
+      stim.lasting_percent = 25 * rng_test.below(5);
+      mixed_partial_percent = 50 * rng_test.below(3);
+      mixed_hot_percent = 50 + rng_test.below(46);
+      mixed_flag_wait_percent = 10 + rng_test.below(31);
+      stim.slice0_percent = rng_test.chance(50) ? 25 : 70;
+      sn_gap_percent = rng_test.below(20);
+      wr_gap_percent = rng_test.below(20);
+      random_ready(rng_test.below(4));
+      repeat (phase_cycles) begin
+        @(negedge clk);
+        mixed_ops();
+      end
+      drain();
+      all_ready();
+      mixed_probe_slices(phase, stopped);
+      if (stopped) begin
+        $display("mixed: stopped after phase %0d at cycle %0d", phase, cycle);
+        finish_run();
+      end
+    end
+    csr_background = 1'b0;
+    sn_gap_percent = 0;
+    wr_gap_percent = 0;
+    drain();
+    for (int addr = 12'h020; addr <= 12'h030; addr += 4) csr_check(12'(addr));
+    $display("mixed: %0d stores to unwatched lines, %0d to watched lines, %0d partial masks, %0d arrivals, %0d registrations",
+             mixed_sent["unwatched"], mixed_sent["watched"], mixed_sent["partial"], mixed_sent["arrival"], mixed_sent["registration"]);
+    $display("mixed: %0d wakes, %0d refusals (%0d full, %0d records), %0d flag stores, %0d cycles",
+             model.woken, model.refusals_full + model.refusals_records, model.refusals_full, model.refusals_records,
+             model.flag_stores_seen, cycle);
+  endtask
+
   // FINISH
   function automatic void finish_run();
     finished = 1'b1;
@@ -2650,6 +2815,63 @@ module fwe_tb;
     case_end();
   endtask
 
+  // SLICE FAULT
+  // Every record of the slice is in use, one waiter on each of its 512 lines.
+  // A store wakes and frees one line, and a registration to another line
+  // follows it by the gap, so at one gap the walker returns the woken record
+  // while the registration is matched on a free count of one with nothing
+  // prefetched. A second registration to that line follows. Stores to every
+  // other line, the last allocated first, then wake every waiter left.
+  task automatic s_self_link_at(input int slice, input int gap, inout string outcome);
+    logic [45:0] lines[$];
+    int listed[$];
+    int first;
+    int late[2];
+    int probe;
+    fresh();
+    for (int set = 0; set < SETS; set++)
+      for (int tag = 0; tag < WAYS; tag++) begin
+        lines.push_back(flag_in(slice, set, 'h6100 + tag, 0));
+        listed.push_back(wait_on(lines[$], COND_EQ, 64'h1));
+      end
+    wait_sent();
+    idle(100);
+    if (model.records_free_high(slice) != 0)
+      fail($sformatf("gap %0d: %0d records may be free after the fill", gap, model.records_free_high(slice)));
+
+    first = store(lines[0], 64'h1);
+    repeat (gap) @(negedge clk);
+    late[0] = wait_on(lines[WAYS], COND_EQ, 64'h1);
+    late[1] = wait_on(lines[WAYS], COND_EQ, 64'h1);
+    expect_apart(first, late[0], gap, $sformatf("gap %0d", gap));
+    for (int i = lines.size() - 1; i > 0; i--) void'(store(lines[i], 64'h1));
+    drain();
+    foreach (listed[i]) stim.expect_woken(listed[i], $sformatf("gap %0d, the fill", gap));
+    foreach (late[i]) begin
+      if (model.is_woken(late[i])) outcome = {outcome, "W"};
+      else if (model.is_refused(late[i])) outcome = {outcome, "R"};
+      else begin
+        outcome = {outcome, "-"};
+        fail($sformatf("gap %0d: registration uid %0d neither woken nor refused", gap, late[i]));
+      end
+    end
+    outcome = {outcome, " "};
+
+    probe = wait_on(lines[1], COND_EQ, 64'h2);
+    wait_sent();
+    void'(store(lines[1], 64'h2));
+    wait_done(probe, 400);
+  endtask
+
+  task automatic case_s_self_link();
+    string outcome;
+    case_start("s_self_link");
+    outcome = "";
+    for (int gap = 0; gap <= 8; gap++) s_self_link_at(1, gap, outcome);
+    $display("s_self_link: the two registrations at gaps 0 to 8: %s(W woken, R refused)", outcome);
+    case_end();
+  endtask
+
   task automatic test_directed();
     case_conditions();
     case_r1_back_to_back_stores();
@@ -2686,6 +2908,7 @@ module fwe_tb;
     case_m_walk_queue_full();
     case_m_single_boundary();
     case_m_one_op_forward();
+    case_s_self_link();
   endtask
 
   // WORKLOAD
@@ -3398,6 +3621,7 @@ module fwe_tb;
       "sn_ready": if (corrupt_now(monitor_on && rst_n && since_core_release < 100)) sn_ready_s = 1'b1;
       "reset_valid": if (corrupt_now(!rst_n && core_age >= 5)) wk_valid_s[0] = 1'b1;
       "wk_row", "wk_walks": if (swap_armed) swap_wakes();
+      "wk_probe": if (corrupt_now(mixed_probing && wk_valid_s[0] === 1'b1 && wk0_ready)) wk_valid_s[0] = 1'b0;
       default: ;
     endcase
   endfunction
@@ -3643,6 +3867,7 @@ module fwe_tb;
     case (test_name)
       "directed": test_directed();
       "random": test_random(seed, 20000);
+      "mixed": test_mixed(seed, 8, 2500);
       "workload": test_workload();
       "reset_core": test_reset_core(seed);
       "reset_csr": test_reset_csr(seed);
