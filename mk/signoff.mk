@@ -1,8 +1,9 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command on each level and then the project's own checks,
-# with one line a step. Only SIGNOFF PASS counts as a pass for a level's run.
+# make signoff builds both revisions at both levels to GDS, runs the sign-off command on each level and then the
+# project's own checks and the hand-off views, with one line a step. Only SIGNOFF PASS counts as a pass for a
+# level's run.
 CHECKS_DIR := $(BUILD)/checks
-SIGNOFF_RUNS := $(BUILD)/signoff-whole
+SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_LEVELS := fwe_slice fwe_top
 SLICE_INSTANCES := u_slice0 u_slice1 u_slice2 u_slice3
 
@@ -12,36 +13,48 @@ SIGNOFF_BUILD := synth-fwe_slice flow-fwe_slice-final flow-gds-fwe_slice flow-fw
 	synth-fwe_top flow-fwe_top-final flow-gds-fwe_top
 
 # REVISION B
-# Once eco/ builds revision B, its build targets go here, after revision A. Its configurations
-# (signoff/fwe_slice_eco.toml, signoff/fwe_top_eco.toml) are run as soon as they exist.
-SIGNOFF_ECO_BUILD :=
-SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(basename $(notdir $(wildcard signoff/fwe_slice_eco.toml signoff/fwe_top_eco.toml)))
+# Revision B patches revision A's final layouts, so its build follows revision A's, slice first.
+SIGNOFF_ECO_BUILD := $(ECO_SIGNOFF_BUILD)
+SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix _eco,$(SIGNOFF_LEVELS))
+
+# Revision B's top reads its slice's report from the ECO's sign-off folder, which its configuration names.
+signoff_out = $(if $(filter %_eco,$(1)),$(ECO_DIR)/signoff,$(SIGNOFF_RUNS))/$(1)
 
 SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_slice-netlist \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
-	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum
-SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-bad
+	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells
+SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
 
 .PHONY: signoff
+ifeq ($(findstring n,$(firstword -$(MAKEFLAGS))),n)
+# A dry run prints the plan of the build and then of the steps, in the order that the run takes them.
 signoff:
+	$(MAKE) --no-print-directory FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD)
+	$(MAKE) --no-print-directory -k FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) $(SIGNOFF_STEPS)
+else
+# The sign-off configurations name the files under build/, so a run from another build folder would judge those.
+signoff:
+	@test "$(abspath $(BUILD))" = "$(abspath build)" \
+		|| { echo "make signoff judges the files under build/, which the configurations name: run it with BUILD=build"; exit 1; }
 	@FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) bash scripts/run_steps.sh $(CHECKS_DIR)/signoff-build \
 		"$(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD)" \
 		|| { for step in $(SIGNOFF_STEPS); do echo "FAIL $$step (not run: the build failed)"; done; exit 1; }
 	@FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) bash scripts/run_steps.sh $(CHECKS_DIR)/signoff-steps \
 		"independent: $(SIGNOFF_STEPS)"
+endif
 
 HELP_TARGETS += signoff
 
 # WHOLE RUNS
-# One level at a time, each into its own folder. The top's run finds the slice's report beside its own.
+# One level at a time, each into its own folder. Revision A's top finds the slice's report beside its own.
 .PHONY: $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)): signoff-whole-%:
-	@mkdir -p $(SIGNOFF_RUNS)
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_RUNS)/$* > $(SIGNOFF_RUNS)/$*.log 2>&1; \
-		grep -E '^(FAIL|ERROR) ' $(SIGNOFF_RUNS)/$*.log; tail -n 1 $(SIGNOFF_RUNS)/$*.log; \
-		tail -n 1 $(SIGNOFF_RUNS)/$*.log | grep -q '^SIGNOFF PASS'
+	@mkdir -p $(dir $(call signoff_out,$*))
+	signoff run signoff/$*.toml -j $(THREADS) --out $(call signoff_out,$*) > $(call signoff_out,$*).log 2>&1; \
+		grep -E '^(FAIL|ERROR) ' $(call signoff_out,$*).log; tail -n 1 $(call signoff_out,$*).log; \
+		tail -n 1 $(call signoff_out,$*).log | grep -q '^SIGNOFF PASS'
 
 HELP_TARGETS += $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 
@@ -135,7 +148,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 .PHONY: check-bad check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
 	check-slice-utilization-bad check-ir-sum-bad
 check-bad: check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
-	check-slice-utilization-bad check-ir-sum-bad
+	check-slice-utilization-bad check-ir-sum-bad check-eco-cells-bad check-views-bad
 
 # One scan flop of the slice takes a constant in place of its chain input.
 check-scan-shift-bad: $(CHECK_CELLS)
