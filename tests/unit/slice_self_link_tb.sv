@@ -114,6 +114,14 @@ module slice_self_link_tb;
         fail($sformatf("reserved record %0d of a freed line returned while free", dut.line_free_index));
     end
 
+  // The case must reach its window: a registration at the ingress head with nothing prefetched while the
+  // walker returns a record. Otherwise a change of pipeline timing would let it pass without the hazard.
+  bit window_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst_n && dut.head_valid && dut.head_kind == OP_WAIT && dut.record_free_valid && dut.pool_count == 3'd0)
+      window_seen = 1'b1;
+
   // OP DRIVER
   // An op that finds no credit for 1,000 cycles is dropped and counted, and so is every op after it that finds
   // none, so a stopped slice ends the test.
@@ -186,6 +194,8 @@ module slice_self_link_tb;
       @(negedge clk);
 
     // DRAINED STATE
+    if (!window_seen)
+      fail("no registration met a returned record with nothing prefetched", 1'b1);
     if (wakes.num() != registrations)
       fail($sformatf("%0d of %0d registrations ended in a wake", wakes.num(), registrations), 1'b1);
     if (credits != 8 || dropped != 0)
