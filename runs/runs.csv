@@ -38,3 +38,9 @@ layout_top_signoff,7d44e42,fwe_top,global route,0.027,0.000,0.009,13,,93196.2,17
 layout_top_signoff,7d44e42,fwe_top,detailed route,0.050,0.000,0.009,,0,93196.2,17885,signoff_top_3.rst
 layout_top_signoff,7d44e42,fwe_top,final,0.050,0.000,0.009,,0,93196.2,17885,signoff_top_3.rst
 signoff_top_3,7d44e42,fwe_top,signoff,0.049,,0.006,,0,93196.2,17885,signoff_top_3.rst
+layout_slice_signoff,13ac676,fwe_slice,placement,0.103,0.000,,,,11133.3,28038,signoff_slice_5.rst
+layout_slice_signoff,13ac676,fwe_slice,clock tree,0.075,0.000,0.010,,,11453.7,31008,signoff_slice_5.rst
+layout_slice_signoff,13ac676,fwe_slice,global route,0.068,0.000,0.010,8,,11548.5,32091,signoff_slice_5.rst
+layout_slice_signoff,13ac676,fwe_slice,detailed route,0.089,0.000,0.013,,0,11609.8,33283,signoff_slice_5.rst
+layout_slice_signoff,13ac676,fwe_slice,final,0.089,0.000,0.013,,0,11609.8,33283,signoff_slice_5.rst
+signoff_slice_5,13ac676,fwe_slice,signoff,0.101,,0.012,,0,11609.8,33283,signoff_slice_5.rst

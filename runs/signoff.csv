@@ -2,18 +2,18 @@ name,figure,value
 fwe_slice,bench_first_wake_latency_cycles,8
 fwe_slice,bench_slice_wakes_per_cycle,0.5008
 fwe_slice,bench_store_ops_per_cycle,1
-fwe_slice,cell_area_um2,4743.49
+fwe_slice,cell_area_um2,4868.32
 fwe_slice,core_area_um2,21573.7
 fwe_slice,die_area_um2,22212.9
 fwe_slice,excepted_endpoints,0
 fwe_slice,exceptions,2
-fwe_slice,hold_slack_ns,0.004787
+fwe_slice,hold_slack_ns,0.012437
 fwe_slice,period_ns,1.176
-fwe_slice,power_mw,68.8666
-fwe_slice,setup_slack_ns,0.094969
-fwe_slice,synth_cells,24143
-fwe_slice,timed_endpoints,30732
-fwe_slice,wire_length_um,218144
+fwe_slice,power_mw,68.5195
+fwe_slice,setup_slack_ns,0.101154
+fwe_slice,synth_cells,24010
+fwe_slice,timed_endpoints,30754
+fwe_slice,wire_length_um,218279
 fwe_slice_eco,bench_first_wake_latency_cycles,8
 fwe_slice_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_slice_eco,bench_store_ops_per_cycle,1
