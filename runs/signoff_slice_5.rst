@@ -9,7 +9,8 @@ derives the sets and the margins (section Floorplan, Spare cells and repair marg
 
 ``signoff run signoff/fwe_slice.toml --record`` (``build/signoff/fwe_slice``, 12 minutes) ended in SIGNOFF PASS
 with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), and rewrote the slice's
-rows of ``runs/signoff.csv``.
+rows of ``runs/signoff.csv``. Its input hashes match 13ac676 for every file but the bench, ``tb/fwe_tb.sv``, which
+was read as it was later committed at 280f7b7 (with the mixed random run), since the run read the shared checkout.
 
 .. image:: img/fwe_slice_signoff_5.png
    :width: 360
