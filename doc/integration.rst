@@ -231,4 +231,4 @@ Runs:
 * ECO B: the record *Revision B ECO on the final layouts*, whose whole runs of ``fwe_slice_eco`` and ``fwe_top_eco`` passed. The top's arrival, skew, power and drop of revision B were read from that run's report.
 * views: ``make check-views`` on revision A of 7d44e42 and on revision B as in ECO B.
 
-Not measured yet: the drop sum of revision B, which ``make check-ir-sum`` runs for revision A only, and flat timing of revision B across both levels.
+Not measured yet: the drop sum and flat timing of revision B. ``make signoff`` runs both on revision B's whole runs (``make check-ir-sum-eco`` and ``make check-flat-timing-eco``), and neither has been run.

@@ -24,7 +24,8 @@ SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_slice-netlist \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
-	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells
+	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells \
+	check-flat-timing-eco check-ir-sum-eco
 SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
 
 .PHONY: signoff
@@ -138,6 +139,15 @@ CHECK_IR_LIBERTY ?= $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220
 check-ir-sum:
 	python3 scripts/ir_sum.py --top $(CHECK_RUN_fwe_top) --block $(CHECK_RUN_fwe_slice) --instances $(SLICE_INSTANCES) \
 		--liberty $(CHECK_IR_LIBERTY)
+
+# REVISION B
+# Flat timing and the drop sum on revision B's whole runs, in the ECO's own checks folder.
+ECO_CHECK_RUNS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_RUN_fwe_slice=$(call signoff_out,fwe_slice_eco) \
+	CHECK_RUN_fwe_top=$(call signoff_out,fwe_top_eco)
+
+.PHONY: check-flat-timing-eco check-ir-sum-eco
+check-flat-timing-eco check-ir-sum-eco: check-%-eco:
+	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_RUNS)
 
 HELP_TARGETS += $(SIGNOFF_OWN_CHECKS)
 
