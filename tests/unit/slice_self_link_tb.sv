@@ -51,11 +51,17 @@ module slice_self_link_tb;
   );
 
   int errors = 0;
+  int printed = 0;
+  int cycle = 0;
 
-  // Per-cycle checks print their first 20 errors, the drained state is always printed.
+  always @(posedge clk)
+    cycle++;
+
+  // Per-cycle checks print their first 20 errors in each case, the drained state is always printed.
   task automatic fail(input string what, input bit always_print = 1'b0);
-    if (errors < 20 || always_print)
-      $display("ERROR %s", what);
+    if (printed < 20 || always_print)
+      $display("ERROR c%0d %s", cycle, what);
+    printed++;
     errors++;
   endtask
 
@@ -121,6 +127,60 @@ module slice_self_link_tb;
   always @(posedge clk)
     if (rst_n && dut.head_valid && dut.head_kind == OP_WAIT && dut.record_free_valid && dut.pool_count == 3'd0)
       window_seen = 1'b1;
+
+  // RECORD OWNERSHIP
+  // Each index is followed from the match that takes it to its return, so that a record handed out while in
+  // use fails at the take, long before a walk meets the damage.
+  bit owned [1024];
+  int owned_count = 0;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      owned = '{default: 1'b0};
+      owned_count = 0;
+    end else if (dut.init_done) begin
+      if (int'(dut.free_count) + owned_count != 1024)
+        fail($sformatf("%0d records free and %0d in use", dut.free_count, owned_count));
+      if (dut.u_free_map.pool_count_q > 3'(fwe_entry_pkg::POOL_DEPTH))
+        fail($sformatf("prefetch count %0d, above its depth", dut.u_free_map.pool_count_q));
+      for (int k = 0; k < int'(dut.u_free_map.pool_take); k++) begin
+        logic [9:0] index;
+        index = k == 0 ? dut.u_free_map.pool_first : dut.u_free_map.pool_second;
+        if (owned[index])
+          fail($sformatf("record %0d taken while in use", index));
+        else begin
+          owned[index] = 1'b1;
+          owned_count++;
+        end
+      end
+      if (dut.u_free_map.record_free_valid) begin
+        if (!owned[dut.u_free_map.record_free_index])
+          fail($sformatf("record %0d returned while not in use", dut.u_free_map.record_free_index));
+        else begin
+          owned[dut.u_free_map.record_free_index] = 1'b0;
+          owned_count--;
+        end
+      end
+      if (dut.u_free_map.line_free_valid) begin
+        if (!owned[dut.u_free_map.line_free_index])
+          fail($sformatf("reserved record %0d returned while not in use", dut.u_free_map.line_free_index));
+        else begin
+          owned[dut.u_free_map.line_free_index] = 1'b0;
+          owned_count--;
+        end
+      end
+    end
+
+  // The line-free case must reach its own window: a registration at the head, none in the loop, and fewer than
+  // two indices prefetched but every free record, while a freed line's reserved record lands and the walker
+  // returns none.
+  int line_window_count = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.head_valid && dut.head_kind == OP_WAIT && !dut.u_match.s3_wait && dut.line_free_valid &&
+        !dut.record_free_valid && int'(dut.pool_count) + int'(dut.pool_push) < 2 &&
+        int'(dut.pool_count) + int'(dut.pool_push) >= int'(dut.free_count))
+      line_window_count++;
 
   // OP DRIVER
   // An op that finds no credit for 1,000 cycles is dropped and counted, and so is every op after it that finds
@@ -206,6 +266,82 @@ module slice_self_link_tb;
       fail($sformatf("%0d records free after the drain, expected 1024", dut.free_count), 1'b1);
 
     $display("%0d ops, %0d woken, %0d refused", sent, woken_count, refused_count);
+
+    // LINE FREE
+    // Each gap starts from reset. Line (0, 0) has one waiter, set 127 a free way, and every other record is in
+    // use. Of two stores to (0, 0) back to back, the first walk wakes the waiter and the second finds the list
+    // empty and frees the line. An allocating registration to set 127 follows the second store after the gap.
+    dropped = 0;
+    sent = 0;
+    registrations = 0;
+    woken_count = 0;
+    refused_count = 0;
+    wakes.delete();
+    for (int gap = 0; gap <= 12; gap++) begin
+      int base;
+      int window_before;
+      int errors_before;
+      base = 2048 + gap * 1024;
+      window_before = line_window_count;
+      errors_before = errors;
+      printed = 0;
+      rst_n <= 1'b0;
+      repeat (4)
+        @(negedge clk);
+      credits = 0;
+      rst_n <= 1'b1;
+      wait (credits == 8);
+      @(negedge clk);
+
+      send(OP_WAIT, 7'd0, 31'd0, 64'd1, 16'(base));
+      for (int s = 1; s < 127; s++)
+        for (int t = 0; t < 4; t++)
+          send(OP_WAIT, 7'(s), 31'(t), 64'd1, 16'(base + s * 4 + t));
+      for (int t = 0; t < 3; t++)
+        send(OP_WAIT, 7'd127, 31'(t), 64'd1, 16'(base + 508 + t));
+      for (int k = 0; k < 8; k++)
+        send(OP_WAIT, 7'd1, 31'd0, 64'd1, 16'(base + 512 + k));
+      registrations += 516;
+      repeat (100)
+        @(negedge clk);
+      if (dut.free_count != 11'd0)
+        fail($sformatf("%0d records free after the fill at gap %0d", dut.free_count, gap), 1'b1);
+
+      send(OP_STORE, 7'd0, 31'd0, 64'd1, 16'd0);
+      send(OP_STORE, 7'd0, 31'd0, 64'd1, 16'd0);
+      repeat (gap)
+        @(negedge clk);
+      send(OP_WAIT, 7'd127, 31'd9, 64'd1, 16'(base + 520));
+      send(OP_WAIT, 7'd127, 31'd9, 64'd1, 16'(base + 521));
+      registrations += 2;
+      repeat (50)
+        @(negedge clk);
+
+      // Wake and free every line
+      send(OP_STORE, 7'd127, 31'd9, 64'd1, 16'd0);
+      for (int s = 1; s < 127; s++)
+        for (int t = 0; t < 4; t++)
+          send(OP_STORE, 7'(s), 31'(t), 64'd1, 16'd0);
+      for (int t = 0; t < 3; t++)
+        send(OP_STORE, 7'd127, 31'(t), 64'd1, 16'd0);
+      repeat (2000)
+        @(negedge clk);
+
+      if (dut.u_walker.state_q != 2'd0 || dut.queue_count != 3'd0 || dut.free_count != 11'd1024)
+        fail($sformatf("gap %0d: walker state %0d, %0d walks queued, %0d records free", gap, dut.u_walker.state_q,
+                       dut.queue_count, dut.free_count), 1'b1);
+      $display("line free, gap %0d: window reached %0d times, %0d errors", gap, line_window_count - window_before,
+               errors - errors_before);
+    end
+
+    if (line_window_count == 0)
+      fail("no registration met a line free with every free record prefetched", 1'b1);
+    if (wakes.num() != registrations)
+      fail($sformatf("line free: %0d of %0d registrations ended in a wake", wakes.num(), registrations), 1'b1);
+    if (dropped != 0)
+      fail($sformatf("line free: %0d ops never sent", dropped), 1'b1);
+    $display("line free: %0d ops, %0d woken, %0d refused", sent, woken_count, refused_count);
+
     if (errors == 0)
       $display("PASS slice_self_link_tb");
     else
@@ -214,7 +350,7 @@ module slice_self_link_tb;
   end
 
   initial begin
-    #200000;
+    #2000000;
     $display("FAIL slice_self_link_tb (time-out)");
     $finish;
   end
