@@ -220,6 +220,65 @@ module slice_smoke_tb #(
       end
     end
 
+  // RECORD OWNERSHIP
+  // Each index is followed from the match that takes it to its return. A take beyond the prefetch count wraps
+  // the count and hands out a stale index, and both fail at the take, long before a walk meets the damage.
+  bit owned [1024];
+  int owned_count = 0;
+  int owner_errors = 0;
+
+  // A broken count fails in every later cycle, so only the first 20 of these errors are printed.
+  task automatic owner_error(input string what);
+    if (owner_errors < 20)
+      $display("ERROR cycle %0d: %s", cycle, what);
+    owner_errors++;
+    errors++;
+  endtask
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      owned = '{default: 1'b0};
+      owned_count = 0;
+    end else if (dut.init_done) begin
+      if (int'(dut.free_count) + owned_count != 1024)
+        owner_error($sformatf("%0d records free and %0d in use", dut.free_count, owned_count));
+      if (dut.u_free_map.pool_take > dut.u_free_map.pool_count)
+        owner_error($sformatf("prefetch count wraps, %0d records taken from a prefetch of %0d",
+                              dut.u_free_map.pool_take, dut.u_free_map.pool_count));
+      for (int k = 0; k < int'(dut.u_free_map.pool_take); k++) begin
+        logic [9:0] index;
+        index = k == 0 ? dut.u_free_map.pool_first : dut.u_free_map.pool_second;
+        if (owned[index])
+          owner_error($sformatf("record %0d taken while in use", index));
+        else begin
+          owned[index] = 1'b1;
+          owned_count++;
+        end
+      end
+      if (dut.u_free_map.record_free_valid) begin
+        if (!owned[dut.u_free_map.record_free_index])
+          owner_error($sformatf("record %0d returned while not in use", dut.u_free_map.record_free_index));
+        else begin
+          owned[dut.u_free_map.record_free_index] = 1'b0;
+          owned_count--;
+        end
+      end
+      if (dut.u_free_map.line_free_valid) begin
+        if (!owned[dut.u_free_map.line_free_index])
+          owner_error($sformatf("reserved record %0d returned while not in use", dut.u_free_map.line_free_index));
+        else begin
+          owned[dut.u_free_map.line_free_index] = 1'b0;
+          owned_count--;
+        end
+      end
+    end
+
+  int return_window = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.head_valid && dut.head_kind == OP_WAIT && dut.record_free_valid && dut.pool_count == 3'd0)
+      return_window++;
+
   // WAKE CREDIT RETURN
   int pending_returns = 0;
 
@@ -728,6 +787,52 @@ module slice_smoke_tb #(
         errors++;
       end
       check_records();
+    end
+
+    // Directed, each gap from reset: every line watched with one waiter, and a store frees one line while
+    // registrations to a watched line follow it. The walker returns the woken record as one of them is issued.
+    for (int gap = 0; gap <= 6; gap++) begin
+      rst_n <= 1'b0;
+      repeat (4)
+        @(negedge clk);
+      credits = 0;
+      returned_credits = 0;
+      pending_returns = 0;
+      waiters.delete();
+      stores.delete();
+      line_seq.delete();
+      expected.delete();
+      rst_n <= 1'b1;
+      wait (credits == INGRESS_DEPTH);
+      @(negedge clk);
+
+      for (int set = 0; set < 128; set++)
+        for (int t = 0; t < 4; t++)
+          register(7'(set), 31'(t), 3'd0, COND_EQ, 64'd1);
+      drain();
+      if (dut.u_free_map.free_count_q != 11'd0) begin
+        $display("ERROR %0d records free after filling the slice", dut.u_free_map.free_count_q);
+        errors++;
+      end
+      store(7'd0, 31'd0, 3'd0, 64'd1);
+      repeat (gap)
+        @(negedge clk);
+      register(7'd1, 31'd0, 3'd0, COND_EQ, 64'd1);
+      register(7'd1, 31'd0, 3'd0, COND_EQ, 64'd1);
+      drain();
+      for (int set = 127; set >= 0; set--)
+        for (int t = 3; t >= 0; t--)
+          if (set != 0 || t != 0)
+            store(7'(set), 31'(t), 3'd0, 64'd1);
+      repeat (2000)
+        @(negedge clk);
+      check_liveness();
+      check_records();
+    end
+    $display("returned record met by a registration with nothing prefetched: %0d times", return_window);
+    if (return_window == 0) begin
+      $display("ERROR no registration met a returned record with nothing prefetched");
+      errors++;
     end
 
     $display("%0d wakes, %0d woken, %0d refused, %0d ops", wake_count, woken_count, refused_count, op_order);
