@@ -41,6 +41,17 @@ test-slice-self-link:
 	$(RTL_BUILD)/self_link/Vslice_self_link_tb | tee $(RTL_BUILD)/self_link/run.log
 	grep -q '^PASS slice_self_link_tb' $(RTL_BUILD)/self_link/run.log
 
+# Registration issue rate with records to spare, with four free records and with none.
+HELP_TARGETS += test-slice-rate
+.PHONY: test-slice-rate
+
+test-slice-rate:
+	mkdir -p $(RTL_BUILD)/rate
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(RTL_BUILD)/rate \
+	  --top-module slice_rate_tb $(RTL_MACROS) $(RTL_COMMON) $(RTL_SLICE) tests/unit/slice_rate_tb.sv
+	$(RTL_BUILD)/rate/Vslice_rate_tb | tee $(RTL_BUILD)/rate/run.log
+	grep -q '^PASS slice_rate_tb' $(RTL_BUILD)/rate/run.log
+
 # LOOP PROOF
 # The placed loop is proved equal to the reference loop with the registers paired one to one, by cut points at
 # the registers (Verilog Combinational Equivalence Checking Based on SMT Constraint Solver, chapter 4). Both
