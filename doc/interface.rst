@@ -162,8 +162,11 @@ Rates
 * Each slice's walker visits a record every two cycles or faster while its lane takes the wakes, so it wakes one waiter every two cycles when the records hold.
 * Registrations and the walker share the slice's four waiter banks, which have one port each.
   The slice hands out free records from the banks in turn, so a run of registrations to one line writes the banks in turn.
-  While free records remain in at least two banks, the slice takes such a run at one registration per cycle and wakes one waiter every two cycles at the same time.
+  While free records remain in at least two banks and four free record indices are fetched ahead, as many as the slice fetches, the slice takes such a run at one registration per cycle and wakes one waiter every two cycles at the same time.
   A registration's write always wins its bank. Once registration writes have kept the walker from its bank for two cycles, as registrations to several lines can, the slice holds registrations until the walker has had its access, so the walker waits a bounded time and the registrations give way.
+* Near the end of the free records, a run of registrations slows to one every two cycles, refused registrations included, because a registration that follows another one needs four free record indices fetched ahead (section `Held ops`_).
+  A run to a watched line that starts with four free records, one in each bank, is issued in cycles 0, 1, 3 and 5, and its later registrations are refused in cycles 7, 9, 11 and so on.
+  With no free record, every registration of a run is refused, one every two cycles.
 * Each lane sends one wake per cycle.
 * Arrivals are taken at one per cycle when consecutive arrivals use different banks or the same counter, and at one per two cycles otherwise.
 * A slice that has a walk with a waiter to wake and wake credits sends its wakes within these bounds, under any op stream:
@@ -180,7 +183,8 @@ A slice holds the op at the head of its ingress queue in these cases only:
 
 * a store, while four walks of the slice wait or run, each store still in the match loop counting as a walk until it is known to need none. A store that would merge, or one to a line not watched, is held as well.
 * a registration, while its refusal queue has no room for a refusal from it and from every registration still in the match loop. The queue holds four refusals, which wait there for wake credits.
-* a registration, while fewer free record indices are fetched ahead than it may need and more records are free.
+* a registration, while fewer than two free record indices are fetched ahead and more records are free. A record returned in that cycle, by the walker or by the free of a line, counts as free, because it is fetched ahead only some cycles later.
+* a registration in the cycle after another registration was issued, while fewer than four free record indices are fetched ahead, however many records are free. It is held for that cycle only.
 * a registration, while registration writes keep the walker from its waiter bank (see the rates above).
 * any op, for one cycle, when the walker's watch table update at the end of a walk has missed three write edges on its way. This happens at most once per walk.
 

@@ -247,11 +247,20 @@ reserved records of freed lines. A record returned twice would leave the count a
 out, and registrations would then wait for ever, so the smoke test checks that every returned record is in
 neither the map, an offer nor the prefetch.
 
-A registration is issued only when the prefetch holds at least two indices, or all the free records while no
-record is being returned at the edge. A returned record is counted at the registration's match but reaches the
-prefetch only cycles later, so without that condition the match could take an index from an empty prefetch. Another
-registration in the loop counts as taking two. So a registration waits while records are free but not yet
-prefetched, and is refused only when the count itself is short.
+A registration is issued only when the prefetch, with the indices pushed into it in that cycle, holds at least
+two indices, or holds every free record while neither the walker's returned record nor the reserved record of a
+line freed by the loop lands at the edge. A record that lands is counted at the registration's match but reaches
+the prefetch only cycles later, through the map, a finder and an offer, so without that condition the match could
+take an index that the prefetch does not hold. A registration in the loop register may still take two indices, so
+the next registration needs four, however many records are free. So a registration waits while records are free
+but not yet prefetched, and is refused only when the count itself is short.
+
+The cost is the rate near the end of the free records. A registration behind another one waits a cycle unless the
+prefetch is full, so a run of registrations is issued at one every two cycles once fewer than four records are
+prefetched, refused ones included. With four free records, one in each bank, a run to a watched line is issued in
+cycles 0, 1, 3, 5, 7 and so on, and with none at one every two cycles (``make test-slice-rate``). The exact take
+of the registration in the loop register depends on its hit, which would then sit on the issue path, so the check
+counts two and the rate is specified instead (*fwe_top interface*, section Held ops).
 
 Reset
 -----
@@ -267,8 +276,10 @@ Checks
 ------
 
 * ``make lint``: the slice alone and the whole design, with the waivers in ``mk/rtl_slice_lint.vlt``.
-* ``make test-slice-smoke``: outputs are judged from the second cycle of reset on, and every record returned
-  to the free map must be in use. It runs at ingress depths 8, 4 and 16, and covers
+* ``make test-slice-smoke``: outputs are judged from the second cycle of reset on. Every record index is
+  followed from its take to its return, and a record taken while in use, a take beyond the prefetch count, a
+  record returned while free or a free count that differs from the records in use fails in the cycle of the
+  take or return. It runs at ingress depths 8, 4 and 16, and covers
 
   * 400 lines allocated, woken and freed, with a second store and the next line's registration at random
     distances from each free,
@@ -284,9 +295,24 @@ Checks
   * one wake per cycle on a long list,
   * one wake every two cycles beside a run of 100 registrations to one line, whose records must change bank
     at every step of the list,
-  * every wake gap within 5 cycles while registrations to 32 lines write the walker's bank back to back.
-* ``make test-slice-self-link``: every record in use, then a registration matched while the walker returns a
-  record, and a second one to the same line, after which every line is drained and all records must be free.
+  * every wake gap within 5 cycles while registrations to 32 lines write the walker's bank back to back,
+  * every line watched, then a store that frees one line and two registrations to another line 0 to 6 cycles
+    behind it, each gap from reset. A registration must meet the returned record with nothing prefetched at
+    least once.
+* ``make test-slice-self-link``, with the record ownership of the smoke test, in two cases:
+
+  * every record in use, then a registration matched while the walker returns a record, and a second one to the
+    same line, after which every line is drained and all records must be free. A registration must meet the
+    returned record with nothing prefetched.
+  * from reset at each gap from 0 to 12 cycles: every record in use, one waiter on line (0, 0) and a free way in
+    set 127. Two stores to (0, 0) back to back wake the waiter and then free the line with an empty walk, and
+    an allocating registration to set 127 follows the second store after the gap. The line free must land at
+    least once while a registration waits with every free record, fewer than two, prefetched.
+
+* ``make test-slice-rate``: the issue cycles of registration runs with no walk running. Runs of 16 to a watched
+  line and to new lines with records to spare must be issued one per cycle, a run of 8 with four free records
+  (one per bank, all prefetched) in cycles 0, 1, 3, 5, 7, 9, 11 and 13, and a run of 8 with none every two
+  cycles.
 * ``make loop-proof``: ``fwe_match`` equal to ``fwe_match_ref`` register by register, and
   ``make loop-proof-broken``: the same proof finds the fault that ``tests/cases/loop_proof_broken.patch``
   puts into a copy of ``fwe_match``.
