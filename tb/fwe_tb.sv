@@ -2816,35 +2816,38 @@ module fwe_tb;
   endtask
 
   // SLICE FAULT
-  // Every record of the slice is in use, one waiter on each of its 512 lines.
-  // A store wakes and frees one line, and a registration to another line
-  // follows it by the gap, so at one gap the walker returns the woken record
-  // while the registration is matched on a free count of one with nothing
-  // prefetched. A second registration to that line follows. Stores to every
-  // other line, the last allocated first, then wake every waiter left.
-  task automatic s_self_link_at(input int slice, input int gap, inout string outcome);
+  // Every record of slice 2 is in use, one waiter on each of its 512 lines. A
+  // store wakes and frees line (set 0, tag 16), and a registration to line
+  // (set 1, tag 16) follows it by the gap, so at one gap the walker returns
+  // the woken record while the registration is matched on a free count of one
+  // with nothing prefetched. A second registration to that line follows.
+  // Stores to every other line, the last allocated first, then wake every
+  // waiter left, and a second fill must find all 1,024 records free again.
+  localparam logic [63:0] S_VALUE = 64'h8000_0000_0000_0001;
+
+  task automatic s_self_link_at(input int gap, inout string outcome);
     logic [45:0] lines[$];
     int listed[$];
+    int refill[$];
     int first;
     int late[2];
-    int probe;
     fresh();
     for (int set = 0; set < SETS; set++)
-      for (int tag = 0; tag < WAYS; tag++) begin
-        lines.push_back(flag_in(slice, set, 'h6100 + tag, 0));
-        listed.push_back(wait_on(lines[$], COND_EQ, 64'h1));
+      for (int tag = 16; tag < 20; tag++) begin
+        lines.push_back(flag_in(2, set, tag, 0));
+        listed.push_back(push_wait(lines[$], COND_EQ, S_VALUE, 16'(4 * set + tag - 16)));
       end
     wait_sent();
-    idle(100);
-    if (model.records_free_high(slice) != 0)
-      fail($sformatf("gap %0d: %0d records may be free after the fill", gap, model.records_free_high(slice)));
+    idle(200);
+    if (model.records_free_high(2) != 0)
+      fail($sformatf("gap %0d: %0d records may be free after the fill", gap, model.records_free_high(2)));
 
-    first = store(lines[0], 64'h1);
+    first = store(lines[0], S_VALUE);
     repeat (gap) @(negedge clk);
-    late[0] = wait_on(lines[WAYS], COND_EQ, 64'h1);
-    late[1] = wait_on(lines[WAYS], COND_EQ, 64'h1);
+    late[0] = push_wait(lines[WAYS], COND_EQ, S_VALUE, 16'd600);
+    late[1] = push_wait(lines[WAYS], COND_EQ, S_VALUE, 16'd601);
     expect_apart(first, late[0], gap, $sformatf("gap %0d", gap));
-    for (int i = lines.size() - 1; i > 0; i--) void'(store(lines[i], 64'h1));
+    for (int i = lines.size() - 1; i > 0; i--) void'(store(lines[i], S_VALUE));
     drain();
     foreach (listed[i]) stim.expect_woken(listed[i], $sformatf("gap %0d, the fill", gap));
     foreach (late[i]) begin
@@ -2857,18 +2860,19 @@ module fwe_tb;
     end
     outcome = {outcome, " "};
 
-    probe = wait_on(lines[1], COND_EQ, 64'h2);
+    foreach (lines[i]) refill.push_back(push_wait(lines[i], COND_ANY, 64'h0, 16'(1024 + i)));
     wait_sent();
-    void'(store(lines[1], 64'h2));
-    wait_done(probe, 400);
+    foreach (lines[i]) void'(store(lines[i], 64'h2));
+    drain();
+    foreach (refill[i]) stim.expect_woken(refill[i], $sformatf("gap %0d, the second fill", gap));
   endtask
 
   task automatic case_s_self_link();
     string outcome;
     case_start("s_self_link");
     outcome = "";
-    for (int gap = 0; gap <= 8; gap++) s_self_link_at(1, gap, outcome);
-    $display("s_self_link: the two registrations at gaps 0 to 8: %s(W woken, R refused)", outcome);
+    for (int gap = 0; gap <= 8; gap++) s_self_link_at(gap, outcome);
+    $display("s_self_link: waiters 600 and 601 at gaps 0 to 8: %s(W woken, R refused)", outcome);
     case_end();
   endtask
 
