@@ -82,4 +82,6 @@ Not checked
 
 - Flat timing across both levels has not been run on this layout. It needs the top rebuilt on these views.
 - Revision B's ECO has not been rebuilt on this layout, so no spare has been used yet.
-- The DRC deck ran on 45 of the die's 225 windows in the whole run.
+- The DRC deck ran on 45 of the die's 225 windows in the whole run. ``signoff run signoff/fwe_slice.toml --only drc
+  --seed N`` for N from 2 to 4 (``build/layout_checks/slice5_drc_seedN``) passed as well, each on the 45 windows
+  that its seed drew, so parts of the die are still unchecked.
