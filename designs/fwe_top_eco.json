@@ -69,7 +69,8 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=barrier",
-      "+test=registers"
+      "+test=registers",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -589,25 +589,39 @@ Its limits:
 * placement and clock trees frozen,
 * new flops join existing clock leaves and existing scan chains.
 
-Revision A's slice reads no ``op_mask`` bit and keeps no mask state.
-We first gated the loop's hit term with a mask bit carried through the op and loop registers, in both loop forms.
-That passed the bench and the loop proof, but it changed the function of about 2,800 loop endpoints, and the patch
-of the routed netlist did not settle.
-The ECO as built leaves the match loop alone:
+Revision A carries what the change needs: bit 7 as a real net at both levels (a kept sticky flop with a registered
+clear in the slice, registers for all four slices' bit 7 and its clear at the top), a buffer on every ``op_mask``
+pin, and the spare sets of section `Spare cells and repair margins`_ with their counterparts at the top beside the
+register block and the status read mux.
+Revision B therefore adds no register at either level.
 
-* a STORE with any mask bit low is queued in its ingress entry as an op of kind 2, which the loop already issues
-  and ignores, so the store neither advances its line nor gives it a walk,
-* kinds 2 and 3 from the port are queued as kind 3, so kind 2 means a partial store and nothing else,
-* issuing a kind-2 op sets sticky bit 7, and ``st_clear[7]`` clears it.
+The rule is placed at the loop's hit term through the op's kind.
+A STORE with any mask bit low is queued in its ingress entry as an op of kind 2, and kinds 2 and 3 from the port
+are queued as kind 3, so kind 2 means a partial store and nothing else.
+The loop's hit term decodes ``OP_STORE`` and is false for kind 2, and so are the write-back skip and the walk queue
+reservation, so a partial store neither writes its line, nor gets or joins a walk, nor frees the line.
+Its issue sets sticky bit 7, and ``st_clear[7]`` clears it.
+We keep this form rather than a mask bit gated into the hit term for these reasons:
 
-The slice adds 27 cells (2 flops), within its limit of 200.
-At the top the ECO enables bit 7 of each slice's status and clear registers (eight flops) and changes the ID
-constant, and repair adds repeaters on the new wires to the far slices, so the top adds 97 cells against its limit
-of 50 (``runs/eco_b.rst``, listed in ``signoff/pending``).
-The new flops join existing clock leaves beside them, and the ECO script stitches each into an existing scan chain
-of its level.
+* Revision A's ingress entries and op register hold no mask, so a gated hit term needs a partial bit in each of the
+  16 entries and in the op register (17 new flops), while the kind field has a free code.
+* Gating the hit term alone is not enough: the write-back skip and the walk reservation also decode ``OP_STORE``
+  and must leave a partial store out, as they do for kind 2.
+* Every gated form changed the function of hundreds of loop endpoints and its patch of the routed netlist did not
+  settle (``runs/eco_b.rst``, ``runs/eco_b2.rst``), while the queued kind's patch is proved in one round.
+* Both loop forms stay as they are, so the equivalence proof of the loop and the per-cycle wake trace of section
+  `Match loop`_ hold for revision B as built, and ``make eco-loop-proof`` and ``make eco-loop-trace`` run them on
+  its copy. The testbench's ``b_partial_store_*`` cases show the rule at the ports.
+
+The ECO script puts each new gate onto a free spare of the same function within 10 um of the box of the pins that
+it joins.
+A spare that keeps its place is neither added nor moved, and is counted apart as rewired, as the sign-off
+command's frozen placement check counts it (``eco/README.rst``, section Counting the change).
+A moved spare counts as moved, and a resized cell is reported apart.
+``make check-eco-cells`` compares revision A's final DEF with revision B's at both levels and fails over either
+limit.
 
 Revision A's RTL and scripts stay as they are, so that make rebuilds its database.
 The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
-Both loop forms are unchanged in revision B, so ``make loop-proof`` holds for it as for revision A.
 Both revisions are delivered at both levels.
+The figures of the build are in ``runs/eco_b2.rst``.

@@ -236,8 +236,10 @@ HELP_TARGETS += $(addprefix eco-gds-,$(ECO_LEVELS))
 $(addprefix eco-signoff-logic-,$(ECO_LEVELS)): eco-signoff-logic-%:
 	signoff run signoff/$*_eco.toml --only logic -j $(THREADS) --out $(ECO_DIR)/signoff-logic/$*
 
+# A run of record takes ECO_SIGNOFF_RECORD=--record, which appends its figures to runs/signoff.csv.
+ECO_SIGNOFF_RECORD ?=
 $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%:
-	signoff run signoff/$*_eco.toml -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco
+	signoff run signoff/$*_eco.toml $(ECO_SIGNOFF_RECORD) -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco
 
 HELP_TARGETS += $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
 

@@ -17,18 +17,18 @@ fwe_slice,wire_length_um,218279
 fwe_slice_eco,bench_first_wake_latency_cycles,8
 fwe_slice_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_slice_eco,bench_store_ops_per_cycle,1
-fwe_slice_eco,cell_area_um2,4746.01
+fwe_slice_eco,cell_area_um2,4868.86
 fwe_slice_eco,core_area_um2,21573.7
 fwe_slice_eco,die_area_um2,22212.9
 fwe_slice_eco,excepted_endpoints,0
 fwe_slice_eco,exceptions,2
-fwe_slice_eco,hold_slack_ns,0.004828
+fwe_slice_eco,hold_slack_ns,0.012435
 fwe_slice_eco,period_ns,1.176
-fwe_slice_eco,power_mw,68.8684
-fwe_slice_eco,setup_slack_ns,0.094974
-fwe_slice_eco,synth_cells,24180
-fwe_slice_eco,timed_endpoints,30742
-fwe_slice_eco,wire_length_um,218867
+fwe_slice_eco,power_mw,68.5188
+fwe_slice_eco,setup_slack_ns,0.101154
+fwe_slice_eco,synth_cells,24090
+fwe_slice_eco,timed_endpoints,30754
+fwe_slice_eco,wire_length_um,218517
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1

@@ -1,0 +1,76 @@
+Revision B on revision A's re-implemented layouts
+=================================================
+
+Revision A was re-implemented with status bit 7 as a real net at both levels, buffers on the slice's ``op_mask``
+pins and spare cells beside the logic that the change touches (RTL of 87c06c8 and fdf3d0c). We re-based the patches
+onto that RTL and built revision B from the new final databases: the slice's of 13ac676 and the top's named below.
+The patches keep the partial store as a queued kind 2 (``eco/README.rst``), and now hold no new register: the slice
+patch adds the kind change in the ingress, the partial issue and the set term of ``sticky_q[2]``, and the top patch
+only the ID.
+
+Slice
+-----
+
+The patch was proved by the solver in its first round (185 endpoints, 33 of 8,401 points different before it) and
+holds seven gates. The ECO stage put one of them onto a spare::
+
+    eco: eco_cell_5 (NOR2xp33_ASAP7_75t_L) is spare spare_status_7, 0.6 um from its pins
+    eco: eco_cell_11 (INVx1_ASAP7_75t_R) is a new cell, the nearest spare of its function spare_status_12 lies 30.2 um from its pins
+    eco: 9 cells added, 0 moved, 0 resized, 2 removed, 1 spares rewired in place, 35 nets touched
+
+The NOR2 drives ``sticky_q[2]`` and lies in the status set. The other gates sit at the ingress's kind inputs and
+the issue decode, where no spare of their function (OR2, AOI32, AND4, AND5, OAI21) exists, or 30 um off for the
+inverter. Repair added three buffers: two for slew, one on the new kind bit that drives all sixteen entries and one
+on the 27 um wire from the set term's AOI32 beside the issue decode to the spare NOR2 beside the sticky flop, and
+one hold buffer on an entry's kind input. The spare thus saved no cell here, since its wire took a buffer.
+``make check-eco-cells`` reads the same from the two DEFs::
+
+    ECO CELLS fwe_slice: 9 added, 0 moved, 0 resized, 2 removed, 1 of 42 spares rewired in place, 33 other cells rewired; added and moved 9, limit 200
+
+================================== ================ ================ ======================================
+figure                             revision A       revision B       source
+================================== ================ ================ ======================================
+cells added and moved              \\                9 (limit 200)    ECO stage, ``check-eco-cells``
+spares rewired                     \\                1 of 42          ECO stage, ``check-eco-cells``
+cells removed                      \\                2                patch (``_33285_``, ``rebuffer386``)
+WNS, TNS (ns, router)              0.089, 0         0.089, 0         stage figures
+hold (ns, router)                  0.013            0.013            stage figures
+cells                              33,283           33,290           stage figures
+router violations                  0                0                stage figures
+sign-off setup, hold (ns)          \\                +0.101, +0.0124  whole run
+power (mW)                         \\                68.5             whole run
+================================== ================ ================ ======================================
+
+- ``signoff run signoff/fwe_slice_eco.toml --record`` (``make eco-signoff-fwe_slice ECO_SIGNOFF_RECORD=--record``,
+  4 threads, 24 minutes): ``SIGNOFF PASS fwe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels,
+  faults, record``. Its figures replace the earlier ``fwe_slice_eco`` rows of ``runs/signoff.csv``.
+- ``make eco-equiv-fwe_slice``: the final netlist is equivalent to revision B's RTL (``EQUIVALENT (exit 0)``).
+
+The gated hit term, tried again
+-------------------------------
+
+On the new slice database we also tried the form that the plan first named: a partial bit in each ingress entry
+and in the op register, with the loop's hit term and the write-back skip gated by it in both loop forms. In a
+copy of the checkout outside the repository, that RTL passed both loop proofs, the loop trace in both simulators
+(0 differences in 40,000 cycles) and the slice smoke test at depths 8, 4 and 16. Synthesized like revision A it has
+24,002 cells and 7,162 registers (revision A 24,018 and 7,145, the queued kind 24,098 and 7,145).
+
+Its patch of revision A's final netlist had 473 of 8,418 points to mend and 17 new registers, and held 36 cells
+(17 of them flops) when we stopped it after 8 rounds of at most 300 s a solver run. Every round found one more
+counterexample, among 1,090 to 1,387 endpoints. We did not lay it out. The queued kind stays, as
+``doc/plan.rst`` says.
+
+Tests on revision B
+-------------------
+
+``make eco-test`` on the re-based patches (RTL of fdf3d0c with the patches, build folder ``build/ecodev``): 14
+passed, 0 failed. Lint, all nine runs of the bench in both simulators (with the four ``b_partial_store_*`` cases
+in the directed run), both loop proofs, the loop trace and its broken case, the slice smoke test at three depths,
+``test-top-order`` and the other unit tests pass. The earlier miss of ``test-top-order`` on revision B was revision
+A's slice fault, mended in fdf3d0c.
+
+Not run
+-------
+
+- The bench's ``sweeps`` run joined revision A's run list at 13ac676 and ``designs/fwe_top_eco.json`` now lists it
+  too; ``make eco-test`` above ran before that and did not include it.
