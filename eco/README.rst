@@ -136,7 +136,9 @@ Gate and net names do not, so nets are paired by function:
 
 Simulation cannot see a difference that needs rare values together. So every endpoint that the new registers reach
 in B, or the patch reaches in A, is then compared by an SMT solver (``z3``) as a function of the shared registers
-and inputs. Each counterexample becomes one more pattern, and the patch is made again until the solver finds
+and inputs. A patch that changes nothing means that the patterns missed the change, so then every endpoint goes to
+the solver (the top's ID bits, read only when all ten bits of the word address are zero, were missed so on a first
+run without earlier counterexamples). Each counterexample becomes one more pattern, and the patch is made again until the solver finds
 none. The counterexamples are kept beside the patch (``examples.json``) for the next run. The whole netlist is then
 proved against revision B's RTL by ``eco-equiv-LEVEL`` and by the sign-off command.
 
@@ -145,10 +147,16 @@ Layout stage
 
 ``flow/lib/eco.tcl`` loads revision A's final database, removes the fillers, locks every placed cell, and applies the
 patch. Then each new gate goes onto a free spare of the same function (NAND2, NOR2, INV and so on, whatever the
-drive strength) where the spare lies within ``eco_spare_reach`` of the box of the pins that the gate joins (10 um at
-both levels, ``flow/LEVEL/eco.tcl``). The spare keeps its name, place and size, and its tie is left in place without
-loads. The log names every new gate with the spare that it took, or the distance to the nearest one. Spare flops
-are not used, because a new register keeps the name that the proofs pair it by.
+drive strength) where the spare lies within ``eco_spare_reach`` of the box of the pins that the gate joins
+(``flow/LEVEL/eco.tcl``). Where no spare matches, an AND2 or OR2 is built from a spare NAND2 or NOR2 and an INV,
+and an XOR2 or XNOR2 from two INVs and an AOI22, if every one of them is within reach. The spare keeps its name,
+place and size, and its tie is left in place without loads. The log names every new gate with the spares that it
+took, or the distance to the nearest one. Spare flops are not used, because a new register keeps the name that the
+proofs pair it by.
+
+The reach is 10 um in the slice, where the limit leaves room and a spare's longer wire costs setup in the loop, and
+30 um at the top, where the spares beside the read path lie about 29 um from the ID's gates. A far spare can cost a
+repair buffer on its longer wire, which the count then shows.
 
 A new flop joins the chain right ahead of its neighbour: the hop into the neighbour keeps its hold buffers and now
 ends at the new flop, and the new flop's own hop stays on one clock leaf. New cells are named with escaped

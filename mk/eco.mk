@@ -24,8 +24,9 @@ eco-source:
 
 # TESTS
 # Both simulators of the bench, the lint, the unit tests and the loop proofs, each on its own.
-ECO_TESTS := lint test loop-proof loop-proof-broken loop-trace loop-trace-broken test-slice-smoke test-top-smoke \
-	test-top-order test-top-wake test-top-barrier test-top-csr test-top-csr-reset test-top-macros
+ECO_TESTS := lint test loop-proof loop-proof-broken loop-trace loop-trace-broken test-slice-smoke test-slice-self-link \
+	test-slice-rate test-top-smoke test-top-order test-top-order-unwatched test-top-order-self-link test-top-wake \
+	test-top-barrier test-top-csr test-top-csr-reset test-top-macros test-mixed
 
 .PHONY: eco-test
 eco-test: eco-source

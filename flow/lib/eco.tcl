@@ -126,9 +126,11 @@ proc eco_flop {name master near output} {
 source $::env(FLOW_ECO_PATCH)
 
 # SPARES
-# A new cell goes onto a free spare of the same function where the spare lies within reach of the box of the pins
-# that the cell joins. The spare keeps its name and place, so it is rewired, neither added nor moved, and it is held
-# at its size. Spare flops are left alone, because a new register keeps the name that the proofs pair it by.
+# A new gate goes onto a free spare of the same function where the spare lies within reach of the box of the pins
+# that the gate joins. Where no spare matches, an AND2, OR2, XOR2 or XNOR2 is built from spare NAND2, NOR2, INV and
+# AOI22 gates if every one of them is within reach. A spare keeps its name and place, so it is rewired, neither added
+# nor moved, and it is held at its size. Spare flops are left alone, because a new register keeps the name that the
+# proofs pair it by.
 proc cell_function {master} {
     if {[regexp {^(.+?)x(p?[0-9]+)} $master -> function]} {
         return $function
@@ -179,6 +181,47 @@ proc box_distance {box x y} {
     return [expr {$dx + $dy}]
 }
 
+# The free spare of a function nearest a box, but those already taken, as {spare distance}.
+proc nearest_spare {function box taken} {
+    set best {}
+    foreach spare $::free_spares {
+        if {$spare in $taken || [cell_function [[$spare getMaster] getName]] ne $function} continue
+        set spare_box [$spare getBBox]
+        set distance [box_distance $box [expr {([$spare_box xMin] + [$spare_box xMax]) / 2}] \
+            [expr {([$spare_box yMin] + [$spare_box yMax]) / 2}]]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+            set best [list $spare $distance]
+        }
+    }
+    return $best
+}
+
+proc rewire_spare {spare pins} {
+    $spare setDoNotTouch 0
+    foreach {pin net} $pins {
+        set iterm [$spare findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            dict set ::touched [[$iterm getNet] getName] 1
+            $iterm disconnect
+        }
+        $iterm connect $net
+        dict set ::touched [$net getName] 1
+    }
+    $spare setDoNotTouch 1
+    set ::free_spares [lsearch -all -inline -not -exact $::free_spares $spare]
+    lappend ::rewired_spares [$spare getName]
+}
+
+# Each step of a form is a spare's function, the signals on its inputs in the order of spare_inputs, and the signal
+# on its output Y. A, B and Y are the gate's own pins; other names are nets between the steps.
+set spare_inputs {NAND2 {A B} NOR2 {A B} INV {A} AOI22 {A1 A2 B1 B2}}
+set spare_forms {
+    AND2  {{NAND2 {A B} inner1} {INV {inner1} Y}}
+    OR2   {{NOR2 {A B} inner1} {INV {inner1} Y}}
+    XOR2  {{INV {A} inner1} {INV {B} inner2} {AOI22 {A B inner1 inner2} Y}}
+    XNOR2 {{INV {A} inner1} {INV {B} inner2} {AOI22 {A inner2 inner1 B} Y}}
+}
+
 set free_spares {}
 foreach inst [$block_db getInsts] {
     set name [$inst getName]
@@ -188,52 +231,75 @@ foreach inst [$block_db getInsts] {
 }
 set reach [ord::microns_to_dbu $eco_spare_reach]
 set rewired_spares {}
+set inner_serial 0
 foreach inst $new_cells {
     set name [$inst getName]
-    set function [cell_function [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    set function [cell_function $master]
     set box [joined_box $inst]
-    set best {}
-    set best_distance {}
-    foreach spare $free_spares {
-        if {[cell_function [[$spare getMaster] getName]] ne $function || ![llength $box]} continue
-        set spare_box [$spare getBBox]
-        set distance [box_distance $box [expr {([$spare_box xMin] + [$spare_box xMax]) / 2}] \
-            [expr {([$spare_box yMin] + [$spare_box yMax]) / 2}]]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
-        }
-    }
-    if {$best eq {}} {
-        puts "eco: $name ([[$inst getMaster] getName]) is a new cell, no spare of its function"
-        continue
-    }
-    if {$best_distance > $reach} {
-        puts [format "eco: %s (%s) is a new cell, the nearest spare of its function %s lies %.1f um from its pins" \
-            $name [[$inst getMaster] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-        continue
-    }
     set connections {}
     foreach iterm [signal_iterms $inst] {
         if {[$iterm getNet] ne "NULL"} {
-            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+            dict set connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
-    odb::dbInst_destroy $inst
-    $best setDoNotTouch 0
-    foreach {pin net} $connections {
-        set iterm [$best findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-            dict set touched [[$iterm getNet] getName] 1
-            $iterm disconnect
-        }
-        $iterm connect $net
+    if {![llength $box]} continue
+
+    # Same function
+    set best [nearest_spare $function $box {}]
+    if {[llength $best] && [lindex $best 1] <= $reach} {
+        lassign $best spare distance
+        odb::dbInst_destroy $inst
+        rewire_spare $spare $connections
+        puts [format "eco: %s (%s) is spare %s, %.1f um from its pins" $name $master [$spare getName] \
+            [ord::dbu_to_microns $distance]]
+        continue
     }
-    $best setDoNotTouch 1
-    set free_spares [lsearch -all -inline -not -exact $free_spares $best]
-    lappend rewired_spares [$best getName]
-    puts [format "eco: %s (%s) is spare %s, %.1f um from its pins" $name [[$best getMaster] getName] \
-        [$best getName] [ord::dbu_to_microns $best_distance]]
+
+    # Built from spares
+    set steps {}
+    if {[dict exists $spare_forms $function]} {
+        set taken {}
+        foreach step [dict get $spare_forms $function] {
+            set found [nearest_spare [lindex $step 0] $box $taken]
+            if {![llength $found] || [lindex $found 1] > $reach} {
+                set steps {}
+                break
+            }
+            lappend taken [lindex $found 0]
+            lappend steps [concat $step $found]
+        }
+    }
+    if {[llength $steps] && [dict size $connections] == 3} {
+        odb::dbInst_destroy $inst
+        set nets $connections
+        set used {}
+        foreach step $steps {
+            lassign $step step_function inputs output spare distance
+            set pins {}
+            foreach pin [dict get $spare_inputs $step_function] signal $inputs {
+                if {![dict exists $nets $signal]} {
+                    dict set nets $signal [eco_net eco_spare_net_[incr inner_serial]]
+                }
+                lappend pins $pin [dict get $nets $signal]
+            }
+            if {![dict exists $nets $output]} {
+                dict set nets $output [eco_net eco_spare_net_[incr inner_serial]]
+            }
+            lappend pins Y [dict get $nets $output]
+            rewire_spare $spare $pins
+            lappend used [format "%s %.1f um" [$spare getName] [ord::dbu_to_microns $distance]]
+        }
+        puts "eco: $name ($master) is built from spares [join $used {, }]"
+        continue
+    }
+
+    if {[llength $best]} {
+        puts [format "eco: %s (%s) is a new cell, the nearest spare of its function %s lies %.1f um from its pins" \
+            $name $master [[lindex $best 0] getName] [ord::dbu_to_microns [lindex $best 1]]]
+    } else {
+        puts "eco: $name ($master) is a new cell, no spare of its function in reach"
+    }
 }
 puts "eco: [llength $rewired_spares] spare cells rewired, [llength $free_spares] left"
 
