@@ -65,9 +65,9 @@ gated, on revision A with bit 7 and   them flops                                
 spares
 queued as kind 2, revision A without  27 added       WNS unchanged (0.082 ns)   slice SIGNOFF PASS, top 97 added
 bit 7 wires                                                                     against 50 (``runs/eco_b.rst``)
-queued as kind 2, revision A with bit 9 added,       WNS unchanged (0.089 ns),  SIGNOFF PASS (``runs/eco_b2.rst``)
-7 wires and spares (built)            1 spare        sign-off setup +0.101 ns
-                                      rewired
+queued as kind 2, revision A with bit 9 added,       WNS unchanged (0.089 ns),  slice SIGNOFF PASS, top 4 added
+7 wires and spares (built)            1 spare        sign-off setup +0.101 ns   and 5 spares rewired
+                                      rewired                                   (``runs/eco_b2.rst``)
 ===================================== ============== ========================== ====================================
 
 Each form that gates the loop changes the function of hundreds of loop endpoints (473 in the third form), whose
@@ -198,10 +198,10 @@ The run of record is ``runs/eco_b2.rst``. In short:
 ================================== ================================== ==================================
 check                              ``fwe_slice``                      ``fwe_top``
 ================================== ================================== ==================================
-cells added and moved              9 (limit 200)                      not built yet
-spares rewired in place            1 of 42
-patch proved by the solver         185 endpoints, first round
-whole sign-off run                 SIGNOFF PASS (29 checks)
-ECO netlist against RTL            equivalent
-WNS, TNS, hold (router's figures)  0.089, 0, 0.013 ns as revision A
+cells added and moved              9 (limit 200)                      4 (limit 50)
+spares rewired in place            1 of 42                            5 of 42
+patch proved by the solver         185 endpoints, first round         35 endpoints, first round
+whole sign-off run                 SIGNOFF PASS (29 checks)           not run yet
+ECO netlist against RTL            equivalent                         equivalent
+WNS, TNS, hold (router's figures)  0.089, 0, 0.013 ns as revision A   0.137, 0, 0.022 ns as revision A
 ================================== ================================== ==================================

@@ -46,6 +46,46 @@ power (mW)                         \\                68.5             whole run
   faults, record``. Its figures replace the earlier ``fwe_slice_eco`` rows of ``runs/signoff.csv``.
 - ``make eco-equiv-fwe_slice``: the final netlist is equivalent to revision B's RTL (``EQUIVALENT (exit 0)``).
 
+Top
+---
+
+The top's layout of 0a40c6d (final stage written at 09:11) was the start. Its patch changes the two ID bits that
+differ, at the data inputs of ``u_csr.response_q[1:0]``, with four gates. A first run of it without the
+counterexamples of earlier runs found no point different and would have made an empty patch: the ID is read only when
+all ten bits of the held word address are zero, which the drawn patterns missed. The patch tool now sends every
+endpoint to the solver when the patch changes nothing; that run found the difference in its first round (4,468
+endpoints) and settled after seven. The canonical run, with the earlier counterexamples, was proved in its first
+round (35 endpoints).
+
+The top's spares for the read path sit at the register port's response register, about 29 um from the ID's gates.
+We tried both reaches on this layout (build folder ``build/ecodev``, same patch)::
+
+    reach 10 um: eco: 5 cells added, 0 moved, 0 resized, 0 removed, 0 spares rewired in place, 11 nets touched
+    reach 30 um: eco: 4 cells added, 0 moved, 0 resized, 0 removed, 5 spares rewired in place, 20 nets touched
+
+At 30 um the INV, the AND2 (as NAND2 and INV) and the OR2 (as NOR2 and INV) go onto spares, and the XOR2 stays a new
+cell because the read set has no fifth INV. Repair then adds three buffers on the longer wires to the spares, where
+at 10 um it added one, so the spares save one cell. The 30 um reach is kept, since the change then uses the spares
+first and timing is the same at the router (WNS 0.137 ns, hold 0.022 ns both ways).
+
+================================== ================ ================ ======================================
+figure                             revision A       revision B       source
+================================== ================ ================ ======================================
+cells added and moved              \                4 (limit 50)     ECO stage, ``check-eco-cells``
+spares rewired                     \                5 of 42          ECO stage, ``check-eco-cells``
+cells removed                      \                0                patch
+WNS, TNS (ns, router)              0.137, 0         0.137, 0         stage figures
+hold (ns, router)                  0.022            0.022            stage figures
+cells                              18,928           18,932           stage figures
+router violations                  \                0                stage figures
+================================== ================ ================ ======================================
+
+- ``make eco-equiv-fwe_top``: the final netlist is equivalent to revision B's RTL (``EQUIVALENT (exit 0)``).
+- ``make check-eco-cells``: ``ECO CELLS fwe_top: 4 added, 0 moved, 0 resized, 0 removed, 5 of 42 spares rewired in
+  place, 10 other cells rewired; added and moved 4, limit 50`` and PASS at both levels.
+- ``make eco-checks``: scan shift through all 4 chains of the slice and all 20 of the top (with its four slices),
+  and the reset check from unknown at both levels, pass on revision B's final netlists.
+
 The gated hit term, tried again
 -------------------------------
 
@@ -63,14 +103,26 @@ counterexample, among 1,090 to 1,387 endpoints. We did not lay it out. The queue
 Tests on revision B
 -------------------
 
-``make eco-test`` on the re-based patches (RTL of fdf3d0c with the patches, build folder ``build/ecodev``): 14
-passed, 0 failed. Lint, all nine runs of the bench in both simulators (with the four ``b_partial_store_*`` cases
-in the directed run), both loop proofs, the loop trace and its broken case, the slice smoke test at three depths,
-``test-top-order`` and the other unit tests pass. The earlier miss of ``test-top-order`` on revision B was revision
-A's slice fault, mended in fdf3d0c.
+``make eco-test`` at d18a6ba (the patches on the RTL of fdf3d0c, 2 threads): 19 passed, 0 failed. Lint, all ten runs
+of the bench in both simulators (with the four ``b_partial_store_*`` cases in the directed run and the ``sweeps``
+run), both loop proofs, the loop trace and its broken case, the slice smoke test at three depths, the slice's
+self-link and rate tests, ``test-top-order`` with its unwatched and self-link runs, ``test-mixed`` and the other
+unit tests pass. The earlier miss of ``test-top-order`` on revision B was revision A's slice fault, mended in
+fdf3d0c. The loop trace of revision B's copy read::
+
+    two_state: TRACE 40000 cycles, 14480 ops (786 partial stores), 4001 woken, 2014 refused, 0 differences
+    four_state: TRACE 40000 cycles, 14682 ops (755 partial stores), 3859 woken, 2114 refused, 0 differences
+
+and ``make loop-trace`` on revision A in the checkout::
+
+    two_state: TRACE 40000 cycles, 13558 ops (776 partial stores), 3664 woken, 1966 refused, 0 differences
+    four_state: TRACE 40000 cycles, 13064 ops (643 partial stores), 3869 woken, 2064 refused, 0 differences
+
+Revision A reads no mask, so its partial stores wake as whole ones, and it has fewer ops in the same cycles because
+more wakes hold the credits. ``loop-trace-broken`` found 65 and 39,362 differing cycles in the two simulators.
 
 Not run
 -------
 
-- The bench's ``sweeps`` run joined revision A's run list at 13ac676 and ``designs/fwe_top_eco.json`` now lists it
-  too; ``make eco-test`` above ran before that and did not include it.
+- The top's whole sign-off run of revision B waits for the top's own run of revision A, since one top run at a time
+  fits the machine.

@@ -46,3 +46,4 @@ layout_slice_signoff,13ac676,fwe_slice,final,0.089,0.000,0.013,,0,11609.8,33283,
 signoff_slice_5,13ac676,fwe_slice,signoff,0.101,,0.012,,0,11609.8,33283,signoff_slice_5.rst
 eco_b2,916279a,fwe_slice,eco,0.089,0.000,0.013,,0,11610.4,33290,eco_b2.rst
 signoff_eco_b2_slice,916279a,fwe_slice,signoff,0.101,,0.012,,0,11610.4,33290,eco_b2.rst
+eco_b2,d18a6ba,fwe_top,eco,0.137,0.000,0.022,,0,93266.1,18932,eco_b2.rst
