@@ -613,8 +613,9 @@ We keep this form rather than a mask bit gated into the hit term for these reaso
   `Match loop`_ hold for revision B as built, and ``make eco-loop-proof`` and ``make eco-loop-trace`` run them on
   its copy. The testbench's ``b_partial_store_*`` cases show the rule at the ports.
 
-The ECO script puts each new gate onto a free spare of the same function within 10 um of the box of the pins that
-it joins.
+The ECO script puts each new gate onto a free spare of the same function within reach of the box of the pins that
+it joins (10 um in the slice, 30 um at the top), and builds an AND2, OR2, XOR2 or XNOR2 from spare NAND2, NOR2, INV
+and AOI22 gates where no spare matches.
 A spare that keeps its place is neither added nor moved, and is counted apart as rewired, as the sign-off
 command's frozen placement check counts it (``eco/README.rst``, section Counting the change).
 A moved spare counts as moved, and a resized cell is reported apart.
