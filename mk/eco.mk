@@ -237,10 +237,14 @@ HELP_TARGETS += $(addprefix eco-gds-,$(ECO_LEVELS))
 $(addprefix eco-signoff-logic-,$(ECO_LEVELS)): eco-signoff-logic-%:
 	signoff run signoff/$*_eco.toml --only logic -j $(THREADS) --out $(ECO_DIR)/signoff-logic/$*
 
-# A run of record takes ECO_SIGNOFF_RECORD=--record, which appends its figures to runs/signoff.csv.
+# A run passes on SIGNOFF PASS alone. The top's configuration reads the slice's run from this folder, so the slice
+# runs first. A run of record takes ECO_SIGNOFF_RECORD=--record, which writes its figures to runs/signoff.csv.
 ECO_SIGNOFF_RECORD ?=
 $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%:
-	signoff run signoff/$*_eco.toml $(ECO_SIGNOFF_RECORD) -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco
+	@mkdir -p $(ECO_DIR)/signoff
+	signoff run signoff/$*_eco.toml $(ECO_SIGNOFF_RECORD) -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco \
+		> $(ECO_DIR)/signoff/$*_eco.log 2>&1; grep -E '^(FAIL|ERROR) ' $(ECO_DIR)/signoff/$*_eco.log; \
+		tail -n 1 $(ECO_DIR)/signoff/$*_eco.log; tail -n 1 $(ECO_DIR)/signoff/$*_eco.log | grep -q '^SIGNOFF PASS'
 
 HELP_TARGETS += $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
 
