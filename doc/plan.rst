@@ -384,7 +384,58 @@ The first routed top has no violation in the channel or elsewhere (``runs/layout
 
 The far slices' op buses run about 161 um east from the channel's mouth and have no transport register.
 Our flat timing check links the top with its four slices and their parasitics.
-On the final layouts of both levels it passes with +0.052 ns of setup slack at the slow corner and 0.2 ps of hold slack (9e2e984, 477f745), and the far slices' boundary paths keep 0.111 ns of setup against 0.262 ns for the near ones (631c358).
+On the final layouts of both levels it passes with +0.101 ns of setup slack at the slow corner and +0.012 ns of hold slack, and the far slices' boundary paths keep 0.178 ns of setup against 0.246 ns for the near ones (``runs/signoff_top_4.rst``).
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The slice's own tree takes 258 ps at SS and 146 ps at FF from its clock pin to its flops (views of 13ac676, at the
+pin's slew), so the slices' branch is the longest branch of ``clk``.
+The top's registers that feed a slice or read it must see the clock when that slice's flops do, and the top
+therefore builds its register tree to meet the slices:
+
+* Four placed BUFx12f cells carry ``clk`` to the slice pins: a feed at the channel's mouth, a head midway along the
+  horizontal channel, and a leaf by each pair of pins, at the strip's east edge for ``u_slice0`` and ``u_slice1``
+  and in the vertical channel for ``u_slice2`` and ``u_slice3``. Both leaves are 80 um from the head, so the four
+  pins see the same cells and wires.
+* The tree builder takes the feed as a sink whose latency includes the trunk and the slice's tree from its view,
+  and balances the registers against it. It does so only to about one stage of its tree: the slices came 38 ps
+  early on the canonical layout and 57 ps late on a trial.
+* A trim at the clock stage closes the rest. Slices that come late take the feed up the tree while that brings them
+  closer, and if they are still late with the feed on the root buffer, the registers go one stage behind the root.
+  Then each delay cell of a short list is tried ahead of the feed, and the choice that brings the slices' flops
+  nearest to 10 ps ahead of the registers stays. The 10 ps allow for the registers' long wires, which routed faster
+  than their estimate in the trials.
+* ``csr_clk`` reaches the register port and its synchronizers and no slice, so it keeps the builder's own tree.
+
+A single long wire to the far slices, as the builder gave when it built the whole clock, read 20 ps differently
+against the registers on the clock stage's estimate and on the routed layout, and on one trial the far slices came
+22 ps ahead of the near ones. The trunk's short wires keep the four pins within 1.4 ps of each other.
+
+We hold the offset between each slice's flops and the top registers that talk to it (the 174 registers that launch
+into the slice's inputs or capture its outputs) to 30 ps at both corners, which is the clock spread between the two
+levels' port registers that the slice's port budgets allow for.
+``make clock-report`` measures it on a stage of the top with the slices from their views, ``make
+clock-report-flat`` on the whole sign-off runs of both levels, and ``make clock-report-bad`` must fail on a copy of
+the slice's view whose tree is 100 ps longer.
+On the canonical layout (``runs/signoff_top_4.rst``) the insertion delays, midway between early and late, are
+below: at the stage with the router's extraction and the slices from their views, and flat with the sign-off runs'
+extraction of both levels.
+
+=============================== ================= ================= ================= =================
+figure (ps)                     SS, stage         FF, stage         SS, flat          FF, flat
+=============================== ================= ================= ================= =================
+top flops, min / mean / max     487 / 500 / 507   267 / 275 / 279   488 / 500 / 506   267 / 275 / 280
+slice clock pins                227 to 229        126 to 128
+slice flops, mean               485 to 487        273 to 274        497 to 498        279 to 280
+slice flops, min to max                                             477 to 516        271 to 291
+strip to slice flops offset     -17.5 to -15.9    -2.7 to -0.5      -5.8 to -3.7      +3.2 to +5.8
+``csr_clk`` flops               143 / 145 / 146   81 / 82 / 83      145 / 147 / 147   82 / 83 / 84
+=============================== ================= ================= ================= =================
+
+The slices' own tree reads about 12 ps longer flat at SS than its view gives, so the stage's figure is the more
+cautious one. The top's tree scales by 1.82 from FF to SS and the slices' by 1.78, so the slices come 10 to 15 ps
+later against the registers at FF than at SS, and the trim, which aims at SS, cannot hold both corners nearer.
 
 Pins
 ~~~~
@@ -475,6 +526,33 @@ margins raise the hold buffers from 2,840 (the fourth signed-off run) to 5,282 a
 repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which took 1,192 of
 them. The slice routed without violations at 54.3% utilization in its unchanged 149.04 um outline (22,213 um²,
 against the goal of 22,700 um²), with the router's own figures at setup +0.089 ns and hold +0.013 ns.
+
+Top spare cells and repair margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B changes the ID value that the top's register port reads, and revision A already carries status bit 7 of
+every slice into the register block and its clear back out, buffered and timed like bits 0 and 1. Two spare sets of
+the slice's make-up (table above) stand by the register block: ``status`` at the centre of the slices' sticky
+registers (``u_csr.st_flags_q`` and ``u_csr.st_clear_q``), and ``read`` at the centre of the response register
+(``u_csr.response_q``), which the status read mux feeds. With their ties they are 84 cells.
+
+The top's repairs aim at these margins at every stage:
+
+* Setup 40 ps, as in the slice, for one spare gate and its detour on a path inside the top. Port paths on ``clk``
+  lose up to 16 ps of setup in flat timing (below), and the same margin covers that, because the change touches no
+  port path.
+* Hold 20 ps. In flat timing the port budgets count from the mean clock arrival over every flop, and 28,636 of the
+  31,771 flops are the slices'. The reference therefore moves by about nine tenths of the slices' offset, which the
+  stage reads at up to 17.5 ps, so port paths can lose up to 16 ps of hold in flat timing. We take 16 ps for that
+  gap and 4 ps, as in the slice, for the coupling that the change's rerouted nets add beside frozen ones. Hold
+  inside a slice, which flat timing reads 4 to 6 ps worse than the slice alone, is the slice's margin.
+
+On the canonical layout the worst hold of the top's own paths is +0.022 ns alone and +0.012 ns flat (the output
+``fs_addr[0]`` at FF), so the gap came to 10 ps and the margin covered it.
+
+The slice's views are written one corner a session and without port drivers, so the clock pin's view holds only the
+slice's own tree. With a driver on the clock port, its delay would stand in the view and again in the top's trunk,
+and the registers would be built that much too late.
 
 Cell types
 ~~~~~~~~~~

@@ -47,3 +47,9 @@ signoff_slice_5,13ac676,fwe_slice,signoff,0.101,,0.012,,0,11609.8,33283,signoff_
 eco_b2,916279a,fwe_slice,eco,0.089,0.000,0.013,,0,11610.4,33290,eco_b2.rst
 signoff_eco_b2_slice,916279a,fwe_slice,signoff,0.101,,0.012,,0,11610.4,33290,eco_b2.rst
 eco_b2,d18a6ba,fwe_top,eco,0.137,0.000,0.022,,0,93266.1,18932,eco_b2.rst
+layout_top_signoff_4,0a40c6d,fwe_top,placement,0.119,0.000,,,,93000.8,15703,signoff_top_4.rst
+layout_top_signoff_4,0a40c6d,fwe_top,clock tree,0.076,0.000,0.020,,,93106.2,16790,signoff_top_4.rst
+layout_top_signoff_4,0a40c6d,fwe_top,global route,0.109,0.000,0.020,6,,93219.8,18085,signoff_top_4.rst
+layout_top_signoff_4,0a40c6d,fwe_top,detailed route,0.137,0.000,0.022,,0,93265.5,18928,signoff_top_4.rst
+layout_top_signoff_4,0a40c6d,fwe_top,final,0.137,0.000,0.022,,0,93265.5,18928,signoff_top_4.rst
+signoff_top_4,0a40c6d,fwe_top,signoff,0.137,,0.022,,0,93265.6,18928,signoff_top_4.rst

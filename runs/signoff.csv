@@ -32,19 +32,19 @@ fwe_slice_eco,wire_length_um,218517
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1
-fwe_top,cell_area_um2,2378.19
+fwe_top,cell_area_um2,2447.68
 fwe_top,core_area_um2,148497
 fwe_top,die_area_um2,150201
-fwe_top,excepted_endpoints,1440
+fwe_top,excepted_endpoints,1456
 fwe_top,exceptions,14
-fwe_top,hold_slack_ns,0.006216
+fwe_top,hold_slack_ns,0.021605
 fwe_top,max_delays_ns,1.176
 fwe_top,period_ns,1.176
-fwe_top,power_mw,305.737
-fwe_top,setup_slack_ns,0.0489
-fwe_top,synth_cells,12205
-fwe_top,timed_endpoints,14914
-fwe_top,wire_length_um,254698
+fwe_top,power_mw,305.79
+fwe_top,setup_slack_ns,0.137107
+fwe_top,synth_cells,12361
+fwe_top,timed_endpoints,14966
+fwe_top,wire_length_um,257724
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
