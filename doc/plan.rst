@@ -408,9 +408,10 @@ therefore builds its register tree to meet the slices:
   than their estimate in the trials.
 * ``csr_clk`` reaches the register port and its synchronizers and no slice, so it keeps the builder's own tree.
 
-A single long wire to the far slices, as the builder gave when it built the whole clock, read 20 ps differently
-against the registers on the clock stage's estimate and on the routed layout, and on one trial the far slices came
-22 ps ahead of the near ones. The trunk's short wires keep the four pins within 1.4 ps of each other.
+With the builder alone, the far slices hang on one long wire. On a trial their offset moved by 7 to 16 ps between
+the clock stage and global routing, by a different amount for each slice, and a trial with a trunk of repeaters to
+the far slices alone left them 22 ps ahead of the near ones once routed. With the symmetric trunk the four pins of
+the canonical layout lie within 1.4 ps of each other.
 
 We hold the offset between each slice's flops and the top registers that talk to it (the 174 registers that launch
 into the slice's inputs or capture its outputs) to 30 ps at both corners, which is the clock spread between the two
