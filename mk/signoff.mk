@@ -25,7 +25,7 @@ SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
 	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells \
-	check-flat-timing-eco check-ir-sum-eco
+	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat
 SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
 
 .PHONY: signoff
@@ -50,10 +50,12 @@ HELP_TARGETS += signoff
 
 # WHOLE RUNS
 # One level at a time, each into its own folder. Revision A's top finds the slice's report beside its own.
+# SIGNOFF_RUN_FLAGS=--release makes each a release run, which allows no open item.
+SIGNOFF_RUN_FLAGS ?=
 .PHONY: $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS))
 $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)): signoff-whole-%:
 	@mkdir -p $(dir $(call signoff_out,$*))
-	signoff run signoff/$*.toml -j $(THREADS) --out $(call signoff_out,$*) > $(call signoff_out,$*).log 2>&1; \
+	signoff run signoff/$*.toml $(SIGNOFF_RUN_FLAGS) -j $(THREADS) --out $(call signoff_out,$*) > $(call signoff_out,$*).log 2>&1; \
 		grep -E '^(FAIL|ERROR) ' $(call signoff_out,$*).log; tail -n 1 $(call signoff_out,$*).log; \
 		tail -n 1 $(call signoff_out,$*).log | grep -q '^SIGNOFF PASS'
 
@@ -158,7 +160,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 .PHONY: check-bad check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
 	check-slice-utilization-bad check-ir-sum-bad
 check-bad: check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
-	check-slice-utilization-bad check-ir-sum-bad check-eco-cells-bad check-views-bad
+	check-slice-utilization-bad check-ir-sum-bad check-eco-cells-bad check-views-bad clock-report-bad
 
 # One scan flop of the slice takes a constant in place of its chain input.
 check-scan-shift-bad: $(CHECK_CELLS)
