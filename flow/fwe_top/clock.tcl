@@ -2,8 +2,8 @@
 # The four slice clock pins hang on a trunk of placed buffers: a feed at the channel's mouth, a head in the horizontal
 # channel midway between the near and far pins, and a leaf by each pair of pins, so that every slice sees the same
 # cells and wires. The slices' own tree (about 270 ps at SS) makes theirs the longest branch of the clock, and the
-# registers' tree is made to meet it. A long clock wire to the far slices, as the builder alone gave, moved by 20 ps
-# against the registers between the tree's estimate and the routed layout.
+# registers' tree is made to meet it. With the builder alone, the far slices hung on one long wire whose offset
+# against the registers moved by 7 to 16 ps between the tree's estimate and global routing.
 proc slice_edges {name} {
     set box [[[ord::get_db_block] findInst $name] getBBox]
     return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]

@@ -59,7 +59,7 @@ set trunk_leaf_gap 2.0
 set trunk_stage_buffers {BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R}
 set trunk_aim -10                          ;# ps, routed registers come about 11 ps earlier against the slices than estimated here
 set trunk_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set hold_margin 20                          ;# ps, the slices' flops up to 14 ps ahead of the top's in flat timing
+set hold_margin 20                          ;# ps, the port budgets' flat gap and the change's reroutes
 
 # ROUTING
 set signal_layers M2-M7
