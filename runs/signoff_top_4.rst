@@ -43,14 +43,14 @@ The tree builder left the slices' flops 38.2 ps ahead of the registers at SS (th
 put a BUFx3 ahead of the trunk's feed, which brought them to 10.0 ps ahead, as aimed. The clock report
 (``make clock-report``, ``build/checks/clock``) gives per stage:
 
-=========== =================== ================== ===================
-stage       top flops SS (ps)   offset SS (ps)     offset FF (ps)
-=========== =================== ================== ===================
-clock tree  530 / 538 / 541     -10.9 to -9.4      +2.2 to +3.0
-global rte  517 / 533 / 552     -6.1 to +0.3       +3.4 to +10.2
-final       487 / 500 / 507     -17.5 to -15.9     -2.7 to -0.5
-flat        488 / 500 / 506     -5.8 to -3.7       +3.2 to +5.8
-=========== =================== ================== ===================
+============ =================== ================== ===================
+stage        top flops SS (ps)   offset SS (ps)     offset FF (ps)
+============ =================== ================== ===================
+clock tree   530 / 538 / 541     -10.9 to -9.4      +2.2 to +3.0
+global route 517 / 533 / 552     -6.1 to +0.3       +3.4 to +10.2
+final        487 / 500 / 507     -17.5 to -15.9     -2.7 to -0.5
+flat         488 / 500 / 506     -5.8 to -3.7       +3.2 to +5.8
+============ =================== ================== ===================
 
 The offset is each slice's flops against the 174 top registers that talk to it, and the limit is 30 ps. The flat row
 comes from ``make clock-report-flat`` on this run and the slice's fifth run.
