@@ -16,7 +16,7 @@ slice's fifth run passed on the same GDS and RTL, and all goals were met. The ru
    :width: 360
 
 The picture shows the routed top from ``scripts/layout_picture.py``: the strip with the barrier banks and the wake
-queues on the west, the four slices, and the buses and the clock trunk along the horizontal channel. The bus pins
+queues on the west, the four slices, and the buses along the horizontal channel. The bus pins
 (red) stand on the strip's north edge.
 
 Layout
