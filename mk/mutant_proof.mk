@@ -15,10 +15,14 @@ endef
 HELP_TARGETS += mutant-proof mutant-proof-broken
 .PHONY: mutant-proof mutant-proof-broken
 
+# csr_single's held task (mutant 99) has not finished within 40 minutes, so it is not part of the target yet.
 mutant-proof:
 	$(call proof_task,walk_shadow,prove,0)
 	$(call proof_task,walk_shadow,cover,0)
+	$(call proof_task,csr_single,busy,0)
+	$(call proof_task,csr_single,cover,0)
 
-# sby exits 2 on a failed assertion.
+# sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it.
 mutant-proof-broken:
 	$(call proof_task,walk_shadow,broken,2)
+	$(call proof_task,csr_single,broken,2)
