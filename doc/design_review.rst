@@ -223,10 +223,10 @@ Checks of the whole bench
      - the same
    * - mutants, ``fwe_slice``
      - 30 of 30 caught (at least 85% required), control 20 of 20 (at least 70%), one more proved equivalent in each group
-     - sign-off mutant check at 5acbdd3
+     - sign-off mutant check at 13ac676
    * - mutants, ``fwe_top``
-     - 29 of 30 caught, control 16 of 20
-     - the same
+     - 30 of 30 caught, control 17 of 20 (16 of 20 before the ``sweeps`` run)
+     - sign-off mutant check at 13ac676
    * - loop proof
      - ``fwe_match`` equivalent to ``fwe_match_ref`` register by register
      - ``make loop-proof`` at bc61c3c
@@ -239,24 +239,62 @@ Checks of the whole bench
 
 The one line left uncovered at both levels is the default op kind of the issue check (``fwe_match.sv`` line 401), which the top never sends.
 
-These mutants of the top survive, and each needs a better bench test:
+Before the ``sweeps`` run (f90922f) the top's control draw had four survivors, 93, 96, 99 and 108, in a run of 995 s on two threads.
+Mutant 22, listed here before, was already caught by ``update_behind_update`` in ``+test=directed``, which reaches the merge of two table updates of one line three times in every slice with both head bits clear.
+On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 96, and 93, 99 and 108 still survive, of which 93 and 108 are proved equivalent below and 99 is still open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 8 27 35 30
 
    * - mutant
      - mutation
+     - settled by
+     - result
    * - 22
-     - ``uw_head_valid_q || update_head_valid`` stuck at 1 (``fwe_match.sv`` line 501) in ``u_slice3``, whose copy of the merge of two table updates of one line no bench run reaches
-   * - 93, control
-     - the core reset term of the register port's core half stuck at 1 (``fwe_csr.sv`` line 307)
+     - ``uw_head_valid_q || update_head_valid`` stuck at 1 in ``u_slice3`` (``fwe_match.sv`` line 505)
+     - ``update_behind_update``, two walks that keep their records, in every slice
+     - caught in both runs, by ``+test=directed``
    * - 96, control
-     - ``push_first`` inverted in the free map's bank turn (``fwe_free_map.sv`` line 156)
+     - ``push_first`` inverted in the bank turn of ``u_slice3.u_free_map`` (``fwe_free_map.sv`` line 156)
+     - ``bank_turn``, a walk of a line registered at full rate beside a second registration run, at four phases in every slice
+     - caught at 13ac676 by ``+test=sweeps``: the run of 96 registrations takes 99 cycles in slice 3 at the fourth phase
+   * - 108, control
+     - the walk queue's word valid bits left out of reset, in ``u_slice1`` (``fwe_walk_queue.sv`` line 128)
+     - proof (``make mutant-proof``), below
+     - equivalent: proved at a9651af, and ``make mutant-proof-broken`` fails as it must
+   * - 93, control
+     - ``busy_q`` of the register port's core half ignores the core reset (``fwe_csr.sv`` line 308)
+     - proof (``make mutant-proof``), below
+     - equivalent under the plan's clocks and reset length: proved at 129e71b in 431 s, and ``make mutant-proof-broken`` fails as it must
    * - 99, control
      - ``held_valid`` set during reset (``fwe_csr_port.sv`` line 113)
-   * - 108, control
-     - the walk queue's word valid bits left out of reset (``fwe_walk_queue.sv`` line 128)
+     - proof of ``tests/formal/csr_single.sv`` (task ``held``), below
+     - open: the property was not decided in 25 minutes of the solver beside the other property and 20 more alone, and no counterexample was found either
+
+The ``sweeps`` run also applies ``rst_n``, ``csr_rst_n`` and both together at the minimum length under traffic, at every clk step of a register transfer (reads, BARRIER_INDEX writes and barrier entry reads), with the first access placed at edge 1 to 6 after the release.
+It passes in both simulators at 129e71b (``make test``, 5.3 s in the two-state simulator) and catches none of 93, 99 and 108, as expected for mutants that no stimulus at the ports can tell apart.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+Each proof runs on the unchanged RTL and states the mutant as a property, so a pass covers every input sequence that the assumptions allow, from any start state, with the checks on from the first reset.
+The solver is SymbiYosys with the PDR engine, and each harness has a cover task that reaches the states its properties are about.
+
+* 108: only the walker reads the word valid bits, through ``run_word_valid``, and only while it tests a record.
+  ``tests/formal/walk_shadow.sv`` keeps a copy of the bits that is written as the queue writes its own but is held through reset.
+  The proof shows that the copy equals the queue's bits in every valid entry and that the walker tests a record only while the head entry is valid, so the mutant reads the same bits wherever they are used.
+  The form whose new walk keeps the old bits fails the same proof.
+  The equivalence tool, given the queue alone, reports ``run_word_valid`` different after a reset (``make mutant-equiv-108``), which is right at the queue's ports, because it cannot be told that only a valid entry is read.
+* 99: ``held_valid`` feeds only the start of an access.
+  The property is that the core half never has every other start term true while ``held_valid`` is low.
+  It may not hold: a counter carry can hold off the start of a request raised just before a port reset until after it.
+  The start that the mutant then makes reads ID with the held fields cleared, and its answer is cleared by the handshake reset before the port half can take it, so the mutant would still be equivalent, but that longer argument has no proof yet.
+* 93: ``busy_q`` differs only after an edge at which the core reset meets the barrier's entry answer.
+  The property is that from there until the handshake reset no access starts and no entry answer arrives outside the core reset, so nothing else sees the difference.
+
+Both register port properties assume what the plan gives for the environment: every half period of ``csr_clk`` holds two or three rising edges of ``clk``, every reset that a flop sees stays low over three rising edges of ``csr_clk``, and both resets are applied at power-up.
+The barrier is reduced to its bank clear, which may end any time after 16 cycles (it takes 256), and to an entry answer one cycle after its bank port is free.
 
 Review of the registration hold
 -------------------------------
