@@ -48,16 +48,16 @@ fwe_top,wire_length_um,257724
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
-fwe_top_eco,cell_area_um2,2388.34
+fwe_top_eco,cell_area_um2,2448.07
 fwe_top_eco,core_area_um2,148497
 fwe_top_eco,die_area_um2,150201
 fwe_top_eco,excepted_endpoints,1456
 fwe_top_eco,exceptions,14
-fwe_top_eco,hold_slack_ns,0.006329
+fwe_top_eco,hold_slack_ns,0.021605
 fwe_top_eco,max_delays_ns,1.176
 fwe_top_eco,period_ns,1.176
-fwe_top_eco,power_mw,305.751
-fwe_top_eco,setup_slack_ns,0.048378
-fwe_top_eco,synth_cells,12092
-fwe_top_eco,timed_endpoints,15018
-fwe_top_eco,wire_length_um,257377
+fwe_top_eco,power_mw,305.788
+fwe_top_eco,setup_slack_ns,0.137718
+fwe_top_eco,synth_cells,12165
+fwe_top_eco,timed_endpoints,15030
+fwe_top_eco,wire_length_um,257917
