@@ -65,8 +65,8 @@ gated, on revision A with bit 7 and   them flops                                
 spares
 queued as kind 2, revision A without  27 added       WNS unchanged (0.082 ns)   slice SIGNOFF PASS, top 97 added
 bit 7 wires                                                                     against 50 (``runs/eco_b.rst``)
-queued as kind 2, revision A with bit 9 added,       WNS unchanged (0.089 ns),  slice SIGNOFF PASS, top 4 added
-7 wires and spares (built)            1 spare        sign-off setup +0.101 ns   and 5 spares rewired
+queued as kind 2, revision A with bit 9 added,       WNS unchanged (0.089 ns),  SIGNOFF PASS at both levels, top
+7 wires and spares (built)            1 spare        sign-off setup +0.101 ns   4 added and 5 spares rewired
                                       rewired                                   (``runs/eco_b2.rst``)
 ===================================== ============== ========================== ====================================
 
@@ -201,7 +201,20 @@ check                              ``fwe_slice``                      ``fwe_top`
 cells added and moved              9 (limit 200)                      4 (limit 50)
 spares rewired in place            1 of 42                            5 of 42
 patch proved by the solver         185 endpoints, first round         35 endpoints, first round
-whole sign-off run                 SIGNOFF PASS (29 checks)           not run yet
+whole sign-off run                 SIGNOFF PASS (29 checks)           SIGNOFF PASS (30 checks)
 ECO netlist against RTL            equivalent                         equivalent
 WNS, TNS, hold (router's figures)  0.089, 0, 0.013 ns as revision A   0.137, 0, 0.022 ns as revision A
 ================================== ================================== ==================================
+
+Open items
+----------
+
+- The rule reaches the loop through the op's kind, not through a mask bit at the hit term. The forms that gate the
+  hit term did not give a settled patch (section Forms of the change), and ``doc/plan.rst`` gives the reasons.
+- The slice's spares lie beside the loop and the sticky flops, but the queued kind's gates sit at the ingress's kind
+  inputs and the issue decode, so only the sticky set term's NOR2 takes a spare there. At the top the spares save
+  one cell, since their longer wires take repair buffers.
+- Spare flops are not used by the ECO stage. Revision B needs no new register, so none was missed.
+- The patch's drawn patterns can miss a change that needs a rare value (the top's ID, read at word address 0). A
+  patch that changes nothing therefore sends every endpoint to the solver, and ``eco-equiv-LEVEL`` and the sign-off
+  command's ``equiv`` and ``rtl`` checks prove the whole netlist as well.

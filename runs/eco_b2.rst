@@ -45,6 +45,10 @@ power (mW)                         \\                68.5             whole run
   4 threads, 24 minutes): ``SIGNOFF PASS fwe_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels,
   faults, record``. Its figures replace the earlier ``fwe_slice_eco`` rows of ``runs/signoff.csv``.
 - ``make eco-equiv-fwe_slice``: the final netlist is equivalent to revision B's RTL (``EQUIVALENT (exit 0)``).
+- The spare forms of the ECO stage (d18a6ba) rebuilt the slice's stage with the same DEF byte for byte, but its GDS
+  and views were written again. The top's ``levels`` check asks for the slice's run on the same GDS, so the slice's
+  whole run was repeated on them before the top's (8 threads, 11 minutes): SIGNOFF PASS again with the same figures.
+  That run's rows are in ``runs/signoff.csv``.
 
 Top
 ---
@@ -80,6 +84,10 @@ cells                              18,928           18,932           stage figur
 router violations                  \                0                stage figures
 ================================== ================ ================ ======================================
 
+- ``signoff run signoff/fwe_top_eco.toml --record`` (``make eco-signoff-fwe_top ECO_SIGNOFF_RECORD=--record``, 8
+  threads, 30 minutes, after the top's own run of revision A had ended): ``SIGNOFF PASS fwe_top_eco: 30 passed; not
+  applicable: antenna, rebuilt, faults, record``, with setup +0.138 ns, hold +0.0216 ns, 305.8 mW, and ``frozen``
+  (placement and clock tree against revision A's final DEF) and ``levels`` (the slice's run below) passing.
 - ``make eco-equiv-fwe_top``: the final netlist is equivalent to revision B's RTL (``EQUIVALENT (exit 0)``).
 - ``make check-eco-cells``: ``ECO CELLS fwe_top: 4 added, 0 moved, 0 resized, 0 removed, 5 of 42 spares rewired in
   place, 10 other cells rewired; added and moved 4, limit 50`` and PASS at both levels.
@@ -124,5 +132,6 @@ more wakes hold the credits. ``loop-trace-broken`` found 65 and 39,362 differing
 Not run
 -------
 
-- The top's whole sign-off run of revision B waits for the top's own run of revision A, since one top run at a time
-  fits the machine.
+- ``make signoff`` has not run revision B in one piece; the runs above were started by their own targets in
+  ``mk/eco.mk``. Its steps for revision B are for ``mk/signoff.mk``.
+- The gated hit term was not laid out and its patch not settled (section above).

@@ -53,3 +53,4 @@ layout_top_signoff_4,0a40c6d,fwe_top,global route,0.109,0.000,0.020,6,,93219.8,1
 layout_top_signoff_4,0a40c6d,fwe_top,detailed route,0.137,0.000,0.022,,0,93265.5,18928,signoff_top_4.rst
 layout_top_signoff_4,0a40c6d,fwe_top,final,0.137,0.000,0.022,,0,93265.5,18928,signoff_top_4.rst
 signoff_top_4,0a40c6d,fwe_top,signoff,0.137,,0.022,,0,93265.6,18928,signoff_top_4.rst
+signoff_eco_b2_top,d18a6ba,fwe_top,signoff,0.138,,0.022,,0,93266.1,18932,eco_b2.rst
