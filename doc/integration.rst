@@ -2,6 +2,7 @@ Integration notes
 =================
 
 ``fwe_top`` is delivered as a hard block in ASAP7 with the four ``fwe_slice`` blocks inside it, in two revisions (A and B) that share outline, pins and timing interfaces.
+Revision A is the slice's layout of 13ac676 and the top's layout of 0a40c6d, and revision B is the ECO made on those two layouts.
 The ports, their protocols and their budgets are specified in the *fwe_top interface*, and the sizes below are derived in the plan.
 Measured figures are collected in the table under `Figures`_, each with the run that made it, so that a new layout only changes that table.
 
@@ -12,6 +13,15 @@ Clocks
 * In scan shift both run at 100 MHz.
 * Both clocks must run while either reset is asserted, because all logic uses synchronous reset.
 * The block's clock insertion delay is given in its Liberty views, from which the chip's tree is balanced. The mean arrival at the top's registers is listed under `Figures`_.
+
+Inside the block, ``clk`` reaches the four slices' clock pins through a trunk of four fixed BUFx12f cells: a feed at the mouth of the channel between the slices, a head midway along the channel, and a leaf for each pair of slices.
+Both leaves lie about 80 um from the head, so the four pins see the same cells and wire.
+The top's register tree is balanced against the feed, and a trim cell ahead of the feed (a BUFx3 in this layout) aims to put the slices' flops 10 ps ahead of the top's registers at the slow corner.
+The five cells are named ``clk_trunk_*``, and revision B leaves them as they are.
+
+The top holds each slice's flops within 30 ps of the 174 top registers that talk to that slice, at both corners, because that is the clock spread between the two levels' port registers that the slice's port budgets allow for.
+``make clock-report`` measures this offset on the top's final stage with the slices from their views, and ``make clock-report-flat`` on the whole sign-off runs of both levels.
+Both results are under `Figures`_, where a negative offset means that the slice's flops see the clock first.
 
 Resets
 ------
@@ -33,7 +43,8 @@ Every output except ``scan_out`` comes from a flop, so the chip sees no path thr
 Pins and outline
 ----------------
 
-* The top is 474.66 x 316.44 um with the long edge north, and each slice is 149.04 um square. The outline is fixed since the RTL freeze.
+* The top is 474.66 x 316.44 um (150,201 um²) with the long edge north, and each slice is 149.04 um square (22,213 um²). The goals of the specification are at most 153,500 um² for the top and 22,700 um² for the slice.
+* The outline is fixed since the RTL freeze. Both re-closed layouts and revision B keep it.
 * All stream buses leave the north edge, west to east: store notify, registration, flag store, wake lane 0, wake lane 1. Within an interface the order is that of its port table, each bus LSB first. The 428 bus pins are on M5, at the west end of the edge, above the block's I/O registers.
 * The register port, scan, clocks and resets are on the west edge, with ``clk`` and ``rst_n`` at mid-height.
 * No signal pins are on the south or east edges.
@@ -42,7 +53,7 @@ Pins and outline
 .. image:: ../runs/img/fwe_top_floorplan.png
    :width: 720
 
-The floorplan of the top's final layout (``scripts/floorplan_picture.py``): the strip with the top's RAMs and logic on the west, the four slices in a 2 x 2 block on the east, and the pin groups by interface.
+The floorplan of the top's layout of 0a40c6d (``scripts/floorplan_picture.py``): the strip with the top's RAMs and logic on the west, the four slices in a 2 x 2 block on the east, and the pin groups by interface.
 
 Scan
 ----
@@ -50,7 +61,8 @@ Scan
 * 20 chains: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` are slice k's, and bits 19 to 16 the top's own. Chain 19 is on ``csr_clk``, and every other chain on ``clk``.
 * ``scan_en`` also enables every clock gate in the block, and forces ``scan_out`` low when it is low.
 * Scan ports have 30% of the shift period on each side.
-* ``make check-scan-shift-fwe_top`` shifts a pattern through every chain of the final netlists and prints each chain's length. The lengths are not among the hand-off files yet.
+* ``make check-scan-shift-fwe_top`` shifts a pattern through every chain of the final netlists and prints each chain's length, which is listed under `Figures`_. The lengths are not among the hand-off files yet.
+* The spare flops of both levels sit in the chains and are counted in their lengths. Revision B adds no flop, so its chains are those of revision A.
 
 Use by the hub and software
 ---------------------------
@@ -66,7 +78,7 @@ Revisions A and B
 
 Both revisions have the same ports, outline, pins and budgets at the top.
 They differ in what a partial store does and in status bit 7 of each slice, which the top reads.
-Revision A is being closed again with bit 7 as a real net at both levels and with spare cells for the ECO, so the register rows below describe the signed-off layouts of 7d44e42 and will change with the new ones.
+Bit 7 is a real net with its registers at both levels in both revisions, so revision B adds no register and changes only logic between existing ones.
 The *fwe_top interface* (section Sticky flags) is the reference for the sticky bits of both revisions.
 
 .. list-table::
@@ -79,33 +91,48 @@ The *fwe_top interface* (section Sticky flags) is the reference for the sticky b
    * - ``sn_mask``
      - ignored
      - a store with a mask other than 8'hFF is a partial store, which wakes no waiter
+   * - slice ``op_mask``
+     - loaded by the port buffers, whose outputs are open
+     - read through the port buffers
    * - slice ``st_flags[7]``
-     - reads 0
+     - a sticky flop that reads 0
      - PARTIAL_STORE, sticky
    * - slice ``st_clear[7]``
-     - has no effect
+     - has no effect, since the bit reads 0
      - clears PARTIAL_STORE
    * - slice registers of bit 7
-     - none in the signed-off layout
-     - the sticky flag and the register of its clear strobe
-   * - SLICE_STICKY[k] on ``csr_rdata``
-     - bits [1:0]
-     - bits [1:0] and [7]
+     - the sticky flop and the register of its clear strobe
+     - the same, with the flop set by a partial store
    * - top registers of bit 7
-     - none in the signed-off layout
      - bit 7 of each slice's status and clear registers (8 flops)
+     - the same
+   * - SLICE_STICKY[k] on ``csr_rdata``
+     - bits [1:0], and bit 7 reads 0
+     - bits [1:0] and [7]
    * - ID on ``csr_rdata``
      - 0x4657_0041
      - 0x4657_0042
 
-The ECO adds its flops on existing clock leaves and scan chains, so chain lengths grow by the new flops and no port changes.
+Revision B is made on revision A's frozen placement and clock trees.
+Its new gates go onto spare cells where spares of the right function lie close enough, and the cells that it adds and the spares that it rewires are listed under `Figures`_.
+
+Spare cells and port buffers
+----------------------------
+
+Revision A carries the cells that revision B uses, and the same cells stay in place in revision B.
+
+* Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
+* Each set holds 18 gates and buffers and 3 scan flops, and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
+* The spare flops are on the clock leaf of their nearest register and in the scan chains.
+* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load (0.62 fF in the slow view of the slice's fifth run), and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
 
 Power and drop
 --------------
 
 Power is measured on the final layouts with the testbench's workload activity at the typical corner, and the static drop on VDD and VSS at each level.
-The top's run loads each slice with the power of the slice's own run (68.5 mW, named in the top's sign-off configuration), so the top's drop includes the slices' current through its straps.
-``scripts/ir_sum.py`` (``make check-ir-sum``) adds the slice's own drop to the top's drop at each slice and compares the sum with the budget of 3% per rail, which the plan splits into 2.0% for the slice and 1.0% for the top.
+The top's run loads each slice with the power that the top's sign-off configuration names (68.5 mW, from the slice's fifth whole sign-off run), so the top's drop includes the slices' current through its straps.
+``scripts/ir_sum.py`` (``make check-ir-sum``) adds the slice's own worst drop to the top's drop at each slice and compares the sum with the budget of 3% per rail, which the plan splits into 2.0% for the slice and 1.0% for the top.
+``make check-ir-sum-eco`` does the same on revision B's whole runs.
 The SRAMs have typical views only, so their share of power is an estimate.
 
 Hand-off views
@@ -164,71 +191,112 @@ Figures
      - revision B
      - run
    * - slice setup / hold slack
-     - +0.095 / +0.005 ns
-     - +0.095 / +0.005 ns
-     - slice 4, ECO B
+     - +0.101 / +0.012 ns
+     - +0.101 / +0.012 ns
+     - slice 5, ECO B
    * - top setup / hold slack
-     - +0.049 / +0.006 ns
-     - +0.048 / +0.006 ns
-     - top 3, ECO B
+     - +0.137 / +0.022 ns
+     - +0.138 / +0.022 ns
+     - top 4, ECO B
+   * - setup / hold slack flat across both levels
+     - +0.101 / +0.012 ns
+     - not run
+     - flat
    * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
-     - 0.511 / 0.367 / 0.284 ns
-     - 0.511 / 0.367 / 0.284 ns
-     - top 3, ECO B
+     - 0.500 / 0.357 / 0.275 ns
+     - 0.500 / 0.357 / 0.275 ns
+     - top 4, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
      - 0.147 / 0.106 / 0.083 ns
      - 0.147 / 0.106 / 0.083 ns
-     - top 3, ECO B
+     - top 4, ECO B
    * - clock skew / port skew at the top
-     - 26 / 13 ps
-     - 26 / 13 ps
-     - top 3, ECO B
+     - 17 / 11 ps
+     - 17 / 11 ps
+     - top 4, ECO B
+   * - slice flops against their top registers, final stage (SS / FF)
+     - -17.5 to -15.9 / -2.7 to -0.5 ps
+     - not run
+     - clock report
+   * - slice flops against their top registers, flat (SS / FF)
+     - -5.8 to -3.7 / +3.2 to +5.8 ps
+     - not run
+     - flat
    * - slice power
-     - 68.9 mW
-     - 68.9 mW
-     - slice 4, ECO B
+     - 68.5 mW
+     - 68.5 mW
+     - slice 5, ECO B
    * - top power with its slices
-     - 305.7 mW
      - 305.8 mW
-     - top 3, ECO B
+     - 305.8 mW
+     - top 4, ECO B
    * - of the top's power: macros (four slices at 68.5 mW and the top's RAMs)
      - 300.2 mW
      - 300.2 mW
-     - top 3, ECO B
+     - top 4, ECO B
    * - of the top's power: clock, registers, logic, leakage
-     - 1.64, 3.16, 0.70, 0.52 mW
-     - 1.64, 3.16, 0.70, 0.52 mW
-     - top 3, ECO B
+     - 1.66, 3.17, 0.72, 0.52 mW
+     - 1.66, 3.17, 0.72, 0.52 mW
+     - top 4, ECO B
    * - slice drop on VDD / VSS
-     - 0.35% / 0.60%
-     - not recorded
-     - slice 4
+     - 0.33% / 0.31%
+     - 0.33% / 0.31%
+     - slice 5, ECO B
    * - top drop on VDD / VSS
-     - 0.35% / 0.37% (2.56 mV at ``u_slice2``)
-     - 0.35% / 0.37%
-     - top 3, ECO B
+     - 0.35% / 0.47% (3.29 mV at ``clkbuf_leaf_39_clk``)
+     - 0.35% / 0.47% (3.29 mV at ``clkbuf_leaf_39_clk``)
+     - top 4, ECO B
    * - slice and top drop summed at each slice
-     - at most 0.96%
-     - not run
-     - ``make check-ir-sum`` on slice 4 and top 3
+     - at most 0.69% (VDD at ``u_slice0`` and ``u_slice1``)
+     - at most 0.69% (VDD at ``u_slice0`` and ``u_slice1``)
+     - ir sum
    * - placed cells, slice / top
-     - 30,515 / 17,885
-     - 30,541 / 17,968
-     - slice 4, top 3, ECO B
+     - 33,283 / 18,928
+     - 33,290 / 18,932
+     - slice 5, top 4, ECO B
+   * - spare and tie cells, slice / top
+     - 84 / 84, and 8 ``op_mask`` buffers in the slice
+     - the same cells in place
+     - slice 5, top 4
+   * - cells added by the ECO, slice / top (limits 200 / 50)
+     - \
+     - 9 / 4
+     - ECO B
+   * - spares rewired by the ECO, slice / top
+     - \
+     - 1 of 42 / 5 of 42
+     - ECO B
+   * - scan chain lengths, each slice
+     - 1,788, 1,788, 1,788, 1,787
+     - the same
+     - scan
+   * - scan chain lengths, the top's own (bits 16 to 19)
+     - 1,043, 1,043, 1,042, 87
+     - the same
+     - scan
    * - signal pins, slice / top
      - 190 / 552
      - 190 / 552
-     - views
+     - slice 5, top 4, ECO B
    * - top timed on its views against sign-off (worst of six)
-     - 11.9 ps apart
-     - 10.1 ps apart
+     - not run
+     - not run
      - views
 
 Runs:
 
-* slice 4: the record *Fourth whole sign-off run of the slice* (layout of 3401450).
-* top 3: the record *Third whole sign-off run of the top* (layout of 7d44e42).
-* ECO B: the record *Revision B ECO on the final layouts*, whose whole runs of ``fwe_slice_eco`` and ``fwe_top_eco`` passed. The top's arrival, skew, power and drop of revision B were read from that run's report.
-* views: ``make check-views`` on revision A of 7d44e42 and on revision B as in ECO B.
+* slice 5: the record *Fifth whole sign-off run of the slice* (layout of 13ac676), SIGNOFF PASS.
+* top 4: the record *Fourth whole sign-off run of the top* (layout of 0a40c6d), SIGNOFF PASS. The top's arrival and skew figures come from that run's report.
+* flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the whole runs of slice 5 and top 4, as the top's record gives them.
+* clock report: ``make clock-report`` on the final stage of 0a40c6d, as the top's record gives it.
+* ECO B: the record *Revision B on revision A's re-implemented layouts*, with the whole runs of ``fwe_slice_eco`` (SIGNOFF PASS, 29 checks) and ``fwe_top_eco`` (SIGNOFF PASS, 30 checks). That record was written before the top's run ended, so the top's figures of revision B are read from the run's own report. The cell counts are those of ``make check-eco-cells``.
+* ir sum: ``make check-ir-sum`` on the whole runs of slice 5 and top 4, and ``make check-ir-sum-eco`` on revision B's, both passing.
+* scan: ``make check-scan-shift-fwe_top`` on the final netlists of slice 5 and top 4 and on revision B's ECO netlists, all 20 chains passing.
+* views: ``make check-views``.
 
-Not measured yet: the drop sum and flat timing of revision B. ``make signoff`` runs both on revision B's whole runs (``make check-ir-sum-eco`` and ``make check-flat-timing-eco``), and neither has been run.
+Not measured yet:
+
+* Flat timing and the flat clock report of revision B. ``make signoff`` runs the first on revision B's whole runs (``make check-flat-timing-eco``), and it has not been run on these layouts.
+* The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's.
+* The hand-off views. Those in the build folder were written before these layouts, and ``make check-views`` has not been run on views of them.
+* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the slice of revision A.
