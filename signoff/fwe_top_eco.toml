@@ -66,8 +66,8 @@ reason = "the register port takes byte addresses of 32-bit registers and ignores
 
 # POWER
 # Each fwe_slice is loaded with the power that the slice's whole sign-off run measured on the testbench's workload
-# (68.5 mW, runs/signoff_slice_3.rst), so the top's drop counts the slices' current through its straps. The figure is
-# set again whenever a new slice run moves it.
+# (68.52 mW in revision B's run on the slice layout of 13ac676), so the top's drop counts the slices' current through
+# its straps. The figure is set again whenever a new slice run moves it.
 [power]
 macro_mw.fwe_slice = 68.5
 
