@@ -6,8 +6,10 @@ Rows F1 to F7 broke the revised plan. Rows M1 to M6 came out of the Murphi model
 The fix is now part of the specification (doc/plan.rst and doc/interface.rst).
 The last columns name the testbench case (``CASE <name>`` in the run ``+test=directed`` unless another run is named) or the check that covers the row, and its result.
 
-Bench results are from ``make test`` at 5acbdd3, where every case prints PASS in both simulators.
-Model results are from the ``make model`` run that doc/models.rst records, in which every run that must pass passed and every run with a rule broken on purpose failed with its named check.
+Bench results are from ``make test`` at 2adfd8c, the release commit, where every case prints PASS in both simulators.
+The unit tests, the loop proofs and the checks named in the rows were run at the same commit unless a row names another run.
+Model results are from the ``make model`` run that *Murphi models of the slice* records (Results), made at 8410c11 on the models that 2adfd8c still holds.
+In that run every run that must pass passed and every run with a rule broken on purpose failed with its named check.
 
 .. list-table::
    :header-rows: 1
@@ -24,181 +26,181 @@ Model results are from the ``make model`` run that doc/models.rst records, in wh
      - high
      - A line has at most one running and one waiting walk, and later stores merge into the waiting one. A walk tests each record against the latest value of its word, and a replaced value may be missed, as by a polling thread.
      - ``r1_back_to_back_stores``. ``+test=workload``, ``FIGURE store_ops_per_cycle``
-     - pass, 1.0000 stores per cycle (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators, 1.0000 stores per cycle
    * - R2
      - Walk pointers go stale. Two stores to a line with one waiter W1 in record r1 give two walks that both wake W1, or the second walks into another line's list once r1 is reused. Unlinking the tail leaves the tail on a free record, so a later registration is lost. An append needs three accesses on a RAM with no write mask.
      - high
      - Each live line owns a reserved record at the end of its list. A registration fills it and reserves the next in one whole-record write. A walk ends at the reserved record of its store's time, the walker never touches the reserved record and applies head changes to the waiting walk, and the loop frees a line only when its list is empty and no walk of it waits.
      - ``r2a_double_store_one_waiter``, ``r2b_unlink_tail_then_register``, ``r2c_append_and_unlink``. Protocol model, runs ``protocol`` and ``protocol_merge`` (ownership and message checks)
-     - pass (5acbdd3). Both model runs pass
+     - pass at 2adfd8c, ``make test``, both simulators. Both model runs pass
    * - R3
      - Flags 0x1000 and 0x1008 share a line, so a line-hashed counter without a tag completes barrier Y with arrivals of X. Single-port banks cannot take one arrival per cycle and hold the stores behind them. A final arrival's flag store reaches the slice after a store accepted one cycle later.
      - high
      - Arrivals are hashed on the flag address bits [45:3] to 512 tagged counters. An arrival for another tag on a busy counter is dropped and sets a sticky bit. Arrivals wait in their own queue. The arrival rate and the free order of a flag store against later ops are specified.
      - ``r3_two_barriers_one_line``, ``r3_colliding_arrival``, ``r3_expected_count_0_and_1``, ``r3_store_races_final_arrival``. ``+test=barrier``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - R4
      - ``csr_rst_n`` between the request and the acknowledge clears the request flop, and the core side, which compares it with its own copy, takes the change as a new request to address 0. The stale acknowledge then completes the next access with wrong data. During ``rst_n`` alone the ``csr_clk`` side still takes requests.
      - high
      - Either reset clears both halves of the handshake, the ``clk`` half through the ``csr_clk`` half (row F2). ``csr_ack`` stays low and ``csr_req`` is ignored from the reset until both resets are released in ``csr_clk``. The minimum reset length covers the slower domain's synchronizer.
      - ``r4_csr_reset_mid_transfer`` in ``+test=reset_csr``, with the reset placed at 53 positions one ``clk`` period apart across an access. ``+test=reset_both``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - R5
      - Line L lists record 17 when ``rst_n`` pulses. The free map comes out of reset all free, record 17 goes to line M, and a store to L wakes M's waiter. At power-up and after shift the RAMs hold X and ``wk0_valid`` is unknown.
      - high
      - After ``rst_n`` the slices zero every set and way of the watch table and the top zeroes both barrier banks. The stream inputs and barrier register access wait for INIT_DONE.
      - ``r5_reset_mid_traffic`` in ``+test=reset_core``. ``+test=reset_both`` from a random start state. Four-state reset simulation (``scripts/reset_unknown.py``)
-     - pass (5acbdd3). The reset simulation passes on the RTL of both levels at bc61c3c and was not run on the final netlists there
+     - pass at 2adfd8c, ``make test``, both simulators. The reset simulation (``make check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_top-rtl``) passes on the RTL of both levels at 2adfd8c. It was not run on the final netlists for this review
    * - R6
      - A registration for slice 0 waits in the ``wr_`` skid buffer behind one for slice 1, which has no credits. A store for slice 0 accepted two cycles later is issued first, the registration lands behind the store's boundary, and its wake is lost.
      - medium
      - Ops for one slice are matched in accept order across ``sn_`` and ``wr_``, registration first within a cycle.
      - ``r6_registration_behind_blocked_slice``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - R7
      - With the top logic in a centre column, ``u_slice0`` and ``u_slice2`` are 150 um apart, against at most 12 um between slices.
      - high
      - The slices form a 2 x 2 block with 12 um channels both ways, and the top logic takes a strip on the west. The far slices' buses run along the horizontal channel.
      - ``scripts/check_floorplan.py`` (channel widths). Flat timing check of the far slices' paths (``scripts/flat_timing.tcl``)
-     - channels 12.0 and 11.98 um (``runs/layout_top_first.rst``, aea04ab). Flat timing passes on the final layouts of both levels, the far slices' paths included (doc/plan.rst, Top outline)
+     - channels 12.0 and 11.98 um on the top's final layout of its fourth whole sign-off run (0a40c6d), ``make check-floorplan-final-fwe_top`` at 2adfd8c. Flat timing (``make check-flat-timing``) passes on the whole runs of the slice's fifth and the top's fourth sign-off runs, where every path between the levels keeps at least 0.178 ns of setup and 0.057 ns of hold (*Fourth whole sign-off run of the top*, Results)
    * - R8
      - With slices 0 and 1 walking long lists, lane 0 is full. Refusals in slice 0 wait for lane slots, and slice 0 stops taking stores behind them.
      - medium
      - Each slice keeps one wake credit for refusals, which go ahead of walker wakes.
      - ``r8_refusal_under_saturated_lane``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - R9
      - One transport register on the op bus and one on the credit return make the credit loop 6 cycles, and at ``INGRESS_DEPTH`` 4 a slice takes 4/6 op per cycle.
      - medium
      - No transport register on the op or credit paths. The spare latency cycles are used on the wake path only.
      - ``r9_ingress_depth`` in ``+test=workload`` (``FIGURE store_ops_per_cycle``), at the chosen depth and at depth 4
-     - pass at depth 16 (5acbdd3). The bench has not been run at depth 4. The slice's unit test keeps one op per cycle at depth 4 with its own driver, whose credit loop is 3 cycles, not the top's 4
+     - pass at depth 16 at 2adfd8c, ``make test``, both simulators. The bench has not been run at depth 4. The slice's unit test (``make test-slice-smoke`` at 2adfd8c) keeps one op per cycle at depth 4 with its own driver, whose credit loop is 3 cycles, not the top's 4
    * - R10
      - A waiter on word 1 registered after one on word 0 is woken first when the word-1 store is matched first, against a stated registration order across walks.
      - medium
      - Waiters woken by one walk wake in registration order. Walks of one slice deliver their wakes in the order in which they were created.
      - ``r10_cross_walk_order``. The reference model's order check in ``+test=random``
-     - pass, both seeds (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators, both seeds
    * - C1
      - Slice 1 has no credits. Registration R for barrier flag F (EQ 6) is accepted in cycle 0 and held, the final arrival for F in cycle 1. The flag store is sent to slice 1 before R, finds no waiter, and R never wakes.
      - high
      - A flag store is matched after every store and registration accepted before or in the same cycle as its final arrival. The distribution unit keeps accept order for flag stores against both streams.
      - ``c1_flag_store_after_registration``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - C2
      - Lines A and B are both in way 0. A store to A on every cycle keeps way 0's write port busy, and the walker's head update for B waits for ever, so every wake of the slice stops.
      - high
      - A write-back superseded by the next store to the same line gives its slot to the walker. Otherwise the walker's update misses at most three write edges, then the loop issues no op for one cycle. A held op never claims the port. The walker writes the table once per walk (row F4), so this costs at most one op per walk.
      - ``c2_hot_line_walker_progress``. Pipeline model, run ``pipeline_hot`` (wait bound, checked with one op held after one missed edge)
-     - pass (5acbdd3). ``pipeline_hot`` passes, and ``pipeline_no_hold`` fails on the wait bound as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``pipeline_hot`` passes, and ``pipeline_no_hold`` fails on the wait bound as it must
    * - C3
      - Store S1 writes word 0 of line L while the walker is busy. Registration R then waits on word 0 with ANY. Store S2 to word 1 merges, a single boundary moves past R, and R is woken by S1's data, which preceded it.
      - high
      - The waiting walk keeps a boundary per word. A store moves only its own word's boundary, and a record is tested only against words stored after its registration.
      - ``c3_merged_walk_boundary``, ``m_single_boundary``. Protocol model (data check)
-     - pass (5acbdd3). ``protocol_merge`` passes, and ``protocol_single_boundary`` fails with stale data as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``protocol_merge`` passes, and ``protocol_single_boundary`` fails with stale data as it must
    * - C4
      - Flags A and B share a counter at different times. A generation kept in the counter is corrupted by B, or cleared, and A's waiters on EQ 6 or GE 6 hang. A 14-bit generation also wraps.
      - high
      - The arrival carries the generation value in data [63:16], beside the expected count in [15:0], and the flag store emits it. The counter's 14-bit field only counts completions for diagnosis.
      - ``c4_generation_from_arrival``. ``+test=barrier``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - C5
      - The top's IR-drop check sees 12 mW of its own SRAMs and none of the 156 mW that the slices draw through its straps, so both levels pass while the drop at the slices exceeds 3%.
      - high
      - The top's sign-off power setting loads each ``fwe_slice`` with its measured power, and our own check sums the slice's and the top's drop against 3%.
      - Top sign-off power setting (``[power] macro_mw.fwe_slice``). Own IR-sum check (``scripts/ir_sum.py``)
-     - open in ``signoff/pending``. The top's ir check of its final layout loaded the slices with 0 mW, which the sum check now fails on (4e75115). The slice's own drop is 0.92% on VDD and 0.93% on VSS
+     - pass. The top's fourth whole sign-off run (0a40c6d) loads each slice with 68.5 mW, and ``make check-ir-sum`` at 2adfd8c on that run and the slice's fifth (13ac676) gives at most 0.686% on VDD and 0.676% on VSS against 3%. The slice's own drop is 0.33% on VDD and 0.31% on VSS, and ``signoff/pending`` no longer lists the item
    * - C6
      - Revision A does not define a partial store. A waiter on EQ 0x00000001_00000005 and a store with mask 0x0F and data 0x5 wake or not depending on whether all bytes or only the written ones are compared, and a merge may replace or combine bytes.
      - medium
      - Revision A compares all 64 bits of ``sn_data`` as sent, whatever the mask, and a merge replaces the whole word. The hub drives the flag word's whole value after the store.
      - ``c6_partial_store_revision_a``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - F1
      - Lane 0's ready is low. Slice 0 refuses a registration in every cycle and slice 1's walker wakes every two cycles, so 96 wakes reach the lane in 64 cycles, while a queue of one wake per entry takes at most 64 writes. A slice cannot be held back, so 32 wakes would be lost.
      - high
      - A queue row holds both slices' wakes of one cycle in two slots and is written once. Credits stay 64 per slice. The lane sends one wake per cycle, the lower slice first within a row, and is otherwise first in, first out.
      - ``f1_same_cycle_wakes``: both slices of a lane send in the same cycle while ``wkN_ready`` is low. ``lane_row_order``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - F2
      - A read of ID is served, and the ``clk`` half signals its acknowledge with the read data held. ``rst_n`` falls 0.3 ns later. The ``clk`` half clears the acknowledge and the read data at its third ``clk`` edge, but the ``csr_clk`` half has already sampled the acknowledge and, with its own reset due only at its third ``csr_clk`` edge, acknowledges with ``csr_rdata`` 0.
      - high
      - The crossing is a four-phase request and acknowledge handshake on levels, with held data. The ``clk`` half is reset from the ``csr_clk`` half's reset resynchronized into ``clk`` and serves nothing while the core reset is active. After a reset the ``csr_clk`` half raises a request only once it has seen the ``clk`` half in reset and out again, and the ``clk`` half serves only a request level seen low since its reset, so an access that a reset cut is never completed or served.
      - ``+test=reset_csr``, whose reset positions (row R4) include the edge after the acknowledge rises
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - F3
      - 100 waiters on one line of slice 0 take records 0 to 100, all in bank 0, and a store starts their walk. Registrations at one per cycle to another line then take records 101 to 255 and the records that the walker frees, all in bank 0. The bank needs 1.5 accesses per cycle on its one port, so either the walker or the registrations starve.
      - high
      - The free map hands out indexes from the four banks in turn. Registration writes win a bank's port, and once they have kept the walker from its bank for two cycles, registrations are held until the walker has had its access. A run of registrations to one line and a wake every two cycles then go at full rate together while free records remain in at least two banks. Registrations to several lines whose reserved records share the walker's bank get only the bounded wait.
      - ``f3_bank_rotation``. ``+test=workload``, ``FIGURE store_ops_per_cycle`` and ``FIGURE slice_wakes_per_cycle``
-     - pass, 1.0000 stores and 0.5008 wakes per cycle (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators, 1.0000 stores and 0.5008 wakes per cycle
    * - F4
      - Line L2 in way 0 has 200 ANY waiters and is walked. Stores to three other lines in way 0, each with a waiting walk, come round-robin at one per cycle and keep way 0's write port busy. A head write per wake either slows the walker to a wake every 5 cycles or holds one op in 5 for the whole walk.
      - medium
      - The walker writes the watch table once per walk, at its end, and the loop forwards the walker's current head to every op of the line. That write misses at most three write edges, then the loop issues no op for one cycle, so a walk holds at most one op.
      - ``f4_hot_stream_other_lines``. ``+test=workload``, the figures of row F3
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - F5
      - ``wk0_ready`` is low and slice 0's walker has stopped with one credit left. A refused registration spends it, further refusals wait in the slice, and stores follow. Once the refusal storage is full the slice must hold the next registration and the stores behind it, which the documents said could not happen.
      - low
      - The refusal queue holds four refusals. A registration is issued only when the queue has room for it and for every registration still in the loop. The interface lists every case in which a store can be held.
      - ``f5_refusal_backlog``
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators
    * - F6
      - Revision A's slice reads no ``op_mask`` bit and keeps no mask state, so revision B needs more than a gate on the hit term: the mask reduction, a bit in every ingress entry and through the loop, and the sticky flop.
      - low
      - The plan describes and counts the path, about 30 to 45 cells per slice, 11 to 19 of them flops, within the limit of 200. The new flops join existing clock-gate leaves and scan chains.
      - Revision B ECO run, cell count per slice
-     - not run yet, revision B is not built. The ECO stage has only been tried with a two-cell patch (``runs/layout_slice_first.rst``)
+     - 9 cells added and 1 of 42 spares rewired per slice, against 200, and no new flop, since status bit 7 has its register in revision A. ``make check-eco-cells`` on revision B's ECO of the slice's fifth layout, whose whole run ends in SIGNOFF PASS (*Revision B on revision A's re-implemented layouts*). Revision B's function checks pass at 2adfd8c (``make eco-test``, 19 of 19)
    * - F7
      - The plan takes one cell in five as a flop, 4,800 of 24,000 cells, while the storage it describes already needs about 4,700 flops and the loop and walker registers more, so the slice's cell area and outline are low.
      - low
      - The flops are derived from the storage of the RTL, and the floorplan sizes the slice from its synthesized netlist with the cell growth that layout adds (doc/plan.rst).
      - Slice synthesis flop count (``make synth-fwe_slice``). Slice layout
-     - the first synthesis (7682e76) had the 6,102 flops derived then. doc/plan.rst (Slice outline) gives the count of the current RTL and the routed slice's outline and fill
+     - the netlist that the slice's fifth whole sign-off run read (13ac676, whose RTL is that of 2adfd8c) holds 7,145 flops, 2 more than the plan's count from the RTL (Slice outline), and that run ends in SIGNOFF PASS. The first synthesis (7682e76) had the 6,102 flops derived then
    * - M1
      - Z's walk of 8 waiters runs. Stores to A.w0, C.w1 and A.w1 (value 5) follow back to back, so A's walk is created before C's and A's second store merges into it. Wakes in store order would put C's waiter ahead of A's waiter on word 1, while the walk queue delivers A's walk first.
      - medium
      - Walks deliver their wakes in the order in which they were created, and a merged store keeps its walk's place (doc/interface.rst, Wake order).
      - ``m_merged_walk_order``. Protocol model order check
-     - pass (5acbdd3). ``protocol_store_order`` fails on wake order as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``protocol_store_order`` fails on wake order as it must
    * - M2
      - A line's woken head record goes back to the free map before the loop sees the new head. With no other record free, a registration takes it as the line's reserved record while the table's head still points at it, the list looks empty, and the next store to the line wakes nobody.
      - high
      - The record reaches the free map one edge after the pending update, which the loop forwards, holds the new head (doc/plan.rst, Walker and loop).
      - ``m_head_record_reuse``, the registration 0 to 12 cycles after the waking store, each from reset. Protocol model ownership check
-     - pass (5acbdd3). ``protocol_early_free`` fails on ownership as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``protocol_early_free`` fails on ownership as it must
    * - M3
      - Two waiters on A.w1. A store wakes the first, and a second store 0 to 8 cycles later queues a walk that the walker takes while its head update is still on its way to the loop. The walk starts at the old head, a record already freed.
      - high
      - The walker starts a walk only from a current head, and no walk of another line while its pending update has not left for the write stage. A line is freed only when no other walk of it is queued.
      - ``m_walk_taken_before_head_update``, each gap from reset. Protocol model
-     - pass (5acbdd3). ``protocol_take_in_flight`` fails on a free record read as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``protocol_take_in_flight`` fails on a free record read as it must
    * - M4
      - A's walk waits behind Z's. A store to A.w1 merges into A's waiting walk in the cycle in which the walker takes that walk, and the merged word is lost, so A's waiter on word 1 is never woken.
      - high
      - A store that meets its line's walk in the cycle in which the walker takes it queues a new walk.
      - ``m_store_as_walk_leaves``, the store 0 to 16 cycles after A's walk is queued, each from reset. Pipeline model walk queue check
-     - pass (5acbdd3). ``pipeline_merge_leaving`` fails on the walk queue as it must
+     - pass at 2adfd8c, ``make test``, both simulators. ``pipeline_merge_leaving`` fails on the walk queue as it must
    * - M5
      - The walker's head write for line A lands at the edge at which a store to A reads its way. The RAM returns the old word, and a loop that replaces only from a pending walker update writes back the old head, a freed record. A loop that forwards only the loop register misses the write-back of the op two ahead in the same way.
      - high
      - The set-hazard check replaces every field from the write at the read edge, the loop register, the walker update in its write stage and the pending walker update (doc/plan.rst, Match loop).
      - ``m_head_write_read_same_edge``, the second store 0 to 10 cycles after the first, with and without stores to the set's other way. ``m_one_op_forward``. Pipeline model loop view check
-     - pass (5acbdd3). ``pipeline_written_head``, ``pipeline_one_op_forward`` and ``pipeline_no_update_forward`` fail on the loop view as they must
+     - pass at 2adfd8c, ``make test``, both simulators. ``pipeline_written_head``, ``pipeline_one_op_forward`` and ``pipeline_no_update_forward`` fail on the loop view as they must
    * - M6
      - Z's walk runs while stores give five more lines a walk each, one per cycle. The walk queue holds four walks, and the plan stated no stall, so a store has nowhere to put its walk.
      - medium
      - A store holds a walk queue reservation from its issue and is issued only when the queue has room for it and for every store already in the loop. doc/interface.rst lists the hold.
      - ``m_walk_queue_full``. Pipeline model cover point, a store held by a full walk queue
-     - pass (5acbdd3). The cover point is reached in ``pipeline``
+     - pass at 2adfd8c, ``make test``, both simulators. The cover point is reached in ``pipeline``
    * - M7
      - The walker frees a line on its last record's test without seeing the op in the op register. That op is a store to the line that queues a walk. The walker's update then waits for its port, the free is applied anyway, the queued walk finds the list empty and frees the reserved record again, and the free count exceeds the records that the map holds.
      - high
      - The loop drops the free when the op it then holds appended to the line or queued a walk of it, the walker keeps that judgement while its update waits, and later ops see the final head (doc/plan.rst, Walker and loop). The pipeline model sends a release down the loop as an op of its own instead, so it does not check this form.
      - ``refusal_records`` (lines churned around their frees before the records are filled). Slice unit test (``make test-slice-smoke``), 400 lines freed with stores and registrations close to each free, and every returned record checked against the free map
-     - pass (5acbdd3)
+     - pass at 2adfd8c, ``make test``, both simulators, and ``make test-slice-smoke`` at 2adfd8c at depths 8, 4 and 16
 
 Each counterexample that the Murphi models find becomes a directed case named ``m_<name>`` and a row here.
 
@@ -216,11 +218,11 @@ Checks of the whole bench
      - result
      - run
    * - line and branch coverage, ``fwe_top``
-     - 99.9% of lines and 99.8% of branches, against at least 90%
-     - sign-off coverage check at 5acbdd3
+     - 99.9% of lines and 99.8% of branches (1,204 of 1,205 and 509 of 510), against at least 90%
+     - sign-off coverage check of the top's fourth whole run (0a40c6d), whose RTL and bench are those of 2adfd8c
    * - line and branch coverage, ``fwe_slice``
-     - 99.9% of lines and 99.6% of branches
-     - the same
+     - 99.9% of lines and 99.6% of branches (700 of 701 and 267 of 268)
+     - sign-off coverage check of the slice's fifth whole run (13ac676), on the RTL of 2adfd8c and the bench of 280f7b7
    * - mutants, ``fwe_slice``
      - 30 of 30 caught (at least 85% required), control 20 of 20 (at least 70%), one more proved equivalent in each group
      - sign-off mutant check at 13ac676
@@ -228,16 +230,16 @@ Checks of the whole bench
      - 30 of 30 caught, control 17 of 20 (16 of 20 before the ``sweeps`` run)
      - sign-off mutant check at 13ac676
    * - loop proof
-     - ``fwe_match`` equivalent to ``fwe_match_ref`` register by register
-     - ``make loop-proof`` at bc61c3c
+     - ``fwe_match`` equivalent to ``fwe_match_ref`` register by register, and the broken copy not equivalent
+     - ``make loop-proof loop-proof-broken`` at 2adfd8c
    * - slice unit test
      - passes at ingress depths 8, 4 and 16
-     - ``make test-slice-smoke`` at bc61c3c
+     - ``make test-slice-smoke`` at 2adfd8c
    * - reset from unknown
      - every control output known after reset, on the RTL of both levels
-     - ``scripts/reset_unknown.py`` at bc61c3c
+     - ``make check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_top-rtl`` at 2adfd8c
 
-The one line left uncovered at both levels is the default op kind of the issue check (``fwe_match.sv`` line 401), which the top never sends.
+The one line left uncovered at both levels is the default op kind of the issue check (``fwe_match.sv`` line 405), which the top never sends.
 
 Before the ``sweeps`` run (f90922f) the top's control draw had four survivors, 93, 96, 99 and 108, in a run of 995 s on two threads.
 Mutant 22, listed here before, was already caught by ``update_behind_update`` in ``+test=directed``, which reaches the merge of two table updates of one line three times in every slice with both head bits clear.
@@ -273,7 +275,7 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - open: the property was not decided in 25 minutes of the solver beside the other property and 20 more alone, and no counterexample was found either
 
 The ``sweeps`` run also applies ``rst_n``, ``csr_rst_n`` and both together at the minimum length under traffic, at every clk step of a register transfer (reads, BARRIER_INDEX writes and barrier entry reads), with the first access placed at edge 1 to 6 after the release.
-It passes in both simulators at 129e71b (``make test``, 5.3 s in the two-state simulator) and catches none of 93, 99 and 108, as expected for mutants that no stimulus at the ports can tell apart.
+It passes in both simulators at 2adfd8c (``make test``, 5.7 s in the two-state simulator) and catches none of 93, 99 and 108, as expected for mutants that no stimulus at the ports can tell apart.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -302,8 +304,8 @@ Review of the registration hold
 The review of the change fdf3d0c (a registration is held while a record is being returned and every free record is prefetched) found the argument for the hold sound, and none of its scratch runs failed on the changed RTL.
 Its findings are rows G1 to G5.
 We covered them with tests and documents only, because the RTL is frozen for layout.
-The slice tests below ran at ccc0517 with ``make test-slice-smoke test-slice-self-link test-slice-rate``, and every one printed PASS.
-The loops named in the results are scratch copies of ``rtl/slice``: the loop before fdf3d0c, the loop without the line-free term (``!line_free_valid_q``), and three altered registration rules for the rate test.
+The slice tests below ran with ``make test-slice-smoke test-slice-self-link test-slice-rate`` at ccc0517 and again at 2adfd8c, and every one printed PASS both times.
+The loops named in the results are scratch copies of ``rtl/slice``, run at ccc0517: the loop before fdf3d0c, the loop without the line-free term (``!line_free_valid_q``), and three altered registration rules for the rate test.
 
 .. list-table::
    :header-rows: 1
@@ -320,28 +322,28 @@ The loops named in the results are scratch copies of ``rtl/slice``: the loop bef
      - medium
      - No RTL change, since the current loop holds. A second case in the slice self-link test.
      - ``make test-slice-self-link``, the line-free case from reset at every gap from 0 to 12 cycles, which fails unless the line free lands while a registration waits with every free record prefetched
-     - pass (ccc0517). The window is reached at gap 6 only. Fails at gap 6 on the loop without the line-free term and on the loop before fdf3d0c (``record 511 taken while in use``, ``registration takes 2 records from a prefetch of 1``, 71 errors)
+     - pass at 2adfd8c, where the window is reached at gap 6 only. At ccc0517 it fails at gap 6 on the loop without the line-free term and on the loop before fdf3d0c (``record 511 taken while in use``, ``registration takes 2 records from a prefetch of 1``, 71 errors)
    * - G2
      - The documents still described the earlier issue rule. The interface held a registration only while fewer indices were prefetched than it might need and more records were free, and the match pipeline notes named only the walker's returned record.
      - low
      - The interface (Held ops) counts a record returned in that cycle, by the walker or by the free of a line, as free, and the match pipeline notes give both returns and the hold behind another registration (db3387e). The plan's text on the change came with 0f11a56, and the pending row for the fault was dropped in 6ad9c00.
      - G1, G3 and G4 check the rule as stated
-     - done (db3387e). The project README still names the self-link fault as open and is not changed here
+     - done (db3387e). G1, G3 and G4 pass at 2adfd8c, and the project README there no longer names the self-link fault as open
    * - G3
      - A registration behind another one is issued only when four indices are prefetched. With four free records, one per bank, a run of 8 registrations to a watched line is issued in cycles 0, 1, 3, 5, 7, 9, 11 and 13, and with none free every two cycles. The interface promised one per cycle while free records remain in at least two banks, and listed no hold when no record is free. The loop before fdf3d0c gives the same cycles.
      - medium
      - No RTL change. The exact take of the registration in the loop register depends on its hit, which would then sit on the issue path. The interface (Rates, Held ops) now gives the rule and these figures.
      - ``make test-slice-rate``: runs with records to spare (one per cycle, to a watched line and to new lines), with four free records and with none
-     - pass (ccc0517), and on the loop before fdf3d0c. A prefetch threshold of 3, a hold that lets registrations through with no record free, and a hold in every cycle behind a registration each fail it
+     - pass at 2adfd8c with the issue cycles above. At ccc0517 it also passes on the loop before fdf3d0c, and a prefetch threshold of 3, a hold that lets registrations through with no record free, and a hold in every cycle behind a registration each fail it
    * - G4
      - No committed check saw a record taken while in use, and the 3-bit prefetch count wrapped without notice. The original fault showed only when a walk later looped on the self-linked record.
      - low
      - Both slice tests follow every record index from its take to its return and fail at the take. The smoke test gains a directed case that meets a returned record with registrations 0 to 6 cycles behind the store. The bench's slice probe does not follow ownership yet. An assertion in ``fwe_free_map`` would need an RTL change.
      - ``make test-slice-smoke``, ``make test-slice-self-link``
-     - pass (ccc0517). On the loop before fdf3d0c the smoke test fails at the take in cycle 70757 (``prefetch count wraps, 1 records taken from a prefetch of 0``, ``record 255 taken while in use``) and the self-link test at the take in cycle 761, eight cycles before the walker first reads the self-linked record. The smoke test does not fail on the loop without the line-free term, which only the self-link test finds
+     - pass at 2adfd8c, the smoke test at depths 8, 4 and 16. At ccc0517, on the loop before fdf3d0c, the smoke test fails at the take in cycle 70757 (``prefetch count wraps, 1 records taken from a prefetch of 0``, ``record 255 taken while in use``) and the self-link test at the take in cycle 761, eight cycles before the walker first reads the self-linked record. The smoke test does not fail on the loop without the line-free term, which only the self-link test finds
    * - G5
      - The change touched both loop forms after the freeze, so the layouts and sign-off runs on the earlier RTL do not hold it.
      - low
      - New synthesis, layout and sign-off of revision A at both levels. The revision B patches must still apply.
      - Sign-off. ``make loop-proof loop-proof-broken``
-     - open. The slice's fifth whole run (SIGNOFF PASS at 13ac676) holds fdf3d0c, and the top's last whole run does not. ``make loop-proof loop-proof-broken`` at db3387e proves the placed loop equal to the reference and to its own form, and refutes the broken copy. ``eco/slice.patch`` and ``eco/tests.patch`` apply to a copy of db3387e, and the three slice tests pass there (the smoke test at depth 8 only)
+     - done. The slice's fifth whole run (13ac676) and the top's fourth (0a40c6d) end in SIGNOFF PASS on the RTL of 2adfd8c. ``make loop-proof loop-proof-broken`` at 2adfd8c proves the placed loop equal to the reference and to its own form, and refutes the broken copy. Revision B's patches apply at 2adfd8c, where ``make eco-test`` passes 19 of 19, and revision B's whole runs end in SIGNOFF PASS at both levels (*Revision B on revision A's re-implemented layouts*)
