@@ -343,6 +343,7 @@ The flops are counted from the registers of the RTL:
 
 Each ingress entry adds 125 flops, and at depth 16 the ingress has 2,020, which gives the slice's 7,143.
 Synthesis of the depth-16 RTL at d58d0de counted 7,154 (``runs/synth_depth16.rst``), 11 more, because the watch entry then still had a walk-busy bit and the walker a walk end.
+Status bit 7 (a sticky flop and its registered clear, since 87c06c8) brings the wake output to 121 and the slice to 7,145, as synthesis of the slice's fifth run counted.
 
 Layout needs more cell area than this estimate, because it adds the clock tree, repair and hold buffers to the scan flops.
 On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist, which has plain flops, to global route (``runs/layout_slice_first.rst``).
