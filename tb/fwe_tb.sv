@@ -1976,6 +1976,56 @@ module fwe_tb;
     case_end();
   endtask
 
+  // A walk that moves its head writes the table at the edge at which the next
+  // store to the line reads it, so that store must take the head from the last
+  // write. A walk of another line that keeps its record runs just before and
+  // leaves the walker update's head bit clear. A last write that kept that
+  // stale bit would start the second walk at the woken record and wake its
+  // waiter twice. The stores are 1 to 10 cycles apart, and the write meets the
+  // read at gap 6 in every slice.
+  task automatic head_write_behind_kept_walk_in(input int slice);
+    logic [45:0] line;
+    logic [45:0] kept_line;
+    int kept;
+    int stores[2];
+    int first[$];
+    int second[$];
+    fresh();
+    line = flag_in(slice, 40, 'h4e01, 0);
+    kept_line = flag_in(slice, 41, 'h4e02, 0);
+    kept = wait_on(kept_line, COND_EQ, 64'hDEAD);
+
+    for (int gap = 1; gap <= 10; gap++) begin
+      first.push_back(wait_on(line, COND_GE, 64'h1));
+      second.push_back(wait_on(line, COND_EQ, 64'h2));
+      wait_sent();
+      idle(10);
+      void'(store(kept_line, 64'h1));
+      idle(20);
+      stores[0] = store(line, 64'h1);
+      idle(gap);
+      stores[1] = store(line, 64'h2);
+      expect_apart(stores[0], stores[1], gap, $sformatf("slice %0d, stores to the line", slice));
+      idle(30);
+    end
+
+    void'(store(kept_line, 64'hDEAD));
+    drain();
+    foreach (first[i]) stim.expect_woken(first[i], $sformatf("slice %0d, GE 1 at gap %0d", slice, i + 1));
+    foreach (second[i]) stim.expect_woken(second[i], $sformatf("slice %0d, EQ 2 at gap %0d", slice, i + 1));
+    stim.expect_woken(kept, $sformatf("slice %0d, record kept by every walk", slice));
+  endtask
+
+  task automatic case_head_write_behind_kept_walk();
+    case_start("head_write_behind_kept_walk");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      model.set_context($sformatf("head_write_behind_kept_walk slice %0d", slice));
+      head_write_behind_kept_walk_in(slice);
+    end
+    model.set_context("head_write_behind_kept_walk");
+    case_end();
+  endtask
+
   // Every data bit of a store and of an operand decides an EQ wake. Waiter b
   // waits on word b % 8 for 1 << b, so each store of a single bit must wake
   // exactly its own waiter, and stores of 0 none.
@@ -2904,6 +2954,7 @@ module fwe_tb;
     case_duplicate_waiter_ids();
     case_data_bits();
     case_update_behind_update();
+    case_head_write_behind_kept_walk();
     case_m_merged_walk_order();
     case_m_head_record_reuse();
     case_m_walk_taken_before_head_update();
