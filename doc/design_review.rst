@@ -273,6 +273,10 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - ``held_valid`` set during reset (``fwe_csr_port.sv`` line 113)
      - proof of ``tests/formal/csr_single.sv`` (task ``held``), below
      - open: the property was not decided in 25 minutes of the solver beside the other property and 20 more alone, and no counterexample was found either
+   * - 104, control, revision B
+     - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), so the walker's table write is forwarded with the head bit of the cycle before. It survived revision B's mutant check, and revision A's catches it only by ``+test=random`` seed 1
+     - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, at gaps of 1 to 10 cycles in every slice
+     - caught at 6aef5f5 by ``+test=directed`` in both simulators, with the mutation made by hand in ``u_slice2`` of copies of both revisions. The second walk starts at the woken record and wakes its waiter twice (``wake waiter b048 ... with no waiting registration`` on revision A). The same mutation in every slice fails each slice's part. Neither revision's sign-off mutant check has been rerun on it
 
 The ``sweeps`` run also applies ``rst_n``, ``csr_rst_n`` and both together at the minimum length under traffic, at every clk step of a register transfer (reads, BARRIER_INDEX writes and barrier entry reads), with the first access placed at edge 1 to 6 after the release.
 It passes in both simulators at 2adfd8c (``make test``, 5.7 s in the two-state simulator) and catches none of 93, 99 and 108, as expected for mutants that no stimulus at the ports can tell apart.
