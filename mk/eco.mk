@@ -4,7 +4,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_BUILD := $(abspath $(ECO_DIR))/build
-ECO_COPIED := Makefile mk tools rtl tb tests macros designs constraints scripts
+ECO_COPIED := Makefile mk tools rtl tb tests macros designs constraints scripts signoff
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_MAKE = cd $(ECO_SOURCE) && BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 

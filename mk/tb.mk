@@ -87,7 +87,8 @@ while IFS= read -r args; do \
 	name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(TB_BUILD)/$(1)/$$name.log; \
 	start=$$(date +%s.%N); $(2) $$args $(TB_EXTRA) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); result=$$($(call tb_check,$$log,$$status)); \
-	listed=$$($(tb_listed) "$$name"); verdict=$$result; \
+	listed=$$($(tb_listed) "$$name") || { echo "cannot read $(TB_PENDING)"; listed=""; result=FAIL; failed=1; }; \
+	verdict=$$result; \
 	if [ -n "$$listed" ] && [ "$$result" = FAIL ]; then verdict="known miss"; \
 	elif [ -n "$$listed" ]; then verdict="pass, but listed as a miss in $(TB_PENDING)"; failed=1; \
 	elif [ "$$result" = FAIL ]; then failed=1; fi; \
