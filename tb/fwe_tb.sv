@@ -1979,14 +1979,19 @@ module fwe_tb;
   // A walk that moves its head writes the table at the edge at which the next
   // store to the line reads it, so that store must take the head from the last
   // write. A walk of another line that keeps its record runs just before and
-  // leaves the walker update's head bit clear. A last write that kept that
-  // stale bit would start the second walk at the woken record and wake its
-  // waiter twice. The stores are 1 to 10 cycles apart, and the write meets the
-  // read at gap 6 in every slice.
+  // leaves the walker update's head bit clear. A last write that took a stale
+  // head bit would start the second walk at the woken record and wake its
+  // waiter twice. The write meets the read at gap 6.
+  //
+  // Every way has its own last-write register, so the line is walked in each
+  // way of its set. The line's entry is freed when its list empties, and a
+  // line held in the way below moves it up one way at a time.
   task automatic head_write_behind_kept_walk_in(input int slice);
     logic [45:0] line;
     logic [45:0] kept_line;
+    logic [45:0] lower[3];
     int kept;
+    int held[3];
     int stores[2];
     int first[$];
     int second[$];
@@ -1995,25 +2000,36 @@ module fwe_tb;
     kept_line = flag_in(slice, 41, 'h4e02, 0);
     kept = wait_on(kept_line, COND_EQ, 64'hDEAD);
 
-    for (int gap = 1; gap <= 10; gap++) begin
-      first.push_back(wait_on(line, COND_GE, 64'h1));
-      second.push_back(wait_on(line, COND_EQ, 64'h2));
-      wait_sent();
-      idle(10);
-      void'(store(kept_line, 64'h1));
-      idle(20);
-      stores[0] = store(line, 64'h1);
-      idle(gap);
-      stores[1] = store(line, 64'h2);
-      expect_apart(stores[0], stores[1], gap, $sformatf("slice %0d, stores to the line", slice));
-      idle(30);
+    for (int way = 0; way < WAYS; way++) begin
+      if (way > 0) begin
+        lower[way - 1] = flag_in(slice, 40, 'h4e10 + way, 0);
+        held[way - 1] = wait_on(lower[way - 1], COND_EQ, 64'hDEAD);
+      end
+
+      for (int gap = 4; gap <= 8; gap++) begin
+        first.push_back(wait_on(line, COND_GE, 64'h1));
+        second.push_back(wait_on(line, COND_EQ, 64'h2));
+        wait_sent();
+        idle(10);
+        void'(store(kept_line, 64'h1));
+        idle(20);
+        stores[0] = store(line, 64'h1);
+        idle(gap);
+        stores[1] = store(line, 64'h2);
+        expect_apart(stores[0], stores[1], gap, $sformatf("slice %0d way %0d, stores to the line", slice, way));
+        idle(30);
+      end
     end
 
     void'(store(kept_line, 64'hDEAD));
+    foreach (lower[i]) void'(store(lower[i], 64'hDEAD));
     drain();
-    foreach (first[i]) stim.expect_woken(first[i], $sformatf("slice %0d, GE 1 at gap %0d", slice, i + 1));
-    foreach (second[i]) stim.expect_woken(second[i], $sformatf("slice %0d, EQ 2 at gap %0d", slice, i + 1));
+    foreach (first[i])
+      stim.expect_woken(first[i], $sformatf("slice %0d way %0d, GE 1 at gap %0d", slice, i / 5, 4 + i % 5));
+    foreach (second[i])
+      stim.expect_woken(second[i], $sformatf("slice %0d way %0d, EQ 2 at gap %0d", slice, i / 5, 4 + i % 5));
     stim.expect_woken(kept, $sformatf("slice %0d, record kept by every walk", slice));
+    foreach (held[i]) stim.expect_woken(held[i], $sformatf("slice %0d, line kept in way %0d", slice, i));
   endtask
 
   task automatic case_head_write_behind_kept_walk();
