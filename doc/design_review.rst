@@ -274,9 +274,9 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - proof of ``tests/formal/csr_single.sv`` (task ``held``), below
      - open: the property was not decided in 25 minutes of the solver beside the other property and 20 more alone, and no counterexample was found either
    * - 104, control, revision B
-     - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), so the walker's table write is forwarded with the head bit of the cycle before. It survived revision B's mutant check, and revision A's catches it only by ``+test=random`` seed 1
-     - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, at gaps of 1 to 10 cycles in every slice
-     - caught at 6aef5f5 by ``+test=directed`` in both simulators, with the mutation made by hand in ``u_slice2`` of copies of both revisions. The second walk starts at the woken record and wakes its waiter twice (``wake waiter b048 ... with no waiting registration`` on revision A). The same mutation in every slice fails each slice's part. Neither revision's sign-off mutant check has been rerun on it
+     - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), for way 3 alone, so way 3's last write keeps the head bit of the cycle before the walker's table write. It survived revision B's mutant check at 6aef5f5, and revision A's catches it only by ``+test=random`` seed 1
+     - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, with the line moved through the four ways of its set at gaps of 4 to 8 cycles, in every slice
+     - caught at 2badc41 by ``+test=directed`` in revision B's sign-off mutant check (1,072 s on two threads, control 17 of 20). The case of 6aef5f5 kept its line in way 0, which the mutant leaves alone. With the line in way 3 the second walk starts at the woken record and wakes its waiter twice (``wake waiter e09c ... with no waiting registration``). The same mutation of way 3 made by hand in every slice of revision B fails each slice's part in both simulators. Revision A's mutant check was not rerun
 
 The ``sweeps`` run also applies ``rst_n``, ``csr_rst_n`` and both together at the minimum length under traffic, at every clk step of a register transfer (reads, BARRIER_INDEX writes and barrier entry reads), with the first access placed at edge 1 to 6 after the release.
 It passes in both simulators at 2adfd8c (``make test``, 5.7 s in the two-state simulator) and catches none of 93, 99 and 108, as expected for mutants that no stimulus at the ports can tell apart.
