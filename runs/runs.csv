@@ -54,3 +54,7 @@ layout_top_signoff_4,0a40c6d,fwe_top,detailed route,0.137,0.000,0.022,,0,93265.5
 layout_top_signoff_4,0a40c6d,fwe_top,final,0.137,0.000,0.022,,0,93265.5,18928,signoff_top_4.rst
 signoff_top_4,0a40c6d,fwe_top,signoff,0.137,,0.022,,0,93265.6,18928,signoff_top_4.rst
 signoff_eco_b2_top,d18a6ba,fwe_top,signoff,0.138,,0.022,,0,93266.1,18932,eco_b2.rst
+make_signoff_1,2adfd8c,fwe_slice,signoff,0.101,,0.012,,0,11609.8,33283,make_signoff_1.rst
+make_signoff_1,2adfd8c,fwe_top,signoff,0.137,,0.022,,0,93265.6,18928,make_signoff_1.rst
+make_signoff_1,2adfd8c,fwe_slice_eco,signoff,0.101,,0.012,,0,11610.4,33290,make_signoff_1.rst
+make_signoff_1,2adfd8c,fwe_top_eco,signoff,0.138,,0.022,,0,93266.1,18932,make_signoff_1.rst
