@@ -200,8 +200,8 @@ Figures
      - top 4, ECO B
    * - setup / hold slack flat across both levels
      - +0.101 / +0.012 ns
-     - not run
-     - flat
+     - +0.101 / +0.012 ns
+     - flat, make signoff
    * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
      - 0.500 / 0.357 / 0.275 ns
      - 0.500 / 0.357 / 0.275 ns
@@ -279,15 +279,16 @@ Figures
      - 190 / 552
      - slice 5, top 4, ECO B
    * - top timed on its views against sign-off (worst of six)
-     - not run
-     - not run
-     - views
+     - 9.8 ps apart (shift, slow)
+     - 11.7 ps apart (shift, slow)
+     - make signoff
 
 Runs:
 
 * slice 5: the record *Fifth whole sign-off run of the slice* (layout of 13ac676), SIGNOFF PASS.
 * top 4: the record *Fourth whole sign-off run of the top* (layout of 0a40c6d), SIGNOFF PASS. The top's arrival and skew figures come from that run's report.
 * flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the whole runs of slice 5 and top 4, as the top's record gives them.
+* make signoff: the run of ``make signoff`` in one piece at 2adfd8c (record *make signoff in one piece*), whose ``check-flat-timing-eco`` and ``check-views`` steps give these figures, against a tolerance of 23.5 ps (2% of the period).
 * clock report: ``make clock-report`` on the final stage of 0a40c6d, as the top's record gives it.
 * ECO B: the record *Revision B on revision A's re-implemented layouts*, with the whole runs of ``fwe_slice_eco`` (SIGNOFF PASS, 29 checks) and ``fwe_top_eco`` (SIGNOFF PASS, 30 checks). That record was written before the top's run ended, so the top's figures of revision B are read from the run's own report. The cell counts are those of ``make check-eco-cells``.
 * ir sum: ``make check-ir-sum`` on the whole runs of slice 5 and top 4, and ``make check-ir-sum-eco`` on revision B's, both passing.

@@ -82,7 +82,7 @@ ECO cells                       pass   slice 9 added, 1 of 42 spares rewired (li
                                        5 of 42 spares rewired (limit 50)
 revision B scan and reset       pass   ``eco-checks``
 hand-off views                  pass   LEF, netlists, Liberty, SPEF, SDC and GDS of both revisions; top
-                                       timing within 3.6 ps of sign-off (23.5 ps allowed)
+                                       timing within 9.8 ps (A) and 11.7 ps (B) of sign-off (23.5 allowed)
 bad cases                       pass   every own check fails on its planted input
 =============================== ====== ====================================================================
 
