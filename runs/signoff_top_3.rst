@@ -29,7 +29,7 @@ The worst drop is back at the middle of the slices' supply pins (2.56 mV at ``u_
 pair over each column. The clock leaf buffer beside ``u_wake_queue0`` that set the second run's figure is now
 2.7 um at most from an M5 strap.
 
-An earlier whole run with the same configuration (``build/lead/signoff_top``) started at 04:42, while the final
+An earlier whole run with the same configuration (in a folder of its own) started at 04:42, while the final
 stage of this layout was being written, and gave exactly the second run's figures (17,756 placed cells, 0.96% drop
 at ``clkbuf_leaf_63_clk``). It had read the DEF of 3401450, although its input hashes name the 7d44e42 files that
 stood there when it ended. This run replaces its account, and its figures are the ones in ``runs/signoff.csv``.
