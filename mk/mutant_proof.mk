@@ -12,17 +12,26 @@ define proof_task
 	test $$status -eq $(3) || { tail -n 5 $(PROOF_BUILD)/$(1)_$(2).log; exit 1; }
 endef
 
-HELP_TARGETS += mutant-proof mutant-proof-broken
-.PHONY: mutant-proof mutant-proof-broken
+HELP_TARGETS += mutant-proof mutant-proof-broken mutant-proof-held
+.PHONY: mutant-proof mutant-proof-broken mutant-proof-held
 
-# csr_single's held task (mutant 99) has not finished within 40 minutes, so it is not part of the target yet.
 mutant-proof:
 	$(call proof_task,walk_shadow,prove,0)
 	$(call proof_task,walk_shadow,cover,0)
 	$(call proof_task,csr_single,busy,0)
 	$(call proof_task,csr_single,cover,0)
+	$(call proof_task,csr_single,held,0)
+	$(call proof_task,csr_single,held_cover,0)
 
-# sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it.
+# sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it, and
+# held_broken sets the copy of held_valid inside the port reset too.
 mutant-proof-broken:
 	$(call proof_task,walk_shadow,broken,2)
 	$(call proof_task,csr_single,broken,2)
+	$(call proof_task,csr_single,held_broken,2)
+
+# The register port's held_valid proof with its cover and its failing form, short enough for CI (about 4 minutes).
+mutant-proof-held:
+	$(call proof_task,csr_single,held,0)
+	$(call proof_task,csr_single,held_broken,2)
+	$(call proof_task,csr_single,held_cover,0)
