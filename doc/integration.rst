@@ -135,11 +135,25 @@ The top's run loads each slice with the power that the top's sign-off configurat
 ``make check-ir-sum-eco`` does the same on revision B's whole runs.
 The SRAMs have typical views only, so their share of power is an estimate.
 
+The drop figures assume an ideal feed along every supply pin shape, because the sign-off runs are given no supply sources.
+At the top each net is held at its nominal voltage over its 49 pin shapes on M7, and each shape runs the full core height (314.3 um, from y = 1.07 to 315.37 um).
+The pairs stand mostly 10.8 um apart, with extra pairs over the middle of every column of slices and RAMs.
+The slice's run feeds its own 27 M6 pin shapes per net in the same way.
+The top's run draws each slice's current at the middle of the slice's pins, so the slice's M6 between the top's M7 crossings is in neither run.
+
+The chip must therefore tie every M7 strap pair of the top to its grid above, along the strap's whole length and at a close pitch, so that the feed comes near the one that was measured.
+A chip grid that connects only at a few points, or leaves straps out, is not covered by the figures under `Figures`_.
+Its drop must be checked again at the top with the chip's connection points given to the sign-off command as supply sources.
+No other feed has been measured.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage).
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
+
+The views of record are those that the run of ``make signoff`` wrote in its clean clone of 2adfd8c from the released layouts, on which ``make check-views`` passed for both revisions (record *make signoff in one piece*).
+The views in the shared build folder were written from an earlier database than the released top's, so they must be written again with ``make handoff`` from the released layouts before any file is taken from there.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +311,7 @@ Runs:
 
 Not measured yet:
 
-* Flat timing and the flat clock report of revision B. ``make signoff`` runs the first on revision B's whole runs (``make check-flat-timing-eco``), and it has not been run on these layouts.
+* The flat clock report of revision B. Its flat timing passed in the run of ``make signoff`` (``make check-flat-timing-eco``) with the worst figures of revision A.
 * The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's.
-* The hand-off views. Those in the build folder were written before these layouts, and ``make check-views`` has not been run on views of them.
+* The drop under any feed other than the ideal one of section `Power and drop`_.
 * The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the slice of revision A.

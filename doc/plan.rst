@@ -144,7 +144,7 @@ total                                                      925
 ========================================================== ========
 
 That leaves about 0.25 ns of the 1.176 ns period by this hand estimate.
-The signed-off slice meets the period with a worst setup slack of +0.094 ns over all its paths, the loop's included (``runs/signoff_slice_3.rst``).
+The signed-off slice meets the period with a worst setup slack of +0.101 ns over all its paths, the loop's included (``runs/signoff_slice_5.rst``).
 That figure rests on the typical-only SRAM model, so it is an estimate as well.
 
 Walker and loop
@@ -352,10 +352,10 @@ The floorplan therefore sizes the slice from its netlist instead of this estimat
 * Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
 * Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
 
-The routed slice fills this outline to 53.8% (``runs/layout_slice_first.rst``, aea04ab).
+The routed slice of 13ac676 fills this outline to 54.3% (``runs/signoff_slice_5.rst``).
 The floorplan recomputes the die from each netlist, so a change of the logic moves the outline in steps of 2.16 um.
 
-The slice's ports are all on its west edge, in its southern half, on M6.
+The slice's signal ports are all on its west edge, in its southern half, on M4.
 The four watch table RAMs sit in two facing pairs with the match loop between them, next to the ports.
 The waiter store RAMs are 84 um tall and stand along the north edge, with the walker beside them.
 The wake and credit outputs leave next to the op inputs.
@@ -368,7 +368,7 @@ Top outline
 * Width: 3:2 with the long edge north, 474.66 um.
 * Strip: 474.66 - 310.08 - 3.08 = 161.5 um on the west for all top logic and its four RAMs.
 
-The routed top has this outline (``runs/layout_top_first.rst``).
+The routed top of 0a40c6d has this outline (``runs/signoff_top_4.rst``).
 
 ``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
 In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
@@ -381,7 +381,7 @@ The buses of the far slices run east along the horizontal channel and into the v
 Each slice has 189 signal wires besides its clock (134 op, 27 wake, two credits, 16 status, reset and 9 scan), so the horizontal channel carries 378.
 In 12 um, M4 gives 250 tracks and M6 187, so these two layers would be 86% full.
 The top's M6 straps therefore stay over the strip, and the channel also uses M2 (333 tracks, less its rails) and holds the repeaters in its rows.
-The first routed top has no violation in the channel or elsewhere (``runs/layout_top_first.rst``).
+The routed top of 0a40c6d has no violation in the channel or elsewhere (``runs/signoff_top_4.rst``).
 
 The far slices' op buses run about 161 um east from the channel's mouth and have no transport register.
 Our flat timing check links the top with its four slices and their parasitics.
@@ -457,7 +457,8 @@ north edge total   428
 ================== ======
 
 North edge pins are on the vertical layer M5 (48 nm pitch).
-At 0.288 um (6 tracks) the 428 pins take 123.3 um of the strip's 161.5 um.
+The floorplan spreads the 428 pins evenly over the free M5 tracks of the strip's north edge, so their span follows the strip and not a set pitch.
+In the layout of 0a40c6d (``runs/signoff_top_4.rst``) 381 of the 427 gaps are 0.336 um (7 tracks), the others wider where the pins step past an M5 strap, and the pins run from x = 2.124 to 158.748 um, 156.6 um of the strip's 161.5 um.
 The west edge holds 124 pins: the register port (79), scan (41), and the two clocks and two resets, with ``clk`` and ``rst_n`` at mid-height.
 
 Power grid and IR drop
@@ -471,9 +472,10 @@ Static IR drop is 3% per rail across both levels, because their drops add: 2.0% 
 * At the typical 0.7 V supply that is 223 mA through the top's grid before any logic power, against 7 mV of drop (1.0%), and 51 mA per slice against 14 mV (2.0%).
 * The top's grid must thus stay near 31 mOhm from its supply pins to the slices' pins, less once logic power is known.
 
-The top's sign-off configuration loads each ``fwe_slice`` with the power that the slice's own sign-off run measured (``[power] macro_mw.fwe_slice``, 68.5 mW from ``runs/signoff_slice_3.rst``), and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
+The top's sign-off configuration loads each ``fwe_slice`` with the power that the slice's own sign-off run measured (``[power] macro_mw.fwe_slice``, 68.52 mW from ``runs/signoff_slice_5.rst``), and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
 Logic power comes from the testbench's workload activity on the final netlist.
-The sum is still open, because no ir check of the top has yet run with the slices loaded (doc/design_review.rst, row C5).
+On the top's fourth run (``runs/signoff_top_4.rst``, layout of 0a40c6d) and the slice's fifth, ``make check-ir-sum`` passes at 0.686% against 3%, the top's 0.351% on VDD at ``u_slice0`` plus the slice's 0.335% (``runs/make_signoff_1.rst``).
+Both runs feed every supply pin shape ideally along its length, and doc/integration.rst (section Power and drop) gives what the chip must provide for the figures to hold.
 
 Spare cells and repair margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,7 +571,7 @@ Every flop except the first stage of each synchronizer is a scan flop (SDFH, out
 Each slice has 4 chains and the top 4 of its own, one of them on ``csr_clk``, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains never mix clocks, and they are stitched by location after the first global placement.
 ``scan_en`` drives every clock gate's test enable in the RTL, and ``scan_out`` is gated by ``scan_en`` in layout.
-The routed slice's four chains hold 1,787 to 1,789 flops (``runs/layout_slice_first.rst``), which shift in 17.9 us at 100 MHz.
+The routed slice's four chains hold 1,787 to 1,788 flops (``runs/signoff_slice_5.rst``), which shift in 17.9 us at 100 MHz.
 
 Verification and sign-off
 -------------------------
@@ -585,9 +587,10 @@ The loop's equivalence proofs are described in section `Match loop`_.
 Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
-All nine bench runs pass in both simulators at 5acbdd3.
-The slice is signed off, its whole sign-off run ending in SIGNOFF PASS (``runs/signoff_slice_3.rst``).
-The top is signed off too, its whole sign-off run on the layout of 7d44e42 ending in SIGNOFF PASS (figures in ``runs/signoff.csv``), and ``signoff/pending`` lists what is open.
+Every bench run passes in both simulators at 2adfd8c, the release commit (doc/design_review.rst).
+The slice is signed off, its whole sign-off run on the layout of 13ac676 ending in SIGNOFF PASS (``runs/signoff_slice_5.rst``).
+The top is signed off too, its whole sign-off run on the layout of 0a40c6d ending in SIGNOFF PASS (``runs/signoff_top_4.rst``, figures in ``runs/signoff.csv``), and ``signoff/pending`` lists what is open.
+``make signoff`` rebuilt both revisions at both levels from a clean clone of 2adfd8c to the same layouts and passed all four whole runs and every own check (``runs/make_signoff_1.rst``).
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
