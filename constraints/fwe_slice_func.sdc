@@ -31,8 +31,8 @@ set_load 4 [all_outputs]
 # The far slices sit about 300 um of channel from the top's op and wake registers. Repeated every 100 um on M4 and
 # M5, that route takes about 180 ps at SS (three stages of 41 ps buffer and 19 ps wire). Inputs: the top register's
 # clock-to-output of 69 ps (SDFHx1 LVT) plus the route, 5% late derate and 30 ps of clock spread between the two
-# levels' port registers come to 291 ps, set as 300. Outputs: the route plus the top register's setup of 27 ps, the
-# derate and the same spread come to 246 ps, set as 250. Every slice input is registered in its first stage and every
+# levels' port registers come to 291 ps, set as 300. Outputs: the route plus the top register's setup of 27 ps, with
+# the same derate and spread, come to 247 ps, set as 250. Every slice input is registered in its first stage and every
 # output comes from a register, so the slice itself needs little of what is left.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
