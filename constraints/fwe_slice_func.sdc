@@ -4,8 +4,17 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Functional mode: scan enable held low, so every scan flop captures its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SDC_SCAN_ENABLE_FREE and times scan_en as well, so that its port is buffered and the hold of
+# the scan enable and chain paths is repaired with the rest. Sign-off holds it low in this mode and times it in shift.
+if {[info exists ::env(SDC_SCAN_ENABLE_FREE)]} {
+    # scan_en changes only between shift and capture, under the 10 ns shift clock, where sign-off's shift mode
+    # times it. The flow therefore gives its paths eight core cycles for setup and keeps hold at the launch edge.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
+} else {
+    # scan enable held low, so every scan flop captures its functional input
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

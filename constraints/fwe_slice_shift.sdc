@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode: scan enable held high, so every scan flop takes its chain input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the chain paths, the capture paths and scan_en itself, to every scan flop and clock
+# gate, are all timed at the shift clock.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

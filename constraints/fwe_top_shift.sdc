@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Shift mode: scan enable held high, so every scan flop takes its chain input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that the chain paths, the capture paths and scan_en itself, to every scan flop and clock
+# gate, are all timed at the shift clock.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -68,3 +68,7 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks csr_clk] -to [get_clo
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+
+# scan_en is budgeted against clk and also reaches the register port's chain on csr_clk. The tester changes it at
+# most once a shift cycle, so that crossing is bounded by one shift period, port budget included.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks csr_clk]

@@ -571,6 +571,12 @@ Every flop except the first stage of each synchronizer is a scan flop (SDFH, out
 Each slice has 4 chains and the top 4 of its own, one of them on ``csr_clk``, so the top has ``scan_in[19:0]`` and ``scan_out[19:0]``.
 Chains never mix clocks, and they are stitched by location after the first global placement.
 ``scan_en`` drives every clock gate's test enable in the RTL, and ``scan_out`` is gated by ``scan_en`` in layout.
+
+Sign-off holds ``scan_en`` low in ``func`` and leaves it free in ``shift``, where it is timed as data to every scan flop and clock gate against the shift clock, with the port budget of 3.0 ns and a minimum of 0.
+At the top it also reaches the register port's chain on ``csr_clk``, a crossing bounded by one shift period.
+The slice's layout flow times ``scan_en`` too, with eight core cycles for setup and hold at the launch edge, so that its port is buffered and the flops near the port get hold buffers.
+The top's flow holds it low, because it reaches the far slices through about 640 ps of buffered channel, which the functional budget cannot hold.
+``runs/scan_enable.rst`` gives the runs that chose this.
 The routed slice's four chains hold 1,787 to 1,788 flops (``runs/signoff_slice_5.rst``), which shift in 17.9 us at 100 MHz.
 
 Verification and sign-off

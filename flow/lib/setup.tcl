@@ -85,6 +85,7 @@ proc block_views {} {
 # Every SDC line that matches nothing is kept for the checks of the placement stage.
 proc read_constraints {} {
     global platform
+    set ::env(SDC_SCAN_ENABLE_FREE) 1
     tee -variable log [list read_sdc $::env(FLOW_SDC)]
     set ::sdc_faults [lsearch -all -inline -regexp [split $log \n] {not found|does nothing}]
     source $platform/setRC.tcl
