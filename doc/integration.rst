@@ -179,6 +179,7 @@ Notes on the views:
 * Each Liberty view is written in a session with one corner and one mode loaded, because with several corners the fast view takes the slow corner's clock-to-output and hides hold misses at the chip level.
 * The Liberty views are written from the mode's SDC without ``set_driving_cell``, because the timing model counts the clock port's driving cell into every arc. The SDC files that are handed off keep the drivers.
 * The functional views keep the scan ports' arcs, which the functional SDC would remove by holding ``scan_en`` low, because the chip times them in its own functional mode.
+* The shift SDC leaves ``scan_en`` free, so it is timed as data to every scan flop and clock gate at the shift clock. The top also times it against ``csr_clk`` for the register port's chain, each arrival against the flops of its own clock.
 * Path exceptions given with ``-to`` are not carried into the timing model. They bound only the crossings between ``clk`` and ``csr_clk`` inside the block.
 * The port budgets of the SDC files are referred to a register clock pin near the mean arrival at the slow corner, which the written file names. The files read without the sign-off command's helper procedures.
 * The SPEF files come from the router's extraction with the kit's rules. The rules hold one process corner, so the three corners carry the same parasitics, as the sign-off command's own files do. The sign-off command's extraction reads less wire capacitance (a median of 13% less per net, compared on the top of 7d44e42).
@@ -187,7 +188,7 @@ Notes on the views:
 ``make check-views`` checks each revision's views:
 
 * The router reads each level's LEF and netlist back and links them. Every instance must be on a known master, the top must hold four slices, and the LEF pins must be the netlist's ports in the same directions.
-* The top's netlist is timed at each mode and corner with the slice's hand-off Liberty, the top's SPEF and SDC, in a session that loads nothing else. Every driver with loads must have parasitics, and setup and hold slack must lie within 2% of the clock period (23.5 ps) of the top's sign-off run, which is the tolerance of the sign-off record. The run must have passed on the same layout, or the check fails.
+* The top's netlist is timed at each mode and corner with the slice's hand-off Liberty, the top's SPEF and SDC, in a session that loads nothing else. Every driver with loads must have parasitics, setup slack must lie within 2% of the clock period (23.5 ps) of the top's sign-off run, which is the tolerance of the sign-off record, and hold slack within 5 ps, a quarter of the top's hold margin, so that the views cannot hide a hold miss. The run must have passed on the same layout, or the check fails.
 * Every SDC line must be an SDC command on quoted names, with no file, variable or other procedure.
 * The GDS must have ``fwe_top`` as its only top cell, inside the LEF outline, with four copies of the slice's own layout.
 

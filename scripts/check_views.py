@@ -51,8 +51,11 @@ def check_timing(args):
         result("timing", False, f"{args.signoff} signed off another layout than {args.layout}")
         return
 
-    # The sign-off record holds slack to 2% of the period, and the views are held to the same.
-    tolerance = 0.02 * figures["period_ns"]
+    # The sign-off record holds slack to 2% of the period, and setup on the views is held to the same. Hold gets a
+    # tolerance of its own, a quarter of the top's 20 ps hold margin, so that views cannot hide a hold miss that the
+    # margin would not cover.
+    setup_tolerance = 0.02 * figures["period_ns"]
+    hold_tolerance = 0.005
     measured = {}
     for path in args.timing:
         with open(path) as handle:
@@ -69,10 +72,12 @@ def check_timing(args):
             setup, hold = measured[mode, corner]
             signed_setup = figures[f"setup_slack_{mode}_{process}_ns"]
             signed_hold = figures[f"hold_slack_{mode}_{process}_ns"]
-            worst = max(abs(setup - signed_setup), abs(hold - signed_hold))
-            result(name, worst <= tolerance,
-                   f"setup {setup:+.4f} ns (sign-off {signed_setup:+.4f}), hold {hold:+.4f} ns (sign-off "
-                   f"{signed_hold:+.4f}), {worst * 1000:.1f} ps apart, {tolerance * 1000:.1f} ps allowed")
+            setup_apart = abs(setup - signed_setup)
+            hold_apart = abs(hold - signed_hold)
+            result(name, setup_apart <= setup_tolerance and hold_apart <= hold_tolerance,
+                   f"setup {setup:+.4f} ns (sign-off {signed_setup:+.4f}), {setup_apart * 1000:.1f} ps apart, "
+                   f"{setup_tolerance * 1000:.1f} ps allowed; hold {hold:+.4f} ns (sign-off {signed_hold:+.4f}), "
+                   f"{hold_apart * 1000:.1f} ps apart, {hold_tolerance * 1000:.1f} ps allowed")
 
 
 # SDC ON ITS OWN
