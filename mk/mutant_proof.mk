@@ -24,7 +24,8 @@ mutant-proof:
 	$(call proof_task,csr_single,held_cover,0)
 
 # sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it, and
-# held_broken sets the copy of held_valid inside the port reset too.
+# held_broken sets the copy of held_valid inside the port reset too. The broken task is a bounded search, which finds
+# its failing trace at step 119 in about four minutes, where the PDR engine had not found one in 40.
 mutant-proof-broken:
 	$(call proof_task,walk_shadow,broken,2)
 	$(call proof_task,csr_single,broken,2)
