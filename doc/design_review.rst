@@ -272,7 +272,7 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
    * - 99, control
      - the take term of ``held_valid`` stuck at 1 (``fwe_csr_port.sv`` line 113), so that ``held_valid`` is set at every ``csr_clk`` edge out of reset, taken or not
      - proof of ``tests/formal/csr_single.sv`` (tasks ``held`` and ``held_cover``), below
-     - equivalent under the plan's clocks and reset length: proved in 2 s, and ``held_broken`` fails as it must (``make mutant-proof-held``, in CI)
+     - equivalent under the plan's clocks and reset length: proved at 3eaa338 in 2 s, and ``held_broken`` fails as it must (``make mutant-proof-held``, in CI)
    * - 104, control, revision B
      - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), for way 3 alone, so way 3's last write keeps the head bit of the cycle before the walker's table write. It survived revision B's mutant check at 6aef5f5, and revision A's catches it only by ``+test=random`` seed 1
      - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, with the line moved through the four ways of its set at gaps of 4 to 8 cycles, in every slice
@@ -300,6 +300,9 @@ The solver is SymbiYosys with the PDR engine, and each harness has a cover task 
   Without the cut, that earlier property was not decided in 45 minutes, most likely because its failing path first needs a counter written close to a carry.
 * 93: ``busy_q`` differs only after an edge at which the core reset meets the barrier's entry answer.
   The property is that from there until the handshake reset no access starts and no entry answer arrives outside the core reset, so nothing else sees the difference.
+
+At 3eaa338 ``make mutant-proof`` passed all six tasks (the busy proof in 482 s, the held proof in 2 s, the covers in 304 s and 197 s), and at 7132af1 ``make mutant-proof-broken`` failed all three broken forms as it must, in 4.6 minutes.
+The busy proof's broken form runs as a bounded search, which finds its trace at step 119 with no counter carry in it; the PDR engine had not found one in 40 minutes.
 
 Both register port properties assume what the plan gives for the environment: every half period of ``csr_clk`` holds two or three rising edges of ``clk``, every reset that a flop sees stays low over three rising edges of ``csr_clk``, and both resets are applied at power-up.
 The barrier is reduced to its bank clear, which may end any time after 16 cycles (it takes 256), and to an entry answer one cycle after its bank port is free.
