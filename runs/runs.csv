@@ -58,3 +58,9 @@ make_signoff_1,2adfd8c,fwe_slice,signoff,0.101,,0.012,,0,11609.8,33283,make_sign
 make_signoff_1,2adfd8c,fwe_top,signoff,0.137,,0.022,,0,93265.6,18928,make_signoff_1.rst
 make_signoff_1,2adfd8c,fwe_slice_eco,signoff,0.101,,0.012,,0,11610.4,33290,make_signoff_1.rst
 make_signoff_1,2adfd8c,fwe_top_eco,signoff,0.138,,0.022,,0,93266.1,18932,make_signoff_1.rst
+scan_enable_1,6505d1f,fwe_slice,final,0.103,0.000,0.012,,0,11665.6,33490,scan_enable.rst
+scan_enable_1,6505d1f,fwe_top,final,-1.304,-9.054,0.023,,0,93258.8,18775,scan_enable.rst
+scan_enable_2,9df6c61,fwe_slice,final,0.091,0.000,0.011,,0,11612.8,32850,scan_enable.rst
+scan_enable_2,9df6c61,fwe_slice,partial signoff,0.106,,0.011,,,11612.8,32850,scan_enable.rst
+scan_enable_2,9df6c61,fwe_top,final,0.113,0.000,0.023,,0,93269.7,18746,scan_enable.rst
+scan_enable_2,9df6c61,fwe_top,partial signoff,0.112,,0.022,,,93269.7,18746,scan_enable.rst
