@@ -2,62 +2,62 @@ name,figure,value
 fwe_slice,bench_first_wake_latency_cycles,8
 fwe_slice,bench_slice_wakes_per_cycle,0.5008
 fwe_slice,bench_store_ops_per_cycle,1
-fwe_slice,cell_area_um2,4868.32
+fwe_slice,cell_area_um2,4871.34
 fwe_slice,core_area_um2,21573.7
 fwe_slice,die_area_um2,22212.9
 fwe_slice,excepted_endpoints,0
-fwe_slice,exceptions,2
-fwe_slice,hold_slack_ns,0.012437
+fwe_slice,exceptions,1
+fwe_slice,hold_slack_ns,0.010907
 fwe_slice,period_ns,1.176
-fwe_slice,power_mw,68.5195
-fwe_slice,setup_slack_ns,0.101154
+fwe_slice,power_mw,68.6335
+fwe_slice,setup_slack_ns,0.106258
 fwe_slice,synth_cells,24010
-fwe_slice,timed_endpoints,30754
-fwe_slice,wire_length_um,218279
+fwe_slice,timed_endpoints,37985
+fwe_slice,wire_length_um,219664
 fwe_slice_eco,bench_first_wake_latency_cycles,8
 fwe_slice_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_slice_eco,bench_store_ops_per_cycle,1
-fwe_slice_eco,cell_area_um2,4868.86
+fwe_slice_eco,cell_area_um2,4871.73
 fwe_slice_eco,core_area_um2,21573.7
 fwe_slice_eco,die_area_um2,22212.9
 fwe_slice_eco,excepted_endpoints,0
-fwe_slice_eco,exceptions,2
-fwe_slice_eco,hold_slack_ns,0.012435
+fwe_slice_eco,exceptions,1
+fwe_slice_eco,hold_slack_ns,0.010907
 fwe_slice_eco,period_ns,1.176
-fwe_slice_eco,power_mw,68.5188
-fwe_slice_eco,setup_slack_ns,0.101154
+fwe_slice_eco,power_mw,68.6326
+fwe_slice_eco,setup_slack_ns,0.106248
 fwe_slice_eco,synth_cells,24090
-fwe_slice_eco,timed_endpoints,30754
-fwe_slice_eco,wire_length_um,218517
+fwe_slice_eco,timed_endpoints,37985
+fwe_slice_eco,wire_length_um,219891
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1
-fwe_top,cell_area_um2,2447.68
+fwe_top,cell_area_um2,2451.74
 fwe_top,core_area_um2,148497
 fwe_top,die_area_um2,150201
-fwe_top,excepted_endpoints,1456
+fwe_top,excepted_endpoints,1720
 fwe_top,exceptions,14
-fwe_top,hold_slack_ns,0.021605
-fwe_top,max_delays_ns,1.176
+fwe_top,hold_slack_ns,0.021779
+fwe_top,max_delays_ns,11.176
 fwe_top,period_ns,1.176
-fwe_top,power_mw,305.79
-fwe_top,setup_slack_ns,0.137107
+fwe_top,power_mw,305.777
+fwe_top,setup_slack_ns,0.111883
 fwe_top,synth_cells,12361
-fwe_top,timed_endpoints,14966
-fwe_top,wire_length_um,257724
+fwe_top,timed_endpoints,18187
+fwe_top,wire_length_um,257093
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
-fwe_top_eco,cell_area_um2,2448.07
+fwe_top_eco,cell_area_um2,2452.14
 fwe_top_eco,core_area_um2,148497
 fwe_top_eco,die_area_um2,150201
-fwe_top_eco,excepted_endpoints,1456
+fwe_top_eco,excepted_endpoints,1720
 fwe_top_eco,exceptions,14
-fwe_top_eco,hold_slack_ns,0.021605
-fwe_top_eco,max_delays_ns,1.176
+fwe_top_eco,hold_slack_ns,0.021779
+fwe_top_eco,max_delays_ns,11.176
 fwe_top_eco,period_ns,1.176
-fwe_top_eco,power_mw,305.788
-fwe_top_eco,setup_slack_ns,0.137718
+fwe_top_eco,power_mw,305.775
+fwe_top_eco,setup_slack_ns,0.111883
 fwe_top_eco,synth_cells,12165
-fwe_top_eco,timed_endpoints,15030
-fwe_top_eco,wire_length_um,257917
+fwe_top_eco,timed_endpoints,18251
+fwe_top_eco,wire_length_um,257275
