@@ -2,7 +2,8 @@ Integration notes
 =================
 
 ``fwe_top`` is delivered as a hard block in ASAP7 with the four ``fwe_slice`` blocks inside it, in two revisions (A and B) that share outline, pins and timing interfaces.
-Revision A is the slice's layout of 13ac676 and the top's layout of 0a40c6d, and revision B is the ECO made on those two layouts.
+Revision A is the layouts of the slice and the top that ``make`` builds from 7df8342, and revision B is the ECO made on those two layouts.
+They differ from the layouts of release 1.0 (slice of 13ac676, top of 0a40c6d) because ``scan_en`` is now timed in shift at both levels and the slice's layout flow buffers its port and repairs its hold (``runs/scan_enable.rst``).
 The ports, their protocols and their budgets are specified in the *fwe_top interface*, and the sizes below are derived in the plan.
 Measured figures are collected in the table under `Figures`_, each with the run that made it, so that a new layout only changes that table.
 
@@ -53,7 +54,7 @@ Pins and outline
 .. image:: ../runs/img/fwe_top_floorplan.png
    :width: 720
 
-The floorplan of the top's layout of 0a40c6d (``scripts/floorplan_picture.py``): the strip with the top's RAMs and logic on the west, the four slices in a 2 x 2 block on the east, and the pin groups by interface.
+The top's floorplan (``scripts/floorplan_picture.py``): the strip with the top's RAMs and logic on the west, the four slices in a 2 x 2 block on the east, and the pin groups by interface.
 
 Scan
 ----
@@ -124,13 +125,13 @@ Revision A carries the cells that revision B uses, and the same cells stay in pl
 * Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
 * Each set holds 18 gates and buffers and 3 scan flops, and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
 * The spare flops are on the clock leaf of their nearest register and in the scan chains.
-* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load (0.62 fF in the slow view of the slice's fifth run), and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
+* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load (0.62 fF in the slow view of the released slice of 2adfd8c, ``runs/signoff_slice_5.rst``), and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
 
 Power and drop
 --------------
 
 Power is measured on the final layouts with the testbench's workload activity at the typical corner, and the static drop on VDD and VSS at each level.
-The top's run loads each slice with the power that the top's sign-off configuration names (68.5 mW, from the slice's fifth whole sign-off run), so the top's drop includes the slices' current through its straps.
+The top's run loads each slice with the power that the top's sign-off configuration names (68.5 mW, 0.2% under the 68.6 mW of the slice's record run, ``runs/make_signoff_2.rst``), so the top's drop includes the slices' current through its straps.
 ``scripts/ir_sum.py`` (``make check-ir-sum``) adds the slice's own worst drop to the top's drop at each slice and compares the sum with the budget of 3% per rail, which the plan splits into 2.0% for the slice and 1.0% for the top.
 ``make check-ir-sum-eco`` does the same on revision B's whole runs.
 The SRAMs have typical views only, so their share of power is an estimate.
@@ -153,7 +154,7 @@ Hand-off views
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
 The views of record are those that the run of ``make signoff`` wrote in its clean clone of 2adfd8c from the released layouts, on which ``make check-views`` passed for both revisions (record *make signoff in one piece*).
-The views in the shared build folder were written from an earlier database than the released top's, so they must be written again with ``make handoff`` from the released layouts before any file is taken from there.
+The views in the shared build folder were written from an earlier database than the layouts of 7df8342, so they must be written again with ``make handoff`` from those layouts before any file is taken from there.
 
 .. list-table::
    :header-rows: 1
@@ -206,93 +207,93 @@ Figures
      - revision B
      - run
    * - slice setup / hold slack
-     - +0.101 / +0.012 ns
-     - +0.101 / +0.012 ns
-     - slice 5, ECO B
+     - +0.106 / +0.011 ns
+     - +0.106 / +0.011 ns
+     - slice, ECO B
    * - top setup / hold slack
-     - +0.137 / +0.022 ns
-     - +0.138 / +0.022 ns
-     - top 4, ECO B
+     - +0.112 / +0.022 ns
+     - +0.112 / +0.022 ns
+     - top, ECO B
    * - setup / hold slack flat across both levels
-     - +0.101 / +0.012 ns
-     - +0.101 / +0.012 ns
-     - flat, make signoff
+     - +0.106 / +0.0086 ns
+     - not run
+     - flat
    * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
-     - 0.500 / 0.357 / 0.275 ns
-     - 0.500 / 0.357 / 0.275 ns
-     - top 4, ECO B
+     - 0.514 / 0.365 / 0.280 ns
+     - 0.514 / 0.365 / 0.280 ns
+     - top, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
-     - 0.147 / 0.106 / 0.083 ns
-     - 0.147 / 0.106 / 0.083 ns
-     - top 4, ECO B
+     - 0.150 / 0.109 / 0.085 ns
+     - 0.150 / 0.108 / 0.084 ns
+     - top, ECO B
    * - clock skew / port skew at the top
-     - 17 / 11 ps
-     - 17 / 11 ps
-     - top 4, ECO B
+     - 23.3 / 16.5 ps
+     - 23.3 / 16.5 ps
+     - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
      - -17.5 to -15.9 / -2.7 to -0.5 ps
      - not run
-     - clock report
+     - released
    * - slice flops against their top registers, flat (SS / FF)
-     - -5.8 to -3.7 / +3.2 to +5.8 ps
+     - -3.7 to -2.5 / +11.7 to +14.1 ps
      - not run
      - flat
    * - slice power
-     - 68.5 mW
-     - 68.5 mW
-     - slice 5, ECO B
+     - 68.6 mW
+     - 68.6 mW
+     - slice, ECO B
    * - top power with its slices
      - 305.8 mW
      - 305.8 mW
-     - top 4, ECO B
+     - top, ECO B
    * - of the top's power: macros (four slices at 68.5 mW and the top's RAMs)
      - 300.2 mW
      - 300.2 mW
-     - top 4, ECO B
+     - top, ECO B
    * - of the top's power: clock, registers, logic, leakage
-     - 1.66, 3.17, 0.72, 0.52 mW
-     - 1.66, 3.17, 0.72, 0.52 mW
-     - top 4, ECO B
+     - 1.62, 3.17, 0.74, 0.52 mW
+     - 1.62, 3.17, 0.74, 0.52 mW
+     - top, ECO B
    * - slice drop on VDD / VSS
-     - 0.33% / 0.31%
-     - 0.33% / 0.31%
-     - slice 5, ECO B
+     - 0.24% / 0.29%
+     - 0.24% / 0.29%
+     - slice, ECO B
    * - top drop on VDD / VSS
-     - 0.35% / 0.47% (3.29 mV at ``clkbuf_leaf_39_clk``)
-     - 0.35% / 0.47% (3.29 mV at ``clkbuf_leaf_39_clk``)
-     - top 4, ECO B
+     - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
+     - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
+     - top, ECO B
    * - slice and top drop summed at each slice
-     - at most 0.69% (VDD at ``u_slice0`` and ``u_slice1``)
-     - at most 0.69% (VDD at ``u_slice0`` and ``u_slice1``)
+     - at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``)
+     - not run
      - ir sum
    * - placed cells, slice / top
-     - 33,283 / 18,928
-     - 33,290 / 18,932
-     - slice 5, top 4, ECO B
+     - 32,850 / 18,746
+     - 32,855 / 18,750
+     - slice, top, ECO B
    * - spare and tie cells, slice / top
      - 84 / 84, and 8 ``op_mask`` buffers in the slice
      - the same cells in place
-     - slice 5, top 4
+     - ECO cells, slice
    * - cells added by the ECO, slice / top (limits 200 / 50)
      - \
-     - 9 / 4
-     - ECO B
+     - 8 / 4
+     - ECO B, ECO cells
    * - spares rewired by the ECO, slice / top
      - \
      - 1 of 42 / 5 of 42
-     - ECO B
+     - ECO cells
    * - scan chain lengths, each slice
      - 1,788, 1,788, 1,788, 1,787
      - the same
-     - scan
+     - released
    * - scan chain lengths, the top's own (bits 16 to 19)
      - 1,043, 1,043, 1,042, 87
      - the same
-     - scan
+     - released
    * - signal pins, slice / top
      - 190 / 552
      - 190 / 552
-     - slice 5, top 4, ECO B
+     - slice, top, ECO B
    * - top timed on its views against sign-off (worst of six)
      - 9.8 ps apart (shift, slow)
      - 11.7 ps apart (shift, slow)
@@ -300,19 +301,19 @@ Figures
 
 Runs:
 
-* slice 5: the record *Fifth whole sign-off run of the slice* (layout of 13ac676), SIGNOFF PASS.
-* top 4: the record *Fourth whole sign-off run of the top* (layout of 0a40c6d), SIGNOFF PASS. The top's arrival and skew figures come from that run's report.
-* flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the whole runs of slice 5 and top 4, as the top's record gives them.
-* make signoff: the run of ``make signoff`` in one piece at 2adfd8c (record *make signoff in one piece*), whose ``check-flat-timing-eco`` and ``check-views`` steps give these figures, against a tolerance of 23.5 ps (2% of the period).
-* clock report: ``make clock-report`` on the final stage of 0a40c6d, as the top's record gives it.
-* ECO B: the record *Revision B on revision A's re-implemented layouts*, with the whole runs of ``fwe_slice_eco`` (SIGNOFF PASS, 29 checks) and ``fwe_top_eco`` (SIGNOFF PASS, 30 checks). That record was written before the top's run ended, so the top's figures of revision B are read from the run's own report. The cell counts are those of ``make check-eco-cells``.
-* ir sum: ``make check-ir-sum`` on the whole runs of slice 5 and top 4, and ``make check-ir-sum-eco`` on revision B's, both passing.
-* scan: ``make check-scan-shift-fwe_top`` on the final netlists of slice 5 and top 4 and on revision B's ECO netlists, all 20 chains passing.
+* slice and top: the whole sign-off runs of ``fwe_slice`` and ``fwe_top`` on the layouts of 7df8342, written as record runs in a clean clone and ending in SIGNOFF PASS (``runs/make_signoff_2.rst``). The top's arrival and skew figures come from its run's report.
+* ECO B: the whole runs of ``fwe_slice_eco`` and ``fwe_top_eco`` on the same layouts, SIGNOFF PASS with 28 and 29 checks (``runs/make_signoff_2.rst``).
+* ECO cells: ``make check-eco-cells`` and the ECO stage's log in a build of 7df8342 with the same DEFs. Their added cells equal the counts of the ECO B runs.
+* flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the record runs of revision A (``runs/make_signoff_2.rst``).
+* ir sum: ``make check-ir-sum`` on the record runs of revision A (``runs/make_signoff_2.rst``).
+* released: measured on the released layouts of 2adfd8c (slice of 13ac676, top of 0a40c6d). The final stage's offset comes from ``make clock-report`` (``runs/signoff_top_4.rst``), and the chain lengths from ``make check-scan-shift-fwe_top`` on the final netlists of both revisions, all 20 chains passing (``runs/make_signoff_1.rst``).
+* make signoff: the run of ``make signoff`` in one piece at 2adfd8c (record *make signoff in one piece*), whose ``check-views`` step gives these figures, against a tolerance of 23.5 ps (2% of the period).
 * views: ``make check-views``.
 
 Not measured yet:
 
-* The flat clock report of revision B. Its flat timing passed in the run of ``make signoff`` (``make check-flat-timing-eco``) with the worst figures of revision A.
+* Flat timing, the flat clock report and the drop sum of revision B on the layouts of 7df8342. The own checks ran on revision A's record runs before revision B's ended.
+* The figures marked released, on the layouts of 7df8342.
 * The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
-* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the slice of revision A.
+* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the released slice of 2adfd8c (``runs/signoff_slice_5.rst``).

@@ -144,7 +144,7 @@ total                                                      925
 ========================================================== ========
 
 That leaves about 0.25 ns of the 1.176 ns period by this hand estimate.
-The signed-off slice meets the period with a worst setup slack of +0.101 ns over all its paths, the loop's included (``runs/signoff_slice_5.rst``).
+The signed-off slice meets the period with a worst setup slack of +0.106 ns over all its paths, the loop's included (``runs/make_signoff_2.rst``).
 That figure rests on the typical-only SRAM model, so it is an estimate as well.
 
 Walker and loop
@@ -343,7 +343,7 @@ The flops are counted from the registers of the RTL:
 
 Each ingress entry adds 125 flops, and at depth 16 the ingress has 2,020, which gives the slice's 7,143.
 Synthesis of the depth-16 RTL at d58d0de counted 7,154 (``runs/synth_depth16.rst``), 11 more, because the watch entry then still had a walk-busy bit and the walker a walk end.
-Status bit 7 (a sticky flop and its registered clear, since 87c06c8) brings the wake output to 121 and the slice to 7,145, as synthesis of the slice's fifth run counted.
+Status bit 7 (a sticky flop and its registered clear, since 87c06c8) brings the wake output to 121 and the slice to 7,145, as synthesis for the slice's record run counted (``runs/make_signoff_2.rst``).
 
 Layout needs more cell area than this estimate, because it adds the clock tree, repair and hold buffers to the scan flops.
 On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist, which has plain flops, to global route (``runs/layout_slice_first.rst``).
@@ -352,7 +352,7 @@ The floorplan therefore sizes the slice from its netlist instead of this estimat
 * Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
 * Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
 
-The routed slice of 13ac676 fills this outline to 54.3% (``runs/signoff_slice_5.rst``).
+The routed slice of 7df8342 fills this outline to 54.29% (``runs/make_signoff_2.rst``).
 The floorplan recomputes the die from each netlist, so a change of the logic moves the outline in steps of 2.16 um.
 
 The slice's signal ports are all on its west edge, in its southern half, on M4.
@@ -368,7 +368,7 @@ Top outline
 * Width: 3:2 with the long edge north, 474.66 um.
 * Strip: 474.66 - 310.08 - 3.08 = 161.5 um on the west for all top logic and its four RAMs.
 
-The routed top of 0a40c6d has this outline (``runs/signoff_top_4.rst``).
+The routed top of 7df8342 has this outline (``runs/make_signoff_2.rst``).
 
 ``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
 In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
@@ -381,17 +381,17 @@ The buses of the far slices run east along the horizontal channel and into the v
 Each slice has 189 signal wires besides its clock (134 op, 27 wake, two credits, 16 status, reset and 9 scan), so the horizontal channel carries 378.
 In 12 um, M4 gives 250 tracks and M6 187, so these two layers would be 86% full.
 The top's M6 straps therefore stay over the strip, and the channel also uses M2 (333 tracks, less its rails) and holds the repeaters in its rows.
-The routed top of 0a40c6d has no violation in the channel or elsewhere (``runs/signoff_top_4.rst``).
+The routed top of 7df8342 has no violation in the channel or elsewhere (``runs/make_signoff_2.rst``).
 
 The far slices' op buses run about 161 um east from the channel's mouth and have no transport register.
 Our flat timing check links the top with its four slices and their parasitics.
-On the final layouts of both levels it passes with +0.101 ns of setup slack at the slow corner and +0.012 ns of hold slack, and the far slices' boundary paths keep 0.178 ns of setup against 0.246 ns for the near ones (``runs/signoff_top_4.rst``).
+On the layouts of 7df8342 it passes with +0.106 ns of setup slack at the slow corner and +0.0086 ns of hold slack at the fast one, and the far slices' boundary paths keep 0.192 ns of setup against 0.245 ns for the near ones (``runs/make_signoff_2.rst``).
 
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The slice's own tree takes 258 ps at SS and 146 ps at FF from its clock pin to its flops (views of 13ac676, at the
-pin's slew), so the slices' branch is the longest branch of ``clk``.
+The slice's own tree takes 258 ps at SS and 146 ps at FF from its clock pin to its flops (views of the released slice
+of 2adfd8c, ``runs/signoff_slice_5.rst``, at the pin's slew), so the slices' branch is the longest branch of ``clk``.
 The top's registers that feed a slice or read it must see the clock when that slice's flops do, and the top
 therefore builds its register tree to meet the slices:
 
@@ -401,7 +401,7 @@ therefore builds its register tree to meet the slices:
   pins see the same cells and wires.
 * The tree builder takes the feed as a sink whose latency includes the trunk and the slice's tree from its view,
   and balances the registers against it. It does so only to about one stage of its tree: the slices came 38 ps
-  early on the canonical layout and 57 ps late on a trial.
+  early on the released top of 2adfd8c (``runs/signoff_top_4.rst``) and 57 ps late on a trial.
 * A trim at the clock stage closes the rest. Slices that come late take the feed up the tree while that brings them
   closer, and if they are still late with the feed on the root buffer, the registers go one stage behind the root.
   Then each delay cell of a short list is tried ahead of the feed, and the choice that brings the slices' flops
@@ -412,7 +412,7 @@ therefore builds its register tree to meet the slices:
 With the builder alone, the far slices hang on one long wire. On a trial their offset moved by 7 to 16 ps between
 the clock stage and global routing, by a different amount for each slice, and a trial with a trunk of repeaters to
 the far slices alone left them 22 ps ahead of the near ones once routed. With the symmetric trunk the four pins of
-the canonical layout lie within 1.4 ps of each other.
+the released top lay within 1.4 ps of each other.
 
 We hold the offset between each slice's flops and the top registers that talk to it (the 174 registers that launch
 into the slice's inputs or capture its outputs) to 30 ps at both corners, which is the clock spread between the two
@@ -420,24 +420,25 @@ levels' port registers that the slice's port budgets allow for.
 ``make clock-report`` measures it on a stage of the top with the slices from their views, ``make
 clock-report-flat`` on the whole sign-off runs of both levels, and ``make clock-report-bad`` must fail on a copy of
 the slice's view whose tree is 100 ps longer.
-On the canonical layout (``runs/signoff_top_4.rst``) the insertion delays, midway between early and late, are
-below: at the stage with the router's extraction and the slices from their views, and flat with the sign-off runs'
-extraction of both levels.
+On the released top of 2adfd8c (``runs/signoff_top_4.rst``) the final stage read the slices' flops 15.9 to 17.5 ps
+ahead of their registers at SS and 0.5 to 2.7 ps ahead at FF, and the stage has not been measured on the layouts of
+7df8342. Flat, with the sign-off runs' extraction of both levels, the record runs of 7df8342 give these insertion
+delays, midway between early and late (``runs/make_signoff_2.rst``):
 
-=============================== ================= ================= ================= =================
-figure (ps)                     SS, stage         FF, stage         SS, flat          FF, flat
-=============================== ================= ================= ================= =================
-top flops, min / mean / max     487 / 500 / 507   267 / 275 / 279   488 / 500 / 506   267 / 275 / 280
-slice clock pins                227 to 229        126 to 128
-slice flops, mean               485 to 487        273 to 274        497 to 498        279 to 280
-slice flops, min to max                                             477 to 516        271 to 291
-strip to slice flops offset     -17.5 to -15.9    -2.7 to -0.5      -5.8 to -3.7      +3.2 to +5.8
-``csr_clk`` flops               143 / 145 / 146   81 / 82 / 83      145 / 147 / 147   82 / 83 / 84
-=============================== ================= ================= ================= =================
+=================================== ===================== =====================
+figure (ps)                         SS, flat              FF, flat
+=================================== ===================== =====================
+top ``clk`` flops, min / mean / max 497.4 / 514.0 / 520.8 274.8 / 280.1 / 287.4
+strip registers of a slice, mean    517.0 to 517.2        278.1 to 279.6
+slice flops, mean                   513.4 to 514.7        291.2 to 292.3
+strip to slice flops offset         -3.7 to -2.5          +11.7 to +14.1
+``csr_clk`` flops, min / mean / max 148.5 / 150.0 / 151.1 82.8 / 84.6 / 86.1
+=================================== ===================== =====================
 
-The slices' own tree reads about 12 ps longer flat at SS than its view gives, so the stage's figure is the more
-cautious one. The top's tree scales by 1.82 from FF to SS and the slices' by 1.78, so the slices come 10 to 15 ps
-later against the registers at FF than at SS, and the trim, which aims at SS, cannot hold both corners nearer.
+On the released top the slices' own tree read about 12 ps longer flat at SS than its view gave, so the stage's
+figure was the more cautious one. The top's tree scales by 1.84 from FF to SS and the slices' by 1.76, so the slices
+come 15 to 17 ps later against the registers at FF than at SS, and the trim, which aims at SS, cannot hold both
+corners nearer.
 
 Pins
 ~~~~
@@ -458,7 +459,7 @@ north edge total   428
 
 North edge pins are on the vertical layer M5 (48 nm pitch).
 The floorplan spreads the 428 pins evenly over the free M5 tracks of the strip's north edge, so their span follows the strip and not a set pitch.
-In the layout of 0a40c6d (``runs/signoff_top_4.rst``) 381 of the 427 gaps are 0.336 um (7 tracks), the others wider where the pins step past an M5 strap, and the pins run from x = 2.124 to 158.748 um, 156.6 um of the strip's 161.5 um.
+In the released top of 2adfd8c (``runs/signoff_top_4.rst``) 381 of the 427 gaps are 0.336 um (7 tracks), the others wider where the pins step past an M5 strap, and the pins run from x = 2.124 to 158.748 um, 156.6 um of the strip's 161.5 um.
 The west edge holds 124 pins: the register port (79), scan (41), and the two clocks and two resets, with ``clk`` and ``rst_n`` at mid-height.
 
 Power grid and IR drop
@@ -472,9 +473,9 @@ Static IR drop is 3% per rail across both levels, because their drops add: 2.0% 
 * At the typical 0.7 V supply that is 223 mA through the top's grid before any logic power, against 7 mV of drop (1.0%), and 51 mA per slice against 14 mV (2.0%).
 * The top's grid must thus stay near 31 mOhm from its supply pins to the slices' pins, less once logic power is known.
 
-The top's sign-off configuration loads each ``fwe_slice`` with the power that the slice's own sign-off run measured (``[power] macro_mw.fwe_slice``, 68.52 mW from ``runs/signoff_slice_5.rst``), and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
+The top's sign-off configuration loads each ``fwe_slice`` with 68.5 mW (``[power] macro_mw.fwe_slice``), 0.2% under the 68.63 mW that the slice's record run measured (``runs/make_signoff_2.rst``), and our own check adds the slice's drop to the top's drop at each slice and compares the sum with 3%.
 Logic power comes from the testbench's workload activity on the final netlist.
-On the top's fourth run (``runs/signoff_top_4.rst``, layout of 0a40c6d) and the slice's fifth, ``make check-ir-sum`` passes at 0.686% against 3%, the top's 0.351% on VDD at ``u_slice0`` plus the slice's 0.335% (``runs/make_signoff_1.rst``).
+On the record runs of 7df8342 ``make check-ir-sum`` passes at 0.653% against 3%, the top's 0.366% on VSS at ``u_slice2`` plus the slice's 0.288% (``runs/make_signoff_2.rst``).
 Both runs feed every supply pin shape ideally along its length, and doc/integration.rst (section Power and drop) gives what the chip must provide for the figures to hold.
 
 Spare cells and repair margins
@@ -525,11 +526,12 @@ The slice's repairs aim at these margins at every stage:
   +0.002 ns flat. We take 6 ps for that gap and 4 ps for the coupling that rerouted nets of the change add beside
   frozen ones, whose hold repair the change does not redo.
 
-On the layout of 13ac676 (``runs/signoff_slice_5.rst``) the spares and the ``op_mask`` buffers add 92 cells, and the
-margins raise the hold buffers from 2,840 (the fourth signed-off run) to 5,282 and the cell area by 2.6%. The hold
-repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which took 1,192 of
-them. The slice routed without violations at 54.3% utilization in its unchanged 149.04 um outline (22,213 um²,
-against the goal of 22,700 um²), with the router's own figures at setup +0.089 ns and hold +0.013 ns.
+On the released slice of 2adfd8c (``runs/signoff_slice_5.rst``) the spares and the ``op_mask`` buffers added 92
+cells, and the margins raised the hold buffers from 2,840 (the fourth signed-off run) to 5,282 and the cell area by
+2.6%. The hold repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which
+took 1,192 of them there. The slice of 7df8342 routed without violations at 54.29% utilization in its unchanged
+149.04 um outline (22,213 um², against the goal of 22,700 um²), with the router's own figures at setup +0.091 ns
+and hold +0.011 ns (``runs/scan_enable.rst``).
 
 Top spare cells and repair margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,12 +549,15 @@ The top's repairs aim at these margins at every stage:
   port path.
 * Hold 20 ps. In flat timing the port budgets count from the mean clock arrival over every flop, and 28,636 of the
   31,771 flops are the slices'. The reference therefore moves by about nine tenths of the slices' offset, which the
-  stage reads at up to 17.5 ps, so port paths can lose up to 16 ps of hold in flat timing. We take 16 ps for that
-  gap and 4 ps, as in the slice, for the coupling that the change's rerouted nets add beside frozen ones. Hold
-  inside a slice, which flat timing reads 4 to 6 ps worse than the slice alone, is the slice's margin.
+  stage read at up to 17.5 ps on the released top, so port paths can lose up to 16 ps of hold in flat timing. We
+  take 16 ps for that gap and 4 ps, as in the slice, for the coupling that the change's rerouted nets add beside
+  frozen ones. Hold inside a slice, which flat timing reads 4 to 6 ps worse than the slice alone, is the slice's
+  margin.
 
-On the canonical layout the worst hold of the top's own paths is +0.022 ns alone and +0.012 ns flat (the output
-``fs_addr[0]`` at FF), so the gap came to 10 ps and the margin covered it.
+On the released top of 2adfd8c the worst hold of the top's own paths was +0.022 ns alone and +0.012 ns flat (the
+output ``fs_addr[0]`` at FF), a gap of 10 ps (``runs/signoff_top_4.rst``). On the layouts of 7df8342 the top alone
+holds +0.022 ns and flat timing reads +0.0086 ns at worst over both levels (``runs/make_signoff_2.rst``), so the
+gap is at most 13 ps even if that path is the top's, and the margin covers it.
 
 The slice's views are written one corner a session and without port drivers, so the clock pin's view holds only the
 slice's own tree. With a driver on the clock port, its delay would stand in the view and again in the top's trunk,
@@ -577,7 +582,7 @@ At the top it also reaches the register port's chain on ``csr_clk``, a crossing 
 The slice's layout flow times ``scan_en`` too, with eight core cycles for setup and hold at the launch edge, so that its port is buffered and the flops near the port get hold buffers.
 The top's flow holds it low, because it reaches the far slices through about 640 ps of buffered channel, which the functional budget cannot hold.
 ``runs/scan_enable.rst`` gives the runs that chose this.
-The routed slice's four chains hold 1,787 to 1,788 flops (``runs/signoff_slice_5.rst``), which shift in 17.9 us at 100 MHz.
+The released slice of 2adfd8c has 1,787 to 1,788 flops in each of its four chains (``runs/signoff_slice_5.rst``), which shift in 17.9 us at 100 MHz. The chains of 7df8342 have not been counted.
 
 Verification and sign-off
 -------------------------
@@ -594,9 +599,9 @@ Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
 Every bench run passes in both simulators at 2adfd8c, the release commit (doc/design_review.rst).
-The slice is signed off, its whole sign-off run on the layout of 13ac676 ending in SIGNOFF PASS (``runs/signoff_slice_5.rst``).
-The top is signed off too, its whole sign-off run on the layout of 0a40c6d ending in SIGNOFF PASS (``runs/signoff_top_4.rst``, figures in ``runs/signoff.csv``), and ``signoff/pending`` lists what is open.
-``make signoff`` rebuilt both revisions at both levels from a clean clone of 2adfd8c to the same layouts and passed all four whole runs and every own check (``runs/make_signoff_1.rst``).
+``make signoff`` built both revisions at both levels from a clean clone of 7df8342 to the layouts of ``runs/scan_enable.rst``, byte for byte.
+Their four whole sign-off runs, both levels of both revisions, ended in SIGNOFF PASS as record runs in that clone (``runs/make_signoff_2.rst``, figures in ``runs/signoff.csv``), and ``signoff/pending`` lists what is open.
+Our utilization, drop sum, flat timing and flat clock checks passed on revision A's runs there and have not been run on revision B's.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
@@ -714,4 +719,4 @@ limit.
 Revision A's RTL and scripts stay as they are, so that make rebuilds its database.
 The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
 Both revisions are delivered at both levels.
-The figures of the build are in ``runs/eco_b2.rst``.
+The whole runs of revision B on the layouts of 7df8342 are in ``runs/make_signoff_2.rst``, and the patches are described in ``runs/eco_b2.rst``.
