@@ -1,0 +1,74 @@
+Sign-off of the scan enable layouts
+===================================
+
+Timing ``scan_en`` in shift (``scan_enable.rst``) moved the slice's layout and so the top's and both revision B
+stages. These are the runs that signed the new layouts off.
+
+Build from a clean clone
+------------------------
+
+``make signoff THREADS=8`` in a fresh clone of 7df8342 with an empty build folder built both revisions at both
+levels in 828 s, every build step passing. Its final DEFs have the same SHA-256 as those of the second attempt in
+``scan_enable.rst``, which the partial runs judged. The whole runs of that first pass were refused, because they
+were asked for as release and record runs at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The record check of a release run compares each main figure with ``runs/signoff.csv`` within 2%, and the new slack
+figures are up to 18% away from those of the released layouts, so the record had to be written first.
+
+Record runs
+-----------
+
+In that clone the four whole runs then ran one after the other with ``--record`` (10 threads). The first attempt
+stopped when the disk filled: the build folders of earlier work had reached the 132 GB that the disk allows, and
+every run ended. Scratch folders were removed and the runs started again from the slice. Every one ended in
+SIGNOFF PASS, and their figures are committed in ``runs/signoff.csv`` (04b784b).
+
+=============== ================ ============ ============ ========== ========== ===========================
+configuration   verdict          setup (ns)   hold (ns)    power (mW) time (s)   not applicable
+=============== ================ ============ ============ ========== ========== ===========================
+fwe_slice       SIGNOFF PASS, 27 +0.106       +0.011       68.6       671        lock, frozen, antenna,
+                                                                                 rebuilt, levels, faults,
+                                                                                 record
+fwe_top         SIGNOFF PASS, 28 +0.112       +0.022       305.8      1,493      lock, frozen, antenna,
+                                                                                 rebuilt, faults, record
+fwe_slice_eco   SIGNOFF PASS, 28 +0.106       +0.011       68.6       568        lock, antenna, rebuilt,
+                                                                                 levels, faults, record
+fwe_top_eco     SIGNOFF PASS, 29 +0.112       +0.022       305.8      1,571      lock, antenna, rebuilt,
+                                                                                 faults, record
+=============== ================ ============ ============ ========== ========== ===========================
+
+``record`` is not applicable in a run that writes it, and ``lock`` in a clone, which has no locked folder beside it
+(``signoff lock`` passes in the checkout). The top's configuration still loads each slice with 68.5 mW, 0.2% under
+the new slice's 68.6 mW.
+
+Other figures of the two revision A runs: slice utilization 54.29%, clock skew 21.3 ps, drop 0.29% (VSS); top
+18,746 placed cells, clock skew 23.3 ps, drop 0.48%, mutants 30 of 30 and control 17 of 20 (the three survivors
+proved equivalent, ``doc/design_review.rst``). Lines from the top's run::
+
+    PASS  slack        36 of 36 items passed, 736 s
+    PASS  clocks       16 of 16 items passed, 1017 s
+    PASS  constrained  19 of 19 items passed, 1017 s
+    PASS  ir           2 of 2 items passed, 1113 s
+    PASS  drc          3 of 3 items passed, 1404 s
+    PASS  routing      6 of 6 items passed, 1484 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS fwe_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Own checks on the record runs
+-----------------------------
+
+Run in the same clone on the record runs of revision A, before revision B's runs ended:
+
+=========================== ======================================================================================
+check                       result
+=========================== ======================================================================================
+check-slice-utilization     PASS, 54.29% (54 within 0.5 points)
+check-ir-sum                PASS, at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``: top 0.366%, slice 0.288%)
+check-flat-timing           PASS; setup WNS +0.106 ns (func, SS), hold WNS +0.0086 ns (func and shift, FF)
+clock-report-flat           PASS; strip registers and slice flops at most 3.7 ps apart at SS and 14.1 ps at FF
+=========================== ======================================================================================
+
+Flat hold is 2.3 ps thinner than the slice's own +0.011 ns. The top's and revision B's mutant draws keep the same three control survivors (93, 99, 108).
