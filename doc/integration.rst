@@ -153,8 +153,8 @@ Hand-off views
 ``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage).
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
-The views of record are those that the run of ``make signoff`` wrote in its clean clone of 2adfd8c from the released layouts, on which ``make check-views`` passed for both revisions (record *make signoff in one piece*).
-The views in the shared build folder were written from an earlier database than the layouts of 7df8342, so they must be written again with ``make handoff`` from those layouts before any file is taken from there.
+The views of record are those that the run of ``make signoff`` wrote in its clean clone of 04b784b from the layouts of 7df8342, on which ``make check-views`` passed for both revisions (``runs/make_signoff_2.rst``).
+Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
 .. list-table::
    :header-rows: 1
@@ -285,18 +285,18 @@ Figures
    * - scan chain lengths, each slice
      - 1,788, 1,788, 1,788, 1,787
      - the same
-     - released
+     - make signoff
    * - scan chain lengths, the top's own (bits 16 to 19)
      - 1,043, 1,043, 1,042, 87
      - the same
-     - released
+     - make signoff
    * - signal pins, slice / top
      - 190 / 552
      - 190 / 552
      - slice, top, ECO B
    * - top timed on its views against sign-off (worst of six)
-     - 9.8 ps apart (shift, slow)
-     - 11.7 ps apart (shift, slow)
+     - setup 11.8 ps apart (shift, slow), hold 1.3 ps
+     - setup 11.3 ps apart (shift, slow), hold 1.2 ps
      - make signoff
 
 Runs:
@@ -306,14 +306,14 @@ Runs:
 * ECO cells: ``make check-eco-cells`` and the ECO stage's log in a build of 7df8342 with the same DEFs. Their added cells equal the counts of the ECO B runs.
 * flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the record runs of revision A (``runs/make_signoff_2.rst``).
 * ir sum: ``make check-ir-sum`` on the record runs of revision A (``runs/make_signoff_2.rst``).
-* released: measured on the released layouts of 2adfd8c (slice of 13ac676, top of 0a40c6d). The final stage's offset comes from ``make clock-report`` (``runs/signoff_top_4.rst``), and the chain lengths from ``make check-scan-shift-fwe_top`` on the final netlists of both revisions, all 20 chains passing (``runs/make_signoff_1.rst``).
-* make signoff: the run of ``make signoff`` in one piece at 2adfd8c (record *make signoff in one piece*), whose ``check-views`` step gives these figures, against a tolerance of 23.5 ps (2% of the period).
+* released: measured on the released layouts of 2adfd8c (slice of 13ac676, top of 0a40c6d). The final stage's offset comes from ``make clock-report`` (``runs/signoff_top_4.rst``).
+* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold.
 * views: ``make check-views``.
 
 Not measured yet:
 
-* Flat timing, the flat clock report and the drop sum of revision B on the layouts of 7df8342. The own checks ran on revision A's record runs before revision B's ended.
+* The flat clock report of revision B on the layouts of 7df8342. Its flat timing (setup +0.106 ns, hold +0.0093 ns) and drop sum (at most 0.653%) passed in ``make signoff`` (``runs/make_signoff_2.rst``).
 * The figures marked released, on the layouts of 7df8342.
 * The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
-* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the released slice of 2adfd8c (``runs/signoff_slice_5.rst``).
+* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the released slice of 2adfd8c (``runs/signoff_slice_5.rst``), as did two more seeds of 308 windows on the released top, which with its run of record checked about 600 distinct windows.

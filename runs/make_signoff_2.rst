@@ -72,3 +72,31 @@ clock-report-flat           PASS; strip registers and slice flops at most 3.7 ps
 =========================== ======================================================================================
 
 Flat hold is 2.3 ps thinner than the slice's own +0.011 ns. The top's and revision B's mutant draws keep the same three control survivors (93, 99, 108).
+
+make signoff in one piece
+-------------------------
+
+With the record committed, ``make signoff THREADS=14 SIGNOFF_RUN_FLAGS=--release`` ran once in a fresh clone of
+04b784b with an empty build folder, from 16:30 to 17:47 (4,615 s; the layout flow keeps 8 threads, the sign-off
+command took 14). It rebuilt both revisions at both levels to the same final DEFs, byte for byte, ran the four whole
+runs as release runs, then every own check, the hand-off view checks and every check's bad case, and ended with exit
+status 0::
+
+    PASS signoff-whole-fwe_slice 382 s
+    PASS signoff-whole-fwe_top 1466 s
+    PASS signoff-whole-fwe_slice_eco 408 s
+    PASS signoff-whole-fwe_top_eco 1444 s
+    ...
+    PASS check-views 91 s
+    PASS check-bad 123 s
+    25 passed, 0 failed
+
+Every release run passed its ``record`` check against the committed figures (the top's: 18 of 18 items) and
+reported the same slack, power and drop as the record runs. The own checks of revision B that the record runs had
+not reached pass as well: flat timing of revision B (setup +0.106 ns, hold +0.0093 ns), its drop sum (at most
+0.653%), and the ECO's cell count (slice 8 added and 1 of 42 spares rewired, top 4 added and 5 of 42 spares
+rewired). The top's chains hold 1,787 to 1,788 flops in each slice chain, 1,042 to 1,043 in the top's own clk
+chains and 87 on ``csr_clk``.
+
+The hand-off views of both revisions time the top within 11.8 ps of sign-off on setup (revision A, shift, slow;
+11.3 ps for revision B) and within 1.3 ps on hold, against 23.5 ps and 5 ps allowed.

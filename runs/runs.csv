@@ -64,3 +64,7 @@ scan_enable_2,9df6c61,fwe_slice,final,0.091,0.000,0.011,,0,11612.8,32850,scan_en
 scan_enable_2,9df6c61,fwe_slice,partial signoff,0.106,,0.011,,,11612.8,32850,scan_enable.rst
 scan_enable_2,9df6c61,fwe_top,final,0.113,0.000,0.023,,0,93269.7,18746,scan_enable.rst
 scan_enable_2,9df6c61,fwe_top,partial signoff,0.112,,0.022,,,93269.7,18746,scan_enable.rst
+make_signoff_2,04b784b,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_2.rst
+make_signoff_2,04b784b,fwe_top,signoff,0.112,,0.022,,0,93269.7,18746,make_signoff_2.rst
+make_signoff_2,04b784b,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_signoff_2.rst
+make_signoff_2,04b784b,fwe_top_eco,signoff,0.112,,0.022,,0,93270.1,18750,make_signoff_2.rst
