@@ -92,5 +92,7 @@ command requires every crossing to keep a bound.
 Whole runs
 ----------
 
-The layouts of this record are built by ``make signoff`` from a clean clone of 7df8342, which also runs the four
-whole sign-off runs as release runs.
+``make`` builds the layouts of the second attempt from 7df8342 in every clean clone, with the same DEFs. Their four
+whole runs, first as record runs and then as release runs inside ``make signoff`` in one piece, all ended in SIGNOFF
+PASS (``make_signoff_2.rst``): slice setup +0.106 ns and hold +0.011 ns, top +0.112 ns and +0.022 ns, flat timing
++0.106 ns and +0.0086 ns. The pictures are ``img/fwe_slice_signoff_6.png`` and ``img/fwe_top_signoff_5.png``.
