@@ -598,7 +598,7 @@ The loop's equivalence proofs are described in section `Match loop`_.
 Sign-off runs its coverage and mutant checks on the bench.
 Our own scripts cover flat timing across the hierarchy, scan shift through every chain, a four-state reset simulation, utilization, SLVT share, channel widths and pin order.
 
-Every bench run passes in both simulators at 2adfd8c (doc/design_review.rst), and the bench has not changed in the RTL's function since; the whole sign-off runs below ran it again.
+Every bench run passed in both simulators at 2adfd8c (doc/design_review.rst), and the bench check of each whole sign-off run below passes on the current bench.
 The four whole sign-off runs of the layouts of 7df8342, both levels of both revisions, ended in SIGNOFF PASS as record runs (figures in ``runs/signoff.csv``).
 ``make signoff`` then ran in one piece from a clean clone of 04b784b, rebuilt the same layouts byte for byte, and passed all four whole runs as release runs and every own check (``runs/make_signoff_2.rst``), and ``signoff/pending`` lists what is open.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
