@@ -568,6 +568,84 @@ Cell types
 
 SLVT cells are at most 25% of the cells at each level, and LVT is free.
 
+Flow settings
+~~~~~~~~~~~~~
+
+Most of the layout flow's settings were written with the first version of each level's flow and kept because both
+levels closed with them. The table gives what each one sets and what stands behind it. "First value, not varied" means that no
+run tried another value. Figures are from the build and the whole runs of ``make signoff`` at 04b784b, which made
+the layouts of 7df8342 (``runs/make_signoff_2.rst``), unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 24 44
+
+   * - setting
+     - value
+     - sets
+     - reason
+   * - ``place_density``
+     - 0.62, both levels
+     - target density of global placement
+     - First value, not varied. The slice's cells need 33% of the core that its RAMs leave, and the target lets
+       them pack to 62% where they gather. The slice's global route ended 4 tracks over on 4 gcell edges, with its
+       fullest 2.3 um area at 94% in the first pass, the top's 8 tracks over on 7 edges, and detailed routing left
+       no violation at either level.
+   * - ``low_layer_adjustment``, ``high_layer_adjustment``
+     - 0.5 on M2 and M3, 0.25 on M4 and above
+     - share of each layer's tracks that global routing holds back
+     - First values, not varied. The platform's own routing script holds back 0.25 on every layer, and M2 and M3
+       get twice that here. Global routing ended 1 to 8 tracks over at the slice and 6 to 13 at the top in every
+       layout run of ``runs/runs.csv``, and every detailed route there ended with no violation.
+   * - ``tap_distance``
+     - 25 um
+     - tap cell spacing
+     - First value, not varied, and the one the platform's own tap script uses. Taps stand 49.9 um apart in a row,
+       offset by half that in the next row, and sign-off allows 30 um from any cell to a tap. The whole runs found
+       the farthest cell 12.42 um from a tap at both levels.
+   * - ``macro_halo``
+     - 2.0 um, both levels
+     - rows and taps kept off every macro, the halo of each RAM's own M5 grid, and the spares' keep-out
+     - First value, not varied, and no run measured what the RAM pins need. The pins route with no violation once
+       their columns lie between M5 tracks (``runs/layout_slice_first.rst``). The cost is that rows beside a RAM
+       start 2 um out. At the top their cells reached the first core M5 strap up to 5 um away, where the worst drop
+       came to 0.96% of the top's 1% (``runs/signoff_top_2.rst``), so the top's core M5 pitch is now 2.7 um.
+   * - ``slice_halo``
+     - 1.0 um, top
+     - the top's grid halo around each slice and the east edge of the strip
+     - First value, not varied. The routed top has no violation in its 12.0 and 11.98 um channels or elsewhere.
+   * - ``clock_max_skew``
+     - 40 ps
+     - the tree builder's skew limit
+     - First value, not varied. The slice's tree had 15.7 ps of skew over its sinks at the clock stage, and the
+       whole runs read 21.3 ps at the slice and 23.3 ps at the top. The stage's own skew report reads 175 ps at the
+       slice, because it pairs a register (338.8 ps) with a clock gate's clock pin (180.4 ps), which the tree
+       reaches earlier.
+   * - ``clock_cluster_size``
+     - 24
+     - most clock pins on one leaf buffer
+     - First value, not varied. The slice's 7,163 clock sinks hang on 353 leaf buffers, and the whole runs read
+       the worst clock-pin slew at 28.9 ps in the slice and 28.1 ps at the top, against 60 ps.
+   * - ``port_strip``
+     - 18 um
+     - space between the slice's west pins and its first watch way
+     - First value, not varied. It was set on the 136.08 um die of the first layout and kept when the die grew to
+       149.04 um.
+   * - ``loop_width``
+     - 24 um
+     - channel between the two watch pairs, which holds the match loop
+     - First value, not varied. The routed slice leaves 301 um² free in it, against the 60 um² that the floorplan
+       check asks for revision B (200 cells of 0.15 um², twice over).
+   * - ``escape_gap``
+     - 5 um
+     - gap behind the first RAM of each watch pair, through which the second reaches the loop on M5 and M6
+     - First value, not varied. The ways route with no violation.
+   * - ``walker_channel``
+     - 20 um
+     - channel between each facing pair of waiter banks, which holds the walker
+     - First value, not varied. The slice's fullest global-routing area and its last overflowing gcell edges lie
+       at the south-east corner of ``u_waiter_bank2``, where its pins face the east channel.
+
 Test
 ----
 
