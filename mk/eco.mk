@@ -180,7 +180,8 @@ HELP_TARGETS += eco-patch-bad
 # The ECO stage runs on revision A's final database in a folder of its own, which links that database.
 $(ECO_FLOW)/%/7_eco.inputs: eco-content-check $(ECO_FLOW)/%/patch.tcl
 	@sha256sum $(ECO_FLOW)/$*/patch.tcl $(ECO_FROZEN)/$*/6_final.odb flow/lib/eco.tcl flow/$*/eco.tcl \
-		flow/lib/setup.tcl flow/lib/objects.tcl flow/$*/setup.tcl $(PNR_HOOKS) $(FLOW_SDC_$*) $(ECO_VIEWS_$*) \
+		flow/lib/setup.tcl flow/lib/objects.tcl flow/$*/setup.tcl $(if $(GRADE),flow/$*/$(GRADE).tcl) $(PNR_HOOKS) \
+		$(FLOW_SDC_$*) $(ECO_VIEWS_$*) \
 		> $@.next
 	@echo "$(PNR_VERSION) checks $(FLOW_CHECKS_$*)" >> $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
@@ -235,16 +236,17 @@ HELP_TARGETS += $(addprefix eco-gds-,$(ECO_LEVELS))
 # The logic group on its own, and whole runs one level at a time, slice first.
 .PHONY: $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
 $(addprefix eco-signoff-logic-,$(ECO_LEVELS)): eco-signoff-logic-%:
-	signoff run signoff/$*_eco.toml --only logic -j $(THREADS) --out $(ECO_DIR)/signoff-logic/$*
+	signoff run signoff/$*$(GRADE_SUFFIX)_eco.toml --only logic -j $(THREADS) --out $(ECO_DIR)/signoff-logic/$*
 
 # A run passes on SIGNOFF PASS alone. The top's configuration reads the slice's run from this folder, so the slice
 # runs first. A run of record takes ECO_SIGNOFF_RECORD=--record, which writes its figures to runs/signoff.csv.
 ECO_SIGNOFF_RECORD ?=
 $(addprefix eco-signoff-,$(ECO_LEVELS)): eco-signoff-%:
 	@mkdir -p $(ECO_DIR)/signoff
-	signoff run signoff/$*_eco.toml $(ECO_SIGNOFF_RECORD) -j $(THREADS) --out $(ECO_DIR)/signoff/$*_eco \
-		> $(ECO_DIR)/signoff/$*_eco.log 2>&1; grep -E '^(FAIL|ERROR) ' $(ECO_DIR)/signoff/$*_eco.log; \
-		tail -n 1 $(ECO_DIR)/signoff/$*_eco.log; tail -n 1 $(ECO_DIR)/signoff/$*_eco.log | grep -q '^SIGNOFF PASS'
+	signoff run signoff/$*$(GRADE_SUFFIX)_eco.toml $(ECO_SIGNOFF_RECORD) -j $(THREADS) \
+		--out $(ECO_DIR)/signoff/$*$(GRADE_SUFFIX)_eco > $(ECO_DIR)/signoff/$*$(GRADE_SUFFIX)_eco.log 2>&1; \
+		grep -E '^(FAIL|ERROR) ' $(ECO_DIR)/signoff/$*$(GRADE_SUFFIX)_eco.log; tail -n 1 $(ECO_DIR)/signoff/$*$(GRADE_SUFFIX)_eco.log; \
+		tail -n 1 $(ECO_DIR)/signoff/$*$(GRADE_SUFFIX)_eco.log | grep -q '^SIGNOFF PASS'
 
 HELP_TARGETS += $(addprefix eco-signoff-logic-,$(ECO_LEVELS)) $(addprefix eco-signoff-,$(ECO_LEVELS))
 

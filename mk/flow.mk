@@ -10,8 +10,8 @@ FLOW_CHECKS_fwe_top ?= $(FLOW_CHECKS)
 
 FLOW_NETLIST_fwe_slice ?= $(BUILD)/synth/fwe_slice/synth.v
 FLOW_NETLIST_fwe_top ?= $(BUILD)/synth/fwe_top/synth.v
-FLOW_SDC_fwe_slice ?= constraints/fwe_slice_func.sdc
-FLOW_SDC_fwe_top ?= constraints/fwe_top_func.sdc
+FLOW_SDC_fwe_slice ?= constraints/fwe_slice$(GRADE_SUFFIX)_func.sdc
+FLOW_SDC_fwe_top ?= constraints/fwe_top$(GRADE_SUFFIX)_func.sdc
 
 # The top places the slice from its abstract, written from this stage of the slice. An earlier stage lets the top
 # start sooner, but its clock latency differs from the routed slice's by some tens of picoseconds.
@@ -19,7 +19,8 @@ FLOW_ABSTRACT_STAGE ?= 6_final
 FLOW_VIEWS_fwe_top = $(FLOW_DIR)/fwe_slice/fwe_slice.lef $(FLOW_DIR)/fwe_slice/fwe_slice_slow.lib \
 	$(FLOW_DIR)/fwe_slice/fwe_slice_fast.lib
 
-flow_common = flow/lib/setup.tcl flow/lib/objects.tcl flow/lib/spares.tcl flow/$(1)/setup.tcl $(PNR_HOOKS)
+flow_common = flow/lib/setup.tcl flow/lib/objects.tcl flow/lib/spares.tcl flow/$(1)/setup.tcl $(PNR_HOOKS) \
+	$(if $(GRADE),flow/$(1)/$(GRADE).tcl)
 flow_inputs_1_floorplan = $(FLOW_NETLIST_$(1)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl flow/scan_swap.tcl
 flow_inputs_2_pdn = $(FLOW_DIR)/$(1)/1_floorplan.odb flow/lib/pdn.tcl flow/$(1)/pdn.tcl
 flow_inputs_3_place = $(FLOW_DIR)/$(1)/2_pdn.odb flow/lib/place.tcl flow/scan_stitch.tcl
@@ -35,7 +36,7 @@ flow_inputs_7_eco = $(FLOW_DIR)/$(1)/6_final.odb flow/lib/eco.tcl flow/$(1)/eco.
 flow_inputs = $(call flow_common,$(1)) $(FLOW_SDC_$(1)) $(FLOW_VIEWS_$(1)) $(call flow_inputs_$(2),$(1))
 
 flow_env = FLOW_BLOCK=$(1) FLOW_DIR=$(FLOW_DIR)/$(1) FLOW_NETLIST=$(FLOW_NETLIST_$(1)) FLOW_SDC=$(FLOW_SDC_$(1)) \
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS_$(1)) FLOW_ECO_PATCH=$(FLOW_ECO_PATCH_$(1)) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_GRADE=$(GRADE) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECKS=$(FLOW_CHECKS_$(1)) FLOW_ECO_PATCH=$(FLOW_ECO_PATCH_$(1)) FLOW_BLOCK_VIEWS="$(FLOW_VIEWS_$(1))"
 
 # A stage runs again only when the content of its inputs changes: the stamp is rewritten only then.
 define flow_stage_rules

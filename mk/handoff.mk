@@ -26,7 +26,8 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(level).lef $(level).v \
 handoff-content-check:
 
 handoff_inputs = $(HANDOFF_FLOW_$(1))/$(2)/$(HANDOFF_STAGE_$(1)).odb flow/lib/handoff.tcl flow/lib/setup.tcl \
-	flow/lib/objects.tcl flow/$(2)/setup.tcl $(PNR_HOOKS) $(foreach mode,$(HANDOFF_MODES),constraints/$(2)_$(mode).sdc)
+	flow/lib/objects.tcl flow/$(2)/setup.tcl $(if $(GRADE),flow/$(2)/$(GRADE).tcl) $(PNR_HOOKS) \
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(GRADE_SUFFIX)_$(mode).sdc)
 
 # handoff_session REVISION,LEVEL,MODE,CORNER,VIEWS
 handoff_session = $(call flow_env,$(2)) FLOW_DIR=$(HANDOFF_FLOW_$(1))/$(2) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) \
@@ -92,8 +93,8 @@ HELP_TARGETS += handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # The LEF and netlist of each level are read back and linked by the router. The top's netlist is then timed at every
 # mode and corner on the slice's Liberty, its own SPEF and its SDC, and must match the top's sign-off run within the
 # record's tolerance. The SDC must stand alone, and the GDS must hold the slices' own layouts.
-HANDOFF_SIGNOFF_A = $(SIGNOFF_RUNS)/fwe_top/report.json
-HANDOFF_SIGNOFF_B = $(ECO_DIR)/signoff/fwe_top_eco/report.json
+HANDOFF_SIGNOFF_A = $(SIGNOFF_RUNS)/fwe_top$(GRADE_SUFFIX)/report.json
+HANDOFF_SIGNOFF_B = $(ECO_DIR)/signoff/fwe_top$(GRADE_SUFFIX)_eco/report.json
 HANDOFF_LAYOUT_A = $(FLOW_DIR)/fwe_top/6_final.def
 HANDOFF_LAYOUT_B = $(ECO_FLOW)/fwe_top/7_eco.def
 HANDOFF_COPIES_fwe_slice :=

@@ -15,7 +15,7 @@ SIGNOFF_BUILD := synth-fwe_slice flow-fwe_slice-final flow-gds-fwe_slice flow-fw
 # REVISION B
 # Revision B patches revision A's final layouts, so its build follows revision A's, slice first.
 SIGNOFF_ECO_BUILD := $(ECO_SIGNOFF_BUILD)
-SIGNOFF_CONFIGS := $(SIGNOFF_LEVELS) $(addsuffix _eco,$(SIGNOFF_LEVELS))
+SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),$(SIGNOFF_LEVELS)) $(addsuffix $(GRADE_SUFFIX)_eco,$(SIGNOFF_LEVELS))
 
 # Revision B's top reads its slice's report from the ECO's sign-off folder, which its configuration names.
 signoff_out = $(if $(filter %_eco,$(1)),$(ECO_DIR)/signoff,$(SIGNOFF_RUNS))/$(1)
@@ -35,10 +35,12 @@ signoff:
 	$(MAKE) --no-print-directory FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) $(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD)
 	$(MAKE) --no-print-directory -k FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) $(SIGNOFF_STEPS)
 else
-# The sign-off configurations name the files under build/, so a run from another build folder would judge those.
+# The sign-off configurations name the files under the grade's build folder, so a run from another build folder
+# would judge those.
+SIGNOFF_BUILD_FOLDER := build$(if $(GRADE),/$(GRADE))
 signoff:
-	@test "$(abspath $(BUILD))" = "$(abspath build)" \
-		|| { echo "make signoff judges the files under build/, which the configurations name: run it with BUILD=build"; exit 1; }
+	@test "$(abspath $(BUILD))" = "$(abspath $(SIGNOFF_BUILD_FOLDER))" \
+		|| { echo "make signoff judges the files under $(SIGNOFF_BUILD_FOLDER)/, which the configurations name: run it with BUILD=$(SIGNOFF_BUILD_FOLDER)"; exit 1; }
 	@FLOW_ABSTRACT_STAGE=$(SIGNOFF_ABSTRACT_STAGE) bash scripts/run_steps.sh $(CHECKS_DIR)/signoff-build \
 		"$(SIGNOFF_BUILD) $(SIGNOFF_ECO_BUILD)" \
 		|| { for step in $(SIGNOFF_STEPS); do echo "FAIL $$step (not run: the build failed)"; done; exit 1; }
@@ -68,8 +70,8 @@ CHECK_NETLIST_fwe_slice ?= $(FLOW_DIR)/fwe_slice/6_final.v
 CHECK_NETLIST_fwe_top ?= $(FLOW_DIR)/fwe_top/6_final.v
 CHECK_DEF_fwe_slice ?= $(FLOW_DIR)/fwe_slice/6_final.def
 CHECK_DEF_fwe_top ?= $(FLOW_DIR)/fwe_top/6_final.def
-CHECK_RUN_fwe_slice ?= $(SIGNOFF_RUNS)/fwe_slice
-CHECK_RUN_fwe_top ?= $(SIGNOFF_RUNS)/fwe_top
+CHECK_RUN_fwe_slice ?= $(SIGNOFF_RUNS)/fwe_slice$(GRADE_SUFFIX)
+CHECK_RUN_fwe_top ?= $(SIGNOFF_RUNS)/fwe_top$(GRADE_SUFFIX)
 
 CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
 CHECK_MACRO_MODELS := macros/fakeregfile_128x64.v macros/fakeram_256x128.v macros/fakeram_256x64.v
@@ -110,7 +112,7 @@ flat_environment = FLAT_LEVEL=fwe_top FLAT_BLOCK=fwe_slice FLAT_MODE=$(1) FLAT_C
 	FLAT_PLATFORM=$(FLOW_PLATFORM) FLAT_REPORT=$(or $(5),$(CHECKS_DIR)/flat_timing)/$(1)_$(2) \
 	FLAT_NETLIST=$(CHECK_RUN_fwe_top)/layout/final.v FLAT_SPEF=$(CHECK_RUN_fwe_top)/parasitics/$(3).spef \
 	FLAT_BLOCK_NETLIST=$(CHECK_RUN_fwe_slice)/layout/final.v \
-	FLAT_BLOCK_SPEF=$(CHECK_RUN_fwe_slice)/parasitics/$(3).spef FLAT_SDC=$(or $(4),constraints/fwe_top_$(1).sdc)
+	FLAT_BLOCK_SPEF=$(CHECK_RUN_fwe_slice)/parasitics/$(3).spef FLAT_SDC=$(or $(4),constraints/fwe_top$(GRADE_SUFFIX)_$(1).sdc)
 
 .PHONY: check-flat-timing
 check-flat-timing:
@@ -144,8 +146,8 @@ check-ir-sum:
 
 # REVISION B
 # Flat timing and the drop sum on revision B's whole runs, in the ECO's own checks folder.
-ECO_CHECK_RUNS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_RUN_fwe_slice=$(call signoff_out,fwe_slice_eco) \
-	CHECK_RUN_fwe_top=$(call signoff_out,fwe_top_eco)
+ECO_CHECK_RUNS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_RUN_fwe_slice=$(call signoff_out,fwe_slice$(GRADE_SUFFIX)_eco) \
+	CHECK_RUN_fwe_top=$(call signoff_out,fwe_top$(GRADE_SUFFIX)_eco)
 
 .PHONY: check-flat-timing-eco check-ir-sum-eco
 check-flat-timing-eco check-ir-sum-eco: check-%-eco:
@@ -184,8 +186,9 @@ check-reset-unknown-bad:
 # The core clock at half its period, at the slow corner in func.
 check-flat-timing-bad:
 	mkdir -p $(BAD_DIR)/flat_timing
-	sed 's/-period 1176 /-period 588 /' constraints/fwe_top_func.sdc > $(BAD_DIR)/flat_timing/fast_clock.sdc
-	! cmp -s constraints/fwe_top_func.sdc $(BAD_DIR)/flat_timing/fast_clock.sdc
+	perl -pe 's/(create_clock -name clk -period )(\d+)/$$1 . $$2 \/ 2/e' constraints/fwe_top$(GRADE_SUFFIX)_func.sdc \
+		> $(BAD_DIR)/flat_timing/fast_clock.sdc
+	! cmp -s constraints/fwe_top$(GRADE_SUFFIX)_func.sdc $(BAD_DIR)/flat_timing/fast_clock.sdc
 	! $(call check_flat_timing,$(BAD_DIR)/flat_timing/func_slow.log,\
 		$(call flat_environment,func,slow,SS,$(BAD_DIR)/flat_timing/fast_clock.sdc,$(BAD_DIR)/flat_timing)) > $(BAD_DIR)/flat_timing.out
 	cat $(BAD_DIR)/flat_timing.out

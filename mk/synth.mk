@@ -11,7 +11,7 @@ design_files = $(shell jq -r '.files[]' designs/$(1).json)
 synth_sources_fwe_slice = $(call design_files,fwe_slice)
 synth_slice_inside = $(filter-out rtl/slice/fwe_slice.sv rtl/slice/%_pkg.sv,$(wildcard rtl/slice/*.sv))
 synth_sources_fwe_top = $(filter-out $(synth_slice_inside),$(call design_files,fwe_top))
-synth_sdc = constraints/$(1)_func.sdc
+synth_sdc = constraints/$(1)$(GRADE_SUFFIX)_func.sdc
 synth_inputs = $(synth_sources_$(1)) $(call synth_sdc,$(1)) tools/synth.tcl tools/synth.mk
 
 # A level is built again only when the content of its inputs changes. The stamp is rewritten only then.
@@ -68,9 +68,9 @@ signoff-entry: $(addprefix signoff-entry-,$(SYNTH_LEVELS))
 signoff-early: $(addprefix signoff-early-,$(SYNTH_LEVELS))
 
 $(addprefix signoff-entry-,$(SYNTH_LEVELS)): signoff-entry-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff-entry/$*
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff-entry/$*
 
 $(addprefix signoff-early-,$(SYNTH_LEVELS)): signoff-early-%: $(SYNTH_DIR)/%/synth.v
-	signoff run signoff/$*.toml --early $(early_input_$*) -j $(THREADS) --out $(BUILD)/signoff-early/$*
+	signoff run signoff/$*$(GRADE_SUFFIX).toml --early $(early_input_$*) -j $(THREADS) --out $(BUILD)/signoff-early/$*
 
 HELP_TARGETS += signoff-entry signoff-early $(addprefix signoff-entry-,$(SYNTH_LEVELS)) $(addprefix signoff-early-,$(SYNTH_LEVELS))

@@ -15,6 +15,9 @@ set core_side [expr {sqrt(($macro_area + $cell_growth * $cell_area) / $utilizati
 # The side is a multiple of 2.16 um, the least that holds whole rows (0.27) and M4 tracks (0.048), so the pins
 # stay on tracks when the top mirrors the slice.
 set die_side [expr {ceil(($core_side + 2 * $core_margin) / 2.16) * 2.16}]
+if {[info exists fixed_die_side]} {
+    set die_side $fixed_die_side
+}
 puts [format "die: %.2f um a side for %.0f um2 of macros and %.0f um2 of cells" $die_side $macro_area $cell_area]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_margin $core_margin [expr {$die_side - $core_margin}] [expr {$die_side - $core_margin}]]

@@ -63,3 +63,9 @@ set route_iterations 64
 
 # FINAL
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# SPEED GRADE
+# A grade's own settings file overrides the values above where the grade differs.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source [file join [file dirname [info script]] $::env(FLOW_GRADE).tcl]
+}

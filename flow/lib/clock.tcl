@@ -20,8 +20,8 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design {*}[router_options repair_design]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_timing -hold -hold_margin $hold_margin {*}[router_options repair_hold]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -21,7 +21,8 @@ read_db $build/$stage.odb
 # CONSTRAINTS
 # A timing model counts the driving cell of the clock port into every arc, so the Liberty sessions read a copy of
 # the mode's SDC without set_driving_cell. The SDC that is handed off keeps the drivers.
-set sdc $flow_root/constraints/${block}_$mode.sdc
+set grade [expr {$::env(FLOW_GRADE) eq "" ? "" : "_$::env(FLOW_GRADE)"}]
+set sdc $flow_root/constraints/${block}${grade}_$mode.sdc
 if {"lib" in $views} {
     set handle [open $sdc]
     set lines [split [read $handle] \n]

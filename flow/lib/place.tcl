@@ -51,7 +51,7 @@ estimate_parasitics -placement
 repair_design {*}[router_options repair_design]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 detailed_placement
 improve_placement
 global_connect

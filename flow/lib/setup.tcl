@@ -91,6 +91,20 @@ proc read_constraints {} {
     source $platform/setRC.tcl
 }
 
+# SETUP REPAIR
+# A grade's settings may have setup repair swap threshold flavours alone first, which costs no area, and recover area
+# on paths with slack after it.
+proc repair_setup {} {
+    global setup_margin
+    if {[info exists ::vt_swap_first] && $::vt_swap_first} {
+        repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    if {[info exists ::area_recovery_pct]} {
+        repair_timing -recover_power $::area_recovery_pct -setup_margin $setup_margin
+    }
+}
+
 # STAGES
 proc load_stage {stage} {
     global build
