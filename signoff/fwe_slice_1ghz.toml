@@ -1,0 +1,188 @@
+include = "signoff/fwe_slice_1ghz.limits.toml"
+design = "designs/fwe_slice_1ghz.json"
+
+[vars]
+layout = "build/1ghz/flow/fwe_slice/6_final"
+
+[files]
+synth = "build/1ghz/synth/fwe_slice/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwe_slice_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwe_slice_1ghz_shift.sdc"]
+
+# PORT BUDGETS
+# The longest channel path of each port among the four copies, plus the clock offset that the clock report allows, as
+# derived in the grade's SDC.
+# ops
+[[timing.port]]
+name = ["op_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = ["op_kind*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["op_set*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["op_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["op_offset*"]
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["op_data*", "op_mask*"]
+modes = ["func"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["op_cond*"]
+modes = ["func"]
+input_ns = [0.0, 0.260]
+output_ns = [0.0, 0.260]
+
+[[timing.port]]
+name = ["op_waiter*"]
+modes = ["func"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["op_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.690]
+output_ns = [0.0, 0.690]
+
+# wakes
+[[timing.port]]
+name = ["wk_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["wk_waiter*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = ["wk_reason*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["wk_seq*"]
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["wk_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+# status and reset
+[[timing.port]]
+name = ["st_flags*"]
+modes = ["func"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = ["st_clear*"]
+modes = ["func"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.620]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.190]
+
+# scan
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# The barrier banks sit at the top, around the slice that the top's testbench tests in place.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location, with scan_out gated by scan_en; the RTL ties scan_out low"
+
+# REVISION A
+[[allow]]
+what = "unread_input"
+names = ["op_mask"]
+reason = "revision A compares all 64 bits of a store as sent and reads no byte mask; revision B reads it for the partial-store rule"
+
+# RESERVED STATUS BITS
+[[allow]]
+what = "constant_output"
+names = ["st_flags[2]", "st_flags[3]", "st_flags[4]", "st_flags[5]", "st_flags[6]"]
+reason = "reserved sticky status bits, tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["st_clear[2]", "st_clear[3]", "st_clear[4]", "st_clear[5]", "st_clear[6]"]
+reason = "clear strobes of the reserved status bits, unread"
