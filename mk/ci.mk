@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
-# Three lanes side by side: the function checks (each on its own), the slice through placement, its mutants and
-# revision B's function checks, the top's synthesis and its mutants.
+# Four lanes side by side: the function checks (each on its own), the slice through placement, its mutants and
+# revision B's function checks, the top's synthesis and its mutants, and the 1 GHz grade's early sign-off.
 # The two layout lanes stop at their first failure, and run_steps.sh counts what followed it as failed.
 CI_LANE_FUNCTION := independent: signoff-entry-fwe_slice signoff-entry-fwe_top test loop-proof loop-trace \
 	loop-trace-broken test-slice-smoke test-slice-self-link test-slice-rate test-top-smoke test-top-order \
@@ -9,10 +9,17 @@ CI_LANE_FUNCTION := independent: signoff-entry-fwe_slice signoff-entry-fwe_top t
 CI_LANE_SLICE := flow-fwe_slice-place equiv-placed-fwe_slice signoff-early-fwe_slice flow-check-fwe_slice \
 	signoff-mutants-fwe_slice eco-test
 CI_LANE_TOP := synth-fwe_top signoff-early-fwe_top signoff-mutants-fwe_top
+CI_LANE_GRADE := ci-grade-early-fwe_slice ci-grade-early-fwe_top
 
 .PHONY: ci
 ci:
-	bash scripts/run_steps.sh $(BUILD)/ci "$(CI_LANE_FUNCTION)" "$(CI_LANE_SLICE)" "$(CI_LANE_TOP)"
+	bash scripts/run_steps.sh $(BUILD)/ci "$(CI_LANE_FUNCTION)" "$(CI_LANE_SLICE)" "$(CI_LANE_TOP)" "$(CI_LANE_GRADE)"
+
+# 1 GHZ GRADE
+# The grade's synthesis and early sign-off of each level, in the grade's own build folder.
+.PHONY: ci-grade-early-fwe_slice ci-grade-early-fwe_top
+ci-grade-early-fwe_slice ci-grade-early-fwe_top: ci-grade-early-%:
+	$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(BUILD)/1ghz signoff-early-$*
 
 HELP_TARGETS += ci
 
