@@ -123,6 +123,18 @@ check-flat-timing:
 		|| failed=1;)) \
 	exit $$failed
 
+# PATH CLASSES AND CHANNELS
+# Figures for the plan, on the flat design at SS in func: the worst setup slack of each class of path, and the channel
+# path of every slice port, from which the slice's port budgets are derived.
+.PHONY: path-classes channel-budgets
+path-classes channel-budgets:
+	@mkdir -p $(CHECKS_DIR)/$@
+	( export $(call flat_environment,func,slow,SS,,$(CHECKS_DIR)/$@) CHANNEL_REPORT=$(abspath $(CHECKS_DIR))/$@/channels.txt; \
+		$(call pnr_stage,scripts/$(subst -,_,$@).tcl,$(CHECKS_DIR)/$@/func_slow.log) )
+	@grep -h '^CLASS' $(CHECKS_DIR)/$@/func_slow.log || cat $(CHECKS_DIR)/$@/channels.txt
+
+HELP_TARGETS += path-classes channel-budgets
+
 # UTILIZATION, CELL FLAVOURS, FLOORPLAN, DROP
 .PHONY: check-slice-utilization $(addprefix check-slvt-share-,$(SIGNOFF_LEVELS)) \
 	$(addprefix check-floorplan-final-,$(SIGNOFF_LEVELS)) check-ir-sum
