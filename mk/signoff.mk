@@ -25,7 +25,7 @@ SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
 	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells \
-	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat
+	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat clock-report-flat-eco
 SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
 
 .PHONY: signoff
@@ -161,9 +161,12 @@ check-ir-sum:
 ECO_CHECK_RUNS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_RUN_fwe_slice=$(call signoff_out,fwe_slice$(GRADE_SUFFIX)_eco) \
 	CHECK_RUN_fwe_top=$(call signoff_out,fwe_top$(GRADE_SUFFIX)_eco)
 
-.PHONY: check-flat-timing-eco check-ir-sum-eco
+.PHONY: check-flat-timing-eco check-ir-sum-eco clock-report-flat-eco
 check-flat-timing-eco check-ir-sum-eco: check-%-eco:
 	$(MAKE) --no-print-directory check-$* $(ECO_CHECK_RUNS)
+
+clock-report-flat-eco:
+	$(MAKE) --no-print-directory clock-report-flat $(ECO_CHECK_RUNS) CLOCK_DIR=$(ECO_DIR)/checks/clock
 
 HELP_TARGETS += $(SIGNOFF_OWN_CHECKS)
 
