@@ -14,6 +14,36 @@ fwe_slice,setup_slack_ns,0.106258
 fwe_slice,synth_cells,24010
 fwe_slice,timed_endpoints,37985
 fwe_slice,wire_length_um,219664
+fwe_slice_1ghz,bench_first_wake_latency_cycles,8
+fwe_slice_1ghz,bench_slice_wakes_per_cycle,0.5008
+fwe_slice_1ghz,bench_store_ops_per_cycle,1
+fwe_slice_1ghz,cell_area_um2,4780.67
+fwe_slice_1ghz,core_area_um2,21573.7
+fwe_slice_1ghz,die_area_um2,22212.9
+fwe_slice_1ghz,excepted_endpoints,0
+fwe_slice_1ghz,exceptions,1
+fwe_slice_1ghz,hold_slack_ns,0.008654
+fwe_slice_1ghz,period_ns,1
+fwe_slice_1ghz,power_mw,74.1987
+fwe_slice_1ghz,setup_slack_ns,0.040947
+fwe_slice_1ghz,synth_cells,24533
+fwe_slice_1ghz,timed_endpoints,37985
+fwe_slice_1ghz,wire_length_um,223122
+fwe_slice_1ghz_eco,bench_first_wake_latency_cycles,8
+fwe_slice_1ghz_eco,bench_slice_wakes_per_cycle,0.5008
+fwe_slice_1ghz_eco,bench_store_ops_per_cycle,1
+fwe_slice_1ghz_eco,cell_area_um2,4781.66
+fwe_slice_1ghz_eco,core_area_um2,21573.7
+fwe_slice_1ghz_eco,die_area_um2,22212.9
+fwe_slice_1ghz_eco,excepted_endpoints,0
+fwe_slice_1ghz_eco,exceptions,1
+fwe_slice_1ghz_eco,hold_slack_ns,0.008654
+fwe_slice_1ghz_eco,period_ns,1
+fwe_slice_1ghz_eco,power_mw,74.1981
+fwe_slice_1ghz_eco,setup_slack_ns,0.036555
+fwe_slice_1ghz_eco,synth_cells,24487
+fwe_slice_1ghz_eco,timed_endpoints,37985
+fwe_slice_1ghz_eco,wire_length_um,223315
 fwe_slice_eco,bench_first_wake_latency_cycles,8
 fwe_slice_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_slice_eco,bench_store_ops_per_cycle,1
@@ -45,6 +75,38 @@ fwe_top,setup_slack_ns,0.111883
 fwe_top,synth_cells,12361
 fwe_top,timed_endpoints,18187
 fwe_top,wire_length_um,257093
+fwe_top_1ghz,bench_first_wake_latency_cycles,8
+fwe_top_1ghz,bench_slice_wakes_per_cycle,0.5008
+fwe_top_1ghz,bench_store_ops_per_cycle,1
+fwe_top_1ghz,cell_area_um2,2391.94
+fwe_top_1ghz,core_area_um2,148497
+fwe_top_1ghz,die_area_um2,150201
+fwe_top_1ghz,excepted_endpoints,1720
+fwe_top_1ghz,exceptions,14
+fwe_top_1ghz,hold_slack_ns,0.014944
+fwe_top_1ghz,max_delays_ns,11
+fwe_top_1ghz,period_ns,1
+fwe_top_1ghz,power_mw,332.046
+fwe_top_1ghz,setup_slack_ns,0.046223
+fwe_top_1ghz,synth_cells,12445
+fwe_top_1ghz,timed_endpoints,18187
+fwe_top_1ghz,wire_length_um,258455
+fwe_top_1ghz_eco,bench_first_wake_latency_cycles,8
+fwe_top_1ghz_eco,bench_slice_wakes_per_cycle,0.5008
+fwe_top_1ghz_eco,bench_store_ops_per_cycle,1
+fwe_top_1ghz_eco,cell_area_um2,2392.39
+fwe_top_1ghz_eco,core_area_um2,148497
+fwe_top_1ghz_eco,die_area_um2,150201
+fwe_top_1ghz_eco,excepted_endpoints,1720
+fwe_top_1ghz_eco,exceptions,14
+fwe_top_1ghz_eco,hold_slack_ns,0.014947
+fwe_top_1ghz_eco,max_delays_ns,11
+fwe_top_1ghz_eco,period_ns,1
+fwe_top_1ghz_eco,power_mw,332.043
+fwe_top_1ghz_eco,setup_slack_ns,0.046223
+fwe_top_1ghz_eco,synth_cells,12367
+fwe_top_1ghz_eco,timed_endpoints,18251
+fwe_top_1ghz_eco,wire_length_um,258481
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
