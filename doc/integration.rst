@@ -125,7 +125,7 @@ Revision A carries the cells that revision B uses, and the same cells stay in pl
 * Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
 * Each set holds 18 gates and buffers and 3 scan flops, and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
 * The spare flops are on the clock leaf of their nearest register and in the scan chains.
-* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load (0.62 fF in the slow view of the released slice of 2adfd8c, ``runs/signoff_slice_5.rst``), and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
+* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load, listed under `Figures`_, and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
 
 Power and drop
 --------------
@@ -216,8 +216,8 @@ Figures
      - top, ECO B
    * - setup / hold slack flat across both levels
      - +0.106 / +0.0086 ns
-     - not run
-     - flat
+     - +0.106 / +0.0093 ns
+     - flat, make signoff
    * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
      - 0.514 / 0.365 / 0.280 ns
      - 0.514 / 0.365 / 0.280 ns
@@ -231,13 +231,17 @@ Figures
      - 23.3 / 16.5 ps
      - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
-     - -17.5 to -15.9 / -2.7 to -0.5 ps
+     - -14.7 to -14.3 / +2.9 to +4.8 ps
      - not run
-     - released
+     - checks
    * - slice flops against their top registers, flat (SS / FF)
      - -3.7 to -2.5 / +11.7 to +14.1 ps
-     - not run
-     - flat
+     - -3.7 to -2.5 / +11.7 to +14.1 ps
+     - flat, checks
+   * - ``op_mask`` pin load in the slice's views (SS / TT / FF)
+     - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF
+     - the same
+     - checks
    * - slice power
      - 68.6 mW
      - 68.6 mW
@@ -264,8 +268,8 @@ Figures
      - top, ECO B
    * - slice and top drop summed at each slice
      - at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``)
-     - not run
-     - ir sum
+     - at most 0.653%
+     - ir sum, make signoff
    * - placed cells, slice / top
      - 32,850 / 18,746
      - 32,855 / 18,750
@@ -306,14 +310,12 @@ Runs:
 * ECO cells: ``make check-eco-cells`` and the ECO stage's log in a build of 7df8342 with the same DEFs. Their added cells equal the counts of the ECO B runs.
 * flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the record runs of revision A (``runs/make_signoff_2.rst``).
 * ir sum: ``make check-ir-sum`` on the record runs of revision A (``runs/make_signoff_2.rst``).
-* released: measured on the released layouts of 2adfd8c (slice of 13ac676, top of 0a40c6d). The final stage's offset comes from ``make clock-report`` (``runs/signoff_top_4.rst``).
-* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold.
+* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold. Its ``check-flat-timing-eco`` and ``check-ir-sum-eco`` steps give revision B's flat slack and drop sum.
+* checks: on the layouts and whole runs of that clone (``runs/release_1_1_checks.rst``), ``make clock-report`` on the top's final stage with the slice's views, ``make clock-report-flat`` on revision B's whole runs, and the ``op_mask`` capacitance of the slice's Liberty views and of both revisions' hand-off views.
 * views: ``make check-views``.
 
 Not measured yet:
 
-* The flat clock report of revision B on the layouts of 7df8342. Its flat timing (setup +0.106 ns, hold +0.0093 ns) and drop sum (at most 0.653%) passed in ``make signoff`` (``runs/make_signoff_2.rst``).
-* The figures marked released, on the layouts of 7df8342.
-* The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's.
+* The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
-* The rest of the die in DRC. The sign-off runs' deck covers 45 of the slice's 225 windows and 308 of the top's 1,536 in each run, and three more seeds of 45 windows passed on the released slice of 2adfd8c (``runs/signoff_slice_5.rst``), as did two more seeds of 308 windows on the released top, which with its run of record checked about 600 distinct windows.
+* The rest of the die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536. On revision A's layouts, seven more slice seeds and two more top seeds passed as well (``runs/release_1_1_checks.rst``), so that with the whole runs 119 slice windows and 670 top windows are checked, holding 97.5% of the slice's placed cells and 97.7% of the top's. Still unchecked are 106 slice windows (29 of them with 805 cells, and 50 mostly over RAMs) and 866 top windows (96 of them with 422 top cells, and 561 over the slices, where the top's wiring over them is unchecked). Revision B's layouts are checked only in their whole runs.

@@ -68,3 +68,5 @@ make_signoff_2,04b784b,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,make_sign
 make_signoff_2,04b784b,fwe_top,signoff,0.112,,0.022,,0,93269.7,18746,make_signoff_2.rst
 make_signoff_2,04b784b,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_signoff_2.rst
 make_signoff_2,04b784b,fwe_top_eco,signoff,0.112,,0.022,,0,93270.1,18750,make_signoff_2.rst
+release_1_1_checks,04b784b,fwe_slice,partial signoff,,,,,0,11612.8,32850,release_1_1_checks.rst
+release_1_1_checks,04b784b,fwe_top,partial signoff,,,,,0,93269.7,18746,release_1_1_checks.rst
