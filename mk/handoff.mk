@@ -31,9 +31,9 @@ handoff_inputs = $(HANDOFF_FLOW_$(1))/$(2)/$(HANDOFF_STAGE_$(1)).odb flow/lib/ha
 
 # handoff_session REVISION,LEVEL,MODE,CORNER,VIEWS
 handoff_session = $(call flow_env,$(2)) FLOW_DIR=$(HANDOFF_FLOW_$(1))/$(2) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) \
-	FLOW_CORNERS=$(4) FLOW_BLOCK_VIEWS= HANDOFF_MODE=$(3) HANDOFF_VIEWS="$(5)" HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
+	FLOW_CORNERS="$(4)" FLOW_BLOCK_VIEWS= HANDOFF_MODE=$(3) HANDOFF_VIEWS="$(5)" HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
 	HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(2))" \
-	$(call pnr_stage,flow/lib/handoff.tcl,$(HANDOFF_DIR)/$(1)/logs/$(2)_$(3)_$(4)_$(firstword $(5)).log)
+	$(call pnr_stage,flow/lib/handoff.tcl,$(HANDOFF_DIR)/$(1)/logs/$(2)_$(3)_$(firstword $(4))_$(firstword $(5)).log)
 
 define handoff_level_rules
 .PRECIOUS: $(HANDOFF_DIR)/$(1)/$(2).inputs
@@ -53,14 +53,18 @@ $(HANDOFF_DIR)/$(1)/$(2)_shift_%.lib: $(HANDOFF_DIR)/$(1)/$(2)_%.spef \
 		$(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_DIR)/$(1)/$(block)_shift_%.lib)
 	$(call handoff_session,$(1),$(2),shift,$$*,lib)
 
-# Constraints, the abstract and the netlist from slow-corner sessions with the whole SDC of each mode.
+# Constraints, the abstract and the netlist from sessions with the whole SDC of each mode and every corner loaded
+# with its extracted wires, so that the port budgets' reference register is chosen near the mean clock arrival at
+# each corner, as sign-off chooses it at each.
 $(HANDOFF_DIR)/$(1)/$(2)_func.sdc $(HANDOFF_DIR)/$(1)/$(2).lef $(HANDOFF_DIR)/$(1)/$(2).v &: \
-		$(HANDOFF_DIR)/$(1)/$(2).inputs $(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_DIR)/$(1)/$(block)_func_slow.lib)
-	$(call handoff_session,$(1),$(2),func,slow,sdc lef verilog)
+		$(HANDOFF_DIR)/$(1)/$(2).inputs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef \
+		$(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_DIR)/$(1)/$(block)_func_$(corner).lib))
+	$(call handoff_session,$(1),$(2),func,$(HANDOFF_CORNERS),sdc lef verilog)
 
 $(HANDOFF_DIR)/$(1)/$(2)_shift.sdc: $(HANDOFF_DIR)/$(1)/$(2).inputs \
-		$(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_DIR)/$(1)/$(block)_shift_slow.lib)
-	$(call handoff_session,$(1),$(2),shift,slow,sdc)
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)_$(corner).spef \
+		$(foreach block,$(HANDOFF_BLOCKS_$(2)),$(HANDOFF_DIR)/$(1)/$(block)_shift_$(corner).lib))
+	$(call handoff_session,$(1),$(2),shift,$(HANDOFF_CORNERS),sdc)
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\

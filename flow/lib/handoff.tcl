@@ -14,9 +14,19 @@ file mkdir $work
 # Blocks below this level are read from their own hand-off views of the same mode and corner.
 read_libraries
 foreach hardened $::env(HANDOFF_BLOCKS) {
-    read_liberty -corner $corner $out/${hardened}_${mode}_$corner.lib
+    foreach each $corners {
+        read_liberty -corner $each $out/${hardened}_${mode}_$each.lib
+    }
 }
 read_db $build/$stage.odb
+
+# The constraints' session reads each corner's extracted wires ahead of the SDC, whose port budgets then take the
+# register nearest the mean clock arrival at every corner as their reference, as sign-off takes it.
+if {"sdc" in $views} {
+    foreach each $corners {
+        read_spef -corner $each $out/${block}_$each.spef
+    }
+}
 
 # CONSTRAINTS
 # A timing model counts the driving cell of the clock port into every arc, so the Liberty sessions read a copy of
@@ -60,8 +70,16 @@ if {"lib" in $views} {
     write_timing_model -corner $corner -library_name ${block}_${mode}_$corner -cell_name $block \
         $out/${block}_${mode}_$corner.lib
 }
+# With every corner loaded, write_sdc names the slow library in each set_driving_cell, which no other corner's
+# session can read, so the written SDC drops that option and names the cell alone, as the source SDC does.
 if {"sdc" in $views} {
-    write_sdc -digits 6 $out/${block}_$mode.sdc
+    write_sdc -digits 6 $work/${block}_$mode.sdc
+    set handle [open $work/${block}_$mode.sdc]
+    set text [read $handle]
+    close $handle
+    set handle [open $out/${block}_$mode.sdc w]
+    puts -nonewline $handle [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
+    close $handle
 }
 if {"lef" in $views} {
     write_abstract_lef -bloat_occupied_layers $out/$block.lef
