@@ -356,3 +356,44 @@ The loops named in the results are scratch copies of ``rtl/slice``, run at ccc05
      - New synthesis, layout and sign-off of revision A at both levels. The revision B patches must still apply.
      - Sign-off. ``make loop-proof loop-proof-broken``
      - done. The slice's fifth whole run (13ac676) and the top's fourth (0a40c6d) end in SIGNOFF PASS on the RTL of 2adfd8c. ``make loop-proof loop-proof-broken`` at 2adfd8c proves the placed loop equal to the reference and to its own form, and refutes the broken copy. Revision B's patches apply at 2adfd8c, where ``make eco-test`` passes 19 of 19, and revision B's whole runs end in SIGNOFF PASS at both levels (*Revision B on revision A's re-implemented layouts*)
+
+Review of the 1 GHz grade
+-------------------------
+
+The review of the plan's section on the 1 GHz grade found rows S1 to S4 in its budgets.
+Figures are from the grade's record runs (``runs/grade_1ghz_signoff.rst``) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 17 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - S1
+     - The slice has about 45 um2 of cell area for the whole grade. The die cannot grow (151.2 um is 22,861 um2 against the 22,700 um2 goal), the 850 MHz slice reads 54.29% against the check's 54.5%, repair to the flow's 40 ps margin means 110 ps to gain, and SLVT cells are faster at FF too, which can restart hold padding. The floorplan script derives the die from the netlist and would step to 151.2 um past about 5.5% more cell area.
+     - serious
+     - The die is fixed at 149.04 um in the grade's settings. Setup repair swaps flavours to SLVT first, area is recovered on paths with slack, and hold repair buffers only the ends under the margin instead of padding every end.
+     - ``make check-slice-utilization``, the die area goal and the utilization at every stage of the grade's runs (``runs/grade_1ghz_trials.rst``)
+     - pass. The slice reads 53.87% with 4,780.7 um2 of cells (91 um2 under the 850 MHz slice) and 3,182 hold cells (4,973 at 850 MHz). Trial t6 showed the hazard: a netlist 17 um2 larger stepped the derived die to 151.2 um
+   * - S2
+     - The far-slice channel margin is smaller than the allowed clock offset. The far boundary paths keep +0.016 ns at 1.0 ns with 2.5 to 3.7 ps of offset, the clock report allows 30 ps, and slice port budgets of 300 and 250 ps that do not depend on the period leave the shortfall to flat timing alone.
+     - serious
+     - Each slice port's budget is its measured channel path plus the whole 30 ps offset (``make channel-budgets`` on release 1.1), 190 to 690 ps, so the slice's own sign-off holds its share, and 30 ps stays the clock report's bound.
+     - the slice's sign-off port budgets, ``make clock-report-flat``, ``make check-flat-timing`` of the grade
+     - pass. The slice meets its budgets (+0.041 ns on ``op_data``), the flat clock report measures 5.1 ps (SS) and 22.5 ps (FF) against 30, and flat timing passes at +0.0355 ns (setup) and +0.0055 ns (hold), with +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``) on the far slices' boundary paths
+   * - S3
+     - The top's internal budgets omitted capture setup and clock-to-output.
+     - minor
+     - Restated in the plan (section 1 GHz grade, Port and channel budgets): 0.468 ns behind ``sn_``, 0.408 behind ``wr_``, 0.495 and 0.375 ns ahead of ``fs_`` and ``wk`` less about 70 ps of clock-to-output.
+     - the grade's top sign-off port budgets, ``make path-classes``
+     - pass. The top meets every port budget (+0.046 ns worst), with 90.7, 43.0, 130.7 and 60.5 ps on the ``sn_`` inputs, ``wr_`` inputs, ``fs_`` outputs and wake outputs, and 35.5 ps on ``wk0_ready``
+   * - S4
+     - Power scaling was applied to the RAMs as well, which would have loaded each slice with 81 mW.
+     - minor
+     - The RAMs stay at a fixed 36 mW a slice, and the top loads each slice with the grade slice's measured power.
+     - the grade's slice and top whole runs, ``make check-ir-sum``
+     - pass. The slice measures 74.2 mW, which the top's configurations load, and the drop sums to at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``, 0.396% at the top plus 0.361% in the slice) against 3%

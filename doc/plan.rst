@@ -797,3 +797,126 @@ Revision A's RTL and scripts stay as they are, so that make rebuilds its databas
 The ECO is a script on that database, with the RTL and test changes as a patch that make applies to a copy.
 Both revisions are delivered at both levels.
 The whole runs of revision B on the layouts of 7df8342 are in ``runs/make_signoff_2.rst``, and the patches are described in ``runs/eco_b2.rst``.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same block closed at a 1.0 ns core clock at SS (0.63 V, 100 C), with the same RTL, outlines,
+macro places, pins, channels and function, so that it drops into the chip where the 850 MHz block sits.
+Its levels are ``fwe_slice_1ghz`` and ``fwe_top_1ghz``, with revision B as ``fwe_slice_1ghz_eco`` and
+``fwe_top_1ghz_eco`` on the same limits and the same ECO patches.
+``make signoff GRADE=1ghz`` builds it into ``build/1ghz`` from its own constraints (``constraints/*_1ghz_*.sdc``),
+design descriptions, sign-off configurations and flow settings (``flow/fwe_slice/1ghz.tcl``,
+``flow/fwe_top/1ghz.tcl``), which override the 850 MHz settings where the grade differs.
+Everything else is as the 850 MHz levels have it, and the 850 MHz build is unchanged by the grade
+(``runs/release_1_1_rebuild.rst``).
+The trials that set the grade's flow are in ``runs/grade_1ghz_trials.rst``, and figures below are from the grade's
+record runs (``runs/grade_1ghz_signoff.rst``) unless another run is named.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At 1.0 ns the 850 MHz slice would have missed by 70 ps (+0.106 ns at 1.176), and its flow repairs to a 40 ps margin,
+so the worst path had to gain 110 ps.
+The match loop's hand estimate (section `Match loop`_) is 925 ps in LVT, of which about 470 ps is logic that SLVT
+could take 70 to 95 ps off.
+In the routed grade the loop is not the limit.
+``make path-classes`` reads the worst setup slack of each class of path in the flat design at SS:
+
+============================================ ============ ==============================================
+class of path                                slack (ps)   worst path
+============================================ ============ ==============================================
+match loop register                          93.9         walker's update set to the loop's keep flag
+watch table read ports to anywhere           100.7        way's read data to the loop's reserve count
+walk queue to the waiter banks               88.6         set register to a bank's address
+waiter bank read ports to anywhere           77.6         bank read data to the walker's record
+slice op data inputs, slice's own run        40.9         ``op_data`` to an ingress entry
+top, store notify inputs                     90.7         ``sn_addr`` to the input register
+top, registration inputs                     43.0         ``wr_valid`` to the input register
+top, flag store outputs                      130.7        flag queue data to ``fs_data``
+top, wake lane inputs                        35.5         ``wk0_ready`` to the lane's output register
+top, wake lane outputs                       60.5         lane register to ``wk1_seq``
+============================================ ============ ==============================================
+
+The slice's own sign-off reads +0.041 ns on its ``op_data`` inputs, whose budget (680 ps) leaves 285 ps for the
+fanout to the 16 ingress entries.
+
+Port and channel budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The op, credit and wake paths across the channel take no transport register (section `Credit loop`_), so their
+slack must also hold the clock offset between the top's registers and the slice's flops, which ``make clock-report``
+and ``make clock-report-flat`` allow up to 30 ps.
+The slice's port budgets therefore count that offset in full.
+For each port, ``make channel-budgets`` measured the channel path in flat timing at SS on release 1.1's runs, from the
+launching top register's clock pin to the first cell in the slice (inputs), or from the last cell in the slice to the
+capturing top register with its setup (outputs).
+The budget is the longest channel among the four copies plus 30 ps, rounded up to 10 ps (table in
+``runs/grade_1ghz_trials.rst``).
+They run from 190 ps (``rst_n``) to 680 ps (``op_data``) on inputs and 360 to 690 ps (``op_credit``) on outputs,
+well above the 330 and 280 ps that an estimate from a repeated channel gives, because the 850 MHz top left long
+buffer chains on the far slices' buses where it had slack.
+The grade's own channels are shorter, and every port keeps the offset bound:
+
+* flat timing of the grade passes with the measured offsets, and its far-slice boundary paths keep +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``),
+* the flat clock report measures at most 5.1 ps (SS) and 22.5 ps (FF) between the slices' flops and the
+  strip registers that talk to them, against the 30 ps that the budgets hold.
+
+The top's internal budgets at 1.0 ns follow from its locked port budgets: 1.0 - 0.470 - 0.035 - 0.027 (capture
+setup) = 0.468 ns behind the ``sn_`` inputs and 0.408 ns behind ``wr_``, and ahead of the outputs 0.495 ns for
+``fs_`` and 0.375 ns for ``wk0_`` and ``wk1_``, less the output register's clock-to-output of about 70 ps.
+The measured slacks in the table above are what the top keeps of them.
+
+Area
+~~~~
+
+The slice's die stays at 149.04 um (``fixed_die_side``), since the next step of 2.16 um would break the 22,700 um2
+goal, and a grade netlist that grows past about 5.5% would have stepped the derived die (trial t6).
+The 850 MHz slice read 54.29% against the check's 54.5%, which left about 45 um2 of cell area.
+The grade needed none of it.
+Setup is closed by SLVT before sizing, and the cell area that repair added is taken back where paths have slack.
+Hold repair buffers only the ends under the margin, and no longer pads ends that meet it, which took the slice
+from 4,973 to 3,182 hold cells.
+The routed slice holds 4,780.7 um2 of cells (4,871.3 at 850 MHz) and reads 53.87% (whole run).
+
+Threshold flavours
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT as at 850 MHz, with every flop LVT.
+In the layout flow SLVT is free to repair: each setup repair first swaps flavours alone, which keeps every
+footprint, and only then sizes and buffers.
+The slice ends at 4.76% of its cells in SLVT and the top at 6.92%, against at most 25% each
+(``make check-slvt-share-*``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The RAMs are counted at a fixed 36 mW a slice, so only the slice's logic scales with the clock.
+The grade's slice measures 74.2 mW on the testbench's workload (68.6 mW at 850 MHz), and the top's configurations
+load each slice with 74.2 mW.
+The slice's drop is 0.36% and the top's 0.56%, and ``make check-ir-sum`` sums them to at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``, 0.396% at the top plus 0.361% in the slice) against 3%.
+
+Flow settings of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================= ================== ===================================================================
+setting                       value              reason
+============================= ================== ===================================================================
+``fixed_die_side``            149.04 um (slice)  the 850 MHz outline, whatever the netlist's area
+``dont_use``                  SLVT allowed       the flavour that closes setup without area
+``vt_swap_first``             1                  a setup repair round of flavour swaps alone ahead of sizing (t4)
+``area_recovery_pct``         100 (slice)        area taken back from paths with slack after setup repair (t4)
+``hold_padding``              0                  hold repair buffers only the ends under the margin (t7)
+============================= ================== ===================================================================
+
+The rest of the settings, and the setup and hold margins of 40 and 10 ps (slice) or 20 ps (top), are the 850 MHz
+ones, since the grade closed with them.
+
+Attempts
+~~~~~~~~
+
+The first layout that the grade's flow built met timing at both levels, so no attempt had to be counted against the
+target.
+Before that flow, release 1.1's flow at 1.0 ns already met the flow's setup target (+0.041 ns routed) but read 54.7%,
+over the utilization limit, and the trials took area back in three steps: SLVT in repair, a first round of flavour
+swaps with area recovery, and hold repair without padding (``runs/grade_1ghz_trials.rst``).
