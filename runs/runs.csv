@@ -70,3 +70,9 @@ make_signoff_2,04b784b,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_
 make_signoff_2,04b784b,fwe_top_eco,signoff,0.112,,0.022,,0,93270.1,18750,make_signoff_2.rst
 release_1_1_checks,04b784b,fwe_slice,partial signoff,,,,,0,11612.8,32850,release_1_1_checks.rst
 release_1_1_checks,04b784b,fwe_top,partial signoff,,,,,0,93269.7,18746,release_1_1_checks.rst
+grade_1ghz_trials,92d2604,fwe_slice,partial signoff,0.041,,0.009,,,11522.2,31829,grade_1ghz_trials.rst
+grade_1ghz_trials,92d2604,fwe_top,partial signoff,0.046,,0.015,,,93209.9,17922,grade_1ghz_trials.rst
+grade_1ghz_signoff,f842cc6,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,grade_1ghz_signoff.rst
+grade_1ghz_signoff,f842cc6,fwe_top_1ghz,signoff,0.046,,0.015,,0,93209.9,17922,grade_1ghz_signoff.rst
+grade_1ghz_signoff,f842cc6,fwe_slice_1ghz_eco,signoff,0.037,,0.009,,0,11523.2,31840,grade_1ghz_signoff.rst
+grade_1ghz_signoff,f842cc6,fwe_top_1ghz_eco,signoff,0.046,,0.015,,0,93210.4,17927,grade_1ghz_signoff.rst

@@ -1,0 +1,82 @@
+1 GHz grade: record runs
+========================
+
+``make signoff GRADE=1ghz THREADS=10 SIGNOFF_RUN_FLAGS=--record`` ran in the working checkout at f842cc6 with an
+empty ``build/1ghz``. It built both revisions at both levels to GDS (every build step passing, the slice's final
+stage with the same figures as trial t7 of ``grade_1ghz_trials.rst``), ran the four whole sign-off runs as record
+runs one at a time, and then the project's own checks. It took 4,575 s. The figures of the four runs are committed
+in ``signoff.csv`` (2334800).
+
+Whole runs
+----------
+
+==================== ================ ============ ============ ========== ======== ===========================
+configuration        verdict          setup (ns)   hold (ns)    power (mW) time (s) not applicable
+==================== ================ ============ ============ ========== ======== ===========================
+fwe_slice_1ghz       SIGNOFF PASS, 28 +0.041       +0.0087      74.2       491      frozen, antenna, rebuilt,
+                                                                                    levels, faults, record
+fwe_top_1ghz         SIGNOFF PASS, 29 +0.046       +0.015       332.0      1,320    frozen, antenna, rebuilt,
+                                                                                    faults, record
+fwe_slice_1ghz_eco   SIGNOFF PASS, 29 +0.037       +0.0087      74.2       475      antenna, rebuilt, levels,
+                                                                                    faults, record
+fwe_top_1ghz_eco     SIGNOFF PASS, 30 +0.046       +0.015       332.0      1,358    antenna, rebuilt, faults,
+                                                                                    record
+==================== ================ ============ ============ ========== ======== ===========================
+
+The bench ran at ``+period_ns=1.0`` in every run and met its goals as at 850 MHz (first wake after 8 cycles, 1.0
+store per cycle, 0.5008 wakes per cycle a slice). The slice reads 53.87% with 31,829 placed cells, the top 17,922,
+and the top counts 110,524 cells over both levels. The slice's worst paths are its ``op_data`` inputs::
+
+    0.0409 op_data[47] -> u_ingress.gen_entry[15].data_q[47]$_DFF_P_
+
+Own checks
+----------
+
+===================================== ======================================================================
+check                                 result
+===================================== ======================================================================
+flat timing, revision A               PASS, setup +0.0355 ns (func, SS), hold +0.0055 ns (FF); far boundary
+                                      paths +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``)
+flat timing, revision B               PASS, setup +0.0365 ns, hold +0.0044 ns
+clock report, final stage             PASS, worst offset 2.5 ps (SS) and 18.4 ps (FF) against 30 ps
+clock report, flat, revisions A and B PASS, worst offset 5.1 ps (SS) and 22.5 ps (FF) in both
+drop sum, revisions A and B           PASS, at most 0.757% (VSS at ``u_slice2``, 0.396% + 0.361%) against 3%
+SLVT share                            PASS, slice 4.76%, top 6.92%, against 25%
+slice utilization                     PASS, 53.87%
+floorplan, final, both levels         PASS
+scan shift, reset from unknown        PASS at both levels, revision B's netlists too
+ECO cells                             PASS, slice 14 added and 1 spare rewired (limit 200), top 5 added
+                                      (limit 50)
+bad inputs                            PASS, every own check failed on its bad input
+hand-off views                        FAIL in this run, PASS after 101f10c (below)
+===================================== ======================================================================
+
+Hand-off views
+--------------
+
+The views' timing of the top at FF read hold +0.0201 ns against sign-off's +0.0149 ns, 5.2 ps apart where
+``check-views`` allows 5 ps. The worst hold ends are input ports, and their input delays count from a reference
+register that ``at_mean_arrival`` picks near the mean clock arrival. Sign-off picks it at each corner on its own
+extraction. The hand-off SDC was written in a session with the slow corner alone and no parasitics, so at FF its
+register's clock came 5 ps off the one that sign-off used::
+
+    hand-off: -reference_pin [get_pins {u_barrier.queue_q[0][51]$_DFFE_PP_/CLK}]
+    sign-off: -reference_pin [get_pins {u_input.wr_entry_q[1][117]$_DFFE_PP_/CLK}]   (FF)
+
+Since 101f10c the constraints' sessions load all three corners with their extracted wires before the SDC, and the
+written SDC names the driving cell without its library, so that every corner's session reads it. On the grade's
+views ``make GRADE=1ghz check-views check-views-bad`` then passed, with hold within 1.9 ps and setup within 19.5 ps
+(shift, slow) of sign-off. The 850 MHz views, rebuilt with the same change from release 1.1's layouts, passed as
+well (hold within 2.7 ps, setup within 11.8 ps).
+
+Pictures
+--------
+
+``img/fwe_slice_1ghz_signoff.png`` and ``img/fwe_top_1ghz_signoff.png`` show the final placements.
+
+Not done in this run
+--------------------
+
+- ``clock-report-flat-eco`` joined ``make signoff`` after the run had started, so it ran on its own afterwards with
+  the figures above.
+- DRC is sampled by the sign-off command's one seed per run, and no further seeds were drawn on the grade.
