@@ -311,10 +311,10 @@ Slice outline
 
 Utilization is standard-cell plus macro area over core area, 54% on the routed slice.
 
-* Macros: 4 x 8.36 x 33.6 um = 1,123.6 um² (watch table) and 4 x 16.72 x 84 um = 5,617.9 um² (waiter store), 6,741.5 um² in all.
+* Macros: 4 x 8.36 x 33.6 um = 1,123.6 um2 (watch table) and 4 x 16.72 x 84 um = 5,617.9 um2 (waiter store), 6,741.5 um2 in all.
 * Flops: the slice's storage fixes them, 6,139 at ``INGRESS_DEPTH`` 8 and 7,143 at the chosen 16 (table below).
-* Cells: every flop becomes a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um²) and the other cells take 0.085 um² on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um²). For 24,000 cells at depth 16 that is 7,143 x 0.3645 + 16,857 x 0.085 = 2,604 + 1,433 = 4,036 um².
-* Core by this estimate: (6,741.5 + 4,036) / 0.54 = 19,958 um², a square of 141.3 um.
+* Cells: every flop becomes a scan flop (SDFHx1, 1.35 x 0.27 um = 0.3645 um2) and the other cells take 0.085 um2 on average (INVx1 0.044, NAND2xp5 0.058, AOI22xp5 0.087, XOR2xp5 0.131 um2). For 24,000 cells at depth 16 that is 7,143 x 0.3645 + 16,857 x 0.085 = 2,604 + 1,433 = 4,036 um2.
+* Core by this estimate: (6,741.5 + 4,036) / 0.54 = 19,958 um2, a square of 141.3 um.
 
 The flops are counted from the registers of the RTL:
 
@@ -349,7 +349,7 @@ Layout needs more cell area than this estimate, because it adds the clock tree, 
 On the first slice layout the cell area grew by a factor of about 1.39 from the synthesized netlist, which has plain flops, to global route (``runs/layout_slice_first.rst``).
 The floorplan therefore sizes the slice from its netlist instead of this estimate:
 
-* Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um² with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um² of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um², a square of 145.3 um.
+* Core: (macro area + 1.39 x synthesized cell area) / 0.54. The depth-16 netlist has 10,088.0 um2 with its macros (``synth_depth16`` in ``runs/runs.csv``), so 3,346.5 um2 of cells, and (6,741.5 + 4,651.6) / 0.54 = 21,098 um2, a square of 145.3 um.
 * Die: the core plus 1.08 um on each side, rounded up to a multiple of 2.16 um, which holds whole rows (0.27 um) and M4 tracks (0.048 um), so the pins stay on tracks when the top mirrors the slice. That gives 149.04 um a side.
 
 The routed slice of 7df8342 fills this outline to 54.29% (``runs/make_signoff_2.rst``).
@@ -372,8 +372,8 @@ The routed top of 7df8342 has this outline (``runs/make_signoff_2.rst``).
 
 ``u_slice0`` sits north-west (R0), ``u_slice1`` south-west (MX), ``u_slice2`` north-east (R0) and ``u_slice3`` south-east (MX), so every slice's ports sit next to the horizontal channel.
 In the strip, the I/O registers are at the north end under the bus pins, hash, distribution, the wake merger and its queues at mid-height by the channel's mouth, the barrier unit between them and the register port logic by the west edge.
-The top's own logic (14,000 cells and 1,966 um² of macros, 3,939 um² in all) fills about 8% of the strip.
-Its cells are taken at 0.141 um² each, with one cell in five a scan flop and the rest at the slice's average.
+The top's own logic (14,000 cells and 1,966 um2 of macros, 3,939 um2 in all) fills about 8% of the strip.
+Its cells are taken at 0.141 um2 each, with one cell in five a scan flop and the rest at the slice's average.
 The strip's size follows from the 3:2 outline and the pin edge, not from its logic, and the spare area takes the bus routing and repeaters.
 
 ``u_slice0`` and ``u_slice1`` face the strip directly.
@@ -530,7 +530,7 @@ On the released slice of 2adfd8c (``runs/signoff_slice_5.rst``) the spares and t
 cells, and the margins raised the hold buffers from 2,840 (the fourth signed-off run) to 5,282 and the cell area by
 2.6%. The hold repair on extracted wires pads every end under about 12.5 ps once any end misses the margin, which
 took 1,192 of them there. The slice of 7df8342 routed without violations at 54.29% utilization in its unchanged
-149.04 um outline (22,213 um², against the goal of 22,700 um²), with the router's own figures at setup +0.091 ns
+149.04 um outline (22,213 um2, against the goal of 22,700 um2), with the router's own figures at setup +0.091 ns
 and hold +0.011 ns (``runs/scan_enable.rst``).
 
 Top spare cells and repair margins
@@ -634,8 +634,8 @@ the layouts of 7df8342 (``runs/make_signoff_2.rst``), unless another run is name
    * - ``loop_width``
      - 24 um
      - channel between the two watch pairs, which holds the match loop
-     - First value, not varied. The routed slice leaves 301 um² free in it, against the 60 um² that the floorplan
-       check asks for revision B (200 cells of 0.15 um², twice over).
+     - First value, not varied. The routed slice leaves 301 um2 free in it, against the 60 um2 that the floorplan
+       check asks for revision B (200 cells of 0.15 um2, twice over).
    * - ``escape_gap``
      - 5 um
      - gap behind the first RAM of each watch pair, through which the second reaches the loop on M5 and M6
