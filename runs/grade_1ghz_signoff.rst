@@ -7,6 +7,24 @@ stage with the same figures as trial t7 of ``grade_1ghz_trials.rst``), ran the f
 runs one at a time, and then the project's own checks. It took 4,575 s. The figures of the four runs are committed
 in ``signoff.csv`` (2334800).
 
+Layout stages
+-------------
+
+The layout flow's own figures at each stage (router extraction once routed). Utilization is cell, tap and RAM area
+over the core, on the fixed 21,573.7 um2 core of the slice.
+
+=========== ========== ========== ========= ============ ======= ========== ========== ========= ============ =======
+stage       slice wns  slice hold cells     cell area    util.   top wns    top hold   cells     cell area    util.
+            (ns)       (ns)                 (um2)        (%)     (ns)       (ns)                 (um2)        (%)
+=========== ========== ========== ========= ============ ======= ========== ========== ========= ============ =======
+placement   +0.077     +0.005     28,657    4,439.4      52.3    +0.077     -0.002     15,855    2,204.9      62.8
+clock tree  +0.014     +0.010     31,523    4,753.7      53.7    +0.035     +0.020     16,465    2,272.7      62.8
+global rt.  +0.027     +0.010     31,765    4,777.2      53.9    +0.047     +0.020     17,865    2,389.1      62.9
+routed      +0.045     +0.010     31,829    4,780.7      53.9    +0.049     +0.020     17,922    2,391.9      62.9
+=========== ========== ========== ========= ============ ======= ========== ========== ========= ============ =======
+
+Hold is not repaired at placement, and the top's placement reads a 2 ps miss that the clock stage repairs.
+
 Whole runs
 ----------
 
