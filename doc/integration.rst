@@ -4,20 +4,23 @@ Integration notes
 ``fwe_top`` is delivered as a hard block in ASAP7 with the four ``fwe_slice`` blocks inside it, in two revisions (A and B) that share outline, pins and timing interfaces.
 Revision A is the layouts of the slice and the top that ``make`` builds from 7df8342, and revision B is the ECO made on those two layouts.
 They differ from the layouts of release 1.0 (slice of 13ac676, top of 0a40c6d) because ``scan_en`` is now timed in shift at both levels and the slice's layout flow buffers its port and repairs its hold (``runs/scan_enable.rst``).
+The block comes in two speed grades.
+The 850 MHz grade is release 1.1, and the 1 GHz grade is the same RTL, function, outlines, pins and chip-side port budgets closed at a 1.0 ns core clock at SS, with its own layouts (levels ``fwe_slice_1ghz`` and ``fwe_top_1ghz``, revision B as ``fwe_slice_1ghz_eco`` and ``fwe_top_1ghz_eco``).
+Both grades' views name their cells ``fwe_top`` and ``fwe_slice``, so a chip takes the views of one grade.
 The ports, their protocols and their budgets are specified in the *fwe_top interface*, and the sizes below are derived in the plan.
 Measured figures are collected in the table under `Figures`_, each with the run that made it, so that a new layout only changes that table.
 
 Clocks
 ------
 
-* ``clk``, the core clock at 850 MHz, and ``csr_clk``, the register port clock at 200 MHz, are asynchronous to each other. No phase relation is assumed and none needs to be balanced at chip level.
+* ``clk``, the core clock at 850 MHz (1 GHz in the 1 GHz grade), and ``csr_clk``, the register port clock at 200 MHz, are asynchronous to each other. No phase relation is assumed and none needs to be balanced at chip level.
 * In scan shift both run at 100 MHz.
 * Both clocks must run while either reset is asserted, because all logic uses synchronous reset.
 * The block's clock insertion delay is given in its Liberty views, from which the chip's tree is balanced. The mean arrival at the top's registers is listed under `Figures`_.
 
 Inside the block, ``clk`` reaches the four slices' clock pins through a trunk of four fixed BUFx12f cells: a feed at the mouth of the channel between the slices, a head midway along the channel, and a leaf for each pair of slices.
 Both leaves lie about 80 um from the head, so the four pins see the same cells and wire.
-The top's register tree is balanced against the feed, and a trim cell ahead of the feed (a BUFx3 in this layout) aims to put the slices' flops 10 ps ahead of the top's registers at the slow corner.
+The top's register tree is balanced against the feed, and a trim cell ahead of the feed (a BUFx3 in the layouts of both grades) aims to put the slices' flops 10 ps ahead of the top's registers at the slow corner.
 The five cells are named ``clk_trunk_*``, and revision B leaves them as they are.
 
 The top holds each slice's flops within 30 ps of the 174 top registers that talk to that slice, at both corners, because that is the clock spread between the two levels' port registers that the slice's port budgets allow for.
@@ -40,12 +43,114 @@ For an input, that is the hub's clock-to-output and wire up to the block's pin.
 For an output, it is the wire from the pin and the hub's setup time.
 The block's timing assumes a BUFx2_ASAP7_75t_R driving each input and 4 fF on each output.
 Every output except ``scan_out`` comes from a flop, so the chip sees no path through the block.
+The budgets are the same in both grades, so the 1 GHz block keeps 176 ps less of each core cycle for itself.
+In functional mode the scan ports keep 30% of the core period (353 ps at 850 MHz, 300 ps in the 1 GHz grade).
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's SDC gives its ports budgets against the top's registers across the channel, and the slice's sign-off run and hand-off views are timed with them.
+At 850 MHz the budgets come from an estimate of a repeated channel to the far slices, with 30 ps of clock offset between the two levels.
+In the 1 GHz grade each port has its own budget, as the grade's record runs were timed with it (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604).
+The op, credit and wake paths cross the channel without a transport register, so the slice must leave the top the whole channel of each port.
+Each budget is the longest channel path of the port among the four copies, measured in flat timing at SS on release 1.1's sign-off runs (``make channel-budgets``), plus the 30 ps of clock offset that the clock reports allow, rounded up to 10 ps (``runs/grade_1ghz_trials.rst``).
+An input's channel runs from the top register's clock pin to the first cell in the slice, and an output's from the last cell in the slice to the top register, its setup included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - slice port
+     - direction
+     - 850 MHz (ps)
+     - 1 GHz (ps)
+   * - ``op_valid``
+     - input
+     - 300
+     - 440
+   * - ``op_kind``
+     - input
+     - 300
+     - 330
+   * - ``op_set``
+     - input
+     - 300
+     - 530
+   * - ``op_tag``
+     - input
+     - 300
+     - 600
+   * - ``op_offset``
+     - input
+     - 300
+     - 550
+   * - ``op_data``, ``op_mask``
+     - input
+     - 300
+     - 680
+   * - ``op_cond``
+     - input
+     - 300
+     - 260
+   * - ``op_waiter``
+     - input
+     - 300
+     - 280
+   * - ``wk_credit``
+     - input
+     - 300
+     - 460
+   * - ``st_clear``
+     - input
+     - 300
+     - 620
+   * - ``rst_n``
+     - input
+     - 300
+     - 190
+   * - ``op_credit``
+     - output
+     - 250
+     - 690
+   * - ``wk_valid``
+     - output
+     - 250
+     - 360
+   * - ``wk_waiter``
+     - output
+     - 250
+     - 430
+   * - ``wk_reason``
+     - output
+     - 250
+     - 380
+   * - ``wk_seq``
+     - output
+     - 250
+     - 390
+   * - ``st_flags``
+     - output
+     - 250
+     - 610
+   * - ``scan_en``
+     - input
+     - 353
+     - 300
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 353
+     - 520
+
+The measured channels are much longer than the 850 MHz estimate, because the 850 MHz top's repair left long buffer chains on the far slices' buses where it had slack.
+``op_mask`` is unread in revision A and takes the budget of ``op_data``, whose inputs are the grade's slice's worst paths.
+In the grade the chain ends keep the top's 300 ps plus the channel to the far slices and the offset, and ``scan_en`` keeps 300 ps alone, because sign-off holds it low in this mode and times it in shift.
+The grade's own channels are shorter than these budgets. Its flat timing, far-slice boundary slack and clock offsets are listed under `Figures`_.
 
 Pins and outline
 ----------------
 
 * The top is 474.66 x 316.44 um (150,201 um²) with the long edge north, and each slice is 149.04 um square (22,213 um²). The goals of the specification are at most 153,500 um² for the top and 22,700 um² for the slice.
-* The outline is fixed since the RTL freeze. Both re-closed layouts and revision B keep it.
+* The outline is fixed since the RTL freeze. Both re-closed layouts, revision B and the 1 GHz grade keep it.
 * All stream buses leave the north edge, west to east: store notify, registration, flag store, wake lane 0, wake lane 1. Within an interface the order is that of its port table, each bus LSB first. The 428 bus pins are on M5, at the west end of the edge, above the block's I/O registers.
 * The register port, scan, clocks and resets are on the west edge, with ``clk`` and ``rst_n`` at mid-height.
 * No signal pins are on the south or east edges.
@@ -134,6 +239,8 @@ Power is measured on the final layouts with the testbench's workload activity at
 The top's run loads each slice with the power that the top's sign-off configuration names (68.5 mW, 0.2% under the 68.6 mW of the slice's record run, ``runs/make_signoff_2.rst``), so the top's drop includes the slices' current through its straps.
 ``scripts/ir_sum.py`` (``make check-ir-sum``) adds the slice's own worst drop to the top's drop at each slice and compares the sum with the budget of 3% per rail, which the plan splits into 2.0% for the slice and 1.0% for the top.
 ``make check-ir-sum-eco`` does the same on revision B's whole runs.
+In the 1 GHz grade the slice measures 74.2 mW at 1.0 ns on the same workload (68.6 mW at 850 MHz) in the grade's record runs (``runs/grade_1ghz_signoff.rst``), and the grade's top configurations load each slice with 74.2 mW, so the top's drop counts the faster slice's current.
+The grade's runs use the same supply pins and the same budgets, and ``make check-ir-sum`` sums its drops in the same way.
 The SRAMs have typical views only, so their share of power is an estimate.
 
 The drop figures assume an ideal feed along every supply pin shape, because the sign-off runs are given no supply sources.
@@ -147,14 +254,28 @@ A chip grid that connects only at a few points, or leaves straps out, is not cov
 Its drop must be checked again at the top with the chip's connection points given to the sign-off command as supply sources.
 No other feed has been measured.
 
+Building each grade
+-------------------
+
+``make signoff`` builds the 850 MHz block from a clean checkout into ``build``.
+It builds both revisions at both levels to GDS, runs the four whole sign-off runs (``fwe_slice``, ``fwe_top``, ``fwe_slice_eco``, ``fwe_top_eco``) one at a time, then the project's own checks, and writes the hand-off views.
+``make signoff GRADE=1ghz`` does the same for the 1 GHz grade into ``build/1ghz``, with the grade's constraints (``constraints/*_1ghz_*.sdc``), flow settings (``flow/fwe_slice/1ghz.tcl``, ``flow/fwe_top/1ghz.tcl``) and sign-off configurations (``fwe_slice_1ghz``, ``fwe_top_1ghz``, ``fwe_slice_1ghz_eco``, ``fwe_top_1ghz_eco``).
+Every other file is shared by the grades.
+With no grade given, every stage runs the commands that it ran before the grade was added, and a build of f842cc6 rebuilt release 1.1's four final DEFs byte for byte (``runs/release_1_1_rebuild.rst``).
+``SIGNOFF_RUN_FLAGS=--release`` makes the whole runs release runs in either grade.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage).
+``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A`` and ``B`` under the same file names.
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
-The views of record are those that the run of ``make signoff`` wrote in its clean clone of 04b784b from the layouts of 7df8342, on which ``make check-views`` passed for both revisions (``runs/make_signoff_2.rst``).
+The 850 MHz views of record are those that the run of ``make signoff`` wrote in its clean clone of 04b784b from the layouts of 7df8342, on which ``make check-views`` passed for both revisions (``runs/make_signoff_2.rst``).
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
+
+The 1 GHz grade's views are those in the record build's folder ``build/1ghz/handoff``, written again there after 101f10c, on which ``make GRADE=1ghz check-views`` passed for both revisions (``runs/grade_1ghz_signoff.rst``).
+The grade is not released yet, because ``make signoff GRADE=1ghz`` has not passed in one piece from a clean clone.
 
 .. list-table::
    :header-rows: 1
@@ -178,18 +299,19 @@ Views in any other build folder must be written again with ``make handoff`` from
 Notes on the views:
 
 * Each Liberty view is written in a session with one corner and one mode loaded, because with several corners the fast view takes the slow corner's clock-to-output and hides hold misses at the chip level.
-* The Liberty views are written from the mode's SDC without ``set_driving_cell``, because the timing model counts the clock port's driving cell into every arc. The SDC files that are handed off keep the drivers.
+* The Liberty views are written from the mode's SDC without ``set_driving_cell``, because the timing model counts the clock port's driving cell into every arc. The SDC files that are handed off keep the drivers, named by cell alone as in the source SDC.
 * The functional views keep the scan ports' arcs, which the functional SDC would remove by holding ``scan_en`` low, because the chip times them in its own functional mode.
 * The shift SDC leaves ``scan_en`` free, so it is timed as data to every scan flop and clock gate at the shift clock. The top also times it against ``csr_clk`` for the register port's chain, each arrival against the flops of its own clock.
 * Path exceptions given with ``-to`` are not carried into the timing model. They bound only the crossings between ``clk`` and ``csr_clk`` inside the block.
-* The port budgets of the SDC files are referred to a register clock pin near the mean arrival at the slow corner, which the written file names. The files read without the sign-off command's helper procedures.
+* The port budgets of the SDC files are referred to a register clock pin, which the written file names. The files read without the sign-off command's helper procedures.
+* Since 101f10c the SDC files are written in a session that loads all three corners with their extracted wires, so the port budgets reference the register nearest the mean clock arrival at every corner. The 1 GHz grade's views were written so. The 850 MHz views of record were written before, with the slow corner alone and no parasitics, and reference a register near the mean arrival at the slow corner. Release 1.1's views written again with the change also pass ``make check-views``, with hold within 2.7 ps and setup within 11.8 ps of sign-off (``runs/grade_1ghz_signoff.rst``).
 * The SPEF files come from the router's extraction with the kit's rules. The rules hold one process corner, so the three corners carry the same parasitics, as the sign-off command's own files do. The sign-off command's extraction reads less wire capacitance (a median of 13% less per net, compared on the top of 7d44e42).
 * The top's Liberty views are written with the slice's hand-off views of the same revision, mode and corner, so revision B's top is modelled with revision B's slice.
 
 ``make check-views`` checks each revision's views:
 
 * The router reads each level's LEF and netlist back and links them. Every instance must be on a known master, the top must hold four slices, and the LEF pins must be the netlist's ports in the same directions.
-* The top's netlist is timed at each mode and corner with the slice's hand-off Liberty, the top's SPEF and SDC, in a session that loads nothing else. Every driver with loads must have parasitics, setup slack must lie within 2% of the clock period (23.5 ps) of the top's sign-off run, which is the tolerance of the sign-off record, and hold slack within 5 ps, a quarter of the top's hold margin, so that the views cannot hide a hold miss. The run must have passed on the same layout, or the check fails.
+* The top's netlist is timed at each mode and corner with the slice's hand-off Liberty, the top's SPEF and SDC, in a session that loads nothing else. Every driver with loads must have parasitics, setup slack must lie within 2% of the clock period (23.5 ps at 850 MHz, 20 ps in the 1 GHz grade) of the top's sign-off run, which is the tolerance of the sign-off record, and hold slack within 5 ps, a quarter of the top's hold margin, so that the views cannot hide a hold miss. The run must have passed on the same layout, or the check fails.
 * Every SDC line must be an SDC command on quoted names, with no file, variable or other procedure.
 * The GDS must have ``fwe_top`` as its only top cell, inside the LEF outline, with four copies of the slice's own layout.
 
@@ -198,109 +320,180 @@ Notes on the views:
 Figures
 -------
 
+The 850 MHz columns are release 1.1's, and the run column names their runs.
+The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rst``), whose whole runs and own checks stand for those of the run column, unless the list of runs below names another.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 25 15 15 15 15 15
 
    * - figure
-     - revision A
-     - revision B
+     - 850 MHz, revision A
+     - 850 MHz, revision B
+     - 1 GHz, revision A
+     - 1 GHz, revision B
      - run
    * - slice setup / hold slack
      - +0.106 / +0.011 ns
      - +0.106 / +0.011 ns
+     - +0.041 / +0.0087 ns
+     - +0.037 / +0.0087 ns
      - slice, ECO B
    * - top setup / hold slack
      - +0.112 / +0.022 ns
      - +0.112 / +0.022 ns
+     - +0.046 / +0.015 ns
+     - +0.046 / +0.015 ns
      - top, ECO B
    * - setup / hold slack flat across both levels
      - +0.106 / +0.0086 ns
      - +0.106 / +0.0093 ns
+     - +0.0355 / +0.0055 ns
+     - +0.0365 / +0.0044 ns
      - flat, make signoff
+   * - setup slack of the far slices' boundary paths, flat (``u_slice3`` / ``u_slice2``)
+     - +0.192 / +0.207 ns
+     - +0.192 / +0.207 ns
+     - +0.129 / +0.141 ns
+     - +0.130 / +0.141 ns
+     - make signoff
    * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
      - 0.514 / 0.365 / 0.280 ns
      - 0.514 / 0.365 / 0.280 ns
+     - 0.512 / 0.360 / 0.273 ns
+     - 0.512 / 0.360 / 0.273 ns
      - top, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
      - 0.150 / 0.109 / 0.085 ns
      - 0.150 / 0.108 / 0.084 ns
+     - 0.154 / 0.111 / 0.087 ns
+     - 0.154 / 0.111 / 0.087 ns
      - top, ECO B
    * - clock skew / port skew at the top
      - 23.3 / 16.5 ps
      - 23.3 / 16.5 ps
+     - 24.1 / 12.6 ps
+     - 24.1 / 12.6 ps
      - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
      - -14.7 to -14.3 / +2.9 to +4.8 ps
+     - not run
+     - -2.5 to +0.6 / +14.0 to +18.4 ps
      - not run
      - checks
    * - slice flops against their top registers, flat (SS / FF)
      - -3.7 to -2.5 / +11.7 to +14.1 ps
      - -3.7 to -2.5 / +11.7 to +14.1 ps
+     - +1.2 to +5.1 / +18.1 to +22.5 ps
+     - +1.2 to +5.1 / +18.2 to +22.5 ps
      - flat, checks
    * - ``op_mask`` pin load in the slice's views (SS / TT / FF)
      - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF
+     - the same
+     - 0.612 to 0.647 / 0.640 to 0.675 / 0.683 to 0.718 fF
      - the same
      - checks
    * - slice power
      - 68.6 mW
      - 68.6 mW
+     - 74.2 mW
+     - 74.2 mW
      - slice, ECO B
    * - top power with its slices
      - 305.8 mW
      - 305.8 mW
+     - 332.0 mW
+     - 332.0 mW
      - top, ECO B
-   * - of the top's power: macros (four slices at 68.5 mW and the top's RAMs)
+   * - of the top's power: macros (four slices at 68.5 or 74.2 mW and the top's RAMs)
      - 300.2 mW
      - 300.2 mW
+     - 325.5 mW
+     - 325.5 mW
      - top, ECO B
    * - of the top's power: clock, registers, logic, leakage
      - 1.62, 3.17, 0.74, 0.52 mW
      - 1.62, 3.17, 0.74, 0.52 mW
+     - 1.95, 3.74, 0.90, 0.54 mW
+     - 1.95, 3.73, 0.90, 0.54 mW
      - top, ECO B
    * - slice drop on VDD / VSS
      - 0.24% / 0.29%
      - 0.24% / 0.29%
+     - 0.28% / 0.36%
+     - 0.28% / 0.36%
      - slice, ECO B
    * - top drop on VDD / VSS
      - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
      - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
+     - 0.38% / 0.56% (3.90 mV at ``clkbuf_leaf_116_clk``)
+     - 0.38% / 0.56% (3.90 mV at ``clkbuf_leaf_116_clk``)
      - top, ECO B
    * - slice and top drop summed at each slice
      - at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``)
      - at most 0.653%
+     - at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``)
+     - at most 0.757%
      - ir sum, make signoff
    * - placed cells, slice / top
      - 32,850 / 18,746
      - 32,855 / 18,750
+     - 31,829 / 17,922
+     - 31,840 / 17,927
      - slice, top, ECO B
+   * - slice utilization (cells, taps and RAMs over the core)
+     - 54.29%
+     - 54.29%
+     - 53.87%
+     - 53.88%
+     - slice, ECO B
+   * - SLVT share of cells, slice / top
+     - 0.00% / 0.00%
+     - 0.00% / 0.00%
+     - 4.76% / 6.92%
+     - 4.77% / 6.92%
+     - make signoff, SLVT B
    * - spare and tie cells, slice / top
+     - 84 / 84, and 8 ``op_mask`` buffers in the slice
+     - the same cells in place
      - 84 / 84, and 8 ``op_mask`` buffers in the slice
      - the same cells in place
      - ECO cells, slice
    * - cells added by the ECO, slice / top (limits 200 / 50)
      - \
      - 8 / 4
+     - \
+     - 14 / 5
      - ECO B, ECO cells
    * - spares rewired by the ECO, slice / top
      - \
      - 1 of 42 / 5 of 42
+     - \
+     - 1 of 42 / 0 of 42
      - ECO cells
    * - scan chain lengths, each slice
+     - 1,788, 1,788, 1,788, 1,787
+     - the same
      - 1,788, 1,788, 1,788, 1,787
      - the same
      - make signoff
    * - scan chain lengths, the top's own (bits 16 to 19)
      - 1,043, 1,043, 1,042, 87
      - the same
+     - 1,043, 1,043, 1,042, 87
+     - the same
      - make signoff
    * - signal pins, slice / top
+     - 190 / 552
+     - 190 / 552
      - 190 / 552
      - 190 / 552
      - slice, top, ECO B
    * - top timed on its views against sign-off (worst of six)
      - setup 11.8 ps apart (shift, slow), hold 1.3 ps
      - setup 11.3 ps apart (shift, slow), hold 1.2 ps
+     - setup 19.5 ps apart (shift, slow), hold 1.9 ps
+     - setup 17.9 ps apart (shift, slow), hold 1.9 ps
      - make signoff
 
 Runs:
@@ -310,12 +503,21 @@ Runs:
 * ECO cells: ``make check-eco-cells`` and the ECO stage's log in a build of 7df8342 with the same DEFs. Their added cells equal the counts of the ECO B runs.
 * flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the record runs of revision A (``runs/make_signoff_2.rst``).
 * ir sum: ``make check-ir-sum`` on the record runs of revision A (``runs/make_signoff_2.rst``).
-* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold. Its ``check-flat-timing-eco`` and ``check-ir-sum-eco`` steps give revision B's flat slack and drop sum.
+* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold. Its ``check-flat-timing-eco`` and ``check-ir-sum-eco`` steps give revision B's flat slack and drop sum, its ``check-flat-timing`` steps the far slices' boundary slack of both revisions, and its ``check-slvt-share-*`` steps revision A's SLVT share.
 * checks: on the layouts and whole runs of that clone (``runs/release_1_1_checks.rst``), ``make clock-report`` on the top's final stage with the slice's views, ``make clock-report-flat`` on revision B's whole runs, and the ``op_mask`` capacitance of the slice's Liberty views and of both revisions' hand-off views.
 * views: ``make check-views``.
+* SLVT B: ``scripts/slvt_share.py``, which ``make check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of release 1.1's clean-clone build and of the grade's record build.
+
+The 1 GHz columns come from the grade's record runs (``runs/grade_1ghz_signoff.rst``), which ``make signoff GRADE=1ghz THREADS=10 SIGNOFF_RUN_FLAGS=--record`` made at f842cc6:
+
+* The four whole runs ``fwe_slice_1ghz``, ``fwe_top_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_top_1ghz_eco`` ended in SIGNOFF PASS with 28, 29, 29 and 30 checks, and give the rows that name the whole runs above.
+* The own checks of the same run give the flat slack, boundary slack, clock offsets, drop sums, SLVT share of revision A, ECO cells and chain lengths, as ``make signoff`` does for release 1.1. Revision B's flat clock report (``make clock-report-flat-eco``) ran on its own on the same whole runs after that run.
+* The ``op_mask`` load is the ``capacitance`` of the eight pins in the slice's Liberty views of that build (``build/1ghz/flow/fwe_slice``), which both revisions' hand-off views repeat.
+* The views row is ``make GRADE=1ghz check-views`` on the views written again after 101f10c, against tolerances of 20 ps for setup and 5 ps for hold.
 
 Not measured yet:
 
-* The clock report on the top's ECO stage. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
+* The clock report on the top's ECO stage, in either grade. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
 * The rest of the die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536. On revision A's layouts, seven more slice seeds and two more top seeds passed as well (``runs/release_1_1_checks.rst``), so that with the whole runs 119 slice windows and 670 top windows are checked, holding 97.5% of the slice's placed cells and 97.7% of the top's. Still unchecked are 106 slice windows (29 of them with 805 cells, and 50 mostly over RAMs) and 866 top windows (96 of them with 422 top cells, and 561 over the slices, where the top's wiring over them is unchecked). Revision B's layouts are checked only in their whole runs.
+* The rest of the 1 GHz grade's dies in DRC. Each of its whole runs checks 45 of the slice's 225 windows and 308 of the top's 1,536, and no further seeds were drawn on the grade (``runs/grade_1ghz_signoff.rst``).
