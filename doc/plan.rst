@@ -892,8 +892,9 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 The RAMs are counted at a fixed 36 mW a slice, so only the slice's logic scales with the clock.
-The grade's slice measures 74.2 mW on the testbench's workload (68.6 mW at 850 MHz), and the top's configurations
-load each slice with 74.2 mW.
+The grade's slice measures 74.2 mW on the testbench's workload (68.6 mW at 850 MHz): 36 mW of RAMs and 38.2 mW of
+logic (internal 35.4, switching 1.8 and leakage 1.1 mW), against 32.6 mW of logic at 850 MHz, in the ratio of the
+clocks. The top's configurations load each slice with 74.2 mW.
 The slice's drop is 0.36% and the top's 0.56%, and ``make check-ir-sum`` sums them to at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``, 0.396% at the top plus 0.361% in the slice) against 3%.
 
 Flow settings of the grade

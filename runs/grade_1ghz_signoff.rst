@@ -58,8 +58,9 @@ flat timing, revision A               PASS, setup +0.0355 ns (func, SS), hold +0
 flat timing, revision B               PASS, setup +0.0365 ns, hold +0.0044 ns
 clock report, final stage             PASS, worst offset 2.5 ps (SS) and 18.4 ps (FF) against 30 ps
 clock report, flat, revisions A and B PASS, worst offset 5.1 ps (SS) and 22.5 ps (FF) in both
-drop sum, revisions A and B           PASS, at most 0.757% (VSS at ``u_slice2``, 0.396% + 0.361%) against 3%
-SLVT share                            PASS, slice 4.76%, top 6.92%, against 25%
+drop sum, revisions A and B           PASS, at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``, 0.396% + 0.361%)
+SLVT share                            PASS, slice 4.76%, top 6.92%, against 25% (revision B 4.77% and 6.92% by
+                                      ``scripts/slvt_share.py`` on its final netlists, outside ``make signoff``)
 slice utilization                     PASS, 53.87%
 floorplan, final, both levels         PASS
 scan shift, reset from unknown        PASS at both levels, revision B's netlists too
@@ -81,8 +82,10 @@ register's clock came 5 ps off the one that sign-off used::
     hand-off: -reference_pin [get_pins {u_barrier.queue_q[0][51]$_DFFE_PP_/CLK}]
     sign-off: -reference_pin [get_pins {u_input.wr_entry_q[1][117]$_DFFE_PP_/CLK}]   (FF)
 
-Since 101f10c the constraints' sessions load all three corners with their extracted wires before the SDC, and the
-written SDC names the driving cell without its library, so that every corner's session reads it. On the grade's
+Since 101f10c the constraints' sessions load all three corners with their extracted wires before the SDC, so that
+the reference is the register with the least worst gap to the mean arrival over the three corners, and the written
+SDC names the driving cell without its library, so that every corner's session reads it. Sign-off still picks its
+register at each corner apart, so the two can differ, by the 1.9 ps below at most on this layout. On the grade's
 views ``make GRADE=1ghz check-views check-views-bad`` then passed, with hold within 1.9 ps and setup within 19.5 ps
 (shift, slow) of sign-off. The 850 MHz views, rebuilt with the same change from release 1.1's layouts, passed as
 well (hold within 2.7 ps, setup within 11.8 ps).
