@@ -856,7 +856,13 @@ The budget is the longest channel among the four copies plus 30 ps, rounded up t
 They run from 190 ps (``rst_n``) to 680 ps (``op_data``) on inputs and 360 to 690 ps (``op_credit``) on outputs,
 well above the 330 and 280 ps that an estimate from a repeated channel gives, because the 850 MHz top left long
 buffer chains on the far slices' buses where it had slack.
-The grade's own channels are shorter, and every port keeps the offset bound:
+On the grade's own top (``make GRADE=1ghz channel-budgets``), twelve of the seventeen ports keep the whole offset
+inside their budget, and five do not: ``op_kind`` (467 ps of channel against 330), ``wk_credit``, ``op_waiter``,
+``wk_seq`` and ``wk_valid`` (20 to 27 ps of room).
+For these five the slice's own sign-off does not cover the whole offset, and flat timing holds them instead.
+Raising their budgets took the slice to the utilization limit in two attempts (``runs/grade_1ghz_trials.rst``), so
+the budgets above stand and the five ports are open.
+Across the levels:
 
 * flat timing of the grade passes with the measured offsets, and its far-slice boundary paths keep +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``),
 * the flat clock report measures at most 5.1 ps (SS) and 22.5 ps (FF) between the slices' flops and the

@@ -90,6 +90,36 @@ rst_n          157          190
 300 and 250 ps that the 850 MHz budgets assumed, because the 850 MHz top's repair left the far slices' buses with
 long buffer chains where it had slack. The plan's 330 and 280 ps therefore did not hold them.
 
+Budgets against the grade's own channels
+----------------------------------------
+
+``make GRADE=1ghz channel-budgets`` measured the channels again on the grade's record runs (``grade_1ghz_signoff.rst``).
+Twelve of the seventeen ports keep at least the 30 ps of offset inside their budget. Five do not:
+
+============== ============== =========== ==========
+port           channel (ps)   budget (ps) room (ps)
+============== ============== =========== ==========
+op_kind        467            330         -137
+wk_credit      440            460         20
+op_waiter      259            280         21
+wk_seq         369            390         21
+wk_valid       333            360         27
+============== ============== =========== ==========
+
+Every boundary path keeps at least +0.129 ns in flat timing at SS, and the two that we read keep +0.428 ns
+(``u_slice3/op_kind[1]``) and +0.326 ns (``u_slice2/wk_credit``): the top's repair leaves paths with slack long, with
+thin buffers on the far slices' buses. Flat timing therefore holds them, but the slice's own sign-off does not
+cover the whole offset on these five ports. Two attempts to close that were tried and not kept:
+
+- t8: the five budgets raised to the grade's channel plus 30 ps (500, 470, 290, 400 and 370 ps) and the top's layout
+  flow holding every input channel to its budget less 30 ps (a ``set_max_delay -ignore_clock_latency`` to the slice
+  pins in the flow's branch of the top's SDC). The slice came to 54.5% (4,905.9 um2 of cells, 4,501 hold cells) and
+  the top missed the held reset channels by 35 ps.
+- t9: the five budgets raised alone, at the record runs' thread count. The slice came out as in t8, 54.5% at the
+  utilization limit, and the top at +0.051 ns by the flow's figures.
+
+The budgets of the record runs stand, and the five ports are listed as open in the README.
+
 Not done
 --------
 
