@@ -55,6 +55,8 @@ In the 1 GHz grade each port has its own budget, as the grade's record runs were
 The op, credit and wake paths cross the channel without a transport register, so the slice must leave the top the whole channel of each port.
 Each budget is the longest channel path of the port among the four copies, measured in flat timing at SS on release 1.1's sign-off runs (``make channel-budgets``), plus the 30 ps of clock offset that the clock reports allow, rounded up to 10 ps (``runs/grade_1ghz_trials.rst``).
 An input's channel runs from the top register's clock pin to the first cell in the slice, and an output's from the last cell in the slice to the top register, its setup included.
+On the grade's own top, five ports leave less than the 30 ps of offset inside their budget (``op_kind`` has 467 ps of channel against its 330 ps budget, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` keep 20 to 27 ps), so on those ports flat timing, not the slice's own sign-off, holds the offset (doc/plan.rst, 1 GHz grade).
+A chip that rebuilds the top around the grade's slice must keep each channel within the slice's budget less the clock offset.
 
 .. list-table::
    :header-rows: 1
