@@ -109,7 +109,7 @@ wk_valid       333            360         27
 Every boundary path keeps at least +0.129 ns in flat timing at SS, and the two that we read keep +0.428 ns
 (``u_slice3/op_kind[1]``) and +0.326 ns (``u_slice2/wk_credit``): the top's repair leaves paths with slack long, with
 thin buffers on the far slices' buses. Flat timing therefore holds them, but the slice's own sign-off does not
-cover the whole offset on these five ports. Two attempts to close that were tried and not kept:
+cover the whole offset on these five ports. Three attempts to close that were tried and not kept:
 
 - t8: the five budgets raised to the grade's channel plus 30 ps (500, 470, 290, 400 and 370 ps) and the top's layout
   flow holding every input channel to its budget less 30 ps (a ``set_max_delay -ignore_clock_latency`` to the slice
@@ -118,7 +118,14 @@ cover the whole offset on these five ports. Two attempts to close that were trie
 - t9: the five budgets raised alone, at the record runs' thread count. The slice came out as in t8, 54.5% at the
   utilization limit, and the top at +0.051 ns by the flow's figures.
 
-The budgets of the record runs stand, and the five ports are listed as open in the README.
+- t10: the slice as signed off, and the top's layout flow holding every input channel to the present budgets less
+  30 ps. Every input then kept at least 88 ps of room (``op_kind`` 185 ps of channel against 330), and the top read
+  +0.050 / +0.018 ns in a partial sign-off run, but ``electrical`` failed on ``wr_addr[41]``, whose port buffer the
+  top's repair had removed, and the outputs ``wk_seq`` and ``wk_valid`` still kept only 12 and 28 ps, which only the
+  slice's own budgets can give them.
+
+The budgets of the record runs stand, and the five ports are listed as open in the README. t10 points to the next
+step: hold the top's input channels in its flow, keep its port buffers from repair, and raise the two output budgets.
 
 Not done
 --------
