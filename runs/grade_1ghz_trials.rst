@@ -109,7 +109,7 @@ wk_valid       333            360         27
 Every boundary path keeps at least +0.129 ns in flat timing at SS, and the two that we read keep +0.428 ns
 (``u_slice3/op_kind[1]``) and +0.326 ns (``u_slice2/wk_credit``): the top's repair leaves paths with slack long, with
 thin buffers on the far slices' buses. Flat timing therefore holds them, but the slice's own sign-off does not
-cover the whole offset on these five ports. Three attempts to close that were tried and not kept:
+cover the whole offset on these five ports. Four attempts to close that were tried and not kept:
 
 - t8: the five budgets raised to the grade's channel plus 30 ps (500, 470, 290, 400 and 370 ps) and the top's layout
   flow holding every input channel to its budget less 30 ps (a ``set_max_delay -ignore_clock_latency`` to the slice
@@ -124,8 +124,14 @@ cover the whole offset on these five ports. Three attempts to close that were tr
   top's repair had removed, and the outputs ``wk_seq`` and ``wk_valid`` still kept only 12 and 28 ps, which only the
   slice's own budgets can give them.
 
-The budgets of the record runs stand, and the five ports are listed as open in the README. t10 points to the next
-step: hold the top's input channels in its flow, keep its port buffers from repair, and raise the two output budgets.
+- t11: t10 with the top's port buffers set dont_touch after ``buffer_ports`` and the two output budgets raised
+  (``wk_seq`` 410 ps, ``wk_valid`` 370 ps). The slice came to 54.3% (4,873.7 um2) and +0.031 ns in a partial run,
+  the top to +0.013 ns by the flow's figures, but ``electrical`` failed again: the top's repair hung gates straight
+  on the nets of ``wr_addr[11]`` and ``wr_addr[41]``, ahead of their kept buffers.
+
+The budgets of the record runs stand, and the five ports are listed as open in the README. The next step is the
+top's repair at its ports: the channel holds of t10 and t11 move repair onto the registration inputs, which the
+record runs' top did not touch.
 
 Not done
 --------
