@@ -384,7 +384,7 @@ Figures are from the grade's record runs (``runs/grade_1ghz_signoff.rst``) unles
      - serious
      - Each slice port's budget is its measured channel path plus the whole 30 ps offset (``make channel-budgets`` on release 1.1), 190 to 690 ps, so the slice's own sign-off holds its share, and 30 ps stays the clock report's bound.
      - the slice's sign-off port budgets, ``make clock-report-flat``, ``make check-flat-timing`` of the grade
-     - partly. The slice meets its budgets (+0.041 ns on ``op_data``), the flat clock report measures 5.1 ps (SS) and 22.5 ps (FF) against 30, and flat timing passes at +0.0355 ns (setup) and +0.0055 ns (hold), with +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``) on the far slices' boundary paths. On the grade's own top, five ports leave less than the 30 ps inside their budget (``op_kind`` 467 ps of channel against 330, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` with 20 to 27 ps of room), so for them flat timing alone holds the offset. Two attempts to raise those budgets took the slice to 54.5%, and a third that held the top's input channels in its flow left ``wk_seq`` and ``wk_valid`` short and a port without its buffer (``runs/grade_1ghz_trials.rst``); open
+     - partly. The slice meets its budgets (+0.041 ns on ``op_data``), the flat clock report measures 5.1 ps (SS) and 22.5 ps (FF) against 30, and flat timing passes at +0.0355 ns (setup) and +0.0055 ns (hold), with +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``) on the far slices' boundary paths. On the grade's own top, five ports leave less than the 30 ps inside their budget (``op_kind`` 467 ps of channel against 330, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` with 20 to 27 ps of room), so for them flat timing alone holds the offset. Two attempts to raise those budgets took the slice to 54.5%, and two more that held the top's input channels in its flow left ``wk_seq`` and ``wk_valid`` short or registration inputs without their port buffers (``runs/grade_1ghz_trials.rst``); open
    * - S3
      - The top's internal budgets omitted capture setup and clock-to-output.
      - minor

@@ -861,7 +861,7 @@ inside their budget, and five do not: ``op_kind`` (467 ps of channel against 330
 ``wk_seq`` and ``wk_valid`` (20 to 27 ps of room).
 For these five the slice's own sign-off does not cover the whole offset, and flat timing holds them instead.
 Raising their budgets took the slice to the utilization limit in two attempts, and holding the top's input channels
-in its flow left two outputs short and a port without its buffer in a third (``runs/grade_1ghz_trials.rst``), so
+in its flow left outputs short or ports without their buffers in two more (``runs/grade_1ghz_trials.rst``), so
 the budgets above stand and the five ports are open.
 Across the levels:
 
