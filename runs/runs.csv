@@ -76,3 +76,7 @@ grade_1ghz_signoff,f842cc6,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,
 grade_1ghz_signoff,f842cc6,fwe_top_1ghz,signoff,0.046,,0.015,,0,93209.9,17922,grade_1ghz_signoff.rst
 grade_1ghz_signoff,f842cc6,fwe_slice_1ghz_eco,signoff,0.037,,0.009,,0,11523.2,31840,grade_1ghz_signoff.rst
 grade_1ghz_signoff,f842cc6,fwe_top_1ghz_eco,signoff,0.046,,0.015,,0,93210.4,17927,grade_1ghz_signoff.rst
+make_signoff_grade,e129fbe,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade.rst
+make_signoff_grade,e129fbe,fwe_top_1ghz,signoff,0.046,,0.015,,0,93209.9,17922,make_signoff_grade.rst
+make_signoff_grade,e129fbe,fwe_slice_1ghz_eco,signoff,0.037,,0.009,,0,11523.2,31840,make_signoff_grade.rst
+make_signoff_grade,e129fbe,fwe_top_1ghz_eco,signoff,0.046,,0.015,,0,93210.4,17927,make_signoff_grade.rst
