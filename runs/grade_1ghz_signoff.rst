@@ -100,4 +100,12 @@ Not done in this run
 
 - ``clock-report-flat-eco`` joined ``make signoff`` after the run had started, so it ran on its own afterwards with
   the figures above.
-- DRC is sampled by the sign-off command's one seed per run, and no further seeds were drawn on the grade.
+- DRC is sampled by the sign-off command, 45 of the slice's 225 windows and 308 of the top's 1,536 in each run.
+
+More DRC seeds
+--------------
+
+After the release, ``signoff run signoff/fwe_slice_1ghz.toml --only drc --seed N`` ran for seeds 2 to 5 and the
+top's configuration for seeds 2 and 3, on revision A's final layouts of the grade. Every run passed (``drc`` 3 of 3,
+no violation), each on the 45 or 308 windows that its seed drew. We did not count how many distinct windows the seeds
+cover together, so parts of both dies are still unchecked, as at 850 MHz.
