@@ -522,4 +522,4 @@ Not measured yet:
 * The clock report on the top's ECO stage, in either grade. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
 * The rest of the die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536. On revision A's layouts, seven more slice seeds and two more top seeds passed as well (``runs/release_1_1_checks.rst``), so that with the whole runs 119 slice windows and 670 top windows are checked, holding 97.5% of the slice's placed cells and 97.7% of the top's. Still unchecked are 106 slice windows (29 of them with 805 cells, and 50 mostly over RAMs) and 866 top windows (96 of them with 422 top cells, and 561 over the slices, where the top's wiring over them is unchecked). Revision B's layouts are checked only in their whole runs.
-* The rest of the 1 GHz grade's dies in DRC. Each of its whole runs checks 45 of the slice's 225 windows and 308 of the top's 1,536, and no further seeds were drawn on the grade (``runs/grade_1ghz_signoff.rst``).
+* The rest of the 1 GHz grade's dies in DRC. Each of its whole runs checks 45 of the slice's 225 windows and 308 of the top's 1,536, and seeds 2 to 5 of the slice and 2 and 3 of the top passed as well, with the distinct windows that they cover not counted (``runs/grade_1ghz_signoff.rst``).
