@@ -100,3 +100,19 @@ chains and 87 on ``csr_clk``.
 
 The hand-off views of both revisions time the top within 11.8 ps of sign-off on setup (revision A, shift, slow;
 11.3 ps for revision B) and within 1.3 ps on hold, against 23.5 ps and 5 ps allowed.
+
+Release 1.1
+-----------
+
+Release 1.1 was declared at 4e9b865 with the design of 7df8342. Its RTL, constraints, layout flow, ECO patches and
+sign-off configurations are those that the release runs above judged at 04b784b. The commits from 7df8342 up to
+4e9b865 changed only the mutant proofs' make file and harness, documents, run records and the record's figures. The
+RTL is the mended RTL of fdf3d0c, with status bit 7 as a real net since 87c06c8 (``doc/plan.rst``, Changes after the
+freeze).
+
+Release 1.0 was the design of 2adfd8c (``make_signoff_1.rst``), with the slice's layout of 13ac676 and the top's of
+0a40c6d. Release 1.1 differs from it in two points:
+
+- Since 9df6c61 ``scan_en`` is timed in shift at both levels, and the slice's layout flow buffers its port and
+  repairs its hold, which moved the slice's layout and so the top's (``scan_enable.rst``).
+- The hand-off view check has a different hold tolerance.

@@ -37,3 +37,19 @@ The own checks gave the figures of the record runs: flat timing +0.0355 ns (setu
 offsets within 5.1 ps (SS) and 22.5 ps (FF) in both revisions, drop sum at most 0.757%, SLVT 4.76% and 6.92%,
 utilization 53.87%, revision B 14 and 5 cells. The hand-off views of both revisions passed their check, with the top's
 hold within 1.9 ps of sign-off and setup within 19.5 ps (shift, slow) against the 20 ps allowed.
+
+Release 1.2
+-----------
+
+Release 1.2 was declared at 1a42da1, the commit that added this record, with the design of e129fbe. It adds the
+1 GHz grade, whose constraints, layout flow settings and sign-off configurations are those that the release runs
+above judged at e129fbe. The commits between e129fbe and 1a42da1 changed documents and run records only.
+
+The RTL and the ECO patches are release 1.1's (``make_signoff_2.rst``, Release 1.1), and ``make signoff`` still
+builds release 1.1's four final DEFs byte for byte (``release_1_1_rebuild.rst``, at f842cc6). After f842cc6 only the
+hand-off views' scripts changed, in 101f10c, and no layout stage. For the 850 MHz levels, release 1.2 differs from
+release 1.1 in two points:
+
+- The hand-off constraints take their port budgets' reference register with every corner loaded, and their check
+  passes on release 1.1's layouts (``grade_1ghz_signoff.rst``, Hand-off views).
+- ``make signoff`` has the extra step ``clock-report-flat-eco``.
