@@ -179,7 +179,7 @@ HELP_TARGETS += eco-patch-bad
 # LAYOUT
 # The ECO stage runs on revision A's final database in a folder of its own, which links that database.
 $(ECO_FLOW)/%/7_eco.inputs: eco-content-check $(ECO_FLOW)/%/patch.tcl
-	@sha256sum $(ECO_FLOW)/$*/patch.tcl $(ECO_FROZEN)/$*/6_final.odb flow/lib/eco.tcl flow/$*/eco.tcl \
+	@sha256sum $(ECO_FLOW)/$*/patch.tcl $(ECO_FROZEN)/$*/6_final.odb flow/lib/eco.tcl flow/lib/eco_edits.tcl flow/$*/eco.tcl \
 		flow/lib/setup.tcl flow/lib/objects.tcl flow/$*/setup.tcl $(if $(GRADE),flow/$*/$(GRADE).tcl) $(PNR_HOOKS) \
 		$(FLOW_SDC_$*) $(ECO_VIEWS_$*) \
 		> $@.next
