@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
 # Each revision's views are written from its final databases into build/handoff/REVISION. Revision A is the layout
-# flow's final stage, revision B the ECO stage on top of it. Each Liberty view comes from a session with one corner
+# flow's final stage, revision B the ECO stage on top of it, revision M the metal-only ECO stage. Each Liberty view comes from a session with one corner
 # and one mode loaded.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_REVISIONS := A B
+# Revision M is revision B in metal alone, at 850 MHz only.
+HANDOFF_REVISIONS := A B $(if $(GRADE),,M)
 HANDOFF_LEVELS := fwe_slice fwe_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -12,6 +13,8 @@ HANDOFF_FLOW_A := $(FLOW_DIR)
 HANDOFF_STAGE_A := 6_final
 HANDOFF_FLOW_B := $(ECO_FLOW)
 HANDOFF_STAGE_B := 7_eco
+HANDOFF_FLOW_M := $(ECO_METAL_FLOW)
+HANDOFF_STAGE_M := 7_metal
 HANDOFF_BLOCKS_fwe_slice :=
 HANDOFF_BLOCKS_fwe_top := fwe_slice
 
@@ -74,6 +77,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(HANDOFF_LEVELS),\
 # The GDS is the top merged with the slices' own GDS in its four copies, as the layout flow streams it.
 HANDOFF_GDS_A := $(FLOW_DIR)/fwe_top/6_final.gds
 HANDOFF_GDS_B := $(ECO_FLOW)/fwe_top/7_eco.gds
+HANDOFF_GDS_M := $(ECO_METAL_FLOW)/fwe_top/7_metal.gds
 
 define handoff_revision_rules
 $(HANDOFF_DIR)/$(1)/fwe_top.gds: handoff-content-check
@@ -99,8 +103,10 @@ HELP_TARGETS += handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # record's tolerance. The SDC must stand alone, and the GDS must hold the slices' own layouts.
 HANDOFF_SIGNOFF_A = $(SIGNOFF_RUNS)/fwe_top$(GRADE_SUFFIX)/report.json
 HANDOFF_SIGNOFF_B = $(ECO_DIR)/signoff/fwe_top$(GRADE_SUFFIX)_eco/report.json
+HANDOFF_SIGNOFF_M = $(ECO_METAL_DIR)/signoff/fwe_top_eco_metal/report.json
 HANDOFF_LAYOUT_A = $(FLOW_DIR)/fwe_top/6_final.def
 HANDOFF_LAYOUT_B = $(ECO_FLOW)/fwe_top/7_eco.def
+HANDOFF_LAYOUT_M = $(ECO_METAL_FLOW)/fwe_top/7_metal.def
 HANDOFF_COPIES_fwe_slice :=
 HANDOFF_COPIES_fwe_top := fwe_slice 4
 

@@ -14,18 +14,23 @@ SIGNOFF_BUILD := synth-fwe_slice flow-fwe_slice-final flow-gds-fwe_slice flow-fw
 
 # REVISION B
 # Revision B patches revision A's final layouts, so its build follows revision A's, slice first.
-SIGNOFF_ECO_BUILD := $(ECO_SIGNOFF_BUILD)
-SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),$(SIGNOFF_LEVELS)) $(addsuffix $(GRADE_SUFFIX)_eco,$(SIGNOFF_LEVELS))
+# Revision B in metal alone is built and signed off at 850 MHz only, after the placement-frozen revision B.
+SIGNOFF_METAL := $(if $(GRADE),,$(SIGNOFF_LEVELS))
+SIGNOFF_ECO_BUILD := $(ECO_SIGNOFF_BUILD) $(if $(SIGNOFF_METAL),$(ECO_METAL_SIGNOFF_BUILD))
+SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),$(SIGNOFF_LEVELS)) $(addsuffix $(GRADE_SUFFIX)_eco,$(SIGNOFF_LEVELS)) \
+	$(addsuffix _eco_metal,$(SIGNOFF_METAL))
 
 # Revision B's top reads its slice's report from the ECO's sign-off folder, which its configuration names.
-signoff_out = $(if $(filter %_eco,$(1)),$(ECO_DIR)/signoff,$(SIGNOFF_RUNS))/$(1)
+signoff_out = $(if $(filter %_eco_metal,$(1)),$(ECO_METAL_DIR)/signoff,$(if $(filter %_eco,$(1)),$(ECO_DIR)/signoff,$(SIGNOFF_RUNS)))/$(1)
 
 SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_slice-rtl check-reset-unknown-fwe_slice-netlist \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
 	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells \
-	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat clock-report-flat-eco
+	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat clock-report-flat-eco \
+	$(if $(SIGNOFF_METAL),eco-metal-checks check-eco-metal-cells check-flat-timing-eco-metal check-ir-sum-eco-metal \
+	clock-report-flat-eco-metal)
 SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
 
 .PHONY: signoff

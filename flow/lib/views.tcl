@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 
 # PARASITICS
 # A routed stage is timed on the router's extraction. The final stage only adds fillers, so it takes the routed one.
-set routed_spef {5_2_route 5_2_route 6_final 5_2_route 7_eco 7_eco}
+set routed_spef {5_2_route 5_2_route 6_final 5_2_route 7_eco 7_eco 7_metal 7_metal}
 if {[dict exists $routed_spef $stage]} {
     read_spef $build/[dict get $routed_spef $stage].spef
 } elseif {[regexp {^5_} $stage]} {

@@ -1,0 +1,77 @@
+include = ["signoff/fwe_slice.limits.toml"]
+design = "designs/fwe_slice_eco.json"
+
+[vars]
+layout = "build/eco_metal/flow/fwe_slice/7_metal"
+
+[files]
+synth = "build/eco/synth/fwe_slice/revision_b/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# REVISION B IN METAL ALONE
+[frozen]
+start = "build/flow/fwe_slice/6_final.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6"]
+reason = "revision B made after revision A's base layers went to masks: every cell keeps its place, master and flavour, taps, fillers, spares and ties included, and the change is spares, the cells that revision B leaves without loads and loads rewired on M1 to M4 and V1 to V3 alone, so V4 to M6 keep revision A's wires and the change needs no mask from V4 up. The cells that the patch leaves without loads stay in place and are listed in its report"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwe_slice_shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top in constraints/fwe_slice_func.sdc: top register and far-slice channel route in, route and top
+# register setup out.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# The barrier banks sit at the top, around the slice that the top's testbench tests in place.
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location, with scan_out gated by scan_en; the RTL ties scan_out low"
+
+# RESERVED STATUS BITS
+[[allow]]
+what = "constant_output"
+names = ["st_flags[2]", "st_flags[3]", "st_flags[4]", "st_flags[5]", "st_flags[6]"]
+reason = "reserved sticky status bits, tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["st_clear[2]", "st_clear[3]", "st_clear[4]", "st_clear[5]", "st_clear[6]"]
+reason = "clear strobes of the reserved status bits, unread"
