@@ -23,6 +23,9 @@ CELL_FORMS = {
     'AOI22': {'AOI22': [0, 1, 2, 3], 'NAND2': [0, 1, 'tie', 'tie'], 'NOR2': [0, 0, 1, 1], 'INV': [0, 0, 'tie', 'tie']},
     'OAI22': {'OAI22': [0, 1, 2, 3], 'NAND2': [0, 'tie', 1, 'tie'], 'INV': [0, 'tie', 0, 'tie']},
 }
+# Longest net, in um, that each spare function drives within the slew limit at SS, with margin (first values,
+# checked by the sign-off command's electrical check).
+DRIVE_REACH = {'NOR2': 30, 'AOI22': 35, 'OAI22': 35, 'NAND2': 45, 'INV': 70, 'BUF': 150}
 # A root net with more loads than this gets a spare buffer when one is free.
 BUFFER_FANOUT = 6
 
@@ -352,7 +355,13 @@ class Assignment:
             points = self.net_points(node['output'])
             xs = [point[0] for point in points]
             ys = [point[1] for point in points]
-            total += max(xs) - min(xs) + max(ys) - min(ys)
+            length = max(xs) - min(xs) + max(ys) - min(ys)
+            total += length
+
+            # A weak spare's slew passes the limit on a long net.
+            reach = DRIVE_REACH.get(cell_function(self.cells[self.place[node['output']]]['master']), 0)
+            if reach and length > reach * 1000:
+                total += 50 * (length - reach * 1000)
         for net, length in self.path_lengths().items():
             total += 3 * self.weights.get(net, 1) * length
 
@@ -390,9 +399,12 @@ class Assignment:
 
     def run(self):
         taken = {node['fixed'] for node in self.nodes if node.get('fixed')}
+        taken |= {self.place[node['output']] for node in self.nodes if node['output'] in self.place}
         for node in sorted(self.nodes, key=lambda node: not node.get('set')):
             if node.get('fixed'):
                 self.place[node['output']] = node['fixed']
+                continue
+            if node['output'] in self.place:
                 continue
             wanted = [self.driver_point(net) for net in node['inputs'] if not net.startswith('metal_net_')]
             wanted += [centre(self.cells, instance) for instance, pin in self.loads.get(node['output'], [])]
@@ -453,6 +465,7 @@ def main():
     parser.add_argument('--out', help='metal-only patch')
     parser.add_argument('--report', required=True)
     parser.add_argument('--buffer-fanout', type=int, default=BUFFER_FANOUT)
+    parser.add_argument('--repeaters', type=int, default=2, help='spare buffers that may be added on long nets')
     parser.add_argument('--critical', nargs='*', default=[], help='patterns of source nets whose paths weigh more')
     parser.add_argument('--tap-inverter', nargs='*', default=[], metavar='NET=SET',
                         help='the patch reads a net of revision A through one inverter of that set')
@@ -612,6 +625,36 @@ def main():
 
     assignment = Assignment(nodes, resources + reusable, cells, ports, nets, loads, weights)
     assignment.run()
+
+    # A net longer than its driver's reach gets a free spare buffer beside the driver, and the cells are placed again.
+    for repeat in range(args.repeaters):
+        worst = None
+        for node in nodes:
+            driver = assignment.place[node['output']]
+            reach = DRIVE_REACH.get(cell_function(cells[driver]['master']), 0)
+            points = assignment.net_points(node['output'])
+            length = (max(point[0] for point in points) - min(point[0] for point in points)
+                      + max(point[1] for point in points) - min(point[1] for point in points))
+            if reach and length > reach * 1000 and (worst is None or length - reach * 1000 > worst[0]):
+                worst = (length - reach * 1000, node)
+        if worst is None:
+            break
+        node = worst[1]
+        taken = set(assignment.place.values())
+        free = [name for name in resources if name not in taken and assignment.fits(name, 'BUF')]
+        if not free:
+            break
+        inner = 'metal_net_%d' % (len(nodes) + 1)
+        buffer = {'function': 'BUF', 'inputs': [inner], 'output': node['output'], 'root': node.get('root', False)}
+        assignment.place[inner] = assignment.place.pop(node['output'])
+        node['output'] = inner
+        node['root'] = False
+        here = centre(cells, assignment.place[inner])
+        assignment.place[buffer['output']] = min(free, key=lambda name: (distance(centre(cells, name), here), name))
+        nodes.insert(nodes.index(node) + 1, buffer)
+        assignment.outputs = {item['output'] for item in nodes}
+        weights[inner] = weights.get(buffer['output'], 1)
+        assignment.run()
     used = set(assignment.place.values())
     kept = sorted(name for name in removed if name not in used)
 
