@@ -43,6 +43,10 @@ set_load 4 [all_outputs]
 # levels' port registers come to 291 ps, set as 300. Outputs: the route plus the top register's setup of 27 ps, with
 # the same derate and spread, come to 247 ps, set as 250. Every slice input is registered in its first stage and every
 # output comes from a register, so the slice itself needs little of what is left.
+# Release 1.1's own top does not keep to this estimate. Measured in flat timing at SS (make channel-budgets), its
+# channels reach 645 ps in (op_data) and 660 ps out (op_credit). On 13 of the 17 ports the channel is longer than the
+# budget set here, and op_kind keeps 4 ps of the 30 ps spread, so on those 14 ports the slice's own sign-off does not
+# cover its channel. Flat timing of the top with its slices holds them. doc/integration.rst lists every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

@@ -50,7 +50,7 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The slice's SDC gives its ports budgets against the top's registers across the channel, and the slice's sign-off run and hand-off views are timed with them.
-At 850 MHz the budgets come from an estimate of a repeated channel to the far slices, with 30 ps of clock offset between the two levels.
+At 850 MHz the budgets come from an estimate of a repeated channel to the far slices, with 30 ps of clock offset between the two levels (291 ps in and 247 ps out, set as 300 and 250 ps), and release 1.1's own top does not keep to that estimate (`850 MHz channels`_).
 In the 1 GHz grade each port has its own budget, as the grade's record runs were timed with it (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604).
 The op, credit and wake paths cross the channel without a transport register, so the slice must leave the top the whole channel of each port.
 Each budget is the longest channel path of the port among the four copies, measured in flat timing at SS on release 1.1's sign-off runs (``make channel-budgets``), plus the 30 ps of clock offset that the clock reports allow, rounded up to 10 ps (``runs/grade_1ghz_trials.rst``).
@@ -147,6 +147,132 @@ The measured channels are much longer than the 850 MHz estimate, because the 850
 ``op_mask`` is unread in revision A and takes the budget of ``op_data``, whose inputs are the grade's slice's worst paths.
 In the grade the chain ends keep the top's 300 ps plus the channel to the far slices and the offset, and ``scan_en`` keeps 300 ps alone, because sign-off holds it low in this mode and times it in shift.
 The grade's own channels are shorter than these budgets. Its flat timing, far-slice boundary slack and clock offsets are listed under `Figures`_.
+
+850 MHz channels
+~~~~~~~~~~~~~~~~
+
+Release 1.1's own top has channels of up to 645 ps in (``op_data``) and 660 ps out (``op_credit``), against the 300 and 250 ps that the 850 MHz slice's SDC sets.
+On 13 of the 17 ports the channel is longer than the budget, and ``op_kind`` keeps 4 ps of the 30 ps of clock offset, so on those 14 ports the 850 MHz slice's own sign-off does not cover its channel.
+Only ``op_cond``, ``op_waiter`` and ``rst_n`` keep the whole offset inside their budget.
+Flat timing of the top with its slices times these paths on both sides and holds them: release 1.1's flat setup slack is +0.106 ns, and the far slices' boundary paths keep +0.192 ns (``u_slice3``) and +0.207 ns (``u_slice2``), as listed under `Figures`_.
+A chip that rebuilds the top around the 850 MHz slice must either keep each channel within the slice's budget less the clock offset, or time the top flat with the slice, as release 1.1's top is timed.
+
+The table gives each port's longest channel among the four copies and all its bits, and the room that the budget leaves (budget less channel, which must be at least 30 ps to hold the offset).
+It was measured with ``make channel-budgets`` at b845b6c, on sign-off runs limited to the parasitics (``signoff run --only parasitics``) of ``fwe_slice`` and ``fwe_top`` on release 1.1's layouts (final DEFs 3b132b7c and 2a238b63).
+Rounded to 1 ps, the channels are those from which the grade's budgets were derived (``runs/grade_1ghz_trials.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 15 15 15
+
+   * - slice port
+     - direction
+     - channel (ps)
+     - budget (ps)
+     - room (ps)
+     - longest in
+   * - ``op_valid``
+     - input
+     - 401
+     - 300
+     - -101
+     - ``u_slice3``
+   * - ``op_kind``
+     - input
+     - 296
+     - 300
+     - +4
+     - ``u_slice3``
+   * - ``op_set``
+     - input
+     - 496
+     - 300
+     - -196
+     - ``u_slice3``
+   * - ``op_tag``
+     - input
+     - 570
+     - 300
+     - -270
+     - ``u_slice2``
+   * - ``op_offset``
+     - input
+     - 518
+     - 300
+     - -218
+     - ``u_slice3``
+   * - ``op_data``
+     - input
+     - 645
+     - 300
+     - -345
+     - ``u_slice2``
+   * - ``op_cond``
+     - input
+     - 227
+     - 300
+     - +73
+     - ``u_slice2``
+   * - ``op_waiter``
+     - input
+     - 249
+     - 300
+     - +51
+     - ``u_slice1``
+   * - ``wk_credit``
+     - input
+     - 430
+     - 300
+     - -130
+     - ``u_slice2``
+   * - ``st_clear``
+     - input
+     - 583
+     - 300
+     - -283
+     - ``u_slice2``
+   * - ``rst_n``
+     - input
+     - 157
+     - 300
+     - +143
+     - ``u_slice3``
+   * - ``op_credit``
+     - output
+     - 660
+     - 250
+     - -410
+     - ``u_slice2``
+   * - ``wk_valid``
+     - output
+     - 327
+     - 250
+     - -77
+     - ``u_slice2``
+   * - ``wk_waiter``
+     - output
+     - 400
+     - 250
+     - -150
+     - ``u_slice3``
+   * - ``wk_reason``
+     - output
+     - 348
+     - 250
+     - -98
+     - ``u_slice2``
+   * - ``wk_seq``
+     - output
+     - 355
+     - 250
+     - -105
+     - ``u_slice2``
+   * - ``st_flags``
+     - output
+     - 572
+     - 250
+     - -322
+     - ``u_slice2``
 
 Pins and outline
 ----------------
