@@ -140,6 +140,43 @@ path-classes channel-budgets:
 
 HELP_TARGETS += path-classes channel-budgets
 
+# OP_MASK CHANNEL
+# Revision A leaves the slice's op_mask buffers with open outputs, so only revision B's flat design times the top's
+# op_mask wires, and the target reads revision B's whole runs unless CHECK_RUN_* name others. Each op_mask pin of
+# each copy: channel, input budget of the slice's functional SDC, room and the worst flat path's slack at SS.
+OP_MASK_SDC = constraints/fwe_slice$(GRADE_SUFFIX)_func.sdc
+op_mask_environment = $(call flat_environment,func,slow,SS,,$(1)) OP_MASK_DIR=$(abspath $(1)) \
+	OP_MASK_TOP_RUN=$(CHECK_RUN_fwe_top) OP_MASK_SLICE_RUN=$(CHECK_RUN_fwe_slice) OP_MASK_SDC=$(OP_MASK_SDC)
+
+# op_mask_step LOG,ENVIRONMENT,STEP
+define op_mask_step
+( export $(2) OP_MASK_STEP=$(3); $(call pnr_stage,scripts/op_mask_channel.tcl,$(1)) ); status=$$?; \
+	grep '^OPMASK' $(1) || { echo "OPMASK no result, see $(1)"; status=1; }; test $$status -eq 0
+endef
+
+.PHONY: op-mask-channel op-mask-channel-bad
+op-mask-channel: CHECK_RUN_fwe_slice = $(call signoff_out,fwe_slice$(GRADE_SUFFIX)_eco)
+op-mask-channel: CHECK_RUN_fwe_top = $(call signoff_out,fwe_top$(GRADE_SUFFIX)_eco)
+op-mask-channel: CHECKS_DIR = $(ECO_DIR)/checks
+op-mask-channel:
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@$(call op_mask_step,$(CHECKS_DIR)/$@/channel.log,$(call op_mask_environment,$(CHECKS_DIR)/$@),channel)
+	@$(call op_mask_step,$(CHECKS_DIR)/$@/report.log,$(call op_mask_environment,$(CHECKS_DIR)/$@),report)
+	@cat $(CHECKS_DIR)/$@/report.txt
+
+# Revision A's runs, where no op_mask pin has a timed path: each step must stop on it.
+op-mask-channel-bad:
+	rm -rf $(BAD_DIR)/op_mask_channel && mkdir -p $(BAD_DIR)/op_mask_channel
+	! { $(call op_mask_step,$(BAD_DIR)/op_mask_channel/channel.log,\
+		$(call op_mask_environment,$(BAD_DIR)/op_mask_channel),channel); } > $(BAD_DIR)/op_mask_channel.out
+	! { $(call op_mask_step,$(BAD_DIR)/op_mask_channel/report.log,\
+		$(call op_mask_environment,$(BAD_DIR)/op_mask_channel),report); } >> $(BAD_DIR)/op_mask_channel.out
+	cat $(BAD_DIR)/op_mask_channel.out
+	grep -q '^OPMASK FAIL: no timed path through u_slice0/op_mask' $(BAD_DIR)/op_mask_channel.out
+	grep -q '^OPMASK FAIL: no timed path from the slice.s port op_mask' $(BAD_DIR)/op_mask_channel.out
+
+HELP_TARGETS += op-mask-channel op-mask-channel-bad
+
 # UTILIZATION, CELL FLAVOURS, FLOORPLAN, DROP
 .PHONY: check-slice-utilization $(addprefix check-slvt-share-,$(SIGNOFF_LEVELS)) \
 	$(addprefix check-floorplan-final-,$(SIGNOFF_LEVELS)) check-ir-sum
