@@ -145,6 +145,8 @@ A chip that rebuilds the top around the grade's slice must keep each channel wit
 
 The measured channels are much longer than the 850 MHz estimate, because the 850 MHz top's repair left long buffer chains on the far slices' buses where it had slack.
 ``op_mask`` is unread in revision A and takes the budget of ``op_data``, whose inputs are the grade's slice's worst paths.
+Revision B's slice reads it, and ``make op-mask-channel`` measures its channel on revision B's flat design (``runs/op_mask_channel.rst``).
+At 850 MHz it reaches 518 ps on bit 4 of both far slices, over the 300 ps budget, and flat timing holds it with +285 ps of slack. In the grade it reaches 332 ps, 348 ps inside the 680 ps budget.
 In the grade the chain ends keep the top's 300 ps plus the channel to the far slices and the offset, and ``scan_en`` keeps 300 ps alone, because sign-off holds it low in this mode and times it in shift.
 The grade's own channels are shorter than these budgets. Its flat timing, far-slice boundary slack and clock offsets are listed under `Figures`_.
 
@@ -358,7 +360,7 @@ Revision A carries the cells that revision B uses, and the same cells stay in pl
 * Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
 * Each set holds 18 gates and buffers and 3 scan flops, and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
 * The spare flops are on the clock leaf of their nearest register and in the scan chains.
-* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load, listed under `Figures`_, and the top's wires to the pins are sized and timed in revision A already. Revision B connects the buffers' outputs to its new logic.
+* Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load, listed under `Figures`_, and the top's wires to the pins are sized for it in revision A already. No path ends behind the buffers in revision A, so those wires are timed only in revision B, which connects the buffers' outputs to its new logic (``make op-mask-channel``).
 
 Power and drop
 --------------
@@ -521,6 +523,12 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - 0.612 to 0.647 / 0.640 to 0.675 / 0.683 to 0.718 fF
      - the same
      - checks
+   * - ``op_mask`` channel, flat at SS, and worst setup slack through it
+     - no path (open buffers)
+     - 123.9 to 518.2 ps, +285.2 ps
+     - no path (open buffers)
+     - 127.5 to 332.4 ps, +354.6 ps
+     - op_mask
    * - slice power
      - 68.6 mW
      - 68.6 mW
@@ -634,6 +642,7 @@ Runs:
 * make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold. Its ``check-flat-timing-eco`` and ``check-ir-sum-eco`` steps give revision B's flat slack and drop sum, its ``check-flat-timing`` steps the far slices' boundary slack of both revisions, and its ``check-slvt-share-*`` steps revision A's SLVT share.
 * checks: on the layouts and whole runs of that clone (``runs/release_1_1_checks.rst``), ``make clock-report`` on the top's final stage with the slice's views, ``make clock-report-flat`` on revision B's whole runs, and the ``op_mask`` capacitance of the slice's Liberty views and of both revisions' hand-off views.
 * views: ``make check-views``.
+* op_mask: ``make op-mask-channel`` on revision B's flat design (``runs/op_mask_channel.rst``), at 850 MHz on sign-off runs limited to the parasitics of release 1.1's revision B layouts, in the 1 GHz grade on its whole runs of revision B.
 * SLVT B: ``scripts/slvt_share.py``, which ``make check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of release 1.1's clean-clone build and of the grade's record build.
 
 The 1 GHz columns come from the grade's record runs (``runs/grade_1ghz_signoff.rst``), which ``make signoff GRADE=1ghz THREADS=10 SIGNOFF_RUN_FLAGS=--record`` made at f842cc6:
