@@ -6,6 +6,9 @@ ECO_METAL_FLOW := $(ECO_METAL_DIR)/flow
 ECO_METAL_LIBERTY = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))
 
+# The grade's choices are in flow/LEVEL/1ghz_eco_metal.args.
+eco_metal_args = flow/$(1)/$(if $(GRADE),$(GRADE)_)eco_metal.args
+
 # MAPPING
 # The patch's gates as NAND2, NOR2, INV, AOI22, OAI22 and BUFx2 functions, each on a spare or a cell of revision A
 # that the patch leaves without loads. The level's choices are in flow/LEVEL/eco_metal.args.
@@ -13,13 +16,13 @@ ECO_METAL_LIBERTY = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(foreach 
 $(ECO_METAL_FLOW)/%/map.inputs: eco-content-check $(ECO_FLOW)/%/patch.tcl
 	@mkdir -p $(@D)
 	@sha256sum eco/metal_map.py eco/eco_patch.py $(ECO_FLOW)/$*/patch.tcl $(ECO_FROZEN)/$*/6_final.def \
-		flow/$*/eco_metal.args > $@.next
+		$(call eco_metal_args,$*) > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 $(ECO_METAL_FLOW)/%/metal_patch.tcl: $(ECO_METAL_FLOW)/%/map.inputs
 	python3 eco/metal_map.py --patch $(ECO_FLOW)/$*/patch.tcl --def $(ECO_FROZEN)/$*/6_final.def \
 		--liberty $(ECO_METAL_LIBERTY) $(ECO_BLOCK_LIBERTY_$*) --report $(@D)/map.rpt --out $@.next \
-		@flow/$*/eco_metal.args > $(@D)/map.log 2>&1 || { cat $(@D)/map.log; exit 1; }
+		@$(call eco_metal_args,$*) > $(@D)/map.log 2>&1 || { cat $(@D)/map.log; exit 1; }
 	mv $@.next $@
 	@grep -E '^(need|set|root .*wire|kept)' $(@D)/map.rpt
 
@@ -28,6 +31,19 @@ $(addprefix eco-metal-map-,$(ECO_LEVELS)): eco-metal-map-%: eco-patch-%
 	@$(MAKE) --no-print-directory $(ECO_METAL_FLOW)/$*/metal_patch.tcl
 
 HELP_TARGETS += $(addprefix eco-metal-map-,$(ECO_LEVELS))
+
+# RESOURCES
+# Each level's mapping report (the patch's gates, the nearest free spare of each function, needs against what each
+# set holds) and the router's figures of the stage, the slack from op_mask among them.
+.PHONY: eco-metal-resources
+eco-metal-resources: $(addprefix eco-metal-layout-,$(ECO_LEVELS))
+	@{ for level in $(ECO_LEVELS); do \
+		echo "LEVEL $$level$(GRADE_SUFFIX)"; cat $(ECO_METAL_FLOW)/$$level/map.rpt; \
+		grep -h '^eco:\|^FIGURES' $(ECO_METAL_FLOW)/$$level/7_metal_patch.log $(ECO_METAL_FLOW)/$$level/7_metal.log; \
+	done; } > $(ECO_METAL_DIR)/resources.txt
+	@cat $(ECO_METAL_DIR)/resources.txt
+
+HELP_TARGETS += eco-metal-resources
 
 # LAYOUT
 # Three sessions: the patch on revision A's database, a scratch routing of the changed nets below the held layers

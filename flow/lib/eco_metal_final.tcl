@@ -46,4 +46,9 @@ foreach {kind corner} {max slow min fast} {
     puts [format "eco: worst %s slack through the change at %s %.1f ps" [expr {$kind eq "max" ? "setup" : "hold"}] \
         $corner $worst]
 }
+# The op_mask decode, the longest new path, from the slice's pins at its input budget
+if {[llength [get_ports -quiet op_mask*]]} {
+    set worst [get_property [lindex [find_timing_paths -corner slow -path_delay max -from [get_ports op_mask*]] 0] slack]
+    puts [format "eco: worst setup slack from op_mask at slow %.1f ps" $worst]
+}
 save_stage 7_metal
