@@ -701,7 +701,7 @@ def main():
     sets = defaultdict(lambda: defaultdict(int))
     for node in nodes:
         name = assignment.place[node['output']]
-        spare_set = name.split('_')[1] if name.startswith('spare_') else 'kept'
+        spare_set = name.split('_')[1] if name.startswith('spare_') else 'revision_A'
         sets[spare_set][cell_function(cells[name]['master'])] += 1
     holds = defaultdict(lambda: defaultdict(int))
     for name in resources:

@@ -38,7 +38,7 @@ HELP_TARGETS += $(addprefix eco-metal-map-,$(ECO_LEVELS))
 .PHONY: eco-metal-resources
 eco-metal-resources: $(addprefix eco-metal-layout-,$(ECO_LEVELS))
 	@{ for level in $(ECO_LEVELS); do \
-		echo "LEVEL $$level$(GRADE_SUFFIX)"; cat $(ECO_METAL_FLOW)/$$level/map.rpt; \
+		echo "LEVEL $${level}$(GRADE_SUFFIX)"; cat $(ECO_METAL_FLOW)/$$level/map.rpt; \
 		grep -h '^eco:\|^FIGURES' $(ECO_METAL_FLOW)/$$level/7_metal_patch.log $(ECO_METAL_FLOW)/$$level/7_metal.log; \
 	done; } > $(ECO_METAL_DIR)/resources.txt
 	@cat $(ECO_METAL_DIR)/resources.txt

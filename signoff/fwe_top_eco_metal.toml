@@ -66,11 +66,10 @@ names = ["csr_addr[0]", "csr_addr[1]"]
 reason = "the register port takes byte addresses of 32-bit registers and ignores bits [1:0]"
 
 # POWER
-# Each fwe_slice is loaded with the power that the slice's whole sign-off run measured on the testbench's workload
-# (68.52 mW in revision B's run on the slice layout of 13ac676), so the top's drop counts the slices' current through
-# its straps. The figure is set again whenever a new slice run moves it.
+# Each fwe_slice is loaded with the power that the metal-only slice's whole sign-off run measured on the
+# testbench's workload (68.63 mW in its record run), so the top's drop counts the slices' current through its straps.
 [power]
-macro_mw.fwe_slice = 68.5
+macro_mw.fwe_slice = 68.6
 
 # SCAN
 [[inserted]]
