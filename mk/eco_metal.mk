@@ -164,3 +164,18 @@ check-eco-metal-cells:
 
 HELP_TARGETS += eco-metal-checks check-flat-timing-eco-metal check-ir-sum-eco-metal clock-report-flat-eco-metal \
 	check-eco-metal-cells
+
+# PICTURES
+# Each level's changed nets and the cells that they use, over its layout dimmed, drawn from the layouts as built
+# (eco-metal-layout-LEVEL and eco-metal-views build them). A branched net shows only the wires that revision A's
+# final layout lacks.
+eco_metal_picture = $(PYTHON_EXE) scripts/layout_picture.py $(ECO_METAL_FLOW)/$(1)/7_metal.def \
+	runs/img/$(1)$(GRADE_SUFFIX)_eco_metal.png --platform $(FLOW_PLATFORM) --nets $(ECO_METAL_FLOW)/$(1)/7_metal.nets \
+	--before $(ECO_FROZEN)/$(1)/6_final.def --cells-report $(ECO_METAL_FLOW)/$(1)/map.rpt $(2)
+
+.PHONY: eco-metal-pictures
+eco-metal-pictures:
+	$(call eco_metal_picture,fwe_slice,--width 800)
+	$(call eco_metal_picture,fwe_top,--width 900 --lef $(ECO_METAL_FLOW)/fwe_slice/fwe_slice.lef)
+
+HELP_TARGETS += eco-metal-pictures
