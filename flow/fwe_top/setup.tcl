@@ -44,9 +44,16 @@ set spare_cells {
     NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2
     OAI22xp5_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 SDFHx1_ASAP7_75t_L 3
 }
+# A third set of gates without flops sits by the held request word, whose address decode a metal-only change reads:
+# from the read set, 61 um away, a NAND2xp33 of that decode broke the 0.32 ns slew limit at SS.
+set decode_spare_cells {
+    NAND2xp5_ASAP7_75t_L 4 NOR2xp33_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 4 AOI22xp5_ASAP7_75t_L 2
+    OAI22xp5_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2
+}
 set spare_sets [list \
     status {u_csr.st_flags_q* u_csr.st_clear_q*} $spare_cells \
-    read {u_csr.response_q*} $spare_cells]
+    read {u_csr.response_q*} $spare_cells \
+    decode {u_csr.u_port.held_word* u_csr.u_port.held_write*} $decode_spare_cells]
 
 # CLOCK TREE
 set clock_estimate_layer M5
