@@ -621,7 +621,7 @@ def main():
             node = cone.pop()
             if not node.get('fixed'):
                 node['set'] = spare_set
-            cone += [other for other in nodes if other['output'] in node['inputs']]
+            cone += [other for other in nodes if other['output'] in node['inputs'] and not other.get('root')]
 
     assignment = Assignment(nodes, resources + reusable, cells, ports, nets, loads, weights)
     assignment.run()

@@ -46,6 +46,14 @@ foreach {kind corner} {max slow min fast} {
     puts [format "eco: worst %s slack through the change at %s %.1f ps" [expr {$kind eq "max" ? "setup" : "hold"}] \
         $corner $worst]
 }
+
+# Slew and load limits
+tee -variable limits {report_check_types -max_slew -max_capacitance -violators}
+set handle [open $build/reports/7_metal.limits.rpt w]
+puts $handle $limits
+close $handle
+puts "eco: [llength [regexp -all -inline {VIOLATED} $limits]] pins over a slew or load limit"
+
 # The op_mask decode, the longest new path, from the slice's pins at its input budget
 if {[llength [get_ports -quiet op_mask*]]} {
     set worst [get_property [lindex [find_timing_paths -corner slow -path_delay max -from [get_ports op_mask*]] 0] slack]
