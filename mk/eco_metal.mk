@@ -32,6 +32,20 @@ $(addprefix eco-metal-map-,$(ECO_LEVELS)): eco-metal-map-%: eco-patch-%
 
 HELP_TARGETS += $(addprefix eco-metal-map-,$(ECO_LEVELS))
 
+# The forms that the mapping takes (each spare as each function it stands in for, every pin on a tie held low) and
+# the mapping of a few expressions, checked by truth table on the cells' own Liberty functions; the broken run
+# swaps one form and must fail.
+.PHONY: test-eco-metal-forms test-eco-metal-forms-broken
+test-eco-metal-forms:
+	python3 tests/unit/eco_metal_forms.py --liberty $(ECO_METAL_LIBERTY)
+
+test-eco-metal-forms-broken:
+	@mkdir -p $(BUILD)
+	! python3 tests/unit/eco_metal_forms.py --broken --liberty $(ECO_METAL_LIBERTY) > $(BUILD)/eco_metal_forms_broken.out
+	grep -q '^FAIL OAI22 as NAND2 gives the wrong value' $(BUILD)/eco_metal_forms_broken.out
+
+HELP_TARGETS += test-eco-metal-forms test-eco-metal-forms-broken
+
 # RESOURCES
 # Each level's mapping report (the patch's gates, the nearest free spare of each function, needs against what each
 # set holds) and the router's figures of the stage, the slack from op_mask among them.
