@@ -179,6 +179,19 @@ check-eco-metal-cells:
 HELP_TARGETS += eco-metal-checks check-flat-timing-eco-metal check-ir-sum-eco-metal clock-report-flat-eco-metal \
 	check-eco-metal-cells
 
+# DRC WINDOWS OF THE CHANGE
+# Boxes of the changed nets' wiring from the scratch routing, where a branched net holds its new wiring alone, for
+# make drc-coverage BOXES=runs/drc_windows/boxes/LEVEL_eco_metal_nets.txt.
+.PHONY: eco-metal-drc-boxes
+eco-metal-drc-boxes:
+	for level in $(ECO_LEVELS); do \
+		$(PYTHON_EXE) scripts/drc_windows.py boxes --def $(ECO_METAL_FLOW)/$$level/7_metal_scratch.def \
+			--nets $$(awk '{print $$2}' $(ECO_METAL_FLOW)/$$level/7_metal.nets) \
+			> $(DRC_LISTS)/boxes/$${level}_eco_metal_nets.txt || exit 1; \
+	done
+
+HELP_TARGETS += eco-metal-drc-boxes
+
 # PICTURES
 # Each level's changed nets and the cells that they use, over its layout dimmed, drawn from the layouts as built
 # (eco-metal-layout-LEVEL and eco-metal-views build them). A branched net shows only the wires that revision A's
