@@ -59,22 +59,37 @@ fwe_slice_eco,setup_slack_ns,0.106248
 fwe_slice_eco,synth_cells,24090
 fwe_slice_eco,timed_endpoints,37985
 fwe_slice_eco,wire_length_um,219891
+fwe_slice_eco_metal,bench_first_wake_latency_cycles,8
+fwe_slice_eco_metal,bench_slice_wakes_per_cycle,0.5008
+fwe_slice_eco_metal,bench_store_ops_per_cycle,1
+fwe_slice_eco_metal,cell_area_um2,4871.34
+fwe_slice_eco_metal,core_area_um2,21573.7
+fwe_slice_eco_metal,die_area_um2,22212.9
+fwe_slice_eco_metal,excepted_endpoints,0
+fwe_slice_eco_metal,exceptions,1
+fwe_slice_eco_metal,hold_slack_ns,0.010906
+fwe_slice_eco_metal,period_ns,1.176
+fwe_slice_eco_metal,power_mw,68.6341
+fwe_slice_eco_metal,setup_slack_ns,0.106211
+fwe_slice_eco_metal,synth_cells,24090
+fwe_slice_eco_metal,timed_endpoints,37985
+fwe_slice_eco_metal,wire_length_um,220688
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1
-fwe_top,cell_area_um2,2451.74
+fwe_top,cell_area_um2,2450.2
 fwe_top,core_area_um2,148497
 fwe_top,die_area_um2,150201
 fwe_top,excepted_endpoints,1720
 fwe_top,exceptions,14
-fwe_top,hold_slack_ns,0.021779
+fwe_top,hold_slack_ns,0.021732
 fwe_top,max_delays_ns,11.176
 fwe_top,period_ns,1.176
-fwe_top,power_mw,305.777
-fwe_top,setup_slack_ns,0.111883
+fwe_top,power_mw,305.802
+fwe_top,setup_slack_ns,0.112452
 fwe_top,synth_cells,12361
 fwe_top,timed_endpoints,18187
-fwe_top,wire_length_um,257093
+fwe_top,wire_length_um,257716
 fwe_top_1ghz,bench_first_wake_latency_cycles,8
 fwe_top_1ghz,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz,bench_store_ops_per_cycle,1
@@ -123,3 +138,19 @@ fwe_top_eco,setup_slack_ns,0.111883
 fwe_top_eco,synth_cells,12165
 fwe_top_eco,timed_endpoints,18251
 fwe_top_eco,wire_length_um,257275
+fwe_top_eco_metal,bench_first_wake_latency_cycles,8
+fwe_top_eco_metal,bench_slice_wakes_per_cycle,0.5008
+fwe_top_eco_metal,bench_store_ops_per_cycle,1
+fwe_top_eco_metal,cell_area_um2,2450.2
+fwe_top_eco_metal,core_area_um2,148497
+fwe_top_eco_metal,die_area_um2,150201
+fwe_top_eco_metal,excepted_endpoints,1720
+fwe_top_eco_metal,exceptions,14
+fwe_top_eco_metal,hold_slack_ns,0.021732
+fwe_top_eco_metal,max_delays_ns,11.176
+fwe_top_eco_metal,period_ns,1.176
+fwe_top_eco_metal,power_mw,306.2
+fwe_top_eco_metal,setup_slack_ns,0.099701
+fwe_top_eco_metal,synth_cells,12165
+fwe_top_eco_metal,timed_endpoints,18251
+fwe_top_eco_metal,wire_length_um,257908
