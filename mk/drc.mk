@@ -18,7 +18,19 @@ drc-coverage:
 	$(PYTHON_EXE) scripts/drc_windows.py coverage $(if $(BOXES),--boxes $(BOXES)) $(if $(CONFIG),--config $(CONFIG)) \
 		$(if $(UNDRAWN),--undrawn) $(sort $(wildcard $(DRC_LISTS)/*.txt))
 
-HELP_TARGETS += drc-windows drc-coverage
+# Outlines of the macros of both levels, from the final DEFs under DRC_LAYOUTS, for BOXES.
+DRC_LAYOUTS ?= $(FLOW_DIR)
+drc_macro_boxes = $(PYTHON_EXE) scripts/drc_windows.py boxes --def $(DRC_LAYOUTS)/$(1)/6_final.def \
+	--lef $(foreach master,$(2),$(or $(wildcard $(FLOW_PLATFORM)/lef/$(master).lef),$(DRC_LAYOUTS)/$(master)/$(master).lef)) \
+	--masters $(2) > $(DRC_LISTS)/boxes/$(1)_macros.txt
+
+.PHONY: drc-macro-boxes
+drc-macro-boxes:
+	mkdir -p $(DRC_LISTS)/boxes
+	$(call drc_macro_boxes,fwe_slice,fakeram_256x128 fakeregfile_128x64)
+	$(call drc_macro_boxes,fwe_top,fwe_slice fakeram_256x64 fakeregfile_128x64)
+
+HELP_TARGETS += drc-windows drc-coverage drc-macro-boxes
 
 # BAD INPUTS
 # Both runs pass first. Then a copy of the first, in which window0.gds is a window of the second that the first did
