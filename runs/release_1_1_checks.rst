@@ -97,6 +97,7 @@ run, and every such window holds at least one marker. Matched against seed 3's w
 21,341 markers fell outside. The script that does this was run from the scratch folder and is not in the
 repository. Windows are compared with the whole runs in ``$CLONE/build/signoff/fwe_slice`` and ``fwe_top``, whose
 markers give the same cross-check.
+``scripts/drc_windows.py`` (``make drc-windows``) now does this, and ``drc_windows.rst`` ran these seeds again.
 
 =================== ======== ============ ========== ================ ==========
 run                 windows  new windows  distinct   stock markers    time (s)

@@ -80,3 +80,22 @@ make_signoff_grade,e129fbe,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,
 make_signoff_grade,e129fbe,fwe_top_1ghz,signoff,0.046,,0.015,,0,93209.9,17922,make_signoff_grade.rst
 make_signoff_grade,e129fbe,fwe_slice_1ghz_eco,signoff,0.037,,0.009,,0,11523.2,31840,make_signoff_grade.rst
 make_signoff_grade,e129fbe,fwe_top_1ghz_eco,signoff,0.046,,0.015,,0,93210.4,17927,make_signoff_grade.rst
+drc_windows_noseed,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed2,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed3,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed4,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed5,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed6,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed7,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed8,04b784b,fwe_slice,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_noseed,04b784b,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed2,04b784b,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed3,04b784b,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_noseed,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed2,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed3,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed4,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed5,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_noseed,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed2,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_seed3,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
