@@ -352,13 +352,23 @@ The *fwe_top interface* (section Sticky flags) is the reference for the sticky b
 Revision B is made on revision A's frozen placement and clock trees.
 Its new gates go onto spare cells where spares of the right function lie close enough, and the cells that it adds and the spares that it rewires are listed under `Figures`_.
 
+At 850 MHz revision B also comes in a second form, made in metal alone (``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, hand-off revision M).
+Its function, ports, pins and budgets are revision B's, and every cell of revision A keeps its place, master and flavour.
+Which form to take depends on the masks:
+
+* Before revision A's base layers go to masks, take the placement-frozen revision B. It adds cells (8 in the slice and 5 at the top), so it needs a full mask set.
+* Once revision A's base layers are on masks, take revision B in metal alone. It adds and moves no cell, and its wiring changes on M1 to M4 and V1 to V3 alone, so it needs those seven masks at both levels. V4 to M6 in the slice and V4 to M7 at the top are revision A's, which the sign-off command's frozen check compares layer by layer.
+
+Both forms are built on the layouts of release 1.3, whose top carries a third spare set for the metal-only change (`Spare cells and port buffers`_). Revision A's slice and both forms of the slice's revision B are those of release 1.1, byte for byte (``runs/eco_metal.rst``).
+
 Spare cells and port buffers
 ----------------------------
 
 Revision A carries the cells that revision B uses, and the same cells stay in place in revision B.
 
 * Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
-* Each set holds 18 gates and buffers and 3 scan flops, and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
+* Since release 1.3 the 850 MHz top has a third set, ``decode``, of 18 gates and buffers without flops, by the register port's held request word, whose address decode the metal-only revision B reads. The 1 GHz grade's top does not have it yet.
+* Each set holds 18 gates and buffers and 3 scan flops (``decode`` no flops), and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
 * The spare flops are on the clock leaf of their nearest register and in the scan chains.
 * Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load, listed under `Figures`_, and the top's wires to the pins are sized for it in revision A already. No path ends behind the buffers in revision A, so those wires are timed only in revision B, which connects the buffers' outputs to its new logic (``make op-mask-channel``).
 
@@ -397,7 +407,7 @@ With no grade given, every stage runs the commands that it ran before the grade 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage).
+``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage), and at 850 MHz those of revision B in metal alone into ``build/handoff/M`` (from the metal-only stage).
 ``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A`` and ``B`` under the same file names.
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 

@@ -541,6 +541,10 @@ every slice into the register block and its clear back out, buffered and timed l
 the slice's make-up (table above) stand by the register block: ``status`` at the centre of the slices' sticky
 registers (``u_csr.st_flags_q`` and ``u_csr.st_clear_q``), and ``read`` at the centre of the response register
 (``u_csr.response_q``), which the status read mux feeds. With their ties they are 84 cells.
+Since release 1.3 the 850 MHz top has a third set, ``decode``, of the same gates without flops (18 gates and their
+ties), at the centre of the register port's held request word (``u_csr.u_port.held_word`` and ``held_write``).
+Revision B in metal alone reads a NAND2xp33 of that word's decode, which the read set, 61 um away, cannot tap within
+the slew limit (section `Revision B in metal alone`_). The 1 GHz grade keeps the two sets of release 1.2.
 
 The top's repairs aim at these margins at every stage:
 
@@ -932,3 +936,87 @@ target.
 Before that flow, release 1.1's flow at 1.0 ns already met the flow's setup target (+0.041 ns routed) but read 54.7%,
 over the utilization limit, and the trials took area back in three steps: SLVT in repair, a first round of flavour
 swaps with area recovery, and hold repair without padding (``runs/grade_1ghz_trials.rst``).
+
+Revision B in metal alone
+-------------------------
+
+Once revision A's base layers are on masks, revision B has to be made from metal and vias alone, on revision A's
+final layout. At 850 MHz it is a third configuration pair, ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, with
+revision B's function, RTL patches and tests and the locked limits of each level. Their ``[frozen]`` tables start
+from revision A's final DEF, keep ports, base layers, clock tree, pins, pin order and outline, and hold V4, M5, V5 and
+M6 in the slice and also V6 and M7 at the top, so that the change needs the masks of M1 to M4 and V1 to V3 alone.
+No cell is added, moved, resized or swapped, so timing is closed by the choice of spares and by the route.
+``eco/README.rst`` describes the mapping and the layout stage, and ``runs/eco_metal.rst`` holds the runs.
+
+Spare budget
+~~~~~~~~~~~~
+
+``make eco-metal-resources`` maps each level's patch and reports, for every gate of the patch, the nearest free
+spare of each function, and for every set what the mapping takes against what the set holds.
+
+========= ======== ================================= =====================================================
+level     set      holds                             the mapping takes
+========= ======== ================================= =====================================================
+slice     status   18 gates and 3 flops              15: NAND2 4, NOR2 4, INV 2, AOI22 2, OAI22 2, BUFx2 1
+slice     loop     18 gates and 3 flops              9: NAND2 2, NOR2 3, INV 1, AOI22 2, BUFx2 1
+slice     others   buffers of revision A             ``rebuffer42``, ``rebuffer43`` and ``hold7460``
+top       decode   18 gates                          3: NOR2 1, INV 1, BUFx2 1
+top       read     18 gates and 3 flops              6: NAND2 1, NOR2 2, INV 1, AOI22 1, OAI22 1
+top       status   18 gates and 3 flops              none
+========= ======== ================================= =====================================================
+
+Each set's 18 gates are 4 NAND2xp5, 4 NOR2xp33, 4 INVx1, 2 AOI22xp5, 2 OAI22xp5 and 2 BUFx2 in LVT, every one with
+its own tie low, and an AOI22 or OAI22 also serves as a NAND2, NOR2 or INV with pins tied or joined.
+
+* In the slice the patch's seven gates become 24 spare gates in two sets and three buffers of revision A re-driven
+  in place (``rebuffer42``, ``rebuffer43`` and ``hold7460``). Each of those buffers drives a net whose every load the
+  patch moves to a new net, so the net keeps its loads and its wires on M5 and M6, and the buffer takes the new logic
+  on its input. The AND4 that the patch leaves without loads (``_33285_``) stays in place.
+* The kind gates lie 31 to 51 um from the nearest spare, and the sticky set term's gates beside the status set.
+  Counted per set, the slice needs nine NAND2 functions, which no set holds alone (four NAND2 and two of each
+  AOI22 and OAI22, with a pair left on the tie, in a set), so the ``op_mask`` decode takes the status set and the
+  rest spreads over both sets.
+* At the top the four gates (INV, AND2, OR2, XOR2) become nine cells. The AND2 is a NOR2 of inverted inputs, and the
+  XOR2 an AOI22 with both inputs and their inverses.
+
+The op_mask path
+~~~~~~~~~~~~~~~~
+
+``op_mask`` reaches the ingress entries' ``kind_q[1]`` through its pin buffer, four spare levels of the mask decode,
+the merge with ``op_kind`` and the re-driven ``rebuffer43`` for the 16 loads. In the slice alone the path
+from the port takes 269 ps (router) and keeps +477.6 ps at the slice's 300 ps input budget. The top drives bit 4 of
+both far slices through a 517 ps channel, 217 ps over that budget, and flat timing of the metal-only hierarchy
+still keeps +249.3 ps on it (``make op-mask-channel`` on the metal-only runs). The first mapping placed the decode in
+the loop set, 75 um from the pins, and missed flat by 90.4 ps there.
+
+Attempts
+~~~~~~~~
+
+The slice closed at its third attempt, and the top once its layout had a spare set by the address decode
+(``runs/eco_metal.rst``):
+
+* Slice, first attempt: cells chosen by wire length alone put the decode in the loop set, 75 um from the pins, and
+  the path from the port took 570 ps. The top, timed with that slice's views, missed by 90.4 ps at
+  ``u_slice2/op_mask[4]``.
+* Slice, second attempt: the decode in the status set by the pins (310 ps from the port), and the ingress count
+  path's NAND4xp25 ``_12374_`` read through an inverter there, which kept that path's slack. The sticky set term then
+  crossed 80 um on a NOR2xp33 and broke the slew limit (0.421 ns at SS against 0.32 ns).
+* Slice, third attempt: each spare function drives no further than its reach within the slew limit, and two spare
+  BUFx2 repeat the long nets. The whole run passed.
+* Top: the ID select reads ``_10565_``, a NAND2xp33 of the address decode 61 um from the nearest spare, and its
+  tap broke the slew limit (0.329 ns). Neither a route on M4 nor double spacing lowered the router's figure, because
+  the tap's length is the load, and a freed V4 and M5 would not shorten it. Release 1.1's top therefore could not take
+  the change in metal alone. Its layout gained the ``decode`` set (section `Top spare cells and repair margins`_),
+  and revision A and both forms of revision B of the top were closed and signed off again on it. The slice's layouts
+  stay those of release 1.1.
+
+The 1 GHz grade's case
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1ghz eco-metal-resources`` maps and routes the same patch on release 1.2's layouts, as a measurement
+for the grade's own job. The slice's decode in the status set, with a spare BUFx2 for the 16 loads, reaches
+``kind_q[1]`` 206 ps after the port, and misses the grade's 680 ps input budget by 35.3 ps (router). That is less than
+the 75 to 115 ps that the review estimated (design review, E1), because the decode's five levels sit by the pins and
+only the buffer crosses to the entries. The grade's top has no decode set, and its ID bits miss by 222.8 ps (router),
+behind an OAI32xp33 that drives a 7.4 fF tap. The grade's job therefore needs its revision A provisioned at both
+levels: spares by the slice's ``op_mask`` pins or ingress kind inputs, and the decode set at the top.

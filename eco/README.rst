@@ -190,6 +190,36 @@ fails on a DEF that is missing, cut off or not understood. The sign-off configur
 the final layout with revision A's in their ``[frozen]`` table. Its list of removed cells is written with the patch
 (``build/eco/flow/LEVEL/frozen.toml``), since the names of revision A's cells change with its database.
 
+Revision B in metal alone
+-------------------------
+
+Once revision A's base layers are on masks, revision B must come from metal and vias alone: every cell keeps its
+place, master and flavour, and only wiring on M1 to M4 and V1 to V3 changes. The same patch is then built a second
+way (``make eco-metal-layout-LEVEL``, configurations ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``).
+
+``metal_map.py`` reads the patch and revision A's final DEF. Each new net's gates are folded into one expression
+and mapped onto NAND2, NOR2, INV, AOI22, OAI22 and BUF functions, fewest levels first. Each function can take a
+spare of its own kind or another form of a larger spare (an AOI22 with both pins of a pair on one net is a NOR2,
+and with one pair left on its tie a NAND2). Where a new net takes every load of a net of revision A that a buffer
+drives, that net keeps its loads and wires and the buffer is re-driven from its input, so wires on the held layers
+stay where they are. The cells are then chosen by annealing, against the wire from each source and to each load,
+the longest wire from a source to a load of each new net, and the reach within the slew limit of each spare
+function. A net still past its driver's reach takes a free spare BUFx2 beside the driver. The level's choices
+(``flow/LEVEL/eco_metal.args``) keep a cone in one set or read a weak source through one inverter, and each has its
+reason there. The cells that the patch leaves without loads and that no gate takes stay in place and are listed.
+
+The layout stage runs three sessions. The first applies the patch on revision A's database and sorts the changed
+nets: one with no wire on the held layers is routed again in full, and one with such wires keeps them all and gains
+a branch from its pin nearest the new loads. A net with held wires that would lose a pin stops the stage. The
+second session reads that DEF, makes every other net special with its wires as fixed shapes, and routes the
+changed nets on M2 to M4, so the router can neither move another net nor reach the held layers.
+``scripts/def_splice.py`` takes the changed nets' wiring from there into the patched DEF, and the third session
+reads the result, checks routing, antennas, placement, slew and load, extracts it and saves ``7_metal``.
+
+``make check-eco-metal-cells`` counts as ``check-eco-cells`` does, with a limit of 0 cells added or moved, and the
+sign-off command's frozen check compares the base layers, ports, pins, clock tree, outline and the held layers with
+revision A. The runs of record and the attempts are in ``runs/eco_metal.rst``.
+
 Results
 -------
 
