@@ -397,3 +397,44 @@ Figures are from the grade's record runs (``runs/grade_1ghz_signoff.rst``) unles
      - The RAMs stay at a fixed 36 mW a slice, and the top loads each slice with the grade slice's measured power.
      - the grade's slice and top whole runs, ``make check-ir-sum``
      - pass. The slice measures 74.2 mW, which the top's configurations load, and the drop sums to at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``, 0.396% at the top plus 0.361% in the slice) against 3%
+
+Review of the metal-only revision B
+-----------------------------------
+
+The review of the plan's section on revision B in metal alone found rows E1 to E4 in its budgets.
+Figures are from the runs of record of ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal`` (``runs/eco_metal.rst``) unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 17 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - E1
+     - The ``op_mask`` path cannot close in spares at 1.0 ns. ``kind[1]`` is ``op_kind[1]`` or a store whose eight mask bits are not all set, which takes three inverting levels for the decode and two to merge it, and ``op_data``'s path into the same 16 entries keeps only +41 ps on the grade's slice. With a buffer for the 16 loads, hops of 30 um and the derate, the grade's slice misses by about 75 to 115 ps, and freeing V4 and M5 shortens wire, not levels.
+     - serious
+     - The metal-only change is made at 850 MHz first, where about 815 ps remain inside the slice. The grade gets it as a later job, once its revision A is provisioned.
+     - ``make eco-metal-resources`` at both grades, the whole run of ``fwe_slice_eco_metal``
+     - pass at 850 MHz. The metal-only slice reaches ``kind_q[1]`` 269 ps after the port (router), +477.6 ps against its 300 ps budget, and its run of record passed at +0.106 ns setup. On the grade's layouts the same mapping misses by 35.3 ps (router, ``make GRADE=1ghz eco-metal-resources``), less than estimated because the decode sits by the pins, and the grade's top misses by 222.8 ps without a decode set; the grade's revision A is to be provisioned at both levels in its job. Open for the grade
+   * - E2
+     - The ``op_mask`` channel at the top was never timed. In revision A each pin ends at a BUFx2 with an open output, so neither the top's runs nor flat timing have an endpoint on it, and ``make channel-budgets`` skipped it. In metal alone the top can neither add nor size a buffer on those wires, and with the spare decode flat timing holds only for a channel under about 735 ps at 850 MHz.
+     - serious
+     - The channel is measured on revision B's flat design first (``make op-mask-channel``). Revision A would be provisioned if it could not take the change, and both revisions closed and signed off again on it.
+     - ``make op-mask-channel``, ``make check-flat-timing-eco-metal``
+     - pass. On revision B's flat design the channel measured 123.9 to 518.2 ps, bit 4 of both far slices 218 and 209 ps over the slice's 300 ps budget (``runs/op_mask_channel.rst``), which leaves the slice 592.8 ps. On the metal-only hierarchy it is 114.3 to 517.1 ps, and the worst flat path through ``op_mask`` keeps +249.3 ps (``u_slice2/op_mask[4]``); flat timing passes at +0.0991 ns setup and +0.0109 ns hold. The first mapping, with the decode 75 um from the pins, missed flat by 90.4 ps, which the mapping, not the layout, mended. ``op_mask`` needed no provisioning. The top's own tap of its address decode did (``runs/eco_metal.rst``, Top)
+   * - E3
+     - DRC windows cannot be chosen. The sign-off command draws 45 of the slice's 225 windows by seed, the rewired nets cross at least four, and one seed draws all four with a probability of 0.14%.
+     - minor
+     - Seeds are run until every window that holds a rewired net is drawn, each run's windows are recorded, and those left undrawn are listed.
+     - ``make drc-coverage`` with the rewired nets' boxes (``runs/drc_windows``)
+     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 9 drew 25, all clean; (4,6) and (5,6) are undrawn. The top's record run drew 6 of its 7, all clean; (7,24) is undrawn and no top seed was run (``runs/eco_metal.rst``, DRC windows). Open
+   * - E4
+     - Spares were counted as one pool. Gate by gate the slice needs six NAND2 against four in a set, and the top's AND2 and XOR2 need five NAND2 against the ``read`` set's four.
+     - minor
+     - Needs are counted per set and by distance, and the top's AND2 is built as a NOR2 of inverted inputs.
+     - ``make eco-metal-resources``
+     - pass. Counted per set, the slice takes 15 of the status set's 18 gates and 9 of the loop set's, its nine NAND2 functions from four NAND2 a set and the AOI22 and OAI22 with a pair tied, and re-drives three buffers of revision A in place. The top takes 3 gates of the decode set and 6 of the read set, with the AND2 built as a NOR2 of inverted inputs. The distances are in ``runs/eco_metal.rst`` (Resources)

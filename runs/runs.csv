@@ -99,3 +99,6 @@ drc_windows_seed5,e129fbe,fwe_slice_1ghz,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_noseed,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_seed2,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_seed3,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+eco_metal,8fc1f9d,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,eco_metal.rst
+eco_metal,8fc1f9d,fwe_top,signoff,0.112,,0.022,,0,93268.2,18874,eco_metal.rst
+eco_metal,8fc1f9d,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,eco_metal.rst
