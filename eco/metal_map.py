@@ -583,10 +583,6 @@ def main():
         if name not in cells:
             raise SystemExit('metal_map: removed cell %s is not in revision A' % name)
 
-    # Needs against what each set holds
-    needs = defaultdict(int)
-    for node in nodes:
-        needs[node['function']] += 1
     weights = {}
     for node in nodes:
         weights[node['output']] = 1
@@ -655,6 +651,10 @@ def main():
         assignment.outputs = {item['output'] for item in nodes}
         weights[inner] = weights.get(buffer['output'], 1)
         assignment.run()
+    # Needs, repeaters included
+    needs = defaultdict(int)
+    for node in nodes:
+        needs[node['function']] += 1
     used = set(assignment.place.values())
     kept = sorted(name for name in removed if name not in used)
 
@@ -695,7 +695,7 @@ def main():
         cost, structure = mapped[net]
         lines.append('root %s: %d levels, %d gates, %d loads' % (net, cost[0], cost[1], len(loads[net])))
     for function in sorted(needs):
-        capable = sum(1 for name in resources + reusable if function in
+        capable = sum(1 for name in resources + reusable + sorted(fixed_cells) if function in
                       CELL_FORMS.get(cell_function(cells[name]['master']), {}))
         lines.append('need %-6s %2d, cells that can take it %2d' % (function, needs[function], capable))
     sets = defaultdict(lambda: defaultdict(int))

@@ -25,7 +25,7 @@ fwe_top      INV, AND2, OR2, XOR2                    7 to 27 um         9 spares
 
 Needs against what the cells can give, counted on every spare and re-usable cell of the level::
 
-    fwe_slice  need NAND2 9 (16 can), NOR2 6 (12 can), INV 7 (32 can), BUF 3 (4 spares and 3 re-driven)
+    fwe_slice  need NAND2 9 (16 can), NOR2 6 (12 can), INV 7 (32 can), BUF 5 (7 can: 4 spares, 3 re-driven)
     fwe_slice  set status holds AOI22 2, BUF 2, INV 4, NAND2 4, NOR2 4, OAI22 2; takes AOI22 2, BUF 1, INV 2,
                NAND2 4, NOR2 4, OAI22 2
     fwe_slice  set loop   holds the same; takes AOI22 2, BUF 1, INV 1, NAND2 2, NOR2 3
