@@ -411,7 +411,7 @@ Hand-off views
 ``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A`` and ``B`` under the same file names.
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
-The 850 MHz views of record are those that the run of ``make signoff`` wrote in its clean clone of 04b784b from the layouts of 7df8342, on which ``make check-views`` passed for both revisions (``runs/make_signoff_2.rst``).
+The 850 MHz views of record are those that the run of ``make signoff`` wrote in its clean clone of c05bc89 (release 1.3), on which ``make check-views`` passed for all three revisions, with the metal-only views' setup 21.5 ps from sign-off against the 23.5 ps allowed (``runs/make_signoff_3.rst``).
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
 The 1 GHz grade's views are those in the record build's folder ``build/1ghz/handoff``, written again there after 101f10c, on which ``make GRADE=1ghz check-views`` passed for both revisions (``runs/grade_1ghz_signoff.rst``).

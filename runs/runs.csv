@@ -102,3 +102,9 @@ drc_windows_seed3,e129fbe,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
 eco_metal,8fc1f9d,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,eco_metal.rst
 eco_metal,8fc1f9d,fwe_top,signoff,0.112,,0.022,,0,93268.2,18874,eco_metal.rst
 eco_metal,8fc1f9d,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,eco_metal.rst
+make_signoff_3,c05bc89,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_3.rst
+make_signoff_3,c05bc89,fwe_top,signoff,0.112,,0.022,,0,93268.2,18874,make_signoff_3.rst
+make_signoff_3,c05bc89,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_signoff_3.rst
+make_signoff_3,c05bc89,fwe_top_eco,signoff,0.112,,0.022,,0,93268.6,18879,make_signoff_3.rst
+make_signoff_3,c05bc89,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_3.rst
+make_signoff_3,c05bc89,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,make_signoff_3.rst
