@@ -683,6 +683,7 @@ Our own scripts cover flat timing across the hierarchy, scan shift through every
 Every bench run passed in both simulators at 2adfd8c (doc/design_review.rst), and the bench check of each whole sign-off run below passes on the current bench.
 The four whole sign-off runs of the layouts of 7df8342, both levels of both revisions, ended in SIGNOFF PASS as record runs (figures in ``runs/signoff.csv``).
 ``make signoff`` then ran in one piece from a clean clone of 04b784b, rebuilt the same layouts byte for byte, and passed all four whole runs as release runs and every own check (``runs/make_signoff_2.rst``), and ``signoff/pending`` lists what is open.
+For release 1.3 it ran again from a clean clone of c05bc89, with revision B in metal alone and the top placed again, and passed all six whole runs as release runs and every own check (``runs/make_signoff_3.rst``).
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
