@@ -431,7 +431,7 @@ Figures are from the runs of record of ``fwe_slice_eco_metal`` and ``fwe_top_eco
      - minor
      - Seeds are run until every window that holds a rewired net is drawn, each run's windows are recorded, and those left undrawn are listed.
      - ``make drc-coverage`` with the rewired nets' boxes (``runs/drc_windows``)
-     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 9 drew 25, all clean; (4,6) and (5,6) are undrawn. The top's record run drew 6 of its 7, all clean; (7,24) is undrawn and no top seed was run (``runs/eco_metal.rst``, DRC windows). Open
+     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 9 drew 25, all clean; (4,6) and (5,6) are undrawn. The top's record run and seeds 2 and 3 drew all 7 of its windows, clean (``runs/eco_metal.rst``, DRC windows). Open for the slice's two windows
    * - E4
      - Spares were counted as one pool. Gate by gate the slice needs six NAND2 against four in a set, and the top's AND2 and XOR2 need five NAND2 against the ``read`` set's four.
      - minor

@@ -148,21 +148,21 @@ DRC windows
 The sign-off command draws its DRC windows by seed. ``make eco-metal-drc-boxes`` writes the boxes of the changed
 nets' wiring (a branched net's new wiring alone, from the scratch routing) into ``drc_windows/boxes``, and
 ``make drc-coverage BOXES=... CONFIG=...`` names the windows that hold them and those never drawn. The slice's
-record run and its drc-only runs with seeds 2 to 9 on the same layout (SHA-256 781e6743...), 4 threads each, all
-passed; the lists are in ``drc_windows/``::
+record run and its drc-only runs with seeds 2 to 9 on the same layout (SHA-256 781e6743...), 4 threads each, and
+the top's record run and seeds 2 and 3 (5 threads each, on 1e4e4903...), all passed; the lists are in
+``drc_windows/``::
 
     fwe_slice_eco_metal (fwe_slice), layout 781e6743, grid 15 x 15 at 9.9360 x 9.9360 um
       DISTINCT fwe_slice_eco_metal 123 of 225 windows, 102 never drawn
       BOX _03380_: 9 windows, 2 never drawn: 4,6 5,6
       BOXES 47 names in 27 windows, 2 of them never drawn
-    fwe_top_eco_metal (fwe_top), layout 1e4e4903, grid 48 x 32 at 9.8888 x 9.8888 um
-      DISTINCT fwe_top_eco_metal 308 of 1536 windows, 1228 never drawn
-      BOXES 14 names in 7 windows, 1 of them never drawn
+    fwe_top_eco_metal (fwe_top), layout 1e4e4903, grid 48 x 32 at 9.8887 x 9.8887 um
+      DISTINCT fwe_top_eco_metal 669 of 1536 windows, 867 never drawn
+      BOXES 14 names in 7 windows, 0 of them never drawn
 
-25 of the slice's 27 windows with rewired wiring and 6 of the top's 7 were drawn and clean. Left undrawn are the
-slice's windows (4,6) and (5,6), which hold part of the re-routed ``_03380_`` (the sticky clear register's output),
-and the top's window (7,24), which holds the ID bits' new wiring by the response register. A top seed takes about
-30 minutes at 4 threads and was not run for it.
+25 of the slice's 27 windows with rewired wiring and all 7 of the top's were drawn and clean. Left undrawn are the
+slice's windows (4,6) and (5,6), which hold part of the re-routed ``_03380_`` (the sticky clear register's output).
+The top's seeds also cover 669 of its 1,536 windows on the metal-only layout, whose base is release 1.3's.
 
 What was not run or not met
 ---------------------------
@@ -171,8 +171,9 @@ What was not run or not met
   (c343fd8 to 8fc1f9d) and are not kept; their figures are the router's, but for the two whole runs named.
 * The top's second and third attempts were judged by the router's extraction alone, which read 352.7 ps where the
   sign-off command had read 329 ps on the first; no whole run was made of them.
-* The top's revision A of release 1.3 has its whole run's DRC windows only (308 of 1,536). The seeds that cover
-  670 windows were drawn on release 1.1's top, whose placement differs (``drc_windows.rst``).
+* The top's revision A of release 1.3 has its whole run's DRC windows only (308 of 1,536). Its metal-only form,
+  which differs from it on M1 to M4 of 12 nets, has 669 (seeds 2 and 3), and the 670 of ``drc_windows.rst`` were
+  drawn on release 1.1's top, whose placement differs.
 * The ``op_mask`` channel and paths were read at SS in the functional mode; hold and the fast corner are judged by
   the whole runs and flat timing only.
 * The 1 GHz grade's metal-only revision is measured, not made (``doc/plan.rst``, The 1 GHz grade's case).
