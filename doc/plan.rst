@@ -695,6 +695,32 @@ On a clean clone of 9fac4df it passed all 31 steps in 10.5 minutes with 4 thread
 held_valid proof (``make mutant-proof-held``), and on a clean clone of 857d4ac all 33 steps, the metal-only
 mapping's forms among them, in 12.9 minutes, with two drc-only sign-off runs sharing the machine.
 
+CI runs the sign-off command's lock, design, bench and mutant checks at both levels, the bench in both simulators
+with the mixed random run, and the unit tests, among them the slice's self-link and rate tests and the top's order
+test with unwatched and self-link traffic.
+It also runs the match-loop proof and the per-cycle wake trace of both loop forms, revision B's function checks on
+its patched copy, the slice's flow through placement with the equivalence proof of its netlist, the early sign-off
+runs of both levels with the floorplan check, the 1 GHz grade's synthesis and early sign-off runs of both levels, and
+the metal-only mapping's forms by truth table.
+The layouts, the whole runs and the own checks of every revision, the metal-only revision among them, are left to
+``make signoff``.
+The grade's layout, its bench at 1.0 ns and its mutants are left to ``make signoff GRADE=1ghz``, since the bench and
+the mutants run on the same RTL at 850 MHz in CI.
+
+``make signoff`` rebuilds both revisions at both levels from a clean checkout to GDS, and at 850 MHz revision B in
+metal alone as well.
+It runs the whole sign-off runs one at a time (six at 850 MHz, four in the grade) and our own checks (scan shift,
+reset from unknown, flat timing, clock offsets, drop sum, SLVT share, utilization, floorplan, ECO cell count,
+hand-off views), each of which is also run on a bad input that it must fail.
+``SIGNOFF_RUN_FLAGS=--release`` makes the whole runs release runs, and ``GRADE=1ghz`` builds the grade in
+``build/1ghz`` from its own constraints, flow settings and sign-off configurations.
+Other targets outside CI:
+
+* ``make handoff`` writes the hand-off views of both revisions, and of the metal-only revision (M) at 850 MHz.
+* ``make eco-metal-resources`` maps the patch onto each level's spares and reports the needs per spare set.
+* ``make test-random-long`` runs the mixed random run over many seeds.
+* ``make model`` runs the protocol and pipeline models.
+
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1022,3 +1048,23 @@ the 75 to 115 ps that the review estimated (design review, E1), because the deco
 only the buffer crosses to the entries. The grade's top has no decode set, and its ID bits miss by 222.8 ps (router),
 behind an OAI32xp33 that drives a 7.4 fF tap. The grade's job therefore needs its revision A provisioned at both
 levels: spares by the slice's ``op_mask`` pins or ingress kind inputs, and the decode set at the top.
+
+Repository
+----------
+
+================ ===========================================================================
+``rtl/``         SystemVerilog RTL: ``top/``, ``slice/`` and ``common/`` (package and wrappers)
+``macros/``      simulation models of the SRAM macros and the clock gate cell
+``tb/``          the top-level testbench and its reference model
+``tests/``       unit tests and test inputs
+``model/``       protocol and pipeline models
+``constraints/`` SDC by level and mode
+``flow/``        layout flow: the stage library and each level's setup, floorplan, clock and ECO settings
+``eco/``         revision B's patches and the metal-only mapping
+``tools/``       everything tied to a particular tool
+``designs/``     design descriptions for sign-off
+``signoff/``     sign-off configurations, the locked limits and the open items
+``scripts/``     own checks and helpers
+``runs/``        run table (``runs.csv``), sign-off figures (``signoff.csv``) and run records
+``doc/``         specification, interface, design review, integration notes
+================ ===========================================================================

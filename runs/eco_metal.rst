@@ -177,3 +177,14 @@ What was not run or not met
 * The ``op_mask`` channel and paths were read at SS in the functional mode; hold and the fast corner are judged by
   the whole runs and flat timing only.
 * The 1 GHz grade's metal-only revision is measured, not made (``doc/plan.rst``, The 1 GHz grade's case).
+
+Pictures
+--------
+
+.. image:: img/fwe_slice_eco_metal.png
+   :width: 480
+
+The metal-only slice (``make eco-metal-pictures``): the 47 rewired nets in magenta (a branched net's new wiring
+alone) and the 27 cells that the change uses outlined in blue, the status spares by the ``op_mask`` pins on the
+west edge, the loop spares in the middle and the re-driven buffers by the ingress, over the dimmed layout with its
+RAMs.

@@ -110,3 +110,11 @@ top's configuration for seeds 2 and 3, on revision A's final layouts of the grad
 no violation), each on the 45 or 308 windows that its seed drew. We did not count how many distinct windows the seeds
 cover together, so parts of both dies are still unchecked, as at 850 MHz. The seeds were run again later and their windows
 counted with ``make drc-coverage``: 107 of the slice's 225 and 662 of the top's 1,536 (``drc_windows.rst``).
+
+Bench checks
+------------
+
+The record runs of revision A read the same coverage as at 850 MHz: 99.9% of lines and 99.6% of branches in the
+slice (700 of 701, 267 of 268), 99.9% and 99.8% at the top (1,204 of 1,205, 509 of 510). Every mutant was caught at
+both levels (30 of 30), and the control mutants 20 of 20 in the slice and 17 of 20 at the top (85%), with the same
+three survivors, 93, 99 and 108.

@@ -103,3 +103,34 @@ metal alone at 850 MHz (``fwe_slice_eco_metal``, ``fwe_top_eco_metal``) to relea
 set that it needs, so the 850 MHz top of revisions A and B is placed again; the slice's layouts and the grade's are
 unchanged. The RTL and the ECO patches are release 1.1's. The commits after c05bc89 changed documents, run records,
 the DRC window lists and the mapping report's counts (943315f, whose metal-only patch is the same byte for byte).
+
+Other figures
+-------------
+
+Read from the release runs' reports and the own checks' logs in the clone:
+
+=============================== =====================================================================
+figure                          release 1.3
+=============================== =====================================================================
+synthesized cells               slice 24,010, top 12,361 (108,401 with four slices)
+placed cells                    slice 32,850, top 18,874 (150,274 with four slices)
+SLVT share                      0% at both levels
+slice utilization               54.29%
+inter-slice channels            12.0 and 11.98 um (floorplan check of the final top)
+static drop                     slice 0.24% (VDD) and 0.29% (VSS), top 0.35% and 0.37%
+coverage, slice                 99.9% of lines (700 of 701), 99.6% of branches (267 of 268)
+coverage, top                   99.9% of lines (1,204 of 1,205), 99.8% of branches (509 of 510)
+mutants                         30 of 30 at both levels, control 20 of 20 (slice) and 17 of 20 (top)
+=============================== =====================================================================
+
+The top's three control survivors are 93, 99 and 108, which the property proofs show equivalent
+(``doc/design_review.rst``).
+The frozen checks of the placement-frozen revision B found no change of placement or clock tree at either level.
+
+Not measured
+------------
+
+``make signoff`` has no step for the slice's port channels, so they were not measured on release 1.3's top, which
+was placed again. The channels in the integration notes (section 850 MHz channels) are those of release 1.1's top.
+Flat timing, which holds the ports whose channels exceed the slice's budgets, passed at +0.0991 ns or more in every
+revision above.
