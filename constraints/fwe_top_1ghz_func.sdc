@@ -82,3 +82,22 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks csr_clk] -to [get_clo
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+
+# SLICE OP_MASK WIRES
+# Revision A reads op_mask in each slice only through a buffer with an open output, so the slice's views give the pins
+# no check and nothing would time the wires. Each wire is held to the slice's 500 ps input budget less the 30 ps of
+# clock offset that the clock report allows between the top's registers and the slice's flops. The slice's budget
+# counts from its own mean clock arrival, so the wire counts from the launching register's clock pin and clock
+# latency is left out. The pins have no hold check.
+set_max_delay -ignore_clock_latency 470 -from [get_clocks clk] -to [get_pins {u_slice*/op_mask[*]}]
+
+# REVISION B MARGIN
+# Layout flow only (SDC_REVISION_B_MARGIN, set by the grade's revision A stages). Revision B in metal alone puts four to
+# six spare levels, 100 to 150 ps, between the ID bits' next-state gates and their registers, on paths from both
+# clocks. Revision A's repair therefore gives those paths 150 ps more than its usual margin. Sign-off times the
+# registers against the real period and the crossing's bound.
+if {[info exists ::env(SDC_REVISION_B_MARGIN)]} {
+    set id_bits [get_pins {u_csr.response_q[0]$_DFFE_PP_/D u_csr.response_q[1]$_DFFE_PP_/D}]
+    set_clock_uncertainty -setup 185 [get_pins {u_csr.response_q[0]$_DFFE_PP_/CLK u_csr.response_q[1]$_DFFE_PP_/CLK}]
+    set_max_delay -ignore_clock_latency 850 -from [get_clocks csr_clk] -to $id_bits
+}
