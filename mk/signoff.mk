@@ -129,14 +129,29 @@ check-flat-timing:
 	exit $$failed
 
 # PATH CLASSES AND CHANNELS
-# Figures for the plan, on the flat design at SS in func: the worst setup slack of each class of path, and the channel
-# path of every slice port, from which the slice's port budgets are derived.
+# Figures for the plan, on the flat design in func: the worst setup slack of each class of path at SS, and the channel
+# paths of every slice port, from which the slice's port budgets are derived. The channels are measured at SS on the
+# longest path through each pin and at FF on the shortest, and channels.txt gives each port's longest and shortest
+# among all copies and bits.
 .PHONY: path-classes channel-budgets
-path-classes channel-budgets:
+path-classes:
 	@mkdir -p $(CHECKS_DIR)/$@
-	( export $(call flat_environment,func,slow,SS,,$(CHECKS_DIR)/$@) CHANNEL_REPORT=$(abspath $(CHECKS_DIR))/$@/channels.txt; \
-		$(call pnr_stage,scripts/$(subst -,_,$@).tcl,$(CHECKS_DIR)/$@/func_slow.log) )
-	@grep -h '^CLASS' $(CHECKS_DIR)/$@/func_slow.log || cat $(CHECKS_DIR)/$@/channels.txt
+	( export $(call flat_environment,func,slow,SS,,$(CHECKS_DIR)/$@); \
+		$(call pnr_stage,scripts/path_classes.tcl,$(CHECKS_DIR)/$@/func_slow.log) )
+	@grep -h '^CLASS' $(CHECKS_DIR)/$@/func_slow.log
+
+CHANNEL_DIR = $(abspath $(CHECKS_DIR))/channel-budgets
+
+channel-budgets:
+	@rm -rf $(CHANNEL_DIR) && mkdir -p $(CHANNEL_DIR)
+	( export $(call flat_environment,func,slow,SS,,$(CHANNEL_DIR)) CHANNEL_REPORT=$(CHANNEL_DIR)/channels_slow.txt; \
+		$(call pnr_stage,scripts/channel_budgets.tcl,$(CHANNEL_DIR)/func_slow.log) )
+	( export $(call flat_environment,func,fast,FF,,$(CHANNEL_DIR)) CHANNEL_REPORT=$(CHANNEL_DIR)/channels_fast.txt; \
+		$(call pnr_stage,scripts/channel_budgets.tcl,$(CHANNEL_DIR)/func_fast.log) )
+	CHANNEL_STEP=summary CHANNEL_SLOW=$(CHANNEL_DIR)/channels_slow.txt CHANNEL_FAST=$(CHANNEL_DIR)/channels_fast.txt \
+		CHANNEL_REPORT=$(CHANNEL_DIR)/channels.txt tclsh scripts/channel_budgets.tcl
+	@echo "channels of $(CHECK_RUN_fwe_top) with $(CHECK_RUN_fwe_slice), in ps:"
+	@cat $(CHANNEL_DIR)/channels.txt
 
 HELP_TARGETS += path-classes channel-budgets
 
