@@ -41,6 +41,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 link_design $level
+# Synthesis keeps the port budgets that the released layouts were closed with, as the layout flow does.
+set ::env(SDC_FLOW_BUDGETS) 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # The instantiated clock gates stay, also one whose enable synthesis could prove constant.
