@@ -37,26 +37,63 @@ if {![info exists ::env(SDC_NO_PORT_DRIVERS)]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# The far slices sit about 300 um of channel from the top's op and wake registers. Repeated every 100 um on M4 and
-# M5, that route takes about 180 ps at SS (three stages of 41 ps buffer and 19 ps wire). Inputs: the top register's
-# clock-to-output of 69 ps (SDFHx1 LVT) plus the route, 5% late derate and 30 ps of clock spread between the two
-# levels' port registers come to 291 ps, set as 300. Outputs: the route plus the top register's setup of 27 ps, with
-# the same derate and spread, come to 247 ps, set as 250. Every slice input is registered in its first stage and every
-# output comes from a register, so the slice itself needs little of what is left.
-# Release 1.1's own top does not keep to this estimate. Measured in flat timing at SS (make channel-budgets), its
-# channels reach 645 ps in (op_data) and 660 ps out (op_credit). On 13 of the 17 ports the channel is longer than the
-# budget set here, and op_kind keeps 4 ps of the 30 ps spread, so on those 14 ports the slice's own sign-off does not
-# cover its channel. Flat timing of the top with its slices holds them. doc/integration.rst lists every port.
+# Each port's budget is its longest channel among the four copies in flat timing at SS, plus 30 ps of clock offset
+# between the top's registers and the slice's flops, rounded up to 10 ps. Its minimum is its shortest channel at FF
+# less the 30 ps, rounded down to 10 ps, so that the slice's own hold check holds the offset. An input's channel runs
+# from the top register's clock pin to the first cell in the slice, an output's from the last cell in the slice to the
+# top register, its setup or hold time included. The timer requires an output to arrive no earlier than minus its
+# -min delay, so an output's minimum is the channel less the offset with its sign kept (-40 for a wake channel of
+# -2 ps). Channels of release 1.3's revisions A, B and B in metal alone; doc/integration.rst derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# ops, wakes, credits and status
-set inputs [get_ports -filter "direction == input" {rst_n op_* wk_* st_*}]
-set outputs [get_ports -filter "direction == output" {op_* wk_* st_*}]
-set_input_delay {*}$core -max 300 $inputs
-set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 250 $outputs
-set_output_delay {*}$core -min 0 $outputs
+# Synthesis and the layout flow set SDC_FLOW_BUDGETS and keep the budgets that release 1.3's layouts were closed
+# with (300 ps in, 250 ps out, no minimum), so that those layouts are built again byte for byte.
+if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
+    set inputs [get_ports -filter "direction == input" {rst_n op_* wk_* st_*}]
+    set outputs [get_ports -filter "direction == output" {op_* wk_* st_*}]
+    set_input_delay {*}$core -max 300 $inputs
+    set_input_delay {*}$core -min 0 $inputs
+    set_output_delay {*}$core -max 250 $outputs
+    set_output_delay {*}$core -min 0 $outputs
+} else {
+    proc set_port_budget {reference patterns delay minimum} {
+        set inputs [get_ports -filter "direction == input" $patterns]
+        set outputs [get_ports -filter "direction == output" $patterns]
+        if {[llength $inputs]} {
+            set_input_delay {*}$reference -max $delay $inputs
+            set_input_delay {*}$reference -min $minimum $inputs
+        }
+        if {[llength $outputs]} {
+            set_output_delay {*}$reference -max $delay $outputs
+            set_output_delay {*}$reference -min $minimum $outputs
+        }
+    }
+
+    # ops
+    set_port_budget $core {op_valid} 360 30
+    set_port_budget $core {op_kind[*]} 310 20
+    set_port_budget $core {op_set[*]} 570 20
+    set_port_budget $core {op_tag[*]} 620 20
+    set_port_budget $core {op_offset[*]} 580 20
+    set_port_budget $core {op_data[*]} 680 10
+    set_port_budget $core {op_mask[*]} 570 10
+    set_port_budget $core {op_cond[*]} 280 20
+    set_port_budget $core {op_waiter[*]} 260 10
+    set_port_budget $core {op_credit} 680 0
+
+    # wakes
+    set_port_budget $core {wk_valid} 370 -10
+    set_port_budget $core {wk_waiter[*]} 430 -40
+    set_port_budget $core {wk_reason[*]} 370 -40
+    set_port_budget $core {wk_seq[*]} 380 -40
+    set_port_budget $core {wk_credit} 450 20
+
+    # status and reset
+    set_port_budget $core {st_flags[*]} 590 10
+    set_port_budget $core {st_clear[*]} 580 10
+    set_port_budget $core {rst_n} 190 10
+}
 
 # scan
 # Scan ports keep 30% of the period in this mode as in shift, so the chain ends are timed, not left unconstrained.

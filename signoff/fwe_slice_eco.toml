@@ -24,13 +24,111 @@ name = "shift"
 sdc = ["constraints/fwe_slice_shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the top in constraints/fwe_slice_func.sdc: top register and far-slice channel route in, route and top
-# register setup out.
+# Each port's channel in flat timing of release 1.3, longest at SS plus the 30 ps clock offset and shortest at FF less
+# it, as derived in constraints/fwe_slice_func.sdc.
+# ops
 [[timing.port]]
-name = ["*"]
+name = ["op_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.250]
+input_ns = [0.030, 0.360]
+
+[[timing.port]]
+name = ["op_kind*"]
+modes = ["func"]
+input_ns = [0.020, 0.310]
+
+[[timing.port]]
+name = ["op_set*"]
+modes = ["func"]
+input_ns = [0.020, 0.570]
+
+[[timing.port]]
+name = ["op_tag*"]
+modes = ["func"]
+input_ns = [0.020, 0.620]
+
+[[timing.port]]
+name = ["op_offset*"]
+modes = ["func"]
+input_ns = [0.020, 0.580]
+
+[[timing.port]]
+name = ["op_data*"]
+modes = ["func"]
+input_ns = [0.010, 0.680]
+
+[[timing.port]]
+name = ["op_mask*"]
+modes = ["func"]
+input_ns = [0.010, 0.570]
+
+[[timing.port]]
+name = ["op_cond*"]
+modes = ["func"]
+input_ns = [0.020, 0.280]
+
+[[timing.port]]
+name = ["op_waiter*"]
+modes = ["func"]
+input_ns = [0.010, 0.260]
+
+[[timing.port]]
+name = ["op_credit"]
+modes = ["func"]
+output_ns = [0.000, 0.680]
+
+# wakes
+[[timing.port]]
+name = ["wk_valid"]
+modes = ["func"]
+output_ns = [-0.010, 0.370]
+
+[[timing.port]]
+name = ["wk_waiter*"]
+modes = ["func"]
+output_ns = [-0.040, 0.430]
+
+[[timing.port]]
+name = ["wk_reason*"]
+modes = ["func"]
+output_ns = [-0.040, 0.370]
+
+[[timing.port]]
+name = ["wk_seq*"]
+modes = ["func"]
+output_ns = [-0.040, 0.380]
+
+[[timing.port]]
+name = ["wk_credit"]
+modes = ["func"]
+input_ns = [0.020, 0.450]
+
+# status and reset
+[[timing.port]]
+name = ["st_flags*"]
+modes = ["func"]
+output_ns = [0.010, 0.590]
+
+[[timing.port]]
+name = ["st_clear*"]
+modes = ["func"]
+input_ns = [0.010, 0.580]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.010, 0.190]
+
+# scan
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.000, 0.353]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.000, 0.353]
 
 [[timing.port]]
 name = ["*"]

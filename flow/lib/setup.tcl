@@ -82,10 +82,13 @@ proc block_views {} {
     return $views
 }
 
-# Every SDC line that matches nothing is kept for the checks of the placement stage.
+# Every SDC line that matches nothing is kept for the checks of the placement stage. The layout keeps the port
+# budgets that its released layouts were closed with (SDC_FLOW_BUDGETS), while sign-off and the hand-off views read
+# the measured ones.
 proc read_constraints {} {
     global platform
     set ::env(SDC_SCAN_ENABLE_FREE) 1
+    set ::env(SDC_FLOW_BUDGETS) 1
     tee -variable log [list read_sdc $::env(FLOW_SDC)]
     set ::sdc_faults [lsearch -all -inline -regexp [split $log \n] {not found|does nothing}]
     source $platform/setRC.tcl
