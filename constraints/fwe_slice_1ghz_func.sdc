@@ -42,44 +42,56 @@ set_load 4 [all_outputs]
 # plus the 30 ps of clock offset between the top's registers and the slice's flops that the clock report allows,
 # rounded up to 10 ps. An input's channel runs from the top register's clock pin to the first cell in the slice, an
 # output's from the last cell in the slice to the top register, its setup included.
+# op_mask has 500 ps, which leaves the top 168 ps over its longest channel of release 1.2 (332 ps) and the spare
+# decode behind the pins about 145 ps. Each minimum is the port's shortest channel at FF on release 1.2 less the
+# 30 ps offset, rounded down to 10 ps, with an output's sign kept as the timer requires (-40 for a channel of -4 ps).
+# doc/integration.rst derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-proc set_port_budget {reference patterns delay} {
+# Synthesis and the layout flow set SDC_FLOW_BUDGETS and keep the budgets that release 1.2's layouts were closed
+# with (op_mask with op_data at 680 ps, no minimum), so that those layouts are built again byte for byte.
+proc set_port_budget {reference patterns delay {minimum 0}} {
+    if {[info exists ::env(SDC_FLOW_BUDGETS)]} { set minimum 0 }
     set inputs [get_ports -filter "direction == input" $patterns]
     set outputs [get_ports -filter "direction == output" $patterns]
     if {[llength $inputs]} {
         set_input_delay {*}$reference -max $delay $inputs
-        set_input_delay {*}$reference -min 0 $inputs
+        set_input_delay {*}$reference -min $minimum $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$reference -max $delay $outputs
-        set_output_delay {*}$reference -min 0 $outputs
+        set_output_delay {*}$reference -min $minimum $outputs
     }
 }
 
 # ops
-set_port_budget $core {op_valid} 440
-set_port_budget $core {op_kind[*]} 330
-set_port_budget $core {op_set[*]} 530
-set_port_budget $core {op_tag[*]} 600
-set_port_budget $core {op_offset[*]} 550
-set_port_budget $core {op_data[*] op_mask[*]} 680
-set_port_budget $core {op_cond[*]} 260
-set_port_budget $core {op_waiter[*]} 280
-set_port_budget $core {op_credit} 690
+set_port_budget $core {op_valid} 440 30
+set_port_budget $core {op_kind[*]} 330 20
+set_port_budget $core {op_set[*]} 530 20
+set_port_budget $core {op_tag[*]} 600 10
+set_port_budget $core {op_offset[*]} 550 30
+if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
+    set_port_budget $core {op_data[*] op_mask[*]} 680
+} else {
+    set_port_budget $core {op_data[*]} 680 10
+    set_port_budget $core {op_mask[*]} 500 10
+}
+set_port_budget $core {op_cond[*]} 260 10
+set_port_budget $core {op_waiter[*]} 280 10
+set_port_budget $core {op_credit} 690 0
 
 # wakes
-set_port_budget $core {wk_valid} 360
-set_port_budget $core {wk_waiter[*]} 430
-set_port_budget $core {wk_reason[*]} 380
-set_port_budget $core {wk_seq[*]} 390
-set_port_budget $core {wk_credit} 460
+set_port_budget $core {wk_valid} 360 -20
+set_port_budget $core {wk_waiter[*]} 430 -40
+set_port_budget $core {wk_reason[*]} 380 -30
+set_port_budget $core {wk_seq[*]} 390 -30
+set_port_budget $core {wk_credit} 460 30
 
 # status and reset
-set_port_budget $core {st_flags[*]} 610
-set_port_budget $core {st_clear[*]} 620
-set_port_budget $core {rst_n} 190
+set_port_budget $core {st_flags[*]} 610 -40
+set_port_budget $core {st_clear[*]} 620 10
+set_port_budget $core {rst_n} 190 20
 
 # scan
 # In this mode the chain ends keep the top's 30% of the period at its scan ports, plus the channel to the far slices

@@ -24,125 +24,116 @@ name = "shift"
 sdc = ["constraints/fwe_slice_1ghz_shift.sdc"]
 
 # PORT BUDGETS
-# The longest channel path of each port among the four copies, plus the clock offset that the clock report allows, as
-# derived in the grade's SDC.
+# The longest channel path of each port among the four copies plus the 30 ps clock offset, op_mask's 500 ps, and each
+# port's shortest channel at FF less the offset, as derived in the grade's SDC.
 # ops
 [[timing.port]]
 name = ["op_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [0.030, 0.440]
 
 [[timing.port]]
 name = ["op_kind*"]
 modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
+input_ns = [0.020, 0.330]
 
 [[timing.port]]
 name = ["op_set*"]
 modes = ["func"]
-input_ns = [0.0, 0.530]
-output_ns = [0.0, 0.530]
+input_ns = [0.020, 0.530]
 
 [[timing.port]]
 name = ["op_tag*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.010, 0.600]
 
 [[timing.port]]
 name = ["op_offset*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
+input_ns = [0.030, 0.550]
 
 [[timing.port]]
-name = ["op_data*", "op_mask*"]
+name = ["op_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.680]
-output_ns = [0.0, 0.680]
+input_ns = [0.010, 0.680]
+
+[[timing.port]]
+name = ["op_mask*"]
+modes = ["func"]
+input_ns = [0.010, 0.500]
 
 [[timing.port]]
 name = ["op_cond*"]
 modes = ["func"]
-input_ns = [0.0, 0.260]
-output_ns = [0.0, 0.260]
+input_ns = [0.010, 0.260]
 
 [[timing.port]]
 name = ["op_waiter*"]
 modes = ["func"]
-input_ns = [0.0, 0.280]
-output_ns = [0.0, 0.280]
+input_ns = [0.010, 0.280]
 
 [[timing.port]]
 name = ["op_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.690]
-output_ns = [0.0, 0.690]
+output_ns = [0.000, 0.690]
 
 # wakes
 [[timing.port]]
 name = ["wk_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.360]
+output_ns = [-0.020, 0.360]
 
 [[timing.port]]
 name = ["wk_waiter*"]
 modes = ["func"]
-input_ns = [0.0, 0.430]
-output_ns = [0.0, 0.430]
+output_ns = [-0.040, 0.430]
 
 [[timing.port]]
 name = ["wk_reason*"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+output_ns = [-0.030, 0.380]
 
 [[timing.port]]
 name = ["wk_seq*"]
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
+output_ns = [-0.030, 0.390]
 
 [[timing.port]]
 name = ["wk_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.460]
-output_ns = [0.0, 0.460]
+input_ns = [0.030, 0.460]
 
 # status and reset
 [[timing.port]]
 name = ["st_flags*"]
 modes = ["func"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.610]
+output_ns = [-0.040, 0.610]
 
 [[timing.port]]
 name = ["st_clear*"]
 modes = ["func"]
-input_ns = [0.0, 0.620]
-output_ns = [0.0, 0.620]
+input_ns = [0.010, 0.620]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.190]
-output_ns = [0.0, 0.190]
+input_ns = [0.020, 0.190]
 
 # scan
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.000, 0.300]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
-output_ns = [0.0, 0.520]
+input_ns = [0.000, 0.520]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.000, 0.520]
 
 [[timing.port]]
 name = ["*"]
