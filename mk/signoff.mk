@@ -28,7 +28,7 @@ SIGNOFF_OWN_CHECKS := check-scan-shift-fwe_slice check-scan-shift-fwe_top \
 	check-reset-unknown-fwe_top-rtl check-reset-unknown-fwe_top-netlist \
 	check-flat-timing check-slice-utilization check-slvt-share-fwe_slice check-slvt-share-fwe_top \
 	check-floorplan-final-fwe_slice check-floorplan-final-fwe_top check-ir-sum eco-checks check-eco-cells \
-	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat clock-report-flat-eco \
+	check-flat-timing-eco check-ir-sum-eco clock-report clock-report-flat clock-report-flat-eco op-mask-channel \
 	$(if $(SIGNOFF_METAL),eco-metal-checks check-eco-metal-cells check-flat-timing-eco-metal check-ir-sum-eco-metal \
 	clock-report-flat-eco-metal)
 SIGNOFF_STEPS := $(addprefix signoff-whole-,$(SIGNOFF_CONFIGS)) $(SIGNOFF_OWN_CHECKS) check-views check-bad
@@ -157,9 +157,10 @@ HELP_TARGETS += path-classes channel-budgets
 
 # OP_MASK CHANNEL
 # Revision A leaves the slice's op_mask buffers with open outputs, so only revision B's flat design times the top's
-# op_mask wires, and the target reads revision B's whole runs unless CHECK_RUN_* name others. Each op_mask pin of
-# each copy: channel, input budget of the slice's functional SDC, room and the worst flat path's slack at SS.
-OP_MASK_SDC = constraints/fwe_slice$(GRADE_SUFFIX)_func.sdc
+# op_mask wires into the slice, and the target reads revision B's whole runs unless CHECK_RUN_* name others. Each
+# op_mask pin of each copy: channel, input budget of the slice's functional SDC, room and the worst flat path's slack
+# at SS. It fails where a channel leaves less than the 30 ps clock offset inside the budget.
+OP_MASK_SDC ?= constraints/fwe_slice$(GRADE_SUFFIX)_func.sdc
 op_mask_environment = $(call flat_environment,func,slow,SS,,$(1)) OP_MASK_DIR=$(abspath $(1)) \
 	OP_MASK_TOP_RUN=$(CHECK_RUN_fwe_top) OP_MASK_SLICE_RUN=$(CHECK_RUN_fwe_slice) OP_MASK_SDC=$(OP_MASK_SDC)
 
@@ -179,16 +180,29 @@ op-mask-channel:
 	@$(call op_mask_step,$(CHECKS_DIR)/$@/report.log,$(call op_mask_environment,$(CHECKS_DIR)/$@),report)
 	@cat $(CHECKS_DIR)/$@/report.txt
 
-# Revision A's runs, where no op_mask pin has a timed path: each step must stop on it.
+# Three bad inputs. Revision A's runs time no path through the op_mask pins, in the flat design or in the slice
+# alone, so each step must stop on them. The grade top's path delay to the pins ends at no path in the flat design
+# (the pins are hierarchical there), so this holds in both grades. Revision B's runs (OP_MASK_BAD_RUN_*) with the
+# op_mask budget cut to 100 ps in a copy of the slice's SDC must fail for the room that they leave.
+OP_MASK_BAD = $(BAD_DIR)/op_mask_channel
+OP_MASK_BAD_RUN_fwe_top ?= $(call signoff_out,fwe_top$(GRADE_SUFFIX)_eco)
+OP_MASK_BAD_RUN_fwe_slice ?= $(call signoff_out,fwe_slice$(GRADE_SUFFIX)_eco)
+
 op-mask-channel-bad:
-	rm -rf $(BAD_DIR)/op_mask_channel && mkdir -p $(BAD_DIR)/op_mask_channel
-	! { $(call op_mask_step,$(BAD_DIR)/op_mask_channel/channel.log,\
-		$(call op_mask_environment,$(BAD_DIR)/op_mask_channel),channel); } > $(BAD_DIR)/op_mask_channel.out
-	! { $(call op_mask_step,$(BAD_DIR)/op_mask_channel/report.log,\
-		$(call op_mask_environment,$(BAD_DIR)/op_mask_channel),report); } >> $(BAD_DIR)/op_mask_channel.out
-	cat $(BAD_DIR)/op_mask_channel.out
-	grep -q '^OPMASK FAIL: no timed path through u_slice0/op_mask' $(BAD_DIR)/op_mask_channel.out
-	grep -q '^OPMASK FAIL: no timed path from the slice.s port op_mask' $(BAD_DIR)/op_mask_channel.out
+	rm -rf $(OP_MASK_BAD) $(OP_MASK_BAD).out && mkdir -p $(OP_MASK_BAD)/cut
+	! { $(call op_mask_step,$(OP_MASK_BAD)/channel.log,\
+		$(call op_mask_environment,$(OP_MASK_BAD)),channel); } >> $(OP_MASK_BAD).out
+	! { $(call op_mask_step,$(OP_MASK_BAD)/report.log,\
+		$(call op_mask_environment,$(OP_MASK_BAD)),report); } >> $(OP_MASK_BAD).out
+	perl -pe 's/^(\s*set_port_budget \$$core \{op_mask\[\*\]\} )\d+/$${1}100/' $(OP_MASK_SDC) > $(OP_MASK_BAD)/budget.sdc
+	! cmp -s $(OP_MASK_SDC) $(OP_MASK_BAD)/budget.sdc
+	! $(MAKE) --no-print-directory op-mask-channel CHECKS_DIR=$(OP_MASK_BAD)/cut OP_MASK_SDC=$(OP_MASK_BAD)/budget.sdc \
+		CHECK_RUN_fwe_top=$(OP_MASK_BAD_RUN_fwe_top) CHECK_RUN_fwe_slice=$(OP_MASK_BAD_RUN_fwe_slice) \
+		>> $(OP_MASK_BAD).out 2>&1
+	cat $(OP_MASK_BAD).out
+	grep -q '^OPMASK FAIL: no timed path through u_slice0/op_mask' $(OP_MASK_BAD).out
+	grep -q '^OPMASK FAIL: no timed path from the slice.s port op_mask' $(OP_MASK_BAD).out
+	grep -q '^OPMASK FAIL: 32 of 32 bits leave less than 30 ps' $(OP_MASK_BAD).out
 
 HELP_TARGETS += op-mask-channel op-mask-channel-bad
 
@@ -234,7 +248,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 .PHONY: check-bad check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
 	check-slice-utilization-bad check-ir-sum-bad
 check-bad: check-scan-shift-bad check-reset-unknown-bad check-flat-timing-bad check-slvt-share-bad \
-	check-slice-utilization-bad check-ir-sum-bad check-eco-cells-bad check-views-bad clock-report-bad
+	check-slice-utilization-bad check-ir-sum-bad check-eco-cells-bad check-views-bad clock-report-bad op-mask-channel-bad
 
 # One scan flop of the slice takes a constant in place of its chain input.
 check-scan-shift-bad: $(CHECK_CELLS)

@@ -153,6 +153,9 @@ if {[llength $lines] != 32} {
     fail "$folder/channels.txt holds [llength $lines] lines, not 32 (four copies of eight bits)"
 }
 
+# The slice's budget holds the clock offset between the top's registers and the slice's flops, so every channel must
+# leave at least that much of it.
+set offset 30.0
 set out [open $folder/report.txt w]
 puts $out "op_mask channel at SS in func: top [file normalize $::env(OP_MASK_TOP_RUN)],"
 puts $out "slice [file normalize $slice_run], budget from $sdc"
@@ -161,6 +164,7 @@ puts $out [format "%-9s %-11s %9s %9s %7s %9s %9s  %s" copy pin channel budget r
     "first cell in the slice"]
 set channels {}
 set slacks {}
+set short {}
 foreach line $lines {
     if {[scan $line "%s %s %f %f %f %s" instance pin channel inside slack first] != 6} {
         fail "unparsed line in $folder/channels.txt: '$line'"
@@ -169,15 +173,17 @@ foreach line $lines {
         fail "$instance/$pin in $folder/channels.txt is no op_mask port of the slice"
     }
     set budget [dict get $budgets $pin]
-    puts $out [format "%-9s %-11s %9.1f %9.1f %7.1f %9.1f %9.1f  %s" $instance $pin $channel $budget \
-        [expr {$budget - $channel}] $inside $slack $first]
+    set room [expr {$budget - $channel}]
+    puts $out [format "%-9s %-11s %9.1f %9.1f %7.1f %9.1f %9.1f  %s%s" $instance $pin $channel $budget \
+        $room $inside $slack $first [expr {$room < $offset ? "  (room under the offset)" : ""}]]
     dict lappend channels $instance $channel
     lappend slacks [list $slack "$instance/$pin"]
+    if {$room < $offset} { lappend short [list $room "$instance/$pin"] }
 }
 puts $out ""
 puts $out "all figures in ps: channel from the top register's clock pin to the first cell in the slice,"
-puts $out "budget the slice SDC's input delay, room = budget - channel, inside from that cell to the slice"
-puts $out "register, slack of the worst flat path through the pin"
+puts $out "budget the slice SDC's input delay, room = budget - channel (at least $offset), inside from that cell to"
+puts $out "the slice register, slack of the worst flat path through the pin"
 puts $out ""
 
 set all {}
@@ -196,5 +202,15 @@ set line [format "OPMASK all copies: channel %.1f to %.1f ps (spread %.1f ps), w
     [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}] {*}$worst]
 puts $out $line
 puts $line
+if {[llength $short]} {
+    set least [lindex [lsort -real -index 0 $short] 0]
+    set line [format "OPMASK FAIL: %d of %d bits leave less than %.0f ps of the budget over the channel, least %.1f ps (%s)" \
+        [llength $short] [llength $lines] $offset {*}$least]
+} else {
+    set line [format "OPMASK PASS: every channel leaves at least %.0f ps of the budget" $offset]
+}
+puts $out $line
+puts $line
 close $out
 puts "OPMASK report written to $folder/report.txt"
+exit [expr {[llength $short] ? 1 : 0}]
