@@ -1,0 +1,113 @@
+include = ["signoff/fwe_top_1ghz.limits.toml"]
+design = "designs/fwe_top_1ghz_eco.json"
+
+[vars]
+slice = "build/1ghz/eco_metal/flow/fwe_slice"
+layout = "build/1ghz/eco_metal/flow/fwe_top/7_metal"
+
+[files]
+synth = "build/1ghz/eco/synth/fwe_top/revision_b/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# REVISION B IN METAL ALONE
+# Ports, pins, pin order and outline are kept because the chip meets the top there. The base layers hold every cell,
+# tap, filler, spare and tie in its place, master and flavour. The clock tree's cells and sinks lie in those layers
+# and its wires on the held ones, so it is kept too. The layers from V4 up keep revision A's wires, and the change
+# needs the masks of M1 to M4 and V1 to V3 alone.
+[frozen]
+start = "build/1ghz/flow/fwe_top/6_final.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "revision B made after revision A's base layers went to masks: every cell keeps its place, master and flavour, taps, fillers, spares and ties included, and the change is spares and loads rewired on M1 to M4 and V1 to V3 alone, so V4 to M7 keep revision A's wires and the change needs no mask from V4 up"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fwe_top_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fwe_top_1ghz_shift.sdc"]
+
+# SCAN PORT BUDGETS
+# The limits give scan ports a budget in shift only. In func they keep 30% of their clock's period, as in the SDC, so
+# the chain ends are timed there too.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fwe_slice"
+lef = "$slice/fwe_slice.lef"
+gds = "$slice/7_metal.gds"
+report = "build/1ghz/eco_metal/signoff/fwe_slice_1ghz_eco_metal/report.json"
+lib = { slow = "$slice/fwe_slice_slow.lib", typical = "$slice/fwe_slice_typical.lib", fast = "$slice/fwe_slice_fast.lib" }
+
+# IGNORED ADDRESS BITS
+[[allow]]
+what = "unread_input"
+names = ["sn_addr[0]", "sn_addr[1]", "sn_addr[2]", "wr_addr[0]", "wr_addr[1]", "wr_addr[2]"]
+reason = "flags are 8-byte words, so address bits [2:0] of a store or a registration are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores bits [1:0]"
+
+# POWER
+# Each fwe_slice is loaded with the power that the grade's slice measures on the testbench's workload at 1.0 ns
+# (74.20 mW by the power check on the grade's slice layout). The metal-only slice rewires spares and a few buffers of
+# that layout and adds no cell, so the top's drop counts the same current through its straps.
+[power]
+macro_mw.fwe_slice = 74.2
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops are swapped in after the floorplan and its chains stitched by location, with scan_out gated by scan_en; the RTL ties the top's chain outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "csr_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each taken into the domains that it resets by a two-flop synchronizer"
+
+# In shift the synchronizers' second stages take their chain input, so the resets reach first stages alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset inputs, each into the first stage of its synchronizers, whose second stages shift in this mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["handshake_rst_n_q", "u_handshake_reset_sync.stage2_q"]
+reason = "the register port's combined reset, registered in csr_clk and taken into clk by a two-flop synchronizer so that the core half of the handshake leaves reset after the port half, and the core half's reset state taken back into csr_clk the same way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_port.request*", "u_csr.acknowledge_q*"]
+reason = "request and acknowledge levels of the register port's four-phase handshake, each synchronized by two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_port.held_*", "u_csr.response_q*"]
+reason = "request fields held from the request until the acknowledge returns, and the response held until the next request, each read only behind the synchronized level of the other side"
