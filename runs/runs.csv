@@ -108,3 +108,7 @@ make_signoff_3,c05bc89,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_
 make_signoff_3,c05bc89,fwe_top_eco,signoff,0.112,,0.022,,0,93268.6,18879,make_signoff_3.rst
 make_signoff_3,c05bc89,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_3.rst
 make_signoff_3,c05bc89,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,make_signoff_3.rst
+eco_metal_grade,1c14203,fwe_top_1ghz,final,0.042,0.000,0.020,,0,93233.3,18144,eco_metal_grade.rst
+eco_metal_grade,1c14203,fwe_top_1ghz,partial signoff,0.051,,0.017,,,,,eco_metal_grade.rst
+eco_metal_grade,1c14203,fwe_top_1ghz_eco,eco,0.042,0.000,0.020,,0,93233.4,18145,eco_metal_grade.rst
+eco_metal_grade,cc4e3af,fwe_top_1ghz_eco_metal,metal,0.042,0.000,0.020,,0,93233.3,18144,eco_metal_grade.rst
