@@ -49,232 +49,380 @@ In functional mode the scan ports keep 30% of the core period (353 ps at 850 MHz
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-The slice's SDC gives its ports budgets against the top's registers across the channel, and the slice's sign-off run and hand-off views are timed with them.
-At 850 MHz the budgets come from an estimate of a repeated channel to the far slices, with 30 ps of clock offset between the two levels (291 ps in and 247 ps out, set as 300 and 250 ps), and release 1.1's own top does not keep to that estimate (`850 MHz channels`_).
-In the 1 GHz grade each port has its own budget, as the grade's record runs were timed with it (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604).
-The op, credit and wake paths cross the channel without a transport register, so the slice must leave the top the whole channel of each port.
-Each budget is the longest channel path of the port among the four copies, measured in flat timing at SS on release 1.1's sign-off runs (``make channel-budgets``), plus the 30 ps of clock offset that the clock reports allow, rounded up to 10 ps (``runs/grade_1ghz_trials.rst``).
-An input's channel runs from the top register's clock pin to the first cell in the slice, and an output's from the last cell in the slice to the top register, its setup included.
-On the grade's own top, five ports leave less than the 30 ps of offset inside their budget (``op_kind`` has 467 ps of channel against its 330 ps budget, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` keep 20 to 27 ps), so on those ports flat timing, not the slice's own sign-off, holds the offset (doc/plan.rst, 1 GHz grade).
-A chip that rebuilds the top around the grade's slice must keep each channel within the slice's budget less the clock offset.
+The slice's functional SDC gives each port a budget and a minimum against the top's registers across the channel, and the slice's sign-off runs, its hand-off views and the project's own checks are timed with them.
+The op, credit and wake paths cross the channel without a transport register, so the slice must leave the top the whole channel of each port on the setup side, and must not pass data faster than the channel allows on the hold side.
+An input's channel runs from the top register's clock pin to the first cell in the slice, and an output's from the last cell in the slice to the top register's data pin, with that register's setup time (at SS) or hold time (at FF) included.
+``make channel-budgets`` measures every pin of every copy in flat timing of the top with its four slices, each with the parasitics of its own whole run: the longest path through the pin at SS and the shortest at FF, in func.
+
+* A port's budget is its longest channel at SS among the four copies and all its bits, plus the 30 ps of clock offset between the top's registers and the slice's flops that the clock reports allow (`Clocks`_), rounded up to 10 ps.
+* A port's minimum is its shortest channel at FF less the same 30 ps, rounded down to 10 ps. An input takes it as ``set_input_delay -min``, so the slice's hold check holds the shortest channel even when the slice's flops see the clock 30 ps after the top's registers.
+* An output takes the same value as ``set_output_delay -min``. The timer requires an output to arrive no earlier than minus that delay after the clock, so a channel shorter than the offset gives a negative minimum, and the slice must then hold its output for the difference. For ``wk_waiter`` at 850 MHz the shortest channel is -1.9 ps (the top register's hold time is longer than the wire), the minimum is -40 ps, and the slice's output must change no earlier than 40 ps after the mean clock arrival at the slice's registers.
+
+Each budget therefore leaves at least 30 ps of room over the longest channel (budget less channel at SS), and each minimum at least 30 ps under the shortest (channel at FF less minimum).
+The scan ports are not measured. In functional mode they keep 30% of the core period (353 ps at 850 MHz), and in the grade the chain ends keep 520 ps and ``scan_en`` 300 ps, each with no minimum.
+
+Synthesis and every layout stage read the same SDC with ``SDC_FLOW_BUDGETS`` set (by the layout's ``read_constraints`` and by the synthesis script), which keeps the budgets that the released layouts were closed with, so that those layouts build again byte for byte.
+The ECO and metal-only stages and the slice's views for the top's layout read it through ``read_constraints`` as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 36 36
 
-   * - slice port
-     - direction
-     - 850 MHz (ps)
-     - 1 GHz (ps)
-   * - ``op_valid``
-     - input
-     - 300
-     - 440
-   * - ``op_kind``
-     - input
-     - 300
-     - 330
-   * - ``op_set``
-     - input
-     - 300
-     - 530
-   * - ``op_tag``
-     - input
-     - 300
-     - 600
-   * - ``op_offset``
-     - input
-     - 300
-     - 550
-   * - ``op_data``, ``op_mask``
-     - input
-     - 300
-     - 680
-   * - ``op_cond``
-     - input
-     - 300
-     - 260
-   * - ``op_waiter``
-     - input
-     - 300
-     - 280
-   * - ``wk_credit``
-     - input
-     - 300
-     - 460
-   * - ``st_clear``
-     - input
-     - 300
-     - 620
-   * - ``rst_n``
-     - input
-     - 300
-     - 190
-   * - ``op_credit``
-     - output
-     - 250
-     - 690
-   * - ``wk_valid``
-     - output
-     - 250
-     - 360
-   * - ``wk_waiter``
-     - output
-     - 250
-     - 430
-   * - ``wk_reason``
-     - output
-     - 250
-     - 380
-   * - ``wk_seq``
-     - output
-     - 250
-     - 390
-   * - ``st_flags``
-     - output
-     - 250
-     - 610
-   * - ``scan_en``
-     - input
-     - 353
-     - 300
-   * - ``scan_in``, ``scan_out``
-     - input, output
-     - 353
-     - 520
+   * - layouts
+     - closed with (synthesis and layout)
+     - signed off with (sign-off, views, own checks)
+   * - 850 MHz slice of release 1.3: revision A, revision B and revision B in metal alone
+     - 300 ps on every input, 250 ps on every output, minimum 0
+     - the budgets and minimums of the 850 MHz table below, since 6e9ae12
+   * - 1 GHz slice of release 1.2: revisions A and B
+     - the grade's budgets below, with ``op_mask`` at 680 ps beside ``op_data``, minimum 0
+     - the same budgets with ``op_mask`` at 500 ps, and the minimums of the 1 GHz table below, since 83cfc95
 
-The measured channels are much longer than the 850 MHz estimate, because the 850 MHz top's repair left long buffer chains on the far slices' buses where it had slack.
-``op_mask`` is unread in revision A and takes the budget of ``op_data``, whose inputs are the grade's slice's worst paths.
-Revision B's slice reads it, and ``make op-mask-channel`` measures its channel on revision B's flat design (``runs/op_mask_channel.rst``).
-At 850 MHz it reaches 518 ps on bit 4 of both far slices, over the 300 ps budget, and flat timing holds it with +285 ps of slack. In the grade it reaches 332 ps, 348 ps inside the 680 ps budget.
-In the grade the chain ends keep the top's 300 ps plus the channel to the far slices and the offset, and ``scan_en`` keeps 300 ps alone, because sign-off holds it low in this mode and times it in shift.
-The grade's own channels are shorter than these budgets. Its flat timing, far-slice boundary slack and clock offsets are listed under `Figures`_.
+Release 1.3's and release 1.2's record runs were signed off with the budgets that the layouts were closed with.
+``make signoff`` rebuilds the same layouts and signs them off with the measured budgets.
 
-850 MHz channels
-~~~~~~~~~~~~~~~~
+850 MHz
+^^^^^^^
 
-Release 1.1's own top has channels of up to 645 ps in (``op_data``) and 660 ps out (``op_credit``), against the 300 and 250 ps that the 850 MHz slice's SDC sets.
-On 13 of the 17 ports the channel is longer than the budget, and ``op_kind`` keeps 4 ps of the 30 ps of clock offset, so on those 14 ports the 850 MHz slice's own sign-off does not cover its channel.
-Only ``op_cond``, ``op_waiter`` and ``rst_n`` keep the whole offset inside their budget.
-Flat timing of the top with its slices times these paths on both sides and holds them: release 1.1's flat setup slack is +0.106 ns, and the far slices' boundary paths keep +0.192 ns (``u_slice3``) and +0.207 ns (``u_slice2``), as listed under `Figures`_.
-A chip that rebuilds the top around the 850 MHz slice must either keep each channel within the slice's budget less the clock offset, or time the top flat with the slice, as release 1.1's top is timed.
-
-The table gives each port's longest channel among the four copies and all its bits, and the room that the budget leaves (budget less channel, which must be at least 30 ps to hold the offset).
-It was measured with ``make channel-budgets`` at b845b6c, on sign-off runs limited to the parasitics (``signoff run --only parasitics``) of ``fwe_slice`` and ``fwe_top`` on release 1.1's layouts (final DEFs 3b132b7c and 2a238b63).
-Rounded to 1 ps, the channels are those from which the grade's budgets were derived (``runs/grade_1ghz_trials.rst``).
+The channels were measured with ``make channel-budgets`` at 61fe1b6 on release 1.3's whole runs in its clean clone of c05bc89 (``runs/channels_1_4.rst``), for revision A, revision B and revision B in metal alone, and each figure is the worst of the three.
+``op_mask`` has paths only in revision B, whose slice reads it (`Spare cells and port buffers`_), and its longest channel (532.6 ps, bit 4 of ``u_slice2``) comes from the placement-frozen revision B.
+The longest channels lie in the far slices (``u_slice2`` and ``u_slice3``), and the shortest in the near ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 20 12 12 12 12 12 10 10
 
    * - slice port
      - direction
-     - channel (ps)
+     - channel at SS (ps)
+     - channel at FF (ps)
      - budget (ps)
-     - room (ps)
-     - longest in
+     - minimum (ps)
+     - room at SS (ps)
+     - room at FF (ps)
    * - ``op_valid``
      - input
-     - 401
-     - 300
-     - -101
-     - ``u_slice3``
+     - 325.0
+     - 63.9
+     - 360
+     - 30
+     - 35.0
+     - 33.9
    * - ``op_kind``
      - input
-     - 296
-     - 300
-     - +4
-     - ``u_slice3``
+     - 274.9
+     - 57.0
+     - 310
+     - 20
+     - 35.1
+     - 37.0
    * - ``op_set``
      - input
-     - 496
-     - 300
-     - -196
-     - ``u_slice3``
+     - 530.7
+     - 52.7
+     - 570
+     - 20
+     - 39.3
+     - 32.7
    * - ``op_tag``
      - input
-     - 570
-     - 300
-     - -270
-     - ``u_slice2``
+     - 586.2
+     - 51.5
+     - 620
+     - 20
+     - 33.8
+     - 31.5
    * - ``op_offset``
      - input
-     - 518
-     - 300
-     - -218
-     - ``u_slice3``
+     - 544.2
+     - 54.5
+     - 580
+     - 20
+     - 35.8
+     - 34.5
    * - ``op_data``
      - input
-     - 645
-     - 300
-     - -345
-     - ``u_slice2``
+     - 647.8
+     - 46.7
+     - 680
+     - 10
+     - 32.2
+     - 36.7
+   * - ``op_mask``
+     - input
+     - 532.6
+     - 46.5
+     - 570
+     - 10
+     - 37.4
+     - 36.5
    * - ``op_cond``
      - input
-     - 227
-     - 300
-     - +73
-     - ``u_slice2``
+     - 244.7
+     - 50.9
+     - 280
+     - 20
+     - 35.3
+     - 30.9
    * - ``op_waiter``
      - input
-     - 249
-     - 300
-     - +51
-     - ``u_slice1``
+     - 222.7
+     - 48.5
+     - 260
+     - 10
+     - 37.3
+     - 38.5
    * - ``wk_credit``
      - input
-     - 430
-     - 300
-     - -130
-     - ``u_slice2``
+     - 417.5
+     - 57.2
+     - 450
+     - 20
+     - 32.5
+     - 37.2
    * - ``st_clear``
      - input
-     - 583
-     - 300
-     - -283
-     - ``u_slice2``
+     - 543.8
+     - 41.2
+     - 580
+     - 10
+     - 36.2
+     - 31.2
    * - ``rst_n``
      - input
-     - 157
-     - 300
-     - +143
-     - ``u_slice3``
+     - 155.4
+     - 47.5
+     - 190
+     - 10
+     - 34.6
+     - 37.5
    * - ``op_credit``
      - output
-     - 660
-     - 250
-     - -410
-     - ``u_slice2``
+     - 649.2
+     - 34.5
+     - 680
+     - 0
+     - 30.8
+     - 34.5
    * - ``wk_valid``
      - output
-     - 327
-     - 250
-     - -77
-     - ``u_slice2``
+     - 337.1
+     - 24.7
+     - 370
+     - -10
+     - 32.9
+     - 34.7
    * - ``wk_waiter``
      - output
-     - 400
-     - 250
-     - -150
-     - ``u_slice3``
+     - 398.5
+     - -1.9
+     - 430
+     - -40
+     - 31.5
+     - 38.1
    * - ``wk_reason``
      - output
-     - 348
-     - 250
-     - -98
-     - ``u_slice2``
+     - 337.4
+     - -1.1
+     - 370
+     - -40
+     - 32.6
+     - 38.9
    * - ``wk_seq``
      - output
-     - 355
-     - 250
-     - -105
-     - ``u_slice2``
+     - 349.7
+     - -0.5
+     - 380
+     - -40
+     - 30.3
+     - 39.5
    * - ``st_flags``
      - output
-     - 572
-     - 250
-     - -322
-     - ``u_slice2``
+     - 552.2
+     - 47.6
+     - 590
+     - 10
+     - 37.8
+     - 37.6
+
+Every port keeps at least 30 ps of room on both sides. The least is 30.3 ps on ``wk_seq`` and 30.8 ps on ``op_credit`` at SS, and 30.9 ps on ``op_cond`` at FF.
+``make op-mask-channel`` on revision B gives the same 532.6 ps for ``op_mask[4]`` of ``u_slice2``, 37.4 ps inside its 570 ps budget, with the worst flat path through the pins at +272.8 ps.
+
+Before 6e9ae12 the slice was signed off with the 300 and 250 ps that it was closed with, which came from an estimate of a repeated channel to the far slices.
+Release 1.1's and release 1.3's own tops do not keep to that estimate. On release 1.3, 14 of the 17 ports that revision A times, and ``op_mask`` in revision B, had less than the offset as room, so the slice's own sign-off did not cover their channels.
+Flat timing of the top with its slices times these paths on both sides and holds them in every release (`Figures`_).
+
+1 GHz grade
+^^^^^^^^^^^
+
+The grade keeps the per-port budgets that its record runs were timed with (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604), which were derived in the same way from release 1.1's 850 MHz top (``runs/grade_1ghz_trials.rst``), except ``op_mask``.
+``op_mask`` now has 500 ps of its own instead of ``op_data``'s 680 ps.
+Its longest channel on release 1.2 is 332.4 ps, so the top keeps 167.6 ps of room, and the grade's top SDC holds each ``op_mask`` wire to 470 ps, the budget less the offset.
+The slice gains 180 ps on the paths behind the pins. The spare decode of the grade's revision B in metal alone missed the 680 ps budget by 35.3 ps (router, ``make GRADE=1ghz eco-metal-resources`` on release 1.2), so it would keep about +145 ps at 500 ps by the same figure, which no run has measured yet.
+The channels and minimums were measured with ``make channel-budgets`` at 61fe1b6 on the grade's whole runs of release 1.2 (revisions A and B, ``build/1ghz/signoff`` and ``build/1ghz/eco/signoff``), each figure the worst of the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12 12 10 10
+
+   * - slice port
+     - direction
+     - channel at SS (ps)
+     - channel at FF (ps)
+     - budget (ps)
+     - minimum (ps)
+     - room at SS (ps)
+     - room at FF (ps)
+   * - ``op_valid``
+     - input
+     - 386.2
+     - 62.4
+     - 440
+     - 30
+     - 53.8
+     - 32.4
+   * - ``op_kind``
+     - input
+     - 467.4
+     - 53.5
+     - 330
+     - 20
+     - -137.4
+     - 33.5
+   * - ``op_set``
+     - input
+     - 474.2
+     - 50.6
+     - 530
+     - 20
+     - 55.8
+     - 30.6
+   * - ``op_tag``
+     - input
+     - 566.7
+     - 49.1
+     - 600
+     - 10
+     - 33.3
+     - 39.1
+   * - ``op_offset``
+     - input
+     - 509.2
+     - 62.2
+     - 550
+     - 30
+     - 40.8
+     - 32.2
+   * - ``op_data``
+     - input
+     - 584.9
+     - 47.9
+     - 680
+     - 10
+     - 95.1
+     - 37.9
+   * - ``op_mask``
+     - input
+     - 332.4
+     - 48.6
+     - 500
+     - 10
+     - 167.6
+     - 38.6
+   * - ``op_cond``
+     - input
+     - 189.2
+     - 48.8
+     - 260
+     - 10
+     - 70.8
+     - 38.8
+   * - ``op_waiter``
+     - input
+     - 259.3
+     - 49.4
+     - 280
+     - 10
+     - 20.7
+     - 39.4
+   * - ``wk_credit``
+     - input
+     - 439.7
+     - 62.7
+     - 460
+     - 30
+     - 20.3
+     - 32.7
+   * - ``st_clear``
+     - input
+     - 537.6
+     - 42.2
+     - 620
+     - 10
+     - 82.4
+     - 32.2
+   * - ``rst_n``
+     - input
+     - 151.9
+     - 56.4
+     - 190
+     - 20
+     - 38.1
+     - 36.4
+   * - ``op_credit``
+     - output
+     - 531.3
+     - 31.1
+     - 690
+     - 0
+     - 158.7
+     - 31.1
+   * - ``wk_valid``
+     - output
+     - 332.8
+     - 14.0
+     - 360
+     - -20
+     - 27.2
+     - 34.0
+   * - ``wk_waiter``
+     - output
+     - 373.4
+     - -3.5
+     - 430
+     - -40
+     - 56.6
+     - 36.5
+   * - ``wk_reason``
+     - output
+     - 348.2
+     - 1.7
+     - 380
+     - -30
+     - 31.8
+     - 31.7
+   * - ``wk_seq``
+     - output
+     - 368.6
+     - 0.1
+     - 390
+     - -30
+     - 21.4
+     - 30.1
+   * - ``st_flags``
+     - output
+     - 506.7
+     - -6.4
+     - 610
+     - -40
+     - 103.3
+     - 33.6
+
+On release 1.2's own top five ports keep less than the 30 ps of offset inside their budgets on the setup side: ``op_kind`` has 467.4 ps of channel against its 330 ps budget, and ``op_waiter``, ``wk_credit``, ``wk_seq`` and ``wk_valid`` keep 20.3 to 27.2 ps. On those ports flat timing, not the slice's own sign-off, holds the offset (the plan, section 1 GHz grade).
+Every minimum leaves at least 30 ps on the hold side.
+The grade's top is being placed again, and these channels will be measured again on its whole runs.
+
+A chip that rebuilds the top around either grade's slice must keep each channel at SS within the slice's budget less the clock offset, and each channel at FF at least the slice's minimum plus the offset, or time the top flat with the slice.
 
 Pins and outline
 ----------------

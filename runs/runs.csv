@@ -112,3 +112,5 @@ eco_metal_grade,1c14203,fwe_top_1ghz,final,0.042,0.000,0.020,,0,93233.3,18144,ec
 eco_metal_grade,1c14203,fwe_top_1ghz,partial signoff,0.051,,0.017,,,,,eco_metal_grade.rst
 eco_metal_grade,1c14203,fwe_top_1ghz_eco,eco,0.042,0.000,0.020,,0,93233.4,18145,eco_metal_grade.rst
 eco_metal_grade,cc4e3af,fwe_top_1ghz_eco_metal,metal,0.042,0.000,0.020,,0,93233.3,18144,eco_metal_grade.rst
+channels_1_4,bee2d19,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,channels_1_4.rst
+channels_1_4,bee2d19,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,channels_1_4.rst
