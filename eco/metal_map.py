@@ -471,6 +471,8 @@ def main():
                         help='the patch reads a net of revision A through one inverter of that set')
     parser.add_argument('--cone-set', nargs='*', default=[], metavar='NET=SET',
                         help='the gates of a net\'s cone take spares of that set only')
+    parser.add_argument('--anchor', nargs='*', default=[], metavar='NET=CELL/PIN',
+                        help='a net of revision A that keeps its held wires branches from that pin')
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -742,6 +744,11 @@ def main():
             out.append('eco_connect {%s} {%s} {%s}' % (instance, pin, net))
     for name in kept:
         out.append('eco_keep {%s}' % name)
+    for item in args.anchor:
+        net, pin = item.split('=')
+        if not any('%s/%s' % (instance, name) == pin for instance, name in nets.get(net, [])):
+            raise SystemExit('metal_map: %s has no pin %s to branch from' % (net, pin))
+        out.append('eco_anchor {%s} {%s}' % (net, pin))
     with open(args.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
 

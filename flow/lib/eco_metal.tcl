@@ -65,6 +65,12 @@ proc eco_keep {name} {
     lappend ::kept $name
 }
 
+# A branched net starts from the pin that the patch names, where the nearest pin has no access for the router.
+set anchors {}
+proc eco_anchor {net pin} {
+    dict set ::anchors $net $pin
+}
+
 # Spares and their ties are held by dont_touch, which also bars rewiring, so the hold is lifted for the patch.
 set held_cells {}
 foreach inst [$block_db getInsts] {
@@ -156,6 +162,16 @@ foreach name [lsort [dict keys $touched]] {
             set best $distance
             set anchor $pin
         }
+    }
+    if {[dict exists $anchors $name]} {
+        set anchor [dict get $anchors $name]
+        if {$anchor ni $before} {
+            check_failed "eco: $name has no pin $anchor to branch from"
+            continue
+        }
+        lassign [split $anchor /] inst_name
+        set box [[$block_db findInst $inst_name] getBBox]
+        set best [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gx) + abs(([$box yMin] + [$box yMax]) / 2 - $gy)}]
     }
     puts $plan "branch $name $anchor $gained"
     puts [format "eco: %s keeps its wires on %s and branches from %s, %.1f um from its new pins" $name \
