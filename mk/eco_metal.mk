@@ -9,6 +9,10 @@ ECO_METAL_LIBERTY = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT,$(foreach 
 # The grade's choices are in flow/LEVEL/1ghz_eco_metal.args.
 eco_metal_args = flow/$(1)/$(if $(GRADE),$(GRADE)_)eco_metal.args
 
+# The targets that walk every level take ECO_METAL_LEVELS, so that one level can be built and checked before the other
+# (ECO_METAL_LEVELS=fwe_slice).
+ECO_METAL_LEVELS ?= $(ECO_LEVELS)
+
 # MAPPING
 # The patch's gates as NAND2, NOR2, INV, AOI22, OAI22 and BUFx2 functions, each on a spare or a cell of revision A
 # that the patch leaves without loads. The level's choices are in flow/LEVEL/eco_metal.args.
@@ -50,8 +54,8 @@ HELP_TARGETS += test-eco-metal-forms test-eco-metal-forms-broken
 # Each level's mapping report (the patch's gates, the nearest free spare of each function, needs against what each
 # set holds) and the router's figures of the stage, the slack from op_mask among them.
 .PHONY: eco-metal-resources
-eco-metal-resources: $(addprefix eco-metal-layout-,$(ECO_LEVELS))
-	@{ for level in $(ECO_LEVELS); do \
+eco-metal-resources: $(addprefix eco-metal-layout-,$(ECO_METAL_LEVELS))
+	@{ for level in $(ECO_METAL_LEVELS); do \
 		echo "LEVEL $${level}$(GRADE_SUFFIX)"; cat $(ECO_METAL_FLOW)/$$level/map.rpt; \
 		grep -h '^eco:\|^FIGURES' $(ECO_METAL_FLOW)/$$level/7_metal_patch.log $(ECO_METAL_FLOW)/$$level/7_metal.log; \
 	done; } > $(ECO_METAL_DIR)/resources.txt
@@ -134,6 +138,12 @@ $(addprefix eco-metal-equiv-,$(ECO_LEVELS)): eco-metal-equiv-%: eco-synth-%
 		> $(ECO_METAL_DIR)/equiv/$*.v
 	$(call netlist_equiv,$*,$(ECO_METAL_DIR)/equiv/$*.v,$(ECO_METAL_DIR)/equiv/$*,$(addprefix $(ECO_SOURCE)/,$(synth_sources_$*)),$(ECO_SYNTH)/$*/revision_b/stages)
 
+# The grade's netlists hold SLVT cells, so the proof reads their Liberty too.
+ifneq ($(GRADE),)
+$(addprefix eco-metal-equiv-,$(ECO_LEVELS)): equiv_cell_libs = $(foreach vt,LVT RVT SLVT,\
+	$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib*)))
+endif
+
 HELP_TARGETS += $(addprefix eco-metal-equiv-,$(ECO_LEVELS))
 
 # SIGN-OFF
@@ -159,7 +169,8 @@ ECO_METAL_CHECK_RUNS = CHECKS_DIR=$(ECO_METAL_DIR)/checks \
 .PHONY: eco-metal-checks check-flat-timing-eco-metal check-ir-sum-eco-metal clock-report-flat-eco-metal \
 	check-eco-metal-cells
 eco-metal-checks:
-	$(MAKE) --no-print-directory $(ECO_CHECKS) CHECKS_DIR=$(ECO_METAL_DIR)/checks \
+	$(MAKE) --no-print-directory $(filter $(foreach level,$(ECO_METAL_LEVELS),%-$(level) %-$(level)-netlist),$(ECO_CHECKS)) \
+		CHECKS_DIR=$(ECO_METAL_DIR)/checks \
 		CHECK_NETLIST_fwe_slice=$(ECO_METAL_FLOW)/fwe_slice/7_metal.v CHECK_NETLIST_fwe_top=$(ECO_METAL_FLOW)/fwe_top/7_metal.v
 
 check-flat-timing-eco-metal check-ir-sum-eco-metal: check-%-eco-metal:
@@ -170,7 +181,7 @@ clock-report-flat-eco-metal:
 
 check-eco-metal-cells:
 	@mkdir -p $(ECO_METAL_DIR)/checks/eco_cells; failed=0; \
-	for level in $(ECO_LEVELS); do \
+	for level in $(ECO_METAL_LEVELS); do \
 		python3 scripts/eco_cells.py --level $$level --limit 0 --start $(ECO_FROZEN)/$$level/6_final.def \
 			--final $(ECO_METAL_FLOW)/$$level/7_metal.def --list > $(ECO_METAL_DIR)/checks/eco_cells/$$level.txt; \
 		status=$$?; grep '^ECO CELLS' $(ECO_METAL_DIR)/checks/eco_cells/$$level.txt; [ $$status -eq 0 ] || failed=1; \
@@ -181,13 +192,13 @@ HELP_TARGETS += eco-metal-checks check-flat-timing-eco-metal check-ir-sum-eco-me
 
 # DRC WINDOWS OF THE CHANGE
 # Boxes of the changed nets' wiring from the scratch routing, where a branched net holds its new wiring alone, for
-# make drc-coverage BOXES=runs/drc_windows/boxes/LEVEL_eco_metal_nets.txt.
+# make drc-coverage BOXES=runs/drc_windows/boxes/LEVEL_eco_metal_nets.txt (LEVEL_1ghz_eco_metal_nets.txt for the grade).
 .PHONY: eco-metal-drc-boxes
 eco-metal-drc-boxes:
-	for level in $(ECO_LEVELS); do \
+	for level in $(ECO_METAL_LEVELS); do \
 		$(PYTHON_EXE) scripts/drc_windows.py boxes --def $(ECO_METAL_FLOW)/$$level/7_metal_scratch.def \
 			--nets $$(awk '{print $$2}' $(ECO_METAL_FLOW)/$$level/7_metal.nets) \
-			> $(DRC_LISTS)/boxes/$${level}_eco_metal_nets.txt || exit 1; \
+			> $(DRC_LISTS)/boxes/$${level}$(GRADE_SUFFIX)_eco_metal_nets.txt || exit 1; \
 	done
 
 HELP_TARGETS += eco-metal-drc-boxes
@@ -202,7 +213,7 @@ eco_metal_picture = $(PYTHON_EXE) scripts/layout_picture.py $(ECO_METAL_FLOW)/$(
 
 .PHONY: eco-metal-pictures
 eco-metal-pictures:
-	$(call eco_metal_picture,fwe_slice,--width 800)
-	$(call eco_metal_picture,fwe_top,--width 900 --lef $(ECO_METAL_FLOW)/fwe_slice/fwe_slice.lef)
+	$(if $(filter fwe_slice,$(ECO_METAL_LEVELS)),$(call eco_metal_picture,fwe_slice,--width 800))
+	$(if $(filter fwe_top,$(ECO_METAL_LEVELS)),$(call eco_metal_picture,fwe_top,--width 900 --lef $(ECO_METAL_FLOW)/fwe_slice/fwe_slice.lef))
 
 HELP_TARGETS += eco-metal-pictures
