@@ -44,6 +44,21 @@ fwe_slice_1ghz_eco,setup_slack_ns,0.036555
 fwe_slice_1ghz_eco,synth_cells,24487
 fwe_slice_1ghz_eco,timed_endpoints,37985
 fwe_slice_1ghz_eco,wire_length_um,223315
+fwe_slice_1ghz_eco_metal,bench_first_wake_latency_cycles,8
+fwe_slice_1ghz_eco_metal,bench_slice_wakes_per_cycle,0.5008
+fwe_slice_1ghz_eco_metal,bench_store_ops_per_cycle,1
+fwe_slice_1ghz_eco_metal,cell_area_um2,4780.67
+fwe_slice_1ghz_eco_metal,core_area_um2,21573.7
+fwe_slice_1ghz_eco_metal,die_area_um2,22212.9
+fwe_slice_1ghz_eco_metal,excepted_endpoints,0
+fwe_slice_1ghz_eco_metal,exceptions,1
+fwe_slice_1ghz_eco_metal,hold_slack_ns,0.008654
+fwe_slice_1ghz_eco_metal,period_ns,1
+fwe_slice_1ghz_eco_metal,power_mw,74.1988
+fwe_slice_1ghz_eco_metal,setup_slack_ns,0.040946
+fwe_slice_1ghz_eco_metal,synth_cells,24487
+fwe_slice_1ghz_eco_metal,timed_endpoints,37985
+fwe_slice_1ghz_eco_metal,wire_length_um,223865
 fwe_slice_eco,bench_first_wake_latency_cycles,8
 fwe_slice_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_slice_eco,bench_store_ops_per_cycle,1
