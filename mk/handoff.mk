@@ -3,8 +3,8 @@
 # flow's final stage, revision B the ECO stage on top of it, revision M the metal-only ECO stage. Each Liberty view comes from a session with one corner
 # and one mode loaded.
 HANDOFF_DIR := $(BUILD)/handoff
-# Revision M is revision B in metal alone, at 850 MHz only.
-HANDOFF_REVISIONS := A B $(if $(GRADE),,M)
+# Revision M is revision B in metal alone.
+HANDOFF_REVISIONS := A B M
 HANDOFF_LEVELS := fwe_slice fwe_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -103,7 +103,7 @@ HELP_TARGETS += handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # record's tolerance. The SDC must stand alone, and the GDS must hold the slices' own layouts.
 HANDOFF_SIGNOFF_A = $(SIGNOFF_RUNS)/fwe_top$(GRADE_SUFFIX)/report.json
 HANDOFF_SIGNOFF_B = $(ECO_DIR)/signoff/fwe_top$(GRADE_SUFFIX)_eco/report.json
-HANDOFF_SIGNOFF_M = $(ECO_METAL_DIR)/signoff/fwe_top_eco_metal/report.json
+HANDOFF_SIGNOFF_M = $(ECO_METAL_DIR)/signoff/fwe_top$(GRADE_SUFFIX)_eco_metal/report.json
 HANDOFF_LAYOUT_A = $(FLOW_DIR)/fwe_top/6_final.def
 HANDOFF_LAYOUT_B = $(ECO_FLOW)/fwe_top/7_eco.def
 HANDOFF_LAYOUT_M = $(ECO_METAL_FLOW)/fwe_top/7_metal.def

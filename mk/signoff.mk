@@ -14,11 +14,11 @@ SIGNOFF_BUILD := synth-fwe_slice flow-fwe_slice-final flow-gds-fwe_slice flow-fw
 
 # REVISION B
 # Revision B patches revision A's final layouts, so its build follows revision A's, slice first.
-# Revision B in metal alone is built and signed off at 850 MHz only, after the placement-frozen revision B.
-SIGNOFF_METAL := $(if $(GRADE),,$(SIGNOFF_LEVELS))
+# Revision B in metal alone is built and signed off after the placement-frozen revision B.
+SIGNOFF_METAL := $(SIGNOFF_LEVELS)
 SIGNOFF_ECO_BUILD := $(ECO_SIGNOFF_BUILD) $(if $(SIGNOFF_METAL),$(ECO_METAL_SIGNOFF_BUILD))
 SIGNOFF_CONFIGS := $(addsuffix $(GRADE_SUFFIX),$(SIGNOFF_LEVELS)) $(addsuffix $(GRADE_SUFFIX)_eco,$(SIGNOFF_LEVELS)) \
-	$(addsuffix _eco_metal,$(SIGNOFF_METAL))
+	$(addsuffix $(GRADE_SUFFIX)_eco_metal,$(SIGNOFF_METAL))
 
 # Revision B's top reads its slice's report from the ECO's sign-off folder, which its configuration names.
 signoff_out = $(if $(filter %_eco_metal,$(1)),$(ECO_METAL_DIR)/signoff,$(if $(filter %_eco,$(1)),$(ECO_DIR)/signoff,$(SIGNOFF_RUNS)))/$(1)
