@@ -80,6 +80,8 @@ The ECO and metal-only stages and the slice's views for the top's layout read it
 
 Release 1.3's and release 1.2's record runs were signed off with the budgets that the layouts were closed with.
 ``make signoff`` rebuilds the same layouts and signs them off with the measured budgets.
+On those layouts the whole runs of ``fwe_slice``, ``fwe_slice_eco``, ``fwe_slice_eco_metal``, ``fwe_slice_1ghz`` and ``fwe_slice_1ghz_eco`` pass with the measured budgets, every port with positive setup and hold slack (``runs/channels_1_4.rst``).
+The grade's revision B gains 5 ps of setup there (+0.042 ns), since its worst path ran from ``op_mask`` and had +36.6 ps under the 680 ps budget.
 
 850 MHz
 ^^^^^^^

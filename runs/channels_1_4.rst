@@ -152,38 +152,48 @@ fwe_slice             SIGNOFF PASS, 28 +0.106       +0.0109      1,516    lock, 
                                                                           levels, faults
 fwe_slice_eco         SIGNOFF PASS, 29 +0.106       +0.0109      1,170    lock, antenna, rebuilt, levels,
                                                                           faults
+fwe_slice_eco_metal   SIGNOFF PASS, 29 +0.106       +0.0109      1,159    lock, antenna, rebuilt, levels,
+                                                                          faults
+fwe_slice_1ghz        SIGNOFF PASS, 28 +0.041       +0.0087      1,283    lock, frozen, antenna, rebuilt,
+                                                                          levels, faults
+fwe_slice_1ghz_eco    SIGNOFF PASS, 29 +0.042       +0.0087      1,411    lock, antenna, rebuilt, levels,
+                                                                          faults
 ===================== ================ ============ ============ ======== ==================================
 
-The worst setup and hold paths are inside the slice, as in release 1.3's runs, whose figures these equal. Every
-port's worst path passes at every corner, with its least slack (ps) here (setup at SS, hold at FF, where each port's
-worst lies). ``op_mask`` has no path in revision A. ``scan_en`` is held low in func and ``scan_out`` is then
+The worst setup and hold paths are inside the slice, and every figure equals that of the release's own run but one.
+The grade's revision B gains 5 ps of setup (+0.037 ns in release 1.2's record run), because its worst path was the
+one from ``op_mask`` to ``kind_q[1]``, which the 680 ps budget held to +36.6 ps and the 500 ps budget leaves at
++216.6 ps. Every port's worst path passes at every corner, with its least slack (ps) here (setup at SS, hold at FF,
+where each port's worst lies). ``op_mask`` has no path in revision A. ``scan_en`` is held low in func and ``scan_out`` is then
 constant, so neither has a path there.
 
-========= ======= ====== ======= ======
-port      A setup A hold B setup B hold
-========= ======= ====== ======= ======
-op_valid  +237.7  +57.6  +238.1  +56.7
-op_kind   +604.2  +43.0  +607.6  +35.9
-op_set    +271.7  +42.7  +272.2  +41.8
-op_tag    +144.5  +42.9  +144.9  +42.1
-op_offset +322.5  +43.4  +322.7  +42.5
-op_data   +139.0  +32.4  +139.6  +31.5
-op_mask   none    none   +256.7  +51.5
-op_cond   +595.2  +42.7  +595.7  +41.8
-op_waiter +589.0  +33.2  +589.5  +32.3
-wk_credit +468.4  +44.5  +469.0  +43.6
-st_clear  +305.0  +38.0  +305.9  +37.1
-rst_n     +723.1  +33.6  +727.5  +31.5
-op_credit +266.8  +73.2  +266.2  +74.1
-wk_valid  +544.3  +73.4  +543.7  +74.3
-wk_waiter +310.3  +55.0  +309.7  +55.9
-wk_reason +431.6  +77.9  +433.7  +78.8
-wk_seq    +457.8  +38.6  +457.3  +39.5
-st_flags  +389.2  +66.3  +381.4  +67.3
-scan_in   +514.5  +27.2  +515.0  +26.3
-========= ======= ====== ======= ======
+========= ======= ====== ======= ====== ======= ====== ========== ========= ========== =========
+port      A setup A hold B setup B hold M setup M hold 1G A setup 1G A hold 1G B setup 1G B hold
+========= ======= ====== ======= ====== ======= ====== ========== ========= ========== =========
+op_valid  +237.7  +57.6  +238.1  +56.7  +239.4  +56.9  +126.3     +43.6     +127.0     +43.2
+op_kind   +604.2  +43.0  +607.6  +35.9  +443.9  +107.1 +357.1     +35.5     +387.9     +33.3
+op_set    +271.7  +42.7  +272.2  +41.8  +273.7  +42.7  +144.7     +32.6     +145.7     +31.5
+op_tag    +144.5  +42.9  +144.9  +42.1  +146.4  +42.9  +73.1      +22.7     +74.2      +22.2
+op_offset +322.5  +43.4  +322.7  +42.5  +324.4  +43.4  +188.0     +46.4     +188.7     +45.9
+op_data   +139.0  +32.4  +139.6  +31.5  +140.7  +32.3  +40.9      +23.0     +41.9      +22.5
+op_mask   none    none   +256.7  +51.5  +211.7  +76.4  none       none      +216.6     +38.1
+op_cond   +595.2  +42.7  +595.7  +41.8  +597.0  +42.7  +460.9     +28.6     +461.9     +28.1
+op_waiter +589.0  +33.2  +589.5  +32.3  +589.9  +33.2  +409.0     +22.5     +410.1     +22.0
+wk_credit +468.4  +44.5  +469.0  +43.6  +470.4  +44.4  +298.4     +48.5     +298.4     +48.4
+st_clear  +305.0  +38.0  +305.9  +37.1  +307.9  +37.9  +137.4     +25.1     +138.4     +24.7
+rst_n     +723.1  +33.6  +727.5  +31.5  +725.5  +33.4  +505.4     +36.8     +505.7     +36.6
+op_credit +266.8  +73.2  +266.2  +74.1  +264.7  +73.3  +140.5     +48.5     +139.5     +49.0
+wk_valid  +544.3  +73.4  +543.7  +74.3  +541.8  +73.7  +386.4     +57.6     +385.4     +58.1
+wk_waiter +310.3  +55.0  +309.7  +55.9  +308.3  +55.1  +226.0     +58.2     +223.6     +58.7
+wk_reason +431.6  +77.9  +433.7  +78.8  +429.6  +78.0  +300.4     +75.8     +299.4     +76.3
+wk_seq    +457.8  +38.6  +457.3  +39.5  +455.9  +38.6  +259.4     +73.6     +258.5     +74.1
+st_flags  +389.2  +66.3  +381.4  +67.3  +350.7  +66.9  +195.2     +17.7     +187.6     +18.2
+scan_in   +514.5  +27.2  +515.0  +26.3  +516.4  +27.2  +176.7     +13.8     +177.7     +13.3
+========= ======= ====== ======= ====== ======= ====== ========== ========= ========== =========
 
-A is ``fwe_slice`` and B ``fwe_slice_eco``. ``none`` is a port without a timed path in func.
+A, B and M are ``fwe_slice``, ``fwe_slice_eco`` and ``fwe_slice_eco_metal``, 1G A and 1G B the grade's
+``fwe_slice_1ghz`` and ``fwe_slice_1ghz_eco``. ``none`` is a port without a timed path in func. The least hold slack
+of a port is 17.7 ps (``st_flags`` in the grade), and of the chain ends 13.3 ps, whose minimum is still 0.
 
 Not done
 --------
@@ -191,8 +201,9 @@ Not done
 - The hand-off views' own check (``make check-views``) and ``make signoff`` in one piece were not run with the new
   budgets. Only the slice's functional hand-off SDC and Liberty views were written and compared.
 - The top's whole runs were not repeated, since its SDCs and layouts are unchanged.
-- The whole runs of ``fwe_slice_eco_metal``, ``fwe_slice_1ghz`` and ``fwe_slice_1ghz_eco`` were still running when this
-  record was first written.
+- The first run of ``fwe_slice_1ghz_eco`` stopped at once on the design and bench checks, because the copy of release
+  1.2's files lacked revision B's patched sources (``build/1ghz/eco/src``). They were copied from the clean rebuild,
+  whose RTL and bench equal those under ``build/1ghz/eco/src``, and the run was made again.
 - The grade's channels are those of release 1.2's top. The grade's top is being placed again, and its channels must
   be measured again on its whole runs.
 - The per-port slacks above are read from each run's ``sta.tsv``, which gives every endpoint's worst path. A port's

@@ -117,3 +117,6 @@ channels_1_4,bee2d19,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,channel
 eco_metal_grade_slice_1,1d505e6,fwe_slice_1ghz_eco_metal,eco,-0.028,-0.106,0.010,,0,11522.2,31829,eco_metal_grade_slice.rst
 eco_metal_grade_slice_2,710692f,fwe_slice_1ghz_eco_metal,eco,0.040,0.000,0.010,,0,11522.2,31829,eco_metal_grade_slice.rst
 eco_metal_grade_slice,710692f,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,eco_metal_grade_slice.rst
+channels_1_4,bee2d19,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,channels_1_4.rst
+channels_1_4,bee2d19,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,channels_1_4.rst
+channels_1_4,bee2d19,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,channels_1_4.rst
