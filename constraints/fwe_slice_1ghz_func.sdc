@@ -43,8 +43,9 @@ set_load 4 [all_outputs]
 # rounded up to 10 ps. An input's channel runs from the top register's clock pin to the first cell in the slice, an
 # output's from the last cell in the slice to the top register, its setup included.
 # op_mask has 500 ps, which leaves the top 168 ps over its longest channel of release 1.2 (332 ps) and the spare
-# decode behind the pins about 145 ps. Each minimum is the port's shortest channel at FF on release 1.2 less the
-# 30 ps offset, rounded down to 10 ps, with an output's sign kept as the timer requires (-40 for a channel of -4 ps).
+# decode behind the pins about 145 ps. Each minimum is the port's shortest channel at FF on the grade's top as placed
+# again with its decode set (1c14203) less the 30 ps offset, rounded down to 10 ps, with an output's sign kept as the
+# timer requires (-40 for a channel of -2 ps).
 # doc/integration.rst derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -66,7 +67,7 @@ proc set_port_budget {reference patterns delay {minimum 0}} {
 }
 
 # ops
-set_port_budget $core {op_valid} 440 30
+set_port_budget $core {op_valid} 440 20
 set_port_budget $core {op_kind[*]} 330 20
 set_port_budget $core {op_set[*]} 530 20
 set_port_budget $core {op_tag[*]} 600 10
@@ -86,10 +87,10 @@ set_port_budget $core {wk_valid} 360 -20
 set_port_budget $core {wk_waiter[*]} 430 -40
 set_port_budget $core {wk_reason[*]} 380 -30
 set_port_budget $core {wk_seq[*]} 390 -30
-set_port_budget $core {wk_credit} 460 30
+set_port_budget $core {wk_credit} 460 20
 
 # status and reset
-set_port_budget $core {st_flags[*]} 610 -40
+set_port_budget $core {st_flags[*]} 610 -20
 set_port_budget $core {st_clear[*]} 620 10
 set_port_budget $core {rst_n} 190 20
 

@@ -31,7 +31,7 @@ sdc = ["constraints/fwe_slice_1ghz_shift.sdc"]
 [[timing.port]]
 name = ["op_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.440]
+input_ns = [0.020, 0.440]
 
 [[timing.port]]
 name = ["op_kind*"]
@@ -102,13 +102,13 @@ output_ns = [-0.030, 0.390]
 [[timing.port]]
 name = ["wk_credit"]
 modes = ["func"]
-input_ns = [0.030, 0.460]
+input_ns = [0.020, 0.460]
 
 # status and reset
 [[timing.port]]
 name = ["st_flags*"]
 modes = ["func"]
-output_ns = [-0.040, 0.610]
+output_ns = [-0.020, 0.610]
 
 [[timing.port]]
 name = ["st_clear*"]
