@@ -1049,6 +1049,91 @@ only the buffer crosses to the entries. The grade's top has no decode set, and i
 behind an OAI32xp33 that drives a 7.4 fF tap. The grade's job therefore needs its revision A provisioned at both
 levels: spares by the slice's ``op_mask`` pins or ingress kind inputs, and the decode set at the top.
 
+Slice budgets and the grade's metal-only revision
+-------------------------------------------------
+
+Release 1.3 signed off the 850 MHz slice against one estimated budget per direction (300 ps in, 250 ps out), which
+its own top's channels exceed on 14 of the 17 ports, and no port of either grade had a minimum, so the slice's hold
+runs left the 30 ps clock offset to flat timing. The grade's revision B in metal alone missed on release 1.2's
+layouts (router: slice -35.3 ps, top -222.8 ps). Both are closed as below, with the figures in
+``runs/channels_1_4.rst``, ``runs/eco_metal_grade.rst`` and ``runs/eco_metal_grade_slice.rst``.
+
+Closed with, signed off with
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice SDC is read by synthesis and by every stage of the timing-driven layout flow, whose repair works to a
+40 ps margin, so new budgets there would build another revision A, and the metal-only revision's named cells and
+frozen start would no longer be the base on masks.
+Synthesis and layout therefore read the SDC with ``SDC_FLOW_BUDGETS`` set and keep the budgets that each released
+layout was closed with: 300 ps in, 250 ps out and no minimum at 850 MHz, and the grade's per-port budgets with
+``op_mask`` beside ``op_data`` at 680 ps and no minimum.
+Sign-off, the hand-off views and the own checks read the SDC without it.
+A rebuild from a clean clone gave every 850 MHz netlist and final DEF, and the grade slice's, byte for byte
+(``runs/channels_1_4.rst``), and the release runs compare them again by SHA-256.
+
+Derived budgets
+~~~~~~~~~~~~~~~
+
+``make channel-budgets`` measures each slice port's channel in flat timing among the four copies: the longest path at
+SS and the shortest at FF, from the launching top register's clock pin to the first cell in the slice (inputs), or
+from the last cell in the slice to the capturing register with its setup or hold time (outputs).
+
+* A port's budget is its longest channel plus the 30 ps offset, rounded up to 10 ps. At 850 MHz this gives 190 ps
+  (``rst_n``) to 680 ps (``op_data``, ``op_credit``), and 570 ps for ``op_mask`` from revision B's own channel of
+  532.6 ps.
+* A port's minimum is its shortest channel at FF less the 30 ps offset, rounded down to 10 ps, so that the slice's
+  own hold run covers the offset. Wake outputs whose channel is shorter than the offset get a negative minimum
+  (-40 ps on ``wk_waiter``), since the timer requires an output to arrive no earlier than minus its ``-min``.
+* The fixed overhead behind a port (driver, setup, capture clock) is about 94 ps at 850 MHz, so the slacks, not the
+  budget arithmetic, decide. With the new budgets every port of the three 850 MHz slice configurations passes on
+  both sides, the least being ``op_data`` at +139.0 ps (setup), and ``op_data`` and ``rst_n`` at +31.5 ps (hold).
+
+The grade keeps its per-port maximum budgets from release 1.1's channels, with its five short ports still open
+(design review, S2 and G5), except ``op_mask``. Its minimums follow the method above on the grade's top as placed
+again in this release.
+
+The grade's op_mask split
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No top flow held the ``op_mask`` wires so far, because revision A's slice ends each pin at a buffer with an open
+output. The grade's budget therefore has room on both sides. At 500 ps the slice's spare decode keeps +157.0 ps
+(the metal-only slice's run of record), and the top has 470 ps for each wire after the offset. The grade's top SDC
+holds each wire to 470 ps with ``set_max_delay -ignore_clock_latency`` in its flow and in sign-off, counted from the
+launching register's clock pin, because the slice's budget counts from the slice's own mean clock arrival. The
+longest wire on the grade's new top is 301.8 ps (router). ``make op-mask-channel`` is an own check of ``make signoff``
+in both grades and fails where a channel exceeds the slice's budget less 30 ps.
+
+The grade top's provisioning
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.2's grade top the change missed by 222.8 ps, mostly because the patch tapped the decode's NAND2xp33
+and the ID bits' OAI32xp33 next-state gates from the read set, 40 to 65 um away, and the taps slowed those gates to
+148 to 208 ps. The grade's revision A is therefore placed again with:
+
+* a ``decode`` set of 18 gates anchored on both the ID decode and the next-state gates, which lands 3 to 4 um from
+  each,
+* 150 ps of margin on the paths into the ID bits' registers in the layout flow alone (``SDC_REVISION_B_MARGIN``),
+  for revision B's spare levels, while the crossing's 1.0 ns bound stays as it is,
+* the ``op_mask`` bound above.
+
+The change was mapped and routed on this layout before revision A was signed off again. Revision A keeps
++0.0507 ns (setup) and +0.0167 ns (hold) in sign-off, and the placement-frozen revision B adds one XOR2 on it.
+
+The grade's revision B in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_slice_1ghz_eco_metal`` and ``fwe_top_1ghz_eco_metal`` take the 850 MHz ``[frozen]`` keys and held layers, and
+no layer from V4 up was freed.
+
+* Slice, first attempt (the 850 MHz choices): the ``op_mask`` decode kept +144.7 ps at 500 ps, but the sticky set
+  term tapped the NAND3xp33 ``_25369_`` on a match path from the status set 70 um away, missed by 27.9 ps and broke
+  the slew limit on two pins.
+* Slice, second attempt: that net is read through one inverter of the loop set 9 um from the gate, and the branched
+  net starts from the buffer beside it. It passed at +40.3 ps through the change (router), and the whole run of record
+  at +0.041 ns and +0.0087 ns, with 22 spares and one buffer of revision A re-driven.
+* Top, first attempt on the provisioned layout: seven spares of the decode set, nets of 8.2 um at most, +273.5 ps
+  (setup) and +51.3 ps (hold) through the change (router), with no cell added or moved.
+
 Repository
 ----------
 
