@@ -120,3 +120,16 @@ eco_metal_grade_slice,710692f,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,1
 channels_1_4,bee2d19,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,channels_1_4.rst
 channels_1_4,bee2d19,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,channels_1_4.rst
 channels_1_4,bee2d19,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,channels_1_4.rst
+drc_windows_r13_seed2,c05bc89,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_r13_seed3,c05bc89,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed10,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed11,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed12,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed13,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed14,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed15,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed16,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed17,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed18,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed19,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed20,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
