@@ -40,7 +40,7 @@ fwe_slice_1ghz_eco,exceptions,1
 fwe_slice_1ghz_eco,hold_slack_ns,0.008654
 fwe_slice_1ghz_eco,period_ns,1
 fwe_slice_1ghz_eco,power_mw,74.1981
-fwe_slice_1ghz_eco,setup_slack_ns,0.036555
+fwe_slice_1ghz_eco,setup_slack_ns,0.041921
 fwe_slice_1ghz_eco,synth_cells,24487
 fwe_slice_1ghz_eco,timed_endpoints,37985
 fwe_slice_1ghz_eco,wire_length_um,223315
@@ -108,19 +108,19 @@ fwe_top,wire_length_um,257716
 fwe_top_1ghz,bench_first_wake_latency_cycles,8
 fwe_top_1ghz,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz,bench_store_ops_per_cycle,1
-fwe_top_1ghz,cell_area_um2,2391.94
+fwe_top_1ghz,cell_area_um2,2415.28
 fwe_top_1ghz,core_area_um2,148497
 fwe_top_1ghz,die_area_um2,150201
-fwe_top_1ghz,excepted_endpoints,1720
-fwe_top_1ghz,exceptions,14
-fwe_top_1ghz,hold_slack_ns,0.014944
-fwe_top_1ghz,max_delays_ns,11
+fwe_top_1ghz,excepted_endpoints,1752
+fwe_top_1ghz,exceptions,15
+fwe_top_1ghz,hold_slack_ns,0.016691
+fwe_top_1ghz,max_delays_ns,11.47
 fwe_top_1ghz,period_ns,1
-fwe_top_1ghz,power_mw,332.046
-fwe_top_1ghz,setup_slack_ns,0.046223
+fwe_top_1ghz,power_mw,332.109
+fwe_top_1ghz,setup_slack_ns,0.05069
 fwe_top_1ghz,synth_cells,12445
-fwe_top_1ghz,timed_endpoints,18187
-fwe_top_1ghz,wire_length_um,258455
+fwe_top_1ghz,timed_endpoints,18219
+fwe_top_1ghz,wire_length_um,259250
 fwe_top_1ghz_eco,bench_first_wake_latency_cycles,8
 fwe_top_1ghz_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz_eco,bench_store_ops_per_cycle,1
@@ -137,6 +137,22 @@ fwe_top_1ghz_eco,setup_slack_ns,0.046223
 fwe_top_1ghz_eco,synth_cells,12367
 fwe_top_1ghz_eco,timed_endpoints,18251
 fwe_top_1ghz_eco,wire_length_um,258481
+fwe_top_1ghz_eco_metal,bench_first_wake_latency_cycles,8
+fwe_top_1ghz_eco_metal,bench_slice_wakes_per_cycle,0.5008
+fwe_top_1ghz_eco_metal,bench_store_ops_per_cycle,1
+fwe_top_1ghz_eco_metal,cell_area_um2,2415.28
+fwe_top_1ghz_eco_metal,core_area_um2,148497
+fwe_top_1ghz_eco_metal,die_area_um2,150201
+fwe_top_1ghz_eco_metal,excepted_endpoints,1752
+fwe_top_1ghz_eco_metal,exceptions,15
+fwe_top_1ghz_eco_metal,hold_slack_ns,0.016691
+fwe_top_1ghz_eco_metal,max_delays_ns,11.47
+fwe_top_1ghz_eco_metal,period_ns,1
+fwe_top_1ghz_eco_metal,power_mw,332.106
+fwe_top_1ghz_eco_metal,setup_slack_ns,0.05069
+fwe_top_1ghz_eco_metal,synth_cells,12367
+fwe_top_1ghz_eco_metal,timed_endpoints,18251
+fwe_top_1ghz_eco_metal,wire_length_um,259265
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
