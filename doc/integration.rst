@@ -258,10 +258,11 @@ Flat timing of the top with its slices times these paths on both sides and holds
 ^^^^^^^^^^^
 
 The grade keeps the per-port budgets that its record runs were timed with (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604), which were derived in the same way from release 1.1's 850 MHz top (``runs/grade_1ghz_trials.rst``), except ``op_mask``.
-``op_mask`` now has 500 ps of its own instead of ``op_data``'s 680 ps.
-Its longest channel on release 1.2 is 332.4 ps, so the top keeps 167.6 ps of room, and the grade's top SDC holds each ``op_mask`` wire to 470 ps, the budget less the offset.
-The slice gains 180 ps on the paths behind the pins. The spare decode of the grade's revision B in metal alone missed the 680 ps budget by 35.3 ps (router, ``make GRADE=1ghz eco-metal-resources`` on release 1.2), so it would keep about +145 ps at 500 ps by the same figure, which no run has measured yet.
-The channels and minimums were measured with ``make channel-budgets`` at 61fe1b6 on the grade's whole runs of release 1.2 (revisions A and B, ``build/1ghz/signoff`` and ``build/1ghz/eco/signoff``), each figure the worst of the two.
+``op_mask`` now has 500 ps of its own instead of ``op_data``'s 680 ps, and the grade's top SDC holds each ``op_mask`` wire to 470 ps, the budget less the offset.
+The spare decode of the grade's revision B in metal alone keeps +157.0 ps behind the pins at 500 ps (``runs/eco_metal_grade_slice.rst``).
+The grade's top was placed again in release 1.4 (``runs/eco_metal_grade.rst``), and the channels and minimums below were measured on it with ``make channel-budgets GRADE=1ghz`` at 6e5d58e, on the record runs of revision A (clean clone of b18893d) and of revision B in metal alone (clean clone of 6e5d58e), each figure the worst of the two.
+``op_mask`` has paths only in revision B, and ``make op-mask-channel`` on the metal-only runs measures 118.5 to 283.9 ps over its 32 bits, with the worst flat path through the pins at +345.5 ps.
+The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and ``wk_credit`` take 20 ps and ``st_flags`` -20 ps.
 
 .. list-table::
    :header-rows: 1
@@ -277,152 +278,152 @@ The channels and minimums were measured with ``make channel-budgets`` at 61fe1b6
      - room at FF (ps)
    * - ``op_valid``
      - input
-     - 386.2
-     - 62.4
+     - 335.3
+     - 57.4
      - 440
-     - 30
-     - 53.8
-     - 32.4
+     - 20
+     - 104.7
+     - 37.4
    * - ``op_kind``
      - input
-     - 467.4
-     - 53.5
+     - 386.7
+     - 51.9
      - 330
      - 20
-     - -137.4
-     - 33.5
+     - -56.7
+     - 31.9
    * - ``op_set``
      - input
-     - 474.2
-     - 50.6
+     - 477.2
+     - 50.2
      - 530
      - 20
-     - 55.8
-     - 30.6
+     - 52.8
+     - 30.2
    * - ``op_tag``
      - input
-     - 566.7
-     - 49.1
+     - 535.4
+     - 49.6
      - 600
      - 10
-     - 33.3
-     - 39.1
+     - 64.6
+     - 39.6
    * - ``op_offset``
      - input
-     - 509.2
-     - 62.2
+     - 533.2
+     - 60.1
      - 550
      - 30
-     - 40.8
-     - 32.2
+     - 16.8
+     - 30.1
    * - ``op_data``
      - input
-     - 584.9
-     - 47.9
+     - 571.3
+     - 48.3
      - 680
      - 10
-     - 95.1
-     - 37.9
+     - 108.7
+     - 38.3
    * - ``op_mask``
      - input
-     - 332.4
-     - 48.6
+     - 283.9
+     - 48.5
      - 500
      - 10
-     - 167.6
-     - 38.6
+     - 216.1
+     - 38.5
    * - ``op_cond``
      - input
-     - 189.2
-     - 48.8
+     - 249.8
+     - 48.5
      - 260
      - 10
-     - 70.8
-     - 38.8
+     - 10.2
+     - 38.5
    * - ``op_waiter``
      - input
-     - 259.3
-     - 49.4
+     - 223.7
+     - 48.5
      - 280
      - 10
-     - 20.7
-     - 39.4
+     - 56.3
+     - 38.5
    * - ``wk_credit``
      - input
-     - 439.7
-     - 62.7
+     - 422.0
+     - 55.7
      - 460
-     - 30
-     - 20.3
-     - 32.7
+     - 20
+     - 38.0
+     - 35.7
    * - ``st_clear``
      - input
-     - 537.6
-     - 42.2
+     - 499.3
+     - 40.2
      - 620
      - 10
-     - 82.4
-     - 32.2
+     - 120.7
+     - 30.2
    * - ``rst_n``
      - input
-     - 151.9
-     - 56.4
+     - 172.6
+     - 55.0
      - 190
      - 20
-     - 38.1
-     - 36.4
+     - 17.4
+     - 35.0
    * - ``op_credit``
      - output
-     - 531.3
-     - 31.1
+     - 592.4
+     - 35.1
      - 690
      - 0
-     - 158.7
-     - 31.1
+     - 97.6
+     - 35.1
    * - ``wk_valid``
      - output
-     - 332.8
-     - 14.0
+     - 293.3
+     - 14.2
      - 360
      - -20
-     - 27.2
-     - 34.0
+     - 66.7
+     - 34.2
    * - ``wk_waiter``
      - output
-     - 373.4
-     - -3.5
+     - 407.8
+     - -2.1
      - 430
      - -40
-     - 56.6
-     - 36.5
+     - 22.2
+     - 37.9
    * - ``wk_reason``
      - output
-     - 348.2
-     - 1.7
+     - 361.3
+     - 0.8
      - 380
      - -30
-     - 31.8
-     - 31.7
+     - 18.7
+     - 30.8
    * - ``wk_seq``
      - output
-     - 368.6
-     - 0.1
+     - 380.8
+     - 0.3
      - 390
      - -30
-     - 21.4
-     - 30.1
+     - 9.2
+     - 30.3
    * - ``st_flags``
      - output
-     - 506.7
-     - -6.4
+     - 476.4
+     - 11.8
      - 610
-     - -40
-     - 103.3
-     - 33.6
+     - -20
+     - 133.6
+     - 31.8
 
-On release 1.2's own top five ports keep less than the 30 ps of offset inside their budgets on the setup side: ``op_kind`` has 467.4 ps of channel against its 330 ps budget, and ``op_waiter``, ``wk_credit``, ``wk_seq`` and ``wk_valid`` keep 20.3 to 27.2 ps. On those ports flat timing, not the slice's own sign-off, holds the offset (the plan, section 1 GHz grade).
+On the grade's new top seven ports keep less than the 30 ps of offset inside their budgets on the setup side: ``op_kind`` has 386.7 ps of channel against its 330 ps budget, and ``wk_seq``, ``op_cond``, ``op_offset``, ``rst_n``, ``wk_reason`` and ``wk_waiter`` keep 9.2 to 22.2 ps. On those ports flat timing, not the slice's own sign-off, holds the offset (design review, S2 and G5), and it passes on the new top at +0.0031 ns (setup, at a top output port) and +0.0087 ns (hold).
+On release 1.2's top the short ports were ``op_kind``, ``op_waiter``, ``wk_credit``, ``wk_seq`` and ``wk_valid``.
 Every minimum leaves at least 30 ps on the hold side.
-The grade's top is being placed again, and these channels will be measured again on its whole runs.
 
 A chip that rebuilds the top around either grade's slice must keep each channel at SS within the slice's budget less the clock offset, and each channel at FF at least the slice's minimum plus the offset, or time the top flat with the slice.
 
@@ -517,7 +518,7 @@ Spare cells and port buffers
 Revision A carries the cells that revision B uses, and the same cells stay in place in revision B.
 
 * Each level has two spare sets beside the logic that the change touches. In the slice, ``loop`` is by the match loop's registers and ``status`` by the sticky status flops. At the top, ``status`` is by the slices' sticky registers in the register block and ``read`` by the register port's response register.
-* Since release 1.3 the 850 MHz top has a third set, ``decode``, of 18 gates and buffers without flops, by the register port's held request word, whose address decode the metal-only revision B reads. The 1 GHz grade's top does not have it yet.
+* Since release 1.3 the 850 MHz top has a third set, ``decode``, of 18 gates and buffers without flops, by the register port's held request word, whose address decode the metal-only revision B reads. The 1 GHz grade's top has its own ``decode`` set since release 1.4, anchored on both the ID decode and the ID bits' next-state gates, 3 to 4 um from each.
 * Each set holds 18 gates and buffers and 3 scan flops (``decode`` no flops), and every spare has a tie cell of its own that holds its inputs low. The spares are named ``spare_SET_N``, fixed and dont_touch, and their outputs are open until the ECO uses them.
 * The spare flops are on the clock leaf of their nearest register and in the scan chains.
 * Each of the slice's eight ``op_mask`` pins drives a BUFx2_ASAP7_75t_R at the pin, fixed and dont_touch, with its output open in revision A. The slice's Liberty views therefore give every ``op_mask`` pin a real load, listed under `Figures`_, and the top's wires to the pins are sized for it in revision A already. No path ends behind the buffers in revision A, so those wires are timed only in revision B, which connects the buffers' outputs to its new logic (``make op-mask-channel``).
