@@ -707,16 +707,16 @@ The layouts, the whole runs and the own checks of every revision, the metal-only
 The grade's layout, its bench at 1.0 ns and its mutants are left to ``make signoff GRADE=1ghz``, since the bench and
 the mutants run on the same RTL at 850 MHz in CI.
 
-``make signoff`` rebuilds both revisions at both levels from a clean checkout to GDS, and at 850 MHz revision B in
-metal alone as well.
-It runs the whole sign-off runs one at a time (six at 850 MHz, four in the grade) and our own checks (scan shift,
-reset from unknown, flat timing, clock offsets, drop sum, SLVT share, utilization, floorplan, ECO cell count,
+``make signoff`` rebuilds both revisions at both levels from a clean checkout to GDS, and revision B in metal alone
+as well.
+It runs the whole sign-off runs one at a time (six in each grade) and our own checks (scan shift, reset from unknown,
+flat timing, clock offsets, drop sum, SLVT share, utilization, floorplan, ECO cell count, ``op_mask`` channel,
 hand-off views), each of which is also run on a bad input that it must fail.
 ``SIGNOFF_RUN_FLAGS=--release`` makes the whole runs release runs, and ``GRADE=1ghz`` builds the grade in
 ``build/1ghz`` from its own constraints, flow settings and sign-off configurations.
 Other targets outside CI:
 
-* ``make handoff`` writes the hand-off views of both revisions, and of the metal-only revision (M) at 850 MHz.
+* ``make handoff`` writes the hand-off views of both revisions and of the metal-only revision (M).
 * ``make eco-metal-resources`` maps the patch onto each level's spares and reports the needs per spare set.
 * ``make test-random-long`` runs the mixed random run over many seeds.
 * ``make model`` runs the protocol and pipeline models.
@@ -840,7 +840,8 @@ The whole runs of revision B on the layouts of 7df8342 are in ``runs/make_signof
 The 1 GHz grade is the same block closed at a 1.0 ns core clock at SS (0.63 V, 100 C), with the same RTL, outlines,
 macro places, pins, channels and function, so that it drops into the chip where the 850 MHz block sits.
 Its levels are ``fwe_slice_1ghz`` and ``fwe_top_1ghz``, with revision B as ``fwe_slice_1ghz_eco`` and
-``fwe_top_1ghz_eco`` on the same limits and the same ECO patches.
+``fwe_top_1ghz_eco`` and in metal alone as ``fwe_slice_1ghz_eco_metal`` and ``fwe_top_1ghz_eco_metal``, on the same
+limits and the same ECO patches.
 ``make signoff GRADE=1ghz`` builds it into ``build/1ghz`` from its own constraints (``constraints/*_1ghz_*.sdc``),
 design descriptions, sign-off configurations and flow settings (``flow/fwe_slice/1ghz.tcl``,
 ``flow/fwe_top/1ghz.tcl``), which override the 850 MHz settings where the grade differs.

@@ -181,7 +181,7 @@ What was not run or not met
   drawn on release 1.1's top, whose placement differs.
 * The ``op_mask`` channel and paths were read at SS in the functional mode; hold and the fast corner are judged by
   the whole runs and flat timing only.
-* The 1 GHz grade's metal-only revision is measured, not made (``doc/plan.rst``, The 1 GHz grade's case).
+* The 1 GHz grade's metal-only revision was measured here, not made. It was made in release 1.4 on the grade's top as placed again (``runs/eco_metal_grade.rst``, ``runs/eco_metal_grade_slice.rst``).
 
 Pictures
 --------
