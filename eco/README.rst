@@ -195,7 +195,8 @@ Revision B in metal alone
 
 Once revision A's base layers are on masks, revision B must come from metal and vias alone: every cell keeps its
 place, master and flavour, and only wiring on M1 to M4 and V1 to V3 changes. The same patch is then built a second
-way (``make eco-metal-layout-LEVEL``, configurations ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``).
+way (``make eco-metal-layout-LEVEL``, configurations ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, and
+``fwe_slice_1ghz_eco_metal`` and ``fwe_top_1ghz_eco_metal`` with ``GRADE=1ghz``).
 
 ``metal_map.py`` reads the patch and revision A's final DEF. Each new net's gates are folded into one expression
 and mapped onto NAND2, NOR2, INV, AOI22, OAI22 and BUF functions, fewest levels first. Each function can take a
