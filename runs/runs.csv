@@ -133,3 +133,28 @@ drc_windows_metal_seed17,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc
 drc_windows_metal_seed18,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_metal_seed19,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_metal_seed20,c05bc89,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+grade_record_1_4,b18893d,fwe_slice_1ghz,signoff,0.041,,0.009,,0,,,grade_record_1_4.rst
+grade_record_1_4,b18893d,fwe_top_1ghz,signoff,0.051,,0.017,,0,,,grade_record_1_4.rst
+grade_record_1_4,b18893d,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,,,grade_record_1_4.rst
+grade_record_1_4,b18893d,fwe_top_1ghz_eco,signoff,0.051,,0.017,,0,,,grade_record_1_4.rst
+grade_record_1_4,6e5d58e,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,,,grade_record_1_4.rst
+grade_record_1_4,6e5d58e,fwe_top_1ghz_eco_metal,signoff,0.051,,0.017,,0,,,grade_record_1_4.rst
+drc_windows_grade_metal_seed2,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed3,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed4,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed5,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed6,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed7,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed8,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed9,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed10,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed11,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed12,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed13,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed14,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed15,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed16,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed17,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed18,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed19,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed20,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
