@@ -431,10 +431,58 @@ Figures are from the runs of record of ``fwe_slice_eco_metal`` and ``fwe_top_eco
      - minor
      - Seeds are run until every window that holds a rewired net is drawn, each run's windows are recorded, and those left undrawn are listed.
      - ``make drc-coverage`` with the rewired nets' boxes (``runs/drc_windows``)
-     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 9 drew 25, all clean; (4,6) and (5,6) are undrawn. The top's record run and seeds 2 and 3 drew all 7 of its windows, clean (``runs/eco_metal.rst``, DRC windows). Open for the slice's two windows
+     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 20 drew 26, all clean; (4,6) is undrawn, with 9.9 um of ``_03380_``'s M4 and no via or pin of the change in it. The top's record run and seeds 2 and 3 drew all 7 of its windows, clean (``runs/eco_metal.rst``, DRC windows). Open for the slice's window (4,6)
    * - E4
      - Spares were counted as one pool. Gate by gate the slice needs six NAND2 against four in a set, and the top's AND2 and XOR2 need five NAND2 against the ``read`` set's four.
      - minor
      - Needs are counted per set and by distance, and the top's AND2 is built as a NOR2 of inverted inputs.
      - ``make eco-metal-resources``
      - pass. Counted per set, the slice takes 15 of the status set's 18 gates and 9 of the loop set's, its nine NAND2 functions from four NAND2 a set and the AOI22 and OAI22 with a pair tied, and re-drives three buffers of revision A in place. The top takes 3 gates of the decode set and 6 of the read set, with the AND2 built as a NOR2 of inverted inputs. The distances are in ``runs/eco_metal.rst`` (Resources)
+
+Review of the slice budgets and the grade's metal-only revision B
+-----------------------------------------------------------------
+
+The review of the plan's section on per-port slice budgets and the grade's revision B in metal alone found rows G1
+to G5 in its budgets. Figures are from ``runs/channels_1_4.rst``, ``runs/eco_metal_grade.rst``,
+``runs/eco_metal_grade_slice.rst`` and the release runs of ``runs/make_signoff_4.rst`` unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 17 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - G1
+     - New budgets in the slice SDC rebuild the released layouts. Synthesis and the timing-driven layout flow read the SDC and repair to a 40 ps margin, so moving ``op_data`` from 300 to 680 ps and ``op_credit`` from 250 to 690 ps would build another revision A, and the metal-only revision's named cells and frozen start would no longer be the base on masks.
+     - serious
+     - Synthesis and every layout stage read the SDC with ``SDC_FLOW_BUDGETS`` and keep the budgets that each layout was closed with. Sign-off, the hand-off views and the own checks read the new ones.
+     - the SHA-256 of every netlist and final DEF in the clean rebuild and in the release runs of both grades
+     - pass at 850 MHz, open for the grade's release run. Release 1.4's ``make signoff`` in a clean clone of 041a1d9 built all sixteen netlists and final DEFs of the three revisions byte for byte release 1.3's, with sign-off reading the new budgets (``runs/make_signoff_4.rst``). The grade's record builds in clean clones of b18893d and 6e5d58e gave the grade slice's netlists and DEFs of release 1.2 byte for byte (``runs/grade_record_1_4.rst``). ``make signoff GRADE=1ghz`` in one piece was not run
+   * - G2
+     - The grade's ``op_mask`` budget had no room and no top flow held it. 332.4 ps of channel plus 30 ps set as 370 ps leaves 7.6 ps on a top that is placed again, while revision A's ``op_mask`` wires end at open buffers, so nothing times them, and the same pins read 518.2 ps on the 850 MHz top.
+     - serious
+     - A budget of 500 ps, which leaves the slice's spare decode about +145 ps and the top 470 ps. The grade's top SDC holds each ``op_mask`` wire to 470 ps in its flow and sign-off, and ``make op-mask-channel`` is an own check of ``make signoff`` in both grades.
+     - the grade top's whole runs, ``make op-mask-channel`` and its bad input
+     - pass. The grade top's record run on its new placement passed with the ``op_mask`` bound among its 15 exceptions (+0.0507 ns, +0.0167 ns, ``runs/grade_record_1_4.rst``), the longest wire reading 301.8 ps against 470 ps at the router. ``make op-mask-channel`` runs in ``make signoff`` of both grades, passed in the grade's record clone, and on the metal-only runs of the new top measures 118.5 to 283.9 ps over the 32 bits, 216.1 ps inside the budget at the least, with +345.5 ps on the worst flat path through the pins. Its bad input (the budget cut to 100 ps) fails all 32 bits in both grades (``runs/channels_1_4.rst``)
+   * - G3
+     - Provisioning the grade's top as at 850 MHz misses by about 98 ps. The change took 1,097.8 ps of the 1,176 ps crossing bound at 850 MHz, which is -97.8 ps against the grade's 1,000 ps, and revision A's closure keeps only 40 ps.
+     - serious
+     - 150 ps of flow-only margin on the paths into the ID bits' registers, the spare set placed against both the decode and the next-state gates, and the change mapped on the provisioned layout before revision A is signed off again.
+     - the resource report on the provisioned layout, the whole run of ``fwe_top_1ghz_eco_metal``
+     - pass. On the provisioned layout the change maps onto seven spares of the decode set with nets of 8.2 um at most and keeps +273.5 ps (setup) and +51.3 ps (hold) through it (router), against -222.8 ps on release 1.2's top. The whole run of ``fwe_top_1ghz_eco_metal`` in a clean clone of 6e5d58e passed (SIGNOFF PASS, 29 checks, +0.0507 ns, +0.0167 ns), with no cell added or moved and V4 to M7 held. The flow's 150 ps margin bound no path, and the ID bits keep +329 ps against the crossing's bound in revision A
+   * - G4
+     - The plan's slack arithmetic left out the fixed overhead. Slack moves one for one with the budget, and about 94 ps of setup, driver and capture clock sit behind every 850 MHz port.
+     - minor
+     - The figures are restated in the plan, and the measured slacks decide.
+     - the slice whole runs with the new budgets
+     - pass. With the new budgets the three 850 MHz slice runs and the grade's two pass, every port with positive setup and hold slack. At 850 MHz ``op_data`` keeps +139.0 ps at its 680 ps budget and ``op_credit`` +264.7 ps at 680 ps, and the least hold on a budgeted port is +31.5 ps (``op_data``, ``rst_n``). The grade's revision B gains 5 ps (+0.042 ns), because its worst path came from ``op_mask`` and moves one for one with the budget (+36.6 ps at 680 ps, +216.6 ps at 500 ps)
+   * - G5
+     - The method was stated for both grades, but the grade keeps ``op_kind`` short. On the grade's top ``op_kind``'s channel is 467 ps, so the method gives 500 ps against the 330 ps kept, and applying it re-laid the slice at 54.5% in the grade's trials.
+     - minor
+     - The grade keeps its budgets and the S2 open item, except ``op_mask``.
+     - the S2 ports measured again on the grade's top as placed again
+     - open (S2). On the grade's top as placed again (its record run in a clean clone of b18893d, ``make channel-budgets GRADE=1ghz``), seven ports keep less than the 30 ps offset inside their budgets at SS: ``op_kind`` (386.7 ps of channel against 330 ps), ``wk_seq`` (9.2 ps of room), ``op_cond`` (10.2), ``op_offset`` (16.8), ``rst_n`` (17.4), ``wk_reason`` (18.7) and ``wk_waiter`` (22.2), while ``wk_credit``, ``op_waiter`` and ``wk_valid`` now keep 38.0 to 66.7 ps. Flat timing of the grade passes on it with +0.0031 ns (setup, a top output port at SS) and +0.0087 ns (hold), the far-slice boundary paths keep +0.107 ns (``u_slice2``) and +0.121 ns (``u_slice3``), and the flat clock report measures 15.6 ps (SS) and 2.1 ps (FF) against 30 ps

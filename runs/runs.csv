@@ -158,3 +158,9 @@ drc_windows_grade_metal_seed17,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,
 drc_windows_grade_metal_seed18,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_grade_metal_seed19,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_grade_metal_seed20,041a1d9,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+make_signoff_4,041a1d9,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_4.rst
+make_signoff_4,041a1d9,fwe_top,signoff,0.112,,0.022,,0,93268.2,18874,make_signoff_4.rst
+make_signoff_4,041a1d9,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_signoff_4.rst
+make_signoff_4,041a1d9,fwe_top_eco,signoff,0.112,,0.022,,0,93268.6,18879,make_signoff_4.rst
+make_signoff_4,041a1d9,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_4.rst
+make_signoff_4,041a1d9,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,make_signoff_4.rst
