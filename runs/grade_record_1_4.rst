@@ -34,7 +34,9 @@ fwe_slice_1ghz_eco_metal SIGNOFF PASS, 28 +0.041       +0.0087      74.20      1
 fwe_top_1ghz_eco_metal   SIGNOFF PASS, 29 +0.0507      +0.0167      332.11     2,183    6e5d58e
 ======================== ================ ============ ============ ========== ======== ==========
 
-Lock and record are not applicable in a clone with ``--record``. The top's figures in ``runs/signoff.csv`` moved
+Every run passed its bench, coverage, gate-level simulation, equivalence and mutant checks, with mutants caught at
+100% (control mutants 85% at the top, 100% in the slice), as in release 1.2. Lock and record are not applicable in a
+clone with ``--record``. The top's figures in ``runs/signoff.csv`` moved
 beyond the record check's tolerance only in counts: 15 exceptions against 14 (the ``op_mask`` bound), and 1,752
 excepted endpoints. The top's setup slack rose from +0.0462 ns to +0.0507 ns.
 
