@@ -1089,9 +1089,11 @@ from the last cell in the slice to the capturing register with its setup or hold
   budget arithmetic, decide. With the new budgets every port of the three 850 MHz slice configurations passes on
   both sides, the least being ``op_data`` at +139.0 ps (setup), and ``op_data`` and ``rst_n`` at +31.5 ps (hold).
 
-The grade keeps its per-port maximum budgets from release 1.1's channels, with its five short ports still open
-(design review, S2 and G5), except ``op_mask``. Its minimums follow the method above on the grade's top as placed
-again in this release.
+The grade keeps its per-port maximum budgets from release 1.1's channels, except ``op_mask``, and its short ports
+stay open (design review, S2 and G5). On the grade's top as placed again seven ports keep less than the 30 ps offset
+at SS (``op_kind`` 386.7 ps of channel against 330 ps, and ``wk_seq``, ``op_cond``, ``op_offset``, ``rst_n``,
+``wk_reason`` and ``wk_waiter`` 9.2 to 22.2 ps), where release 1.2's top had five, and flat timing holds them at
++0.0031 ns. Its minimums follow the method above on that top.
 
 The grade's op_mask split
 ~~~~~~~~~~~~~~~~~~~~~~~~~
