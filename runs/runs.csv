@@ -164,3 +164,5 @@ make_signoff_4,041a1d9,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,make_
 make_signoff_4,041a1d9,fwe_top_eco,signoff,0.112,,0.022,,0,93268.6,18879,make_signoff_4.rst
 make_signoff_4,041a1d9,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850,make_signoff_4.rst
 make_signoff_4,041a1d9,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,make_signoff_4.rst
+drc_windows_grade_r14_seed2,5b229e4,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_r14_seed3,5b229e4,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
