@@ -109,4 +109,5 @@ Not run
 -------
 
 * ``make signoff GRADE=1ghz`` in one piece with ``--release``, so release 1.4 is not declared for the grade.
-* DRC seeds of the grade's revision A top on its new placement (its whole run drew 308 of 1,536 windows).
+* Further DRC seeds of the grade's top on its new placement: its record run and seeds 2 and 3 drew 667 of 1,536
+  windows, all clean (``drc_windows.rst``).
