@@ -503,14 +503,15 @@ The *fwe_top interface* (section Sticky flags) is the reference for the sticky b
 Revision B is made on revision A's frozen placement and clock trees.
 Its new gates go onto spare cells where spares of the right function lie close enough, and the cells that it adds and the spares that it rewires are listed under `Figures`_.
 
-At 850 MHz revision B also comes in a second form, made in metal alone (``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, hand-off revision M).
+Revision B also comes in a second form, made in metal alone (``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, and in the grade ``fwe_slice_1ghz_eco_metal`` and ``fwe_top_1ghz_eco_metal``, hand-off revision M).
 Its function, ports, pins and budgets are revision B's, and every cell of revision A keeps its place, master and flavour.
 Which form to take depends on the masks:
 
-* Before revision A's base layers go to masks, take the placement-frozen revision B. It adds cells (8 in the slice and 5 at the top), so it needs a full mask set.
+* Before revision A's base layers go to masks, take the placement-frozen revision B. It adds cells (8 in the slice and 5 at the top at 850 MHz, 14 and 1 in the grade), so it needs a full mask set.
 * Once revision A's base layers are on masks, take revision B in metal alone. It adds and moves no cell, and its wiring changes on M1 to M4 and V1 to V3 alone, so it needs those seven masks at both levels. V4 to M6 in the slice and V4 to M7 at the top are revision A's, which the sign-off command's frozen check compares layer by layer.
 
 Both forms are built on the layouts of release 1.3, whose top carries a third spare set for the metal-only change (`Spare cells and port buffers`_). Revision A's slice and both forms of the slice's revision B are those of release 1.1, byte for byte (``runs/eco_metal.rst``).
+In the grade, both forms are built on release 1.2's slice and on the grade's top as placed again in release 1.4 with its own decode set (``runs/eco_metal_grade.rst``), and the grade's release run is still to come.
 
 Spare cells and port buffers
 ----------------------------
@@ -558,14 +559,14 @@ With no grade given, every stage runs the commands that it ran before the grade 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage), and at 850 MHz those of revision B in metal alone into ``build/handoff/M`` (from the metal-only stage).
-``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A`` and ``B`` under the same file names.
+``make handoff`` writes the views of both revisions into ``build/handoff/A`` and ``build/handoff/B`` from the final databases that the build folder holds (revision A from the layout flow's final stage, revision B from the ECO stage), and those of revision B in metal alone into ``build/handoff/M`` (from the metal-only stage).
+``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A``, ``B`` and ``M`` under the same file names.
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
 The 850 MHz views of record are those that the run of ``make signoff`` wrote in its clean clone of c05bc89 (release 1.3), on which ``make check-views`` passed for all three revisions, with the metal-only views' setup 21.5 ps from sign-off against the 23.5 ps allowed (``runs/make_signoff_3.rst``).
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
-The 1 GHz grade's views are those in the record build's folder ``build/1ghz/handoff``, written again there after 101f10c, on which ``make GRADE=1ghz check-views`` passed for both revisions (``runs/grade_1ghz_signoff.rst``).
+The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's record clones wrote and checked the new ones: revisions A and B in the clone of b18893d and revision M in the clone of 6e5d58e, each passing ``check-views`` (``runs/grade_record_1_4.rst``). Views of record for the grade come from its release run once it has passed.
 The grade is not released yet, because ``make signoff GRADE=1ghz`` has not passed in one piece from a clean clone.
 
 .. list-table::
