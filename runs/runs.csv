@@ -166,3 +166,17 @@ make_signoff_4,041a1d9,fwe_slice_eco_metal,signoff,0.106,,0.011,,0,11612.8,32850
 make_signoff_4,041a1d9,fwe_top_eco_metal,signoff,0.100,,0.022,,0,93268.2,18874,make_signoff_4.rst
 drc_windows_grade_r14_seed2,5b229e4,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_grade_r14_seed3,5b229e4,fwe_top_1ghz,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed21,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed22,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed23,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed24,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed25,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed26,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed27,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed28,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed29,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed30,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed31,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed32,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed33,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_metal_seed34,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
