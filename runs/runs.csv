@@ -180,3 +180,9 @@ drc_windows_metal_seed31,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc
 drc_windows_metal_seed32,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_metal_seed33,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_metal_seed34,95dad56,fwe_slice_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+make_signoff_grade_4,95dad56,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_4.rst
+make_signoff_grade_4,95dad56,fwe_top_1ghz,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_4.rst
+make_signoff_grade_4,95dad56,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,make_signoff_grade_4.rst
+make_signoff_grade_4,95dad56,fwe_top_1ghz_eco,signoff,0.051,,0.017,,0,93233.4,18145,make_signoff_grade_4.rst
+make_signoff_grade_4,95dad56,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_4.rst
+make_signoff_grade_4,95dad56,fwe_top_1ghz_eco_metal,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_4.rst
