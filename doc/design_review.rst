@@ -461,7 +461,7 @@ to G5 in its budgets. Figures are from ``runs/channels_1_4.rst``, ``runs/eco_met
      - serious
      - Synthesis and every layout stage read the SDC with ``SDC_FLOW_BUDGETS`` and keep the budgets that each layout was closed with. Sign-off, the hand-off views and the own checks read the new ones.
      - the SHA-256 of every netlist and final DEF in the clean rebuild and in the release runs of both grades
-     - pass at 850 MHz, open for the grade's release run. Release 1.4's ``make signoff`` in a clean clone of 041a1d9 built all sixteen netlists and final DEFs of the three revisions byte for byte release 1.3's, with sign-off reading the new budgets (``runs/make_signoff_4.rst``). The grade's record builds in clean clones of b18893d and 6e5d58e gave the grade slice's netlists and DEFs of release 1.2 byte for byte (``runs/grade_record_1_4.rst``). ``make signoff GRADE=1ghz`` in one piece was not run
+     - pass. Release 1.4's ``make signoff`` in a clean clone of 041a1d9 built all sixteen netlists and final DEFs of the three revisions byte for byte release 1.3's, with sign-off reading the new budgets (``runs/make_signoff_4.rst``). Its ``make signoff GRADE=1ghz`` in a clean clone of 95dad56 built the grade slice's netlists and DEFs of revisions A and B byte for byte release 1.2's, with sign-off reading the 500 ps ``op_mask`` budget and the new minimums, and passed all six whole runs as release runs (``runs/make_signoff_grade_4.rst``)
    * - G2
      - The grade's ``op_mask`` budget had no room and no top flow held it. 332.4 ps of channel plus 30 ps set as 370 ps leaves 7.6 ps on a top that is placed again, while revision A's ``op_mask`` wires end at open buffers, so nothing times them, and the same pins read 518.2 ps on the 850 MHz top.
      - serious

@@ -511,7 +511,7 @@ Which form to take depends on the masks:
 * Once revision A's base layers are on masks, take revision B in metal alone. It adds and moves no cell, and its wiring changes on M1 to M4 and V1 to V3 alone, so it needs those seven masks at both levels. V4 to M6 in the slice and V4 to M7 at the top are revision A's, which the sign-off command's frozen check compares layer by layer.
 
 Both forms are built on the layouts of release 1.3, whose top carries a third spare set for the metal-only change (`Spare cells and port buffers`_). Revision A's slice and both forms of the slice's revision B are those of release 1.1, byte for byte (``runs/eco_metal.rst``).
-In the grade, both forms are built on release 1.2's slice and on the grade's top as placed again in release 1.4 with its own decode set (``runs/eco_metal_grade.rst``), and the grade's release run is still to come.
+In the grade, both forms are built on release 1.2's slice and on the grade's top as placed again in release 1.4 with its own decode set (``runs/eco_metal_grade.rst``), and both passed the grade's release run (``runs/make_signoff_grade_4.rst``).
 
 Spare cells and port buffers
 ----------------------------
@@ -550,8 +550,8 @@ Building each grade
 -------------------
 
 ``make signoff`` builds the 850 MHz block from a clean checkout into ``build``.
-It builds both revisions at both levels to GDS, runs the four whole sign-off runs (``fwe_slice``, ``fwe_top``, ``fwe_slice_eco``, ``fwe_top_eco``) one at a time, then the project's own checks, and writes the hand-off views.
-``make signoff GRADE=1ghz`` does the same for the 1 GHz grade into ``build/1ghz``, with the grade's constraints (``constraints/*_1ghz_*.sdc``), flow settings (``flow/fwe_slice/1ghz.tcl``, ``flow/fwe_top/1ghz.tcl``) and sign-off configurations (``fwe_slice_1ghz``, ``fwe_top_1ghz``, ``fwe_slice_1ghz_eco``, ``fwe_top_1ghz_eco``).
+It builds revision A, the placement-frozen revision B and revision B in metal alone at both levels to GDS, runs the six whole sign-off runs (``fwe_slice``, ``fwe_top``, ``fwe_slice_eco``, ``fwe_top_eco``, ``fwe_slice_eco_metal``, ``fwe_top_eco_metal``) one at a time, then the project's own checks, and writes and checks the hand-off views.
+``make signoff GRADE=1ghz`` does the same for the 1 GHz grade into ``build/1ghz``, with the grade's constraints (``constraints/*_1ghz_*.sdc``), flow settings (``flow/fwe_slice/1ghz.tcl``, ``flow/fwe_top/1ghz.tcl``) and sign-off configurations (``fwe_slice_1ghz``, ``fwe_top_1ghz`` and their ``_eco`` and ``_eco_metal`` forms).
 Every other file is shared by the grades.
 With no grade given, every stage runs the commands that it ran before the grade was added, and a build of f842cc6 rebuilt release 1.1's four final DEFs byte for byte (``runs/release_1_1_rebuild.rst``).
 ``SIGNOFF_RUN_FLAGS=--release`` makes the whole runs release runs in either grade.
@@ -563,11 +563,10 @@ Hand-off views
 ``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A``, ``B`` and ``M`` under the same file names.
 None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision, and ``make signoff`` builds both after the sign-off runs.
 
-The 850 MHz views of record are those that the run of ``make signoff`` wrote in its clean clone of c05bc89 (release 1.3), on which ``make check-views`` passed for all three revisions, with the metal-only views' setup 21.5 ps from sign-off against the 23.5 ps allowed (``runs/make_signoff_3.rst``).
+The 850 MHz views of record are those that release 1.4's run of ``make signoff`` wrote in its clean clone of 041a1d9, whose slice SDC carries each port's budget and minimum, on which ``make check-views`` passed for all three revisions, with hold within 0.6 ps and setup within 18.1, 11.7 and 21.5 ps of sign-off against the 23.5 ps allowed (``runs/make_signoff_4.rst``). Release 1.3's views (clean clone of c05bc89, ``runs/make_signoff_3.rst``) come from the same layouts with the estimated slice budgets.
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
-The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's record clones wrote and checked the new ones: revisions A and B in the clone of b18893d and revision M in the clone of 6e5d58e, each passing ``check-views`` (``runs/grade_record_1_4.rst``). Views of record for the grade come from its release run once it has passed.
-The grade is not released yet, because ``make signoff GRADE=1ghz`` has not passed in one piece from a clean clone.
+The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's views of record are those that the run of ``make signoff GRADE=1ghz`` wrote in its clean clone of 95dad56 (release 1.4), on which ``make check-views`` passed for all three revisions, with setup within 17.0 ps and hold within 3.4 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +595,7 @@ Notes on the views:
 * The shift SDC leaves ``scan_en`` free, so it is timed as data to every scan flop and clock gate at the shift clock. The top also times it against ``csr_clk`` for the register port's chain, each arrival against the flops of its own clock.
 * Path exceptions given with ``-to`` are not carried into the timing model. They bound only the crossings between ``clk`` and ``csr_clk`` inside the block.
 * The port budgets of the SDC files are referred to a register clock pin, which the written file names. The files read without the sign-off command's helper procedures.
-* Since 101f10c the SDC files are written in a session that loads all three corners with their extracted wires, so the port budgets reference the register nearest the mean clock arrival at every corner. The 1 GHz grade's views were written so. The 850 MHz views of record were written before, with the slow corner alone and no parasitics, and reference a register near the mean arrival at the slow corner. Release 1.1's views written again with the change also pass ``make check-views``, with hold within 2.7 ps and setup within 11.8 ps of sign-off (``runs/grade_1ghz_signoff.rst``).
+* Since 101f10c the SDC files are written in a session that loads all three corners with their extracted wires, so the port budgets reference the register nearest the mean clock arrival at every corner. The views of record of both grades were written so. Release 1.1's views were written before, with the slow corner alone and no parasitics, and reference a register near the mean arrival at the slow corner; written again with the change, they also pass ``make check-views``, with hold within 2.7 ps and setup within 11.8 ps of sign-off (``runs/grade_1ghz_signoff.rst``).
 * The SPEF files come from the router's extraction with the kit's rules. The rules hold one process corner, so the three corners carry the same parasitics, as the sign-off command's own files do. The sign-off command's extraction reads less wire capacitance (a median of 13% less per net, compared on the top of 7d44e42).
 * The top's Liberty views are written with the slice's hand-off views of the same revision, mode and corner, so revision B's top is modelled with revision B's slice.
 
@@ -612,8 +611,8 @@ Notes on the views:
 Figures
 -------
 
-The 850 MHz columns are release 1.1's, and the run column names their runs.
-The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rst``), whose whole runs and own checks stand for those of the run column, unless the list of runs below names another.
+Every column comes from release 1.4's runs of ``make signoff`` in clean clones: the 850 MHz columns from that of 041a1d9 (``runs/make_signoff_4.rst``), whose layouts are release 1.3's byte for byte, and the 1 GHz columns from that of 95dad56 (``runs/make_signoff_grade_4.rst``). The run column names the step of that run that gave each figure, listed below.
+Revision B in metal alone has the same cells and clock tree as revision A; its own figures are in the same records.
 
 .. list-table::
    :header-rows: 1
@@ -629,56 +628,56 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - +0.106 / +0.011 ns
      - +0.106 / +0.011 ns
      - +0.041 / +0.0087 ns
-     - +0.037 / +0.0087 ns
+     - +0.042 / +0.0087 ns
      - slice, ECO B
    * - top setup / hold slack
      - +0.112 / +0.022 ns
      - +0.112 / +0.022 ns
-     - +0.046 / +0.015 ns
-     - +0.046 / +0.015 ns
+     - +0.0507 / +0.0167 ns
+     - +0.0507 / +0.0167 ns
      - top, ECO B
    * - setup / hold slack flat across both levels
-     - +0.106 / +0.0086 ns
-     - +0.106 / +0.0093 ns
-     - +0.0355 / +0.0055 ns
-     - +0.0365 / +0.0044 ns
-     - flat, make signoff
+     - +0.1058 / +0.0109 ns
+     - +0.1057 / +0.0109 ns
+     - +0.0031 / +0.0087 ns
+     - +0.0061 / +0.0087 ns
+     - flat
    * - setup slack of the far slices' boundary paths, flat (``u_slice3`` / ``u_slice2``)
-     - +0.192 / +0.207 ns
-     - +0.192 / +0.207 ns
-     - +0.129 / +0.141 ns
-     - +0.130 / +0.141 ns
-     - make signoff
-   * - mean ``clk`` arrival at the top's registers (SS / TT / FF)
-     - 0.514 / 0.365 / 0.280 ns
-     - 0.514 / 0.365 / 0.280 ns
-     - 0.512 / 0.360 / 0.273 ns
-     - 0.512 / 0.360 / 0.273 ns
+     - +0.197 / +0.185 ns
+     - +0.196 / +0.185 ns
+     - +0.121 / +0.107 ns
+     - +0.124 / +0.110 ns
+     - flat
+   * - mean ``clk`` arrival at the top's port registers (SS / TT / FF)
+     - 0.516 / 0.370 / 0.285 ns
+     - 0.516 / 0.370 / 0.285 ns
+     - 0.468 / 0.338 / 0.264 ns
+     - 0.468 / 0.338 / 0.264 ns
      - top, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
-     - 0.150 / 0.109 / 0.085 ns
-     - 0.150 / 0.108 / 0.084 ns
-     - 0.154 / 0.111 / 0.087 ns
-     - 0.154 / 0.111 / 0.087 ns
+     - 0.146 / 0.106 / 0.083 ns
+     - 0.146 / 0.106 / 0.083 ns
+     - 0.149 / 0.107 / 0.084 ns
+     - 0.149 / 0.107 / 0.084 ns
      - top, ECO B
    * - clock skew / port skew at the top
-     - 23.3 / 16.5 ps
-     - 23.3 / 16.5 ps
-     - 24.1 / 12.6 ps
-     - 24.1 / 12.6 ps
+     - 20.2 / 13.4 ps
+     - 20.2 / 13.4 ps
+     - 21.6 / 10.9 ps
+     - 21.6 / 10.9 ps
      - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
-     - -14.7 to -14.3 / +2.9 to +4.8 ps
+     - -13.5 to -9.5 / +3.4 to +6.3 ps
      - not run
-     - -2.5 to +0.6 / +14.0 to +18.4 ps
+     - -20.2 to -18.2 / -6.1 to -4.3 ps
      - not run
      - checks
    * - slice flops against their top registers, flat (SS / FF)
-     - -3.7 to -2.5 / +11.7 to +14.1 ps
-     - -3.7 to -2.5 / +11.7 to +14.1 ps
-     - +1.2 to +5.1 / +18.1 to +22.5 ps
-     - +1.2 to +5.1 / +18.2 to +22.5 ps
-     - flat, checks
+     - -9.7 to -4.7 / +7.4 to +12.4 ps
+     - -9.7 to -4.7 / +7.4 to +12.4 ps
+     - -15.6 to -13.2 / -2.1 to -0.2 ps
+     - -15.6 to -13.2 / -2.0 to -0.2 ps
+     - flat
    * - ``op_mask`` pin load in the slice's views (SS / TT / FF)
      - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF
      - the same
@@ -687,9 +686,9 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - checks
    * - ``op_mask`` channel, flat at SS, and worst setup slack through it
      - no path (open buffers)
-     - 123.9 to 518.2 ps, +285.2 ps
+     - 121.6 to 532.6 ps, +272.8 ps
      - no path (open buffers)
-     - 127.5 to 332.4 ps, +354.6 ps
+     - 125.7 to 289.8 ps, +391.4 ps
      - op_mask
    * - slice power
      - 68.6 mW
@@ -700,8 +699,8 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
    * - top power with its slices
      - 305.8 mW
      - 305.8 mW
-     - 332.0 mW
-     - 332.0 mW
+     - 332.1 mW
+     - 332.1 mW
      - top, ECO B
    * - of the top's power: macros (four slices at 68.5 or 74.2 mW and the top's RAMs)
      - 300.2 mW
@@ -710,10 +709,10 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - 325.5 mW
      - top, ECO B
    * - of the top's power: clock, registers, logic, leakage
-     - 1.62, 3.17, 0.74, 0.52 mW
-     - 1.62, 3.17, 0.74, 0.52 mW
-     - 1.95, 3.74, 0.90, 0.54 mW
-     - 1.95, 3.73, 0.90, 0.54 mW
+     - 1.68, 3.17, 0.71, 0.52 mW
+     - 1.68, 3.17, 0.71, 0.52 mW
+     - 2.00, 3.73, 0.92, 0.54 mW
+     - 2.00, 3.73, 0.91, 0.54 mW
      - top, ECO B
    * - slice drop on VDD / VSS
      - 0.24% / 0.29%
@@ -722,22 +721,22 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - 0.28% / 0.36%
      - slice, ECO B
    * - top drop on VDD / VSS
-     - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
-     - 0.48% / 0.37% (3.34 mV at ``clkbuf_leaf_127_clk``)
-     - 0.38% / 0.56% (3.90 mV at ``clkbuf_leaf_116_clk``)
-     - 0.38% / 0.56% (3.90 mV at ``clkbuf_leaf_116_clk``)
+     - 0.35% / 0.37% (2.56 mV on VSS at ``u_slice2``)
+     - 0.35% / 0.37% (2.56 mV on VSS at ``u_slice2``)
+     - 0.38% / 0.40% (2.77 mV on VSS at ``u_slice2``)
+     - 0.38% / 0.40% (2.77 mV on VSS at ``u_slice2``)
      - top, ECO B
    * - slice and top drop summed at each slice
-     - at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``)
+     - at most 0.653%
      - at most 0.653%
      - at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``)
      - at most 0.757%
-     - ir sum, make signoff
+     - ir sum
    * - placed cells, slice / top
-     - 32,850 / 18,746
-     - 32,855 / 18,750
-     - 31,829 / 17,922
-     - 31,840 / 17,927
+     - 32,850 / 18,874
+     - 32,855 / 18,879
+     - 31,829 / 18,144
+     - 31,840 / 18,145
      - slice, top, ECO B
    * - slice utilization (cells, taps and RAMs over the core)
      - 54.29%
@@ -748,26 +747,26 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
    * - SLVT share of cells, slice / top
      - 0.00% / 0.00%
      - 0.00% / 0.00%
-     - 4.76% / 6.92%
-     - 4.77% / 6.92%
+     - 4.76% / 7.34%
+     - 4.77% / 7.34%
      - make signoff, SLVT B
    * - spare and tie cells, slice / top
-     - 84 / 84, and 8 ``op_mask`` buffers in the slice
+     - 84 / 120, and 8 ``op_mask`` buffers in the slice
      - the same cells in place
-     - 84 / 84, and 8 ``op_mask`` buffers in the slice
+     - 84 / 120, and 8 ``op_mask`` buffers in the slice
      - the same cells in place
-     - ECO cells, slice
+     - ECO cells
    * - cells added by the ECO, slice / top (limits 200 / 50)
      - \
-     - 8 / 4
+     - 8 / 5
      - \
-     - 14 / 5
+     - 14 / 1
      - ECO B, ECO cells
    * - spares rewired by the ECO, slice / top
      - \
-     - 1 of 42 / 5 of 42
+     - 1 of 42 / 8 of 60
      - \
-     - 1 of 42 / 0 of 42
+     - 1 of 42 / 5 of 60
      - ECO cells
    * - scan chain lengths, each slice
      - 1,788, 1,788, 1,788, 1,787
@@ -786,37 +785,31 @@ The 1 GHz columns are from the grade's record runs (``runs/grade_1ghz_signoff.rs
      - 190 / 552
      - 190 / 552
      - 190 / 552
-     - slice, top, ECO B
+     - views
    * - top timed on its views against sign-off (worst of six)
-     - setup 11.8 ps apart (shift, slow), hold 1.3 ps
-     - setup 11.3 ps apart (shift, slow), hold 1.2 ps
-     - setup 19.5 ps apart (shift, slow), hold 1.9 ps
-     - setup 17.9 ps apart (shift, slow), hold 1.9 ps
-     - make signoff
+     - setup 18.1 ps apart (shift, slow), hold 1.5 ps
+     - setup 11.7 ps apart (shift, slow), hold 0.9 ps
+     - setup 16.9 ps apart (shift, slow), hold 3.4 ps
+     - setup 17.0 ps apart (shift, slow), hold 3.4 ps
+     - views
 
-Runs:
+Runs (steps of each ``make signoff`` run):
 
-* slice and top: the whole sign-off runs of ``fwe_slice`` and ``fwe_top`` on the layouts of 7df8342, written as record runs in a clean clone and ending in SIGNOFF PASS (``runs/make_signoff_2.rst``). The top's arrival and skew figures come from its run's report.
-* ECO B: the whole runs of ``fwe_slice_eco`` and ``fwe_top_eco`` on the same layouts, SIGNOFF PASS with 28 and 29 checks (``runs/make_signoff_2.rst``).
-* ECO cells: ``make check-eco-cells`` and the ECO stage's log in a build of 7df8342 with the same DEFs. Their added cells equal the counts of the ECO B runs.
-* flat: ``make check-flat-timing`` and ``make clock-report-flat`` on the record runs of revision A (``runs/make_signoff_2.rst``).
-* ir sum: ``make check-ir-sum`` on the record runs of revision A (``runs/make_signoff_2.rst``).
-* make signoff: the run of ``make signoff`` in one piece from a clean clone of 04b784b (``runs/make_signoff_2.rst``), whose ``check-scan-shift-fwe_top`` and ``check-views`` steps give these figures, the views against tolerances of 23.5 ps for setup and 5 ps for hold. Its ``check-flat-timing-eco`` and ``check-ir-sum-eco`` steps give revision B's flat slack and drop sum, its ``check-flat-timing`` steps the far slices' boundary slack of both revisions, and its ``check-slvt-share-*`` steps revision A's SLVT share.
-* checks: on the layouts and whole runs of that clone (``runs/release_1_1_checks.rst``), ``make clock-report`` on the top's final stage with the slice's views, ``make clock-report-flat`` on revision B's whole runs, and the ``op_mask`` capacitance of the slice's Liberty views and of both revisions' hand-off views.
-* views: ``make check-views``.
-* op_mask: ``make op-mask-channel`` on revision B's flat design (``runs/op_mask_channel.rst``), at 850 MHz on sign-off runs limited to the parasitics of release 1.1's revision B layouts, in the 1 GHz grade on its whole runs of revision B.
-* SLVT B: ``scripts/slvt_share.py``, which ``make check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of release 1.1's clean-clone build and of the grade's record build.
+* slice and top: the whole runs of ``fwe_slice`` and ``fwe_top`` (in the grade ``fwe_slice_1ghz`` and ``fwe_top_1ghz``), release runs ending in SIGNOFF PASS. The top's arrival and skew figures come from its report: the mean arrival at the registers that meet the top's ports, the worst clock skew, and the worst port skew of ``clk``.
+* ECO B: the whole runs of the ``_eco`` configurations on the same layouts, SIGNOFF PASS with 29 and 30 checks.
+* ECO cells: ``check-eco-cells``, which reads the ECO stage's DEFs against revision A's.
+* flat: ``check-flat-timing``, ``check-flat-timing-eco``, ``clock-report-flat`` and ``clock-report-flat-eco``. The boundary row is the functional mode at SS.
+* ir sum: ``check-ir-sum`` and ``check-ir-sum-eco``.
+* checks: ``clock-report`` on the top's final stage with the slice's views, and the ``capacitance`` of the eight ``op_mask`` pins in the slice's Liberty views of that build (``flow/fwe_slice``), which both revisions' hand-off views repeat.
+* op_mask: ``op-mask-channel`` on revision B's flat design.
+* make signoff: ``check-scan-shift-*`` and ``check-slvt-share-*`` (revision A).
+* SLVT B: ``scripts/slvt_share.py``, which ``check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of the same clones.
+* views: ``check-views``, against tolerances of 23.5 ps (850 MHz) and 20 ps (1 GHz) for setup and 5 ps for hold.
 
-The 1 GHz columns come from the grade's record runs (``runs/grade_1ghz_signoff.rst``), which ``make signoff GRADE=1ghz THREADS=10 SIGNOFF_RUN_FLAGS=--record`` made at f842cc6:
-
-* The four whole runs ``fwe_slice_1ghz``, ``fwe_top_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_top_1ghz_eco`` ended in SIGNOFF PASS with 28, 29, 29 and 30 checks, and give the rows that name the whole runs above.
-* The own checks of the same run give the flat slack, boundary slack, clock offsets, drop sums, SLVT share of revision A, ECO cells and chain lengths, as ``make signoff`` does for release 1.1. Revision B's flat clock report (``make clock-report-flat-eco``) ran on its own on the same whole runs after that run.
-* The ``op_mask`` load is the ``capacitance`` of the eight pins in the slice's Liberty views of that build (``build/1ghz/flow/fwe_slice``), which both revisions' hand-off views repeat.
-* The views row is ``make GRADE=1ghz check-views`` on the views written again after 101f10c, against tolerances of 20 ps for setup and 5 ps for hold.
+Earlier releases' figures are in their records: release 1.1's in ``runs/make_signoff_2.rst`` and ``runs/release_1_1_checks.rst``, release 1.2's grade in ``runs/grade_1ghz_signoff.rst``.
 
 Not measured yet:
 
 * The clock report on the top's ECO stage, in either grade. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
-* The rest of the die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536. On revision A's layouts, seven more slice seeds and two more top seeds passed as well (``runs/release_1_1_checks.rst``), so that with the whole runs 119 slice windows and 670 top windows are checked, holding 97.5% of the slice's placed cells and 97.7% of the top's. Still unchecked are 106 slice windows (29 of them with 805 cells, and 50 mostly over RAMs) and 866 top windows (96 of them with 422 top cells, and 561 over the slices, where the top's wiring over them is unchecked). Revision B's layouts are checked only in their whole runs.
-* The rest of the 1 GHz grade's dies in DRC. Each of its whole runs checks 45 of the slice's 225 windows and 308 of the top's 1,536, and seeds 2 to 5 of the slice and 2 and 3 of the top passed as well, with the distinct windows that they cover not counted (``runs/grade_1ghz_signoff.rst``).
+* The rest of each die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536, and ``--seed`` draws others. With seeds, revision A's slice is checked in 119 windows at 850 MHz and 107 in the grade, release 1.4's top in 669 (850 MHz) and 667 (grade), and the metal-only slices in 160 and 139, every run clean; the windows never drawn are listed in ``runs/drc_windows.rst``. The placement-frozen revision B's layouts are checked only in their whole runs.

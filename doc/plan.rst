@@ -684,6 +684,7 @@ Every bench run passed in both simulators at 2adfd8c (doc/design_review.rst), an
 The four whole sign-off runs of the layouts of 7df8342, both levels of both revisions, ended in SIGNOFF PASS as record runs (figures in ``runs/signoff.csv``).
 ``make signoff`` then ran in one piece from a clean clone of 04b784b, rebuilt the same layouts byte for byte, and passed all four whole runs as release runs and every own check (``runs/make_signoff_2.rst``), and ``signoff/pending`` lists what is open.
 For release 1.3 it ran again from a clean clone of c05bc89, with revision B in metal alone and the top placed again, and passed all six whole runs as release runs and every own check (``runs/make_signoff_3.rst``).
+For release 1.4 it ran from a clean clone of 041a1d9, with the slice signed off against each port's measured channel, and rebuilt release 1.3's sixteen netlists and final DEFs byte for byte (``runs/make_signoff_4.rst``), and ``make signoff GRADE=1ghz`` ran from a clean clone of 95dad56, with the grade's revision B in metal alone, and passed all six whole runs as release runs and every own check (``runs/make_signoff_grade_4.rst``).
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.

@@ -5,8 +5,9 @@ The grade's top was placed again with its decode set (1c14203), its slice is sig
 budget and the minimums of the channels at FF (83cfc95, 6e5d58e), and its revision B comes in metal alone as well
 (``fwe_slice_1ghz_eco_metal``, ``fwe_top_1ghz_eco_metal``). Each configuration whose figures moved was run whole with
 ``--record`` in a clean clone with an empty build folder, at ``THREADS=8``, and its figures were copied into
-``runs/signoff.csv`` (69a2ec8 and the commit that adds this record). These are record runs, not release runs:
-``make signoff GRADE=1ghz`` has not run in one piece for release 1.4.
+``runs/signoff.csv`` (69a2ec8 and the commit that adds this record). These are record runs, not release runs.
+``make signoff GRADE=1ghz`` then ran in one piece with ``--release`` from a clean clone of 95dad56, built the same
+files and gave the same figures (``make_signoff_grade_4.rst``).
 
 Runs
 ----
@@ -108,6 +109,7 @@ among them.
 Not run
 -------
 
-* ``make signoff GRADE=1ghz`` in one piece with ``--release``, so release 1.4 is not declared for the grade.
+* ``make signoff GRADE=1ghz`` in one piece with ``--release`` was not run in these clones; it ran later from a clean
+  clone of 95dad56 (``make_signoff_grade_4.rst``).
 * Further DRC seeds of the grade's top on its new placement: its record run and seeds 2 and 3 drew 667 of 1,536
   windows, all clean (``drc_windows.rst``).

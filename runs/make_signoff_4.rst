@@ -91,4 +91,5 @@ and minimums, and the views' check passed with them.
 Not run
 -------
 
-* ``make signoff GRADE=1ghz`` in one piece, so release 1.4 is not declared (``grade_record_1_4.rst``).
+* ``make signoff GRADE=1ghz`` was not run in this clone. It ran in one piece from a clean clone of 95dad56, whose
+  850 MHz inputs are those of 041a1d9, and passed (``make_signoff_grade_4.rst``), and release 1.4 is declared on both.

@@ -12,8 +12,9 @@ What 95dad56 adds to release 1.2 in the grade: the slice signed off with the 500
 minimums of its channels at FF, the top placed again with its decode set and the ``op_mask`` wires held to 470 ps in
 its flow and sign-off, revision B in metal alone at both levels, and the ``op_mask`` channel among the own checks
 (``doc/plan.rst``, Slice budgets and the grade's metal-only revision). The 850 MHz half of release 1.4 ran at 041a1d9
-(``make_signoff_4.rst``); no file that the 850 MHz build or sign-off reads changed between 041a1d9 and 95dad56, the
-commits between them changing the grade's slice minimums, documents and run records.
+(``make_signoff_4.rst``); the commits between 041a1d9 and 95dad56 change the grade's slice minimums (its SDC and three
+configurations), documents and run records, among them the grade's rows of ``signoff.csv``; no 850 MHz input and no
+850 MHz row of ``signoff.csv`` changed.
 
 Netlists and final DEFs
 -----------------------
