@@ -165,9 +165,11 @@ slice's windows (4,6) and (5,6), which hold part of the re-routed ``_03380_`` (t
 The top's seeds also cover 669 of its 1,536 windows on the metal-only layout, whose base is release 1.3's.
 
 Seeds 10 to 20 (20 draws in all, ``runs/drc_windows.rst``, Release 1.3) drew (5,6) as well, clean, and the slice's
-lists now cover 141 of its 225 windows. Window (4,6) stays undrawn. It holds 9.9 um of ``_03380_``'s M4 at
-y = 62.46 um, crossing the window with no via or pin inside, the lower part of RAM ``u_waiter_bank0`` and 93 cells in
-the rows below it.
+lists now cover 141 of its 225 windows. Window (4,6) stayed undrawn after 20 draws. It holds 9.9 um of
+``_03380_``'s M4 at y = 62.46 um, crossing the window with no via or pin inside, the lower part of RAM
+``u_waiter_bank0`` and 93 cells in the rows below it. Seeds 21 to 34, run for release 1.4 on the same DEF, drew it
+with seed 28, clean, so all 27 of the slice's windows with rewired wiring are drawn (``runs/drc_windows.rst``,
+Metal-only slice).
 
 What was not run or not met
 ---------------------------
