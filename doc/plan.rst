@@ -694,7 +694,8 @@ Revision B changes the RTL only through the patches in ``eco/``.
 CI runs ``make ci THREADS=4`` through ``.ci/run`` on every landing (lanes in ``mk/ci.mk``).
 On a clean clone of 9fac4df it passed all 31 steps in 10.5 minutes with 4 threads, among them the register port's
 held_valid proof (``make mutant-proof-held``), and on a clean clone of 857d4ac all 33 steps, the metal-only
-mapping's forms among them, in 12.9 minutes, with two drc-only sign-off runs sharing the machine.
+mapping's forms among them, in 12.9 minutes, with two drc-only sign-off runs sharing the machine, and on a clean
+clone of 4e4affe (release 1.4) all 33 steps in 14.0 minutes, with two drc-only sign-off runs sharing the machine.
 
 CI runs the sign-off command's lock, design, bench and mutant checks at both levels, the bench in both simulators
 with the mixed random run, and the unit tests, among them the slice's self-link and rate tests and the top's order
