@@ -431,7 +431,7 @@ Figures are from the runs of record of ``fwe_slice_eco_metal`` and ``fwe_top_eco
      - minor
      - Seeds are run until every window that holds a rewired net is drawn, each run's windows are recorded, and those left undrawn are listed.
      - ``make drc-coverage`` with the rewired nets' boxes (``runs/drc_windows``)
-     - partly. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 20 drew 26, all clean; (4,6) is undrawn, with 9.9 um of ``_03380_``'s M4 and no via or pin of the change in it. The top's record run and seeds 2 and 3 drew all 7 of its windows, clean (``runs/eco_metal.rst``, DRC windows). Open for the slice's window (4,6)
+     - pass at 850 MHz, partly in the grade. Of the 27 slice windows that hold rewired wiring, the record run and seeds 2 to 20 drew 26, all clean, and seed 28 drew the last, (4,6), clean. The top's record run and seeds 2 and 3 drew all 7 of its windows, clean (``runs/eco_metal.rst``, DRC windows). In the grade's metal-only slice, 84 draws drew 22 of its 23 such windows, all clean; (2,6), with the end of ``_03380_``'s M4, its via and 5.6 um of M3 to a scan input, is undrawn, and the top's whole run checks that M4 and part of the M3 over two slice copies. The grade's top drew all 3 of its windows in its whole run (``runs/drc_windows.rst``). Open for the grade slice's window (2,6)
    * - E4
      - Spares were counted as one pool. Gate by gate the slice needs six NAND2 against four in a set, and the top's AND2 and XOR2 need five NAND2 against the ``read`` set's four.
      - minor

@@ -812,4 +812,4 @@ Not measured yet:
 
 * The clock report on the top's ECO stage, in either grade. Its clock tree is frozen, and the whole run of revision B reads the same mean arrival and skew as revision A's. The report reads routed parasitics only for the route and final stages, so it would time the ECO stage on placement estimates.
 * The drop under any feed other than the ideal one of section `Power and drop`_.
-* The rest of each die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536, and ``--seed`` draws others. With seeds, revision A's slice is checked in 119 windows at 850 MHz and 107 in the grade, release 1.4's top in 669 (850 MHz) and 667 (grade), and the metal-only slices in 160 and 139, every run clean; the windows never drawn are listed in ``runs/drc_windows.rst``. The placement-frozen revision B's layouts are checked only in their whole runs.
+* The rest of each die in DRC. Each sign-off run's deck checks 45 of the slice's 225 windows and 308 of the top's 1,536, and ``--seed`` draws others. With seeds, revision A's slice is checked in 119 windows at 850 MHz and 107 in the grade, release 1.4's top in 669 (850 MHz) and 667 (grade), and the metal-only slices in 160 and 194, every run clean; the windows never drawn are listed in ``runs/drc_windows.rst``. The placement-frozen revision B's layouts are checked only in their whole runs.

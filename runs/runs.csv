@@ -186,3 +186,67 @@ make_signoff_grade_4,95dad56,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,
 make_signoff_grade_4,95dad56,fwe_top_1ghz_eco,signoff,0.051,,0.017,,0,93233.4,18145,make_signoff_grade_4.rst
 make_signoff_grade_4,95dad56,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_4.rst
 make_signoff_grade_4,95dad56,fwe_top_1ghz_eco_metal,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_4.rst
+drc_windows_grade_metal_seed21,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed22,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed23,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed24,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed25,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed26,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed27,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed28,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed29,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed30,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed31,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed32,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed33,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed34,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed35,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed36,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed37,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed38,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed39,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed40,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed41,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed42,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed43,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed44,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed45,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed46,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed47,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed48,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed49,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed50,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed51,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed52,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed53,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed54,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed55,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed56,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed57,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed58,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed59,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed60,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed61,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed62,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed63,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed64,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed65,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed66,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed67,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed68,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed69,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed70,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed71,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed72,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed73,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed74,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed75,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed76,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed77,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed78,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed79,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed80,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed81,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed82,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed83,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+drc_windows_grade_metal_seed84,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
