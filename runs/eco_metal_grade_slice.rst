@@ -128,9 +128,10 @@ ECO_METAL_LEVELS=fwe_slice``) shows the changed nets and the spares they use.
 What was not run or not met
 ---------------------------
 
-* 16 of the 23 windows that hold the change's wiring were not drawn by the drc check. No seeded drc-only run was
-  made.
+* 16 of the 23 windows that hold the change's wiring were not drawn by the whole run. No seeded drc-only run was
+  made here; later seeds 2 to 84 drew 22 of the 23, clean, and left (2,6) undrawn (``drc_windows.rst``).
 * The grade's stage was built at 4 threads, and release runs build at 8. The 850 MHz stage gave release 1.3's DEFs,
-  which were built at 8, at 4 threads too, but the grade's stage was not built at 8.
+  which were built at 8, at 4 threads too. The grade's release run later built it at 8 and gave the same DEF,
+  9f80902e... (``make_signoff_grade_4.rst``).
 * The grade's top in metal alone, flat timing of the metal-only hierarchy, the drop sum and the ``op_mask`` channel
   are the top's job and were not run here.
