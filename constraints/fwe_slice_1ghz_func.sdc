@@ -38,22 +38,27 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 # The slice has no transport register on its op, credit and wake paths, so a budget is the longest channel path of
-# its port among the four copies, measured in flat timing at SS on the 850 MHz release (scripts/channel_budgets.tcl),
-# plus the 30 ps of clock offset between the top's registers and the slice's flops that the clock report allows,
-# rounded up to 10 ps. An input's channel runs from the top register's clock pin to the first cell in the slice, an
-# output's from the last cell in the slice to the top register, its setup included.
-# op_mask has 500 ps, which leaves the top 168 ps over its longest channel of release 1.2 (332 ps) and the spare
-# decode behind the pins about 145 ps. Each minimum is the port's shortest channel at FF on the grade's top as placed
-# again with its decode set (1c14203) less the 30 ps offset, rounded down to 10 ps, with an output's sign kept as the
-# timer requires (-40 for a channel of -2 ps).
-# doc/integration.rst derives every port.
+# its port among the four copies plus the 30 ps of clock offset between the top's registers and the slice's flops
+# that the clock report allows, rounded up to 10 ps, and never less than the budget that the port had before. An
+# input's channel runs from the top register's clock pin to the first cell in the slice, an output's from the last
+# cell in the slice to the top register, its setup included. The channels are the grade's own, measured in flat timing
+# at SS on release 1.4's top (revision A and revision B in metal alone, the worst of the two), which raised op_kind,
+# op_offset, op_cond, wk_waiter, wk_reason, wk_seq and rst_n. The other ports keep the budgets derived from the
+# 850 MHz top, which leave more room. op_mask has 500 ps, which leaves the spare decode behind the pins about 145 ps.
+# Each minimum is the port's shortest channel at FF on the grade's top as placed again with its decode set (1c14203)
+# less the 30 ps offset, rounded down to 10 ps, with an output's sign kept as the timer requires (-40 for a channel of
+# -2 ps). doc/integration.rst derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Synthesis and the layout flow set SDC_FLOW_BUDGETS and keep the budgets that release 1.2's layouts were closed
-# with (op_mask with op_data at 680 ps, no minimum), so that those layouts are built again byte for byte.
-proc set_port_budget {reference patterns delay {minimum 0}} {
-    if {[info exists ::env(SDC_FLOW_BUDGETS)]} { set minimum 0 }
+# with (the last argument where one is given, op_mask with op_data at 680 ps, no minimum), so that those layouts are
+# built again byte for byte.
+proc set_port_budget {reference patterns delay {minimum 0} {closed_with {}}} {
+    if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
+        set minimum 0
+        if {$closed_with ne ""} { set delay $closed_with }
+    }
     set inputs [get_ports -filter "direction == input" $patterns]
     set outputs [get_ports -filter "direction == output" $patterns]
     if {[llength $inputs]} {
@@ -68,31 +73,31 @@ proc set_port_budget {reference patterns delay {minimum 0}} {
 
 # ops
 set_port_budget $core {op_valid} 440 20
-set_port_budget $core {op_kind[*]} 330 20
+set_port_budget $core {op_kind[*]} 420 20 330
 set_port_budget $core {op_set[*]} 530 20
 set_port_budget $core {op_tag[*]} 600 10
-set_port_budget $core {op_offset[*]} 550 30
+set_port_budget $core {op_offset[*]} 570 30 550
 if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
     set_port_budget $core {op_data[*] op_mask[*]} 680
 } else {
     set_port_budget $core {op_data[*]} 680 10
     set_port_budget $core {op_mask[*]} 500 10
 }
-set_port_budget $core {op_cond[*]} 260 10
+set_port_budget $core {op_cond[*]} 280 10 260
 set_port_budget $core {op_waiter[*]} 280 10
 set_port_budget $core {op_credit} 690 0
 
 # wakes
 set_port_budget $core {wk_valid} 360 -20
-set_port_budget $core {wk_waiter[*]} 430 -40
-set_port_budget $core {wk_reason[*]} 380 -30
-set_port_budget $core {wk_seq[*]} 390 -30
+set_port_budget $core {wk_waiter[*]} 440 -40 430
+set_port_budget $core {wk_reason[*]} 400 -30 380
+set_port_budget $core {wk_seq[*]} 420 -30 390
 set_port_budget $core {wk_credit} 460 20
 
 # status and reset
 set_port_budget $core {st_flags[*]} 610 -20
 set_port_budget $core {st_clear[*]} 620 10
-set_port_budget $core {rst_n} 190 20
+set_port_budget $core {rst_n} 210 20 190
 
 # scan
 # In this mode the chain ends keep the top's 30% of the period at its scan ports, plus the channel to the far slices

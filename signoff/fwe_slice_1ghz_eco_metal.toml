@@ -25,8 +25,9 @@ name = "shift"
 sdc = ["constraints/fwe_slice_1ghz_shift.sdc"]
 
 # PORT BUDGETS
-# The longest channel path of each port among the four copies plus the 30 ps clock offset, op_mask's 500 ps, and each
-# port's shortest channel at FF less the offset, as derived in the grade's SDC.
+# The sign-off budgets of the grade's SDC: each port's longest channel on the grade's own top plus the 30 ps clock
+# offset where that exceeds the budget that it had, op_mask's 500 ps, and each port's shortest channel at FF less the
+# offset. The layouts were closed with the SDC's flow budgets.
 # ops
 [[timing.port]]
 name = ["op_valid"]
@@ -36,7 +37,7 @@ input_ns = [0.020, 0.440]
 [[timing.port]]
 name = ["op_kind*"]
 modes = ["func"]
-input_ns = [0.020, 0.330]
+input_ns = [0.020, 0.420]
 
 [[timing.port]]
 name = ["op_set*"]
@@ -51,7 +52,7 @@ input_ns = [0.010, 0.600]
 [[timing.port]]
 name = ["op_offset*"]
 modes = ["func"]
-input_ns = [0.030, 0.550]
+input_ns = [0.030, 0.570]
 
 [[timing.port]]
 name = ["op_data*"]
@@ -66,7 +67,7 @@ input_ns = [0.010, 0.500]
 [[timing.port]]
 name = ["op_cond*"]
 modes = ["func"]
-input_ns = [0.010, 0.260]
+input_ns = [0.010, 0.280]
 
 [[timing.port]]
 name = ["op_waiter*"]
@@ -87,17 +88,17 @@ output_ns = [-0.020, 0.360]
 [[timing.port]]
 name = ["wk_waiter*"]
 modes = ["func"]
-output_ns = [-0.040, 0.430]
+output_ns = [-0.040, 0.440]
 
 [[timing.port]]
 name = ["wk_reason*"]
 modes = ["func"]
-output_ns = [-0.030, 0.380]
+output_ns = [-0.030, 0.400]
 
 [[timing.port]]
 name = ["wk_seq*"]
 modes = ["func"]
-output_ns = [-0.030, 0.390]
+output_ns = [-0.030, 0.420]
 
 [[timing.port]]
 name = ["wk_credit"]
@@ -118,7 +119,7 @@ input_ns = [0.010, 0.620]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.020, 0.190]
+input_ns = [0.020, 0.210]
 
 # scan
 [[timing.port]]
