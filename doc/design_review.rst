@@ -311,7 +311,7 @@ Review of the registration hold
 -------------------------------
 
 The review of the change fdf3d0c (a registration is held while a record is being returned and every free record is prefetched) found the argument for the hold sound, and none of its scratch runs failed on the changed RTL.
-Its findings are rows G1 to G5.
+Its findings are rows H1 to H5.
 We covered them with tests and documents only, because the RTL is frozen for layout.
 The slice tests below ran with ``make test-slice-smoke test-slice-self-link test-slice-rate`` at ccc0517 and again at 2adfd8c, and every one printed PASS both times.
 The loops named in the results are scratch copies of ``rtl/slice``, run at ccc0517: the loop before fdf3d0c, the loop without the line-free term (``!line_free_valid_q``), and three altered registration rules for the rate test.
@@ -326,31 +326,31 @@ The loops named in the results are scratch copies of ``rtl/slice``, run at ccc05
      - fix, or reason for none
      - covered by
      - result
-   * - G1
+   * - H1
      - Line free alone. Every record is in use, line (0, 0) has one waiter and set 127 a free way. Of two stores to (0, 0) back to back, the first walk wakes the waiter and the second finds the list empty and frees the line. Its reserved record lands while the woken record is already prefetched (count 1, prefetch 1), and an allocating registration to set 127, 6 cycles behind the second store, is issued. Without the line-free term the match takes two records from a prefetch of one, the count wraps to 7, and record 511, which is in use, is handed out. No committed test reached the term.
      - medium
      - No RTL change, since the current loop holds. A second case in the slice self-link test.
      - ``make test-slice-self-link``, the line-free case from reset at every gap from 0 to 12 cycles, which fails unless the line free lands while a registration waits with every free record prefetched
      - pass at 2adfd8c, where the window is reached at gap 6 only. At ccc0517 it fails at gap 6 on the loop without the line-free term and on the loop before fdf3d0c (``record 511 taken while in use``, ``registration takes 2 records from a prefetch of 1``, 71 errors)
-   * - G2
+   * - H2
      - The documents still described the earlier issue rule. The interface held a registration only while fewer indices were prefetched than it might need and more records were free, and the match pipeline notes named only the walker's returned record.
      - low
      - The interface (Held ops) counts a record returned in that cycle, by the walker or by the free of a line, as free, and the match pipeline notes give both returns and the hold behind another registration (db3387e). The plan's text on the change came with 0f11a56, and the pending row for the fault was dropped in 6ad9c00.
-     - G1, G3 and G4 check the rule as stated
-     - done (db3387e). G1, G3 and G4 pass at 2adfd8c, and the project README there no longer names the self-link fault as open
-   * - G3
+     - H1, H3 and H4 check the rule as stated
+     - done (db3387e). H1, H3 and H4 pass at 2adfd8c, and the project README there no longer names the self-link fault as open
+   * - H3
      - A registration behind another one is issued only when four indices are prefetched. With four free records, one per bank, a run of 8 registrations to a watched line is issued in cycles 0, 1, 3, 5, 7, 9, 11 and 13, and with none free every two cycles. The interface promised one per cycle while free records remain in at least two banks, and listed no hold when no record is free. The loop before fdf3d0c gives the same cycles.
      - medium
      - No RTL change. The exact take of the registration in the loop register depends on its hit, which would then sit on the issue path. The interface (Rates, Held ops) now gives the rule and these figures.
      - ``make test-slice-rate``: runs with records to spare (one per cycle, to a watched line and to new lines), with four free records and with none
      - pass at 2adfd8c with the issue cycles above. At ccc0517 it also passes on the loop before fdf3d0c, and a prefetch threshold of 3, a hold that lets registrations through with no record free, and a hold in every cycle behind a registration each fail it
-   * - G4
+   * - H4
      - No committed check saw a record taken while in use, and the 3-bit prefetch count wrapped without notice. The original fault showed only when a walk later looped on the self-linked record.
      - low
      - Both slice tests follow every record index from its take to its return and fail at the take. The smoke test gains a directed case that meets a returned record with registrations 0 to 6 cycles behind the store. The bench's slice probe does not follow ownership yet. An assertion in ``fwe_free_map`` would need an RTL change.
      - ``make test-slice-smoke``, ``make test-slice-self-link``
      - pass at 2adfd8c, the smoke test at depths 8, 4 and 16. At ccc0517, on the loop before fdf3d0c, the smoke test fails at the take in cycle 70757 (``prefetch count wraps, 1 records taken from a prefetch of 0``, ``record 255 taken while in use``) and the self-link test at the take in cycle 761, eight cycles before the walker first reads the self-linked record. The smoke test does not fail on the loop without the line-free term, which only the self-link test finds
-   * - G5
+   * - H5
      - The change touched both loop forms after the freeze, so the layouts and sign-off runs on the earlier RTL do not hold it.
      - low
      - New synthesis, layout and sign-off of revision A at both levels. The revision B patches must still apply.
