@@ -1139,6 +1139,55 @@ no layer from V4 up was freed.
 * Top, first attempt on the provisioned layout: seven spares of the decode set, nets of 8.2 um at most, +273.5 ps
   (setup) and +51.3 ps (hold) through the change (router), with no cell added or moved.
 
+The grade's thinnest flat path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of release 1.4's grade (95dad56, ``runs/make_signoff_grade_4.rst``) passes setup by +3.1 ps at SS in func,
+at the output ``wk1_seq[4]``, where the top's own sign-off gives +76.5 ps. The path starts at lane 1's port register
+``u_wake_merge.u_lane1.out_wake[4]``, so neither slice logic nor the slices' wake channel lies on it. That channel
+ends at the lane's input registers and keeps +210.8 ps at worst (``u_slice3`` ``wk_waiter[13]``). Figures marked
+session below come from a short timing session on the flat design, loaded by the flat check's script, and belong to
+no recorded run.
+
+======================================== ============ ==============
+``wk1_seq[4]`` at SS, func (ps)          flat check   top sign-off
+======================================== ============ ==============
+reference clock arrival                  420.9 early  503.0 late
+CRPR                                     +8.8         0.0
+uncertainty, output external delay       -35.0, -590  -35.0, -590
+required time                            804.7        878.0
+launch clock at ``out_wake[4]``, late    504.2        504.2
+clock to QN, SDFHx1 RVT                  110.3        110.2
+INVx1 and two BUFx2 over 178 um          183.0        183.0
+wire into the pin                        4.1          4.1
+slack                                    +3.1         +76.5
+======================================== ============ ==============
+
+The output budget leaves the block 375 ps of the cycle, counted from the register nearest the mean clock arrival.
+In the flat design that mean counts the slices' 28,636 flops with the top's 3,135 registers and falls to 459.6 ps,
+so the reference is a slice flop, while the top's own run takes ``u_barrier.queue_q[1][75]`` (mean 468.1 ps). The
+flat check's timer also counts from the reference's early arrival and credits CRPR only over the clock path that it
+shares with the launch register (the port and the root buffer, 8.8 ps). OpenSTA counts from the late arrival and reads
++67.2 ps on the same flat design (session). Of the 73.4 ps between the two readings, the move of the reference costs
+4.8 ps and the early edge with little CRPR 68.6 ps; the launch clock is the same in both. Our repair margins allow a
+port path 16 ps of loss in flat timing (section `Top spare cells and repair margins`_), which this output exceeds.
+
+The data takes 297.4 ps. Placement keeps the register at (145.0, 150.9) um by its inputs (the lane's input
+registers, its output buffer, the row queue and the ``out_valid`` enable that holds it), 165 um below its pin on
+the north edge, and it is an RVT cell: synthesis mapped it to LVT, and repair at global routing made it and 8 more
+of the lane's 26 port registers RVT. What would widen it, with estimates on unchanged placement and parasitics:
+
+* An LVT register, INVx2 and BUFx4 on the first two stages: +65.6 ps (session). The lane's next output,
+  ``wk1_seq[7]``, is at +27.1 ps with an RVT register as well.
+* Lane 1's port registers clocked earlier: about 25 ps within our 40 ps setup and 20 ps hold margins. Their input
+  setup keeps +74.2 ps and output hold at FF +48.2 ps flat, and the scan chain leaving the group +25.5 ps at FF
+  (session), which a hold buffer restores.
+* The lane's port registers and their enable placed by the north pins: about 100 ps, by hand from the stages.
+
+Not settled here: which of the two counts of an output's reference the flat check should keep (counting as the
+top's sign-off does would read +59.8 ps, which changes the check and not the design, so we take none of it as
+margin), hold at FF after the cell swaps, the repair that made the registers RVT, and the path in shift and at TT.
+
 Repository
 ----------
 
