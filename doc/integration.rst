@@ -20,8 +20,9 @@ Clocks
 
 Inside the block, ``clk`` reaches the four slices' clock pins through a trunk of four fixed BUFx12f cells: a feed at the mouth of the channel between the slices, a head midway along the channel, and a leaf for each pair of slices.
 Both leaves lie about 80 um from the head, so the four pins see the same cells and wire.
-The top's register tree is balanced against the feed, and a trim cell ahead of the feed (a BUFx3 in the layouts of both grades) aims to put the slices' flops 10 ps ahead of the top's registers at the slow corner.
-The five cells are named ``clk_trunk_*``, and revision B leaves them as they are.
+The top's register tree is balanced against the feed, and the layout flow may add a stage ahead of the registers or a trim buffer ahead of the feed, to bring the slices' flops near 10 ps ahead of the top's registers at the slow corner.
+Release 1.4's tops needed neither, because the tree alone put the slices' flops 13.5 ps ahead at 850 MHz and 16.5 ps ahead in the 1 GHz grade (clock tree stage log of each release run).
+The four trunk cells are named ``clk_trunk_*``, and revision B leaves them as they are.
 
 The top holds each slice's flops within 30 ps of the 174 top registers that talk to that slice, at both corners, because that is the clock spread between the two levels' port registers that the slice's port budgets allow for.
 ``make clock-report`` measures this offset on the top's final stage with the slices from their views, and ``make clock-report-flat`` on the whole sign-off runs of both levels.
