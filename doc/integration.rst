@@ -258,16 +258,21 @@ Flat timing of the top with its slices times these paths on both sides and holds
 1 GHz grade
 ^^^^^^^^^^^
 
-The grade keeps the per-port budgets that its record runs were timed with (``constraints/fwe_slice_1ghz_func.sdc`` of 92d2604), which were derived in the same way from release 1.1's 850 MHz top (``runs/grade_1ghz_trials.rst``), except ``op_mask``.
-``op_mask`` now has 500 ps of its own instead of ``op_data``'s 680 ps, and the grade's top SDC holds each ``op_mask`` wire to 470 ps, the budget less the offset.
-The spare decode of the grade's revision B in metal alone keeps +157.0 ps behind the pins at 500 ps (``runs/eco_metal_grade_slice.rst``).
-The grade's top was placed again in release 1.4 (``runs/eco_metal_grade.rst``), and the channels and minimums below were measured on it with ``make channel-budgets GRADE=1ghz`` at 6e5d58e, on the record runs of revision A (clean clone of b18893d) and of revision B in metal alone (clean clone of 6e5d58e), each figure the worst of the two.
-``op_mask`` has paths only in revision B, and ``make op-mask-channel`` on the metal-only runs measures 118.5 to 283.9 ps over its 32 bits, with the worst flat path through the pins at +345.5 ps.
+The grade's slice is signed off against the channels of its own top, which was placed again in release 1.4 (``runs/eco_metal_grade.rst``).
+They were measured with ``make channel-budgets GRADE=1ghz`` at 6e5d58e, on the record runs of revision A (clean clone of b18893d) and of revision B in metal alone (clean clone of 6e5d58e), each figure the worst of the two.
+Each budget is the larger of the port's earlier budget and its longest channel plus the 30 ps offset, rounded up to 10 ps, so no budget was lowered.
+The earlier budgets were derived in the same way from release 1.1's 850 MHz top (``runs/grade_1ghz_trials.rst``), and seven ports rise above them: ``op_kind`` from 330 to 420 ps, ``wk_seq`` from 390 to 420 ps, ``op_offset``, ``op_cond``, ``rst_n`` and ``wk_reason`` by 20 ps and ``wk_waiter`` by 10 ps.
 The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and ``wk_credit`` take 20 ps and ``st_flags`` -20 ps.
+``op_mask`` has 500 ps of its own instead of ``op_data``'s 680 ps, and the grade's top SDC holds each ``op_mask`` wire to 470 ps, the budget less the offset.
+``op_mask`` has paths only in revision B, and ``make op-mask-channel`` on the metal-only runs measures 118.5 to 283.9 ps over its 32 bits, with the worst flat path through the pins at +345.5 ps.
+
+The grade's layouts were closed with the earlier budgets, with ``op_mask`` beside ``op_data`` at 680 ps and no minimum, and synthesis and the layout flow keep those through ``SDC_FLOW_BUDGETS``, so the netlists and final DEFs are release 1.4's byte for byte.
+Sign-off, the hand-off views and the own checks read the budgets below.
+The slack columns give each port's least slack in the whole runs of ``fwe_slice_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal`` with these budgets (setup at SS, hold at FF, func, ``runs/grade_budgets_1_5.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 12 12 12 12 10 10
+   :widths: 16 10 10 10 10 10 9 9 8 8
 
    * - slice port
      - direction
@@ -277,6 +282,9 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - minimum (ps)
      - room at SS (ps)
      - room at FF (ps)
+     - slack at SS (ps)
+     - slack at FF (ps)
+
    * - ``op_valid``
      - input
      - 335.3
@@ -285,14 +293,18 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 20
      - 104.7
      - 37.4
+     - +126.1
+     - +33.2
    * - ``op_kind``
      - input
      - 386.7
      - 51.9
-     - 330
+     - 420
      - 20
-     - -56.7
+     - 33.3
      - 31.9
+     - +111.0
+     - +33.3
    * - ``op_set``
      - input
      - 477.2
@@ -301,6 +313,8 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 20
      - 52.8
      - 30.2
+     - +144.4
+     - +31.5
    * - ``op_tag``
      - input
      - 535.4
@@ -309,14 +323,18 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 10
      - 64.6
      - 39.6
+     - +73.0
+     - +22.2
    * - ``op_offset``
      - input
      - 533.2
      - 60.1
-     - 550
+     - 570
      - 30
-     - 16.8
+     - 36.8
      - 30.1
+     - +167.9
+     - +45.9
    * - ``op_data``
      - input
      - 571.3
@@ -325,6 +343,8 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 10
      - 108.7
      - 38.3
+     - +40.9
+     - +22.5
    * - ``op_mask``
      - input
      - 283.9
@@ -333,14 +353,18 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 10
      - 216.1
      - 38.5
+     - +157.0
+     - +38.1
    * - ``op_cond``
      - input
      - 249.8
      - 48.5
-     - 260
+     - 280
      - 10
-     - 10.2
+     - 30.2
      - 38.5
+     - +440.9
+     - +28.1
    * - ``op_waiter``
      - input
      - 223.7
@@ -349,6 +373,8 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 10
      - 56.3
      - 38.5
+     - +408.9
+     - +22.0
    * - ``wk_credit``
      - input
      - 422.0
@@ -357,6 +383,8 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 20
      - 38.0
      - 35.7
+     - +298.3
+     - +38.4
    * - ``st_clear``
      - input
      - 499.3
@@ -365,14 +393,18 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 10
      - 120.7
      - 30.2
+     - +137.4
+     - +24.7
    * - ``rst_n``
      - input
      - 172.6
      - 55.0
-     - 190
+     - 210
      - 20
-     - 17.4
+     - 37.4
      - 35.0
+     - +484.7
+     - +36.6
    * - ``op_credit``
      - output
      - 592.4
@@ -381,6 +413,8 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - 0
      - 97.6
      - 35.1
+     - +139.5
+     - +47.8
    * - ``wk_valid``
      - output
      - 293.3
@@ -389,30 +423,38 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - -20
      - 66.7
      - 34.2
+     - +385.4
+     - +56.9
    * - ``wk_waiter``
      - output
      - 407.8
      - -2.1
-     - 430
+     - 440
      - -40
-     - 22.2
+     - 32.2
      - 37.9
+     - +213.6
+     - +58.2
    * - ``wk_reason``
      - output
      - 361.3
      - 0.8
-     - 380
+     - 400
      - -30
-     - 18.7
+     - 38.7
      - 30.8
+     - +277.4
+     - +75.8
    * - ``wk_seq``
      - output
      - 380.8
      - 0.3
-     - 390
+     - 420
      - -30
-     - 9.2
+     - 39.2
      - 30.3
+     - +228.5
+     - +72.9
    * - ``st_flags``
      - output
      - 476.4
@@ -421,10 +463,13 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
      - -20
      - 133.6
      - 31.8
+     - +187.6
+     - +37.1
 
-On the grade's new top seven ports keep less than the 30 ps of offset inside their budgets on the setup side: ``op_kind`` has 386.7 ps of channel against its 330 ps budget, and ``wk_seq``, ``op_cond``, ``op_offset``, ``rst_n``, ``wk_reason`` and ``wk_waiter`` keep 9.2 to 22.2 ps. On those ports flat timing, not the slice's own sign-off, holds the offset (design review, S2 and G5), and it passes on the new top at +0.0031 ns (setup, at a top output port) and +0.0087 ns (hold).
-On release 1.2's top the short ports were ``op_kind``, ``op_waiter``, ``wk_credit``, ``wk_seq`` and ``wk_valid``.
-Every minimum leaves at least 30 ps on the hold side.
+Every port keeps at least 30 ps of room on both sides: the least is 30.2 ps on ``op_cond`` at SS and 30.1 ps on ``op_offset`` at FF.
+The slice's own runs pass on every port, the least being ``op_data`` at +40.9 ps (setup, unchanged budget) and ``op_waiter`` at +22.0 ps (hold), and ``op_kind`` keeps +111.0 ps at 420 ps in revision B in metal alone, where the change taps its first buffer for a spare gate.
+Release 1.4 signed the grade off with the earlier budgets, under which ``op_kind`` was 56.7 ps over its budget and six ports kept 9.2 to 22.2 ps, so flat timing alone held them (design review, S2 and G5).
+Flat timing still times these paths on both sides, and its thinnest path, at a top output port, is described in the plan (The grade's thinnest flat path).
 
 A chip that rebuilds the top around either grade's slice must keep each channel at SS within the slice's budget less the clock offset, and each channel at FF at least the slice's minimum plus the offset, or time the top flat with the slice.
 

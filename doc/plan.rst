@@ -1091,11 +1091,13 @@ from the last cell in the slice to the capturing register with its setup or hold
   budget arithmetic, decide. With the new budgets every port of the three 850 MHz slice configurations passes on
   both sides, the least being ``op_data`` at +139.0 ps (setup), and ``op_data`` and ``rst_n`` at +31.5 ps (hold).
 
-The grade keeps its per-port maximum budgets from release 1.1's channels, except ``op_mask``, and its short ports
-stay open (design review, S2 and G5). On the grade's top as placed again seven ports keep less than the 30 ps offset
-at SS (``op_kind`` 386.7 ps of channel against 330 ps, and ``wk_seq``, ``op_cond``, ``op_offset``, ``rst_n``,
-``wk_reason`` and ``wk_waiter`` 9.2 to 22.2 ps), where release 1.2's top had five, and flat timing holds them at
-+0.0031 ns. Its minimums follow the method above on that top.
+The grade takes the same method on its own top as placed again, with no budget lowered. Each port's budget is the
+larger of its earlier one, derived from release 1.1's 850 MHz channels, and its longest channel plus the offset,
+which raises ``op_kind`` (330 to 420 ps, its channel being 386.7 ps), ``wk_seq`` (390 to 420 ps), ``op_offset``,
+``op_cond``, ``rst_n`` and ``wk_reason`` (20 ps each) and ``wk_waiter`` (10 ps). The grade's layouts keep the earlier
+budgets through ``SDC_FLOW_BUDGETS``. The slacks predicted from release 1.4's runs matched the measured ones to
+0.1 ps, the least being ``op_kind`` at +111.0 ps in revision B in metal alone (``runs/grade_budgets_1_5.rst``).
+Its minimums follow the method above on that top.
 
 The grade's op_mask split
 ~~~~~~~~~~~~~~~~~~~~~~~~~

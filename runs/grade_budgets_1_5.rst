@@ -40,3 +40,43 @@ Every raised port should keep at least +111 ps, so no port is expected in ``sign
 each configuration starts at ``op_data`` (+40.9 ps, budget unchanged), so the figures of record should not move, and
 hold is unchanged because no minimum moved. ``op_kind`` in revision B in metal alone keeps 156 ps less than in revision A on the same endpoint
 (``u_ingress.gen_entry[9].kind_q[0]``), which these figures do not explain.
+
+Measured
+--------
+
+The three slice configurations were run whole at 102f639 in a clone whose ``build/1ghz`` held the files of release
+1.4's grade run (the clean clone of 95dad56, linked, not copied), with 2 threads each, beside the release run::
+
+    signoff run signoff/fwe_slice_1ghz.toml -j 2 --out out/fwe_slice_1ghz
+
+and the same for ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal``. All three passed::
+
+    SIGNOFF PASS fwe_slice_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fwe_slice_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fwe_slice_1ghz_eco_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every raised port's worst setup slack at SS equals the prediction to 0.1 ps in all three runs (read from ``sta.tsv``
+as above). The figures of record did not move: setup +0.0409, +0.0419 and +0.0409 ns and hold +0.0087 ns, as in
+release 1.4.
+
+=========== ============ ============ ============ =================
+port        A (ps)       B (ps)       M (ps)       least hold, FF (ps)
+=========== ============ ============ ============ =================
+op_kind     +267.1       +297.9       +111.0       +33.3
+op_offset   +168.0       +168.7       +167.9       +45.9
+op_cond     +440.9       +441.9       +440.9       +28.1
+rst_n       +485.4       +485.7       +484.7       +36.6
+wk_waiter   +216.0       +213.6       +215.9       +58.2
+wk_reason   +280.4       +279.4       +277.4       +75.8
+wk_seq      +229.4       +228.5       +229.5       +72.9
+=========== ============ ============ ============ =================
+
+A, B and M are ``fwe_slice_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal``. The least setup slack
+of any port is ``op_data``'s +40.9 ps (budget unchanged), and ``doc/integration.rst`` lists every port.
+
+``op_kind``'s lower figure in M has a cause in the layout. Revision B in metal alone reads the op's kind for its
+sticky set term, and its DEF adds the spare gate ``spare_loop_6`` to ``net7403``, the output of ``op_kind[0]``'s first
+hold buffer ``hold8545``, which in revision A drives only ``hold8546``. The tap's wire and pin slow every ingress
+entry behind it.
+
+No port failed, so ``signoff/pending`` stays empty.
