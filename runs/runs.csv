@@ -250,3 +250,6 @@ drc_windows_grade_metal_seed81,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,
 drc_windows_grade_metal_seed82,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_grade_metal_seed83,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
 drc_windows_grade_metal_seed84,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,,,,,0,,,drc_windows.rst
+grade_budgets_1_5,102f639,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,grade_budgets_1_5.rst
+grade_budgets_1_5,102f639,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,grade_budgets_1_5.rst
+grade_budgets_1_5,102f639,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,grade_budgets_1_5.rst
