@@ -384,7 +384,7 @@ Figures are from the grade's record runs (``runs/grade_1ghz_signoff.rst``) unles
      - serious
      - Each slice port's budget is its measured channel path plus the whole 30 ps offset (``make channel-budgets`` on release 1.1), 190 to 690 ps, so the slice's own sign-off holds its share, and 30 ps stays the clock report's bound.
      - the slice's sign-off port budgets, ``make clock-report-flat``, ``make check-flat-timing`` of the grade
-     - partly. The slice meets its budgets (+0.041 ns on ``op_data``), the flat clock report measures 5.1 ps (SS) and 22.5 ps (FF) against 30, and flat timing passes at +0.0355 ns (setup) and +0.0055 ns (hold), with +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``) on the far slices' boundary paths. On the grade's own top, five ports leave less than the 30 ps inside their budget (``op_kind`` 467 ps of channel against 330, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` with 20 to 27 ps of room), so for them flat timing alone holds the offset. Two attempts to raise those budgets took the slice to 54.5%, and two more that held the top's input channels in its flow left ``wk_seq`` and ``wk_valid`` short or registration inputs without their port buffers (``runs/grade_1ghz_trials.rst``); open
+     - pass since release 1.5, where every grade slice port's budget holds its channel on the grade's top as placed again plus the 30 ps offset, and the slice's own runs pass with them (G5). Earlier results: the slice meets its budgets (+0.041 ns on ``op_data``), the flat clock report measures 5.1 ps (SS) and 22.5 ps (FF) against 30, and flat timing passes at +0.0355 ns (setup) and +0.0055 ns (hold), with +0.129 ns (``u_slice3``) and +0.141 ns (``u_slice2``) on the far slices' boundary paths. On the grade's own top, five ports leave less than the 30 ps inside their budget (``op_kind`` 467 ps of channel against 330, and ``wk_credit``, ``op_waiter``, ``wk_seq`` and ``wk_valid`` with 20 to 27 ps of room), so for them flat timing alone holds the offset. Two attempts to raise those budgets took the slice to 54.5%, and two more that held the top's input channels in its flow left ``wk_seq`` and ``wk_valid`` short or registration inputs without their port buffers (``runs/grade_1ghz_trials.rst``)
    * - S3
      - The top's internal budgets omitted capture setup and clock-to-output.
      - minor
@@ -483,6 +483,6 @@ to G5 in its budgets. Figures are from ``runs/channels_1_4.rst``, ``runs/eco_met
    * - G5
      - The method was stated for both grades, but the grade keeps ``op_kind`` short. On the grade's top ``op_kind``'s channel is 467 ps, so the method gives 500 ps against the 330 ps kept, and applying it re-laid the slice at 54.5% in the grade's trials.
      - minor
-     - The grade keeps its budgets and the S2 open item, except ``op_mask``.
-     - the S2 ports measured again on the grade's top as placed again
-     - open (S2). On the grade's top as placed again (its record run in a clean clone of b18893d, ``make channel-budgets GRADE=1ghz``), seven ports keep less than the 30 ps offset inside their budgets at SS: ``op_kind`` (386.7 ps of channel against 330 ps), ``wk_seq`` (9.2 ps of room), ``op_cond`` (10.2), ``op_offset`` (16.8), ``rst_n`` (17.4), ``wk_reason`` (18.7) and ``wk_waiter`` (22.2), while ``wk_credit``, ``op_waiter`` and ``wk_valid`` now keep 38.0 to 66.7 ps. Flat timing of the grade passes on it with +0.0031 ns (setup, a top output port at SS) and +0.0087 ns (hold), the far-slice boundary paths keep +0.107 ns (``u_slice2``) and +0.121 ns (``u_slice3``), and the flat clock report measures 15.6 ps (SS) and 2.1 ps (FF) against 30 ps
+     - The grade takes the method on its own top as placed again, as the larger of each port's budget and its longest channel plus 30 ps, so no budget is lowered, and its layouts keep the budgets that they were closed with (G1).
+     - the whole runs of ``fwe_slice_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal`` with the new budgets, and release 1.5's ``make signoff GRADE=1ghz``
+     - pass. On the grade's top as placed again (``make channel-budgets GRADE=1ghz`` on the record runs in clean clones of b18893d and 6e5d58e) seven ports were short of the 30 ps offset at SS, ``op_kind`` with 386.7 ps of channel against 330 ps. They now have ``op_kind`` 420 ps, ``wk_seq`` 420, ``op_offset`` 570, ``wk_reason`` 400, ``op_cond`` 280, ``rst_n`` 210 and ``wk_waiter`` 440, and every port keeps at least 30.2 ps of room at SS and 30.1 ps at FF. The three slice runs pass (SIGNOFF PASS), each raised port's slack as predicted to 0.1 ps, the least ``op_kind`` at +111.0 ps in metal alone (``runs/grade_budgets_1_5.rst``). Flat timing passes on the same layouts at +0.0031 ns (setup, a top output port at SS, doc/plan.rst) and +0.0087 ns (hold)
