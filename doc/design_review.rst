@@ -485,4 +485,4 @@ to G5 in its budgets. Figures are from ``runs/channels_1_4.rst``, ``runs/eco_met
      - minor
      - The grade takes the method on its own top as placed again, as the larger of each port's budget and its longest channel plus 30 ps, so no budget is lowered, and its layouts keep the budgets that they were closed with (G1).
      - the whole runs of ``fwe_slice_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal`` with the new budgets, and release 1.5's ``make signoff GRADE=1ghz``
-     - pass. On the grade's top as placed again (``make channel-budgets GRADE=1ghz`` on the record runs in clean clones of b18893d and 6e5d58e) seven ports were short of the 30 ps offset at SS, ``op_kind`` with 386.7 ps of channel against 330 ps. They now have ``op_kind`` 420 ps, ``wk_seq`` 420, ``op_offset`` 570, ``wk_reason`` 400, ``op_cond`` 280, ``rst_n`` 210 and ``wk_waiter`` 440, and every port keeps at least 30.2 ps of room at SS and 30.1 ps at FF. The three slice runs pass (SIGNOFF PASS), each raised port's slack as predicted to 0.1 ps, the least ``op_kind`` at +111.0 ps in metal alone (``runs/grade_budgets_1_5.rst``). Flat timing passes on the same layouts at +0.0031 ns (setup, a top output port at SS, doc/plan.rst) and +0.0087 ns (hold)
+     - pass. On the grade's top as placed again (``make channel-budgets GRADE=1ghz`` on the record runs in clean clones of b18893d and 6e5d58e) seven ports were short of the 30 ps offset at SS, ``op_kind`` with 386.7 ps of channel against 330 ps. They now have ``op_kind`` 420 ps, ``wk_seq`` 420, ``op_offset`` 570, ``wk_reason`` 400, ``op_cond`` 280, ``rst_n`` 210 and ``wk_waiter`` 440, and every port keeps at least 30.2 ps of room at SS and 30.1 ps at FF. The three slice runs pass (SIGNOFF PASS), each raised port's slack as predicted to 0.1 ps, the least ``op_kind`` at +111.0 ps in metal alone (``runs/grade_budgets_1_5.rst``). Release 1.5's ``make signoff GRADE=1ghz`` in a clean clone of 102f639 passed all six whole runs as release runs with the same slacks and every grade netlist and final DEF byte for byte release 1.4's (``runs/make_signoff_grade_5.rst``). Flat timing passes on the same layouts at +0.0031 ns (setup, a top output port at SS, doc/plan.rst) and +0.0087 ns (hold)

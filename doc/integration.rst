@@ -612,7 +612,7 @@ None is committed. ``make handoff-A`` or ``make handoff-B`` builds one revision,
 The 850 MHz views of record are those that release 1.4's run of ``make signoff`` wrote in its clean clone of 041a1d9, whose slice SDC carries each port's budget and minimum, on which ``make check-views`` passed for all three revisions, with hold within 0.6 ps and setup within 18.1, 11.7 and 21.5 ps of sign-off against the 23.5 ps allowed (``runs/make_signoff_4.rst``). Release 1.3's views (clean clone of c05bc89, ``runs/make_signoff_3.rst``) come from the same layouts with the estimated slice budgets.
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
-The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's views of record are those that the run of ``make signoff GRADE=1ghz`` wrote in its clean clone of 95dad56 (release 1.4), on which ``make check-views`` passed for all three revisions, with setup within 17.0 ps and hold within 3.4 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_4.rst``).
+The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's views of record are those that release 1.5's run of ``make signoff GRADE=1ghz`` wrote in its clean clone of 102f639, whose slice SDC carries the budgets from the grade's own top, on which ``make check-views`` passed for all three revisions, with setup within 17.0 ps and hold within 3.4 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_5.rst``). Release 1.4's views (clean clone of 95dad56) come from the same layouts with the earlier slice budgets.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +657,7 @@ Notes on the views:
 Figures
 -------
 
-Every column comes from release 1.4's runs of ``make signoff`` in clean clones: the 850 MHz columns from that of 041a1d9 (``runs/make_signoff_4.rst``), whose layouts are release 1.3's byte for byte, and the 1 GHz columns from that of 95dad56 (``runs/make_signoff_grade_4.rst``). The run column names the step of that run that gave each figure, listed below.
+Every column comes from release 1.4's runs of ``make signoff`` in clean clones: the 850 MHz columns from that of 041a1d9 (``runs/make_signoff_4.rst``), whose layouts are release 1.3's byte for byte, and the 1 GHz columns from that of 95dad56 (``runs/make_signoff_grade_4.rst``), whose every figure release 1.5's run of 102f639 gave again (``runs/make_signoff_grade_5.rst``). The run column names the step of that run that gave each figure, listed below.
 Revision B in metal alone has the same cells and clock tree as revision A; its own figures are in the same records.
 
 .. list-table::

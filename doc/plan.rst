@@ -685,6 +685,7 @@ The four whole sign-off runs of the layouts of 7df8342, both levels of both revi
 ``make signoff`` then ran in one piece from a clean clone of 04b784b, rebuilt the same layouts byte for byte, and passed all four whole runs as release runs and every own check (``runs/make_signoff_2.rst``), and ``signoff/pending`` lists what is open.
 For release 1.3 it ran again from a clean clone of c05bc89, with revision B in metal alone and the top placed again, and passed all six whole runs as release runs and every own check (``runs/make_signoff_3.rst``).
 For release 1.4 it ran from a clean clone of 041a1d9, with the slice signed off against each port's measured channel, and rebuilt release 1.3's sixteen netlists and final DEFs byte for byte (``runs/make_signoff_4.rst``), and ``make signoff GRADE=1ghz`` ran from a clean clone of 95dad56, with the grade's revision B in metal alone, and passed all six whole runs as release runs and every own check (``runs/make_signoff_grade_4.rst``).
+For release 1.5 ``make signoff GRADE=1ghz`` ran from a clean clone of 102f639, with the grade's slice signed off against its own top's channels, rebuilt release 1.4's sixteen grade netlists and final DEFs byte for byte, and passed all six whole runs as release runs and every own check (``runs/make_signoff_grade_5.rst``). No 850 MHz input changed after 041a1d9, so release 1.4's run stands for that grade.
 doc/design_review.rst lists the cases that broke earlier versions of this plan, with the test or check that covers each and its result, and the results of the checks that cover the whole bench.
 
 RTL freeze is declared at commit 4306c85, the RTL of the signed-off slice and of the top's whole run, whose equivalence, RTL-match, structure and crossing checks pass.
@@ -695,7 +696,8 @@ CI runs ``make ci THREADS=4`` through ``.ci/run`` on every landing (lanes in ``m
 On a clean clone of 9fac4df it passed all 31 steps in 10.5 minutes with 4 threads, among them the register port's
 held_valid proof (``make mutant-proof-held``), and on a clean clone of 857d4ac all 33 steps, the metal-only
 mapping's forms among them, in 12.9 minutes, with two drc-only sign-off runs sharing the machine, and on a clean
-clone of 4e4affe (release 1.4) all 33 steps in 14.0 minutes, with two drc-only sign-off runs sharing the machine.
+clone of 4e4affe (release 1.4) all 33 steps in 14.0 minutes, with two drc-only sign-off runs sharing the machine, and
+on a clean clone of a029971 all 33 steps in 11.7 minutes, beside release 1.5's grade run.
 
 CI runs the sign-off command's lock, design, bench and mutant checks at both levels, the bench in both simulators
 with the mixed random run, and the unit tests, among them the slice's self-link and rate tests and the top's order

@@ -1,5 +1,5 @@
 Grade slice budgets from the grade's own top
-===========================================
+============================================
 
 Release 1.4 signed the grade's slice off with budgets derived from the 850 MHz top. On the grade's own top as placed
 again, seven ports kept less than the 30 ps clock offset inside those budgets, and ``op_kind`` (386.7 ps of channel
@@ -80,3 +80,14 @@ hold buffer ``hold8545``, which in revision A drives only ``hold8546``. The tap'
 entry behind it.
 
 No port failed, so ``signoff/pending`` stays empty.
+
+Release 1.5's ``make signoff GRADE=1ghz`` in a clean clone of 102f639 ran the same three configurations as release
+runs and gave the same per-port slacks on every port at both corners (``make_signoff_grade_5.rst``).
+
+Not run
+-------
+
+* The tops' channels were not measured again. Their layouts are release 1.4's byte for byte, so the channels in the
+  integration notes hold.
+* A port's input figure is the worst endpoint whose worst path starts at it (``sta.tsv``). A path from the port that
+  is not the worst at its endpoint is not seen, although sign-off's own slack check passes every endpoint.

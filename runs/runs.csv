@@ -253,3 +253,9 @@ drc_windows_grade_metal_seed84,95dad56,fwe_slice_1ghz_eco_metal,partial signoff,
 grade_budgets_1_5,102f639,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,grade_budgets_1_5.rst
 grade_budgets_1_5,102f639,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,grade_budgets_1_5.rst
 grade_budgets_1_5,102f639,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,grade_budgets_1_5.rst
+make_signoff_grade_5,102f639,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_5.rst
+make_signoff_grade_5,102f639,fwe_top_1ghz,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_5.rst
+make_signoff_grade_5,102f639,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,31840,make_signoff_grade_5.rst
+make_signoff_grade_5,102f639,fwe_top_1ghz_eco,signoff,0.051,,0.017,,0,93233.4,18145,make_signoff_grade_5.rst
+make_signoff_grade_5,102f639,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_5.rst
+make_signoff_grade_5,102f639,fwe_top_1ghz_eco_metal,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_5.rst
