@@ -22,6 +22,7 @@ clock            func period    shift period     use
 ================ ============== ================ =====================================================
 
 Both clocks must run whenever either reset is asserted.
+Either clock may stop while neither reset is asserted and no register access is open.
 All ports except the resets are sampled and driven on the rising edge of their clock.
 
 Ports
@@ -151,6 +152,7 @@ A transfer takes place at a rising edge where valid and ready are both high.
 
 Each stream is accepted in order.
 An op that waits for its slice holds the ops behind it on its own stream, and can hold ops for the same slice on the other stream, because ops for one slice are matched in accept order (section `Order`_).
+The top holds at most two ops of each stream that it has accepted and not yet sent to a slice or to the barrier unit.
 With ``wk0_ready``, ``wk1_ready`` and ``fs_ready`` high, every op offered is accepted in bounded time.
 
 Rates
@@ -182,6 +184,7 @@ Held ops
 A slice holds the op at the head of its ingress queue in these cases only:
 
 * a store, while four walks of the slice wait or run, each store still in the match loop counting as a walk until it is known to need none. A store that would merge, or one to a line not watched, is held as well.
+  In revision B a partial store is not held for walks, since it needs none.
 * a registration, while its refusal queue has no room for a refusal from it and from every registration still in the match loop. The queue holds four refusals, which wait there for wake credits.
 * a registration, while fewer than two free record indices are fetched ahead and more records are free. A record returned in that cycle, by the walker or by the free of a line, counts as free, because it is fetched ahead only some cycles later.
 * a registration in the cycle after another registration was issued, while fewer than four free record indices are fetched ahead, however many records are free. It is held for that cycle only.
@@ -384,7 +387,7 @@ Where requests meet on one address or resource, the outcome is:
    * - registration for a line whose list has just been emptied
      - it is appended to the still-watched line, or allocates the line anew (sequence 0) under the rules of section `Lines, records and registrations`_. Which one depends on the walker's progress
    * - registration while walks free records
-     - refusal for records is decided on the count at its match, which depends on the walker's progress
+     - refusal for records is decided on the count at its match, which depends on the walker's progress. A record that a wake gives back counts as free from the cycle after the wake is sent, and the reserved record of a line that a walk frees from at most 5 cycles after that walk's last wake
    * - refusal and walker wakes of one slice
      - free
    * - wakes of different slices
@@ -592,6 +595,7 @@ Revision B
 Revision B changes one rule and one register.
 A STORE whose ``sn_mask`` is not 8'hFF neither wakes nor advances its line, so the line's sequence stays and no walk is given or merged.
 It sets bit 7 (PARTIAL_STORE) of its slice's sticky flags, whether or not its line is watched, and the top reads the bit through SLICE_STICKY[k].
+SLICE_STICKY[k] bit 7 is set within 29 cycles of the store's transfer on ``sn_`` unless ops ahead of it on ``sn_`` or for its slice are held.
 Flag stores always have all eight bytes.
 ID reads 0x4657_0042.
 
@@ -637,7 +641,7 @@ Op credits
 
 The slice has an ingress queue of ``INGRESS_DEPTH`` entries (16, and every value from 4 to 16 sustains one op per cycle).
 The top's op credit counter for the slice starts at 0 after reset.
-When the slice has finished its RAM clear, it returns ``INGRESS_DEPTH`` ``op_credit`` pulses, one per cycle, and after that one pulse for each ingress entry it frees.
+When the slice has finished its RAM clear, it returns ``INGRESS_DEPTH`` ``op_credit`` pulses, one per cycle, and after that one pulse for each ingress entry it frees, in the cycle after the entry's op leaves the queue for the match loop, or later while earlier pulses are still owed, one pulse per cycle.
 The top sends an op only while it holds a credit.
 The top thus needs no copy of the parameter.
 Ops are matched in the order in which they arrive.
@@ -675,7 +679,7 @@ What the hub and the top see of the sticky bits:
      - the same
    * - ``st_flags[7]``
      - a flop output that reads 0
-     - PARTIAL_STORE, set when a STORE whose mask is not 8'hFF is issued
+     - PARTIAL_STORE, set at the edge after a STORE whose mask is not 8'hFF leaves the ingress queue, so no later than its op credit pulse
    * - ``st_flags[6:2]``
      - 0
      - 0
