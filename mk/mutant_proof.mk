@@ -12,27 +12,18 @@ define proof_task
 	test $$status -eq $(3) || { tail -n 5 $(PROOF_BUILD)/$(1)_$(2).log; exit 1; }
 endef
 
-HELP_TARGETS += mutant-proof mutant-proof-broken mutant-proof-held
-.PHONY: mutant-proof mutant-proof-broken mutant-proof-held
+HELP_TARGETS += mutant-proof mutant-proof-broken
+.PHONY: mutant-proof mutant-proof-broken
 
 mutant-proof:
 	$(call proof_task,walk_shadow,prove,0)
 	$(call proof_task,walk_shadow,cover,0)
 	$(call proof_task,csr_single,busy,0)
 	$(call proof_task,csr_single,cover,0)
-	$(call proof_task,csr_single,held,0)
-	$(call proof_task,csr_single,held_cover,0)
 
-# sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it, and
-# held_broken sets the copy of held_valid inside the port reset too. The broken task is a bounded search, which finds
-# its failing trace at step 119 in about four minutes, where the PDR engine had not found one in 40.
+# sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it. It is
+# a bounded search, which finds its failing trace at step 119 in about four minutes, where the PDR engine had not
+# found one in 40.
 mutant-proof-broken:
 	$(call proof_task,walk_shadow,broken,2)
 	$(call proof_task,csr_single,broken,2)
-	$(call proof_task,csr_single,held_broken,2)
-
-# The register port's held_valid proof with its cover and its failing form, short enough for CI (about 4 minutes).
-mutant-proof-held:
-	$(call proof_task,csr_single,held,0)
-	$(call proof_task,csr_single,held_broken,2)
-	$(call proof_task,csr_single,held_cover,0)

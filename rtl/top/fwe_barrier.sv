@@ -9,8 +9,10 @@ module fwe_barrier
   // ARRIVALS
   input  logic        arrival_valid,
   input  arrival_t    arrival,
-  input  logic [1:0]  arrival_older,
   output logic        arrival_ready,
+
+  // REGISTRATIONS HELD AT THE INPUT
+  input  logic [1:0]  wr_held_next,
   input  logic        wr_pop,
 
   // FLAG STORE PORT
@@ -40,7 +42,6 @@ module fwe_barrier
 
   // ARRIVAL QUEUE
   arrival_t   queue_q [4];
-  logic [1:0] queue_older_q [4];
   logic [1:0] queue_write_q;
   logic [1:0] queue_read_q;
   logic [2:0] queue_count_q;
@@ -69,12 +70,8 @@ module fwe_barrier
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (arrival_valid && queue_write_q == 2'(i)) begin
+      if (arrival_valid && queue_write_q == 2'(i))
         queue_q[i] <= arrival;
-        queue_older_q[i] <= arrival_older;
-      end else if (wr_pop && queue_older_q[i] != 2'd0) begin
-        queue_older_q[i] <= queue_older_q[i] - 2'd1;
-      end
     end
   end
 
@@ -95,7 +92,6 @@ module fwe_barrier
   // UPDATE STAGE STATE
   logic       update_valid_q;
   arrival_t   update_q;
-  logic [1:0] update_older_q;
   logic [1:0] update_forward_q;   // one copy per bank's update
   logic [63:0] last_entry_q;
 
@@ -104,13 +100,14 @@ module fwe_barrier
   // Any other counter of that bank waits one cycle for the write.
   logic       same_counter;
   logic       bank_busy;
-  logic [2:0] flag_free;
+  logic [3:0] flag_free;
+  logic [3:0] flag_unsent;
   logic       flag_room;
   logic       entry_hold;
 
   assign same_counter = update_valid_q & (update_q.counter == head_counter);
   assign bank_busy = update_valid_q & (update_q.counter[0] == head_counter[0]) & ~same_counter;
-  assign flag_room = update_valid_q ? (flag_free > 3'd1) : (flag_free != 3'd0);
+  assign flag_room = update_valid_q ? (flag_free > 4'd1 && flag_unsent < 4'd3) : (flag_free != 4'd0 && flag_unsent < 4'd4);
   assign queue_pop = (queue_count_q != 3'd0) & init_done & ~bank_busy & flag_room & ~entry_hold;
 
   always_ff @(posedge clk) begin
@@ -125,10 +122,6 @@ module fwe_barrier
       update_q <= head;
       update_forward_q <= {2{same_counter}};
     end
-    if (queue_pop)
-      update_older_q <= (wr_pop && queue_older_q[queue_read_q] != 2'd0) ? queue_older_q[queue_read_q] - 2'd1 : queue_older_q[queue_read_q];
-    else if (wr_pop && update_older_q != 2'd0)
-      update_older_q <= update_older_q - 2'd1;
   end
 
   // COUNTER UPDATE
@@ -188,20 +181,19 @@ module fwe_barrier
 
   // FLAG STORE QUEUE
   flag_store_t flag_entry;
-  logic [1:0]  flag_older;
 
   assign flag_entry.addr = update_q.addr;
   assign flag_entry.line = update_q.line;
   assign flag_entry.generation = update_q.generation;
-  assign flag_older = (wr_pop && update_older_q != 2'd0) ? update_older_q - 2'd1 : update_older_q;
 
   fwe_flag_queue u_flag_queue (
     .clk           (clk),
     .reset         (reset),
     .push          (update_valid_q & taken & final_arrival),
     .push_entry    (flag_entry),
-    .push_older    (flag_older),
     .free_count    (flag_free),
+    .unsent_count  (flag_unsent),
+    .wr_held_next  (wr_held_next),
     .wr_pop        (wr_pop),
     .fs_valid      (fs_valid),
     .fs_ready      (fs_ready),

@@ -61,7 +61,6 @@ module fwe_csr (
 
   // PORT SIDE
   logic        request;
-  logic        held_valid;
   logic        held_write;
   logic [9:0]  held_word;
   logic [31:0] held_wdata;
@@ -78,7 +77,6 @@ module fwe_csr (
     .csr_ack     (csr_ack),
     .csr_rdata   (csr_rdata),
     .request     (request),
-    .held_valid  (held_valid),
     .held_write  (held_write),
     .held_word   (held_word),
     .held_wdata  (held_wdata),
@@ -113,14 +111,15 @@ module fwe_csr (
   end
 
   // ACCESS DECODE
-  // The held request is stable from the request edge until the acknowledge returns.
+  // The held request is stable from the request edge until the acknowledge returns, or until the port half's reset
+  // has reached this half through handshake_reset.
   logic start;
   logic entry_access;
   logic write_strobe;
   logic busy_q;
   logic [4:0] carry_q;    // counter carries into the upper half
 
-  assign start = request_sync & armed_q & held_valid & ~acknowledge_q & ~busy_q & ~(|carry_q) & ~reset;
+  assign start = request_sync & armed_q & ~acknowledge_q & ~busy_q & ~(|carry_q) & ~reset;
   assign entry_access = init_done
                       & ((held_word == WORD_BARRIER_LO) | (held_word == WORD_BARRIER_HI && !held_write));
   assign write_strobe = start & held_write & ~entry_access;

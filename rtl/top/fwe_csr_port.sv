@@ -13,7 +13,6 @@ module fwe_csr_port (
 
   // HANDSHAKE WITH THE CORE SIDE
   output logic        request,
-  output logic        held_valid,
   output logic        held_write,
   output logic [9:0]  held_word,
   output logic [31:0] held_wdata,
@@ -105,27 +104,26 @@ module fwe_csr_port (
     end
   end
 
-  // HELD REQUEST AND RESPONSE
-  // The response is held on the core side until the next request, so it is taken with the
-  // acknowledge and csr_rdata stays 0 after reset until the first one. held_valid marks fields
-  // taken since the last reset, so the core half never serves a request level that a reset cut.
+  // HELD REQUEST
+  // The core half reads these fields until its own reset reaches it, some clk edges after this half's reset, so
+  // they have no reset and change only when a request is taken out of reset. A request is taken only in IDLE, after
+  // the core half has acknowledged the last one or been reset since.
   always_ff @(posedge csr_clk) begin
-    if (reset) begin
-      held_valid <= 1'b0;
-      held_write <= 1'b0;
-      held_word <= '0;
-      held_wdata <= '0;
-      csr_rdata <= '0;
-    end else begin
-      if (take) begin
-        held_valid <= 1'b1;
-        held_write <= csr_write;
-        held_word <= csr_addr[11:2];
-        held_wdata <= csr_wdata;
-      end
-      if (state_q == WAIT_RELEASE && !acknowledge_sync)
-        csr_rdata <= response;
+    if (take && !reset) begin
+      held_write <= csr_write;
+      held_word <= csr_addr[11:2];
+      held_wdata <= csr_wdata;
     end
+  end
+
+  // RESPONSE
+  // The response is held on the core side until the next request, so it is taken with the acknowledge and
+  // csr_rdata stays 0 after reset until the first one.
+  always_ff @(posedge csr_clk) begin
+    if (reset)
+      csr_rdata <= '0;
+    else if (state_q == WAIT_RELEASE && !acknowledge_sync)
+      csr_rdata <= response;
   end
 
 endmodule

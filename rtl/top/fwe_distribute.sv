@@ -23,7 +23,6 @@ module fwe_distribute
   // BARRIER ARRIVALS
   output logic            arrival_valid,
   output arrival_t        arrival,
-  output logic [1:0]      arrival_older,
   input  logic            arrival_ready,
 
   // FLAG STORES
@@ -136,7 +135,6 @@ module fwe_distribute
   assign arrival.limit = sn_head.data[15:0] - 16'd1;
   assign arrival.limit_zero = sn_head.data[15:0] == 16'd0;
   assign arrival.generation = sn_head.data[63:16];
-  assign arrival_older = (wr_pop && sn_head_older != 2'd0) ? sn_head_older - 2'd1 : sn_head_older;
 
   // OP REGISTERS
   // The op fields load every cycle from the candidate that would win, chosen without the credit

@@ -8,9 +8,11 @@ module fwe_flag_queue
   // PUSH
   input  logic        push,
   input  flag_store_t push_entry,
-  input  logic [1:0]  push_older,
-  output logic [2:0]  free_count,
+  output logic [3:0]  free_count,
+  output logic [3:0]  unsent_count,
 
+  // REGISTRATIONS HELD AT THE INPUT
+  input  logic [1:0]  wr_held_next,
   input  logic        wr_pop,
 
   // FLAG STORE PORT
@@ -28,19 +30,38 @@ module fwe_flag_queue
   input  logic        dist_pop
 );
 
-  flag_store_t entry_q [4];
-  logic [1:0]  older_q [4];
-  logic [3:0]  fs_pending_q;
-  logic [3:0]  dist_pending_q;
-  logic [1:0]  write_q;
-  logic [1:0]  fs_read_q;
-  logic [1:0]  dist_read_q;
+  localparam int DEPTH = 8;
+
+  flag_store_t entry_q [DEPTH];
+  logic [1:0]  older_q [DEPTH];
+  logic [DEPTH-1:0] fs_pending_q;
+  logic [DEPTH-1:0] sent_q;
+  logic [DEPTH-1:0] dist_pending_q;
+  logic [2:0]  write_q;
+  logic [2:0]  fs_read_q;
+  logic [2:0]  port_q;
+  logic [2:0]  dist_read_q;
 
   // OCCUPANCY
-  logic [3:0] used;
+  // An entry stays until its distribution copy has gone, which is never before its transfer on fs_. The barrier
+  // unit pushes only while fewer than four entries wait for fs_, and eight entries leave room behind them for the
+  // flag stores that come while a sent one waits for its registrations. Those can wait behind a store that is
+  // behind an arrival on sn_, and that arrival needs the barrier unit to take one more.
+  logic [3:0] used_q;
+  logic [3:0] unsent_q;
 
-  assign used = fs_pending_q | dist_pending_q;
-  assign free_count = 3'd4 - ({2'd0, used[0]} + {2'd0, used[1]} + {2'd0, used[2]} + {2'd0, used[3]});
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_q <= '0;
+      unsent_q <= '0;
+    end else begin
+      used_q <= used_q + {3'd0, push} - {3'd0, dist_pop};
+      unsent_q <= unsent_q + {3'd0, push} - {3'd0, flag_sent};
+    end
+  end
+
+  assign free_count = 4'(DEPTH) - used_q;
+  assign unsent_count = unsent_q;
 
   // PORT REGISTER LOAD
   logic fs_take;
@@ -52,43 +73,57 @@ module fwe_flag_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       fs_pending_q <= '0;
+      sent_q <= '0;
       dist_pending_q <= '0;
       write_q <= '0;
       fs_read_q <= '0;
+      port_q <= '0;
       dist_read_q <= '0;
       fs_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (push && write_q == 2'(i)) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push && write_q == 3'(i)) begin
           fs_pending_q[i] <= 1'b1;
+          sent_q[i] <= 1'b0;
           dist_pending_q[i] <= 1'b1;
         end else begin
-          if (fs_take && fs_read_q == 2'(i))
+          if (fs_take && fs_read_q == 3'(i))
             fs_pending_q[i] <= 1'b0;
-          if (dist_pop && dist_read_q == 2'(i))
+          if (flag_sent && port_q == 3'(i))
+            sent_q[i] <= 1'b1;
+          if (dist_pop && dist_read_q == 3'(i))
             dist_pending_q[i] <= 1'b0;
         end
       end
       if (push)
-        write_q <= write_q + 2'd1;
-      if (fs_take)
-        fs_read_q <= fs_read_q + 2'd1;
+        write_q <= write_q + 3'd1;
+      if (fs_take) begin
+        fs_read_q <= fs_read_q + 3'd1;
+        port_q <= fs_read_q;
+      end
       if (dist_pop)
-        dist_read_q <= dist_read_q + 2'd1;
+        dist_read_q <= dist_read_q + 3'd1;
       fs_valid <= fs_take | (fs_valid & ~fs_ready);
     end
   end
 
   // ENTRIES
-  // Age counts fall with every registration issued, so an entry can be released while it waits.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push && write_q == 2'(i)) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_q == 3'(i))
         entry_q[i] <= push_entry;
-        older_q[i] <= push_older;
-      end else if (wr_pop && older_q[i] != 2'd0) begin
+    end
+  end
+
+  // REGISTRATIONS AHEAD OF THE FLAG STORE
+  // At its transfer on fs_ an entry counts the registrations that the input still holds after that edge, those
+  // accepted in the same cycle included, and waits until they have gone to their slices.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (flag_sent && port_q == 3'(i))
+        older_q[i] <= wr_held_next;
+      else if (wr_pop && older_q[i] != 2'd0)
         older_q[i] <= older_q[i] - 2'd1;
-      end
     end
   end
 
@@ -109,6 +144,6 @@ module fwe_flag_queue
   // DISTRIBUTION HEAD
   assign dist_valid = dist_pending_q[dist_read_q];
   assign dist_entry = entry_q[dist_read_q];
-  assign dist_released = older_q[dist_read_q] == 2'd0;
+  assign dist_released = sent_q[dist_read_q] & (older_q[dist_read_q] == 2'd0);
 
 endmodule

@@ -35,6 +35,7 @@ module fwe_input
   output wr_entry_t   wr_head,
   output logic [1:0]  wr_head_older,   // store notifies accepted before the head
   output logic [1:0]  wr_next_slice,
+  output logic [1:0]  wr_held_next,    // entries held after this edge
   input  logic        wr_pop,
 
   // ACCEPT EVENTS
@@ -204,6 +205,7 @@ module fwe_input
   assign wr_head = wr_entry_q[0];
   assign wr_head_older = wr_older_q[0];
   assign wr_next_slice = wr_entry_q[1].line[8:7];
+  assign wr_held_next = wr_count_next;
 
   // ACCEPT EVENTS
   always_ff @(posedge clk) begin

@@ -152,6 +152,7 @@ module fwe_top
   wr_entry_t  wr_head;
   logic [1:0] wr_head_older;
   logic [1:0] wr_next_slice;
+  logic [1:0] wr_held_next;
   logic       wr_pop;
   logic       store_accepted;
   logic       arrive_accepted;
@@ -190,6 +191,7 @@ module fwe_top
     .wr_head         (wr_head),
     .wr_head_older   (wr_head_older),
     .wr_next_slice   (wr_next_slice),
+    .wr_held_next    (wr_held_next),
     .wr_pop          (wr_pop),
     .store_accepted  (store_accepted),
     .arrive_accepted (arrive_accepted),
@@ -199,7 +201,6 @@ module fwe_top
   // DISTRIBUTION
   logic            arrival_valid;
   arrival_t        arrival;
-  logic [1:0]      arrival_older;
   logic            arrival_ready;
   logic            flag_valid;
   flag_store_t     flag;
@@ -226,7 +227,6 @@ module fwe_top
     .wr_pop         (wr_pop),
     .arrival_valid  (arrival_valid),
     .arrival        (arrival),
-    .arrival_older  (arrival_older),
     .arrival_ready  (arrival_ready),
     .flag_valid     (flag_valid),
     .flag           (flag),
@@ -254,8 +254,8 @@ module fwe_top
     .init_done        (init_done),
     .arrival_valid    (arrival_valid),
     .arrival          (arrival),
-    .arrival_older    (arrival_older),
     .arrival_ready    (arrival_ready),
+    .wr_held_next     (wr_held_next),
     .wr_pop           (wr_pop),
     .fs_valid         (fs_valid),
     .fs_ready         (fs_ready),

@@ -160,27 +160,6 @@ module csr_single (
   always_ff @(posedge clk)
     if (!power_up && handshake_reset && reset) checking <= 1'b1;
 
-  // HELD_VALID WITHOUT ITS TAKE TERM
-  // held_valid feeds only the start of an access. With its take term stuck
-  // at 1 it is set at every csr_clk edge out of reset, so the two forms
-  // differ only after the port has left reset and before its first take.
-  // The core half never has every other start term true there. Inside the
-  // port reset it may (a counter carry can hold off the start of a request
-  // that the reset then cuts), and both forms hold held_valid low there.
-  // HELD_SET_IN_RESET sets the copy inside the reset as well, which must fail.
-  logic start_unless_held;
-  logic held_without_take;
-
-  always_ff @(posedge csr_clk)
-`ifdef HELD_SET_IN_RESET
-    held_without_take <= 1'b1;
-`else
-    held_without_take <= ~csr_reset;
-`endif
-
-  assign start_unless_held = u_csr.request_sync & u_csr.armed_q & ~u_csr.acknowledge_q & ~u_csr.busy_q &
-                             ~(|u_csr.carry_q) & ~reset;
-
   // BUSY_Q THROUGH THE CORE RESET
   // busy_q that ignores the core reset differs only after an edge at which
   // the core reset meets the entry answer. From there until the handshake
@@ -194,23 +173,13 @@ module csr_single (
   end
 
   always @* begin
-    if (checking) begin
-`ifndef ONLY_BUSY
-      assert (!(start_unless_held && held_without_take) || u_csr.held_valid);
-`endif
-`ifndef ONLY_HELD
-      assert (!busy_apart || (!start_unless_held && !(entry_done && !reset)));
-`endif
-    end
+    if (checking)
+      assert (!busy_apart || (!u_csr.start && !(entry_done && !reset)));
   end
 
   always @* begin
-`ifdef ONLY_HELD
-    cover (checking && start_unless_held && !u_csr.held_valid);
-`else
     cover (checking && u_csr.start && u_csr.entry_access);
     cover (checking && busy_apart);
-`endif
   end
 
 endmodule

@@ -117,20 +117,25 @@ module top_csr_reset_tb #(
   end
 
   // ACCESS MONITOR
-  // The core half may start an access only for a request that the port half took after its last
-  // reset and that it has not started yet.
+  // The core half may start an access only for a request that the port half took and that it has not
+  // started yet. A request taken before a reset is cut once that reset has reached the core half, which
+  // is later than the port half: until then the access may still start, as a write cut by a reset may
+  // or may not take effect.
   int taken = 0;
+  int cut_at_port = 0;
   int cut = 0;
   int served = 0;
 
   always @(posedge csr_clk) begin
     if (dut.csr_reset === 1'b1)
-      cut = taken;
+      cut_at_port = taken;
     else if (dut.u_csr.u_port.state_q == 2'd0 && csr_req === 1'b1 && csr_ack === 1'b0)
       taken++;
   end
 
   always @(posedge clk) begin
+    if (dut.handshake_reset === 1'b1)
+      cut = cut_at_port;
     if (dut.u_csr.start === 1'b1) begin
       if (taken <= cut || taken <= served)
         fail("the core half started an access that no request since the last reset asked for");
