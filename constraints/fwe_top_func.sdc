@@ -75,9 +75,10 @@ set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
 # CLOCK CROSSINGS
 # clk and csr_clk are asynchronous and meet only in the register port's four-phase handshake and its resets. Request
-# fields and response are held until the other side's level has passed two synchronizer stages. Paths between the
-# domains are bounded to one core period without clock latency, which keeps every held bit ahead of the level that
-# qualifies it. Hold has no meaning between unrelated clocks.
+# fields load only when a request is taken, never at a reset, and stay until the clk half has acknowledged it or
+# been reset. The response stays until the next request. Each is read only behind the other side's level, two
+# synchronizer stages on. Paths between the domains are bounded to one core period without clock latency, which
+# keeps every held bit ahead of the level that qualifies it. Hold has no meaning between unrelated clocks.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks csr_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]

@@ -100,4 +100,4 @@ reason = "request and acknowledge levels of the register port's four-phase hands
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.u_port.held_*", "u_csr.response_q*"]
-reason = "request fields held from the request until the acknowledge returns, and the response held until the next request, each read only behind the synchronized level of the other side"
+reason = "request fields loaded only when the port half takes a request, never at a reset, and held until the clk half has acknowledged it or been reset, and the response held until the next request, each read only behind the synchronized level of the other side"
