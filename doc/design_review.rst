@@ -271,8 +271,8 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - equivalent under the plan's clocks and reset length: proved at 129e71b in 431 s, and ``make mutant-proof-broken`` fails as it must
    * - 99, control
      - the take term of ``held_valid`` stuck at 1 (``fwe_csr_port.sv`` line 113), so that ``held_valid`` is set at every ``csr_clk`` edge out of reset, taken or not
-     - proof of ``tests/formal/csr_single.sv`` (tasks ``held`` and ``held_cover``), below
-     - equivalent under the plan's clocks and reset length: proved at 3eaa338 in 2 s, and ``held_broken`` fails as it must (``make mutant-proof-held``, in CI)
+     - none now: ``held_valid`` is no longer in the RTL
+     - proved equivalent at 3eaa338. The register port's held fields lost their reset at 1238964, and ``held_valid``, its proof tasks and ``make mutant-proof-held`` went with it
    * - 104, control, revision B
      - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), for way 3 alone, so way 3's last write keeps the head bit of the cycle before the walker's table write. It survived revision B's mutant check at 6aef5f5, and revision A's catches it only by ``+test=random`` seed 1
      - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, with the line moved through the four ways of its set at gaps of 4 to 8 cycles, in every slice
@@ -292,12 +292,6 @@ The solver is SymbiYosys with the PDR engine, and each harness has a cover task 
   The proof shows that the copy equals the queue's bits in every valid entry and that the walker tests a record only while the head entry is valid, so the mutant reads the same bits wherever they are used.
   The form whose new walk keeps the old bits fails the same proof.
   The equivalence tool, given the queue alone, reports ``run_word_valid`` different after a reset (``make mutant-equiv-108``), which is right at the queue's ports, because it cannot be told that only a valid entry is read.
-* 99: ``held_valid`` feeds only the start of an access, and the mutant sets it at every ``csr_clk`` edge out of reset, where the RTL sets it on a take.
-  The two differ only after the port has left reset and before its first take, so the property is that the core half never has every other start term true there.
-  The harness keeps the mutant's ``held_valid`` as a flop of the port's inverted reset and cuts the counters' carry bits free, which allows every carry pattern, the counters' own among them.
-  The property holds and its cover task reaches a start held off by a carry into the port reset, where both forms hold ``held_valid`` low.
-  The form that also sets the copy inside the reset (``held_broken``) fails at step 110 on that path, which is the property stated here before.
-  Without the cut, that earlier property was not decided in 45 minutes, most likely because its failing path first needs a counter written close to a carry.
 * 93: ``busy_q`` differs only after an edge at which the core reset meets the barrier's entry answer.
   The property is that from there until the handshake reset no access starts and no entry answer arrives outside the core reset, so nothing else sees the difference.
 

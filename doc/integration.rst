@@ -503,6 +503,7 @@ Use by the hub and software
 * In revision A the hub must send the whole value of the flag word after the store on ``sn_data``, whatever the byte mask.
 * In revision B a store with a partial mask is ignored for matching and sets PARTIAL_STORE in its slice. ID tells the revisions apart.
 * A thread must read its flag after registering, because a registration is woken only by stores that reach the block after it.
+* The hub must make a flag store's value visible to reads before it passes on any registration that it sends after taking that flag store on ``fs_``. A registration accepted up to that transfer is matched before the flag store, so every thread either is woken by it or reads its value.
 * A refused registration (REFUSED_FULL or REFUSED_RECORDS) is answered with a wake instead of waiting for room, and its thread falls back to polling. The wake can wait for a wake credit while its lane is back-pressured.
 * The generation value of a barrier travels in the arrival data, so the hub chooses it and the block's counters keep no history that the threads depend on.
 

@@ -353,15 +353,19 @@ A final arrival sets count to 0 (the tag stays), increments completions, and pro
    fs_data = {16'h0000, sn_data[63:16]}      of the final arrival
    fs_mask = 8'hFF
 
-The flag store leaves on ``fs_`` and is matched in its slice as a STORE of that data.
-The two are independent, so a wake caused by a flag store can leave before the hub has taken the flag store on ``fs_``.
-The woken thread can rely on the wake, as its condition held for G.
+The flag store leaves on ``fs_`` and is then matched in its slice as a STORE of that data, after every registration that the top accepted before its transfer on ``fs_`` or in the same cycle.
+After the transfer it waits only for those registrations still held at the input (at most two, section `Streams`_) and for the flag stores before it.
+It is then sent to its slice with the slice's next op credit, ahead of any later store or registration, and is matched behind the ops already sent there.
+With no op held, it is matched within 36 cycles of its transfer.
+The hub must make a flag store's value visible to reads before it passes on any registration that it sends after taking that flag store on ``fs_``.
+Then a registration is either matched before its flag store, or its thread reads G.
 Flag stores leave ``fs_`` in the order of their final arrivals and are matched in that order.
 A dropped arrival produces no flag store and changes no entry.
 The count increments modulo 2^16, which matters only for an entry written through the register port.
 
 Arrivals wait in a queue of at least four entries, so stores behind them on ``sn_`` are not held until it is full.
-While ``fs_ready`` is low, flag stores queue (at least four) and, once that queue is full, arrivals stall.
+While ``fs_ready`` is low, flag stores queue (four that wait for ``fs_``) and, once that queue is full, arrivals stall.
+With ``fs_ready`` high, arrivals to one counter at one per cycle give one flag store per cycle.
 The collision bit is set no later than the flag store of any later final arrival appears on ``fs_``, and within 8 cycles of the arrival's transfer when both queues are empty and ``fs_ready`` is high.
 
 Order
@@ -394,10 +398,12 @@ Where requests meet on one address or resource, the outcome is:
      - free
    * - flag store and ops accepted before, or in the same cycle as, its final arrival
      - the flag store is matched after every such store and registration
-   * - flag store and ops accepted after its final arrival
+   * - flag store and registrations accepted after its final arrival, up to the cycle of its transfer on ``fs_``
+     - the flag store is matched after every such registration
+   * - flag store and other ops accepted after its final arrival
      - free
    * - flag store on ``fs_`` and its match in the slice
-     - free
+     - the match comes after the transfer, within 36 cycles of it with no op held (section `Barriers`_)
    * - two flag stores
      - in the order of their final arrivals, on ``fs_`` and in matching
    * - arrivals for one counter
@@ -595,7 +601,7 @@ Revision B
 Revision B changes one rule and one register.
 A STORE whose ``sn_mask`` is not 8'hFF neither wakes nor advances its line, so the line's sequence stays and no walk is given or merged.
 It sets bit 7 (PARTIAL_STORE) of its slice's sticky flags, whether or not its line is watched, and the top reads the bit through SLICE_STICKY[k].
-SLICE_STICKY[k] bit 7 is set within 29 cycles of the store's transfer on ``sn_`` unless ops ahead of it on ``sn_`` or for its slice are held.
+SLICE_STICKY[k] bit 7 is set within 33 cycles of the store's transfer on ``sn_`` unless ops ahead of it on ``sn_`` or for its slice are held.
 Flag stores always have all eight bytes.
 ID reads 0x4657_0042.
 

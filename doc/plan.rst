@@ -41,7 +41,7 @@ Function
 * Ops for one slice are matched in the order in which the top accepted them, across both input streams, registration first within a cycle.
 * A barrier arrival is hashed on its flag address to one of 512 tagged counters at the top.
   The final arrival emits a flag store whose data is the generation value carried by that arrival.
-  A flag store is matched after every store and registration accepted before or with its final arrival.
+  A flag store is matched after every store and registration accepted before or with its final arrival, and after every registration accepted up to its transfer on ``fs_``.
 * The register port reads and writes control, status, counters and barrier entries.
   Sticky status bits live where the event is seen, and the slices' bits are read through the top.
 
