@@ -10,13 +10,13 @@ if {![info exists ::env(FLOW_ECO_PATCH)] || $::env(FLOW_ECO_PATCH) eq ""} {
 }
 
 # SPARE CELLS
-# At 1 GHz the decode set lies between the ID decode that revision B reads (the NAND2xp33 _16926_ and the AND4
-# _20059_) and the ID bits' next-state gates (the OAI32xp33 _19993_ and _20004_), so that neither tap is long. The
+# At 1 GHz the decode set lies between the ID decode that revision B reads (the NAND2xp33 _21408_ and the NOR2xp33
+# _21312_) and the ID bits' next-state gates (the OAI32xp33 _21421_ and _21431_), so that neither tap is long. The
 # names are synthesis's for the grade's netlist, and a stage stops when none of them is found.
 set spare_sets [list \
     status {u_csr.st_flags_q* u_csr.st_clear_q*} $spare_cells \
     read {u_csr.response_q*} $spare_cells \
-    decode {_16926_ _20059_ _19993_ _20004_} $decode_spare_cells]
+    decode {_21408_ _21312_ _21421_ _21431_} $decode_spare_cells]
 
 # CLOCK TREE
 # Hold repair buffers the ends under the margin alone, without padding those that meet it.
