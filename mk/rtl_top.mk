@@ -101,3 +101,20 @@ test-top-csr:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_tb.sv
 	$(TOP_BUILD)/csr/Vtop_csr_tb | tee $(TOP_BUILD)/csr/run.log
 	grep -q '^PASS top_csr_tb' $(TOP_BUILD)/csr/run.log
+
+HELP_TARGETS += test-top-flag-wait test-top-csr-cut
+.PHONY: test-top-flag-wait test-top-csr-cut
+
+test-top-flag-wait:
+	mkdir -p $(TOP_BUILD)/flag_wait
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/flag_wait --top-module top_flag_wait_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_flag_wait_tb.sv
+	$(TOP_BUILD)/flag_wait/Vtop_flag_wait_tb | tee $(TOP_BUILD)/flag_wait/run.log
+	grep -q '^PASS top_flag_wait_tb' $(TOP_BUILD)/flag_wait/run.log
+
+test-top-csr-cut:
+	mkdir -p $(TOP_BUILD)/csr_cut
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/csr_cut --top-module top_csr_cut_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_csr_cut_tb.sv
+	$(TOP_BUILD)/csr_cut/Vtop_csr_cut_tb | tee $(TOP_BUILD)/csr_cut/run.log
+	grep -q '^PASS top_csr_cut_tb' $(TOP_BUILD)/csr_cut/run.log
