@@ -273,6 +273,10 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - the take term of ``held_valid`` stuck at 1 (``fwe_csr_port.sv`` line 113), so that ``held_valid`` is set at every ``csr_clk`` edge out of reset, taken or not
      - none now: ``held_valid`` is no longer in the RTL
      - proved equivalent at 3eaa338. The register port's held fields lost their reset at 1238964, and ``held_valid``, its proof tasks and ``make mutant-proof-held`` went with it
+   * - 109, control
+     - ``|counter_load`` stuck at 1 in the enable of the counters' clock gate (``fwe_csr.sv`` line 223), so the gate opens in every cycle
+     - proof (``make mutant-proof``), below
+     - equivalent: proved on the RTL of 1238964, and ``gate_broken`` fails as it must
    * - 104, control, revision B
      - ``uw_write && uw_way_q[w]`` inverted in the logic of ``wt_head_valid_q`` in ``u_slice2`` (``fwe_match.sv`` line 488), for way 3 alone, so way 3's last write keeps the head bit of the cycle before the walker's table write. It survived revision B's mutant check at 6aef5f5, and revision A's catches it only by ``+test=random`` seed 1
      - ``head_write_behind_kept_walk``, a store that reads its line at the edge of the walker's head write, just after a walk of another line that kept its record, with the line moved through the four ways of its set at gaps of 4 to 8 cycles, in every slice
@@ -294,6 +298,11 @@ The solver is SymbiYosys with the PDR engine, and each harness has a cover task 
   The equivalence tool, given the queue alone, reports ``run_word_valid`` different after a reset (``make mutant-equiv-108``), which is right at the queue's ports, because it cannot be told that only a valid entry is read.
 * 93: ``busy_q`` differs only after an edge at which the core reset meets the barrier's entry answer.
   The property is that from there until the handshake reset no access starts and no entry answer arrives outside the core reset, so nothing else sees the difference.
+* 109: the counters' clock gate opens for a reset, a load, a counted event or a pending carry, and the counters' next value in any other cycle is their value, since nothing is loaded and the increment and the carry are zero.
+  ``csr_single`` states that for the gate's own enable, so a gate held open changes no counter. The form whose gate leaves the counted events out (``gate_broken``) fails at step 0.
+
+The top's draw on the RTL of 1238964 (CI's mutant check at 57b0f58, 950 s on four threads) catches 29 of 30 and 17 of 20 control mutants. Mutant 99 has no RTL left, 108 is numbered 107 there, and 109 and 9 are new survivors.
+With the gate property the busy task passed again at a3c2954, and ``gate_broken`` failed as it must.
 
 At 3eaa338 ``make mutant-proof`` passed all six tasks (the busy proof in 482 s, the held proof in 2 s, the covers in 304 s and 197 s), and at 7132af1 ``make mutant-proof-broken`` failed all three broken forms as it must, in 4.6 minutes.
 The busy proof's broken form runs as a bounded search, which finds its trace at step 119 with no counter carry in it; the PDR engine had not found one in 40 minutes.

@@ -23,7 +23,8 @@ mutant-proof:
 
 # sby exits 2 on a failed assertion. csr_single's broken task lets a core reset end before csr_clk has seen it. It is
 # a bounded search, which finds its failing trace at step 119 in about four minutes, where the PDR engine had not
-# found one in 40.
+# found one in 40. gate_broken judges a counter clock gate without the counted events, which fails at once.
 mutant-proof-broken:
 	$(call proof_task,walk_shadow,broken,2)
 	$(call proof_task,csr_single,broken,2)
+	$(call proof_task,csr_single,gate_broken,2)

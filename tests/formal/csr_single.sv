@@ -177,6 +177,25 @@ module csr_single (
       assert (!busy_apart || (!u_csr.start && !(entry_done && !reset)));
   end
 
+  // COUNTER CLOCK GATE
+  // The gate opens for a reset, a load, a counted event or a pending carry. In every other cycle
+  // each counter's next value, were it clocked, is its value: no load, a zero increment and no
+  // carry. A gate held open therefore changes no counter. GATE_WITHOUT_STEPS judges a gate that
+  // leaves the counted events out, which must fail.
+  logic gate_open;
+
+`ifdef GATE_WITHOUT_STEPS
+  assign gate_open = reset | (|u_csr.counter_load) | (|u_csr.carry_q);
+`else
+  assign gate_open = u_csr.u_counter_gate.enable;
+`endif
+
+  always @* begin
+    if (!gate_open)
+      for (int c = 0; c < 5; c++)
+        assert (u_csr.counter_increment[c] == 2'd0 && !u_csr.counter_load[c] && !u_csr.carry_q[c]);
+  end
+
   always @* begin
     cover (checking && u_csr.start && u_csr.entry_access);
     cover (checking && busy_apart);
