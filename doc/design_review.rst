@@ -302,7 +302,7 @@ The solver is SymbiYosys with the PDR engine, and each harness has a cover task 
   ``csr_single`` states that for the gate's own enable, so a gate held open changes no counter. The form whose gate leaves the counted events out (``gate_broken``) fails at step 0.
 
 The top's draw on the RTL of 1238964 (CI's mutant check at 57b0f58, 950 s on four threads) catches 29 of 30 and 17 of 20 control mutants. Mutant 99 has no RTL left, 108 is numbered 107 there, and 109 and 9 are new survivors.
-With the gate property the busy task passed again at a3c2954, and ``gate_broken`` failed as it must.
+With the gate property, at 5ca1ce0, the busy task passed again in 773 s, the cover task in 469 s, and ``gate_broken`` failed as it must.
 
 At 3eaa338 ``make mutant-proof`` passed all six tasks (the busy proof in 482 s, the held proof in 2 s, the covers in 304 s and 197 s), and at 7132af1 ``make mutant-proof-broken`` failed all three broken forms as it must, in 4.6 minutes.
 The busy proof's broken form runs as a bounded search, which finds its trace at step 119 with no counter carry in it; the PDR engine had not found one in 40 minutes.
