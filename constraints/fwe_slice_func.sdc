@@ -43,7 +43,10 @@ set_load 4 [all_outputs]
 # from the top register's clock pin to the first cell in the slice, an output's from the last cell in the slice to the
 # top register, its setup or hold time included. The timer requires an output to arrive no earlier than minus its
 # -min delay, so an output's minimum is the channel less the offset with its sign kept (-40 for a wake channel of
-# -2 ps). Channels of release 1.3's revisions A, B and B in metal alone; doc/integration.rst derives every port.
+# -2 ps). The budgets come from the channels of release 1.3's revisions A, B and B in metal alone, raised and the
+# minimums lowered, never the other way, where the channels of 1238964's top need it (op_valid, op_data, op_waiter,
+# op_credit, op_cond, op_set, wk_valid, wk_reason, wk_credit, st_flags, st_clear and rst_n); doc/integration.rst
+# derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
@@ -71,28 +74,28 @@ if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
     }
 
     # ops
-    set_port_budget $core {op_valid} 360 30
+    set_port_budget $core {op_valid} 400 30
     set_port_budget $core {op_kind[*]} 310 20
-    set_port_budget $core {op_set[*]} 570 20
+    set_port_budget $core {op_set[*]} 570 10
     set_port_budget $core {op_tag[*]} 620 20
     set_port_budget $core {op_offset[*]} 580 20
-    set_port_budget $core {op_data[*]} 680 10
+    set_port_budget $core {op_data[*]} 740 10
     set_port_budget $core {op_mask[*]} 570 10
-    set_port_budget $core {op_cond[*]} 280 20
-    set_port_budget $core {op_waiter[*]} 260 10
-    set_port_budget $core {op_credit} 680 0
+    set_port_budget $core {op_cond[*]} 280 10
+    set_port_budget $core {op_waiter[*]} 280 10
+    set_port_budget $core {op_credit} 690 0
 
     # wakes
-    set_port_budget $core {wk_valid} 370 -10
+    set_port_budget $core {wk_valid} 440 -20
     set_port_budget $core {wk_waiter[*]} 430 -40
-    set_port_budget $core {wk_reason[*]} 370 -40
+    set_port_budget $core {wk_reason[*]} 390 -40
     set_port_budget $core {wk_seq[*]} 380 -40
-    set_port_budget $core {wk_credit} 450 20
+    set_port_budget $core {wk_credit} 460 20
 
     # status and reset
-    set_port_budget $core {st_flags[*]} 590 10
-    set_port_budget $core {st_clear[*]} 580 10
-    set_port_budget $core {rst_n} 190 10
+    set_port_budget $core {st_flags[*]} 620 0
+    set_port_budget $core {st_clear[*]} 630 10
+    set_port_budget $core {rst_n} 210 10
 }
 
 # scan

@@ -31,7 +31,7 @@ sdc = ["constraints/fwe_slice_shift.sdc"]
 [[timing.port]]
 name = ["op_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.360]
+input_ns = [0.030, 0.400]
 
 [[timing.port]]
 name = ["op_kind*"]
@@ -41,7 +41,7 @@ input_ns = [0.020, 0.310]
 [[timing.port]]
 name = ["op_set*"]
 modes = ["func"]
-input_ns = [0.020, 0.570]
+input_ns = [0.010, 0.570]
 
 [[timing.port]]
 name = ["op_tag*"]
@@ -56,7 +56,7 @@ input_ns = [0.020, 0.580]
 [[timing.port]]
 name = ["op_data*"]
 modes = ["func"]
-input_ns = [0.010, 0.680]
+input_ns = [0.010, 0.740]
 
 [[timing.port]]
 name = ["op_mask*"]
@@ -66,23 +66,23 @@ input_ns = [0.010, 0.570]
 [[timing.port]]
 name = ["op_cond*"]
 modes = ["func"]
-input_ns = [0.020, 0.280]
+input_ns = [0.010, 0.280]
 
 [[timing.port]]
 name = ["op_waiter*"]
 modes = ["func"]
-input_ns = [0.010, 0.260]
+input_ns = [0.010, 0.280]
 
 [[timing.port]]
 name = ["op_credit"]
 modes = ["func"]
-output_ns = [0.000, 0.680]
+output_ns = [0.000, 0.690]
 
 # wakes
 [[timing.port]]
 name = ["wk_valid"]
 modes = ["func"]
-output_ns = [-0.010, 0.370]
+output_ns = [-0.020, 0.440]
 
 [[timing.port]]
 name = ["wk_waiter*"]
@@ -92,7 +92,7 @@ output_ns = [-0.040, 0.430]
 [[timing.port]]
 name = ["wk_reason*"]
 modes = ["func"]
-output_ns = [-0.040, 0.370]
+output_ns = [-0.040, 0.390]
 
 [[timing.port]]
 name = ["wk_seq*"]
@@ -102,23 +102,23 @@ output_ns = [-0.040, 0.380]
 [[timing.port]]
 name = ["wk_credit"]
 modes = ["func"]
-input_ns = [0.020, 0.450]
+input_ns = [0.020, 0.460]
 
 # status and reset
 [[timing.port]]
 name = ["st_flags*"]
 modes = ["func"]
-output_ns = [0.010, 0.590]
+output_ns = [0.000, 0.620]
 
 [[timing.port]]
 name = ["st_clear*"]
 modes = ["func"]
-input_ns = [0.010, 0.580]
+input_ns = [0.010, 0.630]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.010, 0.190]
+input_ns = [0.010, 0.210]
 
 # scan
 [[timing.port]]
