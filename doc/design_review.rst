@@ -273,6 +273,10 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - the take term of ``held_valid`` stuck at 1 (``fwe_csr_port.sv`` line 113), so that ``held_valid`` is set at every ``csr_clk`` edge out of reset, taken or not
      - none now: ``held_valid`` is no longer in the RTL
      - proved equivalent at 3eaa338. The register port's held fields lost their reset at 1238964, and ``held_valid``, its proof tasks and ``make mutant-proof-held`` went with it
+   * - 9
+     - the test ``older_q[6] != 2'd0`` with bit 0 stuck at 1 in the flag queue (``fwe_flag_queue.sv`` line 125), so a registration pop while entry 6 waits for none wraps its count to 3
+     - ``c1_flag_stores_wait_for_credit``, 40 final arrivals for a blocked slice until every entry of the flag queue is sent and waits, and one registration for another slice that passes them
+     - caught at 5a9e9de by ``+test=directed`` (the top's mutant check in a clone of 5a9e9de, 1,156 s on two threads, left only 93, 107 and 109)
    * - 109, control
      - ``|counter_load`` stuck at 1 in the enable of the counters' clock gate (``fwe_csr.sv`` line 223), so the gate opens in every cycle
      - proof (``make mutant-proof``), below
