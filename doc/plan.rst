@@ -787,6 +787,23 @@ Both stop the slice on the previous loop and pass on the changed one.
 The pipeline model now carries the prefetch and this issue rule, and its run ``pipeline_issue_on_return`` fails on
 the earlier rule (doc/models.rst).
 
+Two faults of the top were mended at commit 1238964, in both revisions and both grades.
+
+A barrier's flag store was sent to its slice as soon as the registrations taken before its final arrival had gone,
+so it could be matched before the hub had taken it on ``fs_`` and written the flag. A registration taken in that
+window read the old value and was never woken. Each flag queue entry now counts, at its transfer on ``fs_``, the
+registrations that the input still holds, those taken in the same cycle included, and goes to its slice once they
+have gone. The queue grew from four to eight entries to keep one flag store a cycle, and the barrier unit takes an
+arrival only while fewer than four entries wait for ``fs_``, which keeps four queued while ``fs_ready`` is low and
+leaves room for the arrival that a waiting flag store can depend on (``make test-top-flag-wait``).
+
+A reset of the register port alone cleared the held address, data and write bit while the ``clk`` half could still
+start an access from them or drive a barrier entry write with them, until its own reset arrived. Those fields now
+have no reset and load only when a request is taken, and ``held_valid``, which gated the start asynchronously, is
+gone (``make test-top-csr-cut``).
+
+Both need a new layout of the top in each grade; the slices did not change (``runs/layout_mend.rst``).
+
 Revision B
 ----------
 
