@@ -21,3 +21,33 @@ set spare_sets [list \
 # CLOCK TREE
 # Hold repair buffers the ends under the margin alone, without padding those that meet it.
 set hold_padding 0
+
+# INPUT PORT BUFFERS
+# Setup repair may take out the buffer between an input port and its logic: after the tree it removed those of
+# wr_addr[23] and wr_addr[32], whose bits meet in one OAI22 of the line hash, and sign-off wants a buffer on every
+# port. The grade's top therefore holds each buffer that an input port drives before every setup repair; the hold
+# survives in the database, so the routed repair and the revision B stages keep them too.
+proc hold_input_buffers {} {
+    set held 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr held
+            }
+        }
+    }
+    puts "input port buffers held: $held"
+}
+if {[info procs repair_setup_free] eq ""} {
+    rename repair_setup repair_setup_free
+    proc repair_setup {} {
+        hold_input_buffers
+        repair_setup_free
+    }
+}
