@@ -74,26 +74,34 @@ The ECO and metal-only stages and the slice's views for the top's layout read it
      - signed off with (sign-off, views, own checks)
    * - 850 MHz slice of release 1.3: revision A, revision B and revision B in metal alone
      - 300 ps on every input, 250 ps on every output, minimum 0
-     - the budgets and minimums of the 850 MHz table below, since 6e9ae12
+     - the budgets and minimums of the 850 MHz table below, since 601f9d2
    * - 1 GHz slice of release 1.2: revisions A and B
      - the grade's budgets below, with ``op_mask`` at 680 ps beside ``op_data``, minimum 0
      - the same budgets with ``op_mask`` at 500 ps, and the minimums of the 1 GHz table below, since 83cfc95
 
 Release 1.3's and release 1.2's record runs were signed off with the budgets that the layouts were closed with.
 ``make signoff`` rebuilds the same layouts and signs them off with the measured budgets.
-On those layouts the whole runs of ``fwe_slice``, ``fwe_slice_eco``, ``fwe_slice_eco_metal``, ``fwe_slice_1ghz`` and ``fwe_slice_1ghz_eco`` pass with the measured budgets, every port with positive setup and hold slack (``runs/channels_1_4.rst``).
+On those layouts the whole runs of ``fwe_slice``, ``fwe_slice_eco``, ``fwe_slice_eco_metal``, ``fwe_slice_1ghz`` and ``fwe_slice_1ghz_eco`` passed with the budgets measured on the tops before the mend, every port with positive setup and hold slack (``runs/channels_1_4.rst``).
+With the budgets of the mended 850 MHz top, ``fwe_slice`` passes every timing check with each port's slack as predicted; its first run failed only its record check, since its setup slack moved (``runs/channels_1_6.rst``).
 The grade's revision B gains 5 ps of setup there (+0.042 ns), since its worst path ran from ``op_mask`` and had +36.6 ps under the 680 ps budget.
 
 850 MHz
 ^^^^^^^
 
-The channels were measured with ``make channel-budgets`` at 61fe1b6 on release 1.3's whole runs in its clean clone of c05bc89 (``runs/channels_1_4.rst``), for revision A, revision B and revision B in metal alone, and each figure is the worst of the three.
-``op_mask`` has paths only in revision B, whose slice reads it (`Spare cells and port buffers`_), and its longest channel (532.6 ps, bit 4 of ``u_slice2``) comes from the placement-frozen revision B.
+The channels were measured with ``make channel-budgets`` on the whole runs of the mended top (RTL of 1238964) in the
+grade's clean clone of 685be61, revision A (``runs/channels_1_6.rst``).
+The top's new layout lengthened several channels, so budgets were raised, and minimums lowered, where the channels
+need it, never the other way: ``op_valid``, ``op_data``, ``op_waiter``, ``op_credit``, ``wk_valid``, ``wk_reason``,
+``wk_credit``, ``st_flags``, ``st_clear`` and ``rst_n`` rose, and ``op_cond``, ``op_set``, ``wk_valid`` and
+``st_flags`` took lower minimums. The other figures stay those of release 1.3's channels.
 The longest channels lie in the far slices (``u_slice2`` and ``u_slice3``), and the shortest in the near ones.
+The slack columns give each port's least slack in the whole run of ``fwe_slice`` with these budgets (setup at SS,
+hold at FF, func, clone of 7084c80), each equal to its prediction in ``runs/channels_1_6.rst``.
+``op_mask`` keeps 570 ps; its channel in revision B is measured by ``make op-mask-channel``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 12 12 12 12 10 10
+   :widths: 16 10 10 10 10 10 9 9 8 8
 
    * - slice port
      - direction
@@ -103,153 +111,181 @@ The longest channels lie in the far slices (``u_slice2`` and ``u_slice3``), and 
      - minimum (ps)
      - room at SS (ps)
      - room at FF (ps)
+     - slack at SS (ps)
+     - slack at FF (ps)
    * - ``op_valid``
      - input
-     - 325.0
-     - 63.9
-     - 360
+     - 364.1
+     - 75.0
+     - 400
      - 30
-     - 35.0
-     - 33.9
+     - 35.9
+     - 45.0
+     - +197.7
+     - +57.6
    * - ``op_kind``
      - input
-     - 274.9
-     - 57.0
+     - 224.1
+     - 59.8
      - 310
      - 20
-     - 35.1
-     - 37.0
+     - 85.9
+     - 39.8
+     - +604.2
+     - +43.0
    * - ``op_set``
      - input
-     - 530.7
-     - 52.7
+     - 525.1
+     - 48.5
      - 570
-     - 20
-     - 39.3
-     - 32.7
+     - 10
+     - 44.9
+     - 38.5
+     - +271.7
+     - +32.7
    * - ``op_tag``
      - input
-     - 586.2
-     - 51.5
+     - 558.6
+     - 50.2
      - 620
      - 20
-     - 33.8
-     - 31.5
+     - 61.4
+     - 30.2
+     - +144.5
+     - +42.9
    * - ``op_offset``
      - input
-     - 544.2
-     - 54.5
+     - 519.3
+     - 52.6
      - 580
      - 20
-     - 35.8
-     - 34.5
+     - 60.7
+     - 32.6
+     - +322.5
+     - +43.4
    * - ``op_data``
      - input
-     - 647.8
-     - 46.7
-     - 680
-     - 10
-     - 32.2
-     - 36.7
-   * - ``op_mask``
-     - input
-     - 532.6
-     - 46.5
-     - 570
-     - 10
-     - 37.4
-     - 36.5
-   * - ``op_cond``
-     - input
-     - 244.7
-     - 50.9
-     - 280
-     - 20
-     - 35.3
-     - 30.9
-   * - ``op_waiter``
-     - input
-     - 222.7
-     - 48.5
-     - 260
-     - 10
-     - 37.3
-     - 38.5
-   * - ``wk_credit``
-     - input
-     - 417.5
-     - 57.2
-     - 450
-     - 20
-     - 32.5
-     - 37.2
-   * - ``st_clear``
-     - input
-     - 543.8
-     - 41.2
-     - 580
-     - 10
-     - 36.2
-     - 31.2
-   * - ``rst_n``
-     - input
-     - 155.4
-     - 47.5
-     - 190
-     - 10
-     - 34.6
-     - 37.5
-   * - ``op_credit``
-     - output
-     - 649.2
-     - 34.5
-     - 680
-     - 0
-     - 30.8
-     - 34.5
-   * - ``wk_valid``
-     - output
-     - 337.1
-     - 24.7
-     - 370
-     - -10
-     - 32.9
-     - 34.7
-   * - ``wk_waiter``
-     - output
-     - 398.5
-     - -1.9
-     - 430
-     - -40
-     - 31.5
-     - 38.1
-   * - ``wk_reason``
-     - output
-     - 337.4
-     - -1.1
-     - 370
-     - -40
-     - 32.6
-     - 38.9
-   * - ``wk_seq``
-     - output
-     - 349.7
-     - -0.5
-     - 380
-     - -40
-     - 30.3
-     - 39.5
-   * - ``st_flags``
-     - output
-     - 552.2
-     - 47.6
-     - 590
+     - 702.2
+     - 48.2
+     - 740
      - 10
      - 37.8
+     - 38.2
+     - +79.0
+     - +32.4
+   * - ``op_cond``
+     - input
+     - 217.7
+     - 49.7
+     - 280
+     - 10
+     - 62.3
+     - 39.7
+     - +595.2
+     - +32.7
+   * - ``op_waiter``
+     - input
+     - 245.5
+     - 47.1
+     - 280
+     - 10
+     - 34.5
+     - 37.1
+     - +569.0
+     - +33.2
+   * - ``op_credit``
+     - output
+     - 659.8
+     - 36.9
+     - 690
+     - 0
+     - 30.2
+     - 36.9
+     - +256.8
+     - +73.2
+   * - ``wk_valid``
+     - output
+     - 402.9
+     - 16.5
+     - 440
+     - -20
+     - 37.1
+     - 36.5
+     - +474.3
+     - +63.4
+   * - ``wk_waiter``
+     - output
+     - 383.5
+     - -0.6
+     - 430
+     - -40
+     - 46.5
+     - 39.4
+     - +310.3
+     - +55.0
+   * - ``wk_reason``
+     - output
+     - 350.4
+     - -1.9
+     - 390
+     - -40
+     - 39.6
+     - 38.1
+     - +411.6
+     - +77.9
+   * - ``wk_seq``
+     - output
+     - 342.4
+     - -0.6
+     - 380
+     - -40
      - 37.6
+     - 39.4
+     - +457.8
+     - +38.6
+   * - ``wk_credit``
+     - input
+     - 421.8
+     - 56.6
+     - 460
+     - 20
+     - 38.2
+     - 36.6
+     - +458.4
+     - +44.5
+   * - ``st_flags``
+     - output
+     - 580.7
+     - 37.4
+     - 620
+     - 0
+     - 39.3
+     - 37.4
+     - +359.2
+     - +56.3
+   * - ``st_clear``
+     - input
+     - 598.2
+     - 45.6
+     - 630
+     - 10
+     - 31.8
+     - 35.6
+     - +255.0
+     - +38.0
+   * - ``rst_n``
+     - input
+     - 175.3
+     - 53.8
+     - 210
+     - 10
+     - 34.7
+     - 43.8
+     - +703.1
+     - +33.6
 
-Every port keeps at least 30 ps of room on both sides. The least is 30.3 ps on ``wk_seq`` and 30.8 ps on ``op_credit`` at SS, and 30.9 ps on ``op_cond`` at FF.
-``make op-mask-channel`` on revision B gives the same 532.6 ps for ``op_mask[4]`` of ``u_slice2``, 37.4 ps inside its 570 ps budget, with the worst flat path through the pins at +272.8 ps.
+Every port keeps at least 30 ps of room on both sides. The least is 30.2 ps on ``op_credit`` at SS and on ``op_tag``
+at FF, and the least slack 78.98 ps at SS and 32.4 ps at FF, both on ``op_data``.
 
 Before 6e9ae12 the slice was signed off with the 300 and 250 ps that it was closed with, which came from an estimate of a repeated channel to the far slices.
 Release 1.1's and release 1.3's own tops do not keep to that estimate. On release 1.3, 14 of the 17 ports that revision A times, and ``op_mask`` in revision B, had less than the offset as room, so the slice's own sign-off did not cover their channels.
