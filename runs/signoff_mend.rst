@@ -1,0 +1,65 @@
+Sign-off of the mended RTL's layouts, both grades
+=================================================
+
+Whole runs of the layouts of ``runs/layout_mend.rst``, each in its grade's clean clone, one at a time (a lock
+serialized them), with 12 threads. Own checks ran beside them with 4 threads. The clones moved forward only between
+runs; each run names the commit that its clone held.
+
+Figures move with a new layout, and ``signoff run`` compares its main figures with ``runs/signoff.csv`` (the record
+check), so the first run of each changed configuration failed that check alone. A run with ``--record`` writes the
+figures of record instead of comparing them, and may not be a release run; the runs below that say "of record" are
+such runs, and their rows are committed to ``runs/signoff.csv``.
+
+Whole runs
+----------
+
+========================== ========= ===================================================== ============ ============ ========
+configuration              clone at  verdict                                               setup (ns)   hold (ns)    time (s)
+========================== ========= ===================================================== ============ ============ ========
+fwe_slice                  685be61   SIGNOFF PASS (release run, release 1.4's budgets)     +0.1063      +0.0109      1,100
+fwe_slice_1ghz             6061c7d   SIGNOFF PASS (release run, release 1.5's budgets)     +0.0409      +0.0087      1,133
+fwe_top                    685be61   FAIL: record only (figures moved), 28 others passed   +0.0357      +0.0215      2,300
+fwe_slice_eco              685be61   SIGNOFF PASS (release run, release 1.4's budgets)     +0.1062      +0.0109      1,100
+fwe_top_1ghz               6061c7d   FAIL: electrical (port buffers), 27 others passed     \-           \-           2,536
+fwe_top                    685be61   SIGNOFF PASS, of record                               +0.0357      +0.0215      2,300
+fwe_slice                  7084c80   FAIL: record only (setup slack moved), budgets of     +0.0790      +0.0109      920
+                                     601f9d2, 27 others passed
+========================== ========= ===================================================== ============ ============ ========
+
+The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
+
+850 MHz top
+~~~~~~~~~~~
+
+``fwe_top`` passed 28 checks, record not applicable in a run of record: func setup +0.0357 ns at SS (+0.112 before
+the mend), hold +0.0215 ns at FF, shift setup +0.314 ns, power 306.6 mW, drop 0.50%, 13,410 synthesized and 20,884
+placed cells (63.1% of the core), wire 263,844 um, 0 DRC violations in the 308 of 1,536 windows drawn, lines 99.9% and
+branches 99.8%, mutants 96.7% and control 85%, 109,397 cells over both levels. Its first run had the same figures and
+failed only the record check (setup, synthesized cells, cell area, endpoints and wire length moved).
+
+Own checks on those runs (clone of 685be61): flat timing +0.0274 ns setup and +0.0025 ns hold in func (SS and FF),
++0.314 and +0.0025 ns in shift; clock offsets 4.1 ps (SS) and 9.7 ps (FF) on the top's final stage, 3.4 and 12.0 ps
+flat; drop summed at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``); SLVT 0% at both levels; slice utilization
+54.29%; scan shift, reset from unknown and the floorplan checks pass at both levels.
+
+850 MHz slice, new budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the budgets of 601f9d2 the slice passed every timing check, each port's slack as predicted in
+``runs/channels_1_6.rst`` to 0.1 ps (least +78.98 ps setup on ``op_data``), and failed only the record check, since
+its setup slack fell from +0.1063 to +0.0790 ns. Its run of record is queued.
+
+1 GHz top
+~~~~~~~~~
+
+``fwe_top_1ghz``'s first run failed ``electrical:port_buffers``: ``wr_addr[23]`` and ``wr_addr[32]`` met an INVx1 and
+an OAI22 directly. The setup repair after the clock tree had removed the buffer that placement left on each. Since
+7084c80 the grade's top holds every input port's buffer before each setup repair (``flow/fwe_top/1ghz.tcl``); the
+top, its revision B and its metal-only revision B were laid out again in the clone, and the run is repeated.
+
+Not run yet
+-----------
+
+Runs of record of the 850 MHz slice at the new budgets, the 1 GHz top, the 1 GHz slice at the budgets that its new
+channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
+metal-only revision B.
