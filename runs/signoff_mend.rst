@@ -13,16 +13,18 @@ such runs, and their rows are committed to ``runs/signoff.csv``.
 Whole runs
 ----------
 
+Times are each run's longest check, in seconds, with other work sharing the machine.
+
 ========================== ========= ===================================================== ============ ============ ========
 configuration              clone at  verdict                                               setup (ns)   hold (ns)    time (s)
 ========================== ========= ===================================================== ============ ============ ========
 fwe_slice                  685be61   SIGNOFF PASS (release run, release 1.4's budgets)     +0.1063      +0.0109      1,100
 fwe_slice_1ghz             6061c7d   SIGNOFF PASS (release run, release 1.5's budgets)     +0.0409      +0.0087      1,133
-fwe_top                    685be61   FAIL: record only (figures moved), 28 others passed   +0.0357      +0.0215      2,300
-fwe_slice_eco              685be61   SIGNOFF PASS (release run, release 1.4's budgets)     +0.1062      +0.0109      1,100
-fwe_top_1ghz               6061c7d   FAIL: electrical (port buffers), 27 others passed     \-           \-           2,536
-fwe_top                    685be61   SIGNOFF PASS, of record                               +0.0357      +0.0215      2,300
-fwe_slice                  7084c80   FAIL: record only (setup slack moved), budgets of     +0.0790      +0.0109      920
+fwe_top                    685be61   FAIL: record only (figures moved), 28 others passed   +0.0357      +0.0215      2,030
+fwe_slice_eco              685be61   SIGNOFF PASS (release run, release 1.4's budgets)     +0.1062      +0.0109      814
+fwe_top_1ghz               6061c7d   FAIL: electrical (port buffers), 27 others passed     \-           \-           2,427
+fwe_top                    685be61   SIGNOFF PASS, of record                               +0.0357      +0.0215      3,114
+fwe_slice                  7084c80   FAIL: record only (setup slack moved), budgets of     +0.0790      +0.0109      911
                                      601f9d2, 27 others passed
 ========================== ========= ===================================================== ============ ============ ========
 
