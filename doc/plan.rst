@@ -796,6 +796,10 @@ registrations that the input still holds, those taken in the same cycle included
 have gone. The queue grew from four to eight entries to keep one flag store a cycle, and the barrier unit takes an
 arrival only while fewer than four entries wait for ``fs_``, which keeps four queued while ``fs_ready`` is low and
 leaves room for the arrival that a waiting flag store can depend on (``make test-top-flag-wait``).
+Stores taken between the final arrival and the transfer are not waited for. A store on ``sn_`` reports a value that
+memory already holds, so its order against the flag store loses no wake, and a store can sit behind an ARRIVE on
+``sn_`` that waits for the barrier unit, which waits for room in the flag queue, so waiting for it could stop all
+three.
 
 A reset of the register port alone cleared the held address, data and write bit while the ``clk`` half could still
 start an access from them or drive a barrier entry write with them, until its own reset arrived. Those fields now
