@@ -26,7 +26,8 @@ Every slice file equals release 1.4's (850 MHz, ``make_signoff_4.rst``) and rele
 top, SHA-256 (first 16 digits)        synthesis        6_final.def      7_eco.def        7_metal.def
 ===================================== ================ ================ ================ ================
 850 MHz                               a497e0a6e9483fe0 6955f6a8458ece88 816597fc15ce37df e10a60a55c812194
-1 GHz                                 fab39213d12cf4e6 83f142a949fe8753 09ec3e7ebd51c538 3ba1b7047ca2248d
+1 GHz, 6061c7d                        fab39213d12cf4e6 83f142a949fe8753 09ec3e7ebd51c538 3ba1b7047ca2248d
+1 GHz, 7084c80 (input buffers held)   fab39213d12cf4e6 7dd28f151213bfe8 4fdb3e437e58d4dc 6fe38e0a19463cfb
 ===================================== ================ ================ ================ ================
 
 Synthesis gives the top 13,410 cells at 850 MHz (13,482 at 1 GHz), 1,049 more than before: the flag queue holds eight
@@ -57,5 +58,11 @@ the decode set and 45 um from the read set, so the choices were dropped and ever
 (685be61): all ten in the decode set, no net longer than 37.4 um, +201.2 ps of setup and +85.5 ps of hold through the
 change, no pin over a limit, 0 cells added or moved. At 1 GHz the first mapping served: no net longer than 11.2 um,
 +150.3 ps and +83.9 ps.
+
+The 1 GHz top was laid out again at 7084c80, which holds its input ports' buffers through setup repair
+(``runs/signoff_mend.rst``, 1 GHz top). The router's final figures were +0.042 / +0.020 ns in a scratch build of the
+same inputs; revision B adds 2 cells again, and in metal alone every gate again takes the decode set, no net longer
+than 9.1 um, +182.0 ps of setup and +77.2 ps of hold through the change, no pin over a limit. The slices' files stayed
+byte for byte.
 
 The choices of the earlier layouts are kept in ``eco/previous`` with the commits at which they run.
