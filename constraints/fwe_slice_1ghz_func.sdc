@@ -47,7 +47,8 @@ set_load 4 [all_outputs]
 # 850 MHz top, which leave more room. op_mask has 500 ps, which leaves the spare decode behind the pins about 145 ps.
 # Each minimum is the port's shortest channel at FF on the grade's top as placed again with its decode set (1c14203)
 # less the 30 ps offset, rounded down to 10 ps, with an output's sign kept as the timer requires (-40 for a channel of
-# -2 ps). doc/integration.rst derives every port.
+# -2 ps). On the mended top (7084c80) wk_valid rose to 380 ps, and the minimums of op_offset, wk_reason, wk_seq and
+# st_flags fell by 10 ps. doc/integration.rst derives every port.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
@@ -76,7 +77,7 @@ set_port_budget $core {op_valid} 440 20
 set_port_budget $core {op_kind[*]} 420 20 330
 set_port_budget $core {op_set[*]} 530 20
 set_port_budget $core {op_tag[*]} 600 10
-set_port_budget $core {op_offset[*]} 570 30 550
+set_port_budget $core {op_offset[*]} 570 20 550
 if {[info exists ::env(SDC_FLOW_BUDGETS)]} {
     set_port_budget $core {op_data[*] op_mask[*]} 680
 } else {
@@ -88,14 +89,14 @@ set_port_budget $core {op_waiter[*]} 280 10
 set_port_budget $core {op_credit} 690 0
 
 # wakes
-set_port_budget $core {wk_valid} 360 -20
+set_port_budget $core {wk_valid} 380 -20 360
 set_port_budget $core {wk_waiter[*]} 440 -40 430
-set_port_budget $core {wk_reason[*]} 400 -30 380
-set_port_budget $core {wk_seq[*]} 420 -30 390
+set_port_budget $core {wk_reason[*]} 400 -40 380
+set_port_budget $core {wk_seq[*]} 420 -40 390
 set_port_budget $core {wk_credit} 460 20
 
 # status and reset
-set_port_budget $core {st_flags[*]} 610 -20
+set_port_budget $core {st_flags[*]} 610 -30
 set_port_budget $core {st_clear[*]} 620 10
 set_port_budget $core {rst_n} 210 20 190
 

@@ -51,7 +51,7 @@ input_ns = [0.010, 0.600]
 [[timing.port]]
 name = ["op_offset*"]
 modes = ["func"]
-input_ns = [0.030, 0.570]
+input_ns = [0.020, 0.570]
 
 [[timing.port]]
 name = ["op_data*"]
@@ -82,7 +82,7 @@ output_ns = [0.000, 0.690]
 [[timing.port]]
 name = ["wk_valid"]
 modes = ["func"]
-output_ns = [-0.020, 0.360]
+output_ns = [-0.020, 0.380]
 
 [[timing.port]]
 name = ["wk_waiter*"]
@@ -92,12 +92,12 @@ output_ns = [-0.040, 0.440]
 [[timing.port]]
 name = ["wk_reason*"]
 modes = ["func"]
-output_ns = [-0.030, 0.400]
+output_ns = [-0.040, 0.400]
 
 [[timing.port]]
 name = ["wk_seq*"]
 modes = ["func"]
-output_ns = [-0.030, 0.420]
+output_ns = [-0.040, 0.420]
 
 [[timing.port]]
 name = ["wk_credit"]
@@ -108,7 +108,7 @@ input_ns = [0.020, 0.460]
 [[timing.port]]
 name = ["st_flags*"]
 modes = ["func"]
-output_ns = [-0.020, 0.610]
+output_ns = [-0.030, 0.610]
 
 [[timing.port]]
 name = ["st_clear*"]
