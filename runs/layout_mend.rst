@@ -30,8 +30,9 @@ top, SHA-256 (first 16 digits)        synthesis        6_final.def      7_eco.de
 1 GHz, 7084c80 (input buffers held)   fab39213d12cf4e6 7dd28f151213bfe8 4fdb3e437e58d4dc 6fe38e0a19463cfb
 ===================================== ================ ================ ================ ================
 
-Synthesis gives the top 13,410 cells at 850 MHz (13,482 at 1 GHz), 1,049 more than before: the flag queue holds eight
-entries where it held four. The chip then counts 109,450 synthesized cells at 850 MHz (4 x 24,010 + 13,410).
+Sign-off counts 13,410 synthesized cells in the top at 850 MHz (13,474 at 1 GHz), 1,049 more than before: the flag
+queue holds eight entries where it held four. The chip then counts 109,450 synthesized cells at 850 MHz
+(4 x 24,010 + 13,410) and 111,606 at 1 GHz (4 x 24,533 + 13,474).
 
 The router's figures of the top (setup and hold slack in ns at its own corners, cells, cell area in um2):
 

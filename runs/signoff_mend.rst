@@ -26,6 +26,7 @@ fwe_top_1ghz               6061c7d   FAIL: electrical (port buffers), 27 others 
 fwe_top                    685be61   SIGNOFF PASS, of record                               +0.0357      +0.0215      3,114
 fwe_slice                  7084c80   FAIL: record only (setup slack moved), budgets of     +0.0790      +0.0109      911
                                      601f9d2, 27 others passed
+fwe_top_1ghz               7084c80   SIGNOFF PASS, of record (input buffers held)          +0.0500      +0.0179      4,423
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -57,11 +58,19 @@ its setup slack fell from +0.1063 to +0.0790 ns. Its run of record is queued.
 ``fwe_top_1ghz``'s first run failed ``electrical:port_buffers``: ``wr_addr[23]`` and ``wr_addr[32]`` met an INVx1 and
 an OAI22 directly. The setup repair after the clock tree had removed the buffer that placement left on each. Since
 7084c80 the grade's top holds every input port's buffer before each setup repair (``flow/fwe_top/1ghz.tcl``); the
-top, its revision B and its metal-only revision B were laid out again in the clone, and the run is repeated.
+top, its revision B and its metal-only revision B were laid out again in the clone (``runs/layout_mend.rst``).
+
+On that layout ``fwe_top_1ghz`` passed 28 checks as a run of record: func setup +0.0500 ns at SS (+0.0507 before the
+mend), hold +0.0179 ns at FF, shift setup +0.244 ns, power 333.0 mW, drop 0.40%, 13,474 synthesized and 20,044
+placed cells, wire 268,404 um, 0 DRC violations in the 308 of 1,536 windows drawn, 111,553 cells over both levels.
+
+Own checks on it with the grade slice's run of 6061c7d (clone of 7084c80): flat timing +0.0512 ns setup and
++0.0087 ns hold in func (the thin +0.0031 ns of release 1.5's layout at ``wk1_seq[4]`` is gone), +0.244 and
++0.0087 ns in shift; clock offsets 11.9 ps (SS) and 5.1 ps (FF) on the top's final stage, 11.9 and 3.6 ps flat; drop
+summed at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``); SLVT 9.61% in the top.
 
 Not run yet
 -----------
 
-Runs of record of the 850 MHz slice at the new budgets, the 1 GHz top, the 1 GHz slice at the budgets that its new
-channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
+Runs of record of the 850 MHz slice at the new budgets, the 1 GHz slice at the budgets that its new channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
 metal-only revision B.
