@@ -259,3 +259,14 @@ make_signoff_grade_5,102f639,fwe_slice_1ghz_eco,signoff,0.042,,0.009,,0,11523.2,
 make_signoff_grade_5,102f639,fwe_top_1ghz_eco,signoff,0.051,,0.017,,0,93233.4,18145,make_signoff_grade_5.rst
 make_signoff_grade_5,102f639,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,make_signoff_grade_5.rst
 make_signoff_grade_5,102f639,fwe_top_1ghz_eco_metal,signoff,0.051,,0.017,,0,93233.2,18144,make_signoff_grade_5.rst
+layout_mend,685be61,fwe_top,final,0.043,,0.023,,,93565.7,20884,layout_mend.rst
+layout_mend,6061c7d,fwe_top_1ghz,final,0.044,,0.020,,,93493.2,19682,layout_mend.rst
+layout_mend,7084c80,fwe_top_1ghz,final,0.042,,0.020,,,93553.8,20044,layout_mend.rst
+signoff_mend,685be61,fwe_slice,signoff,0.106,,0.011,,0,11612.8,32850,signoff_mend.rst
+signoff_mend,6061c7d,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,signoff_mend.rst
+signoff_mend,685be61,fwe_top,signoff (record failed),0.036,,0.022,,0,93565.7,20884,signoff_mend.rst
+signoff_mend,685be61,fwe_slice_eco,signoff,0.106,,0.011,,0,11613.2,32855,signoff_mend.rst
+signoff_mend,6061c7d,fwe_top_1ghz,signoff (electrical failed),,,,,0,93493.2,19682,signoff_mend.rst
+signoff_mend,685be61,fwe_top,signoff,0.036,,0.022,,0,93565.7,20884,signoff_mend.rst
+signoff_mend,7084c80,fwe_slice,signoff (record failed),0.079,,0.011,,0,11612.8,32850,signoff_mend.rst
+signoff_mend,7084c80,fwe_top_1ghz,signoff,0.050,,0.018,,0,93553.8,20044,signoff_mend.rst
