@@ -9,8 +9,8 @@ fwe_slice,excepted_endpoints,0
 fwe_slice,exceptions,1
 fwe_slice,hold_slack_ns,0.010907
 fwe_slice,period_ns,1.176
-fwe_slice,power_mw,68.6335
-fwe_slice,setup_slack_ns,0.106258
+fwe_slice,power_mw,68.6304
+fwe_slice,setup_slack_ns,0.078977
 fwe_slice,synth_cells,24010
 fwe_slice,timed_endpoints,37985
 fwe_slice,wire_length_um,219664
@@ -92,35 +92,35 @@ fwe_slice_eco_metal,wire_length_um,220688
 fwe_top,bench_first_wake_latency_cycles,8
 fwe_top,bench_slice_wakes_per_cycle,0.5008
 fwe_top,bench_store_ops_per_cycle,1
-fwe_top,cell_area_um2,2450.2
+fwe_top,cell_area_um2,2747.7
 fwe_top,core_area_um2,148497
 fwe_top,die_area_um2,150201
-fwe_top,excepted_endpoints,1720
+fwe_top,excepted_endpoints,1717
 fwe_top,exceptions,14
-fwe_top,hold_slack_ns,0.021732
+fwe_top,hold_slack_ns,0.021547
 fwe_top,max_delays_ns,11.176
 fwe_top,period_ns,1.176
-fwe_top,power_mw,305.802
-fwe_top,setup_slack_ns,0.112452
-fwe_top,synth_cells,12361
-fwe_top,timed_endpoints,18187
-fwe_top,wire_length_um,257716
+fwe_top,power_mw,306.566
+fwe_top,setup_slack_ns,0.035672
+fwe_top,synth_cells,13410
+fwe_top,timed_endpoints,20322
+fwe_top,wire_length_um,263844
 fwe_top_1ghz,bench_first_wake_latency_cycles,8
 fwe_top_1ghz,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz,bench_store_ops_per_cycle,1
-fwe_top_1ghz,cell_area_um2,2415.28
+fwe_top_1ghz,cell_area_um2,2735.81
 fwe_top_1ghz,core_area_um2,148497
 fwe_top_1ghz,die_area_um2,150201
-fwe_top_1ghz,excepted_endpoints,1752
+fwe_top_1ghz,excepted_endpoints,1749
 fwe_top_1ghz,exceptions,15
-fwe_top_1ghz,hold_slack_ns,0.016691
+fwe_top_1ghz,hold_slack_ns,0.017941
 fwe_top_1ghz,max_delays_ns,11.47
 fwe_top_1ghz,period_ns,1
-fwe_top_1ghz,power_mw,332.109
-fwe_top_1ghz,setup_slack_ns,0.05069
-fwe_top_1ghz,synth_cells,12445
-fwe_top_1ghz,timed_endpoints,18219
-fwe_top_1ghz,wire_length_um,259250
+fwe_top_1ghz,power_mw,333.022
+fwe_top_1ghz,setup_slack_ns,0.049958
+fwe_top_1ghz,synth_cells,13474
+fwe_top_1ghz,timed_endpoints,20354
+fwe_top_1ghz,wire_length_um,268404
 fwe_top_1ghz_eco,bench_first_wake_latency_cycles,8
 fwe_top_1ghz_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz_eco,bench_store_ops_per_cycle,1
