@@ -27,6 +27,7 @@ fwe_top                    685be61   SIGNOFF PASS, of record                    
 fwe_slice                  7084c80   FAIL: record only (setup slack moved), budgets of     +0.0790      +0.0109      911
                                      601f9d2, 27 others passed
 fwe_top_1ghz               7084c80   SIGNOFF PASS, of record (input buffers held)          +0.0500      +0.0179      4,423
+fwe_slice                  7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0790      +0.0109      1,222
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -50,7 +51,7 @@ flat; drop summed at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``); SLVT 0%
 
 With the budgets of 601f9d2 the slice passed every timing check, each port's slack as predicted in
 ``runs/channels_1_6.rst`` to 0.1 ps (least +78.98 ps setup on ``op_data``), and failed only the record check, since
-its setup slack fell from +0.1063 to +0.0790 ns. Its run of record is queued.
+its setup slack fell from +0.1063 to +0.0790 ns. Its run of record then passed with the same figures.
 
 1 GHz top
 ~~~~~~~~~
@@ -72,5 +73,5 @@ summed at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``); SLVT 9.61% in the 
 Not run yet
 -----------
 
-Runs of record of the 850 MHz slice at the new budgets, the 1 GHz slice at the budgets that its new channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
+Runs of record of the 1 GHz slice at the budgets that its new channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
 metal-only revision B.
