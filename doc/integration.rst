@@ -294,7 +294,7 @@ Flat timing of the top with its slices times these paths on both sides and holds
 1 GHz grade
 ^^^^^^^^^^^
 
-The grade's slice is signed off against the channels of its own top, which was placed again in release 1.4 (``runs/eco_metal_grade.rst``).
+The grade's slice is signed off against the channels of its own top. The figures below are those of the mended top (layout of 7084c80, clone of d41cc15, ``runs/channels_1_6.rst``), on which ``wk_valid`` rose to 380 ps and the minimums of ``op_offset``, ``st_flags``, ``wk_reason`` and ``wk_seq`` fell by 10 ps; the rest of this section tells how the earlier figures came about.
 They were measured with ``make channel-budgets GRADE=1ghz`` at 6e5d58e, on the record runs of revision A (clean clone of b18893d) and of revision B in metal alone (clean clone of 6e5d58e), each figure the worst of the two.
 Each budget is the larger of the port's earlier budget and its longest channel plus the 30 ps offset, rounded up to 10 ps, so no budget was lowered.
 The earlier budgets were derived in the same way from release 1.1's 850 MHz top (``runs/grade_1ghz_trials.rst``), and seven ports rise above them: ``op_kind`` from 330 to 420 ps, ``wk_seq`` from 390 to 420 ps, ``op_offset``, ``op_cond``, ``rst_n`` and ``wk_reason`` by 20 ps and ``wk_waiter`` by 10 ps.
@@ -304,7 +304,7 @@ The minimums follow the grade's top as placed again (6e5d58e): ``op_valid`` and 
 
 The grade's layouts were closed with the earlier budgets, with ``op_mask`` beside ``op_data`` at 680 ps and no minimum, and synthesis and the layout flow keep those through ``SDC_FLOW_BUDGETS``, so the netlists and final DEFs are release 1.4's byte for byte.
 Sign-off, the hand-off views and the own checks read the budgets below.
-The slack columns give each port's least slack in the whole runs of ``fwe_slice_1ghz``, ``fwe_slice_1ghz_eco`` and ``fwe_slice_1ghz_eco_metal`` with these budgets (setup at SS, hold at FF, func, ``runs/grade_budgets_1_5.rst``).
+The slack columns give each port's least slack in the whole run of record of ``fwe_slice_1ghz`` with these budgets (setup at SS, hold at FF, func, clone of d41cc15); revision B and metal-only revision B are not yet run with them.
 
 .. list-table::
    :header-rows: 1
@@ -320,190 +320,179 @@ The slack columns give each port's least slack in the whole runs of ``fwe_slice_
      - room at FF (ps)
      - slack at SS (ps)
      - slack at FF (ps)
-
    * - ``op_valid``
      - input
-     - 335.3
-     - 57.4
+     - 332.5
+     - 75.1
      - 440
      - 20
-     - 104.7
-     - 37.4
-     - +126.1
-     - +33.2
+     - 107.5
+     - 55.1
+     - +126.3
+     - +33.6
    * - ``op_kind``
      - input
-     - 386.7
-     - 51.9
+     - 255.7
+     - 59.2
      - 420
      - 20
-     - 33.3
-     - 31.9
-     - +111.0
-     - +33.3
+     - 164.3
+     - 39.2
+     - +267.1
+     - +35.5
    * - ``op_set``
      - input
-     - 477.2
-     - 50.2
+     - 481.4
+     - 52.0
      - 530
      - 20
-     - 52.8
-     - 30.2
-     - +144.4
-     - +31.5
+     - 48.6
+     - 32.0
+     - +144.7
+     - +32.6
    * - ``op_tag``
      - input
-     - 535.4
-     - 49.6
+     - 544.5
+     - 49.7
      - 600
      - 10
-     - 64.6
-     - 39.6
-     - +73.0
-     - +22.2
+     - 55.5
+     - 39.7
+     - +73.1
+     - +22.7
    * - ``op_offset``
      - input
-     - 533.2
-     - 60.1
+     - 489.3
+     - 57.0
      - 570
-     - 30
-     - 36.8
-     - 30.1
-     - +167.9
-     - +45.9
+     - 20
+     - 80.7
+     - 37.0
+     - +168.0
+     - +36.4
    * - ``op_data``
      - input
-     - 571.3
-     - 48.3
+     - 562.1
+     - 48.1
      - 680
      - 10
-     - 108.7
-     - 38.3
+     - 117.9
+     - 38.1
      - +40.9
-     - +22.5
-   * - ``op_mask``
-     - input
-     - 283.9
-     - 48.5
-     - 500
-     - 10
-     - 216.1
-     - 38.5
-     - +157.0
-     - +38.1
+     - +23.0
    * - ``op_cond``
      - input
-     - 249.8
-     - 48.5
+     - 196.0
+     - 48.6
      - 280
      - 10
-     - 30.2
-     - 38.5
+     - 84.0
+     - 38.6
      - +440.9
-     - +28.1
+     - +28.6
    * - ``op_waiter``
      - input
-     - 223.7
-     - 48.5
+     - 229.7
+     - 49.8
      - 280
      - 10
-     - 56.3
-     - 38.5
-     - +408.9
-     - +22.0
-   * - ``wk_credit``
-     - input
-     - 422.0
-     - 55.7
-     - 460
-     - 20
-     - 38.0
-     - 35.7
-     - +298.3
-     - +38.4
-   * - ``st_clear``
-     - input
-     - 499.3
-     - 40.2
-     - 620
-     - 10
-     - 120.7
-     - 30.2
-     - +137.4
-     - +24.7
-   * - ``rst_n``
-     - input
-     - 172.6
-     - 55.0
-     - 210
-     - 20
-     - 37.4
-     - 35.0
-     - +484.7
-     - +36.6
+     - 50.3
+     - 39.8
+     - +409.0
+     - +22.5
    * - ``op_credit``
      - output
-     - 592.4
-     - 35.1
+     - 559.8
+     - 35.3
      - 690
      - 0
-     - 97.6
-     - 35.1
-     - +139.5
-     - +47.8
+     - 130.2
+     - 35.3
+     - +140.5
+     - +48.5
    * - ``wk_valid``
      - output
-     - 293.3
-     - 14.2
-     - 360
+     - 345.7
+     - 15.7
+     - 380
      - -20
-     - 66.7
-     - 34.2
-     - +385.4
-     - +56.9
+     - 34.3
+     - 35.7
+     - +366.4
+     - +57.6
    * - ``wk_waiter``
      - output
-     - 407.8
-     - -2.1
+     - 376.1
+     - -5.8
      - 440
      - -40
-     - 32.2
-     - 37.9
-     - +213.6
+     - 63.9
+     - 34.2
+     - +216.0
      - +58.2
    * - ``wk_reason``
      - output
-     - 361.3
-     - 0.8
+     - 351.0
+     - -2.8
      - 400
-     - -30
-     - 38.7
-     - 30.8
-     - +277.4
-     - +75.8
+     - -40
+     - 49.0
+     - 37.2
+     - +280.4
+     - +65.8
    * - ``wk_seq``
      - output
-     - 380.8
-     - 0.3
+     - 345.6
+     - -1.3
      - 420
-     - -30
-     - 39.2
-     - 30.3
-     - +228.5
-     - +72.9
+     - -40
+     - 74.4
+     - 38.7
+     - +229.4
+     - +63.6
+   * - ``wk_credit``
+     - input
+     - 390.3
+     - 61.4
+     - 460
+     - 20
+     - 69.7
+     - 41.4
+     - +298.4
+     - +38.5
    * - ``st_flags``
      - output
-     - 476.4
-     - 11.8
+     - 517.5
+     - 5.0
      - 610
-     - -20
-     - 133.6
-     - 31.8
-     - +187.6
-     - +37.1
+     - -30
+     - 92.5
+     - 35.0
+     - +195.2
+     - +27.7
+   * - ``st_clear``
+     - input
+     - 507.5
+     - 42.3
+     - 620
+     - 10
+     - 112.5
+     - 32.3
+     - +137.4
+     - +25.1
+   * - ``rst_n``
+     - input
+     - 158.2
+     - 52.6
+     - 210
+     - 20
+     - 51.8
+     - 32.6
+     - +485.4
+     - +36.8
 
-Every port keeps at least 30 ps of room on both sides: the least is 30.2 ps on ``op_cond`` at SS and 30.1 ps on ``op_offset`` at FF.
-The slice's own runs pass on every port, the least being ``op_data`` at +40.9 ps (setup, unchanged budget) and ``op_waiter`` at +22.0 ps (hold), and ``op_kind`` keeps +111.0 ps at 420 ps in revision B in metal alone, where the change taps its first buffer for a spare gate.
+Every port keeps at least 30 ps of room on both sides: the least is 34.3 ps on ``wk_valid`` at SS and 32.0 ps on ``op_set`` at FF.
+The slice's run of record passes on every port, the least being ``op_data`` at +40.9 ps (setup, unchanged budget) and ``op_waiter`` at +22.5 ps (hold). In release 1.5 ``op_kind`` kept +111.0 ps at 420 ps in revision B in metal alone, where the change taps its first buffer for a spare gate.
 Release 1.4 signed the grade off with the earlier budgets, under which ``op_kind`` was 56.7 ps over its budget and six ports kept 9.2 to 22.2 ps, so flat timing alone held them (design review, S2 and G5).
 Flat timing still times these paths on both sides, and its thinnest path, at a top output port, is described in the plan (The grade's thinnest flat path).
 

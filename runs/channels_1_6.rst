@@ -55,26 +55,33 @@ since the slice's worst setup slack moved from +0.1063 to +0.0790 ns; its run of
 On the grade's mended top (clone of 7084c80, with its input buffers held) every SS channel stays inside its budget
 less 30 ps except ``wk_valid`` (345.7 ps against 360), and four minimums leave less than 30 ps at FF (``op_offset``,
 ``st_flags``, ``wk_reason`` and ``wk_seq``). ``wk_valid`` rises to 380 ps, with the flow keeping 360 through its
-``closed_with`` argument, and those four minimums fall by 10 ps. Predictions from the grade slice's whole run of
-release 1.5's layout (clone of 6061c7d), in ps::
+``closed_with`` argument, and those four minimums fall by 10 ps.
 
-    port          chSS   bud   room newbud  slackSS    pred |   chFF   min   room newmin  slackFF    pred
-    op_cond      196.0   280   84.0    280    440.9   440.9 |   48.6    10   38.6     10     28.6    28.6
-    op_credit    559.8   690  130.2    690    140.5   140.5 |   35.3     0   35.3      0     48.5    48.5
-    op_data      562.1   680  117.9    680     40.9    40.9 |   48.1    10   38.1     10     23.0    23.0
-    op_kind      255.7   420  164.3    420    267.1   267.1 |   59.2    20   39.2     20     35.5    35.5
-    op_offset    489.3   570   80.7    570    168.0   168.0 |   57.0    20   37.0     20     46.4    46.4
-    op_set       481.4   530   48.6    530    144.7   144.7 |   52.0    20   32.0     20     32.6    32.6
-    op_tag       544.5   600   55.5    600     73.1    73.1 |   49.7    10   39.7     10     22.7    22.7
-    op_valid     332.5   440  107.5    440    126.3   126.3 |   75.1    20   55.1     20     33.6    33.6
-    op_waiter    229.7   280   50.3    280    409.0   409.0 |   49.8    10   39.8     10     22.5    22.5
-    rst_n        158.2   210   51.8    210    485.4   485.4 |   52.6    20   32.6     20     36.8    36.8
-    st_clear     507.5   620  112.5    620    137.4   137.4 |   42.3    10   32.3     10     25.1    25.1
-    st_flags     517.5   610   92.5    610    195.2   195.2 |    5.0   -30   35.0    -30     37.7    37.7
-    wk_credit    390.3   460   69.7    460    298.4   298.4 |   61.4    20   41.4     20     38.5    38.5
-    wk_reason    351.0   400   49.0    400    280.4   280.4 |   -2.8   -40   37.2    -40     75.8    75.8
-    wk_seq       345.6   420   74.4    420    229.4   229.4 |   -1.3   -40   38.7    -40     73.6    73.6
-    wk_valid     345.7   380   34.3    380    386.4   386.4 |   15.7   -20   35.7    -20     57.6    57.6
-    wk_waiter    376.1   440   63.9    440    216.0   216.0 |   -5.8   -40   34.2    -40     58.2    58.2
+The prediction committed with that change (bbca60b) was computed from the SDC already edited, so for the five changed
+ports it gave the slack at the old figures: ``wk_valid`` +386.4 ps at SS, and ``op_offset``, ``st_flags``,
+``wk_reason`` and ``wk_seq`` 10 ps too high at FF. The least figures it named (+40.9 ps at SS on ``op_data``, +22.5 ps
+at FF on ``op_waiter``) are on unchanged ports and stand. Below, pred is each port's slack in the grade slice's whole
+run of release 1.5's layout (clone of 6061c7d) less the change, and meas is the whole run of record at the new figures
+(clone of d41cc15), in ps::
 
-The least predicted slack is +40.9 ps at SS (``op_data``, unchanged) and +22.5 ps at FF (``op_waiter``, unchanged).
+    port          chSS   bud   room  pred SS  meas SS |   chFF   min   room  pred FF  meas FF
+    op_cond      196.0   280   84.0    440.9    440.9 |   48.6    10   38.6     28.6     28.6
+    op_credit    559.8   690  130.2    140.5    140.5 |   35.3     0   35.3     48.5     48.5
+    op_data      562.1   680  117.9     40.9     40.9 |   48.1    10   38.1     23.0     23.0
+    op_kind      255.7   420  164.3    267.1    267.1 |   59.2    20   39.2     35.5     35.5
+    op_offset    489.3   570   80.7    168.0    168.0 |   57.0    20   37.0     36.4     36.4
+    op_set       481.4   530   48.6    144.7    144.7 |   52.0    20   32.0     32.6     32.6
+    op_tag       544.5   600   55.5     73.1     73.1 |   49.7    10   39.7     22.7     22.7
+    op_valid     332.5   440  107.5    126.3    126.3 |   75.1    20   55.1     33.6     33.6
+    op_waiter    229.7   280   50.3    409.0    409.0 |   49.8    10   39.8     22.5     22.5
+    rst_n        158.2   210   51.8    485.4    485.4 |   52.6    20   32.6     36.8     36.8
+    st_clear     507.5   620  112.5    137.4    137.4 |   42.3    10   32.3     25.1     25.1
+    st_flags     517.5   610   92.5    195.2    195.2 |    5.0   -30   35.0     27.7     27.7
+    wk_credit    390.3   460   69.7    298.4    298.4 |   61.4    20   41.4     38.5     38.5
+    wk_reason    351.0   400   49.0    280.4    280.4 |   -2.8   -40   37.2     65.8     65.8
+    wk_seq       345.6   420   74.4    229.4    229.4 |   -1.3   -40   38.7     63.6     63.6
+    wk_valid     345.7   380   34.3    366.4    366.4 |   15.7   -20   35.7     57.6     57.6
+    wk_waiter    376.1   440   63.9    216.0    216.0 |   -5.8   -40   34.2     58.2     58.2
+
+Every port's measured slack equals that prediction to 0.1 ps. The run passed as a run of record (+0.0409 ns setup,
++0.0087 ns hold, as before the change): every port keeps at least 30 ps of room, the least 32.0 ps on ``op_set`` at FF.

@@ -270,3 +270,5 @@ signoff_mend,6061c7d,fwe_top_1ghz,signoff (electrical failed),,,,,0,93493.2,1968
 signoff_mend,685be61,fwe_top,signoff,0.036,,0.022,,0,93565.7,20884,signoff_mend.rst
 signoff_mend,7084c80,fwe_slice,signoff (record failed),0.079,,0.011,,0,11612.8,32850,signoff_mend.rst
 signoff_mend,7084c80,fwe_top_1ghz,signoff,0.050,,0.018,,0,93553.8,20044,signoff_mend.rst
+signoff_mend,7084c80,fwe_slice,signoff,0.079,,0.011,,0,11612.8,32850,signoff_mend.rst
+signoff_mend,d41cc15,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,signoff_mend.rst

@@ -24,7 +24,7 @@ fwe_slice_1ghz,excepted_endpoints,0
 fwe_slice_1ghz,exceptions,1
 fwe_slice_1ghz,hold_slack_ns,0.008654
 fwe_slice_1ghz,period_ns,1
-fwe_slice_1ghz,power_mw,74.1987
+fwe_slice_1ghz,power_mw,74.1955
 fwe_slice_1ghz,setup_slack_ns,0.040947
 fwe_slice_1ghz,synth_cells,24533
 fwe_slice_1ghz,timed_endpoints,37985

@@ -28,6 +28,7 @@ fwe_slice                  7084c80   FAIL: record only (setup slack moved), budg
                                      601f9d2, 27 others passed
 fwe_top_1ghz               7084c80   SIGNOFF PASS, of record (input buffers held)          +0.0500      +0.0179      4,423
 fwe_slice                  7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0790      +0.0109      1,222
+fwe_slice_1ghz             d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,086
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -70,8 +71,15 @@ Own checks on it with the grade slice's run of 6061c7d (clone of 7084c80): flat 
 +0.0087 ns in shift; clock offsets 11.9 ps (SS) and 5.1 ps (FF) on the top's final stage, 11.9 and 3.6 ps flat; drop
 summed at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``); SLVT 9.61% in the top.
 
+1 GHz slice, new budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the budgets of bbca60b (clone of d41cc15, whose rebuild left every slice and top file as it was) the grade's
+slice passed as a run of record with its earlier figures (+0.0409 / +0.0087 ns); each port's slack equals its
+prediction less the change (``runs/channels_1_6.rst``), and only its power's last digits moved in the record.
+
 Not run yet
 -----------
 
-Runs of record of the 1 GHz slice at the budgets that its new channels give, both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
+Both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
 metal-only revision B.
