@@ -272,3 +272,4 @@ signoff_mend,7084c80,fwe_slice,signoff (record failed),0.079,,0.011,,0,11612.8,3
 signoff_mend,7084c80,fwe_top_1ghz,signoff,0.050,,0.018,,0,93553.8,20044,signoff_mend.rst
 signoff_mend,7084c80,fwe_slice,signoff,0.079,,0.011,,0,11612.8,32850,signoff_mend.rst
 signoff_mend,d41cc15,fwe_slice_1ghz,signoff,0.041,,0.009,,0,11522.2,31829,signoff_mend.rst
+signoff_mend,7084c80,fwe_slice_eco,signoff,0.080,,0.011,,0,11613.2,32855,signoff_mend.rst

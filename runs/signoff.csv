@@ -69,8 +69,8 @@ fwe_slice_eco,excepted_endpoints,0
 fwe_slice_eco,exceptions,1
 fwe_slice_eco,hold_slack_ns,0.010907
 fwe_slice_eco,period_ns,1.176
-fwe_slice_eco,power_mw,68.6326
-fwe_slice_eco,setup_slack_ns,0.106248
+fwe_slice_eco,power_mw,68.6225
+fwe_slice_eco,setup_slack_ns,0.079555
 fwe_slice_eco,synth_cells,24090
 fwe_slice_eco,timed_endpoints,37985
 fwe_slice_eco,wire_length_um,219891

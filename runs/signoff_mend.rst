@@ -29,6 +29,7 @@ fwe_slice                  7084c80   FAIL: record only (setup slack moved), budg
 fwe_top_1ghz               7084c80   SIGNOFF PASS, of record (input buffers held)          +0.0500      +0.0179      4,423
 fwe_slice                  7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0790      +0.0109      1,222
 fwe_slice_1ghz             d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,086
+fwe_slice_eco              7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0796      +0.0109      970
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
