@@ -39,7 +39,7 @@ fwe_slice_1ghz_eco,excepted_endpoints,0
 fwe_slice_1ghz_eco,exceptions,1
 fwe_slice_1ghz_eco,hold_slack_ns,0.008654
 fwe_slice_1ghz_eco,period_ns,1
-fwe_slice_1ghz_eco,power_mw,74.1981
+fwe_slice_1ghz_eco,power_mw,74.1893
 fwe_slice_1ghz_eco,setup_slack_ns,0.041921
 fwe_slice_1ghz_eco,synth_cells,24487
 fwe_slice_1ghz_eco,timed_endpoints,37985

@@ -30,6 +30,7 @@ fwe_top_1ghz               7084c80   SIGNOFF PASS, of record (input buffers held
 fwe_slice                  7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0790      +0.0109      1,222
 fwe_slice_1ghz             d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,086
 fwe_slice_eco              7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0796      +0.0109      970
+fwe_slice_1ghz_eco         d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0419      +0.0087      984
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -82,5 +83,5 @@ prediction less the change (``runs/channels_1_6.rst``), and only its power's las
 Not run yet
 -----------
 
-Both grades' revision B and metal-only revision B at both levels, and the own checks of revision B and
+The tops' revision B, revision B in metal alone at both levels in both grades, and the own checks of revision B and
 metal-only revision B.
