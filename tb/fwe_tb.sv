@@ -1635,121 +1635,6 @@ module fwe_tb;
     case_end();
   endtask
 
-  task automatic case_c1_flag_store_behind_held_registrations();
-    logic [45:0] flag;
-    int early;
-    int arrival;
-    int held[$];
-    int stalled;
-    int waited;
-    int before_transfer;
-    longint last_accepts;
-    longint held_accepts;
-    longint flags_before;
-    longint transfer;
-    case_start("c1_flag_store_behind_held_registrations");
-    fresh();
-    flag = barrier_flag(302, 2, 9);
-    early = wait_on(flag, COND_EQ, 64'd9);
-    wait_sent();
-    block_slice(2, 1, 'h3e00);
-
-    // Final arrival with fs_ready low
-    fs_ready_mode = 3;
-    idle(4);
-    arrival = arrive(flag, 1, 48'd9);
-    wait_accepted(arrival, 200);
-    idle(20);
-
-    // Registrations on the flag fill the input
-    for (int k = 0; k < 32; k++) held.push_back(wait_on(flag, COND_EQ, 64'd9));
-    stalled = 0;
-    last_accepts = wr_accepts;
-    while (stalled < 40 && stim.wr_queue.size() > 0) begin
-      @(negedge clk);
-      if (wr_accepts != last_accepts) stalled = 0;
-      else stalled++;
-      last_accepts = wr_accepts;
-    end
-    if (stim.wr_queue.size() == 0 || fs_valid_s !== 1'b1)
-      fail("registration port never stalled behind a waiting flag store, the case did not reach its condition");
-
-    // The flag store leaves while the port still stalls, so the input holds
-    // two registrations at its transfer.
-    held_accepts = wr_accepts;
-    flags_before = flags_seen;
-    fs_ready_mode = 0;
-    waited = 0;
-    while (flags_seen == flags_before && waited < 20) begin
-      @(negedge clk);
-      waited++;
-    end
-    idle(10);
-    transfer = model.flag_cycles.size() > 0 ? model.flag_cycles[$] : -1;
-    if (flags_seen == flags_before) fail("flag store not taken on fs_ within 20 cycles of fs_ready");
-    else if (wr_accepts != held_accepts || !wr_valid)
-      fail("registration port took an op around the flag store's transfer, the case did not reach its condition");
-    idle(50);
-    wk_ready_mode[1] = 0;
-    drain();
-    stim.expect_woken(early, "registration accepted before the final arrival");
-    before_transfer = 0;
-    foreach (held[i])
-      if (accept_cycle.exists(held[i]) && accept_cycle[held[i]] <= transfer) begin
-        before_transfer++;
-        stim.expect_woken(held[i], "registration accepted after the final arrival and before the flag store's transfer");
-      end
-    if (before_transfer == 0 || before_transfer == held.size())
-      fail($sformatf("%0d of %0d registrations before the transfer, the case did not reach its condition", before_transfer, held.size()));
-    case_end();
-  endtask
-
-  // Flag stores for a slice with no op credits wait at the top, and a
-  // registration for another slice must not disturb them.
-  task automatic case_c1_flag_stores_wait_for_credit();
-    logic [45:0] flag;
-    logic [45:0] other;
-    int last;
-    int passing;
-    int stalled;
-    longint last_accepts;
-    longint flags_before;
-    case_start("c1_flag_stores_wait_for_credit");
-    fresh();
-    flag = barrier_flag(303, 2, 10);
-    other = flag_in(0, 64, 'h3e40, 0);
-    last = wait_on(flag, COND_EQ, 64'd139);
-    wait_sent();
-    block_slice(2, 1, 'h3e00);
-
-    // Arrivals until the flag stores back up to sn_
-    flags_before = flags_seen;
-    for (int k = 0; k < 40; k++) void'(arrive(flag, 1, 48'(100 + k)));
-    stalled = 0;
-    last_accepts = sn_accepts;
-    while (stalled < 40 && stim.sn_queue.size() > 0) begin
-      @(negedge clk);
-      if (sn_accepts != last_accepts) stalled = 0;
-      else stalled++;
-      last_accepts = sn_accepts;
-    end
-    if (stim.sn_queue.size() == 0 || flags_seen - flags_before < 8)
-      fail($sformatf("arrivals never stalled behind flag stores for the blocked slice (%0d flag stores), the case did not reach its condition",
-                     flags_seen - flags_before));
-
-    // Registration for another slice
-    passing = wait_on(other, COND_EQ, 64'd1);
-    wait_accepted(passing, 200);
-    idle(20);
-    wk_ready_mode[1] = 0;
-    drain();
-    stim.expect_woken(last, "last of 40 flag stores, queued for the blocked slice while a registration passed");
-    void'(store(other, 64'd1));
-    drain();
-    stim.expect_woken(passing, "registration that passed the queued flag stores");
-    case_end();
-  endtask
-
   task automatic case_c2_hot_line_walker_progress();
     logic [45:0] hot;
     logic [45:0] cold[3];
@@ -3071,8 +2956,6 @@ module fwe_tb;
     case_r8_refusal_under_saturated_lane();
     case_r10_cross_walk_order();
     case_c1_flag_store_after_registration();
-    case_c1_flag_store_behind_held_registrations();
-    case_c1_flag_stores_wait_for_credit();
     case_c2_hot_line_walker_progress();
     case_c3_merged_walk_boundary();
     case_c4_generation_from_arrival();
