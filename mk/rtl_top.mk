@@ -102,8 +102,8 @@ test-top-csr:
 	$(TOP_BUILD)/csr/Vtop_csr_tb | tee $(TOP_BUILD)/csr/run.log
 	grep -q '^PASS top_csr_tb' $(TOP_BUILD)/csr/run.log
 
-HELP_TARGETS += test-top-flag-wait test-top-csr-cut
-.PHONY: test-top-flag-wait test-top-csr-cut
+HELP_TARGETS += test-top-flag-wait test-top-flag-store test-top-flag-store-broken test-top-csr-cut
+.PHONY: test-top-flag-wait test-top-flag-store test-top-flag-store-broken test-top-csr-cut
 
 test-top-flag-wait:
 	mkdir -p $(TOP_BUILD)/flag_wait
@@ -111,6 +111,32 @@ test-top-flag-wait:
 	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_flag_wait_tb.sv
 	$(TOP_BUILD)/flag_wait/Vtop_flag_wait_tb | tee $(TOP_BUILD)/flag_wait/run.log
 	grep -q '^PASS top_flag_wait_tb' $(TOP_BUILD)/flag_wait/run.log
+
+# The simulator adds its own lines, each starting with "- ", after the bench's last line.
+test-top-flag-store:
+	mkdir -p $(TOP_BUILD)/flag_store
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_BUILD)/flag_store --top-module top_flag_store_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_flag_store_tb.sv
+	$(TOP_BUILD)/flag_store/Vtop_flag_store_tb +period_ns=1.176 | tee $(TOP_BUILD)/flag_store/run.log
+	test "$$(grep -v '^- ' $(TOP_BUILD)/flag_store/run.log | tail -n 1)" = "BENCH PASS"
+
+# The same bench on a flag queue whose entry 6 reads bit 0 of its older count as 1 in the test before the
+# decrement, so a registration that leaves while that entry waits for none wraps the count to 3. The bench must fail.
+TOP_FLAG_STORE_BROKEN := $(TOP_BUILD)/flag_store_broken
+
+test-top-flag-store-broken:
+	mkdir -p $(TOP_FLAG_STORE_BROKEN)
+	sed -e "s/wr_pop && older_q\[i\] != 2'd0/wr_pop \&\& (i == 6 ? {older_q[i][1], 1'b1} : older_q[i]) != 2'd0/" \
+	  rtl/top/fwe_flag_queue.sv > $(TOP_FLAG_STORE_BROKEN)/fwe_flag_queue.sv
+	if cmp -s rtl/top/fwe_flag_queue.sv $(TOP_FLAG_STORE_BROKEN)/fwe_flag_queue.sv; then \
+	  echo "mutation matched nothing in rtl/top/fwe_flag_queue.sv"; exit 1; fi
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_FLAG_STORE_BROKEN) --top-module top_flag_store_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(filter-out rtl/top/fwe_flag_queue.sv,$(TOP_UNITS)) \
+	  $(TOP_FLAG_STORE_BROKEN)/fwe_flag_queue.sv $(TOP_SLICE) tests/unit/top_flag_store_tb.sv
+	$(TOP_FLAG_STORE_BROKEN)/Vtop_flag_store_tb +period_ns=1.176 > $(TOP_FLAG_STORE_BROKEN)/run.log 2>&1 || true
+	cat $(TOP_FLAG_STORE_BROKEN)/run.log
+	grep -q '^BENCH FAIL' $(TOP_FLAG_STORE_BROKEN)/run.log
+	test "$$(grep -v '^- ' $(TOP_FLAG_STORE_BROKEN)/run.log | tail -n 1)" != "BENCH PASS"
 
 test-top-csr-cut:
 	mkdir -p $(TOP_BUILD)/csr_cut
