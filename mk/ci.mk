@@ -5,7 +5,7 @@
 CI_LANE_FUNCTION := independent: signoff-entry-fwe_slice signoff-entry-fwe_top test loop-proof loop-trace \
 	loop-trace-broken test-slice-smoke test-slice-self-link test-slice-rate test-top-smoke test-top-order \
 	test-top-order-unwatched test-top-order-self-link test-top-wake test-top-barrier test-top-csr test-top-csr-reset \
-	test-top-macros test-top-flag-wait test-top-csr-cut test-mixed test-eco-metal-forms test-eco-metal-forms-broken
+	test-top-macros test-top-flag-wait test-top-flag-store test-top-flag-store-broken test-top-csr-cut test-mixed test-eco-metal-forms test-eco-metal-forms-broken
 CI_LANE_SLICE := flow-fwe_slice-place equiv-placed-fwe_slice signoff-early-fwe_slice flow-check-fwe_slice \
 	signoff-mutants-fwe_slice eco-test
 CI_LANE_TOP := synth-fwe_top signoff-early-fwe_top signoff-mutants-fwe_top

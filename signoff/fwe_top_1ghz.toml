@@ -47,6 +47,13 @@ gds = "$slice/6_final.gds"
 report = "build/1ghz/signoff/fwe_slice_1ghz/report.json"
 lib = { slow = "$slice/fwe_slice_slow.lib", typical = "$slice/fwe_slice_typical.lib", fast = "$slice/fwe_slice_fast.lib" }
 
+# FLAG STORE BENCH
+# Two flag store cases from the ports, kept out of the locked testbench.
+[[extra_bench]]
+top = "top_flag_store_tb"
+files = ["tests/unit/top_flag_store_tb.sv"]
+plusargs = [""]
+
 # IGNORED ADDRESS BITS
 [[allow]]
 what = "unread_input"
