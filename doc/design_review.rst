@@ -275,8 +275,8 @@ On 13ac676 the run took 862 s, ``bank_turn`` in ``+test=sweeps`` catches mutant 
      - proved equivalent at 3eaa338. The register port's held fields lost their reset at 1238964, and ``held_valid``, its proof tasks and ``make mutant-proof-held`` went with it
    * - 9
      - the test ``older_q[6] != 2'd0`` with bit 0 stuck at 1 in the flag queue (``fwe_flag_queue.sv`` line 125), so a registration pop while entry 6 waits for none wraps its count to 3
-     - ``c1_flag_stores_wait_for_credit``, 40 final arrivals for a blocked slice until every entry of the flag queue is sent and waits, and one registration for another slice that passes them. The bench file is locked at its state before that case was added, so the case is not in the sign-off bench
-     - survives the locked bench. The case caught it at 5a9e9de in ``+test=directed`` (the top's mutant check in a clone of 5a9e9de, 1,156 s on two threads, left only 93, 107 and 109), and is not in the bench now
+     - ``flag_stores_wait_for_credit`` in ``tests/unit/top_flag_store_tb.sv``, 40 final arrivals for a blocked slice until every entry of the flag queue is sent and waits, and one registration for another slice that passes them. The locked bench file lacks the case, so it runs as an extra bench of the top's configurations
+     - caught by the extra bench in the top's mutant check at c55201b (952 s on three threads, all 30 of 30, control 17 of 20). The locked bench alone leaves it a survivor (96.7%), and a release counts that bench alone
    * - 109, control
      - ``|counter_load`` stuck at 1 in the enable of the counters' clock gate (``fwe_csr.sv`` line 223), so the gate opens in every cycle
      - proof (``make mutant-proof``), below

@@ -31,6 +31,7 @@ fwe_slice                  7084c80   SIGNOFF PASS, of record, budgets of 601f9d2
 fwe_slice_1ghz             d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,086
 fwe_slice_eco              7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0796      +0.0109      970
 fwe_slice_1ghz_eco         d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0419      +0.0087      984
+fwe_top_eco                2fa1d5e   SIGNOFF PASS, of record                               +0.0357      +0.0217      3,277
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -80,8 +81,22 @@ With the budgets of bbca60b (clone of d41cc15, whose rebuild left every slice an
 slice passed as a run of record with its earlier figures (+0.0409 / +0.0087 ns); each port's slack equals its
 prediction less the change (``runs/channels_1_6.rst``), and only its power's last digits moved in the record.
 
+850 MHz revision B top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_top_eco`` passed 29 checks as a run of record (clone of 2fa1d5e, whose design and layouts are those of
+7084c80): func setup +0.0357 ns at SS, hold +0.0217 ns at FF, shift setup +0.292 ns, power 306.6 mW, drop 0.50%,
+13,405 synthesized and 20,888 placed cells, 4 cells added and none moved, 0 DRC violations in the windows drawn,
+mutants 100% and control 85% (survivors 93, 107 and 109, each proved equivalent in ``doc/design_review.rst``),
+109,712 cells over both levels.
+
+Own checks on it and on ``fwe_slice_eco``'s run of record (same clone): flat timing +0.0280 ns setup and +0.0024 ns
+hold in func, +0.292 and +0.0024 ns in shift; clock offsets 3.3 ps (SS) and 12.0 ps (FF) flat; drop summed at most
+0.653% (VSS at ``u_slice2`` and ``u_slice3``); cells added 8 in the slice and 4 in the top (limits 200 and 50); the
+``op_mask`` channel leaves at least 30 ps of its budget in every copy (least slack 573.7 ps at
+``u_slice2/op_mask[7]``); scan shift and reset from unknown pass on both final netlists.
+
 Not run yet
 -----------
 
-The tops' revision B, revision B in metal alone at both levels in both grades, and the own checks of revision B and
-metal-only revision B.
+The 1 GHz top's revision B, revision B in metal alone at both levels in both grades, and their own checks.
