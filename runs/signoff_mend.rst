@@ -32,6 +32,7 @@ fwe_slice_1ghz             d41cc15   SIGNOFF PASS, of record, budgets of bbca60b
 fwe_slice_eco              7084c80   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0796      +0.0109      970
 fwe_slice_1ghz_eco         d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0419      +0.0087      984
 fwe_top_eco                2fa1d5e   SIGNOFF PASS, of record                               +0.0357      +0.0217      3,277
+fwe_slice_eco_metal        2fa1d5e   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0807      +0.0109      1,083
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -96,7 +97,18 @@ hold in func, +0.292 and +0.0024 ns in shift; clock offsets 3.3 ps (SS) and 12.0
 ``op_mask`` channel leaves at least 30 ps of its budget in every copy (least slack 573.7 ps at
 ``u_slice2/op_mask[7]``); scan shift and reset from unknown pass on both final netlists.
 
+850 MHz metal-only revision B slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_slice_eco_metal`` passed 28 checks as a run of record (clone of 2fa1d5e): func setup +0.0807 ns at SS, hold
++0.0109 ns at FF, shift setup +3.67 ns, power 68.6 mW, drop 0.29%, 32,850 placed cells, none added or moved, and
+``frozen`` found no change below M4 and above it (ports, pins, outline, clock tree, V4 to M6). The DRC deck ran on 45
+of the slice's 225 windows with no violation. Own checks: 0 cells added or moved at either level (24 of 42 spares
+rewired in place in the slice, 7 of 60 in the top), and scan shift and reset from unknown pass on both metal-only
+netlists.
+
 Not run yet
 -----------
 
-The 1 GHz top's revision B, revision B in metal alone at both levels in both grades, and their own checks.
+The 1 GHz top's revision B, the 850 MHz metal-only top, metal-only revision B of the 1 GHz grade at both levels, and
+their own checks.
