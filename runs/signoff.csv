@@ -84,8 +84,8 @@ fwe_slice_eco_metal,excepted_endpoints,0
 fwe_slice_eco_metal,exceptions,1
 fwe_slice_eco_metal,hold_slack_ns,0.010906
 fwe_slice_eco_metal,period_ns,1.176
-fwe_slice_eco_metal,power_mw,68.6341
-fwe_slice_eco_metal,setup_slack_ns,0.106211
+fwe_slice_eco_metal,power_mw,68.624
+fwe_slice_eco_metal,setup_slack_ns,0.08073
 fwe_slice_eco_metal,synth_cells,24090
 fwe_slice_eco_metal,timed_endpoints,37985
 fwe_slice_eco_metal,wire_length_um,220688
@@ -156,19 +156,19 @@ fwe_top_1ghz_eco_metal,wire_length_um,259265
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1
-fwe_top_eco,cell_area_um2,2452.14
+fwe_top_eco,cell_area_um2,2748.05
 fwe_top_eco,core_area_um2,148497
 fwe_top_eco,die_area_um2,150201
-fwe_top_eco,excepted_endpoints,1720
+fwe_top_eco,excepted_endpoints,1717
 fwe_top_eco,exceptions,14
-fwe_top_eco,hold_slack_ns,0.021779
+fwe_top_eco,hold_slack_ns,0.021662
 fwe_top_eco,max_delays_ns,11.176
 fwe_top_eco,period_ns,1.176
-fwe_top_eco,power_mw,305.775
-fwe_top_eco,setup_slack_ns,0.111883
-fwe_top_eco,synth_cells,12165
-fwe_top_eco,timed_endpoints,18251
-fwe_top_eco,wire_length_um,257275
+fwe_top_eco,power_mw,306.572
+fwe_top_eco,setup_slack_ns,0.035672
+fwe_top_eco,synth_cells,13405
+fwe_top_eco,timed_endpoints,20386
+fwe_top_eco,wire_length_um,263936
 fwe_top_eco_metal,bench_first_wake_latency_cycles,8
 fwe_top_eco_metal,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco_metal,bench_store_ops_per_cycle,1
