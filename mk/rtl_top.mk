@@ -112,6 +112,43 @@ test-top-flag-wait:
 	$(TOP_BUILD)/flag_wait/Vtop_flag_wait_tb | tee $(TOP_BUILD)/flag_wait/run.log
 	grep -q '^PASS top_flag_wait_tb' $(TOP_BUILD)/flag_wait/run.log
 
+# Worst cases of the flag store's match bound, and on revision B's sources of the partial store's sticky bound. The
+# bench fills a slice's ingress behind a held registration and releases it at swept phases around the transfer.
+HELP_TARGETS += test-top-flag-bound test-top-flag-bound-eco test-top-flag-bound-broken test-top-flag-bound-eco-broken
+.PHONY: test-top-flag-bound test-top-flag-bound-eco test-top-flag-bound-broken test-top-flag-bound-eco-broken
+
+TOP_FLAG_BOUND := $(TOP_BUILD)/flag_bound
+TOP_FLAG_BOUND_ECO := $(TOP_BUILD)/flag_bound_eco
+
+test-top-flag-bound:
+	mkdir -p $(TOP_FLAG_BOUND)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_FLAG_BOUND) --top-module top_flag_bound_tb \
+	  $(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE) tests/unit/top_flag_bound_tb.sv
+	$(TOP_FLAG_BOUND)/Vtop_flag_bound_tb | tee $(TOP_FLAG_BOUND)/run.log
+	grep -q '^PASS top_flag_bound_tb' $(TOP_FLAG_BOUND)/run.log
+
+# The same file lists taken from revision B's copy of the sources.
+test-top-flag-bound-eco: eco-source
+	mkdir -p $(TOP_FLAG_BOUND_ECO)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir $(TOP_FLAG_BOUND_ECO) --top-module top_flag_bound_tb \
+	  $(addprefix $(ECO_SOURCE)/,$(TOP_MACROS) $(TOP_COMMON) $(TOP_UNITS) $(TOP_SLICE)) tests/unit/top_flag_bound_tb.sv
+	$(TOP_FLAG_BOUND_ECO)/Vtop_flag_bound_tb +part=both | tee $(TOP_FLAG_BOUND_ECO)/run.log
+	grep -q '^PASS top_flag_bound_tb' $(TOP_FLAG_BOUND_ECO)/run.log
+
+# Each bound lowered below the largest latency that the short sweep measures (28 and 33 cycles), so the bench must
+# fail on it.
+test-top-flag-bound-broken: test-top-flag-bound
+	$(TOP_FLAG_BOUND)/Vtop_flag_bound_tb +short +bound_a=20 > $(TOP_FLAG_BOUND)/run_broken.log 2>&1 || true
+	cat $(TOP_FLAG_BOUND)/run_broken.log
+	grep -q '^FAIL flag store matched [0-9]* cycles after its transfer on fs_, over the bound of 20 ' $(TOP_FLAG_BOUND)/run_broken.log
+	! grep -q '^PASS top_flag_bound_tb' $(TOP_FLAG_BOUND)/run_broken.log
+
+test-top-flag-bound-eco-broken: test-top-flag-bound-eco
+	$(TOP_FLAG_BOUND_ECO)/Vtop_flag_bound_tb +part=partial +short +bound_b=30 > $(TOP_FLAG_BOUND_ECO)/run_broken.log 2>&1 || true
+	cat $(TOP_FLAG_BOUND_ECO)/run_broken.log
+	grep -q '^FAIL SLICE_STICKY\[[0-3]\] bit 7 set [0-9]* cycles after .*, over the bound of 30 ' $(TOP_FLAG_BOUND_ECO)/run_broken.log
+	! grep -q '^PASS top_flag_bound_tb' $(TOP_FLAG_BOUND_ECO)/run_broken.log
+
 # The simulator adds its own lines, each starting with "- ", after the bench's last line.
 test-top-flag-store:
 	mkdir -p $(TOP_BUILD)/flag_store
