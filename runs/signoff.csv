@@ -124,19 +124,19 @@ fwe_top_1ghz,wire_length_um,268404
 fwe_top_1ghz_eco,bench_first_wake_latency_cycles,8
 fwe_top_1ghz_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz_eco,bench_store_ops_per_cycle,1
-fwe_top_1ghz_eco,cell_area_um2,2415.41
+fwe_top_1ghz_eco,cell_area_um2,2736.01
 fwe_top_1ghz_eco,core_area_um2,148497
 fwe_top_1ghz_eco,die_area_um2,150201
-fwe_top_1ghz_eco,excepted_endpoints,1752
+fwe_top_1ghz_eco,excepted_endpoints,1749
 fwe_top_1ghz_eco,exceptions,15
-fwe_top_1ghz_eco,hold_slack_ns,0.016691
+fwe_top_1ghz_eco,hold_slack_ns,0.017941
 fwe_top_1ghz_eco,max_delays_ns,11.47
 fwe_top_1ghz_eco,period_ns,1
-fwe_top_1ghz_eco,power_mw,332.106
-fwe_top_1ghz_eco,setup_slack_ns,0.05069
-fwe_top_1ghz_eco,synth_cells,12367
-fwe_top_1ghz_eco,timed_endpoints,18251
-fwe_top_1ghz_eco,wire_length_um,259265
+fwe_top_1ghz_eco,power_mw,333.022
+fwe_top_1ghz_eco,setup_slack_ns,0.049958
+fwe_top_1ghz_eco,synth_cells,13477
+fwe_top_1ghz_eco,timed_endpoints,20386
+fwe_top_1ghz_eco,wire_length_um,268438
 fwe_top_1ghz_eco_metal,bench_first_wake_latency_cycles,8
 fwe_top_1ghz_eco_metal,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz_eco_metal,bench_store_ops_per_cycle,1

@@ -33,6 +33,7 @@ fwe_slice_eco              7084c80   SIGNOFF PASS, of record, budgets of 601f9d2
 fwe_slice_1ghz_eco         d41cc15   SIGNOFF PASS, of record, budgets of bbca60b           +0.0419      +0.0087      984
 fwe_top_eco                2fa1d5e   SIGNOFF PASS, of record                               +0.0357      +0.0217      3,277
 fwe_slice_eco_metal        2fa1d5e   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0807      +0.0109      1,083
+fwe_top_1ghz_eco           2fa1d5e   SIGNOFF PASS, of record                               +0.0500      +0.0179      3,360
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -107,8 +108,21 @@ of the slice's 225 windows with no violation. Own checks: 0 cells added or moved
 rewired in place in the slice, 7 of 60 in the top), and scan shift and reset from unknown pass on both metal-only
 netlists.
 
+1 GHz revision B top
+~~~~~~~~~~~~~~~~~~~~
+
+``fwe_top_1ghz_eco`` passed 29 checks as a run of record (clone of 2fa1d5e, whose 1 GHz design and layouts are those
+of d41cc15): func setup +0.0500 ns at SS, hold +0.0179 ns at FF, shift setup +0.244 ns, power 333.0 mW, drop 0.40%,
+13,477 synthesized and 20,046 placed cells, 2 cells added and none moved, 0 DRC violations in the 308 of 1,536
+windows drawn, mutants 100% and control 85% (survivors 93, 107 and 109), 111,372 cells over both levels.
+
+Own checks on it and on ``fwe_slice_1ghz_eco``'s run of record (same clone): flat timing +0.0509 ns setup and
++0.0087 ns hold in func, +0.244 and +0.0087 ns in shift; clock offsets 11.9 ps (SS) and 3.6 ps (FF) flat; drop summed
+at most 0.757%; cells added 14 in the slice and 2 in the top; the ``op_mask`` channel leaves at least 30 ps of its
+budget in every copy (least slack 463.6 ps at ``u_slice1/op_mask[4]``); scan shift and reset from unknown pass on both
+final netlists.
+
 Not run yet
 -----------
 
-The 1 GHz top's revision B, the 850 MHz metal-only top, metal-only revision B of the 1 GHz grade at both levels, and
-their own checks.
+The 850 MHz metal-only top, metal-only revision B of the 1 GHz grade at both levels, and their own checks.
