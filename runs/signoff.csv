@@ -54,7 +54,7 @@ fwe_slice_1ghz_eco_metal,excepted_endpoints,0
 fwe_slice_1ghz_eco_metal,exceptions,1
 fwe_slice_1ghz_eco_metal,hold_slack_ns,0.008654
 fwe_slice_1ghz_eco_metal,period_ns,1
-fwe_slice_1ghz_eco_metal,power_mw,74.1988
+fwe_slice_1ghz_eco_metal,power_mw,74.19
 fwe_slice_1ghz_eco_metal,setup_slack_ns,0.040946
 fwe_slice_1ghz_eco_metal,synth_cells,24487
 fwe_slice_1ghz_eco_metal,timed_endpoints,37985

@@ -34,6 +34,7 @@ fwe_slice_1ghz_eco         d41cc15   SIGNOFF PASS, of record, budgets of bbca60b
 fwe_top_eco                2fa1d5e   SIGNOFF PASS, of record                               +0.0357      +0.0217      3,277
 fwe_slice_eco_metal        2fa1d5e   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0807      +0.0109      1,083
 fwe_top_1ghz_eco           2fa1d5e   SIGNOFF PASS, of record                               +0.0500      +0.0179      3,360
+fwe_slice_1ghz_eco_metal   2fa1d5e   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,096
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -122,7 +123,16 @@ at most 0.757%; cells added 14 in the slice and 2 in the top; the ``op_mask`` ch
 budget in every copy (least slack 463.6 ps at ``u_slice1/op_mask[4]``); scan shift and reset from unknown pass on both
 final netlists.
 
+1 GHz metal-only revision B slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_slice_1ghz_eco_metal`` passed 28 checks as a run of record (clone of 2fa1d5e): func setup +0.0409 ns at SS,
+hold +0.0087 ns at FF, shift setup +3.68 ns, power 74.2 mW, drop 0.36%, 31,829 placed cells, none added or moved,
+and ``frozen`` found no change. The DRC deck ran on 45 of the slice's 225 windows with no violation. Own checks: 0
+cells added or moved at either level (22 of 42 spares rewired in place in the slice, 7 of 60 in the top), and scan
+shift and reset from unknown pass on both metal-only netlists.
+
 Not run yet
 -----------
 
-The 850 MHz metal-only top, metal-only revision B of the 1 GHz grade at both levels, and their own checks.
+The metal-only tops of both grades, and their own checks that read the tops' runs (flat timing, drop, clock offsets).
