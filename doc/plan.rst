@@ -697,11 +697,17 @@ On a clean clone of 9fac4df it passed all 31 steps in 10.5 minutes with 4 thread
 held_valid proof (``make mutant-proof-held``), and on a clean clone of 857d4ac all 33 steps, the metal-only
 mapping's forms among them, in 12.9 minutes, with two drc-only sign-off runs sharing the machine, and on a clean
 clone of 4e4affe (release 1.4) all 33 steps in 14.0 minutes, with two drc-only sign-off runs sharing the machine, and
-on a clean clone of a029971 all 33 steps in 11.7 minutes, beside release 1.5's grade run.
+on a clean clone of a029971 all 33 steps in 11.7 minutes, beside release 1.5's grade run, and on a clean clone of
+944976a all 38 steps in 21.6 minutes, beside whole sign-off runs of 12 threads.
 
 CI runs the sign-off command's lock, design, bench and mutant checks at both levels, the bench in both simulators
 with the mixed random run, and the unit tests, among them the slice's self-link and rate tests and the top's order
 test with unwatched and self-link traffic.
+The testbench files under ``tb/`` are locked. The top's flag store cases that came after the lock stand in a bench of
+the top's ports (``make test-top-flag-store``), which the top's sign-off configurations also run as an extra bench, so
+it counts for their coverage and mutant checks (not at a release). The flag store and partial store bounds of the
+interface are measured at their worst cases by ``make test-top-flag-bound`` and ``test-top-flag-bound-eco``.
+Each of these three benches also runs on a bad input that it must fail.
 It also runs the match-loop proof and the per-cycle wake trace of both loop forms, revision B's function checks on
 its patched copy, the slice's flow through placement with the equivalence proof of its netlist, the early sign-off
 runs of both levels with the floorplan check, the 1 GHz grade's synthesis and early sign-off runs of both levels, and
