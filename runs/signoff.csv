@@ -172,16 +172,16 @@ fwe_top_eco,wire_length_um,263936
 fwe_top_eco_metal,bench_first_wake_latency_cycles,8
 fwe_top_eco_metal,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco_metal,bench_store_ops_per_cycle,1
-fwe_top_eco_metal,cell_area_um2,2450.2
+fwe_top_eco_metal,cell_area_um2,2747.7
 fwe_top_eco_metal,core_area_um2,148497
 fwe_top_eco_metal,die_area_um2,150201
-fwe_top_eco_metal,excepted_endpoints,1720
+fwe_top_eco_metal,excepted_endpoints,1717
 fwe_top_eco_metal,exceptions,14
-fwe_top_eco_metal,hold_slack_ns,0.021732
+fwe_top_eco_metal,hold_slack_ns,0.02165
 fwe_top_eco_metal,max_delays_ns,11.176
 fwe_top_eco_metal,period_ns,1.176
-fwe_top_eco_metal,power_mw,306.2
-fwe_top_eco_metal,setup_slack_ns,0.099701
-fwe_top_eco_metal,synth_cells,12165
-fwe_top_eco_metal,timed_endpoints,18251
-fwe_top_eco_metal,wire_length_um,257908
+fwe_top_eco_metal,power_mw,306.972
+fwe_top_eco_metal,setup_slack_ns,0.035514
+fwe_top_eco_metal,synth_cells,13405
+fwe_top_eco_metal,timed_endpoints,20386
+fwe_top_eco_metal,wire_length_um,263948

@@ -35,6 +35,7 @@ fwe_top_eco                2fa1d5e   SIGNOFF PASS, of record                    
 fwe_slice_eco_metal        2fa1d5e   SIGNOFF PASS, of record, budgets of 601f9d2           +0.0807      +0.0109      1,083
 fwe_top_1ghz_eco           2fa1d5e   SIGNOFF PASS, of record                               +0.0500      +0.0179      3,360
 fwe_slice_1ghz_eco_metal   2fa1d5e   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,096
+fwe_top_eco_metal          2fa1d5e   SIGNOFF PASS, of record                               +0.0355      +0.0217      3,007
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -132,7 +133,20 @@ and ``frozen`` found no change. The DRC deck ran on 45 of the slice's 225 window
 cells added or moved at either level (22 of 42 spares rewired in place in the slice, 7 of 60 in the top), and scan
 shift and reset from unknown pass on both metal-only netlists.
 
+850 MHz metal-only revision B top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_top_eco_metal`` passed 29 checks as a run of record (clone of 2fa1d5e): func setup +0.0355 ns at SS, hold
++0.0217 ns at FF, shift setup +0.218 ns, power 307.0 mW, drop 0.50%, 20,884 placed cells, none added or moved,
+``frozen`` found no change (ports, pins, outline, clock tree, V4 to M7), 0 DRC violations in the 308 of 1,536 windows
+drawn, mutants 100% and control 85%, 109,712 cells over both levels.
+
+Own checks on it and on ``fwe_slice_eco_metal``'s run of record (same clone): flat timing +0.0299 ns setup and
++0.0016 ns hold in func, +0.218 and +0.0016 ns in shift; clock offsets 3.3 ps (SS) and 12.0 ps (FF) flat; drop summed
+at most 0.654% (VSS at ``u_slice3``). The flat hold margin is the thinnest of the mended layouts, 0.8 ps under
+revision B's.
+
 Not run yet
 -----------
 
-The metal-only tops of both grades, and their own checks that read the tops' runs (flat timing, drop, clock offsets).
+The 1 GHz metal-only top, and its own checks that read the top's run (flat timing, drop, clock offsets).
