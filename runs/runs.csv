@@ -280,3 +280,4 @@ signoff_mend,2fa1d5e,fwe_top_1ghz_eco,signoff,0.050,,0.018,,0,93554.0,20046,sign
 signoff_mend,2fa1d5e,fwe_slice_1ghz_eco_metal,signoff,0.041,,0.009,,0,11522.2,31829,signoff_mend.rst
 signoff_mend,2fa1d5e,fwe_top_eco_metal,signoff,0.036,,0.022,,0,93565.7,20884,signoff_mend.rst
 drc_windows_mend_seed2,2fa1d5e,fwe_top,partial signoff,,,,,0,,,drc_windows.rst
+signoff_mend,2fa1d5e,fwe_top_1ghz_eco_metal,signoff,0.050,,0.018,,0,93553.8,20044,signoff_mend.rst

@@ -140,19 +140,19 @@ fwe_top_1ghz_eco,wire_length_um,268438
 fwe_top_1ghz_eco_metal,bench_first_wake_latency_cycles,8
 fwe_top_1ghz_eco_metal,bench_slice_wakes_per_cycle,0.5008
 fwe_top_1ghz_eco_metal,bench_store_ops_per_cycle,1
-fwe_top_1ghz_eco_metal,cell_area_um2,2415.28
+fwe_top_1ghz_eco_metal,cell_area_um2,2735.81
 fwe_top_1ghz_eco_metal,core_area_um2,148497
 fwe_top_1ghz_eco_metal,die_area_um2,150201
-fwe_top_1ghz_eco_metal,excepted_endpoints,1752
+fwe_top_1ghz_eco_metal,excepted_endpoints,1749
 fwe_top_1ghz_eco_metal,exceptions,15
-fwe_top_1ghz_eco_metal,hold_slack_ns,0.016691
+fwe_top_1ghz_eco_metal,hold_slack_ns,0.017941
 fwe_top_1ghz_eco_metal,max_delays_ns,11.47
 fwe_top_1ghz_eco_metal,period_ns,1
-fwe_top_1ghz_eco_metal,power_mw,332.106
-fwe_top_1ghz_eco_metal,setup_slack_ns,0.05069
-fwe_top_1ghz_eco_metal,synth_cells,12367
-fwe_top_1ghz_eco_metal,timed_endpoints,18251
-fwe_top_1ghz_eco_metal,wire_length_um,259265
+fwe_top_1ghz_eco_metal,power_mw,333.022
+fwe_top_1ghz_eco_metal,setup_slack_ns,0.049958
+fwe_top_1ghz_eco_metal,synth_cells,13477
+fwe_top_1ghz_eco_metal,timed_endpoints,20386
+fwe_top_1ghz_eco_metal,wire_length_um,268424
 fwe_top_eco,bench_first_wake_latency_cycles,8
 fwe_top_eco,bench_slice_wakes_per_cycle,0.5008
 fwe_top_eco,bench_store_ops_per_cycle,1

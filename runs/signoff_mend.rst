@@ -36,6 +36,7 @@ fwe_slice_eco_metal        2fa1d5e   SIGNOFF PASS, of record, budgets of 601f9d2
 fwe_top_1ghz_eco           2fa1d5e   SIGNOFF PASS, of record                               +0.0500      +0.0179      3,360
 fwe_slice_1ghz_eco_metal   2fa1d5e   SIGNOFF PASS, of record, budgets of bbca60b           +0.0409      +0.0087      1,096
 fwe_top_eco_metal          2fa1d5e   SIGNOFF PASS, of record                               +0.0355      +0.0217      3,007
+fwe_top_1ghz_eco_metal     2fa1d5e   SIGNOFF PASS, of record                               +0.0500      +0.0179      3,057
 ========================== ========= ===================================================== ============ ============ ========
 
 The slices' layouts are release 1.4's and 1.5's byte for byte, and so are their figures at the old budgets.
@@ -146,7 +147,22 @@ Own checks on it and on ``fwe_slice_eco_metal``'s run of record (same clone): fl
 at most 0.654% (VSS at ``u_slice3``). The flat hold margin is the thinnest of the mended layouts, 0.8 ps under
 revision B's.
 
+1 GHz metal-only revision B top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fwe_top_1ghz_eco_metal`` passed 29 checks as a run of record (clone of 2fa1d5e): func setup +0.0500 ns at SS, hold
++0.0179 ns at FF, shift setup +0.244 ns, power 333.0 mW, drop 0.40%, 20,044 placed cells, none added or moved,
+``frozen`` found no change (ports, pins, outline, clock tree, V4 to M7), 0 DRC violations in the 308 of 1,536 windows
+drawn, mutants 100% and control 85%, 111,372 cells over both levels.
+
+Own checks on it and on ``fwe_slice_1ghz_eco_metal``'s run of record (same clone): flat timing +0.0498 ns setup and
++0.0087 ns hold in func, +0.244 and +0.0087 ns in shift; clock offsets 11.9 ps (SS) and 3.6 ps (FF) flat; drop summed
+at most 0.757% (VSS at ``u_slice3``).
+
+Every configuration of both grades has now passed as a run of record on the mended RTL's layouts.
+
 Not run yet
 -----------
 
-The 1 GHz metal-only top, and its own checks that read the top's run (flat timing, drop, clock offsets).
+Release runs of the mended RTL (``make signoff SIGNOFF_RUN_FLAGS=--release``, each grade in its own clean clone), and
+in these clones the hand-off views' check and the bad-input checks (``make check-views check-bad``).
