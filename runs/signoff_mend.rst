@@ -159,10 +159,13 @@ Own checks on it and on ``fwe_slice_1ghz_eco_metal``'s run of record (same clone
 +0.0087 ns hold in func, +0.244 and +0.0087 ns in shift; clock offsets 11.9 ps (SS) and 3.6 ps (FF) flat; drop summed
 at most 0.757% (VSS at ``u_slice3``).
 
+In the 1 GHz clone, ``make check-views`` (559 s) and ``make check-bad`` (325 s) passed on these layouts: the top's
+hand-off views of the three revisions time the top within 20 ps of setup and 5 ps of hold of the sign-off runs at
+every corner (closest to the limit: shift setup at SS, 17.8 ps apart), and every own check failed its bad input.
+
 Every configuration of both grades has now passed as a run of record on the mended RTL's layouts.
 
 Not run yet
 -----------
 
-Release runs of the mended RTL (``make signoff SIGNOFF_RUN_FLAGS=--release``, each grade in its own clean clone), and
-in these clones the hand-off views' check and the bad-input checks (``make check-views check-bad``).
+Release runs of the mended RTL (``make signoff SIGNOFF_RUN_FLAGS=--release``, each grade in its own clean clone).
