@@ -24,6 +24,7 @@ configuration                verdict                                      setup 
 ============================ ============================================ ============ ============ ========
 fwe_slice                    SIGNOFF PASS (release run)                   +0.0790      +0.0109      914
 fwe_top                      SIGNOFF PASS (release run)                   +0.0357      +0.0215      2,977
+fwe_slice_eco                SIGNOFF PASS (release run)                   +0.0796      +0.0109      800
 ============================ ============================================ ============ ============ ========
 
 A release run compares its figures with ``runs/signoff.csv`` and allows no open item. At a release the top's
@@ -40,5 +41,5 @@ checks, revision B's cell count (8 and 4 added) and the metal-only count (none a
 Not run yet
 -----------
 
-The whole runs of ``fwe_slice_eco``, ``fwe_top_eco``, ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
+The whole runs of ``fwe_top_eco``, ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
 checks that read them, the hand-off views' check and the bad inputs. No release is declared until they pass.
