@@ -25,6 +25,7 @@ configuration                verdict                                      setup 
 fwe_slice                    SIGNOFF PASS (release run)                   +0.0790      +0.0109      914
 fwe_top                      SIGNOFF PASS (release run)                   +0.0357      +0.0215      2,977
 fwe_slice_eco                SIGNOFF PASS (release run)                   +0.0796      +0.0109      800
+fwe_top_eco                  SIGNOFF PASS (release run)                   +0.0357      +0.0217      2,940
 ============================ ============================================ ============ ============ ========
 
 A release run compares its figures with ``runs/signoff.csv`` and allows no open item. At a release the top's
@@ -38,8 +39,12 @@ offsets 4.1 ps (SS) and 9.7 ps (FF) on the top's final stage, 3.4 and 12.0 ps fl
 SLVT 0% at both levels; slice utilization 54.29%; scan shift, reset from unknown (RTL and netlists), the floorplan
 checks, revision B's cell count (8 and 4 added) and the metal-only count (none added or moved) pass.
 
+On revision B's runs: flat timing +0.0280 ns setup and +0.0024 ns hold in func; clock offsets 3.3 ps (SS) and 12.0 ps
+(FF) flat; drop summed at most 0.653%; the ``op_mask`` channel leaves at least 30 ps of its budget in every copy
+(least slack 573.7 ps at ``u_slice2/op_mask[7]``).
+
 Not run yet
 -----------
 
-The whole runs of ``fwe_top_eco``, ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
+The whole runs of ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
 checks that read them, the hand-off views' check and the bad inputs. No release is declared until they pass.
