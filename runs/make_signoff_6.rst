@@ -43,8 +43,10 @@ On revision B's runs: flat timing +0.0280 ns setup and +0.0024 ns hold in func; 
 (FF) flat; drop summed at most 0.653%; the ``op_mask`` channel leaves at least 30 ps of its budget in every copy
 (least slack 573.7 ps at ``u_slice2/op_mask[7]``).
 
+Every own check failed its bad input (``make check-bad``, 309 s, once revision B's runs had ended).
+
 Not run yet
 -----------
 
 The whole runs of ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
-checks that read them, the hand-off views' check and the bad inputs. No release is declared until they pass.
+checks that read them and the hand-off views' check. No release is declared until they pass.
