@@ -26,6 +26,7 @@ fwe_slice                    SIGNOFF PASS (release run)                   +0.079
 fwe_top                      SIGNOFF PASS (release run)                   +0.0357      +0.0215      2,977
 fwe_slice_eco                SIGNOFF PASS (release run)                   +0.0796      +0.0109      800
 fwe_top_eco                  SIGNOFF PASS (release run)                   +0.0357      +0.0217      2,940
+fwe_slice_eco_metal          SIGNOFF PASS (release run)                   +0.0807      +0.0109      830
 ============================ ============================================ ============ ============ ========
 
 A release run compares its figures with ``runs/signoff.csv`` and allows no open item. At a release the top's
@@ -48,5 +49,4 @@ Every own check failed its bad input (``make check-bad``, 309 s, once revision B
 Not run yet
 -----------
 
-The whole runs of ``fwe_slice_eco_metal`` and ``fwe_top_eco_metal``, the own
-checks that read them and the hand-off views' check. No release is declared until they pass.
+The whole run of ``fwe_top_eco_metal``, the own checks that read it and the hand-off views' check. No release is declared until they pass.
