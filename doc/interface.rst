@@ -545,7 +545,7 @@ The RAM clear runs after the release and is not part of the minimum.
      - ``csr_rst_n`` alone
    * - state reset
      - every ``clk`` flop: inputs, distribution, barrier unit, wake merge and lanes, register block, the slices (through one register, so all four leave reset in the same cycle), and both halves of the register-port handshake
-     - both halves of the register-port handshake only (request and acknowledge, their synchronized copies, held address, data and read data)
+     - both halves of the register-port handshake only (request and acknowledge, their synchronized copies and the read data). The held address and data keep their values until the next request is taken
    * - after release
      - each slice zeroes all 128 sets of its four ways (128 cycles), which clears every line, and the top zeroes both barrier banks (256 cycles). INIT_DONE is set when both are done, within 300 ``clk`` cycles of the release
      - nothing to clear

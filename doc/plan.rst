@@ -294,7 +294,7 @@ The top drives each slice's ``rst_n`` from one register, so all slices leave res
 * The handshake's ``csr_clk`` half is reset by either reset synchronized into ``csr_clk``.
   Its ``clk`` half is reset from that same reset through a second synchronizer into ``clk``, so it clears only after the ``csr_clk`` half has made its last normal step.
   After a reset the ``csr_clk`` half takes a request at once but raises it only when it has seen the ``clk`` half in reset and out of it again, through a third synchronizer back into ``csr_clk``.
-  The ``clk`` half serves a request only after it has seen the request level low since its own last reset, and only while the held fields were taken after the ``csr_clk`` half's last reset, so it never serves a request that a reset cut.
+  The ``clk`` half serves a request only after it has seen the request level low since its own last reset, so it never serves a request that a reset cut.
   While the core reset is active, the ``clk`` half serves no request and keeps its acknowledge, so no access reaches a register block in reset.
 
 The minimum length of either reset is 3 ``csr_clk`` periods.
