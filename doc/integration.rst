@@ -655,7 +655,7 @@ The 1 GHz grade's top was placed again in release 1.4, so its views of release 1
    * - ``fwe_top.v``, ``fwe_slice.v``
      - final netlists, without fillers and taps, which have no signal pins
    * - ``LEVEL_CORNER.spef``
-     - extracted parasitics of each level at each corner (6 files)
+     - parasitics of each level at each corner from its sign-off run (6 files)
    * - ``LEVEL_MODE.sdc``
      - constraints of each level per mode, written out in full from a loaded session
 
@@ -668,7 +668,7 @@ Notes on the views:
 * Path exceptions given with ``-to`` are not carried into the timing model. They bound only the crossings between ``clk`` and ``csr_clk`` inside the block.
 * The port budgets of the SDC files are referred to a register clock pin, which the written file names. The files read without the sign-off command's helper procedures.
 * Since 101f10c the SDC files are written in a session that loads all three corners with their extracted wires, so the port budgets reference the register nearest the mean clock arrival at every corner. The views of record of both grades were written so. Release 1.1's views were written before, with the slow corner alone and no parasitics, and reference a register near the mean arrival at the slow corner; written again with the change, they also pass ``make check-views``, with hold within 2.7 ps and setup within 11.8 ps of sign-off (``runs/grade_1ghz_signoff.rst``).
-* The SPEF files come from the router's extraction with the kit's rules. The rules hold one process corner, so the three corners carry the same parasitics, as the sign-off command's own files do. The sign-off command's extraction reads less wire capacitance (a median of 13% less per net, compared on the top of 7d44e42).
+* The SPEF files are the extraction of each level's whole sign-off run of the same revision, so the chip times the wires that sign-off timed. The kit's extraction rules hold one process corner, so the three corners carry the same parasitics. The router's own extraction, which earlier views carried, reads more wire capacitance (a median of 13% more per net, compared on the top of 7d44e42).
 * The top's Liberty views are written with the slice's hand-off views of the same revision, mode and corner, so revision B's top is modelled with revision B's slice.
 
 ``make check-views`` checks each revision's views:

@@ -30,12 +30,24 @@ handoff-content-check:
 
 handoff_inputs = $(HANDOFF_FLOW_$(1))/$(2)/$(HANDOFF_STAGE_$(1)).odb flow/lib/handoff.tcl flow/lib/setup.tcl \
 	flow/lib/objects.tcl flow/$(2)/setup.tcl $(if $(GRADE),flow/$(2)/$(GRADE).tcl) $(PNR_HOOKS) \
-	$(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(GRADE_SUFFIX)_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),constraints/$(2)$(GRADE_SUFFIX)_$(mode).sdc) \
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_parasitics,$(1),$(2),$$(corner)))
+
+# SIGN-OFF PARASITICS
+# The SPEF handed off is the extraction of the level's whole sign-off run of the same revision, so the chip times
+# the wires that sign-off timed. The router's own extraction reads about 13% more wire capacitance a net.
+HANDOFF_RUN_SUFFIX_A :=
+HANDOFF_RUN_SUFFIX_B := _eco
+HANDOFF_RUN_SUFFIX_M := _eco_metal
+handoff_process = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# handoff_parasitics REVISION,LEVEL,CORNER
+handoff_parasitics = $(call signoff_out,$(2)$(GRADE_SUFFIX)$(HANDOFF_RUN_SUFFIX_$(1)))/parasitics/$(call handoff_process,$(3)).spef
 
 # handoff_session REVISION,LEVEL,MODE,CORNER,VIEWS
 handoff_session = $(call flow_env,$(2)) FLOW_DIR=$(HANDOFF_FLOW_$(1))/$(2) FLOW_STAGE=$(HANDOFF_STAGE_$(1)) \
 	FLOW_CORNERS="$(4)" FLOW_BLOCK_VIEWS= HANDOFF_MODE=$(3) HANDOFF_VIEWS="$(5)" HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
-	HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(2))" \
+	HANDOFF_BLOCKS="$(HANDOFF_BLOCKS_$(2))" HANDOFF_PARASITICS=$$(abspath $$(call handoff_parasitics,$(1),$(2),$(4))) \
 	$(call pnr_stage,flow/lib/handoff.tcl,$(HANDOFF_DIR)/$(1)/logs/$(2)_$(3)_$(firstword $(4))_$(firstword $(5)).log)
 
 define handoff_level_rules
@@ -44,6 +56,8 @@ $(HANDOFF_DIR)/$(1)/$(2).inputs: handoff-content-check
 	@mkdir -p $$(@D)/logs
 	@test -f $(HANDOFF_FLOW_$(1))/$(2)/$(HANDOFF_STAGE_$(1)).odb \
 		|| { echo "no database $(HANDOFF_FLOW_$(1))/$(2)/$(HANDOFF_STAGE_$(1)).odb for revision $(1)"; exit 1; }
+	@for spef in $$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_parasitics,$(1),$(2),$$(corner))); do \
+		test -f $$$$spef || { echo "no sign-off parasitics $$$$spef for revision $(1): run its whole run first"; exit 1; }; done
 	@{ sha256sum $(call handoff_inputs,$(1),$(2)); echo "$(PNR_VERSION)"; } > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 

@@ -54,12 +54,11 @@ if {"lib" in $views && $mode eq "func"} {
 }
 
 # PARASITICS
-# The kit's extraction rules hold one process corner, so every corner gets the same wires. The functional session
-# of each corner extracts them, and the shift session reads its file, so both modes see the same parasitics.
+# The functional session of each corner takes the sign-off run's extraction of this layout, and the shift session
+# reads it from there, so both modes and the chip see the wires that sign-off timed.
 set spef $out/${block}_$corner.spef
 if {"spef" in $views} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    file copy -force $::env(HANDOFF_PARASITICS) $spef
 }
 if {"lib" in $views} {
     read_spef $spef
