@@ -1,11 +1,18 @@
-Release runs of the mended RTL, 850 MHz grade
-=============================================
+Release 1.6 of the 850 MHz grade
+================================
 
 ``make signoff THREADS=14 SIGNOFF_RUN_FLAGS=--release`` runs in a fresh clone of 21cbc63 with an empty build folder
 and an empty home, from 16:52 UTC on 2026-12-27. Its build phase (13 steps, ``THREADS=10``, which gives the layout
 its fixed 8 threads) passed, and the run was then stopped and started again with 14 threads for the whole runs,
-which found every build step up to date. Our own checks run beside the whole runs in the same clone with 2 threads,
-each once the runs that it reads have ended.
+which found every build step up to date. Our own checks ran beside the whole runs in the same clone with 2 threads,
+each once the runs that it reads had ended, and those after the last whole run with 4.
+
+The run was stopped by the end of a working session before its last whole run. That run, ``fwe_top_eco_metal``, and
+the steps after it were run on their own in the same clone and build folder from 21:17 UTC, with
+``make signoff-whole-fwe_top_eco_metal THREADS=14 SIGNOFF_RUN_FLAGS=--release`` and then each own check by name.
+The hand-off views' check failed there, and passed once 8962941 had changed how the views are written (below).
+Between 21cbc63 and 8962941 only the hand-off view writer, documents and records changed, so every whole run and own
+check stands for 8962941 as well.
 
 Netlists and final DEFs
 -----------------------
@@ -27,6 +34,7 @@ fwe_top                      SIGNOFF PASS (release run)                   +0.035
 fwe_slice_eco                SIGNOFF PASS (release run)                   +0.0796      +0.0109      800
 fwe_top_eco                  SIGNOFF PASS (release run)                   +0.0357      +0.0217      2,940
 fwe_slice_eco_metal          SIGNOFF PASS (release run)                   +0.0807      +0.0109      830
+fwe_top_eco_metal            SIGNOFF PASS (release run)                   +0.0355      +0.0217      2,549
 ============================ ============================================ ============ ============ ========
 
 A release run compares its figures with ``runs/signoff.csv`` and allows no open item. At a release the top's
@@ -44,9 +52,47 @@ On revision B's runs: flat timing +0.0280 ns setup and +0.0024 ns hold in func; 
 (FF) flat; drop summed at most 0.653%; the ``op_mask`` channel leaves at least 30 ps of its budget in every copy
 (least slack 573.7 ps at ``u_slice2/op_mask[7]``).
 
-Every own check failed its bad input (``make check-bad``, 309 s, once revision B's runs had ended).
+On revision B in metal alone: flat timing +0.0299 ns setup and +0.0016 ns hold in func, +0.218 and +0.0016 ns in
+shift; clock offsets 3.3 ps (SS) and 12.0 ps (FF) flat; drop summed at most 0.654% (VSS at ``u_slice2`` and
+``u_slice3``).
 
-Not run yet
------------
+Every own check failed its bad input (``make check-bad``, 309 s, once revision B's runs had ended). A first call of
+it at 18:12, before the top's revision A run had ended, failed, and its log was overwritten by the second, so the
+failing step is not on record. The likely cause is that the hand-off views' bad cases compare with that run's
+report, which was written at 18:29.
 
-The whole run of ``fwe_top_eco_metal``, the own checks that read it and the hand-off views' check. No release is declared until they pass.
+Hand-off views
+--------------
+
+``make check-views`` at 21cbc63 failed revision A at the slow corner in both modes::
+
+    FAIL timing func slow: setup +0.0419 ns (sign-off +0.0357), 6.2 ps apart, 23.5 ps allowed; hold +0.0514 ns
+         (sign-off +0.0455), 5.9 ps apart, 5.0 ps allowed
+
+The views and sign-off found the same worst hold path, ``sn_data[38]`` into ``u_input.sn_entry_q[0][64]``, but the
+views' SPEF, from the router's own extraction, gave the port's net 7.40 fF against 5.75 fF in the sign-off run's
+extraction, and its input buffer took 57.0 ps against 49.9 ps. Hold at the slow corner has 45 ps of slack, so no
+miss was hidden, but the views did not time the wires that sign-off timed. The fix is in the views, not in the check:
+from 8962941 each level's SPEF view is the extraction of its own whole sign-off run of the same revision, which the
+Liberty and SDC sessions then read. With the same Liberty and SDC and the sign-off SPEF, the top read +0.0354 /
++0.0444 ns at the slow corner before the change was made.
+
+============================ ====================== ====================== =================================
+revision                     setup, most apart      hold, most apart       verdict
+============================ ====================== ====================== =================================
+A, at 21cbc63                6.2 ps (func slow)     5.9 ps (func slow)     FAIL, 2 checks (hold at slow)
+A, at 8962941                4.6 ps (shift fast)    1.1 ps (slow)          PASS
+B, at 8962941                2.4 ps (shift fast)    1.1 ps (slow)          PASS
+metal alone, at 8962941      0.1 ps                 1.0 ps (slow)          PASS
+============================ ====================== ====================== =================================
+
+``make check-views`` passed at 8962941 (384 s) for all three revisions, and ``make check-views-bad`` (309 s) failed
+each of its six spoilt views for its planted reason. These views are the grade's hand-off views of record.
+
+Release
+-------
+
+Every step of ``make signoff`` has passed on this build folder: the 13 build steps, the six whole runs as release
+runs, every own check, the hand-off views and every bad input. Release 1.6 of the 850 MHz grade is declared on the
+design of 21cbc63 with the hand-off views of 8962941. Not done in one piece: the run was restarted after its build
+phase and finished by its last steps by name, as above.
