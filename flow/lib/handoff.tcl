@@ -58,7 +58,9 @@ if {"lib" in $views && $mode eq "func"} {
 # reads it from there, so both modes and the chip see the wires that sign-off timed.
 set spef $out/${block}_$corner.spef
 if {"spef" in $views} {
+    # The copy keeps the source's date, which would leave the views that make builds from it looking up to date.
     file copy -force $::env(HANDOFF_PARASITICS) $spef
+    file mtime $spef [clock seconds]
 }
 if {"lib" in $views} {
     read_spef $spef
