@@ -635,7 +635,7 @@ Hand-off views
 ``make handoff GRADE=1ghz`` writes the grade's views into ``build/1ghz/handoff/A``, ``B`` and ``M`` under the same file names.
 None is committed. ``make handoff-A``, ``make handoff-B`` or ``make handoff-M`` builds one revision, and ``make signoff`` builds all three after the sign-off runs, whose parasitics the views carry.
 
-The 850 MHz views of record are those that release 1.6's run of ``make signoff`` wrote in its clean clone, on the design of 21cbc63 with the view writer of 8962941. ``make check-views`` passed on them for all three revisions, with setup within 4.6 ps and hold within 1.1 ps of sign-off against the 23.5 ps and 5.0 ps allowed (``runs/make_signoff_6.rst``). Release 1.4's views (clean clone of 041a1d9, ``runs/make_signoff_4.rst``) come from the RTL before 1238964.
+The 850 MHz views of record are those that release 1.6's run of ``make signoff`` wrote in its clean clone, on the design of 21cbc63 with the view writer of 5faa89e. ``make check-views`` passed on them for all three revisions, with setup within 4.6 ps and hold within 1.1 ps of sign-off against the 23.5 ps and 5.0 ps allowed (``runs/make_signoff_6.rst``). Release 1.4's views (clean clone of 041a1d9, ``runs/make_signoff_4.rst``) come from the RTL before 1238964.
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
 The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's views of record are those that release 1.5's run of ``make signoff GRADE=1ghz`` wrote in its clean clone of 102f639, whose slice SDC carries the budgets from the grade's own top, on which ``make check-views`` passed for all three revisions, with setup within 17.0 ps and hold within 3.4 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_5.rst``). Release 1.4's views (clean clone of 95dad56) come from the same layouts with the earlier slice budgets.

@@ -10,9 +10,9 @@ each once the runs that it reads had ended, and those after the last whole run w
 The run was stopped by the end of a working session before its last whole run. That run, ``fwe_top_eco_metal``, and
 the steps after it were run on their own in the same clone and build folder from 21:17 UTC, with
 ``make signoff-whole-fwe_top_eco_metal THREADS=14 SIGNOFF_RUN_FLAGS=--release`` and then each own check by name.
-The hand-off views' check failed there, and passed once 8962941 had changed how the views are written (below).
-Between 21cbc63 and 8962941 only the hand-off view writer, documents and records changed, so every whole run and own
-check stands for 8962941 as well.
+The hand-off views' check failed there, and passed once 8962941 and 5faa89e had changed how the views are written
+(below). Between 21cbc63 and 5faa89e only the hand-off view writer, documents and records changed, so every whole run
+and own check stands for 5faa89e as well.
 
 Netlists and final DEFs
 -----------------------
@@ -74,19 +74,22 @@ views' SPEF, from the router's own extraction, gave the port's net 7.40 fF again
 extraction, and its input buffer took 57.0 ps against 49.9 ps. Hold at the slow corner has 45 ps of slack, so no
 miss was hidden, but the views did not time the wires that sign-off timed. The fix is in the views, not in the check:
 from 8962941 each level's SPEF view is the extraction of its own whole sign-off run of the same revision, which the
-Liberty and SDC sessions then read. With the same Liberty and SDC and the sign-off SPEF, the top read +0.0354 /
+Liberty and SDC sessions then read. At 8962941 the copy kept the sign-off file's date, so make left revision A's
+shift Liberty views of 18:10, from the router's extraction, in place. ``make check-views`` passed on them (384 s),
+and the stale files were found by reading the views' pin loads afterwards. 5faa89e dates the copy when it is made,
+and the views were all written again. With the same Liberty and SDC and the sign-off SPEF, the top read +0.0354 /
 +0.0444 ns at the slow corner before the change was made.
 
 ============================ ====================== ====================== =================================
 revision                     setup, most apart      hold, most apart       verdict
 ============================ ====================== ====================== =================================
 A, at 21cbc63                6.2 ps (func slow)     5.9 ps (func slow)     FAIL, 2 checks (hold at slow)
-A, at 8962941                4.6 ps (shift fast)    1.1 ps (slow)          PASS
-B, at 8962941                2.4 ps (shift fast)    1.1 ps (slow)          PASS
-metal alone, at 8962941      0.1 ps                 1.0 ps (slow)          PASS
+A, at 5faa89e                4.6 ps (shift fast)    1.1 ps (slow)          PASS
+B, at 5faa89e                2.4 ps (shift fast)    1.1 ps (slow)          PASS
+metal alone, at 5faa89e      0.1 ps                 1.0 ps (slow)          PASS
 ============================ ====================== ====================== =================================
 
-``make check-views`` passed at 8962941 (384 s) for all three revisions, and ``make check-views-bad`` (309 s) failed
+``make check-views`` passed at 5faa89e (444 s) for all three revisions, and ``make check-views-bad`` (234 s) failed
 each of its six spoilt views for its planted reason. These views are the grade's hand-off views of record.
 
 Release
@@ -94,5 +97,5 @@ Release
 
 Every step of ``make signoff`` has passed on this build folder: the 13 build steps, the six whole runs as release
 runs, every own check, the hand-off views and every bad input. Release 1.6 of the 850 MHz grade is declared on the
-design of 21cbc63 with the hand-off views of 8962941. Not done in one piece: the run was restarted after its build
+design of 21cbc63 with the hand-off views of 5faa89e. Not done in one piece: the run was restarted after its build
 phase and finished by its last steps by name, as above.
