@@ -683,7 +683,7 @@ Notes on the views:
 Figures
 -------
 
-Every column comes from release 1.4's runs of ``make signoff`` in clean clones: the 850 MHz columns from that of 041a1d9 (``runs/make_signoff_4.rst``), whose layouts are release 1.3's byte for byte, and the 1 GHz columns from that of 95dad56 (``runs/make_signoff_grade_4.rst``), whose every figure release 1.5's run of 102f639 gave again (``runs/make_signoff_grade_5.rst``). The run column names the step of that run that gave each figure, listed below.
+The 850 MHz columns come from release 1.6's run of ``make signoff`` on the mended RTL (``runs/make_signoff_6.rst``). The 1 GHz columns are still those of the RTL before 1238964, from release 1.4's run in a clean clone of 95dad56 (``runs/make_signoff_grade_4.rst``), whose every figure release 1.5's run of 102f639 gave again (``runs/make_signoff_grade_5.rst``). The run column names the step of that run that gave each figure, listed below.
 Revision B in metal alone has the same cells and clock tree as revision A; its own figures are in the same records.
 
 .. list-table::
@@ -697,68 +697,68 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - 1 GHz, revision B
      - run
    * - slice setup / hold slack
-     - +0.106 / +0.011 ns
-     - +0.106 / +0.011 ns
+     - +0.0790 / +0.0109 ns
+     - +0.0796 / +0.0109 ns
      - +0.041 / +0.0087 ns
      - +0.042 / +0.0087 ns
      - slice, ECO B
    * - top setup / hold slack
-     - +0.112 / +0.022 ns
-     - +0.112 / +0.022 ns
+     - +0.0357 / +0.0215 ns
+     - +0.0357 / +0.0217 ns
      - +0.0507 / +0.0167 ns
      - +0.0507 / +0.0167 ns
      - top, ECO B
    * - setup / hold slack flat across both levels
-     - +0.1058 / +0.0109 ns
-     - +0.1057 / +0.0109 ns
+     - +0.0274 / +0.0025 ns
+     - +0.0280 / +0.0024 ns
      - +0.0031 / +0.0087 ns
      - +0.0061 / +0.0087 ns
      - flat
    * - setup slack of the far slices' boundary paths, flat (``u_slice3`` / ``u_slice2``)
-     - +0.197 / +0.185 ns
-     - +0.196 / +0.185 ns
+     - +0.145 / +0.098 ns
+     - +0.146 / +0.098 ns
      - +0.121 / +0.107 ns
      - +0.124 / +0.110 ns
      - flat
    * - mean ``clk`` arrival at the top's port registers (SS / TT / FF)
-     - 0.516 / 0.370 / 0.285 ns
-     - 0.516 / 0.370 / 0.285 ns
+     - 0.537 / 0.380 / 0.290 ns
+     - 0.537 / 0.380 / 0.290 ns
      - 0.468 / 0.338 / 0.264 ns
      - 0.468 / 0.338 / 0.264 ns
      - top, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
-     - 0.146 / 0.106 / 0.083 ns
-     - 0.146 / 0.106 / 0.083 ns
+     - 0.158 / 0.113 / 0.088 ns
+     - 0.158 / 0.113 / 0.088 ns
      - 0.149 / 0.107 / 0.084 ns
      - 0.149 / 0.107 / 0.084 ns
      - top, ECO B
    * - clock skew / port skew at the top
-     - 20.2 / 13.4 ps
-     - 20.2 / 13.4 ps
+     - 21.5 / 13.2 ps
+     - 21.5 / 13.2 ps
      - 21.6 / 10.9 ps
      - 21.6 / 10.9 ps
      - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
-     - -13.5 to -9.5 / +3.4 to +6.3 ps
+     - -4.1 to -0.8 / +5.7 to +9.7 ps
      - not run
      - -20.2 to -18.2 / -6.1 to -4.3 ps
      - not run
      - checks
    * - slice flops against their top registers, flat (SS / FF)
-     - -9.7 to -4.7 / +7.4 to +12.4 ps
-     - -9.7 to -4.7 / +7.4 to +12.4 ps
+     - -3.4 to -0.1 / +7.7 to +12.0 ps
+     - -3.3 to -0.1 / +7.7 to +12.0 ps
      - -15.6 to -13.2 / -2.1 to -0.2 ps
      - -15.6 to -13.2 / -2.0 to -0.2 ps
      - flat
    * - ``op_mask`` pin load in the slice's views (SS / TT / FF)
-     - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF
+     - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF (layout views), 0.610 to 0.622 / 0.638 to 0.650 / 0.680 to 0.693 fF (hand-off views)
      - the same
      - 0.612 to 0.647 / 0.640 to 0.675 / 0.683 to 0.718 fF
      - the same
      - checks
    * - ``op_mask`` channel, flat at SS, and worst setup slack through it
      - no path (open buffers)
-     - 121.6 to 532.6 ps, +272.8 ps
+     - 119.8 to 224.7 ps, +573.7 ps
      - no path (open buffers)
      - 125.7 to 289.8 ps, +391.4 ps
      - op_mask
@@ -769,8 +769,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - 74.2 mW
      - slice, ECO B
    * - top power with its slices
-     - 305.8 mW
-     - 305.8 mW
+     - 306.6 mW
+     - 306.6 mW
      - 332.1 mW
      - 332.1 mW
      - top, ECO B
@@ -781,8 +781,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - 325.5 mW
      - top, ECO B
    * - of the top's power: clock, registers, logic, leakage
-     - 1.68, 3.17, 0.71, 0.52 mW
-     - 1.68, 3.17, 0.71, 0.52 mW
+     - 2.02, 3.61, 0.69, 0.52 mW
+     - 2.02, 3.61, 0.70, 0.52 mW
      - 2.00, 3.73, 0.92, 0.54 mW
      - 2.00, 3.73, 0.91, 0.54 mW
      - top, ECO B
@@ -793,20 +793,20 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - 0.28% / 0.36%
      - slice, ECO B
    * - top drop on VDD / VSS
-     - 0.35% / 0.37% (2.56 mV on VSS at ``u_slice2``)
-     - 0.35% / 0.37% (2.56 mV on VSS at ``u_slice2``)
+     - 0.35% / 0.50% (3.51 mV on VSS at ``clkbuf_leaf_155_clk``, 0.37% at ``u_slice2``)
+     - the same
      - 0.38% / 0.40% (2.77 mV on VSS at ``u_slice2``)
      - 0.38% / 0.40% (2.77 mV on VSS at ``u_slice2``)
      - top, ECO B
    * - slice and top drop summed at each slice
-     - at most 0.653%
+     - at most 0.653% (VSS at ``u_slice2`` and ``u_slice3``)
      - at most 0.653%
      - at most 0.757% (VSS at ``u_slice2`` and ``u_slice3``)
      - at most 0.757%
      - ir sum
    * - placed cells, slice / top
-     - 32,850 / 18,874
-     - 32,855 / 18,879
+     - 32,850 / 20,884
+     - 32,855 / 20,888
      - 31,829 / 18,144
      - 31,840 / 18,145
      - slice, top, ECO B
@@ -830,13 +830,13 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - ECO cells
    * - cells added by the ECO, slice / top (limits 200 / 50)
      - \
-     - 8 / 5
+     - 8 / 4
      - \
      - 14 / 1
      - ECO B, ECO cells
    * - spares rewired by the ECO, slice / top
      - \
-     - 1 of 42 / 8 of 60
+     - 1 of 42 / 5 of 60
      - \
      - 1 of 42 / 5 of 60
      - ECO cells
@@ -847,7 +847,7 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - the same
      - make signoff
    * - scan chain lengths, the top's own (bits 16 to 19)
-     - 1,043, 1,043, 1,042, 87
+     - 1,186, 1,186, 1,184, 86
      - the same
      - 1,043, 1,043, 1,042, 87
      - the same
@@ -859,8 +859,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - 190 / 552
      - views
    * - top timed on its views against sign-off (worst of six)
-     - setup 18.1 ps apart (shift, slow), hold 1.5 ps
-     - setup 11.7 ps apart (shift, slow), hold 0.9 ps
+     - setup 4.6 ps apart (shift, fast), hold 1.1 ps
+     - setup 2.4 ps apart (shift, fast), hold 1.1 ps
      - setup 16.9 ps apart (shift, slow), hold 3.4 ps
      - setup 17.0 ps apart (shift, slow), hold 3.4 ps
      - views
@@ -872,7 +872,7 @@ Runs (steps of each ``make signoff`` run):
 * ECO cells: ``check-eco-cells``, which reads the ECO stage's DEFs against revision A's.
 * flat: ``check-flat-timing``, ``check-flat-timing-eco``, ``clock-report-flat`` and ``clock-report-flat-eco``. The boundary row is the functional mode at SS.
 * ir sum: ``check-ir-sum`` and ``check-ir-sum-eco``.
-* checks: ``clock-report`` on the top's final stage with the slice's views, and the ``capacitance`` of the eight ``op_mask`` pins in the slice's Liberty views of that build (``flow/fwe_slice``), which both revisions' hand-off views repeat.
+* checks: ``clock-report`` on the top's final stage with the slice's views, and the ``capacitance`` of the eight ``op_mask`` pins in the slice's Liberty views of that build (``flow/fwe_slice``). Since 5faa89e the hand-off views carry the sign-off extraction, so their loads are a little lower. The 1 GHz columns' hand-off views are older and repeat the layout views' loads.
 * op_mask: ``op-mask-channel`` on revision B's flat design.
 * make signoff: ``check-scan-shift-*`` and ``check-slvt-share-*`` (revision A).
 * SLVT B: ``scripts/slvt_share.py``, which ``check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of the same clones.
