@@ -242,8 +242,8 @@ Checks of the whole bench
      - at most 28 cycles over 661 cases, the worst being the bound's own case (seven flag stores, two stores and two registrations ahead, every credit of the slice in use). The match is taken at the ingress issue, so the table read follows about two cycles later
      - ``make test-top-flag-bound`` at 0cdffa5
    * - partial store sticky bound, revision B (33 cycles with no op held)
-     - at most 33 cycles over 395 cases, with no margin. The worst case adds two registrations for the slice at the input to the 13 flag stores that can be ahead, and a held registration that leaves one cycle later gives 34 (a held case, outside the bound)
-     - ``make test-top-flag-bound-eco`` at 0cdffa5
+     - at most 33 cycles over 395 cases, with no margin. The worst case adds two registrations for the slice at the input to the 13 flag stores that can be ahead, and a held registration that leaves one cycle later gives 34 (a held case, outside the bound). Seeds 2 to 9 of the same bench on revision B's sources drew 647 to 664 flag store cases and 388 to 395 sticky cases, with the same largest latencies, 28 and 33 cycles
+     - ``make test-top-flag-bound-eco`` at 0cdffa5, and the bench's ``+part=both +seed=N`` for N = 2 to 9 at 572b572
 
 The one line left uncovered at both levels is the default op kind of the issue check (``fwe_match.sv`` line 405), which the top never sends.
 
