@@ -638,7 +638,7 @@ None is committed. ``make handoff-A``, ``make handoff-B`` or ``make handoff-M`` 
 The 850 MHz views of record are those that release 1.6's run of ``make signoff`` wrote in its clean clone, on the design of 21cbc63 with the view writer of 5faa89e. ``make check-views`` passed on them for all three revisions, with setup within 4.6 ps and hold within 1.1 ps of sign-off against the 23.5 ps and 5.0 ps allowed (``runs/make_signoff_6.rst``). Release 1.4's views (clean clone of 041a1d9, ``runs/make_signoff_4.rst``) come from the RTL before 1238964.
 Views in any other build folder must be written again with ``make handoff`` from those layouts before a file is taken from there.
 
-The 1 GHz grade's top was placed again in release 1.4, so its views of release 1.2 (``runs/grade_1ghz_signoff.rst``) no longer match its layouts. The grade's views of record are those that release 1.5's run of ``make signoff GRADE=1ghz`` wrote in its clean clone of 102f639, whose slice SDC carries the budgets from the grade's own top, on which ``make check-views`` passed for all three revisions, with setup within 17.0 ps and hold within 3.4 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_5.rst``). Release 1.4's views (clean clone of 95dad56) come from the same layouts with the earlier slice budgets.
+The 1 GHz grade's views of record are those that release 1.6's run of ``make signoff GRADE=1ghz`` wrote in its clean clone, on the design of 21cbc63 with the view writer of d468cf1. ``make check-views`` passed on them for all three revisions, with setup within 2.9 ps and hold within 1.8 ps of sign-off against the 20.0 ps and 5.0 ps allowed (``runs/make_signoff_grade_6.rst``). Release 1.5's views (clean clone of 102f639) come from the RTL before 1238964.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +683,7 @@ Notes on the views:
 Figures
 -------
 
-The 850 MHz columns come from release 1.6's run of ``make signoff`` on the mended RTL (``runs/make_signoff_6.rst``). The 1 GHz columns are still those of the RTL before 1238964, from release 1.4's run in a clean clone of 95dad56 (``runs/make_signoff_grade_4.rst``), whose every figure release 1.5's run of 102f639 gave again (``runs/make_signoff_grade_5.rst``). The run column names the step of that run that gave each figure, listed below.
+Every column comes from release 1.6's runs of ``make signoff`` on the mended RTL, in clean clones: the 850 MHz columns from ``runs/make_signoff_6.rst`` and the 1 GHz columns from ``runs/make_signoff_grade_6.rst``. The run column names the step of that run that gave each figure, listed below.
 Revision B in metal alone has the same cells and clock tree as revision A; its own figures are in the same records.
 
 .. list-table::
@@ -699,68 +699,68 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - slice setup / hold slack
      - +0.0790 / +0.0109 ns
      - +0.0796 / +0.0109 ns
-     - +0.041 / +0.0087 ns
-     - +0.042 / +0.0087 ns
+     - +0.0409 / +0.0087 ns
+     - +0.0419 / +0.0087 ns
      - slice, ECO B
    * - top setup / hold slack
      - +0.0357 / +0.0215 ns
      - +0.0357 / +0.0217 ns
-     - +0.0507 / +0.0167 ns
-     - +0.0507 / +0.0167 ns
+     - +0.0500 / +0.0179 ns
+     - +0.0500 / +0.0179 ns
      - top, ECO B
    * - setup / hold slack flat across both levels
      - +0.0274 / +0.0025 ns
      - +0.0280 / +0.0024 ns
-     - +0.0031 / +0.0087 ns
-     - +0.0061 / +0.0087 ns
+     - +0.0512 / +0.0087 ns
+     - +0.0509 / +0.0087 ns
      - flat
    * - setup slack of the far slices' boundary paths, flat (``u_slice3`` / ``u_slice2``)
      - +0.145 / +0.098 ns
      - +0.146 / +0.098 ns
-     - +0.121 / +0.107 ns
-     - +0.124 / +0.110 ns
+     - +0.151 / +0.154 ns
+     - +0.151 / +0.153 ns
      - flat
    * - mean ``clk`` arrival at the top's port registers (SS / TT / FF)
      - 0.537 / 0.380 / 0.290 ns
      - 0.537 / 0.380 / 0.290 ns
-     - 0.468 / 0.338 / 0.264 ns
-     - 0.468 / 0.338 / 0.264 ns
+     - 0.455 / 0.331 / 0.259 ns
+     - 0.455 / 0.331 / 0.259 ns
      - top, ECO B
    * - mean ``csr_clk`` arrival (SS / TT / FF)
      - 0.158 / 0.113 / 0.088 ns
      - 0.158 / 0.113 / 0.088 ns
-     - 0.149 / 0.107 / 0.084 ns
-     - 0.149 / 0.107 / 0.084 ns
+     - 0.139 / 0.100 / 0.078 ns
+     - 0.139 / 0.100 / 0.078 ns
      - top, ECO B
    * - clock skew / port skew at the top
      - 21.5 / 13.2 ps
      - 21.5 / 13.2 ps
-     - 21.6 / 10.9 ps
-     - 21.6 / 10.9 ps
+     - 30.5 / 16.8 ps
+     - 30.5 / 16.8 ps
      - top, ECO B
    * - slice flops against their top registers, final stage (SS / FF)
      - -4.1 to -0.8 / +5.7 to +9.7 ps
      - not run
-     - -20.2 to -18.2 / -6.1 to -4.3 ps
+     - -11.9 to -5.6 / -5.1 to -1.2 ps
      - not run
      - checks
    * - slice flops against their top registers, flat (SS / FF)
      - -3.4 to -0.1 / +7.7 to +12.0 ps
      - -3.3 to -0.1 / +7.7 to +12.0 ps
-     - -15.6 to -13.2 / -2.1 to -0.2 ps
-     - -15.6 to -13.2 / -2.0 to -0.2 ps
+     - -11.9 to -7.3 / -3.6 to -1.5 ps
+     - -11.9 to -7.3 / -3.6 to -1.5 ps
      - flat
    * - ``op_mask`` pin load in the slice's views (SS / TT / FF)
      - 0.618 to 0.630 / 0.646 to 0.658 / 0.689 to 0.701 fF (layout views), 0.610 to 0.622 / 0.638 to 0.650 / 0.680 to 0.693 fF (hand-off views)
      - the same
-     - 0.612 to 0.647 / 0.640 to 0.675 / 0.683 to 0.718 fF
+     - 0.612 to 0.647 / 0.640 to 0.675 / 0.683 to 0.718 fF (layout views), 0.604 to 0.633 / 0.631 to 0.661 / 0.674 to 0.703 fF (hand-off views)
      - the same
      - checks
    * - ``op_mask`` channel, flat at SS, and worst setup slack through it
      - no path (open buffers)
      - 119.8 to 224.7 ps, +573.7 ps
      - no path (open buffers)
-     - 125.7 to 289.8 ps, +391.4 ps
+     - 118.7 to 205.1 ps, +463.6 ps
      - op_mask
    * - slice power
      - 68.6 mW
@@ -771,8 +771,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - top power with its slices
      - 306.6 mW
      - 306.6 mW
-     - 332.1 mW
-     - 332.1 mW
+     - 333.0 mW
+     - 333.0 mW
      - top, ECO B
    * - of the top's power: macros (four slices at 68.5 or 74.2 mW and the top's RAMs)
      - 300.2 mW
@@ -783,8 +783,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - of the top's power: clock, registers, logic, leakage
      - 2.02, 3.61, 0.69, 0.52 mW
      - 2.02, 3.61, 0.70, 0.52 mW
-     - 2.00, 3.73, 0.92, 0.54 mW
-     - 2.00, 3.73, 0.91, 0.54 mW
+     - 2.31, 4.24, 1.01, 0.55 mW
+     - 2.31, 4.24, 1.02, 0.55 mW
      - top, ECO B
    * - slice drop on VDD / VSS
      - 0.24% / 0.29%
@@ -807,8 +807,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - placed cells, slice / top
      - 32,850 / 20,884
      - 32,855 / 20,888
-     - 31,829 / 18,144
-     - 31,840 / 18,145
+     - 31,829 / 20,044
+     - 31,840 / 20,046
      - slice, top, ECO B
    * - slice utilization (cells, taps and RAMs over the core)
      - 54.29%
@@ -819,8 +819,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - SLVT share of cells, slice / top
      - 0.00% / 0.00%
      - 0.00% / 0.00%
-     - 4.76% / 7.34%
-     - 4.77% / 7.34%
+     - 4.76% / 9.61%
+     - 4.77% / 9.61%
      - make signoff, SLVT B
    * - spare and tie cells, slice / top
      - 84 / 120, and 8 ``op_mask`` buffers in the slice
@@ -832,7 +832,7 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
      - \
      - 8 / 4
      - \
-     - 14 / 1
+     - 14 / 2
      - ECO B, ECO cells
    * - spares rewired by the ECO, slice / top
      - \
@@ -849,7 +849,7 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - scan chain lengths, the top's own (bits 16 to 19)
      - 1,186, 1,186, 1,184, 86
      - the same
-     - 1,043, 1,043, 1,042, 87
+     - 1,186, 1,186, 1,184, 86
      - the same
      - make signoff
    * - signal pins, slice / top
@@ -861,8 +861,8 @@ Revision B in metal alone has the same cells and clock tree as revision A; its o
    * - top timed on its views against sign-off (worst of six)
      - setup 4.6 ps apart (shift, fast), hold 1.1 ps
      - setup 2.4 ps apart (shift, fast), hold 1.1 ps
-     - setup 16.9 ps apart (shift, slow), hold 3.4 ps
-     - setup 17.0 ps apart (shift, slow), hold 3.4 ps
+     - setup 2.9 ps apart (shift, fast), hold 1.8 ps
+     - setup 2.9 ps apart (shift, fast), hold 1.8 ps
      - views
 
 Runs (steps of each ``make signoff`` run):
@@ -872,7 +872,7 @@ Runs (steps of each ``make signoff`` run):
 * ECO cells: ``check-eco-cells``, which reads the ECO stage's DEFs against revision A's.
 * flat: ``check-flat-timing``, ``check-flat-timing-eco``, ``clock-report-flat`` and ``clock-report-flat-eco``. The boundary row is the functional mode at SS.
 * ir sum: ``check-ir-sum`` and ``check-ir-sum-eco``.
-* checks: ``clock-report`` on the top's final stage with the slice's views, and the ``capacitance`` of the eight ``op_mask`` pins in the slice's Liberty views of that build (``flow/fwe_slice``). Since 5faa89e the hand-off views carry the sign-off extraction, so their loads are a little lower. The 1 GHz columns' hand-off views are older and repeat the layout views' loads.
+* checks: ``clock-report`` on the top's final stage with the slice's views, and the ``capacitance`` of the eight ``op_mask`` pins in the slice's Liberty views of that build (``flow/fwe_slice``). Since 5faa89e the hand-off views carry the sign-off extraction, so their loads are a little lower.
 * op_mask: ``op-mask-channel`` on revision B's flat design.
 * make signoff: ``check-scan-shift-*`` and ``check-slvt-share-*`` (revision A).
 * SLVT B: ``scripts/slvt_share.py``, which ``check-slvt-share-*`` runs on revision A, run on its own on revision B's ECO netlists of the same clones.
